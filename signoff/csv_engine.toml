@@ -1,0 +1,22 @@
+# CSV parse engine top: implementation settings
+include = "signoff/csv_engine.limits.toml"
+design = "designs/csv_engine.json"
+
+[files]
+synth = "build/csv_engine/synth.v"
+def = "build/csv_engine/final.def"
+gds = "build/csv_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csv_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csv_engine.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"

@@ -1,0 +1,668 @@
+// Testbench case records and egress checks
+
+`timescale 1ns/1ps
+
+package csv_bench_pkg;
+
+  localparam int TILES = 8;
+  localparam int CHANNELS = 4;
+  localparam int SLOTS = 8;
+  localparam int LANES = 3;
+  localparam int WORD_BYTES = 32;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_RECORDS = 262144;
+  localparam int MAX_EVENTS = 262144;
+
+  localparam int KIND_SLOT = 0;
+  localparam int KIND_STREAM_END = 1;
+  localparam int KIND_FILE_END = 3;
+
+  // case files
+  logic [591:0] beat_record [MAX_BEATS];
+  logic [103:0] expected_record [MAX_RECORDS];
+  int beat_count;
+  int record_count;
+
+  // case statistics per tile
+  int tile_data_beats [TILES];
+  longint tile_data_bytes [TILES];
+  int tile_slots [TILES];
+  int tile_value_slots [TILES];
+  int tile_streams [TILES];
+  longint tile_pacing_work [TILES];
+
+  // checker state per tile
+  int tile_position [TILES];
+  bit stream_end_pending [TILES];
+  int tile_worst_latency [TILES];
+  longint tile_checked_slots [TILES];
+  longint tile_checked_streams [TILES];
+
+  // ingress acceptance per beat index
+  longint accept_cycle [MAX_BEATS];
+  bit accepted [MAX_BEATS];
+  longint tile_first_accept [TILES];
+  longint tile_last_accept [TILES];
+
+  // worst latency of the run
+  int worst_latency;
+  int worst_latency_tile;
+  int worst_latency_record;
+  int worst_stream_end_latency;
+  longint latency_violations;
+  int first_violation_record;
+  int first_violation_latency;
+
+  // egress beats for the rate windows
+  longint event_cycle [MAX_EVENTS];
+  byte event_tile [MAX_EVENTS];
+  byte event_slots [MAX_EVENTS];
+  int event_count;
+
+  // random numbers
+  int unsigned random_state;
+
+  function automatic void seed_random(int unsigned seed);
+    random_state = seed * 32'h9E3779B9 + 32'h6D2B79F5;
+    if (random_state == 0) begin
+      random_state = 32'h1234_5678;
+    end
+  endfunction
+
+  function automatic int unsigned next_random();
+    int unsigned x;
+    x = random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state = x;
+    return x;
+  endfunction
+
+  // ingress record fields
+  function automatic logic [511:0] beat_data(int index);
+    return beat_record[index][511:0];
+  endfunction
+
+  function automatic logic [63:0] beat_keep(int index);
+    return beat_record[index][575:512];
+  endfunction
+
+  function automatic logic beat_last(int index);
+    return beat_record[index][576];
+  endfunction
+
+  function automatic logic beat_dest(int index);
+    return beat_record[index][577];
+  endfunction
+
+  function automatic logic beat_user(int index);
+    return beat_record[index][578];
+  endfunction
+
+  function automatic int beat_channel(int index);
+    return int'(beat_record[index][580:579]);
+  endfunction
+
+  function automatic int beat_tile(int index);
+    return 2 * beat_channel(index) + int'(beat_dest(index));
+  endfunction
+
+  function automatic int beat_gap(int index);
+    return int'(beat_record[index][590:585]);
+  endfunction
+
+  function automatic int keep_bytes(logic [63:0] keep);
+    int count;
+    count = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (keep[i] === 1'b1) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // delimiter and line-end bytes among a beat's valid bytes
+  function automatic int boundary_count(int index, logic [7:0] delimiter, logic [7:0] line_end);
+    int count;
+    logic [511:0] data;
+    logic [63:0] keep;
+    data = beat_data(index);
+    keep = beat_keep(index);
+    count = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (keep[i] && (data[8 * i +: 8] == delimiter || data[8 * i +: 8] == line_end)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // work that the top's latency pacing charges for a data beat, in 1/LANES cycles
+  function automatic int pacing_charge(int index, logic [7:0] delimiter, logic [7:0] line_end);
+    int count;
+    count = boundary_count(index, delimiter, line_end);
+    if (count < 2 * LANES) begin
+      count = 2 * LANES;
+    end
+    return count + (beat_last(index) ? LANES : 0);
+  endfunction
+
+  // expected record fields
+  function automatic logic [63:0] record_value(int index);
+    return expected_record[index][63:0];
+  endfunction
+
+  function automatic int record_column(int index);
+    return int'(expected_record[index][69:64]);
+  endfunction
+
+  function automatic int record_type(int index);
+    return int'(expected_record[index][72:70]);
+  endfunction
+
+  function automatic logic record_malformed(int index);
+    return expected_record[index][73];
+  endfunction
+
+  function automatic logic record_end_of_record(int index);
+    return expected_record[index][74];
+  endfunction
+
+  function automatic int record_tile(int index);
+    return int'(expected_record[index][78:76]);
+  endfunction
+
+  function automatic int record_kind(int index);
+    return int'(expected_record[index][81:80]);
+  endfunction
+
+  function automatic int record_beat(int index);
+    return int'(expected_record[index][103:88]);
+  endfunction
+
+  // expected slot as it appears in tuser
+  function automatic logic [11:0] record_user(int index);
+    logic [11:0] bits;
+    bits = 12'd0;
+    bits[0] = 1'b1;
+    bits[1] = record_end_of_record(index);
+    bits[2] = record_malformed(index);
+    bits[5:3] = expected_record[index][72:70];
+    bits[11:6] = expected_record[index][69:64];
+    return bits;
+  endfunction
+
+  function automatic string describe_slot(logic [11:0] bits, logic [63:0] value);
+    return $sformatf("column %0d type %0d malformed %0b eor %0b value %0d (0x%016h)",
+                     bits[11:6], bits[5:3], bits[2], bits[1], $signed(value), value);
+  endfunction
+
+  function automatic string describe_record(int index);
+    if (index >= record_count) begin
+      return "nothing (all records of the tile done)";
+    end
+    if (record_kind(index) == KIND_STREAM_END) begin
+      return $sformatf("record %0d: end of stream (beat %0d)", index, record_beat(index));
+    end
+    return $sformatf("record %0d: %s, beat %0d", index,
+                     describe_slot(record_user(index), record_value(index)), record_beat(index));
+  endfunction
+
+  function automatic int find_record(int tile, int from);
+    for (int i = from; i < record_count; i++) begin
+      if (record_tile(i) == tile) begin
+        return i;
+      end
+    end
+    return record_count;
+  endfunction
+
+  function automatic int find_beat(int tile, int from);
+    for (int i = from; i < beat_count; i++) begin
+      if (beat_tile(i) == tile) begin
+        return i;
+      end
+    end
+    return beat_count;
+  endfunction
+
+  // read and validate both case files
+  task automatic load_case(input string name, output string error);
+    string in_path;
+    string out_path;
+    int handle;
+    logic [7:0] delimiters [TILES];
+    logic [7:0] line_ends [TILES];
+    int tile;
+    in_path = {"tests/cases/", name, ".in.hex"};
+    out_path = {"tests/cases/", name, ".out.hex"};
+    error = "";
+
+    // check that both files exist
+    handle = $fopen(in_path, "r");
+    if (handle == 0) begin
+      error = {"missing case file ", in_path};
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(out_path, "r");
+    if (handle == 0) begin
+      error = {"missing case file ", out_path};
+      return;
+    end
+    $fclose(handle);
+
+    $readmemh(in_path, beat_record);
+    $readmemh(out_path, expected_record);
+
+    // find the end of file records
+    beat_count = -1;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      if (beat_record[i][584] === 1'b1) begin
+        beat_count = i;
+        break;
+      end
+    end
+    if (beat_count < 0) begin
+      error = {"no end of file record in ", in_path};
+      return;
+    end
+    record_count = -1;
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      if (expected_record[i][81:80] === 2'd3) begin
+        record_count = i;
+        break;
+      end
+    end
+    if (record_count < 0) begin
+      error = {"no end of file record in ", out_path};
+      return;
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      tile_data_beats[t] = 0;
+      tile_data_bytes[t] = 0;
+      tile_slots[t] = 0;
+      tile_value_slots[t] = 0;
+      tile_streams[t] = 0;
+    end
+
+    // validate the beats
+    for (int t = 0; t < TILES; t++) begin
+      tile_pacing_work[t] = 0;
+      delimiters[t] = 8'h2C;
+      line_ends[t] = 8'h0A;
+    end
+    for (int i = 0; i < beat_count; i++) begin
+      logic [63:0] keep;
+      int count;
+      if ($isunknown(beat_record[i]) || beat_record[i][583:581] != 3'd0 || beat_record[i][591] != 1'b0) begin
+        error = $sformatf("%s line %0d: unknown or nonzero reserved bits", in_path, i);
+        return;
+      end
+      if (beat_user(i) == 1'b0) begin
+        keep = beat_keep(i);
+        count = keep_bytes(keep);
+        if (count < 64 && keep != (64'd1 << count) - 64'd1) begin
+          error = $sformatf("%s line %0d: tkeep %016h is not contiguous from byte 0", in_path, i, keep);
+          return;
+        end
+        if (count < 64 && beat_last(i) == 1'b0) begin
+          error = $sformatf("%s line %0d: partial beat without tlast", in_path, i);
+          return;
+        end
+        tile = beat_tile(i);
+        tile_data_beats[tile]++;
+        tile_data_bytes[tile] += longint'(count);
+        tile_pacing_work[tile] += longint'(pacing_charge(i, delimiters[tile], line_ends[tile]));
+      end else begin
+        for (int w = 0; w < 16; w++) begin
+          if (beat_keep(i)[4 * w +: 4] == 4'hF && beat_data(i)[32 * w + 8 +: 8] == 8'h00) begin
+            delimiters[beat_tile(i)] = beat_data(i)[32 * w +: 8];
+          end
+          if (beat_keep(i)[4 * w +: 4] == 4'hF && beat_data(i)[32 * w + 8 +: 8] == 8'h02) begin
+            line_ends[beat_tile(i)] = beat_data(i)[32 * w +: 8];
+          end
+        end
+      end
+    end
+
+    // validate the expected records
+    for (int i = 0; i < record_count; i++) begin
+      int beat;
+      if ($isunknown(expected_record[i]) || expected_record[i][75] != 1'b0 ||
+          expected_record[i][79] != 1'b0 || expected_record[i][87:82] != 6'd0 ||
+          record_kind(i) > KIND_STREAM_END) begin
+        error = $sformatf("%s line %0d: unknown bits, nonzero reserved bits or bad kind", out_path, i);
+        return;
+      end
+      beat = record_beat(i);
+      if (beat >= beat_count || beat_tile(beat) != record_tile(i) || beat_user(beat) != 1'b0) begin
+        error = $sformatf("%s line %0d: beat index %0d is not a data beat of tile %0d", out_path, i,
+                          beat, record_tile(i));
+        return;
+      end
+      if (record_kind(i) == KIND_STREAM_END) begin
+        tile_streams[record_tile(i)]++;
+      end else begin
+        tile_slots[record_tile(i)]++;
+        if (record_type(i) == 1 || record_type(i) == 2) begin
+          tile_value_slots[record_tile(i)]++;
+        end
+      end
+    end
+  endtask
+
+  // start a new pass over the case
+  function automatic void reset_checker();
+    for (int t = 0; t < TILES; t++) begin
+      tile_position[t] = find_record(t, 0);
+      stream_end_pending[t] = 1'b0;
+    end
+    for (int i = 0; i < beat_count; i++) begin
+      accepted[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void clear_statistics();
+    for (int t = 0; t < TILES; t++) begin
+      tile_worst_latency[t] = -1;
+      tile_checked_slots[t] = 0;
+      tile_checked_streams[t] = 0;
+    end
+    worst_latency = -1;
+    worst_latency_tile = -1;
+    worst_latency_record = -1;
+    worst_stream_end_latency = -1;
+    latency_violations = 0;
+    first_violation_record = -1;
+    first_violation_latency = -1;
+    event_count = 0;
+    for (int t = 0; t < TILES; t++) begin
+      tile_first_accept[t] = -1;
+      tile_last_accept[t] = -1;
+    end
+  endfunction
+
+  function automatic bit tile_done(int tile);
+    return tile_position[tile] >= record_count && !stream_end_pending[tile];
+  endfunction
+
+  function automatic void note_accept(int index, longint cycle);
+    int tile;
+    accept_cycle[index] = cycle;
+    accepted[index] = 1'b1;
+    tile = beat_tile(index);
+    if (beat_user(index) == 1'b0) begin
+      if (tile_first_accept[tile] < 0) begin
+        tile_first_accept[tile] = cycle;
+      end
+      tile_last_accept[tile] = cycle;
+    end
+  endfunction
+
+  // check one egress beat of a tile against its next expected records
+  function automatic string check_beat(int tile, logic [511:0] data, logic [95:0] user, logic last,
+                                       longint cycle, bit enforce, int bound);
+    int filled;
+    bit closed;
+    int position;
+    int latency;
+    logic [11:0] bits;
+    logic [63:0] value;
+    string where;
+    filled = 0;
+    closed = 1'b0;
+    where = $sformatf("tile %0d", tile);
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      bits = user[12 * slot +: 12];
+      value = data[64 * slot +: 64];
+
+      // check an unused slot
+      if (bits[0] !== 1'b1) begin
+        if (bits !== 12'd0 || value !== 64'd0) begin
+          return $sformatf("%s slot %0d: unused slot with nonzero bits (tuser %03h, value %016h)",
+                           where, slot, bits, value);
+        end
+        closed = 1'b1;
+        continue;
+      end
+      if (closed) begin
+        return $sformatf("%s slot %0d: valid slot after an unused slot", where, slot);
+      end
+      if (stream_end_pending[tile]) begin
+        return $sformatf("%s slot %0d: the stream's last slot left in the previous beat without tlast, so this beat must be empty with tlast; got %s",
+                         where, slot, describe_slot(bits, value));
+      end
+
+      // compare with the next record
+      position = tile_position[tile];
+      if (position >= record_count) begin
+        return $sformatf("%s slot %0d: extra slot %s, every expected record of the tile is done",
+                         where, slot, describe_slot(bits, value));
+      end
+      if (record_kind(position) == KIND_STREAM_END) begin
+        return $sformatf("%s slot %0d: extra slot %s where the stream ends (%s), tlast is missing",
+                         where, slot, describe_slot(bits, value), describe_record(position));
+      end
+      if (bits !== record_user(position) || value !== record_value(position)) begin
+        return $sformatf("%s slot %0d: got %s, expected %s", where, slot,
+                         describe_slot(bits, value), describe_record(position));
+      end
+
+      // check the latency of the field
+      if (!accepted[record_beat(position)]) begin
+        return $sformatf("%s slot %0d: %s left before its beat was accepted", where, slot,
+                         describe_record(position));
+      end
+      latency = int'(cycle - accept_cycle[record_beat(position)]);
+      if (latency > tile_worst_latency[tile]) begin
+        tile_worst_latency[tile] = latency;
+      end
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+        worst_latency_tile = tile;
+        worst_latency_record = position;
+      end
+      if (latency > bound) begin
+        if (latency_violations == 0) begin
+          first_violation_record = position;
+          first_violation_latency = latency;
+        end
+        latency_violations++;
+      end
+      if (enforce && latency > bound) begin
+        return $sformatf("%s slot %0d: latency %0d cycles is over the bound of %0d for %s", where, slot,
+                         latency, bound, describe_record(position));
+      end
+
+      tile_position[tile] = find_record(tile, position + 1);
+      tile_checked_slots[tile]++;
+      filled++;
+    end
+
+    // log the beat for the rate windows
+    if (event_count < MAX_EVENTS) begin
+      event_cycle[event_count] = cycle;
+      event_tile[event_count] = byte'(tile);
+      event_slots[event_count] = byte'(filled);
+      event_count++;
+    end
+
+    // check tlast against the end of the stream
+    position = tile_position[tile];
+    if (last === 1'b1) begin
+      if (position >= record_count || record_kind(position) != KIND_STREAM_END) begin
+        return $sformatf("%s: tlast before the end of the stream, next expected %s", where,
+                         describe_record(position));
+      end
+      latency = int'(cycle - accept_cycle[record_beat(position)]);
+      if (latency > worst_stream_end_latency) begin
+        worst_stream_end_latency = latency;
+      end
+      tile_position[tile] = find_record(tile, position + 1);
+      stream_end_pending[tile] = 1'b0;
+      tile_checked_streams[tile]++;
+    end else if (last !== 1'b0) begin
+      return $sformatf("%s: tlast is unknown", where);
+    end else begin
+      if (filled == 0) begin
+        return $sformatf("%s: beat with no valid slot and no tlast", where);
+      end
+      if (position < record_count && record_kind(position) == KIND_STREAM_END) begin
+        stream_end_pending[tile] = 1'b1;
+      end
+    end
+    return "";
+  endfunction
+
+  // first records that a stuck tile still waits for
+  function automatic string describe_missing(int first_tile, int last_tile);
+    string text;
+    text = "";
+    for (int t = first_tile; t <= last_tile; t++) begin
+      if (!tile_done(t)) begin
+        if (stream_end_pending[t]) begin
+          text = {text, $sformatf(" tile %0d waits for an empty tlast beat;", t)};
+        end else begin
+          text = {text, $sformatf(" tile %0d waits for %s;", t, describe_record(tile_position[t]))};
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  // whether the tile's fields allow LANES values per cycle (numeric values only, and no more
+  // than WORD_BYTES / LANES bytes per value because the tile takes one 32-byte word a cycle)
+  function automatic bit fields_allow_full_rate(int tile);
+    return tile_slots[tile] > 0 && tile_value_slots[tile] == tile_slots[tile] &&
+           longint'(tile_slots[tile]) * WORD_BYTES >= longint'(LANES) * tile_data_bytes[tile];
+  endfunction
+
+  // slots of a tile's beats in (first, last] with both edges on its own beats
+  task automatic tile_window(input int tile, input longint from_cycle, input longint to_cycle,
+                             output longint start, output longint stop, output longint slots);
+    start = -1;
+    stop = -1;
+    slots = 0;
+    for (int i = 0; i < event_count; i++) begin
+      if (int'(event_tile[i]) == tile && event_cycle[i] >= from_cycle && event_cycle[i] <= to_cycle) begin
+        if (start < 0) begin
+          start = event_cycle[i];
+        end else begin
+          slots += longint'(event_slots[i]);
+          stop = event_cycle[i];
+        end
+      end
+    end
+  endtask
+
+  function automatic longint first_event(int tile);
+    for (int i = 0; i < event_count; i++) begin
+      if (int'(event_tile[i]) == tile) begin
+        return event_cycle[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // per-tile rate lines; a judged tile must reach LANES values per cycle less one cycle of
+  // window edge, because both edges sit on beat acceptances that fall on whole cycles
+  task automatic report_rates(input int first_tile, input int last_tile, input bit judge,
+                              input int fill_cycles, input int minimum_window, output string error);
+    longint start;
+    longint stop;
+    longint slots;
+    longint first;
+    real rate;
+    real pacing;
+    bit allow;
+    string answer;
+    error = "";
+    for (int t = first_tile; t <= last_tile; t++) begin
+      allow = fields_allow_full_rate(t);
+      first = first_event(t);
+      pacing = tile_pacing_work[t] > 0 ? real'(tile_slots[t] * LANES) / real'(tile_pacing_work[t]) : 0.0;
+      if (first < 0 || tile_last_accept[t] < 0) begin
+        $display("RATE tile %0d: no data", t);
+        if (judge && allow) begin
+          error = $sformatf("tile %0d: no egress beat to measure", t);
+        end
+        continue;
+      end
+      tile_window(t, first + fill_cycles, tile_last_accept[t], start, stop, slots);
+      if (start < 0 || stop <= start) begin
+        $display("RATE tile %0d: no window (first beat at cycle %0d, source dry at cycle %0d)", t, first,
+                 tile_last_accept[t]);
+        if (judge && allow) begin
+          error = $sformatf("tile %0d: no steady window to measure", t);
+        end
+        continue;
+      end
+      rate = real'(slots) / real'(stop - start);
+      answer = allow ? "yes" : "no";
+      $display("RATE tile %0d: %0.3f values per cycle, %0d slots in cycles %0d to %0d; fields allow %0d.0: %s; pacing estimate allows %0.3f",
+               t, rate, slots, start, stop, LANES, answer, pacing);
+      if (judge && allow) begin
+        if (stop - start < minimum_window) begin
+          error = $sformatf("tile %0d: steady window of %0d cycles is under %0d", t, stop - start, minimum_window);
+        end else if (slots < longint'(LANES) * (stop - start - 1)) begin
+          error = $sformatf("tile %0d: %0.3f values per cycle, under %0d.0", t, rate, LANES);
+        end
+      end
+    end
+  endtask
+
+  // total rate over a window that starts after every tile has filled and ends when the first
+  // source runs dry; its length is a whole number of 8-cycle periods, the period in which
+  // full beats repeat at 3 values per cycle
+  task automatic measure_figure(input int first_tile, input int last_tile, input int fill_cycles,
+                                output real rate, output longint window, output longint start,
+                                output string error);
+    longint stop;
+    longint first;
+    longint slots;
+    start = -1;
+    stop = -1;
+    rate = 0.0;
+    window = 0;
+    error = "";
+    for (int t = first_tile; t <= last_tile; t++) begin
+      if (tile_data_beats[t] == 0) begin
+        continue;
+      end
+      first = first_event(t);
+      if (first < 0 || tile_last_accept[t] < 0) begin
+        error = $sformatf("tile %0d gave no egress beat", t);
+        return;
+      end
+      if (first + fill_cycles > start) begin
+        start = first + fill_cycles;
+      end
+      if (stop < 0 || tile_last_accept[t] < stop) begin
+        stop = tile_last_accept[t];
+      end
+    end
+    if (start < 0) begin
+      error = "no tile has data";
+      return;
+    end
+    window = ((stop - start) / 8) * 8;
+    if (window <= 0) begin
+      error = "no steady window";
+      return;
+    end
+    slots = 0;
+    for (int i = 0; i < event_count; i++) begin
+      if (int'(event_tile[i]) >= first_tile && int'(event_tile[i]) <= last_tile &&
+          event_cycle[i] > start && event_cycle[i] <= start + window) begin
+        slots += longint'(event_slots[i]);
+      end
+    end
+    rate = real'(slots) / real'(window);
+  endtask
+
+endpackage

@@ -1,0 +1,673 @@
+// Engine testbench
+
+`timescale 1ns/1ps
+
+module csv_engine_tb;
+
+  import csv_bench_pkg::*;
+
+  // reset timing: the minimum pulse, the cycles until the synchronizer, the reset pipeline and
+  // one clearing cycle have acted, and the synchronizer's cycles after release
+  localparam int RESET_CYCLES = 8;
+  localparam int RESET_ACT_CYCLES = 4;
+  localparam int RESET_RELEASE_CYCLES = 2;
+
+  // checks and windows
+  localparam int LATENCY_BOUND = 18;
+  localparam int NO_PROGRESS_CYCLES = 5000;
+  localparam longint CYCLE_LIMIT = 400000;
+  localparam int DRAIN_CYCLES = 64;
+  localparam int FIGURE_FILL_CYCLES = 64;
+  localparam int FIGURE_MIN_WINDOW = 1000;
+  localparam int RATE_FILL_CYCLES = 32;
+  localparam int RATE_MIN_WINDOW = 32;
+  localparam int PROGRESS_INTERVAL = 2000;
+  localparam int IDLE_SATURATION = 1000;
+
+  logic clk;
+  logic scan_clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [39:0] scan_in;
+  wire [39:0] scan_out;
+
+  logic [511:0] ingress_tdata [CHANNELS];
+  logic [63:0] ingress_tkeep [CHANNELS];
+  logic ingress_tlast [CHANNELS];
+  logic ingress_tdest [CHANNELS];
+  logic ingress_tuser [CHANNELS];
+  logic ingress_tvalid [CHANNELS];
+  wire ingress_tready [CHANNELS];
+  wire [1:0] ingress_space [CHANNELS];
+
+  wire [511:0] egress_tdata [CHANNELS];
+  wire [95:0] egress_tuser [CHANNELS];
+  wire egress_tid [CHANNELS];
+  wire egress_tlast [CHANNELS];
+  wire egress_tvalid [CHANNELS];
+  logic egress_tready [CHANNELS];
+
+  csv_engine dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ingress0_tdata(ingress_tdata[0]),
+    .ingress0_tkeep(ingress_tkeep[0]),
+    .ingress0_tlast(ingress_tlast[0]),
+    .ingress0_tdest(ingress_tdest[0]),
+    .ingress0_tuser(ingress_tuser[0]),
+    .ingress0_tvalid(ingress_tvalid[0]),
+    .ingress0_tready(ingress_tready[0]),
+    .ingress0_space(ingress_space[0]),
+    .ingress1_tdata(ingress_tdata[1]),
+    .ingress1_tkeep(ingress_tkeep[1]),
+    .ingress1_tlast(ingress_tlast[1]),
+    .ingress1_tdest(ingress_tdest[1]),
+    .ingress1_tuser(ingress_tuser[1]),
+    .ingress1_tvalid(ingress_tvalid[1]),
+    .ingress1_tready(ingress_tready[1]),
+    .ingress1_space(ingress_space[1]),
+    .ingress2_tdata(ingress_tdata[2]),
+    .ingress2_tkeep(ingress_tkeep[2]),
+    .ingress2_tlast(ingress_tlast[2]),
+    .ingress2_tdest(ingress_tdest[2]),
+    .ingress2_tuser(ingress_tuser[2]),
+    .ingress2_tvalid(ingress_tvalid[2]),
+    .ingress2_tready(ingress_tready[2]),
+    .ingress2_space(ingress_space[2]),
+    .ingress3_tdata(ingress_tdata[3]),
+    .ingress3_tkeep(ingress_tkeep[3]),
+    .ingress3_tlast(ingress_tlast[3]),
+    .ingress3_tdest(ingress_tdest[3]),
+    .ingress3_tuser(ingress_tuser[3]),
+    .ingress3_tvalid(ingress_tvalid[3]),
+    .ingress3_tready(ingress_tready[3]),
+    .ingress3_space(ingress_space[3]),
+    .egress0_tdata(egress_tdata[0]),
+    .egress0_tuser(egress_tuser[0]),
+    .egress0_tid(egress_tid[0]),
+    .egress0_tlast(egress_tlast[0]),
+    .egress0_tvalid(egress_tvalid[0]),
+    .egress0_tready(egress_tready[0]),
+    .egress1_tdata(egress_tdata[1]),
+    .egress1_tuser(egress_tuser[1]),
+    .egress1_tid(egress_tid[1]),
+    .egress1_tlast(egress_tlast[1]),
+    .egress1_tvalid(egress_tvalid[1]),
+    .egress1_tready(egress_tready[1]),
+    .egress2_tdata(egress_tdata[2]),
+    .egress2_tuser(egress_tuser[2]),
+    .egress2_tid(egress_tid[2]),
+    .egress2_tlast(egress_tlast[2]),
+    .egress2_tvalid(egress_tvalid[2]),
+    .egress2_tready(egress_tready[2]),
+    .egress3_tdata(egress_tdata[3]),
+    .egress3_tuser(egress_tuser[3]),
+    .egress3_tid(egress_tid[3]),
+    .egress3_tlast(egress_tlast[3]),
+    .egress3_tvalid(egress_tvalid[3]),
+    .egress3_tready(egress_tready[3])
+  );
+
+  // run options
+  string test_name;
+  real period_ns;
+  int unsigned seed;
+  bit ready_random;
+  int ready_percent;
+  int extra_gap;
+  int stall_mask;
+  longint stall_start;
+  longint stall_cycles;
+  bit enforce_latency;
+  bit reset_test;
+  bit diagnose;
+  longint space_falls;
+  longint trace_from;
+  longint trace_to;
+
+  // run state
+  longint cycle;
+  longint reset_fall_cycle;
+  longint reset_rise_cycle;
+  bit reset_low;
+  bit sources_on;
+  bit finished;
+  int pass_number;
+  longint pass_start_cycle;
+  longint last_progress;
+  longint first_accept_after_reset;
+  bit stall_reported;
+  int pass_tile_accepted [TILES];
+
+  // sources
+  int head_beat [TILES];
+  int head_extra [TILES];
+  int since_accept [CHANNELS];
+  bit config_open [CHANNELS];
+  int config_tile [CHANNELS];
+  bit candidate_ready [TILES];
+  int candidate_beat [TILES];
+  logic [511:0] candidate_data [TILES];
+  logic [63:0] candidate_keep [TILES];
+  logic candidate_last [TILES];
+  logic candidate_user [TILES];
+  int chosen [CHANNELS];
+  bit offer [TILES];
+  bit presented [CHANNELS];
+  int presented_tile [CHANNELS];
+
+  // egress handshake stability
+  bit egress_held [CHANNELS];
+  logic [511:0] held_data [CHANNELS];
+  logic [95:0] held_user [CHANNELS];
+  logic held_tid [CHANNELS];
+  logic held_last [CHANNELS];
+
+  string fail_reason;
+  bit passed;
+
+  // keep the first failure; the verdict is printed last, by the final block
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      fail_reason = reason;
+      $display("cycle %0d: %s", cycle, reason);
+      $finish;
+    end
+  endtask
+
+  final begin
+    if (passed && fail_reason == "") begin
+      $display("BENCH PASS");
+    end else if (fail_reason != "") begin
+      $display("BENCH FAIL %s", fail_reason);
+    end else begin
+      $display("BENCH FAIL the run ended without a verdict at cycle %0d", cycle);
+    end
+  end
+
+  // core clock
+  initial begin
+    real half;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", half)) begin
+      half = 0.888;
+    end
+    half = half / 2.0;
+    forever begin
+      #(half) clk = ~clk;
+    end
+  end
+
+  // raise tvalid only while the tile's space bit is high, then hold the beat until accepted
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      offer[t] = candidate_ready[t] && ingress_space[t / 2][t % 2] === 1'b1;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (presented[k]) begin
+        chosen[k] = presented_tile[k];
+      end else if (offer[2 * k] && (!offer[2 * k + 1] || candidate_beat[2 * k] < candidate_beat[2 * k + 1])) begin
+        chosen[k] = 2 * k;
+      end else if (offer[2 * k + 1]) begin
+        chosen[k] = 2 * k + 1;
+      end else begin
+        chosen[k] = -1;
+      end
+      ingress_tvalid[k] = sources_on && chosen[k] >= 0;
+      ingress_tdest[k] = chosen[k] == 2 * k + 1;
+      ingress_tdata[k] = candidate_data[chosen[k] == 2 * k + 1 ? 2 * k + 1 : 2 * k];
+      ingress_tkeep[k] = candidate_keep[chosen[k] == 2 * k + 1 ? 2 * k + 1 : 2 * k];
+      ingress_tlast[k] = candidate_last[chosen[k] == 2 * k + 1 ? 2 * k + 1 : 2 * k];
+      ingress_tuser[k] = candidate_user[chosen[k] == 2 * k + 1 ? 2 * k + 1 : 2 * k];
+    end
+  end
+
+  function automatic int draw_extra_gap();
+    if (extra_gap == 0) begin
+      return 0;
+    end
+    return int'(next_random() % (extra_gap + 1));
+  endfunction
+
+  function automatic bit in_stall(int channel, longint at_cycle);
+    bit others_done;
+    if (stall_mask[channel] == 1'b0 || pass_number != 1 || at_cycle < pass_start_cycle + stall_start) begin
+      return 1'b0;
+    end
+    if (stall_cycles > 0) begin
+      return at_cycle < pass_start_cycle + stall_start + stall_cycles;
+    end
+    others_done = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      if (stall_mask[t / 2] == 1'b0 && !tile_done(t)) begin
+        others_done = 1'b0;
+      end
+    end
+    return !others_done;
+  endfunction
+
+  function automatic bit all_done();
+    for (int t = 0; t < TILES; t++) begin
+      if (!tile_done(t) || head_beat[t] < beat_count) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // per-cycle checks, sources and sinks
+  always @(posedge clk) begin
+    if (!finished) begin
+      bit quiet;
+      string error;
+      string stall_text;
+      int tile;
+      int beat;
+
+      // check that every port is quiet in reset
+      quiet = cycle >= reset_fall_cycle + RESET_ACT_CYCLES &&
+              (reset_low || cycle <= reset_rise_cycle + RESET_RELEASE_CYCLES);
+      if (quiet) begin
+        for (int k = 0; k < CHANNELS; k++) begin
+          if (ingress_tready[k] !== 1'b0 || ingress_space[k] !== 2'b00 || egress_tvalid[k] !== 1'b0) begin
+            fail($sformatf("channel %0d in reset: tready %b, space %b, egress tvalid %b (all must be 0)", k,
+                           ingress_tready[k], ingress_space[k], egress_tvalid[k]));
+          end
+        end
+      end else if (cycle >= RESET_ACT_CYCLES) begin
+        for (int k = 0; k < CHANNELS; k++) begin
+          if ($isunknown(ingress_tready[k]) || $isunknown(ingress_space[k]) || $isunknown(egress_tvalid[k]) ||
+              (egress_tvalid[k] === 1'b1 && ($isunknown(egress_tid[k]) || $isunknown(egress_tlast[k])))) begin
+            fail($sformatf("channel %0d: unknown control output after reset", k));
+          end
+        end
+      end
+
+      // print the channels' handshakes while debugging
+      if (cycle >= trace_from && cycle <= trace_to) begin
+        for (int k = 0; k < CHANNELS; k++) begin
+          $display("trace %0d ch %0d: rst_n %b tvalid %b tready %b space %b dest %b user %b last %b beat %0d | egress tvalid %b tready %b tid %b tlast %b",
+                   cycle, k, rst_n, ingress_tvalid[k], ingress_tready[k], ingress_space[k], ingress_tdest[k],
+                   ingress_tuser[k], ingress_tlast[k], chosen[k] >= 0 ? candidate_beat[chosen[k]] : -1,
+                   egress_tvalid[k], egress_tready[k], egress_tid[k], egress_tlast[k]);
+        end
+      end
+
+      // take accepted ingress beats
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (presented[k] && sources_on && ingress_space[k][presented_tile[k] % 2] !== 1'b1) begin
+          space_falls++;
+          if (space_falls == 1) begin
+            $display("cycle %0d: channel %0d: space[%0d] fell while a beat for tile %0d waits on the port", cycle, k,
+                     presented_tile[k] % 2, presented_tile[k]);
+          end
+        end
+        if (!diagnose && presented[k] && sources_on && ingress_space[k][presented_tile[k] % 2] !== 1'b1) begin
+          fail($sformatf("channel %0d: space[%0d] fell while a beat for tile %0d waits on the port", k,
+                         presented_tile[k] % 2, presented_tile[k]));
+        end
+        if (ingress_tvalid[k] && $isunknown(ingress_tready[k])) begin
+          fail($sformatf("channel %0d: tready is unknown", k));
+        end
+        if (ingress_tvalid[k] && ingress_tready[k] === 1'b1) begin
+          tile = chosen[k];
+          beat = candidate_beat[tile];
+          note_accept(beat, cycle);
+          if (first_accept_after_reset < 0) begin
+            first_accept_after_reset = cycle;
+            $display("cycle %0d: first beat accepted, %0d cycles after rst_n rose", cycle, cycle - reset_rise_cycle);
+          end
+          pass_tile_accepted[tile]++;
+          last_progress = cycle;
+          head_beat[tile] = find_beat(tile, beat + 1);
+          head_extra[tile] = draw_extra_gap();
+          since_accept[k] = 0;
+          if (beat_user(beat) == 1'b1) begin
+            config_open[k] = beat_last(beat) == 1'b0;
+            config_tile[k] = tile;
+          end
+          presented[k] <= 1'b0;
+        end else begin
+          if (since_accept[k] < IDLE_SATURATION) begin
+            since_accept[k]++;
+          end
+          presented[k] <= ingress_tvalid[k];
+          presented_tile[k] <= chosen[k];
+        end
+      end
+
+      // check egress beats
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (egress_held[k] && !reset_low && !quiet) begin
+          if (egress_tvalid[k] !== 1'b1 || egress_tdata[k] !== held_data[k] || egress_tuser[k] !== held_user[k] ||
+              egress_tid[k] !== held_tid[k] || egress_tlast[k] !== held_last[k]) begin
+            fail($sformatf("egress %0d dropped or changed a beat while tready was low", k));
+          end
+        end
+        // judge no egress beat before the first reset has acted, since the start state is random
+        if (egress_tvalid[k] === 1'b1 && egress_tready[k] && cycle >= RESET_ACT_CYCLES) begin
+          tile = 2 * k + int'(egress_tid[k]);
+          error = check_beat(tile, egress_tdata[k], egress_tuser[k], egress_tlast[k], cycle, enforce_latency && !diagnose,
+                             LATENCY_BOUND);
+          if (error != "") begin
+            fail(error);
+          end
+          last_progress = cycle;
+        end
+        egress_held[k] = egress_tvalid[k] === 1'b1 && !egress_tready[k] && !reset_low && cycle >= RESET_ACT_CYCLES;
+        held_data[k] = egress_tdata[k];
+        held_user[k] = egress_tuser[k];
+        held_tid[k] = egress_tid[k];
+        held_last[k] = egress_tlast[k];
+      end
+
+      // offer the next beats in the next cycle
+      for (int t = 0; t < TILES; t++) begin
+        beat = head_beat[t];
+        // a held beat keeps its place, because its head does not move until it is accepted
+        candidate_ready[t] <= sources_on && beat < beat_count &&
+                              since_accept[t / 2] >= beat_gap(beat < beat_count ? beat : 0) + head_extra[t] &&
+                              (!config_open[t / 2] || config_tile[t / 2] == t);
+        candidate_beat[t] <= beat;
+        if (beat < beat_count) begin
+          candidate_data[t] <= beat_data(beat);
+          candidate_keep[t] <= beat_keep(beat);
+          candidate_last[t] <= beat_last(beat);
+          candidate_user[t] <= beat_user(beat);
+        end
+      end
+
+      // set tready of the sinks for the next cycle
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (in_stall(k, cycle + 1)) begin
+          egress_tready[k] <= 1'b0;
+        end else if (ready_random) begin
+          egress_tready[k] <= int'(next_random() % 100) < ready_percent;
+        end else begin
+          egress_tready[k] <= 1'b1;
+        end
+      end
+      if (stall_mask != 0 && !stall_reported && pass_number == 1 && cycle > pass_start_cycle + stall_start &&
+          !in_stall(0, cycle) && !in_stall(1, cycle) && !in_stall(2, cycle) && !in_stall(3, cycle)) begin
+        stall_reported = 1'b1;
+        stall_text = "";
+        for (int t = 0; t < TILES; t++) begin
+          if (tile_done(t)) begin
+            stall_text = {stall_text, $sformatf(" %0d", t)};
+          end
+        end
+        $display("cycle %0d: egress stall released (mask %b); tiles done:%s", cycle, stall_mask[3:0], stall_text);
+      end
+
+      // watch for a hang
+      if (sources_on && cycle - last_progress > NO_PROGRESS_CYCLES) begin
+        fail($sformatf("no transfer for %0d cycles;%s", NO_PROGRESS_CYCLES, describe_missing(0, TILES - 1)));
+      end
+      if (cycle > CYCLE_LIMIT) begin
+        fail($sformatf("cycle limit of %0d reached;%s", CYCLE_LIMIT, describe_missing(0, TILES - 1)));
+      end
+      if (cycle % PROGRESS_INTERVAL == 0 && cycle > 0) begin
+        longint slots;
+        slots = 0;
+        for (int t = 0; t < TILES; t++) begin
+          slots += tile_checked_slots[t];
+        end
+        $display("cycle %0d: pass %0d, %0d slots checked, worst latency %0d", cycle, pass_number, slots, worst_latency);
+      end
+
+      cycle = cycle + 1;
+    end
+  end
+
+  task automatic release_reset();
+    rst_n = 1'b1;
+    reset_low = 1'b0;
+    reset_rise_cycle = cycle;
+    first_accept_after_reset = -1;
+  endtask
+
+  task automatic assert_reset();
+    rst_n = 1'b0;
+    reset_low = 1'b1;
+    sources_on = 1'b0;
+    reset_fall_cycle = cycle;
+    $display("cycle %0d: rst_n low for %0d cycles", cycle, RESET_CYCLES);
+  endtask
+
+  // pulse rst_n between clock edges, because it is asynchronous to clk
+  task automatic pulse_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_reset();
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period_ns * 0.3);
+    release_reset();
+  endtask
+
+  task automatic start_pass();
+    pass_number++;
+    reset_checker();
+    for (int t = 0; t < TILES; t++) begin
+      head_beat[t] = find_beat(t, 0);
+      head_extra[t] = draw_extra_gap();
+      pass_tile_accepted[t] = 0;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      since_accept[k] = IDLE_SATURATION;
+      config_open[k] = 1'b0;
+      config_tile[k] = 0;
+    end
+    pass_start_cycle = cycle;
+    last_progress = cycle;
+    sources_on = 1'b1;
+    $display("cycle %0d: pass %0d starts", cycle, pass_number);
+  endtask
+
+  task automatic wait_pass();
+    while (!all_done()) begin
+      @(posedge clk);
+    end
+    $display("cycle %0d: pass %0d complete", cycle, pass_number);
+  endtask
+
+  // main sequence
+  initial begin
+    string error;
+    string stall_text;
+    string ready_mode;
+    string assertion;
+    real rate;
+    longint window;
+    longint start;
+    longint slots;
+
+    // hold the test inputs and reset
+    scan_clk = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 40'd0;
+    cycle = 0;
+    finished = 1'b0;
+    passed = 1'b0;
+    fail_reason = "";
+    sources_on = 1'b0;
+    reset_low = 1'b1;
+    reset_fall_cycle = 0;
+    reset_rise_cycle = -1;
+    first_accept_after_reset = -1;
+    pass_number = 0;
+    pass_start_cycle = 0;
+    last_progress = 0;
+    stall_reported = 1'b0;
+    for (int t = 0; t < TILES; t++) begin
+      head_beat[t] = 0;
+      head_extra[t] = 0;
+      candidate_ready[t] = 1'b0;
+      candidate_beat[t] = 0;
+      candidate_data[t] = 512'd0;
+      candidate_keep[t] = 64'd0;
+      candidate_last[t] = 1'b0;
+      candidate_user[t] = 1'b0;
+      pass_tile_accepted[t] = 0;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      egress_tready[k] = 1'b1;
+      egress_held[k] = 1'b0;
+      presented[k] = 1'b0;
+      presented_tile[k] = 0;
+      since_accept[k] = 0;
+      config_open[k] = 1'b0;
+      config_tile[k] = 0;
+    end
+
+    // read the options
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.888;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_random(seed);
+    ready_random = 1'b0;
+    if ($value$plusargs("ready=%s", stall_text)) begin
+      if (stall_text == "random") begin
+        ready_random = 1'b1;
+      end else if (stall_text != "high") begin
+        fail({"unknown +ready=", stall_text});
+      end
+    end
+    if (!$value$plusargs("ready_pct=%d", ready_percent)) begin
+      ready_percent = 50;
+    end
+    if (!$value$plusargs("gaps=%d", extra_gap)) begin
+      extra_gap = 0;
+    end
+    stall_mask = 0;
+    if ($value$plusargs("stall=%s", stall_text)) begin
+      if (stall_text == "all") begin
+        stall_mask = 4'hF;
+      end else if (stall_text.len() == 1 && stall_text[0] >= 8'h30 && stall_text[0] <= 8'h33) begin
+        stall_mask = 1 << (stall_text[0] - 8'h30);
+      end else begin
+        fail({"unknown +stall=", stall_text});
+      end
+    end
+    if (!$value$plusargs("stall_start=%d", stall_start)) begin
+      stall_start = 0;
+    end
+    if (!$value$plusargs("stall_cycles=%d", stall_cycles)) begin
+      stall_cycles = 0;
+    end
+    if (stall_mask == 4'hF && stall_cycles == 0) begin
+      fail("+stall=all needs +stall_cycles=N");
+    end
+    if (!$value$plusargs("trace_from=%d", trace_from)) begin
+      trace_from = -1;
+    end
+    if (!$value$plusargs("trace_to=%d", trace_to)) begin
+      trace_to = -1;
+    end
+    ready_mode = ready_random ? "random" : "high";
+    enforce_latency = !ready_random && stall_mask == 0;
+    reset_test = test_name == "reset";
+
+    // report the latency and space checks at the end instead of stopping at the first miss
+    diagnose = $test$plusargs("diagnose");
+    space_falls = 0;
+
+    load_case(test_name, error);
+    if (error != "") begin
+      fail(error);
+    end
+    clear_statistics();
+    $display("case %s: %0d beats, %0d records; period %0.3f ns, seed %0d, egress ready %s, extra gaps 0 to %0d, stall mask %b",
+             test_name, beat_count, record_count, period_ns, seed, ready_mode, extra_gap,
+             stall_mask[3:0]);
+    if (enforce_latency) begin
+      $display("latency bound %0d cycles asserted for every slot", LATENCY_BOUND);
+    end else begin
+      $display("latency not asserted: egress backpressure in this run");
+    end
+
+    // start from reset
+    $display("cycle %0d: rst_n low for %0d cycles", cycle, RESET_CYCLES);
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period_ns * 0.3);
+    release_reset();
+    start_pass();
+    wait_pass();
+
+    // reset alone with no traffic, then a pass cut by a reset, then a complete pass
+    if (reset_test) begin
+      repeat (16) @(posedge clk);
+      pulse_reset();
+      start_pass();
+      while (pass_tile_accepted[0] < tile_data_beats[0] / 2) begin
+        @(posedge clk);
+      end
+      $display("cycle %0d: %0d of tile 0's %0d data beats accepted", cycle, pass_tile_accepted[0], tile_data_beats[0]);
+      pulse_reset();
+      start_pass();
+      wait_pass();
+    end
+
+    // look for extra beats
+    sources_on = 1'b0;
+    repeat (DRAIN_CYCLES) @(posedge clk);
+
+    // report latency
+    assertion = enforce_latency ? "asserted" : "not asserted";
+    for (int t = 0; t < TILES; t++) begin
+      $display("tile %0d: %0d slots and %0d streams checked, worst latency %0d cycles", t, tile_checked_slots[t],
+               tile_checked_streams[t], tile_worst_latency[t]);
+    end
+    $display("LATENCY worst %0d cycles (tile %0d, %s), bound %0d, %s; worst end of stream %0d", worst_latency,
+             worst_latency_tile, worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none",
+             LATENCY_BOUND, assertion, worst_stream_end_latency);
+
+    // report rates
+    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
+      report_rates(0, TILES - 1, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
+      if (error != "") begin
+        fail(error);
+      end
+    end
+    if (test_name == "workload") begin
+      measure_figure(0, TILES - 1, FIGURE_FILL_CYCLES, rate, window, start, error);
+      if (error != "") begin
+        fail(error);
+      end
+      $display("steady window: cycles %0d to %0d (%0d cycles)", start, start + window, window);
+      if (window < FIGURE_MIN_WINDOW) begin
+        fail($sformatf("steady window of %0d cycles is under %0d", window, FIGURE_MIN_WINDOW));
+      end
+      $display("FIGURE fields_per_cycle %0.3f", rate);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (enforce_latency && latency_violations > 0) begin
+      fail($sformatf("%0d slots over the latency bound of %0d, the first %s at %0d cycles", latency_violations,
+                     LATENCY_BOUND, describe_record(first_violation_record), first_violation_latency));
+    end
+    if (space_falls > 0) begin
+      fail($sformatf("space was low in %0d cycles while a beat waited on the port", space_falls));
+    end
+
+    if (!finished) begin
+      finished = 1'b1;
+      passed = 1'b1;
+      $finish;
+    end
+  end
+
+endmodule

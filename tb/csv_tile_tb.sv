@@ -1,0 +1,603 @@
+// Tile testbench
+
+`timescale 1ns/1ps
+
+module csv_tile_tb;
+
+  import csv_bench_pkg::*;
+
+  // reset timing: rst_n is registered at the tile's pin, and one more edge clears every stage
+  localparam int RESET_CYCLES = 8;
+  localparam int RESET_ACT_CYCLES = 2;
+
+  // link depths
+  localparam int IN_DEPTH = csv_pkg::IN_DEPTH;
+  localparam int RX_DEPTH = csv_pkg::RX_DEPTH;
+
+  // the engine's bound less the top's ingress, link, receiver and egress registers
+  localparam int ENGINE_LATENCY_BOUND = 18;
+  localparam int TOP_CYCLES = 4;
+  localparam int LATENCY_BOUND = ENGINE_LATENCY_BOUND - TOP_CYCLES;
+
+  // configuration waits: cfg_idle answers for a data beat from the fourth cycle after its
+  // in_valid (pin register, input FIFO, cfg_idle flop and one cycle of margin), and data
+  // follows the last write after one idle cycle
+  localparam int CONFIG_ROUND_TRIP = 4;
+  localparam int CONFIG_DATA_WAIT = 1;
+
+  // receiver at the top: out_valid in cycle o frees its entry and pulses out_credit in o + 2
+  localparam int CREDIT_DELAY = 2;
+
+  // latency pacing of the top, in 1/LANES cycles: two cycles of work
+  localparam int PACING_THRESHOLD = 2 * LANES;
+
+  // checks and windows
+  localparam int NO_PROGRESS_CYCLES = 5000;
+  localparam longint CYCLE_LIMIT = 400000;
+  localparam int DRAIN_CYCLES = 64;
+  localparam int FIGURE_FILL_CYCLES = 64;
+  localparam int FIGURE_MIN_WINDOW = 1000;
+  localparam int RATE_FILL_CYCLES = 32;
+  localparam int RATE_MIN_WINDOW = 32;
+  localparam int PROGRESS_INTERVAL = 2000;
+  localparam int CREDIT_QUEUE = 16;
+
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic [511:0] in_data;
+  logic [6:0] in_count;
+  logic in_last;
+  wire in_credit;
+  logic cfg_valid;
+  logic [7:0] cfg_addr;
+  logic [7:0] cfg_data;
+  wire cfg_idle;
+  wire out_valid;
+  wire [511:0] out_data;
+  wire [95:0] out_user;
+  wire out_last;
+  logic out_credit;
+  logic scan_en;
+  logic [3:0] scan_in;
+  wire [3:0] scan_out;
+
+  csv_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_count(in_count),
+    .in_last(in_last),
+    .in_credit(in_credit),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .cfg_idle(cfg_idle),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .out_user(out_user),
+    .out_last(out_last),
+    .out_credit(out_credit),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name;
+  real period_ns;
+  int unsigned seed;
+  int credit_extra;
+  int extra_gap;
+  bit stall_on;
+  longint stall_start;
+  longint stall_cycles;
+  bit enforce_latency;
+  bit reset_test;
+  bit diagnose;
+  longint space_falls;
+  longint trace_from;
+  longint trace_to;
+
+  // run state
+  longint cycle;
+  longint reset_fall_cycle;
+  longint reset_rise_cycle;
+  bit reset_low;
+  bit sources_on;
+  bit finished;
+  bit passed;
+  string fail_reason;
+  int pass_number;
+  longint pass_start_cycle;
+  longint last_progress;
+  longint first_credit_after_reset;
+  longint first_send_after_reset;
+  int pass_accepted;
+
+  // source
+  int head_beat;
+  int head_extra;
+  int write_index;
+  bit write_pending;
+  longint earliest;
+  longint last_data_cycle;
+  int credits;
+  int pacing_work;
+  logic [7:0] delimiter;
+  logic [7:0] line_end;
+
+  // receiver
+  int outstanding;
+  longint credit_due [CREDIT_QUEUE];
+  int credit_head;
+  int credit_tail;
+  longint last_credit_due;
+
+  // keep the first failure; the verdict is printed last, by the final block
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      fail_reason = reason;
+      $display("cycle %0d: %s", cycle, reason);
+      $finish;
+    end
+  endtask
+
+  final begin
+    if (passed && fail_reason == "") begin
+      $display("BENCH PASS");
+    end else if (fail_reason != "") begin
+      $display("BENCH FAIL %s", fail_reason);
+    end else begin
+      $display("BENCH FAIL the run ended without a verdict at cycle %0d", cycle);
+    end
+  end
+
+  // core clock
+  initial begin
+    real half;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", half)) begin
+      half = 0.888;
+    end
+    half = half / 2.0;
+    forever begin
+      #(half) clk = ~clk;
+    end
+  end
+
+  // write only while cfg_idle is 1
+  always_comb begin
+    cfg_valid = sources_on && write_pending && cfg_idle === 1'b1 && cycle >= earliest;
+  end
+
+  function automatic int draw_extra(int limit);
+    if (limit == 0) begin
+      return 0;
+    end
+    return int'(next_random() % (limit + 1));
+  endfunction
+
+  // next present write of the head configuration beat, from write_index on
+  function automatic int next_write(int beat, int from);
+    for (int w = from; w < 16; w++) begin
+      if (beat_keep(beat)[4 * w +: 4] == 4'hF) begin
+        return w;
+      end
+    end
+    return 16;
+  endfunction
+
+  // move the head to the next beat of tile 0 and set up its first write
+  task automatic advance_head(input int from);
+    head_beat = find_beat(0, from);
+    head_extra = draw_extra(extra_gap);
+    write_pending = 1'b0;
+    while (head_beat < beat_count && beat_user(head_beat) == 1'b1) begin
+      write_index = next_write(head_beat, 0);
+      if (write_index < 16) begin
+        write_pending = 1'b1;
+        break;
+      end
+      head_beat = find_beat(0, head_beat + 1);
+    end
+  endtask
+
+  task automatic load_write();
+    cfg_addr <= beat_data(head_beat)[32 * write_index + 8 +: 8];
+    cfg_data <= beat_data(head_beat)[32 * write_index +: 8];
+  endtask
+
+  function automatic bit all_done();
+    return tile_done(0) && head_beat >= beat_count;
+  endfunction
+
+  function automatic bit in_stall(longint at_cycle);
+    return stall_on && pass_number == 1 && at_cycle >= pass_start_cycle + stall_start &&
+           at_cycle < pass_start_cycle + stall_start + stall_cycles;
+  endfunction
+
+  // per-cycle checks, source and receiver
+  always @(posedge clk) begin
+    if (!finished) begin
+      bit quiet;
+      string error;
+      longint due;
+
+      // check that the tile is quiet in reset
+      quiet = cycle >= reset_fall_cycle + RESET_ACT_CYCLES && (reset_low || cycle == reset_rise_cycle);
+      if (quiet) begin
+        if (in_credit !== 1'b0 || out_valid !== 1'b0) begin
+          fail($sformatf("in reset: in_credit %b, out_valid %b (both must be 0)", in_credit, out_valid));
+        end
+      end else if (cycle >= RESET_ACT_CYCLES) begin
+        if ($isunknown(in_credit) || $isunknown(out_valid) || $isunknown(cfg_idle) ||
+            (out_valid === 1'b1 && $isunknown(out_last))) begin
+          fail("unknown control output after reset");
+        end
+      end
+
+      // print the link handshakes while debugging
+      if (cycle >= trace_from && cycle <= trace_to) begin
+        $display("trace %0d: rst_n %b in_valid %b count %0d last %b in_credit %b credits %0d | cfg_valid %b idle %b | out_valid %b slots %0d last %b out_credit %b",
+                 cycle, rst_n, in_valid, in_count, in_last, in_credit, credits, cfg_valid, cfg_idle, out_valid,
+                 (int'(out_user[0]) + int'(out_user[12]) + int'(out_user[24]) + int'(out_user[36]) + int'(out_user[48]) + int'(out_user[60]) +
+                  int'(out_user[72]) + int'(out_user[84])), out_last, out_credit);
+      end
+
+      // count input credits
+      if (!reset_low && in_credit === 1'b1) begin
+        credits++;
+        if (first_credit_after_reset < 0) begin
+          first_credit_after_reset = cycle;
+        end
+        if (credits > IN_DEPTH) begin
+          fail($sformatf("tile returned more than %0d input credits", IN_DEPTH));
+        end
+      end
+
+      // retire a written configuration word
+      if (cfg_valid) begin
+        last_progress = cycle;
+        if (cfg_addr == 8'h00) begin
+          delimiter = cfg_data;
+        end
+        if (cfg_addr == 8'h02) begin
+          line_end = cfg_data;
+        end
+        write_index = next_write(head_beat, write_index + 1);
+        if (write_index >= 16) begin
+          if (beat_last(head_beat) == 1'b1) begin
+            earliest = cycle + 1 + CONFIG_DATA_WAIT;
+          end
+          note_accept(head_beat, cycle);
+          advance_head(head_beat + 1);
+          if (write_pending) begin
+            if (beat_gap(head_beat) + head_extra + cycle + 1 > earliest) begin
+              earliest = cycle + 1 + beat_gap(head_beat) + head_extra;
+            end
+          end else if (head_beat < beat_count) begin
+            if (cycle + 1 + beat_gap(head_beat) + head_extra > earliest) begin
+              earliest = cycle + 1 + beat_gap(head_beat) + head_extra;
+            end
+          end
+        end
+        if (write_pending) begin
+          load_write();
+        end
+      end
+
+      // check out_ beats and schedule their credits
+      // judge no out_ beat before the first reset has acted, since the start state is random
+      if (out_valid === 1'b1 && cycle >= RESET_ACT_CYCLES) begin
+        if (outstanding >= RX_DEPTH) begin
+          fail($sformatf("out_valid with no receiver entry free (%0d beats outstanding)", outstanding));
+        end
+        error = check_beat(0, out_data, out_user, out_last, cycle, enforce_latency && !diagnose,
+                           LATENCY_BOUND);
+        if (error != "") begin
+          fail(error);
+        end
+        last_progress = cycle;
+        outstanding++;
+        due = cycle + CREDIT_DELAY + draw_extra(credit_extra);
+        if (due <= last_credit_due) begin
+          due = last_credit_due + 1;
+        end
+        last_credit_due = due;
+        credit_due[credit_tail] = due;
+        credit_tail = (credit_tail + 1) % CREDIT_QUEUE;
+      end
+
+      // return out_credit pulses in order, one per cycle
+      if (out_credit) begin
+        outstanding--;
+      end
+      if (!reset_low && credit_head != credit_tail && credit_due[credit_head] <= cycle + 1 && !in_stall(cycle + 1)) begin
+        out_credit <= 1'b1;
+        credit_head = (credit_head + 1) % CREDIT_QUEUE;
+      end else begin
+        out_credit <= 1'b0;
+      end
+
+      // send the next data beat in the next cycle
+      if (pacing_work > LANES) begin
+        pacing_work -= LANES;
+      end else begin
+        pacing_work = 0;
+      end
+      in_valid <= 1'b0;
+      if (sources_on && head_beat < beat_count && beat_user(head_beat) == 1'b0 && credits > 0 &&
+          pacing_work <= PACING_THRESHOLD && cycle + 1 >= earliest) begin
+        in_valid <= 1'b1;
+        in_data <= beat_data(head_beat);
+        in_count <= 7'(keep_bytes(beat_keep(head_beat)));
+        in_last <= beat_last(head_beat);
+        credits--;
+        pacing_work += pacing_charge(head_beat, delimiter, line_end);
+        note_accept(head_beat, cycle + 1);
+        if (first_send_after_reset < 0) begin
+          first_send_after_reset = cycle + 1;
+          $display("cycle %0d: first in_valid, %0d cycles after rst_n rose, first in_credit in cycle %0d", cycle + 1,
+                   cycle + 1 - reset_rise_cycle, first_credit_after_reset);
+        end
+        pass_accepted++;
+        last_data_cycle = cycle + 1;
+        last_progress = cycle;
+        advance_head(head_beat + 1);
+        if (write_pending) begin
+          earliest = cycle + 1 + (beat_gap(head_beat) + head_extra + 1 > CONFIG_ROUND_TRIP ?
+                                  beat_gap(head_beat) + head_extra + 1 : CONFIG_ROUND_TRIP);
+          load_write();
+        end else if (head_beat < beat_count) begin
+          earliest = cycle + 2 + beat_gap(head_beat) + head_extra;
+        end
+      end
+
+      // watch for a hang
+      if (sources_on && cycle - last_progress > NO_PROGRESS_CYCLES) begin
+        fail($sformatf("no transfer for %0d cycles (next beat %0d, %0d input credits, %0d beats at the receiver);%s",
+                       NO_PROGRESS_CYCLES, head_beat, credits, outstanding, describe_missing(0, 0)));
+      end
+      if (cycle > CYCLE_LIMIT) begin
+        fail($sformatf("cycle limit of %0d reached;%s", CYCLE_LIMIT, describe_missing(0, 0)));
+      end
+      if (cycle % PROGRESS_INTERVAL == 0 && cycle > 0 && !finished) begin
+        $display("cycle %0d: pass %0d, %0d slots checked, worst latency %0d", cycle, pass_number,
+                 tile_checked_slots[0], worst_latency);
+      end
+
+      cycle = cycle + 1;
+    end
+  end
+
+  task automatic clear_links();
+    credits = 0;
+    pacing_work = 0;
+    outstanding = 0;
+    credit_head = 0;
+    credit_tail = 0;
+    last_credit_due = -1;
+    delimiter = 8'h2C;
+    line_end = 8'h0A;
+    write_pending = 1'b0;
+    first_credit_after_reset = -1;
+    first_send_after_reset = -1;
+  endtask
+
+  task automatic release_reset();
+    rst_n = 1'b1;
+    reset_low = 1'b0;
+    reset_rise_cycle = cycle;
+  endtask
+
+  // hold rst_n low for the minimum length, changing it just after a clock edge
+  task automatic pulse_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_low = 1'b1;
+    sources_on = 1'b0;
+    reset_fall_cycle = cycle;
+    in_valid <= 1'b0;
+    out_credit <= 1'b0;
+    clear_links();
+    $display("cycle %0d: rst_n low for %0d cycles", cycle, RESET_CYCLES);
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period_ns * 0.3);
+    release_reset();
+  endtask
+
+  task automatic start_pass();
+    pass_number++;
+    reset_checker();
+    advance_head(0);
+    if (write_pending) begin
+      load_write();
+    end
+    earliest = cycle;
+    pass_accepted = 0;
+    pass_start_cycle = cycle;
+    last_progress = cycle;
+    sources_on = 1'b1;
+    $display("cycle %0d: pass %0d starts", cycle, pass_number);
+  endtask
+
+  task automatic wait_pass();
+    while (!all_done()) begin
+      @(posedge clk);
+    end
+    $display("cycle %0d: pass %0d complete", cycle, pass_number);
+  endtask
+
+  // main sequence
+  initial begin
+    string error;
+    string text;
+    string assertion;
+    real rate;
+    longint window;
+    longint start;
+
+    // hold the test inputs and reset
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+    in_valid = 1'b0;
+    in_data = 512'd0;
+    in_count = 7'd0;
+    in_last = 1'b0;
+    cfg_addr = 8'd0;
+    cfg_data = 8'd0;
+    out_credit = 1'b0;
+    cycle = 0;
+    finished = 1'b0;
+    passed = 1'b0;
+    fail_reason = "";
+    sources_on = 1'b0;
+    reset_low = 1'b1;
+    reset_fall_cycle = 0;
+    reset_rise_cycle = -1;
+    pass_number = 0;
+    pass_start_cycle = 0;
+    last_progress = 0;
+    pass_accepted = 0;
+    head_beat = 0;
+    head_extra = 0;
+    write_index = 0;
+    earliest = 0;
+    last_data_cycle = -1;
+    clear_links();
+
+    // read the options
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.888;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_random(seed);
+    if (!$value$plusargs("credit_delay=%d", credit_extra)) begin
+      credit_extra = 0;
+    end
+    if (!$value$plusargs("gaps=%d", extra_gap)) begin
+      extra_gap = 0;
+    end
+    stall_on = 1'b0;
+    if ($value$plusargs("stall=%s", text)) begin
+      if (text == "0" || text == "all") begin
+        stall_on = 1'b1;
+      end else begin
+        fail({"unknown +stall=", text, " (the tile bench stalls only its own out_ link, 0 or all)"});
+      end
+    end
+    if (!$value$plusargs("stall_start=%d", stall_start)) begin
+      stall_start = 0;
+    end
+    if (!$value$plusargs("stall_cycles=%d", stall_cycles)) begin
+      stall_cycles = 500;
+    end
+    if (!$value$plusargs("trace_from=%d", trace_from)) begin
+      trace_from = -1;
+    end
+    if (!$value$plusargs("trace_to=%d", trace_to)) begin
+      trace_to = -1;
+    end
+    enforce_latency = credit_extra == 0 && !stall_on;
+    reset_test = test_name == "reset";
+
+    // report the latency and space checks at the end instead of stopping at the first miss
+    diagnose = $test$plusargs("diagnose");
+    space_falls = 0;
+
+    load_case(test_name, error);
+    if (error != "") begin
+      fail(error);
+    end
+    clear_statistics();
+    $display("case %s, tile 0: %0d data beats, %0d slots, %0d streams; period %0.3f ns, seed %0d, credit delay %0d to %0d, extra gaps 0 to %0d, stall %0d",
+             test_name, tile_data_beats[0], tile_slots[0], tile_streams[0], period_ns, seed, CREDIT_DELAY,
+             CREDIT_DELAY + credit_extra, extra_gap, stall_on);
+    if (tile_slots[0] == 0 && tile_streams[0] == 0) begin
+      fail("the case has nothing for tile 0");
+    end
+    if (enforce_latency) begin
+      $display("latency bound %0d cycles (engine bound %0d less %0d top registers: ingress, tile link, receiver, egress) asserted for every slot",
+               LATENCY_BOUND, ENGINE_LATENCY_BOUND, TOP_CYCLES);
+    end else begin
+      $display("latency not asserted: out_ backpressure in this run");
+    end
+
+    // start from reset
+    $display("cycle %0d: rst_n low for %0d cycles", cycle, RESET_CYCLES);
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period_ns * 0.3);
+    release_reset();
+    start_pass();
+    wait_pass();
+
+    // reset alone with no traffic, then a pass cut by a reset, then a complete pass
+    if (reset_test) begin
+      repeat (16) @(posedge clk);
+      pulse_reset();
+      start_pass();
+      while (pass_accepted < tile_data_beats[0] / 2) begin
+        @(posedge clk);
+      end
+      $display("cycle %0d: %0d of tile 0's %0d data beats sent", cycle, pass_accepted, tile_data_beats[0]);
+      pulse_reset();
+      start_pass();
+      wait_pass();
+    end
+
+    // look for extra beats
+    sources_on = 1'b0;
+    repeat (DRAIN_CYCLES) @(posedge clk);
+
+    // report latency
+    assertion = enforce_latency ? "asserted" : "not asserted";
+    $display("tile 0: %0d slots and %0d streams checked", tile_checked_slots[0], tile_checked_streams[0]);
+    $display("LATENCY worst %0d cycles (%s), bound %0d, %s; worst end of stream %0d", worst_latency,
+             worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none", LATENCY_BOUND,
+             assertion, worst_stream_end_latency);
+
+    // report rates
+    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
+      report_rates(0, 0, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
+      if (error != "") begin
+        fail(error);
+      end
+    end
+    if (test_name == "workload") begin
+      measure_figure(0, 0, FIGURE_FILL_CYCLES, rate, window, start, error);
+      if (error != "") begin
+        fail(error);
+      end
+      $display("steady window: cycles %0d to %0d (%0d cycles)", start, start + window, window);
+      if (window < FIGURE_MIN_WINDOW) begin
+        fail($sformatf("steady window of %0d cycles is under %0d", window, FIGURE_MIN_WINDOW));
+      end
+      $display("FIGURE fields_per_cycle %0.3f", rate);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (enforce_latency && latency_violations > 0) begin
+      fail($sformatf("%0d slots over the latency bound of %0d, the first %s at %0d cycles", latency_violations,
+                     LATENCY_BOUND, describe_record(first_violation_record), first_violation_latency));
+    end
+    if (space_falls > 0) begin
+      fail($sformatf("space was low in %0d cycles while a beat waited on the port", space_falls));
+    end
+
+    if (!finished) begin
+      finished = 1'b1;
+      passed = 1'b1;
+      $finish;
+    end
+  end
+
+endmodule
