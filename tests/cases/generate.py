@@ -61,10 +61,6 @@ def write(address, data, upper=0, keep=0xF):
     return (address, data, upper, keep)
 
 
-def hole():
-    return (0, 0, 0, 0)
-
-
 def schema(column, column_type, scale=0):
     return write(model.ADDR_SCHEMA + column, (scale << 4) | column_type)
 
@@ -585,11 +581,12 @@ def case_config():
     entries = [(types[c % 8], c % 16) for c in range(64)]
     writes = [write(model.ADDR_SCHEMA + c, (scale << 4) | kind, upper=c * 0x0101)
               for c, (kind, scale) in enumerate(entries)]
-    writes[5:5] = [write(0x40 + 5, 0x00), hole(), write(0x40, 0x00, keep=0x7)]
+    # tkeep stays contiguous, so a cut write can only end the last beat
+    writes[5:5] = [write(0x40 + 5, 0x00), write(0xFE, 0x00), write(0x3E, 0x00)]
     writes += [write(0x03, ord(";")), write(0x3F, 0x00), write(0x80, 0x00), write(0xC1, 0x00),
-               write(0xFF, 0x00), hole()]
+               write(0xFF, 0x00)]
     writes += characters(";", "'", "\n")
-    writes += [write(0x7F, 0x02, keep=0xE)]
+    writes += [write(0x7F, 0x02, keep=0x7)]
     feed.config(writes, sizes=[16, 16, 16, 16, len(writes) - 64])
     fields = []
     for c in range(66):
