@@ -1,0 +1,298 @@
+// Field locator
+
+module csv_field_locator (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              entry_valid,
+  input  logic [32:0]       entry_boundary,
+  input  logic [32:0]       entry_line_end,
+  input  logic [31:0]       entry_quote,
+  input  logic              entry_previous_quote,
+  input  logic [csv_pkg::RANK_BITS-1:0] entry_rank,
+  input  logic [5:0]        entry_total,
+  input  logic              entry_last,
+  input  logic [4:0]        entry_stamp,
+  input  logic              word_take,
+  output logic              word_room,
+  input  logic [3:0]        field_room,
+  output logic [2:0]        field_count,
+  output logic              field_end_only,
+  output logic [3:0]        field_head_index,
+  output logic [6:0]        field_start,
+  output logic [3:0][5:0]   field_end,
+  output logic [3:0]        field_first_quote,
+  output logic [3:0]        field_last_quote,
+  output logic [3:0]        field_eor,
+  output logic [3:0]        field_last,
+  output logic [3:0][6:0]   field_column,
+  output logic [3:0][4:0]   field_stamp,
+  output logic [3:0]        low_word,
+  output logic              busy
+);
+
+  localparam int QUEUE = 3;
+
+  typedef struct packed {
+    logic [32:0]      boundary;
+    logic [32:0]      line_end;
+    logic [31:0]      quote;
+    logic             previous_quote;
+    logic [csv_pkg::RANK_BITS-1:0] rank;
+    logic [5:0]       total;
+    logic             last;
+    logic [4:0]       stamp;
+  } word_entry_t;
+
+  word_entry_t       slot [QUEUE];
+  word_entry_t       incoming;
+  word_entry_t       head;
+  logic [1:0]        queued;
+  logic [1:0]        queued_next;
+
+  logic [5:0]        offset;
+  logic signed [6:0] open_start;
+  logic [6:0]        column;
+  logic              first_quote;
+  logic [3:0]        head_index;
+
+  logic              head_valid;
+  logic              next_usable;
+  logic [63:0]       window_line_end;
+  logic [63:0]       window_quote;
+  logic [63:0]       window_before;
+  logic [63:0]       window_after;
+  logic [5:0]        head_remaining;
+  logic [6:0]        window_remaining;
+  logic [4:0]        remaining_is;
+  logic [3:0][6:0]   target;
+  logic [3:0][6:0]   next_target;
+  logic [3:0][63:0]  select;
+  logic [3:0]        found;
+  logic [3:0]        take;
+  logic [2:0]        taken;
+  logic [3:0][5:0]   end_position;
+  logic [3:0]        eor;
+  logic [3:0]        quote_before;
+  logic [3:0]        quote_after;
+  logic [3:0]        end_in_next;
+  logic [4:0][6:0]   column_of;
+  logic              first_quote_now;
+  logic              end_only;
+  logic              retire;
+  logic              stream_end;
+  logic [3:0]        last_taken;
+  logic [5:0]        last_end;
+  logic              last_after;
+  logic [6:0]        last_column;
+  logic signed [7:0] start_after;
+  logic signed [7:0] start_shifted;
+  logic signed [6:0] start_next;
+
+  // place of the rank of byte i in the packed ranks
+  function automatic int rank_offset(input int position);
+    int place;
+    place = 0;
+    for (int i = 1; i < position; i++) begin
+      place = place + $clog2(i + 1);
+    end
+    return place;
+  endfunction
+
+  // word queue, head in slot 0
+  assign incoming.boundary = entry_boundary;
+  assign incoming.line_end = entry_line_end;
+  assign incoming.quote = entry_quote;
+  assign incoming.previous_quote = entry_previous_quote;
+  assign incoming.rank = entry_rank;
+  assign incoming.total = entry_total;
+  assign incoming.last = entry_last;
+  assign incoming.stamp = entry_stamp;
+
+  assign head = slot[0];
+  assign head_valid = (queued != 2'd0);
+  assign next_usable = (queued >= 2'd2) & ~head.last & ~slot[1].last;
+  assign queued_next = queued + 2'(entry_valid) - 2'(retire);
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      slot[0] <= (queued >= 2'd2) ? slot[1] : incoming;
+      slot[1] <= (queued >= 2'd3) ? slot[2] : incoming;
+      slot[2] <= incoming;
+    end else if (entry_valid) begin
+      if (queued == 2'd0) begin
+        slot[0] <= incoming;
+      end
+      if (queued == 2'd1) begin
+        slot[1] <= incoming;
+      end
+      if (queued == 2'd2) begin
+        slot[2] <= incoming;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= 2'd0;
+      word_room <= 1'b0;
+    end else begin
+      queued <= queued_next;
+      word_room <= ({1'b0, queued_next} + 3'(word_take)) <= 3'(QUEUE - 1);
+    end
+  end
+
+  // window of the head word and the next word
+  assign window_line_end[31:0] = head.line_end[31:0];
+  assign window_line_end[32] = head.last ? head.line_end[32] : slot[1].line_end[0];
+  assign window_line_end[63:33] = slot[1].line_end[31:1];
+  assign window_quote = {slot[1].quote, head.quote};
+  assign window_before = {window_quote[62:0], head.previous_quote};
+  assign window_after = {1'b0, window_quote[63:1]};
+  assign head_remaining = head.total - offset;
+  assign window_remaining = {1'b0, head_remaining} + (next_usable ? {1'b0, slot[1].total} : 7'd0);
+
+  for (genvar k = 0; k < 5; k++) begin : g_remaining
+    assign remaining_is[k] = (head_remaining == 6'(k));
+  end
+
+  // pick the boundaries of window rank offset to offset + 3
+  for (genvar k = 0; k < 4; k++) begin : g_target
+    assign target[k] = {1'b0, offset} + 7'(k);
+    assign next_target[k] = target[k] - {1'b0, head.total};
+    assign found[k] = (window_remaining > 7'(k));
+
+    assign select[k][0] = head.boundary[0] & (target[k] == 7'd0);
+
+    for (genvar i = 1; i < 32; i++) begin : g_head
+      localparam int WIDTH = $clog2(i + 1);
+
+      assign select[k][i] = head.boundary[i] & (7'(head.rank[rank_offset(i) +: WIDTH]) == target[k]);
+    end
+
+    assign select[k][32] = head.last
+                         ? head.boundary[32] & (7'(head.rank[rank_offset(32) +: 6]) == target[k])
+                         : next_usable & slot[1].boundary[0] & (next_target[k] == 7'd0);
+
+    for (genvar j = 1; j < 32; j++) begin : g_next
+      localparam int WIDTH = $clog2(j + 1);
+
+      assign select[k][32 + j] = next_usable & slot[1].boundary[j]
+                               & (7'(slot[1].rank[rank_offset(j) +: WIDTH]) == next_target[k]);
+    end
+  end
+
+  // describe each selected boundary
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      end_position[k] = 6'd0;
+      for (int i = 0; i < 64; i++) begin
+        end_position[k] = end_position[k] | (select[k][i] ? 6'(i) : 6'd0);
+      end
+      eor[k] = |(select[k] & window_line_end);
+      quote_before[k] = |(select[k] & window_before);
+      quote_after[k] = |(select[k] & window_after);
+      end_in_next[k] = (|select[k][63:33]) | (select[k][32] & ~head.last);
+    end
+  end
+
+  // take what the field queue has room for
+  assign take = {4{head_valid}} & found & field_room;
+  assign taken = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+  assign end_only = head_valid & head.last & (head.total == 6'd0);
+  assign retire = head_valid
+                & (remaining_is[0] | (|(remaining_is[4:1] & take)))
+                & (~end_only | field_room[0]);
+  assign stream_end = retire & head.last;
+
+  // count columns within the record
+  assign column_of[0] = column;
+
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    assign column_of[k + 1] = eor[k] ? 7'd0 : (column_of[k][6] ? 7'd64 : column_of[k] + 7'd1);
+  end
+
+  // quote at the first byte of the open field
+  assign first_quote_now = open_start[6] ? first_quote : window_quote[open_start[5:0]];
+
+  // values after the last field taken
+  assign last_taken = take & ~{1'b0, take[3:1]};
+
+  always_comb begin
+    last_end = 6'd0;
+    last_after = 1'b0;
+    last_column = column;
+    for (int k = 0; k < 4; k++) begin
+      if (last_taken[k]) begin
+        last_end = end_position[k];
+        last_after = quote_after[k];
+        last_column = column_of[k + 1];
+      end
+    end
+  end
+
+  // move the start of the open field
+  assign start_after = (taken == 3'd0) ? 8'(open_start) : $signed({2'b00, last_end}) + 8'sd1;
+  assign start_shifted = start_after - 8'sd32;
+
+  always_comb begin
+    if (stream_end) begin
+      start_next = 7'sd0;
+    end else if (!retire) begin
+      start_next = start_after[6:0];
+    end else if (start_shifted < -8'sd64) begin
+      start_next = -7'sd64;
+    end else begin
+      start_next = start_shifted[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset <= 6'd0;
+      open_start <= 7'sd0;
+      column <= 7'd0;
+      first_quote <= 1'b0;
+      head_index <= 4'd0;
+    end else if (head_valid) begin
+      offset <= retire ? 6'(6'(taken) - head_remaining) : 6'(offset + 6'(taken));
+      open_start <= start_next;
+      column <= stream_end ? 7'd0 : last_column;
+      first_quote <= (taken == 3'd0) ? first_quote_now : last_after;
+      if (retire) begin
+        head_index <= head_index + 4'd1;
+      end
+    end
+  end
+
+  // fields for the field queue
+  assign field_count = (retire & end_only) ? 3'd1 : taken;
+  assign field_end_only = end_only;
+  assign field_head_index = head_index;
+  assign field_start = open_start;
+
+  for (genvar k = 0; k < 4; k++) begin : g_field
+    assign field_end[k] = end_position[k];
+    if (k == 0) begin : g_open
+      assign field_first_quote[k] = first_quote_now;
+    end else begin : g_after
+      assign field_first_quote[k] = quote_after[k - 1];
+    end
+    assign field_last_quote[k] = quote_before[k];
+    assign field_eor[k] = eor[k];
+    assign field_last[k] = stream_end & ((taken == 3'(k + 1)) | (end_only & (k == 0)));
+    assign field_column[k] = column_of[k];
+    assign field_stamp[k] = end_in_next[k] ? slot[1].stamp : head.stamp;
+  end
+
+  assign low_word = head_index + {{2{open_start[6]}}, open_start[6:5]};
+  assign busy = head_valid;
+
+  // check the word queue
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(entry_valid && !retire && queued == 2'(QUEUE)))
+        else $error("word queue written while full");
+    end
+  end
+
+endmodule

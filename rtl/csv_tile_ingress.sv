@@ -1,0 +1,185 @@
+// Tile input beat buffer
+
+module csv_tile_ingress #(
+  parameter int DEPTH = csv_pkg::IN_DEPTH
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [4:0]   stamp,
+  input  logic         in_valid,
+  input  logic [511:0] in_data,
+  input  logic [6:0]   in_count,
+  input  logic         in_last,
+  output logic         in_credit,
+  input  logic         word_take,
+  output logic         word_valid,
+  output logic [255:0] word_data,
+  output logic [5:0]   word_count,
+  output logic         word_last,
+  output logic [4:0]   word_stamp,
+  output logic         busy
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  logic               beat_valid;
+  logic [511:0]       beat_data;
+  logic [6:0]         beat_count;
+  logic               beat_last;
+  logic [4:0]         beat_stamp;
+
+  logic [255:0]       store_low [DEPTH];
+  logic [255:0]       store_high [DEPTH];
+  logic [6:0]         store_count [DEPTH];
+  logic               store_last [DEPTH];
+  logic [4:0]         store_stamp [DEPTH];
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER:0]   used;
+  logic               head_half;
+  logic [POINTER:0]   credit_pending;
+  logic [POINTER-1:0] read_next;
+  logic [POINTER:0]   used_next;
+  logic               half_next;
+  logic               bypass_select;
+  logic [DEPTH-1:0]   low_select;
+  logic [DEPTH-1:0]   high_select;
+
+  logic               stored;
+  logic [6:0]         head_count;
+  logic               head_last;
+  logic               second_half;
+  logic               two_words;
+  logic               head_done;
+  logic               take_stored;
+  logic               take_bypass;
+  logic               pop;
+  logic               bypass_done;
+  logic               write;
+  logic               freed;
+
+  // register the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
+    beat_count <= in_count;
+    beat_last <= in_last;
+    beat_stamp <= stamp;
+  end
+
+  // select the head word, from the store or straight from the pin register
+  assign stored = (used != '0);
+  assign head_count = stored ? store_count[read_pointer] : beat_count;
+  assign head_last = stored ? store_last[read_pointer] : beat_last;
+  assign second_half = stored & head_half;
+  assign two_words = (head_count > 7'd32);
+
+  assign word_valid = stored | beat_valid;
+  assign word_stamp = stored ? store_stamp[read_pointer] : beat_stamp;
+  assign word_last = head_last & (second_half | ~two_words);
+
+  // the word select comes straight from flops, ahead of the quote loop
+  always_comb begin
+    word_data = bypass_select ? beat_data[255:0] : 256'd0;
+    for (int e = 0; e < DEPTH; e++) begin
+      word_data = word_data | (low_select[e] ? store_low[e] : 256'd0) | (high_select[e] ? store_high[e] : 256'd0);
+    end
+  end
+
+  always_comb begin
+    if (second_half) begin
+      word_count = 6'(head_count - 7'd32);
+    end else if (two_words) begin
+      word_count = 6'd32;
+    end else begin
+      word_count = head_count[5:0];
+    end
+  end
+
+  // consume words
+  assign head_done = second_half | ~two_words;
+  assign take_stored = word_take & stored;
+  assign take_bypass = word_take & ~stored;
+  assign pop = take_stored & head_done;
+  assign bypass_done = take_bypass & ~two_words;
+  assign write = beat_valid & ~bypass_done;
+  assign freed = pop | bypass_done;
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      store_low[write_pointer] <= beat_data[255:0];
+      store_high[write_pointer] <= beat_data[511:256];
+      store_count[write_pointer] <= beat_count;
+      store_last[write_pointer] <= beat_last;
+      store_stamp[write_pointer] <= beat_stamp;
+    end
+  end
+
+  assign read_next = !pop ? read_pointer : (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  assign used_next = used + (POINTER + 1)'(write) - (POINTER + 1)'(pop);
+
+  always_comb begin
+    if (take_stored) begin
+      half_next = ~head_done;
+    end else if (take_bypass) begin
+      half_next = two_words;
+    end else begin
+      half_next = head_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      used <= '0;
+      head_half <= 1'b0;
+      bypass_select <= 1'b1;
+      low_select <= '0;
+      high_select <= '0;
+    end else begin
+      read_pointer <= read_next;
+      if (write) begin
+        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      used <= used_next;
+      head_half <= half_next;
+      bypass_select <= (used_next == '0);
+      for (int e = 0; e < DEPTH; e++) begin
+        low_select[e] <= (used_next != '0) & (read_next == POINTER'(e)) & ~half_next;
+        high_select[e] <= (used_next != '0) & (read_next == POINTER'(e)) & half_next;
+      end
+    end
+  end
+
+  // return credits, one per freed entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pending <= (POINTER + 1)'(DEPTH);
+      in_credit <= 1'b0;
+    end else begin
+      credit_pending <= credit_pending + (POINTER + 1)'(freed) - (POINTER + 1)'(credit_pending != '0);
+      in_credit <= (credit_pending != '0);
+    end
+  end
+
+  assign busy = stored | beat_valid;
+
+  // check the link rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write && used == (POINTER + 1)'(DEPTH)))
+        else $error("input FIFO written while full");
+      assert (!(beat_valid && !beat_last && beat_count != 7'd64))
+        else $error("beat without in_last carries fewer than 64 bytes");
+    end
+  end
+
+endmodule
