@@ -1,0 +1,126 @@
+# Engine flow: synthesis, floorplan, power grid and placement of the top
+#
+# Synthesis runs gatesyn with the tile as a black box, and layout runs laypnr on the scripts in
+# flow/engine with the tile's abstract. Each step writes into $(ENGINE_DIR) and is redone only when
+# the content of its inputs changes: a step's .inputs file holds a hash of its input files and
+# settings, and is rewritten only when that hash changes.
+
+BUILD ?= build
+ENGINE ?= csv_engine
+ENGINE_DIR := $(BUILD)/$(ENGINE)
+ENGINE_THREADS ?= 8
+
+# Sources
+ENGINE_RTL ?= rtl/csv_pkg.sv $(filter-out rtl/csv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ENGINE_SDC_FUNC ?= constraints/csv_engine.func.sdc
+ENGINE_SDC_SHIFT ?= constraints/csv_engine.shift.sdc
+ENGINE_BUMPS ?= floorplan/bumps.csv
+
+# Tile abstract from the tile flow
+ENGINE_TILE_LEF ?= $(BUILD)/csv_tile/csv_tile.lef
+ENGINE_TILE_LIB_SS ?= $(BUILD)/csv_tile/csv_tile_ss.lib
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ENGINE_VTS ?= LVT SLVT
+ENGINE_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ENGINE_LIBS_SS := $(strip $(foreach vt,$(ENGINE_VTS), \
+  $(ENGINE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ENGINE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ENGINE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ENGINE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ENGINE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
+ENGINE_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ENGINE_CELL_LEFS := $(foreach vt,$(ENGINE_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+
+# Settings by stage
+# Synthesis bars the platform's thin cells, the scan flops, DFFHQx4 (no scan twin), falling-edge,
+# asynchronous and latch cells, and every clock gate but ICGx1. Placement bars the same cells.
+ENGINE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+ENGINE_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
+ENGINE_LEAK_PRICE ?= 0.04
+ENGINE_PLACE_DENSITY ?= 0.45
+
+# Environment of the layout scripts, in the flow's variable names
+engine_layout_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(ENGINE_TECH_LEF)' \
+  SC_LEF='$(firstword $(ENGINE_CELL_LEFS))' \
+  ADDITIONAL_LEFS='$(wordlist 2,9,$(ENGINE_CELL_LEFS)) $(ENGINE_TILE_LEF)' \
+  LIB_FILES='$(ENGINE_LIBS_SS) $(ENGINE_TILE_LIB_SS)' SDC_FILE=$(ENGINE_SDC_FUNC) \
+  DESIGN_NAME='$(ENGINE)' RESULTS_DIR='$(ENGINE_DIR)' TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
+  DONT_USE_CELLS='$(ENGINE_DONT_USE)' PLACE_DENSITY='$(ENGINE_PLACE_DENSITY)' \
+  BUMP_MAP='$(ENGINE_BUMPS)'
+ENGINE_LAYPNR := laypnr -threads $(ENGINE_THREADS) -no_splash -exit
+
+# Rewrite $@ only when the hash of the files in $(1) and the words in $(2) changes
+define engine_hash
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: engine_synth engine_floorplan engine_bumps engine_grid engine_place engine_force
+engine_force:
+
+engine_synth: $(ENGINE_DIR)/synth.v
+engine_floorplan: $(ENGINE_DIR)/floorplan.odb
+engine_bumps: $(ENGINE_BUMPS)
+engine_grid: $(ENGINE_DIR)/grid.odb
+engine_place: $(ENGINE_DIR)/placed.odb
+
+# Synthesis with the tile as a black box
+$(ENGINE_DIR)/synth.inputs: engine_force
+	$(call engine_hash,$(ENGINE_RTL) $(ENGINE_SDC_FUNC) tools/synth.tcl $(ENGINE_LIBS_SS) $(ENGINE_TILE_LIB_SS),$(ENGINE) $(ENGINE_RTL) $(ENGINE_LIBS_SS) $(ENGINE_DONT_USE) $(ENGINE_CLOCK_GATE) $(ENGINE_LEAK_PRICE) $(ENGINE_THREADS))
+
+$(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.inputs
+	rm -rf $(ENGINE_DIR)/stages
+	gatesyn tools/synth.tcl -top $(ENGINE) -files '$(ENGINE_RTL)' \
+	  -libs '$(ENGINE_LIBS_SS) $(ENGINE_TILE_LIB_SS)' -blackbox csv_tile \
+	  -sdc $(ENGINE_SDC_FUNC) -out $(ENGINE_DIR) -dont_use '$(ENGINE_DONT_USE)' \
+	  -clock_gate $(ENGINE_CLOCK_GATE) -leak_price $(ENGINE_LEAK_PRICE) -threads $(ENGINE_THREADS) \
+	  > $(ENGINE_DIR)/synth.log 2>&1 || { tail -20 $(ENGINE_DIR)/synth.log; exit 1; }
+	@grep '^synth:' $(ENGINE_DIR)/synth.log
+
+# Floorplan, tiles, rows, taps and pins
+ENGINE_FLOORPLAN_SCRIPTS := $(addprefix flow/engine/,libraries.tcl floorplan.tcl pins.tcl)
+$(ENGINE_DIR)/floorplan.inputs: engine_force $(ENGINE_DIR)/synth.v
+	$(call engine_hash,$(ENGINE_DIR)/synth.v $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB_SS) $(ENGINE_FLOORPLAN_SCRIPTS),$(ENGINE_VTS) $(ENGINE_THREADS))
+
+$(ENGINE_DIR)/floorplan.odb: $(ENGINE_DIR)/floorplan.inputs
+	$(engine_layout_env) $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/floorplan.log flow/engine/floorplan.tcl \
+	  > /dev/null || { tail -20 $(ENGINE_DIR)/floorplan.log; exit 1; }
+	@grep -E '^(spine|outline|placed)' $(ENGINE_DIR)/floorplan.log
+
+$(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/floorplan.odb
+
+# Bump map from the outline
+# The map is committed; it is written again only when the floorplan's outline gives another one.
+$(ENGINE_DIR)/bumps.inputs: engine_force $(ENGINE_DIR)/floorplan.odb
+	@mkdir -p $(@D)
+	@grep '^DIEAREA' $(ENGINE_DIR)/floorplan.def > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): outline changed"; fi
+
+$(ENGINE_BUMPS): $(ENGINE_DIR)/bumps.inputs scripts/bump_map.py
+	python3 scripts/bump_map.py --def $(ENGINE_DIR)/floorplan.def --output $@
+
+# Power grid
+ENGINE_GRID_SCRIPTS := $(addprefix flow/engine/,libraries.tcl pdn.tcl)
+$(ENGINE_DIR)/grid.inputs: engine_force $(ENGINE_DIR)/floorplan.odb $(ENGINE_BUMPS)
+	$(call engine_hash,$(ENGINE_DIR)/floorplan.odb $(ENGINE_BUMPS) $(ENGINE_GRID_SCRIPTS),$(ENGINE_THREADS))
+
+$(ENGINE_DIR)/grid.odb: $(ENGINE_DIR)/grid.inputs
+	$(engine_layout_env) $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/grid.log flow/engine/pdn.tcl \
+	  > /dev/null || { tail -20 $(ENGINE_DIR)/grid.log; exit 1; }
+	@grep -E '^pdn:' $(ENGINE_DIR)/grid.log
+
+# Placement of the top's own cells
+ENGINE_PLACE_SCRIPTS := $(addprefix flow/engine/,libraries.tcl place.tcl)
+$(ENGINE_DIR)/place.inputs: engine_force $(ENGINE_DIR)/grid.odb
+	$(call engine_hash,$(ENGINE_DIR)/grid.odb $(ENGINE_SDC_FUNC) $(ENGINE_PLACE_SCRIPTS),$(ENGINE_PLACE_DENSITY) $(ENGINE_DONT_USE) $(ENGINE_THREADS))
+
+$(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/place.inputs
+	$(engine_layout_env) $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/place.log flow/engine/place.tcl \
+	  > /dev/null || { tail -20 $(ENGINE_DIR)/place.log; exit 1; }
+	@grep -E '^(place|worst|tns)' $(ENGINE_DIR)/place.log
+
+$(ENGINE_DIR)/placed.def: $(ENGINE_DIR)/placed.odb
