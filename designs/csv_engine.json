@@ -84,8 +84,7 @@
   "flow": {
     "config": "tools/engine.mk",
     "sdc": [
-      "constraints/csv_engine.func.sdc",
-      "constraints/csv_engine.shift.sdc"
+      "constraints/csv_engine.func.sdc"
     ]
   },
   "goal": {

@@ -68,8 +68,7 @@
   "flow": {
     "config": "tools/tile.mk",
     "sdc": [
-      "constraints/csv_tile.func.sdc",
-      "constraints/csv_tile.shift.sdc"
+      "constraints/csv_tile.func.sdc"
     ]
   },
   "goal": {

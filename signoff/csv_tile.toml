@@ -7,6 +7,26 @@ synth = "build/csv_tile/synth.v"
 def = "build/csv_tile/final.def"
 gds = "build/csv_tile/final.gds"
 
+# Drive and load at every port, as at the engine's ports
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Every tile port is registered at the tile and at the spine, so each side gets 60% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# Tester budgets while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/csv_tile.func.sdc"]

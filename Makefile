@@ -1,0 +1,63 @@
+# CSV parse engine build
+
+BUILD ?= build
+PYTHON ?= /usr/bin/python3
+SIGNOFF_JOBS ?= 4
+export BUILD
+
+include tools/tile.mk
+include tools/engine.mk
+
+.PHONY: all ci model_test cases cases_check docs function function_tile function_engine early early_tile early_engine
+
+all: tile_all engine_place
+
+# reference model
+model_test:
+	@echo "model: unit tests"
+	$(PYTHON) -m unittest model/test_csv_model.py
+
+# regenerate the bench cases
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+# check that the committed cases are the generator's output
+cases_check:
+	@echo "cases: regenerating into $(BUILD)/cases"
+	@rm -rf $(BUILD)/cases
+	@mkdir -p $(BUILD)/cases
+	@cp -r model tests $(BUILD)/cases/
+	@cd $(BUILD)/cases && $(PYTHON) tests/cases/generate.py > /dev/null
+	@for file in tests/cases/*.hex; do \
+	  cmp -s $$file $(BUILD)/cases/$$file || { echo "cases: $$file differs from the generator's output"; exit 1; }; \
+	done
+	@echo "cases: every committed case equals the generator's output"
+
+# documents build without warnings
+docs:
+	@for file in doc/*.rst tests/cases/README.rst tools/README.rst; do \
+	  echo "docs: $$file"; \
+	  $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; \
+	done
+
+# bench, design and mutants at both levels
+function: function_tile function_engine
+
+function_tile:
+	signoff run signoff/csv_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_tile
+
+function_engine:
+	signoff run signoff/csv_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_engine
+
+# constraints and taps before routing
+early: early_tile early_engine
+
+early_tile: $(TILE_DIR)/placed.def
+	signoff run signoff/csv_tile.toml --early $(TILE_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tile
+
+early_engine: $(ENGINE_DIR)/synth.v
+	signoff run signoff/csv_engine.toml --early $(ENGINE_DIR)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_engine
+
+# continuous integration
+ci: model_test cases_check docs function tile_check tile_check_case tile_eqcheck early
+	@echo "ci: every step passed"
