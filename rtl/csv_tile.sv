@@ -29,11 +29,18 @@ module csv_tile #(
 
   assign scan_out = '0;
 
+  // register the reset at its pin
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // free-running cycle stamp
   logic [4:0] stamp;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stamp <= '0;
     end else begin
       stamp <= stamp + 5'd1;
@@ -67,7 +74,7 @@ module csv_tile #(
     .LANES(LANES)
   ) u_front (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .stamp(stamp),
     .in_valid(in_valid),
@@ -106,7 +113,7 @@ module csv_tile #(
     .LANES(LANES)
   ) u_back (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .stamp(stamp),
     .issue_valid(issue_valid),
     .lane_valid(lane_valid),

@@ -20,3 +20,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# The tile, hardened on its own and timed here by the views of its placed layout
+[[macro]]
+name = "csv_tile"
+lef = "build/csv_tile/csv_tile.lef"
+gds = "build/csv_tile/final.gds"
+lib = { slow = "build/csv_tile/csv_tile_ss.lib", typical = "build/csv_tile/csv_tile_tt.lib", fast = "build/csv_tile/csv_tile_ff.lib" }

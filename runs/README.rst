@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The commit is the one the run was made
+from, and a record of the run stands beside this table where its outcome changed the design or the
+flow. Slacks are at the SS corner with 27 ps of setup uncertainty and 5% derates, from ideal clocks
+until the clock tree exists. Cell counts include scan flops, taps and port buffers once placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile-place-1
+     - csv_tile
+     - placement
+     - -28.0
+     - -357
+     - not timed
+     - not routed
+     - not run
+     - 52,900 cells, 132.3 x 132.8 um
+     - tile_place_1.rst
+   * - tile-place-2
+     - csv_tile
+     - placement
+     - +32.4
+     - 0
+     - +11.0
+     - not routed
+     - not run
+     - 53,300 cells, 132.3 x 132.8 um
+     - tile_place_1.rst
+   * - engine-place-1
+     - csv_engine
+     - placement
+     - -68.5
+     - not kept
+     - not timed
+     - not routed
+     - not run
+     - 43,219 own cells synthesized, 571.1 x 380.2 um
+     - engine_place_1.rst
+   * - engine-place-2
+     - csv_engine
+     - global route (trial)
+     - -82.8
+     - not kept
+     - not timed
+     - 8,785 tracks
+     - not run
+     - 72,266 cells with repeaters and port buffers
+     - engine_place_1.rst
+   * - engine-place-3
+     - csv_engine
+     - placement
+     - -2.9
+     - -4.5
+     - not timed
+     - not routed
+     - not run
+     - 43,321 own cells synthesized
+     - engine_place_1.rst
