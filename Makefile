@@ -61,3 +61,20 @@ early_engine: $(ENGINE_DIR)/synth.v
 # continuous integration
 ci: model_test cases_check docs function tile_check tile_check_case tile_eqcheck early
 	@echo "ci: every step passed"
+
+# layout pictures for the documents
+PICTURE_LEFS = $(TILE_TECH_LEF) $(TILE_CELL_LEFS)
+
+.PHONY: pictures
+pictures: doc/images/engine_placed.png doc/images/tile_placed.png
+
+doc/images/engine_placed.png: $(ENGINE_DIR)/placed.def $(TILE_DIR)/csv_tile.lef flow/engine/picture.tcl
+	@mkdir -p $(@D) $(BUILD)/pictures
+	PICTURE_DEF=$(ENGINE_DIR)/placed.def PICTURE_LEFS='$(PICTURE_LEFS) $(TILE_DIR)/csv_tile.lef' \
+	  PICTURE_PNG=$(BUILD)/pictures/engine_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/engine/picture.tcl > $(BUILD)/pictures/engine.log 2>&1
+	convert $(BUILD)/pictures/engine_placed.png -resize 800x -colors 64 -strip $@
+
+doc/images/tile_placed.png: $(TILE_DIR)/placed.png
+	@mkdir -p $(@D)
+	convert $(TILE_DIR)/placed.png -resize 400x -colors 64 -strip $@
