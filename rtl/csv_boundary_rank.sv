@@ -4,8 +4,12 @@ module csv_boundary_rank (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              class_valid,
+  input  logic              class_plain,
+  input  logic [31:0]       class_candidate,
+  input  logic [31:0]       class_candidate_line_end,
   input  logic [31:0]       class_boundary,
   input  logic [31:0]       class_line_end,
+  input  logic              class_tail_quote,
   input  logic [31:0]       class_quote,
   input  logic [5:0]        class_count,
   input  logic              class_last,
@@ -18,20 +22,34 @@ module csv_boundary_rank (
   output logic [csv_pkg::RANK_BITS-1:0] entry_rank,
   output logic [5:0]        entry_total,
   output logic              entry_last,
-  output logic [4:0]        entry_stamp
+  output logic [4:0]        entry_stamp,
+  output logic              hold,
+  output logic              busy
 );
 
   logic        previous_quote;
   logic        open;
+  logic [4:0]  tail;
   logic        tail_line_end;
   logic        open_after;
   logic        close;
-  logic [32:0] close_mask;
-  logic [31:0][1:0] sum_two;
-  logic [31:0][2:0] sum_four;
-  logic [31:0][3:0] sum_eight;
-  logic [31:0][4:0] sum_sixteen;
-  logic [31:0][5:0] sum_all;
+  logic        fast_open_after;
+  logic        fast_close;
+  logic        fast;
+  logic [32:0] fast_close_mask;
+  logic [32:0] held_close_mask;
+  logic [31:0][5:0] fast_count;
+  logic [31:0][5:0] held_count;
+
+  logic        held_valid;
+  logic [31:0] held_boundary;
+  logic [31:0] held_line_end;
+  logic        held_close;
+  logic [5:0]  held_count_bytes;
+  logic [31:0] held_quote;
+  logic        held_previous_quote;
+  logic        held_last;
+  logic [4:0]  held_stamp;
 
   // place of the rank of byte i in the packed ranks
   function automatic int rank_offset(input int position);
@@ -43,9 +61,26 @@ module csv_boundary_rank (
     return place;
   endfunction
 
-  // carry the last quote bit and the open record across words
-  assign tail_line_end = class_line_end[5'(class_count - 6'd1)];
-  assign open_after = (class_count == 6'd0) ? open : ~tail_line_end;
+  // boundaries up to and including each byte, by a parallel prefix sum
+  function automatic logic [31:0][5:0] count_through(input logic [31:0] bits);
+    logic [31:0][5:0] level;
+    for (int i = 0; i < 32; i++) begin
+      level[i] = 6'(bits[i]);
+    end
+    for (int step = 0; step < 5; step++) begin
+      for (int i = 31; i >= (1 << step); i--) begin
+        level[i] = level[i] + level[i - (1 << step)];
+      end
+    end
+    return level;
+  endfunction
+
+  // Carry the last quote bit and the open record across words. Bytes past the count hold no
+  // quote, so the quote state of the last byte is that of byte 31, and the line end test of the
+  // last byte is picked from the compares while the quote state settles.
+  assign tail = 5'(class_count - 6'd1);
+  assign tail_line_end = class_candidate_line_end[tail];
+  assign open_after = (class_count == 6'd0) ? open : ~(tail_line_end & ~class_tail_quote);
   assign close = class_last & open_after;
 
   always_ff @(posedge clk) begin
@@ -58,58 +93,74 @@ module csv_boundary_rank (
     end
   end
 
-  // add the closing boundary at stream end
+  // The quote state settles late in the cycle, so a plain word is ranked from the compares and
+  // enters the word queue at once. Any other word is held here for a cycle and ranked from its
+  // exact masks, and the words behind it follow through this register until it runs empty, to
+  // keep their order.
+  assign fast = class_plain & ~held_valid;
+  assign fast_open_after = (class_count == 6'd0) ? open : ~tail_line_end;
+  assign fast_close = class_last & fast_open_after;
+
   for (genvar i = 0; i < 33; i++) begin : g_close
-    assign close_mask[i] = close & (class_count == 6'(i));
+    assign fast_close_mask[i] = fast_close & (class_count == 6'(i));
+    assign held_close_mask[i] = held_close & (held_count_bytes == 6'(i));
   end
 
-  assign entry_valid = class_valid;
-  assign entry_boundary = {1'b0, class_boundary} | close_mask;
-  assign entry_line_end = {1'b0, class_line_end} | close_mask;
-  assign entry_quote = class_quote;
-  assign entry_previous_quote = previous_quote;
-  assign entry_last = class_last;
-  assign entry_stamp = class_stamp;
+  assign hold = class_valid & ~fast;
 
-  // count boundaries before each byte by a parallel prefix sum
-  for (genvar i = 0; i < 32; i++) begin : g_sum
-    if (i >= 1) begin : g_two
-      assign sum_two[i] = 2'(class_boundary[i]) + 2'(class_boundary[i - 1]);
-    end else begin : g_two_pass
-      assign sum_two[i] = 2'(class_boundary[i]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= hold;
     end
+  end
 
-    if (i >= 2) begin : g_four
-      assign sum_four[i] = 3'(sum_two[i]) + 3'(sum_two[i - 2]);
-    end else begin : g_four_pass
-      assign sum_four[i] = 3'(sum_two[i]);
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      held_boundary <= class_boundary;
+      held_line_end <= class_line_end;
+      held_close <= close;
+      held_count_bytes <= class_count;
+      held_quote <= class_quote;
+      held_previous_quote <= previous_quote;
+      held_last <= class_last;
+      held_stamp <= class_stamp;
     end
+  end
 
-    if (i >= 4) begin : g_eight
-      assign sum_eight[i] = 4'(sum_four[i]) + 4'(sum_four[i - 4]);
-    end else begin : g_eight_pass
-      assign sum_eight[i] = 4'(sum_four[i]);
-    end
+  // rank both words
+  assign fast_count = count_through(class_candidate);
+  assign held_count = count_through(held_boundary);
 
-    if (i >= 8) begin : g_sixteen
-      assign sum_sixteen[i] = 5'(sum_eight[i]) + 5'(sum_eight[i - 8]);
-    end else begin : g_sixteen_pass
-      assign sum_sixteen[i] = 5'(sum_eight[i]);
-    end
+  assign entry_valid = held_valid | (class_valid & fast);
 
-    if (i >= 16) begin : g_all
-      assign sum_all[i] = 6'(sum_sixteen[i]) + 6'(sum_sixteen[i - 16]);
-    end else begin : g_all_pass
-      assign sum_all[i] = 6'(sum_sixteen[i]);
+  always_comb begin
+    if (held_valid) begin
+      entry_boundary = {1'b0, held_boundary} | held_close_mask;
+      entry_line_end = {1'b0, held_line_end} | held_close_mask;
+      entry_quote = held_quote;
+      entry_previous_quote = held_previous_quote;
+      entry_total = held_count[31] + 6'(held_close);
+      entry_last = held_last;
+      entry_stamp = held_stamp;
+    end else begin
+      entry_boundary = {1'b0, class_candidate} | fast_close_mask;
+      entry_line_end = {1'b0, class_candidate_line_end} | fast_close_mask;
+      entry_quote = class_quote;
+      entry_previous_quote = previous_quote;
+      entry_total = fast_count[31] + 6'(fast_close);
+      entry_last = class_last;
+      entry_stamp = class_stamp;
     end
   end
 
   for (genvar i = 1; i < 33; i++) begin : g_rank
     localparam int WIDTH = $clog2(i + 1);
 
-    assign entry_rank[rank_offset(i) +: WIDTH] = sum_all[i - 1][WIDTH-1:0];
+    assign entry_rank[rank_offset(i) +: WIDTH] = held_valid ? held_count[i - 1][WIDTH-1:0] : fast_count[i - 1][WIDTH-1:0];
   end
 
-  assign entry_total = sum_all[31] + 6'(close);
+  assign busy = held_valid;
 
 endmodule

@@ -23,8 +23,6 @@ module csv_dispatch #(
   input  logic [3:0][3:0]       visible_last_word,
   input  logic [3:0][5:0]       visible_length,
   output logic [2:0]            pop_count,
-  input  logic                  hold_valid,
-  input  logic [3:0]            hold_start_word,
   input  logic [3:0]            low_word,
   input  logic [3:0]            history_index,
   input  logic                  history_second_valid,
@@ -161,8 +159,6 @@ module csv_dispatch #(
       low_mark = base_word;
     end else if (visible_valid[0]) begin
       low_mark = visible_start_word[0];
-    end else if (hold_valid) begin
-      low_mark = hold_start_word;
     end else begin
       low_mark = low_word;
     end

@@ -4,6 +4,7 @@ module csv_field_locator (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              entry_valid,
+  input  logic              entry_hold,
   input  logic [32:0]       entry_boundary,
   input  logic [32:0]       entry_line_end,
   input  logic [31:0]       entry_quote,
@@ -12,7 +13,6 @@ module csv_field_locator (
   input  logic [5:0]        entry_total,
   input  logic              entry_last,
   input  logic [4:0]        entry_stamp,
-  input  logic              word_take,
   output logic              word_room,
   input  logic [3:0]        field_room,
   output logic [2:0]        field_count,
@@ -137,7 +137,7 @@ module csv_field_locator (
       word_room <= 1'b0;
     end else begin
       queued <= queued_next;
-      word_room <= ({1'b0, queued_next} + 3'(word_take)) <= 3'(QUEUE - 1);
+      word_room <= ({1'b0, queued_next} + 3'(entry_hold)) <= 3'(QUEUE - 1);
     end
   end
 
@@ -204,11 +204,17 @@ module csv_field_locator (
                 & (~end_only | field_room[0]);
   assign stream_end = retire & head.last;
 
-  // count columns within the record
-  assign column_of[0] = column;
-
-  for (genvar k = 0; k < 4; k++) begin : g_column
-    assign column_of[k + 1] = eor[k] ? 7'd0 : (column_of[k][6] ? 7'd64 : column_of[k] + 7'd1);
+  // count columns within the record, from the last line end before each field, stopping at 64
+  always_comb begin
+    column_of[0] = column;
+    for (int t = 1; t <= 4; t++) begin
+      column_of[t] = (column > 7'(64 - t)) ? 7'd64 : column + 7'(t);
+      for (int m = 0; m < t; m++) begin
+        if (eor[m]) begin
+          column_of[t] = 7'(t - 1 - m);
+        end
+      end
+    end
   end
 
   // quote at the first byte of the open field

@@ -5,6 +5,7 @@ module csv_field_queue #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            field_active,
   input  logic [2:0]      field_count,
   input  logic            field_end_only,
   input  logic [3:0]      field_head_index,
@@ -20,6 +21,8 @@ module csv_field_queue #(
   output logic [3:0][5:0] schema_column,
   input  logic [3:0][2:0] schema_type,
   input  logic [3:0][3:0] schema_scale,
+  input  logic [2:0][2:0] first_type,
+  input  logic [2:0][3:0] first_scale,
   output logic [3:0]      visible_valid,
   output logic [3:0]      visible_number,
   output logic [3:0]      visible_date,
@@ -37,8 +40,6 @@ module csv_field_queue #(
   output logic [3:0][3:0] visible_last_word,
   output logic [3:0][5:0] visible_length,
   input  logic [2:0]      pop_count,
-  output logic            hold_valid,
-  output logic [3:0]      hold_start_word,
   output logic            busy
 );
 
@@ -62,22 +63,10 @@ module csv_field_queue #(
     logic [5:0] length;
   } field_entry_t;
 
-  logic [2:0]        hold_count;
-  logic              hold_end_only;
-  logic [3:0]        hold_head_index;
-  logic [6:0]        hold_start;
-  logic [3:0][5:0]   hold_end;
-  logic [3:0]        hold_first_quote;
-  logic [3:0]        hold_last_quote;
-  logic [3:0]        hold_eor;
-  logic [3:0]        hold_last;
-  logic [3:0][6:0]   hold_column;
-  logic [3:0][4:0]   hold_stamp;
-
   field_entry_t      typed [4];
-  logic [3:0]        keep;
-  logic [3:0][2:0]   keep_rank;
-  logic [2:0]        kept;
+  logic [3:0]        present;
+  logic [3:0][2:0]   read_type;
+  logic [3:0][3:0]   read_scale;
   logic [3:0][POINTER-1:0] write_address;
 
   field_entry_t      store [DEPTH];
@@ -86,7 +75,6 @@ module csv_field_queue #(
   logic [POINTER:0]   used;
   logic [POINTER:0]   used_next;
   logic [POINTER-1:0] read_next;
-  logic [POINTER+1:0] claimed;
   logic signed [3:0]  change;
   logic [3:0]         room_next;
   logic [3:0][DEPTH-1:0] read_select;
@@ -101,34 +89,30 @@ module csv_field_queue #(
     return sum[POINTER-1:0];
   endfunction
 
-  // hold the located fields for one cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_count <= 3'd0;
-    end else begin
-      hold_count <= field_count;
+  // read the schema from the column register, which comes early, and take entries 0 to 2 for a
+  // field that a line end in this cycle restarts
+  for (genvar k = 0; k < 4; k++) begin : g_schema
+    assign schema_column[k] = field_column[0][5:0] + 6'(k);
+    assign present[k] = (field_count > 3'(k));
+  end
+
+  always_comb begin
+    read_type[0] = schema_type[0];
+    read_scale[0] = schema_scale[0];
+    for (int k = 1; k < 4; k++) begin
+      read_type[k] = schema_type[k];
+      read_scale[k] = schema_scale[k];
+      for (int m = 0; m < k; m++) begin
+        if (field_eor[m]) begin
+          read_type[k] = first_type[k - 1 - m];
+          read_scale[k] = first_scale[k - 1 - m];
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    hold_end_only <= field_end_only;
-    hold_head_index <= field_head_index;
-    hold_start <= field_start;
-    hold_end <= field_end;
-    hold_first_quote <= field_first_quote;
-    hold_last_quote <= field_last_quote;
-    hold_eor <= field_eor;
-    hold_last <= field_last;
-    hold_column <= field_column;
-    hold_stamp <= field_stamp;
-  end
-
-  assign hold_valid = (hold_count != 3'd0);
-  assign hold_start_word = hold_head_index + {{2{hold_start[6]}}, hold_start[6:5]};
-
   // type each field
   for (genvar k = 0; k < 4; k++) begin : g_type
-    logic              present;
     logic              end_only;
     logic signed [7:0] start;
     logic signed [7:0] finish;
@@ -136,83 +120,78 @@ module csv_field_queue #(
     logic              quoted;
     logic signed [7:0] content_start;
     logic signed [7:0] content_last;
-    logic [6:0]        content_length;
+    logic [5:0]        content_length;
+    logic              has_content;
+    logic              fits_number;
+    logic              fits_date;
     logic              value_column;
     logic              numeric_type;
     logic              date_type;
     logic              number;
     logic              date;
 
-    assign present = (hold_count > 3'(k));
-    assign end_only = hold_end_only & (k == 0);
+    assign end_only = field_end_only & (k == 0);
 
     if (k == 0) begin : g_open
-      assign start = 8'($signed(hold_start));
+      assign start = 8'($signed(field_start));
     end else begin : g_after
-      assign start = $signed({2'b00, hold_end[k - 1]}) + 8'sd1;
+      assign start = $signed({2'b00, field_end[k - 1]}) + 8'sd1;
     end
 
-    assign finish = $signed({2'b00, hold_end[k]});
+    assign finish = $signed({2'b00, field_end[k]});
     assign raw_length = 8'(finish - start);
-    assign quoted = (raw_length >= 8'd2) & hold_first_quote[k] & hold_last_quote[k];
+    assign quoted = (raw_length >= 8'd2) & field_first_quote[k] & field_last_quote[k];
     assign content_start = start + $signed({7'd0, quoted});
     assign content_last = finish - 8'sd1 - $signed({7'd0, quoted});
-    assign content_length = 7'(raw_length - {6'd0, quoted, 1'b0});
+    assign content_length = 6'(raw_length - {6'd0, quoted, 1'b0});
 
-    assign schema_column[k] = hold_column[k][5:0];
-    assign value_column = ~hold_column[k][6];
-    assign numeric_type = (schema_type[k] == csv_pkg::TYPE_INTEGER) | (schema_type[k] == csv_pkg::TYPE_FIXED);
-    assign date_type = (schema_type[k] == csv_pkg::TYPE_DATE) | (schema_type[k] == csv_pkg::TYPE_TIMESTAMP);
-    assign number = present & ~end_only & value_column & numeric_type;
-    assign date = present & ~end_only & value_column & date_type;
+    // test the length limits on the raw length, beside the quote removal
+    assign has_content = quoted ? (raw_length != 8'd2) : (raw_length != 8'd0);
+    assign fits_number = quoted ? (raw_length <= 8'd18) : (raw_length <= 8'd16);
+    assign fits_date = quoted ? (raw_length <= 8'd34) : (raw_length <= 8'd32);
+
+    assign value_column = ~field_column[k][6];
+    assign numeric_type = (read_type[k] == csv_pkg::TYPE_INTEGER) | (read_type[k] == csv_pkg::TYPE_FIXED);
+    assign date_type = (read_type[k] == csv_pkg::TYPE_DATE) | (read_type[k] == csv_pkg::TYPE_TIMESTAMP);
+    assign number = present[k] & ~end_only & value_column & numeric_type;
+    assign date = present[k] & ~end_only & value_column & date_type;
 
     assign typed[k].number = number;
     assign typed[k].date = date;
-    assign typed[k].marker = present & ~end_only & hold_eor[k] & ~number & ~date;
-    assign typed[k].last = hold_last[k];
-    assign typed[k].eor = hold_eor[k];
-    assign typed[k].needs = (content_length != 7'd0)
-                          & ((number & (content_length <= 7'd16)) | (date & (content_length <= 7'd32)));
-    assign typed[k].too_long = (number & (content_length > 7'd16)) | (date & (content_length > 7'd32));
-    assign typed[k].slot_type = (number | date) ? schema_type[k] : csv_pkg::TYPE_SKIP;
-    assign typed[k].scale = schema_scale[k];
-    assign typed[k].column = hold_column[k][6] ? 6'd63 : hold_column[k][5:0];
-    assign typed[k].stamp = hold_stamp[k];
-    assign typed[k].start_word = hold_head_index + 4'(content_start >>> 5);
+    assign typed[k].marker = present[k] & ~end_only & field_eor[k] & ~number & ~date;
+    assign typed[k].last = field_last[k];
+    assign typed[k].eor = field_eor[k];
+    assign typed[k].needs = has_content & ((number & fits_number) | (date & fits_date));
+    assign typed[k].too_long = (number & ~fits_number) | (date & ~fits_date);
+    assign typed[k].slot_type = (number | date) ? read_type[k] : csv_pkg::TYPE_SKIP;
+    assign typed[k].scale = read_scale[k];
+    assign typed[k].column = field_column[k][6] ? 6'd63 : field_column[k][5:0];
+    assign typed[k].stamp = field_stamp[k];
+    assign typed[k].start_word = field_head_index + 4'(content_start >>> 5);
     assign typed[k].start_byte = content_start[4:0];
-    assign typed[k].last_word = hold_head_index + 4'(content_last >>> 5);
-    assign typed[k].length = typed[k].too_long ? 6'd0 : content_length[5:0];
-
-    assign keep[k] = present & (value_column | hold_eor[k] | hold_last[k]);
+    assign typed[k].last_word = field_head_index + 4'(content_last >>> 5);
+    assign typed[k].length = typed[k].too_long ? 6'd0 : content_length;
   end
 
-  // drop fields past the last column that end no record, and pack the rest; the test leaves out the
-  // schema so that the write addresses are early
-  assign keep_rank[0] = 3'd0;
-
-  for (genvar k = 1; k < 4; k++) begin : g_rank
-    assign keep_rank[k] = keep_rank[k - 1] + 3'(keep[k - 1]);
-  end
-
-  assign kept = keep_rank[3] + 3'(keep[3]);
-
+  // Write every free place behind the tail while the locator holds a word. The write enables
+  // come from flops that way, and the places past the located fields are written again before
+  // they are read.
   for (genvar k = 0; k < 4; k++) begin : g_address
-    assign write_address[k] = wrap(write_pointer, keep_rank[k]);
+    assign write_address[k] = wrap(write_pointer, 3'(k));
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (keep[k]) begin
+      if (field_active & field_room[k]) begin
         store[write_address[k]] <= typed[k];
       end
     end
   end
 
-  assign used_next = used + (POINTER + 1)'(kept) - (POINTER + 1)'(pop_count);
+  assign used_next = used + (POINTER + 1)'(field_count) - (POINTER + 1)'(pop_count);
   assign read_next = wrap(read_pointer, pop_count);
 
-  // room for the locator a cycle ahead, counting every held field as kept
-  assign claimed = {1'b0, used} + (POINTER + 2)'(hold_count);
+  // room for the locator a cycle ahead, before that cycle's pops
   assign change = $signed({1'b0, field_count}) - $signed({1'b0, pop_count});
 
   always_comb begin
@@ -220,7 +199,7 @@ module csv_field_queue #(
       room_next[k] = 1'b0;
       for (int e = -4; e <= 4; e++) begin
         if (change == 4'(e)) begin
-          room_next[k] = (32'($signed({1'b0, claimed})) + e) <= (DEPTH - 1 - k);
+          room_next[k] = (32'($signed({1'b0, used})) + e) <= (DEPTH - 1 - k);
         end
       end
     end
@@ -234,7 +213,7 @@ module csv_field_queue #(
       field_room <= 4'd0;
     end else begin
       read_pointer <= read_next;
-      write_pointer <= wrap(write_pointer, kept);
+      write_pointer <= wrap(write_pointer, field_count);
       used <= used_next;
       field_room <= room_next;
     end
@@ -279,7 +258,7 @@ module csv_field_queue #(
     assign visible_length[j] = entry.length;
   end
 
-  assign busy = hold_valid | (used != '0);
+  assign busy = (used != '0);
 
   // check the queue
   always_ff @(posedge clk) begin
@@ -288,6 +267,12 @@ module csv_field_queue #(
         else $error("field queue overflow");
       assert ((POINTER + 1)'(pop_count) <= used)
         else $error("field queue underflow");
+      assert (!(field_count != 3'd0 && !field_active))
+        else $error("field located without a word");
+      for (int k = 0; k < 4; k++) begin
+        assert (!(present[k] && !field_room[k]))
+          else $error("field located without room");
+      end
     end
   end
 

@@ -6,10 +6,10 @@ module csv_quote_state (
   input  logic        advance,
   input  logic        last,
   input  logic [31:0] quote_bits,
-  output logic [31:0] in_quote
+  output logic [31:0] in_quote,
+  output logic        parity
 );
 
-  logic        parity;
   logic [31:0] level [6];
 
   // prefix XOR of the quote bits

@@ -10,7 +10,9 @@ module csv_schema_table (
   input  logic [3:0]      write_scale,
   input  logic [3:0][5:0] read_column,
   output logic [3:0][2:0] read_type,
-  output logic [3:0][3:0] read_scale
+  output logic [3:0][3:0] read_scale,
+  output logic [2:0][2:0] first_type,
+  output logic [2:0][3:0] first_scale
 );
 
   logic [2:0]  entry_type [64];
@@ -53,6 +55,12 @@ module csv_schema_table (
   for (genvar p = 0; p < 4; p++) begin : g_read
     assign read_type[p] = entry_type[read_column[p]];
     assign read_scale[p] = entry_scale[read_column[p]];
+  end
+
+  // entries 0 to 2 without a port
+  for (genvar c = 0; c < 3; c++) begin : g_first
+    assign first_type[c] = entry_type[c];
+    assign first_scale[c] = entry_scale[c];
   end
 
 endmodule

@@ -51,6 +51,7 @@ module csv_tile_front #(
   logic         word_valid;
   logic [255:0] word_data;
   logic [5:0]   word_count;
+  logic [31:0]  word_bytes;
   logic         word_last;
   logic [4:0]   word_stamp;
   logic         word_take;
@@ -60,8 +61,12 @@ module csv_tile_front #(
 
   // classifier to rank stage
   logic         class_valid;
+  logic         class_plain;
+  logic [31:0]  class_candidate;
+  logic [31:0]  class_candidate_line_end;
   logic [31:0]  class_boundary;
   logic [31:0]  class_line_end;
+  logic         class_tail_quote;
   logic [31:0]  class_quote;
   logic [5:0]   class_count;
   logic         class_last;
@@ -77,6 +82,8 @@ module csv_tile_front #(
   logic [5:0]       entry_total;
   logic             entry_last;
   logic [4:0]       entry_stamp;
+  logic             entry_hold;
+  logic             rank_busy;
 
   // locator to field queue
   logic [3:0]      field_room;
@@ -117,8 +124,8 @@ module csv_tile_front #(
   logic [3:0][3:0] visible_last_word;
   logic [3:0][5:0] visible_length;
   logic [2:0]      pop_count;
-  logic            hold_valid;
-  logic [3:0]      hold_start_word;
+  logic [2:0][2:0] first_type;
+  logic [2:0][3:0] first_scale;
   logic            queue_busy;
 
   // dispatch to extractor
@@ -185,7 +192,9 @@ module csv_tile_front #(
     .write_scale(write_data[7:4]),
     .read_column(schema_column),
     .read_type(schema_type),
-    .read_scale(schema_scale)
+    .read_scale(schema_scale),
+    .first_type(first_type),
+    .first_scale(first_scale)
   );
 
   // stage 1
@@ -202,6 +211,7 @@ module csv_tile_front #(
     .word_valid(word_valid),
     .word_data(word_data),
     .word_count(word_count),
+    .word_bytes(word_bytes),
     .word_last(word_last),
     .word_stamp(word_stamp),
     .busy(ingress_busy)
@@ -214,6 +224,7 @@ module csv_tile_front #(
     .word_valid(word_valid),
     .word_data(word_data),
     .word_count(word_count),
+    .word_bytes(word_bytes),
     .word_last(word_last),
     .word_stamp(word_stamp),
     .word_room(word_room),
@@ -223,8 +234,12 @@ module csv_tile_front #(
     .line_end(line_end),
     .word_take(word_take),
     .class_valid(class_valid),
+    .class_plain(class_plain),
+    .class_candidate(class_candidate),
+    .class_candidate_line_end(class_candidate_line_end),
     .class_boundary(class_boundary),
     .class_line_end(class_line_end),
+    .class_tail_quote(class_tail_quote),
     .class_quote(class_quote),
     .class_count(class_count),
     .class_last(class_last),
@@ -235,8 +250,12 @@ module csv_tile_front #(
     .clk(clk),
     .rst_n(rst_n),
     .class_valid(class_valid),
+    .class_plain(class_plain),
+    .class_candidate(class_candidate),
+    .class_candidate_line_end(class_candidate_line_end),
     .class_boundary(class_boundary),
     .class_line_end(class_line_end),
+    .class_tail_quote(class_tail_quote),
     .class_quote(class_quote),
     .class_count(class_count),
     .class_last(class_last),
@@ -249,7 +268,9 @@ module csv_tile_front #(
     .entry_rank(entry_rank),
     .entry_total(entry_total),
     .entry_last(entry_last),
-    .entry_stamp(entry_stamp)
+    .entry_stamp(entry_stamp),
+    .hold(entry_hold),
+    .busy(rank_busy)
   );
 
   // stage 3
@@ -257,6 +278,7 @@ module csv_tile_front #(
     .clk(clk),
     .rst_n(rst_n),
     .entry_valid(entry_valid),
+    .entry_hold(entry_hold),
     .entry_boundary(entry_boundary),
     .entry_line_end(entry_line_end),
     .entry_quote(entry_quote),
@@ -265,7 +287,6 @@ module csv_tile_front #(
     .entry_total(entry_total),
     .entry_last(entry_last),
     .entry_stamp(entry_stamp),
-    .word_take(word_take),
     .word_room(word_room),
     .field_room(field_room),
     .field_count(field_count),
@@ -283,12 +304,14 @@ module csv_tile_front #(
     .busy(locator_busy)
   );
 
-  // hold three groups of fields, because the room flag is a cycle late and the typing step holds one more group
+  // hold the four fields that dispatch sees and four more, which the locator may write while its
+  // room flag is a cycle old
   csv_field_queue #(
-    .DEPTH(3 * LANES + 1)
+    .DEPTH(8)
   ) u_field_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .field_active(locator_busy),
     .field_count(field_count),
     .field_end_only(field_end_only),
     .field_head_index(field_head_index),
@@ -304,6 +327,8 @@ module csv_tile_front #(
     .schema_column(schema_column),
     .schema_type(schema_type),
     .schema_scale(schema_scale),
+    .first_type(first_type),
+    .first_scale(first_scale),
     .visible_valid(visible_valid),
     .visible_number(visible_number),
     .visible_date(visible_date),
@@ -321,8 +346,6 @@ module csv_tile_front #(
     .visible_last_word(visible_last_word),
     .visible_length(visible_length),
     .pop_count(pop_count),
-    .hold_valid(hold_valid),
-    .hold_start_word(hold_start_word),
     .busy(queue_busy)
   );
 
@@ -350,8 +373,6 @@ module csv_tile_front #(
     .visible_last_word(visible_last_word),
     .visible_length(visible_length),
     .pop_count(pop_count),
-    .hold_valid(hold_valid),
-    .hold_start_word(hold_start_word),
     .low_word(low_word),
     .history_index(history_index),
     .history_second_valid(history_second_valid),
@@ -439,7 +460,7 @@ module csv_tile_front #(
   );
 
   // idle and pending flags
-  assign work = ingress_busy | class_valid | locator_busy | queue_busy | group_valid;
+  assign work = ingress_busy | rank_busy | locator_busy | queue_busy | group_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,6 +15,7 @@ module csv_tile_ingress #(
   output logic         word_valid,
   output logic [255:0] word_data,
   output logic [5:0]   word_count,
+  output logic [31:0]  word_bytes,
   output logic         word_last,
   output logic [4:0]   word_stamp,
   output logic         busy
@@ -31,6 +32,15 @@ module csv_tile_ingress #(
   logic [255:0]       store_low [DEPTH];
   logic [255:0]       store_high [DEPTH];
   logic [6:0]         store_count [DEPTH];
+  logic [5:0]         store_low_count [DEPTH];
+  logic [5:0]         store_high_count [DEPTH];
+  logic               store_low_last [DEPTH];
+  logic [31:0]        store_low_bytes [DEPTH];
+  logic [31:0]        store_high_bytes [DEPTH];
+  logic [63:0]        beat_bytes;
+  logic [5:0]         beat_low_count;
+  logic [5:0]         beat_high_count;
+  logic               beat_low_last;
   logic               store_last [DEPTH];
   logic [4:0]         store_stamp [DEPTH];
   logic [POINTER-1:0] read_pointer;
@@ -41,13 +51,15 @@ module csv_tile_ingress #(
   logic [POINTER-1:0] read_next;
   logic [POINTER:0]   used_next;
   logic               half_next;
-  logic               bypass_select;
-  logic [DEPTH-1:0]   low_select;
-  logic [DEPTH-1:0]   high_select;
+  // The word select drives every data bit, so it is kept in one copy per eight bytes.
+  localparam int COPIES = 4;
+
+  logic [COPIES-1:0]  bypass_select;
+  logic [COPIES-1:0][DEPTH-1:0] low_select;
+  logic [COPIES-1:0][DEPTH-1:0] high_select;
 
   logic               stored;
   logic [6:0]         head_count;
-  logic               head_last;
   logic               second_half;
   logic               two_words;
   logic               head_done;
@@ -77,29 +89,44 @@ module csv_tile_ingress #(
   // select the head word, from the store or straight from the pin register
   assign stored = (used != '0);
   assign head_count = stored ? store_count[read_pointer] : beat_count;
-  assign head_last = stored ? store_last[read_pointer] : beat_last;
   assign second_half = stored & head_half;
   assign two_words = (head_count > 7'd32);
 
   assign word_valid = stored | beat_valid;
-  assign word_stamp = stored ? store_stamp[read_pointer] : beat_stamp;
-  assign word_last = head_last & (second_half | ~two_words);
 
-  // the word select comes straight from flops, ahead of the quote loop
+  // valid bytes and word counts of the beat in the pin register
+  for (genvar i = 0; i < 64; i++) begin : g_bytes
+    assign beat_bytes[i] = (beat_count > 7'(i));
+  end
+
+  assign beat_low_count = (beat_count > 7'd32) ? 6'd32 : beat_count[5:0];
+  assign beat_high_count = (beat_count > 7'd32) ? 6'(beat_count - 7'd32) : 6'd0;
+  assign beat_low_last = beat_last & (beat_count <= 7'd32);
+
+  // the word select comes straight from flops, ahead of the quote loop, and so do the valid bytes
   always_comb begin
-    word_data = bypass_select ? beat_data[255:0] : 256'd0;
-    for (int e = 0; e < DEPTH; e++) begin
-      word_data = word_data | (low_select[e] ? store_low[e] : 256'd0) | (high_select[e] ? store_high[e] : 256'd0);
+    for (int c = 0; c < COPIES; c++) begin
+      word_data[64 * c +: 64] = bypass_select[c] ? beat_data[64 * c +: 64] : 64'd0;
+      word_bytes[8 * c +: 8] = bypass_select[c] ? beat_bytes[8 * c +: 8] : 8'd0;
+      for (int e = 0; e < DEPTH; e++) begin
+        word_data[64 * c +: 64] = word_data[64 * c +: 64]
+                                | (low_select[c][e] ? store_low[e][64 * c +: 64] : 64'd0)
+                                | (high_select[c][e] ? store_high[e][64 * c +: 64] : 64'd0);
+        word_bytes[8 * c +: 8] = word_bytes[8 * c +: 8]
+                               | (low_select[c][e] ? store_low_bytes[e][8 * c +: 8] : 8'd0)
+                               | (high_select[c][e] ? store_high_bytes[e][8 * c +: 8] : 8'd0);
+      end
     end
   end
 
   always_comb begin
-    if (second_half) begin
-      word_count = 6'(head_count - 7'd32);
-    end else if (two_words) begin
-      word_count = 6'd32;
-    end else begin
-      word_count = head_count[5:0];
+    word_count = bypass_select[0] ? beat_low_count : 6'd0;
+    word_last = bypass_select[0] & beat_low_last;
+    word_stamp = bypass_select[0] ? beat_stamp : 5'd0;
+    for (int e = 0; e < DEPTH; e++) begin
+      word_count = word_count | (low_select[0][e] ? store_low_count[e] : 6'd0) | (high_select[0][e] ? store_high_count[e] : 6'd0);
+      word_last = word_last | (low_select[0][e] & store_low_last[e]) | (high_select[0][e] & store_last[e]);
+      word_stamp = word_stamp | ((low_select[0][e] | high_select[0][e]) ? store_stamp[e] : 5'd0);
     end
   end
 
@@ -117,6 +144,11 @@ module csv_tile_ingress #(
       store_low[write_pointer] <= beat_data[255:0];
       store_high[write_pointer] <= beat_data[511:256];
       store_count[write_pointer] <= beat_count;
+      store_low_count[write_pointer] <= beat_low_count;
+      store_high_count[write_pointer] <= beat_high_count;
+      store_low_last[write_pointer] <= beat_low_last;
+      store_low_bytes[write_pointer] <= beat_bytes[31:0];
+      store_high_bytes[write_pointer] <= beat_bytes[63:32];
       store_last[write_pointer] <= beat_last;
       store_stamp[write_pointer] <= beat_stamp;
     end
@@ -141,7 +173,7 @@ module csv_tile_ingress #(
       write_pointer <= '0;
       used <= '0;
       head_half <= 1'b0;
-      bypass_select <= 1'b1;
+      bypass_select <= '1;
       low_select <= '0;
       high_select <= '0;
     end else begin
@@ -151,10 +183,12 @@ module csv_tile_ingress #(
       end
       used <= used_next;
       head_half <= half_next;
-      bypass_select <= (used_next == '0);
-      for (int e = 0; e < DEPTH; e++) begin
-        low_select[e] <= (used_next != '0) & (read_next == POINTER'(e)) & ~half_next;
-        high_select[e] <= (used_next != '0) & (read_next == POINTER'(e)) & half_next;
+      for (int c = 0; c < COPIES; c++) begin
+        bypass_select[c] <= (used_next == '0);
+        for (int e = 0; e < DEPTH; e++) begin
+          low_select[c][e] <= (used_next != '0) & (read_next == POINTER'(e)) & ~half_next;
+          high_select[c][e] <= (used_next != '0) & (read_next == POINTER'(e)) & half_next;
+        end
       end
     end
   end
