@@ -79,7 +79,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/csv_model.py",
-  "macros": [],
+  "macros": [
+    "csv_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "tools/engine.mk",

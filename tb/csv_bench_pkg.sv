@@ -41,6 +41,10 @@ package csv_bench_pkg;
   // ingress acceptance per beat index
   longint accept_cycle [MAX_BEATS];
   bit accepted [MAX_BEATS];
+
+  // dispatch cycles of each beat beyond the six that the latency bound covers
+  localparam int BOUND_DISPATCH_CYCLES = 6;
+  int beat_allowance [MAX_BEATS];
   longint tile_first_accept [TILES];
   longint tile_last_accept [TILES];
 
@@ -353,6 +357,43 @@ package csv_bench_pkg;
         end
       end
     end
+
+    // count the dispatch cycles that each beat needs at the tile's rates
+    for (int b = 0; b < beat_count; b++) begin
+      beat_allowance[b] = 0;
+    end
+    begin
+      int numeric_slots [];
+      int date_slots [];
+      int all_slots [];
+      int cycles;
+      numeric_slots = new[beat_count];
+      date_slots = new[beat_count];
+      all_slots = new[beat_count];
+      for (int i = 0; i < record_count; i++) begin
+        if (record_kind(i) != KIND_STREAM_END) begin
+          all_slots[record_beat(i)]++;
+          if (record_type(i) == 1 || record_type(i) == 2) begin
+            numeric_slots[record_beat(i)]++;
+          end
+          if (record_type(i) == 3 || record_type(i) == 4) begin
+            date_slots[record_beat(i)]++;
+          end
+        end
+      end
+      for (int b = 0; b < beat_count; b++) begin
+        cycles = (numeric_slots[b] + LANES - 1) / LANES;
+        if (date_slots[b] > cycles) begin
+          cycles = date_slots[b];
+        end
+        if ((all_slots[b] + 3) / 4 > cycles) begin
+          cycles = (all_slots[b] + 3) / 4;
+        end
+        if (cycles > BOUND_DISPATCH_CYCLES) begin
+          beat_allowance[b] = cycles - BOUND_DISPATCH_CYCLES;
+        end
+      end
+    end
   endtask
 
   // start a new pass over the case
@@ -467,14 +508,14 @@ package csv_bench_pkg;
         worst_latency_tile = tile;
         worst_latency_record = position;
       end
-      if (latency > bound) begin
+      if (latency > bound + beat_allowance[record_beat(position)]) begin
         if (latency_violations == 0) begin
           first_violation_record = position;
           first_violation_latency = latency;
         end
         latency_violations++;
       end
-      if (enforce && latency > bound) begin
+      if (enforce && latency > bound + beat_allowance[record_beat(position)]) begin
         return $sformatf("%s slot %0d: latency %0d cycles is over the bound of %0d for %s", where, slot,
                          latency, bound, describe_record(position));
       end

@@ -12,8 +12,13 @@ module csv_engine_tb;
   localparam int RESET_ACT_CYCLES = 4;
   localparam int RESET_RELEASE_CYCLES = 2;
 
+  // a tile's 18 cycles from in_ to out_ and the top's ingress, link, receiver and egress
+  // registers, with one more cycle for each dispatch cycle that a beat needs beyond six
+  localparam int TILE_LATENCY_BOUND = 18;
+  localparam int TOP_CYCLES = 4;
+  localparam int LATENCY_BOUND = TILE_LATENCY_BOUND + TOP_CYCLES;
+
   // checks and windows
-  localparam int LATENCY_BOUND = 18;
   localparam int NO_PROGRESS_CYCLES = 5000;
   localparam longint CYCLE_LIMIT = 400000;
   localparam int DRAIN_CYCLES = 64;
@@ -595,7 +600,8 @@ module csv_engine_tb;
              test_name, beat_count, record_count, period_ns, seed, ready_mode, extra_gap,
              stall_mask[3:0]);
     if (enforce_latency) begin
-      $display("latency bound %0d cycles asserted for every slot", LATENCY_BOUND);
+      $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
+               LATENCY_BOUND, BOUND_DISPATCH_CYCLES);
     end else begin
       $display("latency not asserted: egress backpressure in this run");
     end

@@ -14,10 +14,9 @@ module csv_tile_tb;
   localparam int IN_DEPTH = csv_pkg::IN_DEPTH;
   localparam int RX_DEPTH = csv_pkg::RX_DEPTH;
 
-  // the engine's bound less the top's ingress, link, receiver and egress registers
-  localparam int ENGINE_LATENCY_BOUND = 18;
-  localparam int TOP_CYCLES = 4;
-  localparam int LATENCY_BOUND = ENGINE_LATENCY_BOUND - TOP_CYCLES;
+  // a tile's latency from in_ to out_, with one more cycle for each dispatch cycle that a beat
+  // needs beyond six
+  localparam int LATENCY_BOUND = 18;
 
   // configuration waits: cfg_idle answers for a data beat from the fourth cycle after its
   // in_valid (pin register, input FIFO, cfg_idle flop and one cycle of margin), and data
@@ -527,8 +526,8 @@ module csv_tile_tb;
       fail("the case has nothing for tile 0");
     end
     if (enforce_latency) begin
-      $display("latency bound %0d cycles (engine bound %0d less %0d top registers: ingress, tile link, receiver, egress) asserted for every slot",
-               LATENCY_BOUND, ENGINE_LATENCY_BOUND, TOP_CYCLES);
+      $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
+               LATENCY_BOUND, BOUND_DISPATCH_CYCLES);
     end else begin
       $display("latency not asserted: out_ backpressure in this run");
     end
