@@ -78,3 +78,7 @@ doc/images/engine_placed.png: $(ENGINE_DIR)/placed.def $(TILE_DIR)/csv_tile.lef 
 doc/images/tile_placed.png: $(TILE_DIR)/placed.png
 	@mkdir -p $(@D)
 	convert $(TILE_DIR)/placed.png -resize 400x -colors 64 -strip $@
+
+# the top's steps read the placed tile's views
+$(ENGINE_DIR)/synth.inputs: | $(ENGINE_TILE_LIB_SS)
+$(ENGINE_DIR)/floorplan.inputs: | $(ENGINE_TILE_LEF)
