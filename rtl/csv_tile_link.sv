@@ -1,0 +1,154 @@
+// Tile link control
+
+module csv_tile_link (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // ingress slice
+  input  logic       send,
+  input  logic       accept_data,
+  input  logic       held_next,
+  output logic       credit_ready,
+
+  // boundary count of an accepted beat
+  input  logic       excess_valid,
+  input  logic [6:0] excess,
+
+  // configuration bus as driven to the tile
+  input  logic       write_valid,
+  input  logic [7:0] write_address,
+  input  logic [7:0] write_data,
+
+  // tile pins
+  output logic       in_valid,
+  input  logic       in_credit,
+  input  logic       cfg_idle,
+
+  // status
+  output logic       space,
+  output logic [7:0] delimiter,
+  output logic [7:0] line_end,
+  output logic       link_quiet,
+  output logic       tile_idle
+);
+
+  import csv_pkg::*;
+
+  localparam int CREDIT_WIDTH = $clog2(IN_DEPTH + 1);
+
+  // Work is counted in units of 1/LANES cycle, so a beat adds max(2 * LANES, n)
+  // for n boundary bytes and the counter loses LANES each cycle.
+  localparam int WORK_WIDTH = 8;
+  localparam int WORK_FLOOR = 2 * LANES;
+
+  // Two cycles of queued work keep the tile busy across the one-cycle reach of
+  // space and the two-cycle lag of the boundary count, and add at most two
+  // cycles of queueing to the latency.
+  localparam int WORK_LIMIT = 2 * LANES;
+
+  // A beat sent in cycle m reaches the tile's pin in m + 1, lowers cfg_idle at
+  // the pin by m + 1 + IDLE_LAG, and the spine register shows it one cycle
+  // later. quiet counts from 0 in cycle m + 1, so a sample taken once quiet
+  // reaches IDLE_LAG + 1 already sees that beat.
+  localparam int QUIET_CYCLES = IDLE_LAG + 1;
+  localparam int QUIET_WIDTH = $clog2(QUIET_CYCLES + 1);
+
+  logic                    credit_returned;
+  logic [CREDIT_WIDTH-1:0] credit;
+  logic [CREDIT_WIDTH-1:0] credit_next;
+  logic                    space_credit;
+  logic [WORK_WIDTH-1:0]   work;
+  logic [WORK_WIDTH:0]     work_base;
+  logic [WORK_WIDTH:0]     work_sum;
+  logic [WORK_WIDTH-1:0]   work_next;
+  logic                    space_work;
+  logic [QUIET_WIDTH-1:0]  quiet;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      credit_returned <= 1'b0;
+      tile_idle <= 1'b0;
+    end else begin
+      in_valid <= send;
+      credit_returned <= in_credit;
+      tile_idle <= cfg_idle;
+    end
+  end
+
+  // credit counter
+  assign credit_next = credit + CREDIT_WIDTH'(credit_returned) - CREDIT_WIDTH'(send);
+  assign credit_ready = credit_next != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      credit <= credit_next;
+    end
+  end
+
+  // space from credits
+  // A data beat that sits in the slice next cycle holds one of the credits.
+  assign space_credit = held_next ? (credit_next > CREDIT_WIDTH'(1)) : (credit_next != '0);
+
+  // work counter
+  assign work_base = (work > WORK_WIDTH'(LANES) ? {1'b0, work} - (WORK_WIDTH + 1)'(LANES) : '0)
+                   + (excess_valid ? (WORK_WIDTH + 1)'(excess) : '0);
+  assign work_sum = work_base + (accept_data ? (WORK_WIDTH + 1)'(WORK_FLOOR) : '0);
+  assign work_next = work_sum[WORK_WIDTH] ? '1 : work_sum[WORK_WIDTH-1:0];
+
+  // Compare both cases ahead of the pins' accept so that only a select follows it.
+  assign space_work = accept_data ? (work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT - WORK_FLOOR))
+                                  : (work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work <= '0;
+      space <= 1'b0;
+    end else begin
+      work <= work_next;
+      space <= space_credit & space_work;
+    end
+  end
+
+  // character copies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delimiter <= RESET_DELIMITER;
+      line_end <= RESET_LINE_END;
+    end else if (write_valid) begin
+      if (write_address == ADDR_DELIMITER) begin
+        delimiter <= write_data;
+      end
+      if (write_address == ADDR_LINE_END) begin
+        line_end <= write_data;
+      end
+    end
+  end
+
+  // quiet time since the last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else if (send) begin
+      quiet <= '0;
+    end else if (quiet != QUIET_WIDTH'(QUIET_CYCLES)) begin
+      quiet <= quiet + QUIET_WIDTH'(1);
+    end
+  end
+
+  assign link_quiet = quiet == QUIET_WIDTH'(QUIET_CYCLES);
+
+  // check credits
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!send || credit != '0)
+        else $error("tile input credit below zero");
+      assert (credit <= CREDIT_WIDTH'(IN_DEPTH))
+        else $error("tile input credit above IN_DEPTH");
+    end
+  end
+
+endmodule
