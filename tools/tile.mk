@@ -195,3 +195,74 @@ $(TILE_DIR)/placed.png: $(TILE_DIR)/placed.odb
 	PICTURE_DEF=$(TILE_DIR)/placed.def PICTURE_LEFS='$(TILE_TECH_LEF) $(TILE_CELL_LEFS)' PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/tile/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 tile_picture: $(TILE_DIR)/placed.png
+
+# Settings of the clock tree, routing and finishing stages
+# The tree is built of SLVT buffers, which keep its insertion delay inside the tile's 250 ps at SS
+# where LVT buffers reached 260 ps. Hold is repaired at SS and FF with a margin of 5 ps, for the
+# flat timing of the assembled block, because a larger margin is paid on every short scan path.
+TILE_CTS_BUFFERS ?= BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+TILE_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+TILE_CTS_MAX_SKEW ?= 30
+TILE_SETUP_MARGIN ?= 0
+TILE_HOLD_MARGIN ?= 5
+TILE_ROUTE_ADJUSTMENT ?= 0.25
+TILE_ROUTE_THREADS ?= 8
+TILE_FILL_CELLS ?= $(foreach vt,$(TILE_VTS),FILLERxp5_ASAP7_75t_$(subst VT,,$(vt)) FILLER_ASAP7_75t_$(subst VT,,$(vt)))
+TILE_GDS_CELLS := $(foreach vt,$(TILE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+tile_corner_env = LIB_FILES='$(TILE_LIBS_SS)' FAST_LIB_FILES='$(TILE_LIBS_FF)' SDC_FILE=$(TILE_SDC_FUNC) \
+  SETUP_SLACK_MARGIN='$(TILE_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(TILE_HOLD_MARGIN)'
+
+.PHONY: tile_cts tile_global_route tile_route tile_final
+tile_cts: $(TILE_DIR)/cts.odb
+tile_global_route: $(TILE_DIR)/global_route.odb
+tile_route: $(TILE_DIR)/routed.odb
+tile_final: $(TILE_DIR)/final.gds
+
+# Clock tree, timing repair against the tree and legalization
+$(TILE_DIR)/cts.inputs: tile_force $(TILE_DIR)/placed.odb
+	$(call tile_hash,$(TILE_DIR)/placed.odb $(TILE_SDC_FUNC) flow/tile/cts.tcl,$(TILE_LIBS_FF) $(TILE_CTS_ROOT_BUFFER) $(TILE_CTS_BUFFERS) $(TILE_CTS_MAX_SKEW) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_LAYOUT_DONT_USE) $(TILE_THREADS))
+
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.inputs
+	$(tile_layout_env) $(tile_corner_env) CTS_ROOT_BUFFER=$(TILE_CTS_ROOT_BUFFER) CTS_BUFFERS='$(TILE_CTS_BUFFERS)' CTS_MAX_SKEW='$(TILE_CTS_MAX_SKEW)' \
+	  $(TILE_LAYPNR) -log $(TILE_DIR)/cts.log flow/tile/cts.tcl > /dev/null \
+	  || { tail -20 $(TILE_DIR)/cts.log; exit 1; }
+	@grep -E '^(cts:|worst slack|tns|Design area)' $(TILE_DIR)/cts.log
+
+# Global route with timing repair on its wires
+$(TILE_DIR)/global_route.inputs: tile_force $(TILE_DIR)/cts.odb
+	$(call tile_hash,$(TILE_DIR)/cts.odb $(TILE_SDC_FUNC) flow/tile/route.tcl,$(TILE_LIBS_FF) $(TILE_ROUTE_ADJUSTMENT) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_LAYOUT_DONT_USE) $(TILE_THREADS))
+
+$(TILE_DIR)/global_route.odb: $(TILE_DIR)/global_route.inputs
+	$(tile_layout_env) $(tile_corner_env) ROUTE_STEP=global ROUTE_ADJUSTMENT='$(TILE_ROUTE_ADJUSTMENT)' \
+	  $(TILE_LAYPNR) -log $(TILE_DIR)/global_route.log flow/tile/route.tcl > /dev/null \
+	  || { tail -20 $(TILE_DIR)/global_route.log; exit 1; }
+	@grep -E '^(route:|worst slack|tns)' $(TILE_DIR)/global_route.log
+
+# Detailed route
+# The router's thread count is pinned so that its results repeat from run to run.
+$(TILE_DIR)/routed.inputs: tile_force $(TILE_DIR)/global_route.odb
+	$(call tile_hash,$(TILE_DIR)/global_route.odb $(TILE_SDC_FUNC) flow/tile/route.tcl,$(TILE_LIBS_FF) $(TILE_ROUTE_THREADS))
+
+$(TILE_DIR)/routed.odb: $(TILE_DIR)/routed.inputs
+	$(tile_layout_env) $(tile_corner_env) ROUTE_STEP=detailed \
+	  laypnr -threads $(TILE_ROUTE_THREADS) -no_splash -exit -log $(TILE_DIR)/route.log flow/tile/route.tcl > /dev/null \
+	  || { tail -20 $(TILE_DIR)/route.log; exit 1; }
+	@grep -E '^(route:|worst slack|tns)' $(TILE_DIR)/route.log
+
+# Filler cells, final database, DEF and the merged GDS
+$(TILE_DIR)/final.inputs: tile_force $(TILE_DIR)/routed.odb
+	$(call tile_hash,$(TILE_DIR)/routed.odb $(TILE_SDC_FUNC) flow/tile/finish.tcl flow/tile/merge_gds.py $(TILE_GDS_CELLS),$(TILE_LIBS_FF) $(TILE_FILL_CELLS))
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.inputs
+	$(tile_layout_env) $(tile_corner_env) FILL_CELLS='$(TILE_FILL_CELLS)' \
+	  $(TILE_LAYPNR) -log $(TILE_DIR)/finish.log flow/tile/finish.tcl > /dev/null \
+	  || { tail -20 $(TILE_DIR)/finish.log; exit 1; }
+	@grep -E '^(finish:|worst slack|tns)' $(TILE_DIR)/finish.log
+
+$(TILE_DIR)/final.def: $(TILE_DIR)/final.odb
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
+	$(PYTHON_EXE) flow/tile/merge_gds.py --def $(TILE_DIR)/final.def --lefs '$(TILE_TECH_LEF) $(TILE_CELL_LEFS)' \
+	  --cells '$(TILE_GDS_CELLS)' --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TILE) --out $@ \
+	  > $(TILE_DIR)/merge_gds.log 2>&1 || { tail -20 $(TILE_DIR)/merge_gds.log; exit 1; }
+	@grep '^gds:' $(TILE_DIR)/merge_gds.log
