@@ -39,6 +39,26 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - not run
      - 53,300 cells, 132.3 x 132.8 um
      - tile_place_1.rst
+   * - tile-route-1
+     - csv_tile
+     - clock tree
+     - +23.9
+     - 0
+     - +15.0
+     - not routed
+     - not run
+     - 11,491 hold buffers, 63% utilization
+     - tile_route_1.rst
+   * - tile-route-2
+     - csv_tile
+     - GDS
+     - +18.8
+     - 0
+     - +4.5
+     - 3 tracks
+     - 0
+     - 62,328 cells, 60% utilization, 133.5 x 134.2 um
+     - tile_route_1.rst
    * - engine-place-1
      - csv_engine
      - placement
