@@ -10,7 +10,7 @@ include tools/engine.mk
 
 .PHONY: all ci model_test cases cases_check docs function function_tile function_engine early early_tile early_engine
 
-all: tile_all engine_place
+all: tile_all tile_final engine_place
 
 # reference model
 model_test:
