@@ -22,8 +22,12 @@ module csv_egress_slice (
   input  logic         tready
 );
 
-  logic expected;
-  logic load;
+  logic         expected;
+  logic         load;
+  logic [511:0] tdata_inverted;
+  logic [95:0]  tuser_inverted;
+  logic         tid_inverted;
+  logic         tlast_inverted;
 
   // take a beat
   // tready goes no further than this slice, so the arbiter far up the spine
@@ -42,13 +46,21 @@ module csv_egress_slice (
     end
   end
 
+  // beat register
+  // The register holds the complement because the kit's flops have only an
+  // inverted output; the pins then need no inverter.
   always_ff @(posedge clk) begin
     if (load) begin
-      tdata <= offer_data;
-      tuser <= offer_user;
-      tid <= offer_tid;
-      tlast <= offer_last;
+      tdata_inverted <= ~offer_data;
+      tuser_inverted <= ~offer_user;
+      tid_inverted <= ~offer_tid;
+      tlast_inverted <= ~offer_last;
     end
   end
+
+  assign tdata = ~tdata_inverted;
+  assign tuser = ~tuser_inverted;
+  assign tid = ~tid_inverted;
+  assign tlast = ~tlast_inverted;
 
 endmodule

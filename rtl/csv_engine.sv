@@ -116,6 +116,7 @@ module csv_engine (
   logic [TILES-1:0]                      send;
   logic [TILES-1:0]                      accept_data;
   logic [TILES-1:0]                      held_next;
+  logic [TILES-1:0]                      waiting;
   logic [TILES-1:0]                      credit_ready;
   logic [TILES-1:0]                      excess_valid;
   logic [CHANNELS-1:0][6:0]              excess;
@@ -275,7 +276,8 @@ module csv_engine (
       .beat_fresh(beat_fresh[channel]),
       .send(send[2 * channel +: 2]),
       .accept_data(accept_data[2 * channel +: 2]),
-      .held_next(held_next[2 * channel +: 2])
+      .held_next(held_next[2 * channel +: 2]),
+      .waiting(waiting[2 * channel +: 2])
     );
 
     csv_boundary_count u_boundary_count (
@@ -314,6 +316,7 @@ module csv_engine (
       .send(send[tile]),
       .accept_data(accept_data[tile]),
       .held_next(held_next[tile]),
+      .waiting(waiting[tile]),
       .credit_ready(credit_ready[tile]),
       .excess_valid(excess_valid[tile]),
       .excess(excess[tile / 2]),

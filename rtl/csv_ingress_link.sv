@@ -10,14 +10,24 @@ module csv_ingress_link (
   output logic         in_last
 );
 
+  logic [511:0] data_inverted;
+  logic [6:0]   count_inverted;
+  logic         last_inverted;
+
   // copy the held beat
   // Both tiles of the column read this register, and each tile's in_valid says
   // which one takes the beat. It loads every cycle, because a beat leaves the
   // ingress slice only when its tile has a credit.
+  // The register holds the complement because the kit's flops have only an
+  // inverted output; the tile pins and the slice then need no inverter.
   always_ff @(posedge clk) begin
-    in_data <= beat_data;
-    in_count <= beat_count;
-    in_last <= beat_last;
+    data_inverted <= ~beat_data;
+    count_inverted <= ~beat_count;
+    last_inverted <= ~beat_last;
   end
+
+  assign in_data = ~data_inverted;
+  assign in_count = ~count_inverted;
+  assign in_last = ~last_inverted;
 
 endmodule

@@ -29,7 +29,8 @@ module csv_ingress_slice (
   // per tile events
   output logic [1:0]   send,
   output logic [1:0]   accept_data,
-  output logic [1:0]   held_next
+  output logic [1:0]   held_next,
+  output logic [1:0]   waiting
 );
 
   logic       accept;
@@ -71,6 +72,7 @@ module csv_ingress_slice (
       send[tile] = move & (beat_dest == 1'(tile));
       accept_data[tile] = accept & ~tuser & (tdest == 1'(tile));
       held_next[tile] = valid_next & ~user_next & (dest_next == 1'(tile));
+      waiting[tile] = tvalid & ~tready & (tdest == 1'(tile));
     end
   end
 
@@ -90,8 +92,11 @@ module csv_ingress_slice (
   end
 
   // beat register
+  // Load on tready alone, which comes from a flop, so that synthesis can gate
+  // the clock. A cycle with tready high and no tvalid loads a beat that
+  // beat_valid marks empty.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (tready) begin
       beat_data <= tdata;
       beat_count <= keep_count;
       beat_last <= tlast;

@@ -8,6 +8,7 @@ module csv_tile_link (
   input  logic       send,
   input  logic       accept_data,
   input  logic       held_next,
+  input  logic       waiting,
   output logic       credit_ready,
 
   // boundary count of an accepted beat
@@ -41,10 +42,11 @@ module csv_tile_link (
   localparam int WORK_WIDTH = 8;
   localparam int WORK_FLOOR = 2 * LANES;
 
-  // Two cycles of queued work keep the tile busy across the one-cycle reach of
-  // space and the two-cycle lag of the boundary count, and add at most two
-  // cycles of queueing to the latency.
-  localparam int WORK_LIMIT = 2 * LANES;
+  // A beat's boundary count lands two cycles after it is accepted and space
+  // answers one cycle later, so three cycles of queued work keep the tile's
+  // lanes busy across that lag. A lower limit starves the lanes on short
+  // numeric fields, and a higher one only adds queueing to the latency.
+  localparam int WORK_LIMIT = 3 * LANES;
 
   // A beat sent in cycle m reaches the tile's pin in m + 1, lowers cfg_idle at
   // the pin by m + 1 + IDLE_LAG, and the spine register shows it one cycle
@@ -100,6 +102,9 @@ module csv_tile_link (
   assign work_next = work_sum[WORK_WIDTH] ? '1 : work_sum[WORK_WIDTH-1:0];
 
   // Compare both cases ahead of the pins' accept so that only a select follows it.
+  // space holds while a beat for this tile waits on the port: credits cannot
+  // fall then, because the slice moves nothing while tready is low, and a
+  // boundary count that lands late only delays the pacing by that beat.
   assign space_work = accept_data ? (work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT - WORK_FLOOR))
                                   : (work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT));
 
@@ -109,7 +114,7 @@ module csv_tile_link (
       space <= 1'b0;
     end else begin
       work <= work_next;
-      space <= space_credit & space_work;
+      space <= (space_credit & space_work) | (space & waiting);
     end
   end
 
