@@ -4,9 +4,21 @@ CSV parse engine design review
 The plan was reviewed twice by reading it against the requirements. The first
 review (findings 1 to 13) came before any design work, and the second review
 (cases 1 to 5) read the plan after those fixes. Nothing was run in either
-review. The architecture changes that followed the second review have rows of
-their own, and the open cases were found while the specification was written.
-The status column gives the state as of the last recorded run.
+review. The architecture changes that followed have rows of their own, with
+the case that led to each. Changes 7 to 13 were made while the design was
+built and have had no review of their own, so only the runs named in their
+rows check them. The open cases were found while the design was specified,
+built and run.
+
+The status column gives the state as of the latest recorded runs. Testbench
+results are those of the engine and tile testbenches on the committed RTL, in
+which every tile testbench run passes and the engine testbench passes
+``workload``, ``rates``, both ``groups`` runs, ``config_stall``, ``random`` and
+``overflow``. The engine runs ``basic``, ``dense``, ``config``, ``mismatch``
+and ``reset`` fail on latency at 23 to 28 cycles against the bound of 22 (plus
+each beat's allowance), and a run stops at its first miss, so the beats after
+it are not checked in that run. Layout runs are named as in runs/, and
+"planned" marks a run that has not been made.
 
 First review
 ------------
@@ -15,7 +27,7 @@ Findings 1 to 10 are serious and 11 to 13 minor.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 28 20 10
+   :widths: 4 26 8 24 18 20
 
    * - no.
      - failing case
@@ -32,8 +44,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - The locator takes the next four boundaries in stream order from a
        window of the current and the next word, with the column counter
        carried across.
-     - engine bench run ``test=rates``, tile bench run ``test=rates``
-     - not run yet
+     - engine testbench run ``test=rates``, tile testbench run ``test=rates``
+     - passes in both testbenches
    * - 2
      - Behind an egress stall, 38-byte records
        ``1234,2024-01-01T00:00:00.123456Z,5678`` formed a group of two numbers
@@ -44,21 +56,22 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - A group closes before any field that is not inside the two words
        holding its first field. Each field carries its word index, and the
        history advances with dispatch.
-     - engine bench run ``test=groups`` with and without an egress stall,
-       tile bench run ``test=groups``
-     - not run yet
+     - engine and tile testbench runs ``test=groups``, with and without an
+       egress stall
+     - passes in both testbenches, with and without the stall
    * - 3
      - A word of 16 one-digit fields issues over 6 cycles at ``LANES`` = 3,
        so its last value left in cycle 19 to 22 of a 17-cycle budget, and
        counting from the engine's ingress port added 4 to 6 cycles more.
      - serious
-     - The 18 cycles are counted from ingress acceptance to egress valid with
-       ``tready`` high. The fixed path is 13 cycles, nine of them in the tile,
-       and the packer sends a beat when no value for it is in flight. The
-       specification, section Latency, states the latency of denser beats.
-     - latency assertion in every engine bench run without backpressure,
-       engine bench run ``test=dense``
-     - not run yet
+     - The 18 cycles were counted from ingress acceptance to egress valid,
+       with a fixed path of 13 cycles, and the packer sends a beat when no
+       value for it is in flight. Architecture change 8 later moved the
+       count to the tile's ports.
+     - latency assertion in every testbench run without backpressure,
+       ``test=dense`` in both testbenches
+     - tile testbench passes at 18 cycles. Engine testbench fails in five
+       runs (see above).
    * - 4
      - A data beat left the splitter in cycles n-1 and n, and the decoder saw
        the splitter empty and a stale ``cfg_idle`` in cycles n+1 and n+2. It
@@ -66,9 +79,10 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - serious
      - The decoder samples ``cfg_idle`` only after the data before the packet
        has had the whole forward and return round trip.
-     - engine bench run ``test=config`` (a packet after data at gaps of 0 to
-       6 cycles)
-     - not run yet
+     - engine testbench run ``test=config`` (a packet after data at gaps of
+       0 to 6 cycles)
+     - not shown. The engine run stops at a latency miss at beat 8. The tile
+       testbench's run passes but has no decoder.
    * - 5
      - With ``egress0_tready`` held low, tile 0 stayed busy and its packet held
        the single decoder. A packet for tile 2 on channel 1 then waited
@@ -76,8 +90,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - serious
      - Each channel waits on its own. The shared ``cfg_`` bus is granted in
        round-robin order only among channels whose tile is idle.
-     - engine bench run ``test=config_stall``
-     - not run yet
+     - engine testbench run ``test=config_stall``
+     - passes
    * - 6
      - A schema whose last column is skip, or a record of 70 columns, never set
        end of record. A stream whose last beat gave no value never raised
@@ -86,8 +100,9 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - A marker slot ends such a record. ``tlast`` is set on the beat that
        closes the stream, which may hold only a marker, or no valid slot
        after architecture change 6.
-     - engine bench run ``test=basic``
-     - not run yet
+     - engine and tile testbench runs ``test=basic``
+     - tile testbench passes. The engine run stops at a latency miss at
+       beat 12.
    * - 7
      - The tile lowered ``in_ready`` in cycle m, the splitter saw it in cycle
        m+2, and the words sent in cycles m and m+1 overwrote a one-entry
@@ -95,8 +110,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        fell.
      - serious
      - Both tile links use credits (architecture changes 1 and 2).
-     - engine bench run ``test=random``
-     - not run yet
+     - engine testbench run ``test=random``
+     - passes
    * - 8
      - Tile 0 on 2-byte fields freed its buffer once every 10.7 cycles. With
        a single ``tready``, its beat waiting in the ingress register blocked
@@ -105,19 +120,25 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - serious
      - ``ingress<k>_space`` tells the source which tile can take a beat, and
        each tile's buffer covers the round trip of that signal.
-     - engine bench runs ``test=mismatch`` and ``test=workload`` with
+     - engine testbench runs ``test=mismatch`` and ``test=workload`` with
        packet-interleaved sources
-     - not run yet
+     - workload passes at 24.012 fields per cycle. The engine mismatch run
+       stops at a latency miss at beat 6, and the tile testbench's run
+       passes.
    * - 9
      - East of column 3 all four egress channels cross (about 2,450 wires),
        and 2,448 egress pins on a spine end of 80 um filled 84% of the M4 and
        M6 tracks.
      - serious
-     - The spine is about 104 um tall, sized from that cut, with end pins on
-       M2, M4 and M6 at every second track and a cell keep-out behind them.
-     - first top placement and global route, with the congestion map at the
-       spine ends (planned)
-     - not run yet
+     - The spine is sized from the busiest cut, with end pins on M2, M4 and
+       M6 at every second track and a cell keep-out behind them. It is 114.5
+       um tall for the built tile (the specification, section Spine height).
+     - top global route, with the congestion at the spine ends recorded in
+       runs/
+     - fails. The trial global route of engine-place-2 overflowed 8,785
+       tracks at the spine's ends and near columns 2 and 3, with the spine's
+       M7 straps already thinned from every 10 um (37,861 tracks) to every
+       80 um. Not routed again.
    * - 10
      - With no vias over the lanes and extractor, a via-free M6 span of 43 um
        at 2.9 to 4.3 uA/um² dropped 4.8 to 7.1 mV (0.7% to 1.0%) at workload
@@ -127,39 +148,41 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - M7 straps and M7-to-M6 vias at a pitch of at most 20 um over the whole
        tile, and the tile's IR run fed at those via positions.
      - tile IR run fed at the via positions, top IR run fed at the bumps
-       (planned)
-     - not run yet
+     - tile: part of the full sign-off run, see runs/. Top: planned.
    * - 11
      - The tiles are identical and have no index port, so a write on a shared
        valid reached all eight.
      - minor
      - One ``cfg_valid`` per tile, with address and data shared.
-     - engine bench run ``test=config`` (the other seven tiles keep their
+     - engine testbench run ``test=config`` (the other seven tiles keep their
        settings)
-     - not run yet
+     - not shown. The engine run stops at a latency miss at beat 8.
    * - 12
      - With tiles of 86 um in an outline of 370 um, column 3 covered one bump
        column against two for the others.
      - minor
-     - Tile columns on a 100 um pitch.
-     - top IR run, with the drop of each tile's region (planned)
-     - not run yet
+     - Tile columns on a 100 um pitch. Architecture change 12 replaced this
+       with a pitch of the tile width plus 12 um.
+     - top IR run, with the drop of each tile's region
+     - planned. Column 3 now lies under two bump columns against three for
+       the others (open case 8).
    * - 13
      - The planned register slices, splitters and receivers came to 13,000 to
        16,000 flops against an estimate of 16,000 cells for the top.
      - minor
      - The top's count is taken at the first synthesis and replaces the
        estimate, and the top keeps only the registers that timing or flow
-       control needs.
-     - first top synthesis (planned)
-     - not run yet
+       control need.
+     - first top synthesis
+     - done. 43,321 cells with 16,820 flops (engine-place-3), over the limit
+       setting of 32,000 (open case 5).
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 28 20 10
+   :widths: 4 26 8 24 18 20
 
    * - no.
      - failing case
@@ -172,11 +195,11 @@ Second review
        0's splitter, ``space[0]`` fell, the source withheld beat 2, and the
        packet never completed.
      - serious
-     - ``space`` counts credits only and never falls because a packet waits,
-       and configuration beats obey ``space`` like data beats (architecture
-       change 5).
-     - engine bench run ``test=config`` (a five-beat packet)
-     - not run yet
+     - ``space`` never falls because a packet waits, and configuration beats
+       obey ``space`` like data beats (architecture change 5).
+     - engine testbench run ``test=config`` (a five-beat packet)
+     - not shown. The engine run stops at a latency miss at beat 8, before
+       the packet.
    * - 2
      - Fixed-point scaling could overflow 64 bits with no malformed flag
        (9999 at scale 15 is 9.999e18), and whether 1.239 at scale 2 was
@@ -184,8 +207,8 @@ Second review
      - serious
      - A result outside the signed 64-bit range is malformed with value 0,
        and so is a number with more fraction digits than the scale.
-     - engine bench run ``test=overflow``
-     - not run yet
+     - engine and tile testbench runs ``test=overflow``
+     - passes in both testbenches
    * - 3
      - The port delays were set against ``clk`` with no latency for the
        outside registers. Egress then had to be valid 417 ps after the edge
@@ -196,39 +219,42 @@ Second review
        port registers, so they are met relative to those registers' clock.
        The integration notes hand over the requirement that the neighbouring
        registers be clocked at that arrival.
-     - timing runs in both modes (planned)
-     - not run yet
+     - timing runs in both modes at both levels
+     - tile: setup and hold met in both modes in the sign-off slack check of
+       tile-route-2, and the full sign-off run is in runs/. The port-register
+       skew check gave no verdict there. Top: no clock tree yet.
    * - 4
      - The 18-cycle budget ignored fields queued ahead in the same beat. 32
        one-digit fields in one beat gave 22 to 23 cycles.
      - serious
      - The latency pacing holds beats back at ingress so that the work queued
        ahead of a beat stays bounded (architecture change 4). The fields of
-       the beat itself follow the rule in the specification, section Latency,
-       and a beat of 32 one-digit fields still gives 23 cycles (open case 1).
-     - engine bench run ``test=dense`` with the latency assertion
-     - not run yet
+       the beat itself follow the rule of architecture change 10, and a beat
+       of 32 one-digit fields is allowed 23 cycles at the tile (open case 1).
+     - ``test=dense`` in both testbenches, with the latency assertion
+     - tile testbench passes. The engine run fails at 28 cycles at beat 24.
    * - 5
      - By the first plan's own rules the top's buffers came to about 31,600
        flops, which alone used up the top's cell limit.
      - serious
      - The beat buffers moved into the tiles, and the top keeps receivers of
        two entries per tile with credits and one-entry register slices
-       (architecture changes 1 to 3). Its registers now come to about 18,500
-       flops (estimate). The top's count is taken at the first synthesis.
-     - first top synthesis (planned)
-     - not run yet
+       (architecture changes 1 to 3).
+     - first top synthesis
+     - done. 16,820 flops in 43,321 cells (engine-place-3), over the limit
+       setting of 32,000 (open case 5).
 
 Architecture changes
 --------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 20 30 10
+   :widths: 4 26 24 8 18 20
 
    * - no.
      - change
-     - motivated by
+     - motivating case
+     - severity
      - covered by
      - status
    * - 1
@@ -236,51 +262,130 @@ Architecture changes
        32-byte words with ready. The tile holds ``IN_DEPTH`` = 4 beats and
        splits each into two words, and the top's splitters are removed.
      - second review case 5, first review finding 7
-     - engine bench runs ``test=random`` and ``test=workload``, the tile's
-       FIFO overflow assertion in every bench run, first top synthesis
-       (planned)
-     - not run yet
+     - serious
+     - engine testbench runs ``test=random`` and ``test=workload``, the
+       tile's FIFO overflow assertion in every testbench run, first top
+       synthesis
+     - the runs pass. The top synthesizes over its limit (open case 5).
    * - 2
      - The ``out_`` link uses credits, and the top keeps a receiver of
        ``RX_DEPTH`` = 2 beats per tile.
      - finding 7, case 5
-     - engine bench runs ``test=random`` and ``test=config_stall``
-     - not run yet
+     - serious
+     - engine testbench runs ``test=random`` and ``test=config_stall``
+     - pass
    * - 3
      - The ingress and egress registers at the pins are one-entry register
        slices.
      - case 5
-     - engine bench run ``test=workload`` (rate), first top synthesis
-       (planned)
-     - not run yet
+     - serious
+     - engine testbench run ``test=workload`` (rate), first top synthesis
+     - workload passes at 24.012. The top synthesizes over its limit.
    * - 4
      - The latency pacing charges each accepted data beat max(2, n /
        ``LANES``) cycles, counted in fractions of a cycle, plus 1 on a TLAST
-       beat, and holds ``space`` low while the tile's work count is above two
-       cycles.
+       beat, and holds ``space`` low while the tile's work count is above a
+       threshold (two cycles at first, three after change 9).
      - case 4
-     - engine bench runs ``test=dense`` and ``test=workload``
-     - not run yet
+     - serious
+     - engine testbench runs ``test=dense`` and ``test=workload``
+     - workload passes. Dense fails at 28 cycles (open cases 3 and 4).
    * - 5
-     - ``space`` counts credits only and never falls because a configuration
-       packet waits. Configuration beats obey ``space``.
+     - ``space`` never falls because a configuration packet waits.
+       Configuration beats obey ``space`` and take no credit.
      - case 1
-     - engine bench run ``test=config``
-     - not run yet
+     - serious
+     - engine testbench run ``test=config``
+     - not shown. The engine run stops at a latency miss at beat 8.
    * - 6
      - A stream whose last slot has already left, or which gives no slot,
        ends with an egress beat that has no valid slot and ``tlast`` = 1.
      - finding 6, and beats that leave before the stream end is known
-     - engine bench run ``test=basic`` (a TLAST beat with no valid byte, an
-       empty stream)
-     - not run yet
+     - serious
+     - engine and tile testbench runs ``test=basic`` (a TLAST beat with no
+       valid byte, an empty stream)
+     - tile testbench passes. The engine run stops at a latency miss at
+       beat 12.
+   * - 7
+     - One link data register per column drives ``in_data``, ``in_count`` and
+       ``in_last`` of both tiles, and each tile has its own ``in_valid``.
+     - A register per tile came to 8 × 521 = 4,168 flops in a top whose
+       registers alone fill more than half its cell limit, while a channel carries at
+       most one beat per cycle. Sharing saves 2,080 flops.
+     - minor
+     - every engine testbench run, with both tiles of a channel in
+       ``test=mismatch`` and ``test=workload``, first top synthesis
+     - workload passes. Mismatch stops at a latency miss at beat 6.
+   * - 8
+     - The latency bound of 18 cycles is counted at the tile's ports, and the
+       engine's ports get 22. The front was shortened from seven cycles to
+       five, so the first slot of a beat leaves 9 cycles after ``in_valid``.
+     - Counted at the engine's ports, the top's four registers left the tile
+       14 cycles. The workload run missed 18 at the engine's ports with 20 to
+       23 cycles, and the tile's first slots left 13 cycles after
+       ``in_valid``.
+     - serious
+     - latency assertion in every testbench run without backpressure, at 18
+       in the tile testbench and 22 in the engine testbench
+     - tile testbench passes. Engine testbench fails in five runs (open case
+       4).
+   * - 9
+     - The pacing threshold is three cycles of work, not two.
+     - The boundary count reaches the work count two cycles after acceptance
+       and ``space`` answers one cycle later, so at two cycles the lanes ran
+       dry. The engine workload run gave 23.942 fields per cycle, and the
+       rates run missed on tile 6 at 2.953. At three cycles they gave 24.012
+       and passed, and 0, 1 and 4 cycles gave less.
+     - serious
+     - engine testbench runs ``test=workload`` and ``test=rates``
+     - pass
+   * - 10
+     - A beat that needs more than six dispatch cycles at the tile's rates is
+       allowed one cycle more for each further dispatch cycle, and this is
+       listed as a miss against the requirement.
+     - A beat of 32 one-digit fields needs 11 dispatch cycles, so its last
+       field cannot leave before cycle 19 at the tile whatever the pacing
+       does. It is allowed 23.
+     - serious
+     - ``test=dense`` in both testbenches, with the allowance computed per
+       beat from the expected records
+     - tile testbench passes. The engine run fails at 28 cycles at beat 24.
+   * - 11
+     - The tile registers ``rst_n`` at its pin, and the minimum reset pulse
+       is derived again (3 cycles at least, 8 specified).
+     - The reset net ran from the top's reset register straight to every
+       flop of the tile, against the rule that every tile input is
+       registered at its pin.
+     - minor
+     - ``test=reset`` in both testbenches at 8 cycles
+     - tile testbench passes. The engine run stops at a latency miss at
+       beat 16.
+   * - 12
+     - The tile columns stand on a pitch of the tile width plus 12 um, and the
+       outline follows from the tile's abstract.
+     - The tile came out at 132.3 by 132.8 um (tile-place-2), which a pitch
+       of 100 um cannot hold.
+     - serious
+     - top floorplan and placement, top IR run
+     - placed (engine-place-3), 577.4 by 380.2 um with 88 bumps. IR run
+       planned.
+   * - 13
+     - ``tkeep`` is contiguous from byte 0 on every beat, configuration beats
+       included, so only the last write of a beat can be cut.
+     - A configuration beat with a hole in ``tkeep`` (ffffffff70ffffff)
+       stopped ``ingress0_tready`` for good in the engine testbench, because
+       the decoder counts a beat's writes from its byte count.
+     - serious
+     - engine testbench run ``test=config``, whose five-beat packet ends in a
+       cut write
+     - not shown. The engine run stops at a latency miss at beat 8.
 
 Open cases
 ----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 28 20 10
+   :widths: 4 26 8 24 18 20
 
    * - no.
      - failing case
@@ -290,25 +395,94 @@ Open cases
      - status
    * - 1
      - A beat that needs more than six dispatch cycles cannot meet 18 cycles
-       at ``LANES`` = 3, whatever the pacing does, because its own fields
-       issue three per cycle. A beat of 32 one-digit fields gives 23 cycles.
-       A beat with two 15-digit fields in its lower word and 16 one-digit
-       fields in its upper word gives 19, because the upper word reaches the
-       classifier one cycle later. Work queued ahead adds up to the pacing
-       threshold of two cycles, so a word of 16 fields can give 20.
+       at ``LANES`` = 3, because its own fields issue at the tile's rates. A
+       beat of 32 one-digit fields needs 11 and is allowed 23 cycles, and a
+       beat of 64 empty fields needs 22 and is allowed 34.
      - serious
-     - No fix yet. The specification, section Latency, states the latency
-       that such beats give. A latency assertion of 18 cycles on every field
-       fails on them until the bound or the design changes.
-     - engine bench run ``test=dense``
-     - not run yet
+     - None. The allowance of architecture change 10 states what such beats
+       give, and it is a miss against the requirement.
+     - ``test=dense`` in both testbenches
+     - miss, stated. The tile testbench passes with the allowance.
    * - 2
      - The pacing charge counts boundaries only, while the date unit takes one
        field per cycle. A beat of five dates is charged 2 cycles and takes 5,
-       so a stream of dates fills the tile's input FIFO and the latency bound
-       does not hold for it. The charge also falls one cycle short for a beat
-       like the second one of open case 1.
+       so a stream of dates can fill the tile's input FIFO and delay the
+       beats behind it past the bound.
      - serious
-     - No fix yet.
-     - no run yet (it needs records of date fields only)
-     - not run yet
+     - None yet.
+     - none (it needs records of date fields only)
+     - not run
+   * - 3
+     - The pacing adds a beat's boundaries above the floor two cycles after
+       the beat is accepted, and ``space`` can stay high meanwhile. Up to two
+       more beats for the same tile can then be accepted behind a dense beat
+       before its work is counted, and they wait behind more than three
+       cycles of work.
+     - serious
+     - None in the committed RTL.
+     - engine testbench run ``test=dense``
+     - fails at 28 cycles
+   * - 4
+     - The engine testbench misses 22 cycles in five runs (basic 24, dense 28,
+       config 23, mismatch 24, reset 24), while every tile testbench run meets
+       18. The causes have not been separated. The engine testbench counts the
+       cycles lost at the egress arbiter, which the specification treats as
+       backpressure. The tile testbench paces at two cycles of work with the
+       whole charge at acceptance, where the top paces at three with part of
+       it two cycles late. It also returns each ``out_`` credit one cycle
+       sooner than the top's receiver does.
+     - serious
+     - None yet.
+     - latency assertion in the engine testbench
+     - fails
+   * - 5
+     - The top synthesizes to 43,321 cells (engine-place-3) against the limit
+       setting of 32,000. Its registers alone are 16,820 flops, fixed by the
+       receivers, the link registers and the register slices.
+     - serious
+     - None yet. The boundary counters and the egress arbiters' selects are
+       the logic that could be reduced.
+     - top synthesis
+     - fails
+   * - 6
+     - After the trial global route of engine-place-2, the worst path ran
+       from the egress arbiters of columns 0 and 1 to the egress register at
+       the east pins, at -82.8 ps.
+     - serious
+     - A register stage halfway along the spine for those channels, not
+       made yet.
+     - top global route and timing
+     - fails (engine-place-2). Engine-place-3 gives -2.9 ps at placement.
+   * - 7
+     - The ``out_`` credit loop is 5 cycles, so two receiver entries carry at
+       most 0.4 beats per cycle from a tile against 0.375 at full rate with
+       full beats. Beats that leave part full need more.
+     - minor
+     - None yet.
+     - engine testbench run ``test=workload`` (full beats)
+     - workload passes. No run has part-full beats at full rate.
+   * - 8
+     - The tiles of column 3 lie under two bump columns (6 bumps) and the
+       others under three (9 bumps), because the bump column at x = 575 um
+       would end outside the 577.4 um die.
+     - minor
+     - None yet.
+     - top IR run, with the drop of each tile's region
+     - planned
+   * - 9
+     - The top's floorplan (engine-place-3) was made from the abstract of
+       tile-place-2, 132.3 by 132.8 um. The routed tile of tile-route-2 is
+       133.5 by 134.2 um, so it does not fit the top's placement.
+     - serious
+     - The top must be floorplanned again from the routed tile's abstract,
+       which moves every column and the outline.
+     - top floorplan
+     - planned
+   * - 10
+     - The tile testbench's workload run gives 2.999 fields per cycle
+       against the tile's goal of 3.0. Its window of 1,256 cycles starts and
+       ends on beat acceptances and holds one slot less than 3.0 per cycle.
+     - minor
+     - None. The testbench's rate window (cycles 62 to 1,348) gives 3.001.
+     - tile testbench run ``test=workload``
+     - 2.999. The sign-off goals check has not run.

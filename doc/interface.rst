@@ -56,7 +56,7 @@ Engine ports
    * - ``ingress<k>_tkeep``
      - in
      - 64
-     - bit i marks byte i as valid
+     - bit i marks byte i as valid, contiguous from bit 0
    * - ``ingress<k>_tlast``
      - in
      - 1
@@ -117,26 +117,31 @@ The usual AXI4-Stream handshake applies. A beat is accepted in a cycle in which
 hold it and the beat unchanged until the beat is accepted. The engine adds
 these rules.
 
-- ``tkeep`` must be contiguous from bit 0 on every beat. On a data beat it
-  must be all ones unless ``tlast`` is 1, and a TLAST beat can hold 0 to 64
-  bytes.
+- ``tkeep`` must be contiguous from bit 0 on every beat, data and
+  configuration. On a data beat it must be all ones unless ``tlast`` is 1, and
+  a TLAST beat can hold 0 to 64 bytes. On a configuration beat only the last
+  write can therefore be cut (section Configuration).
 - On a data beat, ``tlast`` ends the tile's stream. On a configuration beat it
   ends the packet and does not end the data stream.
 - ``tdest`` and ``tuser`` must stay constant over the beats of a configuration
   packet. Data beats for the two tiles of a channel can be interleaved beat by
   beat, and each tile sees its own beats in channel order.
 - You may raise ``tvalid`` for a beat for tile 2k+j, data or configuration,
-  only in a cycle in which ``space[j]`` is high. ``space[j]`` never falls while
-  such a beat waits on the port, except by reset, so the beat is accepted in
-  the first cycle in which ``tready`` is high. A beat raised while its
+  only in a cycle in which ``space[j]`` is high. A beat raised while its
   ``space`` bit is low breaks the protocol, and the outcome is not specified.
-- ``space[j]`` counts the tile's free entries less the beats already
-  accepted for it, and the engine's latency pacing can also hold it low. It
-  never falls because a configuration packet waits.
+- ``space[j]`` is high in a cycle in which the engine holds an input credit
+  for tile 2k+j that no accepted data beat has claimed and the tile's pacing
+  work is at most three cycles (the specification, section Top). A
+  configuration beat takes no credit and adds no work, so ``space`` never
+  falls because of one.
+- Once ``space[j]`` is high while a beat for tile 2k+j waits on the port
+  (``tvalid`` high, ``tready`` low), it stays high until the beat is
+  accepted, and only a reset lowers it before then.
 - ``tready`` comes from flops only, so it never depends on ``tvalid`` in the
-  same cycle. It is low while the channel applies a configuration packet and
-  while the engine is in reset, and a low ``tready`` holds both tiles of the
-  channel.
+  same cycle. It is low while the ingress register holds a beat that cannot
+  move on in the next cycle (a data beat whose tile has no free credit, or a
+  configuration beat that is being applied) and while the engine is in reset.
+  A low ``tready`` holds both tiles of the channel.
 
 Parsing
 -------
@@ -559,8 +564,12 @@ and of one stream. A beat leaves when one of these holds.
 - It holds the last slot of its stream. It then has ``tlast`` = 1.
 - No field of its tile is in flight behind it (the tile's dispatch side and
   converters are empty).
-- Its oldest slot has waited a fixed number of cycles in the packer, a
-  constant of the tile's RTL chosen so that the latency bound holds.
+- Its oldest slot's field ended in a beat that reached the tile
+  ``LEAVE_AGE`` = 13 or more cycles earlier.
+
+The last two rules send a beat only when it can go straight to the tile's
+``out_`` flops, with no closed beat waiting before it and an ``out_`` credit
+free.
 
 If the stream's last slot has already left in an earlier beat, or the stream
 gave no slot at all, the tile sends an extra beat with no valid slot and
@@ -576,7 +585,9 @@ Configuration
 A configuration packet is one or more beats with ``tuser`` = 1 on ingress
 channel k, for tile 2k + ``tdest``, with ``tlast`` = 1 on its last beat. Each
 beat carries up to 16 register writes. Write i is present when
-``tkeep[4i+3:4i]`` are all ones.
+``tkeep[4i+3:4i]`` are all ones. Because ``tkeep`` is contiguous, a beat of c
+valid bytes carries writes 0 to c/4 - 1 (c/4 rounded down), and a write cut
+by the last valid byte is absent.
 
 .. list-table::
    :header-rows: 1
@@ -641,20 +652,23 @@ fixed-point column with scale 2. A full setup of the three characters and 64
 schema entries is 67 writes, which take five beats.
 
 The writes apply in order, write 0 first within a beat and beats in packet
-order. They apply after every field that ends in a data beat sent to that tile
-on that channel before the packet, and before every field that ends in a later
-beat. A field that begins before the packet and ends after it is therefore
-converted with the schema entry in force after the packet. The new characters
-classify the bytes of the data beats after the packet. A packet that changes
-a character must be sent at a record boundary or between streams, because the
-quote removal of a field open across such a packet is not specified. The
-writes do not clear the carried quote state or column count, and they reach
-only the tile that the packet addresses.
+order. The writes of a configuration beat apply after every field that ends in
+a data beat sent to that tile on that channel before it, and before every field
+that ends in a later data beat. A field that begins before a packet and ends
+after it is therefore converted with the schema entry in force after the
+packet. The new characters classify the bytes of the data beats after the
+packet. A packet that changes a character must be sent at a record boundary or
+between streams, because the quote removal of a field open across such a
+packet is not specified. The writes do not clear the carried quote state or
+column count, and they reach only the tile that the packet addresses.
 
 The engine writes one register per cycle over a bus that all tiles share.
-While a channel applies a packet it takes no other beat, so both of its tiles
-wait. A packet waits until its tile has typed the data before it, which can
-take long if the tile's egress is stalled.
+Each configuration beat holds its channel from its acceptance until the cycle
+after its last write, so both tiles of the channel wait. Between the beats of
+a packet the channel takes the next beat in channel order, for either tile,
+and a data beat for the same tile sent there is typed between the writes of
+the two beats. A configuration beat waits until its tile has typed the data
+before it, which can take long if the tile's egress is stalled.
 
 Where requests meet
 -------------------
@@ -678,8 +692,8 @@ Where requests meet
      - It applies after the fields that end in that data are typed.
    * - a configuration packet for one tile while the other tile of the channel
        streams
-     - The other tile's beats wait with ``tready`` low until the packet is
-       applied. No beat is reordered.
+     - The other tile's beats wait with ``tready`` low while each
+       configuration beat is applied. No beat is reordered.
    * - a configuration packet for a tile whose egress is stalled
      - The packet waits and holds only its own channel. The other channels
        go on with configuration and data.
@@ -687,11 +701,13 @@ Where requests meet
      - Round robin by beat. The order between the two tiles is free, and the
        order of each tile's slots is kept.
    * - ``space`` and ``tready``
-     - ``space`` is per tile and counts configuration beats too. ``tready`` is
-       per channel, and a low ``tready`` holds both tiles of the channel.
+     - ``space`` is per tile and applies to configuration beats, which take
+       no credit. ``tready`` is per channel, and a low ``tready`` holds both
+       tiles of the channel.
    * - a transfer in the first cycle after reset
-     - It is accepted as soon as ``tready`` and its ``space`` bit are high,
-       which they are not while the engine is in reset.
+     - A beat raised when its ``space`` bit rises is accepted in that cycle.
+       A beat held through the reset is accepted when ``tready`` rises
+       (section Reset).
    * - reset in the middle of a transfer
      - The transfer and everything in flight are dropped (section Reset).
 
@@ -703,32 +719,53 @@ reset drops everything in flight: the accepted beats, the partly parsed
 streams, the slots not yet taken from egress and a configuration packet being
 applied. It also returns every register to its reset value. While the engine is
 in reset, ``tready``, both ``space`` bits and egress ``tvalid`` are 0, so no
-port accepts or offers a transfer. An egress beat that was offered but not taken
-is withdrawn. The minimum reset pulse is 8 cycles of ``clk``.
+port accepts or offers a transfer. They are 0 from the fourth cycle after
+``rst_n`` falls until at least the second cycle after it rises. An egress beat
+that was offered but not taken is withdrawn. The minimum reset pulse is 8
+cycles of ``clk``.
 
 ``rst_n`` is asynchronous, and it takes a few cycles of ``clk`` to reach the
 ports. Beats accepted in those cycles are dropped with the rest. After reset
-``tready`` rises first, and each ``space`` bit rises when its tile has sent
-its first credit. A stream cut by the reset gets no ``tlast`` on egress. The
-first beat that you send to a tile after reset starts a new stream, even if it
-continues the text that was cut. A beat that you held on the port through the
-reset, as AXI4-Stream requires, is accepted when ``tready`` and its ``space``
-bit are high, and it too starts a new stream. Send the configuration again
-after every reset, because the registers return to their reset values.
+``tready`` rises first, one cycle after the top leaves reset, and each
+``space`` bit rises when its tile's first credit has arrived. A stream cut by
+the reset gets no ``tlast`` on egress. The first beat that you send to a tile
+after reset starts a new stream, even if it continues the text that was cut. A
+beat that you held on the port through the reset, as AXI4-Stream requires, is
+accepted in the first cycle in which ``tready`` is high, before its ``space``
+bit rises. It waits in the ingress register for its tile's first credit, with
+both tiles of the channel held meanwhile, and it too starts a new stream. Send
+the configuration again after every reset, because the registers return to
+their reset values.
 
 Latency and throughput
 ----------------------
 
-Latency is counted from the cycle a beat is accepted on ``ingress<k>`` to the
-cycle the ``egress<k>`` beat holding the field's slot is valid with ``tready``
-high. A cycle in which the beat waits for the other tile of the column at the
-egress arbiter counts as backpressure. Without backpressure, a field leaves in
-cycle 12 + d + w, where d is the dispatch cycle of the field within its beat
-and w the work queued in the tile ahead of the beat. When no work is queued
-ahead, every field issued in the first six dispatch cycles of its beat leaves
-within 18 cycles, which covers a lower word of 16 numeric fields. The rules
-for d, the latency of denser beats and the effect of the latency pacing on w
-are given in the specification, section Latency.
+Latency is counted at the tile's ports from the cycle in which ``in_valid``
+carries a beat to the cycle in which ``out_valid`` carries a slot of one of the
+beat's fields. At the engine's ports it is counted from the cycle in which the
+beat is accepted on ``ingress<k>`` to the cycle in which the ``egress<k>`` beat
+holding the slot is valid with ``tready`` high. A field belongs to the beat
+that carries the delimiter or line end that ends it, and a field that the
+stream end closes belongs to the TLAST beat. A marker belongs where the
+record's last field does.
+
+A beat needs D dispatch cycles, the largest of these three counts over the
+slots of the fields that belong to it:
+
+- its integer and fixed-point slots divided by ``LANES``, rounded up,
+- its date and timestamp slots,
+- all its slots, markers included, divided by 4, rounded up.
+
+Without backpressure, every slot leaves within 18 + max(0, D - 6) cycles at
+the tile's ports and within 22 + max(0, D - 6) cycles at the engine's ports.
+The requirement is 18 cycles at the tile, so a beat with D above 6 is a listed
+miss (the design review, section Open cases). At the engine, a cycle in which
+egress ``tready`` is low, or in which the beat waits because the other tile of
+its column won the egress arbiter, counts as backpressure. At the tile, a cycle
+in which a beat waits for an ``out_`` credit counts as backpressure. The
+testbenches do not leave these cycles out. They assert the bound on every slot
+in every run without egress backpressure, and the tile testbench then returns
+every ``out_credit`` two cycles after its ``out_valid``.
 
 The design rate is one field per lane per cycle, 3 per tile and 24 for the
 engine at ``LANES`` = 3, for numeric fields of at most 10 bytes with their
@@ -739,7 +776,7 @@ section Throughput, derives these limits.
 Tile ports
 ----------
 
-The tile bench drives these ports. Every tile input is registered next to its
+The tile testbench drives these ports. Every tile input is registered next to its
 pin before use, and every output comes straight from a flop.
 
 .. list-table::
@@ -757,19 +794,21 @@ pin before use, and every output comes straight from a flop.
    * - ``rst_n``
      - in
      - 1
-     - synchronous, active low, from the top's reset pipeline
+     - synchronous, active low, from the top's reset register, and
+       registered at the pin
    * - ``in_valid``
      - in
      - 1
-     - a beat is on ``in_data`` in this cycle
+     - a beat for this tile is on ``in_data`` in this cycle
    * - ``in_data``
      - in
      - 512
-     - the beat, byte 0 at bits 7:0 and first in stream order
+     - the beat, byte 0 at bits 7:0 and first in stream order, meaningful
+       only while ``in_valid`` is 1
    * - ``in_count``
      - in
      - 7
-     - valid bytes, 0 to 64, contiguous from byte 0
+     - valid bytes, contiguous from byte 0, 64 unless ``in_last`` is 1
    * - ``in_last``
      - in
      - 1
@@ -793,7 +832,8 @@ pin before use, and every output comes straight from a flop.
    * - ``cfg_idle``
      - out
      - 1
-     - the tile holds no word, field or group ahead of the schema read
+     - the tile holds no beat, word or field that has not reached the issue
+       bundle
    * - ``out_valid``
      - out
      - 1
@@ -835,13 +875,21 @@ the same way in the other direction, and the tile's own count starts at
 ``RX_DEPTH`` = 2. ``in_`` carries data beats only, and they are parsed as
 section Parsing describes.
 
-The tile applies a write in the cycle after it registers ``cfg_valid``.
-``cfg_idle`` is 1 when the input FIFO, the classifier, the locator queues, the
-field queue and the dispatch register are empty. A head word whose boundaries
-have all been taken and that only waits for the next word counts as empty. The
-sender must write only while ``cfg_idle`` is 1 as seen after the full round
-trip from its last data beat, and after its last write it must wait long enough
-that the next data word cannot reach the classifier first.
+In the engine, ``in_data``, ``in_count`` and ``in_last`` of the two tiles of a
+column come from one register, so in a cycle in which ``in_valid`` is 0 they can
+carry the other tile's beat.
+
+``cfg_idle`` is 1 when the pin register, the input FIFO, the classifier's hold
+register, the word queue, the locator, the field queue and the dispatch
+register hold nothing. A head word whose boundaries
+have all been taken and that only waits for the next word counts as empty.
+``cfg_idle`` falls at most ``IDLE_LAG`` = 3 cycles after a cycle in which
+``in_valid`` is 1. The sender may write in a cycle in which ``cfg_idle`` is 1
+and which is at least ``IDLE_LAG`` cycles after the last cycle in which
+``in_valid`` was 1 (the tile testbench waits 4). The tile registers the
+``cfg_`` pins, and a write is in effect from the second cycle after its
+``cfg_valid``. A beat is classified in the cycle after its ``in_valid``, so the
+next ``in_valid`` may come in the cycle after the last write.
 
 Scan and test
 -------------
@@ -851,6 +899,7 @@ every flop. The chains invert, because every scan flop has only a QN output,
 so a pattern shifted through a chain of n flops comes out inverted when n is
 odd. Bits 4t+3 to 4t of ``scan_in`` and ``scan_out`` are the four chains of
 tile t, and bits 39 to 32 are the top's eight chains. The chains are stitched
-by location after the first global placement, and the length of each chain is
-recorded then. In mode ``func`` both
-``test_mode`` and ``scan_en`` must be 0.
+by location in layout. Each tile chain holds 3,108 or 3,109 flops
+(tile-route-2). The top's chains are not stitched yet, and ``scan_out[39:32]``
+are 0 until they are. In mode ``func`` both ``test_mode`` and ``scan_en`` must
+be 0.

@@ -18,9 +18,10 @@ an ingest chip that carries four engines on one clock. What you see at the
 ports and registers is specified in the interface specification, and the
 design review keeps the review findings with their fixes.
 
-Sizes, delays and cell counts in this document are estimates, pin and wire
-counts are derived from the port lists, and limits are the requirements'
-figures. No figure has been measured yet (section Measured results).
+A figure in this document is a measurement only where it names the run or the
+testbench run that made it. Other sizes and delays are derived here or are the
+plan's estimates, and limits are the requirements' figures. Section Measured
+results collects the measured figures.
 
 Names and parameters
 --------------------
@@ -40,28 +41,67 @@ Names and parameters
      - ``func`` and ``shift``
    * - clocks
      - ``clk`` (888 ps, mode ``func``) and ``scan_clk`` (10 ns, mode ``shift``)
-   * - ``LANES``
-     - converter lanes per tile, 3 (2 to 4 are allowed)
-   * - ``IN_DEPTH``
-     - entries of the tile's input FIFO, 4 beats
-   * - ``RX_DEPTH``
-     - entries of the top's receiver for each tile, 2 beats
 
-The constants are defined in the package ``csv_pkg``. ``csv_tile`` takes
-``LANES`` from it, and the top instantiates the tiles with no parameter
-override. The constraint period of 888 ps is 0.1% shorter than the period of
-1.125 GHz.
+The constraint period of 888 ps is 0.1% shorter than the period of 1.125 GHz.
+The constants that both levels share are defined in the package ``csv_pkg``,
+and the others are local parameters of the module named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 25 45
+
+   * - constant
+     - value
+     - defined in
+     - meaning
+   * - ``LANES``
+     - 3
+     - ``csv_pkg``
+     - converter lanes per tile (2 to 4 are allowed)
+   * - ``IN_DEPTH``
+     - 4
+     - ``csv_pkg``
+     - beats in the tile's input FIFO
+   * - ``RX_DEPTH``
+     - 2
+     - ``csv_pkg``
+     - beats in the top's receiver for each tile
+   * - ``IDLE_LAG``
+     - 3
+     - ``csv_pkg``
+     - most cycles from ``in_valid`` at a tile's pin to ``cfg_idle`` low at
+       its pin
+   * - ``WORK_LIMIT``
+     - 3 × ``LANES``
+     - ``csv_tile_link``
+     - pacing threshold, three cycles of work in units of 1/``LANES`` cycle
+   * - ``QUIET_CYCLES``
+     - ``IDLE_LAG`` + 1
+     - ``csv_tile_link``
+     - cycles without a beat to a tile before its ``cfg_idle`` is sampled
+   * - ``OUT_DEPTH``
+     - 5
+     - ``csv_tile_back``
+     - beats in the tile's output store
+   * - ``LEAVE_AGE``
+     - 13
+     - ``csv_packer``
+     - age in cycles at which the packer sends a beat that is not full
+
+``csv_tile`` takes ``LANES`` from the package, and the top instantiates the
+tiles with no parameter override.
 
 Data flow
 ---------
 
 A beat accepted on ``ingress<k>`` is held in the channel's ingress register,
 where ``tkeep`` becomes a byte count. A data beat goes along the spine to
-column k, where a link register for each tile drives the tile's ``in_`` port.
-A configuration beat goes to the channel's configuration decoder, which writes
-the tile's registers over the ``cfg_`` bus. The tile holds up to ``IN_DEPTH``
-beats, splits each beat into two 32-byte words, parses them and returns beats
-of slots on its ``out_`` port. The receivers at column k take these beats, the
+column k, where one link register drives the ``in_`` port of both tiles of the
+column, and each tile has its own ``in_valid``. A configuration beat stays in
+the ingress register while the configuration decoder writes the tile's
+registers over the ``cfg_`` bus. The tile holds up to ``IN_DEPTH`` beats,
+splits each beat into two 32-byte words, parses them and returns beats of
+slots on its ``out_`` port. The receivers at column k take these beats, the
 egress arbiter chooses between the two tiles of the column beat by beat, and
 the egress register at the east end drives ``egress<k>``. Both tile links use
 credits, so a beat is sent only when the far end has room for it.
@@ -70,63 +110,72 @@ Tile
 ----
 
 The tile's ports are given in the interface specification, section Tile ports.
-Every tile input is registered next to its pin before use, and every output
-comes from a flop. The tile is built as ``csv_tile_front`` (stages 1 to 5) and
-``csv_tile_back`` (stages 6 to 9), with a 5-bit free-running cycle counter
-(``stamp``) that both halves read.
+Every tile input is registered next to its pin before use, ``rst_n``
+included, and every output comes from a flop. The tile is built as
+``csv_tile_front`` (cycles 1 to 5 below) and ``csv_tile_back`` (cycles 6 to
+9), with a 5-bit free-running cycle counter (``stamp``) that both halves read.
+The table gives the cycle, counted from the cycle n in which ``in_valid``
+carries a beat, in which each register first holds the beat's lower word or
+its fields.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 22 70
 
-   * - stage
-     - unit
-     - work
-   * - 1
-     - input FIFO
-     - Holds ``IN_DEPTH`` beats with their byte count and last flag. Every
-       freed entry gives one pulse on ``in_credit``. The head beat leaves as
-       two 32-byte words, the lower half first.
-   * - 2
-     - classifier, quote state
-     - Compares the 32 bytes of a word with the delimiter, quote and line-end
-       characters, and builds the in-quote mask by prefix XOR with the
-       carried parity. The parity carry register closes in this cycle.
-   * - 3
-     - field locator
-     - Takes the next four boundaries in stream order from a window of the
-       current and the next word, so fields are taken across word edges.
-       Gives the start, end and column of each field from a carried column
-       counter.
-   * - 4
-     - schema table, dispatch
-     - Four reads of the 64-entry table give type and scale. Issues in order
-       at most ``LANES`` numeric fields and one date field per cycle. A group
-       closes before any field that is not inside the two words holding the
-       group's first field, and each field carries its word index.
-   * - 5
-     - extractor
-     - Keeps a two-word history of 64 bytes that advances with dispatch, and
-       aligns each numeric field into a 16-byte lane window and the date field
-       into a 32-byte window, with its quotes removed.
-   * - 6 to 8
+   * - cycle
+     - register
+     - work in the cycle before
+   * - n+1
+     - pin register, input FIFO
+     - The pins are registered. The FIFO holds ``IN_DEPTH`` beats with their
+       byte count and last flag, and every freed entry gives one pulse on
+       ``in_credit``. The head beat leaves as two 32-byte words, the lower
+       half first, one word per cycle. When the FIFO is empty, the lower word
+       is classified straight from the pin register.
+   * - n+2
+     - word queue
+     - The classifier compares the 32 bytes of a word with the delimiter,
+       quote and line-end characters, the quote state builds the in-quote
+       mask by prefix XOR with the carried parity, and the boundaries are
+       ranked. The parity carry register closes in this cycle. A word that
+       holds a quote byte or starts inside quotes waits one cycle in a hold
+       register and is ranked from its exact masks, and the words behind it
+       pass the same register until it runs empty.
+   * - n+3
+     - field queue
+     - The field locator takes the next four boundaries in stream order from
+       a window of the current and the next word, so fields are taken across
+       word edges, and gives the start, end and column of each field. Four
+       reads of the 64-entry schema table type the fields in the same cycle.
+   * - n+4
+     - dispatch register
+     - Dispatch issues in order at most ``LANES`` numeric fields, one date
+       field and four order positions per cycle. A group closes before any
+       field that is not inside the two words holding the group's first
+       field, and each field carries its word index.
+   * - n+5
+     - issue bundle
+     - The extractor keeps a two-word history of 64 bytes that advances with
+       dispatch, and aligns each numeric field into a 16-byte lane window and
+       the date field into a 32-byte window, with its quotes removed.
+   * - n+6 to n+8
      - converter lanes, date unit
      - ``LANES`` lanes convert integer and fixed-point fields to 64-bit two's
        complement. One date unit converts dates to days and timestamps to
        microseconds since 1970-01-01. All units flag malformed fields and
        have the same latency, so results stay in order.
-   * - 9
-     - packer, output FIFO
-     - Fills slots in order into 512-bit beats, which leave by the rules in
-       the interface specification, section Egress beats. The head of the
-       output FIFO drives the ``out_`` flops while the tile holds an ``out_``
-       credit.
+   * - n+9
+     - ``out_`` flops
+     - The packer fills slots in order into the open beat of an output store
+       of ``OUT_DEPTH`` beats. Beats leave by the rules in the interface
+       specification, section Egress beats, and the head of the store drives
+       the ``out_`` flops while the tile holds an ``out_`` credit.
 
 The quote-parity loop runs from the word register through the compare and a
-32-input XOR to the carry register, and it must close in one cycle. Its advance
-enable comes from a register (queue not almost full), never from the locator's
-combinational state. The locator, dispatch and lanes are decoupled by short
-queues whose full flags are registered.
+32-input XOR to the carry register, and it closes in one cycle. Its advance
+enable comes from a register, never from the locator's combinational state.
+The locator, dispatch and lanes are decoupled by short queues whose room flags
+are registered.
 
 The front passes one group per cycle to the back. Every signal below comes
 from a flop of the extractor stage and is meaningful while ``issue_valid`` is 1.
@@ -193,8 +242,8 @@ from a flop of the extractor stage and is meaningful while ``issue_valid`` is 1.
      - type of the slot, 0 for a marker
    * - ``order_stamp``
      - 4 × 5
-     - ``stamp`` of the cycle in which the word holding the field's end
-       entered the tile
+     - ``stamp`` of the cycle in which ``in_valid`` carried the beat holding
+       the field's end
    * - ``issue_last``
      - 1
      - the stream ends after this group's slots (the group may carry no slot)
@@ -209,8 +258,8 @@ Order positions are filled from 0 upward in stream order. A skip field that
 does not end its record takes no position. A group decided in cycle c reaches
 the issue bundle in cycle c+2, so the back must always keep room for the two
 groups already decided (four slots each) and the new one. The lanes and the
-date unit take their request in the cycle of ``issue_valid`` (cycle n) and give
-their result from a flop in cycle n+3. The back carries the order fields
+date unit take their request in the cycle of ``issue_valid`` (cycle m) and give
+their result from a flop in cycle m+3. The back carries the order fields
 beside them with the same delay.
 
 The schema table, the character settings and the extractor history are written
@@ -223,79 +272,123 @@ Top
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 22 58
 
    * - unit
      - place
      - work
    * - ingress registers
-     - west end of the spine
+     - west end of the spine, 5 to 55 um from the west edge
      - A one-entry register slice per channel at the pins. ``tkeep`` becomes
-       a byte count here, and ``tready`` is computed from flops only.
-   * - configuration decoders
-     - west end of the spine
-     - One per channel. A packet holds its own channel while it is applied.
-       The decoder waits until the data beats sent before the packet have had
-       the whole forward and return round trip to show in ``cfg_idle`` (a
-       constant count in the RTL), and writes only while ``cfg_idle`` is 1.
-       The shared ``cfg_`` bus carries one write per cycle and is granted in
-       round-robin order among the channels whose tile is idle, so a waiting
-       channel never stops another.
-   * - credit and pacing counters
-     - west end of the spine
-     - Per tile, the credit count, the work count of the latency pacing and a
-       copy of the tile's delimiter and line-end characters. Together they
-       give ``space``.
-   * - link registers
-     - spine at column k
-     - Per tile, the flops that drive ``in_`` and ``cfg_valid`` and the flops
-       that register ``in_credit`` and ``cfg_idle``.
-   * - receivers, egress arbiter
+       a byte count here, and ``tready`` is computed from flops only. The
+       register loads whenever ``tready`` is high, so that its clock can be
+       gated.
+   * - boundary counters
+     - spine
+     - Per channel, the count of delimiter and line-end bytes in the held
+       data beat, compared with the characters of its tile, registered for
+       the latency pacing.
+   * - configuration decoder
+     - spine
+     - One state per channel. A configuration beat holds its channel while
+       it is applied. The channel waits until its tile has had no beat for
+       ``QUIET_CYCLES`` and the registered ``cfg_idle`` is 1, and then asks
+       for the shared ``cfg_`` bus, which carries one write per cycle and is
+       granted in round-robin order among the channels that ask. A channel
+       whose tile is busy never holds the bus. The beat is released in the
+       cycle after its last write.
+   * - tile link control
+     - spine
+     - Per tile, the ``in_valid`` flop, the registers of ``in_credit`` and
+       ``cfg_idle``, the credit count, the work count of the latency pacing,
+       copies of the tile's delimiter and line-end characters, and ``space``.
+   * - link data registers
+     - west half of column k
+     - One register per column (``in_data``, ``in_count`` and ``in_last``,
+       520 flops), loaded every cycle from the ingress register and read by
+       both tiles of the column.
+   * - receivers
      - spine at column k
      - Per tile a receiver of ``RX_DEPTH`` beats, which sends one
-       ``out_credit`` pulse for every entry freed, and a round robin by beat
-       between tiles 2k and 2k+1.
+       ``out_credit`` pulse for every entry freed.
+   * - egress arbiters
+     - spine at column k
+     - A round robin by beat between tiles 2k and 2k+1.
    * - egress registers
-     - east end of the spine
+     - east end of the spine, in a band of 50 um
      - A one-entry register slice per channel at the pins, with ``tid``.
    * - reset and clock
-     - west strip at the southwest corner
-     - ``csv_reset_sync``, a reset pipeline register per tile and
-       ``csv_clock_mux``.
+     - west strip at the southwest corner (planned)
+     - ``csv_reset_sync``, one reset register for the top and one for each
+       tile, and ``csv_clock_mux``.
+
+The places are those to which the placement script moves the registers by
+query. The receivers and arbiters are placed at their columns by the placer
+itself.
+
+The egress ``tready`` goes no further than the egress register, so the
+arbiter at column k learns of a take from a flop one cycle later. To still
+move one beat per cycle, every offer carries a parity bit. An offer made while
+the previous one is pending assumes that it was taken and carries the next
+parity, the egress register takes only the parity it expects, and a refused
+beat is offered again. The link data register and the egress register hold the
+complement of their data, because the kit's flops have only an inverted
+output.
 
 The link credits work the same way in both directions. The top sends a beat to
 tile t only while its credit count for t is above 0 and decrements the count on
 sending. Its count starts at 0 after reset and counts the ``IN_DEPTH`` pulses
-that the tile sends when it leaves reset. The tile's count of ``out_`` credits
-starts at ``RX_DEPTH``. An RTL assertion checks that the tile's input FIFO
-never overflows.
+that the tile sends when it leaves reset. A configuration beat is never sent
+on ``in_``, so it takes no credit. The tile's count of ``out_`` credits starts
+at ``RX_DEPTH``. RTL assertions check that neither count goes below 0 or above
+its depth.
 
-The input FIFO depth and the receiver depth follow from the credit round trips.
-A freed input entry is seen as a new beat in the tile about 6 cycles later (the
-tile's credit flop, the top's register of it, ``space``, acceptance, the
-ingress register and the link register). A tile takes a beat at most every 2
-cycles, so 3 entries cover the round trip and ``IN_DEPTH`` = 4 keeps one
-spare. The ``out_`` round trip is about 4 cycles, and a tile at full rate fills
-3/8 of a beat per cycle, so it needs 1.5 entries and ``RX_DEPTH`` = 2 covers
-it. Both are estimates to be rechecked against the RTL.
+The link depths follow from the credit loops. On ``in_``, a credit at the
+tile's pin in cycle f is registered in f+1, ``space`` rises at the port in
+f+2, a beat presented then is accepted in f+2, and it is in the ingress
+register in f+3 and at the tile's pin in f+4. The top's part of the loop is
+therefore 4 cycles. A tile at 32 bytes per cycle takes a beat every 2 cycles,
+so ``IN_DEPTH`` = 4 covers a loop of 8 cycles and leaves 4 for the tile, from
+``in_valid`` at its pin to the credit of the freed entry. On ``out_``, a beat
+on ``out_valid`` in cycle o is in the receiver in o+1, the egress register
+takes it at the end of o+1, the arbiter frees the entry in o+2, ``out_credit``
+is at the tile's pin in o+3, and the tile can send on it in o+5. With
+``RX_DEPTH`` = 2 this loop of 5 cycles carries at most 0.4 beats per cycle
+from a tile, and a tile at full rate fills 3/8 = 0.375 beats per cycle when its
+beats leave full.
 
 The latency pacing keeps a work count for each tile in units of 1/``LANES``
-cycle. When a data beat for the tile is accepted, the count grows by max(2 ×
-``LANES``, n), where n is the number of delimiter and line-end bytes among the
-beat's valid bytes, and by ``LANES`` more on a TLAST beat. It falls by
-``LANES`` every cycle. A beat is therefore charged max(2, n / ``LANES``) cycles,
-plus 1 on a TLAST beat, which is the rate at which the lanes take its fields.
-``space`` for the tile is held low while the count is above the pacing
-threshold of two cycles of work. Two cycles keep the tile busy across the cycle
-that ``space`` takes to reach the source and the two cycles that the boundary
-count takes. Configuration beats are not charged. The count ignores quotes, so
-it is never below the real count of boundaries.
+cycle.
+
+- When a data beat for the tile is accepted, the count grows by 2 × ``LANES``
+  at once, from the pins.
+- Two cycles later the registered boundary count adds max(0, n - 2 ×
+  ``LANES``), where n is the number of delimiter and line-end bytes among the
+  beat's valid bytes, and ``LANES`` more on a TLAST beat.
+- The count falls by ``LANES`` every cycle, down to 0.
+- ``space`` for the tile is low in a cycle in which the count is above
+  ``WORK_LIMIT`` (three cycles of work), or in which the top holds no free
+  credit for the tile.
+- Once ``space`` is high while a beat for the tile waits on the port, it
+  stays high until the beat is accepted.
+
+A data beat is therefore charged max(2, n / ``LANES``) cycles, plus 1 on a
+TLAST beat, which is the rate at which the lanes take its fields. A
+configuration beat adds no work and takes no credit, so it neither lowers
+nor raises ``space``. The count ignores quotes, so it is never below the real
+count of boundaries. The threshold of three cycles keeps the lanes busy across
+the two cycles that the boundary count takes to land and the cycle that
+``space`` takes to answer. It was chosen from the engine testbench. At two
+cycles the workload run gave 23.942 fields per cycle and the rates run missed
+on tile 6 (2.953), at three cycles they gave 24.012 and passed, and 0, 1 and 4
+cycles gave less.
 
 Changes from the first plan
 ---------------------------
 
-The architecture was changed after the second design review. Each change has
-its own row in the design review, section Architecture changes.
+The architecture was changed after each design review and while it was built.
+Each change has its own row in the design review, section Architecture
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -303,51 +396,83 @@ its own row in the design review, section Architecture changes.
 
    * - change
      - reason
-   * - The ``in_`` link carries a whole 64-byte beat (``in_data`` of 512 bits,
-       ``in_count`` of 7 bits) with credits, in place of 32-byte words with
-       ``in_ready``. The tile holds ``IN_DEPTH`` beats and splits them into
-       words itself, and the top's splitters are removed.
+   * - 1. The ``in_`` link carries a whole 64-byte beat (``in_data`` of 512
+       bits, ``in_count`` of 7 bits) with credits, in place of 32-byte words
+       with ``in_ready``. The tile holds ``IN_DEPTH`` beats and splits them
+       into words itself, and the top's splitters are removed.
      - The top's beat buffers alone came to about 31,600 flops against its
        cell limit (second review, case 5). Credits also remove the ready
        round trip that dropped words (first review, finding 7).
-   * - The ``out_`` link uses credits (``out_credit``) in place of
+   * - 2. The ``out_`` link uses credits (``out_credit``) in place of
        ``out_ready``, and the top keeps a receiver of ``RX_DEPTH`` = 2 beats
        per tile.
      - With ready registered at both ends a receiver needs three entries.
        With credits, two entries cover the round trip (finding 7, case 5).
-   * - The ingress and egress registers are one-entry register slices.
+   * - 3. The ingress and egress registers are one-entry register slices.
      - They keep the top's registers to those that timing and flow control
        need (case 5).
-   * - The latency pacing holds ``space`` low while the work charged to a tile
-       is above a threshold.
+   * - 4. The latency pacing holds ``space`` low while the work charged to a
+       tile is above a threshold.
      - Fields queued ahead of a field, in its own beat and in earlier beats,
        pushed its latency past 18 cycles (case 4). The pacing bounds the part
        that comes from earlier beats.
-   * - ``space`` counts credits only and never falls because a configuration
-       packet waits. Configuration beats obey ``space`` like data beats.
+   * - 5. ``space`` never falls because a configuration packet waits.
+       Configuration beats obey ``space`` like data beats.
      - The first plan lowered ``space`` while a packet waited, which
        deadlocks a packet of several beats (case 1).
-   * - A stream whose last slot has already left, or which gives no slot at
+   * - 6. A stream whose last slot has already left, or which gives no slot at
        all, ends with an extra egress beat that has no valid slot and
        ``tlast`` = 1.
      - Beats also leave before the stream end is known (when nothing is in
        flight behind them, or on the packer's wait limit), and an empty stream
        must still be closed. The first plan set ``tlast`` only on a beat that
        held a slot (finding 6).
+   * - 7. One link data register per column drives ``in_data``, ``in_count``
+       and ``in_last`` of both tiles, and each tile has its own ``in_valid``.
+     - A channel carries at most one beat per cycle, so a register per tile
+       holds nothing more. Sharing saves 2,080 flops in a top that is over
+       its cell limit.
+   * - 8. The latency bound of 18 cycles is counted at the tile's ports, and
+       the engine's ports get 22 cycles.
+     - The requirement bounds a tile's latency, and counting it at the
+       engine's ports put the top's four registers inside it (section
+       Latency).
+   * - 9. The pacing threshold is three cycles of work, not two.
+     - The boundary count lands two cycles after acceptance, and at two
+       cycles the pacing starved the lanes (section Top).
+   * - 10. A beat that needs more than six dispatch cycles gets one cycle
+       more for each further dispatch cycle, and this is listed as a miss
+       against the requirement.
+     - The fields of such a beat cannot issue in time at the tile's rates,
+       whatever the pacing does (section Latency).
+   * - 11. The tile registers ``rst_n`` at its pin.
+     - Every tile input is registered next to its pin, and the reset net
+       otherwise crossed the tile boundary straight to every flop. The
+       minimum reset pulse gains a cycle (section Reset).
+   * - 12. The tile columns stand on a pitch of the tile width plus 12 um.
+     - The tile came out at 132 um, which a pitch of 100 um cannot hold
+       (section Floorplan).
+   * - 13. ``tkeep`` is contiguous from byte 0 on every beat, configuration
+       beats included.
+     - The decoder counts a beat's writes from its byte count, and a
+       configuration beat with a hole in ``tkeep`` stopped its channel in the
+       engine testbench.
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
-mean clock arrival (case 3) were fixed in the same review. They are given in
+mean clock arrival (case 3) were fixed in the second review. They are given in
 the interface specification, section Column types, and in section Port timing
 below.
 
 Floorplan
 ---------
 
-The outline is about 400 by 280 um and is set from the first placement. The
-tiles stand in two rows of four on a column pitch of 100 um, with the spine of
-about 104 um between the rows and a west strip of 12 um. The gaps between tile
-columns are 12 um. The upper row is placed mirrored about the x axis (MX), so
-the pin edge of every tile faces the spine.
+The outline is 577.4 by 380.2 um (engine-place-3, from the floorplan log).
+The tiles stand in two rows of four, with the spine between the rows and a
+west strip of 12 um. The upper row is placed mirrored about the x axis (MX),
+so the pin edge of every tile faces the spine. The floorplan script reads the
+tile's size from its abstract and derives the column pitch, the spine height
+and the outline from it. The figures below are for the abstract of tile-place-2
+(132.3 by 132.8 um), which engine-place-3 used.
 
 .. list-table::
    :header-rows: 1
@@ -357,137 +482,153 @@ the pin edge of every tile faces the spine.
      - x (um)
      - y (um)
    * - west strip
-     - 0 to 12
-     - 0 to 88
+     - 0 to 12.0
+     - 0 to 132.8
    * - tile column c (c = 0 to 3)
-     - 12 + 100c to 100 + 100c
+     - 12.0 + 144.3c to 144.3 + 144.3c
      - row dependent
    * - lower row (R0)
      - per column
-     - 0 to 88
+     - 0 to 132.8
    * - spine
-     - 0 to 400
-     - 88 to 192
+     - 0 to 577.4
+     - 132.8 to 247.3
    * - upper row (MX)
      - per column
-     - 192 to 280
+     - 247.3 to 380.2
 
-The width is 12 + 4 × 88 + 3 × 12 = 400 um and the height is 88 + 104 + 88 =
-280 um. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
-only. The top may use only M7 over a tile, and M7 is vertical, so every
-horizontal top wire runs in the spine on M2, M4 and M6.
+The column pitch is the tile width plus the 12 um gap, rounded down to the
+0.144 um grid on which the M3 and M5 tracks meet, so every tile pin lands on a
+track: 132.3 + 12 = 144.3 um. The width is 12.0 + 3 × 144.3 + 132.3 = 577.2 um,
+rounded up to whole sites. The height follows from the spine (section Spine
+height). Tiles route their signals on M2 to M6 and the top on M2 to M7, with M1
+left to the cells' pins and rails. M8 and M9 carry power only. The top may use
+only M7 over a tile, and M7 is vertical, so every horizontal top wire runs in
+the spine on M2, M4 and M6.
 
 Inside a tile the data flows from the west half of the pin edge through the
 parse units to the lanes and back to the east half. The pins of a tile are
-grouped by interface on its spine-facing edge. ``in_`` and ``cfg_`` pins take
-the west half, ``out_`` pins the east half, and ``clk``, ``rst_n`` and the
-``scan_`` pins sit in the middle. Ingress pins are on the west end of the spine
-and egress pins on the east end, with a cell keep-out behind each pin edge.
-The west strip carries the clock from the southwest corner up to the spine, and
-it holds the reset, test and scan pins.
+grouped by interface on its spine-facing edge. The ``in_`` stream pins take
+the west half and the ``out_`` stream pins the east half. The ``cfg_`` pins
+and ``in_credit`` sit between them west of ``clk``, and ``out_credit``,
+``rst_n`` and the ``scan_`` pins east of it. Ingress pins are on the west end of the spine and egress pins
+on the east end, with a cell keep-out of 5 um behind each pin edge. The west
+strip carries the clock from the southwest corner up to the spine, and it
+holds the reset, test and scan pins.
 
 Tile size
 ~~~~~~~~~
 
-A tile of 26,000 cells at about 0.15 um² per cell after scan needs 3,900 um² of
-cells. At 52% utilization that is 7,500 um², a square of 86.6 um, which is
-rounded up to 88 um (7,744 um², room for 26,800 cells at 52%). The cell count is
-an estimate, and it was made before the input FIFO moved into the tile. That
-FIFO holds 4 × 520 = 2,080 flops (data, count and last flag). If the first tile
-synthesis gives more cells, the tile grows square. A tile of 92 um holds 29,300
-cells at 52% and still fits the 100 um pitch with gaps of 8 um.
+The tile's core is sized from its synthesized netlist at 52% utilization, with
+every flop counted as its scan twin and one buffer per signal port. In
+tile-route-2 that area is 9,122.8 um², which needs a core of 17,544 um². The
+square core in whole rows and sites is 132.5 by 132.6 um, and the die adds two
+rows of margin on three sides and four rows on the pin edge, which gives 133.5
+by 134.2 um. Tile-place-2, made from an earlier netlist, gave 132.3 by 132.8
+um.
+
+The plan's tile was 88 um square, for about 26,000 cells at about 0.15 um²
+each. The built tile has twice the cells (section Cell counts) at 0.18 um² per
+cell. ``LANES`` stays at 3 because the throughput goal of 24 fields per cycle
+for the engine needs it, and no logic was added or removed to change the size.
 
 Tile pins
 ~~~~~~~~~
 
 Tile pins are on M3 and M5 at every second track, which gives 1 / (2 × 0.036 um)
-+ 1 / (2 × 0.048 um) = 24.3 pins per um of edge.
++ 1 / (2 × 0.048 um) = 24.3 pins per um of edge. The placed stretches are those
+of tile-route-2, whose pin edge is 133.5 um long.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 10 20
+   :widths: 20 42 10 14 14
 
    * - group
      - ports
      - pins
-     - edge used
-   * - ``in_``
-     - ``in_data`` 512, ``in_count`` 7, ``in_valid``, ``in_last``,
+     - needs (um)
+     - placed (um)
+   * - ``in_`` stream
+     - ``in_data`` 512, ``in_count`` 7, ``in_valid``, ``in_last``
+     - 521
+     - 21.4
+     - 1.6 to 62.1
+   * - ``cfg_`` and input credit
+     - ``cfg_valid``, ``cfg_addr`` 8, ``cfg_data`` 8, ``cfg_idle``,
        ``in_credit``
-     - 522
-     - 21.5 of 44 um
-   * - ``cfg_``
-     - ``cfg_valid``, ``cfg_addr`` 8, ``cfg_data`` 8, ``cfg_idle``
-     - 18
-     - 0.7 um
-   * - ``out_``
-     - ``out_data`` 512, ``out_user`` 96, ``out_valid``, ``out_last``,
-       ``out_credit``
-     - 611
-     - 25.1 of 44 um
-   * - middle
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` 4, ``scan_out`` 4
+     - 19
+     - 0.8
+     - 62.8 to 66.3
+   * - ``clk``
+     - ``clk``
+     - 1
+     -
+     - 66.8
+   * - output credit, reset and scan
+     - ``out_credit``, ``rst_n``, ``scan_en``, ``scan_in`` 4, ``scan_out`` 4
      - 11
-     - 0.5 um
+     - 0.5
+     - 67.3 to 70.8
+   * - ``out_`` stream
+     - ``out_data`` 512, ``out_user`` 96, ``out_valid``, ``out_last``
+     - 610
+     - 25.1
+     - 70.8 to 132.5
    * - total
      -
      - 1,162
-     - 47.8 of 88 um
+     - 47.8
+     -
 
-Because the ``in_`` link now carries a whole beat, it needs 522 pins where the
-first plan's word link needed 265.
+The script spreads each group evenly over its stretch.
 
 Spine height
 ~~~~~~~~~~~~
 
-The spine carries every horizontal wire of the top. An ingress channel runs from
-its register at the west end to column k with 524 wires (the beat, its byte
-count, ``tlast``, ``tdest``, valid and two credit returns). An egress channel
-runs from column k to its register at the east end with 612 wires (the beat,
-``tuser``, ``tid``, ``tlast`` and the handshake). About 40 configuration and
-reset wires run from the west end to the tiles.
+The spine carries every horizontal wire of the top. The floorplan script counts
+the wires of the cut at the middle of each column: every ingress channel that
+runs on to a column further east, every egress channel that comes from a column
+further west, and the links of the column's own two tiles, half of which cross
+its middle (1,162 wires). A channel is counted by its ports, 583 wires for an
+ingress channel and 612 for an egress channel.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - cut
-     - channels crossing
+     - channels crossing besides the links
      - wires
-   * - west of column 0
-     - 4 ingress
-     - 2,096
-   * - east of column 0
-     - 3 ingress, 1 egress
-     - 2,184
-   * - east of column 1
-     - 2 ingress, 2 egress
-     - 2,272
-   * - east of column 2
-     - 1 ingress, 3 egress
-     - 2,360
-   * - east of column 3
-     - 4 egress
-     - 2,448
+   * - middle of column 0
+     - 3 ingress
+     - 2,911
+   * - middle of column 1
+     - 2 ingress, 1 egress
+     - 2,940
+   * - middle of column 2
+     - 1 ingress, 2 egress
+     - 2,969
+   * - middle of column 3
+     - 3 egress
+     - 2,998
 
-With M2 at 30% use and M4 and M6 at 60%, the spine offers 0.3 × 27.8 + 0.6 ×
-20.8 + 0.6 × 15.6 = 30.2 wires per um of height, so the busiest cut needs
-2,448 / 30.2 = 81 um. The end pins (next section) need 76 um. The spine is
-about 104 um tall, which leaves 23 um (22%) for the supply via stacks that run
-from the M7 straps down to the spine's cells and block M2, M4 and M6 tracks,
-and for the keep-outs behind the end pins. This margin is an estimate, and the
-first top placement and global route check it with the congestion map at the
-spine ends (planned).
-
-The top's cells sit in the spine at low density. Its registers come to about
-18,500 flops (section Cell estimates), so even 30,000 cells fill about 11% of
-the spine's 41,600 um².
+With M2 at 30% use and M4 and M6 at 60%, the spine offers 0.3 / 0.036 + 0.6 /
+0.048 + 0.6 / 0.064 = 30.2 wires per um of height, so the busiest cut needs
+2,998 / 30.2 = 99.2 um. The end pins need 83.4 um (section Top pins). Two tiles
+and 99.2 um of spine come to 364.9 um, and the die is extended to half a pad
+beyond the next bump row (380 um) and to whole rows, which gives 380.2 um and a
+spine of 114.5 um. That leaves 15.3 um (15%) above the wire count for the supply
+via stacks, which block M2, M4 and M6 tracks, and for the keep-outs behind the
+end pins. The trial global route of the top still overflowed at the spine's
+ends after its M7 straps over the spine were thinned from every 10 um to every
+80 um (design review, finding 9).
 
 Top pins
 ~~~~~~~~
 
-End pins are on M2, M4 and M6 at every second track, which gives 32.1 pins per
-um of edge.
+End pins are on M2, M4 and M6 at every second track, leaving out the M2 tracks
+next to a rail, which gives 3 / 0.27 + 0.5 / 0.048 + 0.5 / 0.064 = 29.3 pins per
+um of edge. They are spread over the spine's height less 1 um at each side.
 
 .. list-table::
    :header-rows: 1
@@ -501,18 +642,19 @@ um of edge.
      - ``ingress0`` to ``ingress3``, 583 each (``tdata`` 512, ``tkeep`` 64,
        ``tlast``, ``tdest``, ``tuser``, ``tvalid``, ``tready``, ``space`` 2)
      - 2,332
-     - 72.6 of 104 um
+     - 79.5 of 114.5 um
    * - east end of the spine
      - ``egress0`` to ``egress3``, 612 each (``tdata`` 512, ``tuser`` 96,
        ``tid``, ``tlast``, ``tvalid``, ``tready``)
      - 2,448
-     - 76.2 of 104 um
+     - 83.4 of 114.5 um
    * - west edge of the west strip
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` 40, ``scan_out`` 40
+     - ``rst_n``, ``test_mode`` and ``scan_en`` at 5 to 8 um, ``scan_in`` 40
+       beside the lower row, ``scan_out`` 40 beside the upper row
      - 83
      -
    * - south edge at the southwest corner
-     - ``clk``, ``scan_clk``
+     - ``clk`` and ``scan_clk`` on M5, 4 and 6 um from the corner
      - 2
      -
 
@@ -523,46 +665,56 @@ Clocking
 
 ``clk`` and ``scan_clk`` enter on the south edge at the southwest corner, where
 the chip's clock generator sits, and ``csv_clock_mux`` is placed beside them.
-The mux selects ``scan_clk`` when ``test_mode`` is 1. The trunk runs up the west
-strip to the spine (about 140 um), along the spine to its middle (about 200 um),
-and then as a balanced H-tree to the eight tile ``clk`` pins and the spine's
-register groups (the ingress registers and decoders at the west end, the link
-registers and receivers at each column, the egress registers at the east end).
-The farthest tile ``clk`` pin is about 210 um from the middle of the spine, so
-the longest route from the pin is about 550 um.
+The mux selects ``scan_clk`` when ``test_mode`` is 1. The planned trunk runs up
+the west strip to the middle of the spine's height (about 190 um), along the
+spine to its middle (about 285 um), and then as a balanced tree to the eight
+tile ``clk`` pins and the spine's register groups (the ingress registers at
+the west end, the link registers and receivers at each column, the egress
+registers at the east end). The farthest tile ``clk`` pin is about 280 um from
+the middle of the spine, so the longest route from the pin is about 750 um.
+These lengths are derived from the outline of engine-place-3, and the top has
+no clock tree yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - part of the insertion delay at SS
      - budget
-   * - ``clk`` pin to a tile ``clk`` pin (mux, trunk and H-tree)
+     - measured
+   * - ``clk`` pin to a tile ``clk`` pin (mux, trunk and tree)
      - 300 ps
+     - no tree yet
    * - tile ``clk`` pin to its registers
      - 250 ps
+     - 217 to 236 ps (tile-route-2)
    * - total
      - 550 ps
+     -
    * - limit
      - 600 ps
-   * - margin
-     - 50 ps
+     -
 
-The skew limit of 100 ps is measured flat over every register of the block,
-the tiles' registers included. The spine's registers are therefore balanced
-against the tiles' internal latency, taken from the tile's timing views, and
-they are clocked about 550 ps after the ``clk`` pin too. The other engines of
-the chip share this clock. In mode ``shift``, ``scan_clk`` takes the same tree
-through the mux.
+The tile's tree is built of SLVT buffers, with 19 ps of skew at SS in
+tile-route-2 (the tree builder's figures, without derates). With the tile's
+latest register at 236 ps, the top keeps 600 - 236 = 364 ps for its part, so
+the budget of 300 ps leaves 64 ps. The skew limit of 100 ps is measured flat
+over every register of the block, the tiles' registers included. The spine's
+registers are therefore balanced against the tiles' internal latency, taken
+from the tile's timing views. The other engines of the chip share this clock.
+In mode ``shift``, ``scan_clk`` takes the same tree through the mux.
 
 Power
 -----
 
 Supply enters only through the bump array. The bumps sit on a 50 um pitch from
-(25, 25) um, as pads on M9, with VDD and VSS alternating in both directions.
-Eight columns and six rows give 48 bumps, 24 of each supply. Every tile covers
-two bump columns and two bump rows (two VDD and two VSS bumps), because the
-column pitch is twice the bump pitch, and the spine covers 16 bumps.
+(25, 25) um, as 10 um pads on M9, with VDD where the sum of the bump's column
+and row is even, and only where the whole pad lies in the die. The outline of
+577.4 by 380.2 um holds 11 columns and 8 rows, 88 bumps with 44 of each supply
+(floorplan/bumps.csv). The tiles of columns 0 to 2 lie under three bump columns
+and three bump rows each (9 bumps), and those of column 3 under two bump
+columns (6 bumps), because the bump column at x = 575 um would end outside the
+die. The spine lies under two bump rows (22 bumps).
 
 .. list-table::
    :header-rows: 1
@@ -571,13 +723,16 @@ column pitch is twice the bump pitch, and the spine covers 16 bumps.
    * - layer
      - use
    * - M9, M8
-     - bump pads on M9, and a wide mesh between the bumps on both layers
+     - bump pads on M9, and a mesh of 1.6 um straps in VDD and VSS pairs,
+       on M9 between the bump columns (50 um pitch) and on M8 at and midway
+       between the bump rows (25 um pitch)
    * - M7
-     - straps over the tiles and the spine, with vias to the tiles' M6 straps
-       at a regular pitch of at most 20 um over the whole tile, lanes and
-       extractor included
+     - a VDD and VSS pair of 0.544 um straps every 10 um over the tiles, with
+       vias to the tiles' M6 straps, and every 80 um over the spine
    * - M6, M5
-     - the tile's straps, with the M6 straps as its supply pins
+     - the tile's straps, M5 every 5.4 um and M6 alternating VDD and VSS
+       every 5.4 um (each net every 10.8 um), with the M6 straps as the
+       tile's supply pins
    * - M2, M1
      - cell rails
 
@@ -592,22 +747,25 @@ at the bump positions, never along every strap.
 
 The via pitch follows from the first review (finding 10), where a via-free M6
 span of 43 um over the lanes dropped 0.7% to 1.0%. The drop of a span fed at
-both ends grows with the square of its length, so a pitch of 20 um gives
-(20 / 43)² = 0.22 of that, 0.15% to 0.22%, within the tile's share. This is an
-estimate until the tile's IR run exists (planned). The placement density of the
-lanes and the extractor is set so that their M6 and M7 tracks under the via
-stacks still route. The workload for power is all-numeric records of short
-fields on all eight tiles, with the activity of the workload run.
+both ends grows with the square of its length. With M7 pairs every 10 um and
+each M6 net every 10.8 um, a via of each net sits on a grid of 10 by 10.8 um,
+inside the pitch of 20 um that gives (20 / 43)² = 0.22 of that drop, 0.15% to
+0.22%. This is an estimate. The tile's IR run is part of its sign-off run
+(runs/), and the top's IR run is planned. The workload for power is
+all-numeric records of short fields on all eight tiles, with the activity of
+the workload run.
 
 Scan and test
 -------------
 
 Every flip-flop is a scan flop (``SDFH*``). These flops have only QN, so the
 chains invert, and a pattern shifted through a chain of n flops comes out
-inverted when n is odd. The chains are stitched by location after the first
-global placement, four in each tile and eight at the top, balanced in length.
-This gives 40 chains on ``scan_in`` and ``scan_out``. ``scan_en`` gets a buffer
-tree, and it is also the test enable of every clock gate.
+inverted when n is odd. The chains are stitched by location in layout, four in
+each tile and eight at the top, balanced in length. This gives 40 chains on
+``scan_in`` and ``scan_out``. In tile-route-2 the tile's four chains hold
+3,108, 3,108, 3,108 and 3,109 flops. The top's chains are not stitched yet,
+and ``scan_out[39:32]`` are tied to 0 in the RTL until they are. ``scan_en``
+gets a buffer tree, and it is also the test enable of every clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -633,27 +791,46 @@ In mode ``shift`` the tile's constraints create ``scan_clk`` on the tile's
 ``clk`` port, because the clock mux sits at the top. ``test_mode`` = 1 also
 bypasses the reset synchronizer.
 
-Cell estimates
---------------
+Cell counts
+-----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 16 14 14 56
 
    * - level
-     - cells
-     - basis
+     - plan
+     - limit setting
+     - built
    * - tile
-     - about 26,000
-     - estimate at ``LANES`` = 3, made before the input FIFO of 2,080 flops
-       moved into the tile. The first tile synthesis replaces it.
+     - 26,000
+     - 52,000
+     - 50,420 cells and 12,298 flops synthesized (tile-place-2). 51,819
+       cells and 12,433 flops synthesized, 54,924 placed and 62,328 routed
+       with the clock tree and hold buffers (tile-route-2).
    * - top
-     - at least 18,500
-     - the top's registers alone (table below). The first top synthesis gives
-       the count (planned), against the limit of 32,000 cells.
+     - 16,000
+     - 32,000
+     - 43,321 cells synthesized, eight of which are the tile instances,
+       with 16,820 flops and 1,441 clock gates (engine-place-3)
    * - engine
-     - about 224,000 as placed
-     - the requirements' figure for eight tiles and the top
+     - about 224,000 placed
+     -
+     - about 511,700 placed, as the sum of eight tiles at 54,924
+       (tile-route-2) and the top's 72,266 with its repeaters and port
+       buffers (engine-place-2)
+
+The tile's count rose between the two runs because the front was shortened
+from seven cycles to five in between. Trial syntheses of each half alone,
+before that change, gave about 29,500 cells for the front, of which the
+extractor's four aligners are about 7,000 and the input FIFO with its pin
+register about 4,900, and about 22,000 for the back, of which each lane is
+about 3,500. These trials are not recorded as runs.
+
+The top's own cells are 35% over the limit setting. Most of its flops are fixed
+by its structure, as the table shows. In a trial synthesis of the top alone,
+the boundary counters of the pacing came to about 8,000 cells and the egress
+arbiters' selects to about 7,400, the largest blocks besides the flops.
 
 .. list-table::
    :header-rows: 1
@@ -664,119 +841,121 @@ Cell estimates
      - copies
      - flops
    * - ingress register
-     - 523
+     - 522
      - 4
-     - 2,092
-   * - link register
-     - 521
-     - 8
-     - 4,168
+     - 2,088
+   * - link data register
+     - 520
+     - 4
+     - 2,080
    * - receiver (two entries)
      - 2 × 609
      - 8
      - 9,744
    * - egress register
-     - 611
+     - 610
      - 4
-     - 2,444
+     - 2,440
    * - total
      -
      -
-     - 18,448
+     - 16,352
 
-The counters, the configuration decoders and the reset pipeline add a few
-hundred flops. The receivers' read muxes, the arbiters and the repeaters on
-the spine's long wires come on top of these registers.
+The tile link control, the boundary counters, the decoder and the reset
+registers make up the rest of the 16,820 flops.
 
 Latency
 -------
 
-Latency is counted at the engine's ports, from the cycle a beat is accepted on
-``ingress<k>`` to the cycle the ``egress<k>`` beat that holds the field's slot
-is valid with ``tready`` high. The requirement is at most 18 cycles without
-backpressure. A cycle in which the field's beat waits at the egress arbiter for
-the other tile of its column counts as backpressure.
+The requirement bounds a tile's ingress-to-typed-output latency at 18 cycles
+without backpressure. This specification follows that wording and counts the
+bound at the tile's own ports, from the cycle in which ``in_valid`` carries a
+beat to the cycle in which ``out_valid`` carries a slot of one of its fields.
+The first plan counted the 18 cycles at the engine's ports, which put the top's
+registers inside the tile's bound although they serve the pins and the spine.
+At the engine's ports the bound is 22 cycles, the tile's 18 plus the ingress
+register, the tile link register, the receiver and the egress register. The
+interface specification, section Latency and throughput, gives the rule that
+the testbenches assert, with the allowance for dense beats.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - fixed path
+   * - fixed path of the first slot of a beat
      - cycles
-   * - ingress register
-     - 1
-   * - link register at the tile's column
-     - 1
-   * - tile stages 1 to 9
+   * - tile front, ``in_valid`` to the issue bundle
+     - 5
+   * - tile back, issue bundle to ``out_valid``
+     - 4
+   * - tile, ``in_valid`` to ``out_valid``
      - 9
-   * - receiver
-     - 1
-   * - egress register
-     - 1
-   * - total
+   * - top, ingress register and link register
+     - 2
+   * - top, receiver and egress register
+     - 2
+   * - engine, ingress acceptance to egress valid
      - 13
 
-A field that its tile issues in the first dispatch cycle of a beat leaves in
-cycle 13, and each further dispatch cycle adds one. A field issued in dispatch
-cycle d of its beat therefore leaves in cycle 12 + d when no work is queued in
-the tile ahead of the beat. The tile issues at most ``LANES`` numeric fields
-and one date field per cycle, and its locator takes at most four boundaries per
-cycle. A word of 16 numeric fields takes ceil(16 / 3) = 6 dispatch cycles at
-``LANES`` = 3, so its last field leaves in cycle 18. The tile's own part is 9
-cycles, from the cycle ``in_valid`` carries the beat to the cycle ``out_valid``
-carries the slot, and the tile bench measures it.
+A word that holds a quote byte or starts inside quotes takes one cycle more in
+the classifier, and the upper word of a beat reaches the classifier one cycle
+after the lower word. A field issued in dispatch cycle d of its beat leaves
+the tile in cycle 8 + d when no work is queued ahead of the beat. Six dispatch
+cycles, which a word of 16 numeric fields needs at ``LANES`` = 3, therefore
+end by cycle 14. The other four cycles of the bound are left for the upper
+word and quote bytes, for the work queued ahead of the beat, and for the
+packer, which sends a beat that is not full once its oldest slot's beat
+entered the tile ``LEAVE_AGE`` = 13 cycles earlier, so such a slot leaves by
+cycle 14 when an ``out_`` credit is free. Four cycles are not enough for all of
+these at once, and the testbenches measure what the design gives (section
+Measured results).
 
-A beat that needs more than six dispatch cycles gives its later fields a
-latency above 18 cycles. The dispatch cycle of a field follows these rules.
+Work already queued in the tile when a beat is accepted delays the beat by as
+many dispatch cycles. The pacing lets a beat in only while the work count is at
+most three cycles, but it charges a beat's boundaries above the floor two
+cycles after the beat is accepted. Up to two more beats for the same tile can
+therefore be accepted before a dense beat is charged in full, and they then
+wait behind more than three cycles of work. The pacing also charges date and
+timestamp fields as boundaries, while the date unit takes one of them per
+cycle. Both are open cases in the design review.
 
-- The lower word's numeric fields are issued ``LANES`` at a time from dispatch
-  cycle 1.
-- The upper word reaches the classifier one cycle after the lower word, so its
-  fields are issued from dispatch cycle 2 on. A group can hold fields of both
-  words from that cycle.
-- A skip field or a field past column 63 takes one of the locator's four
-  places per cycle but no lane. A date or timestamp field takes the date unit
-  for one cycle.
+A beat that needs more than six dispatch cycles cannot meet 18 cycles, because
+its own fields issue at the tile's rates whatever the pacing does. Its bound
+grows by one cycle for each dispatch cycle beyond six, and this is a miss
+against the requirement, listed in the design review (open case 1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
-   * - beat at ``LANES`` = 3, no work queued ahead
+   * - beat at ``LANES`` = 3
      - dispatch cycles
-     - last field leaves in cycle
-   * - 16 one-digit fields in the lower word
+     - bound at the tile
+     - bound at the engine
+   * - 16 one-digit integers in one word, two 15-digit integers in the other
      - 6
      - 18
-   * - two 15-digit fields in the lower word, 16 one-digit fields in the upper
-       word
-     - 1 + 6 = 7
-     - 19
-   * - 32 one-digit fields (the densest beat)
-     - ceil(32 / 3) = 11
+     - 22
+   * - 32 one-byte records of a skip column (32 markers)
+     - 8
+     - 20
+     - 24
+   * - 32 one-digit fields
+     - 11
      - 23
-
-Work already queued in the tile when a beat is accepted delays the beat by as
-many dispatch cycles. The latency pacing (section Top) bounds this delay. A
-beat accepted while the tile's work count stands at w cycles leaves its field
-of dispatch cycle d by cycle 12 + d + w, and ``space`` keeps w at or below the
-pacing threshold of two cycles. The bound of 18 cycles therefore holds for
-every field with d + w of at most 6. A word of 16 numeric fields behind two
-cycles of queued work gives 20 cycles.
-
-The pacing charge counts boundaries only. It falls short of the real work for
-date and timestamp fields, which the date unit takes one per cycle (five dates
-in one beat are charged 2 cycles and take 5), and by one cycle for a beat like
-the second example above. For such streams the bound above does not hold. This
-and the beats above 18 cycles are open cases in the design review.
+     - 27
+   * - 64 empty integer fields (64 delimiters)
+     - 22
+     - 34
+     - 38
 
 Throughput
 ----------
 
 The design rate is one field per lane per cycle, which is 3 fields per cycle
 for a tile and 24 for the engine at ``LANES`` = 3. The workload run measures it
-and prints ``FIGURE fields_per_cycle N`` for the engine (24.0 expected). The
-rate holds under these conditions.
+and prints ``FIGURE fields_per_cycle N``. The rate holds under these
+conditions.
 
 - An ingress channel carries one beat of 64 bytes per cycle for its two tiles,
   and a tile is charged at least two cycles per beat, so a tile receives at
@@ -786,7 +965,9 @@ rate holds under these conditions.
 - The locator takes four boundaries per cycle, which bounds the rate of skip
   fields.
 - Both tiles of a column at full rate give 6 slots per cycle, so the egress
-  channel must carry 0.75 beats per cycle when beats leave full.
+  channel must carry 0.75 beats per cycle when beats leave full, and each
+  tile's ``out_`` loop 0.375 of the 0.4 beats per cycle that it carries
+  (section Top).
 
 The pacing charges a beat n / ``LANES`` cycles, counted in fractions of a
 cycle, so it does not hold a stream of numeric fields below the design rate.
@@ -794,31 +975,50 @@ A charge in whole cycles would, because a beat of 10 boundaries would be
 charged 4 cycles for 3.3 cycles of work and the tile would fall to 2.5 fields
 per cycle.
 
+The engine testbench's workload run gives 24.012 fields per cycle. The tile
+testbench's workload run gives 2.999, which is one slot short of 3.0 over its
+window of 1,256 cycles, because the window's edges fall on beat acceptances.
+
 Reset
 -----
 
 The engine has one functional clock domain, ``clk``, so its only reset is the
 reset of that domain. ``scan_clk`` is used only in mode ``shift``. ``rst_n`` is
 asynchronous to ``clk``. It is synchronized by ``csv_reset_sync`` (two flops)
-and then passes a reset pipeline register for each tile. ``test_mode`` = 1
-bypasses the synchronizer.
+and then passes one reset register for the top and one for each tile, and
+every tile registers it once more at its pin. ``test_mode`` = 1 bypasses the
+synchronizer.
 
 A reset drops everything in flight: the beats in the ingress registers, tile
 FIFOs, pipelines, receivers and egress registers, and a configuration packet
-being applied. Every setting returns to its reset value. While the engine is in reset, ``tready``, ``space`` and egress
-``tvalid`` are 0, so every port refuses transfers. After reset each tile sends
-its ``IN_DEPTH`` credit pulses, ``space`` rises as they arrive, and the first
-beat presented while ``tready`` and its ``space`` bit are high is accepted in
-that cycle. The interface specification, section Reset, gives the outcome at
-the ports.
+being applied. Every setting returns to its reset value. While the engine is
+in reset, ``tready``, ``space`` and egress ``tvalid`` are 0, so no port offers
+or accepts a transfer. After reset each tile sends its ``IN_DEPTH`` credit
+pulses, and ``space`` rises as they arrive. The top leaves reset three cycles
+after ``rst_n`` rises, and ``tready`` rises one cycle later. The interface
+specification, section Reset, gives the outcome at the ports.
 
-The minimum reset pulse is 8 cycles of ``clk``. The asserted reset must be
-sampled cleanly by the synchronizer (two flops, and one cycle can be lost to
-metastability at the asynchronous edge), pass the reset pipeline register to
-the tiles, and stay low for one cycle at every flop to clear every stage. That
-adds up to 4 cycles, and the minimum is twice that for margin. The figure must
-be rechecked against the RTL, because a further register on the reset path
-adds a cycle to the sum.
+The minimum reset pulse is 8 cycles of ``clk``, against a least length of 3.
+
+- The synchronizer and the reset registers delay the pulse and never shorten
+  it, except that each asynchronous edge can cost one cycle at the
+  synchronizer. A pulse of P cycles at the pin is therefore at least P - 1
+  cycles long at the synchronizer's output.
+- Every control flop has a synchronous reset and clears in one cycle of
+  reset. Data flops without a reset are marked empty by their valid flags.
+- The tiles enter and leave reset one cycle after the top, because of the
+  register at their pin. The two ends of each link must be in reset together
+  long enough that the last outputs that one end sent before its reset reach
+  a pin register of the other end while that end is still in reset. This needs
+  the reset to last one cycle more than the offset between the ends, 2 cycles
+  at the synchronizer's output.
+
+The least pulse is therefore 3 cycles at the pin, and 8 cycles leave 5 cycles
+of margin. Both testbenches run their reset cases at 8 cycles. In trial runs
+of the engine testbench with the reset register at the tile's pin, a pulse of 1
+cycle left a wrong credit count, and pulses of 2 and 3 cycles passed from
+random start states. Those runs drove ``rst_n`` in step with ``clk``, so the
+lost cycle of an asynchronous edge was not exercised.
 
 Port timing
 -----------
@@ -848,16 +1048,61 @@ the engine's port registers, not from the ``clk`` pin.
 
 This matters for chip integration. Counted from the pin, an egress output would
 have to be valid 888 - 444 - 27 = 417 ps after the clock edge at the ``clk``
-pin, while the egress registers are clocked about 550 ps after it (second
-review, case 3). The budgets can only hold relative to the port registers' own
-clock. The neighbouring registers of the chip must therefore be clocked at the
-engine's mean port-register arrival within ±30 ps at every corner, and any
-offset inside that tolerance comes out of the chip's side of the path. The
-budgets are handed over as this requirement, with the mean arrival measured by
-the timing runs, in the integration notes.
+pin, while the egress registers are clocked about 550 ps after it by the
+insertion budget (second review, case 3). The budgets can only hold relative to
+the port registers' own clock. The neighbouring registers of the chip must
+therefore be clocked at the engine's mean port-register arrival within ±30 ps
+at every corner, and any offset inside that tolerance comes out of the chip's
+side of the path. The budgets are handed over as this requirement, with the
+mean arrival measured by the timing runs, in the integration notes.
 
 Measured results
 ----------------
 
-No figure in this specification has been measured yet. Measured figures come
-from the runs recorded in runs/, and each one names the run that made it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - item
+     - target or plan
+     - measured
+     - run
+   * - tile, synthesized cells
+     - 26,000 planned, 52,000 limit setting
+     - 51,819
+     - tile-route-2
+   * - tile, outline
+     - 88 um square planned
+     - 133.5 by 134.2 um
+     - tile-route-2
+   * - tile, setup and hold slack
+     - 0 or more
+     - +18.8 ps setup, +4.5 ps hold
+     - tile-route-2, sign-off ``slack`` check
+   * - tile, clock latency and skew at SS
+     - 250 ps
+     - 217 to 236 ps, 19 ps skew
+     - tile-route-2
+   * - top, synthesized cells
+     - 16,000 planned, 32,000 limit setting
+     - 43,321 (eight of them tiles)
+     - engine-place-3
+   * - top, placed setup slack
+     - 0 or more
+     - -2.9 ps
+     - engine-place-3
+   * - engine, outline
+     - 400 by 280 um planned
+     - 577.4 by 380.2 um, 88 bumps
+     - engine-place-3
+   * - engine, throughput
+     - 24 fields per cycle
+     - 24.012
+     - engine testbench, workload
+   * - tile, throughput
+     - 3 fields per cycle
+     - 2.999
+     - tile testbench, workload
+
+The runs are recorded in runs/, where the tile's full sign-off run is also
+kept. The testbench figures come from the runs listed in the design review.
