@@ -16,6 +16,9 @@ module csv_boundary_count (
   input  logic [1:0][7:0] delimiter,
   input  logic [1:0][7:0] line_end,
 
+  // a data beat whose count lands next cycle and may be over four cycles of work
+  output logic [1:0]      heavy_pending,
+
   // work above the per-beat floor, in units of 1/LANES cycle
   output logic [1:0]      excess_valid,
   output logic [6:0]      excess
@@ -64,6 +67,28 @@ module csv_boundary_count (
       count_dest <= beat_dest;
     end
   end
+
+  // flag a beat with four or more boundaries in one 16-byte quarter
+  // Any other beat has at most 12 boundaries, four cycles of work, so the tile can
+  // take one more beat before this count lands without a long wait behind it.
+  logic [3:0][4:0] quarter_total;
+  logic            heavy;
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      quarter_total[quarter] = '0;
+      for (int byte_index = 16 * quarter; byte_index < 16 * quarter + 16; byte_index++) begin
+        quarter_total[quarter] = quarter_total[quarter] + 5'(boundary[byte_index]);
+      end
+    end
+    heavy = 1'b0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      heavy = heavy | (quarter_total[quarter] >= 5'd4);
+    end
+  end
+
+  assign heavy_pending[0] = beat_fresh & ~beat_user & ~beat_dest & heavy;
+  assign heavy_pending[1] = beat_fresh & ~beat_user & beat_dest & heavy;
 
   // work above the floor
   assign count_above_floor = count_total > 7'(2 * LANES) ? count_total - 7'(2 * LANES) : '0;

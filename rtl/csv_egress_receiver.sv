@@ -9,7 +9,6 @@ module csv_egress_receiver (
   input  logic [511:0]                            out_data,
   input  logic [95:0]                             out_user,
   input  logic                                    out_last,
-  output logic                                    out_credit,
 
   // arbiter
   input  logic                                    pop,
@@ -50,7 +49,6 @@ module csv_egress_receiver (
       tail <= RX_DEPTH'(1);
       head <= RX_DEPTH'(1);
       entry_valid <= '0;
-      out_credit <= 1'b0;
     end else begin
       if (out_valid) begin
         tail <= {tail[RX_DEPTH-2:0], tail[RX_DEPTH-1]};
@@ -59,7 +57,6 @@ module csv_egress_receiver (
         head <= {head[RX_DEPTH-2:0], head[RX_DEPTH-1]};
       end
       entry_valid <= (entry_valid | write_entry) & ~free_entry;
-      out_credit <= pop;
     end
   end
 

@@ -13,6 +13,9 @@ module csv_egress_slice (
   input  logic         offer_last,
   output logic         took,
 
+  // out_credit pins of the column's two tiles
+  output logic [1:0]   credit,
+
   // channel pins
   output logic [511:0] tdata,
   output logic [95:0]  tuser,
@@ -43,6 +46,20 @@ module csv_egress_slice (
       tvalid <= load | (tvalid & ~tready);
       expected <= expected ^ load;
       took <= load;
+    end
+  end
+
+  // return a credit to the tile whose beat was taken
+  // A take frees that tile's receiver entry in the next cycle (the arbiter pops on
+  // took), so the credit leaves from here in the same cycle as the pop. Sending it
+  // after the pop would make the out_ round trip 5 cycles, and 2 entries would
+  // then carry only 0.4 beats a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 2'b00;
+    end else begin
+      credit[0] <= load & ~offer_tid;
+      credit[1] <= load & offer_tid;
     end
   end
 

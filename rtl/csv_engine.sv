@@ -118,6 +118,7 @@ module csv_engine (
   logic [TILES-1:0]                      held_next;
   logic [TILES-1:0]                      waiting;
   logic [TILES-1:0]                      credit_ready;
+  logic [TILES-1:0]                      heavy_pending;
   logic [TILES-1:0]                      excess_valid;
   logic [CHANNELS-1:0][6:0]              excess;
   logic [TILES-1:0][7:0]                 delimiter;
@@ -291,6 +292,7 @@ module csv_engine (
       .beat_fresh(beat_fresh[channel]),
       .delimiter(delimiter[2 * channel +: 2]),
       .line_end(line_end[2 * channel +: 2]),
+      .heavy_pending(heavy_pending[2 * channel +: 2]),
       .excess_valid(excess_valid[2 * channel +: 2]),
       .excess(excess[channel])
     );
@@ -318,6 +320,7 @@ module csv_engine (
       .held_next(held_next[tile]),
       .waiting(waiting[tile]),
       .credit_ready(credit_ready[tile]),
+      .heavy_pending(heavy_pending[tile]),
       .excess_valid(excess_valid[tile]),
       .excess(excess[tile / 2]),
       .write_valid(cfg_valid[tile]),
@@ -340,7 +343,6 @@ module csv_engine (
       .out_data(tile_out_data[tile]),
       .out_user(tile_out_user[tile]),
       .out_last(tile_out_last[tile]),
-      .out_credit(tile_out_credit[tile]),
       .pop(pop[tile]),
       .entry_valid(entry_valid[tile]),
       .head(entry_head[tile]),
@@ -397,6 +399,7 @@ module csv_engine (
       .offer_user(offer_user[channel]),
       .offer_last(offer_last[channel]),
       .took(took[channel]),
+      .credit(tile_out_credit[2 * channel +: 2]),
       .tdata(egress_tdata[channel]),
       .tuser(egress_tuser[channel]),
       .tid(egress_tid[channel]),

@@ -12,6 +12,7 @@ module csv_tile_link (
   output logic       credit_ready,
 
   // boundary count of an accepted beat
+  input  logic       heavy_pending,
   input  logic       excess_valid,
   input  logic [6:0] excess,
 
@@ -101,12 +102,14 @@ module csv_tile_link (
   assign work_sum = work_base + (accept_data ? (WORK_WIDTH + 1)'(WORK_FLOOR) : '0);
   assign work_next = work_sum[WORK_WIDTH] ? '1 : work_sum[WORK_WIDTH-1:0];
 
-  // Compare both cases ahead of the pins' accept so that only a select follows it.
+  // A beat's boundary count reaches the work two cycles after its accept, so space
+  // is held low in the cycle after an accept, and in the next one too when the
+  // beat may be heavy. A beat let in behind an uncounted dense beat would wait up
+  // to 21 cycles, far past the latency bound, while holding every beat for both
+  // cycles would cap the tile at one beat in three cycles.
   // space holds while a beat for this tile waits on the port: credits cannot
-  // fall then, because the slice moves nothing while tready is low, and a
-  // boundary count that lands late only delays the pacing by that beat.
-  assign space_work = accept_data ? (work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT - WORK_FLOOR))
-                                  : (work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT));
+  // fall then, because the slice moves nothing while tready is low.
+  assign space_work = work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +117,7 @@ module csv_tile_link (
       space <= 1'b0;
     end else begin
       work <= work_next;
-      space <= (space_credit & space_work) | (space & waiting);
+      space <= (space_credit & space_work & ~accept_data & ~heavy_pending) | (space & waiting);
     end
   end
 
