@@ -131,9 +131,12 @@ these rules.
   ``space`` bit is low breaks the protocol, and the outcome is not specified.
 - ``space[j]`` is high in a cycle in which the engine holds an input credit
   for tile 2k+j that no accepted data beat has claimed and the tile's pacing
-  work is at most three cycles (the specification, section Top). A
-  configuration beat takes no credit and adds no work, so ``space`` never
-  falls because of one.
+  work is at most three cycles (the specification, section Top). Because a
+  beat's boundary count reaches the pacing two cycles after it is accepted,
+  ``space[j]`` is also low in the cycle after a data beat for tile 2k+j is
+  accepted, and in the cycle after that when a 16-byte quarter of the beat
+  holds four or more delimiter and line-end bytes. A configuration beat takes
+  no credit and adds no work, so ``space`` never falls because of one.
 - Once ``space[j]`` is high while a beat for tile 2k+j waits on the port
   (``tvalid`` high, ``tready`` low), it stays high until the beat is
   accepted, and only a reset lowers it before then.

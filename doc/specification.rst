@@ -309,8 +309,9 @@ Top
        both tiles of the column.
    * - receivers
      - spine at column k
-     - Per tile a receiver of ``RX_DEPTH`` beats, which sends one
-       ``out_credit`` pulse for every entry freed.
+     - Per tile a receiver of ``RX_DEPTH`` beats. The egress register sends
+       the tile's ``out_credit`` pulse from a flop of its own in the cycle
+       that it takes the tile's beat.
    * - egress arbiters
      - spine at column k
      - A round robin by beat between tiles 2k and 2k+1.
@@ -351,11 +352,12 @@ therefore 4 cycles. A tile at 32 bytes per cycle takes a beat every 2 cycles,
 so ``IN_DEPTH`` = 4 covers a loop of 8 cycles and leaves 4 for the tile, from
 ``in_valid`` at its pin to the credit of the freed entry. On ``out_``, a beat
 on ``out_valid`` in cycle o is in the receiver in o+1, the egress register
-takes it at the end of o+1, the arbiter frees the entry in o+2, ``out_credit``
-is at the tile's pin in o+3, and the tile can send on it in o+5. With
-``RX_DEPTH`` = 2 this loop of 5 cycles carries at most 0.4 beats per cycle
-from a tile, and a tile at full rate fills 3/8 = 0.375 beats per cycle when its
-beats leave full.
+takes it at the end of o+1 and raises that tile's ``out_credit`` flop in the
+same edge, the credit is at the tile's pin in o+2 and registered there in o+3,
+and the tile can send on it in o+4. With ``RX_DEPTH`` = 2 this loop of 4 cycles
+carries at most 0.5 beats per cycle from a tile, and a tile at full rate fills
+3/8 = 0.375 beats per cycle when its beats leave full. Beats that leave part
+filled, by the age rule, use the credits faster.
 
 The latency pacing keeps a work count for each tile in units of 1/``LANES``
 cycle.
@@ -966,7 +968,7 @@ conditions.
   fields.
 - Both tiles of a column at full rate give 6 slots per cycle, so the egress
   channel must carry 0.75 beats per cycle when beats leave full, and each
-  tile's ``out_`` loop 0.375 of the 0.4 beats per cycle that it carries
+  tile's ``out_`` loop 0.375 of the 0.5 beats per cycle that it carries
   (section Top).
 
 The pacing charges a beat n / ``LANES`` cycles, counted in fractions of a
