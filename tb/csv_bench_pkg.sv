@@ -45,6 +45,7 @@ package csv_bench_pkg;
   // dispatch cycles of each beat beyond the six that the latency bound covers
   localparam int BOUND_DISPATCH_CYCLES = 6;
   int beat_allowance [MAX_BEATS];
+  int beat_dispatch [MAX_BEATS];
   longint tile_first_accept [TILES];
   longint tile_last_accept [TILES];
 
@@ -361,6 +362,7 @@ package csv_bench_pkg;
     // count the dispatch cycles that each beat needs at the tile's rates
     for (int b = 0; b < beat_count; b++) begin
       beat_allowance[b] = 0;
+      beat_dispatch[b] = 0;
     end
     begin
       int numeric_slots [];
@@ -389,6 +391,7 @@ package csv_bench_pkg;
         if ((all_slots[b] + 3) / 4 > cycles) begin
           cycles = (all_slots[b] + 3) / 4;
         end
+        beat_dispatch[b] = cycles;
         if (cycles > BOUND_DISPATCH_CYCLES) begin
           beat_allowance[b] = cycles - BOUND_DISPATCH_CYCLES;
         end

@@ -27,6 +27,17 @@ module csv_tile_tb;
   // receiver at the top: out_valid in cycle o frees its entry and pulses out_credit in o + 2
   localparam int CREDIT_DELAY = 2;
 
+  // Leave rules of a beat that is not full (interface specification, section Egress). The age
+  // counts from the in_valid cycle of the oldest slot's beat to the packer's decision, one cycle
+  // before out_valid. A field whose beat had in_valid three or more cycles before out_valid is in
+  // flight at that decision.
+  localparam int LEAVE_AGE = 13;
+  localparam int IN_FLIGHT_CYCLES = 3;
+
+  // a beat's fields leave an empty tile within the fixed path, one cycle per dispatch cycle, one
+  // cycle each for a quote word and the upper word, and one for a skip field behind the last slot
+  localparam int EMPTY_TILE_CYCLES = 8 + 3;
+
   // latency pacing of the top, in 1/LANES cycles: two cycles of work
   localparam int PACING_THRESHOLD = 2 * LANES;
 
@@ -101,6 +112,8 @@ module csv_tile_tb;
 
   // run state
   longint cycle;
+  longint last_out_cycle;
+  int worst_empty_leave;
   longint reset_fall_cycle;
   longint reset_rise_cycle;
   bit reset_low;
@@ -135,6 +148,55 @@ module csv_tile_tb;
   longint last_credit_due;
 
   // keep the first failure; the verdict is printed last, by the final block
+  // check why a beat that is not full and has no tlast left; first and next are tile 0's records
+  // before and after the beat
+  function automatic string check_leave(int first, int next, int filled, logic last);
+    int final_slot;
+    int final_beat;
+    int next_beat;
+    int later_beat;
+    longint age;
+    longint spent;
+    if (filled == 0 || filled == SLOTS || last !== 1'b0 || next >= record_count ||
+        record_kind(next) != KIND_SLOT) begin
+      return "";
+    end
+    final_slot = first;
+    for (int i = 1; i < filled; i++) begin
+      final_slot = find_record(0, final_slot + 1);
+    end
+    final_beat = record_beat(final_slot);
+    next_beat = record_beat(next);
+
+    // check that a young beat left only with no field in flight behind it
+    age = cycle - 1 - accept_cycle[record_beat(first)];
+    if (age < LEAVE_AGE && accepted[next_beat] && accept_cycle[next_beat] <= cycle - IN_FLIGHT_CYCLES) begin
+      return $sformatf("tile 0: a beat of %0d slots left at age %0d, under %0d, while %s was in flight (beat %0d, in_valid in cycle %0d)",
+                       filled, age, LEAVE_AGE, describe_record(next), next_beat, accept_cycle[next_beat]);
+    end
+
+    // check that a beat of one input beat left an otherwise empty tile without waiting for its age
+    if (!enforce_latency || record_beat(first) != final_beat || last_out_cycle >= accept_cycle[final_beat]) begin
+      return "";
+    end
+    later_beat = find_beat(0, final_beat + 1);
+    while (later_beat < beat_count && beat_user(later_beat) == 1'b1) begin
+      later_beat = find_beat(0, later_beat + 1);
+    end
+    if (later_beat < beat_count && accepted[later_beat] && accept_cycle[later_beat] < cycle) begin
+      return "";
+    end
+    spent = cycle - accept_cycle[final_beat];
+    if (int'(spent) - beat_dispatch[final_beat] > worst_empty_leave) begin
+      worst_empty_leave = int'(spent) - beat_dispatch[final_beat];
+    end
+    if (spent > longint'(EMPTY_TILE_CYCLES + beat_dispatch[final_beat])) begin
+      return $sformatf("tile 0: a beat of %0d slots from beat %0d alone left an empty tile %0d cycles after its in_valid, over %0d (no field was in flight behind it)",
+                       filled, final_beat, spent, EMPTY_TILE_CYCLES + beat_dispatch[final_beat]);
+    end
+    return "";
+  endfunction
+
   task automatic fail(input string reason);
     if (!finished) begin
       finished = 1'b1;
@@ -224,6 +286,8 @@ module csv_tile_tb;
       bit quiet;
       string error;
       longint due;
+      int leave_first;
+      int leave_count;
 
       // check that the tile is quiet in reset
       quiet = cycle >= reset_fall_cycle + RESET_ACT_CYCLES && (reset_low || cycle == reset_rise_cycle);
@@ -294,11 +358,20 @@ module csv_tile_tb;
         if (outstanding >= RX_DEPTH) begin
           fail($sformatf("out_valid with no receiver entry free (%0d beats outstanding)", outstanding));
         end
+        leave_first = tile_position[0];
+        leave_count = tile_checked_slots[0];
         error = check_beat(0, out_data, out_user, out_last, cycle, enforce_latency && !diagnose,
                            LATENCY_BOUND);
         if (error != "") begin
           fail(error);
         end
+        if (!reset_low && !diagnose) begin
+          error = check_leave(leave_first, tile_position[0], tile_checked_slots[0] - leave_count, out_last);
+          if (error != "") begin
+            fail(error);
+          end
+        end
+        last_out_cycle = cycle;
         last_progress = cycle;
         outstanding++;
         due = cycle + CREDIT_DELAY + draw_extra(credit_extra);
@@ -379,6 +452,7 @@ module csv_tile_tb;
     credit_head = 0;
     credit_tail = 0;
     last_credit_due = -1;
+    last_out_cycle = -1;
     delimiter = 8'h2C;
     line_end = 8'h0A;
     write_pending = 1'b0;
@@ -519,6 +593,7 @@ module csv_tile_tb;
       fail(error);
     end
     clear_statistics();
+    worst_empty_leave = -1000;
     $display("case %s, tile 0: %0d data beats, %0d slots, %0d streams; period %0.3f ns, seed %0d, credit delay %0d to %0d, extra gaps 0 to %0d, stall %0d",
              test_name, tile_data_beats[0], tile_slots[0], tile_streams[0], period_ns, seed, CREDIT_DELAY,
              CREDIT_DELAY + credit_extra, extra_gap, stall_on);
@@ -564,6 +639,8 @@ module csv_tile_tb;
     $display("LATENCY worst %0d cycles (%s), bound %0d, %s; worst end of stream %0d", worst_latency,
              worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none", LATENCY_BOUND,
              assertion, worst_stream_end_latency);
+    $display("LEAVE worst beat of one input beat from an empty tile: %0d cycles beyond its dispatch cycles, bound %0d",
+             worst_empty_leave, EMPTY_TILE_CYCLES);
 
     // report rates
     if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin

@@ -52,9 +52,11 @@ class Beat:
         return f"{value:0148x}"
 
 
-def data_beat(tile, payload, last, gap=0):
+def data_beat(tile, payload, last, gap=0, filler=b""):
     assert len(payload) <= BEAT
-    return Beat(tile, bytes(payload).ljust(BEAT, b"\0"), (1 << len(payload)) - 1, last, False, gap)
+    # bytes past the count carry the filler, which the tile must ignore
+    tdata = (bytes(payload) + filler * BEAT)[:BEAT].ljust(BEAT, b"\0")
+    return Beat(tile, tdata, (1 << len(payload)) - 1, last, False, gap)
 
 
 def write(address, data, upper=0, keep=0xF):
@@ -118,8 +120,8 @@ class Feed:
         self.next_gap = 0
         self.next_glued = False
 
-    def emit(self, payload, last):
-        self.add_unit([data_beat(self.tile, payload, last)])
+    def emit(self, payload, last, filler=b""):
+        self.add_unit([data_beat(self.tile, payload, last, filler=filler)])
 
     def text(self, text):
         self.pending += text.encode("latin-1") if isinstance(text, str) else text
@@ -155,8 +157,8 @@ class Feed:
             self.emit(self.pending, False)
             self.pending.clear()
 
-    def end(self):
-        self.emit(self.pending, True)
+    def end(self, filler=b""):
+        self.emit(self.pending, True, filler)
         self.pending.clear()
 
     def end_empty(self):
@@ -377,6 +379,37 @@ def case_basic():
     feed.text("17")
     feed.end()
 
+    # end streams on a lone quote, which is not removed, with digits past the count
+    for prefix in ["", "1,", "1,2,", "1,2,3,", "1,2,3,4,5,"]:
+        feed.text(prefix + '"')
+        feed.end(b"1")
+
+    # fill the bytes past the count of short last beats with characters
+    for index, filler in enumerate([b",", b"\n", b'"', b',\n"']):
+        for text in ["5", "", "6,7\n", ",".join(str(c) for c in range(11)) + "\n8"]:
+            feed.text(text)
+            feed.end(filler)
+        feed.gap(24)
+        feed.text(f"{index},9")
+        feed.end(filler)
+
+    # give column 50 a scale with bit 3 set, then one with it clear
+    for scale, value in [(9, "7"), (2, "7.25")]:
+        feed.config([schema(50, FIXED, scale)])
+        feed.text(",".join(["1"] * 50 + [value, "3"]) + "\n")
+        feed.end()
+
+    # send beats one at a time into an empty tile, each with one value, a skip field and a last value
+    feed.config([schema(0, INTEGER), schema(1, SKIP), schema(2, INTEGER), schema(3, DATE)])
+    for index in range(6):
+        head = f"{index},"
+        tail = ",2024-01-05\n" if index % 2 else f",{index * 7}\n"
+        feed.gap(30)
+        feed.text(head + "x" * (BEAT - len(head) - len(tail)) + tail)
+        feed.flush()
+    feed.gap(30)
+    feed.end()
+
     # give tile 1 70 columns on reset settings and an empty last beat
     feed = case.feeds[1]
     feed.text(",".join(str(c * 3) for c in range(70)) + "\n")
@@ -486,7 +519,21 @@ def case_groups():
                 text = '"' + text[:len(text) // 2] + ",\n" + text[len(text) // 2:] + '"'
             feed.text(f"{digits(rng, 3)},{text},{integer_text(rng, rng.randint(1, 6))}\n")
 
-    stamped(case.feeds[0], 40)
+    stamped(case.feeds[0], 16)
+
+    # send short streams of one, four and five slots, which the stalled run holds in the output store
+    feed = case.feeds[0]
+    feed.end()
+    for index in range(36):
+        feed.text(["5\n", "1,2,3,4\n", "6,7,8,9,0\n"][index % 3])
+        feed.end()
+    stamped(feed, 24)
+
+    # end long integer fields and timestamps two words after their start, behind two skip fields
+    feed.config([schema(0, SKIP), schema(1, SKIP), schema(2, INTEGER), schema(3, TIMESTAMP)])
+    for offset in range(40):
+        feed.text(f"{'a' * (offset % 20 + 1)},{'b' * (offset // 20 + 1)},{digits(feed.rng, 16)},"
+                  f"{timestamp_text(feed.rng, fraction=6, zone=True)}\n")
     skipped(case.feeds[0], 30, 30, 60)
     case.feeds[0].end()
     skipped(case.feeds[1], 40, 20, 60)
@@ -816,6 +863,15 @@ def case_overflow():
     for row in range(rows):
         feed.text(",".join(values[row] if row < len(values) else "0"
                            for _, _, values in columns) + "\n")
+    feed.end()
+
+    # put leading zeros on the digits that weigh 10^19 and more, on every lane
+    feed.config([schema(c, FIXED, 15) for c in range(4)])
+    for value in ["0000000000009223", "0000000000009224", "-000000000009223", "0000000000000001",
+                  "0000000000000000", "000000000009.223", "00000000009.2233", "0000000000019223"]:
+        feed.text(",".join([value] * 4) + "\n")
+    for high in range(12):
+        feed.text(",".join(["0" * high + "1" + "0" * (15 - high)] * 4) + "\n")
     feed.end()
 
     # send tile 1 the same values quoted
