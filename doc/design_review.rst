@@ -13,11 +13,11 @@ built and run.
 The status column gives the state as of the latest recorded runs. Testbench
 results are those of the engine and tile testbenches on the committed RTL, in
 which every tile testbench run passes and the engine testbench passes
-``workload``, ``rates``, both ``groups`` runs, ``config_stall``, ``random`` and
-``overflow``. The engine runs ``basic``, ``dense``, ``config``, ``mismatch``
-and ``reset`` fail on latency at 23 to 28 cycles against the bound of 22 (plus
-each beat's allowance), and a run stops at its first miss, so the beats after
-it are not checked in that run. Layout runs are named as in runs/, and
+every run but ``basic`` and ``config``. Those two fail on latency only, at 28
+and 23 cycles against the bound of 22 (plus each beat's allowance). A run stops
+at its first miss, so both were also run with ``+diagnose``, which counts the
+latency misses and goes on, and every other check of both runs passed there
+(12 and 3 slots over the bound). Layout runs are named as in runs/, and
 "planned" marks a run that has not been made.
 
 First review
@@ -70,7 +70,7 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        count to the tile's ports.
      - latency assertion in every testbench run without backpressure,
        ``test=dense`` in both testbenches
-     - tile testbench passes at 18 cycles. Engine testbench fails in five
+     - tile testbench passes at 18 cycles. Engine testbench fails in two
        runs (see above).
    * - 4
      - A data beat left the splitter in cycles n-1 and n, and the decoder saw
@@ -81,7 +81,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        has had the whole forward and return round trip.
      - engine testbench run ``test=config`` (a packet after data at gaps of
        0 to 6 cycles)
-     - not shown. The engine run stops at a latency miss at beat 8. The tile
+     - every slot is right in the engine run with ``+diagnose``, which fails
+       only on 3 slots at 23 cycles against 22 (open case 4). The tile
        testbench's run passes but has no decoder.
    * - 5
      - With ``egress0_tready`` held low, tile 0 stayed busy and its packet held
@@ -156,7 +157,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - One ``cfg_valid`` per tile, with address and data shared.
      - engine testbench run ``test=config`` (the other seven tiles keep their
        settings)
-     - not shown. The engine run stops at a latency miss at beat 8.
+     - every slot of every tile is right in the engine run with
+       ``+diagnose``, which fails only on latency (open case 4).
    * - 12
      - With tiles of 86 um in an outline of 370 um, column 3 covered one bump
        column against two for the others.
@@ -198,8 +200,8 @@ Second review
      - ``space`` never falls because a packet waits, and configuration beats
        obey ``space`` like data beats (architecture change 5).
      - engine testbench run ``test=config`` (a five-beat packet)
-     - not shown. The engine run stops at a latency miss at beat 8, before
-       the packet.
+     - the packet goes through and every later slot is right in the engine
+       run with ``+diagnose``, which fails only on latency (open case 4).
    * - 2
      - Fixed-point scaling could overflow 64 bits with no malformed flag
        (9999 at scale 15 is 9.999e18), and whether 1.239 at scale 2 was
@@ -232,7 +234,8 @@ Second review
        the beat itself follow the rule of architecture change 10, and a beat
        of 32 one-digit fields is allowed 23 cycles at the tile (open case 1).
      - ``test=dense`` in both testbenches, with the latency assertion
-     - tile testbench passes. The engine run fails at 28 cycles at beat 24.
+     - tile testbench passes. The engine run passes, at 26 cycles worst
+       against 22 plus the beats' allowance.
    * - 5
      - By the first plan's own rules the top's buffers came to about 31,600
        flops, which alone used up the top's cell limit.
@@ -289,14 +292,15 @@ Architecture changes
      - case 4
      - serious
      - engine testbench runs ``test=dense`` and ``test=workload``
-     - workload passes. Dense fails at 28 cycles (open cases 3 and 4).
+     - both pass (dense at 26 cycles worst within its allowance).
    * - 5
      - ``space`` never falls because a configuration packet waits.
        Configuration beats obey ``space`` and take no credit.
      - case 1
      - serious
      - engine testbench run ``test=config``
-     - not shown. The engine run stops at a latency miss at beat 8.
+     - passes its value checks with ``+diagnose``, and fails only on
+       latency (open case 4).
    * - 6
      - A stream whose last slot has already left, or which gives no slot,
        ends with an egress beat that has no valid slot and ``tlast`` = 1.
@@ -327,7 +331,7 @@ Architecture changes
      - serious
      - latency assertion in every testbench run without backpressure, at 18
        in the tile testbench and 22 in the engine testbench
-     - tile testbench passes. Engine testbench fails in five runs (open case
+     - tile testbench passes. Engine testbench fails in two runs (open case
        4).
    * - 9
      - The pacing threshold is three cycles of work, not two.
@@ -349,7 +353,7 @@ Architecture changes
      - serious
      - ``test=dense`` in both testbenches, with the allowance computed per
        beat from the expected records
-     - tile testbench passes. The engine run fails at 28 cycles at beat 24.
+     - both testbenches pass.
    * - 11
      - The tile registers ``rst_n`` at its pin, and the minimum reset pulse
        is derived again (3 cycles at least, 8 specified).
@@ -378,7 +382,8 @@ Architecture changes
      - serious
      - engine testbench run ``test=config``, whose five-beat packet ends in a
        cut write
-     - not shown. The engine run stops at a latency miss at beat 8.
+     - passes its value checks with ``+diagnose``, and fails only on
+       latency (open case 4).
 
 Open cases
 ----------
@@ -410,8 +415,9 @@ Open cases
        beats behind it past the bound.
      - serious
      - None yet.
-     - none (it needs records of date fields only)
-     - not run
+     - engine testbench run ``test=basic``, whose tile 2 gets beats of four
+       and five date fields
+     - fails at 28 cycles
    * - 3
      - The pacing adds a beat's boundaries above the floor two cycles after
        the beat is accepted, and ``space`` can stay high meanwhile. Up to two
@@ -419,24 +425,29 @@ Open cases
        before its work is counted, and they wait behind more than three
        cycles of work.
      - serious
-     - None in the committed RTL.
+     - ``space`` is now low in the cycle after each accepted data beat, and
+       in the next cycle too when a 16-byte quarter of the beat holds four
+       or more boundaries.
      - engine testbench run ``test=dense``
-     - fails at 28 cycles
+     - passes (26 cycles worst, within the allowance)
    * - 4
-     - The engine testbench misses 22 cycles in five runs (basic 24, dense 28,
-       config 23, mismatch 24, reset 24), while every tile testbench run meets
-       18. The causes have not been separated. The engine testbench counts the
-       cycles lost at the egress arbiter, which the specification treats as
-       backpressure. The tile testbench paces at two cycles of work with the
-       whole charge at acceptance, where the top paces at three with part of
-       it two cycles late. It also returns each ``out_`` credit one cycle
-       sooner than the top's receiver does.
+     - The engine testbench missed 22 cycles in five runs. Traced cycle by
+       cycle, the causes were a five-cycle ``out_`` credit loop and the two
+       cycles in which the pacing cannot see an accepted beat. In ``basic``
+       (28 cycles) beats of four or five date fields are charged two cycles
+       and take four or five (open case 2). In ``config`` (23 cycles, one
+       over) a beat waits two cycles within the pacing threshold, two for an
+       ``out_`` credit after part-filled beats closed by age, and one at the
+       egress arbiter, which the engine testbench counts although the
+       specification treats it as backpressure.
      - serious
-     - None yet.
+     - The ``out_`` credit now comes from the egress register (four-cycle
+       loop), and ``space`` covers the blind cycles. ``basic`` and ``config``
+       remain.
      - latency assertion in the engine testbench
-     - fails
+     - fails in ``basic`` and ``config``, passes in the other ten runs
    * - 5
-     - The top synthesizes to 43,321 cells (engine-place-3) against the limit
+     - The top synthesizes to 39,667 cells (engine-place-4) against the limit
        setting of 32,000. Its registers alone are 16,820 flops, fixed by the
        receivers, the link registers and the register slices.
      - serious
@@ -454,11 +465,12 @@ Open cases
      - top global route and timing
      - fails (engine-place-2). Engine-place-3 gives -2.9 ps at placement.
    * - 7
-     - The ``out_`` credit loop is 5 cycles, so two receiver entries carry at
-       most 0.4 beats per cycle from a tile against 0.375 at full rate with
+     - The ``out_`` credit loop was 5 cycles, so two receiver entries carried
+       at most 0.4 beats per cycle from a tile against 0.375 at full rate with
        full beats. Beats that leave part full need more.
      - minor
-     - None yet.
+     - The egress register now returns the credit, so the loop is 4 cycles
+       and carries 0.5 beats per cycle.
      - engine testbench run ``test=workload`` (full beats)
      - workload passes. No run has part-full beats at full rate.
    * - 8
