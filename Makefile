@@ -59,8 +59,21 @@ early_tile: $(TILE_DIR)/placed.def
 early_engine: $(ENGINE_DIR)/synth.v tile_abstract
 	signoff run signoff/csv_engine.toml --early $(ENGINE_DIR)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_engine
 
+# SLVT share of the placed tile and the top's netlist
+.PHONY: vt_check vt_check_case
+vt_check: $(TILE_DIR)/placed.v $(ENGINE_DIR)/synth.v
+	$(PYTHON) scripts/check_vt_share.py --limit 32 $^
+
+# the share check must refuse a netlist over the limit
+vt_check_case:
+	@if $(PYTHON) scripts/check_vt_share.py --limit 32 tests/cases/vt_share_over.v; then \
+	  echo "vt_check_case: the check passed a netlist over the limit"; exit 1; \
+	else \
+	  echo "vt_check_case: the check refused the netlist over the limit, as it must"; \
+	fi
+
 # continuous integration
-ci: model_test cases_check docs function tile_check tile_check_case tile_eqcheck early
+ci: model_test cases_check docs function tile_check tile_check_case tile_eqcheck early vt_check vt_check_case
 	@echo "ci: every step passed"
 
 # layout pictures for the documents
