@@ -132,11 +132,14 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        M6 tracks.
      - serious
      - The spine is sized from the busiest cut, with end pins on M2, M4 and
-       M6 at every second track and a cell keep-out behind them. It is 114.5
+       M6 at every second track and a cell keep-out behind them. It is 111.8
        um tall for the built tile (the specification, section Spine height).
      - top global route, with the congestion at the spine ends recorded in
        runs/
-     - fails. The trial global route of engine-place-2 overflowed 8,785
+     - fails. The global route of engine-route-1 overflowed 312,767 tracks,
+       mostly because the placement pulls each egress slice's input gates to
+       the east end (runs/engine_route_1.rst). Earlier, the trial global route
+       of engine-place-2 overflowed 8,785
        tracks at the spine's ends and near columns 2 and 3, with the spine's
        M7 straps already thinned from every 10 um (37,861 tracks) to every
        80 um. Not routed again.
@@ -371,7 +374,7 @@ Architecture changes
        of 100 um cannot hold.
      - serious
      - top floorplan and placement, top IR run
-     - placed (engine-place-3), 577.4 by 380.2 um with 88 bumps. IR run
+     - placed (engine-place-4), 582.1 by 380.2 um with 96 bumps. IR run
        planned.
    * - 13
      - ``tkeep`` is contiguous from byte 0 on every beat, configuration beats
@@ -474,11 +477,12 @@ Open cases
      - engine testbench run ``test=workload`` (full beats)
      - workload passes. No run has part-full beats at full rate.
    * - 8
-     - The tiles of column 3 lie under two bump columns (6 bumps) and the
-       others under three (9 bumps), because the bump column at x = 575 um
-       would end outside the 577.4 um die.
+     - On the 577.4 um outline of engine-place-3 the tiles of column 3 lay
+       under two bump columns (6 bumps) and the others under three (9 bumps),
+       because the bump column at x = 575 um ended outside the die.
      - minor
-     - None yet.
+     - The outline of engine-place-4 (582.1 um, for the 133.5 um tile) holds
+       that column, so every tile has 9 bumps.
      - top IR run, with the drop of each tile's region
      - planned
    * - 9
@@ -486,10 +490,11 @@ Open cases
        tile-place-2, 132.3 by 132.8 um. The routed tile of tile-route-2 is
        133.5 by 134.2 um, so it does not fit the top's placement.
      - serious
-     - The top must be floorplanned again from the routed tile's abstract,
-       which moves every column and the outline.
+     - The top was floorplanned again from the abstract of the placed tile of
+       the same netlist and die as tile-route-2 (engine-place-4, 582.1 by
+       380.2 um). The timing views still come from the placed tile.
      - top floorplan
-     - planned
+     - placed again (engine-place-4, +12.8 ps at SS with ideal clocks)
    * - 10
      - The tile testbench's workload run gives 2.999 fields per cycle
        against the tile's goal of 3.0. Its window of 1,256 cycles starts and

@@ -468,13 +468,14 @@ below.
 Floorplan
 ---------
 
-The outline is 577.4 by 380.2 um (engine-place-3, from the floorplan log).
+The outline is 582.1 by 380.2 um (engine-place-4, from the floorplan log).
 The tiles stand in two rows of four, with the spine between the rows and a
 west strip of 12 um. The upper row is placed mirrored about the x axis (MX),
 so the pin edge of every tile faces the spine. The floorplan script reads the
 tile's size from its abstract and derives the column pitch, the spine height
-and the outline from it. The figures below are for the abstract of tile-place-2
-(132.3 by 132.8 um), which engine-place-3 used.
+and the outline from it. The figures below are for the abstract of the placed
+tile with the netlist and die of tile-route-2 (133.5 by 134.2 um), which
+engine-place-4 used.
 
 .. list-table::
    :header-rows: 1
@@ -485,23 +486,23 @@ and the outline from it. The figures below are for the abstract of tile-place-2
      - y (um)
    * - west strip
      - 0 to 12.0
-     - 0 to 132.8
+     - 0 to 134.2
    * - tile column c (c = 0 to 3)
-     - 12.0 + 144.3c to 144.3 + 144.3c
+     - 12.0 + 145.4c to 145.5 + 145.4c
      - row dependent
    * - lower row (R0)
      - per column
-     - 0 to 132.8
+     - 0 to 134.2
    * - spine
-     - 0 to 577.4
-     - 132.8 to 247.3
+     - 0 to 582.1
+     - 134.2 to 246.0
    * - upper row (MX)
      - per column
-     - 247.3 to 380.2
+     - 246.0 to 380.2
 
 The column pitch is the tile width plus the 12 um gap, rounded down to the
 0.144 um grid on which the M3 and M5 tracks meet, so every tile pin lands on a
-track: 132.3 + 12 = 144.3 um. The width is 12.0 + 3 × 144.3 + 132.3 = 577.2 um,
+track: 133.5 + 12 = 145.4 um. The width is 12.0 + 3 × 145.4 + 133.5 = 581.9 um,
 rounded up to whole sites. The height follows from the spine (section Spine
 height). Tiles route their signals on M2 to M6 and the top on M2 to M7, with M1
 left to the cells' pins and rails. M8 and M9 carry power only. The top may use
@@ -617,9 +618,9 @@ ingress channel and 612 for an egress channel.
 With M2 at 30% use and M4 and M6 at 60%, the spine offers 0.3 / 0.036 + 0.6 /
 0.048 + 0.6 / 0.064 = 30.2 wires per um of height, so the busiest cut needs
 2,998 / 30.2 = 99.2 um. The end pins need 83.4 um (section Top pins). Two tiles
-and 99.2 um of spine come to 364.9 um, and the die is extended to half a pad
+and 99.2 um of spine come to 367.6 um, and the die is extended to half a pad
 beyond the next bump row (380 um) and to whole rows, which gives 380.2 um and a
-spine of 114.5 um. That leaves 15.3 um (15%) above the wire count for the supply
+spine of 111.8 um. That leaves 12.6 um (13%) above the wire count for the supply
 via stacks, which block M2, M4 and M6 tracks, and for the keep-outs behind the
 end pins. The trial global route of the top still overflowed at the spine's
 ends after its M7 straps over the spine were thinned from every 10 um to every
@@ -644,12 +645,12 @@ um of edge. They are spread over the spine's height less 1 um at each side.
      - ``ingress0`` to ``ingress3``, 583 each (``tdata`` 512, ``tkeep`` 64,
        ``tlast``, ``tdest``, ``tuser``, ``tvalid``, ``tready``, ``space`` 2)
      - 2,332
-     - 79.5 of 114.5 um
+     - 79.5 of 111.8 um
    * - east end of the spine
      - ``egress0`` to ``egress3``, 612 each (``tdata`` 512, ``tuser`` 96,
        ``tid``, ``tlast``, ``tvalid``, ``tready``)
      - 2,448
-     - 83.4 of 114.5 um
+     - 83.4 of 111.8 um
    * - west edge of the west strip
      - ``rst_n``, ``test_mode`` and ``scan_en`` at 5 to 8 um, ``scan_in`` 40
        beside the lower row, ``scan_out`` 40 beside the upper row
@@ -712,11 +713,9 @@ Power
 Supply enters only through the bump array. The bumps sit on a 50 um pitch from
 (25, 25) um, as 10 um pads on M9, with VDD where the sum of the bump's column
 and row is even, and only where the whole pad lies in the die. The outline of
-577.4 by 380.2 um holds 11 columns and 8 rows, 88 bumps with 44 of each supply
-(floorplan/bumps.csv). The tiles of columns 0 to 2 lie under three bump columns
-and three bump rows each (9 bumps), and those of column 3 under two bump
-columns (6 bumps), because the bump column at x = 575 um would end outside the
-die. The spine lies under two bump rows (22 bumps).
+582.1 by 380.2 um holds 12 columns and 8 rows, 96 bumps with 48 of each supply
+(floorplan/bumps.csv). Every tile lies under three bump columns and three bump
+rows (9 bumps), and the spine under two bump rows (24 bumps).
 
 .. list-table::
    :header-rows: 1
@@ -1095,8 +1094,8 @@ Measured results
      - engine-place-3
    * - engine, outline
      - 400 by 280 um planned
-     - 577.4 by 380.2 um, 88 bumps
-     - engine-place-3
+     - 582.1 by 380.2 um, 96 bumps
+     - engine-place-4
    * - engine, throughput
      - 24 fields per cycle
      - 24.012
