@@ -124,3 +124,55 @@ $(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/place.inputs
 	@grep -E '^(place|worst|tns)' $(ENGINE_DIR)/place.log
 
 $(ENGINE_DIR)/placed.def: $(ENGINE_DIR)/placed.odb
+
+# Settings of the clock tree and routing stages
+# The tree is balanced against the tiles' own latency, which the top reads from views of the routed
+# tile, one corner a session. The placed tile's views have ideal clocks and no tree delay.
+ENGINE_LIBS_FF := $(subst _SS_,_FF_,$(ENGINE_LIBS_SS))
+ENGINE_VIEW_DIR := $(ENGINE_DIR)/tile_views
+ENGINE_CTS_BUFFERS ?= BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+ENGINE_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+ENGINE_CTS_MAX_SKEW ?= 60
+ENGINE_CTS_MAX_SLEW ?= 55
+ENGINE_SETUP_MARGIN ?= 0
+ENGINE_HOLD_MARGIN ?= 5
+ENGINE_ROUTE_ADJUSTMENT ?= 0.25
+engine_corner_env = LIB_FILES='$(ENGINE_LIBS_SS) $(ENGINE_VIEW_DIR)/csv_tile_ss.lib' \
+  FAST_LIB_FILES='$(ENGINE_LIBS_FF) $(ENGINE_VIEW_DIR)/csv_tile_ff.lib' \
+  SETUP_SLACK_MARGIN='$(ENGINE_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_HOLD_MARGIN)'
+
+.PHONY: engine_tile_views engine_cts engine_global_route
+engine_tile_views: $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
+engine_cts: $(ENGINE_DIR)/cts.odb
+engine_global_route: $(ENGINE_DIR)/global_route.odb
+
+# Views of the routed tile
+$(ENGINE_VIEW_DIR)/views.inputs: engine_force $(TILE_DIR)/final.odb $(TILE_DIR)/abstract.sdc
+	$(call engine_hash,$(TILE_DIR)/final.odb $(TILE_DIR)/abstract.sdc flow/engine/libraries.tcl flow/engine/tile_views.tcl,$(TILE_VTS))
+
+$(ENGINE_VIEW_DIR)/csv_tile_%.lib: $(ENGINE_VIEW_DIR)/views.inputs
+	$(tile_layout_env) LIB_FILES='$(TILE_LIBS_$(call tile_upper,$*))' SDC_FILE=$(TILE_DIR)/abstract.sdc \
+	  TILE_DATABASE=$(TILE_DIR)/final.odb VIEW_DIR=$(ENGINE_VIEW_DIR) VIEW_CORNER=$* \
+	  $(ENGINE_LAYPNR) -log $(ENGINE_VIEW_DIR)/views_$*.log flow/engine/tile_views.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_VIEW_DIR)/views_$*.log; exit 1; }
+
+# Clock tree, timing repair against the tree and legalization
+$(ENGINE_DIR)/cts.inputs: engine_force $(ENGINE_DIR)/placed.odb engine_tile_views
+	$(call engine_hash,$(ENGINE_DIR)/placed.odb $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib) $(ENGINE_SDC_FUNC) flow/engine/cts.tcl,$(ENGINE_LIBS_FF) $(ENGINE_CTS_ROOT_BUFFER) $(ENGINE_CTS_BUFFERS) $(ENGINE_CTS_MAX_SKEW) $(ENGINE_CTS_MAX_SLEW) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_DONT_USE) $(ENGINE_THREADS))
+
+$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.inputs
+	$(engine_layout_env) $(engine_corner_env) CTS_ROOT_BUFFER=$(ENGINE_CTS_ROOT_BUFFER) \
+	  CTS_BUFFERS='$(ENGINE_CTS_BUFFERS)' CTS_MAX_SKEW='$(ENGINE_CTS_MAX_SKEW)' CTS_MAX_SLEW='$(ENGINE_CTS_MAX_SLEW)' \
+	  $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/cts.log flow/engine/cts.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_DIR)/cts.log; exit 1; }
+	@grep -E '^(cts:|worst slack|tns|Design area)' $(ENGINE_DIR)/cts.log
+
+# Global route with timing repair on its wires
+$(ENGINE_DIR)/global_route.inputs: engine_force $(ENGINE_DIR)/cts.odb
+	$(call engine_hash,$(ENGINE_DIR)/cts.odb $(ENGINE_SDC_FUNC) flow/engine/route.tcl,$(ENGINE_LIBS_FF) $(ENGINE_ROUTE_ADJUSTMENT) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_DONT_USE) $(ENGINE_THREADS))
+
+$(ENGINE_DIR)/global_route.odb: $(ENGINE_DIR)/global_route.inputs
+	$(engine_layout_env) $(engine_corner_env) ROUTE_ADJUSTMENT='$(ENGINE_ROUTE_ADJUSTMENT)' \
+	  $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/global_route.log flow/engine/route.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_DIR)/global_route.log; exit 1; }
+	@grep -E '^(route:|worst slack|tns)' $(ENGINE_DIR)/global_route.log
