@@ -89,3 +89,43 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - not run
      - 43,321 own cells synthesized
      - engine_place_1.rst
+   * - engine-place-4
+     - csv_engine
+     - placement
+     - +12.8
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 39,667 own cells synthesized, 582.1 x 380.2 um
+     - engine_place_1.rst
+   * - tile-signoff-1
+     - csv_tile
+     - full sign-off run on the routed tile of tile-route-2
+     - +18.8
+     - 0
+     - +4.5
+     - 0
+     - 0 router violations, DRC passes
+     - 62,328 cells, 10,444 um2 of cells
+     - tile_signoff_1.rst
+   * - engine-route-1
+     - csv_engine
+     - global route
+     - -79.5
+     - -826
+     - -4.8
+     - 312,767 tracks
+     - not run
+     - 152,454 cells besides taps and tiles, 160,236 um2 with tiles, 72% utilization
+     - engine_route_1.rst
+   * - engine-route-2
+     - csv_engine
+     - global route (trial placement)
+     - -308.8
+     - -198,200
+     - +7.9
+     - 27,198 tracks
+     - not run
+     - 120,890 cells besides taps and tiles, 157,782 um2 with tiles, 71% utilization
+     - engine_route_1.rst

@@ -29,3 +29,11 @@ The run from commit 4ec6477 (engine-place-3), with the tile views of tile-place-
 The top's own cells are 35% over the planned 32,000, mostly registers: the ingress slices, the
 tile link registers, two receiver entries per tile and the egress slices. Clock tree, routing,
 hold and the fast corner were not run.
+
+After the tile grew to 133.5 by 134.2 um and the top's RTL changed its credit return and pacing,
+the top was floorplanned and placed again from commit 04f02f7 (engine-place-4)::
+
+   outline: 582.066 x 380.160 um, spine 111.780 um, tiles 133.542 x 134.190 um
+   synth: 39667 cells, 16820 flops, 1741 clock gates, SLVT 3.4%
+   worst slack 12.8 ps
+   tns 0.0 ps
