@@ -109,6 +109,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations, DRC passes
      - 62,328 cells, 10,444 um2 of cells
      - tile_signoff_1.rst
+   * - tile-signoff-2
+     - csv_tile
+     - full sign-off run, with the cases and checks for the survivors
+     - +18.8
+     - 0
+     - +4.5
+     - 0
+     - 0 router violations, DRC passes
+     - 62,328 cells, 10,444 um2 of cells
+     - tile_signoff_1.rst
    * - engine-route-1
      - csv_engine
      - global route
