@@ -68,4 +68,5 @@ wrote ``runs/signoff.csv`` with ``--record``. Every check passed but the through
    SIGNOFF FAIL csv_tile (not signed off): 26 passed; failed: record; open: goals
 
 The record check failed only because the pending row for it had become empty, and the row was
-removed. The tile is therefore one open item away from SIGNOFF OPEN, and two from a pass.
+removed afterwards. No run has been made since, so the verdict with the row removed has not been
+seen.
