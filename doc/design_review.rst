@@ -497,9 +497,13 @@ Open cases
      - placed again (engine-place-4, +12.8 ps at SS with ideal clocks)
    * - 10
      - The tile testbench's workload run gives 2.999 fields per cycle
-       against the tile's goal of 3.0. Its window of 1,256 cycles starts and
-       ends on beat acceptances and holds one slot less than 3.0 per cycle.
+       against the tile's goal of 3.0. The testbench paces its input at two
+       cycles of queued work, one less than the top. Tried once at three
+       cycles, the workload gave 3.005, and ``basic`` and ``config`` then
+       missed 18 cycles at the tile (21 and 19), the same runs that miss 22
+       at the engine.
      - minor
-     - None. The testbench's rate window (cycles 62 to 1,348) gives 3.001.
+     - None. The pacing would need to charge date fields (open case 2).
      - tile testbench run ``test=workload``
-     - 2.999. The sign-off goals check has not run.
+     - 2.999. The goals check of tile-signoff-1 and tile-signoff-2 fails on
+       it, listed in signoff/pending.
