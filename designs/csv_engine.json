@@ -16,6 +16,7 @@
     "rtl/csv_egress_arbiter.sv",
     "rtl/csv_egress_receiver.sv",
     "rtl/csv_egress_slice.sv",
+    "rtl/csv_egress_stage.sv",
     "rtl/csv_extractor.sv",
     "rtl/csv_field_locator.sv",
     "rtl/csv_field_queue.sv",

@@ -163,6 +163,13 @@ module csv_engine (
   logic [CHANNELS-1:0][95:0]             offer_user;
   logic [CHANNELS-1:0]                   offer_last;
   logic [CHANNELS-1:0]                   took;
+  logic [CHANNELS-1:0]                   staged_valid;
+  logic [CHANNELS-1:0]                   staged_parity;
+  logic [CHANNELS-1:0]                   staged_tid;
+  logic [CHANNELS-1:0][511:0]            staged_data;
+  logic [CHANNELS-1:0][95:0]             staged_user;
+  logic [CHANNELS-1:0]                   staged_last;
+  logic [CHANNELS-1:0]                   load;
   logic [CHANNELS-1:0][511:0]            egress_tdata;
   logic [CHANNELS-1:0][95:0]             egress_tuser;
   logic [CHANNELS-1:0]                   egress_tid;
@@ -389,7 +396,7 @@ module csv_engine (
       .offer_last(offer_last[channel])
     );
 
-    csv_egress_slice u_egress_slice (
+    csv_egress_stage u_egress_stage (
       .clk(core_clk),
       .rst_n(top_rst_n),
       .offer_valid(offer_valid[channel]),
@@ -399,7 +406,26 @@ module csv_engine (
       .offer_user(offer_user[channel]),
       .offer_last(offer_last[channel]),
       .took(took[channel]),
-      .credit(tile_out_credit[2 * channel +: 2]),
+      .staged_valid(staged_valid[channel]),
+      .staged_parity(staged_parity[channel]),
+      .staged_tid(staged_tid[channel]),
+      .staged_data(staged_data[channel]),
+      .staged_user(staged_user[channel]),
+      .staged_last(staged_last[channel]),
+      .load(load[channel]),
+      .credit(tile_out_credit[2 * channel +: 2])
+    );
+
+    csv_egress_slice u_egress_slice (
+      .clk(core_clk),
+      .rst_n(top_rst_n),
+      .offer_valid(staged_valid[channel]),
+      .offer_parity(staged_parity[channel]),
+      .offer_tid(staged_tid[channel]),
+      .offer_data(staged_data[channel]),
+      .offer_user(staged_user[channel]),
+      .offer_last(staged_last[channel]),
+      .load(load[channel]),
       .tdata(egress_tdata[channel]),
       .tuser(egress_tuser[channel]),
       .tid(egress_tid[channel]),

@@ -12,10 +12,11 @@ module csv_engine_tb;
   localparam int RESET_ACT_CYCLES = 4;
   localparam int RESET_RELEASE_CYCLES = 2;
 
-  // a tile's 18 cycles from in_ to out_ and the top's ingress, link, receiver and egress
-  // registers, with one more cycle for each dispatch cycle that a beat needs beyond six
+  // a tile's 18 cycles from in_ to out_ and the top's ingress, link, receiver, spine stage
+  // and egress registers, with one more cycle for each dispatch cycle that a beat needs
+  // beyond six
   localparam int TILE_LATENCY_BOUND = 18;
-  localparam int TOP_CYCLES = 4;
+  localparam int TOP_CYCLES = 5;
   localparam int LATENCY_BOUND = TILE_LATENCY_BOUND + TOP_CYCLES;
 
   // checks and windows

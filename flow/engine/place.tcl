@@ -82,9 +82,10 @@ proc data_drivers {inst depth} {
 
 # Pull a unit's registers into a stretch of the spine
 # Registers are found by their instance names. The group keeps its order along the spine and its
-# spread, narrowed where the stretch is shorter, and is centred on the stretch. The registers stay
-# fixed while the rest is placed again around them.
-proc pull {name low_x high_x pattern} {
+# spread, narrowed where the stretch is shorter, and is centred on the stretch. The gates up to a
+# depth in front of each register go with it. The registers stay fixed while the rest is placed
+# again around them.
+proc pull {name low_x high_x pattern {depth 2}} {
   set block [ord::get_db_block]
   set members {}
   foreach inst [$block getInsts] {
@@ -110,7 +111,7 @@ proc pull {name low_x high_x pattern} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend ::pulled $inst
-    foreach cell [data_drivers $inst 2] {
+    foreach cell [data_drivers $inst $depth] {
       $cell setLocation $x $y
       $cell setPlacementStatus FIRM
       lappend ::pulled $cell
@@ -130,11 +131,28 @@ set pulled {}
 set keep_out 5.0
 set end_depth 50.0
 pull ingress $keep_out [expr {$keep_out + $end_depth}] {^g_ingress\[\d\]\.u_ingress_slice\.}
-pull egress [expr {$die_width - $keep_out - $end_depth}] [expr {$die_width - $keep_out}] \
-  {^g_egress\[\d\]\.u_egress_slice\.}
 for {set k 0} {$k < 4} {incr k} {
   pull link$k $column_low($k) [expr {($column_low($k) + $column_high($k)) / 2}] \
     "^g_ingress\\\[$k\\\]\\.u_ingress_link\\."
+}
+
+# Pull the egress units along each channel
+# The egress slices go to the east pins without the gates in front of them, because those gates
+# merge the column's two receivers, and pulling them east would drag both receivers' wires and
+# then the receivers themselves along the spine. The receivers and the arbiter stay at their column.
+# The spine stage sits halfway between the column and the east band, so that the hop from the
+# arbiter's merge to the stage and the hop from the stage to the slice are about equally long.
+set east_low [expr {$die_width - $keep_out - $end_depth}]
+set east_high [expr {$die_width - $keep_out}]
+pull egress $east_low $east_high {^g_egress\[\d\]\.u_egress_slice\.} 0
+set stage_width 30.0
+for {set k 0} {$k < 4} {incr k} {
+  set middle [expr {($column_low($k) + $column_high($k)) / 2}]
+  pull receiver$k $middle $column_high($k) "^g_link\\\[([expr {2 * $k}]|[expr {2 * $k + 1}])\\\]\\.u_egress_receiver\\." 0
+  pull arbiter$k $middle $column_high($k) "^g_egress\\\[$k\\\]\\.u_egress_arbiter\\." 0
+  set stage_x [expr {($middle + ($east_low + $east_high) / 2) / 2}]
+  pull stage$k [expr {$stage_x - $stage_width / 2}] [expr {$stage_x + $stage_width / 2}] \
+    "^g_egress\\\[$k\\\]\\.u_egress_stage\\." 0
 }
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 foreach inst $pulled {
