@@ -760,7 +760,7 @@ slots of the fields that belong to it:
 - all its slots, markers included, divided by 4, rounded up.
 
 Without backpressure, every slot leaves within 18 + max(0, D - 6) cycles at
-the tile's ports and within 22 + max(0, D - 6) cycles at the engine's ports.
+the tile's ports and within 23 + max(0, D - 6) cycles at the engine's ports.
 The requirement is 18 cycles at the tile, so a beat with D above 6 is a listed
 miss (the design review, section Open cases). At the engine, a cycle in which
 egress ``tready`` is low, or in which the beat waits because the other tile of

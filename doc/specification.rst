@@ -309,12 +309,15 @@ Top
        both tiles of the column.
    * - receivers
      - spine at column k
-     - Per tile a receiver of ``RX_DEPTH`` beats. The egress register sends
-       the tile's ``out_credit`` pulse from a flop of its own in the cycle
-       that it takes the tile's beat.
+     - Per tile a receiver of ``RX_DEPTH`` beats.
    * - egress arbiters
      - spine at column k
      - A round robin by beat between tiles 2k and 2k+1.
+   * - egress stages
+     - spine, halfway between column k and the east band
+     - One register of one beat per channel, which halves the longest hop of
+       the channel. It sends each tile's ``out_credit`` pulse from a flop of
+       its own in the cycle that it takes the tile's beat.
    * - egress registers
      - east end of the spine, in a band of 50 um
      - A one-entry register slice per channel at the pins, with ``tid``.
@@ -324,17 +327,20 @@ Top
        tile, and ``csv_clock_mux``.
 
 The places are those to which the placement script moves the registers by
-query. The receivers and arbiters are placed at their columns by the placer
-itself.
+query, and the receivers and arbiters are held in the east half of their
+column. Only the egress register's flops are moved to the east band, without
+the gates in front of them, because those gates merge the column's two
+receivers and would drag the receivers' wires along the spine.
 
-The egress ``tready`` goes no further than the egress register, so the
-arbiter at column k learns of a take from a flop one cycle later. To still
-move one beat per cycle, every offer carries a parity bit. An offer made while
-the previous one is pending assumes that it was taken and carries the next
-parity, the egress register takes only the parity it expects, and a refused
-beat is offered again. The link data register and the egress register hold the
-complement of their data, because the kit's flops have only an inverted
-output.
+The egress register loads from the stage in the cycle that it hands a beat
+over, so egress ``tready`` reaches the stage's load enable as well, about 140
+to 270 um from the east pins. The arbiter at column k learns of a take by the
+stage from a flop one cycle later. To still move one beat per cycle, every
+offer carries a parity bit. An offer made while the previous one is pending
+assumes that it was taken and carries the next parity, the stage takes only
+the parity it expects, and a refused beat is offered again. The link data
+register, the stage and the egress register hold the complement of their data,
+because the kit's flops have only an inverted output.
 
 The link credits work the same way in both directions. The top sends a beat to
 tile t only while its credit count for t is above 0 and decrements the count on
@@ -351,7 +357,7 @@ register in f+3 and at the tile's pin in f+4. The top's part of the loop is
 therefore 4 cycles. A tile at 32 bytes per cycle takes a beat every 2 cycles,
 so ``IN_DEPTH`` = 4 covers a loop of 8 cycles and leaves 4 for the tile, from
 ``in_valid`` at its pin to the credit of the freed entry. On ``out_``, a beat
-on ``out_valid`` in cycle o is in the receiver in o+1, the egress register
+on ``out_valid`` in cycle o is in the receiver in o+1, the egress stage
 takes it at the end of o+1 and raises that tile's ``out_credit`` flop in the
 same edge, the credit is at the tile's pin in o+2 and registered there in o+3,
 and the tile can send on it in o+4. With ``RX_DEPTH`` = 2 this loop of 4 cycles
@@ -435,9 +441,9 @@ changes.
        holds nothing more. Sharing saves 2,080 flops in a top that is over
        its cell limit.
    * - 8. The latency bound of 18 cycles is counted at the tile's ports, and
-       the engine's ports get 22 cycles.
+       the engine's ports get 23 cycles.
      - The requirement bounds a tile's latency, and counting it at the
-       engine's ports put the top's four registers inside it (section
+       engine's ports put the top's five registers inside it (section
        Latency).
    * - 9. The pacing threshold is three cycles of work, not two.
      - The boundary count lands two cycles after acceptance, and at two
@@ -853,6 +859,10 @@ arbiters' selects to about 7,400, the largest blocks besides the flops.
      - 2 × 609
      - 8
      - 9,744
+   * - egress stage
+     - 610
+     - 4
+     - 2,440
    * - egress register
      - 610
      - 4
@@ -860,10 +870,10 @@ arbiters' selects to about 7,400, the largest blocks besides the flops.
    * - total
      -
      -
-     - 16,352
+     - 18,792
 
 The tile link control, the boundary counters, the decoder and the reset
-registers make up the rest of the 16,820 flops.
+registers make up the rest of the flops.
 
 Latency
 -------
@@ -874,10 +884,11 @@ bound at the tile's own ports, from the cycle in which ``in_valid`` carries a
 beat to the cycle in which ``out_valid`` carries a slot of one of its fields.
 The first plan counted the 18 cycles at the engine's ports, which put the top's
 registers inside the tile's bound although they serve the pins and the spine.
-At the engine's ports the bound is 22 cycles, the tile's 18 plus the ingress
-register, the tile link register, the receiver and the egress register. The
-interface specification, section Latency and throughput, gives the rule that
-the testbenches assert, with the allowance for dense beats.
+At the engine's ports the bound is 23 cycles, the tile's 18 plus the ingress
+register, the tile link register, the receiver, the egress stage and the
+egress register. The interface specification, section Latency and
+throughput, gives the rule that the testbenches assert, with the allowance for
+dense beats.
 
 .. list-table::
    :header-rows: 1
@@ -893,10 +904,10 @@ the testbenches assert, with the allowance for dense beats.
      - 9
    * - top, ingress register and link register
      - 2
-   * - top, receiver and egress register
-     - 2
+   * - top, receiver, egress stage and egress register
+     - 3
    * - engine, ingress acceptance to egress valid
-     - 13
+     - 14
 
 A word that holds a quote byte or starts inside quotes takes one cycle more in
 the classifier, and the upper word of a beat reaches the classifier one cycle
@@ -936,19 +947,19 @@ against the requirement, listed in the design review (open case 1).
    * - 16 one-digit integers in one word, two 15-digit integers in the other
      - 6
      - 18
-     - 22
+     - 23
    * - 32 one-byte records of a skip column (32 markers)
      - 8
      - 20
-     - 24
+     - 25
    * - 32 one-digit fields
      - 11
      - 23
-     - 27
+     - 28
    * - 64 empty integer fields (64 delimiters)
      - 22
      - 34
-     - 38
+     - 39
 
 Throughput
 ----------
@@ -976,9 +987,10 @@ A charge in whole cycles would, because a beat of 10 boundaries would be
 charged 4 cycles for 3.3 cycles of work and the tile would fall to 2.5 fields
 per cycle.
 
-The engine testbench's workload run gives 24.012 fields per cycle. The tile
-testbench's workload run gives 2.999, which is one slot short of 3.0 over its
-window of 1,256 cycles, because the window's edges fall on beat acceptances.
+The engine testbench's workload run gives 24.004 fields per cycle. The tile
+testbench's workload run gives 2.999, one slot short of 3.0 over its window of
+1,256 cycles. The tile testbench paces its input at two cycles of queued work,
+one less than the top, and at three cycles the same run gives 3.005.
 
 Reset
 -----
@@ -1098,7 +1110,7 @@ Measured results
      - engine-place-4
    * - engine, throughput
      - 24 fields per cycle
-     - 24.012
+     - 24.004
      - engine testbench, workload
    * - tile, throughput
      - 3 fields per cycle
