@@ -13,8 +13,8 @@ built and run.
 The status column gives the state as of the latest recorded runs. Testbench
 results are those of the engine and tile testbenches on the committed RTL, in
 which every tile testbench run passes and the engine testbench passes
-every run but ``basic`` and ``config``. Those two fail on latency only, at 28
-and 23 cycles against the bound of 22 (plus each beat's allowance). A run stops
+every run but ``basic`` and ``config``. Those two fail on latency only, at 29
+and 24 cycles against the bound of 23 (plus each beat's allowance). A run stops
 at its first miss, so both were also run with ``+diagnose``, which counts the
 latency misses and goes on, and every other check of both runs passed there
 (12 and 3 slots over the bound). Layout runs are named as in runs/, and
@@ -82,7 +82,7 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - engine testbench run ``test=config`` (a packet after data at gaps of
        0 to 6 cycles)
      - every slot is right in the engine run with ``+diagnose``, which fails
-       only on 3 slots at 23 cycles against 22 (open case 4). The tile
+       only on 3 slots at 24 cycles against 23 (open case 4). The tile
        testbench's run passes but has no decoder.
    * - 5
      - With ``egress0_tready`` held low, tile 0 stayed busy and its packet held
@@ -102,8 +102,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        closes the stream, which may hold only a marker, or no valid slot
        after architecture change 6.
      - engine and tile testbench runs ``test=basic``
-     - tile testbench passes. The engine run stops at a latency miss at
-       beat 12.
+     - tile testbench passes. Every slot of the engine run is right with
+       ``+diagnose``, which fails only on latency (open cases 2 and 4).
    * - 7
      - The tile lowered ``in_ready`` in cycle m, the splitter saw it in cycle
        m+2, and the words sent in cycles m and m+1 overwrote a one-entry
@@ -123,9 +123,9 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        each tile's buffer covers the round trip of that signal.
      - engine testbench runs ``test=mismatch`` and ``test=workload`` with
        packet-interleaved sources
-     - workload passes at 24.012 fields per cycle. The engine mismatch run
-       stops at a latency miss at beat 6, and the tile testbench's run
-       passes.
+     - both pass: workload at 24.004 fields per cycle, and mismatch with
+       every tile whose fields allow it at 3.0 or more. The tile
+       testbench's run passes.
    * - 9
      - East of column 3 all four egress channels cross (about 2,450 wires),
        and 2,448 egress pins on a spine end of 80 um filled 84% of the M4 and
@@ -238,7 +238,7 @@ Second review
        of 32 one-digit fields is allowed 23 cycles at the tile (open case 1).
      - ``test=dense`` in both testbenches, with the latency assertion
      - tile testbench passes. The engine run passes, at 26 cycles worst
-       against 22 plus the beats' allowance.
+       against 23 plus the beats' allowance.
    * - 5
      - By the first plan's own rules the top's buffers came to about 31,600
        flops, which alone used up the top's cell limit.
@@ -286,7 +286,7 @@ Architecture changes
      - case 5
      - serious
      - engine testbench run ``test=workload`` (rate), first top synthesis
-     - workload passes at 24.012. The top synthesizes over its limit.
+     - workload passes at 24.004. The top synthesizes over its limit.
    * - 4
      - The latency pacing charges each accepted data beat max(2, n /
        ``LANES``) cycles, counted in fractions of a cycle, plus 1 on a TLAST
@@ -311,8 +311,8 @@ Architecture changes
      - serious
      - engine and tile testbench runs ``test=basic`` (a TLAST beat with no
        valid byte, an empty stream)
-     - tile testbench passes. The engine run stops at a latency miss at
-       beat 12.
+     - tile testbench passes. Every slot of the engine run is right with
+       ``+diagnose``, which fails only on latency (open cases 2 and 4).
    * - 7
      - One link data register per column drives ``in_data``, ``in_count`` and
        ``in_last`` of both tiles, and each tile has its own ``in_valid``.
@@ -322,10 +322,10 @@ Architecture changes
      - minor
      - every engine testbench run, with both tiles of a channel in
        ``test=mismatch`` and ``test=workload``, first top synthesis
-     - workload passes. Mismatch stops at a latency miss at beat 6.
+     - workload and mismatch pass.
    * - 8
      - The latency bound of 18 cycles is counted at the tile's ports, and the
-       engine's ports get 22. The front was shortened from seven cycles to
+       engine's ports get 23. The front was shortened from seven cycles to
        five, so the first slot of a beat leaves 9 cycles after ``in_valid``.
      - Counted at the engine's ports, the top's four registers left the tile
        14 cycles. The workload run missed 18 at the engine's ports with 20 to
@@ -333,7 +333,7 @@ Architecture changes
        ``in_valid``.
      - serious
      - latency assertion in every testbench run without backpressure, at 18
-       in the tile testbench and 22 in the engine testbench
+       in the tile testbench and 23 in the engine testbench
      - tile testbench passes. Engine testbench fails in two runs (open case
        4).
    * - 9
@@ -365,8 +365,7 @@ Architecture changes
        registered at its pin.
      - minor
      - ``test=reset`` in both testbenches at 8 cycles
-     - tile testbench passes. The engine run stops at a latency miss at
-       beat 16.
+     - both testbenches pass.
    * - 12
      - The tile columns stand on a pitch of the tile width plus 12 um, and the
        outline follows from the tile's abstract.
@@ -434,11 +433,11 @@ Open cases
      - engine testbench run ``test=dense``
      - passes (26 cycles worst, within the allowance)
    * - 4
-     - The engine testbench missed 22 cycles in five runs. Traced cycle by
+     - The engine testbench missed its bound (then 22 cycles) in five runs. Traced cycle by
        cycle, the causes were a five-cycle ``out_`` credit loop and the two
        cycles in which the pacing cannot see an accepted beat. In ``basic``
-       (28 cycles) beats of four or five date fields are charged two cycles
-       and take four or five (open case 2). In ``config`` (23 cycles, one
+       (29 cycles with the egress stage) beats of four or five date fields are charged two cycles
+       and take four or five (open case 2). In ``config`` (24 cycles, one
        over) a beat waits two cycles within the pacing threshold, two for an
        ``out_`` credit after part-filled beats closed by age, and one at the
        egress arbiter, which the engine testbench counts although the
@@ -450,9 +449,10 @@ Open cases
      - latency assertion in the engine testbench
      - fails in ``basic`` and ``config``, passes in the other ten runs
    * - 5
-     - The top synthesizes to 39,667 cells (engine-place-4) against the limit
-       setting of 32,000. Its registers alone are 16,820 flops, fixed by the
-       receivers, the link registers and the register slices.
+     - The top synthesizes to 47,257 cells (engine-route-3) against the limit
+       setting of 32,000, inside the size check's 48,000. Its registers
+       alone are 19,264 flops, fixed by the receivers, the link registers,
+       the register slices and the egress stages.
      - serious
      - None yet. The boundary counters and the egress arbiters' selects are
        the logic that could be reduced.
@@ -463,10 +463,13 @@ Open cases
        from the egress arbiters of columns 0 and 1 to the egress register at
        the east pins, at -82.8 ps.
      - serious
-     - A register stage halfway along the spine for those channels, not
-       made yet.
+     - A register stage halfway along the spine on every egress channel,
+       which also returns the ``out_`` credits, and a placement that keeps
+       the receivers at their columns.
      - top global route and timing
-     - fails (engine-place-2). Engine-place-3 gives -2.9 ps at placement.
+     - engine-route-3 meets setup (+1.4 ps) and hold (+6.6 ps) after repair
+       at global route, with 3,713 tracks over capacity on 3,451 gcell edges
+       that all have free tracks. Detailed routing has not run.
    * - 7
      - The ``out_`` credit loop was 5 cycles, so two receiver entries carried
        at most 0.4 beats per cycle from a tile against 0.375 at full rate with
@@ -500,7 +503,7 @@ Open cases
        against the tile's goal of 3.0. The testbench paces its input at two
        cycles of queued work, one less than the top. Tried once at three
        cycles, the workload gave 3.005, and ``basic`` and ``config`` then
-       missed 18 cycles at the tile (21 and 19), the same runs that miss 22
+       missed 18 cycles at the tile (21 and 19), the same runs that miss 23
        at the engine.
      - minor
      - None. The pacing would need to charge date fields (open case 2).

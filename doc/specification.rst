@@ -818,8 +818,10 @@ Cell counts
    * - top
      - 16,000
      - 32,000
-     - 43,321 cells synthesized, eight of which are the tile instances,
-       with 16,820 flops and 1,441 clock gates (engine-place-3)
+     - 47,257 cells synthesized, eight of which are the tile instances,
+       with 19,264 flops and 1,741 clock gates (engine-route-3, with the
+       egress stage); 43,321 before the credit and stage changes
+       (engine-place-3)
    * - engine
      - about 224,000 placed
      -
@@ -1098,12 +1100,12 @@ Measured results
      - tile-route-2
    * - top, synthesized cells
      - 16,000 planned, 32,000 limit setting
-     - 43,321 (eight of them tiles)
-     - engine-place-3
-   * - top, placed setup slack
+     - 47,257 (eight of them tiles)
+     - engine-route-3
+   * - top, setup and hold slack at global route after repair
      - 0 or more
-     - -2.9 ps
-     - engine-place-3
+     - +1.4 ps and +6.6 ps, 3,713 tracks over capacity
+     - engine-route-3
    * - engine, outline
      - 400 by 280 um planned
      - 582.1 by 380.2 um, 96 bumps

@@ -139,3 +139,13 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - not run
      - 120,890 cells besides taps and tiles, 157,782 um2 with tiles, 71% utilization
      - engine_route_1.rst
+   * - engine-route-3
+     - csv_engine
+     - global route, with the egress stage
+     - +1.4
+     - 0
+     - +6.6
+     - 3,713 tracks, all with free tracks
+     - not run
+     - 47,257 own cells synthesized, 158,605 um2 with tiles, 72% utilization
+     - engine_route_1.rst

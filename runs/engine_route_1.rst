@@ -181,3 +181,50 @@ egress channel and on the ``out_`` credits of columns 0 and 1. The hold repair o
 should be judged again once the port registers' clocks are near the mean arrival. The sign-off
 command, the shift mode, the clock slew at TT and equivalence of the repaired netlist were not run,
 and each tree setting was judged from one run.
+
+Egress stage (engine-route-3)
+-----------------------------
+
+From commit 00e10e5 the top has a register stage on each egress channel halfway along the spine,
+which also returns the tiles' ``out_`` credits, and the placement pulls only the egress slice's
+flops to the east band, with the receivers and arbiters held in the east half of their column and
+each stage placed halfway between its column and the east band. A first form of the stage, which
+kept egress ``tready`` at the slice and had two offers in flight, lengthened the ``out_`` credit
+loop to five cycles, and the engine bench's mismatch run then fell to 2.917 fields per cycle on
+tile 4. That form was not kept. In the form that was kept, the slice loads from the stage in the
+cycle that it hands a beat over, so ``tready`` reaches the stage's load enable, and the credit
+loop stays at four cycles. The engine bench then passes the same ten runs as before, each with
+one cycle more at the ports, and the workload gives 24.004 fields per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Own cells synthesized
+     - Placed WNS (ps)
+     - Overflow at global route
+     - WNS after repair (ps)
+     - Hold after repair (ps)
+   * - engine-route-1
+     - 39,742
+     - +12.8
+     - 312,767 tracks
+     - -79.5
+     - -4.8
+   * - engine-route-3
+     - 47,257
+     - -38.1
+     - 3,713 tracks, all with free tracks
+     - +1.4
+     - +6.6
+
+From ``global_route.log`` of engine-route-3::
+
+   [INFO GRT-9010] 3451 gcell edges exceed the adjusted capacity by 3713 tracks; all have free tracks.
+   worst slack max 1.4
+   worst slack min 6.6
+   Design area 158605 um^2 72% utilization.
+
+The stage costs 7,500 cells, mostly the load selects of its 615 flops, which puts the top's own
+cells at 47,257 against 48,000, one and a half times the limit setting of 32,000. Detailed
+routing, the tree's skew after this placement and every sign-off check of the top were not run.
