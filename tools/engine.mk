@@ -176,3 +176,46 @@ $(ENGINE_DIR)/global_route.odb: $(ENGINE_DIR)/global_route.inputs
 	  $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/global_route.log flow/engine/route.tcl > /dev/null \
 	  || { tail -20 $(ENGINE_DIR)/global_route.log; exit 1; }
 	@grep -E '^(route:|worst slack|tns)' $(ENGINE_DIR)/global_route.log
+
+# Settings of the detailed route and finishing stages
+# The router's thread count is pinned so that its results repeat from run to run. The tile is
+# taken into the GDS from its own merged GDS, so that it stays one cell referenced eight times.
+# The tile's GDS is read first, so that the top reuses the kit's cells that it holds. Read after
+# the kit's GDS, each of those cells came in a second time under a new name.
+ENGINE_ROUTE_THREADS ?= 8
+ENGINE_FILL_CELLS ?= $(foreach vt,$(ENGINE_VTS),FILLERxp5_ASAP7_75t_$(subst VT,,$(vt)) FILLER_ASAP7_75t_$(subst VT,,$(vt)))
+ENGINE_GDS_CELLS := $(TILE_DIR)/final.gds \
+  $(foreach vt,$(ENGINE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+.PHONY: engine_route engine_final
+engine_route: $(ENGINE_DIR)/routed.odb
+engine_final: $(ENGINE_DIR)/final.gds
+
+# Detailed route
+$(ENGINE_DIR)/routed.inputs: engine_force $(ENGINE_DIR)/global_route.odb
+	$(call engine_hash,$(ENGINE_DIR)/global_route.odb $(ENGINE_SDC_FUNC) flow/engine/detail_route.tcl,$(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_ROUTE_THREADS))
+
+$(ENGINE_DIR)/routed.odb: $(ENGINE_DIR)/routed.inputs
+	$(engine_layout_env) $(engine_corner_env) \
+	  laypnr -threads $(ENGINE_ROUTE_THREADS) -no_splash -exit -log $(ENGINE_DIR)/route.log flow/engine/detail_route.tcl \
+	  > /dev/null || { tail -20 $(ENGINE_DIR)/route.log; exit 1; }
+	@grep -E '^(route:|worst slack|tns)' $(ENGINE_DIR)/route.log
+
+# Filler cells, final database, DEF, netlist and the merged GDS
+$(ENGINE_DIR)/final.inputs: engine_force $(ENGINE_DIR)/routed.odb
+	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_SDC_FUNC) flow/engine/finish.tcl,$(ENGINE_LIBS_FF) $(ENGINE_FILL_CELLS))
+
+$(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/final.inputs
+	$(engine_layout_env) $(engine_corner_env) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
+	  $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/finish.log flow/engine/finish.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_DIR)/finish.log; exit 1; }
+	@grep -E '^(finish:|worst slack|tns)' $(ENGINE_DIR)/finish.log
+
+$(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v: $(ENGINE_DIR)/final.odb
+
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def $(ENGINE_GDS_CELLS) flow/tile/merge_gds.py
+	$(PYTHON_EXE) flow/tile/merge_gds.py --def $(ENGINE_DIR)/final.def \
+	  --lefs '$(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS) $(ENGINE_TILE_LEF)' --cells '$(ENGINE_GDS_CELLS)' \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(ENGINE) --out $@ \
+	  > $(ENGINE_DIR)/merge_gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/merge_gds.log; exit 1; }
+	@grep '^gds:' $(ENGINE_DIR)/merge_gds.log
