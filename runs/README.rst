@@ -149,3 +149,13 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - not run
      - 47,257 own cells synthesized, 158,605 um2 with tiles, 72% utilization
      - engine_route_1.rst
+   * - engine-route-4
+     - csv_engine
+     - GDS, with the egress stage
+     - +14.6
+     - 0
+     - +2.0
+     - 3,713 tracks, all with free tracks
+     - 0 router violations, DRC not run
+     - 127,295 cells besides taps, fillers and tiles, 158,605 um2 with tiles, 72% utilization
+     - engine_route_2.rst
