@@ -11,7 +11,7 @@ include tools/sim.mk
 
 .PHONY: all ci model_test cases cases_check docs function function_tile function_engine early early_tile early_engine
 
-all: tile_all tile_final engine_place
+all: tile_all tile_final engine_final
 
 # reference model
 model_test:
