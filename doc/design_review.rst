@@ -136,13 +136,9 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        um tall for the built tile (the specification, section Spine height).
      - top global route, with the congestion at the spine ends recorded in
        runs/
-     - fails. The global route of engine-route-1 overflowed 312,767 tracks,
-       mostly because the placement pulls each egress slice's input gates to
-       the east end (runs/engine_route_1.rst). Earlier, the trial global route
-       of engine-place-2 overflowed 8,785
-       tracks at the spine's ends and near columns 2 and 3, with the spine's
-       M7 straps already thinned from every 10 um (37,861 tracks) to every
-       80 um. Not routed again.
+     - passes at engine-route-4: the detailed route has no violation, after
+       engine-route-1 overflowed 312,767 tracks because the placement pulled
+       each egress slice's input gates to the east end (runs/).
    * - 10
      - With no vias over the lanes and extractor, a via-free M6 span of 43 um
        at 2.9 to 4.3 uA/um² dropped 4.8 to 7.1 mV (0.7% to 1.0%) at workload
@@ -467,9 +463,9 @@ Open cases
        which also returns the ``out_`` credits, and a placement that keeps
        the receivers at their columns.
      - top global route and timing
-     - engine-route-3 meets setup (+1.4 ps) and hold (+6.6 ps) after repair
-       at global route, with 3,713 tracks over capacity on 3,451 gcell edges
-       that all have free tracks. Detailed routing has not run.
+     - engine-route-4 routes with no router violation and meets setup
+       (+14.6 ps at SS) and hold (+2.0 ps at FF) after extraction. Sign-off
+       has not run on the top.
    * - 7
      - The ``out_`` credit loop was 5 cycles, so two receiver entries carried
        at most 0.4 beats per cycle from a tile against 0.375 at full rate with
@@ -510,3 +506,16 @@ Open cases
      - tile testbench run ``test=workload``
      - 2.999. The goals check of tile-signoff-1 and tile-signoff-2 fails on
        it, listed in signoff/pending.
+   * - 11
+     - Timed flat once, from both routed netlists with their extracted
+       parasitics, the routed top shows three paths from idle scan inputs to
+       the tiles' first scan flops over the functional one-period bound, the
+       worst ``scan_in[25]`` into ``u_tile6`` at -26.2 ps. Timing at the
+       tile's pins ends these paths at the pin and cannot see them.
+     - minor
+     - None yet. The paths carry no data in mode ``func``; a bound on them in
+       the constraints needs its reason and the flat timing as a script of
+       the project's own.
+     - flat timing across the hierarchy (not yet a script of the project's
+       own)
+     - fails, run once outside the flow
