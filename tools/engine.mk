@@ -142,7 +142,7 @@ engine_corner_env = LIB_FILES='$(ENGINE_LIBS_SS) $(ENGINE_VIEW_DIR)/csv_tile_ss.
   SETUP_SLACK_MARGIN='$(ENGINE_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_HOLD_MARGIN)'
 
 .PHONY: engine_tile_views engine_cts engine_global_route
-engine_tile_views: $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
+engine_tile_views: $(foreach corner,ss ff tt,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
 engine_cts: $(ENGINE_DIR)/cts.odb
 engine_global_route: $(ENGINE_DIR)/global_route.odb
 
