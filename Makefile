@@ -56,7 +56,7 @@ early: early_tile early_engine
 early_tile: $(TILE_DIR)/placed.def
 	signoff run signoff/csv_tile.toml --early $(TILE_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_tile
 
-early_engine: $(ENGINE_DIR)/synth.v tile_abstract
+early_engine: $(ENGINE_DIR)/synth.v tile_abstract engine_tile_views
 	signoff run signoff/csv_engine.toml --early $(ENGINE_DIR)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_engine
 
 # SLVT share of the placed tile and the top's netlist

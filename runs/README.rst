@@ -159,3 +159,13 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations, DRC not run
      - 127,295 cells besides taps, fillers and tiles, 158,605 um2 with tiles, 72% utilization
      - engine_route_2.rst
+   * - engine-signoff-1
+     - csv_engine
+     - sign-off slack, electrical and routing on engine-route-4
+     - -1,550.2
+     - not kept
+     - -1,609.8
+     - 0
+     - routing passes
+     - 127,295 cells besides taps, fillers and tiles
+     - engine_signoff_1.rst

@@ -21,9 +21,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
-# The tile, hardened on its own and timed here by the views of its placed layout
+# The tile, hardened on its own and timed here by the views of its routed layout, whose clk pin
+# is the root of the tile's own tree; the placed tile's views load it with every clock pin
 [[macro]]
 name = "csv_tile"
 lef = "build/csv_tile/csv_tile.lef"
 gds = "build/csv_tile/final.gds"
-lib = { slow = "build/csv_tile/csv_tile_ss.lib", typical = "build/csv_tile/csv_tile_tt.lib", fast = "build/csv_tile/csv_tile_ff.lib" }
+lib = { slow = "build/csv_engine/tile_views/csv_tile_ss.lib", typical = "build/csv_engine/tile_views/csv_tile_tt.lib", fast = "build/csv_engine/tile_views/csv_tile_ff.lib" }
