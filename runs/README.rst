@@ -169,3 +169,13 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - routing passes
      - 127,295 cells besides taps, fillers and tiles
      - engine_signoff_1.rst
+   * - engine-signoff-2
+     - csv_engine
+     - sign-off slack and electrical, routed tile's views
+     - +22.6
+     - 0
+     - -4.2 (func, FF), -89.2 (shift, SS)
+     - 0
+     - routing passed in engine-signoff-1
+     - 127,295 cells besides taps, fillers and tiles
+     - engine_signoff_1.rst

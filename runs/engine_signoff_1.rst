@@ -18,5 +18,41 @@ routed tile's view, which the flow's tree and repair used, gives 11.5 fF. Every 
 of a tile then carries the wrong clock arrival.
 
 The configuration now names the routed tile's views for all three corners (the make include
-writes the typical one too), and the top's early checks pass with them. The three checks have
-not been run again since, so the top's sign-off timing is still unknown.
+writes the typical one too), and the top's early checks pass with them. The ``slack`` and
+``electrical`` checks were run again on the same layout from commit da563ab (engine-signoff-2).
+Electrical passes, setup passes at every corner in both modes (+22.6 ps at SS), and hold misses
+in two places::
+
+   PASS  electrical   13 of 13 items passed, 1300 s
+   FAIL  slack        32 of 36 items passed, 1301 s
+           fail hold/func/FF: -0.004171 ns (at least 0), ingress1_tdata[47] to g_ingress[1].u_ingress_slice.beat_data[47]$_DFFE_PP_/D; 22 of 25324 endpoints miss
+           fail hold/shift/SS: -0.089221 ns (at least 0), rst_n to u_reset_sync.u_first/D; 27 of 25357 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tile views
+     - Setup, func, SS (ps)
+     - Hold, func, FF (ps)
+     - Hold, shift, SS (ps)
+     - Electrical
+   * - engine-signoff-1
+     - placed tile
+     - -1,550.2
+     - -1,179.7
+     - -1,609.8
+     - 1 of 13
+   * - engine-signoff-2
+     - routed tile
+     - +22.6
+     - -4.2
+     - -89.2
+     - 13 of 13
+
+The functional misses are 22 ingress data inputs, 4.2 ps short at FF, where the flow's hold margin
+of 5 ps was taken against its own estimate. The shift misses start at ``rst_n``, which mode
+``shift`` times as an ordinary tester input with a hold budget of 0 ns into the first flop of the
+reset synchronizer, and the flow repaired hold in mode ``func`` only. Both are for an ECO on the
+routed database. The rest of the top's sign-off (DRC, LVS, IR drop, clocks, power and the
+function checks on the final netlist) has not run.
