@@ -382,6 +382,20 @@ Architecture changes
        cut write
      - passes its value checks with ``+diagnose``, and fails only on
        latency (open case 4).
+   * - 14
+     - A register stage of one beat on each egress channel, halfway along the
+       spine, returns the tiles' ``out_`` credits, and the egress register
+       loads from it in the cycle that it hands a beat over.
+     - Each egress channel crossed 280 to 450 um of spine in one cycle once
+       the receivers stayed at their columns, and missed by 308.8 ps at
+       global route (engine-route-2). A first form with two offers in flight
+       made the credit loop five cycles and dropped a tile to 2.917 fields
+       per cycle.
+     - serious
+     - every engine testbench run; top global route, detailed route and
+       sign-off slack
+     - the same ten runs pass, one cycle later at the ports; the top routes
+       with no violation and passes sign-off setup (engine-signoff-2)
 
 Open cases
 ----------
