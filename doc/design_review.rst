@@ -5,7 +5,7 @@ The plan was reviewed twice by reading it against the requirements. The first
 review (findings 1 to 13) came before any design work, and the second review
 (cases 1 to 5) read the plan after those fixes. Nothing was run in either
 review. The architecture changes that followed have rows of their own, with
-the case that led to each. Changes 7 to 13 were made while the design was
+the case that led to each. Changes 7 to 14 were made while the design was
 built and have had no review of their own, so only the runs named in their
 rows check them. The open cases were found while the design was specified,
 built and run.
