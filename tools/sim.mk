@@ -43,3 +43,62 @@ xcheck_case:
 	@grep -E '^XCHECK' $(BUILD)/sim/xcheck/no_reset.log
 	@grep -q '^XCHECK FAIL' $(BUILD)/sim/xcheck/no_reset.log
 	@echo "xcheck_case: the check failed without a reset, as it must"
+
+# Scan shift of the final netlists in mode shift
+#
+# make scan_shift LEVEL=csv_tile runs the routed tile, LEVEL=csv_engine the routed top with its
+# eight tiles. The netlists are read from the build folder and never remade here.
+
+SCAN_DIR = $(BUILD)/sim/scan_shift
+SCAN_SEED ?= 1
+SCAN_LIMIT ?= 4096
+SCAN_BROKEN_CHAIN ?= 2
+scan_models = $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_SL.v
+scan_netlists_csv_tile = $(TILE_DIR)/final.v
+scan_netlists_csv_engine = $(TILE_DIR)/final.v $(ENGINE_DIR)/final.v
+
+# The kit's cell models carry the RVT suffix only, so each threshold in use gets a renamed copy.
+$(SCAN_DIR)/cells/asap7_%.v: $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	@test -n "$^" || { echo "scan_shift: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# Run the bench on netlists: $(1) level, $(2) netlists, $(3) log
+define scan_run
+rm -f $(3); flops=$$($(PYTHON) scripts/scan_flop_count.py --top $(1) $(2)) && \
+poppy sim --threads $(SIM_THREADS) -nospecify --top csv_scan_shift_tb -G LEVEL='"$(1)"' --seed $(SCAN_SEED) \
+  $(scan_models) $(2) tb/csv_scan_shift_tb.sv +limit=$(SCAN_LIMIT) \
+  +chain_record=$(TILE_DIR)/scan_chains.txt \
+  +flops=$$flops > $(3) 2>&1
+endef
+
+.PHONY: scan_shift scan_shift_case
+scan_shift: $(scan_models)
+	@test -n "$(scan_netlists_$(LEVEL))" || { echo "scan_shift: LEVEL must be csv_tile or csv_engine"; exit 1; }
+	@for file in $(scan_netlists_$(LEVEL)) $(TILE_DIR)/scan_chains.txt; do \
+	  test -f $$file || { echo "scan_shift: $$file is missing"; exit 1; }; \
+	done
+	@echo "scan_shift: $(LEVEL), seed $(SCAN_SEED)"
+	@start=$$(date +%s); status=0; \
+	$(call scan_run,$(LEVEL),$(scan_netlists_$(LEVEL)),$(SCAN_DIR)/$(LEVEL).log) || status=$$?; \
+	grep -E '^(scan|SCAN)' $(SCAN_DIR)/$(LEVEL).log || tail -20 $(SCAN_DIR)/$(LEVEL).log; \
+	echo "scan_shift: $$(($$(date +%s) - start)) s, log $(SCAN_DIR)/$(LEVEL).log"; \
+	test $$status -eq 0 && test "$$(tail -1 $(SCAN_DIR)/$(LEVEL).log)" = "SCAN PASS"
+
+# the check must fail on a tile netlist with one chain broken
+scan_shift_case: $(scan_models)
+	@for file in $(TILE_DIR)/final.v $(TILE_DIR)/scan_chains.txt; do \
+	  test -f $$file || { echo "scan_shift_case: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(SCAN_DIR)/broken
+	$(PYTHON) scripts/break_scan_chain.py --netlist $(TILE_DIR)/final.v --record $(TILE_DIR)/scan_chains.txt \
+	  --chain $(SCAN_BROKEN_CHAIN) --out $(SCAN_DIR)/broken/final.v
+	@if $(call scan_run,csv_tile,$(SCAN_DIR)/broken/final.v,$(SCAN_DIR)/broken.log); then \
+	  grep -E '^(scan|SCAN)' $(SCAN_DIR)/broken.log; \
+	  echo "scan_shift_case: the check passed a broken chain"; exit 1; \
+	fi
+	@grep -E '^(scan|SCAN)' $(SCAN_DIR)/broken.log || { tail -20 $(SCAN_DIR)/broken.log; exit 1; }
+	@test "$$(tail -1 $(SCAN_DIR)/broken.log)" = "SCAN FAIL"
+	@grep -Eq '^scan chain +$(SCAN_BROKEN_CHAIN): .*FAIL$$' $(SCAN_DIR)/broken.log
+	@test $$(grep -Ec '^scan chain +[0-9]+: .*PASS$$' $(SCAN_DIR)/broken.log) -eq 3
+	@echo "scan_shift_case: chain $(SCAN_BROKEN_CHAIN) failed and the other three passed, as they must"
