@@ -41,14 +41,14 @@ docs:
 	  $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; \
 	done
 
-# bench, design and mutants at both levels
+# bench, design, coverage and mutants at both levels
 function: function_tile function_engine
 
 function_tile:
-	signoff run signoff/csv_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_tile
+	signoff run signoff/csv_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_tile
 
 function_engine:
-	signoff run signoff/csv_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_engine
+	signoff run signoff/csv_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_engine
 
 # constraints and taps before routing
 early: early_tile early_engine

@@ -521,9 +521,18 @@ def case_groups():
 
     stamped(case.feeds[0], 16)
 
-    # send short streams of one, four and five slots, which the stalled run holds in the output store
+    # end the first stream
     feed = case.feeds[0]
     feed.end()
+
+    # end streams on a group that fills the open beat and spills into the next, so two beats close at once
+    for text in ["1\n2\n3\n4\n5\n6\n7,8,9,0\n", "1\n2\n3\n4\n5\n6\n7\n8\n9\n",
+                 "1,2,3,4\n5\n6\n7\n8,9\n", "1,2\n3,4,5,6\n7,8,9,0\n"]:
+        for _ in range(3):
+            feed.text(text)
+            feed.end()
+
+    # send short streams of one, four and five slots, which the stalled run holds in the output store
     for index in range(36):
         feed.text(["5\n", "1,2,3,4\n", "6,7,8,9,0\n"][index % 3])
         feed.end()
