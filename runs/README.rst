@@ -179,3 +179,13 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - routing passed in engine-signoff-1
      - 127,295 cells besides taps, fillers and tiles
      - engine_signoff_1.rst
+   * - flat-timing-1
+     - csv_engine with eight csv_tile, flat
+     - flat timing and clock report of engine-route-4 and tile-route-2, SS and FF, both modes
+     - -26.2 (func, SS)
+     - -54.2
+     - -83.9 (shift, SS), +2.0 (func, FF)
+     - as engine-route-4
+     - not run
+     - 118,728 registers, clock 523.0 ps insertion and 38.0 ps skew at SS
+     - flat_timing_1.rst
