@@ -219,3 +219,213 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def $(ENGINE_GDS_CELLS) flow/tile/m
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(ENGINE) --out $@ \
 	  > $(ENGINE_DIR)/merge_gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/merge_gds.log; exit 1; }
 	@grep '^gds:' $(ENGINE_DIR)/merge_gds.log
+
+# Hand-off views, flat timing and the clock report
+# These steps read the final databases that $(BUILD) holds and never rebuild them, so that they run
+# as well on a layout built in another folder. A missing database or view stops them. The views go
+# into $(BUILD)/handoff/<level>/, and the flat reports into $(BUILD)/flat/, one laypnr session for
+# each corner, or each corner and mode.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_TILE_DIR := $(HANDOFF_DIR)/$(TILE)
+HANDOFF_ENGINE_DIR := $(HANDOFF_DIR)/$(ENGINE)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 4
+HANDOFF_LAYPNR := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
+handoff_libs = $(sort $(subst _SS_,_$(call tile_upper,$(1))_,$(ENGINE_LIBS_SS)) $(TILE_LIBS_$(call tile_upper,$(1))))
+
+# Stop when a file that a step reads is missing
+define handoff_require
+	@for file in $(1); do test -f $$file || { echo "$(@F): $$file is missing"; exit 1; }; done
+endef
+
+.PHONY: handoff tile_handoff engine_handoff flat_timing clock_report flat_timing_case clock_report_case
+
+TILE_HANDOFF_VIEWS := $(addprefix $(HANDOFF_TILE_DIR)/,$(TILE).v $(TILE).gds $(TILE).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).spef $(TILE)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(TILE).$(mode).sdc))
+ENGINE_HANDOFF_VIEWS := $(addprefix $(HANDOFF_ENGINE_DIR)/,$(ENGINE).v $(ENGINE).gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(ENGINE).$(mode).sdc))
+tile_handoff: $(TILE_HANDOFF_VIEWS)
+engine_handoff: $(ENGINE_HANDOFF_VIEWS)
+handoff: tile_handoff engine_handoff
+
+# Tile views
+# The tile's Liberty views are those that the top's tree is built against (engine_tile_views),
+# copied once they are found newer than the routed tile.
+HANDOFF_TILE_SOURCES := $(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEW_DIR)/$(TILE)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc)
+$(HANDOFF_TILE_DIR)/views.inputs: engine_force
+	$(call handoff_require,$(HANDOFF_TILE_SOURCES))
+	@for corner in $(HANDOFF_CORNERS); do \
+	  test $(ENGINE_VIEW_DIR)/$(TILE)_$$corner.lib -nt $(TILE_DIR)/final.odb || { \
+	    echo "$(@F): $(ENGINE_VIEW_DIR)/$(TILE)_$$corner.lib is older than the routed tile"; exit 1; }; \
+	done
+	$(call engine_hash,$(HANDOFF_TILE_SOURCES) flow/signoff/views.tcl,$(TILE_VTS) $(HANDOFF_CORNERS))
+
+$(HANDOFF_TILE_DIR)/$(TILE)_%.spef: $(HANDOFF_TILE_DIR)/views.inputs
+	PLATFORM_DIR='$(PLATFORM_DIR)' LIB_FILES='$(TILE_LIBS_$(call tile_upper,$*))' \
+	  VIEW_DATABASE=$(TILE_DIR)/final.odb VIEW_DIR=$(@D) VIEW_CORNER=$* VIEW_LEF=$(@D)/$(TILE).lef \
+	  $(HANDOFF_LAYPNR) -log $(@D)/views_$*.log flow/signoff/views.tcl > /dev/null \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+	@grep '^views:' $(@D)/views_$*.log
+	@if [ $* = ss ]; then \
+	  if cmp -s $(@D)/$(TILE).lef $(TILE_DIR)/$(TILE).lef; then \
+	    echo "handoff: the routed tile's abstract equals $(TILE_DIR)/$(TILE).lef"; \
+	  else \
+	    echo "handoff: the routed tile's abstract differs from $(TILE_DIR)/$(TILE).lef"; \
+	  fi; \
+	fi
+
+$(HANDOFF_TILE_DIR)/$(TILE).lef: $(HANDOFF_TILE_DIR)/$(TILE)_ss.spef
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+$(HANDOFF_TILE_DIR)/$(TILE)_%.lib: $(HANDOFF_TILE_DIR)/views.inputs
+	cp $(ENGINE_VIEW_DIR)/$(TILE)_$*.lib $@
+
+$(HANDOFF_TILE_DIR)/$(TILE).v: $(HANDOFF_TILE_DIR)/views.inputs
+	cp $(TILE_DIR)/final.v $@
+
+$(HANDOFF_TILE_DIR)/$(TILE).gds: $(HANDOFF_TILE_DIR)/views.inputs
+	cp $(TILE_DIR)/final.gds $@
+
+$(HANDOFF_TILE_DIR)/$(TILE).%.sdc: $(HANDOFF_TILE_DIR)/views.inputs
+	cp constraints/$(TILE).$*.sdc $@
+
+# Top views
+HANDOFF_ENGINE_SOURCES := $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEW_DIR)/$(TILE)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(ENGINE).$(mode).sdc)
+$(HANDOFF_ENGINE_DIR)/views.inputs: engine_force
+	$(call handoff_require,$(HANDOFF_ENGINE_SOURCES))
+	$(call engine_hash,$(HANDOFF_ENGINE_SOURCES) flow/signoff/views.tcl,$(ENGINE_VTS) $(HANDOFF_CORNERS))
+
+$(HANDOFF_ENGINE_DIR)/$(ENGINE)_%.spef: $(HANDOFF_ENGINE_DIR)/views.inputs
+	PLATFORM_DIR='$(PLATFORM_DIR)' LIB_FILES='$(call handoff_libs,$*) $(ENGINE_VIEW_DIR)/$(TILE)_$*.lib' \
+	  VIEW_DATABASE=$(ENGINE_DIR)/final.odb VIEW_DIR=$(@D) VIEW_CORNER=$* \
+	  $(HANDOFF_LAYPNR) -log $(@D)/views_$*.log flow/signoff/views.tcl > /dev/null \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+	@grep '^views:' $(@D)/views_$*.log
+
+$(HANDOFF_ENGINE_DIR)/$(ENGINE).v: $(HANDOFF_ENGINE_DIR)/views.inputs
+	cp $(ENGINE_DIR)/final.v $@
+
+$(HANDOFF_ENGINE_DIR)/$(ENGINE).gds: $(HANDOFF_ENGINE_DIR)/views.inputs
+	cp $(ENGINE_DIR)/final.gds $@
+
+$(HANDOFF_ENGINE_DIR)/$(ENGINE).%.sdc: $(HANDOFF_ENGINE_DIR)/views.inputs
+	cp constraints/$(ENGINE).$*.sdc $@
+
+# Flat timing and clock report of the top with every tile, one session a corner and mode
+# Both read the hand-off netlists and parasitics. The clock limits are the specification's, and
+# are held in both modes.
+FLAT_DIR := $(BUILD)/flat
+FLAT_CASE_DIR := $(FLAT_DIR)/case
+FLAT_RUNS := ss_func ss_shift ff_func ff_shift
+FLAT_LAYPNR := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
+CLOCK_INSERTION_LIMIT ?= 600
+CLOCK_SKEW_LIMIT ?= 100
+FLAT_INPUTS := $(HANDOFF_TILE_DIR)/$(TILE).v $(HANDOFF_ENGINE_DIR)/$(ENGINE).v \
+  $(foreach corner,ss ff,$(HANDOFF_TILE_DIR)/$(TILE)_$(corner).spef $(HANDOFF_ENGINE_DIR)/$(ENGINE)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(ENGINE).$(mode).sdc) flow/signoff/flat_design.tcl
+flat_corner = $(firstword $(subst _, ,$(1)))
+flat_mode = $(lastword $(subst _, ,$(1)))
+flat_env = LIB_FILES='$(call handoff_libs,$(1))' DESIGN_NAME=$(ENGINE) \
+  FLAT_TOP_SPEF=$(HANDOFF_ENGINE_DIR)/$(ENGINE)_$(1).spef FLAT_BLOCK_SPEF=$(HANDOFF_TILE_DIR)/$(TILE)_$(1).spef \
+  FLAT_CORNER=$(1) FLAT_MODE=$(2) SDC_FILE=$(3)
+flat_netlists = $(HANDOFF_TILE_DIR)/$(TILE).v $(HANDOFF_ENGINE_DIR)/$(ENGINE).v
+clock_env = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
+
+# Collect the judged lines of every report, and fail on a missing line or a run that failed
+define flat_summary
+	@status=0; rm -f $(2); \
+	for report in $(1); do \
+	  run=$$(basename $$report .rpt | sed "s/^clock_//"); \
+	  for key in $(3) result; do \
+	    [ "$$(grep -c "^$$key: " $$report)" = 1 ] || { echo "$(4): $$report holds no single $$key line" | tee -a $(2); status=1; }; \
+	  done; \
+	  grep -E "^($$(echo $(3) | tr ' ' '|')|result): " $$report | sed "s/^/$(4): $$run /" | tee -a $(2); \
+	  grep -q '^result: pass$$' $$report || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "$(4): every run passed" | tee -a $(2); \
+	else echo "$(4): FAIL" | tee -a $(2); fi; \
+	exit $$status
+endef
+
+FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
+$(FLAT_REPORTS): $(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) flow/signoff/flat_timing.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call flat_env,$(call flat_corner,$*),$(call flat_mode,$*),constraints/$(ENGINE).$(call flat_mode,$*).sdc) \
+	  FLAT_NETLISTS='$(flat_netlists)' FLAT_REPORT=$@ \
+	  $(FLAT_LAYPNR) -log $(FLAT_DIR)/$*.log flow/signoff/flat_timing.tcl > /dev/null \
+	  || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+	@grep '^flat timing:' $(FLAT_DIR)/$*.log
+
+flat_timing: $(FLAT_REPORTS)
+	$(call flat_summary,$(FLAT_REPORTS),$(FLAT_DIR)/flat_timing.summary,setup hold,flat timing)
+
+CLOCK_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/clock_$(run).rpt)
+$(CLOCK_REPORTS): $(FLAT_DIR)/clock_%.rpt: $(FLAT_INPUTS) flow/signoff/clock_report.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call flat_env,$(call flat_corner,$*),$(call flat_mode,$*),constraints/$(ENGINE).$(call flat_mode,$*).sdc) \
+	  $(clock_env) FLAT_NETLISTS='$(flat_netlists)' CLOCK_REPORT=$@ CLOCK_ARRIVALS=$(FLAT_DIR)/clock_$*.arrivals \
+	  $(FLAT_LAYPNR) -log $(FLAT_DIR)/clock_$*.log flow/signoff/clock_report.tcl > /dev/null \
+	  || { tail -20 $(FLAT_DIR)/clock_$*.log; exit 1; }
+	@grep '^clock report:' $(FLAT_DIR)/clock_$*.log
+
+clock_report: $(CLOCK_REPORTS)
+	$(call flat_summary,$(CLOCK_REPORTS),$(FLAT_DIR)/clock_report.summary,insertion skew,clock report)
+
+# Flat timing must fail on a period that the layout cannot meet
+# The fast corner's functional mode is taken because it passes at the real period.
+FLAT_CASE_PERIOD ?= 600
+flat_timing_case: $(FLAT_INPUTS) flow/signoff/flat_timing.tcl
+	@mkdir -p $(FLAT_CASE_DIR)
+	@rm -f $(FLAT_CASE_DIR)/ff_func_tight.rpt
+	sed -E 's/^set period [0-9.]+$$/set period $(FLAT_CASE_PERIOD)/' constraints/$(ENGINE).func.sdc \
+	  > $(FLAT_CASE_DIR)/$(ENGINE).tight.sdc
+	@grep -q '^set period $(FLAT_CASE_PERIOD)$$' $(FLAT_CASE_DIR)/$(ENGINE).tight.sdc \
+	  || { echo "flat_timing_case: no period line to tighten"; exit 1; }
+	$(call flat_env,ff,func,$(FLAT_CASE_DIR)/$(ENGINE).tight.sdc) \
+	  FLAT_NETLISTS='$(flat_netlists)' FLAT_REPORT=$(FLAT_CASE_DIR)/ff_func_tight.rpt \
+	  $(FLAT_LAYPNR) -log $(FLAT_CASE_DIR)/ff_func_tight.log flow/signoff/flat_timing.tcl > /dev/null \
+	  || { tail -20 $(FLAT_CASE_DIR)/ff_func_tight.log; exit 1; }
+	@grep '^flat timing:' $(FLAT_CASE_DIR)/ff_func_tight.log
+	@grep -q '^result: FAIL, setup ' $(FLAT_CASE_DIR)/ff_func_tight.rpt \
+	  || { echo "flat_timing_case: the check passed a period of $(FLAT_CASE_PERIOD) ps"; exit 1; }
+	@echo "flat_timing_case: the check failed at a period of $(FLAT_CASE_PERIOD) ps, as it must"
+
+# The clock report must fail when one tile's clock root buffer is a weak cell
+# The bad input is a copy of the tile's netlist under another module name, with the cell on the
+# tile's clk port swapped, and a copy of the top's netlist that binds one tile to it.
+CLOCK_CASE_TILE ?= u_tile6
+CLOCK_CASE_CELL ?= BUFx2_ASAP7_75t_L
+CLOCK_CASE_TILE_NETLIST := $(FLAT_CASE_DIR)/$(TILE)_weak_root.v
+CLOCK_CASE_ENGINE_NETLIST := $(FLAT_CASE_DIR)/$(ENGINE)_weak_root.v
+clock_report_case: $(FLAT_INPUTS) flow/signoff/clock_report.tcl
+	@mkdir -p $(FLAT_CASE_DIR)
+	@rm -f $(FLAT_CASE_DIR)/clock_weak_root.rpt
+	sed -E -e 's/^module $(TILE) \(/module $(TILE)_weak_root (/' \
+	  -e 's/^ [A-Za-z0-9_]+ ([^ ]+) \(\.A\(clk\),$$/ $(CLOCK_CASE_CELL) \1 (.A(clk),/' \
+	  $(HANDOFF_TILE_DIR)/$(TILE).v > $(CLOCK_CASE_TILE_NETLIST)
+	sed -E 's/^ $(TILE) $(CLOCK_CASE_TILE) \(/ $(TILE)_weak_root $(CLOCK_CASE_TILE) (/' \
+	  $(HANDOFF_ENGINE_DIR)/$(ENGINE).v > $(CLOCK_CASE_ENGINE_NETLIST)
+	@[ "$$(grep -c '^ $(CLOCK_CASE_CELL) [^ ]* (.A(clk),$$' $(CLOCK_CASE_TILE_NETLIST))" = 1 ] \
+	  || { echo "clock_report_case: no single cell on the tile's clk port to swap"; exit 1; }
+	@[ "$$(grep -c '^ $(TILE)_weak_root $(CLOCK_CASE_TILE) (' $(CLOCK_CASE_ENGINE_NETLIST))" = 1 ] \
+	  || { echo "clock_report_case: no single instance $(CLOCK_CASE_TILE) to rebind"; exit 1; }
+	@grep '^ $(CLOCK_CASE_CELL) [^ ]* (.A(clk),$$' $(CLOCK_CASE_TILE_NETLIST) \
+	  | sed 's/^/clock_report_case: $(CLOCK_CASE_TILE) root /'
+	$(call flat_env,ss,func,constraints/$(ENGINE).func.sdc) $(clock_env) \
+	  FLAT_NETLISTS='$(HANDOFF_TILE_DIR)/$(TILE).v $(CLOCK_CASE_TILE_NETLIST) $(CLOCK_CASE_ENGINE_NETLIST)' \
+	  CLOCK_REPORT=$(FLAT_CASE_DIR)/clock_weak_root.rpt CLOCK_ARRIVALS=$(FLAT_CASE_DIR)/clock_weak_root.arrivals \
+	  $(FLAT_LAYPNR) -log $(FLAT_CASE_DIR)/clock_weak_root.log flow/signoff/clock_report.tcl > /dev/null \
+	  || { tail -20 $(FLAT_CASE_DIR)/clock_weak_root.log; exit 1; }
+	@grep '^clock report:' $(FLAT_CASE_DIR)/clock_weak_root.log
+	@grep -q '^result: FAIL, .*skew ' $(FLAT_CASE_DIR)/clock_weak_root.rpt \
+	  || { echo "clock_report_case: the report passed a weak clock root in $(CLOCK_CASE_TILE)"; exit 1; }
+	@echo "clock_report_case: the report failed on the weak clock root in $(CLOCK_CASE_TILE), as it must"
