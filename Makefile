@@ -96,3 +96,57 @@ doc/images/tile_placed.png: $(TILE_DIR)/placed.png
 # the top's steps read the placed tile's views
 $(ENGINE_DIR)/synth.inputs: | $(ENGINE_TILE_LIB_SS)
 $(ENGINE_DIR)/floorplan.inputs: | $(ENGINE_TILE_LEF)
+
+# IR feed points of both levels
+# The tile is fed where the top's M7 straps cross its M6 straps, and the top at its bump pads.
+.PHONY: ir_sources ir_sources_check
+IR_SOURCES_DIR = $(BUILD)/ir_sources
+
+ir_sources: $(TILE_DIR)/floorplan.odb
+	$(PYTHON) scripts/ir_sources.py tile --straps $(TILE_DIR)/power_straps.txt --output signoff/csv_tile.sources.toml
+	$(PYTHON) scripts/ir_sources.py engine --bumps $(ENGINE_BUMPS) --output signoff/csv_engine.sources.toml
+
+# check that the committed fragments are the generator's output
+ir_sources_check: $(TILE_DIR)/floorplan.odb
+	@echo "ir_sources: regenerating into $(IR_SOURCES_DIR)"
+	@mkdir -p $(IR_SOURCES_DIR)
+	@$(PYTHON) scripts/ir_sources.py tile --straps $(TILE_DIR)/power_straps.txt --output $(IR_SOURCES_DIR)/csv_tile.sources.toml
+	@$(PYTHON) scripts/ir_sources.py engine --bumps $(ENGINE_BUMPS) --output $(IR_SOURCES_DIR)/csv_engine.sources.toml
+	@for level in csv_tile csv_engine; do \
+	  cmp -s signoff/$$level.sources.toml $(IR_SOURCES_DIR)/$$level.sources.toml \
+	    || { echo "ir_sources: signoff/$$level.sources.toml differs from the generator's output"; exit 1; }; \
+	done
+	@echo "ir_sources: both committed fragments equal the generator's output"
+
+ci: ir_sources_check
+
+# Channel widths, tile orientation and overlaps of the placed top
+# These read the top's placed DEF, which no step of ci builds, so ci leaves them out. The bad case
+# moves u_tile2 3 um east in a copy of that DEF, which the check must refuse.
+.PHONY: engine_check engine_check_case
+CHANNEL_DIR = $(BUILD)/channels
+engine_check_env = CHECK_LEFS='$(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS) $(ENGINE_TILE_LEF)'
+
+engine_check: $(ENGINE_DIR)/placed.odb
+	@mkdir -p $(CHANNEL_DIR)
+	$(engine_check_env) CHECK_DEF=$(ENGINE_DIR)/placed.def \
+	  openroad -no_splash -exit scripts/check_channels.tcl > $(CHANNEL_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|info|check)' $(CHANNEL_DIR)/check.log; exit $$status
+	$(PYTHON) scripts/ir_sources.py tile --straps $(TILE_DIR)/power_straps.txt --lef $(ENGINE_TILE_LEF) \
+	  --check-def $(ENGINE_DIR)/placed.def --output $(CHANNEL_DIR)/csv_tile.sources.toml
+	$(PYTHON) scripts/ir_sources.py engine --bumps $(ENGINE_BUMPS) \
+	  --check-def $(ENGINE_DIR)/placed.def --output $(CHANNEL_DIR)/csv_engine.sources.toml
+
+engine_check_case: $(ENGINE_DIR)/placed.odb
+	@mkdir -p $(CHANNEL_DIR)
+	awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  $$2 == "u_tile2" && $$3 == "csv_tile" && $$6 == "(" { $$7 += 3 * units; moved = 1 } \
+	  { print } END { exit !moved }' $(ENGINE_DIR)/placed.def > $(CHANNEL_DIR)/tile_moved.def
+	@grep '^ *- u_tile2 ' $(CHANNEL_DIR)/tile_moved.def
+	@if $(engine_check_env) CHECK_DEF=$(CHANNEL_DIR)/tile_moved.def \
+	  openroad -no_splash -exit scripts/check_channels.tcl > $(CHANNEL_DIR)/tile_moved.log 2>&1; then \
+	  echo "check_channels passed a tile moved 3 um east"; exit 1; fi
+	grep '^FAIL' $(CHANNEL_DIR)/tile_moved.log
+	grep -q '^FAIL: gap u_tile0 to u_tile2 ' $(CHANNEL_DIR)/tile_moved.log
+	grep -q '^FAIL: gap u_tile2 to u_tile4 ' $(CHANNEL_DIR)/tile_moved.log
+	@echo "engine_check_case: the check refused the moved tile, as it must"

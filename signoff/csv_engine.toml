@@ -1,5 +1,5 @@
 # CSV parse engine top: implementation settings
-include = "signoff/csv_engine.limits.toml"
+include = ["signoff/csv_engine.limits.toml", "signoff/csv_engine.sources.toml"]
 design = "designs/csv_engine.json"
 
 [files]

@@ -1,5 +1,5 @@
 # CSV parse engine tile: implementation settings
-include = "signoff/csv_tile.limits.toml"
+include = ["signoff/csv_tile.limits.toml", "signoff/csv_tile.sources.toml"]
 design = "designs/csv_tile.json"
 
 [files]

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""IR feed points for the tile and the engine."""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+NETS = ("VDD", "VSS")
+
+
+def fail(text):
+    sys.exit(f"ir_sources: {text}")
+
+
+def read_tile_straps(path):
+    straps = defaultdict(list)
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6 or fields[0] not in NETS or fields[1] != "M6":
+                fail(f"{path}: unexpected line: {line.rstrip()}")
+            net, _, y, width, low, high = fields
+            straps[net].append((float(y), float(width), float(low), float(high)))
+    for net in NETS:
+        if not straps[net]:
+            fail(f"{path}: no M6 strap of {net}")
+    return straps
+
+
+def read_tile_m7(path):
+    # Take the pitch, width and offset of the M7 straps that the top drops onto each tile
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    pitch = re.search(r"^set m7_pitch ([0-9.]+)", text, re.M)
+    width = re.search(r"^set m7_width ([0-9.]+)", text, re.M)
+    stripe = re.search(r"^add_pdn_stripe -grid tiles -layer M7 .*-offset ([0-9.]+)", text, re.M)
+    if not (pitch and width and stripe):
+        fail(f"{path}: no m7_pitch, m7_width or M7 stripe of the grid tiles")
+    return float(pitch.group(1)), float(width.group(1)), float(stripe.group(1))
+
+
+def read_lef_size(path):
+    with open(path) as handle:
+        match = re.search(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", handle.read(), re.M)
+    if not match:
+        fail(f"{path}: no SIZE")
+    return float(match.group(1)), float(match.group(2))
+
+
+def tile_points(straps, tile_width, pitch, width, offset):
+    # VDD straps start at the offset from the tile's west edge and VSS straps half a pitch east
+    points = {}
+    for index, net in enumerate(NETS):
+        columns = []
+        x = offset + index * pitch / 2
+        while x + width / 2 <= tile_width + 1e-6:
+            columns.append(round(x, 3))
+            x += pitch
+        points[net] = sorted(
+            (x, y) for x in columns for y, _, low, high in straps[net] if low <= x - width / 2 and x + width / 2 <= high
+        )
+    return points
+
+
+def read_bumps(path):
+    bumps = []
+    pad = None
+    with open(path) as handle:
+        for line in handle:
+            header = re.match(r"# outline_um \S+ \S+ pitch_um (\S+) pad_um (\S+)", line)
+            if header:
+                pad = float(header.group(2))
+                continue
+            if line.startswith("#") or line.startswith("bump,"):
+                continue
+            fields = line.strip().split(",")
+            if len(fields) != 4 or fields[1] not in NETS:
+                fail(f"{path}: unexpected line: {line.rstrip()}")
+            bumps.append((fields[0], fields[1], float(fields[2]), float(fields[3])))
+    if pad is None:
+        fail(f"{path}: no outline_um header with pad_um")
+    if not bumps:
+        fail(f"{path}: no bumps")
+    return bumps, pad
+
+
+def engine_points(bumps, pad, strap_offset, via_step, via_count):
+    # One point over each M8-M9 via array under a pad: VDD pads join the M8 strap below the bump's
+    # centre and VSS pads the one above it
+    points = defaultdict(list)
+    for name, net, x, y in bumps:
+        strap_y = y - strap_offset if net == "VDD" else y + strap_offset
+        if abs(strap_y - y) > pad / 2:
+            fail(f"bump {name}: its M8 strap at {strap_y:.3f} um lies outside its pad")
+        for step in range(via_count):
+            via_x = x + (step - (via_count - 1) / 2) * via_step
+            if abs(via_x - x) > pad / 2:
+                fail(f"bump {name}: a via at {via_x:.3f} um lies outside its pad")
+            points[net].append((round(via_x, 3), round(strap_y, 3)))
+    return {net: sorted(points[net]) for net in NETS}
+
+
+def read_def_vias(path, via_pattern):
+    # Collect the vias of each supply net and the placed tiles, in DEF units
+    vias = defaultdict(set)
+    tiles = {}
+    units = None
+    area = None
+    net = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+            if area is None:
+                match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    area = tuple(int(value) for value in match.groups())
+            if line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("SPECIALNETS"):
+                section = "specialnets"
+            elif line.startswith("END "):
+                section = None
+            elif section == "components":
+                match = re.match(r"\s*- (u_tile\d+) csv_tile \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match:
+                    tiles[match.group(1)] = (int(match.group(2)), int(match.group(3)), match.group(4))
+            elif section == "specialnets":
+                match = re.match(r"\s*- (\S+)", line)
+                if match:
+                    net = match.group(1)
+                match = re.search(r"\( (-?\d+) (-?\d+) \) (" + via_pattern + r")\b", line)
+                if match and net in NETS:
+                    vias[net].add((int(match.group(1)), int(match.group(2))))
+    if units is None or area is None:
+        fail(f"{path}: no UNITS or DIEAREA")
+    return units, area, tiles, vias
+
+
+def check_tile(points, def_path, tile_width, tile_height):
+    units, _, tiles, vias = read_def_vias(def_path, r"via6_7_\w+")
+    if not tiles:
+        fail(f"{def_path}: no csv_tile instances")
+    width = round(tile_width * units)
+    height = round(tile_height * units)
+    expected = {net: {(round(x * units), round(y * units)) for x, y in points[net]} for net in NETS}
+    failures = 0
+    for name in sorted(tiles, key=lambda text: int(text[6:])):
+        origin_x, origin_y, orient = tiles[name]
+        if orient not in ("N", "FS"):
+            fail(f"{name} is placed {orient}; only N and FS are read")
+        for net in NETS:
+            found = set()
+            for x, y in vias[net]:
+                if origin_x <= x <= origin_x + width and origin_y <= y <= origin_y + height:
+                    local_y = y - origin_y if orient == "N" else origin_y + height - y
+                    found.add((x - origin_x, local_y))
+            same = found == expected[net]
+            failures += not same
+            print(
+                f"ir_sources: {name} ({orient}) {net}: {len(found)} M6-M7 vias in tile coordinates, "
+                f"{'equal to' if same else 'DIFFERENT from'} the {len(expected[net])} feed points"
+            )
+    return failures
+
+
+def check_engine(points, def_path):
+    units, _, _, vias = read_def_vias(def_path, r"via8_9_\w+")
+    failures = 0
+    for net in NETS:
+        missing = [(x, y) for x, y in points[net] if (round(x * units), round(y * units)) not in vias[net]]
+        failures += bool(missing)
+        print(
+            f"ir_sources: {net}: {len(points[net]) - len(missing)} of {len(points[net])} feed points "
+            f"on an M8-M9 via of {net} {missing[:3] if missing else ''}"
+        )
+    return failures
+
+
+def write_fragment(path, command, header, points):
+    with open(path, "w") as handle:
+        handle.write(f"# Generated by scripts/ir_sources.py ({command}); do not edit.\n")
+        for line in header:
+            handle.write(f"# {line}\n")
+        handle.write("\n[power]\n")
+        for net, layer in points:
+            handle.write(f"sources.{net} = [\n")
+            for x, y in points[(net, layer)]:
+                handle.write(f'  ["{layer}", {x:.3f}, {y:.3f}],\n')
+            handle.write("]\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    levels = parser.add_subparsers(dest="level", required=True)
+
+    tile = levels.add_parser("tile", help="points where the top's M7 straps meet the tile's M6 straps")
+    tile.add_argument("--straps", default="build/csv_tile/power_straps.txt")
+    tile.add_argument("--grid", default="flow/engine/pdn.tcl", help="the top's grid script")
+    tile.add_argument("--check-def", help="top DEF whose M6-M7 vias must equal the points in every tile")
+    tile.add_argument("--lef", default="build/csv_tile/csv_tile.lef", help="tile abstract, for its size in --check-def")
+    tile.add_argument("--output", default="signoff/csv_tile.sources.toml")
+
+    engine = levels.add_parser("engine", help="points over the via arrays under each bump pad")
+    engine.add_argument("--bumps", default="floorplan/bumps.csv")
+    engine.add_argument("--strap-offset", type=float, default=2.5, help="M8 strap centre from the bump row, um")
+    engine.add_argument("--via-step", type=float, default=2.0, help="pitch of the M8-M9 via arrays under a pad, um")
+    engine.add_argument("--via-count", type=int, default=5)
+    engine.add_argument("--check-def", help="top DEF in which every point must lie on an M8-M9 via of its net")
+    engine.add_argument("--output", default="signoff/csv_engine.sources.toml")
+
+    args = parser.parse_args()
+    failures = 0
+
+    if args.level == "tile":
+        straps = read_tile_straps(args.straps)
+        pitch, width, offset = read_tile_m7(args.grid)
+        tile_width = max(high for net in NETS for _, _, _, high in straps[net])
+        points = tile_points(straps, tile_width, pitch, width, offset)
+        print(
+            f"ir_sources: tile {tile_width:.3f} um wide, M7 straps every {pitch:g} um from {offset:g} um, "
+            f"{len(points['VDD'])} VDD and {len(points['VSS'])} VSS points"
+        )
+        if args.check_def:
+            lef_width, tile_height = read_lef_size(args.lef)
+            if abs(lef_width - tile_width) > 0.001:
+                fail(f"{args.lef} gives a width of {lef_width:.3f} um and the straps end at {tile_width:.3f} um")
+            failures = check_tile(points, args.check_def, tile_width, tile_height)
+        header = [
+            f"Feed points of the tile's IR run, on M6 in tile coordinates. They are the crossings of the",
+            f"tile's M6 straps ({os.path.basename(args.straps)}) with the top's M7 straps (every {pitch:g} um, VDD from {offset:g} um and VSS",
+            f"{pitch / 2:g} um east of it, {width:g} um wide) from {args.grid}. The top joins M6 to M7 at",
+            "these crossings in every copy, the mirrored upper row included, because its M7 straps",
+            "run north and south from each tile's west edge, which the mirror about the x axis keeps.",
+        ]
+        write_fragment(args.output, "tile", header, {(net, "M6"): points[net] for net in NETS})
+    else:
+        bumps, pad = read_bumps(args.bumps)
+        points = engine_points(bumps, pad, args.strap_offset, args.via_step, args.via_count)
+        counts = {net: sum(1 for bump in bumps if bump[1] == net) for net in NETS}
+        print(
+            f"ir_sources: {counts['VDD']} VDD and {counts['VSS']} VSS bumps of {pad:g} um, "
+            f"{args.via_count} points a pad, {len(points['VDD'])} VDD and {len(points['VSS'])} VSS points"
+        )
+        if args.check_def:
+            failures = check_engine(points, args.check_def)
+        header = [
+            f"Feed points of the engine's IR run, on the M9 bump pads of {args.bumps} ({pad:g} um).",
+            f"Each pad joins the M8 strap of its net {args.strap_offset:g} um from the bump's centre",
+            f"(VDD below, VSS above) through {args.via_count} via arrays {args.via_step:g} um apart,",
+            "and each pad gets one point over each array. The bump covers the pad, so its current",
+            "enters every array directly and not through one point and the thin M9 of the pad.",
+        ]
+        write_fragment(args.output, "engine", header, {(net, "M9"): points[net] for net in NETS})
+
+    print(f"ir_sources: wrote {args.output}")
+    if failures:
+        fail(f"{failures} comparisons with {args.check_def} failed")
+
+
+if __name__ == "__main__":
+    main()
