@@ -127,5 +127,8 @@ source [file dirname [info script]]/pins.tcl
 # Add the taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
 
+# Swap in scan flops
+source [file join [file dirname [info script]] .. common scan_swap.tcl]
+
 write_db $::env(RESULTS_DIR)/floorplan.odb
 write_def $::env(RESULTS_DIR)/floorplan.def

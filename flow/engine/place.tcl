@@ -159,12 +159,141 @@ foreach inst $pulled {
   $inst setPlacementStatus PLACED
 }
 
+# Stitch the scan chains by location
+# The chains are stitched once the pulled units have their places, since an order taken from the
+# first placement would cross the spine wherever a unit was pulled.
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# Split located items into groups of at most a count, by halving along the longer side
+proc location_groups {items most} {
+  if {[llength $items] <= $most} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $most] \
+    [location_groups [lrange $sorted $half end] $most]
+}
+
+# Take down the buffers that timing-driven placement put on scan_en
+# Placement buffered the 21,000 loads of scan_en by their first places, as a chain of buffers 21
+# deep, and the pulled units then spread each of its nets across the spine. The loads are collected
+# here and the buffers removed, so that the tree can be built again from the final places.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set items {}
+set level [list $scan_enable]
+set removed 0
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+      } else {
+        set box [$iterm getBBox]
+        lappend items [list $iterm [$box xCenter] [$box yCenter]]
+      }
+    }
+    if {$net ne $scan_enable} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set level $next
+}
+puts "place: $removed buffers taken off scan_en, [llength $items] loads"
+
+# Build the scan_en tree by location
+# The loads are grouped by place, at most 48 to a leaf buffer and 8 to each buffer above, and every
+# buffer stands on the load nearest to the middle of its group, which is on a row. repair_design
+# then sizes the tree.
+set tree_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tree_size 0
+set most 48
+while {[llength $items] > 1} {
+  set next {}
+  foreach group [location_groups $items $most] {
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+    set nearest {}
+    foreach item $group {
+      set distance [expr {abs([lindex $item 1] - $middle_x) + abs([lindex $item 2] - $middle_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        lassign $item - x y
+      }
+    }
+    set buffer [odb::dbInst_create $block $tree_buffer scan_en_buffer_$tree_size]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_en_tree_$tree_size]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr tree_size
+  }
+  set items $next
+  set most 8
+}
+[lindex $items 0 0] connect $scan_enable
+puts "place: scan_en tree of $tree_size buffers built"
+
 # Buffer the ports and repair slew, capacitance and fanout
+# Case analysis holds scan_en at 0 in this mode, and buffering and repair skip a net so held. It is
+# lifted before the wire estimate, so that the scan_en tree is repaired for slew and load alone.
+# Lifted only after the estimate, repair left slews of up to 1.5 ns on the tree.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
+
+# Report the scan_en tree
+set level [list [[$block findBTerm scan_en] getNet]]
+set depth 0
+set buffers 0
+set widest 0
+set sinks 0
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level $next
+  incr depth
+}
+puts "place: scan_en reaches $sinks pins through $buffers buffers [expr {$depth - 1}] deep, at most $widest loads a net"
 
 # Report where each unit of the data flow landed
 # Units are found by their instance names; each should sit at its column or its end of the spine.

@@ -64,7 +64,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
 
 # Swap in scan flops
-source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] .. common scan_swap.tcl]
 
 # Place pins
 source [file join [file dirname [info script]] pins.tcl]

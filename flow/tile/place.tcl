@@ -17,7 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 
 # Stitch the scan chains by location
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # Buffer the ports
 # Case analysis holds scan_en at 0 in this mode, and buffering skips a port so held. It is lifted
