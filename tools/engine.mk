@@ -81,15 +81,15 @@ $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/synth.inputs
 	  > $(ENGINE_DIR)/synth.log 2>&1 || { tail -20 $(ENGINE_DIR)/synth.log; exit 1; }
 	@grep '^synth:' $(ENGINE_DIR)/synth.log
 
-# Floorplan, tiles, rows, taps and pins
-ENGINE_FLOORPLAN_SCRIPTS := $(addprefix flow/engine/,libraries.tcl floorplan.tcl pins.tcl)
+# Floorplan, tiles, rows, taps, pins and scan swap
+ENGINE_FLOORPLAN_SCRIPTS := $(addprefix flow/engine/,libraries.tcl floorplan.tcl pins.tcl) flow/common/scan_swap.tcl
 $(ENGINE_DIR)/floorplan.inputs: engine_force $(ENGINE_DIR)/synth.v
 	$(call engine_hash,$(ENGINE_DIR)/synth.v $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB_SS) $(ENGINE_FLOORPLAN_SCRIPTS),$(ENGINE_VTS) $(ENGINE_THREADS))
 
 $(ENGINE_DIR)/floorplan.odb: $(ENGINE_DIR)/floorplan.inputs
 	$(engine_layout_env) $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/floorplan.log flow/engine/floorplan.tcl \
 	  > /dev/null || { tail -20 $(ENGINE_DIR)/floorplan.log; exit 1; }
-	@grep -E '^(spine|outline|placed)' $(ENGINE_DIR)/floorplan.log
+	@grep -E '^(spine|outline|placed|scan swap)' $(ENGINE_DIR)/floorplan.log
 
 $(ENGINE_DIR)/floorplan.def: $(ENGINE_DIR)/floorplan.odb
 
@@ -113,15 +113,24 @@ $(ENGINE_DIR)/grid.odb: $(ENGINE_DIR)/grid.inputs
 	  > /dev/null || { tail -20 $(ENGINE_DIR)/grid.log; exit 1; }
 	@grep -E '^pdn:' $(ENGINE_DIR)/grid.log
 
-# Placement of the top's own cells
-ENGINE_PLACE_SCRIPTS := $(addprefix flow/engine/,libraries.tcl place.tcl)
+# Placement of the top's own cells with scan stitching
+# The top's flops make scan chains 32 to 39, whose pins are on the west edge. Each chain takes one
+# eighth of the spine's height (about 14 um) and crosses the spine's 582 um in an even number of
+# passes p. For n of about 2,400 flops a chain, the wire is about p x 582 + n x 14 / (3 p) um, least
+# at p = 4.4, so four passes are made. The reset synchronizer's first stage is kept just in front of
+# its second stage.
+ENGINE_SCAN_PASSES ?= 4
+ENGINE_SCAN_SYNC_FIRST_STAGES ?= u_reset_sync.u_first
+engine_scan_env = SCAN_CHAINS=8 SCAN_FIRST_PORT=32 SCAN_PIN_EDGE=west SCAN_PASSES=$(ENGINE_SCAN_PASSES) \
+  SCAN_SYNC_FIRST_STAGES='$(ENGINE_SCAN_SYNC_FIRST_STAGES)'
+ENGINE_PLACE_SCRIPTS := $(addprefix flow/engine/,libraries.tcl place.tcl) flow/common/scan_stitch.tcl
 $(ENGINE_DIR)/place.inputs: engine_force $(ENGINE_DIR)/grid.odb
-	$(call engine_hash,$(ENGINE_DIR)/grid.odb $(ENGINE_SDC_FUNC) $(ENGINE_PLACE_SCRIPTS),$(ENGINE_PLACE_DENSITY) $(ENGINE_DONT_USE) $(ENGINE_THREADS))
+	$(call engine_hash,$(ENGINE_DIR)/grid.odb $(ENGINE_SDC_FUNC) $(ENGINE_PLACE_SCRIPTS),$(ENGINE_PLACE_DENSITY) $(ENGINE_DONT_USE) $(ENGINE_SCAN_PASSES) $(ENGINE_SCAN_SYNC_FIRST_STAGES) $(ENGINE_THREADS))
 
 $(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/place.inputs
-	$(engine_layout_env) $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/place.log flow/engine/place.tcl \
+	$(engine_layout_env) $(engine_scan_env) $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/place.log flow/engine/place.tcl \
 	  > /dev/null || { tail -20 $(ENGINE_DIR)/place.log; exit 1; }
-	@grep -E '^(place|worst|tns)' $(ENGINE_DIR)/place.log
+	@grep -E '^(place|scan stitch|worst|tns)' $(ENGINE_DIR)/place.log
 
 $(ENGINE_DIR)/placed.def: $(ENGINE_DIR)/placed.odb
 

@@ -88,7 +88,7 @@ $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.inputs
 	@grep '^synth:' $(TILE_DIR)/synth.log
 
 # Floorplan, scan swap, pins and power grid
-TILE_FLOORPLAN_SCRIPTS := $(addprefix flow/tile/,libraries.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
+TILE_FLOORPLAN_SCRIPTS := $(addprefix flow/tile/,libraries.tcl floorplan.tcl pins.tcl pdn.tcl) flow/common/scan_swap.tcl
 $(TILE_DIR)/floorplan.inputs: tile_force $(TILE_DIR)/synth.v
 	$(call tile_hash,$(TILE_DIR)/synth.v $(TILE_SDC_FUNC) $(TILE_FLOORPLAN_SCRIPTS),$(TILE_UTILIZATION) $(TILE_VTS) $(TILE_THREADS))
 
@@ -99,12 +99,17 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	@grep -E '^(floorplan|scan swap|pins|pdn):' $(TILE_DIR)/floorplan.log
 
 # Placement with scan stitching
-TILE_PLACE_SCRIPTS := $(addprefix flow/tile/,libraries.tcl place.tcl scan_stitch.tcl)
+# Four chains start and end at the north edge, each going down one half of its column and back up
+# the other.
+TILE_SCAN_CHAINS ?= 4
+TILE_SCAN_PASSES ?= 2
+tile_scan_env = SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_FIRST_PORT=0 SCAN_PIN_EDGE=north SCAN_PASSES=$(TILE_SCAN_PASSES)
+TILE_PLACE_SCRIPTS := $(addprefix flow/tile/,libraries.tcl place.tcl) flow/common/scan_stitch.tcl
 $(TILE_DIR)/place.inputs: tile_force $(TILE_DIR)/floorplan.odb
-	$(call tile_hash,$(TILE_DIR)/floorplan.odb $(TILE_SDC_FUNC) $(TILE_PLACE_SCRIPTS),$(TILE_PLACE_DENSITY) $(TILE_LAYOUT_DONT_USE) $(TILE_THREADS))
+	$(call tile_hash,$(TILE_DIR)/floorplan.odb $(TILE_SDC_FUNC) $(TILE_PLACE_SCRIPTS),$(TILE_PLACE_DENSITY) $(TILE_LAYOUT_DONT_USE) $(tile_scan_env) $(TILE_THREADS))
 
 $(TILE_DIR)/placed.odb: $(TILE_DIR)/place.inputs
-	$(tile_layout_env) LIB_FILES='$(TILE_LIBS_SS)' SDC_FILE=$(TILE_SDC_FUNC) \
+	$(tile_layout_env) $(tile_scan_env) LIB_FILES='$(TILE_LIBS_SS)' SDC_FILE=$(TILE_SDC_FUNC) \
 	  $(TILE_LAYPNR) -log $(TILE_DIR)/place.log flow/tile/place.tcl > /dev/null \
 	  || { tail -20 $(TILE_DIR)/place.log; exit 1; }
 	@grep -E '^(scan stitch|cells:|worst slack|tns)' $(TILE_DIR)/place.log
