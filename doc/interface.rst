@@ -131,12 +131,18 @@ these rules.
   ``space`` bit is low breaks the protocol, and the outcome is not specified.
 - ``space[j]`` is high in a cycle in which the engine holds an input credit
   for tile 2k+j that no accepted data beat has claimed and the tile's pacing
-  work is at most three cycles (the specification, section Top). Because a
-  beat's boundary count reaches the pacing two cycles after it is accepted,
-  ``space[j]`` is also low in the cycle after a data beat for tile 2k+j is
-  accepted, and in the cycle after that when a 16-byte quarter of the beat
-  holds four or more delimiter and line-end bytes. A configuration beat takes
-  no credit and adds no work, so ``space`` never falls because of one.
+  work is at most three cycles (the specification, section Top). A data beat
+  is charged the greater of 2 cycles, its delimiter and line-end bytes divided
+  by ``LANES``, and, on a tile whose schema has held a date or timestamp
+  column since reset, its fields of 10 bytes or more, plus 2 cycles on a TLAST
+  beat. On a TLAST beat the bytes past ``tkeep`` in its last 8-byte block are
+  counted too, so null bytes that hold delimiters or line ends slow the
+  pacing a little after the stream's end. Because a beat's charge above 2
+  cycles reaches the pacing two cycles after it is accepted, ``space[j]`` is
+  also low in the cycle after a data beat for tile 2k+j is accepted, and in
+  the cycle after that when a 16-byte quarter of the beat holds four or more
+  delimiter and line-end bytes. A configuration beat takes no credit and adds
+  no work, so ``space`` never falls because of one.
 - Once ``space[j]`` is high while a beat for tile 2k+j waits on the port
   (``tvalid`` high, ``tready`` low), it stays high until the beat is
   accepted, and only a reset lowers it before then.
@@ -701,8 +707,9 @@ Where requests meet
      - The packet waits and holds only its own channel. The other channels
        go on with configuration and data.
    * - both tiles of a column at the egress arbiter
-     - Round robin by beat. The order between the two tiles is free, and the
-       order of each tile's slots is kept.
+     - A beat with all 8 slots valid goes before one that is not full, and
+       otherwise the tiles take turns beat by beat. The order between the two
+       tiles is free, and the order of each tile's slots is kept.
    * - ``space`` and ``tready``
      - ``space`` is per tile and applies to configuration beats, which take
        no credit. ``tready`` is per channel, and a low ``tready`` holds both

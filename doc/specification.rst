@@ -75,6 +75,11 @@ and the others are local parameters of the module named.
      - 3 × ``LANES``
      - ``csv_tile_link``
      - pacing threshold, three cycles of work in units of 1/``LANES`` cycle
+   * - ``DATE_MIN_BYTES``
+     - 10
+     - ``csv_pkg``
+     - content bytes of the shortest date, the field length that the pacing
+       charges to the date unit
    * - ``QUIET_CYCLES``
      - ``IDLE_LAG`` + 1
      - ``csv_tile_link``
@@ -312,7 +317,8 @@ Top
      - Per tile a receiver of ``RX_DEPTH`` beats.
    * - egress arbiters
      - spine at column k
-     - A round robin by beat between tiles 2k and 2k+1.
+     - A full beat goes first, and otherwise a round robin by beat between
+       tiles 2k and 2k+1.
    * - egress stages
      - spine, halfway between column k and the east band
      - One register of one beat per channel, which halves the longest hop of
@@ -365,27 +371,83 @@ carries at most 0.5 beats per cycle from a tile, and a tile at full rate fills
 3/8 = 0.375 beats per cycle when its beats leave full. Beats that leave part
 filled, by the age rule, use the credits faster.
 
-The latency pacing keeps a work count for each tile in units of 1/``LANES``
-cycle.
+When both receivers of a column offer a beat in the same cycle, one of the
+beats waits a cycle, and so does its tile's credit. The arbiter lets a full
+beat (slot 7 valid) go before a beat that is not full, and it takes turns
+between the tiles otherwise. The packer closes a part-filled beat before the
+stream end only while its output store is empty and an ``out_`` credit is
+free, so that tile is not waiting on its loop. A tile whose beats leave full
+may be, and a cycle lost there delays every beat queued behind its credit.
+A beat that is not full waits at most ``RX_DEPTH`` cycles behind the other
+tile's full beats, because that tile's receiver holds no more than
+``RX_DEPTH`` of them and its next beat arrives 4 cycles after the first
+credit returns.
 
-- When a data beat for the tile is accepted, the count grows by 2 × ``LANES``
-  at once, from the pins.
-- Two cycles later the registered boundary count adds max(0, n - 2 ×
-  ``LANES``), where n is the number of delimiter and line-end bytes among the
-  beat's valid bytes, and ``LANES`` more on a TLAST beat.
+The latency pacing keeps a work count for each tile in units of 1/``LANES``
+cycle. A data beat is charged
+
+    max(2 × ``LANES``, n, ``LANES`` × d) + (2 × ``LANES`` on a TLAST beat)
+
+units, where n is the number of delimiter and line-end bytes in the beat's
+8-byte blocks that start below its byte count and d is the number of long
+fields that end in those blocks. A long
+field has at least ``DATE_MIN_BYTES`` = 10 bytes between its boundary byte and
+the previous boundary byte, or the start of the stream, and it may have begun
+in an earlier beat of the same tile. d is counted only for a tile whose
+schema has been written with a date or timestamp type in any column since
+reset, and is 0 for every other tile. In whole cycles the charge is the
+greater of the lanes' share n / ``LANES``, the date unit's share d (it takes
+one field a cycle) and the floor of 2, plus 2 on a TLAST beat.
+
+- When a data beat for the tile is accepted, the count grows by the floor,
+  2 × ``LANES``, at once, from the pins.
+- Two cycles later the registered counts add the rest of the charge.
 - The count falls by ``LANES`` every cycle, down to 0.
 - ``space`` for the tile is low in a cycle in which the count is above
   ``WORK_LIMIT`` (three cycles of work), or in which the top holds no free
   credit for the tile.
+- ``space`` is also low in the cycle after a data beat for the tile is
+  accepted, and in the cycle after that when a 16-byte quarter of the beat
+  holds four or more boundary bytes, because the rest of the charge is not
+  yet counted then. Any other beat has at most 12 boundary bytes.
 - Once ``space`` is high while a beat for the tile waits on the port, it
   stays high until the beat is accepted.
 
-A data beat is therefore charged max(2, n / ``LANES``) cycles, plus 1 on a
-TLAST beat, which is the rate at which the lanes take its fields. A
-configuration beat adds no work and takes no credit, so it neither lowers
-nor raises ``space``. The count ignores quotes, so it is never below the real
-count of boundaries. The threshold of three cycles keeps the lanes busy across
-the two cycles that the boundary count takes to land and the cycle that
+A configuration beat adds no work and takes no credit, so it neither lowers
+nor raises ``space``. The count ignores quotes, so n is never below the real
+count of boundaries. A well-formed date or timestamp has at least 10 content
+bytes and no boundary byte, so it is always a long field, and d is never below
+the number of them. The date unit also takes malformed date and timestamp
+fields, and two kinds of them are charged only through n: a field shorter
+than 10 bytes, and a field that a quoted boundary byte splits into pieces
+shorter than 10 bytes. A numeric or skip field of 10 bytes or more on a tile
+with a date column is charged as a date, which lowers that tile's rate on long
+numeric fields. The flag is never cleared, because the top keeps no copy of
+the schema. The long fields are found in 8-byte blocks. A long field is longer
+than a block, so only the first boundary byte of a block can end one, and a
+block ends one when its leading boundary-free bytes and the boundary-free
+bytes before it add up to 10 or more. For each tile the top keeps how many of
+its last 10 bytes hold no boundary, and a TLAST beat clears that count.
+
+The 2 cycles on a TLAST beat are one egress beat's time in the ``out_`` loop.
+A TLAST beat closes the tile's part-filled egress beat, which no slot pays
+for, while a full egress beat is paid by the lane share, because its 8 slots
+are charged 8 / ``LANES`` cycles, more than the 2 cycles of its credit. A
+stream of one TLAST beat with 9 or 10 short fields gives two egress beats and
+is charged 5 cycles or a little more, against the 4 cycles that its two
+credits take. With 1 cycle on a TLAST beat such streams were charged exactly
+the loop's rate, and any cycle lost at the egress arbiter queued the next
+stream's beats in the tile.
+
+Only a TLAST beat can be shorter than 64 bytes. Its bytes past the byte
+count in the last block that it reaches are counted as well, because a mask
+on every byte takes more cells than the top can spare. Such bytes can only raise the
+charge, by at most 7 units, and can flag the beat as having a quarter of four
+or more boundary bytes. Either costs pacing time after the stream's end and
+never latency.
+
+The threshold of three cycles keeps the lanes busy across the two cycles that
+the boundary count takes to land and the cycle that
 ``space`` takes to answer. It was chosen from the engine testbench. At two
 cycles the workload run gave 23.942 fields per cycle and the rates run missed
 on tile 6 (2.953), at three cycles they gave 24.012 and passed, and 0, 1 and 4
@@ -926,12 +988,13 @@ Measured results).
 
 Work already queued in the tile when a beat is accepted delays the beat by as
 many dispatch cycles. The pacing lets a beat in only while the work count is at
-most three cycles, but it charges a beat's boundaries above the floor two
-cycles after the beat is accepted. Up to two more beats for the same tile can
-therefore be accepted before a dense beat is charged in full, and they then
-wait behind more than three cycles of work. The pacing also charges date and
-timestamp fields as boundaries, while the date unit takes one of them per
-cycle. Both are open cases in the design review.
+most three cycles, but it charges a beat's work above the floor two cycles
+after the beat is accepted. One more beat for the same tile can be accepted in
+that time when the first beat has no quarter of four or more boundary bytes.
+That beat then waits behind up to four cycles of lane work, or six cycles of
+date unit work for a beat of six long fields, which is more than three cycles
+of queued work. Short malformed date fields are charged only as boundaries
+(section Top).
 
 A beat that needs more than six dispatch cycles cannot meet 18 cycles, because
 its own fields issue at the tile's rates whatever the pacing does. Its bound
@@ -989,7 +1052,7 @@ A charge in whole cycles would, because a beat of 10 boundaries would be
 charged 4 cycles for 3.3 cycles of work and the tile would fall to 2.5 fields
 per cycle.
 
-The engine testbench's workload run gives 24.004 fields per cycle. The tile
+The engine testbench's workload run gives 24.005 fields per cycle. The tile
 testbench's workload run gives 2.999, one slot short of 3.0 over its window of
 1,256 cycles. The tile testbench paces its input at two cycles of queued work,
 one less than the top, and at three cycles the same run gives 3.005.
@@ -1112,7 +1175,7 @@ Measured results
      - engine-place-4
    * - engine, throughput
      - 24 fields per cycle
-     - 24.004
+     - 24.005
      - engine testbench, workload
    * - tile, throughput
      - 3 fields per cycle

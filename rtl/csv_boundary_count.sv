@@ -15,6 +15,7 @@ module csv_boundary_count (
   // characters of the channel's two tiles
   input  logic [1:0][7:0] delimiter,
   input  logic [1:0][7:0] line_end,
+  input  logic [1:0]      date_columns,
 
   // a data beat whose count lands next cycle and may be over four cycles of work
   output logic [1:0]      heavy_pending,
@@ -26,32 +27,128 @@ module csv_boundary_count (
 
   import csv_pkg::*;
 
-  logic [7:0]  tile_delimiter;
-  logic [7:0]  tile_line_end;
-  logic [63:0] boundary;
-  logic [6:0]  boundary_total;
-  logic        count_valid;
-  logic [6:0]  count_total;
-  logic        count_last;
-  logic        count_dest;
-  logic [6:0]  count_above_floor;
+  // A field of DATE_MIN_BYTES or more is longer than a block, so only the first
+  // boundary of a block can end one.
+  localparam int BLOCK_BYTES = 8;
+  localparam int BLOCKS = 64 / BLOCK_BYTES;
+
+  logic [7:0]                                tile_delimiter;
+  logic [7:0]                                tile_line_end;
+  logic [63:0]                               boundary;
+  logic [BLOCKS-1:0][3:0]                    block_total;
+  logic [BLOCKS-1:0]                         block_open;
+  logic [3:0][4:0]                           quarter_total;
+  logic [6:0]                                boundary_total;
+  logic                                      heavy;
+  logic [1:0][DATE_MIN_BYTES:1]              carry_free;
+  logic [BLOCKS-1:0][BLOCK_BYTES:0]          lead_free;
+  logic [BLOCKS:0][DATE_MIN_BYTES:1]         before_free;
+  logic [BLOCKS-1:0]                         block_long;
+  logic [2:0]                                long_total;
+  logic                                      count_valid;
+  logic [6:0]                                count_total;
+  logic [2:0]                                count_long;
+  logic                                      count_last;
+  logic                                      count_dest;
+  logic [6:0]                                lane_work;
+  logic [6:0]                                date_work;
+  logic [6:0]                                beat_work;
+  logic [6:0]                                work_above_floor;
 
   assign tile_delimiter = delimiter[beat_dest];
   assign tile_line_end = line_end[beat_dest];
 
-  // mark and count boundary bytes
+  // mark boundary bytes
   // Quote bytes are not looked at, so the count is never below the tile's own.
   always_comb begin
-    boundary_total = '0;
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      boundary[byte_index] = (7'(byte_index) < beat_count)
-                           & ((beat_data[8 * byte_index +: 8] == tile_delimiter)
-                            | (beat_data[8 * byte_index +: 8] == tile_line_end));
-      boundary_total = boundary_total + 7'(boundary[byte_index]);
+      boundary[byte_index] = (beat_data[8 * byte_index +: 8] == tile_delimiter)
+                           | (beat_data[8 * byte_index +: 8] == tile_line_end);
     end
   end
 
-  // register the count of a new data beat
+  // count boundaries by block and quarter
+  // Blocks that start past the byte count are left out. The bytes past the
+  // count in the last open block of a TLAST beat are counted, which can only
+  // raise the charge, by at most BLOCK_BYTES - 1 units, and takes far fewer
+  // cells than a mask on every byte.
+  always_comb begin
+    for (int block = 0; block < BLOCKS; block++) begin
+      block_total[block] = '0;
+      for (int byte_index = BLOCK_BYTES * block; byte_index < BLOCK_BYTES * block + BLOCK_BYTES; byte_index++) begin
+        block_total[block] = block_total[block] + 4'(boundary[byte_index]);
+      end
+      block_open[block] = beat_count > 7'(BLOCK_BYTES * block);
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      quarter_total[quarter] = 5'(block_total[2 * quarter]) + 5'(block_total[2 * quarter + 1]);
+    end
+    boundary_total = '0;
+    for (int block = 0; block < BLOCKS; block++) begin
+      boundary_total = boundary_total + (block_open[block] ? 7'(block_total[block]) : '0);
+    end
+  end
+
+  // flag a beat with four or more boundaries in one quarter
+  // Any other beat has at most 12 boundaries, four cycles of work, so the tile can
+  // take one more beat before this count lands without a long wait behind it.
+  always_comb begin
+    heavy = 1'b0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      heavy = heavy | (quarter_total[quarter] >= 5'd4);
+    end
+  end
+
+  assign heavy_pending[0] = beat_fresh & ~beat_user & ~beat_dest & heavy;
+  assign heavy_pending[1] = beat_fresh & ~beat_user & beat_dest & heavy;
+
+  // trace free runs around each block
+  // lead_free[k][j] is set when the first j bytes of block k hold no boundary,
+  // before_free[k][m] when the m bytes before block k hold none. Before block 0
+  // the tile's own tail from its previous beat stands in.
+  always_comb begin
+    for (int block = 0; block < BLOCKS; block++) begin
+      lead_free[block][0] = 1'b1;
+      for (int j = 1; j <= BLOCK_BYTES; j++) begin
+        lead_free[block][j] = lead_free[block][j - 1] & ~boundary[BLOCK_BYTES * block + j - 1];
+      end
+    end
+    before_free[0] = carry_free[beat_dest];
+    for (int block = 1; block <= BLOCKS; block++) begin
+      before_free[block][1] = ~boundary[BLOCK_BYTES * block - 1];
+      for (int m = 2; m <= BLOCK_BYTES; m++) begin
+        before_free[block][m] = before_free[block][m - 1] & ~boundary[BLOCK_BYTES * block - m];
+      end
+      for (int m = BLOCK_BYTES + 1; m <= DATE_MIN_BYTES; m++) begin
+        before_free[block][m] = before_free[block][BLOCK_BYTES] & before_free[block - 1][m - BLOCK_BYTES];
+      end
+    end
+  end
+
+  // count blocks whose first boundary ends a long field
+  always_comb begin
+    long_total = '0;
+    for (int block = 0; block < BLOCKS; block++) begin
+      block_long[block] = 1'b0;
+      for (int j = 0; j < BLOCK_BYTES; j++) begin
+        block_long[block] = block_long[block] | (lead_free[block][j] & before_free[block][DATE_MIN_BYTES - j]);
+      end
+      block_long[block] = block_long[block] & ~lead_free[block][BLOCK_BYTES] & block_open[block];
+      long_total = long_total + 3'(block_long[block]);
+    end
+  end
+
+  // keep the free tail of each tile's stream
+  // Only a TLAST beat can be partial, and it clears the tail.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_free <= '0;
+    end else if (beat_fresh & ~beat_user) begin
+      carry_free[beat_dest] <= beat_last ? '0 : before_free[BLOCKS];
+    end
+  end
+
+  // register the counts of a new data beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
@@ -63,36 +160,26 @@ module csv_boundary_count (
   always_ff @(posedge clk) begin
     if (beat_fresh) begin
       count_total <= boundary_total;
+      count_long <= date_columns[beat_dest] ? long_total : '0;
       count_last <= beat_last;
       count_dest <= beat_dest;
     end
   end
 
-  // flag a beat with four or more boundaries in one 16-byte quarter
-  // Any other beat has at most 12 boundaries, four cycles of work, so the tile can
-  // take one more beat before this count lands without a long wait behind it.
-  logic [3:0][4:0] quarter_total;
-  logic            heavy;
-
-  always_comb begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      quarter_total[quarter] = '0;
-      for (int byte_index = 16 * quarter; byte_index < 16 * quarter + 16; byte_index++) begin
-        quarter_total[quarter] = quarter_total[quarter] + 5'(boundary[byte_index]);
-      end
-    end
-    heavy = 1'b0;
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      heavy = heavy | (quarter_total[quarter] >= 5'd4);
-    end
-  end
-
-  assign heavy_pending[0] = beat_fresh & ~beat_user & ~beat_dest & heavy;
-  assign heavy_pending[1] = beat_fresh & ~beat_user & beat_dest & heavy;
+  // charge the lanes or the date unit, whichever is busier
+  // The date unit takes one field a cycle, so a long field costs LANES units. A
+  // tile whose schema has never held a date or timestamp column is charged for
+  // its lanes alone, because its long fields are numeric or skipped.
+  assign lane_work = count_total;
+  assign date_work = 7'(LANES) * 7'(count_long);
+  assign beat_work = date_work > lane_work ? date_work : lane_work;
 
   // work above the floor
-  assign count_above_floor = count_total > 7'(2 * LANES) ? count_total - 7'(2 * LANES) : '0;
-  assign excess = count_above_floor + (count_last ? 7'(LANES) : '0);
+  // A TLAST beat also pays one egress beat's credit time, 2 cycles, because it
+  // closes a part-filled egress beat that no slot pays for. Full egress beats
+  // are covered by the lane share, since 8 slots cost more than 2 cycles of it.
+  assign work_above_floor = beat_work > 7'(2 * LANES) ? beat_work - 7'(2 * LANES) : '0;
+  assign excess = work_above_floor + (count_last ? 7'(2 * LANES) : '0);
   assign excess_valid[0] = count_valid & ~count_dest;
   assign excess_valid[1] = count_valid & count_dest;
 

@@ -24,6 +24,9 @@ module csv_egress_arbiter (
 
   import csv_pkg::*;
 
+  // valid bit of a beat's slot 7
+  localparam int LAST_SLOT_VALID = 12 * 7;
+
   // The egress slice reports a take one cycle later (took), so every offer is
   // made before the outcome of the previous one is known. An offer made while
   // the previous one is still pending assumes it was taken and carries the
@@ -41,6 +44,7 @@ module csv_egress_arbiter (
   logic [1:0][RX_DEPTH-1:0]      candidate;
   logic [1:0][RX_DEPTH-1:0]      select;
   logic [1:0]                    available;
+  logic [1:0]                    full;
   logic                          preferred;
   logic                          chosen;
 
@@ -59,12 +63,21 @@ module csv_egress_arbiter (
         candidate[tile] = head[tile];
       end
       available[tile] = (candidate[tile] & entry_valid[tile]) != '0;
+      full[tile] = 1'b0;
+      for (int entry = 0; entry < RX_DEPTH; entry++) begin
+        full[tile] = full[tile]
+                   | (candidate[tile][entry] & entry_valid[tile][entry] & entry_user[tile][entry][LAST_SLOT_VALID]);
+      end
     end
   end
 
-  // round robin by beat
+  // full beat first, else round robin by beat
+  // The packer closes a part-filled beat before the stream end only while its
+  // store is empty and an out_ credit is free, so that tile is not waiting on
+  // the credit loop. A full beat may queue behind the loop, and a cycle lost
+  // here would delay its credit and every beat behind it.
   assign preferred = live ? ~pending_tile : ~last_tile;
-  assign chosen = available[preferred] ? preferred : ~preferred;
+  assign chosen = (full[0] != full[1]) ? full[1] : (available[preferred] ? preferred : ~preferred);
 
   assign offer_valid = available != 2'b00;
   assign offer_tid = chosen;

@@ -123,6 +123,7 @@ module csv_engine (
   logic [CHANNELS-1:0][6:0]              excess;
   logic [TILES-1:0][7:0]                 delimiter;
   logic [TILES-1:0][7:0]                 line_end;
+  logic [TILES-1:0]                      date_columns;
   logic [TILES-1:0]                      link_quiet;
   logic [TILES-1:0]                      tile_idle;
   logic [TILES-1:0]                      space;
@@ -299,6 +300,7 @@ module csv_engine (
       .beat_fresh(beat_fresh[channel]),
       .delimiter(delimiter[2 * channel +: 2]),
       .line_end(line_end[2 * channel +: 2]),
+      .date_columns(date_columns[2 * channel +: 2]),
       .heavy_pending(heavy_pending[2 * channel +: 2]),
       .excess_valid(excess_valid[2 * channel +: 2]),
       .excess(excess[channel])
@@ -339,6 +341,7 @@ module csv_engine (
       .space(space[tile]),
       .delimiter(delimiter[tile]),
       .line_end(line_end[tile]),
+      .date_columns(date_columns[tile]),
       .link_quiet(link_quiet[tile]),
       .tile_idle(tile_idle[tile])
     );

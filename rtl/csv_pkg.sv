@@ -35,6 +35,9 @@ package csv_pkg;
   // boundary ranks of a word, byte i in the bits that a count up to i needs
   localparam int RANK_BITS = 135;
 
+  // content bytes of the shortest date (YYYY-MM-DD)
+  localparam int DATE_MIN_BYTES = 10;
+
   // engine size
   localparam int CHANNELS = 4;
   localparam int TILES = 8;

@@ -30,6 +30,7 @@ module csv_tile_link (
   output logic       space,
   output logic [7:0] delimiter,
   output logic [7:0] line_end,
+  output logic       date_columns,
   output logic       link_quiet,
   output logic       tile_idle
 );
@@ -38,8 +39,9 @@ module csv_tile_link (
 
   localparam int CREDIT_WIDTH = $clog2(IN_DEPTH + 1);
 
-  // Work is counted in units of 1/LANES cycle, so a beat adds max(2 * LANES, n)
-  // for n boundary bytes and the counter loses LANES each cycle.
+  // Work is counted in units of 1/LANES cycle, so a beat adds
+  // max(2 * LANES, n, LANES * d) for n boundary bytes and d fields long enough
+  // for a date, and the counter loses LANES each cycle.
   localparam int WORK_WIDTH = 8;
   localparam int WORK_FLOOR = 2 * LANES;
 
@@ -133,6 +135,19 @@ module csv_tile_link (
       if (write_address == ADDR_LINE_END) begin
         line_end <= write_data;
       end
+    end
+  end
+
+  // note a date or timestamp column
+  // The flag is never cleared, because the top keeps no copy of the schema and
+  // cannot tell when the last such column is written back to another type.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      date_columns <= 1'b0;
+    end else if (write_valid
+               & (write_address[7:6] == ADDR_SCHEMA[7:6])
+               & ((write_data[2:0] == TYPE_DATE) | (write_data[2:0] == TYPE_TIMESTAMP))) begin
+      date_columns <= 1'b1;
     end
   end
 
