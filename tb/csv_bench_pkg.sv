@@ -128,30 +128,176 @@ package csv_bench_pkg;
     return count;
   endfunction
 
-  // delimiter and line-end bytes among a beat's valid bytes
-  function automatic int boundary_count(int index, logic [7:0] delimiter, logic [7:0] line_end);
-    int count;
+  // latency pacing of the top, in units of 1/LANES cycle
+  localparam int PACING_FLOOR = 2 * LANES;
+  localparam int PACING_LAST = 2 * LANES;
+  localparam int PACING_BLOCK_BYTES = 8;
+  localparam int PACING_QUARTER_BYTES = 16;
+  localparam int PACING_HEAVY_BOUNDARIES = 4;
+  localparam int DATE_MIN_BYTES = 10;
+
+  // mark delimiter and line-end bytes, past tkeep too
+  function automatic logic [63:0] boundary_bytes(int index, logic [7:0] delimiter, logic [7:0] line_end);
     logic [511:0] data;
-    logic [63:0] keep;
+    logic [63:0] marks;
     data = beat_data(index);
-    keep = beat_keep(index);
-    count = 0;
     for (int i = 0; i < 64; i++) begin
-      if (keep[i] && (data[8 * i +: 8] == delimiter || data[8 * i +: 8] == line_end)) begin
-        count++;
+      marks[i] = data[8 * i +: 8] == delimiter || data[8 * i +: 8] == line_end;
+    end
+    return marks;
+  endfunction
+
+  // bytes that the pacing looks at: every 8-byte block that starts below the byte count
+  function automatic int counted_bytes(int index);
+    int count;
+    count = keep_bytes(beat_keep(index));
+    return ((count + PACING_BLOCK_BYTES - 1) / PACING_BLOCK_BYTES) * PACING_BLOCK_BYTES;
+  endfunction
+
+  // boundary bytes among the counted bytes
+  function automatic int boundary_count(int index, logic [7:0] delimiter, logic [7:0] line_end);
+    logic [63:0] marks;
+    int count;
+    marks = boundary_bytes(index, delimiter, line_end);
+    count = 0;
+    for (int i = 0; i < counted_bytes(index); i++) begin
+      count += int'(marks[i]);
+    end
+    return count;
+  endfunction
+
+  // fields of DATE_MIN_BYTES or more that a counted boundary byte ends
+  // free_run is the number of boundary-free bytes just before byte 0, 0 at a stream start.
+  function automatic int long_field_count(int index, logic [7:0] delimiter, logic [7:0] line_end, int free_run);
+    logic [63:0] marks;
+    int run;
+    int count;
+    marks = boundary_bytes(index, delimiter, line_end);
+    run = free_run;
+    count = 0;
+    for (int i = 0; i < counted_bytes(index); i++) begin
+      if (marks[i]) begin
+        if (run >= DATE_MIN_BYTES) begin
+          count++;
+        end
+        run = 0;
+      end else begin
+        run++;
       end
     end
     return count;
   endfunction
 
-  // work that the top's latency pacing charges for a data beat, in 1/LANES cycles
-  function automatic int pacing_charge(int index, logic [7:0] delimiter, logic [7:0] line_end);
-    int count;
-    count = boundary_count(index, delimiter, line_end);
-    if (count < 2 * LANES) begin
-      count = 2 * LANES;
+  // boundary-free bytes at the end of a data beat, as the tile's next beat sees them
+  // A TLAST beat ends the stream, so the next beat starts from a boundary.
+  function automatic int free_tail(int index, logic [7:0] delimiter, logic [7:0] line_end, int free_run);
+    logic [63:0] marks;
+    int run;
+    if (beat_last(index)) begin
+      return 0;
     end
-    return count + (beat_last(index) ? LANES : 0);
+    marks = boundary_bytes(index, delimiter, line_end);
+    run = free_run;
+    for (int i = 0; i < 64; i++) begin
+      run = marks[i] ? 0 : run + 1;
+    end
+    return run > DATE_MIN_BYTES ? DATE_MIN_BYTES : run;
+  endfunction
+
+  // whole charge of a data beat
+  // The date unit takes one field a cycle, so a long field costs LANES units, but only on a
+  // tile whose schema has held a date or timestamp column since reset.
+  function automatic int pacing_charge(int index, logic [7:0] delimiter, logic [7:0] line_end,
+                                       bit date_columns, int free_run);
+    int work;
+    int date_work;
+    work = boundary_count(index, delimiter, line_end);
+    if (date_columns) begin
+      date_work = LANES * long_field_count(index, delimiter, line_end, free_run);
+      if (date_work > work) begin
+        work = date_work;
+      end
+    end
+    if (work < PACING_FLOOR) begin
+      work = PACING_FLOOR;
+    end
+    return work + (beat_last(index) ? PACING_LAST : 0);
+  endfunction
+
+  // a quarter with four or more boundary bytes holds space low one more cycle
+  // All 64 bytes are looked at, past tkeep too, as the top does.
+  function automatic bit pacing_heavy(int index, logic [7:0] delimiter, logic [7:0] line_end);
+    logic [63:0] marks;
+    int count;
+    marks = boundary_bytes(index, delimiter, line_end);
+    for (int quarter = 0; quarter < 64 / PACING_QUARTER_BYTES; quarter++) begin
+      count = 0;
+      for (int i = 0; i < PACING_QUARTER_BYTES; i++) begin
+        count += int'(marks[PACING_QUARTER_BYTES * quarter + i]);
+      end
+      if (count >= PACING_HEAVY_BOUNDARIES) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a schema write of a date or timestamp type sets the tile's date flag
+  function automatic bit date_schema_write(logic [7:0] address, logic [7:0] data);
+    return address[7:6] == 2'b01 && (data[2:0] == 3'd3 || data[2:0] == 3'd4);
+  endfunction
+
+  // the top's pacing state for one tile, stepped once a cycle
+  typedef struct {
+    int work;
+    bit space;
+    bit accepted;
+    int accepted_excess;
+    bit accepted_heavy;
+    int counting_excess;
+    bit counting_heavy;
+    int landing_excess;
+    bit date_columns;
+    int free_run;
+  } pacing_state;
+
+  function automatic void pacing_reset(ref pacing_state state);
+    state.work = 0;
+    state.space = 1'b0;
+    state.accepted = 1'b0;
+    state.accepted_excess = 0;
+    state.accepted_heavy = 1'b0;
+    state.counting_excess = 0;
+    state.counting_heavy = 1'b0;
+    state.landing_excess = 0;
+    state.date_columns = 1'b0;
+    state.free_run = 0;
+  endfunction
+
+  // step from cycle c to c + 1 and give space for c + 1
+  // The floor is charged at the accept and the rest two cycles later, when the count lands,
+  // so space stays low in the cycle after an accept, and in the next one too behind a beat
+  // with a dense quarter.
+  function automatic void pacing_step(ref pacing_state state, input int work_limit);
+    state.work = (state.work > LANES ? state.work - LANES : 0) + state.landing_excess;
+    state.space = state.work <= work_limit && !state.accepted && !state.counting_heavy;
+    state.landing_excess = state.counting_excess;
+    state.counting_excess = state.accepted ? state.accepted_excess : 0;
+    state.counting_heavy = state.accepted && state.accepted_heavy;
+    if (state.accepted) begin
+      state.work += PACING_FLOOR;
+    end
+    state.accepted = 1'b0;
+  endfunction
+
+  // take a data beat in the cycle that the last step led to
+  function automatic void pacing_accept(ref pacing_state state, input int index, input logic [7:0] delimiter,
+                                        input logic [7:0] line_end);
+    state.accepted = 1'b1;
+    state.accepted_excess = pacing_charge(index, delimiter, line_end, state.date_columns, state.free_run) -
+                            PACING_FLOOR;
+    state.accepted_heavy = pacing_heavy(index, delimiter, line_end);
+    state.free_run = free_tail(index, delimiter, line_end, state.free_run);
   endfunction
 
   // expected record fields
@@ -240,6 +386,8 @@ package csv_bench_pkg;
     int handle;
     logic [7:0] delimiters [TILES];
     logic [7:0] line_ends [TILES];
+    bit date_flags [TILES];
+    int free_runs [TILES];
     int tile;
     in_path = {"tests/cases/", name, ".in.hex"};
     out_path = {"tests/cases/", name, ".out.hex"};
@@ -299,6 +447,8 @@ package csv_bench_pkg;
       tile_pacing_work[t] = 0;
       delimiters[t] = 8'h2C;
       line_ends[t] = 8'h0A;
+      date_flags[t] = 1'b0;
+      free_runs[t] = 0;
     end
     for (int i = 0; i < beat_count; i++) begin
       logic [63:0] keep;
@@ -321,7 +471,9 @@ package csv_bench_pkg;
         tile = beat_tile(i);
         tile_data_beats[tile]++;
         tile_data_bytes[tile] += longint'(count);
-        tile_pacing_work[tile] += longint'(pacing_charge(i, delimiters[tile], line_ends[tile]));
+        tile_pacing_work[tile] += longint'(pacing_charge(i, delimiters[tile], line_ends[tile], date_flags[tile],
+                                                         free_runs[tile]));
+        free_runs[tile] = free_tail(i, delimiters[tile], line_ends[tile], free_runs[tile]);
       end else begin
         for (int w = 0; w < 16; w++) begin
           if (beat_keep(i)[4 * w +: 4] == 4'hF && beat_data(i)[32 * w + 8 +: 8] == 8'h00) begin
@@ -329,6 +481,10 @@ package csv_bench_pkg;
           end
           if (beat_keep(i)[4 * w +: 4] == 4'hF && beat_data(i)[32 * w + 8 +: 8] == 8'h02) begin
             line_ends[beat_tile(i)] = beat_data(i)[32 * w +: 8];
+          end
+          if (beat_keep(i)[4 * w +: 4] == 4'hF &&
+              date_schema_write(beat_data(i)[32 * w + 8 +: 8], beat_data(i)[32 * w +: 8])) begin
+            date_flags[beat_tile(i)] = 1'b1;
           end
         end
       end

@@ -38,8 +38,8 @@ module csv_tile_tb;
   // cycle each for a quote word and the upper word, and one for a skip field behind the last slot
   localparam int EMPTY_TILE_CYCLES = 8 + 3;
 
-  // latency pacing of the top, in 1/LANES cycles: two cycles of work
-  localparam int PACING_THRESHOLD = 2 * LANES;
+  // latency pacing of the top, in 1/LANES cycles: three cycles of work
+  localparam int WORK_LIMIT = 3 * LANES;
 
   // checks and windows
   localparam int NO_PROGRESS_CYCLES = 5000;
@@ -136,9 +136,11 @@ module csv_tile_tb;
   longint earliest;
   longint last_data_cycle;
   int credits;
-  int pacing_work;
   logic [7:0] delimiter;
   logic [7:0] line_end;
+
+  // the top's pacing, with in_valid standing for the accept at the port
+  pacing_state pacing;
 
   // receiver
   int outstanding;
@@ -304,8 +306,8 @@ module csv_tile_tb;
 
       // print the link handshakes while debugging
       if (cycle >= trace_from && cycle <= trace_to) begin
-        $display("trace %0d: rst_n %b in_valid %b count %0d last %b in_credit %b credits %0d | cfg_valid %b idle %b | out_valid %b slots %0d last %b out_credit %b",
-                 cycle, rst_n, in_valid, in_count, in_last, in_credit, credits, cfg_valid, cfg_idle, out_valid,
+        $display("trace %0d: rst_n %b in_valid %b count %0d last %b in_credit %b credits %0d work %0d space %b | cfg_valid %b idle %b | out_valid %b slots %0d last %b out_credit %b",
+                 cycle, rst_n, in_valid, in_count, in_last, in_credit, credits, pacing.work, pacing.space, cfg_valid, cfg_idle, out_valid,
                  (int'(out_user[0]) + int'(out_user[12]) + int'(out_user[24]) + int'(out_user[36]) + int'(out_user[48]) + int'(out_user[60]) +
                   int'(out_user[72]) + int'(out_user[84])), out_last, out_credit);
       end
@@ -329,6 +331,9 @@ module csv_tile_tb;
         end
         if (cfg_addr == 8'h02) begin
           line_end = cfg_data;
+        end
+        if (date_schema_write(cfg_addr, cfg_data)) begin
+          pacing.date_columns = 1'b1;
         end
         write_index = next_write(head_beat, write_index + 1);
         if (write_index >= 16) begin
@@ -394,21 +399,19 @@ module csv_tile_tb;
         out_credit <= 1'b0;
       end
 
+      // step the top's pacing to the next cycle
+      pacing_step(pacing, WORK_LIMIT);
+
       // send the next data beat in the next cycle
-      if (pacing_work > LANES) begin
-        pacing_work -= LANES;
-      end else begin
-        pacing_work = 0;
-      end
       in_valid <= 1'b0;
       if (sources_on && head_beat < beat_count && beat_user(head_beat) == 1'b0 && credits > 0 &&
-          pacing_work <= PACING_THRESHOLD && cycle + 1 >= earliest) begin
+          pacing.space && cycle + 1 >= earliest) begin
         in_valid <= 1'b1;
         in_data <= beat_data(head_beat);
         in_count <= 7'(keep_bytes(beat_keep(head_beat)));
         in_last <= beat_last(head_beat);
         credits--;
-        pacing_work += pacing_charge(head_beat, delimiter, line_end);
+        pacing_accept(pacing, head_beat, delimiter, line_end);
         note_accept(head_beat, cycle + 1);
         if (first_send_after_reset < 0) begin
           first_send_after_reset = cycle + 1;
@@ -447,7 +450,7 @@ module csv_tile_tb;
 
   task automatic clear_links();
     credits = 0;
-    pacing_work = 0;
+    pacing_reset(pacing);
     outstanding = 0;
     credit_head = 0;
     credit_tail = 0;
