@@ -36,7 +36,6 @@ module csv_packer #(
   localparam logic [4:0] LEAVE_AGE = 5'd13;
 
   logic [4:0] oldest;
-  logic leave;
 
   // count the slots of the group, which fill positions from 0 upward
   logic [3:0] present;
@@ -112,7 +111,7 @@ module csv_packer #(
     aged_open = 5'(stamp - oldest) >= LEAVE_AGE;
     aged_group = 5'(stamp - slot_stamp[0]) >= LEAVE_AGE;
     waiting = fill != 3'd0 || present[0];
-    hurry = leave || !in_flight || (fill == 3'd0 ? aged_group : aged_open);
+    hurry = !in_flight || (fill == 3'd0 ? aged_group : aged_open);
     early = waiting && !full && !last && hurry && bypass_ready;
     close_first = full || last || early;
     close_second = last && spill_last;
@@ -125,14 +124,12 @@ module csv_packer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
-      leave <= 1'b0;
     end else begin
       if (last || early) begin
         fill <= '0;
       end else begin
         fill <= total[2:0];
       end
-      leave <= !close_first && waiting && hurry;
     end
   end
 
