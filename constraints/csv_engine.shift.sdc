@@ -24,7 +24,10 @@ set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 # Tester budgets
-# Every data and scan port gets 3 ns each way while shifting at 100 MHz.
+# Every data and scan port gets 3 ns each way while shifting at 100 MHz. rst_n keeps its hold
+# check into the first flop of the reset synchronizer as well, although the bypass discards that
+# flop in this mode. An exception there would be a false path inside scan_clk, and the layout
+# meets the check with a few delay cells in front of the flop.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set tester_in [get_ports {rst_n scan_in* ingress*_tdata* ingress*_tkeep* ingress*_tlast ingress*_tdest

@@ -189,3 +189,23 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - not run
      - 118,728 registers, clock 523.0 ps insertion and 38.0 ps skew at SS
      - flat_timing_1.rst
+   * - engine-route-5
+     - csv_engine
+     - GDS with the timing ECO, sign-off slack, electrical and routing
+     - +22.5
+     - 0
+     - -2.1 (shift, FF)
+     - 3,713 tracks, all with free tracks
+     - 0 router violations, routing passes
+     - engine-route-4 with 2,419 hold buffers
+     - engine_route_3.rst
+   * - engine-route-6
+     - csv_engine
+     - GDS with the clock mux beside the clock pins and the timing ECO, sign-off slack, electrical and routing
+     - +22.0
+     - 0
+     - +18.0 (FF, both modes)
+     - 3,476 tracks, all with free tracks
+     - 0 router violations, routing passes
+     - 126,720 cells besides taps, fillers and tiles, 158,826 um2 with tiles, 72% utilization
+     - engine_route_3.rst

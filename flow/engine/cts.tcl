@@ -23,13 +23,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
+# Hold the clock mux beside the clock pins
+# Left free, the tree builder moves the mux to the middle of the spine. scan_clk is a plain net
+# up to the mux in mode func, so repair then buffers its 480 um with small cells, and in mode shift
+# the registers were clocked up to 887 ps after the pin at SS. Locked where placement puts it,
+# beside the pins, the mux feeds one tree that both modes share, for about 17 ps more latency in
+# mode func.
+set mux [[ord::get_db_block] findInst u_clock_mux.u_clock_select]
+$mux setPlacementStatus LOCKED
+puts "cts: clock mux locked at [$mux getLocation]"
+
 # Build the tree
 # The tree reads each tile's own latency from the clock tree arcs of its view, so the tile clk pins
-# are reached that much earlier than the spine's registers. The tree builder moves the clock mux
-# from the southwest corner to the middle of the spine, where the H-tree starts; held at the corner
-# it made every latency about 24 ps longer. The latency of the spine's registers is
+# are reached that much earlier than the spine's registers. The latency of the spine's registers is
 # set by the depth of their tree, so the leaves aim at a slow corner slew of 55 ps rather than the
-# libraries' 33 ps, and every level gets the wide rule.
+# libraries' 33 ps, and every level gets the wide rule. An aim of 65 ps made every latency about
+# 10 ps longer.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr full
 set_propagated_clock [all_clocks]

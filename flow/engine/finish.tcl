@@ -1,6 +1,6 @@
 # Engine finish
 
-# Read both corners and the routed top
+# Read both corners and the repaired top
 define_corners ss ff
 foreach lib $::env(LIB_FILES) {
   read_liberty -corner ss $lib
@@ -8,7 +8,7 @@ foreach lib $::env(LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner ff $lib
 }
-read_db $::env(RESULTS_DIR)/routed.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,167 @@
+# Engine timing ECO
+
+# Read the three corners and the routed top
+foreach lib [concat $::env(LIB_FILES) $::env(TYPICAL_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/routed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Time each mode at each corner
+# Sign-off also times the typical corner, where hold in mode shift came out closest.
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set scenes {}
+foreach mode {func shift} {
+  foreach {corner libs} [list ss $::env(LIB_FILES) tt $::env(TYPICAL_LIB_FILES) ff $::env(FAST_LIB_FILES)] {
+    define_scene ${mode}_$corner -mode $mode -liberty $libs
+    lappend scenes ${mode}_$corner
+  }
+}
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+# Extract the routed wires
+# ASAP7 has one set of extraction rules, so every corner takes the same parasitics.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Read the constraints again against the tree
+# The port budgets count from the register nearest the mean clock arrival, which is chosen only
+# now, on the extracted wires. Chosen before extraction, it made the port hold paths read about
+# 10 ps better here than at sign-off.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+proc report_scenes {stage} {
+  foreach scene $::scenes {
+    puts "eco: $stage, scene $scene"
+    report_checks -scene $scene -path_delay max -format end -group_path_count 5 -digits 1
+    report_checks -scene $scene -path_delay min -format end -group_path_count 5 -digits 1
+    puts [format "eco: %s, %s setup %.1f hold %.1f" $stage $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+report_scenes "routed"
+
+# Record every cell before the repair
+# A cell that keeps its master and place keeps its wires; the rest get routed again.
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair limits, setup and hold in every scene
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize the new and resized cells alone
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that changed or moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [lrange $before($name) 1 2] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+
+# Take the wires off every net of a changed cell
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+set removed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco: [llength $changed] cells changed, $removed of [dict size $touched] nets lose their wires"
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
+
+# Route the touched nets in detail
+# The router keeps every other wire and mends only what the new wires disturb.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $::env(RESULTS_DIR)/eco_drc.rpt \
+  -droute_stop_file $::env(RESULTS_DIR)/eco.stop -verbose 1
+set violations 0
+set report [open $::env(RESULTS_DIR)/eco_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type*" $line]} {
+    incr violations
+  }
+}
+close $report
+puts "eco: $violations router violations after the ECO route"
+
+# Stop on violations
+# The database is kept under another name, so that make builds the stage again next time.
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/eco_violations.odb
+  error "$violations router violations are left, in eco_drc.rpt and eco_violations.odb"
+}
+
+# Write the repaired top before extraction
+write_db $::env(RESULTS_DIR)/eco.odb
+write_def $::env(RESULTS_DIR)/eco.def
+
+# Report timing on the new wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_scenes "repaired"
+foreach scene $scenes {
+  report_clock_latency -scenes $scene -include_internal_latency -digits 1
+  report_clock_skew -scenes $scene -include_internal_latency -digits 1
+}
+
+# Report the clock arrival at each tile clk pin at SS
+foreach scene {func_ss shift_ss} {
+  for {set t 0} {$t < 8} {incr t} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 1 [get_pins u_tile$t/clk]]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      error "no rising clock arrival at u_tile$t/clk in scene $scene"
+    }
+    puts "eco: $scene u_tile$t/clk latest $late ps"
+  }
+}
+report_design_area
+report_wire_length -detailed_route -summary
