@@ -196,8 +196,9 @@ ENGINE_FILL_CELLS ?= $(foreach vt,$(ENGINE_VTS),FILLERxp5_ASAP7_75t_$(subst VT,,
 ENGINE_GDS_CELLS := $(TILE_DIR)/final.gds \
   $(foreach vt,$(ENGINE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: engine_route engine_final
+.PHONY: engine_route engine_eco engine_final
 engine_route: $(ENGINE_DIR)/routed.odb
+engine_eco: $(ENGINE_DIR)/eco.odb
 engine_final: $(ENGINE_DIR)/final.gds
 
 # Detailed route
@@ -210,9 +211,29 @@ $(ENGINE_DIR)/routed.odb: $(ENGINE_DIR)/routed.inputs
 	  > /dev/null || { tail -20 $(ENGINE_DIR)/route.log; exit 1; }
 	@grep -E '^(route:|worst slack|tns)' $(ENGINE_DIR)/route.log
 
+# Timing ECO on the routed top in both modes
+# Hold is repaired with more margin than before the route. Sign-off extracts its own parasitics
+# and reads the port hold paths about 2 ps worse than the ECO does, and flat timing reads hold
+# inside the tiles a few ps worse than their views.
+ENGINE_ECO_SETUP_MARGIN ?= 5
+ENGINE_ECO_HOLD_MARGIN ?= 10
+ENGINE_LIBS_TT := $(subst _SS_,_TT_,$(ENGINE_LIBS_SS))
+ENGINE_ECO_VIEWS := $(foreach corner,ss tt ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
+$(ENGINE_DIR)/eco.inputs: engine_force $(ENGINE_DIR)/routed.odb
+	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ROUTE_THREADS))
+
+$(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.inputs
+	rm -f $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco_drc.rpt
+	$(engine_layout_env) $(engine_corner_env) SHIFT_SDC_FILE=$(ENGINE_SDC_SHIFT) \
+	  TYPICAL_LIB_FILES='$(ENGINE_LIBS_TT) $(ENGINE_VIEW_DIR)/csv_tile_tt.lib' \
+	  SETUP_SLACK_MARGIN='$(ENGINE_ECO_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_ECO_HOLD_MARGIN)' \
+	  laypnr -threads $(ENGINE_ROUTE_THREADS) -no_splash -exit -log $(ENGINE_DIR)/eco.log flow/engine/eco.tcl \
+	  > /dev/null || { tail -20 $(ENGINE_DIR)/eco.log; exit 1; }
+	@grep -E '^eco:' $(ENGINE_DIR)/eco.log
+
 # Filler cells, final database, DEF, netlist and the merged GDS
-$(ENGINE_DIR)/final.inputs: engine_force $(ENGINE_DIR)/routed.odb
-	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_SDC_FUNC) flow/engine/finish.tcl,$(ENGINE_LIBS_FF) $(ENGINE_FILL_CELLS))
+$(ENGINE_DIR)/final.inputs: engine_force $(ENGINE_DIR)/eco.odb
+	$(call engine_hash,$(ENGINE_DIR)/eco.odb $(ENGINE_SDC_FUNC) flow/engine/finish.tcl,$(ENGINE_LIBS_FF) $(ENGINE_FILL_CELLS))
 
 $(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/final.inputs
 	$(engine_layout_env) $(engine_corner_env) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
@@ -222,7 +243,9 @@ $(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/final.inputs
 
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v: $(ENGINE_DIR)/final.odb
 
-$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.def $(ENGINE_GDS_CELLS) flow/tile/merge_gds.py
+# The GDS follows final.odb as well, because make keeps the time stamp of final.def, which no
+# recipe of its own writes, from before the finish stage ran.
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.def $(ENGINE_GDS_CELLS) flow/tile/merge_gds.py
 	$(PYTHON_EXE) flow/tile/merge_gds.py --def $(ENGINE_DIR)/final.def \
 	  --lefs '$(ENGINE_TECH_LEF) $(ENGINE_CELL_LEFS) $(ENGINE_TILE_LEF)' --cells '$(ENGINE_GDS_CELLS)' \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(ENGINE) --out $@ \
