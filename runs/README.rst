@@ -119,6 +119,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations, DRC passes
      - 62,328 cells, 10,444 um2 of cells
      - tile_signoff_1.rst
+   * - tile-signoff-3
+     - csv_tile
+     - full sign-off run on the rebuilt tile, fed at the top's M7 vias: SIGNOFF PASS
+     - +23.9
+     - 0
+     - +4.6
+     - 0
+     - 0 router violations, DRC passes
+     - 62,482 cells, IR 0.47%, 3.000 fields per cycle
+     - tile_signoff_3.rst
    * - engine-route-1
      - csv_engine
      - global route
