@@ -436,6 +436,12 @@ def case_basic():
     feed.text("1|'2|3'|4;5,6;'7;8'|-9;\n|10;")
     feed.end()
 
+    # keep a skip field in flight for longer than the packer's leave age behind a lone value
+    feed.config(characters() + [schema(1, SKIP)])
+    for index in range(10):
+        feed.text(f"{index + 1},{'w' * (420 + 37 * index)},{index * 3}\n")
+    feed.end()
+
     # give tile 4 an empty stream and a record with no line end
     feed = case.feeds[4]
     feed.end()
@@ -449,6 +455,18 @@ def case_basic():
         feed.text(f'{index},"skip, {"x" * (index * 5)}\n ""text""",' + f'"{index}.{index}"\n')
     feed.end()
 
+    # fill whole groups of four slots, so that a date and then a marker take the last position
+    feed.config([schema(0, INTEGER), schema(1, INTEGER), schema(2, INTEGER), schema(3, DATE)])
+    rng = feed.rng
+    for _ in range(16):
+        numbers = ",".join(str(rng.randint(1, 999)) for _ in range(3))
+        feed.text(f"{numbers},{date_text(rng, 1980, 2060)}\n")
+    feed.config([schema(3, SKIP)])
+    for _ in range(8):
+        numbers = ",".join(str(rng.randint(1, 999)) for _ in range(3))
+        feed.text(f"{numbers},x\n")
+    feed.end()
+
     # give tile 6 66 columns, skip last columns and all-skip records
     feed = case.feeds[6]
     feed.config([schema(c, SKIP) for c in range(60, 64)] + [schema(1, SKIP), schema(2, SKIP)])
@@ -457,6 +475,24 @@ def case_basic():
     feed.config([schema(0, SKIP)])
     feed.text("a,b,c\nd,e\nf\n")
     feed.end()
+
+    # Make the quote a digit that each date or timestamp holds exactly once. The stream end
+    # must close these fields, because a field that a boundary closes holds an even number of
+    # quote bytes.
+    feed.config(characters(quote="1") + [schema(0, DATE), schema(1, TIMESTAMP)])
+    for text in ["1999-02-03", "2024-01-05", "2024-02-21", "2000-12-05", "0,2024-02-03T04:05:06.1",
+                 "0,2024-02-03T14:05:06Z", "0,1900-02-03 04:05:06", "0,2000-02-03T04:05:16"]:
+        feed.text(text)
+        feed.end()
+    feed.config(characters())
+    feed.text("2024-01-05,2024-02-03T04:05:06.1\n")
+    feed.end()
+
+    # end streams in the upper word of a beat, once on every input store entry and more
+    feed.config([schema(0, INTEGER), schema(1, INTEGER)])
+    for index in range(8):
+        feed.text(",".join(str(100 * (index + 1) + c) for c in range(9 + index)))
+        feed.end()
 
     # give tile 7 short streams with no line end, one ending inside quotes
     feed = case.feeds[7]
