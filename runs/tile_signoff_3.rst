@@ -58,5 +58,7 @@ took 27 minutes and ended in SIGNOFF PASS::
      - 27 of 30 / 19 of 20
 
 Note that the function checks (bench, coverage, gate-level simulation and mutants) read the test
-cases as they stood in the working tree during the run, while the case generator was being
-extended for the engine's mutants. CI runs the function checks again on the final commit.
+cases as they stood in the working tree during the run, while the basic case was being extended
+for the engine's mutants (commit 99d1407). The extension gives records to tiles 3, 5 and 6 only,
+which the tile testbench does not read, and a later run of the tile's function checks on that
+commit gave the same bench, coverage and mutant figures.
