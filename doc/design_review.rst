@@ -5,20 +5,20 @@ The plan was reviewed twice by reading it against the requirements. The first
 review (findings 1 to 13) came before any design work, and the second review
 (cases 1 to 5) read the plan after those fixes. Nothing was run in either
 review. The architecture changes that followed have rows of their own, with
-the case that led to each. Changes 7 to 14 were made while the design was
+the case that led to each. Changes 7 to 18 were made while the design was
 built and have had no review of their own, so only the runs named in their
 rows check them. The open cases were found while the design was specified,
 built and run.
 
 The status column gives the state as of the latest recorded runs. Testbench
-results are those of the engine and tile testbenches on the committed RTL, in
-which every tile testbench run passes and the engine testbench passes
-every run but ``basic`` and ``config``. Those two fail on latency only, at 29
-and 24 cycles against the bound of 23 (plus each beat's allowance). A run stops
-at its first miss, so both were also run with ``+diagnose``, which counts the
-latency misses and goes on, and every other check of both runs passed there
-(12 and 3 slots over the bound). Layout runs are named as in runs/, and
-"planned" marks a run that has not been made.
+results are those of the engine and tile testbenches on commit c6e51c4, the
+last change to the RTL. Every run of both testbenches passes there, twelve
+runs at each level, with the latency assertion in every run without egress
+backpressure. The engine's workload run gives 24.005 fields per cycle and the
+tile's 3.000. Coverage is measured at both levels in CI, and the tile's full
+sign-off run (tile-signoff-3) gave 100% of lines and branches. Layout runs are
+named as in runs/. The top's latest layout, engine-route-7, is built on the
+rebuilt tile of tile-signoff-3.
 
 First review
 ------------
@@ -70,8 +70,9 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        count to the tile's ports.
      - latency assertion in every testbench run without backpressure,
        ``test=dense`` in both testbenches
-     - tile testbench passes at 18 cycles. Engine testbench fails in two
-       runs (see above).
+     - passes in every run of both testbenches. The engine's ``workload``,
+       ``rates`` and ``config`` runs reach the bound of 23 cycles exactly
+       (open case 23).
    * - 4
      - A data beat left the splitter in cycles n-1 and n, and the decoder saw
        the splitter empty and a stale ``cfg_idle`` in cycles n+1 and n+2. It
@@ -81,9 +82,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        has had the whole forward and return round trip.
      - engine testbench run ``test=config`` (a packet after data at gaps of
        0 to 6 cycles)
-     - every slot is right in the engine run with ``+diagnose``, which fails
-       only on 3 slots at 24 cycles against 23 (open case 4). The tile
-       testbench's run passes but has no decoder.
+     - passes, at 23 cycles worst. The tile testbench's run passes but has
+       no decoder.
    * - 5
      - With ``egress0_tready`` held low, tile 0 stayed busy and its packet held
        the single decoder. A packet for tile 2 on channel 1 then waited
@@ -102,8 +102,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        closes the stream, which may hold only a marker, or no valid slot
        after architecture change 6.
      - engine and tile testbench runs ``test=basic``
-     - tile testbench passes. Every slot of the engine run is right with
-       ``+diagnose``, which fails only on latency (open cases 2 and 4).
+     - passes in both testbenches. The engine run's worst is 24 cycles, on
+       beat 97 of tile 0 within its allowance.
    * - 7
      - The tile lowered ``in_ready`` in cycle m, the splitter saw it in cycle
        m+2, and the words sent in cycles m and m+1 overwrote a one-entry
@@ -123,7 +123,7 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        each tile's buffer covers the round trip of that signal.
      - engine testbench runs ``test=mismatch`` and ``test=workload`` with
        packet-interleaved sources
-     - both pass: workload at 24.004 fields per cycle, and mismatch with
+     - both pass: workload at 24.005 fields per cycle, and mismatch with
        every tile whose fields allow it at 3.0 or more. The tile
        testbench's run passes.
    * - 9
@@ -136,9 +136,10 @@ Findings 1 to 10 are serious and 11 to 13 minor.
        um tall for the built tile (the specification, section Spine height).
      - top global route, with the congestion at the spine ends recorded in
        runs/
-     - passes at engine-route-4: the detailed route has no violation, after
-       engine-route-1 overflowed 312,767 tracks because the placement pulled
-       each egress slice's input gates to the east end (runs/).
+     - passes. The detailed route has no violation in engine-route-4,
+       engine-route-6 and engine-route-7, after engine-route-1
+       overflowed 312,767 tracks because the placement pulled each egress
+       slice's input gates to the east end (runs/).
    * - 10
      - With no vias over the lanes and extractor, a via-free M6 span of 43 um
        at 2.9 to 4.3 uA/um² dropped 4.8 to 7.1 mV (0.7% to 1.0%) at workload
@@ -148,7 +149,8 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - M7 straps and M7-to-M6 vias at a pitch of at most 20 um over the whole
        tile, and the tile's IR run fed at those via positions.
      - tile IR run fed at the via positions, top IR run fed at the bumps
-     - tile: part of the full sign-off run, see runs/. Top: planned.
+     - tile: 0.47% fed at the top's M7 vias (tile-signoff-3), after the
+       grid change of open case 16. Top: fails (open case 17).
    * - 11
      - The tiles are identical and have no index port, so a write on a shared
        valid reached all eight.
@@ -165,8 +167,9 @@ Findings 1 to 10 are serious and 11 to 13 minor.
      - Tile columns on a 100 um pitch. Architecture change 12 replaced this
        with a pitch of the tile width plus 12 um.
      - top IR run, with the drop of each tile's region
-     - planned. Column 3 now lies under two bump columns against three for
-       the others (open case 8).
+     - every tile lies under three bump columns (open case 8). The top's IR
+       run fails for the spine's grid (open case 17), and the drop was not
+       judged tile by tile.
    * - 13
      - The planned register slices, splitters and receivers came to 13,000 to
        16,000 flops against an estimate of 16,000 cells for the top.
@@ -199,8 +202,7 @@ Second review
      - ``space`` never falls because a packet waits, and configuration beats
        obey ``space`` like data beats (architecture change 5).
      - engine testbench run ``test=config`` (a five-beat packet)
-     - the packet goes through and every later slot is right in the engine
-       run with ``+diagnose``, which fails only on latency (open case 4).
+     - passes
    * - 2
      - Fixed-point scaling could overflow 64 bits with no malformed flag
        (9999 at scale 15 is 9.999e18), and whether 1.239 at scale 2 was
@@ -221,9 +223,10 @@ Second review
        The integration notes hand over the requirement that the neighbouring
        registers be clocked at that arrival.
      - timing runs in both modes at both levels
-     - tile: setup and hold met in both modes in the sign-off slack check of
-       tile-route-2, and the full sign-off run is in runs/. The port-register
-       skew check gave no verdict there. Top: no clock tree yet.
+     - tile: setup, hold and the port-register skew (8.0 ps at SS) pass in
+       tile-signoff-3. Top: setup and hold pass in both modes at SS, TT and
+       FF in the sign-off slack check of engine-route-6. On engine-route-7 the project's flat timing passes at SS and FF in both
+       modes, and its sign-off run has not finished.
    * - 4
      - The 18-cycle budget ignored fields queued ahead in the same beat. 32
        one-digit fields in one beat gave 22 to 23 cycles.
@@ -233,8 +236,8 @@ Second review
        the beat itself follow the rule of architecture change 10, and a beat
        of 32 one-digit fields is allowed 23 cycles at the tile (open case 1).
      - ``test=dense`` in both testbenches, with the latency assertion
-     - tile testbench passes. The engine run passes, at 26 cycles worst
-       against 23 plus the beats' allowance.
+     - both testbenches pass. The engine run passes at 27 cycles worst,
+       within the beats' allowance.
    * - 5
      - By the first plan's own rules the top's buffers came to about 31,600
        flops, which alone used up the top's cell limit.
@@ -282,7 +285,7 @@ Architecture changes
      - case 5
      - serious
      - engine testbench run ``test=workload`` (rate), first top synthesis
-     - workload passes at 24.004. The top synthesizes over its limit.
+     - workload passes at 24.005. The top synthesizes over its limit.
    * - 4
      - The latency pacing charges each accepted data beat max(2, n /
        ``LANES``) cycles, counted in fractions of a cycle, plus 1 on a TLAST
@@ -291,15 +294,15 @@ Architecture changes
      - case 4
      - serious
      - engine testbench runs ``test=dense`` and ``test=workload``
-     - both pass (dense at 26 cycles worst within its allowance).
+     - both pass (dense at 27 cycles worst within its allowance). Changes
+       15 and 16 extend the charge.
    * - 5
      - ``space`` never falls because a configuration packet waits.
        Configuration beats obey ``space`` and take no credit.
      - case 1
      - serious
      - engine testbench run ``test=config``
-     - passes its value checks with ``+diagnose``, and fails only on
-       latency (open case 4).
+     - passes
    * - 6
      - A stream whose last slot has already left, or which gives no slot,
        ends with an egress beat that has no valid slot and ``tlast`` = 1.
@@ -307,8 +310,8 @@ Architecture changes
      - serious
      - engine and tile testbench runs ``test=basic`` (a TLAST beat with no
        valid byte, an empty stream)
-     - tile testbench passes. Every slot of the engine run is right with
-       ``+diagnose``, which fails only on latency (open cases 2 and 4).
+     - passes in both testbenches. The engine run's worst is 24 cycles, on
+       beat 97 of tile 0 within its allowance.
    * - 7
      - One link data register per column drives ``in_data``, ``in_count`` and
        ``in_last`` of both tiles, and each tile has its own ``in_valid``.
@@ -330,8 +333,7 @@ Architecture changes
      - serious
      - latency assertion in every testbench run without backpressure, at 18
        in the tile testbench and 23 in the engine testbench
-     - tile testbench passes. Engine testbench fails in two runs (open case
-       4).
+     - every run of both testbenches passes
    * - 9
      - The pacing threshold is three cycles of work, not two.
      - The boundary count reaches the work count two cycles after acceptance
@@ -369,8 +371,8 @@ Architecture changes
        of 100 um cannot hold.
      - serious
      - top floorplan and placement, top IR run
-     - placed (engine-place-4), 582.1 by 380.2 um with 96 bumps. IR run
-       planned.
+     - 583.1 by 380.2 um with 96 bumps on the rebuilt tile (layout of
+       engine-route-7). The top's IR run fails (open case 17).
    * - 13
      - ``tkeep`` is contiguous from byte 0 on every beat, configuration beats
        included, so only the last write of a beat can be cut.
@@ -380,8 +382,7 @@ Architecture changes
      - serious
      - engine testbench run ``test=config``, whose five-beat packet ends in a
        cut write
-     - passes its value checks with ``+diagnose``, and fails only on
-       latency (open case 4).
+     - passes
    * - 14
      - A register stage of one beat on each egress channel, halfway along the
        spine, returns the tiles' ``out_`` credits, and the egress register
@@ -394,11 +395,72 @@ Architecture changes
      - serious
      - every engine testbench run; top global route, detailed route and
        sign-off slack
-     - the same ten runs pass, one cycle later at the ports; the top routes
-       with no violation and passes sign-off setup (engine-signoff-2)
+     - every engine run passes, one cycle later at the ports. The top routes
+       with no violation and passes the sign-off slack, electrical and
+       routing checks (engine-route-6).
+   * - 15
+     - On a tile whose schema has been written with a date or timestamp type
+       since reset, the pacing charges one cycle for each field of
+       ``DATE_MIN_BYTES`` = 10 bytes or more that ends in the beat, when that
+       is more than the lanes' share. Other tiles are charged as before.
+     - The date unit takes one field a cycle, while the pacing counted
+       boundaries only (open case 2). Charged for long fields on every tile,
+       the rates run fell to 2.623 and 2.667 fields per cycle on tiles 2 and
+       6 in a trial, so the charge applies only to tiles with a date column.
+     - serious
+     - engine testbench runs ``test=basic`` (beats of four and five date
+       fields) and ``test=rates``. The tile testbench paces its input by the
+       same charge.
+     - both pass. Basic gives 24 cycles worst, within the beat's allowance,
+       against 29 before. The charge has known weaknesses (open cases 19
+       to 21).
+   * - 16
+     - A TLAST beat is charged 2 cycles more, in place of 1.
+     - A stream of one TLAST beat with 9 or 10 short fields gives two egress
+       beats, which take 4 cycles of the ``out_`` credit loop, and was
+       charged 4 cycles. At exactly the loop's rate every cycle lost at the
+       egress arbiter queued the next stream's beats in the tile, and the
+       ``groups`` run missed at 24 cycles (open case 14).
+     - serious
+     - engine testbench run ``test=groups``
+     - passes at 20 cycles. With 1 cycle on TLAST and change 17, groups
+       failed again at 24, so both changes are needed. Tiny streams are
+       over-charged (open case 22).
+   * - 17
+     - When both tiles of a column offer a beat, the egress arbiter lets a
+       full beat go before one that is not full, and takes turns otherwise.
+     - A tile whose beats leave full can run at the edge of its ``out_``
+       loop, and a cycle that it lost to the other tile's part-filled beat
+       delayed its credit and every beat behind it. The engine runs
+       ``basic`` (tile 6, beat 27) and ``config`` (tile 1, beat 85) missed
+       at 24 cycles this way.
+     - serious
+     - engine testbench runs ``test=basic``, ``test=config`` and
+       ``test=groups``
+     - all pass. The order between the two tiles stays free. A part-filled
+       beat can now wait up to ``RX_DEPTH`` cycles behind the other tile's
+       full beats (open case 23).
+   * - 18
+     - One scan swap script and one scan stitch script serve both levels,
+       with the number of chains, the first port, the pin edge and the
+       passes as settings. The top's own flops form chains 32 to 39, and the
+       two flops of the reset synchronizer stand next to each other on one
+       chain.
+     - The top's flow had no scan step, so its 19,264 flops were on no chain
+       and ``scan_out[39:32]`` were tied low (open case 12). A first
+       synchronizer stage must feed its second stage and nothing else.
+     - serious
+     - scan shift simulation of the final netlists at both levels, with its
+       count of the netlist's flops
+     - every one of the 40 chains passes on the final netlist of engine-route-7, with all 118,820 flops on chains of measured
+       length
 
 Open cases
 ----------
+
+A case that is fixed keeps its row, with the run or test that shows the fix.
+Cases 19 to 23 were found by reasoning about the pacing, and no run shows
+them.
 
 .. list-table::
    :header-rows: 1
@@ -419,17 +481,18 @@ Open cases
      - None. The allowance of architecture change 10 states what such beats
        give, and it is a miss against the requirement.
      - ``test=dense`` in both testbenches
-     - miss, stated. The tile testbench passes with the allowance.
+     - miss, stated. Both testbenches pass with the allowance.
    * - 2
-     - The pacing charge counts boundaries only, while the date unit takes one
-       field per cycle. A beat of five dates is charged 2 cycles and takes 5,
-       so a stream of dates can fill the tile's input FIFO and delay the
-       beats behind it past the bound.
+     - The pacing charge counted boundaries only, while the date unit takes
+       one field per cycle. A beat of five dates was charged 2 cycles and
+       took 5, so a stream of dates could fill the tile's input FIFO and
+       delay the beats behind it past the bound.
      - serious
-     - None yet.
+     - Architecture change 15 charges long fields on tiles with a date
+       column.
      - engine testbench run ``test=basic``, whose tile 2 gets beats of four
        and five date fields
-     - fails at 28 cycles
+     - fixed. Passes at 24 cycles worst within the allowance, 29 before.
    * - 3
      - The pacing adds a beat's boundaries above the floor two cycles after
        the beat is accepted, and ``space`` can stay high meanwhile. Up to two
@@ -441,33 +504,31 @@ Open cases
        in the next cycle too when a 16-byte quarter of the beat holds four
        or more boundaries.
      - engine testbench run ``test=dense``
-     - passes (26 cycles worst, within the allowance)
+     - fixed. Passes at 27 cycles worst, within the allowance.
    * - 4
      - The engine testbench missed its bound (then 22 cycles) in five runs. Traced cycle by
        cycle, the causes were a five-cycle ``out_`` credit loop and the two
-       cycles in which the pacing cannot see an accepted beat. In ``basic``
-       (29 cycles with the egress stage) beats of four or five date fields are charged two cycles
-       and take four or five (open case 2). In ``config`` (24 cycles, one
-       over) a beat waits two cycles within the pacing threshold, two for an
-       ``out_`` credit after part-filled beats closed by age, and one at the
-       egress arbiter, which the engine testbench counts although the
-       specification treats it as backpressure.
+       cycles in which the pacing cannot see an accepted beat. Later
+       ``basic`` missed on beats of date fields, and ``config`` by one cycle,
+       after waits within the pacing threshold, for an ``out_`` credit and
+       at the egress arbiter.
      - serious
-     - The ``out_`` credit now comes from the egress register (four-cycle
-       loop), and ``space`` covers the blind cycles. ``basic`` and ``config``
-       remain.
+     - The ``out_`` credit comes from the egress register (four-cycle loop),
+       ``space`` covers the blind cycles, and architecture changes 15 to 17
+       charge dates and stream ends and let full beats lead.
      - latency assertion in the engine testbench
-     - fails in ``basic`` and ``config``, passes in the other ten runs
+     - fixed. Every engine run passes, ``config`` at 23 cycles (open case
+       23).
    * - 5
-     - The top synthesizes to 47,257 cells (engine-route-3) against the limit
-       setting of 32,000, inside the size check's 48,000. Its registers
-       alone are 19,264 flops, fixed by the receivers, the link registers,
-       the register slices and the egress stages.
+     - The top synthesizes to 47,973 cells with 19,364 flops and 1,757 clock
+       gates (engine-route-7) against the limit setting of 32,000,
+       inside the size check's 48,000. Its flops are fixed by the receivers,
+       the link registers, the register slices and the egress stages.
      - serious
      - None yet. The boundary counters and the egress arbiters' selects are
        the logic that could be reduced.
      - top synthesis
-     - fails
+     - fails against the limit setting
    * - 6
      - After the trial global route of engine-place-2, the worst path ran
        from the egress arbiters of columns 0 and 1 to the egress register at
@@ -476,10 +537,9 @@ Open cases
      - A register stage halfway along the spine on every egress channel,
        which also returns the ``out_`` credits, and a placement that keeps
        the receivers at their columns.
-     - top global route and timing
-     - engine-route-4 routes with no router violation and meets setup
-       (+14.6 ps at SS) and hold (+2.0 ps at FF) after extraction. Sign-off
-       has not run on the top.
+     - top global route and timing, sign-off slack
+     - fixed. Engine-route-6 passes the sign-off slack check in both modes
+       at every corner (+22.0 ps setup at SS, +18.0 ps hold at FF).
    * - 7
      - The ``out_`` credit loop was 5 cycles, so two receiver entries carried
        at most 0.4 beats per cycle from a tile against 0.375 at full rate with
@@ -487,49 +547,198 @@ Open cases
      - minor
      - The egress register now returns the credit, so the loop is 4 cycles
        and carries 0.5 beats per cycle.
-     - engine testbench run ``test=workload`` (full beats)
-     - workload passes. No run has part-full beats at full rate.
+     - engine testbench runs ``test=workload`` (full beats) and
+       ``test=groups`` (short streams that close part-filled beats)
+     - fixed. Both pass, groups with the TLAST charge of architecture change
+       16.
    * - 8
      - On the 577.4 um outline of engine-place-3 the tiles of column 3 lay
        under two bump columns (6 bumps) and the others under three (9 bumps),
        because the bump column at x = 575 um ended outside the die.
      - minor
      - The outline of engine-place-4 (582.1 um, for the 133.5 um tile) holds
-       that column, so every tile has 9 bumps.
+       that column, and so does the 583.1 um outline of the rebuilt tile,
+       so every tile has 9 bumps.
      - top IR run, with the drop of each tile's region
-     - planned
+     - the bumps are fixed. The top's IR run fails (open case 17), and its
+       drop was not judged tile by tile.
    * - 9
      - The top's floorplan (engine-place-3) was made from the abstract of
        tile-place-2, 132.3 by 132.8 um. The routed tile of tile-route-2 is
        133.5 by 134.2 um, so it does not fit the top's placement.
      - serious
-     - The top was floorplanned again from the abstract of the placed tile of
-       the same netlist and die as tile-route-2 (engine-place-4, 582.1 by
-       380.2 um). The timing views still come from the placed tile.
+     - The top is floorplanned from the abstract of the placed tile of the
+       same netlist and die as the routed tile, and timed against the routed
+       tile's views.
      - top floorplan
-     - placed again (engine-place-4, +12.8 ps at SS with ideal clocks)
+     - fixed. Engine-route-7 is built on the 133.758 by
+       134.460 um tile of tile-signoff-3.
    * - 10
-     - The tile testbench's workload run gives 2.999 fields per cycle
-       against the tile's goal of 3.0. The testbench paces its input at two
-       cycles of queued work, one less than the top. Tried once at three
-       cycles, the workload gave 3.005, and ``basic`` and ``config`` then
-       missed 18 cycles at the tile (21 and 19), the same runs that miss 23
-       at the engine.
+     - The tile testbench's workload run gave 2.999 fields per cycle
+       against the tile's goal of 3.0, because the testbench paced its input
+       at two cycles of queued work, one less than the top.
      - minor
-     - None. The pacing would need to charge date fields (open case 2).
-     - tile testbench run ``test=workload``
-     - 2.999. The goals check of tile-signoff-1 and tile-signoff-2 fails on
-       it, listed in signoff/pending.
+     - The tile testbench paces its input by the top's rule, with three
+       cycles of work, the date charge and 2 cycles on a TLAST beat.
+     - tile testbench run ``test=workload``, sign-off goals check
+     - fixed. 3.000, and the goals check passes (tile-signoff-3). No tile
+       run goes over 18 cycles but ``dense``, ``mismatch`` and ``basic``,
+       each within its beats' allowance.
    * - 11
      - Timed flat once, from both routed netlists with their extracted
-       parasitics, the routed top shows three paths from idle scan inputs to
-       the tiles' first scan flops over the functional one-period bound, the
-       worst ``scan_in[25]`` into ``u_tile6`` at -26.2 ps. Timing at the
-       tile's pins ends these paths at the pin and cannot see them.
+       parasitics, the routed top of engine-route-4 showed three paths from
+       idle scan inputs to the tiles' first scan flops over the functional
+       one-period bound, the worst ``scan_in[25]`` into ``u_tile6`` at -26.2
+       ps (flat-timing-1). Timing at the tile's pins ends these paths at the
+       pin and cannot see them.
      - minor
-     - None yet. The paths carry no data in mode ``func``; a bound on them in
-       the constraints needs its reason and the flat timing as a script of
-       the project's own.
-     - flat timing across the hierarchy (not yet a script of the project's
-       own)
-     - fails, run once outside the flow
+     - No bound was added. The flat timing is now a script of the project's
+       own (``make flat_timing``). The paths meet the period on the two
+       layouts timed since the timing ECO stage was added, and which change
+       removed the misses was not traced.
+     - flat timing across the hierarchy, at SS and FF in both modes
+     - fixed. Every corner and mode passes on engine-route-6 and on the
+       engine-route-7 (+5.4 ps setup at SS, +3.5 ps hold at FF).
+   * - 12
+     - The scan shift simulation of the routed top found chains 32 to 39
+       returning no bit, with 19,264 flops on no chain. The top's flow had no
+       scan swap or stitch step, and the RTL ties ``scan_out[39:32]`` low.
+     - serious
+     - Architecture change 18 swaps and stitches the top's flops into eight
+       chains.
+     - ``make scan_shift LEVEL=csv_engine``
+     - fixed. All 40 chains pass (engine-route-7).
+   * - 13
+     - The packer latched its decision to close a part-filled beat while the
+       beat waited for a free entry at the top. When a field came in flight
+       meanwhile, the beat still left, against the leave rule of the
+       interface specification (section Egress beats). The tile testbench's
+       random run found it at seed 1 (a beat of 3 slots left at age 12)
+       once it paced its input like the top.
+     - serious
+     - The rule is evaluated in the cycle in which the beat leaves, and the
+       latched flag is removed (commit c6e51c4).
+     - tile testbench run ``test=random``, which checks the leave rule on
+       every beat
+     - fixed. Passes at seeds 1 to 30.
+   * - 14
+     - The ``groups`` case gained short TLAST streams whose last group fills
+       the open egress beat and spills into the next. Each gives two egress
+       beats, and tile 0 offered about one egress beat per two cycles for
+       some 50 cycles. Charged exactly the ``out_`` credit loop's rate, the
+       beats queued in the tile and the engine run missed at 24 cycles
+       (tile 0, beat 160). The committed RTL of the time failed the same way.
+     - serious
+     - Architecture change 16 charges 2 cycles on a TLAST beat.
+     - engine testbench run ``test=groups``
+     - fixed. Passes at 20 cycles.
+   * - 15
+     - The tree builder moved the clock mux from beside the clock pins to the
+       middle of the spine. ``scan_clk`` is a plain net up to the mux in mode
+       ``func``, so repair buffered its 480 um as data, and in mode
+       ``shift`` the registers were clocked up to 887 ps after the pin at SS
+       (engine-route-5), against the limit of 600 ps.
+     - serious
+     - The clock tree stage locks the mux where placement puts it, beside
+       the pins, so that both clocks share one tree from its output.
+     - clock tree stage, sign-off slack, the project's clock report
+     - fixed. Registers at 451.8 to 565.7 ps in mode ``shift`` at SS
+       (engine-route-6), and 548.7 ps latest by the clock report on the
+       engine-route-7.
+   * - 16
+     - Fed only at the top's M7 vias, the tile's IR run read 0.815% on VDD
+       and 0.810% on VSS against its share of 0.8%, under clock buffer
+       clusters at the south edge. Their current ran up to 6.75 um of 0.12
+       um M5 strap to the first VDD M6 strap (tile of tile-route-2, a run
+       not recorded in runs/).
+     - serious
+     - The M6 straps are paired, VSS and VDD 0.36 um apart, so that each
+       net has a strap near the south and north rows, and the M5 straps are
+       0.312 um wide (commit 64e065e).
+     - tile IR run fed at the top's M7 vias
+     - fixed. 0.47% on VDD and VSS (tile-signoff-3).
+   * - 17
+     - Fed at the bumps, the top's IR run read 40.0% on VDD and 15.1% on VSS
+       against its share of 1.6%, on the grid of commit 2516099 with the tile
+       of tile-route-2. The drop is 200 to 280 mV at the spine's west end,
+       where the spine's rails reach M7 only every 80 um and the westmost
+       VDD strap has no via stack in the spine. The tool also draws each
+       tile's current into a few nodes, which likely overstates the drop at
+       the tiles.
+     - serious
+     - None committed. The spine needs straps inside its rows at both ends
+       and a span of about 20 to 25 um (an estimate), traded against the
+       routing that made finding 9 thin them to 80 um.
+     - top IR run fed at the bumps
+     - fails. No run on engine-route-7 is recorded.
+   * - 18
+     - The tile ``clk`` pins are reached at 348.0 to 371.3 ps at SS in mode
+       ``func`` and 341.7 to 364.9 ps in mode ``shift`` (the ECO stage's
+       report, engine-route-7), against the specification's
+       budget of 300 ps.
+     - minor
+     - None. The tree places the tile pins by balance against the spine's
+       registers, which lie 8 to 15 levels deep. The requirement's 600 ps at
+       every register holds (specification, section Clocking).
+     - clock tree stage, the project's clock report
+     - missed, stated. Insertion 554.8 ps and skew 42.6 ps over every
+       register at SS, 37.2 ps at FF.
+   * - 19
+     - The date flag of a tile is never cleared. A tile whose schema once
+       held a date or timestamp column keeps the date charge after that
+       column is written back to another type.
+     - minor
+     - None. The top keeps no copy of the schema, so it cannot tell when the
+       last such column goes.
+     - none
+     - open, found by reasoning
+   * - 20
+     - Two kinds of malformed date and timestamp fields are charged only
+       through the boundary count, although the date unit takes them one a
+       cycle: fields shorter than 10 bytes, and fields that a quoted
+       boundary byte splits into pieces shorter than 10 bytes. A beat of
+       many such fields can queue more date work than the pacing counts.
+     - minor
+     - None yet.
+     - none
+     - open, found by reasoning
+   * - 21
+     - On a tile with a date column, every numeric or skip field of 10 bytes
+       or more is charged as a date, which lowers that tile's rate on long
+       numeric fields.
+     - minor
+     - None yet. The charge cannot tell a field's type.
+     - none
+     - open, found by reasoning. No run measures the rate.
+   * - 22
+     - Every TLAST beat is charged 2 cycles more, also in a stream of at most
+       8 slots, which gives a single egress beat. Traffic of tiny streams is
+       paced slower than before change 16.
+     - minor
+     - None yet.
+     - none
+     - open, found by reasoning. No run measures it.
+   * - 23
+     - The engine runs ``config``, ``workload`` and ``rates`` reach the bound
+       of 23 cycles exactly, so they have no margin. With full beats first, a
+       part-filled beat can wait up to ``RX_DEPTH`` cycles behind the other
+       tile's full beats, against 1 with plain turns. A part-filled TLAST
+       beat with old slots could then miss the bound.
+     - serious
+     - None yet.
+     - latency assertion in the engine testbench
+     - open. Every run passes, and the case that could miss is found by
+       reasoning only.
+   * - 24
+     - The sign-off command's mutant check on the engine at commit c6e51c4
+       caught 25 of 30 mutants against its bar of 85%, and 18 of 20
+       controls.
+     - serious
+     - The basic case was extended for four survivors (commit 99d1407).
+     - sign-off mutant check on the engine
+     - fixed, 28 of 30 and 19 of 20 by that commit's message. The new cases
+       aim at the other survivors, so the two left in the draw should be
+       ``scan_clk`` inverted at the clock mux, which no run toggles, and one
+       argued equivalent without a proof. The control left should be the
+       arbiter's full test inverted for one entry, which changes only which
+       tile goes first. The survivor list of that run was not read.

@@ -133,16 +133,19 @@ these rules.
   for tile 2k+j that no accepted data beat has claimed and the tile's pacing
   work is at most three cycles (the specification, section Top). A data beat
   is charged the greater of 2 cycles, its delimiter and line-end bytes divided
-  by ``LANES``, and, on a tile whose schema has held a date or timestamp
-  column since reset, its fields of 10 bytes or more, plus 2 cycles on a TLAST
-  beat. On a TLAST beat the bytes past ``tkeep`` in its last 8-byte block are
-  counted too, so null bytes that hold delimiters or line ends slow the
-  pacing a little after the stream's end. Because a beat's charge above 2
-  cycles reaches the pacing two cycles after it is accepted, ``space[j]`` is
-  also low in the cycle after a data beat for tile 2k+j is accepted, and in
-  the cycle after that when a 16-byte quarter of the beat holds four or more
-  delimiter and line-end bytes. A configuration beat takes no credit and adds
-  no work, so ``space`` never falls because of one.
+  by ``LANES``, and its fields of 10 bytes or more that end in it, plus 2
+  cycles on a TLAST beat. The fields of 10 bytes or more count only on a tile
+  to which a schema entry with a date or timestamp type has been written since
+  reset, even if that column was written back to another type later. On a
+  TLAST beat the bytes past ``tkeep`` in its last 8-byte block are counted
+  too, so null bytes that hold delimiters or line ends slow the pacing a
+  little after the stream's end. Because a beat's charge above 2 cycles
+  reaches the pacing two cycles after it is accepted, ``space[j]`` is also low
+  in the cycle after a data beat for tile 2k+j is accepted, and in the cycle
+  after that when a 16-byte quarter of the beat holds four or more delimiter
+  and line-end bytes. All 64 bytes count for the quarters, valid or not. A
+  configuration beat takes no credit and adds no work, so ``space`` never
+  falls because of one.
 - Once ``space[j]`` is high while a beat for tile 2k+j waits on the port
   (``tvalid`` high, ``tready`` low), it stays high until the beat is
   accepted, and only a reset lowers it before then.
@@ -578,7 +581,8 @@ and of one stream. A beat leaves when one of these holds.
 
 The last two rules send a beat only when it can go straight to the tile's
 ``out_`` flops, with no closed beat waiting before it and an ``out_`` credit
-free.
+free. They are judged in the cycle in which the beat leaves, so a beat that
+waits for a credit stays open when a field comes in flight meanwhile.
 
 If the stream's last slot has already left in an earlier beat, or the stream
 gave no slot at all, the tile sends an extra beat with no valid slot and
@@ -905,11 +909,44 @@ Scan and test
 -------------
 
 In mode ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks
-every flop. The chains invert, because every scan flop has only a QN output,
-so a pattern shifted through a chain of n flops comes out inverted when n is
-odd. Bits 4t+3 to 4t of ``scan_in`` and ``scan_out`` are the four chains of
-tile t, and bits 39 to 32 are the top's eight chains. The chains are stitched
-by location in layout. Each tile chain holds 3,108 or 3,109 flops
-(tile-route-2). The top's chains are not stitched yet, and ``scan_out[39:32]``
-are 0 until they are. In mode ``func`` both ``test_mode`` and ``scan_en`` must
-be 0.
+every flop. In mode ``func`` both ``test_mode`` and ``scan_en`` must be 0. The
+engine has 40 chains. Bit 4t+c of ``scan_in`` and ``scan_out`` is chain c of
+tile t, on the tile's own ``scan_in[c]`` and ``scan_out[c]``, and bits 39 to 32
+are the top's eight chains. A bit shifted in on
+``scan_in[i]`` comes out on ``scan_out[i]`` after as many ``scan_clk`` cycles as
+chain i holds flops.
+
+Every scan flop has only a QN output, so each flop inverts. A chain of an odd
+number of flops gives out the inverse of what was shifted in, and a chain of
+an even number gives it out unchanged. The lengths below are those of the
+engine-route-7, with the tile of tile-signoff-3. They are set by the
+stitch in layout and change with every layout, and the stitch writes them for
+each level in its chain record beside the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - chains
+     - flops
+     - inverted
+   * - 4t to 4t+3, tile t = 0 to 7
+     - 3,108 each
+     - no
+   * - 32, 34, 36, 38
+     - 2,420 each
+     - no
+   * - 33, 35, 37, 39
+     - 2,421 each
+     - yes
+   * - all 40
+     - 118,820
+     -
+
+The chains hold every flop of the engine, 12,432 in each tile and 19,364 in
+the top. Every scan pin is on the west edge of the west strip, ``scan_in``
+beside the lower row of tiles and ``scan_out`` beside the upper row. The two
+flops of the reset synchronizer stand next to each other on one of the top's
+chains, and ``test_mode`` = 1 bypasses the synchronizer, so shifting does not
+disturb reset. ``scan_en`` is also the test enable of every clock gate, so
+every flop is clocked while it is 1.

@@ -328,7 +328,7 @@ Top
      - east end of the spine, in a band of 50 um
      - A one-entry register slice per channel at the pins, with ``tid``.
    * - reset and clock
-     - west strip at the southwest corner (planned)
+     - southwest corner, with the clock mux locked beside the clock pins
      - ``csv_reset_sync``, one reset register for the top and one for each
        tile, and ``csv_clock_mux``.
 
@@ -442,9 +442,10 @@ stream's beats in the tile.
 Only a TLAST beat can be shorter than 64 bytes. Its bytes past the byte
 count in the last block that it reaches are counted as well, because a mask
 on every byte takes more cells than the top can spare. Such bytes can only raise the
-charge, by at most 7 units, and can flag the beat as having a quarter of four
-or more boundary bytes. Either costs pacing time after the stream's end and
-never latency.
+charge, by at most 7 units. The quarter totals that hold ``space`` low for a
+second cycle count every byte of the beat, so bytes past the count in any
+block can also flag the beat as having a quarter of four or more boundary
+bytes. Either costs pacing time after the stream's end and never latency.
 
 The threshold of three cycles keeps the lanes busy across the two cycles that
 the boundary count takes to land and the cycle that
@@ -527,11 +528,41 @@ changes.
      - The decoder counts a beat's writes from its byte count, and a
        configuration beat with a hole in ``tkeep`` stopped its channel in the
        engine testbench.
+   * - 14. A register stage of one beat on each egress channel, halfway
+       along the spine, returns the tiles' ``out_`` credits.
+     - Each egress channel crossed 280 to 450 um of spine in one cycle and
+       missed by 308.8 ps at global route (engine-route-2).
+   * - 15. On a tile whose schema has been written with a date or timestamp
+       type, the pacing charges one cycle for each field of 10 bytes or more.
+     - The date unit takes one field a cycle, and beats of dates charged as
+       boundaries pushed the fields behind them past the bound (section Top).
+   * - 16. A TLAST beat is charged 2 cycles more, in place of 1.
+     - It closes a part-filled egress beat that no slot pays for, and short
+       streams charged at exactly the ``out_`` loop's rate missed the bound
+       (section Top).
+   * - 17. The egress arbiter lets a full beat go before one that is not
+       full.
+     - A cycle that a full beat loses delays its tile's credit and every beat
+       behind it (section Top).
+   * - 18. Both levels share one scan swap and one stitch script, and the
+       top's own flops form chains 32 to 39.
+     - The top's flow had no scan step. The shared scripts keep the chains of
+       both levels alike (section Scan and test).
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
 mean clock arrival (case 3) were fixed in the second review. They are given in
 the interface specification, section Column types, and in section Port timing
 below.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c6e51c4, the last change to the RTL, which judges
+the packer's early close in the cycle in which the beat leaves. The tile of
+tile-signoff-3 and the top's engine-route-7 are built from it. A
+later change to the RTL needs a reason from a report, a review or a failing
+test, and its commit must name that reason. Every layout and sign-off run
+must then be made again.
 
 Floorplan
 ---------
@@ -543,7 +574,9 @@ so the pin edge of every tile faces the spine. The floorplan script reads the
 tile's size from its abstract and derives the column pitch, the spine height
 and the outline from it. The figures below are for the abstract of the placed
 tile with the netlist and die of tile-route-2 (133.5 by 134.2 um), which
-engine-place-4 used.
+engine-place-4 used. On the rebuilt tile of tile-signoff-3, 133.758 by 134.460
+um, the same script gives an outline of 583.146 by 380.160 um with a spine of
+111.240 um (engine-route-7).
 
 .. list-table::
    :header-rows: 1
@@ -735,53 +768,82 @@ Clocking
 --------
 
 ``clk`` and ``scan_clk`` enter on the south edge at the southwest corner, where
-the chip's clock generator sits, and ``csv_clock_mux`` is placed beside them.
-The mux selects ``scan_clk`` when ``test_mode`` is 1. The planned trunk runs up
-the west strip to the middle of the spine's height (about 190 um), along the
-spine to its middle (about 285 um), and then as a balanced tree to the eight
-tile ``clk`` pins and the spine's register groups (the ingress registers at
-the west end, the link registers and receivers at each column, the egress
-registers at the east end). The farthest tile ``clk`` pin is about 280 um from
-the middle of the spine, so the longest route from the pin is about 750 um.
-These lengths are derived from the outline of engine-place-3, and the top has
-no clock tree yet.
+the chip's clock generator sits. ``csv_clock_mux`` selects ``scan_clk`` when
+``test_mode`` is 1, and both clocks share one tree from its output. In mode
+``shift``, ``scan_clk`` therefore takes the same tree as ``clk``. The other
+engines of the chip share ``clk``.
+
+The mux is placed beside the clock pins, at (5.3, 0.8) um, where the plan put
+it, and the clock tree stage locks it there before it builds the tree. Left
+free, the tree builder moved the mux to the middle of the spine. ``scan_clk``
+was then a plain net of 480 um up to the mux in mode ``func``, repair buffered
+it as data, and in mode ``shift`` the registers were clocked up to 887 ps after
+the pin at SS (engine-route-5, design review, open case 15). Locked beside the
+pins, the mux cost 17 ps at the latest register in mode ``func`` at the tree
+stage of engine-route-6.
+
+The tree builder reads each tile's own latency from the clock tree arcs of the
+tile's timing views, and balances the tiles' registers against the spine's.
+A tile ``clk`` pin is therefore reached earlier than the spine's registers by
+the tile's own latency. The budgets below leave 50 ps under the limit. With
+the tile's latest register at 203 ps (tile-signoff-3), the top can take up to
+600 - 203 = 397 ps for its part.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 30 15
 
    * - part of the insertion delay at SS
      - budget
      - measured
+     - run
    * - ``clk`` pin to a tile ``clk`` pin (mux, trunk and tree)
      - 300 ps
-     - no tree yet
+     - 348.0 to 371.3 ps in mode ``func``, 341.7 to 364.9 ps in mode
+       ``shift``
+     - engine-route-7, timing ECO stage
    * - tile ``clk`` pin to its registers
      - 250 ps
-     - 217 to 236 ps (tile-route-2)
-   * - total
+     - 203 ps, 17 ps of skew
+     - tile-signoff-3
+   * - ``clk`` pin to every register of the block
      - 550 ps
-     -
+     - 512.2 to 554.8 ps in mode ``func``, 548.7 ps latest in mode
+       ``shift``
+     - engine-route-7, clock report
    * - limit
      - 600 ps
      -
+     -
 
-The tile's tree is built of SLVT buffers, with 19 ps of skew at SS in
-tile-route-2 (the tree builder's figures, without derates). With the tile's
-latest register at 236 ps, the top keeps 600 - 236 = 364 ps for its part, so
-the budget of 300 ps leaves 64 ps. The skew limit of 100 ps is measured flat
-over every register of the block, the tiles' registers included. The spine's
-registers are therefore balanced against the tiles' internal latency, taken
-from the tile's timing views. The other engines of the chip share this clock.
-In mode ``shift``, ``scan_clk`` takes the same tree through the mux.
+The three figures come from three timing sessions, each with its own
+extraction, so the first two do not add up to the third. The tile ``clk`` pins
+miss their budget by up to 71 ps, and this is listed in the design review
+(open case 18). The tree places the pins by balance, not by distance. The
+spine's registers lie 8 to 15 levels deep, because the top's 19,272 clock sinks
+need at least 300 leaves of 64 pins (engine-route-6). A tile pin at 300 ps
+would clock the tile's registers 40 to 70 ps ahead of the spine's registers
+that feed them, and by reasoning the skew between those would grow by as much.
+The limit of 600 ps at every register is met.
+
+The skew limit of 100 ps is measured flat over every register of the block,
+the tiles' registers included, by the project's clock report (``make
+clock_report``). It links the routed top and the eight routed tiles with their
+extracted parasitics and takes the spread of the latest arrivals, without
+derates, at all 118,820 register clock pins. On engine-route-7
+that spread is 42.6 ps at SS and 37.2 ps at FF in both modes, and the latest
+arrival is 401.7 ps at FF. Inside each tile it is 19.6 ps at SS, and over the
+top's own registers 39.2 ps. With 5% derates, earliest early against latest
+late and without reconvergence credit, the spread is 118.1 ps at SS and 91.1
+ps at FF. The report prints that figure and does not judge it.
 
 Power
 -----
 
 Supply enters only through the bump array. The bumps sit on a 50 um pitch from
 (25, 25) um, as 10 um pads on M9, with VDD where the sum of the bump's column
-and row is even, and only where the whole pad lies in the die. The outline of
-582.1 by 380.2 um holds 12 columns and 8 rows, 96 bumps with 48 of each supply
+and row is even, and only where the whole pad lies in the die. The outlines of
+582.1 by 380.2 um (engine-place-4) and 583.146 by 380.160 um (engine-route-7) both hold 12 columns and 8 rows, 96 bumps with 48 of each supply
 (floorplan/bumps.csv). Every tile lies under three bump columns and three bump
 rows (9 bumps), and the spine under two bump rows (24 bumps).
 
@@ -799,9 +861,10 @@ rows (9 bumps), and the spine under two bump rows (24 bumps).
      - a VDD and VSS pair of 0.544 um straps every 10 um over the tiles, with
        vias to the tiles' M6 straps, and every 80 um over the spine
    * - M6, M5
-     - the tile's straps, M5 every 5.4 um and M6 alternating VDD and VSS
-       every 5.4 um (each net every 10.8 um), with the M6 straps as the
-       tile's supply pins
+     - the tile's straps. M5 straps of 0.312 um, each net every 5.4 um. M6
+       straps of 0.288 um in VSS and VDD pairs 0.36 um apart, the pairs
+       every 10.8 um and centred on the core (13 of each net). The M6 straps
+       are the tile's supply pins.
    * - M2, M1
      - cell rails
 
@@ -819,22 +882,84 @@ span of 43 um over the lanes dropped 0.7% to 1.0%. The drop of a span fed at
 both ends grows with the square of its length. With M7 pairs every 10 um and
 each M6 net every 10.8 um, a via of each net sits on a grid of 10 by 10.8 um,
 inside the pitch of 20 um that gives (20 / 43)² = 0.22 of that drop, 0.15% to
-0.22%. This is an estimate. The tile's IR run is part of its sign-off run
-(runs/), and the top's IR run is planned. The workload for power is
-all-numeric records of short fields on all eight tiles, with the activity of
-the workload run.
+0.22%. This is an estimate.
+
+The M6 straps are paired, not alternated, because alternating straps every
+5.4 um always left one net a gap of 5.4 um or more at the south or the north
+rows. Clock buffer clusters there were fed over that gap on thin M5, and the
+tile missed its share (design review, open case 16). In pairs, each net has a
+strap within about 2 um of both edge rows, and every interior point is still
+within 5.4 um of a strap of each net. The M5 straps were widened from 0.12 um
+to 0.312 um, a width of the layer's table, because the M5 run from a row to
+its M6 strap carried the largest share of the drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 32 22 18
+
+   * - level
+     - share
+     - fed at
+     - measured
+     - run
+   * - tile
+     - 0.8%, 5.6 mV
+     - 182 VDD and 169 VSS points, where the top's M7 straps cross the
+       tile's M6 straps
+     - 0.47% VDD (3.31 mV), 0.47% VSS (3.27 mV)
+     - tile-signoff-3
+   * - top
+     - 1.6%, 11.2 mV
+     - five points on each bump pad, 240 of each net
+     - 40.0% VDD, 15.1% VSS, a miss
+     - grid of commit 2516099, tile of tile-route-2
+
+The top misses its share by far, so the block's limit is open (design review,
+open case 17). The worst drop lies along the spine, whose rails reach M7 only
+at the spine's straps every 80 um, and at its west end, where the westmost VDD
+strap has no via stack in the spine. The spine's straps were thinned to 80 um
+because the global route overflowed at 10 um (design review, finding 9). No
+IR run of the top on engine-route-7 is recorded. The workload
+for power is all-numeric records of short fields on all eight tiles, with the
+activity of the workload run.
 
 Scan and test
 -------------
 
-Every flip-flop is a scan flop (``SDFH*``). These flops have only QN, so the
-chains invert, and a pattern shifted through a chain of n flops comes out
-inverted when n is odd. The chains are stitched by location in layout, four in
-each tile and eight at the top, balanced in length. This gives 40 chains on
-``scan_in`` and ``scan_out``. In tile-route-2 the tile's four chains hold
-3,108, 3,108, 3,108 and 3,109 flops. The top's chains are not stitched yet,
-and ``scan_out[39:32]`` are tied to 0 in the RTL until they are. ``scan_en``
-gets a buffer tree, and it is also the test enable of every clock gate.
+Every flip-flop is a scan flop (``SDFH*``), and ``scan_en`` is also the test
+enable of every clock gate. Both levels run one scan swap script and one scan
+stitch script, each with its own number of chains, first port, pin edge and
+number of passes. The chains are stitched by location in layout, four in each
+tile and eight at the top, which gives 40 chains on ``scan_in`` and
+``scan_out``. The interface specification, section Scan and test, gives each
+chain's length and whether it inverts. ``scan_out[39:32]`` are tied to 0 in the
+RTL, and the stitch connects them.
+
+A tile chain runs in two passes over the tile and ends at the scan pins on its
+pin edge. A top chain takes one band of the spine, an eighth of the top's
+flops by height, and runs in four passes along it (east, west, east, west), so
+that it starts and ends at the west end beside the scan pins. For n flops in p
+passes the chain's wire is about p × 582 + n × 14 / (3p) um, which is least at
+p = 4.4 for n = 2,420, and p must be even. ``scan_out[39:32]`` stand beside the
+upper row of tiles, so the last flop of a top chain is 135 to 204 um from its
+pin (engine-route-7).
+
+The two flops of the reset synchronizer are swapped like every other flop,
+and the stitch places them next to each other on one chain. The first stage
+then feeds only the second stage's D and SI, and no chain ends on it.
+``test_mode`` bypasses the synchronizer, so shifting through it does not
+disturb reset.
+
+``scan_en`` has 21,129 loads at the top, and the placement stage builds its
+buffer tree by location (607 buffers, 13 levels, at most 42 loads a net, engine-route-7). ``scan_en`` is held by case analysis in both modes, so the
+tree's delay is timed in neither.
+
+The scan shift simulation (``make scan_shift``) shifts a pattern through every
+chain of a final netlist without delays and compares every bit that comes out.
+It also checks each chain's length against the stitch's record and the sum of
+the lengths against the flops of the netlist. On engine-route-7
+it passes all 40 chains, with all 118,820 flops on chains of measured length.
+It simulates no capture cycle and no timing.
 
 .. list-table::
    :header-rows: 1
@@ -876,14 +1001,15 @@ Cell counts
      - 52,000
      - 50,420 cells and 12,298 flops synthesized (tile-place-2). 51,819
        cells and 12,433 flops synthesized, 54,924 placed and 62,328 routed
-       with the clock tree and hold buffers (tile-route-2).
+       with the clock tree and hold buffers (tile-route-2). 51,972 cells and
+       12,432 flops synthesized and 62,482 routed (tile-signoff-3).
    * - top
      - 16,000
      - 32,000
-     - 47,257 cells synthesized, eight of which are the tile instances,
-       with 19,264 flops and 1,741 clock gates (engine-route-3, with the
-       egress stage); 43,321 before the credit and stage changes
-       (engine-place-3)
+     - 47,973 cells synthesized, eight of which are the tile instances,
+       with 19,364 flops and 1,757 clock gates (engine-route-7).
+       47,257 with 19,264 flops before the pacing changes (engine-route-3),
+       and 43,321 before the credit and stage changes (engine-place-3).
    * - engine
      - about 224,000 placed
      -
@@ -898,7 +1024,7 @@ extractor's four aligners are about 7,000 and the input FIFO with its pin
 register about 4,900, and about 22,000 for the back, of which each lane is
 about 3,500. These trials are not recorded as runs.
 
-The top's own cells are 35% over the limit setting. Most of its flops are fixed
+The top's own cells are 50% over the limit setting. Most of its flops are fixed
 by its structure, as the table shows. In a trial synthesis of the top alone,
 the boundary counters of the pacing came to about 8,000 cells and the egress
 arbiters' selects to about 7,400, the largest blocks besides the flops.
@@ -1052,10 +1178,11 @@ A charge in whole cycles would, because a beat of 10 boundaries would be
 charged 4 cycles for 3.3 cycles of work and the tile would fall to 2.5 fields
 per cycle.
 
-The engine testbench's workload run gives 24.005 fields per cycle. The tile
-testbench's workload run gives 2.999, one slot short of 3.0 over its window of
-1,256 cycles. The tile testbench paces its input at two cycles of queued work,
-one less than the top, and at three cycles the same run gives 3.005.
+The engine testbench's workload run gives 24.005 fields per cycle and the tile
+testbench's 3.000, on commit c6e51c4 and in tile-signoff-3. The tile testbench
+paces its input by the top's rule (section Top). Its input credit loop is
+three cycles shorter than the top's, so it keeps the tile's input FIFO fuller
+than the top can.
 
 Reset
 -----
@@ -1147,40 +1274,66 @@ Measured results
      - run
    * - tile, synthesized cells
      - 26,000 planned, 52,000 limit setting
-     - 51,819
-     - tile-route-2
+     - 51,972
+     - tile-signoff-3
    * - tile, outline
      - 88 um square planned
-     - 133.5 by 134.2 um
-     - tile-route-2
+     - 133.758 by 134.460 um
+     - tile-signoff-3
    * - tile, setup and hold slack
      - 0 or more
-     - +18.8 ps setup, +4.5 ps hold
-     - tile-route-2, sign-off ``slack`` check
+     - +23.9 ps setup at SS, +4.6 ps hold at FF
+     - tile-signoff-3, sign-off ``slack`` check
    * - tile, clock latency and skew at SS
      - 250 ps
-     - 217 to 236 ps, 19 ps skew
-     - tile-route-2
+     - 203 ps, 17 ps skew
+     - tile-signoff-3
+   * - tile, static IR drop at the top's M7 vias
+     - 0.8%
+     - 0.47%
+     - tile-signoff-3
    * - top, synthesized cells
      - 16,000 planned, 32,000 limit setting
-     - 47,257 (eight of them tiles)
-     - engine-route-3
-   * - top, setup and hold slack at global route after repair
+     - 47,973 (eight of them tiles)
+     - engine-route-7
+   * - top, setup and hold slack by sign-off
      - 0 or more
-     - +1.4 ps and +6.6 ps, 3,713 tracks over capacity
-     - engine-route-3
+     - every corner and mode passes, worst +22.0 ps setup (SS) and +18.0
+       ps hold (FF)
+     - engine-route-6, sign-off ``slack`` check
+   * - block, flat setup and hold slack
+     - 0 or more
+     - every corner and mode passes, worst +5.4 ps setup (SS) and +3.5 ps
+       hold (FF)
+     - engine-route-7, ``make flat_timing``
+   * - block, clock insertion and skew at SS
+     - 600 ps and 100 ps
+     - 554.8 ps, 42.6 ps
+     - engine-route-7, ``make clock_report``
+   * - top, ``clk`` pin to tile ``clk`` pins at SS
+     - 300 ps budget
+     - 348.0 to 371.3 ps, a miss
+     - engine-route-7, timing ECO stage
+   * - top, static IR drop at the bumps
+     - 1.6%
+     - 40.0% VDD, 15.1% VSS, a miss
+     - grid of commit 2516099
    * - engine, outline
      - 400 by 280 um planned
-     - 582.1 by 380.2 um, 96 bumps
-     - engine-place-4
+     - 583.146 by 380.160 um, 96 bumps
+     - engine-route-7
+   * - engine, scan chains
+     - 40 chains shift
+     - 40 pass, 118,820 flops
+     - engine-route-7, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
      - 24.005
-     - engine testbench, workload
+     - engine testbench, workload, commit c6e51c4
    * - tile, throughput
      - 3 fields per cycle
-     - 2.999
-     - tile testbench, workload
+     - 3.000
+     - tile testbench, workload, tile-signoff-3
 
-The runs are recorded in runs/, where the tile's full sign-off run is also
+The runs are recorded in runs/, where the tile's full sign-off runs are also
 kept. The testbench figures come from the runs listed in the design review.
