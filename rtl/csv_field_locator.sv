@@ -293,9 +293,27 @@ module csv_field_locator (
   assign low_word = head_index + {{2{open_start[6]}}, open_start[6:5]};
   assign busy = head_valid;
 
-  // check the word queue
+  // wait for a full reset before checking
+  // Gate-level runs of the top start from random states, so the tile's reset shows a few random
+  // cycles before the top's reset reaches it. The four registers on that path cannot show four
+  // reset cycles in a row at random, other than as the start of the real reset.
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (!rst_n && reset_cycles >= 3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // check the word queue
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(entry_valid && !retire && queued == 2'(QUEUE)))
         else $error("word queue written while full");
     end

@@ -114,9 +114,27 @@ module csv_tile_back #(
     end
   end
 
+  // wait for a full reset before checking
+  // Gate-level runs of the top start from random states, so the tile's reset shows a few random
+  // cycles before the top's reset reaches it. The four registers on that path cannot show four
+  // reset cycles in a row at random, other than as the start of the real reset.
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (!rst_n && reset_cycles >= 3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that order positions fill from 0 upward
   always_ff @(posedge clk) begin
-    if (rst_n && issue_valid) begin
+    if (rst_n && reset_seen && issue_valid) begin
       assert (order_valid == 4'b0000 || order_valid == 4'b0001 || order_valid == 4'b0011 || order_valid == 4'b0111 || order_valid == 4'b1111)
         else $error("order positions are not filled from 0");
     end

@@ -174,9 +174,27 @@ module csv_tile_egress #(
     end
   end
 
-  // check the store and the credit count
+  // wait for a full reset before checking
+  // Gate-level runs of the top start from random states, so the tile's reset shows a few random
+  // cycles before the top's reset reaches it. The four registers on that path cannot show four
+  // reset cycles in a row at random, other than as the start of the real reset.
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (!rst_n && reset_cycles >= 3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // check the store and the credit count
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (32'(closed) + 32'(closes) <= 32'(DEPTH - 1) + 32'(load))
         else $error("output store written while full");
       assert (32'(credits) + 32'(credit_pin) <= 32'(csv_pkg::RX_DEPTH) + 32'(send))

@@ -206,9 +206,27 @@ module csv_tile_ingress #(
 
   assign busy = stored | beat_valid;
 
-  // check the link rules
+  // wait for a full reset before checking
+  // Gate-level runs of the top start from random states, so the tile's reset shows a few random
+  // cycles before the top's reset reaches it. The four registers on that path cannot show four
+  // reset cycles in a row at random, other than as the start of the real reset.
+  int reset_cycles = 0;
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (!rst_n && reset_cycles >= 3) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // check the link rules
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(write && used == (POINTER + 1)'(DEPTH)))
         else $error("input FIFO written while full");
       assert (!(beat_valid && !beat_last && beat_count != 7'd64))
