@@ -28,3 +28,20 @@ name = "csv_tile"
 lef = "build/csv_tile/csv_tile.lef"
 gds = "build/csv_tile/final.gds"
 lib = { slow = "build/csv_engine/tile_views/csv_tile_ss.lib", typical = "build/csv_engine/tile_views/csv_tile_tt.lib", fast = "build/csv_engine/tile_views/csv_tile_ff.lib" }
+
+# The reset pin is asynchronous to clk and enters through the two-flop synchronizer, which test
+# mode bypasses
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_first"]
+modes = ["func"]
+reason = "rst_n has no timing relation to clk; the synchronizer's two flops take it before the reset pipeline"
+
+# The tiles' scan inputs are idle while scan_en is held at 0, and shift in mode shift only
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in mode func, so no tile register takes its scan input; the chains are timed in mode shift against scan_clk"
