@@ -12,7 +12,7 @@ built and run.
 
 The status column gives the state as of the latest recorded runs. Testbench
 results are those of the engine and tile testbenches on commit c6e51c4, the
-last change to the RTL. Every run of both testbenches passes there, twelve
+last functional change to the RTL. Every run of both testbenches passes there, twelve
 runs at each level, with the latency assertion in every run without egress
 backpressure. The engine's workload run gives 24.005 fields per cycle and the
 tile's 3.000. Coverage is measured at both levels in CI, and the tile's full

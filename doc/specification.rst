@@ -557,9 +557,13 @@ below.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c6e51c4, the last change to the RTL, which judges
-the packer's early close in the cycle in which the beat leaves. The tile of
-tile-signoff-3 and the top's engine-route-7 are built from it. A
+The RTL was frozen at commit c6e51c4, which judges the packer's early close in
+the cycle in which the beat leaves. Since then one change has been made, for a
+failing check: the sign-off command's gate-level runs of the top, which start
+from random states, failed on the tiles' assertions before the top's reset
+reached them, so commit 100d8fe starts those assertions after four reset
+cycles in a row. It touches only variables that the assertions read, and the
+synthesized tile is byte-identical. The RTL is frozen at commit 100d8fe. A
 later change to the RTL needs a reason from a report, a review or a failing
 test, and its commit must name that reason. Every layout and sign-off run
 must then be made again.
