@@ -12,6 +12,11 @@ module csv_engine_tb;
   localparam int RESET_ACT_CYCLES = 4;
   localparam int RESET_RELEASE_CYCLES = 2;
 
+  // test mode: scan_clk period, reset length and the rising edges allowed until tready rises
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int SCAN_RESET_CYCLES = 8;
+  localparam int SCAN_READY_EDGES = 8;
+
   // a tile's 18 cycles from in_ to out_ and the top's ingress, link, receiver, spine stage
   // and egress registers, with one more cycle for each dispatch cycle that a beat needs
   // beyond six
@@ -142,6 +147,7 @@ module csv_engine_tb;
   longint reset_fall_cycle;
   longint reset_rise_cycle;
   bit reset_low;
+  bit scan_phase;
   bit sources_on;
   bit finished;
   int pass_number;
@@ -270,7 +276,7 @@ module csv_engine_tb;
 
   // per-cycle checks, sources and sinks
   always @(posedge clk) begin
-    if (!finished) begin
+    if (!finished && !scan_phase) begin
       bit quiet;
       string error;
       string stall_text;
@@ -457,6 +463,78 @@ module csv_engine_tb;
     release_reset();
   endtask
 
+  // sample the flops that drive the control outputs
+  function automatic logic [4 * CHANNELS - 1:0] control_outputs();
+    logic [4 * CHANNELS - 1:0] outputs;
+    for (int k = 0; k < CHANNELS; k++) begin
+      outputs[4 * k +: 4] = {ingress_tready[k], ingress_space[k], egress_tvalid[k]};
+    end
+    return outputs;
+  endfunction
+
+  // Reset the engine in test mode and release it, with scan_clk as the core clock. Every control
+  // output must change only just after a rising edge of scan_clk, and tready must rise on every
+  // channel. clk keeps running, so an output that follows clk is seen too.
+  task automatic test_mode_reset();
+    real half;
+    logic [4 * CHANNELS - 1:0] before_edge;
+    logic [4 * CHANNELS - 1:0] after_edge;
+    int ready_edge;
+
+    half = SCAN_PERIOD_NS / 2.0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    scan_phase = 1'b1;
+    sources_on = 1'b0;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    $display("cycle %0d: test mode, rst_n low for %0d scan_clk cycles", cycle, SCAN_RESET_CYCLES);
+
+    // hold reset for some scan_clk cycles
+    for (int edge_index = 0; edge_index < SCAN_RESET_CYCLES; edge_index++) begin
+      #(half) scan_clk = 1'b1;
+      #(half) scan_clk = 1'b0;
+    end
+    #(half);
+    if (control_outputs() !== '0) begin
+      fail($sformatf("test mode: control outputs %b in reset (all must be 0)", control_outputs()));
+    end
+
+    // release reset between edges and check each half period
+    rst_n = 1'b1;
+    ready_edge = -1;
+    for (int edge_index = 1; edge_index <= 2 * SCAN_READY_EDGES && !finished; edge_index++) begin
+      before_edge = control_outputs();
+      scan_clk = 1'b1;
+      #(half);
+      after_edge = control_outputs();
+      if ($isunknown(after_edge)) begin
+        fail($sformatf("test mode: unknown control output after rising edge %0d", edge_index));
+      end
+      if (ready_edge < 0 && after_edge[3] === 1'b1 && after_edge[7] === 1'b1 && after_edge[11] === 1'b1 &&
+          after_edge[15] === 1'b1) begin
+        ready_edge = edge_index;
+      end
+      before_edge = control_outputs();
+      scan_clk = 1'b0;
+      #(half);
+      after_edge = control_outputs();
+      if (after_edge !== before_edge) begin
+        fail($sformatf("test mode: control outputs changed from %b to %b at falling edge %0d of scan_clk",
+                       before_edge, after_edge, edge_index));
+      end
+    end
+    if (ready_edge < 0 || ready_edge > SCAN_READY_EDGES) begin
+      fail($sformatf("test mode: tready did not rise on every channel within %0d rising edges of scan_clk",
+                     SCAN_READY_EDGES));
+    end
+    $display("test mode: tready high on every channel after rising edge %0d of scan_clk", ready_edge);
+
+    // back to the core clock
+    test_mode = 1'b0;
+    scan_phase = 1'b0;
+  endtask
+
   task automatic start_pass();
     pass_number++;
     reset_checker();
@@ -496,6 +574,7 @@ module csv_engine_tb;
 
     // hold the test inputs and reset
     scan_clk = 1'b0;
+    scan_phase = 1'b0;
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -624,6 +703,12 @@ module csv_engine_tb;
         @(posedge clk);
       end
       $display("cycle %0d: %0d of tile 0's %0d data beats accepted", cycle, pass_tile_accepted[0], tile_data_beats[0]);
+      pulse_reset();
+      start_pass();
+      wait_pass();
+
+      // reset in test mode, then a functional reset and a complete pass
+      test_mode_reset();
       pulse_reset();
       start_pass();
       wait_pass();
