@@ -129,6 +129,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations, DRC passes
      - 62,482 cells, IR 0.47%, 3.000 fields per cycle
      - tile_signoff_3.rst
+   * - tile-signoff-4
+     - csv_tile
+     - the same full run after the assertion change of commit 100d8fe: SIGNOFF PASS
+     - +23.9
+     - 0
+     - +4.6
+     - 0
+     - 0 router violations, DRC passes
+     - figures as tile-signoff-3
+     - tile_signoff_3.rst
    * - engine-route-1
      - csv_engine
      - global route

@@ -62,3 +62,8 @@ cases as they stood in the working tree during the run, while the basic case was
 for the engine's mutants (commit 99d1407). The extension gives records to tiles 3, 5 and 6 only,
 which the tile testbench does not read, and a later run of the tile's function checks on that
 commit gave the same bench, coverage and mutant figures.
+
+The full run was made once more on the same layout after commit 100d8fe, which starts the tiles'
+assertions only after a full reset and leaves the synthesized tile byte-identical (run
+tile-signoff-4, at 7e7ac98). It ended in SIGNOFF PASS with the same figures, and its report is
+the one that the top's levels check reads.
