@@ -65,5 +65,5 @@ commit gave the same bench, coverage and mutant figures.
 
 The full run was made once more on the same layout after commit 100d8fe, which starts the tiles'
 assertions only after a full reset and leaves the synthesized tile byte-identical (run
-tile-signoff-4, at 7e7ac98). It ended in SIGNOFF PASS with the same figures, and its report is
+tile-signoff-4, started at 04340e4). It ended in SIGNOFF PASS with the same figures, and its report is
 the one that the top's levels check reads.
