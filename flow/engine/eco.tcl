@@ -120,19 +120,58 @@ puts "eco: [llength $changed] cells changed, $removed of [dict size $touched] ne
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
 
 # Route the touched nets in detail
-# The router keeps every other wire and mends only what the new wires disturb.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(RESULTS_DIR)/eco_drc.rpt \
-  -droute_stop_file $::env(RESULTS_DIR)/eco.stop -verbose 1
-set violations 0
-set report [open $::env(RESULTS_DIR)/eco_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type*" $line]} {
-    incr violations
+# The router keeps every other wire and mends only what the new wires disturb. Where a call
+# leaves violations, the nets in them lose their wires and are routed again from a new global
+# route, since the router alone kept one short beside a supply via through repeated calls. After
+# three calls the stage stops.
+proc eco_violating_nets {} {
+  set names {}
+  set report [open $::env(RESULTS_DIR)/eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set names $name 1
+        }
+      }
+    }
   }
+  close $report
+  return [dict keys $names]
 }
-close $report
-puts "eco: $violations router violations after the ECO route"
+proc eco_violations {} {
+  set count 0
+  set report [open $::env(RESULTS_DIR)/eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
+}
+set calls 0
+set violations 0
+set violating {}
+while {$calls == 0 || ($violations > 0 && $calls < 3)} {
+  if {$calls > 0} {
+    global_route -start_incremental
+    foreach name $violating {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $::env(RESULTS_DIR)/eco_drc.rpt \
+    -droute_stop_file $::env(RESULTS_DIR)/eco.stop -verbose 1
+  incr calls
+  set violations [eco_violations]
+  set violating [eco_violating_nets]
+  puts "eco: $violations router violations on [llength $violating] nets after ECO route call $calls"
+}
 
 # Stop on violations
 # The database is kept under another name, so that make builds the stage again next time.
