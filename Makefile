@@ -150,3 +150,26 @@ engine_check_case: $(ENGINE_DIR)/placed.odb
 	grep -q '^FAIL: gap u_tile0 to u_tile2 ' $(CHANNEL_DIR)/tile_moved.log
 	grep -q '^FAIL: gap u_tile2 to u_tile4 ' $(CHANNEL_DIR)/tile_moved.log
 	@echo "engine_check_case: the check refused the moved tile, as it must"
+
+# Sign-off of both levels
+# Every level is rebuilt to its GDS, the sign-off command runs in full on the tile and then on the
+# top (one at a time, since each takes many GB), and the project's own checks read the final
+# layouts. Every check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OWN_CHECKS = vt_check engine_check handoff flat_timing clock_report xcheck
+.PHONY: signoff
+signoff: tile_final engine_final
+	@failed=""; \
+	for level in csv_tile csv_engine; do \
+	  echo "signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for level in csv_tile csv_engine; do \
+	  echo "signoff: scan_shift LEVEL=$$level"; \
+	  $(MAKE) --no-print-directory scan_shift LEVEL=$$level || failed="$$failed scan_shift_$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
