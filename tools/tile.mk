@@ -19,6 +19,9 @@ endif
 TILE_SDC_FUNC ?= constraints/csv_tile.func.sdc
 
 # Kit
+# The machine's flow and Python lie here when the environment does not name them.
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TILE_VTS ?= LVT SLVT
 TILE_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
