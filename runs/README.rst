@@ -229,3 +229,13 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations, routing passes
      - 126,720 cells besides taps, fillers and tiles, 158,826 um2 with tiles, 72% utilization
      - engine_route_3.rst
+   * - engine-route-7
+     - csv_engine
+     - synthesis to GDS with the top's scan, the new pacing, the ECO stage and the rebuilt tile
+     - +4.6 (ECO, SS)
+     - 0
+     - +9.3 (ECO, FF)
+     - 0
+     - 0 router violations; flat timing, clock report and scan shift pass
+     - 47,973 own cells synthesized, 40 scan chains
+     - engine_route_4.rst
