@@ -6,7 +6,9 @@
 set gap_target 12.0
 set gap_below 0.144
 set gap_above 0.0
-set spine_target 111.8
+# The spine must hold the wires of its busiest cut (specification, section Spine height), and every
+# column's spine must be the same height, since the rows are straight.
+set spine_least 99.2
 set spine_tolerance 0.05
 set edge_tolerance 0.001
 
@@ -79,12 +81,17 @@ for {set row 0} {$row < 2} {incr row} {
 }
 
 # Check the spine
+set first_spine {}
 for {set column 0} {$column < 4} {incr column} {
   set lower [expr {2 * $column}]
   set upper [expr {$lower + 1}]
   set spine [expr {[tile_field $tiles $upper 1] - [tile_field $tiles $lower 3]}]
-  check [within $spine $spine_target $spine_tolerance $spine_tolerance] \
-    [format "spine at column %d (u_tile%d to u_tile%d) %.3f um, target %.1f +- %.2f" $column $lower $upper $spine $spine_target $spine_tolerance]
+  if {$first_spine eq ""} {
+    set first_spine $spine
+  }
+  check [expr {$spine >= $spine_least && abs($spine - $first_spine) <= $spine_tolerance}] \
+    [format "spine at column %d (u_tile%d to u_tile%d) %.3f um, at least %.1f and within %.2f of column 0" \
+      $column $lower $upper $spine $spine_least $spine_tolerance]
 }
 
 # Check the west strip and the other die edges
