@@ -239,3 +239,13 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations; flat timing, clock report and scan shift pass
      - 47,973 own cells synthesized, 40 scan chains
      - engine_route_4.rst
+   * - engine-signoff-4
+     - csv_engine
+     - full sign-off run on engine-route-7 with the tiles of tile-signoff-4
+     - see record
+     - 0
+     - see record
+     - 0
+     - see record
+     - IR 37.0% (VDD) and 16.1% (VSS) at the bumps, listed
+     - engine_signoff_2.rst
