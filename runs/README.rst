@@ -247,5 +247,5 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - see record
      - 0
      - see record
-     - IR 37.0% (VDD) and 16.1% (VSS) at the bumps, listed
+     - SIGNOFF FAIL, 26 passed; IR 37.5%/16.6%, M9 pad width, scan-enable slew listed
      - engine_signoff_2.rst
