@@ -2,6 +2,7 @@
 """IR feed points for the tile and the engine."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -68,12 +69,12 @@ def tile_points(straps, tile_width, pitch, width, offset):
 
 def read_bumps(path):
     bumps = []
-    pad = None
+    header = None
     with open(path) as handle:
         for line in handle:
-            header = re.match(r"# outline_um \S+ \S+ pitch_um (\S+) pad_um (\S+)", line)
-            if header:
-                pad = float(header.group(2))
+            match = re.match(r"# outline_um \S+ \S+ pitch_um (\S+) pad_um (\S+) strips (\d+)", line)
+            if match:
+                header = (float(match.group(1)), float(match.group(2)), int(match.group(3)))
                 continue
             if line.startswith("#") or line.startswith("bump,"):
                 continue
@@ -81,26 +82,34 @@ def read_bumps(path):
             if len(fields) != 4 or fields[1] not in NETS:
                 fail(f"{path}: unexpected line: {line.rstrip()}")
             bumps.append((fields[0], fields[1], float(fields[2]), float(fields[3])))
-    if pad is None:
-        fail(f"{path}: no outline_um header with pad_um")
+    if header is None:
+        fail(f"{path}: no outline_um header with pitch_um, pad_um and strips")
     if not bumps:
         fail(f"{path}: no bumps")
-    return bumps, pad
+    return bumps, header
 
 
-def engine_points(bumps, pad, strap_offset, via_step, via_count):
-    # One point over each M8-M9 via array under a pad: VDD pads join the M8 strap below the bump's
-    # centre and VSS pads the one above it
+def engine_points(bumps, header, strap_width, strap_offset):
+    # One point over the V8 array of each pad strip: the M9 straps stand sixteen to a bump pitch, and
+    # each strip joins the M8 strap of its net below the bump's centre (VDD) or above it (VSS)
+    pitch, pad, strips = header
+    strap_pitch = pitch / 16
+    first = math.floor(1000 * math.fmod(pitch / 2 + strap_pitch / 2, 2 * strap_pitch)) / 1000
+    half_width = strips * strap_pitch / 2 - (strap_pitch - strap_width) / 2
+    if strap_offset + strap_width / 2 > pad / 2:
+        fail(f"the M8 strap {strap_offset:g} um from a bump's centre lies outside its {pad:g} um pad")
     points = defaultdict(list)
     for name, net, x, y in bumps:
+        centres = []
+        index = math.ceil((x - half_width - first) / strap_pitch)
+        while first + index * strap_pitch < x + half_width:
+            centres.append(first + index * strap_pitch)
+            index += 1
+        if len(centres) != strips:
+            fail(f"bump {name}: {len(centres)} M9 straps under its pad, not {strips}")
         strap_y = y - strap_offset if net == "VDD" else y + strap_offset
-        if abs(strap_y - y) > pad / 2:
-            fail(f"bump {name}: its M8 strap at {strap_y:.3f} um lies outside its pad")
-        for step in range(via_count):
-            via_x = x + (step - (via_count - 1) / 2) * via_step
-            if abs(via_x - x) > pad / 2:
-                fail(f"bump {name}: a via at {via_x:.3f} um lies outside its pad")
-            points[net].append((round(via_x, 3), round(strap_y, 3)))
+        for centre in centres:
+            points[net].append((round(centre, 3), round(strap_y, 3)))
     return {net: sorted(points[net]) for net in NETS}
 
 
@@ -208,11 +217,10 @@ def main():
     tile.add_argument("--lef", default="build/csv_tile/csv_tile.lef", help="tile abstract, for its size in --check-def")
     tile.add_argument("--output", default="signoff/csv_tile.sources.toml")
 
-    engine = levels.add_parser("engine", help="points over the via arrays under each bump pad")
+    engine = levels.add_parser("engine", help="points over the V8 array of each strip of each bump pad")
     engine.add_argument("--bumps", default="floorplan/bumps.csv")
     engine.add_argument("--strap-offset", type=float, default=2.5, help="M8 strap centre from the bump row, um")
-    engine.add_argument("--via-step", type=float, default=2.0, help="pitch of the M8-M9 via arrays under a pad, um")
-    engine.add_argument("--via-count", type=int, default=5)
+    engine.add_argument("--strap-width", type=float, default=2.0, help="width of the M8 and M9 straps, um")
     engine.add_argument("--check-def", help="top DEF in which every point must lie on an M8-M9 via of its net")
     engine.add_argument("--output", default="signoff/csv_engine.sources.toml")
 
@@ -242,23 +250,24 @@ def main():
         ]
         write_fragment(args.output, "tile", header, {(net, "M6"): points[net] for net in NETS})
     else:
-        bumps, pad = read_bumps(args.bumps)
-        points = engine_points(bumps, pad, args.strap_offset, args.via_step, args.via_count)
+        bumps, header = read_bumps(args.bumps)
+        pitch, pad, strips = header
+        points = engine_points(bumps, header, args.strap_width, args.strap_offset)
         counts = {net: sum(1 for bump in bumps if bump[1] == net) for net in NETS}
         print(
-            f"ir_sources: {counts['VDD']} VDD and {counts['VSS']} VSS bumps of {pad:g} um, "
-            f"{args.via_count} points a pad, {len(points['VDD'])} VDD and {len(points['VSS'])} VSS points"
+            f"ir_sources: {counts['VDD']} VDD and {counts['VSS']} VSS bumps, pads of {strips} strips, "
+            f"{len(points['VDD'])} VDD and {len(points['VSS'])} VSS points"
         )
         if args.check_def:
             failures = check_engine(points, args.check_def)
-        header = [
-            f"Feed points of the engine's IR run, on the M9 bump pads of {args.bumps} ({pad:g} um).",
-            f"Each pad joins the M8 strap of its net {args.strap_offset:g} um from the bump's centre",
-            f"(VDD below, VSS above) through {args.via_count} via arrays {args.via_step:g} um apart,",
-            "and each pad gets one point over each array. The bump covers the pad, so its current",
-            "enters every array directly and not through one point and the thin M9 of the pad.",
+        header_lines = [
+            f"Feed points of the engine's IR run, on the M9 bump pads of {args.bumps}.",
+            f"Each pad is {strips} M9 strips {args.strap_width:g} um wide and {pad:g} um tall, and each strip joins",
+            f"the M8 strap of its net {args.strap_offset:g} um from the bump's centre (VDD below, VSS above)",
+            "through a V8 array. Each strip gets one point, over that array. The bump covers the pad,",
+            "so its current enters every strip directly and not through one point.",
         ]
-        write_fragment(args.output, "engine", header, {(net, "M9"): points[net] for net in NETS})
+        write_fragment(args.output, "engine", header_lines, {(net, "M9"): points[net] for net in NETS})
 
     print(f"ir_sources: wrote {args.output}")
     if failures:
