@@ -41,6 +41,10 @@ ENGINE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DL
 ENGINE_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 ENGINE_LEAK_PRICE ?= 0.04
 ENGINE_PLACE_DENSITY ?= 0.45
+# Limit repair at placement and in the ECO aims 10% inside the slew and load limits, since routing
+# added up to 8 ps of slew on the scan_en tree over placement's estimate.
+ENGINE_SLEW_MARGIN ?= 10
+ENGINE_CAP_MARGIN ?= 10
 
 # Environment of the layout scripts, in the flow's variable names
 engine_layout_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(ENGINE_TECH_LEF)' \
@@ -49,7 +53,7 @@ engine_layout_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(ENGINE_TECH_LEF)'
   LIB_FILES='$(ENGINE_LIBS_SS) $(ENGINE_TILE_LIB_SS)' SDC_FILE=$(ENGINE_SDC_FUNC) \
   DESIGN_NAME='$(ENGINE)' RESULTS_DIR='$(ENGINE_DIR)' TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
   DONT_USE_CELLS='$(ENGINE_DONT_USE)' PLACE_DENSITY='$(ENGINE_PLACE_DENSITY)' \
-  BUMP_MAP='$(ENGINE_BUMPS)'
+  BUMP_MAP='$(ENGINE_BUMPS)' SLEW_MARGIN='$(ENGINE_SLEW_MARGIN)' CAP_MARGIN='$(ENGINE_CAP_MARGIN)'
 ENGINE_LAYPNR := laypnr -threads $(ENGINE_THREADS) -no_splash -exit
 
 # Rewrite $@ only when the hash of the files in $(1) and the words in $(2) changes
@@ -125,7 +129,7 @@ engine_scan_env = SCAN_CHAINS=8 SCAN_FIRST_PORT=32 SCAN_PIN_EDGE=west SCAN_PASSE
   SCAN_SYNC_FIRST_STAGES='$(ENGINE_SCAN_SYNC_FIRST_STAGES)'
 ENGINE_PLACE_SCRIPTS := $(addprefix flow/engine/,libraries.tcl place.tcl) flow/common/scan_stitch.tcl
 $(ENGINE_DIR)/place.inputs: engine_force $(ENGINE_DIR)/grid.odb
-	$(call engine_hash,$(ENGINE_DIR)/grid.odb $(ENGINE_SDC_FUNC) $(ENGINE_PLACE_SCRIPTS),$(ENGINE_PLACE_DENSITY) $(ENGINE_DONT_USE) $(ENGINE_SCAN_PASSES) $(ENGINE_SCAN_SYNC_FIRST_STAGES) $(ENGINE_THREADS))
+	$(call engine_hash,$(ENGINE_DIR)/grid.odb $(ENGINE_SDC_FUNC) $(ENGINE_PLACE_SCRIPTS),$(ENGINE_PLACE_DENSITY) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_DONT_USE) $(ENGINE_SCAN_PASSES) $(ENGINE_SCAN_SYNC_FIRST_STAGES) $(ENGINE_THREADS))
 
 $(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/place.inputs
 	$(engine_layout_env) $(engine_scan_env) $(ENGINE_LAYPNR) -log $(ENGINE_DIR)/place.log flow/engine/place.tcl \
@@ -220,7 +224,7 @@ ENGINE_ECO_HOLD_MARGIN ?= 10
 ENGINE_LIBS_TT := $(subst _SS_,_TT_,$(ENGINE_LIBS_SS))
 ENGINE_ECO_VIEWS := $(foreach corner,ss tt ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
 $(ENGINE_DIR)/eco.inputs: engine_force $(ENGINE_DIR)/routed.odb
-	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ROUTE_THREADS))
+	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ROUTE_THREADS))
 
 $(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.inputs
 	rm -f $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco_drc.rpt
