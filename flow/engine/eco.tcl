@@ -62,8 +62,18 @@ foreach inst [$block getInsts] {
 }
 
 # Repair limits, setup and hold in every scene
+# Case analysis holds scan_en in both modes, and repair skips a net so held, so the scan_en tree is
+# freed for the limit repair alone. Its slew and load are judged in both modes at sign-off.
 global_route -start_incremental
-repair_design
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -213,12 +213,13 @@ while {[llength $level]} {
 puts "place: $removed buffers taken off scan_en, [llength $items] loads"
 
 # Build the scan_en tree by location
-# The loads are grouped by place, at most 48 to a leaf buffer and 8 to each buffer above, and every
+# The loads are grouped by place, at most 24 to a leaf buffer and 8 to each buffer above, and every
 # buffer stands on the load nearest to the middle of its group, which is on a row. repair_design
-# then sizes the tree.
+# then sizes the tree. Leaves of 48 loads met the slew limit here and missed it by 8 ps once routed,
+# where a pulled unit spread its loads across the spine.
 set tree_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set tree_size 0
-set most 48
+set most 24
 while {[llength $items] > 1} {
   set next {}
   foreach group [location_groups $items $most] {
@@ -260,10 +261,27 @@ puts "place: scan_en tree of $tree_size buffers built"
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
+
+# Hold each port to its buffer
+# The ECO's timing repair once took the buffer off egress0_tready and drove logic from the port,
+# so every net between a port and its buffer is kept from repair in the later stages.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "place: $held port nets held to their buffers"
 
 # Report the scan_en tree
 set level [list [[$block findBTerm scan_en] getNet]]
