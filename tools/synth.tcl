@@ -3,7 +3,7 @@
 # Read the options
 # A level that holds hardened blocks names them under -blackbox and lists their timing views after
 # the cell libraries, since the first library sets the units.
-array set option {-blackbox {} -clock_gate ICGx1_ASAP7_75t_L -threads 8 -leak_price 0.04 -margin 0 -sdc_dir /opt/signoff}
+array set option {-blackbox {} -parameters {} -clock_gate ICGx1_ASAP7_75t_L -threads 8 -leak_price 0.04 -margin 0 -sdc_dir /opt/signoff}
 foreach {key value} $argv {
   if {![string match -* $key]} { error "synth.tcl: option expected, got '$key'" }
   set option($key) $value
@@ -36,9 +36,12 @@ set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H} -per_po
 set_layout_estimate -figures [list leak_price $option(-leak_price) derate $option(-margin)]
 
 # Read the design
+# A trial can set the top's parameters (NAME=VALUE) without an edit of the RTL.
 set boxes {}
 foreach box $option(-blackbox) { lappend boxes -blackbox $box }
-read_rtl -top $top {*}$boxes {*}$option(-files)
+set parameters {}
+foreach assignment $option(-parameters) { lappend parameters -parameter $assignment }
+read_rtl -top $top {*}$boxes {*}$parameters {*}$option(-files)
 read_sdc -read_dir $option(-sdc_dir) $option(-sdc)
 
 # Build

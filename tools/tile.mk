@@ -18,6 +18,9 @@ TILE_RTL := $(if $(wildcard $(TILE_DESIGN)),$(shell python3 -c 'import json, sys
 endif
 TILE_SDC_FUNC ?= constraints/csv_tile.func.sdc
 
+# Parameters of the top for a trial (NAME=VALUE), none for the frozen tile
+TILE_PARAMETERS ?=
+
 # Kit
 # The machine's flow and Python lie here when the environment does not name them.
 FLOW_HOME ?= /opt/orfs/flow
@@ -68,26 +71,26 @@ define tile_hash
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: tile_synth tile_floorplan tile_place tile_abstract tile_eqcheck tile_check tile_check_case tile_picture tile_all tile_force
+.PHONY: tile_synth tile_floorplan tile_place tile_abstract tile_equiv tile_check tile_check_case tile_picture tile_all tile_force
 tile_force:
 
 tile_synth: $(TILE_DIR)/synth.v
 tile_floorplan: $(TILE_DIR)/floorplan.odb
 tile_place: $(TILE_DIR)/placed.odb
 tile_abstract: $(TILE_DIR)/$(TILE).lef $(foreach corner,ss ff tt,$(TILE_DIR)/$(TILE)_$(corner).lib)
-tile_eqcheck: $(TILE_DIR)/eqcheck/passed
-tile_all: tile_check tile_abstract tile_eqcheck
+tile_equiv: $(TILE_DIR)/eqcheck/passed
+tile_all: tile_check tile_abstract tile_equiv
 
 # Synthesis
 $(TILE_DIR)/synth.inputs: tile_force
-	$(call tile_hash,$(TILE_RTL) $(TILE_SDC_FUNC) tools/synth.tcl $(TILE_LIBS_SS),$(TILE) $(TILE_RTL) $(TILE_LIBS_SS) $(TILE_DONT_USE) $(TILE_CLOCK_GATE) $(TILE_LEAK_PRICE) $(TILE_SYNTH_MARGIN) $(TILE_THREADS))
+	$(call tile_hash,$(TILE_RTL) $(TILE_SDC_FUNC) tools/synth.tcl $(TILE_LIBS_SS),$(TILE) $(TILE_RTL) $(TILE_LIBS_SS) $(TILE_DONT_USE) $(TILE_CLOCK_GATE) $(TILE_LEAK_PRICE) $(TILE_SYNTH_MARGIN) $(TILE_THREADS) $(TILE_PARAMETERS))
 
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.inputs
 	rm -rf $(TILE_DIR)/stages
 	gatesyn tools/synth.tcl -top $(TILE) -files '$(TILE_RTL)' -libs '$(TILE_LIBS_SS)' \
 	  -sdc $(TILE_SDC_FUNC) -out $(TILE_DIR) -dont_use '$(TILE_DONT_USE)' \
 	  -clock_gate $(TILE_CLOCK_GATE) -leak_price $(TILE_LEAK_PRICE) -margin $(TILE_SYNTH_MARGIN) -threads $(TILE_THREADS) \
-	  > $(TILE_DIR)/synth.log 2>&1 || { tail -20 $(TILE_DIR)/synth.log; exit 1; }
+	  -parameters '$(TILE_PARAMETERS)' > $(TILE_DIR)/synth.log 2>&1 || { tail -20 $(TILE_DIR)/synth.log; exit 1; }
 	@grep '^synth:' $(TILE_DIR)/synth.log
 
 # Floorplan, scan swap, pins and power grid
@@ -146,13 +149,13 @@ tile_upper = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,TT))
 # always reset before use.
 TILE_EQ_DIR = $(realpath $(TILE_DIR))/eqcheck
 $(TILE_DIR)/eqcheck.inputs: tile_force $(TILE_DIR)/placed.odb
-	$(call tile_hash,$(TILE_RTL) $(TILE_DIR)/placed.v tools/eqcheck_netlist.tcl,$(TILE_LIBS_SS) $(TILE_EQCHECK_WALL_S) $(TILE_EQCHECK_RESET_CYCLES))
+	$(call tile_hash,$(TILE_RTL) $(TILE_DIR)/placed.v tools/eqcheck_netlist.tcl,$(TILE_LIBS_SS) $(TILE_EQCHECK_WALL_S) $(TILE_EQCHECK_RESET_CYCLES) $(TILE_PARAMETERS))
 
 $(TILE_DIR)/eqcheck/passed: $(TILE_DIR)/eqcheck.inputs
 	rm -rf $(TILE_DIR)/eqcheck
 	mkdir -p $(TILE_DIR)/eqcheck/in
 	cp -r $(TILE_DIR)/stages $(TILE_DIR)/eqcheck/in/stages
-	gatesyn ref --top $(TILE) $(addprefix --lib ,$(TILE_LIBS_SS)) --remove-port scan_out \
+	gatesyn ref --top $(TILE) $(addprefix --lib ,$(TILE_LIBS_SS)) $(addprefix -G ,$(TILE_PARAMETERS)) --remove-port scan_out \
 	  --findings $(TILE_DIR)/eqcheck/in/findings.txt -o $(TILE_DIR)/eqcheck/in/ref.v $(TILE_RTL) \
 	  > $(TILE_DIR)/eqcheck/ref.log 2>&1 || { tail -20 $(TILE_DIR)/eqcheck/ref.log; exit 1; }
 	$(tile_layout_env) LIB_FILES='$(TILE_LIBS_SS)' EQCHECK_NETLIST=$(TILE_DIR)/eqcheck/in/net.v \
