@@ -73,7 +73,7 @@ vt_check_case:
 	fi
 
 # continuous integration
-ci: model_test cases_check docs function xcheck xcheck_case tile_check tile_check_case tile_eqcheck early vt_check vt_check_case
+ci: model_test cases_check docs function xcheck xcheck_case tile_check tile_check_case tile_equiv early vt_check vt_check_case
 	@echo "ci: every step passed"
 
 # layout pictures for the documents
