@@ -139,6 +139,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations, DRC passes
      - figures as tile-signoff-3
      - tile_signoff_3.rst
+   * - tile-lanes-1
+     - csv_tile
+     - synthesis at ``LANES`` = 2, 3 and 4, and placement for the equivalence check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 45,689, 51,972 and 56,944 cells synthesized; 1.998, 3.000 and 2.995 fields per cycle
+     - tile_lanes_1.rst
    * - engine-route-1
      - csv_engine
      - global route
