@@ -54,6 +54,7 @@ package csv_bench_pkg;
   int worst_latency_tile;
   int worst_latency_record;
   int worst_stream_end_latency;
+  int worst_last_beat_latency;
   longint latency_violations;
   int first_violation_record;
   int first_violation_latency;
@@ -576,6 +577,7 @@ package csv_bench_pkg;
     worst_latency_tile = -1;
     worst_latency_record = -1;
     worst_stream_end_latency = -1;
+    worst_last_beat_latency = -1;
     latency_violations = 0;
     first_violation_record = -1;
     first_violation_latency = -1;
@@ -610,10 +612,12 @@ package csv_bench_pkg;
     bit closed;
     int position;
     int latency;
+    int beat_worst;
     logic [11:0] bits;
     logic [63:0] value;
     string where;
     filled = 0;
+    beat_worst = -1;
     closed = 1'b0;
     where = $sformatf("tile %0d", tile);
 
@@ -659,6 +663,9 @@ package csv_bench_pkg;
                          describe_record(position));
       end
       latency = int'(cycle - accept_cycle[record_beat(position)]);
+      if (latency > beat_worst) begin
+        beat_worst = latency;
+      end
       if (latency > tile_worst_latency[tile]) begin
         tile_worst_latency[tile] = latency;
       end
@@ -702,6 +709,9 @@ package csv_bench_pkg;
       latency = int'(cycle - accept_cycle[record_beat(position)]);
       if (latency > worst_stream_end_latency) begin
         worst_stream_end_latency = latency;
+      end
+      if (beat_worst > worst_last_beat_latency) begin
+        worst_last_beat_latency = beat_worst;
       end
       tile_position[tile] = find_record(tile, position + 1);
       stream_end_pending[tile] = 1'b0;

@@ -727,6 +727,7 @@ module csv_engine_tb;
     $display("LATENCY worst %0d cycles (tile %0d, %s), bound %0d, %s; worst end of stream %0d", worst_latency,
              worst_latency_tile, worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none",
              LATENCY_BOUND, assertion, worst_stream_end_latency);
+    $display("LATENCY worst slot in a tlast beat %0d cycles", worst_last_beat_latency);
 
     // report rates
     if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin

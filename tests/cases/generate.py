@@ -623,6 +623,39 @@ def case_dense():
     return case
 
 
+def packed_line(rng, count):
+    """count integer fields that fill one beat exactly and end in a line end"""
+    lengths = [BEAT // count] * count
+    for index in range(BEAT - sum(lengths)):
+        lengths[index] += 1
+    return ",".join(digits(rng, length - 1) for length in lengths) + "\n"
+
+
+def case_arbiter():
+    # In each column one tile streams full beats and the other sends short streams of a beat
+    # of 13 to 17 integers and a TLAST beat of a few more. The leftover slots of the first
+    # beat wait in the open beat for the TLAST beat, which leaves part filled while the other
+    # tile's full beats go first. Column 1 swaps the two tiles.
+    case = Case("arbiter", 12)
+    shapes = [(13, 4, 0), (14, 3, 1), (15, 2, 1), (16, 1, 1), (17, 0, 1), (16, 7, 5)]
+    for part_tile, full_tile in ((0, 1), (3, 2)):
+        feed = case.feeds[part_tile]
+        rng = feed.rng
+        for index in range(36):
+            first, last, gap = shapes[index % len(shapes)]
+            feed.gap(index % 12)
+            feed.text(packed_line(rng, first))
+            feed.gap(gap)
+            feed.text(",".join(digits(rng, 1) for _ in range(last)))
+            feed.end()
+        feed = case.feeds[full_tile]
+        rng = feed.rng
+        while len(feed.units) < 200:
+            feed.text(",".join(integer_text(rng, rng.randint(4, 8)) for _ in range(8)) + "\n")
+        feed.end()
+    return case
+
+
 def case_config():
     case = Case("config", 6)
     feed = case.feeds[0]
@@ -950,7 +983,7 @@ def case_overflow():
 
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
-         case_config_stall, case_random, case_mismatch, case_reset, case_overflow]
+         case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter]
 
 
 def main():
