@@ -16,7 +16,8 @@ write_spef $::env(VIEW_DIR)/${design}_$corner.spef
 puts "views: wrote $::env(VIEW_DIR)/${design}_$corner.spef"
 
 # Write the abstract once, from the slow corner's session
-# The block owns M1 to M6 over its whole area, so those layers are blocked whole.
+# A level owns every layer that it uses over its whole area (the tile M1 to M6, the top M1 to M9),
+# so those layers are blocked whole.
 if {[info exists ::env(VIEW_LEF)] && $corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
   puts "views: wrote $::env(VIEW_LEF)"
