@@ -275,13 +275,14 @@ define handoff_require
 	@for file in $(1); do test -f $$file || { echo "$(@F): $$file is missing"; exit 1; }; done
 endef
 
-.PHONY: handoff tile_handoff engine_handoff flat_timing clock_report flat_timing_case clock_report_case
+.PHONY: handoff tile_handoff engine_handoff flat_timing clock_report flat_timing_case clock_report_case \
+  liberty_check liberty_check_case
 
 TILE_HANDOFF_VIEWS := $(addprefix $(HANDOFF_TILE_DIR)/,$(TILE).v $(TILE).gds $(TILE).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).spef $(TILE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(TILE).$(mode).sdc))
-ENGINE_HANDOFF_VIEWS := $(addprefix $(HANDOFF_ENGINE_DIR)/,$(ENGINE).v $(ENGINE).gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE)_$(corner).spef) \
+ENGINE_HANDOFF_VIEWS := $(addprefix $(HANDOFF_ENGINE_DIR)/,$(ENGINE).v $(ENGINE).gds $(ENGINE).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE)_$(corner).spef $(ENGINE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(ENGINE).$(mode).sdc))
 tile_handoff: $(TILE_HANDOFF_VIEWS)
 engine_handoff: $(ENGINE_HANDOFF_VIEWS)
@@ -331,19 +332,36 @@ $(HANDOFF_TILE_DIR)/$(TILE).%.sdc: $(HANDOFF_TILE_DIR)/views.inputs
 	cp constraints/$(TILE).$*.sdc $@
 
 # Top views
+# The top's Liberty views are written as the tile's are, one corner a session with the tiles' views
+# of that corner, from a copy of the functional SDC without set_driving_cell.
+$(ENGINE_DIR)/abstract.sdc: engine_force
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $(ENGINE_SDC_FUNC) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
 HANDOFF_ENGINE_SOURCES := $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEW_DIR)/$(TILE)_$(corner).lib) \
+  $(ENGINE_DIR)/abstract.sdc $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEW_DIR)/$(TILE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(ENGINE).$(mode).sdc)
-$(HANDOFF_ENGINE_DIR)/views.inputs: engine_force
+$(HANDOFF_ENGINE_DIR)/views.inputs: engine_force $(ENGINE_DIR)/abstract.sdc
 	$(call handoff_require,$(HANDOFF_ENGINE_SOURCES))
-	$(call engine_hash,$(HANDOFF_ENGINE_SOURCES) flow/signoff/views.tcl,$(ENGINE_VTS) $(HANDOFF_CORNERS))
+	$(call engine_hash,$(HANDOFF_ENGINE_SOURCES) flow/signoff/views.tcl flow/signoff/timing_view.tcl,$(ENGINE_VTS) $(HANDOFF_CORNERS))
 
 $(HANDOFF_ENGINE_DIR)/$(ENGINE)_%.spef: $(HANDOFF_ENGINE_DIR)/views.inputs
 	PLATFORM_DIR='$(PLATFORM_DIR)' LIB_FILES='$(call handoff_libs,$*) $(ENGINE_VIEW_DIR)/$(TILE)_$*.lib' \
-	  VIEW_DATABASE=$(ENGINE_DIR)/final.odb VIEW_DIR=$(@D) VIEW_CORNER=$* \
+	  VIEW_DATABASE=$(ENGINE_DIR)/final.odb VIEW_DIR=$(@D) VIEW_CORNER=$* VIEW_LEF=$(@D)/$(ENGINE).lef \
 	  $(HANDOFF_LAYPNR) -log $(@D)/views_$*.log flow/signoff/views.tcl > /dev/null \
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 	@grep '^views:' $(@D)/views_$*.log
+
+$(HANDOFF_ENGINE_DIR)/$(ENGINE).lef: $(HANDOFF_ENGINE_DIR)/$(ENGINE)_ss.spef
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+$(HANDOFF_ENGINE_DIR)/$(ENGINE)_%.lib: $(HANDOFF_ENGINE_DIR)/views.inputs
+	PLATFORM_DIR='$(PLATFORM_DIR)' LIB_FILES='$(call handoff_libs,$*) $(ENGINE_VIEW_DIR)/$(TILE)_$*.lib' \
+	  VIEW_DATABASE=$(ENGINE_DIR)/final.odb VIEW_SDC=$(ENGINE_DIR)/abstract.sdc VIEW_DIR=$(@D) VIEW_CORNER=$* \
+	  $(HANDOFF_LAYPNR) -log $(@D)/timing_view_$*.log flow/signoff/timing_view.tcl > /dev/null \
+	  || { tail -20 $(@D)/timing_view_$*.log; exit 1; }
+	@grep '^timing view:' $(@D)/timing_view_$*.log
 
 $(HANDOFF_ENGINE_DIR)/$(ENGINE).v: $(HANDOFF_ENGINE_DIR)/views.inputs
 	cp $(ENGINE_DIR)/final.v $@
@@ -353,6 +371,69 @@ $(HANDOFF_ENGINE_DIR)/$(ENGINE).gds: $(HANDOFF_ENGINE_DIR)/views.inputs
 
 $(HANDOFF_ENGINE_DIR)/$(ENGINE).%.sdc: $(HANDOFF_ENGINE_DIR)/views.inputs
 	cp constraints/$(ENGINE).$*.sdc $@
+
+# Liberty views against the routed layouts' port slacks, one session a level, corner and source
+# Each view is timed inside a wrapper with its level's ports, and its layout is extracted as the
+# view was written. Both read the view's SDC, and each port's setup and hold slack must agree.
+LIBERTY_CHECK_DIR := $(HANDOFF_DIR)/liberty_check
+LIBERTY_CHECK_TOLERANCE ?= 2
+LIBERTY_CHECK_RUNS := $(foreach level,$(TILE) $(ENGINE),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner)))
+liberty_check_database = $(if $(filter $(TILE),$(1)),$(TILE_DIR),$(ENGINE_DIR))/final.odb
+liberty_check_sdc = $(if $(filter $(TILE),$(1)),$(TILE_DIR),$(ENGINE_DIR))/abstract.sdc
+
+define liberty_check_rules
+$(LIBERTY_CHECK_DIR)/$(1)_$(2).layout.txt: $(HANDOFF_DIR)/$(1)/views.inputs flow/signoff/port_slacks.tcl \
+  $(if $(filter $(ENGINE),$(1)),$(HANDOFF_TILE_DIR)/$(TILE)_$(2).lib)
+	@mkdir -p $(LIBERTY_CHECK_DIR)
+	PLATFORM_DIR='$(PLATFORM_DIR)' LIB_FILES='$(call handoff_libs,$(2)) $(if $(filter $(ENGINE),$(1)),$(HANDOFF_TILE_DIR)/$(TILE)_$(2).lib)' \
+	  SLACK_SOURCE=layout SLACK_DATABASE=$(call liberty_check_database,$(1)) SDC_FILE=$(call liberty_check_sdc,$(1)) \
+	  SLACK_FILE=$(LIBERTY_CHECK_DIR)/$(1)_$(2).layout.txt \
+	  $(HANDOFF_LAYPNR) -log $(LIBERTY_CHECK_DIR)/$(1)_$(2).layout.log flow/signoff/port_slacks.tcl > /dev/null \
+	  || { tail -20 $(LIBERTY_CHECK_DIR)/$(1)_$(2).layout.log; exit 1; }
+	@grep '^port slacks:' $(LIBERTY_CHECK_DIR)/$(1)_$(2).layout.log
+
+$(LIBERTY_CHECK_DIR)/$(1)_$(2).view.txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(LIBERTY_CHECK_DIR)/$(1)_view.v flow/signoff/port_slacks.tcl
+	PLATFORM_DIR='$(PLATFORM_DIR)' LIB_FILES='$(call handoff_libs,$(2)) $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib' \
+	  SLACK_SOURCE=view SLACK_NETLIST=$(LIBERTY_CHECK_DIR)/$(1)_view.v SLACK_TOP=$(1)_view \
+	  SDC_FILE=$(call liberty_check_sdc,$(1)) SLACK_FILE=$(LIBERTY_CHECK_DIR)/$(1)_$(2).view.txt \
+	  $(HANDOFF_LAYPNR) -log $(LIBERTY_CHECK_DIR)/$(1)_$(2).view.log flow/signoff/port_slacks.tcl > /dev/null \
+	  || { tail -20 $(LIBERTY_CHECK_DIR)/$(1)_$(2).view.log; exit 1; }
+	@grep '^port slacks:' $(LIBERTY_CHECK_DIR)/$(1)_$(2).view.log
+endef
+
+define liberty_check_wrapper
+$(LIBERTY_CHECK_DIR)/$(1)_view.v: $(HANDOFF_DIR)/$(1)/$(1).v scripts/check_liberty.py
+	@mkdir -p $(LIBERTY_CHECK_DIR)
+	$(PYTHON) scripts/check_liberty.py wrapper --netlist $(HANDOFF_DIR)/$(1)/$(1).v --output $(LIBERTY_CHECK_DIR)/$(1)_view.v
+endef
+
+$(foreach level,$(TILE) $(ENGINE),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call liberty_check_rules,$(level),$(corner)))))
+$(foreach level,$(TILE) $(ENGINE),$(eval $(call liberty_check_wrapper,$(level))))
+
+# Compare every level and corner, and fail if any differs
+liberty_check: $(foreach run,$(LIBERTY_CHECK_RUNS),$(LIBERTY_CHECK_DIR)/$(run).layout.txt $(LIBERTY_CHECK_DIR)/$(run).view.txt)
+	@status=0; rm -f $(LIBERTY_CHECK_DIR)/liberty_check.summary; \
+	for run in $(LIBERTY_CHECK_RUNS); do \
+	  level=$${run%_*}; corner=$${run##*_}; \
+	  if [ $$level = $(TILE) ]; then sdc=$(TILE_DIR)/abstract.sdc; else sdc=$(ENGINE_DIR)/abstract.sdc; fi; \
+	  $(PYTHON) scripts/check_liberty.py compare --layout $(LIBERTY_CHECK_DIR)/$$run.layout.txt \
+	    --view $(LIBERTY_CHECK_DIR)/$$run.view.txt --sdc $$sdc --label "$$level $$corner" \
+	    --tolerance $(LIBERTY_CHECK_TOLERANCE) > $(LIBERTY_CHECK_DIR)/$$run.compare.log || status=1; \
+	  tee -a $(LIBERTY_CHECK_DIR)/liberty_check.summary < $(LIBERTY_CHECK_DIR)/$$run.compare.log; \
+	done; \
+	if [ $$status = 0 ]; then echo "liberty_check: every view agrees with its layout" | tee -a $(LIBERTY_CHECK_DIR)/liberty_check.summary; \
+	else echo "liberty_check: FAIL" | tee -a $(LIBERTY_CHECK_DIR)/liberty_check.summary; fi; \
+	exit $$status
+
+# The check must refuse the fast corner's view of the tile against its slow corner's layout
+liberty_check_case: $(LIBERTY_CHECK_DIR)/$(TILE)_ss.layout.txt $(LIBERTY_CHECK_DIR)/$(TILE)_ff.view.txt
+	@if $(PYTHON) scripts/check_liberty.py compare --layout $(LIBERTY_CHECK_DIR)/$(TILE)_ss.layout.txt \
+	  --view $(LIBERTY_CHECK_DIR)/$(TILE)_ff.view.txt --sdc $(TILE_DIR)/abstract.sdc --label "$(TILE) ss against the ff view" \
+	  --tolerance $(LIBERTY_CHECK_TOLERANCE) > $(LIBERTY_CHECK_DIR)/wrong_corner.log; then \
+	  cat $(LIBERTY_CHECK_DIR)/wrong_corner.log; echo "liberty_check_case: the check passed the ff view against the ss layout"; exit 1; fi
+	@cat $(LIBERTY_CHECK_DIR)/wrong_corner.log
+	@grep -q 'FAIL: [0-9]* slacks differ' $(LIBERTY_CHECK_DIR)/wrong_corner.log
+	@echo "liberty_check_case: the check refused the ff view against the ss layout, as it must"
 
 # Flat timing and clock report of the top with every tile, one session a corner and mode
 # Both read the hand-off netlists and parasitics. The clock limits are the specification's, and
