@@ -155,7 +155,7 @@ engine_check_case: $(ENGINE_DIR)/placed.odb
 # Every level is rebuilt to its GDS, the sign-off command runs in full on the tile and then on the
 # top (one at a time, since each takes many GB), and the project's own checks read the final
 # layouts. Every check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OWN_CHECKS = vt_check engine_check handoff flat_timing clock_report xcheck
+SIGNOFF_OWN_CHECKS = vt_check engine_check handoff liberty_check flat_timing clock_report xcheck
 .PHONY: signoff
 signoff: tile_final engine_final
 	@failed=""; \
