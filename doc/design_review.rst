@@ -6,8 +6,11 @@ review (findings 1 to 13) came before any design work, and the second review
 (cases 1 to 5) read the plan after those fixes. Nothing was run in either
 review. The architecture changes that followed have rows of their own, with
 the case that led to each. Changes 7 to 18 were made while the design was
-built and have had no review of their own, so only the runs named in their
-rows check them. The open cases were found while the design was specified,
+built. A later review of the changes made while building read the documents
+for the pacing, the credit loops, the egress stage, the full-first arbiter
+and the spine's power grid, with nothing run, and its findings have a
+section of their own. Otherwise only the runs named in their rows check
+these changes. The open cases were found while the design was specified,
 built and run.
 
 The status column gives the state as of the latest recorded runs. Testbench
@@ -459,8 +462,8 @@ Open cases
 ----------
 
 A case that is fixed keeps its row, with the run or test that shows the fix.
-Cases 19 to 23 were found by reasoning about the pacing, and no run shows
-them.
+Cases 19 to 23 were found by reasoning about the pacing. Case 23 has had a
+directed engine run since, and no run measures cases 19 to 22.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +694,7 @@ them.
      - None. The top keeps no copy of the schema, so it cannot tell when the
        last such column goes.
      - none
-     - open, found by reasoning
+     - open, found by reasoning. No run measures it.
    * - 20
      - Two kinds of malformed date and timestamp fields are charged only
        through the boundary count, although the date unit takes them one a
@@ -699,9 +702,12 @@ them.
        boundary byte splits into pieces shorter than 10 bytes. A beat of
        many such fields can queue more date work than the pacing counts.
      - minor
-     - None yet.
+     - None yet. Finding 2 of the review of the changes made while building
+       proposes a fix for the short fields.
      - none
-     - open, found by reasoning
+     - open, found by reasoning. No run measures it. Finding 2 of that
+       review works a stream of empty date fields by the specified rules to
+       116 cycles against a bound of 76, with no run on the design.
    * - 21
      - On a tile with a date column, every numeric or skip field of 10 bytes
        or more is charged as a date, which lowers that tile's rate on long
@@ -719,26 +725,308 @@ them.
      - none
      - open, found by reasoning. No run measures it.
    * - 23
-     - The engine runs ``config``, ``workload`` and ``rates`` reach the bound
-       of 23 cycles exactly, so they have no margin. With full beats first, a
-       part-filled beat can wait up to ``RX_DEPTH`` cycles behind the other
-       tile's full beats, against 1 with plain turns. A part-filled TLAST
-       beat with old slots could then miss the bound.
+     - With full beats first, a part-filled beat can wait up to
+       ``RX_DEPTH`` cycles behind the other tile's full beats, against 1
+       with plain turns. A part-filled TLAST beat with older slots could
+       then miss the engine's bound of 23 cycles, which the runs
+       ``config``, ``workload`` and ``rates`` already reach exactly.
      - serious
-     - None yet.
-     - latency assertion in the engine testbench
-     - open. Every run passes, and the case that could miss is found by
-       reasoning only.
+     - None needed so far. The ``arbiter`` case (commit 0361002) pairs, in
+       columns 0 and 1, a tile of full beats with a tile of short streams
+       whose part-filled TLAST beat holds the leftover slots of the beat
+       before it.
+     - engine testbench run ``test=arbiter``, run with ``make sim``. It is
+       not one of the twelve sign-off testbench runs.
+     - passes at 23 cycles against 23, with no margin, in a directed run on
+       the RTL of commit bd2b8ed. The worst slot in a TLAST beat is also 23.
+       The run fails with the bound set to 22 and with an arbiter that sends part-filled
+       beats first (scratch copies, not committed). A scratch sweep of 800
+       single-shape runs, not committed, found that full first costs 1
+       cycle over plain turns on TLAST beats (23 against 22), and never
+       went over 23 where the stream passed with the other tile idle. No run
+       was checked for the stream of finding 4 of the review of the changes
+       made while building.
    * - 24
      - The sign-off command's mutant check on the engine at commit c6e51c4
        caught 25 of 30 mutants against its bar of 85%, and 18 of 20
-       controls.
+       controls. At commit bd2b8ed it catches 29 of 30 engine mutants and
+       27 of 30 tile mutants, with 19 of 20 controls at each level.
      - serious
-     - The basic case was extended for four survivors (commit 99d1407).
-     - sign-off mutant check on the engine
-     - fixed, 28 of 30 and 19 of 20 by that commit's message. The new cases
-       aim at the other survivors, so the two left in the draw should be
-       ``scan_clk`` inverted at the clock mux, which no run toggles, and one
-       argued equivalent without a proof. The control left should be the
-       arbiter's full test inverted for one entry, which changes only which
-       tile goes first. The survivor list of that run was not read.
+     - The basic case was extended for four survivors (commit 99d1407),
+       which gave 28 of 30 and 19 of 20 by that commit's message. The reset
+       case clocks its test-mode reset by ``scan_clk`` (commit
+       7e7ac98), which catches engine mutant 29 (``scan_clk`` inverted at
+       pin B1 of ``u_clock_mux.u_clock_select``). No test or equivalence
+       proof has been added for the survivors since.
+     - sign-off mutant check at both levels
+     - open. Tile mutants 11, 20 and 26, tile control 90, engine mutant 1
+       and engine control 108 survive at commit bd2b8ed. Each is listed
+       below with its status.
+
+The survivors of the mutant check at commit bd2b8ed are the following.
+Equivalence is argued for some of them, and none has a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 36 20
+
+   * - mutant
+     - change
+     - why no run catches it
+     - status
+   * - tile 11
+     - ``csv_field_queue.sv`` line 143, ``raw_length >= 2`` stuck at 1 for
+       field slot 1 only
+     - A lone-quote one-byte field at a stream end is then read as quoted.
+       The basic streams still give a malformed result, because their
+       filler digit 1 overflows at 10^30.
+     - open. A test with filler 0 is planned and has not been run.
+   * - tile 26
+     - ``csv_dispatch.sv`` line 106, ``near[2][3]`` stuck at 1
+     - It matters only when, in one cycle, fields 0 and 1 need no bytes,
+       field 2 is the first that does and field 3 ends two words after
+       field 2 starts. No tile run reaches that. A probe saw the condition
+       once, in ``basic``, never with field 3 two words out.
+     - open, no test yet
+   * - tile 20
+     - ``csv_dispatch.sv`` line 239, in ``group_order_eor``, the condition
+       for j = 1, p = 3 stuck at 1
+     - The packer reads ``slot_eor`` only under ``slot_valid``.
+     - expected equivalent, not proved
+   * - tile 90 (control)
+     - ``csv_tile_back.sv`` line 87, ``slot_valid`` without its reset
+     - Three shifts with ``issue_valid`` at 0 clear it during the specified
+       reset of 8 cycles.
+     - expected equivalent after reset, not proved
+   * - engine 1
+     - ``csv_convert_lane.sv`` line 94 in tile 3, lane 0, bit 0 of
+       ``request_type`` stuck at 1 in the integer test
+     - It changes only type 0, which a valid lane request never carries.
+     - expected equivalent, not proved
+   * - engine 108 (control)
+     - the egress arbiter's full-beat test inverted for one entry
+     - It changes only which tile's beat goes first, an order that the
+       interface leaves free.
+     - argued, not proved
+
+Review of the changes made while building
+-----------------------------------------
+
+A third review read the requirements, the specification and the interface
+specification for the changes made while building: the pacing, the credit
+loops and ``space``, the egress stage, the full-first arbiter and the spine's
+power grid. No other part of the design was read and no tool was run on it.
+Each case was worked cycle by cycle from the rules the documents state and
+checked with a cycle model of those rules, which is not in the repository.
+The model leaves out packer and credit waits, so its latencies are lower
+bounds on the design's. The specification does not give the order in which
+the work count adds and subtracts (finding 6), so the cases were worked for
+both readings, C' = max(0, C - 3) + adds (reading 1) and
+C' = max(0, C + adds - 3) (reading 2). A result holds for both unless a
+reading is named. Every figure in rows 1 to 9 comes from that working, and
+none from a run on the design.
+
+Row 10 was found by directed runs while case 23 was measured, not by the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 18 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - 1
+     - ``space`` can be high in cycle a+2 after beat A was accepted in cycle
+       a, when the count shows only A's floor of 2 cycles. A beat accepted
+       then waits behind up to 3 cycles of earlier work and all of A's
+       charge. On a date column (``2024-01-01\n`` repeated as fast as
+       ``space`` allows) beat 3 leaves its last slot 20 cycles after it
+       reaches the tile, against a bound of 18, and every second beat misses the
+       same way (171 of 344 beats in 3,000 cycles). Under reading 2 the miss
+       is 3 cycles. Three numeric beats to an idle tile, the first holding
+       one quoted field and the third the specification's first latency row,
+       give 19 against 18, and exactly 18 without the quote. A random search
+       over numeric streams with quotes gives 1 cycle over under reading 1
+       and 2 under reading 2. The specification's section Latency admits
+       this, while the interface specification promises
+       18 + max(0, D - 6) for every slot.
+     - serious
+     - None yet. The review proposes that ``space`` in a+2 compare the count
+       plus A's registered rest with ``WORK_LIMIT``, and that ``space`` no
+       longer be held for a quarter of four or more boundaries. That puts an adder on the ``space`` path, which must
+       close under the output delay of 444 ps. In the model the date column
+       then comes 1 and 2 cycles under its bound and the numeric search 1
+       and 0 cycles under.
+     - none on the design
+     - open, found by reasoning
+   * - 2
+     - A date or timestamp field shorter than 10 bytes, such as an empty
+       (NULL) date, is charged 1/``LANES`` cycle as a boundary but takes a
+       cycle of the date unit. With column 0 set to date and a stream of empty lines,
+       every beat holds 64 empty date fields (D = 64, bound 76). Beat 1
+       leaves its last slot 116 cycles after it reaches the tile, and every further beat adds
+       about 43 cycles of backlog until the input FIFO and the queues are
+       full. Records of ``7,\n`` with column 1 set to date hold about 21
+       empty dates a beat, charged 14.2 cycles for 21 cycles of work, and
+       the second beat gives 36 against 31.
+     - serious
+     - None yet. The review proposes that dispatch send a date field of
+       fewer than 10 content bytes to a converter lane with ``lane_bad`` = 1
+       and the slot type kept in ``order_type``. In the model the three
+       cases then come 2, 2 and 1 cycles under their bounds. A date split
+       by a quoted delimiter (``"2024,01-01",``) would still be charged
+       about 1.7 cycles a beat short (open case 20).
+     - none on the design
+     - open, found by reasoning
+   * - 3
+     - D counts slots only, while every boundary passes the locator at four
+       a cycle. Records of 62 commas and ``7\n``, with columns 0 to 61 skip
+       and column 62 integer, give 63 boundaries and one slot a beat, so
+       D = 1 and the bound is 18. The locator reaches boundary 63 in cycle
+       16, and the slot leaves in cycle 24, 6 over on every beat with
+       no work queued ahead. Any beat of more than about 40 boundaries and
+       few slots misses.
+     - serious
+     - None yet. The review proposes a fourth term in D, the fields that end
+       in the beat, skip fields included, divided by 4 and rounded up. The
+       case then has D = 16 and a bound of 28, which the model's 24 meets.
+       The growth would be listed under open case 1.
+     - none on the design
+     - open, found by reasoning
+   * - 4
+     - The interface counts a cycle lost at the egress arbiter as
+       backpressure, but the testbenches keep these cycles and assert the
+       bound in every run without egress backpressure. The numeric case of
+       finding 1 without the quote reaches 18 cycles at the tile, 23 at the
+       engine, and its last egress beat holds 2 slots. If the other tile of
+       the column has a full beat in its receiver in that cycle, the short
+       beat waits one cycle and arrives at 24 with egress ``tready`` high
+       throughout.
+     - minor
+     - None yet. Either the engine testbench leaves out the arbiter-loss
+       cycles it observes, or the engine bound is stated as
+       23 + ``RX_DEPTH`` + max(0, D - 6).
+     - none. No run was checked for this stream.
+     - open, found by reasoning
+   * - 5
+     - The record
+       ``123456789,123456789,123456789,123456789,12345678,1234,1234,1234\n``,
+       aligned to the beats, has eight fields of at most 10 bytes with their
+       boundary byte, and its last quarter holds 4 boundaries. It is charged
+       2.67 cycles, but the hold for that quarter keeps ``space`` low in a+1
+       and a+2,
+       so the tile gets a beat every 3 cycles, 2.67 fields a cycle and 11%
+       under 3. The specification says the pacing does not hold such a
+       stream below the design rate. In the model 4 of the 64 record
+       alignments give 2.667 and the others 3.003.
+     - minor
+     - None yet. The fix of finding 1 removes the hold, and the model then
+       gives 3.003 at every alignment.
+     - none on the design
+     - open, found by reasoning
+   * - 6
+     - The specification says only that the work count grows by the floor
+       at once, gains the rest two cycles later and falls by ``LANES`` every
+       cycle down to 0, so ``space`` cannot be checked at the ports. In the
+       date column of finding 1, beat 2 is accepted in cycle 9 under reading
+       1 and in cycle 4 under reading 2, which lets three beats in within
+       five cycles.
+     - minor
+     - None yet. The count should be given as one equation, with the cycle
+       in which each term is visible to ``space``, the cycle of the compare
+       and whether ``space`` is a flop.
+     - none
+     - open, found by reasoning
+   * - 7
+     - A beat for tile 2k held on ingress k through a reset is accepted when
+       ``tready`` rises at R+4, without a credit, and claims the first
+       credit. By section Ingress ``space[0]`` needs a credit that no
+       accepted beat has claimed, so it rises with the second credit, one
+       cycle later than section Reset says.
+     - minor
+     - None yet. Section Reset should say that the bit rises with the first
+       credit that no accepted beat has claimed.
+     - none
+     - open, found by reasoning
+   * - 8
+     - The specification keeps "how many of its last 10 bytes hold no
+       boundary", while the check needs the run of boundary-free bytes since
+       the last boundary, up to 10. After a beat that ends in
+       ``,23456789,`` (a count of 8 and a run of 0), a next beat that starts
+       ``12,`` makes a long field by the text, so a reference model built
+       from it charges 2/3 cycle too much.
+     - minor
+     - None yet. The text should read "the number of bytes since its last
+       boundary byte, up to 10".
+     - none
+     - open, found by reasoning
+   * - 9
+     - The specification does not describe the spine's new power grid.
+       Section Power still gives M7 straps every 80 um as the spine's only
+       connection and 10 um pads on M9, and its IR row names the grid of
+       commit 2516099 (40.0% on VDD, 15.1% on VSS), not a run. Missing are
+       the peak-workload power per tile and for the spine, the current per
+       rail and per bump, and the bumps per rail over each tile (5 and 4 in
+       the checkerboard). Also missing are the spine straps' layer, width,
+       pitch, net order and via stacks to M8, and the track cost of those
+       stacks on M2, M4 and M6. On engine-route-7 the spine has 11.97 um
+       (about 361 wires) over the busiest cut, and eight stacks 1.6 um wide,
+       if dense along the strap, would block 12.8 um. Also missing are the
+       feed of the west end, where the ingress registers lie and the first
+       50 um has one bump per net, the strip pads (strips, width, gap, V8
+       vias, current per strip, pin shape in the LEF and bump map, and the
+       rule behind the 2 um limit), and an IR limit for the spine's own
+       cells.
+     - serious (documentation)
+     - None yet. A subsection for the spine's grid should derive these
+       figures and give the IR result of the new grid with its run and a
+       corrected Power table.
+     - none
+     - open, found by reading
+   * - 10
+     - With the other tile of the column idle and every beat within six
+       dispatch cycles, a beat of 15 integers followed by a TLAST beat of 7
+       fields gives 25 cycles at the engine against 23, and 20 at the tile
+       against 18. A beat of 18 integers followed by a TLAST beat of 4
+       fields, at a gap of 5, gives 24 and 19.
+     - serious
+     - None yet. The cause lies in the pacing or the queueing, not in the
+       arbiter, and was not traced further. Whether it is the mechanism of
+       finding 1 was not checked.
+     - directed scratch runs in both testbenches, not committed, so no run
+       in the repository reproduces it
+     - open, a miss. It needs a directed case in both testbenches.
+
+The review checked the following by reading and cycle working, and found
+them to hold:
+
+- The engine's fixed path of 14 cycles (tile 9, ingress and link registers
+  2, receiver, stage and egress register 3), and the engine bound of 23.
+- The D values 6, 8, 11 and 22 of the latency table with their bounds, and
+  six dispatch cycles ending at cycle 14.
+- The ``in_`` credit loop of 8 cycles, which ``IN_DEPTH`` = 4 covers at one
+  beat per 2 cycles.
+- The ``out_`` credit loop of 4 cycles, which gives 0.5 beats a cycle with
+  ``RX_DEPTH`` = 2, and 0.4 with one arbiter loss a beat, against 0.375 for
+  a tile at full rate.
+- The full-first arbiter, under which a part-filled beat waits at most
+  ``RX_DEPTH`` cycles behind the other tile's full beats without egress
+  backpressure.
+- The parity bit of the egress offers, which neither duplicates nor loses a
+  beat and keeps each tile's order.
+- The pacing arithmetic: n at most 12 with no quarter of 4 boundaries, d at
+  most 6 a beat, at most 7 units from bytes past the count, no charge or
+  credit for a configuration beat, and no ``space`` deadlock.
+- The configuration timing, with ``QUIET_CYCLES`` = ``IDLE_LAG`` + 1.
+- The reset, with a least pulse of 3 cycles, ``tready``, ``space`` and
+  ``tvalid`` at 0 from F+4, ``tready`` rising at R+4 and no stale credit.
+- The spine's wire counts (2,911 to 2,998 a cut, 30.2 wires per um), its
+  pin counts and densities, and the top's flop table of 18,792.
+- The bumps: 96 in both outlines, both pad edges inside the die, every
+  tile under 9 bumps and the spine under 24, 12 of each net.
+- The IR shares, 2.4% = 0.8% + 1.6% of the 3% limit, and the 240 feed
+  points.
