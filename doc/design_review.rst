@@ -739,13 +739,13 @@ directed engine run since, and no run measures cases 19 to 22.
        not one of the twelve sign-off testbench runs.
      - passes at 23 cycles against 23, with no margin, in a directed run on
        the RTL of commit bd2b8ed. The worst slot in a TLAST beat is also 23.
-       The run fails with the bound set to 22 and with an arbiter that sends part-filled
-       beats first (scratch copies, not committed). A scratch sweep of 800
-       single-shape runs, not committed, found that full first costs 1
-       cycle over plain turns on TLAST beats (23 against 22), and never
-       went over 23 where the stream passed with the other tile idle. No run
-       was checked for the stream of finding 4 of the review of the changes
-       made while building.
+       The run fails with the bound set to 22 and with an arbiter that
+       sends part-filled beats first (scratch copies, not committed). A
+       scratch sweep of 800 single-shape runs, not committed, found that
+       full first costs 1 cycle over plain turns on TLAST beats (23 against
+       22), and never went over 23 where the stream passed with the other
+       tile idle. No run was checked for the stream of finding 4 of the
+       review of the changes made while building.
    * - 24
      - The sign-off command's mutant check on the engine at commit c6e51c4
        caught 25 of 30 mutants against its bar of 85%, and 18 of 20
@@ -857,22 +857,23 @@ review.
      - serious
      - None yet. The review proposes that ``space`` in a+2 compare the count
        plus A's registered rest with ``WORK_LIMIT``, and that ``space`` no
-       longer be held for a quarter of four or more boundaries. That puts an adder on the ``space`` path, which must
-       close under the output delay of 444 ps. In the model the date column
-       then comes 1 and 2 cycles under its bound and the numeric search 1
-       and 0 cycles under.
+       longer be held for a quarter of four or more boundaries. That puts
+       an adder on the ``space`` path, which must close under the output
+       delay of 444 ps. In the model the date column then comes 1 and 2
+       cycles under its bound and the numeric search 1 and 0 cycles under.
      - none on the design
      - open, found by reasoning
    * - 2
      - A date or timestamp field shorter than 10 bytes, such as an empty
        (NULL) date, is charged 1/``LANES`` cycle as a boundary but takes a
-       cycle of the date unit. With column 0 set to date and a stream of empty lines,
-       every beat holds 64 empty date fields (D = 64, bound 76). Beat 1
-       leaves its last slot 116 cycles after it reaches the tile, and every further beat adds
-       about 43 cycles of backlog until the input FIFO and the queues are
-       full. Records of ``7,\n`` with column 1 set to date hold about 21
-       empty dates a beat, charged 14.2 cycles for 21 cycles of work, and
-       the second beat gives 36 against 31.
+       cycle of the date unit. With column 0 set to date and a stream of
+       empty lines, every beat holds 64 empty date fields (D = 64, bound
+       76). Beat 1 leaves its last slot 116 cycles after it reaches the
+       tile, and every further beat adds about 43 cycles of backlog until
+       the input FIFO and the queues are full. Records of ``7,\n`` with
+       column 1 set to date hold about 21 empty dates a beat, charged 14.2
+       cycles for 21 cycles of work, and the second beat gives 36 against
+       31.
      - serious
      - None yet. The review proposes that dispatch send a date field of
        fewer than 10 content bytes to a converter lane with ``lane_bad`` = 1
