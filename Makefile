@@ -80,7 +80,12 @@ ci: model_test cases_check docs function xcheck xcheck_case tile_check tile_chec
 PICTURE_LEFS = $(TILE_TECH_LEF) $(TILE_CELL_LEFS)
 
 .PHONY: pictures
-pictures: doc/images/engine_placed.png doc/images/tile_placed.png
+pictures: doc/images/engine_placed.png doc/images/tile_placed.png doc/images/engine_bumps.png
+
+doc/images/engine_bumps.png: floorplan/bumps.csv $(ENGINE_DIR)/floorplan.def $(TILE_DIR)/csv_tile.lef scripts/bump_picture.py
+	@mkdir -p $(@D)
+	python3 scripts/bump_picture.py --bumps floorplan/bumps.csv --def $(ENGINE_DIR)/floorplan.def \
+	  --lef $(TILE_DIR)/csv_tile.lef --output $@
 
 doc/images/engine_placed.png: $(ENGINE_DIR)/placed.def $(TILE_DIR)/csv_tile.lef flow/engine/picture.tcl
 	@mkdir -p $(@D) $(BUILD)/pictures
