@@ -1,0 +1,443 @@
+CSV parse engine integration notes
+==================================
+
+The CSV parse engine (``csv_engine``) is a hardened block of 583.146 by 380.160 um in ASAP7,
+clocked at 1.125 GHz (888 ps). It holds eight hardened tiles (``csv_tile``) in two mirrored rows
+of four, with the top's own logic in the spine between the rows and in a west strip of 12 um. You
+place it as one macro, feed its supply through its 96 bumps, bring ``clk`` and ``scan_clk`` to
+its southwest corner, and connect its four ingress and four egress AXI4-Stream channels at the
+west and east ends of the spine. The ports and registers are defined in the interface
+specification, and the design behind them in the specification.
+
+Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
+not on record, the notes say that it was not run.
+
+Clock
+-----
+
+``clk`` and ``scan_clk`` enter on the south edge at the southwest corner. The clock mux
+(``csv_clock_mux``) stands beside those pins, at (5.3, 0.8) um, and selects ``scan_clk`` while
+``test_mode`` is 1. Both clocks then share one tree, which reaches every register of the top and
+the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
+
+.. list-table:: Clock insertion from the ``clk`` pin to every register of the block
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - insertion
+     - skew
+     - run
+   * - SS
+     - ``func``
+     - 512.2 to 554.8 ps
+     - 42.6 ps
+     - engine-route-7, ``make clock_report``
+   * - SS
+     - ``shift``
+     - 548.7 ps latest
+     - 42.6 ps
+     - engine-route-7, ``make clock_report``
+   * - FF
+     - ``func`` and ``shift``
+     - 401.7 ps latest
+     - 37.2 ps
+     - engine-route-7, ``make clock_report``
+   * - TT
+     - both
+     - not run
+     - not run
+     -
+
+The clock report takes the latest arrivals without derates at all 118,820 register clock pins.
+The limits are 600 ps of insertion and 100 ps of skew, and both are met. The tile ``clk`` pins
+are reached 348.0 to 371.3 ps after the ``clk`` pin at SS in mode ``func`` (engine-route-7),
+against a budget of 300 ps. This is a listed miss inside the block, and it does not change what
+you see at the ports.
+
+Clock arrival for the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are counted from the mean register clock arrival of the top, not from the
+``clk`` pin. You must clock the chip's registers that talk to the engine's ports at that arrival
+within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
+the path.
+
+.. list-table:: Mean register clock arrival of the top, mode ``func``
+   :header-rows: 1
+
+   * - corner
+     - mean arrival
+     - window for your registers
+     - run
+   * - SS
+     - 539.7 ps
+     - 509.7 to 569.7 ps
+     - engine-signoff-4
+   * - FF
+     - 388.6 ps
+     - 358.6 to 418.6 ps
+     - engine-signoff-4
+   * - TT
+     - not run
+     -
+     -
+
+The mean arrival in mode ``shift`` was not measured. The budgets in that mode are 3 ns, which
+leaves the tester far more room than the tolerance.
+
+Ports
+-----
+
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driving it and a load of 5 fF, the clock ports
+included. The minimum input and output delays are 0 ps in both modes. The ingress channels sit
+on the west end of the spine and the egress channels on the east end, on M2, M4 and M6.
+``rst_n``, ``test_mode``, ``scan_en`` and the scan ports are on the west edge of the west strip.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - mode ``func``
+     - mode ``shift``
+   * - ``ingress<k>_tdata``, ``tkeep``, ``tlast``, ``tdest``, ``tuser``, ``tvalid``, and
+       ``egress<k>_tready``
+     - input delay 356 ps
+     - input delay 3 ns
+   * - ``egress<k>_tdata``, ``tuser``, ``tid``, ``tlast``, ``tvalid``, and
+       ``ingress<k>_tready``, ``ingress<k>_space``
+     - output delay 444 ps
+     - output delay 3 ns
+   * - ``rst_n``
+     - not timed, asynchronous to ``clk``
+     - input delay 3 ns
+   * - ``test_mode``, ``scan_en``
+     - held at 0 by case analysis
+     - held at 1 by case analysis, input delay 3 ns
+   * - ``scan_in``, ``scan_out``
+     - idle, not timed
+     - 3 ns each way
+   * - ``clk``, ``scan_clk``
+     - 888 ps period
+     - 10 ns period (100 MHz)
+
+An input delay of 356 ps means that your launching register, clocked at the mean arrival, and
+its path to the engine's pin may take 356 ps. An output delay of 444 ps is the time that your
+side takes from the engine's pin to your capturing register, setup included. ``tready`` and
+``space`` come from flops only, so they never depend on ``tvalid`` in the same cycle.
+
+Use of the ports
+~~~~~~~~~~~~~~~~
+
+The ingress and egress channels follow the AXI4-Stream handshake, with the additions of the
+interface specification, section Ingress. The one you must design for is ``space``. You may
+raise ``tvalid`` for a beat for tile 2k+j, data or configuration, only in a cycle in which
+``ingress<k>_space[j]`` is high. A low ``tready`` holds both tiles of the channel.
+
+Configuration travels in band. A configuration packet is one or more beats with ``tuser`` = 1
+for tile 2k + ``tdest``, each beat carrying up to 16 register writes of the delimiter, quote,
+line end and the 64 schema entries. A full setup is 67 writes in five beats. Each configuration
+beat holds its channel until its last write is applied, and it waits until its tile has typed
+the data sent before it. Send a packet that changes a character at a record boundary or between
+streams. The interface specification, section Configuration, gives the write format and the
+register map.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It is synchronized by ``csv_reset_sync``, two
+flops, and then passes one reset register for the top and one for each tile. Hold ``rst_n`` low
+for at least 8 cycles of ``clk``. The design needs 3, so 8 leave 5 cycles of margin, and each
+asynchronous edge can cost one cycle at the synchronizer.
+
+While the engine is in reset, ``tready``, both ``space`` bits and egress ``tvalid`` are 0. The top
+leaves reset three cycles after ``rst_n`` rises, ``tready`` rises one cycle later, and each
+``space`` bit rises when its tile's first credit arrives. Every register returns to its reset
+value, so you must send the configuration again after every reset. With ``test_mode`` = 1 the
+synchronizer is bypassed, so shifting does not disturb reset.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flop, and ``scan_en`` is also the test enable of every clock gate. In
+mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz.
+In mode ``func`` both must be 0.
+
+.. list-table:: Scan chains (engine-route-7, with the tiles of tile-signoff-3)
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - output
+   * - 4t to 4t+3, tile t = 0 to 7 (32 chains)
+     - 3,108 each
+     - not inverted
+   * - 32, 34, 36, 38
+     - 2,420 each
+     - not inverted
+   * - 33, 35, 37, 39
+     - 2,421 each
+     - inverted
+   * - all 40
+     - 118,820
+     -
+
+Every scan flop has only an inverted output, so a chain of an odd length gives out the inverse of
+what you shifted in. The lengths change with every layout, and the stitch writes them in its chain
+record beside the layout. The shift simulation of the final netlists passed on all 40 chains with
+every flop on a chain of its measured length (engine-route-7, ``make scan_shift``). It simulates
+no capture cycle and no timing. No test patterns were generated and no fault coverage was run.
+
+Power
+-----
+
+Supply enters only through the bump array on M9. The bumps sit on a 50 um pitch from (25, 25) um,
+12 columns by 8 rows, 48 VDD and 48 VSS. A bump is VDD where the sum of its column and row is
+even. ``scripts/bump_map.py`` writes the map, ``floorplan/bumps.csv``, from the die area of the
+floorplan, and keeps a bump only where its whole pad lies inside the die. Every tile lies under
+nine bumps and the spine under 24.
+
+.. image:: images/engine_bumps.png
+   :alt: the 96 bump pads over the engine's outline and its eight tiles
+   :width: 640
+
+The picture is generated by ``scripts/bump_picture.py`` from ``floorplan/bumps.csv``, the
+floorplan and the tile LEF (``make pictures``).
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+   * - M9
+     - power only. Bump pads, and a dense mesh of 2 um straps every 3.125 um, VDD and VSS in turn
+   * - M8
+     - power only. A 2 um VDD and a 2 um VSS strap every 10 um
+   * - M7
+     - the top's signals, and a VDD and VSS pair of 0.544 um straps every 10 um over the tiles
+   * - M3
+     - in the spine, 0.234 um straps every 5.04 um that join the rails to M8 through via stacks
+   * - M2 to M6
+     - the top's and the tiles' signals, and the tiles' own grid on M5 and M6
+   * - M1, M2
+     - cell rails
+
+The block's own signals use M7 and below, and M8 and M9 carry power only. The top uses only M7
+over a tile.
+
+Each bump pad is four 2 um strips, 11.375 um wide and 10 um tall, with slots of 1.125 um between
+them. Two of the strips are the bump's own M9 mesh straps running through the pad. The other two
+are strips of the bump's net that fill the cut in the other net's straps, so no M9 shape is wider
+than 2 um. Every strip is a pin of its net, so the supply enters the block only at the pads.
+
+Blockages and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Cells are kept 5 um away from the west and east pin edges of the spine, and 2 um from the west
+  edge beside the rows of tiles.
+- Rows are cut 2 um around every tile, and the gaps between tile columns hold no rows.
+- The M3 straps stop at the east end of the spine's rows, clear of the egress pins.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power is taken at the workload, all-numeric records of short fields on all eight tiles.
+
+.. list-table:: Power at the workload
+   :header-rows: 1
+
+   * - level
+     - power
+     - run
+   * - tile, TT
+     - 33.3 mW
+     - tile-signoff-3
+   * - top with its eight tiles
+     - 355.2 mW
+     - engine-signoff-4
+   * - of which the tiles
+     - 266.4 mW
+     - engine-signoff-4
+   * - of which the top's own cells
+     - 88.8 mW (355.2 - 266.4)
+     - engine-signoff-4
+
+The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
+block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
+
+.. list-table:: Static IR drop at the workload power
+   :header-rows: 1
+
+   * - level
+     - rail
+     - share
+     - drop
+     - run
+   * - tile, fed at the top's M7 vias
+     - VDD
+     - 0.8%
+     - 0.47%
+     - tile-signoff-3
+   * - tile, fed at the top's M7 vias
+     - VSS
+     - 0.8%
+     - 0.47%
+     - tile-signoff-3
+   * - top, grid of engine-route-7, fed at the bumps
+     - VDD
+     - 1.6%
+     - 37.5%, a miss
+     - engine-signoff-4
+   * - top, grid of engine-route-7, fed at the bumps
+     - VSS
+     - 1.6%
+     - 16.6%, a miss
+     - engine-signoff-4
+
+On the grid of engine-route-7 the spine's rails reached M7 only through straps 80 um apart. The
+grid has since been redrawn as described above, with the M9 mesh, the strip pads, the 10 um M8
+straps and the M3 straps in the spine. Its figures come from run engine-route-8, which has not
+finished. The sum is (tile + top) x 1.25, against 3%.
+
+.. list-table:: engine-route-8: see runs/engine_route_8.rst
+   :header-rows: 1
+
+   * - level
+     - rail
+     - limit
+     - drop
+     - run
+   * - top, redrawn grid, at the workload power
+     - VDD
+     - 1.6%
+     - pending run engine-route-8
+     - engine-route-8
+   * - top, redrawn grid, at the workload power
+     - VSS
+     - 1.6%
+     - pending run engine-route-8
+     - engine-route-8
+   * - sum, at 1.25 times the workload power
+     - VDD
+     - 3%
+     - pending run engine-route-8
+     - engine-route-8, tile-signoff-3
+   * - sum, at 1.25 times the workload power
+     - VSS
+     - 3%
+     - pending run engine-route-8
+     - engine-route-8, tile-signoff-3
+
+Timing
+------
+
+Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The SS corner is
+0.63 V and 100 C. Mode ``func`` runs ``clk`` at 888 ps, mode ``shift`` runs ``scan_clk`` at 10 ns.
+
+.. list-table:: Worst slack by level, corner and mode
+   :header-rows: 1
+
+   * - level
+     - check
+     - SS
+     - TT
+     - FF
+     - run
+   * - tile, ``func``
+     - setup
+     - +23.9 ps
+     - +204.5 ps
+     - +231.1 ps
+     - tile-signoff-3 and tile-signoff-4
+   * - tile, ``shift``
+     - setup
+     - +6.79 ns
+     - not recorded
+     - not recorded
+     - tile-signoff-3
+   * - tile, both modes
+     - hold
+     - +16.2 ps
+     - +9.0 ps
+     - +4.6 ps
+     - tile-signoff-3 and tile-signoff-4
+   * - top, both modes
+     - setup
+     - +8.4 ps (``func``)
+     - passes
+     - passes
+     - engine-signoff-4
+   * - top, both modes
+     - hold
+     - passes
+     - passes
+     - +7.6 ps
+     - engine-signoff-4
+   * - flat, both modes
+     - setup
+     - +5.4 ps (``func``)
+     - not run
+     - passes
+     - engine-route-7, ``make flat_timing``
+   * - flat, both modes
+     - hold
+     - passes
+     - not run
+     - +3.5 ps
+     - engine-route-7, ``make flat_timing``
+
+The total negative slack is 0 at both levels (tile-signoff-3 and tile-signoff-4,
+engine-signoff-4). The top's sign-off run passes slack in both modes at SS, TT and FF, 36 of 36
+items, and records the worst setup and worst hold slack only. Flat timing links the routed top
+with the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes.
+
+Listed misses
+-------------
+
+The top's full sign-off run (engine-signoff-4) ended in SIGNOFF FAIL with 26 checks passed. These
+items are open, each with its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - IR drop, VDD and VSS
+     - 37.5% and 16.6% against 1.6%
+     - on the grid of engine-route-7 the spine's rails reached the M8 and M9 mesh only through M7
+       straps 80 um apart, and the west end of the spine draws the most. The redrawn grid awaits
+       engine-route-8.
+   * - DRC, M9.W.5
+     - 32 bump pads 10 um wide against the deck's 2 um
+     - the pads followed the bump map's pad size. The redrawn pads are 2 um strips, and no DRC run
+       of them is on record.
+   * - electrical, slew at SS in both modes
+     - 88 scan-enable pins of ``g_egress[1].u_egress_stage`` at 0.328 ns against 0.32 ns
+     - the placement stage builds and sizes the ``scan_en`` tree, and the timing ECO, which holds
+       ``scan_en`` by case analysis, does not repair it
+   * - electrical, port buffers
+     - ``egress0_tready`` meets logic with no port buffer between
+     - not traced
+   * - tile ``clk`` pins
+     - 348.0 to 371.3 ps against a budget of 300 ps at SS (engine-route-7)
+     - the tree places the tile pins by balance against the spine's registers, not by distance.
+       Every register of the block stays within 600 ps.
+
+The tile is signed off, SIGNOFF PASS in tile-signoff-3 and tile-signoff-4.
+
+Not run
+~~~~~~~
+
+- The IR drop, power and DRC of the redrawn top grid (engine-route-8 is still running).
+- The clock report, the mean clock arrival and flat timing at TT, and the mean arrival in mode
+  ``shift``.
+- A check of the top's LEF. The tile's LEF equals the one that sign-off's macro check compared in
+  engine-signoff-4.
+- Test pattern generation, fault coverage and a capture cycle in simulation.
+- The delay of the ``scan_en`` tree, which is held by case analysis in both modes.
+
+The views that you receive and their checks are listed in the hand-off manifest.
