@@ -1,0 +1,97 @@
+CSV parse engine hand-off views
+===============================
+
+``make handoff`` writes the views of both levels, the tile (``csv_tile``) and the top
+(``csv_engine``), into ``build/handoff/csv_tile/`` and ``build/handoff/csv_engine/``. It reads the
+final databases of a routed build and never rebuilds them, and it stops when a database or a view
+that it reads is missing. You need the top's views to place and time the engine in the chip. The
+tile's views are given as well, so that you can time the engine flat with its tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - tile
+     - top
+     - made from
+   * - GDS
+     - ``csv_tile.gds``
+     - ``csv_engine.gds``
+     - the final layout
+   * - LEF
+     - ``csv_tile.lef``
+     - ``csv_engine.lef``
+     - the routed database, as an abstract whose used layers are blocked over the whole block
+   * - Liberty
+     - ``csv_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``csv_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the routed database, one session for each corner with that corner's libraries alone, from
+       the functional SDC without ``set_driving_cell``
+   * - netlist
+     - ``csv_tile.v``
+     - ``csv_engine.v``
+     - the final netlist
+   * - SPEF
+     - ``csv_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``csv_engine_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extraction of the routed database at each corner
+   * - SDC
+     - ``csv_tile.func.sdc``, ``csv_tile.shift.sdc``
+     - ``csv_engine.func.sdc``, ``csv_engine.shift.sdc``
+     - the constraints of each mode, as the layout was built with them
+
+The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the tiles as
+instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in. The views of
+record come from the layouts of tile-signoff-4 and engine-route-7.
+
+Checks of the views
+-------------------
+
+``make liberty_check`` times each Liberty view inside a wrapper with its level's ports, extracts
+the routed layout at the same corner, and compares every port's setup and hold slack from both,
+with the view's SDC. They must agree within 2 ps. On the layouts of tile-signoff-4 and
+engine-route-7 it passed at every corner (liberty-check-1).
+
+.. list-table:: Largest gap between a view and its layout, setup and hold (liberty-check-1)
+   :header-rows: 1
+
+   * - level
+     - SS
+     - TT
+     - FF
+     - slacks compared
+   * - tile
+     - 0.65 and 0.55 ps
+     - 0.35 and 0.43 ps
+     - 0.25 and 0.28 ps
+     - 2,320
+   * - top
+     - 0.84 and 0.61 ps
+     - 1.03 and 0.53 ps
+     - 0.83 and 0.45 ps
+     - 9,560
+
+The top's 81 ports that are bounded without clock latency (``rst_n``, ``scan_in`` and
+``scan_out``) are left out of the comparison. The bad case, ``make liberty_check_case``, compares
+the tile's FF view with its SS layout and fails as it must, with 2,204 slacks differing by up to
+140.8 ps (liberty-check-1).
+
+The tile's LEF equals the one that the sign-off command's macro check compared in
+engine-signoff-4. No command checks the top's LEF.
+
+The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
+hand-off netlists and SPEF of both levels. Their figures for engine-route-7 are in the integration
+notes.
+
+Limits of the top's timing view
+-------------------------------
+
+Use the top's Liberty views with these limits in mind.
+
+- The view drops the timing exceptions that use ``-through`` or ``-to``, and the tool warns that
+  the model may then be too tight. A path that such an exception relaxes inside the top is timed
+  in the view without it.
+- The view cannot leave out the clock latency on ``rst_n`` and the scan ports. Time those ports
+  from the netlist and SPEF, or by the budgets of the integration notes, and not from the view.
+- Each view holds one corner, and the views were written in mode ``func``. The shift mode is timed
+  from the netlist, the SPEF and ``csv_engine.shift.sdc``.
