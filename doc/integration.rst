@@ -299,10 +299,12 @@ block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the work
 
 On the grid of engine-route-7 the spine's rails reached M7 only through straps 80 um apart. The
 grid has since been redrawn as described above, with the M9 mesh, the strip pads, the 10 um M8
-straps and the M3 straps in the spine. Its figures come from run engine-route-8, which has not
-finished. The sum is (tile + top) x 1.25, against 3%.
+straps and the M3 straps in the spine. Its figures come from run engine-route-8, whose layout
+still has one router short. The top's worst drop lies in the west strip below the spine, outside
+every tile. Inside a tile the drops of both levels add, so the sum takes the top's drop at the
+tiles' feed nodes and the tile's own drop, and scales them by 1.25, against 3%.
 
-.. list-table:: engine-route-8: see runs/engine_route_8.rst
+.. list-table:: Static IR drop on the redrawn grid (engine-route-8)
    :header-rows: 1
 
    * - level
@@ -313,23 +315,25 @@ finished. The sum is (tile + top) x 1.25, against 3%.
    * - top, redrawn grid, at the workload power
      - VDD
      - 1.6%
-     - pending run engine-route-8
+     - 2.05% (14.3 mV) worst, a miss; 1.30% at the tiles' feed nodes
      - engine-route-8
    * - top, redrawn grid, at the workload power
      - VSS
      - 1.6%
-     - pending run engine-route-8
+     - 2.04% (14.3 mV) worst, a miss; 1.34% at the tiles' feed nodes
      - engine-route-8
-   * - sum, at 1.25 times the workload power
+   * - sum in a tile, at 1.25 times the workload power
      - VDD
      - 3%
-     - pending run engine-route-8
+     - 2.21%
      - engine-route-8, tile-signoff-3
-   * - sum, at 1.25 times the workload power
+   * - sum in a tile, at 1.25 times the workload power
      - VSS
      - 3%
-     - pending run engine-route-8
+     - 2.26%
      - engine-route-8, tile-signoff-3
+
+The drop maps of engine-route-8 are doc/images/engine_ir_VDD.png and engine_ir_VSS.png.
 
 Timing
 ------

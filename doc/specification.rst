@@ -845,11 +845,21 @@ Power
 -----
 
 Supply enters only through the bump array. The bumps sit on a 50 um pitch from
-(25, 25) um, as 10 um pads on M9, with VDD where the sum of the bump's column
-and row is even, and only where the whole pad lies in the die. The outlines of
-582.1 by 380.2 um (engine-place-4) and 583.146 by 380.160 um (engine-route-7) both hold 12 columns and 8 rows, 96 bumps with 48 of each supply
-(floorplan/bumps.csv). Every tile lies under three bump columns and three bump
-rows (9 bumps), and the spine under two bump rows (24 bumps).
+(25, 25) um, with VDD where the sum of the bump's column and row is even, and
+only where the whole pad lies in the die. The outline of 583.146 by 380.160 um
+holds 12 columns and 8 rows, 96 bumps with 48 of each supply
+(floorplan/bumps.csv, written by scripts/bump_map.py). Every tile lies under
+three bump columns and three bump rows, and the spine under two bump rows.
+
+A pad is four M9 strips of 2 um, 11.375 um wide with slots of 1.125 um, and
+10 um tall, centred on its bump. The deck allows no M9 shape wider than 2 um
+(rule M9.W.5), so the pad is drawn from the M9 mesh itself. Two of the four
+strips are straps of the bump's own net that run on through the pad, so the
+bump feeds the mesh directly. The other net's two straps stop 1.125 um short of
+the pad, and strips of the bump's net fill the pad between their ends, each
+joined by a V8 array to the M8 strap of its net under the pad. The four strips
+are the net's pins, and the IR run is fed at one point over the V8 array of
+each strip (signoff/csv_engine.sources.toml, written by scripts/ir_sources.py).
 
 .. list-table::
    :header-rows: 1
@@ -857,18 +867,24 @@ rows (9 bumps), and the spine under two bump rows (24 bumps).
 
    * - layer
      - use
-   * - M9, M8
-     - bump pads on M9, and a mesh of 1.6 um straps in VDD and VSS pairs,
-       on M9 between the bump columns (50 um pitch) and on M8 at and midway
-       between the bump rows (25 um pitch)
+   * - M9
+     - bump pads, and a mesh of 2 um straps every 3.125 um, VDD and VSS in
+       turn, sixteen to a bump pitch (1.25 ohm a square for each net)
+   * - M8
+     - a 2 um VDD strap and a 2 um VSS strap every 10 um, 2.5 um below and
+       above every bump row (2.0 ohm a square for each net)
    * - M7
      - a VDD and VSS pair of 0.544 um straps every 10 um over the tiles, with
-       vias to the tiles' M6 straps, and every 80 um over the spine
+       vias to the tiles' M6 straps
    * - M6, M5
      - the tile's straps. M5 straps of 0.312 um, each net every 5.4 um. M6
        straps of 0.288 um in VSS and VDD pairs 0.36 um apart, the pairs
        every 10.8 um and centred on the core (13 of each net). The M6 straps
        are the tile's supply pins.
+   * - M3
+     - outside the tiles, 0.234 um straps every 5.04 um for each net, each
+       centred on an M3 track, with a via stack to every M8 strap of its net
+       that it crosses
    * - M2, M1
      - cell rails
 
@@ -914,18 +930,52 @@ its M6 strap carried the largest share of the drop.
      - tile-signoff-3
    * - top
      - 1.6%, 11.2 mV
-     - five points on each bump pad, 240 of each net
-     - 40.0% VDD, 15.1% VSS, a miss
-     - grid of commit 2516099, tile of tile-route-2
+     - one point on each pad strip, 192 of each net
+     - 2.05% VDD (14.3 mV), 2.04% VSS (14.3 mV), a miss in the west strip;
+       at most 1.30% VDD and 1.34% VSS at the tiles' feed nodes
+     - engine-route-8
 
-The top misses its share by far, so the block's limit is open (design review,
-open case 17). The worst drop lies along the spine, whose rails reach M7 only
-at the spine's straps every 80 um, and at its west end, where the westmost VDD
-strap has no via stack in the spine. The spine's straps were thinned to 80 um
-because the global route overflowed at 10 um (design review, finding 9). No
-IR run of the top on engine-route-7 is recorded. The workload
-for power is all-numeric records of short fields on all eight tiles, with the
-activity of the workload run.
+The spine's grid is sized from the current of its hottest cells, 10.6 uA/um2 in
+a 10 um square at its ends against 1.7 uA/um2 on average (workload power, TT,
+from the power run of a trial of this grid). The M1 and M2 rails of a net are
+28 ohm/um together and each serves 0.54 um of row. A rail fed at both ends of a
+span L drops J x 0.54 um x 28 ohm/um x L² / 8, which is 0.5 mV at L = 5.04 um,
+the M3 strap pitch. A 0.234 um M3 strap is 2.8 ohm/um and collects J x 5.04 um
+= 53 uA/um there, so between M8 straps 10 um apart it drops 53 uA/um x
+2.8 ohm/um x (10 um)² / 8 = 1.9 mV. Each stack carries up to 0.53 mA through
+twelve cuts a level, about 2.5 mV. The spine's own cells therefore see up to
+about 4.9 mV below M8, and the mesh must bring the drop from the bumps to M8
+within the remaining 6.3 mV of the 11.2 mV share. An M8 strap pitch of 5 um
+would halve the strap's 1.9 mV but doubles the stacks and the tracks below
+them, so M8 stays at 10 um and M9, which takes no stacks, is filled as densely
+as the deck's 1 um spacing allows.
+
+The stacks block horizontal tracks in the spine. A stack's M4 pad is 0.28 um
+tall and its M6 pad 0.288 um, which take 7 M4 tracks (0.048 um pitch) and 6 M6
+tracks (0.064 um pitch). Stacks line up under each M8 strap, two rows every
+10 um, so they take 6.7% of the M4 tracks and 7.7% of the M6 tracks. With M2 at
+30% use and M4 and M6 at 60% of the tracks left, the spine offers 0.3 / 0.036 +
+0.6 x 0.933 / 0.048 + 0.6 x 0.923 / 0.064 = 28.6 wires per um, and the busiest
+cut needs 2,998 / 28.6 = 104.6 um of the spine's 111.2 um (section Spine
+height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
+inside the rails, so M2 keeps its tracks.
+
+On this grid the top reads 2.05% on VDD and 2.04% on VSS (engine-route-8),
+against 37.5% and 16.6% on the earlier grid, whose spine reached M7 only every
+80 um (engine-signoff-4). Only 98 cells are over the share, in the west strip
+below the spine and at the spine's east end. At the tiles' feed nodes the top
+drops at most 1.30% on VDD and 1.34% on VSS, so with the tile's 0.47% the
+drop in every tile is 1.77% and 1.81% at the workload power, and 2.21% and
+2.26% at 1.25 times that power, inside the requirement's 3%.
+
+The sign-off command models each tile as one current sink joined to every
+node of its M6 pins. In engine-route-8, the 196 M6-to-M7 vias of u_tile4
+carried its 48.0 mA with a median of 0.06 mA and a largest of 1.95 mA, where a
+tile that draws its current over its area would load them about evenly
+(0.24 mA each). The tiles' share of the drop is therefore judged by the tile's
+own IR run, fed at the top's M7 vias, and the top's run gives the drop of the
+grid down to those vias. The workload for power is all-numeric records of short
+fields on all eight tiles, with the activity of the workload run.
 
 Scan and test
 -------------

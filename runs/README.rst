@@ -259,3 +259,14 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - see record
      - SIGNOFF FAIL, 26 passed; IR 37.5%/16.6%, M9 pad width, scan-enable slew listed
      - engine_signoff_2.rst
+   * - engine-route-8
+     - csv_engine
+     - power grid to the ECO with the strip pads, the dense M9 mesh and the M3 straps, then the
+       sign-off command's power and IR checks on the ECO's database
+     - +3.4 (finish, SS)
+     - 0
+     - +9.7 (finish, FF)
+     - as engine-route-7
+     - 1 M2 short left by the ECO
+     - IR 2.05% VDD and 2.04% VSS against 1.6%; 355.1 mW
+     - engine_route_8.rst
