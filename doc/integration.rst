@@ -299,12 +299,11 @@ block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the work
 
 On the grid of engine-route-7 the spine's rails reached M7 only through straps 80 um apart. The
 grid has since been redrawn as described above, with the M9 mesh, the strip pads, the 10 um M8
-straps and the M3 straps in the spine. Its figures come from run engine-route-8, whose layout
-still has one router short. The top's worst drop lies in the west strip below the spine, outside
-every tile. Inside a tile the drops of both levels add, so the sum takes the top's drop at the
+straps and the M3 straps in the spine. Its figures come from run engine-route-9. The top's worst
+drop lies in the west strip below the spine and at the spine's east end, outside every tile. Inside a tile the drops of both levels add, so the sum takes the top's drop at the
 tiles' feed nodes and the tile's own drop, and scales them by 1.25, against 3%.
 
-.. list-table:: Static IR drop on the redrawn grid (engine-route-8)
+.. list-table:: Static IR drop on the redrawn grid (engine-route-9)
    :header-rows: 1
 
    * - level
@@ -315,25 +314,25 @@ tiles' feed nodes and the tile's own drop, and scales them by 1.25, against 3%.
    * - top, redrawn grid, at the workload power
      - VDD
      - 1.6%
-     - 2.05% (14.3 mV) worst, a miss; 1.30% at the tiles' feed nodes
-     - engine-route-8
+     - 1.62% (11.3 mV) worst, a miss; 1.29% at the tiles' feed nodes
+     - engine-route-9
    * - top, redrawn grid, at the workload power
      - VSS
      - 1.6%
-     - 2.04% (14.3 mV) worst, a miss; 1.34% at the tiles' feed nodes
-     - engine-route-8
+     - 1.79% (12.5 mV) worst, a miss; 1.34% at the tiles' feed nodes
+     - engine-route-9
    * - sum in a tile, at 1.25 times the workload power
      - VDD
      - 3%
      - 2.21%
-     - engine-route-8, tile-signoff-3
+     - engine-route-9, tile-signoff-3
    * - sum in a tile, at 1.25 times the workload power
      - VSS
      - 3%
      - 2.26%
-     - engine-route-8, tile-signoff-3
+     - engine-route-9, tile-signoff-3
 
-The drop maps of engine-route-8 are doc/images/engine_ir_VDD.png and engine_ir_VSS.png.
+The drop maps of engine-route-9 are doc/images/engine_ir_VDD.png and engine_ir_VSS.png.
 
 Timing
 ------
@@ -411,21 +410,24 @@ items are open, each with its cause.
      - figure
      - cause
    * - IR drop, VDD and VSS
-     - 37.5% and 16.6% against 1.6%
-     - on the grid of engine-route-7 the spine's rails reached the M8 and M9 mesh only through M7
-       straps 80 um apart, and the west end of the spine draws the most. The redrawn grid awaits
-       engine-route-8.
+     - 1.62% and 1.79% against 1.6% (engine-route-9), from 37.5% and 16.6% (engine-signoff-4)
+     - on the redrawn grid, one clock buffer at the spine's east end and 21 cells of the west
+       strip, whose second VSS strap falls just beyond its rows. Every tile is inside 3% with both
+       levels' drops at 1.25 times the workload power.
    * - DRC, M9.W.5
      - 32 bump pads 10 um wide against the deck's 2 um
      - the pads followed the bump map's pad size. The redrawn pads are 2 um strips, and no DRC run
        of them is on record.
    * - electrical, slew at SS in both modes
      - 88 scan-enable pins of ``g_egress[1].u_egress_stage`` at 0.328 ns against 0.32 ns
-     - the placement stage builds and sizes the ``scan_en`` tree, and the timing ECO, which holds
-       ``scan_en`` by case analysis, does not repair it
+       (engine-signoff-4)
+     - the timing ECO held ``scan_en`` by case analysis and did not repair the tree. The flow now
+       builds leaves of 24 loads and repairs the tree with a 10% margin in the ECO; no sign-off
+       run has judged it yet
    * - electrical, port buffers
-     - ``egress0_tready`` meets logic with no port buffer between
-     - not traced
+     - ``egress0_tready`` met logic with no port buffer between (engine-signoff-4)
+     - the ECO's timing repair took the buffer off. Placement now holds every port net to its
+       buffer; no sign-off run has judged it yet
    * - tile ``clk`` pins
      - 348.0 to 371.3 ps against a budget of 300 ps at SS (engine-route-7)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
@@ -436,7 +438,8 @@ The tile is signed off, SIGNOFF PASS in tile-signoff-3 and tile-signoff-4.
 Not run
 ~~~~~~~
 
-- The IR drop, power and DRC of the redrawn top grid (engine-route-8 is still running).
+- DRC, LVS and the electrical and slack checks of the sign-off command on the redrawn top grid
+  (engine-route-9), and the project's flat timing, clock report and scan shift simulation on it.
 - The clock report, the mean clock arrival and flat timing at TT, and the mean arrival in mode
   ``shift``.
 - A check of the top's LEF. The tile's LEF equals the one that sign-off's macro check compared in

@@ -931,9 +931,10 @@ its M6 strap carried the largest share of the drop.
    * - top
      - 1.6%, 11.2 mV
      - one point on each pad strip, 192 of each net
-     - 2.05% VDD (14.3 mV), 2.04% VSS (14.3 mV), a miss in the west strip;
-       at most 1.30% VDD and 1.34% VSS at the tiles' feed nodes
-     - engine-route-8
+     - 1.62% VDD (11.3 mV), 1.79% VSS (12.5 mV), a miss at the spine's east
+       end and in the west strip; at most 1.29% VDD and 1.34% VSS at the
+       tiles' feed nodes
+     - engine-route-9
 
 The spine's grid is sized from the current of its hottest cells, 10.6 uA/um2 in
 a 10 um square at its ends against 1.7 uA/um2 on average (workload power, TT,
@@ -960,9 +961,9 @@ cut needs 2,998 / 28.6 = 104.6 um of the spine's 111.2 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
-On this grid the top reads 2.05% on VDD and 2.04% on VSS (engine-route-8),
+On this grid the top reads 1.62% on VDD and 1.79% on VSS (engine-route-9),
 against 37.5% and 16.6% on the earlier grid, whose spine reached M7 only every
-80 um (engine-signoff-4). Only 98 cells are over the share, in the west strip
+80 um (engine-signoff-4). Only 22 cells are over the share, in the west strip
 below the spine and at the spine's east end. At the tiles' feed nodes the top
 drops at most 1.30% on VDD and 1.34% on VSS, so with the tile's 0.47% the
 drop in every tile is 1.77% and 1.81% at the workload power, and 2.21% and

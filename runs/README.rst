@@ -270,3 +270,14 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 1 M2 short left by the ECO
      - IR 2.05% VDD and 2.04% VSS against 1.6%; 355.1 mW
      - engine_route_8.rst
+   * - engine-route-9
+     - csv_engine
+     - synthesis to GDS with the west strip's straps moved, then the sign-off command's power and
+       IR checks
+     - +4.8 (ECO, SS)
+     - 0
+     - +11.3 (ECO, FF)
+     - as engine-route-7
+     - 0 router violations
+     - IR 1.62% VDD and 1.79% VSS against 1.6%; 358.1 mW
+     - engine_route_9.rst

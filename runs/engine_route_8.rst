@@ -38,7 +38,7 @@ point on each of the 384 pad strips::
 Only 37 cells on VDD and 61 on VSS are over the 11.2 mV share. They stand in the west strip just
 below the spine and, on VDD, at the spine's east end, where the egress registers are pulled.
 The spine's first M3 strap stood at the spine's first row, so the west strip's rails were fed
-from one side; commit after this run starts the straps inside the west strip's first row.
+from one side; commit ff29866 starts the straps inside the west strip's first row.
 
 .. list-table::
    :header-rows: 1
