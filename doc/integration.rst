@@ -422,12 +422,12 @@ items are open, each with its cause.
      - 88 scan-enable pins of ``g_egress[1].u_egress_stage`` at 0.328 ns against 0.32 ns
        (engine-signoff-4)
      - the timing ECO held ``scan_en`` by case analysis and did not repair the tree. The flow now
-       builds leaves of 24 loads and repairs the tree with a 10% margin in the ECO; no sign-off
-       run has judged it yet
+       builds leaves of 24 loads and repairs the tree with a 10% margin in the ECO, and the sign-off
+       command's electrical check passes on engine-route-9
    * - electrical, port buffers
      - ``egress0_tready`` met logic with no port buffer between (engine-signoff-4)
      - the ECO's timing repair took the buffer off. Placement now holds every port net to its
-       buffer; no sign-off run has judged it yet
+       buffer, and the check passes on engine-route-9
    * - tile ``clk`` pins
      - 348.0 to 371.3 ps against a budget of 300 ps at SS (engine-route-7)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
@@ -438,7 +438,7 @@ The tile is signed off, SIGNOFF PASS in tile-signoff-3 and tile-signoff-4.
 Not run
 ~~~~~~~
 
-- DRC, LVS and the electrical and slack checks of the sign-off command on the redrawn top grid
+- DRC, LVS and the remaining checks of the sign-off command on the redrawn top grid
   (engine-route-9), and the project's flat timing, clock report and scan shift simulation on it.
 - The clock report, the mean clock arrival and flat timing at TT, and the mean arrival in mode
   ``shift``.
