@@ -669,11 +669,17 @@ directed engine run since, and no run measures cases 19 to 22.
        tile's current into a few nodes, which likely overstates the drop at
        the tiles.
      - serious
-     - None committed. The spine needs straps inside its rows at both ends
-       and a span of about 20 to 25 um (an estimate), traded against the
-       routing that made finding 9 thin them to 80 um.
+     - The spine's and the west strip's rails reach M8 through M3 straps
+       every 5.04 um with via stacks, M9 is a dense mesh of 2 um straps,
+       and each pad is four strips of the mesh, so a bump feeds the mesh
+       directly (commits 0cd5a96 and ff29866; specification, section
+       Power).
      - top IR run fed at the bumps
-     - fails. No run on engine-route-7 is recorded.
+     - improved, still a miss of the top's share. 37.5% and 16.6% on
+       engine-route-7 (engine-signoff-4), 1.62% on VDD and 1.79% on VSS on
+       engine-route-9, on 22 cells in the west strip and at the spine's
+       east end. Every tile is inside 3% with both levels' drops at 1.25
+       times the workload power (2.26% at most).
    * - 18
      - The tile ``clk`` pins are reached at 348.0 to 371.3 ps at SS in mode
        ``func`` and 341.7 to 364.9 ps in mode ``shift`` (the ECO stage's
