@@ -72,17 +72,25 @@ Drop maps: doc/images/engine_ir_VDD.png and engine_ir_VSS.png, drawn from this r
 ``scripts/ir_picture.py``.
 
 The sign-off command's slack, electrical and routing checks ran on this layout as well (``signoff
-run signoff/csv_engine.toml --only slack,electrical,routing -j 4``, 28 minutes to the first two)::
+run signoff/csv_engine.toml --only slack,electrical,routing -j 4``, 38 minutes)::
 
    FAIL  electrical   13 of 16 items passed
            fail pending/slew/func/SS: nothing fails under the pending row ...: remove the row
            fail pending/slew/shift/SS: nothing fails under the pending row ...: remove the row
            fail pending/port_buffers: nothing fails under the pending row ...: remove the row
    PASS  slack        36 of 36 items passed
+   FAIL  routing      5 of 6 items passed
+           fail pending/*: nothing fails under the pending row csv_engine:routing:*: remove the row
+   figures: wire_length_um=2.6232e+06 period_ns=0.888 setup_slack_ns=0.006624 hold_slack_ns=0.010539
 
-So the ``scan_en`` slew in both modes and the port buffer of ``egress0_tready`` now pass, and the
-three failures are the pending rows of engine-signoff-4, which are removed. Slack passes in both
-modes at SS, TT and FF; the worst hold slack in the command's reports is +10.5 ps at FF.
+So routing passes with the short of engine-route-8 gone, the ``scan_en`` slew in both modes and the port buffer of ``egress0_tready`` now pass, and the
+failures are the pending rows of engine-signoff-4 and engine-route-8, which are removed. Slack
+passes in both modes at SS, TT and FF, with +6.6 ps of setup and +10.5 ps of hold at worst.
+
+A further step, starting the M3 straps at the west strip's first row so that its second VSS strap
+falls inside its rows, was routed with no violation in a build folder of its own. Its IR run read a
+copy of the configuration outside signoff/, which counted none of the tiles' power (90.8 mW against
+358.1 mW), so its drop figures are void, and the step is not taken into the flow.
 
 Not run on this layout: DRC (a start with four workers had finished 32 of 461 windows after 16
 minutes, so it was stopped), LVS, and the project's flat timing, clock report and scan shift
