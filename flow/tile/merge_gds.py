@@ -50,5 +50,9 @@ cells = {name: count for name, count in used.items() if not name.upper().startsw
 print(f"gds: {sum(cells.values())} cell instances of {len(cells)} cells, {sum(used.values()) - sum(cells.values())} via instances, none empty")
 
 # Write the merged GDS
-layout.write(args.out)
+# The file carries no write time, so that a rebuild from the same DEF gives the same bytes and the
+# sign-off command's earlier runs on the GDS still match it.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds: wrote {args.out}")

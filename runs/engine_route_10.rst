@@ -1,0 +1,99 @@
+Denser straps at the spine's ends
+=================================
+
+engine-route-9 left the top's drop at 1.62% on VDD and 1.79% on VSS against the 1.6% share. Its
+drop map shows two causes. In the west strip, the last VSS strap stood at 10.1 um, beyond the
+strip's rows, which end at 9.936 um, so the strip's VSS rails were fed from one side. At the
+spine's east end, where the egress registers are pulled, the whole region from x = 555 um to the
+die's edge and y = 195 to 230 um sits at about 10 mV, and the clock buffers there rise 1 mV above
+it. The tiles' feed nodes are at 8.4 to 9.4 mV, so most of the top's drop lies in the M8 and M9
+mesh between the bumps and M8, and about 2 mV lies below M8 in the spine.
+
+Three grids were built from synthesis with ``make engine_final`` on 8 threads, each in the
+project's build folder, on the tile of tile-signoff-3 and the netlist of engine-route-7.
+
+engine-route-10: M8 pairs every 6.25 um
+---------------------------------------
+
+M8 was drawn with eight VDD and VSS pairs to a bump pitch instead of five, 1.6 um either side of
+each bump row, which lowers each net's M8 from 2.0 to 1.25 ohm a square and shortens the M3
+straps' span between stacks from 10 to 6.25 um. Every M8 strap takes a stack from each M3 strap
+of its net, so the spine got 1.6 times as many stacks. Global routing already read worse, and
+detailed routing did not converge::
+
+   engine-route-9:  Tightest area (550.6, 226.9) (552.9, 229.1) um: 111% of what detailed routing can fill
+   engine-route-10: Tightest area (562.0, 230.3) (564.3, 232.6) um: 119% of what detailed routing can fill
+   route: 935 violations after detailed route
+   eco: 1367 router violations on 946 nets after ECO route call 1
+
+The router named the spine's east end (more nets than tracks) and one place at its north edge
+near the west end (pins hemmed in by supply wires). The run was stopped in the ECO. Its grid log
+also counted 5,673 V8 arrays against 7,068 on engine-route-9, although it had more M8 straps; this
+was not traced. The denser M8 was taken out.
+
+engine-route-11: M3 straps of each net every 2.52 um
+----------------------------------------------------
+
+Halving the M3 strap pitch instead would cut each strap's current and the rails' spans by half,
+about 1 mV at the spine's ends, and costs vertical tracks only. The detailed placement after
+repair failed on every scan flop::
+
+   [INFO DPL-0034] Detailed placement failed on the following 19364 instances:
+   [INFO DPL-9525] Taps, blocks, ports or supply wiring leave no place for a cell SDFHx1_ASAP7_75t_L.
+   [ERROR DPL-0036] Detailed placement failed.
+
+With a V2 cut on each rail every 1.26 um, no site is left for the SDFH cells. A wider M3 strap was
+not tried, because the platform's power via rules for V2 and V3 take only 0.234 um M3 straps.
+
+engine-route-12: the west strip's first strap on its first track
+----------------------------------------------------------------
+
+Commit f1c5b89 keeps the grid of engine-route-9 and starts the M3 straps on the first M3 track of
+the west strip's rows (x = 2.061 um) instead of 0.5 um inside them. The strip's straps are then
+VDD at 2.061 and 7.101 um and VSS at 4.581 and 9.621 um, so both nets feed its rails from both
+ends. Placement, routing and the ECO are clean::
+
+   route: 0 violations after detailed route
+   eco: 11166 cells changed, 1259 of 19807 nets lose their wires
+   eco: 0 router violations on 0 nets after ECO route call 1
+   eco: repaired, func_ss setup 4.8 hold 30.7
+   eco: repaired, func_ff setup 201.3 hold 10.2
+   finish: 0 router violations
+
+Global routing read 3,543 congested gcell edges against 6,674 on engine-route-9, with the
+tightest area at 110%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-route-9
+     - engine-route-10
+     - engine-route-11
+     - engine-route-12
+   * - grid change
+     - first M3 strap 0.5 um inside the west strip
+     - M8 pairs every 6.25 um
+     - M3 straps of a net every 2.52 um
+     - first M3 strap on the west strip's first track
+   * - stage reached
+     - GDS
+     - ECO, stopped
+     - placement, failed
+     - GDS
+   * - router violations
+     - 0
+     - 935 after detailed route
+     - not routed
+     - 0
+   * - ECO setup (SS) and hold (FF)
+     - +4.8 ps, +11.3 ps
+     - not reached
+     - not reached
+     - +4.8 ps, +10.2 ps
+
+The sign-off command's power and IR checks on engine-route-12, started from the project's build
+folder, are void: the tile's own sign-off report no longer matched the tile's files (the tile's
+GDS is written again by each merge, and the bench package changed after tile-signoff-4), so the
+command counted none of the tiles' power. The drop of engine-route-12 is measured by the release
+run, which signs off the tile first.
