@@ -949,7 +949,13 @@ about 4.9 mV below M8, and the mesh must bring the drop from the bumps to M8
 within the remaining 6.3 mV of the 11.2 mV share. An M8 strap pitch of 5 um
 would halve the strap's 1.9 mV but doubles the stacks and the tracks below
 them, so M8 stays at 10 um and M9, which takes no stacks, is filled as densely
-as the deck's 1 um spacing allows.
+as the deck's 1 um spacing allows. With M8 pairs every 6.25 um the spine's east
+end did not route (935 router violations, engine-route-10). M3 straps of a net
+every 2.52 um put a V2 cut on each rail every 1.26 um, which leaves no site for
+the scan flops (engine-route-11), and a wider M3 strap has no power via rule in
+the platform. The first M3 strap stands on the first track of the west strip's
+rows, so that the strip's 7.9 um of rows have straps of both nets at both
+ends.
 
 The stacks block horizontal tracks in the spine. A stack's M4 pad is 0.28 um
 tall and its M6 pad 0.288 um, which take 7 M4 tracks (0.048 um pitch) and 6 M6

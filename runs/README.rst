@@ -281,3 +281,33 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations
      - IR 1.62% VDD and 1.79% VSS against 1.6%; 358.1 mW
      - engine_route_9.rst
+   * - engine-route-10
+     - csv_engine
+     - trial grid with M8 pairs every 6.25 um, stopped in the ECO
+     - not reached
+     - not reached
+     - not reached
+     - tightest area 119%
+     - 935 router violations after detailed route
+     - 1.6 times the spine's via stacks
+     - engine_route_10.rst
+   * - engine-route-11
+     - csv_engine
+     - trial grid with M3 straps of a net every 2.52 um, failed in detailed placement
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not run
+     - no site for 19,364 scan flops
+     - engine_route_10.rst
+   * - engine-route-12
+     - csv_engine
+     - synthesis to GDS with the west strip's first M3 strap on its first track (commit f1c5b89)
+     - +4.8 (ECO, SS)
+     - 0
+     - +10.2 (ECO, FF)
+     - tightest area 110%
+     - 0 router violations
+     - IR measured by the release run
+     - engine_route_10.rst
