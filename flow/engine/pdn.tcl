@@ -63,11 +63,12 @@ if {$row_east <= $row_west} {
 # 0.5 mV at L = 5 um. The straps are vertical, so they take none of the horizontal tracks of the
 # buses, and V2 alone joins them to the rails. A 0.234 um strap is 2.8 ohm/um and collects 53 uA/um
 # at the hottest place, so it drops 1.9 mV between M8 straps 10 um apart. The first strap stands
-# on the first M3 track of the west strip's rows, so that its 7.9 um of rows get straps of each net
-# at both ends, the last VSS strap 0.3 um inside their east end. From the spine's first row, the
+# on the first M3 track that keeps it inside the west strip's rows, so that their 7.9 um get straps
+# of each net at both ends and every V2 cut lies inside its rail. From the spine's first row, the
 # strip's rails were fed from one side and its hold buffers read the block's worst drop, 14.3 mV
-# (engine-route-8); 0.5 um inside the rows, its last VSS strap fell just beyond them and its VSS
-# rails were still fed from one side (engine-route-9). Each strap is centred on
+# (engine-route-8); 0.5 um inside the rows, its last VSS strap fell just beyond them
+# (engine-route-9); centred on the rows' edge, its V2 cuts overran the M2 rails (V2.M2.EN.1,
+# engine-route-12). Each strap is centred on
 # an M3 track and its neighbour of the other net stands 70 tracks away, so that it covers exactly
 # seven tracks and leaves the tracks beside it free for the pins of the cells below it.
 set m3 [$tech findLayer M3]
@@ -87,7 +88,7 @@ foreach row [$block getRows] {
   set first_row [expr {min($first_row, [[$row getBBox] xMin])}]
 }
 set first_row [ord::dbu_to_microns $first_row]
-set rail_strap_offset [expr {$m3_track_origin + $m3_track_pitch * ceil(($first_row - $m3_track_origin) / $m3_track_pitch)}]
+set rail_strap_offset [expr {$m3_track_origin + $m3_track_pitch * ceil(($first_row + $rail_strap_width / 2 - $m3_track_origin) / $m3_track_pitch)}]
 add_pdn_stripe -grid engine -layer M3 -width $rail_strap_width \
   -spacing [expr {$rail_strap_pitch / 2 - $rail_strap_width}] -pitch $rail_strap_pitch -offset $rail_strap_offset
 
