@@ -59,6 +59,11 @@ package csv_bench_pkg;
   int first_violation_record;
   int first_violation_latency;
 
+  // slot with the least margin to its own bound, allowance included
+  int tightest_latency;
+  int tightest_bound;
+  int tightest_record;
+
   // egress beats for the rate windows
   longint event_cycle [MAX_EVENTS];
   byte event_tile [MAX_EVENTS];
@@ -581,6 +586,9 @@ package csv_bench_pkg;
     latency_violations = 0;
     first_violation_record = -1;
     first_violation_latency = -1;
+    tightest_latency = -1;
+    tightest_bound = 0;
+    tightest_record = -1;
     event_count = 0;
     for (int t = 0; t < TILES; t++) begin
       tile_first_accept[t] = -1;
@@ -673,6 +681,12 @@ package csv_bench_pkg;
         worst_latency = latency;
         worst_latency_tile = tile;
         worst_latency_record = position;
+      end
+      if (tightest_record < 0 ||
+          latency - bound - beat_allowance[record_beat(position)] > tightest_latency - tightest_bound) begin
+        tightest_latency = latency;
+        tightest_bound = bound + beat_allowance[record_beat(position)];
+        tightest_record = position;
       end
       if (latency > bound + beat_allowance[record_beat(position)]) begin
         if (latency_violations == 0) begin

@@ -728,6 +728,8 @@ module csv_engine_tb;
              worst_latency_tile, worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none",
              LATENCY_BOUND, assertion, worst_stream_end_latency);
     $display("LATENCY worst slot in a tlast beat %0d cycles", worst_last_beat_latency);
+    $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
+             tightest_record >= 0 ? describe_record(tightest_record) : "none");
 
     // report rates
     if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin

@@ -642,6 +642,8 @@ module csv_tile_tb;
     $display("LATENCY worst %0d cycles (%s), bound %0d, %s; worst end of stream %0d", worst_latency,
              worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none", LATENCY_BOUND,
              assertion, worst_stream_end_latency);
+    $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
+             tightest_record >= 0 ? describe_record(tightest_record) : "none");
     $display("LEAVE worst beat of one input beat from an empty tile: %0d cycles beyond its dispatch cycles, bound %0d",
              worst_empty_leave, EMPTY_TILE_CYCLES);
 
