@@ -656,6 +656,137 @@ def case_arbiter():
     return case
 
 
+# Latency cases
+# These run outside the sign-off benches, from make latency_cases. Each sends to tile 0 alone,
+# so the other tile of column 0 stays idle and the tile bench sees every beat of the case.
+
+def tlast_pairs(case, first, last):
+    # Send a full beat of first integers and a TLAST beat of last one-digit fields, at gaps of
+    # 0 to 7 cycles between the two. Each gap has 32 streams, the first to an idle tile and the
+    # others right behind the stream before, because the wait can grow from stream to stream.
+    feed = case.feeds[0]
+    rng = feed.rng
+    for gap in range(8):
+        for index in range(32):
+            feed.gap(40 if index == 0 else 0)
+            feed.text(packed_line(rng, first))
+            feed.flush()
+            feed.gap(gap)
+            feed.text(",".join(digits(rng, 1) for _ in range(last)))
+            feed.end()
+    return case
+
+
+def case_beat_latency():
+    return tlast_pairs(Case("beat_latency", 13), 15, 7)
+
+
+def case_beat_gap_latency():
+    return tlast_pairs(Case("beat_gap_latency", 14), 18, 4)
+
+
+def dense_beats(case, beat_text):
+    # Send four beats one at a time into an idle tile, then a run of 32 back to back.
+    feed = case.feeds[0]
+    for _ in range(4):
+        feed.gap(40)
+        feed.text(beat_text())
+        feed.flush()
+    for _ in range(32):
+        feed.text(beat_text())
+    feed.end()
+    return case
+
+
+def case_dense_latency():
+    case = Case("dense_latency", 15)
+    rng = case.feeds[0].rng
+    return dense_beats(case, lambda: ",".join(digits(rng, 1) for _ in range(32)) + "\n")
+
+
+def case_empty_latency():
+    return dense_beats(Case("empty_latency", 16), lambda: "," * 63 + "\n")
+
+
+def case_sparse_latency():
+    # Every beat holds one record of 62 skip fields and an integer, so 63 boundaries and one slot.
+    case = Case("sparse_latency", 17)
+    feed = case.feeds[0]
+    rng = feed.rng
+    feed.config([schema(c, SKIP) for c in range(62)])
+    return dense_beats(case, lambda: "," * 62 + digits(rng, 1) + "\n")
+
+
+def case_short_date_latency():
+    # Column 0 is a date and the stream is empty lines, so every beat holds 64 empty dates.
+    case = Case("short_date_latency", 18)
+    feed = case.feeds[0]
+    feed.config([schema(0, DATE)])
+    feed.text("\n" * (BEAT * 12))
+    feed.end()
+    return case
+
+
+def case_mixed_date_latency():
+    # Records of a one-digit integer and an empty date in column 1, about 21 dates a beat.
+    case = Case("mixed_date_latency", 19)
+    feed = case.feeds[0]
+    rng = feed.rng
+    feed.config([schema(1, DATE)])
+    while len(feed.pending) + BEAT * len(feed.units) < BEAT * 24:
+        feed.text(digits(rng, 1) + ",\n")
+    feed.end()
+    return case
+
+
+def paced_triples(case, quoted):
+    # Send three beats to an idle tile: 12 boundaries with three in each 16-byte quarter, the
+    # same again, and 16 one-digit and two 15-digit integers. The second beat is accepted two
+    # cycles after the first, when the count shows only the first beat's floor.
+    feed = case.feeds[0]
+    rng = feed.rng
+
+    def spread(quote):
+        text = ('"' + digits(rng, 2) + '",') if quote else digits(rng, 4) + ","
+        text += digits(rng, 4) + "," + digits(rng, 5) + ","
+        for _ in range(3):
+            text += digits(rng, 4) + "," + digits(rng, 4) + "," + digits(rng, 5) + ","
+        return text[:-1] + "\n"
+
+    for _ in range(4):
+        feed.gap(30)
+        feed.text(spread(quoted))
+        feed.flush()
+        feed.text(spread(False))
+        feed.flush()
+        feed.text(",".join(digits(rng, 1) for _ in range(16)) + ","
+                  + digits(rng, 15) + "," + digits(rng, 15) + "\n")
+        feed.flush()
+        feed.gap(30)
+        feed.end()
+    return case
+
+
+def case_paced_latency():
+    return paced_triples(Case("paced_latency", 20), True)
+
+
+def case_paced_plain_latency():
+    return paced_triples(Case("paced_plain_latency", 21), False)
+
+
+def case_paced_date_latency():
+    # Column 0 is a date, and records of one date are sent as fast as space allows.
+    case = Case("paced_date_latency", 22)
+    feed = case.feeds[0]
+    rng = feed.rng
+    feed.config([schema(0, DATE)])
+    while len(feed.pending) + BEAT * len(feed.units) < BEAT * 48:
+        feed.text(date_text(rng, 1970, 2099) + "\n")
+    feed.end()
+    return case
+
+
 def case_config():
     case = Case("config", 6)
     feed = case.feeds[0]
@@ -984,6 +1115,9 @@ def case_overflow():
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter]
+CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
+          case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
+          case_paced_plain_latency, case_paced_date_latency]
 
 
 def main():
