@@ -22,6 +22,35 @@ sim:
 	  > $(SIM_DIR)/$(TEST).log 2>&1 || { tail -20 $(SIM_DIR)/$(TEST).log; exit 1; }
 	@grep -E '^(LATENCY|FIGURE|BENCH)' $(SIM_DIR)/$(TEST).log
 
+# Directed latency cases, outside the sign-off benches
+#
+# make latency_cases runs every case in both benches and fails when any slot is over its bound
+# or a run gives no result. LATENCY_CASES=NAME runs some of them. The runs take +diagnose, so
+# that a miss is measured to the end of the case rather than stopping at the first slot.
+
+LATENCY_CASES ?= beat_latency beat_gap_latency dense_latency empty_latency sparse_latency \
+  short_date_latency mixed_date_latency paced_latency paced_plain_latency paced_date_latency
+LATENCY_DIR = $(BUILD)/sim/latency
+LATENCY_LEVELS = csv_tile csv_engine
+latency_sources = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(1).json)
+latency_logs = $(foreach name,$(LATENCY_CASES),$(foreach level,$(LATENCY_LEVELS),$(LATENCY_DIR)/$(level)/$(name).log))
+
+# Run one case: $(1) case, $(2) level
+define latency_run
+	@echo "latency_cases: $(1) in the $(2) bench"
+	@poppy sim --threads $(SIM_THREADS) --top $(2)_tb $(sim_cells) $(call latency_sources,$(2)) \
+	  +test=$(1) +diagnose > $(LATENCY_DIR)/$(2)/$(1).log 2>&1 \
+	  || echo "SIMULATOR EXIT $$?" >> $(LATENCY_DIR)/$(2)/$(1).log
+
+endef
+
+.PHONY: latency_cases
+latency_cases:
+	@rm -rf $(LATENCY_DIR)
+	@mkdir -p $(addprefix $(LATENCY_DIR)/,$(LATENCY_LEVELS))
+	$(foreach name,$(LATENCY_CASES),$(foreach level,$(LATENCY_LEVELS),$(call latency_run,$(name),$(level))))
+	@$(PYTHON) scripts/latency_report.py $(latency_logs)
+
 # Four-state check that no control output of the engine is unknown after reset
 xcheck_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/csv_engine.json)
 
