@@ -462,8 +462,15 @@ Open cases
 ----------
 
 A case that is fixed keeps its row, with the run or test that shows the fix.
-Cases 19 to 23 were found by reasoning about the pacing. Case 23 has had a
-directed engine run since, and no run measures cases 19 to 22.
+Cases 19 to 23 were found by reasoning about the pacing. Cases 20 and 23 have
+had directed runs since. Cases 19, 21 and 22 charge a tile more than its work.
+That holds beats at the port and can lower the rate, but it adds no wait
+after a beat is accepted, so the latency cases do not measure them.
+
+The directed latency cases run outside the sign-off testbench runs, from
+``make latency_cases``, in both testbenches with every beat sent to tile 0 and
+the other tile of its column idle. Their figures are from the run at commit
+0106a37, on the RTL of commit 100d8fe.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +490,12 @@ directed engine run since, and no run measures cases 19 to 22.
      - serious
      - None. The allowance of architecture change 10 states what such beats
        give, and it is a miss against the requirement.
-     - ``test=dense`` in both testbenches
-     - miss, stated. Both testbenches pass with the allowance.
+     - ``test=dense`` in both testbenches, and the latency cases
+       ``dense_latency`` and ``empty_latency``
+     - miss, stated. Both testbenches pass with the allowance. Beats of 32
+       one-digit fields give 22 cycles against 23 at the tile and 27 against
+       28 at the engine, and beats of 64 empty fields exactly 34 and 39,
+       alone and 32 back to back.
    * - 2
      - The pacing charge counted boundaries only, while the date unit takes
        one field per cycle. A beat of five dates was charged 2 cycles and
@@ -700,7 +711,7 @@ directed engine run since, and no run measures cases 19 to 22.
      - None. The top keeps no copy of the schema, so it cannot tell when the
        last such column goes.
      - none
-     - open, found by reasoning. No run measures it.
+     - open, found by reasoning. No run measures the rate.
    * - 20
      - Two kinds of malformed date and timestamp fields are charged only
        through the boundary count, although the date unit takes them one a
@@ -710,10 +721,12 @@ directed engine run since, and no run measures cases 19 to 22.
      - minor
      - None yet. Finding 2 of the review of the changes made while building
        proposes a fix for the short fields.
-     - none
-     - open, found by reasoning. No run measures it. Finding 2 of that
-       review works a stream of empty date fields by the specified rules to
-       116 cycles against a bound of 76, with no run on the design.
+     - latency cases ``short_date_latency`` and ``mixed_date_latency``
+     - open, a miss. A stream of empty lines with column 0 a date gives 366
+       cycles against 76 at the tile and 364 against 81 at the engine. It
+       is over from the first beat (78 at the tile) and grows beat by beat.
+       Records of an integer and an empty date give 125 against 34 and 127
+       against 39. The split dates were not run.
    * - 21
      - On a tile with a date column, every numeric or skip field of 10 bytes
        or more is charged as a date, which lowers that tile's rate on long
@@ -729,7 +742,7 @@ directed engine run since, and no run measures cases 19 to 22.
      - minor
      - None yet.
      - none
-     - open, found by reasoning. No run measures it.
+     - open, found by reasoning. No run measures the rate.
    * - 23
      - With full beats first, a part-filled beat can wait up to
        ``RX_DEPTH`` cycles behind the other tile's full beats, against 1
@@ -829,11 +842,12 @@ bounds on the design's. The specification does not give the order in which
 the work count adds and subtracts (finding 6), so the cases were worked for
 both readings, C' = max(0, C - 3) + adds (reading 1) and
 C' = max(0, C + adds - 3) (reading 2). A result holds for both unless a
-reading is named. Every figure in rows 1 to 9 comes from that working, and
-none from a run on the design.
+reading is named. The failing case of rows 1 to 9 gives the figures of that
+working. Rows 1 to 3 have since been measured by the latency cases (section
+Open cases), and the last column gives the design's figures.
 
 Row 10 was found by directed runs while case 23 was measured, not by the
-review.
+review, and is now measured by the latency cases too.
 
 .. list-table::
    :header-rows: 1
@@ -867,8 +881,13 @@ review.
        an adder on the ``space`` path, which must close under the output
        delay of 444 ps. In the model the date column then comes 1 and 2
        cycles under its bound and the numeric search 1 and 0 cycles under.
-     - none on the design
-     - open, found by reasoning
+     - latency cases ``paced_latency``, ``paced_plain_latency`` and
+       ``paced_date_latency``
+     - open, a miss. The numeric beats with the quote give 20 cycles
+       against 18 at the tile and 25 against 23 at the engine, and exactly
+       18 and 23 without it. The date column gives 20 and 25, over on 58 of
+       274 slots. In the tile testbench's trace the three numeric beats are
+       accepted two cycles apart.
    * - 2
      - A date or timestamp field shorter than 10 bytes, such as an empty
        (NULL) date, is charged 1/``LANES`` cycle as a boundary but takes a
@@ -887,8 +906,11 @@ review.
        cases then come 2, 2 and 1 cycles under their bounds. A date split
        by a quoted delimiter (``"2024,01-01",``) would still be charged
        about 1.7 cycles a beat short (open case 20).
-     - none on the design
-     - open, found by reasoning
+     - latency cases ``short_date_latency`` and ``mixed_date_latency``
+     - open, a miss. The empty lines give 366 cycles against 76 at the
+       tile and 364 against 81 at the engine, with the first beat at 78
+       against 76. On the records of ``7,\n`` the second beat is the first
+       over, at 36 cycles against 33, and the worst is 125 against 34.
    * - 3
      - D counts slots only, while every boundary passes the locator at four
        a cycle. Records of 62 commas and ``7\n``, with columns 0 to 61 skip
@@ -902,8 +924,9 @@ review.
        in the beat, skip fields included, divided by 4 and rounded up. The
        case then has D = 16 and a bound of 28, which the model's 24 meets.
        The growth would be listed under open case 1.
-     - none on the design
-     - open, found by reasoning
+     - latency case ``sparse_latency``
+     - open, a miss. 24 cycles against 18 at the tile and 29 against 23 at
+       the engine on every beat, alone and back to back, as worked.
    * - 4
      - The interface counts a cycle lost at the egress arbiter as
        backpressure, but the testbenches keep these cycles and assert the
@@ -999,14 +1022,23 @@ review.
        dispatch cycles, a beat of 15 integers followed by a TLAST beat of 7
        fields gives 25 cycles at the engine against 23, and 20 at the tile
        against 18. A beat of 18 integers followed by a TLAST beat of 4
-       fields, at a gap of 5, gives 24 and 19.
+       fields, at a gap of 5, gives 24 and 19. These were scratch runs.
      - serious
-     - None yet. The cause lies in the pacing or the queueing, not in the
-       arbiter, and was not traced further. Whether it is the mechanism of
-       finding 1 was not checked.
-     - directed scratch runs in both testbenches, not committed, so no run
-       in the repository reproduces it
-     - open, a miss. It needs a directed case in both testbenches.
+     - None yet. The tile testbench's waveform of ``beat_latency`` shows
+       the cause. At a gap of 0 the tile ends a stream every 10 cycles,
+       while the pacing charges it 9 (15 units for the full beat and 12 for
+       the TLAST beat). The 22 slots of a stream leave as four or five
+       part-filled beats under the packer's leave rules, the ``out_`` link
+       carries one beat every 2 cycles, and the back holds dispatch
+       (``issue_allow`` low) twice a stream. The tile testbench has no
+       arbiter. The cycle of ``beat_gap_latency`` was looked at only in a
+       scratch run, where beats of 1 and 2 slots also took the credits
+       ahead of the late slot.
+     - latency cases ``beat_latency`` and ``beat_gap_latency``
+     - open, a miss. Streams of 15 integers back to back at a gap of 0 wait
+       a cycle more with each stream from the fifth on, up to 37 cycles at
+       the tile and at the engine, with 3,276 of 5,632 slots over. Streams
+       of 18 integers give 19 and 24 at a gap of 4, with 2 slots over.
 
 The review checked the following by reading and cycle working, and found
 them to hold:
