@@ -439,6 +439,13 @@ credits take. With 1 cycle on a TLAST beat such streams were charged exactly
 the loop's rate, and any cycle lost at the egress arbiter queued the next
 stream's beats in the tile.
 
+A beat that the packer sends part filled before the stream end is paid for
+by fewer slots, so the lane share no longer covers its credit. Streams of a
+beat of 15 integers and a TLAST beat of 7 fields, sent back to back, are
+charged 9 cycles each. Their 22 slots leave as four or five beats, which the
+``out_`` loop carries in 10 cycles, so the wait grows with every stream
+(section Latency).
+
 Only a TLAST beat can be shorter than 64 bytes. Its bytes past the byte
 count in the last block that it reaches are counted as well, because a mask
 on every byte takes more cells than the top can spare. Such bytes can only raise the
@@ -1219,6 +1226,23 @@ date unit work for a beat of six long fields, which is more than three cycles
 of queued work. Short malformed date fields are charged only as boundaries
 (section Top).
 
+The directed latency cases, which ``make latency_cases`` runs in both
+testbenches, send such traffic to one tile. Four kinds of traffic miss the
+bound, and each is listed in the design review:
+
+- a beat accepted two cycles after another, before the first beat's charge
+  above the floor is counted (``paced_latency``, ``paced_date_latency``)
+- streams of a full beat and a short TLAST beat back to back, whose
+  part-filled beats use the ``out_`` credits faster than they are charged
+  (``beat_latency``, ``beat_gap_latency``)
+- beats of many skip fields, whose boundaries pass the locator at four a
+  cycle while D counts only slots (``sparse_latency``)
+- date fields shorter than 10 bytes, charged as boundaries but taking a
+  cycle of the date unit each (``short_date_latency``, ``mixed_date_latency``),
+  which miss the allowance of their beats as well
+
+Section Measured results gives the figures.
+
 A beat that needs more than six dispatch cycles cannot meet 18 cycles, because
 its own fields issue at the tile's rates whatever the pacing does. Its bound
 grows by one cycle for each dispatch cycle beyond six, and this is a miss
@@ -1431,6 +1455,22 @@ Measured results
      - 3 fields per cycle
      - 3.000
      - tile testbench, workload, tile-signoff-3
+   * - tile and engine, latency of beats of 32 one-digit and of 64 empty
+       fields
+     - 23 and 34 cycles at the tile, 28 and 39 at the engine
+     - 22 and 34 at the tile, 27 and 39 at the engine
+     - ``make latency_cases`` at commit 0106a37, ``dense_latency`` and
+       ``empty_latency``
+   * - tile, latency of the directed cases that miss
+     - 18 cycles, 76 for the empty dates
+     - 37 (``beat_latency``), 19 (``beat_gap_latency``), 24
+       (``sparse_latency``), 20 (``paced_latency`` and
+       ``paced_date_latency``), 366 (``short_date_latency``), misses
+     - ``make latency_cases`` at commit 0106a37
+   * - engine, latency of the same cases
+     - 23 cycles, 81 for the empty dates
+     - 37, 24, 29, 25 and 364, misses
+     - ``make latency_cases`` at commit 0106a37
 
 The runs are recorded in runs/, where the tile's full sign-off runs are also
 kept. The testbench figures come from the runs listed in the design review.
