@@ -773,7 +773,8 @@ slots of the fields that belong to it:
 Without backpressure, every slot leaves within 18 + max(0, D - 6) cycles at
 the tile's ports and within 23 + max(0, D - 6) cycles at the engine's ports.
 The requirement is 18 cycles at the tile, so a beat with D above 6 is a listed
-miss (the design review, section Open cases). At the engine, a cycle in which
+miss (the design review, section Open cases). Some traffic whose beats have D of 6 or
+less misses this bound too, as the specification, section Latency, lists. At the engine, a cycle in which
 egress ``tready`` is low, or in which the beat waits because the other tile of
 its column won the egress arbiter, counts as backpressure. At the tile, a cycle
 in which a beat waits for an ``out_`` credit counts as backpressure. The
