@@ -410,6 +410,12 @@ def case_basic():
     feed.gap(30)
     feed.end()
 
+    # End streams on a lone quote again, with zero digits past the count. A field that took the
+    # lone quote for a pair would read them as the value 0, where filler 1 overflows.
+    for prefix in ["", "1,", "1,2,", "1,2,3,", "1,2,3,4,5,"]:
+        feed.text(prefix + '"')
+        feed.end(b"0")
+
     # give tile 1 70 columns on reset settings and an empty last beat
     feed = case.feeds[1]
     feed.text(",".join(str(c * 3) for c in range(70)) + "\n")
