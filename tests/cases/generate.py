@@ -587,6 +587,17 @@ def case_groups():
                   f"{timestamp_text(feed.rng, fraction=6, zone=True)}\n")
     skipped(case.feeds[0], 30, 30, 60)
     case.feeds[0].end()
+
+    # Hold an integer behind a skip field of three words while the history catches up, so that
+    # the locator gets ahead and the next group starts at two skip fields, an integer and a
+    # timestamp that ends two words after the integer starts.
+    feed = case.feeds[0]
+    feed.config([schema(0, SKIP), schema(1, INTEGER)] + [schema(c, SKIP) for c in range(2, 7)]
+                + [schema(7, INTEGER), schema(8, TIMESTAMP)])
+    for _ in range(4):
+        feed.text(f"{'y' * 93},{digits(feed.rng, 12)},p,q,r,a,b,{digits(feed.rng, 16)},"
+                  f"{timestamp_text(feed.rng, fraction=6, zone=True)}\n")
+    feed.end()
     skipped(case.feeds[1], 40, 20, 60)
     case.feeds[1].end()
     stamped(case.feeds[2], 50)
