@@ -8,6 +8,7 @@ export BUILD
 include tools/tile.mk
 include tools/engine.mk
 include tools/sim.mk
+include tools/mutants.mk
 
 .PHONY: all ci model_test cases cases_check docs function function_tile function_engine early early_tile early_engine
 
