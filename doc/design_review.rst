@@ -755,65 +755,98 @@ directed engine run since, and no run measures cases 19 to 22.
    * - 24
      - The sign-off command's mutant check on the engine at commit c6e51c4
        caught 25 of 30 mutants against its bar of 85%, and 18 of 20
-       controls. At commit bd2b8ed it catches 29 of 30 engine mutants and
+       controls. At commit bd2b8ed it caught 29 of 30 engine mutants and
        27 of 30 tile mutants, with 19 of 20 controls at each level.
      - serious
      - The basic case was extended for four survivors (commit 99d1407),
        which gave 28 of 30 and 19 of 20 by that commit's message. The reset
        case clocks its test-mode reset by ``scan_clk`` (commit
        7e7ac98), which catches engine mutant 29 (``scan_clk`` inverted at
-       pin B1 of ``u_clock_mux.u_clock_select``). No test or equivalence
-       proof has been added for the survivors since.
-     - sign-off mutant check at both levels
-     - open. Tile mutants 11, 20 and 26, tile control 90, engine mutant 1
-       and engine control 108 survive at commit bd2b8ed. Each is listed
-       below with its status.
+       pin B1 of ``u_clock_mux.u_clock_select``). The basic case now ends
+       streams on a lone quote with the digit 0 past the byte count (commit
+       7b369e2) for tile mutant 11, and the groups case starts a group two
+       words before a timestamp's end (commit 0227eae) for tile mutant 26.
+       ``make mutant_equiv`` tries to prove tile mutant 20, tile control 90
+       and engine mutant 1 equal to the RTL.
+     - sign-off mutant check at both levels, ``make mutant_equiv``
+     - open. At commit 0227eae the check catches 29 of 30 tile mutants and
+       19 of 20 tile controls, and 29 of 30 engine mutants and 19 of 20
+       engine controls. Tile mutant 20, tile control 90, engine mutant 1 and
+       engine control 108 survive, and none of them has a proof. Each is
+       listed below.
 
-The survivors of the mutant check at commit bd2b8ed are the following.
-Equivalence is argued for some of them, and none has a proof.
+The survivors of the mutant check at commit bd2b8ed are listed below with
+what became of each. The figures of commit 0227eae come from the sign-off
+command's mutant check with the committed seed, run with ``--only mutants``
+at the tile and together with the bench and coverage checks at the top. The
+top's bench check passed its 12 runs there, with 100% of lines and 99.6% of
+branches covered, and each of its 50 mutants kept the verdict that it had
+before the new cases.
+
+Each test below was also seen to fail with its mutant's edit made by hand in
+a copy of the RTL outside the repository, and every other run of the tile
+bench passed with that edit. ``make mutant_equiv`` synthesizes each edited
+tile and checks it against the unedited RTL after 7 cycles of reset, the
+least that the top's reset of 8 cycles leaves a tile. It was run on commit
+901c502 with 20 minutes for each check (``MUTANT_EQ_WALL_S=1200``), and it
+failed because all three checks ended without an answer. Its bad case, the
+tile 20 edit on ``csv_dispatch`` alone, is found to differ in under 2
+seconds. Before that target, two checks of tile control 90 and one of tile
+mutant 20, with 16 to 22 minutes each, also ended without an answer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 36 20
+   :widths: 10 30 40 20
 
    * - mutant
      - change
-     - why no run catches it
+     - what catches it, or why no run can
      - status
    * - tile 11
      - ``csv_field_queue.sv`` line 143, ``raw_length >= 2`` stuck at 1 for
        field slot 1 only
-     - A lone-quote one-byte field at a stream end is then read as quoted.
-       The basic streams still give a malformed result, because their
-       filler digit 1 overflows at 10^30.
-     - open. A test with filler 0 is planned and has not been run.
+     - A lone-quote one-byte field at a stream end is then read as quoted,
+       and its value is taken from the bytes past the count. With the
+       filler digit 1 the value overflows at 10^30 and is malformed anyway.
+       With the digit 0 it reads as a well-formed 0 in column 5.
+     - caught by the tile run ``test=basic``
    * - tile 26
      - ``csv_dispatch.sv`` line 106, ``near[2][3]`` stuck at 1
      - It matters only when, in one cycle, fields 0 and 1 need no bytes,
        field 2 is the first that does and field 3 ends two words after
-       field 2 starts. No tile run reaches that. A probe saw the condition
-       once, in ``basic``, never with field 3 two words out.
-     - open, no test yet
+       field 2 starts. In the groups case an integer waits behind a skip
+       field of three words while the history catches up, so the locator
+       gets ahead and the next group starts on two skip fields, an integer
+       and a timestamp. A probe bound to the unedited tile sees the
+       condition four times in each groups run. With the edit the
+       timestamp joins the group and comes out malformed.
+     - caught by both tile runs of ``test=groups``
    * - tile 20
      - ``csv_dispatch.sv`` line 239, in ``group_order_eor``, the condition
        for j = 1, p = 3 stuck at 1
-     - The packer reads ``slot_eor`` only under ``slot_valid``.
-     - expected equivalent, not proved
+     - The unedited condition never holds, because at most one slot comes
+       before field 1. The edit therefore changes ``group_order_eor[3]``
+       only while position 3 holds no slot, and the packer reads
+       ``slot_eor`` only under ``slot_valid``.
+     - expected equivalent, not proved. The tile's check found no answer in
+       its budget.
    * - tile 90 (control)
      - ``csv_tile_back.sv`` line 87, ``slot_valid`` without its reset
-     - Three shifts with ``issue_valid`` at 0 clear it during the specified
-       reset of 8 cycles.
-     - expected equivalent after reset, not proved
+     - Three shifts with ``issue_valid`` at 0 clear it during the reset,
+       because ``issue_valid`` is reset itself.
+     - expected equivalent after reset, not proved. The tile's check found no answer in its budget.
    * - engine 1
      - ``csv_convert_lane.sv`` line 94 in tile 3, lane 0, bit 0 of
        ``request_type`` stuck at 1 in the integer test
-     - It changes only type 0, which a valid lane request never carries.
-     - expected equivalent, not proved
+     - It changes only type 0. The lane's registers load only on a valid
+       request, and dispatch gives a valid lane request the type of a
+       numeric field, 1 or 2. The tile is checked with the edit in lane 0.
+     - expected equivalent, not proved. The tile's check found no answer in its budget.
    * - engine 108 (control)
      - the egress arbiter's full-beat test inverted for one entry
      - It changes only which tile's beat goes first, an order that the
        interface leaves free.
-     - argued, not proved
+     - argued, not proved, and not tried in ``make mutant_equiv``
 
 Review of the changes made while building
 -----------------------------------------
