@@ -9,7 +9,7 @@ die's edge and y = 195 to 230 um sits at about 10 mV, and the clock buffers ther
 it. The tiles' feed nodes are at 8.4 to 9.4 mV, so most of the top's drop lies in the M8 and M9
 mesh between the bumps and M8, and about 2 mV lies below M8 in the spine.
 
-Three grids were built from synthesis with ``make engine_final`` on 8 threads, each in the
+Grids were built from synthesis with ``make engine_final`` on 8 threads, each in the
 project's build folder, on the tile of tile-signoff-3 and the netlist of engine-route-7.
 
 engine-route-10: M8 pairs every 6.25 um
@@ -93,7 +93,74 @@ tightest area at 110%.
      - +4.8 ps, +10.2 ps
 
 The sign-off command's power and IR checks on engine-route-12, started from the project's build
-folder, are void: the tile's own sign-off report no longer matched the tile's files (the tile's
-GDS is written again by each merge, and the bench package changed after tile-signoff-4), so the
-command counted none of the tiles' power. The drop of engine-route-12 is measured by the release
-run, which signs off the tile first.
+folder, were void: the tile's own sign-off report no longer matched the tile's files (the tile's
+GDS carried its write time and was merged again, and the bench package had changed after
+tile-signoff-4), so the command counted none of the tiles' power. Commit 627ee6b writes the GDS
+without a write time. engine-route-12 was measured by the first release run, which signs off the
+tile first (runs/release_1.rst): its DRC found the first strap's V2 cuts overrunning the M2 rails
+at the strip's west edge (V2.M2.EN.1, 55 markers at x = 2.06 um).
+
+engine-route-13: placement density 0.35
+---------------------------------------
+
+The spine's ends hold 55 to 65% of their area in cells in 20 um squares, where the middle of the
+spine holds 0 to 40%. Most of it is the ports' buffers and the registers beside them, which come
+after global placement. With ``ENGINE_PLACE_DENSITY=0.35`` against 0.45 the ends stayed as full,
+and the IR run (on the tile's release sign-off report, with the tile's files of that run) read
+1.67% on VDD at the spine's east end and 1.65% on VSS in the west strip at the spine's south edge.
+The density stays at 0.45.
+
+engine-route-14 and engine-route-15: strap inside the rows, no OA332x1
+----------------------------------------------------------------------
+
+Commit 86a6d57 puts the first strap on the first track whose V2 cuts stay inside the rails
+(x = 2.205 um). On engine-route-14 the ECO's three route calls left one M2 short under an OA332x1
+beside a strap edge, as on engine-route-8::
+
+   Violations left: 1 Short on M2.
+     1 at ( 30.04 178.07 ) - ( 30.08 178.09 ): more nets than tracks
+     Cells under those on the low layers: 1 OA332x1_ASAP7_75t_L.
+
+Commit cc2ad49 bars OA332x1 from the top's synthesis and repair (engine-route-13 held 276 of
+them). engine-route-15 then routed clean::
+
+   route: 0 violations after detailed route
+   eco: 0 router violations on 0 nets after ECO route call 1
+   eco: repaired, func_ss setup 7.9 hold 26.9
+   eco: repaired, func_ff setup 214.4 hold 10.1
+   finish: 0 router violations
+
+Synthesis gave 47,880 cells. The IR run on the same terms as engine-route-13::
+
+   fail drop/VDD: 1.7591 % (at most 1.6), 12.3 mV at clkbuf_leaf_19__021819_ (544.212, 194.13)
+   fail drop/VSS: 1.8186 % (at most 1.6), 12.7 mV at hold51404 (5.265, 135)
+   figures: power_mw=354.46
+
+The worst cells move with each placement, between clock buffers at the spine's east end and
+buffers of the west strip at the spine's south edge, and the drop stays between 1.6% and 1.8%.
+About 8 to 9 mV of it lies in the mesh between the bumps and M8, which the spine's via stacks keep
+from being made denser. The two IR rows stay in the pending list with these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-route-9
+     - engine-route-13
+     - engine-route-15
+   * - worst drop, VDD
+     - 1.62% (11.3 mV)
+     - 1.67%
+     - 1.76% (12.3 mV)
+   * - worst drop, VSS
+     - 1.79% (12.5 mV)
+     - 1.65%
+     - 1.82% (12.7 mV)
+   * - workload power, TT
+     - 358.1 mW
+     - 352.8 mW
+     - 354.5 mW
+   * - ECO setup (SS) and hold (FF)
+     - +4.8 ps, +11.3 ps
+     - +7.5 ps, +7.2 ps
+     - +7.9 ps, +10.1 ps
