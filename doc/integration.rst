@@ -256,14 +256,14 @@ Power is taken at the workload, all-numeric records of short fields on all eight
      - 33.3 mW
      - tile-signoff-3
    * - top with its eight tiles
-     - 355.2 mW
-     - engine-signoff-4
+     - 354.5 mW
+     - engine-route-15
    * - of which the tiles
      - 266.4 mW
-     - engine-signoff-4
+     - engine-route-15
    * - of which the top's own cells
-     - 88.8 mW (355.2 - 266.4)
-     - engine-signoff-4
+     - 88.1 mW (354.5 - 266.4)
+     - engine-route-15
 
 The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
 block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
@@ -286,53 +286,32 @@ block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the work
      - 0.8%
      - 0.47%
      - tile-signoff-3
-   * - top, grid of engine-route-7, fed at the bumps
+   * - top, fed at the bumps
      - VDD
      - 1.6%
-     - 37.5%, a miss
-     - engine-signoff-4
-   * - top, grid of engine-route-7, fed at the bumps
+     - 1.76% (12.3 mV) worst, a miss; 1.29% at the tiles' feed nodes
+     - engine-route-15
+   * - top, fed at the bumps
      - VSS
      - 1.6%
-     - 16.6%, a miss
-     - engine-signoff-4
-
-On the grid of engine-route-7 the spine's rails reached M7 only through straps 80 um apart. The
-grid has since been redrawn as described above, with the M9 mesh, the strip pads, the 10 um M8
-straps and the M3 straps in the spine. Its figures come from run engine-route-9. The top's worst
-drop lies in the west strip below the spine and at the spine's east end, outside every tile. Inside a tile the drops of both levels add, so the sum takes the top's drop at the
-tiles' feed nodes and the tile's own drop, and scales them by 1.25, against 3%.
-
-.. list-table:: Static IR drop on the redrawn grid (engine-route-9)
-   :header-rows: 1
-
-   * - level
-     - rail
-     - limit
-     - drop
-     - run
-   * - top, redrawn grid, at the workload power
-     - VDD
-     - 1.6%
-     - 1.62% (11.3 mV) worst, a miss; 1.29% at the tiles' feed nodes
-     - engine-route-9
-   * - top, redrawn grid, at the workload power
-     - VSS
-     - 1.6%
-     - 1.79% (12.5 mV) worst, a miss; 1.34% at the tiles' feed nodes
-     - engine-route-9
+     - 1.82% (12.7 mV) worst, a miss; 1.34% at the tiles' feed nodes
+     - engine-route-15
    * - sum in a tile, at 1.25 times the workload power
      - VDD
      - 3%
-     - 2.21%
-     - engine-route-9, tile-signoff-3
+     - 2.20%
+     - engine-route-15, tile-signoff-3
    * - sum in a tile, at 1.25 times the workload power
      - VSS
      - 3%
      - 2.26%
-     - engine-route-9, tile-signoff-3
+     - engine-route-15, tile-signoff-3
 
-The drop maps of engine-route-9 are doc/images/engine_ir_VDD.png and engine_ir_VSS.png.
+The top's worst drop lies outside every tile, at the spine's east end and in the west strip at
+the spine's south edge, where the ports' buffers and the I/O registers crowd. Inside a tile the
+drops of both levels add, so the sum takes the top's drop at the tiles' feed nodes and the tile's
+own drop, and scales them by 1.25, against 3%. The release layout is engine-route-15, byte for
+byte, and its drop maps are doc/images/engine_ir_VDD.png and engine_ir_VSS.png.
 
 Timing
 ------

@@ -309,5 +309,35 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - +10.2 (ECO, FF)
      - tightest area 110%
      - 0 router violations
-     - IR measured by the release run
+     - V2.M2.EN.1 at the west strip's edge in the first release run
+     - engine_route_10.rst
+   * - engine-route-13
+     - csv_engine
+     - trial placement density 0.35, synthesis to GDS, then power and IR
+     - +7.5 (ECO, SS)
+     - 0
+     - +7.2 (ECO, FF)
+     - tightest area 109%
+     - 0 router violations
+     - IR 1.67% VDD and 1.65% VSS; 352.8 mW
+     - engine_route_10.rst
+   * - engine-route-14
+     - csv_engine
+     - first M3 strap inside the west strip's rows (commit 86a6d57), stopped in the ECO
+     - not reached
+     - not reached
+     - not reached
+     - not kept
+     - one M2 short under an OA332x1
+     - not run
+     - engine_route_10.rst
+   * - engine-route-15
+     - csv_engine
+     - OA332x1 barred (commit cc2ad49), synthesis to GDS, then power and IR; the release layout
+     - +7.9 (ECO, SS)
+     - 0
+     - +10.1 (ECO, FF)
+     - tightest area 109%
+     - 0 router violations
+     - 47,880 cells synthesized; IR 1.76% VDD and 1.82% VSS; 354.5 mW
      - engine_route_10.rst
