@@ -938,10 +938,10 @@ its M6 strap carried the largest share of the drop.
    * - top
      - 1.6%, 11.2 mV
      - one point on each pad strip, 192 of each net
-     - 1.62% VDD (11.3 mV), 1.79% VSS (12.5 mV), a miss at the spine's east
+     - 1.76% VDD (12.3 mV), 1.82% VSS (12.7 mV), a miss at the spine's east
        end and in the west strip; at most 1.29% VDD and 1.34% VSS at the
        tiles' feed nodes
-     - engine-route-9
+     - engine-route-15
 
 The spine's grid is sized from the current of its hottest cells, 10.6 uA/um2 in
 a 10 um square at its ends against 1.7 uA/um2 on average (workload power, TT,
@@ -974,13 +974,17 @@ cut needs 2,998 / 28.6 = 104.6 um of the spine's 111.2 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
-On this grid the top reads 1.62% on VDD and 1.79% on VSS (engine-route-9),
-against 37.5% and 16.6% on the earlier grid, whose spine reached M7 only every
-80 um (engine-signoff-4). Only 22 cells are over the share, in the west strip
-below the spine and at the spine's east end. At the tiles' feed nodes the top
-drops at most 1.30% on VDD and 1.34% on VSS, so with the tile's 0.47% the
-drop in every tile is 1.77% and 1.81% at the workload power, and 2.21% and
-2.26% at 1.25 times that power, inside the requirement's 3%.
+On this grid the top reads 1.76% on VDD and 1.82% on VSS (engine-route-15,
+the release layout), against 37.5% and 16.6% on the earlier grid, whose spine
+reached M7 only every 80 um (engine-signoff-4). Across engine-route-9 to 15
+the worst drop moved with each placement between clock buffers at the spine's
+east end and buffers of the west strip at the spine's south edge, and stayed
+between 1.6% and 1.8%. Both places hold the ports' buffers and the I/O
+registers, at 55 to 65% of their area in cells against 0 to 40% in the middle
+of the spine. At the tiles' feed nodes the top drops at most 1.29% on VDD and
+1.34% on VSS, so with the tile's 0.47% the drop in every tile is 1.76% and
+1.81% at the workload power, and 2.20% and 2.26% at 1.25 times that power,
+inside the requirement's 3%.
 
 The sign-off command models each tile as one current sink joined to every
 node of its M6 pins. In engine-route-8, the 196 M6-to-M7 vias of u_tile4
