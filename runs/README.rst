@@ -341,3 +341,23 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations
      - 47,880 cells synthesized; IR 1.76% VDD and 1.82% VSS; 354.5 mW
      - engine_route_10.rst
+   * - release-1
+     - csv_tile
+     - ``make signoff`` on a clean clone of commit d334e0a, the sign-off command in full
+     - +23.9 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - routed
+     - 0 router violations; DRC passes
+     - 51,972 cells synthesized, 62,482 placed; SIGNOFF PASS, 27 checks
+     - release_1.rst
+   * - release-1
+     - csv_engine
+     - the same run, the top's flow, sign-off command in full and the project's own checks
+     - +5.8 (sign-off, SS); flat +8.9
+     - 0
+     - +8.9 (sign-off, FF); flat +4.9
+     - routed
+     - 0 router violations; DRC passes on 461 of 2,301 windows
+     - layout of engine-route-15; SIGNOFF OPEN, 28 checks passed, IR open; liberty_check fails at SS
+     - release_1.rst

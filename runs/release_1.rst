@@ -1,47 +1,93 @@
 Release 1.0
 ===========
 
-Release 1.0 is the run of ``make signoff SIGNOFF_JOBS=12`` on a clean clone of commit ff951fd,
-with an empty build folder, on this machine's 15 cores. It rebuilds both levels from the RTL to
-their GDS, runs the sign-off command in full on the tile and then on the top, each with
-``--record``, and runs the project's own checks on the final layouts.
+Release 1.0 is commit d334e0a. Its release run is ``make signoff SIGNOFF_JOBS=12`` on a clean
+clone of that commit with an empty build folder, beside the locked limits, on this machine's 15
+cores. It rebuilt both levels from the RTL to their GDS, ran the sign-off command in full on the
+tile and then on the top, each with ``--record``, and ran the project's own checks on the final
+layouts. It started at 23:40 and ended after 2 h 41 min, with a peak of 22.7 GB of memory. The
+top's final DEF and GDS equal those of engine-route-15 byte for byte. Commits after d334e0a change
+documents, run records and verification targets, not the RTL, the constraints or the flow.
 
-The run started at 20:52 and its top's sign-off was still running when this record was written,
-so the top's verdict and the project's own checks of this run are not recorded here. The tile::
+The verdict and check lines of both levels are in ``release_1/signoff.txt``, the result lines of
+the project's own checks in ``release_1/own_checks.txt``, and the recorded figures in
+``signoff.csv``.
 
-   SIGNOFF PASS csv_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-   figures: bench_fields_per_cycle=3 synth_cells=51972 power_mw=33.299 setup_slack_ns=0.023934 hold_slack_ns=0.004576
+Sign-off command
+----------------
 
-The top, every check that had ended::
+.. list-table::
+   :header-rows: 1
 
-   PASS  slack        36 of 36 items passed, 2530 s
-   PASS  electrical   13 of 13 items passed, 2526 s
-   PASS  lvs          7 of 7 items passed, 2787 s
-   PASS  drc          3 of 3 items passed, 4189 s
-   OPEN  ir           0 of 2 items passed, 5863 s
+   * - level
+     - verdict
+     - checks
+     - figures
+   * - ``csv_tile``
+     - SIGNOFF PASS
+     - 27 passed, the lock compared
+     - setup +23.9 ps (SS), hold +4.6 ps (FF), IR 0.47%, 33.3 mW, 51,972 cells synthesized
+   * - ``csv_engine``
+     - SIGNOFF OPEN
+     - 28 passed, ir open on its pending rows
+     - setup +5.8 ps (SS), hold +8.9 ps (FF), IR 1.76% (VDD) and 1.82% (VSS), 354.5 mW
+
+The top's IR items are the only ones that fail::
+
+   OPEN  ir           0 of 2 items passed, 6890 s
            fail drop/VDD: 1.7591 % (at most 1.6), 12.3 mV at clkbuf_leaf_19__021819_ (544.212, 194.13)
            fail drop/VSS: 1.8186 % (at most 1.6), 12.7 mV at hold51404 (5.265, 135)
-   PASS  clocks       10 of 10 items passed, 685 s
-   PASS  sdc          20 of 20 items passed, 685 s
-   PASS  goals        2 of 2 items passed, 0 s
 
-Design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, size, grid, placement,
-macros, routing, power, parasitics and corners passed as well. DRC passes on the strip pads, so
-M9.W.5 is closed; the deck ran on 461 of the die's 2,301 windows of 10 um. The only check that
-fails is IR drop, whose items are open under their pending rows. The top's layout equals
-engine-route-15 in the project's build folder (the same final DEF, byte for byte). The lock was
-not compared, since the clean clone has no locked files beside it; ``signoff lock`` in the
-working tree passed.
+DRC passes at the top, on the strip pads too, so M9.W.5 is closed. The deck ran on 461 of the
+die's 2,301 windows of 10 um, as the command draws them, and on 40 of the tile's 196. The
+sign-off command's mutant check lists its survivors as before (tile mutant 20 and control 90,
+engine mutant 1 and control 108), 29 of 30 mutants and 19 of 20 controls caught at each level.
 
-The project's own checks (vt_check, engine_check, handoff, liberty_check, flat_timing,
-clock_report, xcheck and scan_shift at both levels) run after the top's sign-off and had not
-run when this was written. The tile's part of the run took 17 minutes.
+Project's own checks
+--------------------
 
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``vt_check``
+     - pass
+     - SLVT 12.1% of the placed tile, 6.5% of the top's synthesized cells, against 32%
+   * - ``engine_check``
+     - pass
+     - tile columns 11.97 um apart, west strip 11.95 um, spine 111.24 um, 0 cells on a tile
+   * - ``handoff``
+     - built
+     - every view of both levels
+   * - ``liberty_check``
+     - fail
+     - the top's SS view gives ``ingress2_tuser`` and ``ingress2_tvalid`` 2.03 and 2.02 ps more
+       setup slack than the layout (618.60 against 616.57 ps and 595.94 against 593.92 ps), over
+       the 2 ps tolerance; every other port, corner and view is inside it
+   * - ``flat_timing``
+     - pass
+     - setup +8.9 ps at SS in mode ``func``, hold +4.9 ps at FF, 0 failing ends in any run
+   * - ``clock_report``
+     - pass
+     - insertion 567.3 ps and skew 39.7 ps at SS, 394.6 ps and 30.8 ps at FF
+   * - ``xcheck``
+     - pass
+     - no control output unknown in 400 cycles after reset
+   * - ``scan_shift``
+     - pass at both levels
+     - 12,432 flops on 4 chains in the tile, 118,820 on 40 chains in the engine
+
+``make signoff`` therefore exits with an error, on ``liberty_check``. The two ports' slacks are
+above 590 ps, so the difference does not change any decision, but the view is optimistic there and
+the check stays failed. Its cause was not traced. The same check passed on engine-route-7 with
+1.03 ps at most (liberty-check-1).
 
 Earlier attempts
 ----------------
 
-Two release runs before it did not reach a verdict at the top, and neither counts as the release.
+Four release runs before it did not reach a verdict at the top, and none counts as the release.
 
 The run on commit f1c5b89 (the layout engine-route-12) gave SIGNOFF PASS at the tile. At the top
 it passed every check up to power, slack 36 of 36 in both modes among them, and its DRC, the
@@ -58,5 +104,7 @@ and an IR trial, so it has no verdict at the top. Its own checks were stopped in
 
 The run on commit c98c752 was stopped while its top's sign-off ran, after its build folder had
 been removed by mistake, and its figures are discarded. A run on commit ff951fd then filled the
-machine's disk with the earlier runs' outputs and failed on it; old outputs were removed and
-release 1.0 ran alone.
+machine's disk with the earlier runs' outputs and failed on it. After old outputs were removed, a
+second run on ff951fd (the same layout as d334e0a) reached the top's IR check, with the same
+results as the release run for every check that had ended, and was stopped with the machine's
+working session before the top's verdict and the project's own checks.
