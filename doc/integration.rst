@@ -30,19 +30,24 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 512.2 to 554.8 ps
-     - 42.6 ps
-     - engine-route-7, ``make clock_report``
+     - 527.5 to 567.3 ps
+     - 39.7 ps
+     - the release run, ``make clock_report``
    * - SS
      - ``shift``
-     - 548.7 ps latest
-     - 42.6 ps
-     - engine-route-7, ``make clock_report``
+     - 521.2 to 560.9 ps
+     - 39.7 ps
+     - the release run, ``make clock_report``
    * - FF
-     - ``func`` and ``shift``
-     - 401.7 ps latest
-     - 37.2 ps
-     - engine-route-7, ``make clock_report``
+     - ``func``
+     - 363.9 to 394.6 ps
+     - 30.8 ps
+     - the release run, ``make clock_report``
+   * - FF
+     - ``shift``
+     - 357.0 to 387.8 ps
+     - 30.8 ps
+     - the release run, ``make clock_report``
    * - TT
      - both
      - not run
@@ -51,9 +56,9 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
 
 The clock report takes the latest arrivals without derates at all 118,820 register clock pins.
 The limits are 600 ps of insertion and 100 ps of skew, and both are met. The tile ``clk`` pins
-are reached 348.0 to 371.3 ps after the ``clk`` pin at SS in mode ``func`` (engine-route-7),
-against a budget of 300 ps. This is a listed miss inside the block, and every register of the
-block still stays within the 600 ps limit.
+are reached 364.1 to 377.2 ps after the ``clk`` pin at SS in mode ``func`` (the release run,
+timing ECO stage), against a budget of 300 ps. This is a listed miss inside the block, and every
+register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,28 +68,29 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-.. list-table:: Mean register clock arrival of the top, mode ``func``
+.. list-table:: Mean register clock arrival of the top (the release run, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
-     - mean arrival
+     - mode ``func``
      - window for your registers
-     - run
+     - mode ``shift``
    * - SS
-     - 539.7 ps
-     - 509.7 to 569.7 ps
-     - engine-signoff-4
-   * - FF
-     - 388.6 ps
-     - 358.6 to 418.6 ps
-     - engine-signoff-4
+     - 558.1 ps
+     - 528.1 to 588.1 ps
+     - 551.8 ps
    * - TT
-     - not run
-     -
-     -
+     - 449.4 ps
+     - 419.4 to 479.4 ps
+     - 443.6 ps
+   * - FF
+     - 391.6 ps
+     - 361.6 to 421.6 ps
+     - 385.2 ps
 
-The mean arrival in mode ``shift`` was not measured. The budgets in that mode are 3 ns, which
-leaves the tester far more room than the tolerance.
+The sign-off command takes the mean over the clock pins of the top's 19,364 registers, and the
+top's port registers lie at most 17.0 ps from it (the release run). The budgets
+in mode ``shift`` are 3 ns, which leaves the tester far more room than the tolerance.
 
 Ports
 -----
@@ -163,7 +169,7 @@ Every flip-flop is a scan flop, and ``scan_en`` is also the test enable of every
 mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz.
 In mode ``func`` both must be 0.
 
-.. list-table:: Scan chains (engine-route-7, with the tiles of tile-signoff-3)
+.. list-table:: Scan chains (the release run, from the stitch records of both levels)
    :header-rows: 1
 
    * - chains
@@ -184,9 +190,10 @@ In mode ``func`` both must be 0.
 
 Every scan flop has only an inverted output, so a chain of an odd length gives out the inverse of
 what you shifted in. The lengths change with every layout, and the stitch writes them in its chain
-record beside the layout. The shift simulation of the final netlists passed on all 40 chains with
-every flop on a chain of its measured length (engine-route-7, ``make scan_shift``). It simulates
-no capture cycle and no timing. No test patterns were generated and no fault coverage was run.
+record beside the layout. The shift simulation of the final netlists passed at both levels, on
+the tile's 4 chains with all 12,432 flops and on the block's 40 chains with all 118,820 flops, each
+flop on a chain of its measured length (the release run, ``make scan_shift``). It simulates no
+capture cycle and no timing. No test patterns were generated and no fault coverage was run.
 
 Power
 -----
@@ -254,16 +261,16 @@ Power is taken at the workload, all-numeric records of short fields on all eight
      - run
    * - tile, TT
      - 33.3 mW
-     - tile-signoff-3
+     - the release run
    * - top with its eight tiles
      - 354.5 mW
-     - engine-route-15
+     - the release run
    * - of which the tiles
      - 266.4 mW
-     - engine-route-15
+     - the release run
    * - of which the top's own cells
      - 88.1 mW (354.5 - 266.4)
-     - engine-route-15
+     - the release run
 
 The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
 block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
@@ -280,38 +287,40 @@ block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the work
      - VDD
      - 0.8%
      - 0.47%
-     - tile-signoff-3
+     - the release run
    * - tile, fed at the top's M7 vias
      - VSS
      - 0.8%
      - 0.47%
-     - tile-signoff-3
+     - the release run
    * - top, fed at the bumps
      - VDD
      - 1.6%
      - 1.76% (12.3 mV) worst, a miss; 1.29% at the tiles' feed nodes
-     - engine-route-15
+     - the release run; feed nodes engine-route-15
    * - top, fed at the bumps
      - VSS
      - 1.6%
      - 1.82% (12.7 mV) worst, a miss; 1.34% at the tiles' feed nodes
-     - engine-route-15
+     - the release run; feed nodes engine-route-15
    * - sum in a tile, at 1.25 times the workload power
      - VDD
      - 3%
      - 2.20%
-     - engine-route-15, tile-signoff-3
+     - engine-route-15 and the release run
    * - sum in a tile, at 1.25 times the workload power
      - VSS
      - 3%
      - 2.26%
-     - engine-route-15, tile-signoff-3
+     - engine-route-15 and the release run
 
 The top's worst drop lies outside every tile, at the spine's east end and in the west strip at
 the spine's south edge, where the ports' buffers and the I/O registers crowd. Inside a tile the
 drops of both levels add, so the sum takes the top's drop at the tiles' feed nodes and the tile's
-own drop, and scales them by 1.25, against 3%. The release layout is engine-route-15, byte for
-byte, and its drop maps are doc/images/engine_ir_VDD.png and engine_ir_VSS.png.
+own drop, and scales them by 1.25, against 3%. The sign-off command gives only the worst drop of
+each rail, so the drops at the tiles' feed nodes and the drop maps come from engine-route-15,
+whose layout the release run reproduced byte for byte. The maps are doc/images/engine_ir_VDD.png
+and engine_ir_VSS.png.
 
 Timing
 ------
