@@ -342,48 +342,60 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - +23.9 ps
      - +204.5 ps
      - +231.1 ps
-     - tile-signoff-3 and tile-signoff-4
+     - the release run, sign-off
    * - tile, ``shift``
      - setup
      - +6.79 ns
-     - not recorded
-     - not recorded
-     - tile-signoff-3
+     - +6.85 ns
+     - +6.88 ns
+     - the release run, sign-off
    * - tile, both modes
      - hold
      - +16.2 ps
      - +9.0 ps
      - +4.6 ps
-     - tile-signoff-3 and tile-signoff-4
-   * - top, both modes
+     - the release run, sign-off
+   * - top, ``func``
      - setup
-     - +8.4 ps (``func``)
-     - passes
-     - passes
-     - engine-signoff-4
+     - +5.8 ps
+     - +145.6 ps
+     - +206.3 ps
+     - the release run, sign-off
+   * - top, ``shift``
+     - setup
+     - +6.06 ns
+     - +6.33 ns
+     - +6.47 ns
+     - the release run, sign-off
    * - top, both modes
      - hold
-     - passes
-     - passes
-     - +7.6 ps
-     - engine-signoff-4
-   * - flat, both modes
+     - +26.9 ps
+     - +17.5 ps
+     - +8.9 ps
+     - the release run, sign-off
+   * - flat, ``func``
      - setup
-     - +5.4 ps (``func``)
+     - +8.9 ps
      - not run
-     - passes
-     - engine-route-7, ``make flat_timing``
+     - +214.1 ps
+     - the release run, ``make flat_timing``
+   * - flat, ``shift``
+     - setup
+     - +6.05 ns
+     - not run
+     - +6.47 ns
+     - the release run, ``make flat_timing``
    * - flat, both modes
      - hold
-     - passes
+     - +16.2 ps
      - not run
-     - +3.5 ps
-     - engine-route-7, ``make flat_timing``
+     - +4.9 ps
+     - the release run, ``make flat_timing``
 
-The total negative slack is 0 at both levels (tile-signoff-3 and tile-signoff-4,
-engine-signoff-4). The top's sign-off run passes slack in both modes at SS, TT and FF, 36 of 36
-items, and records the worst setup and worst hold slack only. Flat timing links the routed top
-with the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes.
+No path fails at either level or flat, so the total negative slack is 0 (the release run). The
+sign-off command times the top with the tiles' Liberty views and records the worst setup and
+hold slack of each corner and mode, 36 of 36 items passed. Flat timing links the routed top with
+the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes.
 
 Listed misses
 -------------
