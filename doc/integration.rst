@@ -10,7 +10,9 @@ west and east ends of the spine. The ports and registers are defined in the inte
 specification, and the design behind them in the specification.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
-not on record, the notes say that it was not run.
+not on record, the notes say that it was not run. Most figures come from the release run, the
+sign-off run of release 1.0 on commit d334e0a, which rebuilt both levels from the RTL. Its layout
+of the top is that of engine-route-15, with the same final DEF and GDS.
 
 Clock
 -----
@@ -400,8 +402,9 @@ the eight routed tiles and their extracted parasitics, and runs at SS and FF in 
 Listed misses
 -------------
 
-The top's full sign-off run (engine-signoff-4) ended in SIGNOFF FAIL with 26 checks passed. These
-items are open, each with its cause.
+The tile is signed off, SIGNOFF PASS with 27 checks passed in the release run. The top's sign-off
+in the release run ended in SIGNOFF OPEN with 28 checks passed and IR drop open, so the top is not
+signed off. These items are open, each with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -410,40 +413,35 @@ items are open, each with its cause.
      - figure
      - cause
    * - IR drop, VDD and VSS
-     - 1.62% and 1.79% against 1.6% (engine-route-9), from 37.5% and 16.6% (engine-signoff-4)
-     - on the redrawn grid, one clock buffer at the spine's east end and 21 cells of the west
-       strip, whose second VSS strap falls just beyond its rows. Every tile is inside 3% with both
-       levels' drops at 1.25 times the workload power.
-   * - DRC, M9.W.5
-     - 32 bump pads 10 um wide against the deck's 2 um
-     - the pads followed the bump map's pad size. The redrawn pads are 2 um strips, and no DRC run
-       of them is on record.
-   * - electrical, slew at SS in both modes
-     - 88 scan-enable pins of ``g_egress[1].u_egress_stage`` at 0.328 ns against 0.32 ns
-       (engine-signoff-4)
-     - the timing ECO held ``scan_en`` by case analysis and did not repair the tree. The flow now
-       builds leaves of 24 loads and repairs the tree with a 10% margin in the ECO, and the sign-off
-       command's electrical check passes on engine-route-9
-   * - electrical, port buffers
-     - ``egress0_tready`` met logic with no port buffer between (engine-signoff-4)
-     - the ECO's timing repair took the buffer off. Placement now holds every port net to its
-       buffer, and the check passes on engine-route-9
+     - 1.76% (12.3 mV) at ``clkbuf_leaf_19__021819_`` (544.212, 194.13) um and 1.82%
+       (12.7 mV) at ``hold51404`` (5.265, 135) um, against 1.6% (the release run)
+     - the ports' buffers and the I/O registers crowd the spine's east end and the west strip at
+       the spine's south edge. Every tile is inside 3% with both levels' drops at 1.25 times the
+       workload power.
+   * - hand-off Liberty view of the top at SS
+     - setup slack at ``ingress2_tuser`` 618.60 ps in the view against 616.57 ps on the layout,
+       and at ``ingress2_tvalid`` 595.94 against 593.92 ps, 2.03 and 2.02 ps apart against 2 ps
+       (the release run, ``make liberty_check``)
+     - not traced. The view is 2 ps more optimistic on these two inputs. Every other port, corner
+       and level agrees within 2 ps.
    * - tile ``clk`` pins
-     - 348.0 to 371.3 ps against a budget of 300 ps at SS (engine-route-7)
+     - 364.1 to 377.2 ps against a budget of 300 ps at SS in mode ``func`` (the release run,
+       timing ECO stage)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-The tile is signed off, SIGNOFF PASS in tile-signoff-3 and tile-signoff-4.
+Two misses of engine-signoff-4 are closed in the release run. DRC passes on the 2 um strip pads,
+so M9.W.5 no longer fires, but the deck ran on 461 of the die's 2,301 windows and not on the
+whole die. The electrical check passes 13 of 13 items, the slew of the ``scan_en`` tree and the
+port buffers included.
 
 Not run
 ~~~~~~~
 
-- DRC, LVS and the remaining checks of the sign-off command on the redrawn top grid
-  (engine-route-9), and the project's flat timing, clock report and scan shift simulation on it.
-- The clock report, the mean clock arrival and flat timing at TT, and the mean arrival in mode
-  ``shift``.
-- A check of the top's LEF. The tile's LEF equals the one that sign-off's macro check compared in
-  engine-signoff-4.
+- The clock report and flat timing at TT.
+- A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
+  the release run, and the sign-off command's macro check found no difference from it there.
+- DRC on the windows of the die that the deck did not sample.
 - Test pattern generation, fault coverage and a capture cycle in simulation.
 - The delay of the ``scan_en`` tree, which is held by case analysis in both modes.
 
