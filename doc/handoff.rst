@@ -42,17 +42,21 @@ tile's views are given as well, so that you can time the engine flat with its ti
 
 The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the tiles as
 instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in. The views of
-record come from the layouts of tile-signoff-4 and engine-route-7.
+record are those of the release run, the sign-off run of release 1.0 on commit d334e0a, at both
+levels. Its tile is signed off, and its top is not, because IR drop is open (integration notes,
+section Listed misses).
 
 Checks of the views
 -------------------
 
 ``make liberty_check`` times each Liberty view inside a wrapper with its level's ports, extracts
 the routed layout at the same corner, and compares every port's setup and hold slack from both,
-with the view's SDC. They must agree within 2 ps. On the layouts of tile-signoff-4 and
-engine-route-7 it passed at every corner (liberty-check-1).
+with the view's SDC. They must agree within 2 ps. In the release run the check failed. The top's
+SS view gives two setup slacks more than 2 ps larger than its layout, so at those two inputs the
+view is optimistic, and the cause has not been traced. Every other corner and the tile's three
+views pass.
 
-.. list-table:: Largest gap between a view and its layout, setup and hold (liberty-check-1)
+.. list-table:: Largest gap between a view and its layout, setup and hold (the release run)
    :header-rows: 1
 
    * - level
@@ -61,27 +65,46 @@ engine-route-7 it passed at every corner (liberty-check-1).
      - FF
      - slacks compared
    * - tile
-     - 0.65 and 0.55 ps
-     - 0.35 and 0.43 ps
-     - 0.25 and 0.28 ps
+     - 0.65 and 0.55 ps, pass
+     - 0.35 and 0.43 ps, pass
+     - 0.25 and 0.28 ps, pass
      - 2,320
    * - top
-     - 0.84 and 0.61 ps
-     - 1.03 and 0.53 ps
-     - 0.83 and 0.45 ps
+     - 2.03 and 0.74 ps, fail
+     - 1.02 and 0.54 ps, pass
+     - 0.82 and 0.48 ps, pass
      - 9,560
 
-The top's 81 ports that are bounded without clock latency (``rst_n``, ``scan_in`` and
-``scan_out``) are left out of the comparison. The bad case, ``make liberty_check_case``, compares
-the tile's FF view with its SS layout and fails as it must, with 2,204 slacks differing by up to
-140.8 ps (liberty-check-1).
+.. list-table:: Setup slacks of the top's SS view outside the 2 ps tolerance (the release run)
+   :header-rows: 1
 
-The tile's LEF equals the one that the sign-off command's macro check compared in
-engine-signoff-4. No command checks the top's LEF.
+   * - port
+     - layout
+     - view
+     - gap
+   * - ``ingress2_tuser``
+     - 616.57 ps
+     - 618.60 ps
+     - 2.03 ps
+   * - ``ingress2_tvalid``
+     - 593.92 ps
+     - 595.94 ps
+     - 2.02 ps
+
+Until the cause is found, time the top's ingress inputs at SS from the netlist and SPEF, not from
+the view. The top's 81 ports that are bounded
+without clock latency (``rst_n``, ``scan_in`` and ``scan_out``) are left out of the comparison.
+The bad case, ``make liberty_check_case``, compares the tile's FF view with its SS layout and
+fails as it must, with 2,204 slacks differing by up to 140.8 ps (liberty-check-1). The release
+run did not run the bad case.
+
+The tile's hand-off LEF is the file that the top was built with in the release run, and the
+sign-off command's macro check found no difference from it there. No command checks the top's
+LEF.
 
 The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
-hand-off netlists and SPEF of both levels. Their figures for engine-route-7 are in the integration
-notes.
+hand-off netlists and SPEF of both levels. Their figures for the release run are in the
+integration notes.
 
 Limits of the top's timing view
 -------------------------------
@@ -93,5 +116,7 @@ Use the top's Liberty views with these limits in mind.
   in the view without it.
 - The view cannot leave out the clock latency on ``rst_n`` and the scan ports. Time those ports
   from the netlist and SPEF, or by the budgets of the integration notes, and not from the view.
+- The SS view is up to 2.03 ps optimistic in setup at ``ingress2_tuser`` and ``ingress2_tvalid``
+  against its layout, which the liberty check does not accept (section Checks of the views).
 - Each view holds one corner, and the views were written in mode ``func``. The shift mode is timed
   from the netlist, the SPEF and ``csv_engine.shift.sdc``.
