@@ -810,18 +810,18 @@ the tile's latest register at 203 ps (tile-signoff-3), the top can take up to
      - run
    * - ``clk`` pin to a tile ``clk`` pin (mux, trunk and tree)
      - 300 ps
-     - 348.0 to 371.3 ps in mode ``func``, 341.7 to 364.9 ps in mode
+     - 364.1 to 377.2 ps in mode ``func``, 357.4 to 370.6 ps in mode
        ``shift``
-     - engine-route-7, timing ECO stage
+     - the release run, timing ECO stage
    * - tile ``clk`` pin to its registers
      - 250 ps
      - 203 ps, 17 ps of skew
      - tile-signoff-3
    * - ``clk`` pin to every register of the block
      - 550 ps
-     - 512.2 to 554.8 ps in mode ``func``, 548.7 ps latest in mode
+     - 527.5 to 567.3 ps in mode ``func``, 521.2 to 560.9 ps in mode
        ``shift``
-     - engine-route-7, clock report
+     - the release run, clock report
    * - limit
      - 600 ps
      -
@@ -829,24 +829,25 @@ the tile's latest register at 203 ps (tile-signoff-3), the top can take up to
 
 The three figures come from three timing sessions, each with its own
 extraction, so the first two do not add up to the third. The tile ``clk`` pins
-miss their budget by up to 71 ps, and this is listed in the design review
+miss their budget by up to 77 ps, and this is listed in the design review
 (open case 18). The tree places the pins by balance, not by distance. The
 spine's registers lie 8 to 15 levels deep, because the top's 19,272 clock sinks
 need at least 300 leaves of 64 pins (engine-route-6). A tile pin at 300 ps
 would clock the tile's registers 40 to 70 ps ahead of the spine's registers
 that feed them, and by reasoning the skew between those would grow by as much.
-The limit of 600 ps at every register is met.
+The latest register of the block, at 567.3 ps, is 17 ps over its budget of
+550 ps, and the limit of 600 ps at every register is met.
 
 The skew limit of 100 ps is measured flat over every register of the block,
 the tiles' registers included, by the project's clock report (``make
 clock_report``). It links the routed top and the eight routed tiles with their
 extracted parasitics and takes the spread of the latest arrivals, without
-derates, at all 118,820 register clock pins. On engine-route-7
-that spread is 42.6 ps at SS and 37.2 ps at FF in both modes, and the latest
-arrival is 401.7 ps at FF. Inside each tile it is 19.6 ps at SS, and over the
-top's own registers 39.2 ps. With 5% derates, earliest early against latest
-late and without reconvergence credit, the spread is 118.1 ps at SS and 91.1
-ps at FF. The report prints that figure and does not judge it.
+derates, at all 118,820 register clock pins. In the release run that spread
+is 39.7 ps at SS and 30.8 ps at FF in both modes, and the latest arrival is
+394.6 ps at FF. Inside each tile it is 19.6 ps at SS, and over the top's own
+registers 36.7 ps. With 5% derates, earliest early against latest late and
+without reconvergence credit, the spread is 115.1 ps at SS and 81.2 ps at FF
+in mode ``func``. The report prints that figure and does not judge it.
 
 Power
 -----
@@ -1029,8 +1030,9 @@ tree's delay is timed in neither.
 The scan shift simulation (``make scan_shift``) shifts a pattern through every
 chain of a final netlist without delays and compares every bit that comes out.
 It also checks each chain's length against the stitch's record and the sum of
-the lengths against the flops of the netlist. On engine-route-7
-it passes all 40 chains, with all 118,820 flops on chains of measured length.
+the lengths against the flops of the netlist. In the release run it passes
+the tile's 4 chains with all 12,432 flops and the block's 40 chains with all
+118,820 flops, each flop on a chain of its measured length.
 It simulates no capture cycle and no timing.
 
 .. list-table::
