@@ -1431,26 +1431,26 @@ Measured results
      - engine-route-7
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +22.0 ps setup (SS) and +18.0
+     - every corner and mode passes, worst +5.8 ps setup (SS) and +8.9
        ps hold (FF)
-     - engine-route-6, sign-off ``slack`` check
+     - the release run, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - every corner and mode passes, worst +5.4 ps setup (SS) and +3.5 ps
-       hold (FF)
-     - engine-route-7, ``make flat_timing``
+     - SS and FF pass in both modes, worst +8.9 ps setup (SS) and +4.9 ps
+       hold (FF). TT not run
+     - the release run, ``make flat_timing``
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 554.8 ps, 42.6 ps
-     - engine-route-7, ``make clock_report``
+     - 567.3 ps, 39.7 ps
+     - the release run, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 348.0 to 371.3 ps, a miss
-     - engine-route-7, timing ECO stage
+     - 364.1 to 377.2 ps, a miss
+     - the release run, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 40.0% VDD, 15.1% VSS, a miss
-     - grid of commit 2516099
+     - 1.76% VDD, 1.82% VSS, a miss
+     - the release run, sign-off ``ir`` check
    * - engine, outline
      - 400 by 280 um planned
      - 583.146 by 380.160 um, 96 bumps
@@ -1458,7 +1458,7 @@ Measured results
    * - engine, scan chains
      - 40 chains shift
      - 40 pass, 118,820 flops
-     - engine-route-7, ``make scan_shift``
+     - the release run, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
      - 24.005
@@ -1485,4 +1485,6 @@ Measured results
      - ``make latency_cases`` at commit 0106a37
 
 The runs are recorded in runs/, where the tile's full sign-off runs are also
-kept. The testbench figures come from the runs listed in the design review.
+kept. The release run is the sign-off run of release 1.0 on commit d334e0a,
+which rebuilt both levels from the RTL into the layout of engine-route-15. The
+testbench figures come from the runs listed in the design review.
