@@ -430,9 +430,9 @@ signed off. These items are open, each with its cause.
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-Two misses of engine-signoff-4 are closed in the release run. DRC passes on the 2 um strip pads,
-so M9.W.5 no longer fires, but the deck ran on 461 of the die's 2,301 windows and not on the
-whole die. The electrical check passes 13 of 13 items, the slew of the ``scan_en`` tree and the
+Two misses of engine-signoff-4 are closed in the release run. DRC passes with the 2 um strip pads,
+and no M9.W.5 marker is left. The deck ran on 461 of the die's 2,301 windows, not on the whole
+die. The electrical check passes 13 of 13 items, the slew of the ``scan_en`` tree and the
 port buffers included.
 
 Not run
