@@ -90,9 +90,10 @@ the path.
      - 361.6 to 421.6 ps
      - 385.2 ps
 
-The sign-off command takes the mean over the clock pins of the top's 19,364 registers, and the
-top's port registers lie at most 17.0 ps from it (the release run). The budgets
-in mode ``shift`` are 3 ns, which leaves the tester far more room than the tolerance.
+The sign-off command takes the mean over the clock pins of the top's 19,364 registers. The 7,080
+port registers of mode ``func`` lie at most 17.0 ps from it at SS, 12.1 ps at TT and 11.9 ps at
+FF (the release run). The budgets in mode ``shift`` are 3 ns, which leaves the tester far more
+room than the tolerance.
 
 Ports
 -----
