@@ -10,7 +10,9 @@ west and east ends of the spine. The ports and registers are defined in the inte
 specification, and the design behind them in the specification.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
-not on record, the notes say that it was not run.
+not on record, the notes say that it was not run. Most figures come from the release run, the
+sign-off run of release 1.0 on commit d334e0a, which rebuilt both levels from the RTL. Its layout
+of the top is that of engine-route-15, with the same final DEF and GDS.
 
 Clock
 -----
@@ -30,19 +32,24 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 512.2 to 554.8 ps
-     - 42.6 ps
-     - engine-route-7, ``make clock_report``
+     - 527.5 to 567.3 ps
+     - 39.7 ps
+     - the release run, ``make clock_report``
    * - SS
      - ``shift``
-     - 548.7 ps latest
-     - 42.6 ps
-     - engine-route-7, ``make clock_report``
+     - 521.2 to 560.9 ps
+     - 39.7 ps
+     - the release run, ``make clock_report``
    * - FF
-     - ``func`` and ``shift``
-     - 401.7 ps latest
-     - 37.2 ps
-     - engine-route-7, ``make clock_report``
+     - ``func``
+     - 363.9 to 394.6 ps
+     - 30.8 ps
+     - the release run, ``make clock_report``
+   * - FF
+     - ``shift``
+     - 357.0 to 387.8 ps
+     - 30.8 ps
+     - the release run, ``make clock_report``
    * - TT
      - both
      - not run
@@ -51,9 +58,9 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
 
 The clock report takes the latest arrivals without derates at all 118,820 register clock pins.
 The limits are 600 ps of insertion and 100 ps of skew, and both are met. The tile ``clk`` pins
-are reached 348.0 to 371.3 ps after the ``clk`` pin at SS in mode ``func`` (engine-route-7),
-against a budget of 300 ps. This is a listed miss inside the block, and every register of the
-block still stays within the 600 ps limit.
+are reached 364.1 to 377.2 ps after the ``clk`` pin at SS in mode ``func`` (the release run,
+timing ECO stage), against a budget of 300 ps. This is a listed miss inside the block, and every
+register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,28 +70,30 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-.. list-table:: Mean register clock arrival of the top, mode ``func``
+.. list-table:: Mean register clock arrival of the top (the release run, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
-     - mean arrival
+     - mode ``func``
      - window for your registers
-     - run
+     - mode ``shift``
    * - SS
-     - 539.7 ps
-     - 509.7 to 569.7 ps
-     - engine-signoff-4
-   * - FF
-     - 388.6 ps
-     - 358.6 to 418.6 ps
-     - engine-signoff-4
+     - 558.1 ps
+     - 528.1 to 588.1 ps
+     - 551.8 ps
    * - TT
-     - not run
-     -
-     -
+     - 449.4 ps
+     - 419.4 to 479.4 ps
+     - 443.6 ps
+   * - FF
+     - 391.6 ps
+     - 361.6 to 421.6 ps
+     - 385.2 ps
 
-The mean arrival in mode ``shift`` was not measured. The budgets in that mode are 3 ns, which
-leaves the tester far more room than the tolerance.
+The sign-off command takes the mean over the clock pins of the top's 19,364 registers. The 7,080
+port registers of mode ``func`` lie at most 17.0 ps from it at SS, 12.1 ps at TT and 11.9 ps at
+FF (the release run). The budgets in mode ``shift`` are 3 ns, which leaves the tester far more
+room than the tolerance.
 
 Ports
 -----
@@ -163,7 +172,7 @@ Every flip-flop is a scan flop, and ``scan_en`` is also the test enable of every
 mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz.
 In mode ``func`` both must be 0.
 
-.. list-table:: Scan chains (engine-route-7, with the tiles of tile-signoff-3)
+.. list-table:: Scan chains (the release run, from the stitch records of both levels)
    :header-rows: 1
 
    * - chains
@@ -184,9 +193,10 @@ In mode ``func`` both must be 0.
 
 Every scan flop has only an inverted output, so a chain of an odd length gives out the inverse of
 what you shifted in. The lengths change with every layout, and the stitch writes them in its chain
-record beside the layout. The shift simulation of the final netlists passed on all 40 chains with
-every flop on a chain of its measured length (engine-route-7, ``make scan_shift``). It simulates
-no capture cycle and no timing. No test patterns were generated and no fault coverage was run.
+record beside the layout. The shift simulation of the final netlists passed at both levels, on
+the tile's 4 chains with all 12,432 flops and on the block's 40 chains with all 118,820 flops, each
+flop on a chain of its measured length (the release run, ``make scan_shift``). It simulates no
+capture cycle and no timing. No test patterns were generated and no fault coverage was run.
 
 Power
 -----
@@ -254,16 +264,16 @@ Power is taken at the workload, all-numeric records of short fields on all eight
      - run
    * - tile, TT
      - 33.3 mW
-     - tile-signoff-3
+     - the release run
    * - top with its eight tiles
      - 354.5 mW
-     - engine-route-15
+     - the release run
    * - of which the tiles
      - 266.4 mW
-     - engine-route-15
+     - the release run
    * - of which the top's own cells
      - 88.1 mW (354.5 - 266.4)
-     - engine-route-15
+     - the release run
 
 The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
 block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
@@ -280,38 +290,40 @@ block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the work
      - VDD
      - 0.8%
      - 0.47%
-     - tile-signoff-3
+     - the release run
    * - tile, fed at the top's M7 vias
      - VSS
      - 0.8%
      - 0.47%
-     - tile-signoff-3
+     - the release run
    * - top, fed at the bumps
      - VDD
      - 1.6%
      - 1.76% (12.3 mV) worst, a miss; 1.29% at the tiles' feed nodes
-     - engine-route-15
+     - the release run; feed nodes engine-route-15
    * - top, fed at the bumps
      - VSS
      - 1.6%
      - 1.82% (12.7 mV) worst, a miss; 1.34% at the tiles' feed nodes
-     - engine-route-15
+     - the release run; feed nodes engine-route-15
    * - sum in a tile, at 1.25 times the workload power
      - VDD
      - 3%
      - 2.20%
-     - engine-route-15, tile-signoff-3
+     - engine-route-15 and the release run
    * - sum in a tile, at 1.25 times the workload power
      - VSS
      - 3%
      - 2.26%
-     - engine-route-15, tile-signoff-3
+     - engine-route-15 and the release run
 
 The top's worst drop lies outside every tile, at the spine's east end and in the west strip at
 the spine's south edge, where the ports' buffers and the I/O registers crowd. Inside a tile the
 drops of both levels add, so the sum takes the top's drop at the tiles' feed nodes and the tile's
-own drop, and scales them by 1.25, against 3%. The release layout is engine-route-15, byte for
-byte, and its drop maps are doc/images/engine_ir_VDD.png and engine_ir_VSS.png.
+own drop, and scales them by 1.25, against 3%. The sign-off command gives only the worst drop of
+each rail, so the drops at the tiles' feed nodes and the drop maps come from engine-route-15,
+whose layout the release run reproduced byte for byte. The maps are doc/images/engine_ir_VDD.png
+and engine_ir_VSS.png.
 
 Timing
 ------
@@ -333,54 +345,67 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - +23.9 ps
      - +204.5 ps
      - +231.1 ps
-     - tile-signoff-3 and tile-signoff-4
+     - the release run, sign-off
    * - tile, ``shift``
      - setup
      - +6.79 ns
-     - not recorded
-     - not recorded
-     - tile-signoff-3
+     - +6.85 ns
+     - +6.88 ns
+     - the release run, sign-off
    * - tile, both modes
      - hold
      - +16.2 ps
      - +9.0 ps
      - +4.6 ps
-     - tile-signoff-3 and tile-signoff-4
-   * - top, both modes
+     - the release run, sign-off
+   * - top, ``func``
      - setup
-     - +8.4 ps (``func``)
-     - passes
-     - passes
-     - engine-signoff-4
+     - +5.8 ps
+     - +145.6 ps
+     - +206.3 ps
+     - the release run, sign-off
+   * - top, ``shift``
+     - setup
+     - +6.06 ns
+     - +6.33 ns
+     - +6.47 ns
+     - the release run, sign-off
    * - top, both modes
      - hold
-     - passes
-     - passes
-     - +7.6 ps
-     - engine-signoff-4
-   * - flat, both modes
+     - +26.9 ps
+     - +17.5 ps
+     - +8.9 ps
+     - the release run, sign-off
+   * - flat, ``func``
      - setup
-     - +5.4 ps (``func``)
+     - +8.9 ps
      - not run
-     - passes
-     - engine-route-7, ``make flat_timing``
+     - +214.1 ps
+     - the release run, ``make flat_timing``
+   * - flat, ``shift``
+     - setup
+     - +6.05 ns
+     - not run
+     - +6.47 ns
+     - the release run, ``make flat_timing``
    * - flat, both modes
      - hold
-     - passes
+     - +16.2 ps
      - not run
-     - +3.5 ps
-     - engine-route-7, ``make flat_timing``
+     - +4.9 ps
+     - the release run, ``make flat_timing``
 
-The total negative slack is 0 at both levels (tile-signoff-3 and tile-signoff-4,
-engine-signoff-4). The top's sign-off run passes slack in both modes at SS, TT and FF, 36 of 36
-items, and records the worst setup and worst hold slack only. Flat timing links the routed top
-with the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes.
+No path fails at either level or flat, so the total negative slack is 0 (the release run). The
+sign-off command times the top with the tiles' Liberty views and records the worst setup and
+hold slack of each corner and mode, 36 of 36 items passed. Flat timing links the routed top with
+the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes.
 
 Listed misses
 -------------
 
-The top's full sign-off run (engine-signoff-4) ended in SIGNOFF FAIL with 26 checks passed. These
-items are open, each with its cause.
+The tile is signed off, SIGNOFF PASS with 27 checks passed in the release run. The top's sign-off
+in the release run ended in SIGNOFF OPEN with 28 checks passed and IR drop open, so the top is not
+signed off. These items are open, each with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -389,40 +414,35 @@ items are open, each with its cause.
      - figure
      - cause
    * - IR drop, VDD and VSS
-     - 1.62% and 1.79% against 1.6% (engine-route-9), from 37.5% and 16.6% (engine-signoff-4)
-     - on the redrawn grid, one clock buffer at the spine's east end and 21 cells of the west
-       strip, whose second VSS strap falls just beyond its rows. Every tile is inside 3% with both
-       levels' drops at 1.25 times the workload power.
-   * - DRC, M9.W.5
-     - 32 bump pads 10 um wide against the deck's 2 um
-     - the pads followed the bump map's pad size. The redrawn pads are 2 um strips, and no DRC run
-       of them is on record.
-   * - electrical, slew at SS in both modes
-     - 88 scan-enable pins of ``g_egress[1].u_egress_stage`` at 0.328 ns against 0.32 ns
-       (engine-signoff-4)
-     - the timing ECO held ``scan_en`` by case analysis and did not repair the tree. The flow now
-       builds leaves of 24 loads and repairs the tree with a 10% margin in the ECO, and the sign-off
-       command's electrical check passes on engine-route-9
-   * - electrical, port buffers
-     - ``egress0_tready`` met logic with no port buffer between (engine-signoff-4)
-     - the ECO's timing repair took the buffer off. Placement now holds every port net to its
-       buffer, and the check passes on engine-route-9
+     - 1.76% (12.3 mV) at ``clkbuf_leaf_19__021819_`` (544.212, 194.13) um and 1.82%
+       (12.7 mV) at ``hold51404`` (5.265, 135) um, against 1.6% (the release run)
+     - the ports' buffers and the I/O registers crowd the spine's east end and the west strip at
+       the spine's south edge. Every tile is inside 3% with both levels' drops at 1.25 times the
+       workload power.
+   * - hand-off Liberty view of the top at SS
+     - setup slack at ``ingress2_tuser`` 618.60 ps in the view against 616.57 ps on the layout,
+       and at ``ingress2_tvalid`` 595.94 against 593.92 ps, 2.03 and 2.02 ps apart against 2 ps
+       (the release run, ``make liberty_check``)
+     - not traced. The view is 2 ps more optimistic on these two inputs. Every other port, corner
+       and level agrees within 2 ps.
    * - tile ``clk`` pins
-     - 348.0 to 371.3 ps against a budget of 300 ps at SS (engine-route-7)
+     - 364.1 to 377.2 ps against a budget of 300 ps at SS in mode ``func`` (the release run,
+       timing ECO stage)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-The tile is signed off, SIGNOFF PASS in tile-signoff-3 and tile-signoff-4.
+Two misses of engine-signoff-4 are closed in the release run. DRC passes with the 2 um strip pads,
+and no M9.W.5 marker is left. The deck ran on 461 of the die's 2,301 windows, not on the whole
+die. The electrical check passes 13 of 13 items, the slew of the ``scan_en`` tree and the
+port buffers included.
 
 Not run
 ~~~~~~~
 
-- DRC, LVS and the remaining checks of the sign-off command on the redrawn top grid
-  (engine-route-9), and the project's flat timing, clock report and scan shift simulation on it.
-- The clock report, the mean clock arrival and flat timing at TT, and the mean arrival in mode
-  ``shift``.
-- A check of the top's LEF. The tile's LEF equals the one that sign-off's macro check compared in
-  engine-signoff-4.
+- The clock report and flat timing at TT.
+- A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
+  the release run, and the sign-off command's macro check found no difference from it there.
+- DRC on the windows of the die that the deck did not sample.
 - Test pattern generation, fault coverage and a capture cycle in simulation.
 - The delay of the ``scan_en`` tree, which is held by case analysis in both modes.
 
