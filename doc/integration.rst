@@ -425,6 +425,18 @@ signed off. These items are open, each with its cause.
        (the release run, ``make liberty_check``)
      - not traced. The view is 2 ps more optimistic on these two inputs. Every other port, corner
        and level agrees within 2 ps.
+   * - latency from an ingress beat to its column values at the egress ports
+     - 23 cycles at most in every run of the sign-off bench, but up to 37 cycles against 23 in the
+       directed cases of ``make latency_cases`` (commit 0106a37): beats of 15 integers followed by
+       a TLAST beat of 7 fields back to back reach 37, records of 62 skip fields and an integer
+       29, a beat paced in behind a beat with a quoted field 25, and a stream of empty lines with
+       a date column 364 against its bound of 81. Beats that need more than six dispatch cycles
+       are held to one cycle more for each further cycle.
+     - part-filled beats use the tile's output credits faster than they are charged, the pacing
+       counts slots but not the skip fields' boundaries, a beat can be accepted before the charge
+       of the beat ahead of it is counted, and a date field shorter than 10 bytes is charged as a
+       boundary but takes a cycle of the date unit. The specification, section Latency, and the
+       design review give each case.
    * - tile ``clk`` pins
      - 364.1 to 377.2 ps against a budget of 300 ps at SS in mode ``func`` (the release run,
        timing ECO stage)
