@@ -20,6 +20,18 @@ MUTANTS = {
          "          group_order_eor[p] <= visible_eor[j];\n"
          "        end\n"),
     ],
+    # the tile 20 edit moved to p = 0, where field 1 can hold the slot, for the bad case of its proof
+    "tile20_bad": [
+        ("csv_dispatch.sv",
+         "          group_order_eor[p] <= visible_eor[j];\n",
+         ""),
+        ("csv_dispatch.sv",
+         "          group_order_stamp[p] <= visible_stamp[j];\n        end\n",
+         "          group_order_stamp[p] <= visible_stamp[j];\n        end\n"
+         "        if ((j == 1 && p == 0) || (take[j] && slot_field[j] && slots_before[j] == 3'(p))) begin\n"
+         "          group_order_eor[p] <= visible_eor[j];\n"
+         "        end\n"),
+    ],
     # tile control mutant 90: slot_valid of the back without its reset
     "tile90": [
         ("csv_tile_back.sv",
@@ -40,6 +52,12 @@ MUTANTS = {
         ("csv_tile_back.sv",
          "    csv_convert_lane u_lane (\n",
          "    csv_convert_lane #(\n      .STUCK(l == 0)\n    ) u_lane (\n"),
+    ],
+    # the lane of engine mutant 1 alone, with its bit stuck
+    "engine1_lane": [
+        ("csv_convert_lane.sv",
+         "    is_integer = request_type == csv_pkg::TYPE_INTEGER;\n",
+         "    is_integer = {request_type[2:1], 1'b1} == csv_pkg::TYPE_INTEGER;\n"),
     ],
 }
 
