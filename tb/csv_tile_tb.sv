@@ -282,6 +282,17 @@ module csv_tile_tb;
            at_cycle < pass_start_cycle + stall_start + stall_cycles;
   endfunction
 
+  // check that every request a converter lane takes is of a numeric type
+  // The proof of engine mutant 1 assumes it, and no proof covers it.
+  for (genvar l = 0; l < csv_pkg::LANES; l++) begin : g_lane_request
+    always @(posedge clk) begin
+      if (!finished && cycle >= RESET_ACT_CYCLES && dut.u_back.g_lane[l].u_lane.request_valid === 1'b1 &&
+          !(dut.u_back.g_lane[l].u_lane.request_type inside {csv_pkg::TYPE_INTEGER, csv_pkg::TYPE_FIXED})) begin
+        fail($sformatf("lane %0d request of type %0d", l, dut.u_back.g_lane[l].u_lane.request_type));
+      end
+    end
+  end
+
   // per-cycle checks, source and receiver
   always @(posedge clk) begin
     if (!finished) begin
