@@ -274,6 +274,18 @@ module csv_engine_tb;
     return 1'b1;
   endfunction
 
+  // check that every request a converter lane of tile 3 takes is of a numeric type
+  // The proof of engine mutant 1, which sits in tile 3, assumes it, and no proof covers it. The tile
+  // clears its lanes two cycles after the top's reset has acted, one register later at its pin.
+  for (genvar l = 0; l < csv_pkg::LANES; l++) begin : g_lane_request
+    always @(posedge clk) begin
+      if (!finished && cycle >= RESET_ACT_CYCLES + 2 && dut.u_tile3.u_back.g_lane[l].u_lane.request_valid === 1'b1 &&
+          !(dut.u_tile3.u_back.g_lane[l].u_lane.request_type inside {csv_pkg::TYPE_INTEGER, csv_pkg::TYPE_FIXED})) begin
+        fail($sformatf("tile 3 lane %0d request of type %0d", l, dut.u_tile3.u_back.g_lane[l].u_lane.request_type));
+      end
+    end
+  end
+
   // per-cycle checks, sources and sinks
   always @(posedge clk) begin
     if (!finished && !scan_phase) begin
