@@ -286,6 +286,21 @@ module csv_engine_tb;
     end
   end
 
+  // check that every reset of the back of tile 3 lasts at least 7 cycles of its clock
+  // The proof of tile control 90 assumes it, and the specification's minimum pulse gives it.
+  int back_reset_run = 0;
+
+  always @(posedge dut.u_tile3.clk) begin
+    if (dut.u_tile3.reset_n === 1'b0) begin
+      back_reset_run <= back_reset_run + 1;
+    end else begin
+      if (!finished && back_reset_run != 0 && back_reset_run < 7) begin
+        fail($sformatf("reset of the back of tile 3 lasted %0d cycles", back_reset_run));
+      end
+      back_reset_run <= 0;
+    end
+  end
+
   // per-cycle checks, sources and sinks
   always @(posedge clk) begin
     if (!finished && !scan_phase) begin

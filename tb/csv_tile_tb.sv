@@ -293,6 +293,21 @@ module csv_tile_tb;
     end
   end
 
+  // check that every reset of the tile's back lasts at least 7 cycles
+  // The proof of tile control 90 assumes it, and the specification's minimum pulse gives it.
+  int back_reset_run = 0;
+
+  always @(posedge clk) begin
+    if (dut.reset_n === 1'b0) begin
+      back_reset_run <= back_reset_run + 1;
+    end else begin
+      if (!finished && back_reset_run != 0 && back_reset_run < 7) begin
+        fail($sformatf("reset of the back lasted %0d cycles", back_reset_run));
+      end
+      back_reset_run <= 0;
+    end
+  end
+
   // per-cycle checks, source and receiver
   always @(posedge clk) begin
     if (!finished) begin
