@@ -41,6 +41,14 @@ MUTANTS = {
          "      slot_valid <= {slot_valid[2:1], issue_valid ? order_valid : 4'b0000};\n    end\n",
          "    end\n    slot_valid <= {slot_valid[2:1], issue_valid ? order_valid : 4'b0000};\n"),
     ],
+    # the unedited back with slot_valid unknown in reset wherever tile control 90 would keep a 1,
+    # so that the unedited back and the mutant are both among its values
+    "tile90_unknown": [
+        ("csv_tile_back.sv",
+         "      group_last <= '0;\n      slot_valid <= '0;\n",
+         "      group_last <= '0;\n"
+         "      slot_valid <= {slot_valid[2:1], issue_valid ? order_valid : 4'b0000} & 12'bx;\n"),
+    ],
     # engine mutant 1: bit 0 of request_type stuck at 1 in the integer test of lane 0
     "engine1": [
         ("csv_convert_lane.sv",

@@ -1,8 +1,8 @@
-// Tile back with the end-of-record flags of empty slots cleared
+// Tile back with the end-of-record flags of empty slots unknown
 
-module tile20_back #(
+module tile20_reader #(
   parameter int LANES = csv_pkg::LANES,
-  parameter bit CLEAR = 1'b1
+  parameter bit UNKNOWN_ALL = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -35,11 +35,19 @@ module tile20_back #(
   input  logic out_credit
 );
 
+  // Make order_eor unknown wherever order_valid is 0, or everywhere for the bad case. A known
+  // output then holds for every value of those flags.
+  logic [3:0] order_eor_seen;
+
+  for (genvar p = 0; p < 4; p++) begin : g_flag
+    assign order_eor_seen[p] = (order_valid[p] && !UNKNOWN_ALL) ? order_eor[p] : 1'bx;
+  end
+
   csv_tile_back #(
     .LANES(LANES)
   ) u_back (
     .*,
-    .order_eor(CLEAR ? order_eor & order_valid : order_eor)
+    .order_eor(order_eor_seen)
   );
 
 endmodule
