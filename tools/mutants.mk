@@ -81,40 +81,87 @@ mutant_equiv_case:
 
 # Module-level proofs
 #
-# make mutant_proofs runs one eqcheck job for each step in MUTANT_PROOF_STEPS, each on a wrapper
-# from formal/ around the smallest module that holds the step, and fails unless every step is
-# proved. A wrapper masks what its reader ignores, or replaces inputs that the driving module never
-# gives, the same way in the reference and in the netlist, since eqcheck takes no assumptions.
+# make mutant_proofs proves the three survivors step by step, each step on a wrapper from formal/
+# around the smallest module that holds it, and fails unless every step is proved:
 #
-#   tile20_order  dispatch and extractor with the tile 20 edit, order_eor compared under order_valid
-#   tile20_back   the unedited back with order_eor cleared where order_valid is 0, against the back
-#   tile90_back   the back with the tile 90 edit, after one reset of RESET_MIN cycles, with no issue
-#                 in a reset cycle that follows another
-#   engine1_lane  the lane with the engine 1 edit, every valid request of type 1 or 2
+#   tile20_order   eqcheck: dispatch and extractor with the tile 20 edit equal the unedited ones,
+#                  order_eor compared only where order_valid is set
+#   tile20_reader  SymbiYosys: no output of the back is unknown while order_eor is unknown wherever
+#                  order_valid is 0
+#   tile90_reset   SymbiYosys: no output of the back is unknown while slot_valid is unknown in reset
+#                  wherever tile control 90 would keep a 1, for resets of 7 cycles or more with no
+#                  issue in a reset cycle that follows another; a cover shows the premise reachable
+#   tile90_issue   SymbiYosys: the extractor issues nothing in a cycle that follows a reset cycle
+#   engine1_lane   eqcheck: the lane with the engine 1 edit equals the unedited lane, for valid
+#                  requests of type 1 or 2
 #
-# make mutant_proofs_case runs two bad cases, which must be found to differ: tile20_order with the
-# edit moved to p = 0 (mutant tile20_bad), and engine1_lane with its types left free.
+# make mutant_proofs_case runs one bad case for each step, and passes only when every one fails.
 
-MUTANT_PROOF_STEPS ?= tile20_order tile20_back tile90_back engine1_lane
+MUTANT_PROOF_STEPS ?= tile20_order tile20_reader tile90_reset tile90_issue engine1_lane
 MUTANT_PROOF_WALL_S ?= 900
 MUTANT_BACK_RTL = rtl/csv_pkg.sv rtl/csv_carry_save_tree.sv rtl/csv_convert_lane.sv rtl/csv_date_unit.sv \
   rtl/csv_packer.sv rtl/csv_tile_egress.sv rtl/csv_tile_back.sv
 MUTANT_ORDER_RTL = rtl/csv_pkg.sv rtl/csv_clock_gate.sv rtl/csv_dispatch.sv rtl/csv_extractor.sv formal/tile20_order.sv
 MUTANT_LANE_RTL = rtl/csv_pkg.sv rtl/csv_carry_save_tree.sv rtl/csv_convert_lane.sv formal/engine1_lane.sv
+MUTANT_ISSUE_RTL = rtl/csv_pkg.sv rtl/csv_clock_gate.sv rtl/csv_extractor.sv tb/cells/ICGx1_ASAP7_75t_L.v \
+  formal/extractor_reset.sv
+
+# Prove one step in SymbiYosys: $(1) folder, $(2) mutant or empty, $(3) top, $(4) files, $(5) -G
+# words, $(6) tasks. An unknown-value step (tasks prove, cover) builds its model with
+# formal/known_outputs.py; any other step reads the files itself and is proved by k-induction.
+define mutant_sby_run
+	@echo "mutant_proofs: $(or $(2),unedited RTL) on $(3) in $(MUTANT_EQ_DIR)/$(1)"
+	rm -rf $(MUTANT_EQ_DIR)/$(1)
+	mkdir -p $(MUTANT_EQ_DIR)/$(1)
+	$(if $(2),$(PYTHON) scripts/mutant_rtl.py --mutant $(2) --out $(MUTANT_EQ_DIR)/$(1)/rtl,cp -r rtl $(MUTANT_EQ_DIR)/$(1)/rtl)
+	$(if $(filter cover,$(6)),FORMAL_OUT=$(MUTANT_EQ_DIR)/$(1)/model.il \
+	  FORMAL_SCRIPT="read_slang $(abspath $(patsubst rtl/%,$(MUTANT_EQ_DIR)/$(1)/rtl/%,$(4))) --top $(3) $(5); \
+	  hierarchy -top $(3); proc; flatten; chformal -remove; memory_map; opt_clean" \
+	  yosys -q -l $(MUTANT_EQ_DIR)/$(1)/model.log -y formal/known_outputs.py > /dev/null \
+	  || { tail -20 $(MUTANT_EQ_DIR)/$(1)/model.log; exit 1; })
+	{ echo "[tasks]"; \
+	  $(foreach task,$(6),echo "$(task)";) \
+	  echo "[options]"; \
+	  echo "prove: mode prove"; \
+	  $(if $(filter cover,$(6)),echo "cover: mode cover"; echo "cover: depth 12";) \
+	  echo "[engines]"; \
+	  echo "prove: $(if $(filter cover,$(6)),abc pdr,smtbmc)"; \
+	  $(if $(filter cover,$(6)),echo "cover: smtbmc";) \
+	  echo "[script]"; \
+	  $(if $(filter cover,$(6)),echo "read_rtlil $(MUTANT_EQ_DIR)/$(1)/model.il";, \
+	    echo "read_slang $(abspath $(patsubst rtl/%,$(MUTANT_EQ_DIR)/$(1)/rtl/%,$(4))) --top $(3) $(5)";) \
+	  echo "prep -top $(3)"; } > $(MUTANT_EQ_DIR)/$(1)/proof.sby
+	cd $(MUTANT_EQ_DIR)/$(1) && for task in $(6); do \
+	  timeout $(MUTANT_PROOF_WALL_S) sby -f proof.sby $$task > $$task.log 2>&1; echo $$? > $$task.status; \
+	done
+	@for task in $(6); do \
+	  case $$(cat $(MUTANT_EQ_DIR)/$(1)/$$task.status) in \
+	    0) echo "$$task passed" ;; 2) echo "$$task failed" ;; 124) echo "$$task undecided" ;; *) echo "$$task no run" ;; \
+	  esac; \
+	done > $(MUTANT_EQ_DIR)/$(1)/tasks
+	@if [ "$$(grep -c passed $(MUTANT_EQ_DIR)/$(1)/tasks)" = "$(words $(6))" ]; then echo proved; \
+	  elif grep -q "prove failed" $(MUTANT_EQ_DIR)/$(1)/tasks; then echo failed; \
+	  else echo undecided; fi > $(MUTANT_EQ_DIR)/$(1)/verdict
+	@grep -h "DONE" $(MUTANT_EQ_DIR)/$(1)/*.log | cut -c1-200
+	@echo "mutant_proofs: $(1): $$(cat $(MUTANT_EQ_DIR)/$(1)/verdict) ($$(paste -sd, $(MUTANT_EQ_DIR)/$(1)/tasks))"
+endef
 
 .PHONY: mutant_proofs mutant_proofs_case $(addprefix mutant_proof_,$(MUTANT_PROOF_STEPS))
 
-$(addprefix mutant_proof_,$(MUTANT_PROOF_STEPS)): MUTANT_EQ_WALL_S = $(MUTANT_PROOF_WALL_S)
-
+mutant_proof_tile20_order: MUTANT_EQ_WALL_S = $(MUTANT_PROOF_WALL_S)
 mutant_proof_tile20_order:
 	$(call mutant_eq_run,proof_tile20_order,tile20,tile20_order,$(MUTANT_ORDER_RTL))
 
-mutant_proof_tile20_back:
-	$(call mutant_eq_run,proof_tile20_back,,tile20_back,$(MUTANT_BACK_RTL) formal/tile20_back.sv,-G CLEAR=1,-G CLEAR=0)
+mutant_proof_tile20_reader:
+	$(call mutant_sby_run,proof_tile20_reader,,tile20_reader,$(MUTANT_BACK_RTL) formal/tile20_reader.sv,,prove)
 
-mutant_proof_tile90_back:
-	$(call mutant_eq_run,proof_tile90_back,tile90,tile90_back,$(MUTANT_BACK_RTL) formal/tile90_back.sv)
+mutant_proof_tile90_reset:
+	$(call mutant_sby_run,proof_tile90_reset,tile90_unknown,tile90_reset,$(MUTANT_BACK_RTL) formal/tile90_reset.sv,,prove cover)
 
+mutant_proof_tile90_issue:
+	$(call mutant_sby_run,proof_tile90_issue,,extractor_reset,$(MUTANT_ISSUE_RTL),,prove)
+
+mutant_proof_engine1_lane: MUTANT_EQ_WALL_S = $(MUTANT_PROOF_WALL_S)
 mutant_proof_engine1_lane:
 	$(call mutant_eq_run,proof_engine1_lane,engine1_lane,engine1_lane,$(MUTANT_LANE_RTL))
 
@@ -123,18 +170,24 @@ mutant_proofs:
 	@failed=""; \
 	for name in $(MUTANT_PROOF_STEPS); do \
 	  $(MAKE) --no-print-directory mutant_proof_$$name || failed="$$failed $$name"; \
-	  test "$$(cat $(MUTANT_EQ_DIR)/proof_$$name/verdict 2>/dev/null)" = equivalent || failed="$$failed $$name"; \
+	  case "$$(cat $(MUTANT_EQ_DIR)/proof_$$name/verdict 2>/dev/null)" in \
+	    equivalent|proved) ;; *) failed="$$failed $$name" ;; \
+	  esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "mutant_proofs: not proved:$$failed"; exit 1; fi; \
 	echo "mutant_proofs: every step proved"
 
-# both bad cases must differ
+# every bad case must fail
 mutant_proofs_case: MUTANT_EQ_WALL_S = $(MUTANT_PROOF_WALL_S)
 mutant_proofs_case:
 	$(call mutant_eq_run,case_tile20_order,tile20_bad,tile20_order,$(MUTANT_ORDER_RTL))
+	$(call mutant_sby_run,case_tile20_reader,,tile20_reader,$(MUTANT_BACK_RTL) formal/tile20_reader.sv,-G UNKNOWN_ALL=1,prove)
+	$(call mutant_sby_run,case_tile90_reset,tile90_unknown,tile90_reset,$(MUTANT_BACK_RTL) formal/tile90_reset.sv,-G HOLD_ISSUE=0,prove)
+	$(call mutant_sby_run,case_tile90_issue,,extractor_reset,$(MUTANT_ISSUE_RTL),-G FIRST_CYCLE=1,prove)
 	$(call mutant_eq_run,case_engine1_lane,engine1_lane,engine1_lane,$(MUTANT_LANE_RTL),-G HOLD_TYPE=0,-G HOLD_TYPE=0)
-	@for name in case_tile20_order case_engine1_lane; do \
-	  test "$$(cat $(MUTANT_EQ_DIR)/$$name/verdict)" = "not equivalent" \
-	    || { echo "mutant_proofs_case: $$name was not found to differ"; exit 1; }; \
+	@for name in case_tile20_order case_tile20_reader case_tile90_reset case_tile90_issue case_engine1_lane; do \
+	  case "$$(cat $(MUTANT_EQ_DIR)/$$name/verdict)" in \
+	    "not equivalent"|failed) ;; *) echo "mutant_proofs_case: $$name was not found to fail"; exit 1 ;; \
+	  esac; \
 	done
-	@echo "mutant_proofs_case: both bad cases differ, as they must"
+	@echo "mutant_proofs_case: every bad case fails, as it must"
