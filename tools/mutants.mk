@@ -107,14 +107,15 @@ MUTANT_ISSUE_RTL = rtl/csv_pkg.sv rtl/csv_clock_gate.sv rtl/csv_extractor.sv tb/
   formal/extractor_reset.sv
 
 # Prove one step in SymbiYosys: $(1) folder, $(2) mutant or empty, $(3) top, $(4) files, $(5) -G
-# words, $(6) tasks. An unknown-value step (tasks prove, cover) builds its model with
-# formal/known_outputs.py; any other step reads the files itself and is proved by k-induction.
+# words, $(6) tasks, $(7) unknown for an unknown-value step, which builds its model with
+# formal/known_outputs.py and is proved by abc pdr. Any other step reads the files itself and is
+# proved by k-induction.
 define mutant_sby_run
 	@echo "mutant_proofs: $(or $(2),unedited RTL) on $(3) in $(MUTANT_EQ_DIR)/$(1)"
 	rm -rf $(MUTANT_EQ_DIR)/$(1)
 	mkdir -p $(MUTANT_EQ_DIR)/$(1)
 	$(if $(2),$(PYTHON) scripts/mutant_rtl.py --mutant $(2) --out $(MUTANT_EQ_DIR)/$(1)/rtl,cp -r rtl $(MUTANT_EQ_DIR)/$(1)/rtl)
-	$(if $(filter cover,$(6)),FORMAL_OUT=$(MUTANT_EQ_DIR)/$(1)/model.il \
+	$(if $(7),FORMAL_OUT=$(MUTANT_EQ_DIR)/$(1)/model.il \
 	  FORMAL_SCRIPT="read_slang $(abspath $(patsubst rtl/%,$(MUTANT_EQ_DIR)/$(1)/rtl/%,$(4))) --top $(3) $(5); \
 	  hierarchy -top $(3); proc; flatten; chformal -remove; memory_map; opt_clean" \
 	  yosys -q -l $(MUTANT_EQ_DIR)/$(1)/model.log -y formal/known_outputs.py > /dev/null \
@@ -125,10 +126,10 @@ define mutant_sby_run
 	  echo "prove: mode prove"; \
 	  $(if $(filter cover,$(6)),echo "cover: mode cover"; echo "cover: depth 12";) \
 	  echo "[engines]"; \
-	  echo "prove: $(if $(filter cover,$(6)),abc pdr,smtbmc)"; \
+	  echo "prove: $(if $(7),abc pdr,smtbmc)"; \
 	  $(if $(filter cover,$(6)),echo "cover: smtbmc";) \
 	  echo "[script]"; \
-	  $(if $(filter cover,$(6)),echo "read_rtlil $(MUTANT_EQ_DIR)/$(1)/model.il";, \
+	  $(if $(7),echo "read_rtlil $(MUTANT_EQ_DIR)/$(1)/model.il";, \
 	    echo "read_slang $(abspath $(patsubst rtl/%,$(MUTANT_EQ_DIR)/$(1)/rtl/%,$(4))) --top $(3) $(5)";) \
 	  echo "prep -top $(3)"; } > $(MUTANT_EQ_DIR)/$(1)/proof.sby
 	cd $(MUTANT_EQ_DIR)/$(1) && for task in $(6); do \
@@ -153,10 +154,10 @@ mutant_proof_tile20_order:
 	$(call mutant_eq_run,proof_tile20_order,tile20,tile20_order,$(MUTANT_ORDER_RTL))
 
 mutant_proof_tile20_reader:
-	$(call mutant_sby_run,proof_tile20_reader,,tile20_reader,$(MUTANT_BACK_RTL) formal/tile20_reader.sv,,prove)
+	$(call mutant_sby_run,proof_tile20_reader,,tile20_reader,$(MUTANT_BACK_RTL) formal/tile20_reader.sv,,prove,unknown)
 
 mutant_proof_tile90_reset:
-	$(call mutant_sby_run,proof_tile90_reset,tile90_unknown,tile90_reset,$(MUTANT_BACK_RTL) formal/tile90_reset.sv,,prove cover)
+	$(call mutant_sby_run,proof_tile90_reset,tile90_unknown,tile90_reset,$(MUTANT_BACK_RTL) formal/tile90_reset.sv,,prove cover,unknown)
 
 mutant_proof_tile90_issue:
 	$(call mutant_sby_run,proof_tile90_issue,,extractor_reset,$(MUTANT_ISSUE_RTL),,prove)
@@ -181,8 +182,8 @@ mutant_proofs:
 mutant_proofs_case: MUTANT_EQ_WALL_S = $(MUTANT_PROOF_WALL_S)
 mutant_proofs_case:
 	$(call mutant_eq_run,case_tile20_order,tile20_bad,tile20_order,$(MUTANT_ORDER_RTL))
-	$(call mutant_sby_run,case_tile20_reader,,tile20_reader,$(MUTANT_BACK_RTL) formal/tile20_reader.sv,-G UNKNOWN_ALL=1,prove)
-	$(call mutant_sby_run,case_tile90_reset,tile90_unknown,tile90_reset,$(MUTANT_BACK_RTL) formal/tile90_reset.sv,-G HOLD_ISSUE=0,prove)
+	$(call mutant_sby_run,case_tile20_reader,,tile20_reader,$(MUTANT_BACK_RTL) formal/tile20_reader.sv,-G UNKNOWN_ALL=1,prove,unknown)
+	$(call mutant_sby_run,case_tile90_reset,tile90_unknown,tile90_reset,$(MUTANT_BACK_RTL) formal/tile90_reset.sv,-G HOLD_ISSUE=0,prove,unknown)
 	$(call mutant_sby_run,case_tile90_issue,,extractor_reset,$(MUTANT_ISSUE_RTL),-G FIRST_CYCLE=1,prove)
 	$(call mutant_eq_run,case_engine1_lane,engine1_lane,engine1_lane,$(MUTANT_LANE_RTL),-G HOLD_TYPE=0,-G HOLD_TYPE=0)
 	@for name in case_tile20_order case_tile20_reader case_tile90_reset case_tile90_issue case_engine1_lane; do \
