@@ -781,14 +781,14 @@ the other tile of its column idle. Their figures are from the run at commit
        streams on a lone quote with the digit 0 past the byte count (commit
        7b369e2) for tile mutant 11, and the groups case starts a group two
        words before a timestamp's end (commit 0227eae) for tile mutant 26.
-       ``make mutant_equiv`` tries to prove tile mutant 20, tile control 90
-       and engine mutant 1 equal to the RTL.
-     - sign-off mutant check at both levels, ``make mutant_equiv``
-     - open. At commit 0227eae the check catches 29 of 30 tile mutants and
-       19 of 20 tile controls, and 29 of 30 engine mutants and 19 of 20
-       engine controls. Tile mutant 20, tile control 90, engine mutant 1 and
-       engine control 108 survive, and none of them has a proof. Each is
-       listed below.
+       ``make mutant_proofs`` proves tile mutant 20, tile control 90 and
+       engine mutant 1 at module level (commit 1c5dc23).
+     - sign-off mutant check at both levels, ``make mutant_proofs``
+     - open for engine control 108 only. At commit 0227eae the check
+       catches 29 of 30 tile mutants and 19 of 20 tile controls, and 29 of
+       30 engine mutants and 19 of 20 engine controls. Tile mutant 20, tile
+       control 90 and engine mutant 1 survive and are proved equivalent.
+       Engine control 108 survives and has no proof. Each is listed below.
 
 The survivors of the mutant check at commit bd2b8ed are listed below with
 what became of each. The figures of commit 0227eae come from the sign-off
@@ -808,6 +808,67 @@ failed because all three checks ended without an answer. Its bad case, the
 tile 20 edit on ``csv_dispatch`` alone, is found to differ in under 2
 seconds. Before that target, two checks of tile control 90 and one of tile
 mutant 20, with 16 to 22 minutes each, also ended without an answer.
+
+``make mutant_proofs`` proves the three survivors at module level instead,
+in five steps that each finish in minutes (``tools/README.rst`` lists the
+wrappers and the tools). Each step is a proof for every cycle, by induction,
+and each has a bad case in ``make mutant_proofs_case`` that must fail. On
+commit 1c5dc23 every step was proved, in 7 minutes in all, and every bad case
+failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - step
+     - claim
+     - tool
+     - result
+   * - ``tile20_order``
+     - ``csv_dispatch`` and ``csv_extractor`` with the tile 20 edit give the
+       unedited outputs, ``order_eor`` compared only where ``order_valid``
+       is set
+     - eqcheck
+     - proved in 15 s, synthesis included
+   * - ``tile20_reader``
+     - no output of ``csv_tile_back`` depends on ``order_eor`` where
+       ``order_valid`` is 0
+     - SymbiYosys, abc pdr
+     - proved in 156 s
+   * - ``tile90_reset``
+     - ``csv_tile_back`` with the tile 90 edit gives the unedited outputs,
+       for resets of 7 cycles or more with no issue in a reset cycle that
+       follows another
+     - SymbiYosys, abc pdr
+     - proved in 203 s, premise covered in 29 s
+   * - ``tile90_issue``
+     - ``csv_extractor`` issues nothing in a cycle that follows a reset
+       cycle
+     - SymbiYosys, k-induction
+     - proved in under 1 s
+   * - ``engine1_lane``
+     - ``csv_convert_lane`` with the engine 1 edit gives the unedited
+       outputs for valid requests of type 1 or 2
+     - eqcheck
+     - proved in 3 s, synthesis included
+
+The steps are joined by hand. For tile mutant 20, the first step leaves only
+``order_eor`` where ``order_valid`` is 0 different at the back's inputs, and
+the second shows that the back never reads it there. The two back steps are
+unknown-value proofs: the values that may differ are made unknown, and every
+output is proved known, so that it takes one value for every value of the
+unknowns. Tile control 90's premises are not proved on the tile as a whole.
+The issue premise is proved on the extractor, which drives ``issue_valid``. The
+reset length of 7 cycles comes from the specification's minimum pulse of 8
+cycles, less the one that the synchronizer may lose, and both benches now
+fail a run in which the back's reset is shorter. Engine mutant 1's premise,
+that a valid lane request has type 1 or 2, has no proof. Both benches assert
+it on every run, the tile bench on its tile and the engine bench on tile 3.
+The eqcheck runs of the back as two designs, with the reader's mask or the
+tile 90 premise built into the wrapper, ended without an answer after 1102 s
+and 823 s, because the relation that they need holds only under a valid
+flag. A two-design miter of the back in SymbiYosys, not kept, had not ended
+after 20 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -843,20 +904,25 @@ mutant 20, with 16 to 22 minutes each, also ended without an answer.
        before field 1. The edit therefore changes ``group_order_eor[3]``
        only while position 3 holds no slot, and the packer reads
        ``slot_eor`` only under ``slot_valid``.
-     - expected equivalent, not proved. The tile's check found no answer in
-       its budget.
+     - proved, ``make mutant_proofs`` steps ``tile20_order`` (eqcheck,
+       15 s) and ``tile20_reader`` (SymbiYosys, 156 s), commit 1c5dc23
    * - tile 90 (control)
      - ``csv_tile_back.sv`` line 87, ``slot_valid`` without its reset
      - Three shifts with ``issue_valid`` at 0 clear it during the reset,
        because ``issue_valid`` is reset itself.
-     - expected equivalent after reset, not proved. The tile's check found no answer in its budget.
+     - proved for resets of 7 cycles or more, ``make mutant_proofs`` steps
+       ``tile90_reset`` (SymbiYosys, 203 s) and ``tile90_issue``
+       (SymbiYosys, under 1 s), commit 1c5dc23. The reset length is the
+       specification's and is checked by both benches
    * - engine 1
      - ``csv_convert_lane.sv`` line 94 in tile 3, lane 0, bit 0 of
        ``request_type`` stuck at 1 in the integer test
      - It changes only type 0. The lane's registers load only on a valid
        request, and dispatch gives a valid lane request the type of a
        numeric field, 1 or 2. The tile is checked with the edit in lane 0.
-     - expected equivalent, not proved. The tile's check found no answer in its budget.
+     - proved under an asserted premise, ``make mutant_proofs`` step
+       ``engine1_lane`` (eqcheck, 3 s), commit 1c5dc23. The type of a valid
+       lane request is asserted by both benches, not proved
    * - engine 108 (control)
      - the egress arbiter's full-beat test inverted for one entry
      - It changes only which tile's beat goes first, an order that the
