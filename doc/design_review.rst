@@ -862,8 +862,10 @@ The issue premise is proved on the extractor, which drives ``issue_valid``. The
 reset length of 7 cycles comes from the specification's minimum pulse of 8
 cycles, less the one that the synchronizer may lose, and both benches now
 fail a run in which the back's reset is shorter. Engine mutant 1's premise,
-that a valid lane request has type 1 or 2, has no proof. Both benches assert
-it on every run, the tile bench on its tile and the engine bench on tile 3.
+that a valid lane request has type 1 or 2, has no proof. A proof on
+``csv_tile_front`` in SymbiYosys (abc pdr, the clock gates from the kit cell
+model), not kept, had not ended after 15 minutes. Both benches assert it on
+every run, the tile bench on its tile and the engine bench on tile 3.
 The eqcheck runs of the back as two designs, with the reader's mask or the
 tile 90 premise built into the wrapper, ended without an answer after 1102 s
 and 823 s, because the relation that they need holds only under a valid
