@@ -1,15 +1,12 @@
 # Unknown-value proof model
-#
-# Run as yosys -y formal/known_outputs.py with FORMAL_SCRIPT (yosys commands that read, elaborate
-# and flatten the wrapper without optimizing, so that its x constants stay) and FORMAL_OUT (RTLIL).
-# Every register starts in a known but free state, so the only unknown values are the x constants
-# that the wrapper places. Each output of the wrapper is asserted known in every cycle, except
-# premise, which is assumed 1, and reachable, which is covered.
 
 import os
 
 from pyosys import libyosys as ys
 
+# Read the wrapper with the yosys commands in FORMAL_SCRIPT, which must not optimize, or the x
+# constants that it places would be folded away. Every output but premise (assumed) and reachable
+# (covered) is asserted known, and the model goes to FORMAL_OUT.
 design = ys.Design()
 ys.run_pass(os.environ["FORMAL_SCRIPT"], design)
 module = design.top_module()
