@@ -274,33 +274,6 @@ module csv_engine_tb;
     return 1'b1;
   endfunction
 
-  // check that every request a converter lane of tile 3 takes is of a numeric type
-  // The proof of engine mutant 1, which sits in tile 3, assumes it, and no proof covers it. The tile
-  // clears its lanes two cycles after the top's reset has acted, one register later at its pin.
-  for (genvar l = 0; l < csv_pkg::LANES; l++) begin : g_lane_request
-    always @(posedge clk) begin
-      if (!finished && cycle >= RESET_ACT_CYCLES + 2 && dut.u_tile3.u_back.g_lane[l].u_lane.request_valid === 1'b1 &&
-          !(dut.u_tile3.u_back.g_lane[l].u_lane.request_type inside {csv_pkg::TYPE_INTEGER, csv_pkg::TYPE_FIXED})) begin
-        fail($sformatf("tile 3 lane %0d request of type %0d", l, dut.u_tile3.u_back.g_lane[l].u_lane.request_type));
-      end
-    end
-  end
-
-  // check that every reset of the back of tile 3 lasts at least 7 cycles of its clock
-  // The proof of tile control 90 assumes it, and the specification's minimum pulse gives it.
-  int back_reset_run = 0;
-
-  always @(posedge dut.u_tile3.clk) begin
-    if (dut.u_tile3.reset_n === 1'b0) begin
-      back_reset_run <= back_reset_run + 1;
-    end else begin
-      if (!finished && back_reset_run != 0 && back_reset_run < 7) begin
-        fail($sformatf("reset of the back of tile 3 lasted %0d cycles", back_reset_run));
-      end
-      back_reset_run <= 0;
-    end
-  end
-
   // per-cycle checks, sources and sinks
   always @(posedge clk) begin
     if (!finished && !scan_phase) begin

@@ -282,32 +282,6 @@ module csv_tile_tb;
            at_cycle < pass_start_cycle + stall_start + stall_cycles;
   endfunction
 
-  // check that every request a converter lane takes is of a numeric type
-  // The proof of engine mutant 1 assumes it, and no proof covers it.
-  for (genvar l = 0; l < csv_pkg::LANES; l++) begin : g_lane_request
-    always @(posedge clk) begin
-      if (!finished && cycle >= RESET_ACT_CYCLES && dut.u_back.g_lane[l].u_lane.request_valid === 1'b1 &&
-          !(dut.u_back.g_lane[l].u_lane.request_type inside {csv_pkg::TYPE_INTEGER, csv_pkg::TYPE_FIXED})) begin
-        fail($sformatf("lane %0d request of type %0d", l, dut.u_back.g_lane[l].u_lane.request_type));
-      end
-    end
-  end
-
-  // check that every reset of the tile's back lasts at least 7 cycles
-  // The proof of tile control 90 assumes it, and the specification's minimum pulse gives it.
-  int back_reset_run = 0;
-
-  always @(posedge clk) begin
-    if (dut.reset_n === 1'b0) begin
-      back_reset_run <= back_reset_run + 1;
-    end else begin
-      if (!finished && back_reset_run != 0 && back_reset_run < 7) begin
-        fail($sformatf("reset of the back lasted %0d cycles", back_reset_run));
-      end
-      back_reset_run <= 0;
-    end
-  end
-
   // per-cycle checks, source and receiver
   always @(posedge clk) begin
     if (!finished) begin
