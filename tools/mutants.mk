@@ -96,6 +96,10 @@ mutant_equiv_case:
 #                  requests of type 1 or 2
 #
 # make mutant_proofs_case runs one bad case for each step, and passes only when every one fails.
+#
+# Two premises of these steps are not proved: the reset of 7 cycles or more of tile90_reset and the
+# request types of engine1_lane. make mutant_premises checks both in simulation, on every run of
+# the tile and engine benches.
 
 MUTANT_PROOF_STEPS ?= tile20_order tile20_reader tile90_reset tile90_issue engine1_lane
 MUTANT_PROOF_WALL_S ?= 900
@@ -176,7 +180,8 @@ mutant_proofs:
 	  esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "mutant_proofs: not proved:$$failed"; exit 1; fi; \
-	echo "mutant_proofs: every step proved"
+	echo "mutant_proofs: every step proved"; \
+	echo "mutant_proofs: the reset length of tile90_reset and the types of engine1_lane are premises, checked by make mutant_premises"
 
 # every bad case must fail
 mutant_proofs_case: MUTANT_EQ_WALL_S = $(MUTANT_PROOF_WALL_S)
@@ -192,3 +197,91 @@ mutant_proofs_case:
 	  esac; \
 	done
 	@echo "mutant_proofs_case: every bad case fails, as it must"
+
+# Premises of the proofs, checked in simulation
+#
+# make mutant_premises builds the tile bench and the engine bench each with formal/premise_checks.sv,
+# whose checkers are bound into every csv_convert_lane (a valid request has type 1 or 2) and every
+# csv_tile_back (every reset lasts PREMISE_MIN_RESET_CYCLES or more), and runs every run that the
+# level's sign-off design lists for its bench. A run fails on BENCH FAIL, on an error of the
+# checker, on a simulator exit other than 0, or when it prints no premise count or does not end with
+# BENCH PASS. This is a check by simulation on the benches' runs, not a proof.
+#
+# make mutant_premises_case builds the checker with its types narrowed to integer only and with its
+# least reset raised to 9 cycles, one cycle over the benches' pulses, and passes only when the
+# checker fails every one of these runs while the bench itself passes.
+
+PREMISE_DIR = $(BUILD)/sim/premises
+PREMISE_LEVELS = csv_tile csv_engine
+PREMISE_THREADS ?= 3
+PREMISE_RUNS ?= 12
+premise_runs = $(PYTHON) -c 'import json, sys, tomllib; \
+  design = tomllib.load(open(sys.argv[1], "rb"))["design"]; \
+  print("\n".join(json.load(open(design))["bench"]["plusargs"]))' signoff/$(1).toml
+premise_sim = poppy sim --threads $(PREMISE_THREADS) --top $(1)_tb $(sim_cells) $(call latency_sources,$(1)) \
+  $(2) formal/premise_checks.sv
+
+# Run one bench with the checker and judge each run: $(1) level, $(2) folder, $(3) defines
+# The checker's count is printed from a final block, so it may follow BENCH PASS; the last line
+# is judged without it.
+define premise_level
+	@rm -rf $(2)/$(1)
+	@mkdir -p $(2)/$(1)
+	@$(call premise_runs,$(1)) > $(2)/$(1)/runs
+	@test "$$(wc -l < $(2)/$(1)/runs)" -eq $(PREMISE_RUNS) \
+	  || { echo "mutant_premises: $(1) lists $$(wc -l < $(2)/$(1)/runs) runs, not $(PREMISE_RUNS)"; exit 1; }
+	@count=0; failed=0; \
+	while read -r args; do \
+	  count=$$((count + 1)); \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(2)/$(1)/$$name.log; \
+	  $(call premise_sim,$(1),$(3)) $$args < /dev/null > $$log 2>&1; status=$$?; \
+	  verdict=pass; \
+	  test $$status -eq 0 || verdict="simulator exit $$status"; \
+	  grep -q '^premise: [0-9]' $$log || verdict="no premise count"; \
+	  grep -Eq '^premise: (0 lane requests|.* 0 resets)' $$log && verdict="nothing checked"; \
+	  test "$$(grep -v '^premise: [0-9]' $$log | tail -1)" = "BENCH PASS" || verdict="no BENCH PASS at the end"; \
+	  grep -q 'premise failed' $$log && verdict="premise error"; \
+	  grep -q '^BENCH FAIL' $$log && verdict="BENCH FAIL"; \
+	  test "$$verdict" = pass || failed=$$((failed + 1)); \
+	  echo "mutant_premises: $(1) $$count/$(PREMISE_RUNS) $$name: $$verdict"; \
+	  grep -h '^premise: [0-9]' $$log | sed 's/^/  /'; \
+	  grep -h 'premise failed' $$log | head -2 | sed 's/^/  /'; \
+	  echo "$$name $$verdict" >> $(2)/$(1)/verdicts; \
+	done < $(2)/$(1)/runs; \
+	echo "mutant_premises: $(1): $$((count - failed)) of $$count runs passed"
+
+endef
+
+.PHONY: mutant_premises mutant_premises_case
+
+mutant_premises:
+	$(foreach level,$(PREMISE_LEVELS),$(call premise_level,$(level),$(PREMISE_DIR)))
+	@failed=""; \
+	for level in $(PREMISE_LEVELS); do \
+	  test "$$(grep -c ' pass$$' $(PREMISE_DIR)/$$level/verdicts)" = $(PREMISE_RUNS) || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "mutant_premises: runs failed in$$failed"; exit 1; }
+	@echo "mutant_premises: every run of both benches passed with the checker bound"
+
+# Run one bad case and require the checker's failure: $(1) level, $(2) run, $(3) defines, $(4) name
+define premise_case
+	@mkdir -p $(PREMISE_DIR)/case
+	@echo "mutant_premises_case: $(1) +test=$(2) with $(3)"
+	@$(call premise_sim,$(1),$(3)) +test=$(2) < /dev/null > $(PREMISE_DIR)/case/$(4).log 2>&1; status=$$?; \
+	grep -h '^premise' $(PREMISE_DIR)/case/$(4).log | head -3 | sed 's/^/  /'; \
+	grep -h 'premise failed' $(PREMISE_DIR)/case/$(4).log | head -2 | sed 's/^/  /'; \
+	test $$status -ne 0 && grep -q 'premise failed' $(PREMISE_DIR)/case/$(4).log \
+	  && ! grep -q '^BENCH FAIL' $(PREMISE_DIR)/case/$(4).log \
+	  || { echo "mutant_premises_case: $(4) did not fail on the checker (exit $$status)"; exit 1; }
+	@echo "mutant_premises_case: $(4) failed on the checker, as it must"
+
+endef
+
+mutant_premises_case:
+	@rm -rf $(PREMISE_DIR)/case
+	$(call premise_case,csv_tile,basic,-D PREMISE_INTEGER_ONLY,tile_integer_only)
+	$(call premise_case,csv_tile,reset,-D PREMISE_MIN_RESET_CYCLES=9,tile_reset_9)
+	$(call premise_case,csv_engine,basic,-D PREMISE_INTEGER_ONLY,engine_integer_only)
+	$(call premise_case,csv_engine,reset,-D PREMISE_MIN_RESET_CYCLES=9,engine_reset_9)
+	@echo "mutant_premises_case: every bad case fails on the checker, as it must"
