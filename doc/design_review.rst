@@ -782,8 +782,11 @@ the other tile of its column idle. Their figures are from the run at commit
        7b369e2) for tile mutant 11, and the groups case starts a group two
        words before a timestamp's end (commit 0227eae) for tile mutant 26.
        ``make mutant_proofs`` proves tile mutant 20, tile control 90 and
-       engine mutant 1 at module level (commit 1c5dc23).
-     - sign-off mutant check at both levels, ``make mutant_proofs``
+       engine mutant 1 at module level (commit 1c5dc23), and ``make
+       mutant_premises`` checks the two premises that those proofs leave
+       by simulation (commit 6d8fb74).
+     - sign-off mutant check at both levels, ``make mutant_proofs``,
+       ``make mutant_premises``
      - open for engine control 108 only. At commit 0227eae the check
        catches 29 of 30 tile mutants and 19 of 20 tile controls, and 29 of
        30 engine mutants and 19 of 20 engine controls. Tile mutant 20, tile
@@ -860,12 +863,48 @@ output is proved known, so that it takes one value for every value of the
 unknowns. Tile control 90's premises are not proved on the tile as a whole.
 The issue premise is proved on the extractor, which drives ``issue_valid``. The
 reset length of 7 cycles comes from the specification's minimum pulse of 8
-cycles, less the one that the synchronizer may lose, and both benches now
-fail a run in which the back's reset is shorter. Engine mutant 1's premise,
-that a valid lane request has type 1 or 2, has no proof. A proof on
-``csv_tile_front`` in SymbiYosys (abc pdr, the clock gates from the kit cell
-model), not kept, had not ended after 15 minutes. Both benches assert it on
-every run, the tile bench on its tile and the engine bench on tile 3.
+cycles, less the one that the synchronizer may lose, and it has no proof.
+Engine mutant 1's premise, that a valid lane request has type 1 or 2, has no
+proof either. A proof on ``csv_tile_front`` in SymbiYosys (abc pdr, the
+clock gates from the kit cell model), not kept, had not ended after 15
+minutes.
+
+Both premises are checked by simulation instead, not proved. ``make
+mutant_premises`` runs the 12 runs of the tile bench and the 12 of the
+engine bench, as sign-off lists them, with checkers from
+``formal/premise_checks.sv`` bound into every converter lane and every
+tile back. The benches themselves check neither premise, because a
+sign-off bench must name nothing inside the design, and its gate-level runs
+on flat netlists would not find those names. The lane checker fails on a
+request of another type in any cycle after the lane's first reset cycle,
+and the reset checker fails on a reset shorter than 7 cycles. On commit
+6d8fb74 every run passed with these totals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - runs passed
+     - lane requests checked
+     - resets checked
+     - shortest reset
+   * - tile (3 lanes, 1 back)
+     - 12 of 12
+     - 8,335
+     - 14
+     - 8 cycles
+   * - engine (24 lanes, 8 backs)
+     - 12 of 12
+     - 52,668
+     - 128
+     - 8 cycles
+
+Every lane of the engine took requests in 7 of its runs and 21 to 23 lanes
+in the others. ``make mutant_premises_case`` failed on the checker in all
+four of its runs, with the types narrowed to integer only in the ``basic``
+run (25 errors at the tile, 37 at the engine) and the least reset raised to
+9 cycles in the ``reset`` run (3 and 40 errors), while each bench passed.
+The check holds only for the traffic and resets of these runs.
 The eqcheck runs of the back as two designs, with the reader's mask or the
 tile 90 premise built into the wrapper, ended without an answer after 1102 s
 and 823 s, because the relation that they need holds only under a valid
@@ -915,16 +954,18 @@ after 20 minutes.
      - proved for resets of 7 cycles or more, ``make mutant_proofs`` steps
        ``tile90_reset`` (SymbiYosys, 203 s) and ``tile90_issue``
        (SymbiYosys, under 1 s), commit 1c5dc23. The reset length is the
-       specification's and is checked by both benches
+       specification's. It is checked by simulation in ``make
+       mutant_premises``, not proved
    * - engine 1
      - ``csv_convert_lane.sv`` line 94 in tile 3, lane 0, bit 0 of
        ``request_type`` stuck at 1 in the integer test
      - It changes only type 0. The lane's registers load only on a valid
        request, and dispatch gives a valid lane request the type of a
        numeric field, 1 or 2. The tile is checked with the edit in lane 0.
-     - proved under an asserted premise, ``make mutant_proofs`` step
+     - proved under a premise, ``make mutant_proofs`` step
        ``engine1_lane`` (eqcheck, 3 s), commit 1c5dc23. The type of a valid
-       lane request is asserted by both benches, not proved
+       lane request is checked by simulation in ``make mutant_premises``,
+       not proved
    * - engine 108 (control)
      - the egress arbiter's full-beat test inverted for one entry
      - It changes only which tile's beat goes first, an order that the
