@@ -81,8 +81,14 @@ Project's own checks
 
 ``make signoff`` therefore exits with an error, on ``liberty_check``. The two ports' slacks are
 above 590 ps, so the difference does not change any decision, but the view is optimistic there and
-the check stays failed. Its cause was not traced. The same check passed on engine-route-7 with
-1.03 ps at most (liberty-check-1).
+the check stays failed. The same check passed on engine-route-7 with 1.03 ps at most
+(liberty-check-1). To test whether the OCV derates cause it, the SS view was written again from
+the top's sign-off SDC without its ``set_timing_derate`` lines, and both sessions of the check were
+timed with that SDC, outside the flow. The two ports then differ by 1.60 and 1.59 ps, and the
+next port by 0.78 ps (``egress3_tdata[198]``), so the derates add about 0.4 ps but are not the
+cause. Both the layout and the view time these inputs at 0 ps of input slew, a point of the view's
+tables, so interpolation is not the cause either. The cause was not traced further, and the miss
+is listed as ``liberty_view_ss`` in ``signoff/pending``.
 
 Earlier attempts
 ----------------
