@@ -423,8 +423,10 @@ signed off. These items are open, each with its cause.
      - setup slack at ``ingress2_tuser`` 618.60 ps in the view against 616.57 ps on the layout,
        and at ``ingress2_tvalid`` 595.94 against 593.92 ps, 2.03 and 2.02 ps apart against 2 ps
        (the release run, ``make liberty_check``)
-     - not traced. The view is 2 ps more optimistic on these two inputs. Every other port, corner
-       and level agrees within 2 ps.
+     - not traced. The OCV derates are not the cause, since a view written and timed without
+       them still differs by 1.6 ps there. The view is 2 ps more optimistic on these two inputs,
+       so time them at SS from the netlist and SPEF. Every other port, corner and level agrees
+       within 2 ps.
    * - latency from an ingress beat to its column values at the egress ports
      - 23 cycles at most in every run of the sign-off bench, but up to 37 cycles against 23 in the
        directed cases of ``make latency_cases`` (commit 0106a37): beats of 15 integers followed by
