@@ -831,7 +831,7 @@ failed.
      - ``csv_dispatch`` and ``csv_extractor`` with the tile 20 edit give the
        unedited outputs, ``order_eor`` compared only where ``order_valid``
        is set
-     - eqcheck
+     - equivalence checker
      - proved in 15 s, synthesis included
    * - ``tile20_reader``
      - no output of ``csv_tile_back`` depends on ``order_eor`` where
@@ -852,7 +852,7 @@ failed.
    * - ``engine1_lane``
      - ``csv_convert_lane`` with the engine 1 edit gives the unedited
        outputs for valid requests of type 1 or 2
-     - eqcheck
+     - equivalence checker
      - proved in 3 s, synthesis included
 
 The steps are joined by hand. For tile mutant 20, the first step leaves only
@@ -905,7 +905,7 @@ four of its runs, with the types narrowed to integer only in the ``basic``
 run (25 errors at the tile, 37 at the engine) and the least reset raised to
 9 cycles in the ``reset`` run (3 and 40 errors), while each bench passed.
 The check holds only for the traffic and resets of these runs.
-The eqcheck runs of the back as two designs, with the reader's mask or the
+The equivalence checker's runs of the back as two designs, with the reader's mask or the
 tile 90 premise built into the wrapper, ended without an answer after 1102 s
 and 823 s, because the relation that they need holds only under a valid
 flag. A two-design miter of the back in SymbiYosys, not kept, had not ended
@@ -945,8 +945,8 @@ after 20 minutes.
        before field 1. The edit therefore changes ``group_order_eor[3]``
        only while position 3 holds no slot, and the packer reads
        ``slot_eor`` only under ``slot_valid``.
-     - proved, ``make mutant_proofs`` steps ``tile20_order`` (eqcheck,
-       15 s) and ``tile20_reader`` (SymbiYosys, 156 s), commit 1c5dc23
+     - proved, ``make mutant_proofs`` steps ``tile20_order`` (equivalence
+       checker, 15 s) and ``tile20_reader`` (SymbiYosys, 156 s), commit 1c5dc23
    * - tile 90 (control)
      - ``csv_tile_back.sv`` line 87, ``slot_valid`` without its reset
      - Three shifts with ``issue_valid`` at 0 clear it during the reset,
@@ -963,7 +963,7 @@ after 20 minutes.
        request, and dispatch gives a valid lane request the type of a
        numeric field, 1 or 2. The tile is checked with the edit in lane 0.
      - proved under a premise, ``make mutant_proofs`` step
-       ``engine1_lane`` (eqcheck, 3 s), commit 1c5dc23. The type of a valid
+       ``engine1_lane`` (equivalence checker, 3 s), commit 1c5dc23. The type of a valid
        lane request is checked by simulation in ``make mutant_premises``,
        not proved
    * - engine 108 (control)
