@@ -38,8 +38,11 @@ ENGINE_CELL_LEFS := $(foreach vt,$(ENGINE_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_2
 # asynchronous and latch cells, and every clock gate but ICGx1. Placement bars the same cells.
 # OA332x1 is barred too: its pins crowd three M2 tracks, and under the edge of a spine M3 strap the
 # router left a short between them (engine-route-8 and engine-route-14).
+# FAx1 is barred as well. write_timing_model leaves out the paths through its CON-to-SN arc, which
+# runs from one output to another, so the top's SS view read 2.03 ps of setup slack too much at
+# ingress2_tuser and ingress2_tvalid, both of which reach a full adder's A pin (liberty-view-1).
 ENGINE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* OA332x1_*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* OA332x1_* FAx1_*
 ENGINE_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 ENGINE_LEAK_PRICE ?= 0.04
 ENGINE_PLACE_DENSITY ?= 0.45
