@@ -25,7 +25,23 @@ foreach mode {func shift} {
 }
 
 # Extract the routed wires
-# ASAP7 has one set of extraction rules, so every corner takes the same parasitics.
+# ASAP7 has one set of extraction rules, so every corner takes the same parasitics. The technology
+# LEF gives the cut layers no resistance, so the extraction counted every via as 0 ohm, and a
+# 450 um scan_out route with its buffers and their vias read 15 ps faster here than at sign-off.
+# The cuts take the platform's via resistances, which its setRC.tcl gives in kilohms.
+set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+set cut_count 0
+foreach line [split [read $platform_rc] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+    incr cut_count
+  }
+}
+close $platform_rc
+if {$cut_count == 0} {
+  error "no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+puts "eco: $cut_count cut layers take the platform's via resistance"
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Read the constraints again against the tree
