@@ -60,8 +60,108 @@ report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# Set the tree's buffers midway between a VDD and a VSS strap
+# The spine's M3 straps stand 2.52 um apart, VDD and VSS in turn, so a cell on a strap of one net
+# is fed by the other net's rails from straps 2.52 um away on both sides, the farthest that a cell
+# can be. The tree's buffers switch every cycle and draw the largest currents in the spine: the
+# top's worst VDD drop was at two leaf buffers on a VSS strap, 3 mV above the rail 3 um beside them
+# (engine-route-15), and at one leaf buffer 0.4 um from a VSS strap in the next trial. Midway, each
+# net's nearest strap is 1.26 um away, which cuts the worst rail resistance to a buffer by a
+# quarter. Each buffer moves to the nearest such place that no moved buffer or fixed cell takes,
+# at most two places away, and is held there while the rest are legalized around it.
+set block [ord::get_db_block]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M3"} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set straps [lsort -integer -unique $straps]
+set places {}
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+  lappend places [expr {($left + $right) / 2}]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row_y [dict keys $row_spans] {
+    if {$row_y >= [$box yMin] && $row_y < [$box yMax]} {
+      dict lappend taken $row_y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+proc place_is_free {taken row_spans y low high} {
+  set inside 0
+  foreach span [dict get $row_spans $y] {
+    if {[lindex $span 0] <= $low && $high <= [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      if {$low < [lindex $span 1] && [lindex $span 0] < $high} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set held {}
+set shifts {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set old_x [$box xMin]
+  set width [expr {[$box xMax] - $old_x}]
+  set centre [expr {$old_x + $width / 2}]
+  set y [$box yMin]
+  set ranked [lsort -integer -index 0 [lmap place $places { list [expr {abs($place - $centre)}] $place }]]
+  foreach candidate [lrange $ranked 0 2] {
+    set low [expr {[lindex $candidate 1] - $width / 2}]
+    set low [expr {round(double($low) / $site_width) * $site_width}]
+    set high [expr {$low + $width}]
+    if {[place_is_free $taken $row_spans $y $low $high]} {
+      $inst setLocation $low $y
+      $inst setPlacementStatus LOCKED
+      dict lappend taken $y [list $low $high]
+      lappend held $inst
+      lappend shifts [expr {abs($low - $old_x)}]
+      break
+    }
+  }
+}
+if {[llength $held]} {
+  puts [format "cts: %d tree buffers set midway between straps, moved %.3f um on average and %.3f um at most" \
+    [llength $held] [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$shifts] / [llength $held]}]] \
+    [ord::dbu_to_microns [lindex [lsort -integer $shifts] end]]]
+}
+
 # Legalize
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Report the tree and timing at each corner

@@ -108,9 +108,19 @@ place_on_edge [port_names scan_out*] 0 [expr {$spine_high + 6.0}] [expr {$die_he
 # The end pins fill every second track of three layers, so their wires need room to spread before
 # they reach the register slices. The rows are shortened as well, so that the taps that end them lie
 # outside the keep-out.
-proc keep_out {low_x low_y high_x high_y} {
-  create_blockage -region "$low_x $low_y $high_x $high_y"
+proc keep_out {low_x low_y high_x high_y {row_x ""}} {
   set block [ord::get_db_block]
+  if {$row_x eq ""} {
+    create_blockage -region "$low_x $low_y $high_x $high_y"
+  } else {
+    # The rows reach row_x, and the blockage begins beyond the end cap that starts each of them
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [ord::dbu_to_microns [$site getWidth]]
+    set cap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]]
+    set row_start [expr {ceil($row_x / $site_width - 1e-6) * $site_width}]
+    create_blockage -region "[expr {$row_start + $cap_width}] $low_y $high_x $high_y"
+    set high_x $row_x
+  }
   set low_x [ord::microns_to_dbu $low_x]
   set low_y [ord::microns_to_dbu $low_y]
   set high_x [ord::microns_to_dbu $high_x]
@@ -141,7 +151,12 @@ proc keep_out {low_x low_y high_x high_y} {
 }
 
 set keep_out 5.0
-keep_out 0 $spine_low $keep_out $spine_high
+# The spine's rows run on to 2 um from the west edge, as the west strip's do, so that the strip's
+# first M3 straps of both nets feed their rails. No cell but the rows' end caps stands in the
+# keep-out. Cut at the keep-out, the rails' first 2.2 um (VDD) and 4.7 um (VSS) were fed from the
+# east alone, and the cells there read the top's worst VSS drop, 12.7 mV on 20 nodes at y = 135 um
+# (engine-route-15).
+keep_out 0 $spine_low $keep_out $spine_high 2.0
 keep_out [expr {$die_width - $keep_out}] $spine_low $die_width $spine_high
 keep_out 0 0 2.0 $spine_low
 keep_out 0 $spine_high 2.0 $die_height
