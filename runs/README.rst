@@ -361,3 +361,37 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations; DRC passes on 461 of 2,301 windows
      - layout of engine-route-15; SIGNOFF OPEN, 28 checks passed, IR open; liberty_check fails at SS
      - release_1.rst
+   * - liberty-view-1
+     - csv_engine
+     - the release layout timed by hand with arcs of one full adder disabled, then FAx1 barred
+       (commit df86579 with the bar) and ``make liberty_check``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - the SS view misses the paths through FAx1's CON-to-SN arc; with FAx1 barred every view agrees
+       within 0.90 ps
+     - liberty_view_1.rst
+   * - engine-route-16
+     - csv_engine
+     - FAx1 barred, synthesis to GDS, then the sign-off command's slack, electrical and IR checks
+     - +3.2 (ECO, SS); sign-off -9.2 on scan_out[19]
+     - 0
+     - +10.1 (ECO, FF); sign-off +9.6
+     - routed
+     - 0 router violations
+     - 48,564 cells synthesized; IR run without the tiles' power, not taken
+     - engine_route_16.rst
+   * - engine-route-17
+     - csv_engine
+     - the ECO's vias with resistance, the spine's rows to the strip's straps, the tree's buffers
+       midway between straps (commits 467fceb and d76f86d), synthesis to GDS, then slack,
+       electrical and IR
+     - +5.4 (ECO, SS); sign-off +5.3
+     - 0
+     - +9.8 (ECO, FF); sign-off +8.6
+     - routed
+     - 0 router violations
+     - 48,564 cells synthesized; IR 1.70% VDD and 1.61% VSS; ``make liberty_check`` passes
+     - engine_route_17.rst
