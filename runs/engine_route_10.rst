@@ -164,3 +164,12 @@ from being made denser. The two IR rows stay in the pending list with these figu
      - +4.8 ps, +11.3 ps
      - +7.5 ps, +7.2 ps
      - +7.9 ps, +10.1 ps
+
+Later finding
+-------------
+
+engine-route-17 split the drop by running the IR check once with the tiles drawing no current
+(engine_route_17.rst). At the spine's ends the top's own cells gave 11.1 of 11.9 mV on VDD and
+10.0 of 11.3 mV on VSS, so the inference above, that most of the top's drop there lies in the
+mesh between the bumps and M8, does not hold. It was drawn from the tiles' feed nodes, whose drop
+is the tiles' own current.

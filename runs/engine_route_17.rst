@@ -81,5 +81,25 @@ records inferred from the tiles' feed nodes: at the spine's ends the drop comes 
 cells (11.1 of 11.9 mV on VDD, 10.0 of 11.3 mV on VSS), not from the mesh that carries the tiles'
 current, which adds 0.8 and 1.2 mV there. The worst nodes are leaf buffers of the tree among the
 egress registers at the east end and in the spine's west end, now midway between straps, on a
-plateau of 10 to 11 mV around them. What lies between that plateau and M8 was not split further.
-The rows in ``signoff/pending`` carry these figures.
+plateau of 10 to 11 mV around them.
+
+The run without the tiles' current also splits the top's own drop at the east end, from the
+cells' terminals at the VDD stacks (x = 556.6 to 571.7 um, y = 192.5 to 232.5 um) and halfway
+along the M3 spans between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (VDD, tiles drawing nothing)
+     - drop
+   * - cells within 0.4 um of a stack
+     - 5.6 to 8.3 mV (6.6 to 8.3 mV below y = 225 um)
+   * - cells halfway along an M3 span, 1.26 um from the strap
+     - 7.2 to 9.3 mV
+   * - the worst leaf buffer, halfway along the span from (561.645, 192.5)
+     - 11.1 mV
+
+So 7 to 8 mV of the top's own drop lies in the stacks and the M8 and M9 mesh above them, 1 to
+1.5 mV in the M3 spans and the rails, and about 2 mV more at the leaf buffer. How the 7 to 8 mV
+divide between the stacks and the mesh was not split. The rows in ``signoff/pending`` carry
+these figures.
