@@ -395,3 +395,15 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations
      - 48,564 cells synthesized; IR 1.70% VDD and 1.61% VSS; ``make liberty_check`` passes
      - engine_route_17.rst
+   * - pacing-trials-1
+     - both
+     - six RTL trials against the latency misses on commit 91d5dbd, ``make latency_cases`` and both
+       sign-off benches; not in a release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 18 of 20 directed latency runs within their bounds (6 on the base), sparse_latency still
+       over; throughput 2.999 and 23.995 against 3 and 24; engine mutant 27 a new survivor
+     - pacing_trials_1.rst
