@@ -407,3 +407,25 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 18 of 20 directed latency runs within their bounds (6 on the base), sparse_latency still
        over; throughput 2.999 and 23.995 against 3 and 24; engine mutant 27 a new survivor
      - pacing_trials_1.rst
+   * - release-2
+     - csv_tile
+     - ``make signoff`` on a clean clone of commit 862dc5e, the sign-off command in full
+     - +23.9 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - routed
+     - 0 router violations; DRC passes
+     - the tile of release 1.0; SIGNOFF PASS, 27 checks
+     - release_2.rst
+   * - release-2
+     - csv_engine
+     - the same run, the top's flow, the sign-off command in full and the project's own checks;
+       not a release
+     - +5.3 (sign-off, SS); flat +3.3
+     - 0
+     - +8.6 (sign-off, FF); flat +4.9
+     - routed
+     - 0 router violations; DRC passes on 461 windows
+     - layout of engine-route-17; SIGNOFF FAIL, 27 checks passed, clock slew at TT failed, IR open;
+       every own check passes
+     - release_2.rst
