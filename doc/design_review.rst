@@ -688,11 +688,16 @@ the other tile of its column idle. Their figures are from the run at commit
      - top IR run fed at the bumps
      - improved, still a miss of the top's share. 37.5% and 16.6% on
        engine-route-7 (engine-signoff-4), 1.62% on VDD and 1.79% on VSS on
-       engine-route-9, and 1.76% and 1.82% on engine-route-15, the release
-       layout, in the west strip and at the spine's east end. Denser M8 and
-       M3 straps and a lower placement density were tried and did not
-       close it (engine-route-10, 11 and 13). Every tile is inside 3% with
-       both levels' drops at 1.25 times the workload power (2.26% at most).
+       engine-route-9, 1.76% and 1.82% on engine-route-15 (release 1.0), and
+       1.70% and 1.61% on engine-route-17 (the run of commit 862dc5e), at leaf buffers of
+       the tree at the spine's east and west ends. Denser M8 and M3 straps
+       and a lower placement density were tried and did not close it
+       (engine-route-10, 11 and 13). The spine's rows now reach the west
+       strip's straps and the tree's buffers stand midway between straps
+       (engine-route-17). Without the tiles' current the same nodes read
+       11.1 and 10.0 mV, so the miss is the top's own cells' drop. Every
+       tile is inside 3% with both levels' drops at 1.25 times the workload
+       power (2.26% at most).
    * - 18
      - The tile ``clk`` pins are reached at 348.0 to 371.3 ps at SS in mode
        ``func`` and 341.7 to 364.9 ps in mode ``shift`` (the ECO stage's

@@ -91,8 +91,13 @@ views pass.
      - 595.94 ps
      - 2.02 ps
 
-Until the cause is found, time the top's ingress inputs at SS from the netlist and SPEF, not from
-the view. The top's 81 ports that are bounded
+The cause has since been traced (liberty-view-1). Both ports' worst path runs through a full
+adder (FAx1) from its A pin to its CON output and on through the cell's arc from CON to its SN
+output, and the timing-model writer leaves out paths through such an arc from one output to
+another: with that one arc disabled, the layout gave the view's slacks to 0.01 ps. Time these two
+inputs of release 1.0 at SS from the netlist and SPEF, not from the view. The head's flow bars
+FAx1 at the top, and in its run on commit 862dc5e every view passes, 1.05 ps at most at the top
+(runs/release_2.rst). That run is not a release, because its top failed the clock slew check. The top's 81 ports that are bounded
 without clock latency (``rst_n``, ``scan_in`` and ``scan_out``) are left out of the comparison.
 The bad case, ``make liberty_check_case``, compares the tile's FF view with its SS layout and
 fails as it must, with 2,204 slacks differing by up to 140.8 ps (liberty-check-1). The release
@@ -117,6 +122,7 @@ Use the top's Liberty views with these limits in mind.
 - The view cannot leave out the clock latency on ``rst_n`` and the scan ports. Time those ports
   from the netlist and SPEF, or by the budgets of the integration notes, and not from the view.
 - The SS view is up to 2.03 ps optimistic in setup at ``ingress2_tuser`` and ``ingress2_tvalid``
-  against its layout, which the liberty check does not accept (section Checks of the views).
+  against its layout, which the liberty check does not accept, because the view writer leaves out
+  paths through a cell's arc from one output to another (section Checks of the views).
 - Each view holds one corner, and the views were written in mode ``func``. The shift mode is timed
   from the netlist, the SPEF and ``csv_engine.shift.sdc``.

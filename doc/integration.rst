@@ -12,7 +12,9 @@ specification, and the design behind them in the specification.
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
 not on record, the notes say that it was not run. Most figures come from the release run, the
 sign-off run of release 1.0 on commit d334e0a, which rebuilt both levels from the RTL. Its layout
-of the top is that of engine-route-15, with the same final DEF and GDS.
+of the top is that of engine-route-15, with the same final DEF and GDS. A later run of the flow on
+commit 862dc5e, whose top is synthesized without full adders, gave no release: its top failed the
+clock slew limit at TT on 21 register clock pins (runs/release_2.rst).
 
 Clock
 -----
@@ -321,9 +323,10 @@ The top's worst drop lies outside every tile, at the spine's east end and in the
 the spine's south edge, where the ports' buffers and the I/O registers crowd. Inside a tile the
 drops of both levels add, so the sum takes the top's drop at the tiles' feed nodes and the tile's
 own drop, and scales them by 1.25, against 3%. The sign-off command gives only the worst drop of
-each rail, so the drops at the tiles' feed nodes and the drop maps come from engine-route-15,
-whose layout the release run reproduced byte for byte. The maps are doc/images/engine_ir_VDD.png
-and engine_ir_VSS.png.
+each rail, so the drops at the tiles' feed nodes come from engine-route-15, whose layout the
+release run reproduced byte for byte. The drop maps in doc/images/engine_ir_VDD.png and
+engine_ir_VSS.png now show engine-route-17, the layout that the head builds (1.70% and 1.61%);
+release 1.0's maps are those of commit d334e0a.
 
 Timing
 ------
@@ -423,10 +426,11 @@ signed off. These items are open, each with its cause.
      - setup slack at ``ingress2_tuser`` 618.60 ps in the view against 616.57 ps on the layout,
        and at ``ingress2_tvalid`` 595.94 against 593.92 ps, 2.03 and 2.02 ps apart against 2 ps
        (the release run, ``make liberty_check``)
-     - not traced. The OCV derates are not the cause, since a view written and timed without
-       them still differs by 1.6 ps there. The view is 2 ps more optimistic on these two inputs,
-       so time them at SS from the netlist and SPEF. Every other port, corner and level agrees
-       within 2 ps.
+     - the worst path of both inputs runs through a full adder's arc from its CON output to its
+       SN output, which the timing-model writer leaves out (liberty-view-1). The view is 2 ps
+       more optimistic on these two inputs, so time them at SS from the netlist and SPEF. Every
+       other port, corner and level agrees within 2 ps. The head's flow bars the full adder at
+       the top, and its views pass (the run of commit 862dc5e).
    * - latency from an ingress beat to its column values at the egress ports
      - 23 cycles at most in every run of the sign-off bench, but up to 37 cycles against 23 in the
        directed cases of ``make latency_cases`` (commit 0106a37): beats of 15 integers followed by

@@ -627,9 +627,11 @@ grouped by interface on its spine-facing edge. The ``in_`` stream pins take
 the west half and the ``out_`` stream pins the east half. The ``cfg_`` pins
 and ``in_credit`` sit between them west of ``clk``, and ``out_credit``,
 ``rst_n`` and the ``scan_`` pins east of it. Ingress pins are on the west end of the spine and egress pins
-on the east end, with a cell keep-out of 5 um behind each pin edge. The west
-strip carries the clock from the southwest corner up to the spine, and it
-holds the reset, test and scan pins.
+on the east end, with a cell keep-out of 5 um behind each pin edge. At the
+west edge the spine's rows still run on to 2.052 um under the keep-out, where
+only their end caps stand, so that the west strip's first M3 straps feed their
+rails (section Power). The west strip carries the clock from the southwest
+corner up to the spine, and it holds the reset, test and scan pins.
 
 Tile size
 ~~~~~~~~~
@@ -939,10 +941,10 @@ its M6 strap carried the largest share of the drop.
    * - top
      - 1.6%, 11.2 mV
      - one point on each pad strip, 192 of each net
-     - 1.76% VDD (12.3 mV), 1.82% VSS (12.7 mV), a miss at the spine's east
-       end and in the west strip; at most 1.29% VDD and 1.34% VSS at the
-       tiles' feed nodes
-     - engine-route-15
+     - 1.70% VDD (11.9 mV), 1.61% VSS (11.3 mV), a miss at leaf buffers of
+       the tree at the spine's east and west ends; at most 1.29% VDD and
+       1.34% VSS at the tiles' feed nodes
+     - engine-route-17
 
 The spine's grid is sized from the current of its hottest cells, 10.6 uA/um2 in
 a 10 um square at its ends against 1.7 uA/um2 on average (workload power, TT,
@@ -963,7 +965,27 @@ every 2.52 um put a V2 cut on each rail every 1.26 um, which leaves no site for
 the scan flops (engine-route-11), and a wider M3 strap has no power via rule in
 the platform. The first M3 strap stands on the first track of the west strip's
 rows, so that the strip's 7.9 um of rows have straps of both nets at both
-ends.
+ends. The spine's rows start at the same x = 2.052 um, under the west pin
+keep-out, so that the strip's first VDD strap (2.205 um) and VSS strap
+(4.725 um) feed their west ends too. Cut at the keep-out, as they were up to
+engine-route-16, their first 2.2 um (VDD) and 4.7 um (VSS) were fed from the
+east alone, and the cells there read the top's worst VSS drop in
+engine-route-15, 12.7 mV. The placement blockage of the keep-out begins beyond
+the rows' end caps, so no other cell stands there.
+
+A cell on a strap of one net is fed by the other net's rails from straps
+2.52 um away on both sides, the farthest that any cell can be. The tree's
+buffers switch every cycle and draw the largest currents in the spine, so the
+clock tree stage moves each of them to the nearest place midway between a VDD
+and a VSS strap, 1.26 um from each, before the rest are legalized around them.
+That cuts the worst rail resistance to a buffer by a quarter. In
+engine-route-17, 772 buffers moved 0.79 um on average and 2.43 um at most.
+The sign-off run of that layout (commit 862dc5e) failed the clock slew limit
+at TT, with 21 of the top's 19,364 register clock pins at up to 66.6 ps against
+60 ps, the worst at an ingress register of the spine's west end
+(``g_ingress[2].u_ingress_slice``), where release 1.0 read 47.5 ps at most.
+The cause was not traced, and this move and the longer rows at the west end
+are the first suspects.
 
 The stacks block horizontal tracks in the spine. A stack's M4 pad is 0.28 um
 tall and its M6 pad 0.288 um, which take 7 M4 tracks (0.048 um pitch) and 6 M6
@@ -975,15 +997,23 @@ cut needs 2,998 / 28.6 = 104.6 um of the spine's 111.2 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
-On this grid the top reads 1.76% on VDD and 1.82% on VSS (engine-route-15,
-the release layout), against 37.5% and 16.6% on the earlier grid, whose spine
-reached M7 only every 80 um (engine-signoff-4). Across engine-route-9 to 15
-the worst drop moved with each placement between clock buffers at the spine's
-east end and buffers of the west strip at the spine's south edge, and stayed
-between 1.6% and 1.8%. Both places hold the ports' buffers and the I/O
-registers, at 55 to 65% of their area in cells against 0 to 40% in the middle
-of the spine. At the tiles' feed nodes the top drops at most 1.29% on VDD and
-1.34% on VSS, so with the tile's 0.47% the drop in every tile is 1.76% and
+On this grid the top reads 1.70% on VDD and 1.61% on VSS (engine-route-17,
+the layout that the flow builds from commit 862dc5e on), against 1.76%
+and 1.82% in engine-route-15 (release 1.0) and
+37.5% and 16.6% on the earlier grid, whose spine reached M7 only every 80 um
+(engine-signoff-4). Across engine-route-9 to 17 the worst drop moved with each
+placement among leaf buffers of the tree and the ports' buffers at the spine's
+east and west ends, and stayed between 1.6% and 1.8%. Both ends hold the
+ports' buffers and the I/O registers, at 55 to 65% of their area in cells
+against 0 to 40% in the middle of the spine. The drops of the top's own cells
+and of the tiles add, and the sign-off command's IR check counts each tile's
+power from the tile's own run. A run of engine-route-17 in which the tiles drew
+nothing read 11.1 mV of the 11.9 mV at the worst VDD node and 10.0 mV of the
+11.3 mV at the worst VSS node, and 0.2 to 0.5 mV at the tiles' feed nodes. The
+drop at the spine's ends therefore comes from the top's own cells, not from the
+mesh that carries the tiles' current, which adds 0.8 and 1.2 mV there. At the
+tiles' feed nodes the top drops at most 1.29% on VDD and 1.34% on VSS, in
+engine-route-15 and 17 alike, so with the tile's 0.47% the drop in every tile is 1.76% and
 1.81% at the workload power, and 2.20% and 2.26% at 1.25 times that power,
 inside the requirement's 3%.
 
@@ -1080,8 +1110,10 @@ Cell counts
    * - top
      - 48,000 (16,000 in the first plan)
      - 96,000
-     - 47,973 cells synthesized, eight of which are the tile instances,
-       with 19,364 flops and 1,757 clock gates (engine-route-7).
+     - 48,564 cells synthesized, eight of which are the tile instances,
+       with 19,364 flops and 1,757 clock gates and no full adder
+       (engine-route-17, the flow from commit 862dc5e on). 47,880 with full adders
+       (engine-route-15, release 1.0) and 47,973 in engine-route-7.
        47,257 with 19,264 flops before the pacing changes (engine-route-3),
        and 43,321 before the credit and stage changes (engine-place-3).
    * - engine
