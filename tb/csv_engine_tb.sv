@@ -35,6 +35,18 @@ module csv_engine_tb;
   localparam int PROGRESS_INTERVAL = 2000;
   localparam int IDLE_SATURATION = 1000;
 
+  // full-first order check: cycles of space low that show a tile backed up to its receiver, the
+  // longest stall, the beats a tile must have left to back up, and the least exercise of the rule
+  localparam int BACKED_CYCLES = 24;
+  localparam int ORDER_STALL_LIMIT = 1000;
+  localparam int ORDER_REMAIN_BEATS = 24;
+  localparam int ORDER_MIN_EPISODES = 8;
+  localparam int ORDER_MIN_OVERRIDES = 2;
+  localparam int ORDER_FLOW = 0;
+  localparam int ORDER_STALL = 1;
+  localparam int ORDER_WATCH = 2;
+  localparam int ORDER_BEATS = 6;
+
   logic clk;
   logic scan_clk;
   logic rst_n;
@@ -137,6 +149,7 @@ module csv_engine_tb;
   longint stall_cycles;
   bit enforce_latency;
   bit reset_test;
+  bit order_test;
   bit diagnose;
   longint space_falls;
   longint trace_from;
@@ -180,6 +193,22 @@ module csv_engine_tb;
   logic [95:0] held_user [CHANNELS];
   logic held_tid [CHANNELS];
   logic held_last [CHANNELS];
+
+  // full-first order check
+  int backed_cycles [TILES];
+  int order_state [CHANNELS];
+  longint order_stall_start [CHANNELS];
+  int order_flow_left [CHANNELS];
+  int order_seen [CHANNELS];
+  int order_tid [CHANNELS][ORDER_BEATS];
+  bit order_full [CHANNELS][ORDER_BEATS];
+  longint order_cycle [CHANNELS][ORDER_BEATS];
+  longint order_index [CHANNELS][ORDER_BEATS];
+  longint egress_beats [CHANNELS];
+  int order_episodes [CHANNELS];
+  int order_decisions [CHANNELS];
+  int order_contests [CHANNELS];
+  int order_overrides [TILES];
 
   string fail_reason;
   bit passed;
@@ -274,6 +303,128 @@ module csv_engine_tb;
     return 1'b1;
   endfunction
 
+  function automatic int beats_left(int tile);
+    return tile_data_beats[tile] - pass_tile_accepted[tile];
+  endfunction
+
+  // Judge the beats that left channel k after a release. The slice held beat 0 and the stage beat
+  // 1, and each receiver held 2 beats, which the arbiter offers from the cycle after beat 1 left.
+  // A beat that a take frees room for reaches the arbiter 4 cycles after the take, so beats 2 to 5
+  // are exactly the four held beats, and each tile's next waiting beat is its next one among them.
+  // A decision is judged while both tiles still hold one, with the tile of the previous beat as
+  // the last in turn.
+  task automatic judge_order(input int k);
+    int count [2];
+    int held [2];
+    int previous;
+    int tid;
+    int other;
+    int next;
+    int expected;
+    bit turn;
+
+    // check that the receivers were full
+    count[0] = 0;
+    count[1] = 0;
+    for (int j = 2; j < ORDER_BEATS; j++) begin
+      count[order_tid[k][j]]++;
+    end
+    if (order_cycle[k][1] != order_cycle[k][0] + 1 || order_cycle[k][2] - order_cycle[k][1] > 2 ||
+        order_cycle[k][3] != order_cycle[k][2] + 1 ||
+        order_cycle[k][4] != order_cycle[k][3] + 1 || order_cycle[k][5] != order_cycle[k][4] + 1 ||
+        count[0] != 2 || count[1] != 2) begin
+      fail($sformatf("channel %0d egress beats %0d to %0d after a release: %0d and %0d beats of tiles %0d and %0d in cycles %0d, %0d and %0d to %0d, so the stage and both receivers were not full (beat 1 right after beat 0, and 4 beats back to back, 2 of each tile, expected)",
+                     k, order_index[k][0], order_index[k][5], count[0], count[1], 2 * k, 2 * k + 1,
+                     order_cycle[k][0], order_cycle[k][1], order_cycle[k][2], order_cycle[k][5]));
+      return;
+    end
+
+    // check each decision while both tiles hold a beat
+    held[0] = 2;
+    held[1] = 2;
+    previous = order_tid[k][1];
+    for (int j = 2; j < ORDER_BEATS && held[0] > 0 && held[1] > 0; j++) begin
+      tid = order_tid[k][j];
+      other = 1 - tid;
+      next = j + 1;
+      while (order_tid[k][next] != other) begin
+        next++;
+      end
+      turn = order_full[k][j] == order_full[k][next];
+      expected = turn ? 1 - previous : (order_full[k][j] ? tid : other);
+      order_decisions[k]++;
+      if (!turn) begin
+        order_contests[k]++;
+        if (expected == previous) begin
+          order_overrides[2 * k + expected]++;
+        end
+      end
+      if (tid != expected && !turn) begin
+        fail($sformatf("channel %0d egress beat %0d: tile %0d sent a beat that is not full while the next waiting beat of tile %0d (egress beat %0d) is full",
+                       k, order_index[k][j], 2 * k + tid, 2 * k + other, order_index[k][next]));
+        return;
+      end
+      if (tid != expected) begin
+        fail($sformatf("channel %0d egress beat %0d: tile %0d went out of turn after tile %0d, with both waiting beats %s (tile %0d's is egress beat %0d)",
+                       k, order_index[k][j], 2 * k + tid, 2 * k + previous,
+                       order_full[k][j] ? "full" : "not full", 2 * k + other, order_index[k][next]));
+        return;
+      end
+      held[tid]--;
+      previous = tid;
+    end
+  endtask
+
+  // step the order check of channel k: stall until both tiles back up, release, watch six beats
+  task automatic order_step(input int k, input bit took);
+    int a;
+    int b;
+    a = 2 * k;
+    b = 2 * k + 1;
+    case (order_state[k])
+      ORDER_FLOW: begin
+        if (order_flow_left[k] > 0) begin
+          order_flow_left[k]--;
+        end else if (beats_left(a) >= ORDER_REMAIN_BEATS && beats_left(b) >= ORDER_REMAIN_BEATS) begin
+          order_state[k] = ORDER_STALL;
+          order_stall_start[k] = cycle;
+        end
+      end
+      // Release only when space has been low for both tiles over the last BACKED_CYCLES cycles of
+      // the stall itself. A shorter stall leaves beats that the last takes freed room for still on
+      // their way to the receivers.
+      ORDER_STALL: begin
+        if (cycle - order_stall_start[k] >= BACKED_CYCLES && backed_cycles[a] >= BACKED_CYCLES &&
+            backed_cycles[b] >= BACKED_CYCLES && egress_tvalid[k] === 1'b1) begin
+          order_state[k] = ORDER_WATCH;
+          order_seen[k] = 0;
+        end else if (cycle - order_stall_start[k] > ORDER_STALL_LIMIT) begin
+          fail($sformatf("channel %0d: tiles %0d and %0d did not back up within %0d cycles of egress stall (space low for %0d and %0d cycles)",
+                         k, a, b, ORDER_STALL_LIMIT, backed_cycles[a], backed_cycles[b]));
+        end
+      end
+      default: begin
+        if (took) begin
+          order_tid[k][order_seen[k]] = int'(egress_tid[k]);
+          order_full[k][order_seen[k]] = egress_tuser[k][12 * 7] === 1'b1;
+          order_cycle[k][order_seen[k]] = cycle;
+          order_index[k][order_seen[k]] = egress_beats[k];
+          order_seen[k]++;
+        end
+        if (order_seen[k] == ORDER_BEATS) begin
+          judge_order(k);
+          order_episodes[k]++;
+          $display("cycle %0d: channel %0d release %0d after %0d stalled cycles, tiles %0d%0d%0d%0d full %0b%0b%0b%0b, %0d decisions checked",
+                   cycle, k, order_episodes[k], order_cycle[k][0] - order_stall_start[k], order_tid[k][2],
+                   order_tid[k][3], order_tid[k][4], order_tid[k][5], order_full[k][2], order_full[k][3],
+                   order_full[k][4], order_full[k][5], order_decisions[k]);
+          order_state[k] = ORDER_FLOW;
+          order_flow_left[k] = (5 * order_episodes[k] + 3 * k) % 11;
+        end
+      end
+    endcase
+  endtask
+
   // per-cycle checks, sources and sinks
   always @(posedge clk) begin
     if (!finished && !scan_phase) begin
@@ -355,6 +506,15 @@ module csv_engine_tb;
         end
       end
 
+      // count the cycles that each tile has had a beat waiting at the source and space low
+      for (int t = 0; t < TILES; t++) begin
+        if (candidate_ready[t] && ingress_space[t / 2][t % 2] !== 1'b1) begin
+          backed_cycles[t]++;
+        end else begin
+          backed_cycles[t] = 0;
+        end
+      end
+
       // check egress beats
       for (int k = 0; k < CHANNELS; k++) begin
         if (egress_held[k] && !reset_low && !quiet) begin
@@ -372,6 +532,13 @@ module csv_engine_tb;
             fail(error);
           end
           last_progress = cycle;
+        end
+        // step the full-first order check
+        if (order_test && sources_on) begin
+          order_step(k, egress_tvalid[k] === 1'b1 && egress_tready[k] && cycle >= RESET_ACT_CYCLES);
+        end
+        if (egress_tvalid[k] === 1'b1 && egress_tready[k] && cycle >= RESET_ACT_CYCLES) begin
+          egress_beats[k]++;
         end
         egress_held[k] = egress_tvalid[k] === 1'b1 && !egress_tready[k] && !reset_low && cycle >= RESET_ACT_CYCLES;
         held_data[k] = egress_tdata[k];
@@ -398,7 +565,9 @@ module csv_engine_tb;
 
       // set tready of the sinks for the next cycle
       for (int k = 0; k < CHANNELS; k++) begin
-        if (in_stall(k, cycle + 1)) begin
+        if (order_test && sources_on) begin
+          egress_tready[k] <= order_state[k] != ORDER_STALL;
+        end else if (in_stall(k, cycle + 1)) begin
           egress_tready[k] <= 1'b0;
         end else if (ready_random) begin
           egress_tready[k] <= int'(next_random() % 100) < ready_percent;
@@ -603,9 +772,21 @@ module csv_engine_tb;
       candidate_user[t] = 1'b0;
       pass_tile_accepted[t] = 0;
     end
+    for (int t = 0; t < TILES; t++) begin
+      backed_cycles[t] = 0;
+      order_overrides[t] = 0;
+    end
     for (int k = 0; k < CHANNELS; k++) begin
       egress_tready[k] = 1'b1;
       egress_held[k] = 1'b0;
+      order_state[k] = ORDER_FLOW;
+      order_stall_start[k] = 0;
+      order_flow_left[k] = 0;
+      order_seen[k] = 0;
+      egress_beats[k] = 0;
+      order_episodes[k] = 0;
+      order_decisions[k] = 0;
+      order_contests[k] = 0;
       presented[k] = 1'b0;
       presented_tile[k] = 0;
       since_accept[k] = 0;
@@ -663,8 +844,9 @@ module csv_engine_tb;
     if (!$value$plusargs("trace_to=%d", trace_to)) begin
       trace_to = -1;
     end
-    ready_mode = ready_random ? "random" : "high";
-    enforce_latency = !ready_random && stall_mask == 0;
+    order_test = test_name == "full_first";
+    ready_mode = order_test ? "held low until both receivers of a column are full" : ready_random ? "random" : "high";
+    enforce_latency = !ready_random && stall_mask == 0 && !order_test;
     reset_test = test_name == "reset";
 
     // report the latency and space checks at the end instead of stopping at the first miss
@@ -730,6 +912,20 @@ module csv_engine_tb;
     $display("LATENCY worst slot in a tlast beat %0d cycles", worst_last_beat_latency);
     $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
              tightest_record >= 0 ? describe_record(tightest_record) : "none");
+
+    // report the order check
+    if (order_test) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        $display("ORDER channel %0d: %0d releases, %0d decisions checked, %0d between a full and a part-filled beat, full beat out of turn %0d times for tile %0d and %0d for tile %0d",
+                 k, order_episodes[k], order_decisions[k], order_contests[k], order_overrides[2 * k], 2 * k,
+                 order_overrides[2 * k + 1], 2 * k + 1);
+        if (order_episodes[k] < ORDER_MIN_EPISODES || order_overrides[2 * k] < ORDER_MIN_OVERRIDES ||
+            order_overrides[2 * k + 1] < ORDER_MIN_OVERRIDES) begin
+          fail($sformatf("channel %0d: the order check was exercised too little (at least %0d releases and %0d full beats out of turn per tile needed)",
+                         k, ORDER_MIN_EPISODES, ORDER_MIN_OVERRIDES));
+        end
+      end
+    end
 
     // report rates
     if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin

@@ -673,6 +673,38 @@ def case_arbiter():
     return case
 
 
+def full_beats(feed, beats):
+    rng = feed.rng
+    start = len(feed.units)
+    while len(feed.units) - start < beats:
+        feed.text(",".join(integer_text(rng, rng.randint(4, 8)) for _ in range(8)) + "\n")
+    feed.flush()
+
+
+def short_streams(feed, streams):
+    rng = feed.rng
+    for index in range(streams):
+        feed.text(",".join(digits(rng, 1) for _ in range(1 + (index * 5 + feed.tile) % 7)))
+        feed.end()
+
+
+def case_full_first():
+    # In every column one tile streams full beats while the other sends streams of a single
+    # TLAST beat of 1 to 7 one-digit fields, which leave part filled. Halfway through, the
+    # two tiles swap. The bench holds egress tready low until both receivers of a column are
+    # full, so the arbiter chooses between a full and a part-filled beat after each release.
+    case = Case("full_first", 14)
+    for k in range(CHANNELS):
+        first = case.feeds[2 * k]
+        second = case.feeds[2 * k + 1]
+        full_beats(first, 56 + 8 * k)
+        short_streams(second, 56 + 8 * k)
+        short_streams(first, 64)
+        full_beats(second, 64)
+        second.end_empty()
+    return case
+
+
 # Latency cases
 # These run outside the sign-off benches, from make latency_cases. Each sends to tile 0 alone,
 # so the other tile of column 0 stays idle and the tile bench sees every beat of the case.
@@ -1131,7 +1163,8 @@ def case_overflow():
 
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
-         case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter]
+         case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
+         case_full_first]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency]
