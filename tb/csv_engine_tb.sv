@@ -139,6 +139,7 @@ module csv_engine_tb;
 
   // run options
   string test_name;
+  string then_name;
   real period_ns;
   int unsigned seed;
   bit ready_random;
@@ -730,16 +731,112 @@ module csv_engine_tb;
     $display("cycle %0d: pass %0d complete", cycle, pass_number);
   endtask
 
-  // main sequence
-  initial begin
+  // load the case named by test_name and set the checks that it takes
+  task automatic open_case();
     string error;
-    string stall_text;
     string ready_mode;
+    order_test = test_name == "full_first";
+    ready_mode = order_test ? "held low until both receivers of a column are full" : ready_random ? "random" : "high";
+    enforce_latency = !ready_random && stall_mask == 0 && !order_test;
+    load_case(test_name, error);
+    if (error != "") begin
+      fail(error);
+    end
+    clear_statistics();
+    for (int t = 0; t < TILES; t++) begin
+      backed_cycles[t] = 0;
+      order_overrides[t] = 0;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      order_state[k] = ORDER_FLOW;
+      order_stall_start[k] = 0;
+      order_flow_left[k] = 0;
+      order_seen[k] = 0;
+      egress_beats[k] = 0;
+      order_episodes[k] = 0;
+      order_decisions[k] = 0;
+      order_contests[k] = 0;
+    end
+    $display("case %s: %0d beats, %0d records; period %0.3f ns, seed %0d, egress ready %s, extra gaps 0 to %0d, stall mask %b",
+             test_name, beat_count, record_count, period_ns, seed, ready_mode, extra_gap,
+             stall_mask[3:0]);
+    if (enforce_latency) begin
+      $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
+               LATENCY_BOUND, BOUND_DISPATCH_CYCLES);
+    end else begin
+      $display("latency not asserted: egress backpressure in this run");
+    end
+  endtask
+
+  // report the case that has just drained, and fail on its misses
+  task automatic report_case(input bit last);
+    string error;
     string assertion;
     real rate;
     longint window;
     longint start;
-    longint slots;
+
+    // report latency
+    assertion = enforce_latency ? "asserted" : "not asserted";
+    for (int t = 0; t < TILES; t++) begin
+      $display("tile %0d: %0d slots and %0d streams checked, worst latency %0d cycles", t, tile_checked_slots[t],
+               tile_checked_streams[t], tile_worst_latency[t]);
+    end
+    $display("LATENCY worst %0d cycles (tile %0d, %s), bound %0d, %s; worst end of stream %0d", worst_latency,
+             worst_latency_tile, worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none",
+             LATENCY_BOUND, assertion, worst_stream_end_latency);
+    $display("LATENCY worst slot in a tlast beat %0d cycles", worst_last_beat_latency);
+    $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
+             tightest_record >= 0 ? describe_record(tightest_record) : "none");
+
+    // report the order check
+    if (order_test) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        $display("ORDER channel %0d: %0d releases, %0d decisions checked, %0d between a full and a part-filled beat, full beat out of turn %0d times for tile %0d and %0d for tile %0d",
+                 k, order_episodes[k], order_decisions[k], order_contests[k], order_overrides[2 * k], 2 * k,
+                 order_overrides[2 * k + 1], 2 * k + 1);
+        if (order_episodes[k] < ORDER_MIN_EPISODES || order_overrides[2 * k] < ORDER_MIN_OVERRIDES ||
+            order_overrides[2 * k + 1] < ORDER_MIN_OVERRIDES) begin
+          fail($sformatf("channel %0d: the order check was exercised too little (at least %0d releases and %0d full beats out of turn per tile needed)",
+                         k, ORDER_MIN_EPISODES, ORDER_MIN_OVERRIDES));
+        end
+      end
+    end
+
+    // report rates
+    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
+      report_rates(0, TILES - 1, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
+      if (error != "") begin
+        fail(error);
+      end
+    end
+    if (test_name == "workload") begin
+      measure_figure(0, TILES - 1, FIGURE_FILL_CYCLES, rate, window, start, error);
+      if (error != "") begin
+        fail(error);
+      end
+      $display("steady window: cycles %0d to %0d (%0d cycles)", start, start + window, window);
+      if (window < FIGURE_MIN_WINDOW) begin
+        fail($sformatf("steady window of %0d cycles is under %0d", window, FIGURE_MIN_WINDOW));
+      end
+      $display("FIGURE fields_per_cycle %0.3f", rate);
+    end
+    if (last) begin
+      $display("FIGURE cycles %0d", cycle);
+    end
+    if (enforce_latency && latency_violations > 0) begin
+      fail($sformatf("%0d slots over the latency bound of %0d, the first %s at %0d cycles", latency_violations,
+                     LATENCY_BOUND, describe_record(first_violation_record), first_violation_latency));
+    end
+    if (space_falls > 0) begin
+      fail($sformatf("space was low in %0d cycles while a beat waited on the port", space_falls));
+    end
+    space_falls = 0;
+  endtask
+
+  // main sequence
+  initial begin
+    string stall_text;
 
     // hold the test inputs and reset
     scan_clk = 1'b0;
@@ -772,21 +869,9 @@ module csv_engine_tb;
       candidate_user[t] = 1'b0;
       pass_tile_accepted[t] = 0;
     end
-    for (int t = 0; t < TILES; t++) begin
-      backed_cycles[t] = 0;
-      order_overrides[t] = 0;
-    end
     for (int k = 0; k < CHANNELS; k++) begin
       egress_tready[k] = 1'b1;
       egress_held[k] = 1'b0;
-      order_state[k] = ORDER_FLOW;
-      order_stall_start[k] = 0;
-      order_flow_left[k] = 0;
-      order_seen[k] = 0;
-      egress_beats[k] = 0;
-      order_episodes[k] = 0;
-      order_decisions[k] = 0;
-      order_contests[k] = 0;
       presented[k] = 1'b0;
       presented_tile[k] = 0;
       since_accept[k] = 0;
@@ -844,29 +929,16 @@ module csv_engine_tb;
     if (!$value$plusargs("trace_to=%d", trace_to)) begin
       trace_to = -1;
     end
-    order_test = test_name == "full_first";
-    ready_mode = order_test ? "held low until both receivers of a column are full" : ready_random ? "random" : "high";
-    enforce_latency = !ready_random && stall_mask == 0 && !order_test;
+    if (!$value$plusargs("then=%s", then_name)) begin
+      then_name = "";
+    end
     reset_test = test_name == "reset";
 
     // report the latency and space checks at the end instead of stopping at the first miss
     diagnose = $test$plusargs("diagnose");
     space_falls = 0;
 
-    load_case(test_name, error);
-    if (error != "") begin
-      fail(error);
-    end
-    clear_statistics();
-    $display("case %s: %0d beats, %0d records; period %0.3f ns, seed %0d, egress ready %s, extra gaps 0 to %0d, stall mask %b",
-             test_name, beat_count, record_count, period_ns, seed, ready_mode, extra_gap,
-             stall_mask[3:0]);
-    if (enforce_latency) begin
-      $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
-               LATENCY_BOUND, BOUND_DISPATCH_CYCLES);
-    end else begin
-      $display("latency not asserted: egress backpressure in this run");
-    end
+    open_case();
 
     // start from reset
     $display("cycle %0d: rst_n low for %0d cycles", cycle, RESET_CYCLES);
@@ -899,59 +971,18 @@ module csv_engine_tb;
     // look for extra beats
     sources_on = 1'b0;
     repeat (DRAIN_CYCLES) @(posedge clk);
+    report_case(then_name == "");
 
-    // report latency
-    assertion = enforce_latency ? "asserted" : "not asserted";
-    for (int t = 0; t < TILES; t++) begin
-      $display("tile %0d: %0d slots and %0d streams checked, worst latency %0d cycles", t, tile_checked_slots[t],
-               tile_checked_streams[t], tile_worst_latency[t]);
-    end
-    $display("LATENCY worst %0d cycles (tile %0d, %s), bound %0d, %s; worst end of stream %0d", worst_latency,
-             worst_latency_tile, worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none",
-             LATENCY_BOUND, assertion, worst_stream_end_latency);
-    $display("LATENCY worst slot in a tlast beat %0d cycles", worst_last_beat_latency);
-    $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
-             tightest_record >= 0 ? describe_record(tightest_record) : "none");
-
-    // report the order check
-    if (order_test) begin
-      for (int k = 0; k < CHANNELS; k++) begin
-        $display("ORDER channel %0d: %0d releases, %0d decisions checked, %0d between a full and a part-filled beat, full beat out of turn %0d times for tile %0d and %0d for tile %0d",
-                 k, order_episodes[k], order_decisions[k], order_contests[k], order_overrides[2 * k], 2 * k,
-                 order_overrides[2 * k + 1], 2 * k + 1);
-        if (order_episodes[k] < ORDER_MIN_EPISODES || order_overrides[2 * k] < ORDER_MIN_OVERRIDES ||
-            order_overrides[2 * k + 1] < ORDER_MIN_OVERRIDES) begin
-          fail($sformatf("channel %0d: the order check was exercised too little (at least %0d releases and %0d full beats out of turn per tile needed)",
-                         k, ORDER_MIN_EPISODES, ORDER_MIN_OVERRIDES));
-        end
-      end
-    end
-
-    // report rates
-    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
-      report_rates(0, TILES - 1, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
-      if (error != "") begin
-        fail(error);
-      end
-    end
-    if (test_name == "workload") begin
-      measure_figure(0, TILES - 1, FIGURE_FILL_CYCLES, rate, window, start, error);
-      if (error != "") begin
-        fail(error);
-      end
-      $display("steady window: cycles %0d to %0d (%0d cycles)", start, start + window, window);
-      if (window < FIGURE_MIN_WINDOW) begin
-        fail($sformatf("steady window of %0d cycles is under %0d", window, FIGURE_MIN_WINDOW));
-      end
-      $display("FIGURE fields_per_cycle %0.3f", rate);
-    end
-    $display("FIGURE cycles %0d", cycle);
-    if (enforce_latency && latency_violations > 0) begin
-      fail($sformatf("%0d slots over the latency bound of %0d, the first %s at %0d cycles", latency_violations,
-                     LATENCY_BOUND, describe_record(first_violation_record), first_violation_latency));
-    end
-    if (space_falls > 0) begin
-      fail($sformatf("space was low in %0d cycles while a beat waited on the port", space_falls));
+    // run a second case after a reset
+    if (then_name != "") begin
+      pulse_reset();
+      test_name = then_name;
+      open_case();
+      start_pass();
+      wait_pass();
+      sources_on = 1'b0;
+      repeat (DRAIN_CYCLES) @(posedge clk);
+      report_case(1'b1);
     end
 
     if (!finished) begin
