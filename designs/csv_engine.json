@@ -75,7 +75,7 @@
       "+test=random +seed=1 +ready=random +gaps=3",
       "+test=mismatch",
       "+test=reset",
-      "+test=overflow"
+      "+test=overflow +then=full_first"
     ]
   },
   "spec": "doc/specification.rst",
