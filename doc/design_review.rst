@@ -973,9 +973,17 @@ after 20 minutes.
        not proved
    * - engine 108 (control)
      - the egress arbiter's full-beat test inverted for one entry
-     - It changes only which tile's beat goes first, an order that the
-       interface leaves free.
-     - argued, not proved, and not tried in ``make mutant_equiv``
+     - It changes only which tile's beat goes first. The interface leaves
+       that order free, but the specification's rule for the arbiter fixes
+       it, and the ``full_first`` case checks that rule at the engine's
+       ports.
+     - caught by the engine testbench run ``test=overflow,then=full_first``
+       (commits 199e4b5, d852c01 and b912972) in the sign-off mutant check
+       of ``make function_engine`` at commit b912972, which caught 29 of 30
+       engine mutants and 20 of 20 engine controls. In scratch copies, not
+       committed, the ``full_first`` case also failed with the test
+       inverted for each of the 16 receiver entries of the four columns in
+       turn, and with an arbiter that never lets a full beat go first
 
 Review of the changes made while building
 -----------------------------------------
