@@ -789,14 +789,17 @@ the other tile of its column idle. Their figures are from the run at commit
        ``make mutant_proofs`` proves tile mutant 20, tile control 90 and
        engine mutant 1 at module level (commit 1c5dc23), and ``make
        mutant_premises`` checks the two premises that those proofs leave
-       by simulation (commit 6d8fb74).
+       by simulation (commit 6d8fb74). The ``full_first`` case, run behind
+       ``overflow``, checks the egress arbiter's full-first rule at the
+       engine's ports and catches engine control 108 (commit b912972).
      - sign-off mutant check at both levels, ``make mutant_proofs``,
        ``make mutant_premises``
-     - open for engine control 108 only. At commit 0227eae the check
-       catches 29 of 30 tile mutants and 19 of 20 tile controls, and 29 of
-       30 engine mutants and 19 of 20 engine controls. Tile mutant 20, tile
-       control 90 and engine mutant 1 survive and are proved equivalent.
-       Engine control 108 survives and has no proof. Each is listed below.
+     - closed. At commit 0227eae the check caught 29 of 30 tile mutants
+       and 19 of 20 tile controls, and 29 of 30 engine mutants and 19 of 20
+       engine controls. At commit b912972 the engine's check, run alone on
+       the synthesis netlist, caught 29 of 30 engine mutants and 20 of 20
+       engine controls. Tile mutant 20, tile control 90 and engine mutant 1
+       survive and are proved equivalent. Each is listed below.
 
 The survivors of the mutant check at commit bd2b8ed are listed below with
 what became of each. The figures of commit 0227eae come from the sign-off
