@@ -223,19 +223,22 @@ $(ENGINE_DIR)/routed.odb: $(ENGINE_DIR)/routed.inputs
 # Timing ECO on the routed top in both modes
 # Hold is repaired with more margin than before the route. Sign-off extracts its own parasitics
 # and reads the port hold paths about 2 ps worse than the ECO does, and flat timing reads hold
-# inside the tiles a few ps worse than their views.
+# inside the tiles a few ps worse than their views. Clock gates whose registers read over 54 ps at
+# TT, the sign-off limit of 60 ps less a tenth, are sized up.
 ENGINE_ECO_SETUP_MARGIN ?= 5
 ENGINE_ECO_HOLD_MARGIN ?= 10
+ENGINE_ECO_CLOCK_SLEW ?= 54
 ENGINE_LIBS_TT := $(subst _SS_,_TT_,$(ENGINE_LIBS_SS))
 ENGINE_ECO_VIEWS := $(foreach corner,ss tt ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
 $(ENGINE_DIR)/eco.inputs: engine_force $(ENGINE_DIR)/routed.odb
-	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ROUTE_THREADS))
+	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ECO_CLOCK_SLEW) $(ENGINE_ROUTE_THREADS))
 
 $(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.inputs
 	rm -f $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco_drc.rpt
 	$(engine_layout_env) $(engine_corner_env) SHIFT_SDC_FILE=$(ENGINE_SDC_SHIFT) \
 	  TYPICAL_LIB_FILES='$(ENGINE_LIBS_TT) $(ENGINE_VIEW_DIR)/csv_tile_tt.lib' \
 	  SETUP_SLACK_MARGIN='$(ENGINE_ECO_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_ECO_HOLD_MARGIN)' \
+	  CLOCK_SLEW_AIM='$(ENGINE_ECO_CLOCK_SLEW)' \
 	  laypnr -threads $(ENGINE_ROUTE_THREADS) -no_splash -exit -log $(ENGINE_DIR)/eco.log flow/engine/eco.tcl \
 	  > /dev/null || { tail -20 $(ENGINE_DIR)/eco.log; exit 1; }
 	@grep -E '^eco:' $(ENGINE_DIR)/eco.log
