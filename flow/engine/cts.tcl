@@ -45,6 +45,50 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: tree built"
 
+# Size up the clock gates whose registers miss the tree's slew aim
+# Synthesis maps every clock gate to ICGx1, and the stages bar the larger gates. The tree builder
+# does not size a barred gate, so a gate that drives seven registers across 25 um of the spine gave
+# them 66.6 ps of slew at TT against the 60 ps limit (the run of commit 862dc5e); at this point
+# 237 of the 1,757 gates gave their registers more than the 55 ps aim at SS. Freed for the tree
+# builder, the larger gates replaced 1,700 of them, cut the tree's buffers from 772 to 246 and
+# moved the clock so far that hold repair crowded the spine's east end, which then did not route
+# (clock-slew-1). Here only the gates over the aim are sized, to ICGx2 and then, where still over,
+# to ICGx3, so that the tree stays as it was built.
+proc gate_sink_slew {gate} {
+  set worst 0.0
+  set out [get_pins -of_objects $gate -filter "direction==output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $out] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set sized [dict create]
+foreach step {2 3} {
+  set over {}
+  foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
+    if {[gate_sink_slew $gate] > $::env(CTS_MAX_SLEW)} {
+      lappend over $gate
+    }
+  }
+  foreach gate $over {
+    set flavor [regsub {^ICGx[0-9]+_} [get_property $gate ref_name] {}]
+    replace_cell $gate [get_lib_cells */ICGx${step}_$flavor]
+    dict incr sized ICGx$step
+  }
+  estimate_parasitics -placement
+}
+set still 0
+foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
+  if {[gate_sink_slew $gate] > $::env(CTS_MAX_SLEW)} {
+    incr still
+  }
+}
+set sized [dict merge {ICGx2 0 ICGx3 0} $sized]
+puts "cts: [dict get $sized ICGx2] clock gates sized to ICGx2 and [dict get $sized ICGx3] to ICGx3, $still still over $::env(CTS_MAX_SLEW) ps"
+
 # Source the constraints again with the tree built
 # The port budgets now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1

@@ -77,6 +77,37 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Size up the clock gates whose registers read over the slew aim at TT
+# Sign-off limits the slew at register clock pins at TT. Repair leaves clock nets alone, and hold
+# buffers pushed registers away from their clock gates after the tree was built, so a few ICGx1
+# gates still reach 60 ps at TT on the routed wires (clock-slew-1). They are sized ahead of the
+# repair, so that hold is repaired on the clock that they give.
+proc tt_slew {pin} {
+  with_output_to_variable text [list report_slews -scenes func_tt -digits 3 $pin]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "no slew at [get_full_name $pin] in scene func_tt"
+  }
+  return [expr {max($rise, $fall)}]
+}
+proc gate_tt_slew {gate} {
+  set worst 0.0
+  set out [get_pins -of_objects $gate -filter "direction==output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $out] -filter "direction==input"] {
+    set worst [expr {max($worst, [tt_slew $pin])}]
+  }
+  return $worst
+}
+set gates_sized 0
+foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
+  set worst [gate_tt_slew $gate]
+  if {$worst > $::env(CLOCK_SLEW_AIM) && [regexp {^ICGx([12])_(.*)$} [get_property $gate ref_name] -> size flavor]} {
+    puts [format "eco: %s reads %.1f ps at TT, %s to ICGx%d" [get_full_name $gate] $worst [get_property $gate ref_name] [expr {$size + 1}]]
+    replace_cell $gate [get_lib_cells */ICGx[expr {$size + 1}]_$flavor]
+    incr gates_sized
+  }
+}
+puts "eco: $gates_sized clock gates sized up for slew at TT"
+
 # Repair limits, setup and hold in every scene
 # Case analysis holds scan_en in both modes, and repair skips a net so held, so the scan_en tree is
 # freed for the limit repair alone. Its slew and load are judged in both modes at sign-off.
@@ -213,6 +244,11 @@ write_def $::env(RESULTS_DIR)/eco.def
 # Report timing on the new wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_scenes "repaired"
+set worst 0.0
+foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
+  set worst [expr {max($worst, [gate_tt_slew $gate])}]
+}
+puts [format "eco: repaired, registers behind clock gates at most %.1f ps of slew at TT" $worst]
 foreach scene $scenes {
   report_clock_latency -scenes $scene -include_internal_latency -digits 1
   report_clock_skew -scenes $scene -include_internal_latency -digits 1
