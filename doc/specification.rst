@@ -980,12 +980,17 @@ clock tree stage moves each of them to the nearest place midway between a VDD
 and a VSS strap, 1.26 um from each, before the rest are legalized around them.
 That cuts the worst rail resistance to a buffer by a quarter. In
 engine-route-17, 772 buffers moved 0.79 um on average and 2.43 um at most.
-The sign-off run of that layout (commit 862dc5e) failed the clock slew limit
-at TT, with 21 of the top's 19,364 register clock pins at up to 66.6 ps against
-60 ps, the worst at an ingress register of the spine's west end
-(``g_ingress[2].u_ingress_slice``), where release 1.0 read 47.5 ps at most.
-The cause was not traced, and this move and the longer rows at the west end
-are the first suspects.
+
+Synthesis maps every clock gate to ICGx1. A gate drives up to seven registers,
+and at the spine's ends, where hold repair crowds the rows, those registers
+drift up to 15 um from their gate. The sign-off run of commit 862dc5e read
+66.6 ps of slew at TT on 21 register clock pins behind such gates, against the
+60 ps limit. The clock tree stage therefore sizes each gate whose registers
+read over the tree's 55 ps aim at SS to ICGx2, or ICGx3 where still over, and
+the ECO does the same for registers over 54 ps at TT on the routed wires, the
+limit less a tenth. In the layout of commit 1658811 that sized 237 gates after
+the tree and 5 in the ECO, and the registers behind clock gates read at most
+53.7 ps at TT on the ECO's extraction (clock-slew-1).
 
 The stacks block horizontal tracks in the spine. A stack's M4 pad is 0.28 um
 tall and its M6 pad 0.288 um, which take 7 M4 tracks (0.048 um pitch) and 6 M6

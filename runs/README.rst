@@ -429,3 +429,35 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - layout of engine-route-17; SIGNOFF FAIL, 27 checks passed, clock slew at TT failed, IR open;
        every own check passes
      - release_2.rst
+   * - clock-slew-1 (B)
+     - csv_engine
+     - the larger clock gates freed for the tree builder, from the clock tree stage on
+     - not timed
+     - not timed
+     - not timed
+     - routed
+     - 1,753 router violations at the spine's east end; the ECO stopped with 22,921
+     - 1,683 gates to ICGx2 and 15 to ICGx3, 246 tree buffers against 772
+     - clock_slew_1.rst
+   * - clock-slew-1 (E)
+     - csv_engine
+     - gates over the 55 ps aim at SS sized after the tree, from the clock tree stage on
+     - +13.3 (ECO, SS)
+     - 0
+     - +10.0 (ECO, FF)
+     - routed
+     - 0 router violations
+     - 237 gates sized; worst register clock slew 59.75 ps at TT on the sign-off command's
+       parasitics
+     - clock_slew_1.rst
+   * - clock-slew-1 (G)
+     - csv_engine
+     - E, and the ECO sizes gates over 54 ps at TT on the routed wires (commit 1658811)
+     - +13.3 (ECO, SS)
+     - 0
+     - +9.7 (ECO, FF)
+     - routed
+     - 0 router violations
+     - 5 more gates sized; registers behind clock gates at most 53.7 ps at TT by the ECO's
+       extraction
+     - clock_slew_1.rst
