@@ -76,5 +76,8 @@ Not done
 
 - The leaf nets of the tree still drive up to 35 clock gates each, and some clock gates' own
   clock pins read over 90 ps at TT. Sign-off does not judge those pins, and they were not changed.
-- A ``--only`` sign-off run of trial E was stopped after its slack and electrical checks passed
-  (setup and hold in every mode and corner, 36 of 36 items), before its clock and IR checks ended.
+- The ``--only clocks,slack,electrical,ir`` sign-off run of trial E passed slack (36 of 36
+  items, setup +13.9 ps, hold +8.4 ps) and electrical. Its clock check did not finish, because its
+  timing audit was stopped by hand before it ended, so it gave no clock slew figure. Its IR check
+  read 1.7224% (12.1 mV) on VDD at a leaf buffer of the spine's west end, against 1.70% in
+  engine-route-17, and 1.50% (10.5 mV) on VSS, now inside the 1.6% share.
