@@ -689,8 +689,11 @@ the other tile of its column idle. Their figures are from the run at commit
      - improved, still a miss of the top's share. 37.5% and 16.6% on
        engine-route-7 (engine-signoff-4), 1.62% on VDD and 1.79% on VSS on
        engine-route-9, 1.76% and 1.82% on engine-route-15 (release 1.0), and
-       1.70% and 1.61% on engine-route-17 (the run of commit 862dc5e), at leaf buffers of
-       the tree at the spine's east and west ends. Denser M8 and M3 straps
+       1.70% and 1.61% on engine-route-17 (the run of commit 862dc5e), and
+       1.72% on VDD and 1.50% on VSS in release 1.1 (commit 33a1c8c), at
+       leaf buffers of the tree at the spine's ends. VSS now meets the
+       share. At the ends the M8 and M9 mesh gives about 6 mV of the 12 mV
+       on VDD and the stacks 1.2 to 1.4 mV (ir-split-1). Denser M8 and M3 straps
        and a lower placement density were tried and did not close it
        (engine-route-10, 11 and 13). The spine's rows now reach the west
        strip's straps and the tree's buffers stand midway between straps

@@ -42,9 +42,10 @@ tile's views are given as well, so that you can time the engine flat with its ti
 
 The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the tiles as
 instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in. The views of
-record are those of the release run, the sign-off run of release 1.0 on commit d334e0a, at both
-levels. Its tile is signed off, and its top is not, because IR drop is open (integration notes,
-section Listed misses).
+record are those of release 1.1 (commit 33a1c8c, runs/release_3.rst), built by ``make handoff``
+in its release run. Its tile is signed off, and its top is not, because IR drop on VDD is open
+(integration notes, section Listed misses). The figures in this document are still those of
+release 1.0 (commit d334e0a) unless a line names release 1.1.
 
 Checks of the views
 -------------------

@@ -16,6 +16,11 @@ of the top is that of engine-route-15, with the same final DEF and GDS. A later 
 commit 862dc5e, whose top is synthesized without full adders, gave no release: its top failed the
 clock slew limit at TT on 21 register clock pins (runs/release_2.rst).
 
+Release 1.1, commit 33a1c8c (runs/release_3.rst), is now the release of record. It sizes the
+top's clock gates for slew, and its top passes every sign-off check but the IR drop on VDD
+(1.72%). The tables below still give release 1.0's figures, except where a line names release
+1.1, and release 1.1's own figures are in its run record and the README.
+
 Clock
 -----
 
@@ -325,8 +330,8 @@ drops of both levels add, so the sum takes the top's drop at the tiles' feed nod
 own drop, and scales them by 1.25, against 3%. The sign-off command gives only the worst drop of
 each rail, so the drops at the tiles' feed nodes come from engine-route-15, whose layout the
 release run reproduced byte for byte. The drop maps in doc/images/engine_ir_VDD.png and
-engine_ir_VSS.png now show engine-route-17, the layout that the head builds (1.70% and 1.61%);
-release 1.0's maps are those of commit d334e0a.
+engine_ir_VSS.png show release 1.1 (commit 33a1c8c), 1.72% on VDD and 1.50% on VSS; release
+1.0's maps are those of commit d334e0a.
 
 Timing
 ------

@@ -941,10 +941,10 @@ its M6 strap carried the largest share of the drop.
    * - top
      - 1.6%, 11.2 mV
      - one point on each pad strip, 192 of each net
-     - 1.70% VDD (11.9 mV), 1.61% VSS (11.3 mV), a miss at leaf buffers of
-       the tree at the spine's east and west ends; at most 1.29% VDD and
-       1.34% VSS at the tiles' feed nodes
-     - engine-route-17
+     - 1.72% VDD (12.1 mV), a miss at a leaf buffer of the tree at the
+       spine's west end, and 1.50% VSS (10.5 mV); at most 1.29% VDD and
+       1.34% VSS at the tiles' feed nodes in engine-route-15 and 17
+     - release 1.1
 
 The spine's grid is sized from the current of its hottest cells, 10.6 uA/um2 in
 a 10 um square at its ends against 1.7 uA/um2 on average (workload power, TT,
@@ -1002,8 +1002,8 @@ cut needs 2,998 / 28.6 = 104.6 um of the spine's 111.2 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
-On this grid the top reads 1.70% on VDD and 1.61% on VSS (engine-route-17,
-the layout that the flow builds from commit 862dc5e on), against 1.76%
+On this grid the top reads 1.72% on VDD and 1.50% on VSS in release 1.1
+(commit 33a1c8c), 1.70% and 1.61% in engine-route-17, against 1.76%
 and 1.82% in engine-route-15 (release 1.0) and
 37.5% and 16.6% on the earlier grid, whose spine reached M7 only every 80 um
 (engine-signoff-4). Across engine-route-9 to 17 the worst drop moved with each
@@ -1021,6 +1021,14 @@ tiles' feed nodes the top drops at most 1.29% on VDD and 1.34% on VSS, in
 engine-route-15 and 17 alike, so with the tile's 0.47% the drop in every tile is 1.76% and
 1.81% at the workload power, and 2.20% and 2.26% at 1.25 times that power,
 inside the requirement's 3%.
+
+At the spine's ends the M8 and M9 mesh with its V8 cuts gives about 6 mV of the
+top's 12 mV on VDD, the via stacks 1.2 to 1.4 mV, and M3, the rails and the
+cells' pins the rest. That split comes from solving the layout of trial E of clock-slew-1, which
+differs from release 1.1's in five clock gates, again with the stacks' and the
+mesh's resistance cut a hundredfold (ir-split-1). The
+ends lie 45 to 50 um from the nearest VDD bump, and their current density is
+about six times the spine's mean.
 
 The sign-off command models each tile as one current sink joined to every
 node of its M6 pins. In engine-route-8, the 196 M6-to-M7 vias of u_tile4

@@ -461,3 +461,14 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 5 more gates sized; registers behind clock gates at most 53.7 ps at TT by the ECO's
        extraction
      - clock_slew_1.rst
+   * - ir-split-1
+     - csv_engine
+     - the sign-off command's IR script of trial E solved again with the stacks' and then the
+       mesh's resistance cut a hundredfold, and on a layout with 1 um M8 straps in the mesh gaps
+     - +5.4 (ECO, SS) with the gap straps
+     - 0
+     - +8.5 (ECO, FF) with the gap straps
+     - routed
+     - 0 router violations; DRC not run
+     - VDD at the ends: mesh about 6 mV, stacks 1.2 to 1.4 mV; gap straps 1.61% VDD, 1.47% VSS
+     - ir_split_1.rst
