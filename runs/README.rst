@@ -472,3 +472,25 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations; DRC not run
      - VDD at the ends: mesh about 6 mV, stacks 1.2 to 1.4 mV; gap straps 1.61% VDD, 1.47% VSS
      - ir_split_1.rst
+   * - release-3
+     - csv_tile
+     - ``make signoff`` on a clean clone of commit 33a1c8c, the sign-off command in full
+     - +23.9 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - routed
+     - 0 router violations; DRC passes
+     - the tile of release 1.0; SIGNOFF PASS, 27 checks
+     - release_3.rst
+   * - release-3
+     - csv_engine
+     - the same run, the top's flow, the sign-off command in full and the project's own checks;
+       release 1.1
+     - +13.3 (sign-off, SS); flat -2.6
+     - 0
+     - +8.4 (sign-off, FF); flat +4.9
+     - routed
+     - 0 router violations; DRC passes with 0 violations
+     - layout of clock-slew-1 G; SIGNOFF OPEN, 28 checks passed, IR on VDD open (1.72%); flat
+       timing misses one scan input path in mode func
+     - release_3.rst
