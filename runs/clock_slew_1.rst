@@ -69,7 +69,9 @@ Each trial rebuilt the top from the clock tree stage on in a clone, from the sam
 
 G is the flow from commit 1658811 on. The aim of 54 ps is the limit less a tenth, since the
 ECO's extraction and the sign-off command's differ by a few ps (66.5 against 66.552 ps on the
-layout of engine-route-17). The sign-off figures of G come from the release run of that commit.
+layout of engine-route-17). In release 1.1's run (commit 33a1c8c, release_3.rst), whose top equals G byte for byte, the
+sign-off command read 50.977 ps at TT at most, on ``g_ingress[1].u_ingress_slice.beat_data[15]``,
+with no pin over 60 ps, and the clock check passed in both modes.
 
 Not done
 --------
