@@ -284,6 +284,54 @@ foreach pad $pins {
   $pin setPlacementStatus FIRM
   incr pads
 }
+# Fill the gaps between the M8 straps
+# At the spine's ends the M8 and M9 mesh gives about half of the top's VDD drop (ir-split-1), and
+# M8 carries no stack but those of its 2 um straps. Each 3 um gap between two straps takes a
+# 1 um strap, of VDD and VSS in turn, at the 1 um spacing that the deck asks of wide metal. It
+# joins the M9 straps of its net through V8 arrays of eight cut rows.
+set gap_via [odb::dbVia_create $block via8_9_2000_1000_8_18_114_114]
+set gap_params [$mesh_via getViaParams]
+$gap_params setNumCutRows 8
+$gap_via setViaParams $gap_params
+set m8_boxes {}
+foreach net_name {VDD VSS} {
+  foreach box [[dict get $swires $net_name] getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m8} {
+      lappend m8_boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+}
+set m8_boxes [lsort -integer -index 0 $m8_boxes]
+set m9_pieces [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach box [[dict get $swires $net_name] getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m9} {
+      dict lappend m9_pieces $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set gap_half [dbu 0.5]
+set gap_straps 0
+set gap_vias 0
+foreach lower [lrange $m8_boxes 0 end-1] upper [lrange $m8_boxes 1 end] {
+  if {[lindex $upper 0] - [lindex $lower 1] != [dbu 3.0]} {
+    continue
+  }
+  set net_name [expr {$gap_straps % 2 == 0 ? "VDD" : "VSS"}]
+  set centre [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  odb::dbSBox_create [dict get $swires $net_name] $m8 [lindex $lower 2] [expr {$centre - $gap_half}] \
+    [lindex $lower 3] [expr {$centre + $gap_half}] STRIPE
+  foreach piece [dict get $m9_pieces $net_name] {
+    lassign $piece x low high
+    if {$low <= $centre - $gap_half && $high >= $centre + $gap_half} {
+      odb::dbSBox_create [dict get $swires $net_name] $gap_via $x $centre STRIPE
+      incr gap_vias
+    }
+  }
+  incr gap_straps
+}
+puts "pdn: $gap_straps M8 straps of 1 um in the gaps, with $gap_vias V8 arrays"
+
 puts [format "pdn: %d bump pads of %d M9 strips, M3 straps every %.3f um from x = %.3f to %.3f um, M7 straps every %g um over the tiles, M8 every %g um, %d M9 straps every %.3f um with %d V8 arrays, %g um wide" \
   $pads $pad_strips $rail_strap_pitch $rail_strap_offset $row_east $m7_pitch $m8_pitch $strap_count $m9_strap_pitch $vias $mesh_width]
 
