@@ -156,6 +156,15 @@ engine_check_case: $(ENGINE_DIR)/placed.odb
 	grep -q '^FAIL: gap u_tile0 to u_tile2 ' $(CHANNEL_DIR)/tile_moved.log
 	grep -q '^FAIL: gap u_tile2 to u_tile4 ' $(CHANNEL_DIR)/tile_moved.log
 	@echo "engine_check_case: the check refused the moved tile, as it must"
+	awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  /^ *- VDD \+ NET VDD / { pad = 1 } \
+	  pad && $$1 == "+" && $$2 == "FIXED" { $$5 += units; pad = 0; moved = 1 } \
+	  { print } END { exit !moved }' $(ENGINE_DIR)/placed.def > $(CHANNEL_DIR)/pad_moved.def
+	@if $(PYTHON) scripts/ir_sources.py engine --bumps $(ENGINE_BUMPS) --check-def $(CHANNEL_DIR)/pad_moved.def \
+	  --output $(CHANNEL_DIR)/pad_moved.sources.toml > $(CHANNEL_DIR)/pad_moved.log 2>&1; then \
+	  cat $(CHANNEL_DIR)/pad_moved.log; echo "ir_sources passed a VDD pad moved 1 um north"; exit 1; fi
+	grep -q '^ir_sources: VDD: 956 of 960 feed squares inside' $(CHANNEL_DIR)/pad_moved.log
+	@echo "engine_check_case: ir_sources refused the moved pad, as it must"
 
 # Sign-off of both levels
 # Every level is rebuilt to its GDS, the sign-off command runs in full on the tile and then on the

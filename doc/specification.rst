@@ -868,8 +868,14 @@ strips are straps of the bump's own net that run on through the pad, so the
 bump feeds the mesh directly. The other net's two straps stop 1.125 um short of
 the pad, and strips of the bump's net fill the pad between their ends, each
 joined by a V8 array to the M8 strap of its net under the pad. The four strips
-are the net's pins, and the IR run is fed at one point over the V8 array of
-each strip (signoff/csv_engine.sources.toml, written by scripts/ir_sources.py).
+are the net's pins. The bump covers the whole pad, so the IR run is fed over
+the whole of every strip: each strip gets five points 2 um apart, and the 2 um
+squares that the sign-off command draws around them cover it from end to end
+(signoff/csv_engine.sources.toml, written by scripts/ir_sources.py, which
+checks every square against the pins of the placed top's DEF). Up to release
+1.1 the run was fed at one point a strip, over the strip's V8 array, which left
+the current of a 10 um pad to enter through 2 um of each strip; on the same
+layout that read 0.7 mV more on VDD (ir-split-2).
 
 .. list-table::
    :header-rows: 1
@@ -940,7 +946,7 @@ its M6 strap carried the largest share of the drop.
      - tile-signoff-3
    * - top
      - 1.6%, 11.2 mV
-     - one point on each pad strip, 192 of each net
+     - the whole of each pad strip, 192 strips of each net
      - 1.72% VDD (12.1 mV), a miss at a leaf buffer of the tree at the
        spine's west end, and 1.50% VSS (10.5 mV); at most 1.29% VDD and
        1.34% VSS at the tiles' feed nodes in engine-route-15 and 17

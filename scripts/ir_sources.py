@@ -89,15 +89,17 @@ def read_bumps(path):
     return bumps, header
 
 
-def engine_points(bumps, header, strap_width, strap_offset):
-    # One point over the V8 array of each pad strip: the M9 straps stand sixteen to a bump pitch, and
-    # each strip joins the M8 strap of its net below the bump's centre (VDD) or above it (VSS)
+def engine_points(bumps, header, strap_width):
+    # Points that tile every strip of every pad: the M9 straps stand sixteen to a bump pitch, a pad is
+    # the strips under its bump, and the sign-off command draws a square of 2 um around each point,
+    # so points 2 um apart along a 2 um strip cover it from end to end
     pitch, pad, strips = header
     strap_pitch = pitch / 16
     first = math.floor(1000 * math.fmod(pitch / 2 + strap_pitch / 2, 2 * strap_pitch)) / 1000
     half_width = strips * strap_pitch / 2 - (strap_pitch - strap_width) / 2
-    if strap_offset + strap_width / 2 > pad / 2:
-        fail(f"the M8 strap {strap_offset:g} um from a bump's centre lies outside its {pad:g} um pad")
+    rows = round(pad / strap_width)
+    if abs(rows * strap_width - pad) > 1e-6:
+        fail(f"a pad {pad:g} um tall is no whole number of {strap_width:g} um squares")
     points = defaultdict(list)
     for name, net, x, y in bumps:
         centres = []
@@ -107,10 +109,48 @@ def engine_points(bumps, header, strap_width, strap_offset):
             index += 1
         if len(centres) != strips:
             fail(f"bump {name}: {len(centres)} M9 straps under its pad, not {strips}")
-        strap_y = y - strap_offset if net == "VDD" else y + strap_offset
         for centre in centres:
-            points[net].append((round(centre, 3), round(strap_y, 3)))
+            for row in range(rows):
+                points[net].append((round(centre, 3), round(y - pad / 2 + strap_width * (row + 0.5), 3)))
     return {net: sorted(points[net]) for net in NETS}
+
+
+def read_def_pins(path):
+    # Collect the M9 boxes of the supply nets' pins, in DEF units
+    boxes = defaultdict(list)
+    units = None
+    section = None
+    net = None
+    shapes = []
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+            if line.startswith("PINS"):
+                section = "pins"
+                continue
+            if line.startswith("END PINS"):
+                break
+            if section != "pins":
+                continue
+            match = re.match(r"\s*- \S+ \+ NET (\S+)", line)
+            if match:
+                net = match.group(1)
+                shapes = []
+            match = re.search(r"\+ LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and net in NETS:
+                shapes.append(tuple(int(value) for value in match.groups()))
+            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", line)
+            if match and net in NETS:
+                origin_x, origin_y = int(match.group(1)), int(match.group(2))
+                for low_x, low_y, high_x, high_y in shapes:
+                    boxes[net].append((origin_x + low_x, origin_y + low_y, origin_x + high_x, origin_y + high_y))
+                shapes = []
+    if units is None:
+        fail(f"{path}: no UNITS")
+    return units, boxes
 
 
 def read_def_vias(path, via_pattern):
@@ -180,15 +220,21 @@ def check_tile(points, def_path, tile_width, tile_height):
     return failures
 
 
-def check_engine(points, def_path):
-    units, _, _, vias = read_def_vias(def_path, r"via8_9_\w+")
+def check_engine(points, def_path, square):
+    units, boxes = read_def_pins(def_path)
     failures = 0
+    half = round(square * units / 2)
     for net in NETS:
-        missing = [(x, y) for x, y in points[net] if (round(x * units), round(y * units)) not in vias[net]]
-        failures += bool(missing)
+        outside = []
+        for x, y in points[net]:
+            px, py = round(x * units), round(y * units)
+            if not any(low_x <= px - half and px + half <= high_x and low_y <= py - half and py + half <= high_y
+                       for low_x, low_y, high_x, high_y in boxes[net]):
+                outside.append((x, y))
+        failures += bool(outside) or not boxes[net]
         print(
-            f"ir_sources: {net}: {len(points[net]) - len(missing)} of {len(points[net])} feed points "
-            f"on an M8-M9 via of {net} {missing[:3] if missing else ''}"
+            f"ir_sources: {net}: {len(points[net]) - len(outside)} of {len(points[net])} feed squares inside "
+            f"one of the {len(boxes[net])} M9 pin boxes of {net} {outside[:3] if outside else ''}"
         )
     return failures
 
@@ -217,11 +263,10 @@ def main():
     tile.add_argument("--lef", default="build/csv_tile/csv_tile.lef", help="tile abstract, for its size in --check-def")
     tile.add_argument("--output", default="signoff/csv_tile.sources.toml")
 
-    engine = levels.add_parser("engine", help="points over the V8 array of each strip of each bump pad")
+    engine = levels.add_parser("engine", help="points that tile each strip of each bump pad")
     engine.add_argument("--bumps", default="floorplan/bumps.csv")
-    engine.add_argument("--strap-offset", type=float, default=2.5, help="M8 strap centre from the bump row, um")
     engine.add_argument("--strap-width", type=float, default=2.0, help="width of the M8 and M9 straps, um")
-    engine.add_argument("--check-def", help="top DEF in which every point must lie on an M8-M9 via of its net")
+    engine.add_argument("--check-def", help="top DEF in which every point's square must lie inside an M9 pin of its net")
     engine.add_argument("--output", default="signoff/csv_engine.sources.toml")
 
     args = parser.parse_args()
@@ -252,20 +297,19 @@ def main():
     else:
         bumps, header = read_bumps(args.bumps)
         pitch, pad, strips = header
-        points = engine_points(bumps, header, args.strap_width, args.strap_offset)
+        points = engine_points(bumps, header, args.strap_width)
         counts = {net: sum(1 for bump in bumps if bump[1] == net) for net in NETS}
         print(
             f"ir_sources: {counts['VDD']} VDD and {counts['VSS']} VSS bumps, pads of {strips} strips, "
             f"{len(points['VDD'])} VDD and {len(points['VSS'])} VSS points"
         )
         if args.check_def:
-            failures = check_engine(points, args.check_def)
+            failures = check_engine(points, args.check_def, args.strap_width)
         header_lines = [
             f"Feed points of the engine's IR run, on the M9 bump pads of {args.bumps}.",
-            f"Each pad is {strips} M9 strips {args.strap_width:g} um wide and {pad:g} um tall, and each strip joins",
-            f"the M8 strap of its net {args.strap_offset:g} um from the bump's centre (VDD below, VSS above)",
-            "through a V8 array. Each strip gets one point, over that array. The bump covers the pad,",
-            "so its current enters every strip directly and not through one point.",
+            f"Each pad is {strips} M9 strips {args.strap_width:g} um wide and {pad:g} um tall, the net's pins. The bump",
+            "covers the pad, so its current enters every strip along its whole length. Each strip gets",
+            f"{round(pad / args.strap_width)} points {args.strap_width:g} um apart, whose {args.strap_width:g} um squares cover it from end to end.",
         ]
         write_fragment(args.output, "engine", header_lines, {(net, "M9"): points[net] for net in NETS})
 
