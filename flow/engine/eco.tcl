@@ -56,6 +56,38 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 
+# Bound the top's part of the tiles' scan inputs in mode func
+# The func SDC bounds each scan_in port to one period with -ignore_clock_latency, up to the register
+# inside the tile that takes it. A tile's view states that register's setup at the tile's scan_in
+# pin against the tile's clk pin, so the arc is net of the tile's own clock insertion to that
+# register (-36.5 ps at u_tile6/scan_in[1] at SS, where the register's own path and setup take
+# about 135 ps). Timed against the views, the bound therefore grants the top's part the tile's
+# insertion a second time: in release 1.1 this stage and the sign-off command read the scan_in
+# paths as met, and flat timing read -2.6 ps on scan_in[25] to tile 6 (flat-scan-in-1). Here the
+# top's part ends at the tile's scan_in pins, bounded by one period less the tile's part of the
+# insertion budget (250 ps, specification, section Clocking). With the view's arc, that leaves the
+# top's part at most the period less the register's own path and setup, less the margin by which
+# the register's insertion stays inside the budget, which is what flat timing asks.
+set tile_insertion_budget 250.0
+set_mode func
+set tile_scan_bound [expr {[get_property [get_clocks clk] period] - $tile_insertion_budget}]
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_pins u_tile*/scan_in*] \
+  $tile_scan_bound
+puts [format "eco: the tiles' scan_in pins are bounded at %.1f ps from the scan_in ports in mode func" \
+  $tile_scan_bound]
+proc report_tile_scan_in {stage} {
+  set worst ""
+  foreach pin [get_pins u_tile*/scan_in*] {
+    set slack [get_property $pin slack_max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set where [get_full_name $pin]
+    }
+  }
+  puts [format "eco: %s, tiles' scan_in pins at least %.1f ps of setup, at %s" $stage $worst $where]
+}
+report_tile_scan_in "routed"
+
 proc report_scenes {stage} {
   foreach scene $::scenes {
     puts "eco: $stage, scene $scene"
@@ -244,6 +276,7 @@ write_def $::env(RESULTS_DIR)/eco.def
 # Report timing on the new wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_scenes "repaired"
+report_tile_scan_in "repaired"
 set worst 0.0
 foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
   set worst [expr {max($worst, [gate_tt_slew $gate])}]
