@@ -472,6 +472,27 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations; DRC not run
      - VDD at the ends: mesh about 6 mV, stacks 1.2 to 1.4 mV; gap straps 1.61% VDD, 1.47% VSS
      - ir_split_1.rst
+   * - ir-split-2
+     - csv_engine
+     - the IR script solved again with the pads fed over their whole strips, on the gap-strap
+       layout and on the layout of commit 34ce000 rebuilt from the grid stage on
+     - +5.7 (ECO, SS)
+     - 0
+     - +8.5 (ECO, FF)
+     - routed
+     - 0 router violations; DRC not run
+     - 1.51% VDD, 1.39% VSS on release 1.1's power (both layouts)
+     - ir_split_2.rst
+   * - flat-scan-in-1
+     - csv_engine
+     - the same layout of commit 34ce000, whose ECO bounds the tiles' scan inputs; flat timing
+     - +7.8 (flat, SS)
+     - 0
+     - +4.9 (flat, FF)
+     - routed
+     - 0 router violations
+     - worst scan input path +87.8 ps in flat timing at SS, against -2.6 in release 1.1
+     - flat_scan_in_1.rst
    * - release-3
      - csv_tile
      - ``make signoff`` on a clean clone of commit 33a1c8c, the sign-off command in full
