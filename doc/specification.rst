@@ -888,7 +888,9 @@ layout that read 0.7 mV more on VDD (ir-split-2).
        turn, sixteen to a bump pitch (1.25 ohm a square for each net)
    * - M8
      - a 2 um VDD strap and a 2 um VSS strap every 10 um, 2.5 um below and
-       above every bump row (2.0 ohm a square for each net)
+       above every bump row, and a 1 um strap in each 3 um gap between
+       them, VDD and VSS in turn, joined to M9 by V8 arrays but to no stack
+       (1.34 ohm a square for each net)
    * - M7
      - a VDD and VSS pair of 0.544 um straps every 10 um over the tiles, with
        vias to the tiles' M6 straps
@@ -964,8 +966,13 @@ twelve cuts a level, about 2.5 mV. The spine's own cells therefore see up to
 about 4.9 mV below M8, and the mesh must bring the drop from the bumps to M8
 within the remaining 6.3 mV of the 11.2 mV share. An M8 strap pitch of 5 um
 would halve the strap's 1.9 mV but doubles the stacks and the tracks below
-them, so M8 stays at 10 um and M9, which takes no stacks, is filled as densely
-as the deck's 1 um spacing allows. With M8 pairs every 6.25 um the spine's east
+them, so the stacked M8 straps stay at 10 um and M9, which takes no stacks, is
+filled as densely as the deck's 1 um spacing allows. The 3 um gaps between the
+M8 straps take a 1 um strap each, VDD and VSS in turn, at the deck's 1 um
+spacing of wide M8 (M8.S.8) and under its 2 um width limit (M8.W.5). These
+straps join M9 through V8 arrays but take no stack, so they cost no track below
+M8, and they are a third of each net's M8 width (ir-split-1, ir-split-2).
+With M8 pairs every 6.25 um the spine's east
 end did not route (935 router violations, engine-route-10). M3 straps of a net
 every 2.52 um put a V2 cut on each rail every 1.26 um, which leaves no site for
 the scan flops (engine-route-11), and a wider M3 strap has no power via rule in
