@@ -515,3 +515,47 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - layout of clock-slew-1 G; SIGNOFF OPEN, 28 checks passed, IR on VDD open (1.72%); flat
        timing misses one scan input path in mode func
      - release_3.rst
+   * - pacing-trials-2
+     - both
+     - the ``leave_age`` case and the engine bench's leave check on the RTL of pacing-trials-1's
+       attempt 6 (commit 70a7ae9), design, bench, coverage and mutants at both levels; not in a
+       release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - engine mutants 29 of 30 and controls 20 of 20, mutant 27 caught; throughput still 2.999
+       and 23.995
+     - pacing_trials_2.rst
+   * - pacing-trials-2 (trial 1)
+     - both
+     - a work limit of three cycles and one field (commit 4919a59), ``make latency_cases`` and both
+       benches; taken back in commit 169bf83
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 3.000 and 23.996; the engine's ``mismatch`` run misses the latency bound at 24 cycles
+     - pacing_trials_2.rst
+   * - pacing-trials-2
+     - csv_tile
+     - synthesis to GDS of attempt 6's tile, then the sign-off command's slack
+     - +23.9 (flow, SS); sign-off +29.4
+     - 0
+     - +4.8 (flow, FF); sign-off +4.6
+     - routed
+     - 0 router violations
+     - 51,974 cells synthesized (52,000 planned), 133.704 x 134.46 um
+     - pacing_trials_2.rst
+   * - pacing-trials-2
+     - csv_engine
+     - synthesis to GDS of attempt 6's top with that tile, then the sign-off command's slack
+     - +13.4 (ECO, SS); sign-off +16.7
+     - 0
+     - +10.0 (ECO, FF); sign-off +10.0
+     - routed
+     - 0 router violations
+     - 49,351 cells synthesized; worst ``space`` path +14.2 ps at SS, from the ingress slice +32.6
+     - pacing_trials_2.rst
