@@ -559,3 +559,24 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations
      - 49,351 cells synthesized; worst ``space`` path +14.2 ps at SS, from the ingress slice +32.6
      - pacing_trials_2.rst
+   * - release-4
+     - csv_tile
+     - ``make signoff`` on a clean clone of commit 3f8f560, the sign-off command in full
+     - +23.9 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - routed
+     - 0 router violations; DRC passes
+     - the tile of release 1.1; SIGNOFF PASS, 27 checks
+     - release_4.rst
+   * - release-4
+     - csv_engine
+     - the same run, the top's flow, the sign-off command in full and the project's own checks;
+       release 1.2
+     - +3.9 (sign-off, SS); flat +7.8
+     - 0
+     - +8.0 (sign-off, FF); flat +4.9
+     - routed
+     - 0 router violations; DRC passes
+     - SIGNOFF PASS, 29 checks; IR 1.52% (VDD) and 1.40% (VSS); every own check passes
+     - release_4.rst

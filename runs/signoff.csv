@@ -1,19 +1,19 @@
 name,figure,value
 csv_engine,bench_cycles,1504
 csv_engine,bench_fields_per_cycle,24.005
-csv_engine,cell_area_um2,18424
+csv_engine,cell_area_um2,18230.6
 csv_engine,core_area_um2,219000
 csv_engine,die_area_um2,221689
 csv_engine,excepted_endpoints,164
 csv_engine,exceptions,10
-csv_engine,hold_slack_ns,0.008385
+csv_engine,hold_slack_ns,0.008016
 csv_engine,max_delays_ns,0.888
 csv_engine,period_ns,0.888
-csv_engine,power_mw,355.979
-csv_engine,setup_slack_ns,0.013308
+csv_engine,power_mw,356.286
+csv_engine,setup_slack_ns,0.003948
 csv_engine,synth_cells,48556
 csv_engine,timed_endpoints,94667
-csv_engine,wire_length_um,2.53733e+06
+csv_engine,wire_length_um,2.53595e+06
 csv_tile,bench_cycles,1426
 csv_tile,bench_fields_per_cycle,3
 csv_tile,cell_area_um2,10483.3
