@@ -812,18 +812,18 @@ the tile's latest register at 203 ps (tile-signoff-3), the top can take up to
      - run
    * - ``clk`` pin to a tile ``clk`` pin (mux, trunk and tree)
      - 300 ps
-     - 364.1 to 377.2 ps in mode ``func``, 357.4 to 370.6 ps in mode
+     - 359.8 to 371.7 ps in mode ``func``, 352.9 to 364.8 ps in mode
        ``shift``
-     - the release run, timing ECO stage
+     - release 1.2, timing ECO stage
    * - tile ``clk`` pin to its registers
      - 250 ps
      - 203 ps, 17 ps of skew
      - tile-signoff-3
    * - ``clk`` pin to every register of the block
      - 550 ps
-     - 527.5 to 567.3 ps in mode ``func``, 521.2 to 560.9 ps in mode
+     - 516.0 to 573.4 ps in mode ``func``, 509.4 to 566.8 ps in mode
        ``shift``
-     - the release run, clock report
+     - release 1.2, clock report
    * - limit
      - 600 ps
      -
@@ -831,25 +831,26 @@ the tile's latest register at 203 ps (tile-signoff-3), the top can take up to
 
 The three figures come from three timing sessions, each with its own
 extraction, so the first two do not add up to the third. The tile ``clk`` pins
-miss their budget by up to 77 ps, and this is listed in the design review
+miss their budget by up to 72 ps, and this is listed in the design review
 (open case 18). The tree places the pins by balance, not by distance. The
 spine's registers lie 8 to 15 levels deep, because the top's 19,272 clock sinks
 need at least 300 leaves of 64 pins (engine-route-6). A tile pin at 300 ps
 would clock the tile's registers 40 to 70 ps ahead of the spine's registers
 that feed them, and by reasoning the skew between those would grow by as much.
-The latest register of the block, at 567.3 ps, is 17 ps over its budget of
-550 ps, and the limit of 600 ps at every register is met.
+The latest register of the block, at 573.4 ps in release 1.2, is 23 ps over
+its budget of 550 ps, and the limit of 600 ps at every register is met.
 
 The skew limit of 100 ps is measured flat over every register of the block,
 the tiles' registers included, by the project's clock report (``make
 clock_report``). It links the routed top and the eight routed tiles with their
 extracted parasitics and takes the spread of the latest arrivals, without
-derates, at all 118,820 register clock pins. In the release run that spread
-is 39.7 ps at SS and 30.8 ps at FF in both modes, and the latest arrival is
-394.6 ps at FF. Inside each tile it is 19.6 ps at SS, and over the top's own
-registers 36.7 ps. With 5% derates, earliest early against latest late and
-without reconvergence credit, the spread is 115.1 ps at SS and 81.2 ps at FF
-in mode ``func``. The report prints that figure and does not judge it.
+derates, at all 118,820 register clock pins. In release 1.2 that spread is
+57.4 ps at SS and 40.7 ps at FF in both modes, and the latest arrival is
+398.9 ps at FF. With 5% derates, earliest early against latest late and
+without reconvergence credit, the spread is 133.7 ps at SS and 92.2 ps at FF
+in mode ``func``. The report prints that figure and does not judge it. In
+release 1.0 the spread was 19.6 ps at SS inside each tile and 36.7 ps over the
+top's own registers; release 1.2's report does not split it.
 
 Power
 -----
@@ -949,10 +950,10 @@ its M6 strap carried the largest share of the drop.
    * - top
      - 1.6%, 11.2 mV
      - the whole of each pad strip, 192 strips of each net
-     - 1.72% VDD (12.1 mV), a miss at a leaf buffer of the tree at the
-       spine's west end, and 1.50% VSS (10.5 mV); at most 1.29% VDD and
-       1.34% VSS at the tiles' feed nodes in engine-route-15 and 17
-     - release 1.1
+     - 1.52% VDD (10.6 mV) and 1.40% VSS (9.83 mV), both at leaf buffers
+       of the tree at the spine's west end; at most 1.11% VDD and 1.12%
+       VSS at the tiles' feed nodes
+     - release 1.2
 
 The spine's grid is sized from the current of its hottest cells, 10.6 uA/um2 in
 a 10 um square at its ends against 1.7 uA/um2 on average (workload power, TT,
@@ -1015,9 +1016,11 @@ cut needs 2,998 / 28.6 = 104.6 um of the spine's 111.2 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
-On this grid the top reads 1.72% on VDD and 1.50% on VSS in release 1.1
-(commit 33a1c8c), 1.70% and 1.61% in engine-route-17, against 1.76%
-and 1.82% in engine-route-15 (release 1.0) and
+On this grid the top reads 1.52% on VDD and 1.40% on VSS in release 1.2
+(commit 3f8f560). Without the M8 gap straps and fed at one point a pad
+strip it read 1.72% and 1.50% in release 1.1 (commit 33a1c8c), 1.70% and
+1.61% in engine-route-17, and 1.76% and 1.82% in engine-route-15 (release
+1.0), against
 37.5% and 16.6% on the earlier grid, whose spine reached M7 only every 80 um
 (engine-signoff-4). Across engine-route-9 to 17 the worst drop moved with each
 placement among leaf buffers of the tree and the ports' buffers at the spine's
@@ -1030,10 +1033,10 @@ nothing read 11.1 mV of the 11.9 mV at the worst VDD node and 10.0 mV of the
 11.3 mV at the worst VSS node, and 0.2 to 0.5 mV at the tiles' feed nodes. The
 drop at the spine's ends therefore comes from the top's own cells, not from the
 mesh that carries the tiles' current, which adds 0.8 and 1.2 mV there. At the
-tiles' feed nodes the top drops at most 1.29% on VDD and 1.34% on VSS, in
-engine-route-15 and 17 alike, so with the tile's 0.47% the drop in every tile is 1.76% and
-1.81% at the workload power, and 2.20% and 2.26% at 1.25 times that power,
-inside the requirement's 3%.
+tiles' feed nodes the top drops at most 1.11% on VDD and 1.12% on VSS in
+release 1.2 (1.29% and 1.34% in engine-route-15 and 17), so with the tile's
+0.47% the drop in every tile is 1.58% and 1.59% at the workload power, and
+1.98% and 1.99% at 1.25 times that power, inside the requirement's 3%.
 
 At the spine's ends the M8 and M9 mesh with its V8 cuts gives about 6 mV of the
 top's 12 mV on VDD, the via stacks 1.2 to 1.4 mV, and M3, the rails and the
@@ -1041,7 +1044,9 @@ cells' pins the rest. That split comes from solving the layout of trial E of clo
 differs from release 1.1's in five clock gates, again with the stacks' and the
 mesh's resistance cut a hundredfold (ir-split-1). The
 ends lie 45 to 50 um from the nearest VDD bump, and their current density is
-about six times the spine's mean.
+about six times the spine's mean. The gap straps took 0.8 mV off VDD at both
+ends, and feeding the pads over their whole strips another 0.7 mV
+(ir-split-2).
 
 The sign-off command models each tile as one current sink joined to every
 node of its M6 pins. In engine-route-8, the 196 M6-to-M7 vias of u_tile4
@@ -1442,6 +1447,16 @@ The minimum delays are 0 ps. Every port is driven by a ``BUFx4_ASAP7_75t_L``
 and loaded with 5 fF. The budgets are counted from the mean clock arrival at
 the engine's port registers, not from the ``clk`` pin.
 
+In mode ``func`` the chains carry no data, so the scan ports keep only a bound
+of one period without clock latency, up to the register that takes a scan
+input inside a tile. A tile's view states that register's setup against the
+tile's ``clk`` pin, net of the tile's own insertion, so the views would grant
+the top's part the tile's insertion a second time. The timing ECO therefore
+bounds the top's part, from the ``scan_in`` ports to the tiles' ``scan_in``
+pins, at 888 - 250 = 638 ps, one period less the tile's insertion budget.
+Release 1.1, without that bound, missed the period by 2.6 ps in flat timing
+on ``scan_in[25]`` to tile 6 (flat-scan-in-1).
+
 This matters for chip integration. Counted from the pin, an egress output would
 have to be valid 888 - 444 - 27 = 417 ps after the clock edge at the ``clk``
 pin, while the egress registers are clocked about 550 ps after it by the
@@ -1489,26 +1504,26 @@ Measured results
      - engine-route-7
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +5.8 ps setup (SS) and +8.9
+     - every corner and mode passes, worst +3.9 ps setup (SS) and +8.0
        ps hold (FF)
-     - the release run, sign-off ``slack`` check
+     - release 1.2, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - SS and FF pass in both modes, worst +8.9 ps setup (SS) and +4.9 ps
+     - SS and FF pass in both modes, worst +7.8 ps setup (SS) and +4.9 ps
        hold (FF). TT not run
-     - the release run, ``make flat_timing``
+     - release 1.2, ``make flat_timing``
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 567.3 ps, 39.7 ps
-     - the release run, ``make clock_report``
+     - 573.4 ps, 57.4 ps
+     - release 1.2, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 364.1 to 377.2 ps, a miss
-     - the release run, timing ECO stage
+     - 359.8 to 371.7 ps, a miss
+     - release 1.2, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.76% VDD, 1.82% VSS, a miss
-     - the release run, sign-off ``ir`` check
+     - 1.52% VDD, 1.40% VSS
+     - release 1.2, sign-off ``ir`` check
    * - engine, outline
      - 400 by 280 um planned
      - 583.146 by 380.160 um, 96 bumps
@@ -1516,7 +1531,7 @@ Measured results
    * - engine, scan chains
      - 40 chains shift
      - 40 pass, 118,820 flops
-     - the release run, ``make scan_shift``
+     - release 1.2, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
      - 24.005
@@ -1543,6 +1558,8 @@ Measured results
      - ``make latency_cases`` at commit 0106a37
 
 The runs are recorded in runs/, where the tile's full sign-off runs are also
-kept. The release run is the sign-off run of release 1.0 on commit d334e0a,
-which rebuilt both levels from the RTL into the layout of engine-route-15. The
+kept. Release 1.2 is the release run of commit 3f8f560, which rebuilt both
+levels from the RTL and signed both off. Where this specification says "the
+release run" without a number, it means the run of release 1.0 on commit
+d334e0a, which rebuilt both levels into the layout of engine-route-15. The
 testbench figures come from the runs listed in the design review.
