@@ -1035,7 +1035,7 @@ drop at the spine's ends therefore comes from the top's own cells, not from the
 mesh that carries the tiles' current, which adds 0.8 and 1.2 mV there. At the
 tiles' feed nodes the top drops at most 1.11% on VDD and 1.12% on VSS in
 release 1.2 (1.29% and 1.34% in engine-route-15 and 17), so with the tile's
-0.47% the drop in every tile is 1.58% and 1.59% at the workload power, and
+0.47% the drop in every tile is 1.59% on either rail at the workload power, and
 1.98% and 1.99% at 1.25 times that power, inside the requirement's 3%.
 
 At the spine's ends the M8 and M9 mesh with its V8 cuts gives about 6 mV of the
