@@ -612,7 +612,14 @@ the other tile of its column idle. Their figures are from the run at commit
        removed the misses was not traced.
      - flat timing across the hierarchy, at SS and FF in both modes
      - fixed. Every corner and mode passes on engine-route-6 and on the
-       engine-route-7 (+5.4 ps setup at SS, +3.5 ps hold at FF).
+       engine-route-7 (+5.4 ps setup at SS, +3.5 ps hold at FF). The miss
+       came back in release 1.1, -2.6 ps on ``scan_in[25]`` to tile 6. Its
+       cause is that a tile view's setup arc at a ``scan_in`` pin is net of
+       the tile's own clock insertion, which the bound without clock latency
+       leaves out, so the ECO saw the path as met. The ECO now bounds the
+       top's part at the tiles' pins to one period less the tile's 250 ps
+       insertion budget (commit 34ce000, flat-scan-in-1), and release 1.2
+       passes every run, the scan input paths by +87.8 ps at least.
    * - 12
      - The scan shift simulation of the routed top found chains 32 to 39
        returning no bit, with 19,264 flops on no chain. The top's flow had no
@@ -686,8 +693,8 @@ the other tile of its column idle. Their figures are from the run at commit
        directly (commits 0cd5a96 and ff29866; specification, section
        Power).
      - top IR run fed at the bumps
-     - improved, still a miss of the top's share. 37.5% and 16.6% on
-       engine-route-7 (engine-signoff-4), 1.62% on VDD and 1.79% on VSS on
+     - fixed in release 1.2, after a miss of the top's share in every
+       earlier run. 37.5% and 16.6% on engine-route-7 (engine-signoff-4), 1.62% on VDD and 1.79% on VSS on
        engine-route-9, 1.76% and 1.82% on engine-route-15 (release 1.0), and
        1.70% and 1.61% on engine-route-17 (the run of commit 862dc5e), and
        1.72% on VDD and 1.50% on VSS in release 1.1 (commit 33a1c8c), at
@@ -700,12 +707,18 @@ the other tile of its column idle. Their figures are from the run at commit
        (engine-route-17). Without the tiles' current the same nodes read
        11.1 and 10.0 mV, so the miss is the top's own cells' drop. Every
        tile is inside 3% with both levels' drops at 1.25 times the workload
-       power (2.26% at most).
+       power (2.26% at most). In release 1.2 (commit 3f8f560) 1 um M8
+       straps fill the mesh's gaps (commit dafe6c3), and the run is fed over
+       the whole of each pad's strips, which the bump covers, in place of
+       one point a strip (commit 3447498). The top then reads 1.52% on VDD
+       and 1.40% on VSS, and every tile 1.99% at most at 1.25 times the
+       workload power (ir-split-2, release-4).
    * - 18
      - The tile ``clk`` pins are reached at 348.0 to 371.3 ps at SS in mode
        ``func`` and 341.7 to 364.9 ps in mode ``shift`` (the ECO stage's
        report, engine-route-7), against the specification's
-       budget of 300 ps.
+       budget of 300 ps. In release 1.2 they are reached at 359.8 to 371.7
+       ps in mode ``func``.
      - minor
      - None. The tree places the tile pins by balance against the spine's
        registers, which lie 8 to 15 levels deep. The requirement's 600 ps at
