@@ -52,7 +52,9 @@ most, ``u_tile6``) and 6.6 to 7.9 mV on VSS (1.12% at most, ``u_tile6``), from t
 files. With the tile's own 0.47%, the drop in every tile is at most 1.59% at the workload power and
 1.99% at 1.25 times that power, inside the requirement's 3%. DRC passes with the gap straps on the
 deck's 461 windows. Its 339,267 markers lie in the 15 rules that the sign-off command does not
-judge, the same rules as in release 1.1, and none is an M8, V8 or M9 rule.
+judge, the same rules as in release 1.1 (346,485 markers then). None is an M8, V8 or M9 rule. The
+one of them that names M8, V7.M8.AUX.2 (a V7 cut as wide as its M8 wire), lists 47,518 markers
+against 48,146 in release 1.1.
 
 Slack by corner at the top in mode ``func``: setup +3.9 ps (SS), +141.4 ps (TT) and +207.9 ps (FF),
 the SS end ``ingress3_tdest`` to ``g_link[7].u_tile_link.work[3]``; hold +28.9, +17.5 and +8.0 ps.
