@@ -9,17 +9,20 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
-not on record, the notes say that it was not run. Most figures come from the release run, the
-sign-off run of release 1.0 on commit d334e0a, which rebuilt both levels from the RTL. Its layout
-of the top is that of engine-route-15, with the same final DEF and GDS. A later run of the flow on
-commit 862dc5e, whose top is synthesized without full adders, gave no release: its top failed the
-clock slew limit at TT on 21 register clock pins (runs/release_2.rst).
+Release 1.2, commit 3f8f560, is the release of record, and both levels are signed off. Its
+release run (runs/release_4.rst) rebuilt both levels from the RTL on a clean clone, and the
+sign-off command gave SIGNOFF PASS with 27 checks passed at the tile and 29 at the top. Every one
+of the project's own checks passed in the same run. The tile is the same as in releases 1.0 and
+1.1, and the top's placement is that of release 1.1.
 
-Release 1.1, commit 33a1c8c (runs/release_3.rst), is now the release of record. It sizes the
-top's clock gates for slew, and its top passes every sign-off check but the IR drop on VDD
-(1.72%). The tables below still give release 1.0's figures, except where a line names release
-1.1, and release 1.1's own figures are in its run record and the README.
+Every figure below names the run that made it, and most come from release 1.2. Runs are recorded
+in ``runs/``. Where a figure is not on record, the notes say that it was not run.
+
+Since release 1.1 (commit 33a1c8c, runs/release_3.rst) the top has 1 um M8 straps in the gaps of
+its M8 mesh, its IR run is fed over the whole of each bump pad's strips, and the timing ECO
+bounds the top's part of the paths to the tiles' scan inputs. Release 1.1's top was not signed
+off, because its VDD drop read 1.72% against the top's 1.6% share, and its flat timing missed one
+scan input path by 2.6 ps. Release 1.0 (commit d334e0a) had missed the top's IR share on both rails.
 
 Clock
 -----
@@ -39,24 +42,24 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 527.5 to 567.3 ps
-     - 39.7 ps
-     - the release run, ``make clock_report``
+     - 516.0 to 573.4 ps
+     - 57.4 ps
+     - release 1.2, ``make clock_report``
    * - SS
      - ``shift``
-     - 521.2 to 560.9 ps
-     - 39.7 ps
-     - the release run, ``make clock_report``
+     - 509.4 to 566.8 ps
+     - 57.4 ps
+     - release 1.2, ``make clock_report``
    * - FF
      - ``func``
-     - 363.9 to 394.6 ps
-     - 30.8 ps
-     - the release run, ``make clock_report``
+     - 358.2 to 398.9 ps
+     - 40.7 ps
+     - release 1.2, ``make clock_report``
    * - FF
      - ``shift``
-     - 357.0 to 387.8 ps
-     - 30.8 ps
-     - the release run, ``make clock_report``
+     - 351.2 to 391.9 ps
+     - 40.7 ps
+     - release 1.2, ``make clock_report``
    * - TT
      - both
      - not run
@@ -64,10 +67,15 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      -
 
 The clock report takes the latest arrivals without derates at all 118,820 register clock pins.
-The limits are 600 ps of insertion and 100 ps of skew, and both are met. The tile ``clk`` pins
-are reached 364.1 to 377.2 ps after the ``clk`` pin at SS in mode ``func`` (the release run,
-timing ECO stage), against a budget of 300 ps. This is a listed miss inside the block, and every
-register of the block still stays within the 600 ps limit.
+The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS the skew is that of
+the top's own 19,364 registers, which span 516.0 to 573.4 ps in mode ``func``, and the registers
+of each tile span 19.6 ps inside that range. At FF each tile spans 16.8 ps (release 1.2, clock
+report).
+
+The tile ``clk`` pins are reached 359.8 to 371.7 ps after the ``clk`` pin at SS in mode ``func``
+(release 1.2, timing ECO stage), against the specification's budget of 300 ps, and the latest
+register at 573.4 ps is over its budget of 550 ps. Both are listed misses inside the block, and
+every register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +85,7 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-.. list-table:: Mean register clock arrival of the top (the release run, sign-off ``clocks`` figures)
+.. list-table:: Mean register clock arrival of the top (release 1.2, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
@@ -85,22 +93,22 @@ the path.
      - window for your registers
      - mode ``shift``
    * - SS
-     - 558.1 ps
-     - 528.1 to 588.1 ps
-     - 551.8 ps
+     - 548.7 ps
+     - 518.7 to 578.7 ps
+     - 542.2 ps
    * - TT
-     - 449.4 ps
-     - 419.4 to 479.4 ps
-     - 443.6 ps
+     - 443.4 ps
+     - 413.4 to 473.4 ps
+     - 437.5 ps
    * - FF
-     - 391.6 ps
-     - 361.6 to 421.6 ps
-     - 385.2 ps
+     - 388.0 ps
+     - 358.0 to 418.0 ps
+     - 381.5 ps
 
 The sign-off command takes the mean over the clock pins of the top's 19,364 registers. The 7,080
-port registers of mode ``func`` lie at most 17.0 ps from it at SS, 12.1 ps at TT and 11.9 ps at
-FF (the release run). The budgets in mode ``shift`` are 3 ns, which leaves the tester far more
-room than the tolerance.
+port registers of mode ``func`` lie at most 30.3 ps from it at SS, 22.3 ps at TT and 18.5 ps at
+FF, against the command's limit of 44.4 ps (release 1.2). The budgets in mode ``shift`` are 3 ns,
+which leaves the tester far more room than the tolerance.
 
 Ports
 -----
@@ -125,13 +133,13 @@ on the west end of the spine and the egress channels on the east end, on M2, M4 
      - output delay 444 ps
      - output delay 3 ns
    * - ``rst_n``
-     - not timed, asynchronous to ``clk``
+     - asynchronous to ``clk``, its wire bounded to 888 ps without clock latency, no hold check
      - input delay 3 ns
    * - ``test_mode``, ``scan_en``
      - held at 0 by case analysis
      - held at 1 by case analysis, input delay 3 ns
    * - ``scan_in``, ``scan_out``
-     - idle, not timed
+     - idle, bounded to 888 ps without clock latency, no hold check
      - 3 ns each way
    * - ``clk``, ``scan_clk``
      - 888 ps period
@@ -179,7 +187,7 @@ Every flip-flop is a scan flop, and ``scan_en`` is also the test enable of every
 mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz.
 In mode ``func`` both must be 0.
 
-.. list-table:: Scan chains (the release run, from the stitch records of both levels)
+.. list-table:: Scan chains (release 1.2, from the stitch records of both levels)
    :header-rows: 1
 
    * - chains
@@ -202,7 +210,7 @@ Every scan flop has only an inverted output, so a chain of an odd length gives o
 what you shifted in. The lengths change with every layout, and the stitch writes them in its chain
 record beside the layout. The shift simulation of the final netlists passed at both levels, on
 the tile's 4 chains with all 12,432 flops and on the block's 40 chains with all 118,820 flops, each
-flop on a chain of its measured length (the release run, ``make scan_shift``). It simulates no
+flop on a chain of its measured length (release 1.2, ``make scan_shift``). It simulates no
 capture cycle and no timing. No test patterns were generated and no fault coverage was run.
 
 Power
@@ -232,11 +240,13 @@ Layers
    * - M9
      - power only. Bump pads, and a dense mesh of 2 um straps every 3.125 um, VDD and VSS in turn
    * - M8
-     - power only. A 2 um VDD and a 2 um VSS strap every 10 um
+     - power only. A 2 um VDD and a 2 um VSS strap every 10 um, and a 1 um strap in each 3 um gap
+       between them, VDD and VSS in turn, joined to M9 but to no via stack
    * - M7
      - the top's signals, and a VDD and VSS pair of 0.544 um straps every 10 um over the tiles
    * - M3
-     - in the spine, 0.234 um straps every 5.04 um that join the rails to M8 through via stacks
+     - outside the tiles, 0.234 um straps every 5.04 um that join the rails to M8 through via
+       stacks
    * - M2 to M6
      - the top's and the tiles' signals, and the tiles' own grid on M5 and M6
    * - M1, M2
@@ -271,19 +281,22 @@ Power is taken at the workload, all-numeric records of short fields on all eight
      - run
    * - tile, TT
      - 33.3 mW
-     - the release run
-   * - top with its eight tiles
-     - 354.5 mW
-     - the release run
+     - release 1.2
+   * - top with its eight tiles, TT
+     - 356.3 mW
+     - release 1.2
    * - of which the tiles
      - 266.4 mW
-     - the release run
+     - release 1.2
    * - of which the top's own cells
-     - 88.1 mW (354.5 - 266.4)
-     - the release run
+     - 89.9 mW (356.3 - 266.4)
+     - release 1.2
 
 The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
 block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
+The top's IR run is fed over the whole of every pad strip, five 2 um squares a strip, because
+the bump covers its whole pad. Up to release 1.1 the run was fed at one point a strip, which
+read 0.7 mV more on VDD on the same layout (ir-split-2).
 
 .. list-table:: Static IR drop at the workload power
    :header-rows: 1
@@ -296,42 +309,44 @@ block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the work
    * - tile, fed at the top's M7 vias
      - VDD
      - 0.8%
-     - 0.47%
-     - the release run
+     - 0.47% (3.31 mV)
+     - release 1.2
    * - tile, fed at the top's M7 vias
      - VSS
      - 0.8%
-     - 0.47%
-     - the release run
-   * - top, fed at the bumps
+     - 0.47% (3.27 mV)
+     - release 1.2
+   * - top, fed over the bump pads
      - VDD
      - 1.6%
-     - 1.76% (12.3 mV) worst, a miss; 1.29% at the tiles' feed nodes
-     - the release run; feed nodes engine-route-15
-   * - top, fed at the bumps
+     - 1.52% (10.6 mV) worst, and 1.11% at most at the tiles' feed nodes
+     - release 1.2
+   * - top, fed over the bump pads
      - VSS
      - 1.6%
-     - 1.82% (12.7 mV) worst, a miss; 1.34% at the tiles' feed nodes
-     - the release run; feed nodes engine-route-15
+     - 1.40% (9.83 mV) worst, and 1.12% at most at the tiles' feed nodes
+     - release 1.2
    * - sum in a tile, at 1.25 times the workload power
      - VDD
      - 3%
-     - 2.20%
-     - engine-route-15 and the release run
+     - 1.98%
+     - release 1.2
    * - sum in a tile, at 1.25 times the workload power
      - VSS
      - 3%
-     - 2.26%
-     - engine-route-15 and the release run
+     - 1.99%
+     - release 1.2
 
-The top's worst drop lies outside every tile, at the spine's east end and in the west strip at
-the spine's south edge, where the ports' buffers and the I/O registers crowd. Inside a tile the
-drops of both levels add, so the sum takes the top's drop at the tiles' feed nodes and the tile's
-own drop, and scales them by 1.25, against 3%. The sign-off command gives only the worst drop of
-each rail, so the drops at the tiles' feed nodes come from engine-route-15, whose layout the
-release run reproduced byte for byte. The drop maps in doc/images/engine_ir_VDD.png and
-engine_ir_VSS.png show release 1.1 (commit 33a1c8c), 1.72% on VDD and 1.50% on VSS; release
-1.0's maps are those of commit d334e0a.
+The top's worst drop on both rails lies outside every tile, at leaf buffers of the clock tree at
+the spine's west end (``clkbuf_leaf_10`` at (13.6, 168.2) um on VDD and ``clkbuf_leaf_15`` at
+(13.6, 214.9) um on VSS), where the ports' buffers and the I/O registers crowd. Inside a tile the
+drops of both levels add, so the sum takes the top's drop at the tile's feed node and the tile's
+own worst drop, and scales them by 1.25, against 3%. The sign-off command reports only the worst
+drop of each rail, so the drops at the feed nodes are read from the voltage files of release
+1.2's IR run, which hold one line for each tile's feed node. They are 7.2 to 7.8 mV on VDD and
+6.6 to 7.9 mV on VSS, largest at ``u_tile6`` on both rails, which gives 1.59% in that tile at the
+workload power on either rail. The drop maps in doc/images/engine_ir_VDD.png and engine_ir_VSS.png
+show release 1.2.
 
 Timing
 ------
@@ -353,67 +368,79 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - +23.9 ps
      - +204.5 ps
      - +231.1 ps
-     - the release run, sign-off
+     - release 1.2, sign-off
    * - tile, ``shift``
      - setup
      - +6.79 ns
      - +6.85 ns
      - +6.88 ns
-     - the release run, sign-off
+     - release 1.2, sign-off
    * - tile, both modes
      - hold
      - +16.2 ps
      - +9.0 ps
      - +4.6 ps
-     - the release run, sign-off
+     - release 1.2, sign-off
    * - top, ``func``
      - setup
-     - +5.8 ps
-     - +145.6 ps
-     - +206.3 ps
-     - the release run, sign-off
+     - +3.9 ps
+     - +141.4 ps
+     - +207.9 ps
+     - release 1.2, sign-off
    * - top, ``shift``
      - setup
-     - +6.06 ns
-     - +6.33 ns
+     - +6.10 ns
+     - +6.34 ns
      - +6.47 ns
-     - the release run, sign-off
+     - release 1.2, sign-off
    * - top, both modes
      - hold
-     - +26.9 ps
+     - +28.9 ps
      - +17.5 ps
-     - +8.9 ps
-     - the release run, sign-off
+     - +8.0 ps
+     - release 1.2, sign-off
    * - flat, ``func``
      - setup
-     - +8.9 ps
+     - +7.8 ps
      - not run
-     - +214.1 ps
-     - the release run, ``make flat_timing``
+     - +220.3 ps
+     - release 1.2, ``make flat_timing``
    * - flat, ``shift``
      - setup
-     - +6.05 ns
+     - +6.10 ns
      - not run
-     - +6.47 ns
-     - the release run, ``make flat_timing``
+     - +6.48 ns
+     - release 1.2, ``make flat_timing``
    * - flat, both modes
      - hold
      - +16.2 ps
      - not run
      - +4.9 ps
-     - the release run, ``make flat_timing``
+     - release 1.2, ``make flat_timing``
 
-No path fails at either level or flat, so the total negative slack is 0 (the release run). The
+No path fails at either level or flat, so the total negative slack is 0 (release 1.2). The
 sign-off command times the top with the tiles' Liberty views and records the worst setup and
 hold slack of each corner and mode, 36 of 36 items passed. Flat timing links the routed top with
-the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes.
+the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes. The
+top's worst setup path at SS runs from ``ingress3_tdest`` to ``g_link[7].u_tile_link.work[3]``,
+and the worst flat one ends at ``g_ingress[2].u_ingress_slice.beat_count[4]``.
+
+In mode ``func`` the SDC bounds the scan inputs to one period without clock latency. A tile's
+view states the setup at its ``scan_in`` pins net of the tile's own clock insertion, so against
+the views that bound grants the top's part of the path the tile's insertion a second time, while
+flat timing applies it as written. The timing ECO therefore holds the top's part, from a
+``scan_in`` port to a tile's ``scan_in`` pin, to 638 ps, one period less the tile's insertion
+budget of 250 ps. In release 1.2 the ECO met that bound by 9.8 ps at ``u_tile7/scan_in[1]``, and
+flat timing meets the scan input paths by 87.8 ps at least
+(``u_tile7/u_front.u_ingress.beat_data[335]``). Release 1.1, without the bound, missed
+``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
 
 Listed misses
 -------------
 
-The tile is signed off, SIGNOFF PASS with 27 checks passed in the release run. The top's sign-off
-in the release run ended in SIGNOFF OPEN with 28 checks passed and IR drop open, so the top is not
-signed off. These items are open, each with its cause.
+Both levels are signed off in release 1.2, SIGNOFF PASS with 27 checks passed at the tile and 29
+at the top. The sign-off command does not judge the items below, which stay open against the
+specification, each with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -421,21 +448,6 @@ signed off. These items are open, each with its cause.
    * - item
      - figure
      - cause
-   * - IR drop, VDD and VSS
-     - 1.76% (12.3 mV) at ``clkbuf_leaf_19__021819_`` (544.212, 194.13) um and 1.82%
-       (12.7 mV) at ``hold51404`` (5.265, 135) um, against 1.6% (the release run)
-     - the ports' buffers and the I/O registers crowd the spine's east end and the west strip at
-       the spine's south edge. Every tile is inside 3% with both levels' drops at 1.25 times the
-       workload power.
-   * - hand-off Liberty view of the top at SS
-     - setup slack at ``ingress2_tuser`` 618.60 ps in the view against 616.57 ps on the layout,
-       and at ``ingress2_tvalid`` 595.94 against 593.92 ps, 2.03 and 2.02 ps apart against 2 ps
-       (the release run, ``make liberty_check``)
-     - the worst path of both inputs runs through a full adder's arc from its CON output to its
-       SN output, which the timing-model writer leaves out (liberty-view-1). The view is 2 ps
-       more optimistic on these two inputs, so time them at SS from the netlist and SPEF. Every
-       other port, corner and level agrees within 2 ps. The head's flow bars the full adder at
-       the top, and its views pass (the run of commit 862dc5e).
    * - latency from an ingress beat to its column values at the egress ports
      - 23 cycles at most in every run of the sign-off bench, but up to 37 cycles against 23 in the
        directed cases of ``make latency_cases`` (commit 0106a37): beats of 15 integers followed by
@@ -448,23 +460,35 @@ signed off. These items are open, each with its cause.
        of the beat ahead of it is counted, and a date field shorter than 10 bytes is charged as a
        boundary but takes a cycle of the date unit. The specification, section Latency, and the
        design review give each case.
-   * - tile ``clk`` pins
-     - 364.1 to 377.2 ps against a budget of 300 ps at SS in mode ``func`` (the release run,
-       timing ECO stage)
+   * - tile ``clk`` pins and the block's latest register
+     - tile pins at 359.8 to 371.7 ps against a budget of 300 ps, and the latest register at
+       573.4 ps against a budget of 550 ps, at SS in mode ``func`` (release 1.2, timing ECO stage
+       and ``make clock_report``)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-Two misses of engine-signoff-4 are closed in the release run. DRC passes with the 2 um strip pads,
-and no M9.W.5 marker is left. The deck ran on 461 of the die's 2,301 windows, not on the whole
-die. The electrical check passes 13 of 13 items, the slew of the ``scan_en`` tree and the
-port buffers included.
+Three misses of earlier releases are closed in release 1.2. The top's IR drop, 1.76% on VDD and
+1.82% on VSS in release 1.0 and 1.72% on VDD in release 1.1, is inside the 1.6% share on both
+rails with the M8 gap straps and the pads fed over their whole strips. The top's SS Liberty view,
+which was 2.03 ps optimistic at ``ingress2_tuser`` in release 1.0, agrees with its layout within
+0.84 ps, because the flow no longer maps the top to full adders (hand-off manifest, section
+Checks of the views). Flat timing, which missed one scan input path by 2.6 ps in release 1.1,
+passes every run with the ECO's scan input bound.
+
+DRC passes in release 1.2 with the 2 um strip pads and the M8 gap straps, and no M9.W.5 marker
+is left. The deck ran on 461 of
+the die's 2,301 windows, not on the whole die, and its 339,267 markers lie in 15 rules that the
+sign-off command does not judge. The electrical check passes 13 of 13 items, the slew of the
+``scan_en`` tree and the port buffers included.
 
 Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
+- The directed latency cases (``make latency_cases``) in release 1.2's run. Their figures above
+  come from commit 0106a37, on the same frozen RTL.
 - A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
-  the release run, and the sign-off command's macro check found no difference from it there.
+  release 1.2's run, and the sign-off command's macro check found no difference from it there.
 - DRC on the windows of the die that the deck did not sample.
 - Test pattern generation, fault coverage and a capture cycle in simulation.
 - The delay of the ``scan_en`` tree, which is held by case analysis in both modes.
