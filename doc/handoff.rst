@@ -40,24 +40,22 @@ tile's views are given as well, so that you can time the engine flat with its ti
      - ``csv_engine.func.sdc``, ``csv_engine.shift.sdc``
      - the constraints of each mode, as the layout was built with them
 
-The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the tiles as
-instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in. The views of
-record are those of release 1.1 (commit 33a1c8c, runs/release_3.rst), built by ``make handoff``
-in its release run. Its tile is signed off, and its top is not, because IR drop on VDD is open
-(integration notes, section Listed misses). The figures in this document are still those of
-release 1.0 (commit d334e0a) unless a line names release 1.1.
+The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the
+tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
+
+The views of record are those of release 1.2 (commit 3f8f560, runs/release_4.rst), built by
+``make handoff`` in its release run, in which both levels are signed off. The figures in this
+document are release 1.2's unless a line names another run.
 
 Checks of the views
 -------------------
 
 ``make liberty_check`` times each Liberty view inside a wrapper with its level's ports, extracts
 the routed layout at the same corner, and compares every port's setup and hold slack from both,
-with the view's SDC. They must agree within 2 ps. In the release run the check failed. The top's
-SS view gives two setup slacks more than 2 ps larger than its layout, so at those two inputs the
-view is optimistic, and the cause has not been traced. Every other corner and the tile's three
-views pass.
+with the view's SDC. They must agree within 2 ps. In release 1.2 the check passes for every view
+of both levels.
 
-.. list-table:: Largest gap between a view and its layout, setup and hold (the release run)
+.. list-table:: Largest gap between a view and its layout, setup and hold (release 1.2)
    :header-rows: 1
 
    * - level
@@ -71,12 +69,20 @@ views pass.
      - 0.25 and 0.28 ps, pass
      - 2,320
    * - top
-     - 2.03 and 0.74 ps, fail
-     - 1.02 and 0.54 ps, pass
-     - 0.82 and 0.48 ps, pass
+     - 0.84 and 0.65 ps, pass
+     - 0.94 and 0.51 ps, pass
+     - 0.82 and 0.46 ps, pass
      - 9,560
 
-.. list-table:: Setup slacks of the top's SS view outside the 2 ps tolerance (the release run)
+The top's 81 ports that are bounded without clock latency (``rst_n``, ``scan_in`` and
+``scan_out``) are left out of the comparison. The bad case, ``make liberty_check_case``, compares
+the tile's FF view with its SS layout and fails as it must, with 2,204 slacks differing by up to
+140.8 ps (liberty-check-1). Release 1.2's run did not run the bad case.
+
+In release 1.0 (commit d334e0a) the check failed. The top's SS view gave two setup slacks more
+than 2 ps larger than its layout, so at those two inputs the view was optimistic.
+
+.. list-table:: Setup slacks of the top's SS view outside the 2 ps tolerance (release 1.0)
    :header-rows: 1
 
    * - port
@@ -92,25 +98,21 @@ views pass.
      - 595.94 ps
      - 2.02 ps
 
-The cause has since been traced (liberty-view-1). Both ports' worst path runs through a full
-adder (FAx1) from its A pin to its CON output and on through the cell's arc from CON to its SN
-output, and the timing-model writer leaves out paths through such an arc from one output to
-another: with that one arc disabled, the layout gave the view's slacks to 0.01 ps. Time these two
-inputs of release 1.0 at SS from the netlist and SPEF, not from the view. The head's flow bars
-FAx1 at the top, and in its run on commit 862dc5e every view passes, 1.05 ps at most at the top
-(runs/release_2.rst). That run is not a release, because its top failed the clock slew check. The top's 81 ports that are bounded
-without clock latency (``rst_n``, ``scan_in`` and ``scan_out``) are left out of the comparison.
-The bad case, ``make liberty_check_case``, compares the tile's FF view with its SS layout and
-fails as it must, with 2,204 slacks differing by up to 140.8 ps (liberty-check-1). The release
-run did not run the bad case.
+Both ports' worst path ran through a full adder (FAx1) from its A pin to its CON output and on
+through the cell's arc from CON to its SN output. The timing-model writer leaves out paths
+through such an arc from one output to another, and with that one arc disabled the layout gave
+the view's slacks to 0.01 ps (liberty-view-1). If you still hold release 1.0's views, time these
+two inputs at SS from the netlist and SPEF, not from the view. The flow has since barred FAx1 at
+the top, and release 1.2's top netlist holds no full adder. The tile's netlist does hold full
+adders, and its three views pass within 0.65 ps.
 
-The tile's hand-off LEF is the file that the top was built with in the release run, and the
+The tile's hand-off LEF is the file that the top was built with in release 1.2's run, and the
 sign-off command's macro check found no difference from it there. No command checks the top's
 LEF.
 
 The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
-hand-off netlists and SPEF of both levels. Their figures for the release run are in the
-integration notes.
+hand-off netlists and SPEF of both levels. Their figures for release 1.2 are in the integration
+notes.
 
 Limits of the top's timing view
 -------------------------------
@@ -122,8 +124,9 @@ Use the top's Liberty views with these limits in mind.
   in the view without it.
 - The view cannot leave out the clock latency on ``rst_n`` and the scan ports. Time those ports
   from the netlist and SPEF, or by the budgets of the integration notes, and not from the view.
-- The SS view is up to 2.03 ps optimistic in setup at ``ingress2_tuser`` and ``ingress2_tvalid``
-  against its layout, which the liberty check does not accept, because the view writer leaves out
-  paths through a cell's arc from one output to another (section Checks of the views).
+- The view writer leaves out paths through a cell's arc from one output to another, such as a
+  full adder's arc from CON to SN. Release 1.2's top holds no full adder, and its views pass the
+  liberty check, but release 1.0's SS view was up to 2.03 ps optimistic in setup at
+  ``ingress2_tuser`` and ``ingress2_tvalid`` for this reason (section Checks of the views).
 - Each view holds one corner, and the views were written in mode ``func``. The shift mode is timed
   from the netlist, the SPEF and ``csv_engine.shift.sdc``.
