@@ -131,21 +131,26 @@ these rules.
   ``space`` bit is low breaks the protocol, and the outcome is not specified.
 - ``space[j]`` is high in a cycle in which the engine holds an input credit
   for tile 2k+j that no accepted data beat has claimed and the tile's pacing
-  work is at most three cycles (the specification, section Top). A data beat
-  is charged the greater of 2 cycles, its delimiter and line-end bytes divided
-  by ``LANES``, and its fields of 10 bytes or more that end in it, plus 2
-  cycles on a TLAST beat. The fields of 10 bytes or more count only on a tile
-  to which a schema entry with a date or timestamp type has been written since
-  reset, even if that column was written back to another type later. On a
-  TLAST beat the bytes past ``tkeep`` in its last 8-byte block are counted
-  too, so null bytes that hold delimiters or line ends slow the pacing a
-  little after the stream's end. Because a beat's charge above 2 cycles
-  reaches the pacing two cycles after it is accepted, ``space[j]`` is also low
-  in the cycle after a data beat for tile 2k+j is accepted, and in the cycle
-  after that when a 16-byte quarter of the beat holds four or more delimiter
-  and line-end bytes. All 64 bytes count for the quarters, valid or not. A
-  configuration beat takes no credit and adds no work, so ``space`` never
-  falls because of one.
+  work is at most three cycles (the specification, section Top), except in the
+  cycles below. A data beat is charged the greater of 2 cycles, its delimiter
+  and line-end bytes divided by ``LANES``, and its fields of 10 bytes or more
+  that end in it, plus 3 cycles on a TLAST beat. The fields of 10 bytes or
+  more count only on a tile to which a schema entry with a date or timestamp
+  type has been written since reset, even if that column was written back to
+  another type later. On a TLAST beat the bytes past ``tkeep`` in its last
+  8-byte block are counted too, so null bytes that hold delimiters or line
+  ends slow the pacing a little after the stream's end. A configuration beat
+  takes no credit and adds no work, so ``space`` never falls because of one.
+- ``space[j]`` is low in the cycle after a data beat for tile 2k+j is
+  accepted. In the cycle after that it already counts that beat's whole
+  charge.
+- ``space[j]`` is also low for one cycle so that the other tile of the channel
+  can take a beat first when it has run out of work. This is the second cycle
+  after a data beat for the other tile is accepted, when, in the cycle
+  between, the other tile's pacing work is at most 2 cycles (the floor of the
+  beat it has just taken) and tile 2k+j's is more. A source that sends the
+  older of the two tiles' beats first then sends the other tile's beat in
+  that cycle and tile 2k+j's in the next.
 - Once ``space[j]`` is high while a beat for tile 2k+j waits on the port
   (``tvalid`` high, ``tready`` low), it stays high until the beat is
   accepted, and only a reset lowers it before then.
@@ -718,6 +723,10 @@ Where requests meet
      - ``space`` is per tile and applies to configuration beats, which take
        no credit. ``tready`` is per channel, and a low ``tready`` holds both
        tiles of the channel.
+   * - both tiles of a channel whose ``space`` rises in the same cycle
+     - You choose the order. When one tile has just taken a beat with no
+       work queued ahead of it, the other tile's ``space`` stays low for that
+       cycle if it has more than 2 cycles of work (section Ingress).
    * - a transfer in the first cycle after reset
      - A beat raised when its ``space`` bit rises is accepted in that cycle.
        A beat held through the reset is accepted when ``tready`` rises
@@ -767,14 +776,17 @@ A beat needs D dispatch cycles, the largest of these three counts over the
 slots of the fields that belong to it:
 
 - its integer and fixed-point slots divided by ``LANES``, rounded up,
-- its date and timestamp slots,
+- its date and timestamp slots, also those of fields shorter than 10 bytes,
+  which are malformed and take a lane,
 - all its slots, markers included, divided by 4, rounded up.
 
 Without backpressure, every slot leaves within 18 + max(0, D - 6) cycles at
 the tile's ports and within 23 + max(0, D - 6) cycles at the engine's ports.
 The requirement is 18 cycles at the tile, so a beat with D above 6 is a listed
-miss (the design review, section Open cases). Some traffic whose beats have D of 6 or
-less misses this bound too, as the specification, section Latency, lists. At the engine, a cycle in which
+miss (the design review, section Open cases). A beat with D of 6 or less can
+miss this bound too when its last slot lies behind more than 40 boundaries of
+the beat, skip fields included, because a tile locates four boundaries a cycle
+(the specification, section Latency). At the engine, a cycle in which
 egress ``tready`` is low, or in which the beat waits because the other tile of
 its column won the egress arbiter, counts as backpressure. At the tile, a cycle
 in which a beat waits for an ``out_`` credit counts as backpressure. The
@@ -785,8 +797,64 @@ every ``out_credit`` two cycles after its ``out_valid``.
 The design rate is one field per lane per cycle, 3 per tile and 24 for the
 engine at ``LANES`` = 3, for numeric fields of at most 10 bytes with their
 boundary byte and with egress ``tready`` high. A tile takes at most one date
-or timestamp field per cycle and at most 32 bytes per cycle. The specification,
-section Throughput, derives these limits.
+or timestamp field of 10 bytes or more per cycle, four boundaries per cycle
+and 32 bytes per cycle. A date or timestamp field shorter than 10 bytes takes
+a lane like a numeric field. The specification, section Throughput, derives
+these limits.
+
+Throughput figure
+-----------------
+
+The workload run of each testbench prints ``FIGURE fields_per_cycle`` for the
+sign-off goals of 3.0 at the tile and 24.0 at the engine. In the workload case
+every tile repeats its own block of 24 records, 21 beats and 192 fields, so its
+state can repeat from block to block. The testbench measures each tile at its
+egress port between two slots that are the same field of the block, slot j and
+slot j + n × 192, and the tile's figure is n × 192 fields over the cycles
+between their egress beats. The engine's figure is the sum of its eight
+tiles' figures.
+
+The window of a tile is chosen as follows.
+
+- It lies after every tile has sent egress beats for 64 cycles and before any
+  source has run dry.
+- Blocks at its start are skipped while the tile settles.
+- It covers a whole number of repeats of m blocks, at least two of them, and at
+  least 1,000 cycles. The testbench takes the smallest m over which the ports
+  repeat.
+- The ports repeat over m blocks when every slot of the window leaves, and
+  every ingress beat of the window is accepted, exactly S cycles after the slot
+  or beat m blocks before it.
+
+When the ports repeat, the tile holds the same fields at both ends of the window,
+so the figure is exact. It is the rate of every repeat, m × 192 / S, and its
+error is zero. The testbench prints ``repeats every m blocks in S cycles,
+exact`` for the tile.
+
+When the ports do not repeat over any m, the testbench takes the longest window
+of W cycles between slots a and b and prints ``does not repeat`` with the range
+of the lanes' rate. The count of fields that the tile's lanes finished over the
+window lies between b - a - h_a and b - a + h_b, where h is the count at that
+end of fields accepted, less the slots up to the end's own, which have all left
+by then. The tile's part of the figure is then the lower end,
+(b - a - h_a) / W, so that no error of the window can lift the figure over a
+goal. The line ``WINDOW measured`` gives the sum of the rates at egress and of
+the errors, the larger of h_a and h_b over W. In throughput-figure-1, h was 43
+to 74 fields and W about 1,200 cycles, so a window that does not repeat costs
+the figure about 0.05 fields per cycle a tile.
+
+The figure is cut to six decimals, not rounded, so a rate under a goal never
+prints as the goal. The run fails when a tile's part of the workload case does
+not repeat a block or no window fits.
+
+The rates and mismatch runs print a ``RATE`` line per tile and judge it
+instead. Their window runs between two egress beats of the tile, and a tile
+passes with ``LANES`` values per cycle less one cycle of the window, which covers
+where its beats fall. Those cases do not repeat a block.
+
+On release 1.2's RTL every tile's ports repeat every block in 64 cycles, and the
+workload runs read 3.000000 at the tile and 24.000000 at the engine
+(throughput-figure-1).
 
 Tile ports
 ----------

@@ -155,7 +155,10 @@ its fields.
    * - n+4
      - dispatch register
      - Dispatch issues in order at most ``LANES`` numeric fields, one date
-       field and four order positions per cycle. A group closes before any
+       field and four order positions per cycle. A date or timestamp field
+       of fewer than ``DATE_MIN_BYTES`` bytes, quotes included, can only be
+       malformed, and it goes to a lane as a numeric field that the lane
+       flags malformed, while its slot keeps its type. A group closes before any
        field that is not inside the two words holding the group's first
        field, and each field carries its word index.
    * - n+5
@@ -386,7 +389,7 @@ credit returns.
 The latency pacing keeps a work count for each tile in units of 1/``LANES``
 cycle. A data beat is charged
 
-    max(2 × ``LANES``, n, ``LANES`` × d) + (2 × ``LANES`` on a TLAST beat)
+    max(2 × ``LANES``, n, ``LANES`` × d) + (3 × ``LANES`` on a TLAST beat)
 
 units, where n is the number of delimiter and line-end bytes in the beat's
 8-byte blocks that start below its byte count and d is the number of long
@@ -397,7 +400,7 @@ in an earlier beat of the same tile. d is counted only for a tile whose
 schema has been written with a date or timestamp type in any column since
 reset, and is 0 for every other tile. In whole cycles the charge is the
 greater of the lanes' share n / ``LANES``, the date unit's share d (it takes
-one field a cycle) and the floor of 2, plus 2 on a TLAST beat.
+one field a cycle) and the floor of 2, plus 3 on a TLAST beat.
 
 - When a data beat for the tile is accepted, the count grows by the floor,
   2 × ``LANES``, at once, from the pins.
@@ -407,52 +410,80 @@ one field a cycle) and the floor of 2, plus 2 on a TLAST beat.
   ``WORK_LIMIT`` (three cycles of work), or in which the top holds no free
   credit for the tile.
 - ``space`` is also low in the cycle after a data beat for the tile is
-  accepted, and in the cycle after that when a 16-byte quarter of the beat
-  holds four or more boundary bytes, because the rest of the charge is not
-  yet counted then. Any other beat has at most 12 boundary bytes.
+  accepted, because its charge is not known then. In the cycle after that the
+  beat sits in the ingress register, and ``space`` compares the count plus
+  the beat's charge above the floor with ``WORK_LIMIT``, because that charge
+  reaches the count only one cycle later.
+- ``space`` is also low for one cycle when the other tile of the channel is
+  starved. In the cycle after a data beat for the other tile is accepted, if
+  that tile's count is at most the floor, so that no work is queued ahead of
+  the beat it has just taken, and this tile's count is above the floor, this
+  tile's ``space`` stays low in the next cycle.
 - Once ``space`` is high while a beat for the tile waits on the port, it
   stays high until the beat is accepted.
+
+Both tiles' ``space`` rises in the second cycle after the other tile's accept,
+and a source may send the older beat first. A tile paced at its limit on beats
+of about 9 fields then takes a beat every three cycles, and so does the other
+tile, whose beats come second. When the other tile's beats hold fewer fields,
+it receives less than 3 fields per cycle and its lanes run dry. Without the
+rule, the engine testbench's workload run on this RTL had four tile-cycles in
+its measuring window with two lane requests in place of three (tile 1 and tile
+6 in cycle 237, tile 0 in cycle 1204, tile 6 in cycle 1279, pacing-trials-3).
+Each of these tiles had a count of 2 to 4 units at its accepts before the
+short cycle, and the other tile of its channel 7 to 12. The tile that yields
+has more than 2 cycles of work, and its beat only waits on the port, where the
+latency is not yet counted. The rule never acts while one tile of a channel is
+idle, so it leaves the directed latency cases, which send traffic to one tile,
+as they were.
+
+The ``space`` flop ends the top's tightest path in the layout of pacing-
+trials-2 (+14.2 ps of setup at SS), so its decision holds no adder behind the
+boundary count. The link works out the room left under the limit from its own
+flops, ``WORK_LIMIT`` + 2 × ``LANES`` less the count after this cycle's
+decrement and landing charge, less 3 × ``LANES`` for a TLAST beat. The beat in
+the ingress register fits when the room is at least the floor and neither n
+nor ``LANES`` × d is above it. The path from the ingress register to ``space``
+therefore holds the boundary sum and these two compares. The yield comes from
+flops only (the other tile's fresh-beat flag and both counts compared with the
+floor) and meets that path at the flop's input.
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. The count ignores quotes, so n is never below the real
 count of boundaries. A well-formed date or timestamp has at least 10 content
 bytes and no boundary byte, so it is always a long field, and d is never below
-the number of them. The date unit also takes malformed date and timestamp
-fields, and two kinds of them are charged only through n: a field shorter
-than 10 bytes, and a field that a quoted boundary byte splits into pieces
-shorter than 10 bytes. A numeric or skip field of 10 bytes or more on a tile
-with a date column is charged as a date, which lowers that tile's rate on long
-numeric fields. The flag is never cleared, because the top keeps no copy of
-the schema. The long fields are found in 8-byte blocks. A long field is longer
-than a block, so only the first boundary byte of a block can end one, and a
-block ends one when its leading boundary-free bytes and the boundary-free
-bytes before it add up to 10 or more. For each tile the top keeps how many of
-its last 10 bytes hold no boundary, and a TLAST beat clears that count.
+the number of them. A date or timestamp field shorter than 10 bytes can only
+be malformed, and it goes to a lane, which n pays for. The date unit also
+takes malformed date and timestamp fields of 10 bytes or more, and one kind of
+them is charged only through n: a field that a quoted boundary byte splits
+into pieces shorter than 10 bytes. A numeric or skip field of 10 bytes or more
+on a tile with a date column is charged as a date, which lowers that tile's
+rate on long numeric fields. The flag is never cleared, because the top keeps
+no copy of the schema. The long fields are found in 8-byte blocks. A long
+field is longer than a block, so only the first boundary byte of a block can
+end one, and a block ends one when its leading boundary-free bytes and the
+boundary-free bytes before it add up to 10 or more. For each tile the top
+keeps how many of its last 10 bytes hold no boundary, and a TLAST beat clears
+that count.
 
-The 2 cycles on a TLAST beat are one egress beat's time in the ``out_`` loop.
-A TLAST beat closes the tile's part-filled egress beat, which no slot pays
-for, while a full egress beat is paid by the lane share, because its 8 slots
-are charged 8 / ``LANES`` cycles, more than the 2 cycles of its credit. A
-stream of one TLAST beat with 9 or 10 short fields gives two egress beats and
-is charged 5 cycles or a little more, against the 4 cycles that its two
-credits take. With 1 cycle on a TLAST beat such streams were charged exactly
-the loop's rate, and any cycle lost at the egress arbiter queued the next
-stream's beats in the tile.
-
-A beat that the packer sends part filled before the stream end is paid for
-by fewer slots, so the lane share no longer covers its credit. Streams of a
-beat of 15 integers and a TLAST beat of 7 fields, sent back to back, are
-charged 9 cycles each. Their 22 slots leave as four or five beats, which the
-``out_`` loop carries in 10 cycles, so the wait grows with every stream
-(section Latency).
+The 3 cycles on a TLAST beat pay for the stream end in the tile. While a
+group that ends a stream is on its way to the packer, the back holds dispatch
+until the beats that it may still close fit the output store, which takes up
+to 2 cycles. The last group of a stream also issues alone, and the field that
+the stream end closes has no boundary byte, so the stream's fields can take up
+to one lane cycle more than n / ``LANES``. A full egress beat is paid by the
+lane share, because its 8 slots are charged 8 / ``LANES`` cycles, more than
+the 2 cycles of its credit, and the part-filled beat that a TLAST beat closes
+is covered by the same 3 cycles. Streams of a beat of 15 integers and a TLAST
+beat of 7 fields, sent back to back, are charged 10 cycles each, which is the
+time that the tile takes for each of them. With 2 cycles on a TLAST beat they
+were charged 9, and the wait grew by a cycle with every stream.
 
 Only a TLAST beat can be shorter than 64 bytes. Its bytes past the byte
 count in the last block that it reaches are counted as well, because a mask
 on every byte takes more cells than the top can spare. Such bytes can only raise the
-charge, by at most 7 units. The quarter totals that hold ``space`` low for a
-second cycle count every byte of the beat, so bytes past the count in any
-block can also flag the beat as having a quarter of four or more boundary
-bytes. Either costs pacing time after the stream's end and never latency.
+charge, by at most 7 units, which costs pacing time after the stream's end and
+never latency.
 
 The threshold of three cycles keeps the lanes busy across the two cycles that
 the boundary count takes to land and the cycle that
@@ -555,6 +586,31 @@ changes.
        top's own flops form chains 32 to 39.
      - The top's flow had no scan step. The shared scripts keep the chains of
        both levels alike (section Scan and test).
+   * - 19. In the second cycle after an accept, ``space`` counts the whole
+       charge of the beat in the ingress register, in place of a hold for a
+       16-byte quarter of four or more boundary bytes.
+     - A beat let in before the charge of the one ahead was counted waited
+       behind more than three cycles of work, and paced beats reached 20
+       cycles at the tile (section Top).
+   * - 20. A TLAST beat is charged 3 cycles more, in place of 2.
+     - The back holds dispatch for up to 2 cycles at a stream end and the
+       last group issues alone, so streams of 15 integers and 7 fields took
+       10 cycles against the 9 charged, and the wait grew with every stream
+       (section Top).
+   * - 21. A date or timestamp field of fewer than 10 bytes goes to a lane,
+       which flags it malformed, and its slot keeps its type.
+     - Such a field can only be malformed. The date unit took a cycle for
+       each while the pacing charged it as a boundary, and beats of empty
+       dates reached 366 cycles (section Top).
+   * - 22. A tile with more than 2 cycles of work lowers ``space`` for one
+       cycle when the other tile of its channel has just taken a beat with no
+       work queued ahead of it.
+     - The lanes of a tile whose beats came second on its channel ran dry in
+       the engine workload (section Top).
+
+Changes 19 to 22 come from the pacing trials (pacing-trials-1 to
+pacing-trials-3), which are in no release, and the design review has no rows
+for them yet.
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
 mean clock arrival (case 3) were fixed in the second review. They are given in
@@ -574,6 +630,12 @@ synthesized tile is byte-identical. The RTL is frozen at commit 100d8fe. A
 later change to the RTL needs a reason from a report, a review or a failing
 test, and its commit must name that reason. Every layout and sign-off run
 must then be made again.
+
+This branch changes the RTL for the latency misses of ``make latency_cases``
+and the lane bubbles of the engine workload, changes 19 to 22 in the table
+above, each commit naming its case. The layout figures in this specification
+are those of release 1.2, whose RTL is commit 100d8fe's, and they hold for
+this RTL only once its layouts and sign-off runs are made again.
 
 Floorplan
 ---------
@@ -1292,36 +1354,30 @@ these at once, and the testbenches measure what the design gives (section
 Measured results).
 
 Work already queued in the tile when a beat is accepted delays the beat by as
-many dispatch cycles. The pacing lets a beat in only while the work count is at
-most three cycles, but it charges a beat's work above the floor two cycles
-after the beat is accepted. One more beat for the same tile can be accepted in
-that time when the first beat has no quarter of four or more boundary bytes.
-That beat then waits behind up to four cycles of lane work, or six cycles of
-date unit work for a beat of six long fields, which is more than three cycles
-of queued work. Short malformed date fields are charged only as boundaries
-(section Top).
+many dispatch cycles. The pacing lets a beat in only while the work count,
+with the charge of a beat still in the ingress register, is at most three
+cycles.
 
 The directed latency cases, which ``make latency_cases`` runs in both
-testbenches, send such traffic to one tile. Four kinds of traffic miss the
-bound, and each is listed in the design review:
+testbenches, send such traffic to one tile. Section Measured results gives the
+figures.
 
-- a beat accepted two cycles after another, before the first beat's charge
-  above the floor is counted (``paced_latency``, ``paced_date_latency``)
-- streams of a full beat and a short TLAST beat back to back, whose
-  part-filled beats use the ``out_`` credits faster than they are charged
-  (``beat_latency``, ``beat_gap_latency``)
-- beats of many skip fields, whose boundaries pass the locator at four a
-  cycle while D counts only slots (``sparse_latency``)
-- date fields shorter than 10 bytes, charged as boundaries but taking a
-  cycle of the date unit each (``short_date_latency``, ``mixed_date_latency``),
-  which miss the allowance of their beats as well
+Beats limited by the tile's rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Section Measured results gives the figures.
+Some beats cannot meet 18 cycles even with nothing queued ahead of them,
+because their own fields pass a unit of the tile at its fixed rate, whatever
+the pacing does.
 
-A beat that needs more than six dispatch cycles cannot meet 18 cycles, because
-its own fields issue at the tile's rates whatever the pacing does. Its bound
-grows by one cycle for each dispatch cycle beyond six, and this is a miss
-against the requirement, listed in the design review (open case 1).
+Dispatch takes at most ``LANES`` numeric fields, one date field and four order
+positions a cycle, so a beat needs D dispatch cycles, the count that the
+interface specification defines in section Latency and throughput. Its last
+field issues in dispatch cycle D and leaves the tile in cycle 8 + D. With the
+same four cycles kept for the upper word, quote bytes, queued work and the
+packer, the bound is 18 + max(0, D - 6) cycles at the tile and 23 + max(0,
+D - 6) at the engine. This allowance is a miss against the requirement, listed
+in the design review (open case 1), and the testbenches assert the bound with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -1347,6 +1403,48 @@ against the requirement, listed in the design review (open case 1).
      - 22
      - 34
      - 39
+
+D counts a date or timestamp slot against the date unit's one field a cycle,
+also when the field is shorter than ``DATE_MIN_BYTES`` and goes to a lane
+(section Tile). Such a beat therefore gets a larger allowance than its lanes
+need. A beat of 64 empty dates has D = 64 and a bound of 76 cycles at the
+tile, while its 64 lane requests take 22 dispatch cycles, which would give 34.
+
+The locator takes four boundaries a cycle, skip fields and markers included.
+A field that ends at boundary b of its beat, counted from the beat's first
+byte, is located in locator cycle ceil(b / 4) and leaves the tile no earlier
+than cycle 8 + ceil(b / 4). D counts slots only, and a skip field has none,
+so this can exceed 8 + D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - boundaries before and at a beat's last slot
+     - locator cycles
+     - earliest cycle at the tile
+     - earliest cycle at the engine
+   * - 24
+     - 6
+     - 14
+     - 19
+   * - 40
+     - 10
+     - 18
+     - 23
+   * - 63 (62 skip fields and one integer)
+     - 16
+     - 24
+     - 29
+
+Up to 24 boundaries keep the same four cycles as six dispatch cycles do, and 40
+reach the bound with none of them left. No allowance is kept for the locator,
+so a beat whose boundaries need more than 10 locator cycles before its last
+slot misses the bound. ``sparse_latency`` sends such beats of 63 boundaries
+and one slot, D = 1, and its slot leaves in cycle 24 at the tile and 29 at the
+engine. This is listed in the design review as a miss. The pacing charges such
+a beat n = 63 units, 21 cycles, more than its 16 locator cycles, so it does
+not undercount the work that the beat leaves for the beats behind it.
 
 Throughput
 ----------
@@ -1374,11 +1472,20 @@ A charge in whole cycles would, because a beat of 10 boundaries would be
 charged 4 cycles for 3.3 cycles of work and the tile would fall to 2.5 fields
 per cycle.
 
-The engine testbench's workload run gives 24.005 fields per cycle and the tile
-testbench's 3.000, on commit c6e51c4 and in tile-signoff-3. The tile testbench
-paces its input by the top's rule (section Top). Its input credit loop is
-three cycles shorter than the top's, so it keeps the tile's input FIFO fuller
-than the top can.
+On this branch's RTL the workload runs of the sign-off benches give 23.997
+fields per cycle at the engine and 2.999 at the tile (pacing-trials-3). In both
+runs every lane of every tile takes a request in every cycle of the measuring
+window, so the tiles convert at the design rate. The figure counts the slots
+of whole egress beats in a window that starts 64 cycles after the first egress
+beat and ends at the last accept, and the slots out by a given cycle depend on
+how they were packed into beats of 8, by up to 7 slots a tile. That, and not
+the lanes, keeps the figures under 24 and 3 (pacing-trials-2). Release 1.2's
+RTL gave 24.005 and 3.000 (commit c6e51c4 and tile-signoff-3).
+
+The tile testbench paces its input by the top's rule (section Top) for a tile
+alone, without the other tile of a channel. Its input credit loop is three
+cycles shorter than the top's, so it keeps the tile's input FIFO fuller than
+the top can.
 
 Reset
 -----
@@ -1534,32 +1641,35 @@ Measured results
      - release 1.2, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
-     - 24.005
-     - engine testbench, workload, commit c6e51c4
+     - 23.997, with three lane requests in every tile-cycle of the window
+     - engine testbench, workload, pacing-trials-3
    * - tile, throughput
      - 3 fields per cycle
-     - 3.000
-     - tile testbench, workload, tile-signoff-3
+     - 2.999, with three lane requests in every cycle of the window
+     - tile testbench, workload, pacing-trials-3
    * - tile and engine, latency of beats of 32 one-digit and of 64 empty
        fields
      - 23 and 34 cycles at the tile, 28 and 39 at the engine
      - 22 and 34 at the tile, 27 and 39 at the engine
-     - ``make latency_cases`` at commit 0106a37, ``dense_latency`` and
+     - ``make latency_cases``, pacing-trials-3, ``dense_latency`` and
        ``empty_latency``
-   * - tile, latency of the directed cases that miss
-     - 18 cycles, 76 for the empty dates
-     - 37 (``beat_latency``), 19 (``beat_gap_latency``), 24
-       (``sparse_latency``), 20 (``paced_latency`` and
-       ``paced_date_latency``), 366 (``short_date_latency``), misses
-     - ``make latency_cases`` at commit 0106a37
+   * - tile, latency of the other directed cases
+     - 18 cycles plus the allowance of the beat (76 for the empty dates, 33
+       for the mixed dates)
+     - 17 (``beat_latency``), 16 (``beat_gap_latency``), 18
+       (``paced_latency``, ``paced_date_latency``), 17
+       (``paced_plain_latency``), 34 (``short_date_latency``), 26
+       (``mixed_date_latency``), 24 (``sparse_latency``, a miss)
+     - ``make latency_cases``, pacing-trials-3
    * - engine, latency of the same cases
-     - 23 cycles, 81 for the empty dates
-     - 37, 24, 29, 25 and 364, misses
-     - ``make latency_cases`` at commit 0106a37
+     - 23 cycles plus the allowance (81 and 38)
+     - 22, 21, 23, 22, 39, 31 and 29 (``sparse_latency``, a miss)
+     - ``make latency_cases``, pacing-trials-3
 
 The runs are recorded in runs/, where the tile's full sign-off runs are also
 kept. Release 1.2 is the release run of commit 3f8f560, which rebuilt both
 levels from the RTL and signed both off. Where this specification says "the
 release run" without a number, it means the run of release 1.0 on commit
 d334e0a, which rebuilt both levels into the layout of engine-route-15. The
-testbench figures come from the runs listed in the design review.
+testbench figures of this branch's RTL come from pacing-trials-3, and the
+others from the runs listed in the design review.

@@ -559,6 +559,19 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations
      - 49,351 cells synthesized; worst ``space`` path +14.2 ps at SS, from the ingress slice +32.6
      - pacing_trials_2.rst
+   * - pacing-trials-3
+     - both
+     - a one-cycle yield of ``space`` to the starved tile of a channel (commit 2c2c52d), ``make
+       latency_cases``, both sign-off benches, and coverage and mutants at the engine; not in a
+       release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - no short lane cycle in either workload (4 tile-cycles at the engine before); 18 of 20
+       latency runs within their bounds, as before; 23.997 and 2.999
+     - pacing_trials_3.rst
    * - release-4
      - csv_tile
      - ``make signoff`` on a clean clone of commit 3f8f560, the sign-off command in full
@@ -580,3 +593,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations; DRC passes
      - SIGNOFF PASS, 29 checks; IR 1.52% (VDD) and 1.40% (VSS); every own check passes
      - release_4.rst
+   * - throughput-figure-1
+     - both
+     - the workload case repeated per tile and the figure measured over whole blocks (commits
+       13b64c8 and 884bd6a), design and bench at both levels, and the workload on scratch RTL
+       with one lane idle one cycle in K
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 3.000000 and 24.000000, every tile exact; with a lane idle one cycle in 11, 2.909090 at the
+       tile, exact
+     - throughput_figure_1.rst
