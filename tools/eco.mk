@@ -130,7 +130,7 @@ define eco_job
 endef
 
 $(eval $(call eco_patch_rules,$(TILE),$(TILE_DIR),$(ECO_TILE_DIR),,))
-$(eval $(call eco_patch_rules,$(ENGINE),$(ENGINE_DIR),$(ECO_ENGINE_DIR),--lef $(ENGINE_TILE_LEF),$(ENGINE_TILE_LIB_SS)))
+$(eval $(call eco_patch_rules,$(ENGINE),$(ENGINE_DIR),$(ECO_ENGINE_DIR),--lef $(ENGINE_TILE_LEF),$(abspath $(ENGINE_TILE_LIB_SS))))
 
 # Tile layout: the cones go into the release's final tile, which is repaired, routed and filled
 # The repair keeps 10 ps of setup in hand and pads hold to 2 ps, since every end that the release
