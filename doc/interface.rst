@@ -775,10 +775,12 @@ record's last field does.
 A beat needs D dispatch cycles, the largest of these three counts over the
 slots of the fields that belong to it:
 
-- its integer and fixed-point slots divided by ``LANES``, rounded up,
-- its date and timestamp slots, also those of fields shorter than 10 bytes,
-  which are malformed and take a lane,
+- its integer and fixed-point slots, with its date and timestamp slots of
+  fields shorter than 10 bytes, divided by ``LANES``, rounded up,
+- its date and timestamp slots of fields of 10 bytes or more,
 - all its slots, markers included, divided by 4, rounded up.
+
+The length of a field includes its quotes.
 
 Without backpressure, every slot leaves within 18 + max(0, D - 6) cycles at
 the tile's ports and within 23 + max(0, D - 6) cycles at the engine's ports.

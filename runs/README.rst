@@ -572,6 +572,19 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - no short lane cycle in either workload (4 tile-cycles at the engine before); 18 of 20
        latency runs within their bounds, as before; 23.997 and 2.999
      - pacing_trials_3.rst
+   * - latency-benches-1
+     - both
+     - the nine latency cases that meet their bounds chained behind five sign-off bench runs at
+       each level (commit 92b53f2), both sign-off benches and ``make latency_cases``; not in a
+       release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - every bench run passes; least latency margin 0 cycles at both levels, workload runs 3
+       and 2; 3.000000 and 24.000000; 18 of 20 latency runs within their bounds, as before
+     - latency_benches_1.rst
    * - release-4
      - csv_tile
      - ``make signoff`` on a clean clone of commit 3f8f560, the sign-off command in full
@@ -606,3 +619,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 3.000000 and 24.000000, every tile exact; with a lane idle one cycle in 11, 2.909090 at the
        tile, exact
      - throughput_figure_1.rst
+   * - review-cases-1
+     - both
+     - the directed cases ``date_run_latency`` and ``quoted_date_latency``, short dates in the
+       lane term of the benches' bound, ``make latency_cases`` and both sign-off benches; not in a
+       release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 18 of 24 latency runs within their bounds; the two new cases miss at 32/18 and 31/18 at
+       the tile; short dates now bound at 34 and 26 (76 and 33 before); both benches pass
+     - review_cases_1.rst
