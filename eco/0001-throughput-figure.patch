@@ -1,10 +1,23 @@
-Exact throughput figure over whole blocks of a repeated workload (benches and the case generator; make regenerates the cases)
+Exact throughput figure over whole blocks of a repeated workload, and the bench cases from a folder that a define can name (benches and the case generator; make regenerates the cases)
 
 diff --git a/tb/csv_bench_pkg.sv b/tb/csv_bench_pkg.sv
-index 29c9e8f..f7b8480 100644
+index 29c9e8f..5054324 100644
 --- a/tb/csv_bench_pkg.sv
 +++ b/tb/csv_bench_pkg.sv
-@@ -64,6 +64,9 @@ package csv_bench_pkg;
+@@ -2,6 +2,12 @@
+ 
+ `timescale 1ns/1ps
+ 
++// case folder, from the project's root
++// A patched copy of the project under the build folder names its own folder here.
++`ifndef CSV_CASES_DIR
++`define CSV_CASES_DIR "tests/cases/"
++`endif
++
+ package csv_bench_pkg;
+ 
+   localparam int TILES = 8;
+@@ -64,6 +70,9 @@ package csv_bench_pkg;
    int tightest_bound;
    int tightest_record;
  
@@ -14,7 +27,18 @@ index 29c9e8f..f7b8480 100644
    // egress beats for the rate windows
    longint event_cycle [MAX_EVENTS];
    byte event_tile [MAX_EVENTS];
-@@ -590,6 +593,9 @@ package csv_bench_pkg;
+@@ -395,8 +404,8 @@ package csv_bench_pkg;
+     bit date_flags [TILES];
+     int free_runs [TILES];
+     int tile;
+-    in_path = {"tests/cases/", name, ".in.hex"};
+-    out_path = {"tests/cases/", name, ".out.hex"};
++    in_path = {`CSV_CASES_DIR, name, ".in.hex"};
++    out_path = {`CSV_CASES_DIR, name, ".out.hex"};
+     error = "";
+ 
+     // check that both files exist
+@@ -590,6 +599,9 @@ package csv_bench_pkg;
      tightest_bound = 0;
      tightest_record = -1;
      event_count = 0;
@@ -24,7 +48,7 @@ index 29c9e8f..f7b8480 100644
      for (int t = 0; t < TILES; t++) begin
        tile_first_accept[t] = -1;
        tile_last_accept[t] = -1;
-@@ -700,6 +706,7 @@ package csv_bench_pkg;
+@@ -700,6 +712,7 @@ package csv_bench_pkg;
                           latency, bound, describe_record(position));
        end
  
@@ -32,7 +56,7 @@ index 29c9e8f..f7b8480 100644
        tile_position[tile] = find_record(tile, position + 1);
        tile_checked_slots[tile]++;
        filled++;
-@@ -840,20 +847,144 @@ package csv_bench_pkg;
+@@ -840,20 +853,144 @@ package csv_bench_pkg;
      end
    endtask
  
@@ -186,7 +210,7 @@ index 29c9e8f..f7b8480 100644
      for (int t = first_tile; t <= last_tile; t++) begin
        if (tile_data_beats[t] == 0) begin
          continue;
-@@ -874,19 +1005,109 @@ package csv_bench_pkg;
+@@ -874,19 +1011,109 @@ package csv_bench_pkg;
        error = "no tile has data";
        return;
      end
@@ -212,7 +236,7 @@ index 29c9e8f..f7b8480 100644
 +      if (period_fields == 0) begin
 +        error = $sformatf("tile %0d: the case does not repeat a block of beats, so no whole period can be measured", t);
 +        return;
-       end
++      end
 +
 +      // take whole periods from the first slot out after the start
 +      from = 0;
@@ -255,7 +279,7 @@ index 29c9e8f..f7b8480 100644
 +            periods = whole;
 +          end
 +        end
-+      end
+       end
 +      window = record_egress[slot_list[to]] - record_egress[slot_list[from]];
 +      if (window < minimum_window) begin
 +        error = $sformatf("tile %0d: window of %0d cycles is under %0d", t, window, minimum_window);

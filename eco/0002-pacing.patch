@@ -344,10 +344,10 @@ index 4ba249f..037d259 100644
    end
  
 diff --git a/tb/csv_bench_pkg.sv b/tb/csv_bench_pkg.sv
-index f7b8480..71e17cc 100644
+index 5054324..4b36dde 100644
 --- a/tb/csv_bench_pkg.sv
 +++ b/tb/csv_bench_pkg.sv
-@@ -139,10 +139,8 @@ package csv_bench_pkg;
+@@ -145,10 +145,8 @@ package csv_bench_pkg;
  
    // latency pacing of the top, in units of 1/LANES cycle
    localparam int PACING_FLOOR = 2 * LANES;
@@ -359,7 +359,7 @@ index f7b8480..71e17cc 100644
    localparam int DATE_MIN_BYTES = 10;
  
    // mark delimiter and line-end bytes, past tkeep too
-@@ -233,24 +231,6 @@ package csv_bench_pkg;
+@@ -239,24 +237,6 @@ package csv_bench_pkg;
      return work + (beat_last(index) ? PACING_LAST : 0);
    endfunction
  
@@ -384,7 +384,7 @@ index f7b8480..71e17cc 100644
    // a schema write of a date or timestamp type sets the tile's date flag
    function automatic bit date_schema_write(logic [7:0] address, logic [7:0] data);
      return address[7:6] == 2'b01 && (data[2:0] == 3'd3 || data[2:0] == 3'd4);
-@@ -262,9 +242,7 @@ package csv_bench_pkg;
+@@ -268,9 +248,7 @@ package csv_bench_pkg;
      bit space;
      bit accepted;
      int accepted_excess;
@@ -394,7 +394,7 @@ index f7b8480..71e17cc 100644
      int landing_excess;
      bit date_columns;
      int free_run;
-@@ -275,9 +253,7 @@ package csv_bench_pkg;
+@@ -281,9 +259,7 @@ package csv_bench_pkg;
      state.space = 1'b0;
      state.accepted = 1'b0;
      state.accepted_excess = 0;
@@ -404,7 +404,7 @@ index f7b8480..71e17cc 100644
      state.landing_excess = 0;
      state.date_columns = 1'b0;
      state.free_run = 0;
-@@ -285,14 +261,13 @@ package csv_bench_pkg;
+@@ -291,14 +267,13 @@ package csv_bench_pkg;
  
    // step from cycle c to c + 1 and give space for c + 1
    // The floor is charged at the accept and the rest two cycles later, when the count lands,
@@ -422,7 +422,7 @@ index f7b8480..71e17cc 100644
      if (state.accepted) begin
        state.work += PACING_FLOOR;
      end
-@@ -305,7 +280,6 @@ package csv_bench_pkg;
+@@ -311,7 +286,6 @@ package csv_bench_pkg;
      state.accepted = 1'b1;
      state.accepted_excess = pacing_charge(index, delimiter, line_end, state.date_columns, state.free_run) -
                              PACING_FLOOR;

@@ -424,33 +424,28 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
-def write_patched(path, source, top, old, cells, connections, changed, built, new_points):
-    """The start's synthesized netlist with the new cones, for the equivalence check."""
+def write_patched(path, source, top, routed, cells, connections, rewired, tie_low):
+    """The routed netlist with the new cones, for the equivalence check against the new netlist.
 
-    def old_net(target):
-        if target[0] == "ref":
-            name, pin = target[1]
-            return pin if name == "port" else old.instances[name][1][pin]
-        return target[1]
-
-    instances = {name: (master, dict(pins)) for name, (master, pins) in old.instances.items()}
-    assigns = []
-    for name, pin in changed:
-        target = old_net(built[(name, pin)])
-        if name == "port":
-            assigns.append((pin, target))
-        else:
-            instances[name][1][pin] = target
+    Outputs that the layout adds (scan) are tied low, as synthesis leaves them."""
+    instances = {name: (master, dict(pins)) for name, (master, pins) in routed.instances.items()}
+    for name, pin, target in rewired:
+        instances[name][1][pin] = target[1]
     for cell, master in cells:
         instances[cell] = (master, {})
     new_nets = set()
     for cell, pin, target in connections:
-        instances[cell][1][pin] = old_net(target)
+        instances[cell][1][pin] = target[1]
         if target[0] == "new":
             new_nets.add(target[1])
-
-    write_module(path, source, top, instances, sorted(new_nets), assigns, old.driver,
-                 "the start's netlist with the ECO's cones")
+    assigns = []
+    for index, port in enumerate(port for port in routed.outputs if re.fullmatch(tie_low, port)):
+        tie = f"eco_proof_tie_{index}"
+        instances[tie] = ("TIELOx1_ASAP7_75t_L", {"L": tie + "_low"})
+        new_nets.add(tie + "_low")
+        assigns.append((port, tie + "_low"))
+    write_module(path, source, top, instances, sorted(new_nets), assigns, routed.driver,
+                 "the routed netlist with the ECO's cones")
 
 
 def write_module(path, source, top, instances, new_nets, assigns, drivers, what):
@@ -557,6 +552,7 @@ def main():
     parser.add_argument("--work", help="folder for the SAT checks")
     parser.add_argument("--points", help="endpoints that differ, a name a line")
     parser.add_argument("--patch", help="Tcl patch to write")
+    parser.add_argument("--tie-low", default=r"scan_out\[\d+\]", help="outputs that the layout adds, tied low for the check")
     parser.add_argument("--patched", help="the start's synthesized netlist with the patch, to write")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -626,52 +622,40 @@ def main():
         sys.exit(f"eco_cones: {same} of the points that differ have the same structure in both netlists")
     print(f"eco_cones: {len(changed)} of {len(new_points)} endpoints differ")
 
-    # Index the start's nets by signature, where the routed database still holds their driver
-    reusable = {}
-    for net, (name, pin) in old.driver.items():
-        if name == "port":
-            reusable.setdefault(old_sigs.of(net), ("port", pin))
-            continue
-        master = old.instances[name][0]
-        present = routed.instances.get(name)
-        if present is None or pin not in present[1] or base_name(present[0]) != base_name(master):
-            if not (master.startswith("DFF") and present and present[0].startswith("SDF")):
-                continue
-        reusable.setdefault(old_sigs.of(net), (name, pin))
-
-    print(f"eco_cones: {time.time() - started:.0f} s, signatures compared")
-
-    # Index the same nets by their values, for logic that synthesis built otherwise
+    # Index the routed nets by signature and by value
+    # The routed netlist, not the synthesized one, is the start: layout repair rebuilds logic behind
+    # cells that keep their names, so a synthesized net's function need not hold in the layout.
+    # Ports, clock cells and hold buffers come last, so that a cone reads a port's buffer and
+    # plain logic where it can.
+    routed_sigs = Signatures(routed, outputs)
     functions = read_functions(args.liberty)
-    old_values = Values(old, outputs, functions)
+    routed_values = Values(routed, outputs, functions)
     new_values = Values(new, outputs, functions)
-    by_value = collections.defaultdict(list)
-    for net, (name, pin) in old.driver.items():
-        sig = old_sigs.of(net)
-        if reusable.get(sig) != (name, pin) and name != "port":
-            continue
-        value = old_values.of(net)
-        if value in (0, old_values.mask):
-            continue
-        by_value[value].append((net, (name, pin) if name != "port" else ("port", pin)))
-    prover = Prover(old, new, old_sigs, new_sigs, outputs, functions, args.work)
 
-    print(f"eco_cones: {time.time() - started:.0f} s, {len(by_value)} start nets simulated")
-
-    # Resolve a start driver to the routed net that it drives
-    routed_driver_of_port = {}
-    for net, (name, pin) in routed.driver.items():
-        if name != "port" and base_name(routed.instances[name][0]) == "BUF":
-            source = routed.instances[name][1].get("A")
-            if source in routed.inputs:
-                routed_driver_of_port.setdefault(source, []).append(net)
-
-    def routed_net(reference):
-        name, pin = reference
+    def preference(item):
+        name = item[1][0]
         if name == "port":
-            buffered = routed_driver_of_port.get(pin, [])
-            return buffered[0] if len(buffered) == 1 else pin
-        return routed.instances[name][1][pin]
+            return 3
+        if name.startswith("clk"):
+            return 2
+        if name.startswith("hold"):
+            return 1
+        return 0
+
+    reusable = {}
+    by_value = collections.defaultdict(list)
+    for net, (name, pin) in sorted(routed.driver.items(), key=preference):
+        if name != "port" and routed.instances[name][0].startswith("ICG"):
+            continue
+        sig = routed_sigs.of(net)
+        if sig in reusable:
+            continue
+        reusable[sig] = net
+        value = routed_values.of(net)
+        if value not in (0, routed_values.mask):
+            by_value[value].append(net)
+    prover = Prover(routed, new, routed_sigs, new_sigs, outputs, functions, args.work)
+    print(f"eco_cones: {time.time() - started:.0f} s, {len(reusable)} routed nets indexed")
 
     # Copy the new cones, reusing every start net of the same signature
     cells = []
@@ -697,7 +681,7 @@ def main():
             if value in by_value:
                 # A few candidates are tried, since nets of one value are nearly always equal
                 candidates = by_value[value][:4]
-                match = next((reference for old_net, reference in candidates if prover.equal(current, old_net)), None)
+                match = next((routed_net for routed_net in candidates if prover.equal(current, routed_net)), None)
                 if match:
                     built[current] = ("ref", match)
                     matched_by_value += 1
@@ -750,7 +734,7 @@ def main():
     # Write the patch
     def reference(target):
         if target[0] == "ref":
-            return "{net {" + routed_net(target[1]) + "}}"
+            return "{net {" + target[1] + "}}"
         return "{new {" + target[1] + "}}"
 
     with open(args.patch, "w") as patch:
@@ -767,7 +751,7 @@ def main():
         patch.write("}\n")
 
     if args.patched:
-        write_patched(args.patched, args.old, args.top, old, cells, connections, changed, built, new_points)
+        write_patched(args.patched, args.routed, args.top, routed, cells, connections, rewired, args.tie_low)
 
     counts = collections.Counter(base_name(master) for _, master in cells)
     with open(args.report, "w") as report:

@@ -26,6 +26,8 @@ if bench:
     bench["inc"] = under(bench.get("inc", []))
     if "data" in bench:
         bench["data"] = under(bench["data"])
+    # The bench runs from the project's root, so it reads the copy's cases through a define
+    bench["defines"] = bench.get("defines", []) + [f'CSV_CASES_DIR="{os.path.join(args.prefix, "tests/cases")}/"']
 os.makedirs(os.path.dirname(args.output), exist_ok=True)
 with open(args.output, "w") as output:
     json.dump(design, output, indent=2)

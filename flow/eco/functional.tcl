@@ -346,6 +346,7 @@ proc report_corners {label} {
   }
 }
 report_corners "patched"
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(RESULTS_DIR)/patched_layout.v
 
 # Repair setup and hold on the routed wires
 # Each round repairs on the wires of the round before, until setup is met or three rounds are spent.
