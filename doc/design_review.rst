@@ -1245,3 +1245,122 @@ them to hold:
   tile under 9 bumps and the spine under 24, 12 of each net.
 - The IR shares, 2.4% = 0.8% + 1.6% of the 3% limit, and the 240 feed
   points.
+
+Review of the pacing ECO
+------------------------
+
+The pacing change of the functional ECO (release 1.3) was reviewed by reading
+the requirements, the specification, the interface specification and the
+change to them and to the RTL, and by working the directed cases, the
+workload, the ``space`` path, resets and configuration beats through them.
+Multi-beat cases were checked with a cycle model of the link and of in-order
+dispatch, which is not in the repository and can only understate a miss. No
+tool was run on the design in the review. Rows 1, 2 and 4 have since been
+measured by directed cases (review-cases-1), and the last column gives the
+design's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 18 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Records of four dates and ten integers (64 bytes) back to back to one
+       tile are charged max(6, 14, 12) = 14 units, 4.67 cycles, a beat. In-order
+       dispatch takes one date a cycle, so the dates hold the integers behind
+       them and a beat takes 6 cycles. The wait grows about 1.3 cycles a beat.
+     - high
+     - None in this release. Either dispatch lets numeric fields pass a date
+       that waits for the date unit, or the charge adds the date and lane
+       shares where long fields come in runs.
+     - latency case ``date_run_latency``
+     - open, a miss. 32 cycles against 18 at the tile and 37 against 23 at
+       the engine by the 12th beat (review-cases-1)
+   * - 2
+     - Column 0 a date and records ``"Jan 1, 2024"\n``. The top does not see
+       quotes, so it counts two short pieces and no date, and charges 9 units
+       (3 cycles) a beat, while the 13-byte field takes the date unit at one
+       a cycle, 4.57 cycles a beat. The wait grows beat by beat.
+     - high
+     - None in this release. A date or timestamp field whose bytes hold the
+       delimiter inside quotes could go to a lane as malformed, like a short
+       date.
+     - latency case ``quoted_date_latency``
+     - open, a miss. 31 cycles against 18 at the tile and 36 against 23 at
+       the engine by the 12th beat (review-cases-1)
+   * - 3
+     - Beats of 7 fields to one tile of a channel and of 15 to the other. The
+       first tile's count is 7 units in the cycle after each accept, above the
+       floor of 6, so the yield never acts, the older beat goes first, and one
+       lane request is missing every 5 cycles (2.8 fields a cycle).
+     - medium
+     - None in this release. The yield could compare the two tiles' counts
+       instead of testing the partner against the floor.
+     - none. The workload of the sign-off benches has no such mix, and no
+       directed run was made for it.
+     - open, found by reasoning. The stated workload keeps every lane busy
+       (pacing-trials-3)
+   * - 4
+     - The bound's D counted short dates and timestamps as date-unit slots,
+       although they now take a lane. A beat of 64 empty dates was bounded at
+       76 cycles and needs 22 dispatch cycles (bound 34), so a design that
+       sent short dates back to the date unit (72 cycles) still passed.
+     - medium
+     - Short dates and timestamps count in the lane term of D.
+     - ``short_date_latency`` and ``mixed_date_latency`` at their new bounds
+       of 34 and 26 (tile)
+     - fixed in the testbenches and the interface specification. 34 against
+       34 and 26 against 26, and a scratch RTL with short dates sent back to
+       the date unit fails at 366 and 125 (review-cases-1)
+   * - 5
+     - A TLAST beat of 43 bytes with a quote, 40 boundaries and D = 1 waits a
+       cycle for the quote and leaves at 19 cycles, although the interface
+       says only beats behind more than 40 boundaries miss. ``sparse_latency``
+       keeps no allowance and stays a failing case.
+     - medium
+     - None in this release. ceil(b / 4) could be folded into D, which gives
+       the sparse beat a bound of 28, still a miss against the requirement.
+     - latency case ``sparse_latency``
+     - open, a miss. 24 against 18 at the tile and 29 against 23 at the
+       engine
+   * - 6
+     - The path from the ingress register to ``space`` holds the character
+       mux, the long-field prefix and ``LANES`` times the long-field count,
+       and ``room`` comes from the work count through a decrement, the
+       landing add and two subtracts. The +14.2 ps of pacing-trials-2 was for
+       the RTL before the yield.
+     - medium
+     - The paragraph in the specification is corrected. The path is timed on
+       the ECO'd top.
+     - the ECO'd top's sign-off slack check
+     - see the release record of release 1.3
+   * - 7
+     - Every TLAST beat is charged 3 cycles, so streams of eight full beats of
+       10-byte fields get at most 2.55 fields a cycle.
+     - low
+     - The design rate is stated for streams long enough that 3 cycles a
+       stream is small.
+     - none
+     - open
+   * - 8
+     - The specification gave the workload figure's error as packing of up
+       to 7 slots a tile. Whole beats held in the output store, the
+       receivers and the egress stage can also differ between the window's
+       ends.
+     - low
+     - The figure is now measured over whole blocks of a repeated workload
+       and is exact where the ports repeat.
+     - throughput-figure-1
+     - fixed. 3.000000 and 24.000000, every tile exact
+
+The review worked the following and found them to hold: short records sent
+back to back (30 units, 10 cycles, with no margin), a beat paced in behind a
+quoted beat of 12 boundaries, dense beats of 32 one-digit and 64 empty fields,
+both tiles of a channel busy, the yield, which cannot starve a tile, resets
+mid-stream and in the first cycle after, configuration beats mid-stream, and
+the range of ``room``.

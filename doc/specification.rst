@@ -437,16 +437,21 @@ latency is not yet counted. The rule never acts while one tile of a channel is
 idle, so it leaves the directed latency cases, which send traffic to one tile,
 as they were.
 
-The ``space`` flop ends the top's tightest path in the layout of pacing-
-trials-2 (+14.2 ps of setup at SS), so its decision holds no adder behind the
-boundary count. The link works out the room left under the limit from its own
-flops, ``WORK_LIMIT`` + 2 × ``LANES`` less the count after this cycle's
-decrement and landing charge, less 3 × ``LANES`` for a TLAST beat. The beat in
-the ingress register fits when the room is at least the floor and neither n
-nor ``LANES`` × d is above it. The path from the ingress register to ``space``
-therefore holds the boundary sum and these two compares. The yield comes from
-flops only (the other tile's fresh-beat flag and both counts compared with the
-floor) and meets that path at the flop's input.
+The ``space`` flop ended the top's tightest path in the layout of
+pacing-trials-2 (+14.2 ps of setup at SS, on the RTL before the yield), so the
+decision keeps the adder of the landing charge off the path from the ingress
+register. The room left under the limit is ``WORK_LIMIT`` + 2 × ``LANES``
+less the count after this cycle's decrement and landing charge, less 3 ×
+``LANES`` for a TLAST beat. It comes from the link's work count through the
+decrement, the landing add and two subtracts, one selected by the TLAST bit of
+the ingress register. The beat in the ingress register fits when the room is
+at least the floor and neither n nor ``LANES`` × d is above it. The path from
+the ingress register to ``space`` therefore holds the per-tile character
+compare, the boundary sum, the long-field prefix over the 8 blocks with its
+product by ``LANES`` (an adder of d and 2d), and the two compares with the
+room. The yield comes from flops only (the other tile's fresh-beat flag and
+both counts compared with the floor) and meets that path at the flop's input.
+The ECO'd top times this path on the final RTL (release 1.3's record).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. The count ignores quotes, so n is never below the real
@@ -1472,15 +1477,15 @@ A charge in whole cycles would, because a beat of 10 boundaries would be
 charged 4 cycles for 3.3 cycles of work and the tile would fall to 2.5 fields
 per cycle.
 
-On this branch's RTL the workload runs of the sign-off benches give 23.997
-fields per cycle at the engine and 2.999 at the tile (pacing-trials-3). In both
-runs every lane of every tile takes a request in every cycle of the measuring
-window, so the tiles convert at the design rate. The figure counts the slots
-of whole egress beats in a window that starts 64 cycles after the first egress
-beat and ends at the last accept, and the slots out by a given cycle depend on
-how they were packed into beats of 8, by up to 7 slots a tile. That, and not
-the lanes, keeps the figures under 24 and 3 (pacing-trials-2). Release 1.2's
-RTL gave 24.005 and 3.000 (commit c6e51c4 and tile-signoff-3).
+The workload figure is measured at the ports over whole blocks of the
+repeated workload, and is exact where the ports repeat (interface
+specification, section Throughput figure). With the ECO's RTL (release 1.3)
+the workload runs give 24.000000 fields per cycle at the engine and 3.000000
+at the tile, every tile exact, and every lane of every tile takes a request in
+every cycle of the window (pacing-trials-3, and the benches of the ECO's
+configurations). Release 1.2's RTL gives the same two figures with the same
+method (throughput-figure-1). Its earlier figure of 24.005 came from a window
+whose ends fell inside egress beats of 8 slots.
 
 The tile testbench paces its input by the top's rule (section Top) for a tile
 alone, without the other tile of a channel. Its input credit loop is three
