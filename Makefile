@@ -52,6 +52,12 @@ function_tile:
 function_engine:
 	signoff run signoff/csv_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_engine
 
+# bench of the ECO's patched RTL at both levels
+.PHONY: function_eco
+function_eco: eco_sources
+	signoff run signoff/csv_tile_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_tile_eco
+	signoff run signoff/csv_engine_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_engine_eco
+
 # constraints and taps before routing
 early: early_tile early_engine
 
@@ -75,7 +81,7 @@ vt_check_case:
 	fi
 
 # continuous integration
-ci: model_test cases_check docs function xcheck xcheck_case tile_check tile_check_case tile_equiv early vt_check vt_check_case
+ci: model_test cases_check docs function function_eco xcheck xcheck_case tile_check tile_check_case tile_equiv early vt_check vt_check_case
 	@echo "ci: every step passed"
 
 # layout pictures for the documents
