@@ -191,12 +191,18 @@ eco_engine_env = $(engine_layout_env) RESULTS_DIR=$(ECO_ENGINE_DIR) \
   FAST_LIB_FILES='$(ENGINE_LIBS_FF) $(ECO_VIEW_DIR)/csv_tile_ff.lib' \
   SETUP_SLACK_MARGIN='$(ENGINE_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_HOLD_MARGIN)'
 
+# The new cones come from synthesis, which reads the space and work paths some 320 ps short on
+# ideal wires, as it read the release's. Layout repair closed them in the release; here up to three
+# rounds of repair on the routed wires rebuild and size them before the release's timing ECO.
+ECO_ENGINE_SETUP_MARGIN ?= 10
+ECO_ENGINE_HOLD_MARGIN ?= 5
 $(ECO_ENGINE_DIR)/routed.inputs: eco_force $(ECO_ENGINE_DIR)/patch.tcl $(ECO_ENGINE_VIEWS)
-	$(call tile_hash,$(ENGINE_DIR)/final.odb $(ECO_ENGINE_DIR)/patch.tcl $(ECO_ENGINE_VIEWS) $(ENGINE_SDC_FUNC) flow/eco/functional.tcl,$(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_ROUTE_THREADS))
+	$(call tile_hash,$(ENGINE_DIR)/final.odb $(ECO_ENGINE_DIR)/patch.tcl $(ECO_ENGINE_VIEWS) $(ENGINE_SDC_FUNC) flow/eco/functional.tcl,$(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_ROUTE_THREADS) $(ECO_ENGINE_SETUP_MARGIN) $(ECO_ENGINE_HOLD_MARGIN))
 
 $(ECO_ENGINE_DIR)/routed.odb: $(ECO_ENGINE_DIR)/routed.inputs
 	$(eco_engine_env) START_DATABASE=$(ENGINE_DIR)/final.odb ECO_PATCH=$(ECO_ENGINE_DIR)/patch.tcl \
-	  ROUTE_SIGNAL_LAYERS=M2-M7 ROUTE_CLOCK_LAYERS=M5-M7 ECO_REPAIR=0 \
+	  ROUTE_SIGNAL_LAYERS=M2-M7 ROUTE_CLOCK_LAYERS=M5-M7 ECO_REPAIR=1 \
+	  SETUP_SLACK_MARGIN=$(ECO_ENGINE_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_ENGINE_HOLD_MARGIN) \
 	  laypnr -threads $(ENGINE_ROUTE_THREADS) -no_splash -exit -log $(ECO_ENGINE_DIR)/functional.log flow/eco/functional.tcl \
 	  > /dev/null || { tail -20 $(ECO_ENGINE_DIR)/functional.log; exit 1; }
 	@grep '^eco:' $(ECO_ENGINE_DIR)/functional.log
