@@ -28,3 +28,18 @@ csv_tile,setup_slack_ns,0.023934
 csv_tile,synth_cells,51972
 csv_tile,timed_endpoints,53922
 csv_tile,wire_length_um,402790
+csv_tile_eco,bench_cycles,1436
+csv_tile_eco,bench_fields_per_cycle,3
+csv_tile_eco,bench_latency_margin,3
+csv_tile_eco,cell_area_um2,10561.4
+csv_tile_eco,core_area_um2,17624.9
+csv_tile_eco,die_area_um2,17985.1
+csv_tile_eco,excepted_endpoints,0
+csv_tile_eco,exceptions,2
+csv_tile_eco,hold_slack_ns,0.005945
+csv_tile_eco,period_ns,0.888
+csv_tile_eco,power_mw,33.6919
+csv_tile_eco,setup_slack_ns,0.01627
+csv_tile_eco,synth_cells,51974
+csv_tile_eco,timed_endpoints,53922
+csv_tile_eco,wire_length_um,406449

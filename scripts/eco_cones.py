@@ -424,10 +424,10 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
-def write_patched(path, source, top, routed, cells, connections, rewired, tie_low):
+def write_patched(path, source, top, routed, cells, connections, rewired, tied):
     """The routed netlist with the new cones, for the equivalence check against the new netlist.
 
-    Outputs that the layout adds (scan) are tied low, as synthesis leaves them."""
+    Outputs that the layout stitches (scan) and synthesis ties low are tied low here too."""
     instances = {name: (master, dict(pins)) for name, (master, pins) in routed.instances.items()}
     for name, pin, target in rewired:
         instances[name][1][pin] = target[1]
@@ -439,7 +439,7 @@ def write_patched(path, source, top, routed, cells, connections, rewired, tie_lo
         if target[0] == "new":
             new_nets.add(target[1])
     assigns = []
-    for index, port in enumerate(port for port in routed.outputs if re.fullmatch(tie_low, port)):
+    for index, port in enumerate(sorted(tied)):
         tie = f"eco_proof_tie_{index}"
         instances[tie] = ("TIELOx1_ASAP7_75t_L", {"L": tie + "_low"})
         new_nets.add(tie + "_low")
@@ -552,7 +552,7 @@ def main():
     parser.add_argument("--work", help="folder for the SAT checks")
     parser.add_argument("--points", help="endpoints that differ, a name a line")
     parser.add_argument("--patch", help="Tcl patch to write")
-    parser.add_argument("--tie-low", default=r"scan_out\[\d+\]", help="outputs that the layout adds, tied low for the check")
+    parser.add_argument("--tie-low", default=r"scan_out\[\d+\]", help="outputs that the layout stitches, tied low for the check where synthesis ties them")
     parser.add_argument("--patched", help="the start's synthesized netlist with the patch, to write")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -751,7 +751,10 @@ def main():
         patch.write("}\n")
 
     if args.patched:
-        write_patched(args.patched, args.routed, args.top, routed, cells, connections, rewired, args.tie_low)
+        tied = {port for port in new.outputs if re.fullmatch(args.tie_low, port)
+                and new.driver.get(port, ("port",))[0] != "port"
+                and new.instances[new.driver[port][0]][0].startswith("TIELO")}
+        write_patched(args.patched, args.routed, args.top, routed, cells, connections, rewired, tied)
 
     counts = collections.Counter(base_name(master) for _, master in cells)
     with open(args.report, "w") as report:

@@ -173,8 +173,9 @@ puts "eco: [llength $removed] cells removed as unread, $new_removed of them new,
 # Put each new cell at the centre of the cells that it connects to
 # New cells that connect only to new cells take their places from the previous pass.
 set placed_new {}
-foreach inst $added {
-  if {[$block findInst [$inst getName]] ne "NULL"} {
+foreach cell $eco_cells {
+  set inst [$block findInst [lindex $cell 0]]
+  if {$inst ne "NULL"} {
     lappend placed_new $inst
   }
 }
