@@ -222,7 +222,6 @@ $(ECO_ENGINE_DIR)/final.odb: $(ECO_ENGINE_DIR)/eco.odb flow/engine/finish.tcl
 	  $(ENGINE_LAYPNR) -log $(ECO_ENGINE_DIR)/finish.log flow/engine/finish.tcl > /dev/null \
 	  || { tail -20 $(ECO_ENGINE_DIR)/finish.log; exit 1; }
 	@grep -E '^(finish:|worst slack|tns)' $(ECO_ENGINE_DIR)/finish.log
-	cp $(ENGINE_DIR)/abstract.sdc $(ENGINE_DIR)/placed.def $(ECO_ENGINE_DIR)/
 
 $(ECO_ENGINE_DIR)/final.def $(ECO_ENGINE_DIR)/final.v: $(ECO_ENGINE_DIR)/final.odb
 
