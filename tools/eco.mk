@@ -30,20 +30,27 @@ eco_engine: $(ECO_ENGINE_DIR)/final.gds
 # The copy holds the whole project, so that its own make runs the RTL-level checks on the patched
 # RTL in a build folder of its own.
 ECO_COPIED := $(filter-out build,$(wildcard *))
+ECO_HASHED := rtl tb tests designs model tools Makefile
 $(ECO_SRC).inputs: eco_force
-	$(call tile_hash,$(ECO_PATCHES) $(shell git ls-files 2>/dev/null || find $(ECO_COPIED) -type f | sort),$(ECO_COPIED))
+	$(call tile_hash,$(ECO_PATCHES) $(shell git ls-files $(ECO_HASHED) 2>/dev/null || find $(ECO_HASHED) -type f | sort),$(ECO_COPIED))
 
+# The copy is made beside the old one and takes its place at once, since a sign-off run may be
+# reading the old one.
 $(ECO_SRC)/applied: $(ECO_SRC).inputs
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	rm -rf $(ECO_SRC).next
+	mkdir -p $(ECO_SRC).next
+	cp -r $(ECO_COPIED) $(ECO_SRC).next/
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
-	  (cd $(ECO_SRC) && git apply --whitespace=nowarn $(CURDIR)/$$patch) || exit 1; \
+	  (cd $(ECO_SRC).next && git apply --whitespace=nowarn $(CURDIR)/$$patch) || exit 1; \
 	done
 	@echo "eco: regenerating the bench cases of the patched copy"
-	cd $(ECO_SRC) && $(PYTHON) tests/cases/generate.py > /dev/null
+	cd $(ECO_SRC).next && $(PYTHON) tests/cases/generate.py > /dev/null
+	rm -rf $(ECO_SRC).old
+	if [ -d $(ECO_SRC) ]; then mv $(ECO_SRC) $(ECO_SRC).old; fi
+	mv $(ECO_SRC).next $(ECO_SRC)
+	rm -rf $(ECO_SRC).old
 	for level in $(TILE) $(ENGINE); do \
 	  python3 scripts/eco_design.py --design $(ECO_SRC)/designs/$$level.json --prefix $(ECO_SRC) \
 	    --output $(ECO_DIR)/designs/$$level.json || exit 1; \
@@ -65,16 +72,19 @@ $(ECO_TILE_DIR)/synth.v: $(ECO_TILE_DIR)/synth.inputs
 	  -parameters '' > $(ECO_TILE_DIR)/synth.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/synth.log; exit 1; }
 	@grep '^synth:' $(ECO_TILE_DIR)/synth.log
 
+# The margin lengthens register paths in synthesis, as the tile's does, since the new cones keep
+# the depth that synthesis gives them
+ECO_ENGINE_SYNTH_MARGIN ?= 0
 $(ECO_ENGINE_DIR)/synth.inputs: eco_force $(ECO_SRC)/applied
-	$(call tile_hash,$(call eco_rtl,$(ENGINE)) $(ENGINE_SDC_FUNC) tools/synth.tcl $(ENGINE_LIBS_SS) $(ENGINE_TILE_LIB_SS),$(ENGINE_DONT_USE) $(ENGINE_CLOCK_GATE) $(ENGINE_LEAK_PRICE) $(ENGINE_THREADS))
+	$(call tile_hash,$(call eco_rtl,$(ENGINE)) $(ENGINE_SDC_FUNC) tools/synth.tcl $(ENGINE_LIBS_SS) $(ENGINE_TILE_LIB_SS),$(ENGINE_DONT_USE) $(ENGINE_CLOCK_GATE) $(ENGINE_LEAK_PRICE) $(ENGINE_THREADS) $(ECO_ENGINE_SYNTH_MARGIN))
 
 $(ECO_ENGINE_DIR)/synth.v: $(ECO_ENGINE_DIR)/synth.inputs
 	rm -rf $(ECO_ENGINE_DIR)/stages
 	gatesyn tools/synth.tcl -top $(ENGINE) -files '$(call eco_rtl,$(ENGINE))' \
 	  -libs '$(ENGINE_LIBS_SS) $(ENGINE_TILE_LIB_SS)' -blackbox $(TILE) \
 	  -sdc $(ENGINE_SDC_FUNC) -out $(ECO_ENGINE_DIR) -dont_use '$(ENGINE_DONT_USE)' \
-	  -clock_gate $(ENGINE_CLOCK_GATE) -leak_price $(ENGINE_LEAK_PRICE) -threads $(ENGINE_THREADS) \
-	  > $(ECO_ENGINE_DIR)/synth.log 2>&1 || { tail -20 $(ECO_ENGINE_DIR)/synth.log; exit 1; }
+	  -clock_gate $(ENGINE_CLOCK_GATE) -leak_price $(ENGINE_LEAK_PRICE) -margin $(ECO_ENGINE_SYNTH_MARGIN) \
+	  -threads $(ENGINE_THREADS) > $(ECO_ENGINE_DIR)/synth.log 2>&1 || { tail -20 $(ECO_ENGINE_DIR)/synth.log; exit 1; }
 	@grep '^synth:' $(ECO_ENGINE_DIR)/synth.log
 
 # Netlist patch of one level: $(1) level, $(2) release folder, $(3) ECO folder, $(4) extra LEF, $(5) extra Liberty
