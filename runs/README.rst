@@ -632,3 +632,38 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 18 of 24 latency runs within their bounds; the two new cases miss at 32/18 and 31/18 at
        the tile; short dates now bound at 34 and 26 (76 and 33 before); both benches pass
      - review_cases_1.rst
+   * - setup-drop-1
+     - csv_engine
+     - release 1.1 rebuilt (commit 33a1c8c), both releases' final tops timed on one path; not in a
+       release
+     - +13.09 (1.1) and +4.72 (1.2), by this run's sessions
+     - not counted
+     - not timed
+     - routed
+     - not run
+     - the traced path lost 33.0 ps in data cells: a third hold buffer, a weaker slew buffer and
+       heavier loads, from the tree stage's cell moves off sagging rails (171 against 184)
+     - setup_drop_1.rst
+   * - eco-1 (tile)
+     - csv_tile
+     - functional ECO of release 1.2's tile to GDS, then the sign-off command in full on
+       ``signoff/csv_tile_eco.toml``
+     - +16.3 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     - routed
+     - 0 router violations; DRC passes
+     - SIGNOFF PASS, 28 checks; 373 cells of new cones, 1,168 added, 238 removed, 442 resized,
+       3,782 nets rerouted
+     - eco_1.rst
+   * - eco-1 (top)
+     - csv_engine
+     - functional ECO of release 1.2's top to GDS on the ECO'd tile's views
+     - -232.5 (the ECO stage's report)
+     - not counted
+     - +8.4 (the ECO stage, FF)
+     - routed
+     - 0 router violations
+     - 2,862 cells of new cones; setup missed on the ``space`` and work count cones; a
+       structure-only patch of 9,539 cells overflowed (454% near the west strip)
+     - eco_1.rst

@@ -10,8 +10,15 @@ gds = "build/eco/csv_engine/final.gds"
 # The ECO starts from release 1.2's final top, whose ports, pins, outline and tiles stay
 [frozen]
 start = "build/csv_engine/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the chip's floorplan takes the engine's abstract of release 1.2, and the tiles keep their places and their power feed"
+# The placement item holds the tiles, taps and the clock tree in place. The ECO removes the logic
+# that nothing reads (synthesized cells _*, and the repair's hold*, load_slew*, rebuffer*, remap*,
+# max_length*, wire* and split* cells behind them), moves new and resized cells (eco_cell_*, port
+# buffers input* and output*, registers g_* and u_config_decoder*, clock gates clockgate* and the
+# scan_en tree's buffers), and places new fillers.
+except = ["_*", "hold*", "load_slew*", "rebuffer*", "remap*", "max_length*", "wire*", "split*",
+  "eco_cell_*", "input*", "output*", "g_*", "u_config_decoder*", "clockgate*", "scan_en_buffer*", "FILLER*"]
 
 # What the ECO may change
 [[goal]]
