@@ -636,11 +636,13 @@ later change to the RTL needs a reason from a report, a review or a failing
 test, and its commit must name that reason. Every layout and sign-off run
 must then be made again.
 
-This branch changes the RTL for the latency misses of ``make latency_cases``
+Release 1.3 changes the RTL for the latency misses of ``make latency_cases``
 and the lane bubbles of the engine workload, changes 19 to 22 in the table
-above, each commit naming its case. The layout figures in this specification
-are those of release 1.2, whose RTL is commit 100d8fe's, and they hold for
-this RTL only once its layouts and sign-off runs are made again.
+above, each commit naming its case. The change is made as a functional ECO:
+``rtl/`` stays release 1.2's, and the change stands as patches in ``eco/``
+that make applies to a copy of the project, whose new cones go into release
+1.2's routed levels. The layout figures in this specification are release
+1.2's unless a row names the ECO.
 
 Floorplan
 ---------
@@ -1646,12 +1648,19 @@ Measured results
      - release 1.2, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
-     - 23.997, with three lane requests in every tile-cycle of the window
-     - engine testbench, workload, pacing-trials-3
+     - 24.000000, every tile exact, with three lane requests in every
+       tile-cycle of the window
+     - engine testbench, workload, ECO's RTL (latency-benches-1,
+       pacing-trials-3)
    * - tile, throughput
      - 3 fields per cycle
-     - 2.999, with three lane requests in every cycle of the window
-     - tile testbench, workload, pacing-trials-3
+     - 3.000000, exact, with three lane requests in every cycle of the
+       window
+     - tile testbench, workload, sign-off run of the ECO'd tile (eco-1)
+   * - tile (ECO), setup and hold slack
+     - 0 or more
+     - +16.3 ps setup at SS, +5.9 ps hold at FF, SIGNOFF PASS
+     - eco-1, sign-off run of ``csv_tile_eco``
    * - tile and engine, latency of beats of 32 one-digit and of 64 empty
        fields
      - 23 and 34 cycles at the tile, 28 and 39 at the engine
@@ -1659,22 +1668,26 @@ Measured results
      - ``make latency_cases``, pacing-trials-3, ``dense_latency`` and
        ``empty_latency``
    * - tile, latency of the other directed cases
-     - 18 cycles plus the allowance of the beat (76 for the empty dates, 33
-       for the mixed dates)
+     - 18 cycles plus the allowance of the beat (34 for the empty dates, 26
+       for the mixed dates, with short dates in the lane term)
      - 17 (``beat_latency``), 16 (``beat_gap_latency``), 18
        (``paced_latency``, ``paced_date_latency``), 17
        (``paced_plain_latency``), 34 (``short_date_latency``), 26
-       (``mixed_date_latency``), 24 (``sparse_latency``, a miss)
-     - ``make latency_cases``, pacing-trials-3
+       (``mixed_date_latency``), 24 (``sparse_latency``, a miss), 32
+       (``date_run_latency``, a miss) and 31 (``quoted_date_latency``, a
+       miss)
+     - ``make latency_cases``, review-cases-1
    * - engine, latency of the same cases
-     - 23 cycles plus the allowance (81 and 38)
-     - 22, 21, 23, 22, 39, 31 and 29 (``sparse_latency``, a miss)
-     - ``make latency_cases``, pacing-trials-3
+     - 23 cycles plus the allowance (39 and 31)
+     - 22, 21, 23, 22, 39, 31, 29 (``sparse_latency``, a miss), 37 and 36
+       (the dated cases, misses)
+     - ``make latency_cases``, review-cases-1
 
 The runs are recorded in runs/, where the tile's full sign-off runs are also
 kept. Release 1.2 is the release run of commit 3f8f560, which rebuilt both
 levels from the RTL and signed both off. Where this specification says "the
 release run" without a number, it means the run of release 1.0 on commit
 d334e0a, which rebuilt both levels into the layout of engine-route-15. The
-testbench figures of this branch's RTL come from pacing-trials-3, and the
-others from the runs listed in the design review.
+testbench figures of the ECO's RTL come from pacing-trials-3,
+latency-benches-1 and review-cases-1, and the others from the runs listed in
+the design review.
