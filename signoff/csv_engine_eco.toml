@@ -12,13 +12,11 @@ gds = "build/eco/csv_engine/final.gds"
 start = "build/csv_engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the chip's floorplan takes the engine's abstract of release 1.2, and the tiles keep their places and their power feed"
-# The placement item holds the tiles, taps and the clock tree in place. The ECO removes the logic
-# that nothing reads (synthesized cells _*, and the repair's hold*, load_slew*, rebuffer*, remap*,
-# max_length*, wire* and split* cells behind them), moves new and resized cells (eco_cell_*, port
-# buffers input* and output*, registers g_* and u_config_decoder*, clock gates clockgate* and the
-# scan_en tree's buffers), and places new fillers.
-except = ["_*", "hold*", "load_slew*", "rebuffer*", "remap*", "max_length*", "wire*", "split*",
-  "eco_cell_*", "input*", "output*", "g_*", "u_config_decoder*", "clockgate*", "scan_en_buffer*", "FILLER*"]
+# The placement item holds the tiles, taps, registers and the clock tree in place. The ECO removes
+# the logic that nothing reads any more (synthesized cells _*, and the repair's hold*, load_slew*,
+# rebuffer* and remap* cells behind them) and moves the cells that its repair resizes, among them
+# port buffers (input*) and a buffer of the scan_en tree. New cells are no change to the start.
+except = ["_*", "hold*", "load_slew*", "rebuffer*", "remap*", "input*", "scan_en_buffer*"]
 
 # What the ECO may change
 [[goal]]
