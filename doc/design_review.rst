@@ -1337,8 +1337,10 @@ design's figures.
      - medium
      - The paragraph in the specification is corrected. The path is timed on
        the ECO'd top.
-     - the ECO'd top's sign-off slack check
-     - see the release record of release 1.3
+     - the ECO'd top's sign-off slack check and flat timing
+     - open, a miss. In the ECO'd top the path from the work count to
+       ``space`` passes about 25 cells of the copied cone and misses setup
+       by 232.5 ps at SS (eco-1, flat timing of release-5)
    * - 7
      - Every TLAST beat is charged 3 cycles, so streams of eight full beats of
        10-byte fields get at most 2.55 fields a cycle.

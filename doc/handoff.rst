@@ -7,6 +7,11 @@ final databases of a routed build and never rebuilds them, and it stops when a d
 that it reads is missing. You need the top's views to place and time the engine in the chip. The
 tile's views are given as well, so that you can time the engine flat with its tiles.
 
+The views of release 1.2, the release of record, are the ones to use. ``make eco_checks`` writes
+the same views of the ECO'd levels of release 1.3 into ``build/eco/handoff/``, and each Liberty
+view there agrees with its layout (``liberty_check``). The ECO'd top misses setup at SS (the
+README, section Status), so its views are not for integration yet.
+
 .. list-table::
    :header-rows: 1
 

@@ -86,3 +86,47 @@ With the 373-cell patch of release 1.3, setup read -60.8 ps at SS after the patc
 after one repair round, hold +6.6 ps at FF; 373 cells were added by the patch and 795 by the
 repair, 238 removed, 442 resized and 1 moved, and 3,298 nets were rerouted. The whole tile stage
 takes about 4 minutes.
+
+The top
+-------
+
+At the top the equivalence checker finds 72 endpoints: the 8 ``space`` flops and the 64 bits of
+the links' work counts. The cone copy takes 943 nets from the routed top by SAT proofs (23 checks
+ran out of their 20 s and count as unproved) and adds 2,862 cells; the sweep removes 1,386
+cells, 165 of them new cells with no reader. Setup at SS reads -573.9 ps after the patch is
+routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - cells added by the patch
+     - setup at SS after the ECO stage (ps)
+     - result
+   * - patch, then the release's timing ECO stage
+     - 2,862
+     - -267.6
+     - routed with no violation
+   * - patch, three rounds of repair on the routed wires, then the timing ECO stage
+     - 2,862
+     - -232.5
+     - routed with no violation; the layout of the sign-off run (release_5.rst)
+   * - as above, the top's ECO synthesis with a margin of 30%
+     - 3,438
+     - -241.3 after the three rounds
+     - no gain; stopped before the timing ECO stage
+   * - structure only, no value matches
+     - 9,539
+     - not reached
+     - global route left 143,007 tracks of overflow, 454% near the west strip, and was stopped
+
+The worst path after the repair (``g_link[2].u_tile_link.space``) leaves the work count through
+four routed cells and then passes about 25 cells of the new cone, each 20 to 65 ps at SS, with
+short wires: the data path takes about 1,050 ps against about 820 ps in synthesis's own estimate
+of the new netlist. Sizing and buffering on the routed top do not shorten a cone of that depth.
+The release's layout closed the same logic of release 1.2 by restructuring it at placement, which
+an ECO on the routed top does not do.
+
+Not run: a placement-stage repair of the new cones alone, a new synthesis of the link with a
+tighter bound on ``space`` and the work count, and a trial that copies fewer routed nets into the
+cones.
