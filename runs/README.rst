@@ -667,3 +667,15 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 2,862 cells of new cones; setup missed on the ``space`` and work count cones; a
        structure-only patch of 9,539 cells overflowed (454% near the west strip)
      - eco_1.rst
+   * - release-5
+     - both
+     - release 1.3: the ECO of both levels, the sign-off command on both ECO configurations and
+       ``make eco_checks``, step by step in this round's build; the top's run stopped before
+       ``ir``, ``routing`` and the project checks
+     - tile +16.3; top -208.0 (sign-off, SS); flat -232.5
+     - 74 ends at the top
+     - tile +5.9 (FF); top passes
+     - routed
+     - 0 router violations; DRC passes at both levels
+     - tile SIGNOFF PASS, 28 checks; top fails slack and equiv (one undecided register)
+     - release_5.rst
