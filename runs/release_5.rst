@@ -25,7 +25,7 @@ Verdict
      - SIGNOFF PASS, 28 checks
      - none
    * - ``csv_engine_eco``
-     - no verdict: stopped at the end of the round, 2 h 38 min in, with ``ir``, ``routing`` and the project checks (``levels``, ``goals``, ``record``) still running
+     - no verdict: stopped at the end of the round, 2 h 47 min in, with ``routing`` and the project checks (``levels``, ``goals``, ``record``) still running
      - slack (SS and TT setup), equiv (one register undecided), frozen (the configuration, corrected)
 
 The tile, from its run (24 min 34 s, ``-j 5``)::
@@ -59,10 +59,12 @@ The top, from its run (``-j 10``)::
            note: each csv_tile counts with the 33.69 mW of its own run
    PASS  grid         7 of 7 items passed, 9011 s
    PASS  macros       7 of 7 items passed, 9347 s
+   PASS  ir           2 of 2 items passed, 9883 s
 
 Also passed: size, structure, design, coverage, gatesim, placement, mutants (2 of 2), crossings,
-parasitics, electrical, corners, lvs, exceptions, constrained and sdc. The top's power figure,
-IR drop and goals were not reported before the run was stopped.
+parasitics, electrical, corners, lvs, exceptions, constrained and sdc. The IR solver's logs give 1.58%
+(11.0 mV) on VDD and 1.37% (9.57 mV) on VSS against the top's 1.6%. The top's power figure and
+goals were not reported before the run was stopped.
 
 The frozen failure was in the configuration: the placement item counts only start cells moved or
 removed, so new cells (``eco_cell_*``) and families that the ECO did not move match no change.
@@ -129,7 +131,7 @@ Before and after
      - 574.2 ps, 57.9 ps
    * - tile IR, top IR VDD and VSS
      - 0.47%; 1.52%, 1.40%
-     - 0.48%; not reported (the run was stopped)
+     - 0.48%; 1.58%, 1.37% (the IR solver's logs)
    * - power, tile and engine
      - 33.3 mW, 356.3 mW
      - 33.7 mW, not reported (power passed 3 of 3 items)
@@ -174,6 +176,6 @@ report gives them; all five lie within the goals written before the first run (8
 Not run
 -------
 
-``make signoff`` from a clean checkout; the rest of the top's full run (``ir``, ``routing``,
+``make signoff`` from a clean checkout; the rest of the top's full run (``routing``,
 ``levels``, ``goals``, ``record``), so no row of ``runs/signoff.csv`` was written for the top; a second full run of the top with the corrected frozen
 table; flat timing at TT; the mutant proofs and premises on the patched RTL.
