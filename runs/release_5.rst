@@ -25,7 +25,7 @@ Verdict
      - SIGNOFF PASS, 28 checks
      - none
    * - ``csv_engine_eco``
-     - no verdict: stopped at the end of the round, 2 h 47 min in, with ``routing`` and the project checks (``levels``, ``goals``, ``record``) still running
+     - SIGNOFF FAIL, 27 checks passed (2 h 58 min, ``-j 10``)
      - slack (SS and TT setup), equiv (one register undecided), frozen (the configuration, corrected)
 
 The tile, from its run (24 min 34 s, ``-j 5``)::
@@ -60,11 +60,16 @@ The top, from its run (``-j 10``)::
    PASS  grid         7 of 7 items passed, 9011 s
    PASS  macros       7 of 7 items passed, 9347 s
    PASS  ir           2 of 2 items passed, 9883 s
+   PASS  routing      5 of 5 items passed, 10684 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL csv_engine_eco (not signed off): 27 passed; failed: equiv, frozen, slack; not applicable: antenna, rebuilt, faults, record
+   figures: ... power_mw=360.19 period_ns=0.888 setup_slack_ns=-0.20798 hold_slack_ns=0.007871
 
 Also passed: size, structure, design, coverage, gatesim, placement, mutants (2 of 2), crossings,
 parasitics, electrical, corners, lvs, exceptions, constrained and sdc. The IR solver's logs give 1.58%
-(11.0 mV) on VDD and 1.37% (9.57 mV) on VSS against the top's 1.6%. The top's power figure and
-goals were not reported before the run was stopped.
+(11.0 mV) on VDD and 1.37% (9.57 mV) on VSS against the top's 1.6%. Power is 360.2 mW (356.3 mW in
+release 1.2), and hold is +7.9 ps.
 
 The frozen failure was in the configuration: the placement item counts only start cells moved or
 removed, so new cells (``eco_cell_*``) and families that the ECO did not move match no change.
@@ -122,7 +127,7 @@ Before and after
      - +16.3 ps, +5.9 ps
    * - top setup at SS, hold at FF
      - +3.9 ps, +8.0 ps
-     - -208.0 ps (74 ends), hold passed at every corner
+     - -208.0 ps (74 ends), +7.9 ps
    * - flat setup at SS, hold at FF
      - +7.8 ps, +4.9 ps
      - -232.5 ps (77 ends), +6.6 ps
@@ -134,7 +139,7 @@ Before and after
      - 0.48%; 1.58%, 1.37% (the IR solver's logs)
    * - power, tile and engine
      - 33.3 mW, 356.3 mW
-     - 33.7 mW, not reported (power passed 3 of 3 items)
+     - 33.7 mW, 360.2 mW
    * - workload figure, tile and engine
      - 3.000 and 24.005 (old window); 3.000000 and 24.000000 with the new method
      - 3.000000 and 24.000000
@@ -176,6 +181,5 @@ report gives them; all five lie within the goals written before the first run (8
 Not run
 -------
 
-``make signoff`` from a clean checkout; the rest of the top's full run (``routing``,
-``levels``, ``goals``, ``record``), so no row of ``runs/signoff.csv`` was written for the top; a second full run of the top with the corrected frozen
+``make signoff`` from a clean checkout; a second full run of the top after the frozen table's correction; a second full run of the top with the corrected frozen
 table; flat timing at TT; the mutant proofs and premises on the patched RTL.

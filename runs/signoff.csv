@@ -14,6 +14,22 @@ csv_engine,setup_slack_ns,0.003948
 csv_engine,synth_cells,48556
 csv_engine,timed_endpoints,94667
 csv_engine,wire_length_um,2.53595e+06
+csv_engine_eco,bench_cycles,1514
+csv_engine_eco,bench_fields_per_cycle,24
+csv_engine_eco,bench_latency_margin,2
+csv_engine_eco,cell_area_um2,18721.3
+csv_engine_eco,core_area_um2,219000
+csv_engine_eco,die_area_um2,221689
+csv_engine_eco,excepted_endpoints,164
+csv_engine_eco,exceptions,10
+csv_engine_eco,hold_slack_ns,0.007871
+csv_engine_eco,max_delays_ns,0.888
+csv_engine_eco,period_ns,0.888
+csv_engine_eco,power_mw,360.186
+csv_engine_eco,setup_slack_ns,-0.207982
+csv_engine_eco,synth_cells,49208
+csv_engine_eco,timed_endpoints,94667
+csv_engine_eco,wire_length_um,2.57081e+06
 csv_tile,bench_cycles,1426
 csv_tile,bench_fields_per_cycle,3
 csv_tile,cell_area_um2,10483.3
