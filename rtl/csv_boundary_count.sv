@@ -17,10 +17,13 @@ module csv_boundary_count (
   input  logic [1:0][7:0] line_end,
   input  logic [1:0]      date_columns,
 
-  // a data beat whose count lands next cycle and may be over four cycles of work
-  output logic [1:0]      heavy_pending,
+  // lane and date work of the data beat in the slice, in units of 1/LANES cycle
+  output logic [1:0]      pending_valid,
+  output logic [6:0]      pending_lanes,
+  output logic [4:0]      pending_dates,
+  output logic            pending_last,
 
-  // work above the per-beat floor, in units of 1/LANES cycle
+  // work above the per-beat floor, registered, as it reaches the work count
   output logic [1:0]      excess_valid,
   output logic [6:0]      excess
 );
@@ -37,9 +40,7 @@ module csv_boundary_count (
   logic [63:0]                               boundary;
   logic [BLOCKS-1:0][3:0]                    block_total;
   logic [BLOCKS-1:0]                         block_open;
-  logic [3:0][4:0]                           quarter_total;
   logic [6:0]                                boundary_total;
-  logic                                      heavy;
   logic [1:0][DATE_MIN_BYTES:1]              carry_free;
   logic [BLOCKS-1:0][BLOCK_BYTES:0]          lead_free;
   logic [BLOCKS:0][DATE_MIN_BYTES:1]         before_free;
@@ -67,7 +68,7 @@ module csv_boundary_count (
     end
   end
 
-  // count boundaries by block and quarter
+  // count boundaries by block
   // Blocks that start past the byte count are left out. The bytes past the
   // count in the last open block of a TLAST beat are counted, which can only
   // raise the charge, by at most BLOCK_BYTES - 1 units, and takes far fewer
@@ -80,27 +81,11 @@ module csv_boundary_count (
       end
       block_open[block] = beat_count > 7'(BLOCK_BYTES * block);
     end
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      quarter_total[quarter] = 5'(block_total[2 * quarter]) + 5'(block_total[2 * quarter + 1]);
-    end
     boundary_total = '0;
     for (int block = 0; block < BLOCKS; block++) begin
       boundary_total = boundary_total + (block_open[block] ? 7'(block_total[block]) : '0);
     end
   end
-
-  // flag a beat with four or more boundaries in one quarter
-  // Any other beat has at most 12 boundaries, four cycles of work, so the tile can
-  // take one more beat before this count lands without a long wait behind it.
-  always_comb begin
-    heavy = 1'b0;
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      heavy = heavy | (quarter_total[quarter] >= 5'd4);
-    end
-  end
-
-  assign heavy_pending[0] = beat_fresh & ~beat_user & ~beat_dest & heavy;
-  assign heavy_pending[1] = beat_fresh & ~beat_user & beat_dest & heavy;
 
   // trace free runs around each block
   // lead_free[k][j] is set when the first j bytes of block k hold no boundary,
@@ -148,6 +133,15 @@ module csv_boundary_count (
     end
   end
 
+  // show the beat in the slice to the space decision
+  // The link compares these with the room left under its limit, because the
+  // charge of this beat lands only after the next space is decided.
+  assign pending_valid[0] = beat_fresh & ~beat_user & ~beat_dest;
+  assign pending_valid[1] = beat_fresh & ~beat_user & beat_dest;
+  assign pending_lanes = boundary_total;
+  assign pending_dates = date_columns[beat_dest] ? 5'(LANES) * 5'(long_total) : '0;
+  assign pending_last = beat_last;
+
   // register the counts of a new data beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,11 +169,12 @@ module csv_boundary_count (
   assign beat_work = date_work > lane_work ? date_work : lane_work;
 
   // work above the floor
-  // A TLAST beat also pays one egress beat's credit time, 2 cycles, because it
-  // closes a part-filled egress beat that no slot pays for. Full egress beats
-  // are covered by the lane share, since 8 slots cost more than 2 cycles of it.
+  // A TLAST beat also pays 3 cycles for the stream end. The back holds dispatch
+  // for up to 2 cycles while the stream end's beats may not fit its output store,
+  // and the last group of a stream issues alone with a field that no boundary
+  // byte ends, which costs up to one lane cycle more than n counts.
   assign work_above_floor = beat_work > 7'(2 * LANES) ? beat_work - 7'(2 * LANES) : '0;
-  assign excess = work_above_floor + (count_last ? 7'(2 * LANES) : '0);
+  assign excess = work_above_floor + (count_last ? 7'(3 * LANES) : '0);
   assign excess_valid[0] = count_valid & ~count_dest;
   assign excess_valid[1] = count_valid & count_dest;
 

@@ -191,6 +191,16 @@ module csv_dispatch #(
     end
   end
 
+  // A date or timestamp on a lane is a short one that the lane only flags as
+  // malformed, so the lane gets the integer type and the slot keeps the field's.
+  logic [3:0][2:0] lane_type;
+
+  for (genvar j = 0; j < 4; j++) begin : g_lane_type
+    assign lane_type[j] = (visible_type[j] == csv_pkg::TYPE_DATE) | (visible_type[j] == csv_pkg::TYPE_TIMESTAMP)
+                        ? csv_pkg::TYPE_INTEGER
+                        : visible_type[j];
+  end
+
   always_ff @(posedge clk) begin
     group_last <= |(take & visible_last);
 
@@ -206,7 +216,7 @@ module csv_dispatch #(
           group_lane_valid[l] <= 1'b1;
           group_lane_position[l] <= position[j];
           group_lane_length[l] <= visible_length[j][4:0];
-          group_lane_type[l] <= visible_type[j];
+          group_lane_type[l] <= lane_type[j];
           group_lane_scale[l] <= visible_scale[j];
           group_lane_long[l] <= visible_long[j];
         end

@@ -118,7 +118,10 @@ module csv_engine (
   logic [TILES-1:0]                      held_next;
   logic [TILES-1:0]                      waiting;
   logic [TILES-1:0]                      credit_ready;
-  logic [TILES-1:0]                      heavy_pending;
+  logic [TILES-1:0]                      pending_valid;
+  logic [CHANNELS-1:0][6:0]              pending_lanes;
+  logic [CHANNELS-1:0][4:0]              pending_dates;
+  logic [CHANNELS-1:0]                   pending_last;
   logic [TILES-1:0]                      excess_valid;
   logic [CHANNELS-1:0][6:0]              excess;
   logic [TILES-1:0][7:0]                 delimiter;
@@ -127,6 +130,7 @@ module csv_engine (
   logic [TILES-1:0]                      link_quiet;
   logic [TILES-1:0]                      tile_idle;
   logic [TILES-1:0]                      space;
+  logic [TILES-1:0]                      starved;
 
   // tile input links
   logic [CHANNELS-1:0][511:0]            link_data;
@@ -301,7 +305,10 @@ module csv_engine (
       .delimiter(delimiter[2 * channel +: 2]),
       .line_end(line_end[2 * channel +: 2]),
       .date_columns(date_columns[2 * channel +: 2]),
-      .heavy_pending(heavy_pending[2 * channel +: 2]),
+      .pending_valid(pending_valid[2 * channel +: 2]),
+      .pending_lanes(pending_lanes[channel]),
+      .pending_dates(pending_dates[channel]),
+      .pending_last(pending_last[channel]),
       .excess_valid(excess_valid[2 * channel +: 2]),
       .excess(excess[channel])
     );
@@ -329,9 +336,14 @@ module csv_engine (
       .held_next(held_next[tile]),
       .waiting(waiting[tile]),
       .credit_ready(credit_ready[tile]),
-      .heavy_pending(heavy_pending[tile]),
+      .pending_valid(pending_valid[tile]),
+      .pending_lanes(pending_lanes[tile / 2]),
+      .pending_dates(pending_dates[tile / 2]),
+      .pending_last(pending_last[tile / 2]),
       .excess_valid(excess_valid[tile]),
       .excess(excess[tile / 2]),
+      .partner_pending(pending_valid[tile ^ 1]),
+      .partner_starved(starved[tile ^ 1]),
       .write_valid(cfg_valid[tile]),
       .write_address(cfg_addr),
       .write_data(cfg_data),
@@ -339,6 +351,7 @@ module csv_engine (
       .in_credit(tile_in_credit[tile]),
       .cfg_idle(tile_cfg_idle[tile]),
       .space(space[tile]),
+      .starved(starved[tile]),
       .delimiter(delimiter[tile]),
       .line_end(line_end[tile]),
       .date_columns(date_columns[tile]),

@@ -127,6 +127,7 @@ module csv_field_queue #(
     logic              value_column;
     logic              numeric_type;
     logic              date_type;
+    logic              short_date;
     logic              number;
     logic              date;
 
@@ -153,16 +154,21 @@ module csv_field_queue #(
     assign value_column = ~field_column[k][6];
     assign numeric_type = (read_type[k] == csv_pkg::TYPE_INTEGER) | (read_type[k] == csv_pkg::TYPE_FIXED);
     assign date_type = (read_type[k] == csv_pkg::TYPE_DATE) | (read_type[k] == csv_pkg::TYPE_TIMESTAMP);
-    assign number = present[k] & ~end_only & value_column & numeric_type;
-    assign date = present[k] & ~end_only & value_column & date_type;
+
+    // send short dates to a lane as malformed
+    // A date or timestamp of fewer than DATE_MIN_BYTES bytes can only be malformed,
+    // and the pacing charges it as a boundary, not as a date unit cycle.
+    assign short_date = date_type & (raw_length < 8'(csv_pkg::DATE_MIN_BYTES));
+    assign number = present[k] & ~end_only & value_column & (numeric_type | short_date);
+    assign date = present[k] & ~end_only & value_column & date_type & ~short_date;
 
     assign typed[k].number = number;
     assign typed[k].date = date;
     assign typed[k].marker = present[k] & ~end_only & field_eor[k] & ~number & ~date;
     assign typed[k].last = field_last[k];
     assign typed[k].eor = field_eor[k];
-    assign typed[k].needs = has_content & ((number & fits_number) | (date & fits_date));
-    assign typed[k].too_long = (number & ~fits_number) | (date & ~fits_date);
+    assign typed[k].needs = has_content & ((number & fits_number & ~short_date) | (date & fits_date));
+    assign typed[k].too_long = (number & (~fits_number | short_date)) | (date & ~fits_date);
     assign typed[k].slot_type = (number | date) ? read_type[k] : csv_pkg::TYPE_SKIP;
     assign typed[k].scale = read_scale[k];
     assign typed[k].column = field_column[k][6] ? 6'd63 : field_column[k][5:0];

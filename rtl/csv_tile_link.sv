@@ -11,10 +11,17 @@ module csv_tile_link (
   input  logic       waiting,
   output logic       credit_ready,
 
-  // boundary count of an accepted beat
-  input  logic       heavy_pending,
+  // boundary count of an accepted beat, in the slice and then landing
+  input  logic       pending_valid,
+  input  logic [6:0] pending_lanes,
+  input  logic [4:0] pending_dates,
+  input  logic       pending_last,
   input  logic       excess_valid,
   input  logic [6:0] excess,
+
+  // other tile of the channel
+  input  logic       partner_pending,
+  input  logic       partner_starved,
 
   // configuration bus as driven to the tile
   input  logic       write_valid,
@@ -28,6 +35,7 @@ module csv_tile_link (
 
   // status
   output logic       space,
+  output logic       starved,
   output logic [7:0] delimiter,
   output logic [7:0] line_end,
   output logic       date_columns,
@@ -44,6 +52,7 @@ module csv_tile_link (
   // for a date, and the counter loses LANES each cycle.
   localparam int WORK_WIDTH = 8;
   localparam int WORK_FLOOR = 2 * LANES;
+  localparam int LAST_CHARGE = 3 * LANES;
 
   // A beat's boundary count lands two cycles after it is accepted and space
   // answers one cycle later, so three cycles of queued work keep the tile's
@@ -66,7 +75,11 @@ module csv_tile_link (
   logic [WORK_WIDTH:0]     work_base;
   logic [WORK_WIDTH:0]     work_sum;
   logic [WORK_WIDTH-1:0]   work_next;
+  logic signed [WORK_WIDTH+1:0] room;
+  logic                    space_ready;
+  logic                    space_pending;
   logic                    space_work;
+  logic                    space_yield;
   logic [QUIET_WIDTH-1:0]  quiet;
 
   // pin registers
@@ -104,14 +117,31 @@ module csv_tile_link (
   assign work_sum = work_base + (accept_data ? (WORK_WIDTH + 1)'(WORK_FLOOR) : '0);
   assign work_next = work_sum[WORK_WIDTH] ? '1 : work_sum[WORK_WIDTH-1:0];
 
-  // A beat's boundary count reaches the work two cycles after its accept, so space
-  // is held low in the cycle after an accept, and in the next one too when the
-  // beat may be heavy. A beat let in behind an uncounted dense beat would wait up
-  // to 21 cycles, far past the latency bound, while holding every beat for both
-  // cycles would cap the tile at one beat in three cycles.
+  // A beat's charge above the floor reaches the work two cycles after its accept,
+  // so space is held low in the cycle after an accept, and the next cycle's space
+  // counts the charge of the beat in the slice as well. A beat let in before that
+  // charge is counted waits behind more than WORK_LIMIT of work.
   // space holds while a beat for this tile waits on the port: credits cannot
   // fall then, because the slice moves nothing while tready is low.
-  assign space_work = work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT);
+  // The beat fits when work_base plus its charge above the floor is at most
+  // WORK_LIMIT, so its larger share is held against the room left for it, which
+  // comes from flops. That keeps an adder off the path from the boundary count.
+  assign room = (WORK_WIDTH + 2)'(WORK_LIMIT + WORK_FLOOR) - $signed({1'b0, work_base})
+              - (pending_last ? (WORK_WIDTH + 2)'(LAST_CHARGE) : '0);
+  assign space_ready = work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT);
+  assign space_pending = (room >= (WORK_WIDTH + 2)'(WORK_FLOOR))
+                       & ($signed({3'b000, pending_lanes}) <= room)
+                       & ($signed({5'b00000, pending_dates}) <= room);
+  assign space_work = pending_valid ? space_pending : space_ready;
+
+  // yield the channel to a starved partner
+  // Both tiles' space returns in the second cycle after the partner's accept, and the source
+  // may send the older beat first. A tile of lighter beats then got one beat every three
+  // cycles and its lanes ran dry. So when the partner's work is no more than the floor of the
+  // beat that it has just taken, a tile with more than that lowers space for one cycle. Its
+  // beat only waits on the port, where latency is not yet counted. Both terms come from flops.
+  assign starved = work <= WORK_WIDTH'(WORK_FLOOR);
+  assign space_yield = partner_pending & partner_starved & ~starved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +149,7 @@ module csv_tile_link (
       space <= 1'b0;
     end else begin
       work <= work_next;
-      space <= (space_credit & space_work & ~accept_data & ~heavy_pending) | (space & waiting);
+      space <= (space_credit & space_work & ~accept_data & ~space_yield) | (space & waiting);
     end
   end
 

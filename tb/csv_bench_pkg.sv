@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+// case folder, from the project's root
+// A patched copy of the project under the build folder names its own folder here.
+`ifndef CSV_CASES_DIR
+`define CSV_CASES_DIR "tests/cases/"
+`endif
+
 package csv_bench_pkg;
 
   localparam int TILES = 8;
@@ -63,6 +69,9 @@ package csv_bench_pkg;
   int tightest_latency;
   int tightest_bound;
   int tightest_record;
+
+  // egress cycle of each expected slot, for the figure
+  longint record_egress [MAX_RECORDS];
 
   // egress beats for the rate windows
   longint event_cycle [MAX_EVENTS];
@@ -136,10 +145,8 @@ package csv_bench_pkg;
 
   // latency pacing of the top, in units of 1/LANES cycle
   localparam int PACING_FLOOR = 2 * LANES;
-  localparam int PACING_LAST = 2 * LANES;
+  localparam int PACING_LAST = 3 * LANES;
   localparam int PACING_BLOCK_BYTES = 8;
-  localparam int PACING_QUARTER_BYTES = 16;
-  localparam int PACING_HEAVY_BOUNDARIES = 4;
   localparam int DATE_MIN_BYTES = 10;
 
   // mark delimiter and line-end bytes, past tkeep too
@@ -230,24 +237,6 @@ package csv_bench_pkg;
     return work + (beat_last(index) ? PACING_LAST : 0);
   endfunction
 
-  // a quarter with four or more boundary bytes holds space low one more cycle
-  // All 64 bytes are looked at, past tkeep too, as the top does.
-  function automatic bit pacing_heavy(int index, logic [7:0] delimiter, logic [7:0] line_end);
-    logic [63:0] marks;
-    int count;
-    marks = boundary_bytes(index, delimiter, line_end);
-    for (int quarter = 0; quarter < 64 / PACING_QUARTER_BYTES; quarter++) begin
-      count = 0;
-      for (int i = 0; i < PACING_QUARTER_BYTES; i++) begin
-        count += int'(marks[PACING_QUARTER_BYTES * quarter + i]);
-      end
-      if (count >= PACING_HEAVY_BOUNDARIES) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // a schema write of a date or timestamp type sets the tile's date flag
   function automatic bit date_schema_write(logic [7:0] address, logic [7:0] data);
     return address[7:6] == 2'b01 && (data[2:0] == 3'd3 || data[2:0] == 3'd4);
@@ -259,9 +248,7 @@ package csv_bench_pkg;
     bit space;
     bit accepted;
     int accepted_excess;
-    bit accepted_heavy;
     int counting_excess;
-    bit counting_heavy;
     int landing_excess;
     bit date_columns;
     int free_run;
@@ -272,9 +259,7 @@ package csv_bench_pkg;
     state.space = 1'b0;
     state.accepted = 1'b0;
     state.accepted_excess = 0;
-    state.accepted_heavy = 1'b0;
     state.counting_excess = 0;
-    state.counting_heavy = 1'b0;
     state.landing_excess = 0;
     state.date_columns = 1'b0;
     state.free_run = 0;
@@ -282,14 +267,13 @@ package csv_bench_pkg;
 
   // step from cycle c to c + 1 and give space for c + 1
   // The floor is charged at the accept and the rest two cycles later, when the count lands,
-  // so space stays low in the cycle after an accept, and in the next one too behind a beat
-  // with a dense quarter.
+  // so space stays low in the cycle after an accept, and in the next one it counts the rest
+  // that is still on its way.
   function automatic void pacing_step(ref pacing_state state, input int work_limit);
     state.work = (state.work > LANES ? state.work - LANES : 0) + state.landing_excess;
-    state.space = state.work <= work_limit && !state.accepted && !state.counting_heavy;
+    state.space = state.work + state.counting_excess <= work_limit && !state.accepted;
     state.landing_excess = state.counting_excess;
     state.counting_excess = state.accepted ? state.accepted_excess : 0;
-    state.counting_heavy = state.accepted && state.accepted_heavy;
     if (state.accepted) begin
       state.work += PACING_FLOOR;
     end
@@ -302,7 +286,6 @@ package csv_bench_pkg;
     state.accepted = 1'b1;
     state.accepted_excess = pacing_charge(index, delimiter, line_end, state.date_columns, state.free_run) -
                             PACING_FLOOR;
-    state.accepted_heavy = pacing_heavy(index, delimiter, line_end);
     state.free_run = free_tail(index, delimiter, line_end, state.free_run);
   endfunction
 
@@ -385,6 +368,105 @@ package csv_bench_pkg;
     return beat_count;
   endfunction
 
+  // split each tile's text into fields as the reference model does, and count per beat the
+  // date and timestamp fields of DATE_MIN_BYTES or more and those shorter, quotes included
+  task automatic count_date_fields(ref int long_dates [], ref int short_dates []);
+    logic [7:0] delimiter [TILES];
+    logic [7:0] quote [TILES];
+    logic [7:0] line_end [TILES];
+    logic [7:0] schema [TILES][64];
+    bit in_quote [TILES];
+    bit field_open [TILES];
+    int column [TILES];
+    int length [TILES];
+    logic [511:0] data;
+    logic [7:0] character;
+    logic [7:0] address;
+    int tile;
+    bit date_field;
+
+    // start every tile from its reset values
+    for (int t = 0; t < TILES; t++) begin
+      delimiter[t] = 8'h2C;
+      quote[t] = 8'h22;
+      line_end[t] = 8'h0A;
+      for (int c = 0; c < 64; c++) begin
+        schema[t][c] = 8'h01;
+      end
+      in_quote[t] = 1'b0;
+      field_open[t] = 1'b0;
+      column[t] = 0;
+      length[t] = 0;
+    end
+
+    for (int b = 0; b < beat_count; b++) begin
+      tile = beat_tile(b);
+      data = beat_data(b);
+      long_dates[b] = 0;
+      short_dates[b] = 0;
+
+      // apply the writes of a configuration beat
+      if (beat_user(b) == 1'b1) begin
+        for (int w = 0; w < 16; w++) begin
+          if (beat_keep(b)[4 * w +: 4] == 4'hF) begin
+            address = data[32 * w + 8 +: 8];
+            case (address)
+              8'h00: delimiter[tile] = data[32 * w +: 8];
+              8'h01: quote[tile] = data[32 * w +: 8];
+              8'h02: line_end[tile] = data[32 * w +: 8];
+              default: if (address[7:6] == 2'b01) schema[tile][address[5:0]] = data[32 * w +: 8];
+            endcase
+          end
+        end
+        continue;
+      end
+
+      // close a field at every boundary byte outside quotes, and at the stream end
+      for (int i = 0; i <= keep_bytes(beat_keep(b)); i++) begin
+        bit boundary;
+        bit record_end;
+        boundary = 1'b0;
+        record_end = 1'b0;
+        if (i == keep_bytes(beat_keep(b))) begin
+          if (!beat_last(b)) begin
+            break;
+          end
+          boundary = field_open[tile];
+          record_end = 1'b1;
+        end else begin
+          character = data[8 * i +: 8];
+          if (character == quote[tile]) begin
+            in_quote[tile] = !in_quote[tile];
+          end else if (!in_quote[tile] && (character == line_end[tile] || character == delimiter[tile])) begin
+            boundary = 1'b1;
+            record_end = character == line_end[tile];
+          end
+        end
+        if (boundary) begin
+          date_field = column[tile] < 64 &&
+                       (schema[tile][column[tile]][2:0] == 3'd3 || schema[tile][column[tile]][2:0] == 3'd4);
+          if (date_field && length[tile] < DATE_MIN_BYTES) begin
+            short_dates[b]++;
+          end else if (date_field) begin
+            long_dates[b]++;
+          end
+          column[tile] = record_end ? 0 : column[tile] + 1;
+          field_open[tile] = !record_end;
+          length[tile] = 0;
+        end else if (i < keep_bytes(beat_keep(b))) begin
+          length[tile]++;
+          field_open[tile] = 1'b1;
+        end
+      end
+      if (beat_last(b)) begin
+        in_quote[tile] = 1'b0;
+        field_open[tile] = 1'b0;
+        column[tile] = 0;
+        length[tile] = 0;
+      end
+    end
+  endtask
+
   // read and validate both case files
   task automatic load_case(input string name, output string error);
     string in_path;
@@ -395,8 +477,8 @@ package csv_bench_pkg;
     bit date_flags [TILES];
     int free_runs [TILES];
     int tile;
-    in_path = {"tests/cases/", name, ".in.hex"};
-    out_path = {"tests/cases/", name, ".out.hex"};
+    in_path = {`CSV_CASES_DIR, name, ".in.hex"};
+    out_path = {`CSV_CASES_DIR, name, ".out.hex"};
     error = "";
 
     // check that both files exist
@@ -530,10 +612,14 @@ package csv_bench_pkg;
       int numeric_slots [];
       int date_slots [];
       int all_slots [];
+      int long_dates [];
+      int short_dates [];
       int cycles;
       numeric_slots = new[beat_count];
       date_slots = new[beat_count];
       all_slots = new[beat_count];
+      long_dates = new[beat_count];
+      short_dates = new[beat_count];
       for (int i = 0; i < record_count; i++) begin
         if (record_kind(i) != KIND_STREAM_END) begin
           all_slots[record_beat(i)]++;
@@ -545,10 +631,21 @@ package csv_bench_pkg;
           end
         end
       end
+
+      // check the field split against the records, then count short dates in the lane term
+      // A date or timestamp of fewer than DATE_MIN_BYTES bytes is malformed and takes a lane.
+      count_date_fields(long_dates, short_dates);
       for (int b = 0; b < beat_count; b++) begin
-        cycles = (numeric_slots[b] + LANES - 1) / LANES;
-        if (date_slots[b] > cycles) begin
-          cycles = date_slots[b];
+        if (long_dates[b] + short_dates[b] != date_slots[b]) begin
+          error = $sformatf("%s line %0d: the beat's text ends %0d date and timestamp fields, its records hold %0d",
+                            in_path, b, long_dates[b] + short_dates[b], date_slots[b]);
+          return;
+        end
+      end
+      for (int b = 0; b < beat_count; b++) begin
+        cycles = (numeric_slots[b] + short_dates[b] + LANES - 1) / LANES;
+        if (long_dates[b] > cycles) begin
+          cycles = long_dates[b];
         end
         if ((all_slots[b] + 3) / 4 > cycles) begin
           cycles = (all_slots[b] + 3) / 4;
@@ -590,6 +687,9 @@ package csv_bench_pkg;
     tightest_bound = 0;
     tightest_record = -1;
     event_count = 0;
+    for (int i = 0; i < record_count; i++) begin
+      record_egress[i] = -1;
+    end
     for (int t = 0; t < TILES; t++) begin
       tile_first_accept[t] = -1;
       tile_last_accept[t] = -1;
@@ -700,6 +800,7 @@ package csv_bench_pkg;
                          latency, bound, describe_record(position));
       end
 
+      record_egress[position] = cycle;
       tile_position[tile] = find_record(tile, position + 1);
       tile_checked_slots[tile]++;
       filled++;
@@ -840,20 +941,144 @@ package csv_bench_pkg;
     end
   endtask
 
-  // total rate over a window that starts after every tile has filled and ends when the first
-  // source runs dry; its length is a whole number of 8-cycle periods, the period in which
-  // full beats repeat at 3 values per cycle
+  // A tile's part of the case is periodic when its data beats repeat every period_beats beats
+  // and its slots every period_fields slots, with slot i + period_fields in the beat
+  // period_beats after that of slot i. slot_list and beat_list give the tile's slot records
+  // and data beats in order, and beat_ordinal maps a beat index to its place in beat_list.
+  int beat_ordinal [MAX_BEATS];
+
+  task automatic tile_period(input int tile, output int slot_list [], output int beat_list [],
+                             output int period_beats, output int period_fields);
+    int slots;
+    int beats;
+    bit same;
+
+    // list the tile's slots and data beats
+    slots = 0;
+    beats = 0;
+    for (int i = 0; i < record_count; i++) begin
+      if (record_tile(i) == tile && record_kind(i) == KIND_SLOT) begin
+        slots++;
+      end
+    end
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_tile(i) == tile && beat_user(i) == 1'b0) begin
+        beats++;
+      end
+    end
+    slot_list = new[slots];
+    beat_list = new[beats];
+    slots = 0;
+    beats = 0;
+    for (int i = 0; i < record_count; i++) begin
+      if (record_tile(i) == tile && record_kind(i) == KIND_SLOT) begin
+        slot_list[slots++] = i;
+      end
+    end
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_tile(i) == tile && beat_user(i) == 1'b0) begin
+        beat_ordinal[i] = beats;
+        beat_list[beats++] = i;
+      end
+    end
+
+    // find the shortest repeat of the beats' bytes, tlast aside
+    period_beats = 0;
+    for (int p = 1; p <= beats / 2 && period_beats == 0; p++) begin
+      same = 1'b1;
+      for (int i = 0; i + p < beats && same; i++) begin
+        same = beat_data(beat_list[i]) == beat_data(beat_list[i + p]) &&
+               beat_keep(beat_list[i]) == beat_keep(beat_list[i + p]);
+      end
+      if (same) begin
+        period_beats = p;
+      end
+    end
+
+    // find the shortest repeat of the slots that keeps the beats in step
+    period_fields = 0;
+    if (period_beats == 0) begin
+      return;
+    end
+    for (int p = 1; p <= slots / 2 && period_fields == 0; p++) begin
+      same = 1'b1;
+      for (int i = 0; i + p < slots && same; i++) begin
+        same = expected_record[slot_list[i]][74:0] == expected_record[slot_list[i + p]][74:0] &&
+               beat_ordinal[record_beat(slot_list[i + p])] == beat_ordinal[record_beat(slot_list[i])] + period_beats;
+      end
+      if (same) begin
+        period_fields = p;
+      end
+    end
+  endtask
+
+  // whether every slot from slot from to slot to leaves, and every beat of those slots is
+  // accepted, one span after the same slot or beat one period before
+  function automatic bit ports_repeat(int slot_list [], int beat_list [], int period_beats, int period_fields,
+                                      int from, int to);
+    longint span;
+    int first_beat;
+    int last_beat;
+    span = record_egress[slot_list[from + period_fields]] - record_egress[slot_list[from]];
+    for (int i = from; i + period_fields <= to; i++) begin
+      if (record_egress[slot_list[i + period_fields]] - record_egress[slot_list[i]] != span) begin
+        return 1'b0;
+      end
+    end
+    first_beat = beat_ordinal[record_beat(slot_list[from])];
+    last_beat = beat_ordinal[record_beat(slot_list[to])];
+    for (int b = first_beat; b + period_beats <= last_beat; b++) begin
+      if (!accepted[beat_list[b]] || !accepted[beat_list[b + period_beats]] ||
+          accept_cycle[beat_list[b + period_beats]] - accept_cycle[beat_list[b]] != span) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // whether the beat of a record's field has been accepted by a cycle
+  function automatic bit accepted_by(int index, longint at_cycle);
+    return accepted[record_beat(index)] && accept_cycle[record_beat(index)] <= at_cycle;
+  endfunction
+
+  // Throughput figure: fields per cycle summed over the tiles, each tile measured between the
+  // egress cycles of slots a and a + n * period_fields, the same field of its repeated block.
+  // The windows lie between the cycle in which every tile has been filled for fill_cycles and
+  // the first cycle in which a source has run dry. A tile's rate is exact when its ports repeat
+  // over the window. Where they do not, the rate of its lanes over the window lies within the
+  // fields that it holds (accepted but not yet out) at either end, and the figure takes the
+  // lower end, so that no error can lift it over a goal. measured is the sum of the rates at
+  // egress and bound the sum of the tiles' errors.
   task automatic measure_figure(input int first_tile, input int last_tile, input int fill_cycles,
-                                output real rate, output longint window, output longint start,
-                                output string error);
+                                input int minimum_window, output real rate, output real measured,
+                                output real bound, output string error);
+    longint start;
     longint stop;
     longint first;
-    longint slots;
+    int slot_list [];
+    int beat_list [];
+    int period_beats;
+    int period_fields;
+    int from;
+    int periods;
+    int to;
+    longint window;
+    longint span;
+    longint held_start;
+    longint held_stop;
+    longint held;
+    int settled;
+    int blocks;
+    bit repeats;
+    string verdict;
+    rate = 0.0;
+    measured = 0.0;
+    bound = 0.0;
+    error = "";
+
+    // find the cycles in which every tile is filled and no source has run dry
     start = -1;
     stop = -1;
-    rate = 0.0;
-    window = 0;
-    error = "";
     for (int t = first_tile; t <= last_tile; t++) begin
       if (tile_data_beats[t] == 0) begin
         continue;
@@ -874,19 +1099,122 @@ package csv_bench_pkg;
       error = "no tile has data";
       return;
     end
-    window = ((stop - start) / 8) * 8;
-    if (window <= 0) begin
-      error = "no steady window";
-      return;
+    $display("WINDOW every tile filled from cycle %0d, first source dry in cycle %0d", start, stop);
+
+    for (int t = first_tile; t <= last_tile; t++) begin
+      if (tile_data_beats[t] == 0) begin
+        continue;
+      end
+
+      // check that the tile's case repeats
+      tile_period(t, slot_list, beat_list, period_beats, period_fields);
+      if (period_fields == 0) begin
+        error = $sformatf("tile %0d: the case does not repeat a block of beats, so no whole period can be measured", t);
+        return;
+      end
+
+      // take whole periods from the first slot out after the start
+      from = 0;
+      while (from < slot_list.size() && record_egress[slot_list[from]] < start) begin
+        from++;
+      end
+      periods = 0;
+      while (from + (periods + 1) * period_fields < slot_list.size() &&
+             record_egress[slot_list[from + (periods + 1) * period_fields]] >= 0 &&
+             record_egress[slot_list[from + (periods + 1) * period_fields]] <= stop) begin
+        periods++;
+      end
+      if (periods == 0) begin
+        error = $sformatf("tile %0d: no whole period of %0d fields between cycles %0d and %0d", t, period_fields,
+                          start, stop);
+        return;
+      end
+      to = from + periods * period_fields;
+
+      // Find the fewest blocks over which the ports repeat, after skipping blocks while the tile
+      // settles. The window keeps two repeats at least and its minimum length.
+      repeats = 1'b0;
+      blocks = 1;
+      settled = 0;
+      for (int m = 1; m <= periods / 2 && !repeats; m++) begin
+        for (int skip = 0; skip + 2 * m <= periods && !repeats; skip++) begin
+          int whole;
+          whole = ((periods - skip) / m) * m;
+          if (record_egress[slot_list[from + (skip + whole) * period_fields]] -
+              record_egress[slot_list[from + skip * period_fields]] < minimum_window) begin
+            break;
+          end
+          if (ports_repeat(slot_list, beat_list, m * period_beats, m * period_fields,
+                           from + skip * period_fields, from + (skip + whole) * period_fields)) begin
+            repeats = 1'b1;
+            blocks = m;
+            settled = skip;
+            from += skip * period_fields;
+            to = from + whole * period_fields;
+            periods = whole;
+          end
+        end
+      end
+      window = record_egress[slot_list[to]] - record_egress[slot_list[from]];
+      if (window < minimum_window) begin
+        error = $sformatf("tile %0d: window of %0d cycles is under %0d", t, window, minimum_window);
+        return;
+      end
+      span = record_egress[slot_list[from + blocks * period_fields]] - record_egress[slot_list[from]];
+
+      // Count the fields held at both ends: accepted, less the slots up to the end's own, which
+      // have all left by then.
+      held_start = -longint'(from + 1);
+      held_stop = -longint'(to + 1);
+      for (int i = 0; i < slot_list.size(); i++) begin
+        held_start += longint'(accepted_by(slot_list[i], record_egress[slot_list[from]]));
+        held_stop += longint'(accepted_by(slot_list[i], record_egress[slot_list[to]]));
+      end
+      held = held_start > held_stop ? held_start : held_stop;
+
+      // take the exact rate, or the lower bound of the lanes' rate where the ports do not repeat
+      measured += real'(periods * period_fields) / real'(window);
+      if (repeats) begin
+        rate += real'(periods * period_fields) / real'(window);
+        verdict = $sformatf("repeats every %0d blocks in %0d cycles, exact", blocks, span);
+      end else begin
+        rate += real'(periods * period_fields - held_start) / real'(window);
+        bound += real'(held) / real'(window);
+        verdict = $sformatf("does not repeat, lanes' rate %0.6f to %0.6f, blocks of",
+                            real'(periods * period_fields - held_start) / real'(window),
+                            real'(periods * period_fields + held_stop) / real'(window));
+        for (int i = 0; i < periods; i++) begin
+          verdict = {verdict, $sformatf(" %0d", record_egress[slot_list[from + (i + 1) * period_fields]] -
+                                             record_egress[slot_list[from + i * period_fields]])};
+        end
+        verdict = {verdict, " cycles"};
+      end
+      $display("WINDOW tile %0d: period %0d beats and %0d fields, %0d blocks skipped to settle, slots %0d to %0d out in cycles %0d to %0d, %0d fields of %0d blocks in %0d cycles, %0.6f fields per cycle; held %0d and %0d; %s",
+               t, period_beats, period_fields, settled, from, to, record_egress[slot_list[from]], record_egress[slot_list[to]],
+               periods * period_fields, periods, window, real'(periods * period_fields) / real'(window),
+               held_start, held_stop, verdict);
     end
-    slots = 0;
-    for (int i = 0; i < event_count; i++) begin
-      if (int'(event_tile[i]) >= first_tile && int'(event_tile[i]) <= last_tile &&
-          event_cycle[i] > start && event_cycle[i] <= start + window) begin
-        slots += longint'(event_slots[i]);
+  endtask
+
+  // print a figure cut, not rounded, to six decimals, so that a rate under a goal never prints
+  // as the goal
+  function automatic string figure_text(real value);
+    longint micro;
+    micro = longint'($floor(value * 1.0e6 + 1.0e-6));
+    return $sformatf("%0d.%06d", micro / 1000000, micro % 1000000);
+  endfunction
+
+  // split a +then= list of case names at its commas
+  function automatic void split_names(input string text, output string names [$]);
+    int start;
+    names = {};
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
       end
     end
-    rate = real'(slots) / real'(window);
-  endtask
+  endfunction
 
 endpackage

@@ -24,6 +24,18 @@ module csv_engine_tb;
   localparam int TOP_CYCLES = 5;
   localparam int LATENCY_BOUND = TILE_LATENCY_BOUND + TOP_CYCLES;
 
+  // Leave rule of a part-filled beat (interface specification, section Egress beats). The packer
+  // decides one cycle before out_valid, a beat reaches the tile 2 cycles after its accept and
+  // egress 3 cycles after out_valid, so the age at the decision is the egress cycle less the
+  // accept less 6. A later field is in flight at the decision once its beat was accepted 8 or
+  // more cycles before egress. The top adds no wait only while the other tile of the column is
+  // idle and tready is high, so the check runs in the leave_age case alone.
+  localparam int LEAVE_AGE = 13;
+  localparam int LEAVE_DECISION_CYCLES = 6;
+  localparam int LEAVE_FLIGHT_CYCLES = 8;
+  localparam int LEAVE_MIN_AGED = 16;
+  localparam int LEAVE_MIN_EARLY = 4;
+
   // checks and windows
   localparam int NO_PROGRESS_CYCLES = 5000;
   localparam longint CYCLE_LIMIT = 400000;
@@ -139,7 +151,8 @@ module csv_engine_tb;
 
   // run options
   string test_name;
-  string then_name;
+  string then_text;
+  string then_names [$];
   real period_ns;
   int unsigned seed;
   bit ready_random;
@@ -151,6 +164,7 @@ module csv_engine_tb;
   bit enforce_latency;
   bit reset_test;
   bit order_test;
+  bit leave_test;
   bit diagnose;
   longint space_falls;
   longint trace_from;
@@ -170,6 +184,8 @@ module csv_engine_tb;
   longint first_accept_after_reset;
   bit stall_reported;
   int pass_tile_accepted [TILES];
+  int latency_margin;
+  bit margin_seen;
 
   // sources
   int head_beat [TILES];
@@ -210,6 +226,12 @@ module csv_engine_tb;
   int order_decisions [CHANNELS];
   int order_contests [CHANNELS];
   int order_overrides [TILES];
+
+  // leave rule check
+  int leave_aged [TILES];
+  int leave_early [TILES];
+  int leave_young_age;
+  int leave_old_age;
 
   string fail_reason;
   bit passed;
@@ -306,6 +328,45 @@ module csv_engine_tb;
 
   function automatic int beats_left(int tile);
     return tile_data_beats[tile] - pass_tile_accepted[tile];
+  endfunction
+
+  // check why a part-filled beat without tlast left tile t in this cycle; first and next are the
+  // tile's records before and after the beat
+  function automatic string check_leave(int tile, int first, int next, int filled, logic last);
+    int next_beat;
+    longint age;
+    bit behind;
+    if (filled == 0 || filled == SLOTS || last !== 1'b0 || next >= record_count ||
+        record_kind(next) != KIND_SLOT) begin
+      return "";
+    end
+    next_beat = record_beat(next);
+    age = cycle - LEAVE_DECISION_CYCLES - accept_cycle[record_beat(first)];
+    behind = accepted[next_beat] && accept_cycle[next_beat] <= cycle - LEAVE_FLIGHT_CYCLES;
+
+    // check that a young beat left only with no field in flight behind it
+    if (age < LEAVE_AGE && behind) begin
+      return $sformatf("tile %0d: a beat of %0d slots left at age %0d, under %0d, while %s was in flight (beat %0d accepted in cycle %0d)",
+                       tile, filled, age, LEAVE_AGE, describe_record(next), next_beat, accept_cycle[next_beat]);
+    end
+
+    // check that an aged beat did not wait, since the case leaves every out_ credit free
+    if (age > LEAVE_AGE) begin
+      return $sformatf("tile %0d: a beat of %0d slots left at age %0d, over %0d, with %s next",
+                       tile, filled, age, LEAVE_AGE, describe_record(next));
+    end
+    if (age == LEAVE_AGE) begin
+      leave_aged[tile]++;
+    end else begin
+      leave_early[tile]++;
+    end
+    if (age < leave_young_age) begin
+      leave_young_age = int'(age);
+    end
+    if (age > leave_old_age) begin
+      leave_old_age = int'(age);
+    end
+    return "";
   endfunction
 
   // Judge the beats that left channel k after a release. The slice held beat 0 and the stage beat
@@ -434,6 +495,8 @@ module csv_engine_tb;
       string stall_text;
       int tile;
       int beat;
+      int leave_first;
+      longint leave_count;
 
       // check that every port is quiet in reset
       quiet = cycle >= reset_fall_cycle + RESET_ACT_CYCLES &&
@@ -527,10 +590,19 @@ module csv_engine_tb;
         // judge no egress beat before the first reset has acted, since the start state is random
         if (egress_tvalid[k] === 1'b1 && egress_tready[k] && cycle >= RESET_ACT_CYCLES) begin
           tile = 2 * k + int'(egress_tid[k]);
+          leave_first = tile_position[tile];
+          leave_count = tile_checked_slots[tile];
           error = check_beat(tile, egress_tdata[k], egress_tuser[k], egress_tlast[k], cycle, enforce_latency && !diagnose,
                              LATENCY_BOUND);
           if (error != "") begin
             fail(error);
+          end
+          if (leave_test && !diagnose) begin
+            error = check_leave(tile, leave_first, tile_position[tile], int'(tile_checked_slots[tile] - leave_count),
+                                egress_tlast[k]);
+            if (error != "") begin
+              fail(error);
+            end
           end
           last_progress = cycle;
         end
@@ -736,6 +808,7 @@ module csv_engine_tb;
     string error;
     string ready_mode;
     order_test = test_name == "full_first";
+    leave_test = test_name == "leave_age";
     ready_mode = order_test ? "held low until both receivers of a column are full" : ready_random ? "random" : "high";
     enforce_latency = !ready_random && stall_mask == 0 && !order_test;
     load_case(test_name, error);
@@ -746,7 +819,11 @@ module csv_engine_tb;
     for (int t = 0; t < TILES; t++) begin
       backed_cycles[t] = 0;
       order_overrides[t] = 0;
+      leave_aged[t] = 0;
+      leave_early[t] = 0;
     end
+    leave_young_age = 1000;
+    leave_old_age = -1;
     for (int k = 0; k < CHANNELS; k++) begin
       order_state[k] = ORDER_FLOW;
       order_stall_start[k] = 0;
@@ -773,8 +850,8 @@ module csv_engine_tb;
     string error;
     string assertion;
     real rate;
-    longint window;
-    longint start;
+    real measured;
+    real bound;
 
     // report latency
     assertion = enforce_latency ? "asserted" : "not asserted";
@@ -788,6 +865,10 @@ module csv_engine_tb;
     $display("LATENCY worst slot in a tlast beat %0d cycles", worst_last_beat_latency);
     $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
              tightest_record >= 0 ? describe_record(tightest_record) : "none");
+    if (enforce_latency && tightest_record >= 0 && (!margin_seen || tightest_bound - tightest_latency < latency_margin)) begin
+      latency_margin = tightest_bound - tightest_latency;
+      margin_seen = 1'b1;
+    end
 
     // report the order check
     if (order_test) begin
@@ -803,6 +884,21 @@ module csv_engine_tb;
       end
     end
 
+    // report the leave check
+    if (leave_test) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_slots[t] > 0) begin
+          $display("LEAVE tile %0d: %0d part-filled beats left at age %0d, %0d younger with no field known in flight",
+                   t, leave_aged[t], LEAVE_AGE, leave_early[t]);
+          if (!diagnose && (leave_aged[t] < LEAVE_MIN_AGED || leave_early[t] < LEAVE_MIN_EARLY)) begin
+            fail($sformatf("tile %0d: the leave check was exercised too little (at least %0d beats at age %0d and %0d younger needed)",
+                           t, LEAVE_MIN_AGED, LEAVE_AGE, LEAVE_MIN_EARLY));
+          end
+        end
+      end
+      $display("LEAVE ages of part-filled beats without tlast: %0d to %0d", leave_young_age, leave_old_age);
+    end
+
     // report rates
     if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
       report_rates(0, TILES - 1, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
@@ -811,18 +907,19 @@ module csv_engine_tb;
       end
     end
     if (test_name == "workload") begin
-      measure_figure(0, TILES - 1, FIGURE_FILL_CYCLES, rate, window, start, error);
+      measure_figure(0, TILES - 1, FIGURE_FILL_CYCLES, FIGURE_MIN_WINDOW, rate, measured, bound, error);
       if (error != "") begin
         fail(error);
       end
-      $display("steady window: cycles %0d to %0d (%0d cycles)", start, start + window, window);
-      if (window < FIGURE_MIN_WINDOW) begin
-        fail($sformatf("steady window of %0d cycles is under %0d", window, FIGURE_MIN_WINDOW));
-      end
-      $display("FIGURE fields_per_cycle %0.3f", rate);
+      $display("WINDOW measured %s fields per cycle at egress, error at most %s", figure_text(measured),
+               figure_text(bound));
+      $display("FIGURE fields_per_cycle %s", figure_text(rate));
     end
     if (last) begin
       $display("FIGURE cycles %0d", cycle);
+    end
+    if (last && margin_seen) begin
+      $display("FIGURE latency_margin %0d", latency_margin);
     end
     if (enforce_latency && latency_violations > 0) begin
       fail($sformatf("%0d slots over the latency bound of %0d, the first %s at %0d cycles", latency_violations,
@@ -869,6 +966,8 @@ module csv_engine_tb;
       candidate_user[t] = 1'b0;
       pass_tile_accepted[t] = 0;
     end
+    latency_margin = 0;
+    margin_seen = 1'b0;
     for (int k = 0; k < CHANNELS; k++) begin
       egress_tready[k] = 1'b1;
       egress_held[k] = 1'b0;
@@ -929,8 +1028,14 @@ module csv_engine_tb;
     if (!$value$plusargs("trace_to=%d", trace_to)) begin
       trace_to = -1;
     end
-    if (!$value$plusargs("then=%s", then_name)) begin
-      then_name = "";
+    then_names = {};
+    if ($value$plusargs("then=%s", then_text)) begin
+      split_names(then_text, then_names);
+    end
+    foreach (then_names[i]) begin
+      if (then_names[i] == "") begin
+        fail({"empty case name in +then=", then_text});
+      end
     end
     reset_test = test_name == "reset";
 
@@ -971,18 +1076,21 @@ module csv_engine_tb;
     // look for extra beats
     sources_on = 1'b0;
     repeat (DRAIN_CYCLES) @(posedge clk);
-    report_case(then_name == "");
+    report_case(then_names.size() == 0);
 
-    // run a second case after a reset
-    if (then_name != "") begin
+    // run the chained cases, each after a reset
+    foreach (then_names[i]) begin
+      if (finished) begin
+        break;
+      end
       pulse_reset();
-      test_name = then_name;
+      test_name = then_names[i];
       open_case();
       start_pass();
       wait_pass();
       sources_on = 1'b0;
       repeat (DRAIN_CYCLES) @(posedge clk);
-      report_case(1'b1);
+      report_case(i == then_names.size() - 1);
     end
 
     if (!finished) begin

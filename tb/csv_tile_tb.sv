@@ -96,6 +96,8 @@ module csv_tile_tb;
 
   // run options
   string test_name;
+  string then_text;
+  string then_names [$];
   real period_ns;
   int unsigned seed;
   int credit_extra;
@@ -127,6 +129,8 @@ module csv_tile_tb;
   longint first_credit_after_reset;
   longint first_send_after_reset;
   int pass_accepted;
+  int latency_margin;
+  bit margin_seen;
 
   // source
   int head_beat;
@@ -508,14 +512,87 @@ module csv_tile_tb;
     $display("cycle %0d: pass %0d complete", cycle, pass_number);
   endtask
 
-  // main sequence
-  initial begin
+  // load the case named by test_name
+  task automatic open_case();
     string error;
-    string text;
+    load_case(test_name, error);
+    if (error != "") begin
+      fail(error);
+    end
+    clear_statistics();
+    worst_empty_leave = -1000;
+    $display("case %s, tile 0: %0d data beats, %0d slots, %0d streams; period %0.3f ns, seed %0d, credit delay %0d to %0d, extra gaps 0 to %0d, stall %0d",
+             test_name, tile_data_beats[0], tile_slots[0], tile_streams[0], period_ns, seed, CREDIT_DELAY,
+             CREDIT_DELAY + credit_extra, extra_gap, stall_on);
+    if (tile_slots[0] == 0 && tile_streams[0] == 0) begin
+      fail("the case has nothing for tile 0");
+    end
+    if (enforce_latency) begin
+      $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
+               LATENCY_BOUND, BOUND_DISPATCH_CYCLES);
+    end else begin
+      $display("latency not asserted: out_ backpressure in this run");
+    end
+  endtask
+
+  // report the case that has just drained, and fail on its misses
+  task automatic report_case(input bit last);
+    string error;
     string assertion;
     real rate;
-    longint window;
-    longint start;
+    real measured;
+    real bound;
+
+    // report latency
+    assertion = enforce_latency ? "asserted" : "not asserted";
+    $display("tile 0: %0d slots and %0d streams checked", tile_checked_slots[0], tile_checked_streams[0]);
+    $display("LATENCY worst %0d cycles (%s), bound %0d, %s; worst end of stream %0d", worst_latency,
+             worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none", LATENCY_BOUND,
+             assertion, worst_stream_end_latency);
+    $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
+             tightest_record >= 0 ? describe_record(tightest_record) : "none");
+    $display("LEAVE worst beat of one input beat from an empty tile: %0d cycles beyond its dispatch cycles, bound %0d",
+             worst_empty_leave, EMPTY_TILE_CYCLES);
+    if (enforce_latency && tightest_record >= 0 && (!margin_seen || tightest_bound - tightest_latency < latency_margin)) begin
+      latency_margin = tightest_bound - tightest_latency;
+      margin_seen = 1'b1;
+    end
+
+    // report rates
+    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
+      report_rates(0, 0, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
+      if (error != "") begin
+        fail(error);
+      end
+    end
+    if (test_name == "workload") begin
+      measure_figure(0, 0, FIGURE_FILL_CYCLES, FIGURE_MIN_WINDOW, rate, measured, bound, error);
+      if (error != "") begin
+        fail(error);
+      end
+      $display("WINDOW measured %s fields per cycle at egress, error at most %s", figure_text(measured),
+               figure_text(bound));
+      $display("FIGURE fields_per_cycle %s", figure_text(rate));
+    end
+    if (last) begin
+      $display("FIGURE cycles %0d", cycle);
+    end
+    if (last && margin_seen) begin
+      $display("FIGURE latency_margin %0d", latency_margin);
+    end
+    if (enforce_latency && latency_violations > 0) begin
+      fail($sformatf("%0d slots over the latency bound of %0d, the first %s at %0d cycles", latency_violations,
+                     LATENCY_BOUND, describe_record(first_violation_record), first_violation_latency));
+    end
+    if (space_falls > 0) begin
+      fail($sformatf("space was low in %0d cycles while a beat waited on the port", space_falls));
+    end
+    space_falls = 0;
+  endtask
+
+  // main sequence
+  initial begin
+    string text;
 
     // hold the test inputs and reset
     rst_n = 1'b0;
@@ -545,6 +622,8 @@ module csv_tile_tb;
     write_index = 0;
     earliest = 0;
     last_data_cycle = -1;
+    latency_margin = 0;
+    margin_seen = 1'b0;
     clear_links();
 
     // read the options
@@ -584,6 +663,15 @@ module csv_tile_tb;
     if (!$value$plusargs("trace_to=%d", trace_to)) begin
       trace_to = -1;
     end
+    then_names = {};
+    if ($value$plusargs("then=%s", then_text)) begin
+      split_names(then_text, then_names);
+    end
+    foreach (then_names[i]) begin
+      if (then_names[i] == "") begin
+        fail({"empty case name in +then=", then_text});
+      end
+    end
     enforce_latency = credit_extra == 0 && !stall_on;
     reset_test = test_name == "reset";
 
@@ -591,24 +679,7 @@ module csv_tile_tb;
     diagnose = $test$plusargs("diagnose");
     space_falls = 0;
 
-    load_case(test_name, error);
-    if (error != "") begin
-      fail(error);
-    end
-    clear_statistics();
-    worst_empty_leave = -1000;
-    $display("case %s, tile 0: %0d data beats, %0d slots, %0d streams; period %0.3f ns, seed %0d, credit delay %0d to %0d, extra gaps 0 to %0d, stall %0d",
-             test_name, tile_data_beats[0], tile_slots[0], tile_streams[0], period_ns, seed, CREDIT_DELAY,
-             CREDIT_DELAY + credit_extra, extra_gap, stall_on);
-    if (tile_slots[0] == 0 && tile_streams[0] == 0) begin
-      fail("the case has nothing for tile 0");
-    end
-    if (enforce_latency) begin
-      $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
-               LATENCY_BOUND, BOUND_DISPATCH_CYCLES);
-    end else begin
-      $display("latency not asserted: out_ backpressure in this run");
-    end
+    open_case();
 
     // start from reset
     $display("cycle %0d: rst_n low for %0d cycles", cycle, RESET_CYCLES);
@@ -636,42 +707,21 @@ module csv_tile_tb;
     sources_on = 1'b0;
     repeat (DRAIN_CYCLES) @(posedge clk);
 
-    // report latency
-    assertion = enforce_latency ? "asserted" : "not asserted";
-    $display("tile 0: %0d slots and %0d streams checked", tile_checked_slots[0], tile_checked_streams[0]);
-    $display("LATENCY worst %0d cycles (%s), bound %0d, %s; worst end of stream %0d", worst_latency,
-             worst_latency_record >= 0 ? describe_record(worst_latency_record) : "none", LATENCY_BOUND,
-             assertion, worst_stream_end_latency);
-    $display("LATENCY tightest %0d cycles against a bound of %0d (%s)", tightest_latency, tightest_bound,
-             tightest_record >= 0 ? describe_record(tightest_record) : "none");
-    $display("LEAVE worst beat of one input beat from an empty tile: %0d cycles beyond its dispatch cycles, bound %0d",
-             worst_empty_leave, EMPTY_TILE_CYCLES);
+    report_case(then_names.size() == 0);
 
-    // report rates
-    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
-      report_rates(0, 0, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
-      if (error != "") begin
-        fail(error);
+    // run the chained cases, each after a reset
+    foreach (then_names[i]) begin
+      if (finished) begin
+        break;
       end
-    end
-    if (test_name == "workload") begin
-      measure_figure(0, 0, FIGURE_FILL_CYCLES, rate, window, start, error);
-      if (error != "") begin
-        fail(error);
-      end
-      $display("steady window: cycles %0d to %0d (%0d cycles)", start, start + window, window);
-      if (window < FIGURE_MIN_WINDOW) begin
-        fail($sformatf("steady window of %0d cycles is under %0d", window, FIGURE_MIN_WINDOW));
-      end
-      $display("FIGURE fields_per_cycle %0.3f", rate);
-    end
-    $display("FIGURE cycles %0d", cycle);
-    if (enforce_latency && latency_violations > 0) begin
-      fail($sformatf("%0d slots over the latency bound of %0d, the first %s at %0d cycles", latency_violations,
-                     LATENCY_BOUND, describe_record(first_violation_record), first_violation_latency));
-    end
-    if (space_falls > 0) begin
-      fail($sformatf("space was low in %0d cycles while a beat waited on the port", space_falls));
+      pulse_reset();
+      test_name = then_names[i];
+      open_case();
+      start_pass();
+      wait_pass();
+      sources_on = 1'b0;
+      repeat (DRAIN_CYCLES) @(posedge clk);
+      report_case(i == then_names.size() - 1);
     end
 
     if (!finished) begin

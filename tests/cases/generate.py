@@ -319,24 +319,52 @@ def words(rng, length):
 
 def case_workload():
     # Every tile gets one stream of 8-column records, integer and fixed-point columns
-    # alternating, every field 4 to 8 bytes and valid. Channel k alternates its two tiles
-    # beat by beat, so both tiles of a channel are fed.
+    # alternating, every field 4 to 8 bytes and valid. Each tile repeats its own block of
+    # WORKLOAD_RECORDS records, cut to exactly WORKLOAD_BEATS beats, so that its state
+    # repeats from block to block and the bench can measure the rate over whole blocks.
+    # Channel k alternates its two tiles beat by beat, so both tiles of a channel are fed.
     case = Case("workload", 1)
     scales = [0, 2, 0, 3, 0, 4, 0, 6]
     for feed in case.feeds:
         rng = feed.rng
         feed.config([schema(c, FIXED if c % 2 else INTEGER, scales[c]) for c in range(8)])
-        fields = 0
-        while fields < 4000:
+        lengths = workload_lengths(rng)
+        block = []
+        for start in range(0, len(lengths), 8):
             values = []
             for c in range(8):
-                length = rng.randint(4, 8)
+                length = lengths[start + c]
                 values.append(fixed_text(rng, length, scales[c]) if c % 2
                               else integer_text(rng, length))
-            feed.text(",".join(values) + "\n")
-            fields += 8
+            block.append(",".join(values) + "\n")
+        block = "".join(block)
+        assert len(block) == WORKLOAD_BEATS * BEAT
+        for _ in range(WORKLOAD_BLOCKS):
+            feed.text(block)
         feed.end()
     return case
+
+
+# 21 blocks of 24 records give 4,032 fields per tile, and 192 fields fill 24 egress beats
+# and take 64 cycles at 3 fields per cycle
+WORKLOAD_RECORDS = 24
+WORKLOAD_BEATS = 21
+WORKLOAD_BLOCKS = 21
+
+
+def workload_lengths(rng):
+    """Draw the field lengths of one block, then move them by one byte at a time to fill
+    the block's beats exactly."""
+    count = 8 * WORKLOAD_RECORDS
+    lengths = [rng.randint(4, 8) for _ in range(count)]
+    excess = sum(lengths) + count - WORKLOAD_BEATS * BEAT
+    while excess:
+        index = rng.randrange(count)
+        step = 1 if excess > 0 else -1
+        if 4 <= lengths[index] - step <= 8:
+            lengths[index] -= step
+            excess -= step
+    return lengths
 
 
 def case_basic():
@@ -705,9 +733,31 @@ def case_full_first():
     return case
 
 
+def case_leave_age():
+    # Tiles 1, 3, 5 and 7 each get records of a skip field and an integer, one to four slots a
+    # beat, so part-filled beats wait in the packer while later beats are still in the front.
+    # The even tiles stay idle, so no egress beat waits for the other tile of its column. The
+    # first half is sent as fast as space allows, and in the second half about every third beat
+    # follows a gap of 20 to 40 cycles, after which the tile is empty and a beat may leave
+    # before its age.
+    case = Case("leave_age", 23)
+    for tile in range(1, TILES, 2):
+        feed = case.feeds[tile]
+        rng = feed.rng
+        feed.config([schema(0, SKIP), schema(1, INTEGER)])
+        for index in range(160):
+            if index >= 80 and index % 6 == 0:
+                feed.gap(rng.randint(20, 40))
+            skip = "".join(rng.choice("abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(8, 56)))
+            feed.text(skip + "," + integer_text(rng, rng.randint(1, 8)) + "\n")
+        feed.end()
+    return case
+
+
 # Latency cases
-# These run outside the sign-off benches, from make latency_cases. Each sends to tile 0 alone,
-# so the other tile of column 0 stays idle and the tile bench sees every beat of the case.
+# make latency_cases runs each of these, and the cases that meet their bounds are also chained
+# behind the sign-off bench runs. Each sends to tile 0 alone, so the other tile of column 0 stays
+# idle and the tile bench sees every beat of the case.
 
 def tlast_pairs(case, first, last):
     # Send a full beat of first integers and a TLAST beat of last one-digit fields, at gaps of
@@ -784,6 +834,36 @@ def case_mixed_date_latency():
     feed.config([schema(1, DATE)])
     while len(feed.pending) + BEAT * len(feed.units) < BEAT * 24:
         feed.text(digits(rng, 1) + ",\n")
+    feed.end()
+    return case
+
+
+def case_date_run_latency():
+    # Records of four dates and ten one-digit integers fill a beat exactly, so the date unit
+    # takes four fields a beat while the integers wait behind them in slot order.
+    case = Case("date_run_latency", 23)
+    feed = case.feeds[0]
+    rng = feed.rng
+    feed.config([schema(c, DATE) for c in range(4)])
+    for _ in range(12):
+        record = ",".join([date_text(rng, 1970, 2099) for _ in range(4)] +
+                          [digits(rng, 1) for _ in range(10)]) + "\n"
+        assert len(record) == BEAT
+        feed.text(record)
+    feed.end()
+    return case
+
+
+def case_quoted_date_latency():
+    # Column 0 is a date quoted around a delimiter, 13 bytes with its quotes, which the pacing
+    # sees as two 6-byte pieces while the date unit takes it whole.
+    case = Case("quoted_date_latency", 24)
+    feed = case.feeds[0]
+    feed.config([schema(0, DATE)])
+
+    # send whole records past 11 beats, so that a short TLAST beat makes the twelfth
+    record = '"Jan 1, 2024"\n'
+    feed.text(record * (BEAT * 11 // len(record) + 1))
     feed.end()
     return case
 
@@ -1164,10 +1244,11 @@ def case_overflow():
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
-         case_full_first]
+         case_full_first, case_leave_age]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
-          case_paced_plain_latency, case_paced_date_latency]
+          case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
+          case_quoted_date_latency]
 
 
 def main():
