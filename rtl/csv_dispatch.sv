@@ -27,8 +27,10 @@ module csv_dispatch #(
   input  logic [3:0]            history_index,
   input  logic                  history_second_valid,
   input  logic                  byte_present,
+  input  logic                  byte_second_present,
   output logic                  history_fill,
   output logic                  history_shift,
+  output logic                  history_skip,
   output logic                  group_valid,
   output logic                  group_last,
   output logic [LANES-1:0]      group_lane_valid,
@@ -57,6 +59,7 @@ module csv_dispatch #(
   logic [3:0]      base_offset;
   logic            base_here;
   logic            base_ahead;
+  logic            base_past;
   logic            ready_first;
   logic            ready_second;
   logic [3:0][3:0] near;
@@ -73,6 +76,7 @@ module csv_dispatch #(
   logic [3:0]      go;
   logic [3:0]      take;
   logic [3:0]      low_mark;
+  logic [3:0]      low_offset;
 
   // first field that needs bytes sets the two history words
   assign needs = visible_valid & visible_needs;
@@ -94,10 +98,17 @@ module csv_dispatch #(
   assign base_offset = base_word - history_index;
   assign base_here = (base_offset == 4'd0);
   assign base_ahead = (base_offset == 4'd1);
-  assign ready_first = base_here | (base_ahead & history_second_valid);
-  assign ready_second = base_here
-                      ? (history_second_valid | byte_present)
-                      : (base_ahead & history_second_valid & byte_present);
+  assign base_past = (base_offset == 4'd2);
+
+  // A group may also start in the first stored word, because the history then moves
+  // two words at once. Otherwise a group that ends in the second history word leaves
+  // dispatch a cycle without a group whenever the next field starts a word later.
+  assign ready_first = base_here
+                     | (base_ahead & history_second_valid)
+                     | (base_past & history_second_valid & byte_present);
+  assign ready_second = base_here ? (history_second_valid | byte_present)
+                      : base_ahead ? (history_second_valid & byte_present)
+                      : (base_past & history_second_valid & byte_second_present);
 
   // a field that needs bytes must lie in the two words
   for (genvar f = 0; f < 4; f++) begin : g_near_from
@@ -164,7 +175,9 @@ module csv_dispatch #(
     end
   end
 
-  assign history_shift = history_second_valid & (low_mark != history_index);
+  assign low_offset = low_mark - history_index;
+  assign history_skip = history_second_valid & byte_present & ~low_offset[3] & (low_offset[2:1] != 2'b00);
+  assign history_shift = history_second_valid & (low_mark != history_index) & ~history_skip;
   assign history_fill = ~history_second_valid & byte_present;
 
   // place fields on units and slots

@@ -13,9 +13,11 @@ module csv_extractor #(
   output logic                  byte_room,
   input  logic                  history_fill,
   input  logic                  history_shift,
+  input  logic                  history_skip,
   output logic [3:0]            history_index,
   output logic                  history_second_valid,
   output logic                  byte_present,
+  output logic                  byte_second_present,
   input  logic                  group_valid,
   input  logic                  group_last,
   input  logic [LANES-1:0]      group_lane_valid,
@@ -60,11 +62,15 @@ module csv_extractor #(
 
   logic [255:0]       store [BYTE_DEPTH];
   logic [POINTER-1:0] read_pointer;
+  logic [POINTER-1:0] read_pointer_next;
+  logic [POINTER-1:0] second_pointer;
   logic [POINTER-1:0] write_pointer;
   logic [POINTER:0]   used;
   logic [POINTER:0]   used_next;
   logic               byte_pop;
+  logic               byte_pop_second;
   logic [255:0]       head_word;
+  logic [255:0]       second_word;
 
   logic               shift_clk;
   logic               load_clk;
@@ -104,8 +110,11 @@ module csv_extractor #(
 
   // word bytes waiting for the history
   assign byte_present = (used != '0);
-  assign byte_pop = (history_fill | history_shift) & byte_present;
-  assign used_next = used + (POINTER + 1)'(byte_write) - (POINTER + 1)'(byte_pop);
+  assign byte_second_present = (used > (POINTER + 1)'(1));
+  assign byte_pop = (history_fill | history_shift | history_skip) & byte_present;
+  assign byte_pop_second = history_skip & byte_second_present;
+  assign used_next = used + (POINTER + 1)'(byte_write) - (POINTER + 1)'(byte_pop) - (POINTER + 1)'(byte_pop_second);
+  assign second_pointer = (read_pointer == POINTER'(BYTE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
     if (byte_write) begin
@@ -121,13 +130,21 @@ module csv_extractor #(
       byte_room <= 1'b0;
     end else begin
       if (byte_pop) begin
-        read_pointer <= (read_pointer == POINTER'(BYTE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_pointer_next;
       end
       if (byte_write) begin
         write_pointer <= (write_pointer == POINTER'(BYTE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       used <= used_next;
       byte_room <= (used_next < (POINTER + 1)'(BYTE_DEPTH));
+    end
+  end
+
+  // step the read pointer past the words that the history takes
+  always_comb begin
+    read_pointer_next = second_pointer;
+    if (byte_pop_second) begin
+      read_pointer_next = (second_pointer == POINTER'(BYTE_DEPTH - 1)) ? '0 : second_pointer + 1'b1;
     end
   end
 
@@ -140,15 +157,21 @@ module csv_extractor #(
       if (history_shift) begin
         history_index <= history_index + 4'd1;
       end
+      if (history_skip) begin
+        history_index <= history_index + 4'd2;
+      end
       if (history_fill | history_shift) begin
         history_second_valid <= byte_present;
+      end
+      if (history_skip) begin
+        history_second_valid <= byte_second_present;
       end
     end
   end
 
   csv_clock_gate u_shift_gate (
     .clk(clk),
-    .enable(history_shift),
+    .enable(history_shift | history_skip),
     .test_enable(scan_en),
     .gated_clk(shift_clk)
   );
@@ -160,21 +183,26 @@ module csv_extractor #(
     .gated_clk(load_clk)
   );
 
+  // A skip moves the history two words, so the first stored word goes low.
   always_ff @(posedge shift_clk) begin
-    history_low <= history_high;
+    history_low <= history_skip ? head_word : history_high;
   end
 
   always_comb begin
     head_word = store[0];
+    second_word = store[0];
     for (int e = 1; e < BYTE_DEPTH; e++) begin
       if (read_pointer == POINTER'(e)) begin
         head_word = store[e];
+      end
+      if (second_pointer == POINTER'(e)) begin
+        second_word = store[e];
       end
     end
   end
 
   always_ff @(posedge load_clk) begin
-    history_high <= head_word;
+    history_high <= history_skip ? second_word : head_word;
   end
 
   assign window = {history_high, history_low};

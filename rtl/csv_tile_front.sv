@@ -131,9 +131,11 @@ module csv_tile_front #(
   // dispatch to extractor
   logic                  history_fill;
   logic                  history_shift;
+  logic                  history_skip;
   logic [3:0]            history_index;
   logic                  history_second_valid;
   logic                  byte_present;
+  logic                  byte_second_present;
   logic                  group_valid;
   logic                  group_last;
   logic [LANES-1:0]      group_lane_valid;
@@ -377,8 +379,10 @@ module csv_tile_front #(
     .history_index(history_index),
     .history_second_valid(history_second_valid),
     .byte_present(byte_present),
+    .byte_second_present(byte_second_present),
     .history_fill(history_fill),
     .history_shift(history_shift),
+    .history_skip(history_skip),
     .group_valid(group_valid),
     .group_last(group_last),
     .group_lane_valid(group_lane_valid),
@@ -416,9 +420,11 @@ module csv_tile_front #(
     .byte_room(byte_room),
     .history_fill(history_fill),
     .history_shift(history_shift),
+    .history_skip(history_skip),
     .history_index(history_index),
     .history_second_valid(history_second_valid),
     .byte_present(byte_present),
+    .byte_second_present(byte_second_present),
     .group_valid(group_valid),
     .group_last(group_last),
     .group_lane_valid(group_lane_valid),
