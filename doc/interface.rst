@@ -791,10 +791,12 @@ the beat, skip fields included, because a tile locates four boundaries a cycle
 (the specification, section Latency). At the engine, a cycle in which
 egress ``tready`` is low, or in which the beat waits because the other tile of
 its column won the egress arbiter, counts as backpressure. At the tile, a cycle
-in which a beat waits for an ``out_`` credit counts as backpressure. The
-testbenches do not leave these cycles out. They assert the bound on every slot
-in every run without egress backpressure, and the tile testbench then returns
-every ``out_credit`` two cycles after its ``out_valid``.
+in which a beat waits for an ``out_`` credit counts as backpressure. These
+cycles are not counted in a slot's latency. The testbenches measure latency
+with them included, arbiter and credit waits alike. The engine testbench
+asserts the bound on every slot in every run that holds egress ``tready``
+high, and the tile testbench in every run that returns each ``out_credit`` two
+cycles after its ``out_valid`` and holds none back.
 
 The design rate is one field per lane per cycle, 3 per tile and 24 for the
 engine at ``LANES`` = 3, for numeric fields of at most 10 bytes with their
