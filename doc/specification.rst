@@ -1376,9 +1376,10 @@ Some beats cannot meet 18 cycles even with nothing queued ahead of them,
 because their own fields pass a unit of the tile at its fixed rate, whatever
 the pacing does.
 
-Dispatch takes at most ``LANES`` numeric fields, one date field and four order
-positions a cycle, so a beat needs D dispatch cycles, the count that the
-interface specification defines in section Latency and throughput. Its last
+Dispatch takes at most ``LANES`` numeric fields, counting dates shorter than
+``DATE_MIN_BYTES``, one longer date field and four order positions a cycle,
+so a beat needs D dispatch cycles, the count that the interface specification
+defines in section Latency and throughput. Its last
 field issues in dispatch cycle D and leaves the tile in cycle 8 + D. With the
 same four cycles kept for the upper word, quote bytes, queued work and the
 packer, the bound is 18 + max(0, D - 6) cycles at the tile and 23 + max(0,
@@ -1411,11 +1412,10 @@ it.
      - 34
      - 39
 
-D counts a date or timestamp slot against the date unit's one field a cycle,
-also when the field is shorter than ``DATE_MIN_BYTES`` and goes to a lane
-(section Tile). Such a beat therefore gets a larger allowance than its lanes
-need. A beat of 64 empty dates has D = 64 and a bound of 76 cycles at the
-tile, while its 64 lane requests take 22 dispatch cycles, which would give 34.
+A date or timestamp field shorter than ``DATE_MIN_BYTES`` goes to a lane
+(section Tile), so D counts its slot in the lane term with the numeric slots,
+as the interface specification defines it. A beat of 64 empty dates has
+D = 22 and a bound of 34 cycles at the tile.
 
 The locator takes four boundaries a cycle, skip fields and markers included.
 A field that ends at boundary b of its beat, counted from the beat's first
