@@ -782,8 +782,11 @@ slots of the fields that belong to it:
 
 The length of a field includes its quotes.
 
-Without backpressure, every slot leaves within 18 + max(0, D - 6) cycles at
-the tile's ports and within 23 + max(0, D - 6) cycles at the engine's ports.
+Without backpressure, every slot leaves within 23 + max(0, D - 6) cycles at
+the engine's ports. At the tile's ports it leaves within 18 + max(0, D - 6)
+cycles when beats reach ``in_valid`` no faster than the top's pacing lets them
+(section Ingress). The ``in_`` link itself asks only for a credit, and with
+``IN_DEPTH`` beats queued in the tile the last of them can miss the bound.
 The requirement is 18 cycles at the tile, so a beat with D above 6 is a listed
 miss (the design review, section Open cases). A beat with D of 6 or less can
 miss this bound too when its last slot lies behind more than 40 boundaries of
