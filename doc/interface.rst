@@ -743,7 +743,9 @@ streams, the slots not yet taken from egress and a configuration packet being
 applied. It also returns every register to its reset value. While the engine is
 in reset, ``tready``, both ``space`` bits and egress ``tvalid`` are 0, so no
 port accepts or offers a transfer. They are 0 from the fourth cycle after
-``rst_n`` falls until at least the second cycle after it rises. An egress beat
+``rst_n`` falls until at least the second cycle after it rises. The first
+cycle after an edge of ``rst_n`` begins at the next rising edge of ``clk``,
+and the synchronizer can add one cycle to each count. An egress beat
 that was offered but not taken is withdrawn. The minimum reset pulse is 8
 cycles of ``clk``.
 

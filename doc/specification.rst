@@ -1510,7 +1510,9 @@ being applied. Every setting returns to its reset value. While the engine is
 in reset, ``tready``, ``space`` and egress ``tvalid`` are 0, so no port offers
 or accepts a transfer. After reset each tile sends its ``IN_DEPTH`` credit
 pulses, and ``space`` rises as they arrive. The top leaves reset three cycles
-after ``rst_n`` rises, and ``tready`` rises one cycle later. The interface
+after ``rst_n`` rises, and ``tready`` rises one cycle later. The first cycle
+after an edge of ``rst_n`` begins at the next rising edge of ``clk``, and the
+synchronizer can add one cycle to these counts. The interface
 specification, section Reset, gives the outcome at the ports.
 
 The minimum reset pulse is 8 cycles of ``clk``, against a least length of 3.
