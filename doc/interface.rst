@@ -743,7 +743,9 @@ streams, the slots not yet taken from egress and a configuration packet being
 applied. It also returns every register to its reset value. While the engine is
 in reset, ``tready``, both ``space`` bits and egress ``tvalid`` are 0, so no
 port accepts or offers a transfer. They are 0 from the fourth cycle after
-``rst_n`` falls until at least the second cycle after it rises. An egress beat
+``rst_n`` falls until at least the second cycle after it rises. The first
+cycle after an edge of ``rst_n`` begins at the next rising edge of ``clk``,
+and the synchronizer can add one cycle to each count. An egress beat
 that was offered but not taken is withdrawn. The minimum reset pulse is 8
 cycles of ``clk``.
 
@@ -782,8 +784,11 @@ slots of the fields that belong to it:
 
 The length of a field includes its quotes.
 
-Without backpressure, every slot leaves within 18 + max(0, D - 6) cycles at
-the tile's ports and within 23 + max(0, D - 6) cycles at the engine's ports.
+Without backpressure, every slot leaves within 23 + max(0, D - 6) cycles at
+the engine's ports. At the tile's ports it leaves within 18 + max(0, D - 6)
+cycles when beats reach ``in_valid`` no faster than the top's pacing lets them
+(section Ingress). The ``in_`` link itself asks only for a credit, and with
+``IN_DEPTH`` beats queued in the tile the last of them can miss the bound.
 The requirement is 18 cycles at the tile, so a beat with D above 6 is a listed
 miss (the design review, section Open cases). A beat with D of 6 or less can
 miss this bound too when its last slot lies behind more than 40 boundaries of
@@ -791,10 +796,12 @@ the beat, skip fields included, because a tile locates four boundaries a cycle
 (the specification, section Latency). At the engine, a cycle in which
 egress ``tready`` is low, or in which the beat waits because the other tile of
 its column won the egress arbiter, counts as backpressure. At the tile, a cycle
-in which a beat waits for an ``out_`` credit counts as backpressure. The
-testbenches do not leave these cycles out. They assert the bound on every slot
-in every run without egress backpressure, and the tile testbench then returns
-every ``out_credit`` two cycles after its ``out_valid``.
+in which a beat waits for an ``out_`` credit counts as backpressure. These
+cycles are not counted in a slot's latency. The testbenches measure latency
+with them included, arbiter and credit waits alike. The engine testbench
+asserts the bound on every slot in every run that holds egress ``tready``
+high, and the tile testbench in every run that returns each ``out_credit`` two
+cycles after its ``out_valid`` and holds none back.
 
 The design rate is one field per lane per cycle, 3 per tile and 24 for the
 engine at ``LANES`` = 3, for numeric fields of at most 10 bytes with their
