@@ -868,6 +868,31 @@ def case_quoted_date_latency():
     return case
 
 
+def case_split_group_latency():
+    # Send 24 beats of 16 one-digit integers in the lower word and two 15-digit integers in the
+    # upper (D = 6) as fast as space allows, then a TLAST beat with no byte.
+    case = Case("split_group_latency", 25)
+    feed = case.feeds[0]
+    record = "1," * 16 + "123456789012345,123456789012345\n"
+    assert len(record) == BEAT
+    feed.text(record * 24)
+    feed.end_empty()
+    return case
+
+
+def case_record_burst_latency():
+    # Send two beats of four 15-digit integers (D = 2) and a beat of one digit and 63 line ends
+    # (63 records, D = 21), eight times back to back, then a TLAST beat with no byte.
+    case = Case("record_burst_latency", 26)
+    feed = case.feeds[0]
+    wide = ",".join(["123456789012345"] * 4) + "\n"
+    burst = "3" + "\n" * 63
+    assert len(wide) == BEAT and len(burst) == BEAT
+    feed.text((wide * 2 + burst) * 8)
+    feed.end_empty()
+    return case
+
+
 def paced_triples(case, quoted):
     # Send three beats to an idle tile: 12 boundaries with three in each 16-byte quarter, the
     # same again, and 16 one-digit and two 15-digit integers. The second beat is accepted two
@@ -1248,7 +1273,7 @@ CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_co
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
-          case_quoted_date_latency]
+          case_quoted_date_latency, case_split_group_latency, case_record_burst_latency]
 
 
 def main():
