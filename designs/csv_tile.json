@@ -48,8 +48,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic +then=beat_latency",
-      "+test=rates +then=beat_gap_latency",
+      "+test=basic +then=beat_latency,record_burst_latency",
+      "+test=rates +then=beat_gap_latency,split_group_latency",
       "+test=groups +then=paced_latency,paced_plain_latency,paced_date_latency",
       "+test=groups +stall=0 +stall_start=50 +stall_cycles=400",
       "+test=dense +then=dense_latency,empty_latency",
