@@ -679,3 +679,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 0 router violations; DRC passes at both levels
      - tile SIGNOFF PASS, 28 checks; top fails slack and equiv (one undecided register)
      - release_5.rst
+   * - latency-cases-2
+     - both
+     - the directed cases ``split_group_latency`` and ``record_burst_latency`` on the RTL of
+       commit 3aec9fb, ``make latency_cases``, and both sign-off benches with the two cases
+       chained; not in a release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - both cases miss at both levels: 42/18 and 44/23, 34/33 and 39/38; 18 of 28 latency runs
+       within their bounds; both benches fail in the two chained runs
+     - latency_cases_2.rst
