@@ -9,7 +9,6 @@ include tools/tile.mk
 include tools/engine.mk
 include tools/sim.mk
 include tools/mutants.mk
-include tools/eco.mk
 
 .PHONY: all ci model_test cases cases_check docs function function_tile function_engine early early_tile early_engine
 
@@ -52,12 +51,6 @@ function_tile:
 function_engine:
 	signoff run signoff/csv_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_engine
 
-# bench of the ECO's patched RTL at both levels
-.PHONY: function_eco
-function_eco: eco_sources
-	signoff run signoff/csv_tile_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_tile_eco
-	signoff run signoff/csv_engine_eco.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_engine_eco
-
 # constraints and taps before routing
 early: early_tile early_engine
 
@@ -81,7 +74,7 @@ vt_check_case:
 	fi
 
 # continuous integration
-ci: model_test cases_check docs function function_eco xcheck xcheck_case tile_check tile_check_case tile_equiv early vt_check vt_check_case
+ci: model_test cases_check docs function xcheck xcheck_case tile_check tile_check_case tile_equiv early vt_check vt_check_case
 	@echo "ci: every step passed"
 
 # layout pictures for the documents
@@ -173,13 +166,13 @@ engine_check_case: $(ENGINE_DIR)/placed.odb
 	grep -q '^ir_sources: VDD: 956 of 960 feed squares inside' $(CHANNEL_DIR)/pad_moved.log
 	@echo "engine_check_case: ir_sources refused the moved pad, as it must"
 
-# Sign-off of release 1.2's levels
+# Sign-off of both levels
 # Every level is rebuilt to its GDS, the sign-off command runs in full on the tile and then on the
 # top (one at a time, since each takes many GB), and the project's own checks read the final
 # layouts. Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OWN_CHECKS = vt_check engine_check handoff liberty_check flat_timing clock_report xcheck
-.PHONY: signoff signoff_release signoff_eco eco_checks
-signoff_release: tile_final engine_final
+.PHONY: signoff
+signoff: tile_final engine_final
 	@failed=""; \
 	for level in csv_tile csv_engine; do \
 	  echo "signoff: $$level"; \
@@ -196,46 +189,3 @@ signoff_release: tile_final engine_final
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-# Sign-off of the ECO's levels, the release's deliverable
-# Release 1.2 is rebuilt to its GDS, the ECO takes both levels, the sign-off command runs on the
-# ECO's configurations, and the project's own checks read the ECO'd layouts and the patched RTL.
-signoff: signoff_eco
-signoff_eco: tile_final engine_final eco
-	@failed=""; \
-	for level in csv_tile_eco csv_engine_eco; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	$(MAKE) --no-print-directory eco_checks || failed="$$failed eco_checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
-
-# The project's own checks on the ECO'd layouts
-# The layout checks run in this project with the build folders pointed at the ECO's, and the
-# four-state reset check runs in the patched copy with a build folder of its own. The channels and
-# feed squares are read from the ECO'd top, whose tiles and pads stay where release 1.2 put them.
-ECO_CHECK_DIRS = TILE_DIR=$(ECO_TILE_DIR) ENGINE_DIR=$(ECO_ENGINE_DIR) ENGINE_VIEW_DIR=$(ECO_VIEW_DIR) \
-  HANDOFF_DIR=$(ECO_DIR)/handoff FLAT_DIR=$(ECO_DIR)/flat SCAN_DIR=$(ECO_DIR)/scan_shift CHANNEL_DIR=$(ECO_DIR)/channels
-eco_checks:
-	@failed=""; \
-	echo "signoff: vt_check on the ECO'd netlists"; \
-	$(PYTHON) scripts/check_vt_share.py --limit 32 $(ECO_TILE_DIR)/final.v $(ECO_ENGINE_DIR)/final.v || failed="$$failed vt_check"; \
-	echo "signoff: engine_check on the ECO'd top"; \
-	mkdir -p $(ECO_DIR)/channels; \
-	{ $(engine_check_env) CHECK_DEF=$(ECO_ENGINE_DIR)/final.def \
-	    openroad -no_splash -exit scripts/check_channels.tcl > $(ECO_DIR)/channels/check.log 2>&1; status=$$?; \
-	  grep -E '^(pass|FAIL|info|check)' $(ECO_DIR)/channels/check.log; test $$status = 0; } || failed="$$failed engine_check"; \
-	$(PYTHON) scripts/ir_sources.py engine --bumps $(ENGINE_BUMPS) --check-def $(ECO_ENGINE_DIR)/final.def \
-	  --output $(ECO_DIR)/channels/csv_engine.sources.toml || failed="$$failed feed_squares"; \
-	for check in handoff liberty_check flat_timing clock_report; do \
-	  echo "signoff: $$check on the ECO'd layouts"; \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_DIRS) || failed="$$failed $$check"; \
-	done; \
-	for level in csv_tile csv_engine; do \
-	  echo "signoff: scan_shift LEVEL=$$level on the ECO'd layouts"; \
-	  $(MAKE) --no-print-directory scan_shift LEVEL=$$level $(ECO_CHECK_DIRS) || failed="$$failed scan_shift_$$level"; \
-	done; \
-	echo "signoff: xcheck on the patched RTL"; \
-	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck BUILD=$(abspath $(ECO_DIR))/src_build || failed="$$failed xcheck"; \
-	if [ -n "$$failed" ]; then echo "eco_checks: failed:$$failed"; exit 1; fi; \
-	echo "eco_checks: every check passed"
