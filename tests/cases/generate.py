@@ -893,6 +893,36 @@ def case_record_burst_latency():
     return case
 
 
+def case_random_numeric_latency():
+    # Send records of 1 to 10 integers of 1 to 15 digits, some negative, to tiles 0, 2, 4 and 6
+    # as fast as space allows, so the other tile of each channel stays idle.
+    case = Case("random_numeric_latency", 27)
+    for feed in case.feeds[0::2]:
+        rng = feed.rng
+        while len(feed.units) < NUMERIC_BEATS:
+            columns = rng.randint(1, 10)
+            feed.text(",".join(integer_text(rng, rng.randint(1, 15)) for _ in range(columns)) + "\n")
+        feed.end()
+    return case
+
+
+def case_quoted_numeric_latency():
+    # Send records of 2 to 8 quoted integers of 1 to 6 digits to all eight tiles, the two tiles
+    # of each channel taking turns beat by beat.
+    case = Case("quoted_numeric_latency", 28)
+    for feed in case.feeds:
+        rng = feed.rng
+        while len(feed.units) < NUMERIC_BEATS:
+            columns = rng.randint(2, 8)
+            feed.text(",".join('"' + digits(rng, rng.randint(1, 6)) + '"' for _ in range(columns))
+                      + "\n")
+        feed.end()
+    return case
+
+
+NUMERIC_BEATS = 200
+
+
 def paced_triples(case, quoted):
     # Send three beats to an idle tile: 12 boundaries with three in each 16-byte quarter, the
     # same again, and 16 one-digit and two 15-digit integers. The second beat is accepted two
@@ -1273,7 +1303,8 @@ CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_co
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
-          case_quoted_date_latency, case_split_group_latency, case_record_burst_latency]
+          case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
+          case_random_numeric_latency, case_quoted_numeric_latency]
 
 
 def main():
