@@ -60,7 +60,7 @@ def main():
         else:
             latency, bound, where, result = judge(path)
         figure = "-" if latency is None else f"{latency} against {bound}"
-        print(f"latency: {name:<22}{level:<12}{figure:<16}{result:<8} {where}".rstrip())
+        print(f"latency: {name:<24}{level:<12}{figure:<16}{result:<8} {where}".rstrip())
         results.append(result)
 
     over = sum(result == "over" for result in results)
