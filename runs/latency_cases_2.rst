@@ -110,6 +110,29 @@ their bounds, as at the engine. Each run of one case took 0.4 to 0.5 s.
      - 38
      - 2 of 568
 
+Random and quoted numeric traffic
+---------------------------------
+
+Two more cases load more than one tile with the registers at their reset values, each sent as
+fast as ``space`` allows and ending on a TLAST beat. ``random_numeric_latency`` sends records of 1
+to 10 integers of 1 to 15 digits to tiles 0, 2, 4 and 6, and ``quoted_numeric_latency`` sends
+records of 2 to 8 quoted integers of 1 to 6 digits to all eight tiles, 200 beats a tile. The cases
+are commit 566c6fb and their runs in ``make latency_cases`` commit e07c81f.
+
+On the RTL of commit 3aec9fb, ``make latency_cases`` with the simulator on 2 threads gave::
+
+   latency: random_numeric_latency  csv_tile    19 against 18   over     beat 344
+   latency: random_numeric_latency  csv_engine  23 against 23   within   beat 547
+   latency: quoted_numeric_latency  csv_tile    18 against 18   within   beat 856
+   latency: quoted_numeric_latency  csv_engine  23 against 23   within   beat 587
+
+``random_numeric_latency`` misses at the tile by one cycle and meets the engine bound with no
+margin. ``quoted_numeric_latency`` meets both bounds with no margin, so it does not show the
+24 cycles at the engine that this traffic was said to give. Two variants made in a scratch copy
+and not committed also stayed at 23 against 23 at the engine: 1 to 16 quoted fields a record over
+400 beats a tile, and quoted fields of 1 to 3 digits. The first variant's random traffic over 400
+beats gave 21 against 18 at the tile. Neither new case is chained into a sign-off bench.
+
 Sign-off benches
 ----------------
 
