@@ -326,9 +326,11 @@ Architecture changes
        ``test=mismatch`` and ``test=workload``, first top synthesis
      - workload and mismatch pass.
    * - 8
-     - The latency bound of 18 cycles is counted at the tile's ports, and the
-       engine's ports get 23. The front was shortened from seven cycles to
-       five, so the first slot of a beat leaves 9 cycles after ``in_valid``.
+     - The design's latency bound of 18 cycles is counted at the tile's
+       ports, and the engine's ports get 23. The front was shortened from
+       seven cycles to five, so the first slot of a beat leaves 9 cycles
+       after ``in_valid``. The requirement's 18 cycles stay at the engine's
+       ports, where the design misses them (open case 27).
      - Counted at the engine's ports, the top's four registers left the tile
        14 cycles. The workload run missed 18 at the engine's ports with 20 to
        23 cycles, and the tile's first slots left 13 cycles after
@@ -336,7 +338,8 @@ Architecture changes
      - serious
      - latency assertion in every testbench run without backpressure, at 18
        in the tile testbench and 23 in the engine testbench
-     - every run of both testbenches passes
+     - every run of both testbenches passes the design's bounds. The
+       requirement at the engine's ports is missed (open case 27).
    * - 9
      - The pacing threshold is three cycles of work, not two.
      - The boundary count reaches the work count two cycles after acceptance
@@ -816,6 +819,58 @@ the other tile of its column idle. Their figures are from the run at commit
        the synthesis netlist, caught 29 of 30 engine mutants and 20 of 20
        engine controls. Tile mutant 20, tile control 90 and engine mutant 1
        survive and are proved equivalent. Each is listed below.
+   * - 25
+     - Dispatch moved the extractor's history one word a cycle. A group that
+       ended in the second history word, with the next field a word further
+       on, left dispatch a cycle without a group. A beat of 16 one-digit and
+       two 15-digit integers (D = 6) took 7 dispatch cycles while the pacing
+       charged 6, so each such beat was let in a cycle early and the wait
+       grew beat by beat.
+     - serious
+     - The history moves two words in one cycle when the next group starts
+       in the first stored word (commit d1c5c26).
+     - latency cases ``split_group_latency``, in the sign-off testbench runs
+       behind ``rates``, and ``random_numeric_latency``
+     - fixed. 18 against 18 at the tile and 23 against 23 at the engine,
+       from 42 and 44 before. Random numeric traffic to one tile of each
+       channel gives 14 against 18 and 20 against 23, from 19 against 18
+       (latency-cases-3).
+   * - 26
+     - The ``out_`` link's two credits on a loop of 4 cycles carry two beats
+       a loop. The packer closes a part-filled beat once its oldest slot is
+       ``LEAVE_AGE`` cycles old and a credit is free, so under a backlog
+       half of the beats can leave with 4 slots, the loop then carries only
+       3 slots a cycle, and the backlog does not drain. Two beats of four
+       15-digit integers and a beat of 63 records, repeated, missed by one
+       cycle (39 against 38 at the engine).
+     - serious
+     - None at the loop. With the dispatch fix of case 25 the case meets its
+       bound. Three receiver entries (``RX_DEPTH`` = 3) also met it, but
+       made two sign-off testbench runs miss (``dense`` at 29 against 23 and
+       ``config`` at 24 against 23), because a part-filled beat then waits
+       up to three cycles behind the other tile's full beats. Closing a
+       part-filled beat early only with a second credit free made
+       ``paced_latency`` miss (21 against 18 at the tile). Neither was
+       taken (latency-cases-3).
+     - latency case ``record_burst_latency``, in the sign-off testbench runs
+       behind ``basic``
+     - open, found by reasoning. The case meets its bound at 30 against 33
+       at the tile and 35 against 38 at the engine, and no run here shows a
+       backlog that does not drain, but a source whose slots come faster
+       than 3 a cycle behind part-filled beats was not ruled out.
+   * - 27
+     - The requirement's 18 cycles are counted from a beat's accept on
+       ``ingress<k>`` to the ``egress<k>`` beat holding the value. The
+       engine's fixed path is 14 cycles, so a beat of D = 6 leaves 19 cycles
+       after its accept at best.
+     - serious
+     - None. Meeting 18 at the engine's ports needs the tile's path
+       shortened by five cycles, or the top's registers removed from the
+       path, which the spine's timing does not allow.
+     - latency assertion at 23 + max(0, D - 6) in the engine testbench,
+       with the worst latency printed in every run
+     - missed, stated. 21 cycles in the workload run, 20 to 39 in the
+       directed cases at the engine (latency-cases-3)
 
 The survivors of the mutant check at commit bd2b8ed are listed below with
 what became of each. The figures of commit 0227eae come from the sign-off

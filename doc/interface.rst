@@ -789,9 +789,10 @@ the engine's ports. At the tile's ports it leaves within 18 + max(0, D - 6)
 cycles when beats reach ``in_valid`` no faster than the top's pacing lets them
 (section Ingress). The ``in_`` link itself asks only for a credit, and with
 ``IN_DEPTH`` beats queued in the tile the last of them can miss the bound.
-The requirement is 18 cycles at the tile, so a beat with D above 6 is a listed
-miss (the design review, section Open cases). A beat with D of 6 or less can
-miss this bound too when its last slot lies behind more than 40 boundaries of
+These are the design's bounds. The requirement is 18 cycles at the engine's
+ports, which the design misses (the specification, section Latency), and a
+beat with D above 6 also misses 18 cycles at the tile (the design review,
+section Open cases). A beat with D of 6 or less can miss the tile's bound too when its last slot lies behind more than 40 boundaries of
 the beat, skip fields included, because a tile locates four boundaries a cycle
 (the specification, section Latency). At the engine, a cycle in which
 egress ``tready`` is low, or in which the beat waits because the other tile of

@@ -164,7 +164,8 @@ its fields.
    * - n+5
      - issue bundle
      - The extractor keeps a two-word history of 64 bytes that advances with
-       dispatch, and aligns each numeric field into a 16-byte lane window and
+       dispatch, one word a cycle, or two when a group starts in the first
+       stored word past the history, and aligns each numeric field into a 16-byte lane window and
        the date field into a 32-byte window, with its quotes removed.
    * - n+6 to n+8
      - converter lanes, date unit
@@ -1317,16 +1318,20 @@ Latency
 -------
 
 The requirement bounds a tile's ingress-to-typed-output latency at 18 cycles
-without backpressure. This specification follows that wording and counts the
-bound at the tile's own ports, from the cycle in which ``in_valid`` carries a
-beat to the cycle in which ``out_valid`` carries a slot of one of its fields.
-The first plan counted the 18 cycles at the engine's ports, which put the top's
-registers inside the tile's bound although they serve the pins and the spine.
-At the engine's ports the bound is 23 cycles, the tile's 18 plus the ingress
-register, the tile link register, the receiver, the egress stage and the
-egress register. The interface specification, section Latency and
-throughput, gives the rule that the testbenches assert, with the allowance for
-dense beats.
+without backpressure. It is counted at the engine's ports, from the cycle in
+which a beat is accepted on ``ingress<k>`` to the cycle in which the
+``egress<k>`` beat holding the value is valid. The design misses it there. The
+engine's fixed path below is 14 cycles, so even a beat of six dispatch cycles
+leaves 19 cycles after its accept at best, and section Measured results gives
+the worst latencies at the engine's ports.
+
+The design is built to 18 cycles at the tile's own ports, from the cycle in
+which ``in_valid`` carries a beat to the cycle in which ``out_valid`` carries a
+slot of one of its fields, and to 23 cycles at the engine's ports, the tile's
+18 plus the ingress register, the tile link register, the receiver, the egress
+stage and the egress register. The interface specification, section Latency
+and throughput, gives these bounds as the testbenches assert them, with the
+allowance for dense beats.
 
 .. list-table::
    :header-rows: 1
@@ -1363,7 +1368,11 @@ Measured results).
 Work already queued in the tile when a beat is accepted delays the beat by as
 many dispatch cycles. The pacing lets a beat in only while the work count,
 with the charge of a beat still in the ingress register, is at most three
-cycles.
+cycles. The charge holds only while dispatch takes no cycle without a group
+in the middle of a beat. The history therefore moves two words in one cycle
+when the next group starts in the first stored word, since a beat whose upper
+word's fields join a group that began in its lower word would otherwise leave
+such a cycle before the next beat's first group.
 
 The directed latency cases, which ``make latency_cases`` runs in both
 testbenches, send such traffic to one tile. Section Measured results gives the
