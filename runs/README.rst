@@ -692,3 +692,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - both cases miss at both levels: 42/18 and 44/23, 34/33 and 39/38; 18 of 28 latency runs
        within their bounds; both benches fail in the two chained runs
      - latency_cases_2.rst
+   * - latency-cases-3
+     - both
+     - ``make latency_cases`` and both sign-off benches on the RTL of commit d1c5c26 (two-word
+       history step), with trials of a third receiver entry and of spare-credit rules in scratch
+       copies
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 26 of 32 latency runs within their bounds, the six misses as before; ``split_group_latency``
+       18/18 and 23/23, ``record_burst_latency`` 30/33 and 35/38; both benches pass
+     - latency_cases_3.rst
