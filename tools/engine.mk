@@ -224,8 +224,10 @@ $(ENGINE_DIR)/routed.odb: $(ENGINE_DIR)/routed.inputs
 # Hold is repaired with more margin than before the route. Sign-off extracts its own parasitics
 # and reads the port hold paths about 2 ps worse than the ECO does, and flat timing reads hold
 # inside the tiles a few ps worse than their views. Clock gates whose registers read over 54 ps at
-# TT, the sign-off limit of 60 ps less a tenth, are sized up.
-ENGINE_ECO_SETUP_MARGIN ?= 5
+# TT, the sign-off limit of 60 ps less a tenth, are sized up. Setup is repaired with 15 ps of
+# margin, because the final report's extraction read the link's space path 5 ps worse than the
+# ECO's own on the pacing RTL (+4.3 ps in the ECO, -0.7 ps after the fill).
+ENGINE_ECO_SETUP_MARGIN ?= 15
 ENGINE_ECO_HOLD_MARGIN ?= 10
 ENGINE_ECO_CLOCK_SLEW ?= 54
 ENGINE_LIBS_TT := $(subst _SS_,_TT_,$(ENGINE_LIBS_SS))
