@@ -176,7 +176,9 @@ asynchronous edge can cost one cycle at the synchronizer.
 
 While the engine is in reset, ``tready``, both ``space`` bits and egress ``tvalid`` are 0. The top
 leaves reset three cycles after ``rst_n`` rises, ``tready`` rises one cycle later, and each
-``space`` bit rises when its tile's first credit arrives. Every register returns to its reset
+``space`` bit rises when its tile's first credit arrives. The first cycle after an edge of
+``rst_n`` begins at the next rising edge of ``clk``, and the synchronizer can add one cycle to
+these counts. Every register returns to its reset
 value, so you must send the configuration again after every reset. With ``test_mode`` = 1 the
 synchronizer is bypassed, so shifting does not disturb reset.
 

@@ -452,7 +452,7 @@ compare, the boundary sum, the long-field prefix over the 8 blocks with its
 product by ``LANES`` (an adder of d and 2d), and the two compares with the
 room. The yield comes from flops only (the other tile's fresh-beat flag and
 both counts compared with the floor) and meets that path at the flop's input.
-The ECO'd top times this path on the final RTL (release 1.3's record).
+Release 1.3's layout times this path (section Measured results).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. The count ignores quotes, so n is never below the real
@@ -613,10 +613,16 @@ changes.
        work queued ahead of it.
      - The lanes of a tile whose beats came second on its channel ran dry in
        the engine workload (section Top).
+   * - 23. The extractor's history moves two words in one cycle when the
+       next group starts in the first stored word.
+     - A beat whose upper word's fields joined a group begun in its lower
+       word left dispatch a cycle without a group, so the beat took a cycle
+       more than its charge and the wait grew beat by beat (section
+       Latency, latency-cases-3).
 
 Changes 19 to 22 come from the pacing trials (pacing-trials-1 to
-pacing-trials-3), which are in no release, and the design review has no rows
-for them yet.
+pacing-trials-3), and change 23 from latency-cases-3. All five are in release
+1.3. The design review keeps the open cases that they leave.
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
 mean clock arrival (case 3) were fixed in the second review. They are given in
@@ -638,12 +644,10 @@ test, and its commit must name that reason. Every layout and sign-off run
 must then be made again.
 
 Release 1.3 changes the RTL for the latency misses of ``make latency_cases``
-and the lane bubbles of the engine workload, changes 19 to 22 in the table
-above, each commit naming its case. The change is made as a functional ECO:
-``rtl/`` stays release 1.2's, and the change stands as patches in ``eco/``
-that make applies to a copy of the project, whose new cones go into release
-1.2's routed levels. The layout figures in this specification are release
-1.2's unless a row names the ECO.
+and the lane bubbles of the engine workload, changes 19 to 23 in the table
+above, each commit naming its case. Both levels are laid out again from the
+changed RTL. The layout figures in this specification are release 1.2's
+unless a row names release 1.3.
 
 Floorplan
 ---------
@@ -1490,13 +1494,9 @@ per cycle.
 
 The workload figure is measured at the ports over whole blocks of the
 repeated workload, and is exact where the ports repeat (interface
-specification, section Throughput figure). With the ECO's RTL (release 1.3)
-the workload runs give 24.000000 fields per cycle at the engine and 3.000000
-at the tile, every tile exact, and every lane of every tile takes a request in
-every cycle of the window (pacing-trials-3, and the benches of the ECO's
-configurations). Release 1.2's RTL gives the same two figures with the same
-method (throughput-figure-1). Its earlier figure of 24.005 came from a window
-whose ends fell inside egress beats of 8 slots.
+specification, section Throughput figure). The workload runs give 24.000000
+fields per cycle at the engine and 3.000000 at the tile, every tile exact
+(latency-cases-3).
 
 The tile testbench paces its input by the top's rule (section Top) for a tile
 alone, without the other tile of a channel. Its input credit loop is three
@@ -1672,27 +1672,39 @@ Measured results
      - 0 or more
      - +16.3 ps setup at SS, +5.9 ps hold at FF, SIGNOFF PASS
      - eco-1, sign-off run of ``csv_tile_eco``
+   * - engine, latency at the ports in the workload run
+     - 18 cycles, the requirement
+     - 21 cycles, a miss (23 is the design's bound)
+     - engine testbench, workload, latency-cases-3
+   * - tile, latency in the workload run
+     - 18 cycles
+     - 15 cycles
+     - tile testbench, workload, latency-cases-3
    * - tile and engine, latency of beats of 32 one-digit and of 64 empty
        fields
-     - 23 and 34 cycles at the tile, 28 and 39 at the engine
+     - 23 and 34 cycles at the tile, 28 and 39 at the engine (the design's
+       allowance)
      - 22 and 34 at the tile, 27 and 39 at the engine
-     - ``make latency_cases``, pacing-trials-3, ``dense_latency`` and
+     - ``make latency_cases``, latency-cases-3, ``dense_latency`` and
        ``empty_latency``
    * - tile, latency of the other directed cases
      - 18 cycles plus the allowance of the beat (34 for the empty dates, 26
-       for the mixed dates, with short dates in the lane term)
+       for the mixed dates, 33 for the record bursts)
      - 17 (``beat_latency``), 16 (``beat_gap_latency``), 18
-       (``paced_latency``, ``paced_date_latency``), 17
-       (``paced_plain_latency``), 34 (``short_date_latency``), 26
-       (``mixed_date_latency``), 24 (``sparse_latency``, a miss), 32
-       (``date_run_latency``, a miss) and 31 (``quoted_date_latency``, a
-       miss)
-     - ``make latency_cases``, review-cases-1
-   * - engine, latency of the same cases
-     - 23 cycles plus the allowance (39 and 31)
-     - 22, 21, 23, 22, 39, 31, 29 (``sparse_latency``, a miss), 37 and 36
-       (the dated cases, misses)
-     - ``make latency_cases``, review-cases-1
+       (``paced_latency``, ``paced_date_latency``, ``split_group_latency``,
+       ``quoted_numeric_latency``), 17 (``paced_plain_latency``), 34
+       (``short_date_latency``), 26 (``mixed_date_latency``), 30
+       (``record_burst_latency``), 14 (``random_numeric_latency``), 24
+       (``sparse_latency``, a miss), 32 (``date_run_latency``, a miss) and
+       31 (``quoted_date_latency``, a miss)
+     - ``make latency_cases``, latency-cases-3
+   * - engine, latency of the same cases at its ports
+     - 18 cycles, the requirement; the design's bound is 23 plus the
+       allowance (39, 31 and 38)
+     - 22, 21, 23, 23, 23, 23, 22, 39, 31, 35, 20, 29, 37 and 36, every one
+       a miss against 18, and the last three also against the design's
+       bound
+     - ``make latency_cases``, latency-cases-3
 
 The runs are recorded in runs/, where the tile's full sign-off runs are also
 kept. Release 1.2 is the release run of commit 3f8f560, which rebuilt both
