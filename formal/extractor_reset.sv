@@ -12,6 +12,7 @@ module extractor_reset #(
   input  logic [255:0]          byte_data,
   input  logic                  history_fill,
   input  logic                  history_shift,
+  input  logic                  history_skip,
   input  logic                  group_valid,
   input  logic                  group_last,
   input  logic [LANES-1:0]      group_lane_valid,
@@ -37,6 +38,7 @@ module extractor_reset #(
   logic [3:0]           history_index;
   logic                 history_second_valid;
   logic                 byte_present;
+  logic                 byte_second_present;
   logic                 issue_valid;
   logic [LANES-1:0]     lane_valid;
   logic [LANES*128-1:0] lane_bytes;

@@ -52,9 +52,11 @@ module tile20_order #(
 
   logic                  history_fill;
   logic                  history_shift;
+  logic                  history_skip;
   logic [3:0]            history_index;
   logic                  history_second_valid;
   logic                  byte_present;
+  logic                  byte_second_present;
   logic                  group_valid;
   logic                  group_last;
   logic [LANES-1:0]      group_lane_valid;
