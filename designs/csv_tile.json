@@ -49,7 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basic +then=beat_latency,record_burst_latency",
-      "+test=rates +then=beat_gap_latency,split_group_latency",
+      "+test=rates +then=beat_gap_latency,split_group_latency,long_skip",
       "+test=groups +then=paced_latency,paced_plain_latency,paced_date_latency,random_numeric_latency",
       "+test=groups +stall=0 +stall_start=50 +stall_cycles=400",
       "+test=dense +then=dense_latency,empty_latency",

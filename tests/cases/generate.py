@@ -754,6 +754,30 @@ def case_leave_age():
     return case
 
 
+
+def case_long_skip():
+    # Records of three to five fields, skip fields in columns 0, 1 and 3 and integers in columns
+    # 2 and 4, each skip field either short or 66 to 130 bytes, on every tile. An integer can
+    # then lie several words past the history, or more than a word from the group's first
+    # integer, at every place of the dispatch window, and dispatch must wait for the history.
+    case = Case("long_skip", 29)
+    letters = "abcdefghijklmnopqrstuvwxyz"
+    for tile in range(TILES):
+        feed = case.feeds[tile]
+        rng = feed.rng
+        feed.config([schema(0, SKIP), schema(1, SKIP), schema(3, SKIP)])
+        for _ in range(160):
+            fields = []
+            for column in range(rng.randint(3, 5)):
+                if column in (2, 4):
+                    fields.append(integer_text(rng, rng.randint(1, 6)))
+                else:
+                    length = rng.choice([rng.randint(0, 10), rng.randint(66, 130)])
+                    fields.append("".join(rng.choice(letters) for _ in range(length)))
+            feed.text(",".join(fields) + "\n")
+        feed.end()
+    return case
+
 # Latency cases
 # make latency_cases runs each of these, and the cases that meet their bounds are also chained
 # behind the sign-off bench runs. Each sends to tile 0 alone, so the other tile of column 0 stays
@@ -1299,7 +1323,7 @@ def case_overflow():
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
-         case_full_first, case_leave_age]
+         case_full_first, case_leave_age, case_long_skip]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
