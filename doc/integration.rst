@@ -9,19 +9,21 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.2, commit 3f8f560, is the release of record, and both levels are signed off. Its
-release run (runs/release_4.rst) rebuilt both levels from the RTL on a clean clone, and the
-sign-off command gave SIGNOFF PASS with 27 checks passed at the tile and 29 at the top. Every one
-of the project's own checks passed in the same run. The tile is the same as in releases 1.0 and
-1.1, and the top's placement is that of release 1.1.
+Release 1.3, commit bcdc83a, is the release of record, and both levels are signed off. Both
+levels were laid out again from the RTL, which now holds the pacing change and the extractor
+history's two-word step. Its release run, release-6 (runs/release_6.rst), was ``make signoff
+SIGNOFF_JOBS=10`` on a clean clone of that commit, and the sign-off command gave SIGNOFF PASS with
+27 checks passed at the tile and 29 at the top. Of the project's own checks in the same run, flat
+timing fails on hold at FF (section Listed misses), and every other one passes.
 
-Every figure below names the run that made it, and most come from release 1.2. Runs are recorded
-in ``runs/``. Where a figure is not on record, the notes say that it was not run.
+Every figure below names the run that made it, and most come from release-6. Runs are recorded
+in ``runs/``. Where a figure is not on record, the notes say that it was not run. Release 1.2
+(commit 3f8f560, runs/release_4.rst) was the release of record before release 1.3.
 
-Since release 1.1 (commit 33a1c8c, runs/release_3.rst) the top has 1 um M8 straps in the gaps of
-its M8 mesh, its IR run is fed over the whole of each bump pad's strips, and the timing ECO
-bounds the top's part of the paths to the tiles' scan inputs. Release 1.1's top was not signed
-off, because its VDD drop read 1.72% against the top's 1.6% share, and its flat timing missed one
+Since release 1.2 the top has 1 um M8 straps in the gaps of its M8 mesh, its IR run is fed over
+the whole of each bump pad's strips, and the timing ECO bounds the top's part of the paths to the
+tiles' scan inputs. Release 1.1 (commit 33a1c8c, runs/release_3.rst) was not signed off at the
+top, because its VDD drop read 1.72% against the top's 1.6% share, and its flat timing missed one
 scan input path by 2.6 ps. Release 1.0 (commit d334e0a) had missed the top's IR share on both rails.
 
 Clock
@@ -42,24 +44,24 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 516.0 to 573.4 ps
-     - 57.4 ps
-     - release 1.2, ``make clock_report``
+     - 503.5 to 568.9 ps
+     - 65.4 ps
+     - release-6, ``make clock_report``
    * - SS
      - ``shift``
-     - 509.4 to 566.8 ps
-     - 57.4 ps
-     - release 1.2, ``make clock_report``
+     - 497.0 to 562.3 ps
+     - 65.4 ps
+     - release-6, ``make clock_report``
    * - FF
      - ``func``
-     - 358.2 to 398.9 ps
-     - 40.7 ps
-     - release 1.2, ``make clock_report``
+     - 338.3 to 390.5 ps
+     - 52.2 ps
+     - release-6, ``make clock_report``
    * - FF
      - ``shift``
-     - 351.2 to 391.9 ps
-     - 40.7 ps
-     - release 1.2, ``make clock_report``
+     - 331.4 to 383.6 ps
+     - 52.2 ps
+     - release-6, ``make clock_report``
    * - TT
      - both
      - not run
@@ -67,14 +69,16 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      -
 
 The clock report takes the latest arrivals without derates at all 118,820 register clock pins.
-The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS the skew is that of
-the top's own 19,364 registers, which span 516.0 to 573.4 ps in mode ``func``, and the registers
-of each tile span 19.6 ps inside that range. At FF each tile spans 16.8 ps (release 1.2, clock
-report).
+The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS in mode ``func``
+the earliest register is in ``u_tile3`` at 503.5 ps and the latest is a register of the top at
+568.9 ps. The top's own 19,364 registers span 520.8 to 568.9 ps, and the registers of each tile
+span 21.2 ps. At FF each tile spans 18.2 ps (release-6, clock report). The sign-off command
+measures a clock slew of 46.6 ps at most at TT on the top's register clock pins, against its
+limit of 60 ps (release-6).
 
-The tile ``clk`` pins are reached 359.8 to 371.7 ps after the ``clk`` pin at SS in mode ``func``
-(release 1.2, timing ECO stage), against the specification's budget of 300 ps, and the latest
-register at 573.4 ps is over its budget of 550 ps. Both are listed misses inside the block, and
+The tile ``clk`` pins are reached 334.2 to 365.1 ps after the ``clk`` pin at SS in mode ``func``
+(release-6, timing ECO stage), against the specification's budget of 300 ps, and the latest
+register at 568.9 ps is over its budget of 550 ps. Both are listed misses inside the block, and
 every register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
@@ -85,7 +89,7 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-.. list-table:: Mean register clock arrival of the top (release 1.2, sign-off ``clocks`` figures)
+.. list-table:: Mean register clock arrival of the top (release-6, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
@@ -93,21 +97,21 @@ the path.
      - window for your registers
      - mode ``shift``
    * - SS
-     - 548.7 ps
-     - 518.7 to 578.7 ps
-     - 542.2 ps
+     - 549.4 ps
+     - 519.4 to 579.4 ps
+     - 543.0 ps
    * - TT
-     - 443.4 ps
-     - 413.4 to 473.4 ps
-     - 437.5 ps
+     - 441.2 ps
+     - 411.2 to 471.2 ps
+     - 435.4 ps
    * - FF
-     - 388.0 ps
-     - 358.0 to 418.0 ps
-     - 381.5 ps
+     - 383.8 ps
+     - 353.8 to 413.8 ps
+     - 377.4 ps
 
 The sign-off command takes the mean over the clock pins of the top's 19,364 registers. The 7,080
-port registers of mode ``func`` lie at most 30.3 ps from it at SS, 22.3 ps at TT and 18.5 ps at
-FF, against the command's limit of 44.4 ps (release 1.2). The budgets in mode ``shift`` are 3 ns,
+port registers of mode ``func`` lie at most 17.0 ps from it at SS, 15.1 ps at TT and 15.6 ps at
+FF, against the command's limit of 44.4 ps (release-6). The budgets in mode ``shift`` are 3 ns,
 which leaves the tester far more room than the tolerance.
 
 Ports
@@ -189,7 +193,7 @@ Every flip-flop is a scan flop, and ``scan_en`` is also the test enable of every
 mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz.
 In mode ``func`` both must be 0.
 
-.. list-table:: Scan chains (release 1.2, from the stitch records of both levels)
+.. list-table:: Scan chains (release-6, from the stitch records of both levels)
    :header-rows: 1
 
    * - chains
@@ -212,7 +216,7 @@ Every scan flop has only an inverted output, so a chain of an odd length gives o
 what you shifted in. The lengths change with every layout, and the stitch writes them in its chain
 record beside the layout. The shift simulation of the final netlists passed at both levels, on
 the tile's 4 chains with all 12,432 flops and on the block's 40 chains with all 118,820 flops, each
-flop on a chain of its measured length (release 1.2, ``make scan_shift``). It simulates no
+flop on a chain of its measured length (release-6, ``make scan_shift``). It simulates no
 capture cycle and no timing. No test patterns were generated and no fault coverage was run.
 
 Power
@@ -282,17 +286,17 @@ Power is taken at the workload, all-numeric records of short fields on all eight
      - power
      - run
    * - tile, TT
-     - 33.3 mW
-     - release 1.2
+     - 33.35 mW
+     - release-6
    * - top with its eight tiles, TT
-     - 356.3 mW
-     - release 1.2
+     - 357.14 mW
+     - release-6
    * - of which the tiles
-     - 266.4 mW
-     - release 1.2
+     - 266.80 mW
+     - release-6
    * - of which the top's own cells
-     - 89.9 mW (356.3 - 266.4)
-     - release 1.2
+     - 90.34 mW (357.14 - 266.80)
+     - release-6
 
 The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
 block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
@@ -311,44 +315,45 @@ read 0.7 mV more on VDD on the same layout (ir-split-2).
    * - tile, fed at the top's M7 vias
      - VDD
      - 0.8%
-     - 0.47% (3.31 mV)
-     - release 1.2
+     - 0.44% (3.10 mV)
+     - release-6
    * - tile, fed at the top's M7 vias
      - VSS
      - 0.8%
-     - 0.47% (3.27 mV)
-     - release 1.2
+     - 0.45% (3.17 mV)
+     - release-6
    * - top, fed over the bump pads
      - VDD
      - 1.6%
-     - 1.52% (10.6 mV) worst, and 1.11% at most at the tiles' feed nodes
-     - release 1.2
+     - 1.46% (10.2 mV) worst
+     - release-6
    * - top, fed over the bump pads
      - VSS
      - 1.6%
-     - 1.40% (9.83 mV) worst, and 1.12% at most at the tiles' feed nodes
-     - release 1.2
-   * - sum in a tile, at 1.25 times the workload power
+     - 1.24% (8.68 mV) worst
+     - release-6
+   * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VDD
      - 3%
-     - 1.98%
-     - release 1.2
-   * - sum in a tile, at 1.25 times the workload power
+     - 2.38% at most
+     - release-6
+   * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VSS
      - 3%
-     - 1.99%
-     - release 1.2
+     - 2.12% at most
+     - release-6
 
 The top's worst drop on both rails lies outside every tile, at leaf buffers of the clock tree at
-the spine's west end (``clkbuf_leaf_10`` at (13.6, 168.2) um on VDD and ``clkbuf_leaf_15`` at
-(13.6, 214.9) um on VSS), where the ports' buffers and the I/O registers crowd. Inside a tile the
-drops of both levels add, so the sum takes the top's drop at the tile's feed node and the tile's
-own worst drop, and scales them by 1.25, against 3%. The sign-off command reports only the worst
-drop of each rail, so the drops at the feed nodes are read from the voltage files of release
-1.2's IR run, which hold one line for each tile's feed node. They are 7.2 to 7.8 mV on VDD and
-6.6 to 7.9 mV on VSS, largest at ``u_tile6`` on both rails, which gives 1.59% in that tile at the
-workload power on either rail. The drop maps in doc/images/engine_ir_VDD.png and engine_ir_VSS.png
-show release 1.2.
+the spine's east end (``clkbuf_leaf_204__021819_`` at (565.4, 219.5) um on VDD and
+``clkbuf_leaf_195__021819_`` at (575.5, 200.9) um on VSS), beside the egress ports. Inside a tile
+the drops of both levels add, so the sum takes the top's drop at the tile's feed node and the
+tile's own worst drop, and scales them by 1.25, against 3%. The sign-off command reports only the
+worst drop of each rail, and the drops at the tiles' feed nodes were not read from release-6's
+voltage files. The sums above therefore take the top's worst drop in place of its drop at the
+feed node, which can only be larger: (1.460% + 0.443%) x 1.25 on VDD and (1.240% + 0.454%) x 1.25
+on VSS. Release 1.2, whose feed nodes were read, had the top at 1.11% at most on VDD and 1.12% on
+VSS there (runs/release_4.rst). The drop maps in doc/images/engine_ir_VDD.png and
+engine_ir_VSS.png show release 1.2 and were not drawn again for release 1.3.
 
 Timing
 ------
@@ -367,80 +372,85 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - run
    * - tile, ``func``
      - setup
-     - +23.9 ps
-     - +204.5 ps
-     - +231.1 ps
-     - release 1.2, sign-off
+     - +30.1 ps
+     - +197.3 ps
+     - +227.3 ps
+     - release-6, sign-off
    * - tile, ``shift``
      - setup
-     - +6.79 ns
-     - +6.85 ns
-     - +6.88 ns
-     - release 1.2, sign-off
+     - +6.78 ns
+     - +6.84 ns
+     - +6.87 ns
+     - release-6, sign-off
    * - tile, both modes
      - hold
-     - +16.2 ps
+     - +14.3 ps
      - +9.0 ps
-     - +4.6 ps
-     - release 1.2, sign-off
+     - +4.5 ps
+     - release-6, sign-off
    * - top, ``func``
      - setup
-     - +3.9 ps
-     - +141.4 ps
-     - +207.9 ps
-     - release 1.2, sign-off
+     - +21.8 ps
+     - +150.2 ps
+     - +217.6 ps
+     - release-6, sign-off
    * - top, ``shift``
      - setup
      - +6.10 ns
      - +6.34 ns
-     - +6.47 ns
-     - release 1.2, sign-off
+     - +6.49 ns
+     - release-6, sign-off
    * - top, both modes
      - hold
-     - +28.9 ps
-     - +17.5 ps
-     - +8.0 ps
-     - release 1.2, sign-off
+     - +27.1 ps
+     - +18.4 ps
+     - +9.8 ps
+     - release-6, sign-off
    * - flat, ``func``
      - setup
-     - +7.8 ps
+     - +21.5 ps
      - not run
-     - +220.3 ps
-     - release 1.2, ``make flat_timing``
+     - +188.7 ps
+     - release-6, ``make flat_timing``
    * - flat, ``shift``
      - setup
-     - +6.10 ns
+     - +6.11 ns
      - not run
-     - +6.48 ns
-     - release 1.2, ``make flat_timing``
-   * - flat, both modes
+     - +6.52 ns
+     - release-6, ``make flat_timing``
+   * - flat, ``func``
      - hold
-     - +16.2 ps
+     - +13.0 ps
      - not run
-     - +4.9 ps
-     - release 1.2, ``make flat_timing``
+     - -3.3 ps, 69 failing ends
+     - release-6, ``make flat_timing``
+   * - flat, ``shift``
+     - hold
+     - +13.0 ps
+     - not run
+     - -1.8 ps, 13 failing ends
+     - release-6, ``make flat_timing``
 
-No path fails at either level or flat, so the total negative slack is 0 (release 1.2). The
-sign-off command times the top with the tiles' Liberty views and records the worst setup and
-hold slack of each corner and mode, 36 of 36 items passed. Flat timing links the routed top with
-the eight routed tiles and their extracted parasitics, and runs at SS and FF in both modes. The
-top's worst setup path at SS runs from ``ingress3_tdest`` to ``g_link[7].u_tile_link.work[3]``,
-and the worst flat one ends at ``g_ingress[2].u_ingress_slice.beat_count[4]``.
+No path fails at either level (release-6, sign-off). The sign-off command times the top with the
+tiles' Liberty views and records the worst setup and hold slack of each corner and mode, 36 of 36
+items passed. Flat timing links the routed top with the eight routed tiles and their extracted
+parasitics, and runs at SS and FF in both modes. It fails on hold at FF, as listed under Listed
+misses. The top's worst setup path at SS runs from ``ingress1_tvalid`` to
+``g_link[2].u_tile_link.space``, and the worst flat one ends at ``g_link[0].u_tile_link.space``.
 
 In mode ``func`` the SDC bounds the scan inputs to one period without clock latency. A tile's
 view states the setup at its ``scan_in`` pins net of the tile's own clock insertion, so against
 the views that bound grants the top's part of the path the tile's insertion a second time, while
 flat timing applies it as written. The timing ECO therefore holds the top's part, from a
 ``scan_in`` port to a tile's ``scan_in`` pin, to 638 ps, one period less the tile's insertion
-budget of 250 ps. In release 1.2 the ECO met that bound by 9.8 ps at ``u_tile7/scan_in[1]``, and
-flat timing meets the scan input paths by 87.8 ps at least
-(``u_tile7/u_front.u_ingress.beat_data[335]``). Release 1.1, without the bound, missed
-``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
+budget of 250 ps. In release-6 the ECO met that bound by 24.8 ps at ``u_tile7/scan_in[3]``, and
+flat timing at SS meets every setup path, the scan input paths included, by 21.5 ps. Release 1.1,
+without the bound, missed ``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
 
 Listed misses
 -------------
 
-Both levels are signed off in release 1.2, SIGNOFF PASS with 27 checks passed at the tile and 29
+Both levels are signed off in release-6, SIGNOFF PASS with 27 checks passed at the tile and 29
 at the top. The sign-off command does not judge the items below, which stay open against the
 specification, each with its cause.
 
@@ -450,47 +460,50 @@ specification, each with its cause.
    * - item
      - figure
      - cause
-   * - latency from an ingress beat to its column values at the egress ports
-     - 23 cycles at most in every run of the sign-off bench, but up to 37 cycles against 23 in the
-       directed cases of ``make latency_cases`` (commit 0106a37): beats of 15 integers followed by
-       a TLAST beat of 7 fields back to back reach 37, records of 62 skip fields and an integer
-       29, a beat paced in behind a beat with a quoted field 25, and a stream of empty lines with
-       a date column 364 against its bound of 81. Beats that need more than six dispatch cycles
-       are held to one cycle more for each further cycle.
-     - part-filled beats use the tile's output credits faster than they are charged, the pacing
-       counts slots but not the skip fields' boundaries, a beat can be accepted before the charge
-       of the beat ahead of it is counted, and a date field shorter than 10 bytes is charged as a
-       boundary but takes a cycle of the date unit. The specification, section Latency, and the
-       design review give each case.
+   * - latency from a beat's accept on ``ingress<k>`` to the ``egress<k>`` beat holding its value
+     - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
+       bench's workload run, and 20 to 39 cycles in the directed cases of ``make latency_cases``
+       (latency-cases-3). The design's own bounds are 18 + max(0, D - 6) cycles at the tile and
+       23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. Three of the directed
+       cases miss these bounds as well: records of 62 skip fields and an integer reach 29 cycles
+       against 23 at the engine, records of four dates and ten integers back to back 37, and a
+       date column whose fields hold a quoted delimiter 36.
+     - the top adds five registers to the tile's path, so a beat of six dispatch cycles leaves 19
+       cycles after its accept at best. Beats that need more than six dispatch cycles are allowed
+       one cycle more for each further cycle. D leaves out the skip fields' boundaries, and runs of
+       dates are charged fewer cycles a beat than dispatch or the date unit takes. The specification,
+       section Latency, and the design review give each case.
+   * - flat hold at FF
+     - -3.3 ps in mode ``func`` at ``g_ingress[3].u_ingress_slice.beat_data[488]`` (D), from the
+       port ``ingress3_tdata[488]``, with 69 failing ends, and -1.8 ps in mode ``shift`` with 13
+       failing ends (release-6, ``make flat_timing``)
+     - the failing paths run from the ingress ports into the ingress register, whose SDC input
+       delay counts from the clock pin of a register of the top. The port budgets that the
+       sign-off command checks pass. A trial with the top's timing ECO at a hold margin of 20 ps
+       still left -4.8 ps.
    * - tile ``clk`` pins and the block's latest register
-     - tile pins at 359.8 to 371.7 ps against a budget of 300 ps, and the latest register at
-       573.4 ps against a budget of 550 ps, at SS in mode ``func`` (release 1.2, timing ECO stage
+     - tile pins at 334.2 to 365.1 ps against a budget of 300 ps, and the latest register at
+       568.9 ps against a budget of 550 ps, at SS in mode ``func`` (release-6, timing ECO stage
        and ``make clock_report``)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-Three misses of earlier releases are closed in release 1.2. The top's IR drop, 1.76% on VDD and
-1.82% on VSS in release 1.0 and 1.72% on VDD in release 1.1, is inside the 1.6% share on both
-rails with the M8 gap straps and the pads fed over their whole strips. The top's SS Liberty view,
-which was 2.03 ps optimistic at ``ingress2_tuser`` in release 1.0, agrees with its layout within
-0.84 ps, because the flow no longer maps the top to full adders (hand-off manifest, section
-Checks of the views). Flat timing, which missed one scan input path by 2.6 ps in release 1.1,
-passes every run with the ECO's scan input bound.
-
-DRC passes in release 1.2 with the 2 um strip pads and the M8 gap straps, and no M9.W.5 marker
-is left. The deck ran on 461 of
-the die's 2,301 windows, not on the whole die, and its 339,267 markers lie in 15 rules that the
-sign-off command does not judge. The electrical check passes 13 of 13 items, the slew of the
-``scan_en`` tree and the port buffers included.
+DRC passes at both levels in release-6 on the windows that the deck samples, 461 of the die's
+2,301 at the top and 40 of 196 at the tile, not on the whole die. The markers that it finds lie
+in rules that the sign-off command does not judge, 361,444 markers in 14 rules at the top and
+44,034 in 11 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
+slew of the ``scan_en`` tree and the port buffers included.
 
 Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
-- The directed latency cases (``make latency_cases``) in release 1.2's run. Their figures above
-  come from commit 0106a37, on the same frozen RTL.
+- The directed latency cases (``make latency_cases``) in release-6. Their figures above come from
+  latency-cases-3.
+- The drops at the tiles' feed nodes in release-6's IR run. The sums of both levels' drops are
+  bounded by the top's worst drop instead (section Power and IR drop).
 - A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
-  release 1.2's run, and the sign-off command's macro check found no difference from it there.
+  release-6, and the sign-off command's macro check found no difference from it there.
 - DRC on the windows of the die that the deck did not sample.
 - Test pattern generation, fault coverage and a capture cycle in simulation.
 - The delay of the ``scan_en`` tree, which is held by case analysis in both modes.
