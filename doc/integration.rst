@@ -353,7 +353,7 @@ voltage files. The sums above therefore take the top's worst drop in place of it
 feed node, which can only be larger: (1.460% + 0.443%) x 1.25 on VDD and (1.240% + 0.454%) x 1.25
 on VSS. Release 1.2, whose feed nodes were read, had the top at 1.11% at most on VDD and 1.12% on
 VSS there (runs/release_4.rst). The drop maps in doc/images/engine_ir_VDD.png and
-engine_ir_VSS.png show release 1.2 and were not drawn again for release 1.3.
+engine_ir_VSS.png, drawn by scripts/ir_picture.py from release-6's voltage files, show release 1.3.
 
 Timing
 ------

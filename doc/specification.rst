@@ -1605,73 +1605,67 @@ Measured results
      - run
    * - tile, synthesized cells
      - 26,000 planned, 52,000 limit setting
-     - 51,972
-     - tile-signoff-3
+     - 52,724
+     - release 1.3, sign-off ``size`` figure
    * - tile, outline
      - 88 um square planned
-     - 133.758 by 134.460 um
-     - tile-signoff-3
+     - 133.758 by 134.460 um, at 52.7% utilization
+     - release 1.3, floorplan log
    * - tile, setup and hold slack
      - 0 or more
-     - +23.9 ps setup at SS, +4.6 ps hold at FF
-     - tile-signoff-3, sign-off ``slack`` check
-   * - tile, clock latency and skew at SS
+     - +30.1 ps setup at SS, +4.5 ps hold
+     - release 1.3, sign-off ``slack`` check
+   * - tile, clock latency at SS
      - 250 ps
-     - 203 ps, 17 ps skew
-     - tile-signoff-3
+     - 201.9 ps mean over the 1,152 port registers, 6.9 ps port skew
+     - release 1.3, sign-off ``clocks`` check
    * - tile, static IR drop at the top's M7 vias
      - 0.8%
-     - 0.47%
-     - tile-signoff-3
+     - 0.44% VDD, 0.45% VSS
+     - release 1.3, sign-off ``ir`` check
    * - top, synthesized cells
      - 16,000 planned, 32,000 limit setting
-     - 47,973 (eight of them tiles)
-     - engine-route-7
+     - 49,341 (eight of them tiles)
+     - release 1.3, synthesis log
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +3.9 ps setup (SS) and +8.0
+     - every corner and mode passes, worst +21.8 ps setup (SS) and +9.8
        ps hold (FF)
-     - release 1.2, sign-off ``slack`` check
+     - release 1.3, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - SS and FF pass in both modes, worst +7.8 ps setup (SS) and +4.9 ps
-       hold (FF). TT not run
-     - release 1.2, ``make flat_timing``
+     - SS passes in both modes, +21.5 ps setup and +13.0 ps hold. FF misses
+       hold on the ingress ports' paths, -3.3 ps in mode ``func`` and -1.8
+       ps in mode ``shift``. TT not run
+     - release 1.3, ``make flat_timing``
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 573.4 ps, 57.4 ps
-     - release 1.2, ``make clock_report``
+     - 568.9 ps, 65.4 ps
+     - release 1.3, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 359.8 to 371.7 ps, a miss
-     - release 1.2, timing ECO stage
+     - 334.2 to 365.1 ps, a miss
+     - release 1.3, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.52% VDD, 1.40% VSS
-     - release 1.2, sign-off ``ir`` check
+     - 1.46% VDD, 1.24% VSS
+     - release 1.3, sign-off ``ir`` check
    * - engine, outline
      - 400 by 280 um planned
      - 583.146 by 380.160 um, 96 bumps
-     - engine-route-7
+     - release 1.3, floorplan log
    * - engine, scan chains
      - 40 chains shift
      - 40 pass, 118,820 flops
-     - release 1.2, ``make scan_shift``
+     - release 1.3, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
-     - 24.000000, every tile exact, with three lane requests in every
-       tile-cycle of the window
-     - engine testbench, workload, ECO's RTL (latency-benches-1,
-       pacing-trials-3)
+     - 24.000000, every tile exact
+     - engine testbench, workload, release 1.3's sign-off ``bench`` check
    * - tile, throughput
      - 3 fields per cycle
-     - 3.000000, exact, with three lane requests in every cycle of the
-       window
-     - tile testbench, workload, sign-off run of the ECO'd tile (eco-1)
-   * - tile (ECO), setup and hold slack
-     - 0 or more
-     - +16.3 ps setup at SS, +5.9 ps hold at FF, SIGNOFF PASS
-     - eco-1, sign-off run of ``csv_tile_eco``
+     - 3.000000, exact
+     - tile testbench, workload, release 1.3's sign-off ``bench`` check
    * - engine, latency at the ports in the workload run
      - 18 cycles, the requirement
      - 21 cycles, a miss (23 is the design's bound)
@@ -1706,11 +1700,7 @@ Measured results
        bound
      - ``make latency_cases``, latency-cases-3
 
-The runs are recorded in runs/, where the tile's full sign-off runs are also
-kept. Release 1.2 is the release run of commit 3f8f560, which rebuilt both
-levels from the RTL and signed both off. Where this specification says "the
-release run" without a number, it means the run of release 1.0 on commit
-d334e0a, which rebuilt both levels into the layout of engine-route-15. The
-testbench figures of the ECO's RTL come from pacing-trials-3,
-latency-benches-1 and review-cases-1, and the others from the runs listed in
-the design review.
+The runs are recorded in runs/. Release 1.3 is the release run of commit
+bcdc83a (release-6), which rebuilt both levels from the RTL and signed both
+off. The latency figures come from latency-cases-3, on the same RTL, and the
+others from the runs listed in the design review.

@@ -705,3 +705,15 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - 26 of 32 latency runs within their bounds, the six misses as before; ``split_group_latency``
        18/18 and 23/23, ``record_burst_latency`` 30/33 and 35/38; both benches pass
      - latency_cases_3.rst
+   * - release-6
+     - both
+     - ``make signoff`` on a clean clone of commit bcdc83a (release 1.3), both levels laid out
+       from the source
+     - tile +30.1; top +21.8 (sign-off, SS); flat +21.5
+     - 0
+     - tile +4.5; top +9.8 (FF); flat -3.3 (FF, ingress ports)
+     - routed
+     - 0 router violations; DRC passes at both levels
+     - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks; own checks pass but flat
+       timing; tile 63,713 cells, top 142,759
+     - release_6.rst

@@ -1,19 +1,20 @@
 name,figure,value
-csv_engine,bench_cycles,1504
-csv_engine,bench_fields_per_cycle,24.005
-csv_engine,cell_area_um2,18230.6
+csv_engine,bench_cycles,1514
+csv_engine,bench_fields_per_cycle,24
+csv_engine,bench_latency_margin,2
+csv_engine,cell_area_um2,18334.6
 csv_engine,core_area_um2,219000
 csv_engine,die_area_um2,221689
 csv_engine,excepted_endpoints,164
 csv_engine,exceptions,10
-csv_engine,hold_slack_ns,0.008016
+csv_engine,hold_slack_ns,0.009841
 csv_engine,max_delays_ns,0.888
 csv_engine,period_ns,0.888
-csv_engine,power_mw,356.286
-csv_engine,setup_slack_ns,0.003948
-csv_engine,synth_cells,48556
+csv_engine,power_mw,357.144
+csv_engine,setup_slack_ns,0.021762
+csv_engine,synth_cells,49341
 csv_engine,timed_endpoints,94667
-csv_engine,wire_length_um,2.53595e+06
+csv_engine,wire_length_um,2.58454e+06
 csv_engine_eco,bench_cycles,1514
 csv_engine_eco,bench_fields_per_cycle,24
 csv_engine_eco,bench_latency_margin,2
@@ -30,20 +31,21 @@ csv_engine_eco,setup_slack_ns,-0.207982
 csv_engine_eco,synth_cells,49208
 csv_engine_eco,timed_endpoints,94667
 csv_engine_eco,wire_length_um,2.57081e+06
-csv_tile,bench_cycles,1426
+csv_tile,bench_cycles,1436
 csv_tile,bench_fields_per_cycle,3
-csv_tile,cell_area_um2,10483.3
+csv_tile,bench_latency_margin,3
+csv_tile,cell_area_um2,10624.1
 csv_tile,core_area_um2,17624.9
 csv_tile,die_area_um2,17985.1
 csv_tile,excepted_endpoints,0
 csv_tile,exceptions,2
-csv_tile,hold_slack_ns,0.004576
+csv_tile,hold_slack_ns,0.004463
 csv_tile,period_ns,0.888
-csv_tile,power_mw,33.2989
-csv_tile,setup_slack_ns,0.023934
-csv_tile,synth_cells,51972
+csv_tile,power_mw,33.3498
+csv_tile,setup_slack_ns,0.030091
+csv_tile,synth_cells,52724
 csv_tile,timed_endpoints,53922
-csv_tile,wire_length_um,402790
+csv_tile,wire_length_um,402967
 csv_tile_eco,bench_cycles,1436
 csv_tile_eco,bench_fields_per_cycle,3
 csv_tile_eco,bench_latency_margin,3
