@@ -89,8 +89,11 @@ The SDC references these inputs to a top register's clock pin, which flat timing
 before the capture register. The sign-off command's slack check, with its own port budgets, passes
 hold at +9.8 ps, and the top's hold repair, on the same SDC with 10 ps of margin, left these paths.
 A trial on a copy of this layout with the repair's hold margin at 20 ps left -4.8 ps on 58 ends, so
-that repair does not read them as flat timing does. The cause is not traced, and the miss stands
-in ``signoff/pending``.
+that repair does not read them as flat timing does. In the flat path the input's clock network delay
+is 317.4 ps, while the clock report's arrivals at FF put the reference pin
+(``g_egress[2].u_egress_stage.data_inverted[58]``) at 339.1 ps derated early and 372.7 ps without
+derate, and the capture pin at 398.7 ps derated late. Where the 317.4 ps comes from was not traced,
+and the miss stands in ``signoff/pending``.
 
 Cell counts
 -----------
