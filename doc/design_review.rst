@@ -818,7 +818,11 @@ the other tile of its column idle. Their figures are from the run at commit
        engine controls. At commit b912972 the engine's check, run alone on
        the synthesis netlist, caught 29 of 30 engine mutants and 20 of 20
        engine controls. Tile mutant 20, tile control 90 and engine mutant 1
-       survive and are proved equivalent. Each is listed below.
+       survive and are proved equivalent. Each is listed below. In release
+       1.3's run (release-6) the engine's check also left mutant 4 and
+       control 93 in dispatch, an integer issued before the history reached
+       it. The ``long_skip`` case catches both (commit 2c2e62c), and the
+       engine's check then gives 29 of 30 and 20 of 20.
    * - 25
      - Dispatch moved the extractor's history one word a cycle. A group that
        ended in the second history word, with the next field a word further
