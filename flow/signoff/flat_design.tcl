@@ -14,20 +14,27 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design $::env(DESIGN_NAME)
 puts "flat design: linked $::env(DESIGN_NAME) from [llength $::env(FLAT_NETLISTS)] netlists"
 
-# Constrain the mode on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # Annotate the top and every block instance
-read_spef $::env(FLAT_TOP_SPEF)
 set blocks [get_cells -filter "is_hierarchical == 1" *]
 if {[llength $blocks] == 0} {
   error "flat design: the top holds no block instance"
 }
-foreach block $blocks {
-  read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
+proc read_parasitics {} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach block $::blocks {
+    read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
+  }
 }
+read_parasitics
+
+# Constrain the mode on the built tree
+# The SDC counts the port budgets from the register nearest the mean clock arrival, which it finds
+# on the wires' parasitics as it is read, so those come first. They are read once more after the
+# SDC has set the ports' loads.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_parasitics
 puts "flat design: parasitics of the top and of [llength $blocks] block instances"
 
 # Capture what a report command prints
