@@ -917,6 +917,27 @@ def case_record_burst_latency():
     return case
 
 
+def case_marker_burst_latency():
+    # Send a beat of 16 one-digit and two 15-digit integers (D = 6), a beat of one digit and 63
+    # line ends (63 records, D = 21) and a beat of 16 records of a one-digit integer and a
+    # skipped field (16 integers and 16 markers, D = 8), eight times back to back, then a TLAST
+    # beat with no byte. The burst's aged slots leave in part-filled beats, and the markers
+    # behind them come 4 a cycle.
+    case = Case("marker_burst_latency", 30)
+    feed = case.feeds[0]
+    rng = feed.rng
+    feed.config([schema(1, SKIP)])
+    split = "1," * 16 + "123456789012345,123456789012345\n"
+    burst = "3" + "\n" * 63
+    assert len(split) == BEAT and len(burst) == BEAT
+    for _ in range(8):
+        markers = "".join(digits(rng, 1) + ",a\n" for _ in range(16))
+        assert len(markers) == BEAT
+        feed.text(split + burst + markers)
+    feed.end_empty()
+    return case
+
+
 def case_random_numeric_latency():
     # Send records of 1 to 10 integers of 1 to 15 digits, some negative, to tiles 0, 2, 4 and 6
     # as fast as space allows, so the other tile of each channel stays idle.
@@ -1328,7 +1349,7 @@ CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_emp
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
           case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
-          case_random_numeric_latency, case_quoted_numeric_latency]
+          case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency]
 
 
 def main():
