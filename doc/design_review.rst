@@ -857,11 +857,15 @@ the other tile of its column idle. Their figures are from the run at commit
        ``paced_latency`` miss (21 against 18 at the tile). Neither was
        taken (latency-cases-3).
      - latency case ``record_burst_latency``, in the sign-off testbench runs
-       behind ``basic``
-     - open, found by reasoning. The case meets its bound at 30 against 33
-       at the tile and 35 against 38 at the engine, and no run here shows a
-       backlog that does not drain, but a source whose slots come faster
-       than 3 a cycle behind part-filled beats was not ruled out.
+       behind ``basic``, and ``marker_burst_latency`` in ``make
+       latency_cases``
+     - open. ``record_burst_latency`` meets its bound at 30 against 33 at
+       the tile and 35 against 38 at the engine. ``marker_burst_latency``,
+       whose part-filled burst beats are followed by skip markers at 4 a
+       cycle, misses by one cycle, 21 against 20 and 26 against 25. A third
+       receiver entry kept for full beats meets it, for about 4,900 more
+       flops in the top, but breaks the ``full_first`` run, which is written
+       for two entries (loop-trials-1).
    * - 27
      - The requirement's 18 cycles are counted from a beat's accept on
        ``ingress<k>`` to the ``egress<k>`` beat holding the value. The
@@ -875,6 +879,29 @@ the other tile of its column idle. Their figures are from the run at commit
        with the worst latency printed in every run
      - missed, stated. 21 cycles in the workload run, 20 to 39 in the
        directed cases at the engine (latency-cases-3)
+   * - 28
+     - The packer's 5-bit slot stamp wraps at 32 cycles. A slot of a beat
+       with D of 20 or more that reaches the packer 32 cycles after its
+       beat's stamp looks young again, so its part-filled beat is held past
+       ``LEAVE_AGE``. One traced random mix held such a beat 2 more cycles.
+     - serious
+     - None. A 6-bit stamp in a scratch copy of the RTL cut the random
+       one-tile mixes with dates, quotes and skip fields that miss from 16
+       to 11 of 120 (loop-trials-1).
+     - random mixes in scratch cases, outside the repository
+     - open, found by a trial run
+   * - 29
+     - With both tiles of a channel busy, each sends aged beats of 6 slots
+       in turn, and the two fill the channel's one beat a cycle exactly, so
+       a backlog does not drain. The testbench counts those arbiter waits in
+       a slot's latency, while the interface specification counts a cycle
+       in which the channel cannot take a beat as backpressure.
+     - moderate
+     - None. Every trial that let part-filled beats take more channel beats
+       made it worse (loop-trials-1).
+     - 30 random cases loading both tiles of every channel, in scratch
+       cases: 15 miss the testbench's bound
+     - open, found by a trial run
 
 The survivors of the mutant check at commit bd2b8ed are listed below with
 what became of each. The figures of commit 0227eae come from the sign-off

@@ -717,3 +717,15 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks; own checks pass but flat
        timing; tile 63,713 cells, top 142,759
      - release_6.rst
+   * - loop-trials-1
+     - both
+     - ten changes against the ``out_`` link's loop on the RTL of commit caa3b67 in a scratch clone,
+       ``make latency_cases``, both sign-off benches and random sources; not in a release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - the new ``marker_burst_latency`` misses on caa3b67 (21/20, 26/25); a third receiver entry
+       kept for full beats meets it but breaks the engine bench's ``full_first``; not taken
+     - loop_trials_1.rst
