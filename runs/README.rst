@@ -717,6 +717,18 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks; own checks pass but flat
        timing; tile 63,713 cells, top 142,759
      - release_6.rst
+   * - release-7
+     - both
+     - ``make signoff`` on a clean clone of commit caa3b67 (release 1.3, the layout scripts of
+       bcdc83a, flat timing reading the parasitics before the SDC)
+     - tile +30.1; top +21.8 (sign-off, SS); flat +21.5
+     - 0
+     - tile +4.5; top +9.8 (FF); flat +4.5 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels
+     - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks; every own check passes; tile
+       63,713 cells, top 142,759, as release-6
+     - release_7.rst
    * - loop-trials-1
      - both
      - ten changes against the ``out_`` link's loop on the RTL of commit caa3b67 in a scratch clone,

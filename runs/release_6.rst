@@ -92,8 +92,20 @@ A trial on a copy of this layout with the repair's hold margin at 20 ps left -4.
 that repair does not read them as flat timing does. In the flat path the input's clock network delay
 is 317.4 ps, while the clock report's arrivals at FF put the reference pin
 (``g_egress[2].u_egress_stage.data_inverted[58]``) at 339.1 ps derated early and 372.7 ps without
-derate, and the capture pin at 398.7 ps derated late. Where the 317.4 ps comes from was not traced,
-and the miss stands in ``signoff/pending``.
+derate, and the capture pin at 398.7 ps derated late. Where the 317.4 ps comes from was not traced
+in this run.
+
+The cause was found after the run. The SDC counts the ports' budgets from the register whose
+clock arrival lies nearest the mean of every register's, and picks it as it is read. Flat timing
+read the SDC before the top's and the tiles' parasitics, so it picked a tile register,
+``u_tile2/u_front.u_ingress.store_high[1][16]``, on unannotated wires, whose early arrival at FF
+on the extracted wires is the 317.4 ps above. With the parasitics read first (commit c54e4d7) it
+picks ``u_tile0/u_front.u_ingress.store_high[1][224]``, at 335.75 ps early and 388.04 ps late
+against a mean of 361.9 ps over 118,820 registers. Flat timing on this run's hand-off views then
+passes hold at FF by +4.5 ps in both modes, with the ingress ports' paths at +15.0 ps, and SS is
+unchanged. The clock report's reference pin above is the one that the top's own sessions pick,
+over the top's registers only. Release-7 (release_7.rst) is the release run with the corrected
+script.
 
 Cell counts
 -----------
