@@ -46,10 +46,11 @@ release 1.2 is outside the build, and it runs at commit 24ed820.
 The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the
 tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
 
-The views of record are those of release 1.3 (commit bcdc83a), built by ``make handoff`` in its
-release run, release-6 (runs/release_6.rst), in which both levels are signed off. Both levels
-were laid out again from the RTL for release 1.3. The figures in this document are release-6's
-unless a line names another run.
+The views of record are those of release 1.3, built by ``make handoff`` in its release run,
+release-7 (runs/release_7.rst), on commit caa3b67, in which both levels are signed off. Both
+levels were laid out again from the RTL of commit bcdc83a for release 1.3. The figures in this
+document are release-6's, the release run of commit bcdc83a, which built the same views and gave
+the same figures, unless a line names another run.
 
 Checks of the views
 -------------------
@@ -115,7 +116,7 @@ command's macro check found no difference from it there. No command checks the t
 
 The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
 hand-off netlists and SPEF of both levels. Their figures for release 1.3 are in the integration
-notes, where flat timing's hold miss at FF is listed.
+notes.
 
 Limits of the top's timing view
 -------------------------------

@@ -9,15 +9,18 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.3, commit bcdc83a, is the release of record, and both levels are signed off. Both
-levels were laid out again from the RTL, which now holds the pacing change and the extractor
-history's two-word step. Its release run, release-6 (runs/release_6.rst), was ``make signoff
-SIGNOFF_JOBS=10`` on a clean clone of that commit, and the sign-off command gave SIGNOFF PASS with
-27 checks passed at the tile and 29 at the top. Of the project's own checks in the same run, flat
-timing fails on hold at FF (section Listed misses), and every other one passes.
+Release 1.3 is the release of record, and both levels are signed off. Both levels were laid out
+again from the RTL of commit bcdc83a, which holds the pacing change and the extractor history's
+two-word step. Its release run, release-7 (runs/release_7.rst), was ``make signoff
+SIGNOFF_JOBS=10`` on a clean clone of commit caa3b67, whose design, constraints and layout
+scripts are those of bcdc83a. The sign-off command gave SIGNOFF PASS with 27 checks passed at the
+tile and 29 at the top, and every one of the project's own checks passed in the same run.
 
-Every figure below names the run that made it, and most come from release-6. Runs are recorded
-in ``runs/``. Where a figure is not on record, the notes say that it was not run. Release 1.2
+Every figure below names the run that made it. Release-6, the release run of commit bcdc83a,
+built the same layouts and gave the same sign-off figures, so figures that name it hold for
+release 1.3 as shipped. Its flat timing read the SDC before the parasitics and misplaced the
+ingress ports' reference register, and was corrected in commit c54e4d7. Runs are recorded in
+``runs/``. Where a figure is not on record, the notes say that it was not run. Release 1.2
 (commit 3f8f560, runs/release_4.rst) was the release of record before release 1.3.
 
 Since release 1.2 the top has 1 um M8 straps in the gaps of its M8 mesh, its IR run is fed over
@@ -410,33 +413,38 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - setup
      - +21.5 ps
      - not run
-     - +188.7 ps
-     - release-6, ``make flat_timing``
+     - +210.9 ps
+     - release-7, ``make flat_timing``
    * - flat, ``shift``
      - setup
-     - +6.11 ns
+     - +6.12 ns
      - not run
-     - +6.52 ns
-     - release-6, ``make flat_timing``
+     - +6.49 ns
+     - release-7, ``make flat_timing``
    * - flat, ``func``
      - hold
      - +13.0 ps
      - not run
-     - -3.3 ps, 69 failing ends
-     - release-6, ``make flat_timing``
+     - +4.5 ps
+     - release-7, ``make flat_timing``
    * - flat, ``shift``
      - hold
      - +13.0 ps
      - not run
-     - -1.8 ps, 13 failing ends
-     - release-6, ``make flat_timing``
+     - +4.5 ps
+     - release-7, ``make flat_timing``
 
 No path fails at either level (release-6, sign-off). The sign-off command times the top with the
 tiles' Liberty views and records the worst setup and hold slack of each corner and mode, 36 of 36
 items passed. Flat timing links the routed top with the eight routed tiles and their extracted
-parasitics, and runs at SS and FF in both modes. It fails on hold at FF, as listed under Listed
-misses. The top's worst setup path at SS runs from ``ingress1_tvalid`` to
-``g_link[2].u_tile_link.space``, and the worst flat one ends at ``g_link[0].u_tile_link.space``.
+parasitics, and runs at SS and FF in both modes. Every path passes. The top's worst setup path at
+SS runs from ``ingress1_tvalid`` to ``g_link[2].u_tile_link.space``, and the worst flat one ends
+at ``g_link[0].u_tile_link.space``. The worst flat hold path at FF ends inside a tile, at
+``u_tile1/u_back.u_egress.out_data[228]``. The SDC counts the channels' port delays from the
+clock pin of the register whose arrival lies nearest the mean of every register's. Flat timing
+reads the parasitics before the SDC, because on unextracted wires it would pick another
+register. The ingress ports' worst hold path at FF then has +15.0 ps (``ingress3_tdata[488]``,
+a query on release-7's hand-off views with the same script).
 
 In mode ``func`` the SDC bounds the scan inputs to one period without clock latency. A tile's
 view states the setup at its ``scan_in`` pins net of the tile's own clock insertion, so against
@@ -450,8 +458,8 @@ without the bound, missed ``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (fl
 Listed misses
 -------------
 
-Both levels are signed off in release-6, SIGNOFF PASS with 27 checks passed at the tile and 29
-at the top. The sign-off command does not judge the items below, which stay open against the
+Both levels are signed off in release-7, SIGNOFF PASS with 27 checks passed at the tile and 29
+at the top, and the project's own checks pass. The sign-off command does not judge the items below, which stay open against the
 specification, each with its cause.
 
 .. list-table::
@@ -464,23 +472,18 @@ specification, each with its cause.
      - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
        bench's workload run, and 20 to 39 cycles in the directed cases of ``make latency_cases``
        (latency-cases-3). The design's own bounds are 18 + max(0, D - 6) cycles at the tile and
-       23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. Three of the directed
+       23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. Four of the directed
        cases miss these bounds as well: records of 62 skip fields and an integer reach 29 cycles
-       against 23 at the engine, records of four dates and ten integers back to back 37, and a
-       date column whose fields hold a quoted delimiter 36.
+       against 23 at the engine, records of four dates and ten integers back to back 37, a date
+       column whose fields hold a quoted delimiter 36, and part-filled beats followed by skip
+       markers (``marker_burst_latency``) 26 against 25 (loop-trials-1).
      - the top adds five registers to the tile's path, so a beat of six dispatch cycles leaves 19
        cycles after its accept at best. Beats that need more than six dispatch cycles are allowed
        one cycle more for each further cycle. D leaves out the skip fields' boundaries, and runs of
-       dates are charged fewer cycles a beat than dispatch or the date unit takes. The specification,
-       section Latency, and the design review give each case.
-   * - flat hold at FF
-     - -3.3 ps in mode ``func`` at ``g_ingress[3].u_ingress_slice.beat_data[488]`` (D), from the
-       port ``ingress3_tdata[488]``, with 69 failing ends, and -1.8 ps in mode ``shift`` with 13
-       failing ends (release-6, ``make flat_timing``)
-     - the failing paths run from the ingress ports into the ingress register, whose SDC input
-       delay counts from the clock pin of a register of the top. The port budgets that the
-       sign-off command checks pass. A trial with the top's timing ECO at a hold margin of 20 ps
-       still left -4.8 ps.
+       dates are charged fewer cycles a beat than dispatch or the date unit takes. The ``out_``
+       link's two credits on a loop of four cycles carry only 3 slots a cycle when half the beats
+       leave part-filled. The specification, section Latency, and the design review give each
+       case.
    * - tile ``clk`` pins and the block's latest register
      - tile pins at 334.2 to 365.1 ps against a budget of 300 ps, and the latest register at
        568.9 ps against a budget of 550 ps, at SS in mode ``func`` (release-6, timing ECO stage
@@ -498,9 +501,9 @@ Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
-- The directed latency cases (``make latency_cases``) in release-6. Their figures above come from
-  latency-cases-3.
-- The drops at the tiles' feed nodes in release-6's IR run. The sums of both levels' drops are
+- The directed latency cases (``make latency_cases``) in release-6 and release-7. Their figures
+  above come from latency-cases-3.
+- The drops at the tiles' feed nodes in the IR runs of release-6 and release-7. The sums of both levels' drops are
   bounded by the top's worst drop instead (section Power and IR drop).
 - A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
   release-6, and the sign-off command's macro check found no difference from it there.
