@@ -49,8 +49,8 @@ tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty v
 The views of record are those of release 1.3, built by ``make handoff`` in its release run,
 release-7 (runs/release_7.rst), on commit caa3b67, in which both levels are signed off. Both
 levels were laid out again from the RTL of commit bcdc83a for release 1.3. The figures in this
-document are release-6's, the release run of commit bcdc83a, which built the same views and gave
-the same figures, unless a line names another run.
+document are release-6's, the release run of commit bcdc83a, unless a line names another run.
+Release-7's hand-off checks gave the same figures.
 
 Checks of the views
 -------------------

@@ -17,8 +17,8 @@ scripts are those of bcdc83a. The sign-off command gave SIGNOFF PASS with 27 che
 tile and 29 at the top, and every one of the project's own checks passed in the same run.
 
 Every figure below names the run that made it. Release-6, the release run of commit bcdc83a,
-built the same layouts and gave the same sign-off figures, so figures that name it hold for
-release 1.3 as shipped. Its flat timing read the SDC before the parasitics and misplaced the
+gave the same sign-off figures, routed cell counts and own-check results as release-7, flat
+timing aside, so figures that name it hold for release 1.3 as shipped. Its flat timing read the SDC before the parasitics and misplaced the
 ingress ports' reference register, and was corrected in commit c54e4d7. Runs are recorded in
 ``runs/``. Where a figure is not on record, the notes say that it was not run. Release 1.2
 (commit 3f8f560, runs/release_4.rst) was the release of record before release 1.3.
@@ -459,8 +459,8 @@ Listed misses
 -------------
 
 Both levels are signed off in release-7, SIGNOFF PASS with 27 checks passed at the tile and 29
-at the top, and the project's own checks pass. The sign-off command does not judge the items below, which stay open against the
-specification, each with its cause.
+at the top, and the project's own checks pass. The sign-off command does not judge the items
+below, which stay open against the specification, each with its cause.
 
 .. list-table::
    :header-rows: 1
