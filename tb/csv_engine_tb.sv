@@ -57,7 +57,12 @@ module csv_engine_tb;
   localparam int ORDER_FLOW = 0;
   localparam int ORDER_STALL = 1;
   localparam int ORDER_WATCH = 2;
-  localparam int ORDER_BEATS = 6;
+  // receiver entries of each tile, and the beats watched after a release: the slice's and the
+  // stage's, the first TAKEN_HELD beats that can only come from the receivers, and enough after
+  // them to see each tile's next waiting beat
+  localparam int ORDER_DEPTH = csv_pkg::RX_DEPTH;
+  localparam int ORDER_TAKEN_HELD = 4;
+  localparam int ORDER_BEATS = 2 + 2 * ORDER_DEPTH + 4;
 
   logic clk;
   logic scan_clk;
@@ -370,11 +375,13 @@ module csv_engine_tb;
   endfunction
 
   // Judge the beats that left channel k after a release. The slice held beat 0 and the stage beat
-  // 1, and each receiver held 2 beats, which the arbiter offers from the cycle after beat 1 left.
-  // A beat that a take frees room for reaches the arbiter 4 cycles after the take, so beats 2 to 5
-  // are exactly the four held beats, and each tile's next waiting beat is its next one among them.
-  // A decision is judged while both tiles still hold one, with the tile of the previous beat as
-  // the last in turn.
+  // 1, and each receiver held ORDER_DEPTH beats, which the arbiter offers from the cycle after beat
+  // 1 left. A beat that a take frees room for reaches the arbiter 4 cycles after the take, so beats
+  // 2 to 5 come from the held beats, at most ORDER_DEPTH of each tile. A tile's beats leave in
+  // order, so while it still holds a beat its next waiting beat is the next one it sends, which
+  // may come after beat 5. A decision among beats 2 to 5 is judged while both tiles still hold one
+  // and the other tile's next beat is among the watched ones, with the tile of the previous beat
+  // as the last in turn.
   task automatic judge_order(input int k);
     int count [2];
     int held [2];
@@ -388,29 +395,32 @@ module csv_engine_tb;
     // check that the receivers were full
     count[0] = 0;
     count[1] = 0;
-    for (int j = 2; j < ORDER_BEATS; j++) begin
+    for (int j = 2; j < 2 + ORDER_TAKEN_HELD; j++) begin
       count[order_tid[k][j]]++;
     end
     if (order_cycle[k][1] != order_cycle[k][0] + 1 || order_cycle[k][2] - order_cycle[k][1] > 2 ||
         order_cycle[k][3] != order_cycle[k][2] + 1 ||
         order_cycle[k][4] != order_cycle[k][3] + 1 || order_cycle[k][5] != order_cycle[k][4] + 1 ||
-        count[0] != 2 || count[1] != 2) begin
-      fail($sformatf("channel %0d egress beats %0d to %0d after a release: %0d and %0d beats of tiles %0d and %0d in cycles %0d, %0d and %0d to %0d, so the stage and both receivers were not full (beat 1 right after beat 0, and 4 beats back to back, 2 of each tile, expected)",
+        count[0] > ORDER_DEPTH || count[1] > ORDER_DEPTH) begin
+      fail($sformatf("channel %0d egress beats %0d to %0d after a release: %0d and %0d beats of tiles %0d and %0d in cycles %0d, %0d and %0d to %0d, so the stage and both receivers were not full (beat 1 right after beat 0, and 4 beats back to back, at most %0d of each tile, expected)",
                      k, order_index[k][0], order_index[k][5], count[0], count[1], 2 * k, 2 * k + 1,
-                     order_cycle[k][0], order_cycle[k][1], order_cycle[k][2], order_cycle[k][5]));
+                     order_cycle[k][0], order_cycle[k][1], order_cycle[k][2], order_cycle[k][5], ORDER_DEPTH));
       return;
     end
 
     // check each decision while both tiles hold a beat
-    held[0] = 2;
-    held[1] = 2;
+    held[0] = ORDER_DEPTH;
+    held[1] = ORDER_DEPTH;
     previous = order_tid[k][1];
-    for (int j = 2; j < ORDER_BEATS && held[0] > 0 && held[1] > 0; j++) begin
+    for (int j = 2; j < 2 + ORDER_TAKEN_HELD && held[0] > 0 && held[1] > 0; j++) begin
       tid = order_tid[k][j];
       other = 1 - tid;
       next = j + 1;
-      while (order_tid[k][next] != other) begin
+      while (next < ORDER_BEATS && order_tid[k][next] != other) begin
         next++;
+      end
+      if (next == ORDER_BEATS) begin
+        break;
       end
       turn = order_full[k][j] == order_full[k][next];
       expected = turn ? 1 - previous : (order_full[k][j] ? tid : other);
