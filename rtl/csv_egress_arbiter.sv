@@ -73,9 +73,10 @@ module csv_egress_arbiter (
 
   // full beat first, else round robin by beat
   // The packer closes a part-filled beat before the stream end only while its
-  // store is empty and an out_ credit is free, so that tile is not waiting on
-  // the credit loop. A full beat may queue behind the loop, and a cycle lost
-  // here would delay its credit and every beat behind it.
+  // store is empty and an out_ credit is free (two while fields are in
+  // flight), so that tile is not waiting on the credit loop. A full beat may
+  // queue behind the loop, and a cycle lost here would delay its credit and
+  // every beat behind it.
   assign preferred = live ? ~pending_tile : ~last_tile;
   assign chosen = (full[0] != full[1]) ? full[1] : (available[preferred] ? preferred : ~preferred);
 

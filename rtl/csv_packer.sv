@@ -20,6 +20,7 @@ module csv_packer #(
   input  logic [4:0] stamp,
   input  logic in_flight,
   input  logic bypass_ready,
+  input  logic spare_ready,
   output logic [7:0][63:0] beat_value,
   output logic [7:0][11:0] beat_user,
   output logic [7:0] write_open,
@@ -112,7 +113,9 @@ module csv_packer #(
     aged_group = 5'(stamp - slot_stamp[0]) >= LEAVE_AGE;
     waiting = fill != 3'd0 || present[0];
     hurry = !in_flight || (fill == 3'd0 ? aged_group : aged_open);
-    early = waiting && !full && !last && hurry && bypass_ready;
+    // Close early with fields in flight only while two credits are free. The last credit is
+    // left for the full beat that those fields make, which would otherwise wait for the loop.
+    early = waiting && !full && !last && hurry && bypass_ready && (spare_ready || !in_flight);
     close_first = full || last || early;
     close_second = last && spill_last;
     first_count = full ? 4'd8 : total;

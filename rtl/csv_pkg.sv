@@ -7,7 +7,7 @@ package csv_pkg;
 
   // link buffering
   localparam int IN_DEPTH = 4;
-  localparam int RX_DEPTH = 2;
+  localparam int RX_DEPTH = 3;
 
   // column types
   localparam logic [2:0] TYPE_SKIP = 3'd0;

@@ -152,6 +152,7 @@ module csv_tile_back #(
   logic [3:0] second_count;
   logic [2:0] fill;
   logic bypass_ready;
+  logic spare_ready;
   logic [HELD_WIDTH-1:0] held_beats;
   logic in_flight;
 
@@ -177,6 +178,7 @@ module csv_tile_back #(
     .stamp(stamp),
     .in_flight(in_flight),
     .bypass_ready(bypass_ready),
+    .spare_ready(spare_ready),
     .beat_value(beat_value),
     .beat_user(beat_user),
     .write_open(write_open),
@@ -210,6 +212,7 @@ module csv_tile_back #(
     .out_user(out_user),
     .out_last(out_last),
     .bypass_ready(bypass_ready),
+    .spare_ready(spare_ready),
     .held_beats(held_beats)
   );
 

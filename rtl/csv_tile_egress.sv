@@ -21,6 +21,7 @@ module csv_tile_egress #(
   output logic [95:0] out_user,
   output logic out_last,
   output logic bypass_ready,
+  output logic spare_ready,
   output logic [$clog2(DEPTH+1)-1:0] held_beats
 );
 
@@ -59,6 +60,7 @@ module csv_tile_egress #(
     send = head_wait ? credit_ok : load && credit_ok;
     closes = {1'b0, close_first} + {1'b0, close_second};
     bypass_ready = !head_wait && !closed_exist && credit_ok;
+    spare_ready = credits > CREDIT_WIDTH'(1) || (credits != '0 && credit_pin);
     held_beats = closed + COUNT_WIDTH'(head_wait) - COUNT_WIDTH'(credit_ok && (head_wait || closed_exist));
   end
 
