@@ -31,7 +31,7 @@ module extractor_reset #(
   input  logic [3:0]            group_order_eor,
   input  logic [3:0][5:0]       group_order_column,
   input  logic [3:0][2:0]       group_order_type,
-  input  logic [3:0][4:0]       group_order_stamp
+  input  logic [3:0][5:0]       group_order_stamp
 );
 
   logic                 byte_room;
@@ -56,7 +56,7 @@ module extractor_reset #(
   logic [3:0]           order_eor;
   logic [23:0]          order_column;
   logic [11:0]          order_type;
-  logic [19:0]          order_stamp;
+  logic [23:0]          order_stamp;
   logic                 issue_last;
 
   csv_extractor #(

@@ -19,7 +19,7 @@ module tile20_order #(
   input  logic [3:0][2:0]      visible_type,
   input  logic [3:0][3:0]      visible_scale,
   input  logic [3:0][5:0]      visible_column,
-  input  logic [3:0][4:0]      visible_stamp,
+  input  logic [3:0][5:0]      visible_stamp,
   input  logic [3:0][3:0]      visible_start_word,
   input  logic [3:0][4:0]      visible_start_byte,
   input  logic [3:0][3:0]      visible_last_word,
@@ -46,7 +46,7 @@ module tile20_order #(
   output logic [3:0]           order_eor_valid,
   output logic [23:0]          order_column,
   output logic [11:0]          order_type,
-  output logic [19:0]          order_stamp,
+  output logic [23:0]          order_stamp,
   output logic                 issue_last
 );
 
@@ -75,7 +75,7 @@ module tile20_order #(
   logic [3:0]            group_order_eor;
   logic [3:0][5:0]       group_order_column;
   logic [3:0][2:0]       group_order_type;
-  logic [3:0][4:0]       group_order_stamp;
+  logic [3:0][5:0]       group_order_stamp;
   logic [3:0]            order_eor;
 
   csv_dispatch #(

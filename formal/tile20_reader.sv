@@ -6,7 +6,7 @@ module tile20_reader #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic [4:0] stamp,
+  input  logic [5:0] stamp,
   input  logic issue_valid,
   input  logic [LANES-1:0] lane_valid,
   input  logic [LANES-1:0][127:0] lane_bytes,
@@ -24,7 +24,7 @@ module tile20_reader #(
   input  logic [3:0] order_eor,
   input  logic [3:0][5:0] order_column,
   input  logic [3:0][2:0] order_type,
-  input  logic [3:0][4:0] order_stamp,
+  input  logic [3:0][5:0] order_stamp,
   input  logic issue_last,
   input  logic front_pending,
   output logic issue_allow,

@@ -13,7 +13,7 @@ module csv_boundary_rank (
   input  logic [31:0]       class_quote,
   input  logic [5:0]        class_count,
   input  logic              class_last,
-  input  logic [4:0]        class_stamp,
+  input  logic [5:0]        class_stamp,
   output logic              entry_valid,
   output logic [32:0]       entry_boundary,
   output logic [32:0]       entry_line_end,
@@ -22,7 +22,7 @@ module csv_boundary_rank (
   output logic [csv_pkg::RANK_BITS-1:0] entry_rank,
   output logic [5:0]        entry_total,
   output logic              entry_last,
-  output logic [4:0]        entry_stamp,
+  output logic [5:0]        entry_stamp,
   output logic              hold,
   output logic              busy
 );
@@ -49,7 +49,7 @@ module csv_boundary_rank (
   logic [31:0] held_quote;
   logic        held_previous_quote;
   logic        held_last;
-  logic [4:0]  held_stamp;
+  logic [5:0]  held_stamp;
 
   // place of the rank of byte i in the packed ranks
   function automatic int rank_offset(input int position);

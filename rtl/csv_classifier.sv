@@ -8,7 +8,7 @@ module csv_classifier (
   input  logic [5:0]   word_count,
   input  logic [31:0]  word_bytes,
   input  logic         word_last,
-  input  logic [4:0]   word_stamp,
+  input  logic [5:0]   word_stamp,
   input  logic         word_room,
   input  logic         byte_room,
   input  logic [7:0]   delimiter,
@@ -25,7 +25,7 @@ module csv_classifier (
   output logic [31:0]  class_quote,
   output logic [5:0]   class_count,
   output logic         class_last,
-  output logic [4:0]   class_stamp
+  output logic [5:0]   class_stamp
 );
 
   logic [31:0] is_delimiter;

@@ -17,7 +17,7 @@ module csv_dispatch #(
   input  logic [3:0][2:0]       visible_type,
   input  logic [3:0][3:0]       visible_scale,
   input  logic [3:0][5:0]       visible_column,
-  input  logic [3:0][4:0]       visible_stamp,
+  input  logic [3:0][5:0]       visible_stamp,
   input  logic [3:0][3:0]       visible_start_word,
   input  logic [3:0][4:0]       visible_start_byte,
   input  logic [3:0][3:0]       visible_last_word,
@@ -49,7 +49,7 @@ module csv_dispatch #(
   output logic [3:0]            group_order_eor,
   output logic [3:0][5:0]       group_order_column,
   output logic [3:0][2:0]       group_order_type,
-  output logic [3:0][4:0]       group_order_stamp
+  output logic [3:0][5:0]       group_order_stamp
 );
 
   logic [3:0]      needs;
@@ -257,7 +257,7 @@ module csv_dispatch #(
       group_order_eor[p] <= 1'b0;
       group_order_column[p] <= 6'd0;
       group_order_type[p] <= 3'd0;
-      group_order_stamp[p] <= 5'd0;
+      group_order_stamp[p] <= 6'd0;
       for (int j = 0; j < 4; j++) begin
         if (take[j] && slot_field[j] && slots_before[j] == 3'(p)) begin
           group_order_valid[p] <= 1'b1;

@@ -36,7 +36,7 @@ module csv_extractor #(
   input  logic [3:0]            group_order_eor,
   input  logic [3:0][5:0]       group_order_column,
   input  logic [3:0][2:0]       group_order_type,
-  input  logic [3:0][4:0]       group_order_stamp,
+  input  logic [3:0][5:0]       group_order_stamp,
   output logic                  issue_valid,
   output logic [LANES-1:0]      lane_valid,
   output logic [LANES*128-1:0]  lane_bytes,
@@ -54,7 +54,7 @@ module csv_extractor #(
   output logic [3:0]            order_eor,
   output logic [23:0]           order_column,
   output logic [11:0]           order_type,
-  output logic [19:0]           order_stamp,
+  output logic [23:0]           order_stamp,
   output logic                  issue_last
 );
 
@@ -275,7 +275,7 @@ module csv_extractor #(
       order_eor[p] <= group_order_eor[p];
       order_column[6 * p +: 6] <= group_order_column[p];
       order_type[3 * p +: 3] <= group_order_type[p];
-      order_stamp[5 * p +: 5] <= group_order_stamp[p];
+      order_stamp[6 * p +: 6] <= group_order_stamp[p];
     end
   end
 

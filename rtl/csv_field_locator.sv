@@ -12,7 +12,7 @@ module csv_field_locator (
   input  logic [csv_pkg::RANK_BITS-1:0] entry_rank,
   input  logic [5:0]        entry_total,
   input  logic              entry_last,
-  input  logic [4:0]        entry_stamp,
+  input  logic [5:0]        entry_stamp,
   output logic              word_room,
   input  logic [3:0]        field_room,
   output logic [2:0]        field_count,
@@ -25,7 +25,7 @@ module csv_field_locator (
   output logic [3:0]        field_eor,
   output logic [3:0]        field_last,
   output logic [3:0][6:0]   field_column,
-  output logic [3:0][4:0]   field_stamp,
+  output logic [3:0][5:0]   field_stamp,
   output logic [3:0]        low_word,
   output logic              busy
 );
@@ -40,7 +40,7 @@ module csv_field_locator (
     logic [csv_pkg::RANK_BITS-1:0] rank;
     logic [5:0]       total;
     logic             last;
-    logic [4:0]       stamp;
+    logic [5:0]       stamp;
   } word_entry_t;
 
   word_entry_t       slot [QUEUE];

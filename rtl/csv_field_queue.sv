@@ -16,7 +16,7 @@ module csv_field_queue #(
   input  logic [3:0]      field_eor,
   input  logic [3:0]      field_last,
   input  logic [3:0][6:0] field_column,
-  input  logic [3:0][4:0] field_stamp,
+  input  logic [3:0][5:0] field_stamp,
   output logic [3:0]      field_room,
   output logic [3:0][5:0] schema_column,
   input  logic [3:0][2:0] schema_type,
@@ -34,7 +34,7 @@ module csv_field_queue #(
   output logic [3:0][2:0] visible_type,
   output logic [3:0][3:0] visible_scale,
   output logic [3:0][5:0] visible_column,
-  output logic [3:0][4:0] visible_stamp,
+  output logic [3:0][5:0] visible_stamp,
   output logic [3:0][3:0] visible_start_word,
   output logic [3:0][4:0] visible_start_byte,
   output logic [3:0][3:0] visible_last_word,
@@ -56,7 +56,7 @@ module csv_field_queue #(
     logic [2:0] slot_type;
     logic [3:0] scale;
     logic [5:0] column;
-    logic [4:0] stamp;
+    logic [5:0] stamp;
     logic [3:0] start_word;
     logic [4:0] start_byte;
     logic [3:0] last_word;

@@ -12,12 +12,12 @@ module csv_packer #(
   input  logic [3:0] slot_eor,
   input  logic [3:0][5:0] slot_column,
   input  logic [3:0][2:0] slot_type,
-  input  logic [3:0][4:0] slot_stamp,
+  input  logic [3:0][5:0] slot_stamp,
   input  logic [LANES-1:0][63:0] lane_value,
   input  logic [LANES-1:0] lane_malformed,
   input  logic [63:0] date_value,
   input  logic date_malformed,
-  input  logic [4:0] stamp,
+  input  logic [5:0] stamp,
   input  logic in_flight,
   input  logic bypass_ready,
   input  logic spare_ready,
@@ -34,9 +34,9 @@ module csv_packer #(
 );
 
   // A beat whose oldest slot entered the tile this many cycles ago leaves unfilled.
-  localparam logic [4:0] LEAVE_AGE = 5'd13;
+  localparam logic [5:0] LEAVE_AGE = 6'd13;
 
-  logic [4:0] oldest;
+  logic [5:0] oldest;
 
   // count the slots of the group, which fill positions from 0 upward
   logic [3:0] present;
@@ -109,8 +109,8 @@ module csv_packer #(
   logic early;
 
   always_comb begin
-    aged_open = 5'(stamp - oldest) >= LEAVE_AGE;
-    aged_group = 5'(stamp - slot_stamp[0]) >= LEAVE_AGE;
+    aged_open = 6'(stamp - oldest) >= LEAVE_AGE;
+    aged_group = 6'(stamp - slot_stamp[0]) >= LEAVE_AGE;
     waiting = fill != 3'd0 || present[0];
     hurry = !in_flight || (fill == 3'd0 ? aged_group : aged_open);
     // Close early with fields in flight only while two credits are free. The last credit is

@@ -37,13 +37,13 @@ module csv_tile #(
   end
 
   // free-running cycle stamp
-  logic [4:0] stamp;
+  logic [5:0] stamp;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stamp <= '0;
     end else begin
-      stamp <= stamp + 5'd1;
+      stamp <= stamp + 6'd1;
     end
   end
 
@@ -65,7 +65,7 @@ module csv_tile #(
   logic [3:0] order_eor;
   logic [3:0][5:0] order_column;
   logic [3:0][2:0] order_type;
-  logic [3:0][4:0] order_stamp;
+  logic [3:0][5:0] order_stamp;
   logic issue_last;
   logic front_pending;
   logic issue_allow;

@@ -5,7 +5,7 @@ module csv_tile_back #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic [4:0] stamp,
+  input  logic [5:0] stamp,
   input  logic issue_valid,
   input  logic [LANES-1:0] lane_valid,
   input  logic [LANES-1:0][127:0] lane_bytes,
@@ -23,7 +23,7 @@ module csv_tile_back #(
   input  logic [3:0] order_eor,
   input  logic [3:0][5:0] order_column,
   input  logic [3:0][2:0] order_type,
-  input  logic [3:0][4:0] order_stamp,
+  input  logic [3:0][5:0] order_stamp,
   input  logic issue_last,
   input  logic front_pending,
   output logic issue_allow,
@@ -81,7 +81,7 @@ module csv_tile_back #(
   logic [3:1][3:0] slot_eor;
   logic [3:1][3:0][5:0] slot_column;
   logic [3:1][3:0][2:0] slot_type;
-  logic [3:1][3:0][4:0] slot_stamp;
+  logic [3:1][3:0][5:0] slot_stamp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,7 +6,7 @@ module csv_tile_front #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic [4:0]           stamp,
+  input  logic [5:0]           stamp,
   input  logic                 in_valid,
   input  logic [511:0]         in_data,
   input  logic [6:0]           in_count,
@@ -33,7 +33,7 @@ module csv_tile_front #(
   output logic [3:0]           order_eor,
   output logic [23:0]          order_column,
   output logic [11:0]          order_type,
-  output logic [19:0]          order_stamp,
+  output logic [23:0]          order_stamp,
   output logic                 issue_last,
   output logic                 front_pending,
   input  logic                 issue_allow
@@ -53,7 +53,7 @@ module csv_tile_front #(
   logic [5:0]   word_count;
   logic [31:0]  word_bytes;
   logic         word_last;
-  logic [4:0]   word_stamp;
+  logic [5:0]   word_stamp;
   logic         word_take;
   logic         word_room;
   logic         byte_room;
@@ -70,7 +70,7 @@ module csv_tile_front #(
   logic [31:0]  class_quote;
   logic [5:0]   class_count;
   logic         class_last;
-  logic [4:0]   class_stamp;
+  logic [5:0]   class_stamp;
 
   // rank stage to locator
   logic             entry_valid;
@@ -81,7 +81,7 @@ module csv_tile_front #(
   logic [csv_pkg::RANK_BITS-1:0] entry_rank;
   logic [5:0]       entry_total;
   logic             entry_last;
-  logic [4:0]       entry_stamp;
+  logic [5:0]       entry_stamp;
   logic             entry_hold;
   logic             rank_busy;
 
@@ -97,7 +97,7 @@ module csv_tile_front #(
   logic [3:0]      field_eor;
   logic [3:0]      field_last;
   logic [3:0][6:0] field_column;
-  logic [3:0][4:0] field_stamp;
+  logic [3:0][5:0] field_stamp;
   logic [3:0]      low_word;
   logic            locator_busy;
 
@@ -118,7 +118,7 @@ module csv_tile_front #(
   logic [3:0][2:0] visible_type;
   logic [3:0][3:0] visible_scale;
   logic [3:0][5:0] visible_column;
-  logic [3:0][4:0] visible_stamp;
+  logic [3:0][5:0] visible_stamp;
   logic [3:0][3:0] visible_start_word;
   logic [3:0][4:0] visible_start_byte;
   logic [3:0][3:0] visible_last_word;
@@ -154,7 +154,7 @@ module csv_tile_front #(
   logic [3:0]            group_order_eor;
   logic [3:0][5:0]       group_order_column;
   logic [3:0][2:0]       group_order_type;
-  logic [3:0][4:0]       group_order_stamp;
+  logic [3:0][5:0]       group_order_stamp;
 
   logic work;
 

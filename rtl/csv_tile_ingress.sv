@@ -5,7 +5,7 @@ module csv_tile_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [4:0]   stamp,
+  input  logic [5:0]   stamp,
   input  logic         in_valid,
   input  logic [511:0] in_data,
   input  logic [6:0]   in_count,
@@ -17,7 +17,7 @@ module csv_tile_ingress #(
   output logic [5:0]   word_count,
   output logic [31:0]  word_bytes,
   output logic         word_last,
-  output logic [4:0]   word_stamp,
+  output logic [5:0]   word_stamp,
   output logic         busy
 );
 
@@ -27,7 +27,7 @@ module csv_tile_ingress #(
   logic [511:0]       beat_data;
   logic [6:0]         beat_count;
   logic               beat_last;
-  logic [4:0]         beat_stamp;
+  logic [5:0]         beat_stamp;
 
   logic [255:0]       store_low [DEPTH];
   logic [255:0]       store_high [DEPTH];
@@ -42,7 +42,7 @@ module csv_tile_ingress #(
   logic [5:0]         beat_high_count;
   logic               beat_low_last;
   logic               store_last [DEPTH];
-  logic [4:0]         store_stamp [DEPTH];
+  logic [5:0]         store_stamp [DEPTH];
   logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] write_pointer;
   logic [POINTER:0]   used;
@@ -122,11 +122,11 @@ module csv_tile_ingress #(
   always_comb begin
     word_count = bypass_select[0] ? beat_low_count : 6'd0;
     word_last = bypass_select[0] & beat_low_last;
-    word_stamp = bypass_select[0] ? beat_stamp : 5'd0;
+    word_stamp = bypass_select[0] ? beat_stamp : 6'd0;
     for (int e = 0; e < DEPTH; e++) begin
       word_count = word_count | (low_select[0][e] ? store_low_count[e] : 6'd0) | (high_select[0][e] ? store_high_count[e] : 6'd0);
       word_last = word_last | (low_select[0][e] & store_low_last[e]) | (high_select[0][e] & store_last[e]);
-      word_stamp = word_stamp | ((low_select[0][e] | high_select[0][e]) ? store_stamp[e] : 5'd0);
+      word_stamp = word_stamp | ((low_select[0][e] | high_select[0][e]) ? store_stamp[e] : 6'd0);
     end
   end
 
