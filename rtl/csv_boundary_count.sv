@@ -4,6 +4,10 @@ module csv_boundary_count (
   input  logic            clk,
   input  logic            rst_n,
 
+  // destination on the channel pins, as the ingress slice loads it
+  input  logic            port_dest,
+  input  logic            port_load,
+
   // beat held in the ingress slice
   input  logic [511:0]    beat_data,
   input  logic [6:0]      beat_count,
@@ -15,12 +19,14 @@ module csv_boundary_count (
   // characters of the channel's two tiles
   input  logic [1:0][7:0] delimiter,
   input  logic [1:0][7:0] line_end,
+  input  logic [1:0][7:0] quote,
   input  logic [1:0]      date_columns,
 
   // lane and date work of the data beat in the slice, in units of 1/LANES cycle
   output logic [1:0]      pending_valid,
   output logic [6:0]      pending_lanes,
   output logic [4:0]      pending_dates,
+  output logic            pending_hold,
   output logic            pending_last,
 
   // work above the per-beat floor, registered, as it reaches the work count
@@ -37,6 +43,21 @@ module csv_boundary_count (
 
   logic [7:0]                                tile_delimiter;
   logic [7:0]                                tile_line_end;
+  logic [7:0]                                tile_quote;
+  logic [63:0]                               quote_byte;
+  logic [63:0]                               counted_byte;
+  logic [BLOCKS-1:0][3:0]                    block_quotes;
+  logic [6:0]                                quote_total;
+  logic [5:0]                                quoted_fields;
+  logic [5:0]                                date_fields;
+  logic [BLOCKS-1:0]                         block_single_long;
+  logic [BLOCKS:0]                           after_long;
+  logic [BLOCKS-1:0]                         block_pair;
+  logic [2:0]                                pair_total;
+  logic [1:0]                                carry_long;
+  logic [5:0]                                count_dates;
+  logic [2:0]                                count_pair;
+  logic [6:0]                                run_work;
   logic [63:0]                               boundary;
   logic [BLOCKS-1:0][3:0]                    block_total;
   logic [BLOCKS-1:0]                         block_open;
@@ -56,15 +77,29 @@ module csv_boundary_count (
   logic [6:0]                                beat_work;
   logic [6:0]                                work_above_floor;
 
-  assign tile_delimiter = delimiter[beat_dest];
-  assign tile_line_end = line_end[beat_dest];
+  // take the characters of the beat's tile with the beat
+  // The slice loads its beat register whenever its tready is high, so these flops load with it
+  // and hold the characters of the tile that the beat is for. The compares then start at flops,
+  // not behind a select by the beat's destination. A beat loaded while a write to its tile's
+  // characters is still on its way is charged with the characters before the write, which only
+  // moves its charge; the work count stays an estimate either way.
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      tile_delimiter <= delimiter[port_dest];
+      tile_line_end <= line_end[port_dest];
+      tile_quote <= quote[port_dest];
+    end
+  end
 
-  // mark boundary bytes
-  // Quote bytes are not looked at, so the count is never below the tile's own.
+  // mark boundary and quote bytes
+  // The quote state is not tracked, so a delimiter inside quotes counts as a boundary and the
+  // count is never below the tile's own. A quoted field can then look like short pieces, so on a
+  // tile with date columns every pair of quote bytes is also charged as a date field.
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
       boundary[byte_index] = (beat_data[8 * byte_index +: 8] == tile_delimiter)
                            | (beat_data[8 * byte_index +: 8] == tile_line_end);
+      quote_byte[byte_index] = beat_data[8 * byte_index +: 8] == tile_quote;
     end
   end
 
@@ -85,6 +120,29 @@ module csv_boundary_count (
     for (int block = 0; block < BLOCKS; block++) begin
       boundary_total = boundary_total + (block_open[block] ? 7'(block_total[block]) : '0);
     end
+  end
+
+  // count quote bytes in the same blocks
+  // A quoted field needs two quote bytes in the stream, and one that started in the tile's
+  // previous beat needs one here, so half the count, rounded up, bounds the quoted fields that
+  // end in this beat.
+  always_comb begin
+    for (int block = 0; block < BLOCKS; block++) begin
+      block_quotes[block] = '0;
+      for (int byte_index = BLOCK_BYTES * block; byte_index < BLOCK_BYTES * block + BLOCK_BYTES; byte_index++) begin
+        block_quotes[block] = block_quotes[block] + 4'(quote_byte[byte_index]);
+      end
+    end
+    quote_total = '0;
+    for (int block = 0; block < BLOCKS; block++) begin
+      quote_total = quote_total + (block_open[block] ? 7'(block_quotes[block]) : '0);
+    end
+  end
+
+  assign quoted_fields = 6'((quote_total + 7'd1) >> 1);
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_counted
+    assign counted_byte[BLOCK_BYTES * block +: BLOCK_BYTES] = {BLOCK_BYTES{block_open[block]}};
   end
 
   // trace free runs around each block
@@ -123,13 +181,35 @@ module csv_boundary_count (
     end
   end
 
+  // count long fields that follow a long field
+  // Dispatch takes one long field a cycle in field order, so a long field right after another
+  // starts a group of its own, and the lanes lose that cycle. after_long[k] is set when the last
+  // boundary before block k ends a long field: a block with one boundary that ends a long field
+  // sets it, any other block with a boundary clears it, and before block 0 the tile's own state
+  // from its previous beat stands in.
+  always_comb begin
+    after_long[0] = carry_long[beat_dest];
+    pair_total = '0;
+    for (int block = 0; block < BLOCKS; block++) begin
+      block_single_long[block] = block_long[block] & (block_total[block] == 4'd1);
+      block_pair[block] = block_long[block] & after_long[block];
+      after_long[block + 1] = (block_open[block] & (block_total[block] != 4'd0))
+                            ? block_single_long[block] : after_long[block];
+      pair_total = pair_total + 3'(block_pair[block]);
+    end
+  end
+
+  assign date_fields = 6'(long_total) + quoted_fields;
+
   // keep the free tail of each tile's stream
   // Only a TLAST beat can be partial, and it clears the tail.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_free <= '0;
+      carry_long <= '0;
     end else if (beat_fresh & ~beat_user) begin
       carry_free[beat_dest] <= beat_last ? '0 : before_free[BLOCKS];
+      carry_long[beat_dest] <= ~beat_last & after_long[BLOCKS];
     end
   end
 
@@ -140,6 +220,11 @@ module csv_boundary_count (
   assign pending_valid[1] = beat_fresh & ~beat_user & beat_dest;
   assign pending_lanes = boundary_total;
   assign pending_dates = date_columns[beat_dest] ? 5'(LANES) * 5'(long_total) : '0;
+
+  // A quote byte or a long field right after another on a tile with date columns adds to the
+  // charge by more than the counts above show. The sums would lie on the path to space, so the
+  // link waits instead for the whole charge, which reaches the work count in the next cycle.
+  assign pending_hold = date_columns[beat_dest] & ((|(quote_byte & counted_byte)) | (|block_pair));
   assign pending_last = beat_last;
 
   // register the counts of a new data beat
@@ -155,6 +240,8 @@ module csv_boundary_count (
     if (beat_fresh) begin
       count_total <= boundary_total;
       count_long <= date_columns[beat_dest] ? long_total : '0;
+      count_dates <= date_columns[beat_dest] ? date_fields : '0;
+      count_pair <= date_columns[beat_dest] ? pair_total : '0;
       count_last <= beat_last;
       count_dest <= beat_dest;
     end
@@ -164,9 +251,17 @@ module csv_boundary_count (
   // The date unit takes one field a cycle, so a long field costs LANES units. A
   // tile whose schema has never held a date or timestamp column is charged for
   // its lanes alone, because its long fields are numeric or skipped.
+  // A long field right after another also costs the lanes a whole cycle, LANES units, for the one
+  // unit of its boundary.
   assign lane_work = count_total;
-  assign date_work = 7'(LANES) * 7'(count_long);
-  assign beat_work = date_work > lane_work ? date_work : lane_work;
+  assign date_work = 7'(LANES) * 7'(count_dates);
+  assign run_work = count_total - 7'(count_long) + 7'(LANES) * 7'(count_pair);
+  always_comb begin
+    beat_work = date_work > lane_work ? date_work : lane_work;
+    if (run_work > beat_work) begin
+      beat_work = run_work;
+    end
+  end
 
   // work above the floor
   // A TLAST beat also pays 3 cycles for the stream end. The back holds dispatch

@@ -121,11 +121,13 @@ module csv_engine (
   logic [TILES-1:0]                      pending_valid;
   logic [CHANNELS-1:0][6:0]              pending_lanes;
   logic [CHANNELS-1:0][4:0]              pending_dates;
+  logic [CHANNELS-1:0]                   pending_hold;
   logic [CHANNELS-1:0]                   pending_last;
   logic [TILES-1:0]                      excess_valid;
   logic [CHANNELS-1:0][6:0]              excess;
   logic [TILES-1:0][7:0]                 delimiter;
   logic [TILES-1:0][7:0]                 line_end;
+  logic [TILES-1:0][7:0]                 quote;
   logic [TILES-1:0]                      date_columns;
   logic [TILES-1:0]                      link_quiet;
   logic [TILES-1:0]                      tile_idle;
@@ -296,6 +298,8 @@ module csv_engine (
     csv_boundary_count u_boundary_count (
       .clk(core_clk),
       .rst_n(top_rst_n),
+      .port_dest(ingress_tdest[channel]),
+      .port_load(ingress_tready[channel]),
       .beat_data(beat_data[channel]),
       .beat_count(beat_count[channel]),
       .beat_last(beat_last[channel]),
@@ -304,10 +308,12 @@ module csv_engine (
       .beat_fresh(beat_fresh[channel]),
       .delimiter(delimiter[2 * channel +: 2]),
       .line_end(line_end[2 * channel +: 2]),
+      .quote(quote[2 * channel +: 2]),
       .date_columns(date_columns[2 * channel +: 2]),
       .pending_valid(pending_valid[2 * channel +: 2]),
       .pending_lanes(pending_lanes[channel]),
       .pending_dates(pending_dates[channel]),
+      .pending_hold(pending_hold[channel]),
       .pending_last(pending_last[channel]),
       .excess_valid(excess_valid[2 * channel +: 2]),
       .excess(excess[channel])
@@ -339,6 +345,7 @@ module csv_engine (
       .pending_valid(pending_valid[tile]),
       .pending_lanes(pending_lanes[tile / 2]),
       .pending_dates(pending_dates[tile / 2]),
+      .pending_hold(pending_hold[tile / 2]),
       .pending_last(pending_last[tile / 2]),
       .excess_valid(excess_valid[tile]),
       .excess(excess[tile / 2]),
@@ -354,6 +361,7 @@ module csv_engine (
       .starved(starved[tile]),
       .delimiter(delimiter[tile]),
       .line_end(line_end[tile]),
+      .quote(quote[tile]),
       .date_columns(date_columns[tile]),
       .link_quiet(link_quiet[tile]),
       .tile_idle(tile_idle[tile])

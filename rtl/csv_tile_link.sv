@@ -15,6 +15,7 @@ module csv_tile_link (
   input  logic       pending_valid,
   input  logic [6:0] pending_lanes,
   input  logic [4:0] pending_dates,
+  input  logic       pending_hold,
   input  logic       pending_last,
   input  logic       excess_valid,
   input  logic [6:0] excess,
@@ -38,6 +39,7 @@ module csv_tile_link (
   output logic       starved,
   output logic [7:0] delimiter,
   output logic [7:0] line_end,
+  output logic [7:0] quote,
   output logic       date_columns,
   output logic       link_quiet,
   output logic       tile_idle
@@ -131,7 +133,8 @@ module csv_tile_link (
   assign space_ready = work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT);
   assign space_pending = (room >= (WORK_WIDTH + 2)'(WORK_FLOOR))
                        & ($signed({3'b000, pending_lanes}) <= room)
-                       & ($signed({5'b00000, pending_dates}) <= room);
+                       & ($signed({5'b00000, pending_dates}) <= room)
+                       & ~pending_hold;
   assign space_work = pending_valid ? space_pending : space_ready;
 
   // yield the channel to a starved partner
@@ -158,12 +161,16 @@ module csv_tile_link (
     if (!rst_n) begin
       delimiter <= RESET_DELIMITER;
       line_end <= RESET_LINE_END;
+      quote <= RESET_QUOTE;
     end else if (write_valid) begin
       if (write_address == ADDR_DELIMITER) begin
         delimiter <= write_data;
       end
       if (write_address == ADDR_LINE_END) begin
         line_end <= write_data;
+      end
+      if (write_address == ADDR_QUOTE) begin
+        quote <= write_data;
       end
     end
   end

@@ -201,6 +201,45 @@ package csv_bench_pkg;
     return count;
   endfunction
 
+  // long fields that follow a long field, and whether the last counted boundary ended one
+  // long_in is that state before byte 0, 0 at a stream start.
+  function automatic int long_pair_count(int index, logic [7:0] delimiter, logic [7:0] line_end, int free_run,
+                                         bit long_in, output bit long_out);
+    logic [63:0] marks;
+    int run;
+    int count;
+    bit previous;
+    marks = boundary_bytes(index, delimiter, line_end);
+    run = free_run;
+    count = 0;
+    previous = long_in;
+    for (int i = 0; i < counted_bytes(index); i++) begin
+      if (marks[i]) begin
+        if (run >= DATE_MIN_BYTES && previous) begin
+          count++;
+        end
+        previous = run >= DATE_MIN_BYTES;
+        run = 0;
+      end else begin
+        run++;
+      end
+    end
+    long_out = beat_last(index) ? 1'b0 : previous;
+    return count;
+  endfunction
+
+  // quote bytes among the counted bytes
+  function automatic int quote_count(int index, logic [7:0] quote);
+    logic [511:0] data;
+    int count;
+    data = beat_data(index);
+    count = 0;
+    for (int i = 0; i < counted_bytes(index); i++) begin
+      count += int'(data[8 * i +: 8] == quote);
+    end
+    return count;
+  endfunction
+
   // boundary-free bytes at the end of a data beat, as the tile's next beat sees them
   // A TLAST beat ends the stream, so the next beat starts from a boundary.
   function automatic int free_tail(int index, logic [7:0] delimiter, logic [7:0] line_end, int free_run);
@@ -220,15 +259,27 @@ package csv_bench_pkg;
   // whole charge of a data beat
   // The date unit takes one field a cycle, so a long field costs LANES units, but only on a
   // tile whose schema has held a date or timestamp column since reset.
+  // The pacing does not track quotes, so every pair of quote bytes is charged as a date field
+  // too, rounded up. A long field right after another also takes a dispatch cycle of its own, in
+  // which the lanes idle, so it costs LANES units in place of its boundary's one.
   function automatic int pacing_charge(int index, logic [7:0] delimiter, logic [7:0] line_end,
-                                       bit date_columns, int free_run);
+                                       logic [7:0] quote, bit date_columns, int free_run, bit long_in);
     int work;
     int date_work;
+    int run_work;
+    int long_count;
+    bit long_out;
     work = boundary_count(index, delimiter, line_end);
     if (date_columns) begin
-      date_work = LANES * long_field_count(index, delimiter, line_end, free_run);
+      long_count = long_field_count(index, delimiter, line_end, free_run);
+      date_work = LANES * (long_count + (quote_count(index, quote) + 1) / 2);
+      run_work = work - long_count +
+                 LANES * long_pair_count(index, delimiter, line_end, free_run, long_in, long_out);
       if (date_work > work) begin
         work = date_work;
+      end
+      if (run_work > work) begin
+        work = run_work;
       end
     end
     if (work < PACING_FLOOR) begin
@@ -250,8 +301,11 @@ package csv_bench_pkg;
     int accepted_excess;
     int counting_excess;
     int landing_excess;
+    bit accepted_hold;
+    bit counting_hold;
     bit date_columns;
     int free_run;
+    bit long_run;
   } pacing_state;
 
   function automatic void pacing_reset(ref pacing_state state);
@@ -261,19 +315,23 @@ package csv_bench_pkg;
     state.accepted_excess = 0;
     state.counting_excess = 0;
     state.landing_excess = 0;
+    state.accepted_hold = 1'b0;
+    state.counting_hold = 1'b0;
     state.date_columns = 1'b0;
     state.free_run = 0;
+    state.long_run = 1'b0;
   endfunction
 
   // step from cycle c to c + 1 and give space for c + 1
   // The floor is charged at the accept and the rest two cycles later, when the count lands,
   // so space stays low in the cycle after an accept, and in the next one it counts the rest
-  // that is still on its way.
+  // that is still on its way, or stays low too for a beat that holds it.
   function automatic void pacing_step(ref pacing_state state, input int work_limit);
     state.work = (state.work > LANES ? state.work - LANES : 0) + state.landing_excess;
-    state.space = state.work + state.counting_excess <= work_limit && !state.accepted;
+    state.space = state.work + state.counting_excess <= work_limit && !state.accepted && !state.counting_hold;
     state.landing_excess = state.counting_excess;
     state.counting_excess = state.accepted ? state.accepted_excess : 0;
+    state.counting_hold = state.accepted && state.accepted_hold;
     if (state.accepted) begin
       state.work += PACING_FLOOR;
     end
@@ -282,10 +340,17 @@ package csv_bench_pkg;
 
   // take a data beat in the cycle that the last step led to
   function automatic void pacing_accept(ref pacing_state state, input int index, input logic [7:0] delimiter,
-                                        input logic [7:0] line_end);
+                                        input logic [7:0] line_end, input logic [7:0] quote);
+    bit long_out;
     state.accepted = 1'b1;
-    state.accepted_excess = pacing_charge(index, delimiter, line_end, state.date_columns, state.free_run) -
-                            PACING_FLOOR;
+    state.accepted_excess = pacing_charge(index, delimiter, line_end, quote, state.date_columns, state.free_run,
+                                          state.long_run) - PACING_FLOOR;
+    // a quote byte or a long pair on a tile with date columns holds space until the charge lands
+    state.accepted_hold = state.date_columns &&
+                          (quote_count(index, quote) > 0 ||
+                           long_pair_count(index, delimiter, line_end, state.free_run, state.long_run, long_out) > 0);
+    void'(long_pair_count(index, delimiter, line_end, state.free_run, state.long_run, long_out));
+    state.long_run = long_out;
     state.free_run = free_tail(index, delimiter, line_end, state.free_run);
   endfunction
 
@@ -474,6 +539,9 @@ package csv_bench_pkg;
     int handle;
     logic [7:0] delimiters [TILES];
     logic [7:0] line_ends [TILES];
+    logic [7:0] quotes [TILES];
+    bit long_runs [TILES];
+    bit long_out;
     bit date_flags [TILES];
     int free_runs [TILES];
     int tile;
@@ -535,8 +603,10 @@ package csv_bench_pkg;
       tile_pacing_work[t] = 0;
       delimiters[t] = 8'h2C;
       line_ends[t] = 8'h0A;
+      quotes[t] = 8'h22;
       date_flags[t] = 1'b0;
       free_runs[t] = 0;
+      long_runs[t] = 1'b0;
     end
     for (int i = 0; i < beat_count; i++) begin
       logic [63:0] keep;
@@ -559,8 +629,10 @@ package csv_bench_pkg;
         tile = beat_tile(i);
         tile_data_beats[tile]++;
         tile_data_bytes[tile] += longint'(count);
-        tile_pacing_work[tile] += longint'(pacing_charge(i, delimiters[tile], line_ends[tile], date_flags[tile],
-                                                         free_runs[tile]));
+        tile_pacing_work[tile] += longint'(pacing_charge(i, delimiters[tile], line_ends[tile], quotes[tile],
+                                                         date_flags[tile], free_runs[tile], long_runs[tile]));
+        void'(long_pair_count(i, delimiters[tile], line_ends[tile], free_runs[tile], long_runs[tile], long_out));
+        long_runs[tile] = long_out;
         free_runs[tile] = free_tail(i, delimiters[tile], line_ends[tile], free_runs[tile]);
       end else begin
         for (int w = 0; w < 16; w++) begin
@@ -569,6 +641,9 @@ package csv_bench_pkg;
           end
           if (beat_keep(i)[4 * w +: 4] == 4'hF && beat_data(i)[32 * w + 8 +: 8] == 8'h02) begin
             line_ends[beat_tile(i)] = beat_data(i)[32 * w +: 8];
+          end
+          if (beat_keep(i)[4 * w +: 4] == 4'hF && beat_data(i)[32 * w + 8 +: 8] == 8'h01) begin
+            quotes[beat_tile(i)] = beat_data(i)[32 * w +: 8];
           end
           if (beat_keep(i)[4 * w +: 4] == 4'hF &&
               date_schema_write(beat_data(i)[32 * w + 8 +: 8], beat_data(i)[32 * w +: 8])) begin

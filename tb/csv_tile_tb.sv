@@ -142,6 +142,7 @@ module csv_tile_tb;
   int credits;
   logic [7:0] delimiter;
   logic [7:0] line_end;
+  logic [7:0] quote;
 
   // the top's pacing, with in_valid standing for the accept at the port
   pacing_state pacing;
@@ -336,6 +337,9 @@ module csv_tile_tb;
         if (cfg_addr == 8'h02) begin
           line_end = cfg_data;
         end
+        if (cfg_addr == 8'h01) begin
+          quote = cfg_data;
+        end
         if (date_schema_write(cfg_addr, cfg_data)) begin
           pacing.date_columns = 1'b1;
         end
@@ -415,7 +419,7 @@ module csv_tile_tb;
         in_count <= 7'(keep_bytes(beat_keep(head_beat)));
         in_last <= beat_last(head_beat);
         credits--;
-        pacing_accept(pacing, head_beat, delimiter, line_end);
+        pacing_accept(pacing, head_beat, delimiter, line_end, quote);
         note_accept(head_beat, cycle + 1);
         if (first_send_after_reset < 0) begin
           first_send_after_reset = cycle + 1;
@@ -462,6 +466,7 @@ module csv_tile_tb;
     last_out_cycle = -1;
     delimiter = 8'h2C;
     line_end = 8'h0A;
+    quote = 8'h22;
     write_pending = 1'b0;
     first_credit_after_reset = -1;
     first_send_after_reset = -1;
