@@ -800,6 +800,35 @@ def tlast_pairs(case, first, last):
     return case
 
 
+def case_dispatch_window():
+    # Records of two empty integers, a 16-digit integer and a 27-byte timestamp, each behind a
+    # record of one-digit integers that keeps dispatch busy, so that the four fields are visible
+    # together. The 16-digit integer starts in the last byte of a word and the timestamp ends two
+    # words later, so the group must stop before the timestamp, whose bytes are not yet in the
+    # two history words.
+    case = Case("dispatch_window", 31)
+    feed = case.feeds[0]
+    rng = feed.rng
+    feed.config([schema(0, INTEGER), schema(1, INTEGER), schema(2, INTEGER), schema(3, TIMESTAMP)])
+    stream = 0
+    for index in range(48):
+        busy = ",".join(digits(rng, 1) for _ in range(9 + 3 * (index % 4))) + "\n"
+        record = ",," + digits(rng, 16) + "," + timestamp_text(rng, fraction=6, zone=True) + "\n"
+        assert len(record) == 2 + 16 + 1 + 27 + 1
+        # pad so that the 16-digit integer, 2 bytes into its record, starts at byte 31 of a word
+        pad = (29 - (stream + len(busy))) % 32
+        if pad == 1:
+            pad += 32
+        if pad:
+            text = digits(rng, min(pad - 1, 12)).ljust(pad - 1, "0")[:pad - 1] + "\n"
+            feed.text(text)
+            stream += len(text)
+        feed.text(busy + record)
+        stream += len(busy) + len(record)
+    feed.end()
+    return case
+
+
 def case_beat_latency():
     return tlast_pairs(Case("beat_latency", 13), 15, 7)
 
@@ -1344,7 +1373,7 @@ def case_overflow():
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
-         case_full_first, case_leave_age, case_long_skip]
+         case_full_first, case_leave_age, case_long_skip, case_dispatch_window]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
