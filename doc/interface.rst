@@ -133,17 +133,22 @@ these rules.
   for tile 2k+j that no accepted data beat has claimed and the tile's pacing
   work is at most three cycles (the specification, section Top), except in the
   cycles below. A data beat is charged the greater of 2 cycles, its delimiter
-  and line-end bytes divided by ``LANES``, and its fields of 10 bytes or more
-  that end in it, plus 3 cycles on a TLAST beat. The fields of 10 bytes or
-  more count only on a tile to which a schema entry with a date or timestamp
-  type has been written since reset, even if that column was written back to
-  another type later. On a TLAST beat the bytes past ``tkeep`` in its last
+  and line-end bytes divided by ``LANES``, its fields of 10 bytes or more
+  that end in it with half its quote bytes, rounded up, and the delimiter and
+  line-end bytes that end its shorter fields, with ``LANES`` more for each
+  field of 10 bytes or more that follows another such field, divided by
+  ``LANES``, plus 3 cycles on a TLAST beat. The fields of 10 bytes or more and the quote bytes count only on
+  a tile to which a schema entry with a date or timestamp type has been
+  written since reset, even if that column was written back to another type
+  later. On a TLAST beat the bytes past ``tkeep`` in its last
   8-byte block are counted too, so null bytes that hold delimiters or line
   ends slow the pacing a little after the stream's end. A configuration beat
   takes no credit and adds no work, so ``space`` never falls because of one.
 - ``space[j]`` is low in the cycle after a data beat for tile 2k+j is
   accepted. In the cycle after that it already counts that beat's whole
-  charge.
+  charge, and on a tile with a date or timestamp column it stays low in that
+  cycle too for a beat with a quote byte or with a field of 10 bytes or more
+  right after another.
 - ``space[j]`` is also low for one cycle so that the other tile of the channel
   can take a beat first when it has run out of work. This is the second cycle
   after a data beat for the other tile is accepted, when, in the cycle
@@ -965,7 +970,7 @@ The ``in_`` link uses credits. After reset the tile pulses ``in_credit``
 counts only the credits it was given. The sender raises ``in_valid`` only while
 its count is above 0 and decrements it on every beat. The ``out_`` link works
 the same way in the other direction, and the tile's own count starts at
-``RX_DEPTH`` = 2. ``in_`` carries data beats only, and they are parsed as
+``RX_DEPTH`` = 3. ``in_`` carries data beats only, and they are parsed as
 section Parsing describes.
 
 In the engine, ``in_data``, ``in_count`` and ``in_last`` of the two tiles of a

@@ -63,7 +63,7 @@ and the others are local parameters of the module named.
      - ``csv_pkg``
      - beats in the tile's input FIFO
    * - ``RX_DEPTH``
-     - 2
+     - 3
      - ``csv_pkg``
      - beats in the top's receiver for each tile
    * - ``IDLE_LAG``
@@ -118,7 +118,7 @@ The tile's ports are given in the interface specification, section Tile ports.
 Every tile input is registered next to its pin before use, ``rst_n``
 included, and every output comes from a flop. The tile is built as
 ``csv_tile_front`` (cycles 1 to 5 below) and ``csv_tile_back`` (cycles 6 to
-9), with a 5-bit free-running cycle counter (``stamp``) that both halves read.
+9), with a 6-bit free-running cycle counter (``stamp``) that both halves read.
 The table gives the cycle, counted from the cycle n in which ``in_valid``
 carries a beat, in which each register first holds the beat's lower word or
 its fields.
@@ -370,8 +370,8 @@ so ``IN_DEPTH`` = 4 covers a loop of 8 cycles and leaves 4 for the tile, from
 on ``out_valid`` in cycle o is in the receiver in o+1, the egress stage
 takes it at the end of o+1 and raises that tile's ``out_credit`` flop in the
 same edge, the credit is at the tile's pin in o+2 and registered there in o+3,
-and the tile can send on it in o+4. With ``RX_DEPTH`` = 2 this loop of 4 cycles
-carries at most 0.5 beats per cycle from a tile, and a tile at full rate fills
+and the tile can send on it in o+4. With ``RX_DEPTH`` = 3 this loop of 4 cycles
+carries at most 0.75 beats per cycle from a tile, and a tile at full rate fills
 3/8 = 0.375 beats per cycle when its beats leave full. Beats that leave part
 filled, by the age rule, use the credits faster.
 
@@ -380,7 +380,9 @@ beats waits a cycle, and so does its tile's credit. The arbiter lets a full
 beat (slot 7 valid) go before a beat that is not full, and it takes turns
 between the tiles otherwise. The packer closes a part-filled beat before the
 stream end only while its output store is empty and an ``out_`` credit is
-free, so that tile is not waiting on its loop. A tile whose beats leave full
+free, so that tile is not waiting on its loop. While fields are in flight
+behind the open beat it needs two free credits, so that the last one is left
+for the full beat that those fields make. A tile whose beats leave full
 may be, and a cycle lost there delays every beat queued behind its credit.
 A beat that is not full waits at most ``RX_DEPTH`` cycles behind the other
 tile's full beats, because that tile's receiver holds no more than
@@ -390,18 +392,37 @@ credit returns.
 The latency pacing keeps a work count for each tile in units of 1/``LANES``
 cycle. A data beat is charged
 
-    max(2 × ``LANES``, n, ``LANES`` × d) + (3 × ``LANES`` on a TLAST beat)
+    max(2 × ``LANES``, n, ``LANES`` × (d + q), n - d + ``LANES`` × p)
+    + (3 × ``LANES`` on a TLAST beat)
 
 units, where n is the number of delimiter and line-end bytes in the beat's
-8-byte blocks that start below its byte count and d is the number of long
-fields that end in those blocks. A long
+8-byte blocks that start below its byte count, d is the number of long
+fields that end in those blocks, q is half the number of quote bytes in those
+blocks, rounded up, and p is the number of long fields among d whose
+previous field is long as well. A long
 field has at least ``DATE_MIN_BYTES`` = 10 bytes between its boundary byte and
 the previous boundary byte, or the start of the stream, and it may have begun
 in an earlier beat of the same tile. d is counted only for a tile whose
 schema has been written with a date or timestamp type in any column since
-reset, and is 0 for every other tile. In whole cycles the charge is the
-greater of the lanes' share n / ``LANES``, the date unit's share d (it takes
-one field a cycle) and the floor of 2, plus 3 on a TLAST beat.
+reset, and d, q and p are 0 for every other tile. In whole cycles the charge
+is the greatest of the lanes' share n / ``LANES``, the date unit's share d + q
+(it takes one field a cycle), the lanes' share when each long field after a
+long field takes a dispatch cycle of its own, and the floor of 2, plus 3 on a
+TLAST beat.
+
+Dispatch takes fields in order and at most one long field a cycle, so a long
+field right after another starts a group without integers, and the lanes
+idle for that cycle. Records of four dates and ten integers took 6 dispatch
+cycles a beat, while n / ``LANES`` and d gave 4.67 (design review of the
+pacing change, row 1). The pacing does not track quotes, so a date whose
+quotes hold a delimiter looks like two short pieces, and every pair of quote
+bytes is charged as a date field instead (row 2). That charges a quoted
+numeric field on a tile with a date column as a date as well, which lowers
+that tile's rate on quoted fields to one a cycle. p is found from the blocks:
+a block with one boundary byte that ends a long field sets a flag, any other
+block with a boundary byte clears it, a long field counts in p when the flag
+is set before its block, and for each tile the top keeps the flag at the end
+of its previous beat.
 
 - When a data beat for the tile is accepted, the count grows by the floor,
   2 × ``LANES``, at once, from the pins.
@@ -414,7 +435,9 @@ one field a cycle) and the floor of 2, plus 3 on a TLAST beat.
   accepted, because its charge is not known then. In the cycle after that the
   beat sits in the ingress register, and ``space`` compares the count plus
   the beat's charge above the floor with ``WORK_LIMIT``, because that charge
-  reaches the count only one cycle later.
+  reaches the count only one cycle later. On a tile with a date column, a
+  beat with a quote byte or with p above 0 keeps ``space`` low in that cycle
+  too, and the next cycle's decision reads the whole charge from the count.
 - ``space`` is also low for one cycle when the other tile of the channel is
   starved. In the cycle after a data beat for the other tile is accepted, if
   that tile's count is at most the floor, so that no work is queued ahead of
@@ -446,13 +469,19 @@ less the count after this cycle's decrement and landing charge, less 3 ×
 ``LANES`` for a TLAST beat. It comes from the link's work count through the
 decrement, the landing add and two subtracts, one selected by the TLAST bit of
 the ingress register. The beat in the ingress register fits when the room is
-at least the floor and neither n nor ``LANES`` × d is above it. The path from
-the ingress register to ``space`` therefore holds the per-tile character
-compare, the boundary sum, the long-field prefix over the 8 blocks with its
-product by ``LANES`` (an adder of d and 2d), and the two compares with the
-room. The yield comes from flops only (the other tile's fresh-beat flag and
-both counts compared with the floor) and meets that path at the flop's input.
-Release 1.3's layout times this path (section Measured results).
+at least the floor, neither n nor ``LANES`` × d is above it, and it does not
+hold ``space`` for q or p. The path from the ingress register to ``space``
+therefore holds the character compare, the boundary sum, the long-field prefix
+over the 8 blocks with its product by ``LANES`` (an adder of d and 2d), and
+the two compares with the room; the sums for q and p reach only the
+registered counts. The characters of the beat's tile are loaded into flops in
+the cycle that the ingress register loads the beat, selected by the pins'
+``tdest``, so the compare starts at flops and not behind a select by the
+beat's destination. A beat loaded while a write to its tile's characters is
+still on its way is charged with the characters from before the write. The
+yield comes from flops only (the other tile's fresh-beat flag and both counts
+compared with the floor) and meets that path at the flop's input. The
+layout of release 1.4 times this path (section Measured results).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. The count ignores quotes, so n is never below the real
@@ -460,9 +489,9 @@ count of boundaries. A well-formed date or timestamp has at least 10 content
 bytes and no boundary byte, so it is always a long field, and d is never below
 the number of them. A date or timestamp field shorter than 10 bytes can only
 be malformed, and it goes to a lane, which n pays for. The date unit also
-takes malformed date and timestamp fields of 10 bytes or more, and one kind of
-them is charged only through n: a field that a quoted boundary byte splits
-into pieces shorter than 10 bytes. A numeric or skip field of 10 bytes or more
+takes malformed date and timestamp fields of 10 bytes or more. A field that
+a quoted boundary byte splits into pieces shorter than 10 bytes is charged
+through q, since its quotes are counted. A numeric or skip field of 10 bytes or more
 on a tile with a date column is charged as a date, which lowers that tile's
 rate on long numeric fields. The flag is never cleared, because the top keeps
 no copy of the schema. The long fields are found in 8-byte blocks. A long
@@ -619,10 +648,27 @@ changes.
        word left dispatch a cycle without a group, so the beat took a cycle
        more than its charge and the wait grew beat by beat (section
        Latency, latency-cases-3).
+   * - 24. The top's receiver holds three beats for each tile
+       (``RX_DEPTH`` = 3), and the packer closes a part-filled beat while
+       fields are in flight only when two ``out_`` credits are free.
+     - On the loop of 4 cycles two entries carried only the lanes' rate once
+       half the beats left part filled, so a backlog did not drain (section
+       Top, loop-trials-1, trial J).
+   * - 25. The cycle stamp is 6 bits wide, in place of 5.
+     - A slot that reached the packer 32 cycles after its beat looked young
+       again and its beat was held (section Tile, loop-trials-1).
+   * - 26. The pacing charges a long field right after another a dispatch
+       cycle of its own and, on a tile with a date column, every pair of
+       quote bytes as a date field, and such a beat holds ``space`` until its
+       charge is counted.
+     - Records of four dates and ten integers and dates that hold a quoted
+       delimiter took more dispatch cycles than they were charged, and the
+       wait grew beat by beat (section Top, latency-sweep-1).
 
 Changes 19 to 22 come from the pacing trials (pacing-trials-1 to
 pacing-trials-3), and change 23 from latency-cases-3. All five are in release
-1.3. The design review keeps the open cases that they leave.
+1.3. Changes 24 to 26 are in release 1.4. The design review keeps the open
+cases that they leave.
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
 mean clock arrival (case 3) were fixed in the second review. They are given in
@@ -645,9 +691,11 @@ must then be made again.
 
 Release 1.3 changes the RTL for the latency misses of ``make latency_cases``
 and the lane bubbles of the engine workload, changes 19 to 23 in the table
-above, each commit naming its case. Both levels are laid out again from the
-changed RTL. The layout figures in this specification are release 1.2's
-unless a row names release 1.3.
+above, each commit naming its case. Release 1.4 changes it for the ``out_``
+loop, the stamp's wrap and the pacing of date runs and quoted dates, changes
+24 to 26. Both levels are laid out again from the changed RTL each time. The
+layout figures in this specification are release 1.2's unless a row names a
+later release.
 
 Floorplan
 ---------
@@ -1298,10 +1346,10 @@ arbiters' selects to about 7,400, the largest blocks besides the flops.
      - 520
      - 4
      - 2,080
-   * - receiver (two entries)
-     - 2 × 609
+   * - receiver (three entries)
+     - 3 × 609
      - 8
-     - 9,744
+     - 14,616
    * - egress stage
      - 610
      - 4
@@ -1313,7 +1361,7 @@ arbiters' selects to about 7,400, the largest blocks besides the flops.
    * - total
      -
      -
-     - 18,792
+     - 23,664
 
 The tile link control, the boundary counters, the decoder and the reset
 registers make up the rest of the flops.
@@ -1483,7 +1531,7 @@ conditions.
   fields.
 - Both tiles of a column at full rate give 6 slots per cycle, so the egress
   channel must carry 0.75 beats per cycle when beats leave full, and each
-  tile's ``out_`` loop 0.375 of the 0.5 beats per cycle that it carries
+  tile's ``out_`` loop 0.375 of the 0.75 beats per cycle that it carries
   (section Top).
 
 The pacing charges a beat n / ``LANES`` cycles, counted in fractions of a
