@@ -461,6 +461,42 @@ Architecture changes
      - every one of the 40 chains passes on the final netlist of engine-route-7, with all 118,820 flops on chains of measured
        length
 
+   * - 24
+     - The top's receiver holds three beats for each tile (``RX_DEPTH`` = 3),
+       and the packer closes a part-filled beat while fields are in flight
+       behind it only when two ``out_`` credits are free.
+     - Open case 26: two entries on the loop of 4 cycles carried only the
+       lanes' 3 slots a cycle once half the beats left part filled, and
+       ``marker_burst_latency`` missed by one cycle (loop-trials-1).
+     - serious
+     - latency cases ``marker_burst_latency`` and ``record_burst_latency``
+       in the sign-off testbench runs behind ``basic``; engine testbench run
+       ``test=full_first``, reworked for any receiver depth
+     - ``marker_burst_latency`` meets its bound in simulation (20 against 20
+       at the tile, 25 against 25 at the engine). About 4,900 flops more in
+       the top.
+   * - 25
+     - The cycle stamp and the slot stamps are 6 bits wide.
+     - Open case 28: a slot that reached the packer 32 cycles after its
+       beat looked young again and its part-filled beat was held.
+     - serious
+     - the sign-off testbenches, and the random mixes of latency-sweep-1
+     - a slot now has to wait 64 cycles for the stamp to wrap.
+   * - 26
+     - The pacing charges a long field right after another a dispatch cycle
+       of its own and, on a tile with a date column, every pair of quote
+       bytes as a date field. A beat with a quote byte or such a pair on
+       that tile holds ``space`` low until its whole charge is counted.
+     - Rows 1 and 2 of the review of the pacing ECO: records of four dates
+       and ten integers and dates that hold a quoted delimiter were charged
+       less than dispatch took, and the wait grew beat by beat.
+     - high
+     - latency cases ``date_run_latency`` and ``quoted_date_latency`` in the
+       sign-off testbench runs behind ``config``
+     - both meet their bounds in simulation (18 against 18 and 15 against
+       18 at the tile). Quoted numeric fields on a tile with a date column
+       are charged as dates, at one a cycle.
+
 Open cases
 ----------
 
@@ -848,24 +884,18 @@ the other tile of its column idle. Their figures are from the run at commit
        15-digit integers and a beat of 63 records, repeated, missed by one
        cycle (39 against 38 at the engine).
      - serious
-     - None at the loop. With the dispatch fix of case 25 the case meets its
-       bound. Three receiver entries (``RX_DEPTH`` = 3) also met it, but
-       made two sign-off testbench runs miss (``dense`` at 29 against 23 and
-       ``config`` at 24 against 23), because a part-filled beat then waits
-       up to three cycles behind the other tile's full beats. Closing a
-       part-filled beat early only with a second credit free made
-       ``paced_latency`` miss (21 against 18 at the tile). Neither was
-       taken (latency-cases-3).
-     - latency case ``record_burst_latency``, in the sign-off testbench runs
-       behind ``basic``, and ``marker_burst_latency`` in ``make
-       latency_cases``
-     - open. ``record_burst_latency`` meets its bound at 30 against 33 at
-       the tile and 35 against 38 at the engine. ``marker_burst_latency``,
-       whose part-filled burst beats are followed by skip markers at 4 a
-       cycle, misses by one cycle, 21 against 20 and 26 against 25. A third
-       receiver entry kept for full beats meets it, for about 4,900 more
-       flops in the top, but breaks the ``full_first`` run, which is written
-       for two entries (loop-trials-1).
+     - Architecture change 24: three receiver entries, and a part-filled
+       beat closes early with fields in flight only while two credits are
+       free, so the last credit is kept for a full beat (loop-trials-1,
+       trial J). ``full_first`` now judges only the four beats after a
+       release that must come from the receivers.
+     - latency cases ``record_burst_latency`` and ``marker_burst_latency``,
+       in the sign-off testbench runs behind ``basic``
+     - fixed in release 1.4. In simulation ``record_burst_latency`` gives 30
+       against 33 at the tile and 35 against 38 at the engine, and
+       ``marker_burst_latency`` 20 against 20 and 25 against 25. A D = 21
+       burst behind 2 to 3 cycles of queued work still misses by a cycle in
+       random mixes (open case 30).
    * - 27
      - The requirement's 18 cycles are counted from a beat's accept on
        ``ingress<k>`` to the ``egress<k>`` beat holding the value. The
@@ -885,11 +915,12 @@ the other tile of its column idle. Their figures are from the run at commit
        beat's stamp looks young again, so its part-filled beat is held past
        ``LEAVE_AGE``. One traced random mix held such a beat 2 more cycles.
      - serious
-     - None. A 6-bit stamp in a scratch copy of the RTL cut the random
-       one-tile mixes with dates, quotes and skip fields that miss from 16
-       to 11 of 120 (loop-trials-1).
-     - random mixes in scratch cases, outside the repository
-     - open, found by a trial run
+     - Architecture change 25: a 6-bit stamp.
+     - the random mixes of latency-sweep-1, whose generator is
+       ``runs/latency_sweep_1/sweep.py``
+     - fixed in release 1.4. No mix of latency-sweep-1 held a beat past
+       ``LEAVE_AGE`` for a wrapped stamp; the sweep measures latency only,
+       not the stamp itself.
    * - 29
      - With both tiles of a channel busy, each sends aged beats of 6 slots
        in turn, and the two fill the channel's one beat a cycle exactly, so
@@ -899,9 +930,25 @@ the other tile of its column idle. Their figures are from the run at commit
      - moderate
      - None. Every trial that let part-filled beats take more channel beats
        made it worse (loop-trials-1).
-     - 30 random cases loading both tiles of every channel, in scratch
-       cases: 15 miss the testbench's bound
-     - open, found by a trial run
+     - the ``pairs`` set of latency-sweep-1, 30 random cases loading both
+       tiles of every channel, whose generator is
+       ``runs/latency_sweep_1/sweep.py``
+     - open, found by a trial run. All 30 miss the testbench's bound, by 1
+       to 2 cycles on release 1.4's RTL and 1 to 3 on release 1.3's
+       (latency-sweep-1)
+   * - 30
+     - A beat of 63 records (D = 21) let in behind 2 to 3 cycles of queued
+       work leaves its last slot a cycle over its bound, because the bound's
+       four spare cycles must cover the queued work, the upper word and the
+       packer together.
+     - moderate
+     - None. The pacing cannot know the next beat's D when it raises
+       ``space``, and a lower limit on queued work starves the lanes on
+       short numeric fields (specification, section Top).
+     - the ``beats`` set of latency-sweep-1
+     - open, found by a random run. 19 of 30 engine runs and 8 of 30 tile
+       runs miss by one cycle, the same on release 1.3's and 1.4's RTL
+       (latency-sweep-1)
 
 The survivors of the mutant check at commit bd2b8ed are listed below with
 what became of each. The figures of commit 0227eae come from the sign-off
@@ -1361,24 +1408,25 @@ design's figures.
        dispatch takes one date a cycle, so the dates hold the integers behind
        them and a beat takes 6 cycles. The wait grows about 1.3 cycles a beat.
      - high
-     - None in this release. Either dispatch lets numeric fields pass a date
-       that waits for the date unit, or the charge adds the date and lane
-       shares where long fields come in runs.
-     - latency case ``date_run_latency``
-     - open, a miss. 32 cycles against 18 at the tile and 37 against 23 at
-       the engine by the 12th beat (review-cases-1)
+     - Architecture change 26: a long field right after another is charged
+       a dispatch cycle of its own.
+     - latency case ``date_run_latency``, in the sign-off testbench runs
+       behind ``config``
+     - fixed in release 1.4. 18 against 18 at the tile and 23 against 23 at
+       the engine (latency-sweep-1), from 32 and 37
    * - 2
      - Column 0 a date and records ``"Jan 1, 2024"\n``. The top does not see
        quotes, so it counts two short pieces and no date, and charges 9 units
        (3 cycles) a beat, while the 13-byte field takes the date unit at one
        a cycle, 4.57 cycles a beat. The wait grows beat by beat.
      - high
-     - None in this release. A date or timestamp field whose bytes hold the
-       delimiter inside quotes could go to a lane as malformed, like a short
-       date.
-     - latency case ``quoted_date_latency``
-     - open, a miss. 31 cycles against 18 at the tile and 36 against 23 at
-       the engine by the 12th beat (review-cases-1)
+     - Architecture change 26: on a tile with a date column every pair of
+       quote bytes is charged as a date field.
+     - latency case ``quoted_date_latency``, in the sign-off testbench runs
+       behind ``config``
+     - fixed in release 1.4. 15 against 18 at the tile and 20 against 23 at
+       the engine (latency-sweep-1), from 31 and 36. Quoted numeric fields
+       on such a tile are charged as dates too.
    * - 3
      - Beats of 7 fields to one tile of a channel and of 15 to the other. The
        first tile's count is 7 units in the cycle after each accept, above the
