@@ -1730,23 +1730,29 @@ Measured results
        ``empty_latency``
    * - tile, latency of the other directed cases
      - 18 cycles plus the allowance of the beat (34 for the empty dates, 26
-       for the mixed dates, 33 for the record bursts)
-     - 17 (``beat_latency``), 16 (``beat_gap_latency``), 18
-       (``paced_latency``, ``paced_date_latency``, ``split_group_latency``,
-       ``quoted_numeric_latency``), 17 (``paced_plain_latency``), 34
+       for the mixed dates, 33 for the record bursts, 20 for the marker
+       bursts)
+     - 17 (``beat_latency``, ``paced_latency``), 16 (``beat_gap_latency``,
+       ``paced_plain_latency``), 18 (``paced_date_latency``,
+       ``split_group_latency``, ``quoted_numeric_latency``,
+       ``date_run_latency``), 15 (``quoted_date_latency``), 34
        (``short_date_latency``), 26 (``mixed_date_latency``), 30
-       (``record_burst_latency``), 14 (``random_numeric_latency``), 24
-       (``sparse_latency``, a miss), 32 (``date_run_latency``, a miss),
-       31 (``quoted_date_latency``, a miss) and 21 against 20
-       (``marker_burst_latency``, a miss)
-     - ``make latency_cases``, latency-cases-3 and loop-trials-1
+       (``record_burst_latency``), 20 (``marker_burst_latency``), 14
+       (``random_numeric_latency``) and 24 (``sparse_latency``, a miss)
+     - ``make latency_cases`` on release 1.4's RTL, latency-sweep-1
    * - engine, latency of the same cases at its ports
      - 18 cycles, the requirement; the design's bound is 23 plus the
-       allowance (39, 31 and 38)
-     - 22, 21, 23, 23, 23, 23, 22, 39, 31, 35, 20, 29, 37, 36 and 26, every
-       one a miss against 18, and the last four also against the design's
-       bound (26 against 25 for ``marker_burst_latency``)
-     - ``make latency_cases``, latency-cases-3 and loop-trials-1
+       allowance (39, 31, 38 and 25)
+     - 22 (``beat_latency``, ``paced_latency``), 21 (``beat_gap_latency``,
+       ``paced_plain_latency``), 23 (``paced_date_latency``,
+       ``split_group_latency``, ``quoted_numeric_latency``,
+       ``date_run_latency``), 20 (``quoted_date_latency``,
+       ``random_numeric_latency``), 39 (``short_date_latency``), 31
+       (``mixed_date_latency``), 35 (``record_burst_latency``), 25
+       (``marker_burst_latency``) and 29 (``sparse_latency``), every one a
+       miss against 18, and ``sparse_latency`` also against the design's
+       bound of 23
+     - ``make latency_cases`` on release 1.4's RTL, latency-sweep-1
 
 The runs are recorded in runs/. Release 1.3 is the release run of commit
 caa3b67 (release-7), which rebuilt both levels from the RTL of commit bcdc83a
