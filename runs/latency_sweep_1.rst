@@ -69,7 +69,8 @@ changes. The figures are the flow's own reports, at 8 threads, and not sign-off 
    * - 5
      - as 4, with the characters loaded with the beat
      - placement -16.2 ps on ``space`` and -63.5 ps worst (an ``egress2_tready`` path, repaired
-       later); the flow's finish report +18.7 ps setup and +5.2 ps hold. Taken.
+       later); after detailed routing +18.7 ps setup and +5.2 ps hold, and +18.1 ps and +10.1 ps in
+       the finish report. Taken.
 
 Mutant of the dispatch window
 -----------------------------
