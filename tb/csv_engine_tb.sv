@@ -818,7 +818,7 @@ module csv_engine_tb;
     string error;
     string ready_mode;
     order_test = test_name == "full_first";
-    leave_test = test_name == "leave_age";
+    leave_test = test_name == "leave_age" || test_name == "leave_age_even";
     ready_mode = order_test ? "held low until both receivers of a column are full" : ready_random ? "random" : "high";
     enforce_latency = !ready_random && stall_mask == 0 && !order_test;
     load_case(test_name, error);
@@ -910,7 +910,8 @@ module csv_engine_tb;
     end
 
     // report rates
-    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch") begin
+    if (test_name == "workload" || test_name == "rates" || test_name == "mismatch" ||
+        test_name == "date_flag_rates") begin
       report_rates(0, TILES - 1, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
       if (error != "") begin
         fail(error);

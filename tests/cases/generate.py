@@ -755,6 +755,41 @@ def case_leave_age():
 
 
 
+def case_leave_age_even():
+    # The leave_age traffic on tiles 0, 2, 4 and 6, with the odd tiles idle, so that the leave
+    # check covers the packer and the cycle stamp of every tile between the two cases.
+    case = Case("leave_age_even", 32)
+    for tile in range(0, TILES, 2):
+        feed = case.feeds[tile]
+        rng = feed.rng
+        feed.config([schema(0, SKIP), schema(1, INTEGER)])
+        for index in range(160):
+            if index >= 80 and index % 6 == 0:
+                feed.gap(rng.randint(20, 40))
+            skip = "".join(rng.choice("abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(8, 56)))
+            feed.text(skip + "," + integer_text(rng, rng.randint(1, 8)) + "\n")
+        feed.end()
+    return case
+
+
+def case_date_flag_rates():
+    # Every tile's schema is written with a date column and then back to integers, which leaves
+    # the pacing's date flag set. Each beat is one record of an 11-digit integer and 26 one-digit
+    # integers, so its first boundary ends a long field whose previous field is short: the beat
+    # is charged 27 units, and a tile that took it for a long field after a long field would be
+    # charged 29 and fall below 3 fields per cycle. The bench judges the rate of every tile.
+    case = Case("date_flag_rates", 33)
+    for feed in case.feeds:
+        rng = feed.rng
+        feed.config([schema(0, DATE), schema(0, INTEGER)])
+        for _ in range(48):
+            record = digits(rng, 11) + "".join("," + digits(rng, 1) for _ in range(26)) + "\n"
+            assert len(record) == BEAT
+            feed.text(record)
+        feed.end()
+    return case
+
+
 def case_long_skip():
     # Records of three to five fields, skip fields in columns 0, 1 and 3 and integers in columns
     # 2 and 4, each skip field either short or 66 to 130 bytes, on every tile. An integer can
@@ -1373,7 +1408,8 @@ def case_overflow():
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
-         case_full_first, case_leave_age, case_long_skip, case_dispatch_window]
+         case_full_first, case_leave_age, case_long_skip, case_dispatch_window,
+         case_leave_age_even, case_date_flag_rates]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
