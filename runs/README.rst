@@ -741,3 +741,17 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - the new ``marker_burst_latency`` misses on caa3b67 (21/20, 26/25); a third receiver entry
        kept for full beats meets it but breaks the engine bench's ``full_first``; not taken
      - loop_trials_1.rst
+   * - latency-sweep-1
+     - top
+     - five layout trials of the pacing change of release 1.4 with the flow, three stopped at
+       placement or global route; ``make latency_cases`` and random sources on commits cad6e94
+       and 00929fa
+     - trial 5 (taken): -16.2 on ``space`` at placement, +18.7 routed, +18.1 at finish (flow)
+     - 0 at finish (flow)
+     - +5.2 routed, +10.1 at finish (flow)
+     - routed
+     - not run
+     - ``date_run_latency``, ``quoted_date_latency`` and ``marker_burst_latency`` meet their
+       bounds; random sources miss as before (19 of 30 engine runs by one cycle behind a burst,
+       30 of 30 two-tile runs); 57,881 top cells synthesized
+     - latency_sweep_1.rst
