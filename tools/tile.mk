@@ -51,9 +51,9 @@ TILE_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 TILE_LAYOUT_DONT_USE ?= $(TILE_DONT_USE)
 TILE_LEAK_PRICE ?= 0.04
 TILE_SYNTH_MARGIN ?= 0.1
-# The history's two-word step added 75 um2 of cells. At 52.7% the floorplan gives the frozen
-# outline again (133.758 by 134.460 um), so the top's floorplan, bumps and feed points stay.
-TILE_UTILIZATION ?= 52.7
+# The tile's cells with scan flops and port buffers come to 9,327.6 um2. At 53.2% the die is
+# 133.542 by 134.190 um, 17,920 um2, under the limit of 18,000 um2; at 52.7% it was 18,072 um2.
+TILE_UTILIZATION ?= 53.2
 TILE_PLACE_DENSITY ?= 0.62
 TILE_EQCHECK_WALL_S ?= 3600
 TILE_EQCHECK_RESET_CYCLES ?= 1
