@@ -755,3 +755,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        bounds; random sources miss as before (19 of 30 engine runs by one cycle behind a burst,
        30 of 30 two-tile runs); 57,881 top cells synthesized
      - latency_sweep_1.rst
+   * - release-8
+     - both
+     - the steps of ``make signoff`` on a clean clone of commit 328133f (release 1.4, tile at
+       53.2%), the two sign-off runs and the own checks side by side; an earlier run of commit
+       00929fa stopped on the tile's die-area goal (18,072 against 18,000 um2)
+     - tile +16.9; top +17.5 (sign-off reports, SS); flat +12.4
+     - 0
+     - tile +2.1 (FF); top +8.8 (FF); flat +5.7 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels
+     - tile SIGNOFF PASS, 27 checks; top's run not finished at the record (22 checks passed, none
+       failed); every own check passes; tile 63,666 cells, top 145,720
+     - release_8.rst
