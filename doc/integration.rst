@@ -1,7 +1,7 @@
 CSV parse engine integration notes
 ==================================
 
-The CSV parse engine (``csv_engine``) is a hardened block of 583.146 by 380.160 um in ASAP7,
+The CSV parse engine (``csv_engine``) is a hardened block of 582.066 by 380.160 um in ASAP7,
 clocked at 1.125 GHz (888 ps). It holds eight hardened tiles (``csv_tile``) in two mirrored rows
 of four, with the top's own logic in the spine between the rows and in a west strip of 12 um. You
 place it as one macro, feed its supply through its 96 bumps, bring ``clk`` and ``scan_clk`` to
@@ -9,19 +9,18 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.3 is the release of record, and both levels are signed off. Both levels were laid out
-again from the RTL of commit bcdc83a, which holds the pacing change and the extractor history's
-two-word step. Its release run, release-7 (runs/release_7.rst), was ``make signoff
-SIGNOFF_JOBS=10`` on a clean clone of commit caa3b67, whose design, constraints and layout
-scripts are those of bcdc83a. The sign-off command gave SIGNOFF PASS with 27 checks passed at the
-tile and 29 at the top, and every one of the project's own checks passed in the same run.
+Release 1.4 is the release of record. The tile is signed off, and the top's sign-off run had
+passed 22 checks and failed none, with its timing audit, routing and goals checks still running,
+when these notes were written. Both levels were laid out again from the
+RTL of commit 328133f, which adds a third receiver entry per tile, a 6-bit cycle stamp and the
+pacing charge for runs of long fields and for quoted fields to release 1.3. Its release run,
+release-8 (runs/release_8.rst), made the steps of ``make signoff`` on a clean clone of that
+commit, with the two levels' sign-off runs and the project's own checks side by side.
 
-Every figure below names the run that made it. Release-6, the release run of commit bcdc83a,
-gave the same sign-off figures, routed cell counts and own-check results as release-7, flat
-timing aside, so figures that name it hold for release 1.3 as shipped. Its flat timing read the SDC before the parasitics and misplaced the
-ingress ports' reference register, and was corrected in commit c54e4d7. Runs are recorded in
-``runs/``. Where a figure is not on record, the notes say that it was not run. Release 1.2
-(commit 3f8f560, runs/release_4.rst) was the release of record before release 1.3.
+Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
+not on record, the notes say that it was not run. Release 1.3 (commit caa3b67,
+runs/release_7.rst) was the release of record before release 1.4, and release 1.2 (commit
+3f8f560, runs/release_4.rst) before that.
 
 Since release 1.2 the top has 1 um M8 straps in the gaps of its M8 mesh, its IR run is fed over
 the whole of each bump pad's strips, and the timing ECO bounds the top's part of the paths to the
@@ -47,41 +46,43 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 503.5 to 568.9 ps
-     - 65.4 ps
-     - release-6, ``make clock_report``
+     - 526.9 to 575.2 ps
+     - 48.3 ps
+     - release-8, ``make clock_report``
    * - SS
      - ``shift``
-     - 497.0 to 562.3 ps
-     - 65.4 ps
-     - release-6, ``make clock_report``
+     - 520.3 to 568.6 ps
+     - 48.3 ps
+     - release-8, ``make clock_report``
    * - FF
      - ``func``
-     - 338.3 to 390.5 ps
-     - 52.2 ps
-     - release-6, ``make clock_report``
+     - 366.7 to 405.9 ps
+     - 39.2 ps
+     - release-8, ``make clock_report``
    * - FF
      - ``shift``
-     - 331.4 to 383.6 ps
-     - 52.2 ps
-     - release-6, ``make clock_report``
+     - 359.8 to 398.9 ps
+     - 39.2 ps
+     - release-8, ``make clock_report``
    * - TT
      - both
      - not run
      - not run
      -
 
-The clock report takes the latest arrivals without derates at all 118,820 register clock pins.
+The clock report takes the latest arrivals without derates at all 124,232 register clock pins.
 The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS in mode ``func``
-the earliest register is in ``u_tile3`` at 503.5 ps and the latest is a register of the top at
-568.9 ps. The top's own 19,364 registers span 520.8 to 568.9 ps, and the registers of each tile
-span 21.2 ps. At FF each tile spans 18.2 ps (release-6, clock report). The sign-off command
+the earliest and the latest register are both the top's, at 526.9 ps (a receiver entry of
+``g_link[7]``) and 575.2 ps (a character flop of ``g_ingress[0]``'s boundary count). The top's
+own 24,464 registers span 526.9 to 575.2 ps, and the registers of each tile span 20.6 ps, from
+534.2 ps in ``u_tile2`` to 570.3 ps in ``u_tile7``. At FF each tile spans 16.6 ps and the latest
+register is in ``u_tile7`` at 405.9 ps (release-8, clock report). The sign-off command
 measures a clock slew of 46.6 ps at most at TT on the top's register clock pins, against its
 limit of 60 ps (release-6).
 
-The tile ``clk`` pins are reached 334.2 to 365.1 ps after the ``clk`` pin at SS in mode ``func``
-(release-6, timing ECO stage), against the specification's budget of 300 ps, and the latest
-register at 568.9 ps is over its budget of 550 ps. Both are listed misses inside the block, and
+The tile ``clk`` pins are reached 362.7 to 379.2 ps after the ``clk`` pin at SS in mode ``func``
+(release-8, timing ECO stage), against the specification's budget of 300 ps, and the latest
+register at 575.2 ps is over its budget of 550 ps. Both are listed misses inside the block, and
 every register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
@@ -91,6 +92,9 @@ The port budgets are counted from the mean register clock arrival of the top, no
 ``clk`` pin. You must clock the chip's registers that talk to the engine's ports at that arrival
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
+
+Release-8's ``clocks`` check had not finished when these notes were written, so the arrivals,
+the port skew and the clock slew below are release-6's, on release 1.3's layout.
 
 .. list-table:: Mean register clock arrival of the top (release-6, sign-off ``clocks`` figures)
    :header-rows: 1
@@ -196,30 +200,30 @@ Every flip-flop is a scan flop, and ``scan_en`` is also the test enable of every
 mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz.
 In mode ``func`` both must be 0.
 
-.. list-table:: Scan chains (release-6, from the stitch records of both levels)
+.. list-table:: Scan chains (release-8, from the stitch records of both levels)
    :header-rows: 1
 
    * - chains
      - flops
      - output
-   * - 4t to 4t+3, tile t = 0 to 7 (32 chains)
-     - 3,108 each
-     - not inverted
-   * - 32, 34, 36, 38
-     - 2,420 each
-     - not inverted
-   * - 33, 35, 37, 39
-     - 2,421 each
+   * - 4t, tile t = 0 to 7 (8 chains)
+     - 3,117 each
      - inverted
+   * - 4t+1 to 4t+3, tile t = 0 to 7 (24 chains)
+     - 3,118 each
+     - not inverted
+   * - 32 to 39
+     - 3,058 each
+     - not inverted
    * - all 40
-     - 118,820
+     - 124,232
      -
 
 Every scan flop has only an inverted output, so a chain of an odd length gives out the inverse of
 what you shifted in. The lengths change with every layout, and the stitch writes them in its chain
 record beside the layout. The shift simulation of the final netlists passed at both levels, on
-the tile's 4 chains with all 12,432 flops and on the block's 40 chains with all 118,820 flops, each
-flop on a chain of its measured length (release-6, ``make scan_shift``). It simulates no
+the tile's 4 chains with all 12,471 flops and on the block's 40 chains with all 124,232 flops, each
+flop on a chain of its measured length (release-8, ``make scan_shift``). It simulates no
 capture cycle and no timing. No test patterns were generated and no fault coverage was run.
 
 Power
@@ -236,7 +240,7 @@ nine bumps and the spine under 24.
    :width: 640
 
 The picture is generated by ``scripts/bump_picture.py`` (``make pictures``) from
-``floorplan/bumps.csv``, the floorplan of engine-route-7 and the hand-off tile LEF.
+``floorplan/bumps.csv``, the floorplan of release-8 and its tile LEF.
 
 Layers
 ~~~~~~
@@ -280,7 +284,9 @@ Blockages and keep-outs
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Power is taken at the workload, all-numeric records of short fields on all eight tiles.
+Power is taken at the workload, all-numeric records of short fields on all eight tiles. The top's
+rows below are release-6's, on release 1.3's layout; release-8's ``power`` check passed, and its
+IR run on VDD reports a total of 360 mW for the block.
 
 .. list-table:: Power at the workload
    :header-rows: 1
@@ -289,8 +295,8 @@ Power is taken at the workload, all-numeric records of short fields on all eight
      - power
      - run
    * - tile, TT
-     - 33.35 mW
-     - release-6
+     - 33.65 mW
+     - release-8
    * - top with its eight tiles, TT
      - 357.14 mW
      - release-6
@@ -318,45 +324,46 @@ read 0.7 mV more on VDD on the same layout (ir-split-2).
    * - tile, fed at the top's M7 vias
      - VDD
      - 0.8%
-     - 0.44% (3.10 mV)
-     - release-6
+     - 0.47% (3.31 mV)
+     - release-8
    * - tile, fed at the top's M7 vias
      - VSS
      - 0.8%
-     - 0.45% (3.17 mV)
-     - release-6
+     - 0.51% (3.54 mV)
+     - release-8
    * - top, fed over the bump pads
      - VDD
      - 1.6%
-     - 1.46% (10.2 mV) worst
-     - release-6
+     - 1.36% (9.49 mV) worst
+     - release-8
    * - top, fed over the bump pads
      - VSS
      - 1.6%
-     - 1.24% (8.68 mV) worst
-     - release-6
+     - 1.24% (8.67 mV) worst
+     - release-8
    * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VDD
      - 3%
-     - 2.38% at most
-     - release-6
+     - 2.29% at most
+     - release-8
    * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VSS
      - 3%
-     - 2.12% at most
-     - release-6
+     - 2.18% at most
+     - release-8
 
-The top's worst drop on both rails lies outside every tile, at leaf buffers of the clock tree at
-the spine's east end (``clkbuf_leaf_204__021819_`` at (565.4, 219.5) um on VDD and
-``clkbuf_leaf_195__021819_`` at (575.5, 200.9) um on VSS), beside the egress ports. Inside a tile
+The top's worst drop on both rails lies outside every tile, at leaf buffers of the clock tree:
+on VDD at the west end of the spine, beside the ingress ports (``clkbuf_leaf_116__026919_`` at
+(11.0, 176.9) um), and on VSS at its east end, beside the egress ports
+(``clkbuf_leaf_241__026919_`` at (562.9, 194.9) um). Inside a tile
 the drops of both levels add, so the sum takes the top's drop at the tile's feed node and the
 tile's own worst drop, and scales them by 1.25, against 3%. The sign-off command reports only the
-worst drop of each rail, and the drops at the tiles' feed nodes were not read from release-6's
+worst drop of each rail, and the drops at the tiles' feed nodes were not read from release-8's
 voltage files. The sums above therefore take the top's worst drop in place of its drop at the
-feed node, which can only be larger: (1.460% + 0.443%) x 1.25 on VDD and (1.240% + 0.454%) x 1.25
+feed node, which can only be larger: (1.356% + 0.473%) x 1.25 on VDD and (1.239% + 0.506%) x 1.25
 on VSS. Release 1.2, whose feed nodes were read, had the top at 1.11% at most on VDD and 1.12% on
 VSS there (runs/release_4.rst). The drop maps in doc/images/engine_ir_VDD.png and
-engine_ir_VSS.png, drawn by scripts/ir_picture.py from release-6's voltage files, show release 1.3.
+engine_ir_VSS.png, drawn by scripts/ir_picture.py from release-8's voltage files, show release 1.4.
 
 Timing
 ------
@@ -375,92 +382,95 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - run
    * - tile, ``func``
      - setup
-     - +30.1 ps
-     - +197.3 ps
-     - +227.3 ps
-     - release-6, sign-off
+     - +16.9 ps
+     - +201.1 ps
+     - +229.0 ps
+     - release-8, sign-off
    * - tile, ``shift``
      - setup
-     - +6.78 ns
-     - +6.84 ns
+     - +6.79 ns
+     - +6.85 ns
      - +6.87 ns
-     - release-6, sign-off
+     - release-8, sign-off
    * - tile, both modes
      - hold
-     - +14.3 ps
-     - +9.0 ps
-     - +4.5 ps
-     - release-6, sign-off
+     - +17.7 ps
+     - +9.6 ps
+     - +2.1 ps
+     - release-8, sign-off
    * - top, ``func``
      - setup
-     - +21.8 ps
-     - +150.2 ps
-     - +217.6 ps
-     - release-6, sign-off
+     - +17.5 ps
+     - +146.8 ps
+     - +215.0 ps
+     - release-8, sign-off
    * - top, ``shift``
      - setup
-     - +6.10 ns
-     - +6.34 ns
+     - +6.14 ns
+     - +6.36 ns
      - +6.49 ns
-     - release-6, sign-off
+     - release-8, sign-off
    * - top, both modes
      - hold
-     - +27.1 ps
-     - +18.4 ps
-     - +9.8 ps
-     - release-6, sign-off
+     - +27.5 ps
+     - +17.4 ps
+     - +8.8 ps
+     - release-8, sign-off
    * - flat, ``func``
      - setup
-     - +21.5 ps
+     - +12.4 ps
      - not run
-     - +210.9 ps
-     - release-7, ``make flat_timing``
+     - +208.9 ps
+     - release-8, ``make flat_timing``
    * - flat, ``shift``
      - setup
      - +6.12 ns
      - not run
-     - +6.49 ns
-     - release-7, ``make flat_timing``
+     - +6.48 ns
+     - release-8, ``make flat_timing``
    * - flat, ``func``
      - hold
-     - +13.0 ps
+     - +18.1 ps
      - not run
-     - +4.5 ps
-     - release-7, ``make flat_timing``
+     - +5.7 ps
+     - release-8, ``make flat_timing``
    * - flat, ``shift``
      - hold
-     - +13.0 ps
+     - +18.1 ps
      - not run
-     - +4.5 ps
-     - release-7, ``make flat_timing``
+     - +5.7 ps
+     - release-8, ``make flat_timing``
 
-No path fails at either level (release-6, sign-off). The sign-off command times the top with the
+No path fails at either level (release-8, sign-off). The sign-off command times the top with the
 tiles' Liberty views and records the worst setup and hold slack of each corner and mode, 36 of 36
 items passed. Flat timing links the routed top with the eight routed tiles and their extracted
 parasitics, and runs at SS and FF in both modes. Every path passes. The top's worst setup path at
-SS runs from ``ingress1_tvalid`` to ``g_link[2].u_tile_link.space``, and the worst flat one ends
-at ``g_link[0].u_tile_link.space``. The worst flat hold path at FF ends inside a tile, at
-``u_tile1/u_back.u_egress.out_data[228]``. The SDC counts the channels' port delays from the
+SS runs from ``ingress0_tvalid`` to ``g_link[0].u_tile_link.work[3]``. The worst
+flat setup path at SS ends inside a tile, at ``u_tile6/u_front.u_field_queue.store[4][18]``, and
+the worst flat hold path at FF ends inside a tile too, at the scan input of
+``u_tile0/u_back.u_egress.out_data[400]``. The SDC counts the channels' port delays from the
 clock pin of the register whose arrival lies nearest the mean of every register's. Flat timing
 reads the parasitics before the SDC, because on unextracted wires it would pick another
-register. The ingress ports' worst hold path at FF then has +15.0 ps (``ingress3_tdata[488]``,
-a query on release-7's hand-off views with the same script).
+register. The input ports' worst hold path at FF then has +10.8 ps (``ingress0_tdata[115]``), and
+the paths to the output ports +27.2 ps (``egress1_tdata[2]``), by a query of the ports' paths
+with the flat timing script's set-up on release-8's hand-off views.
 
 In mode ``func`` the SDC bounds the scan inputs to one period without clock latency. A tile's
 view states the setup at its ``scan_in`` pins net of the tile's own clock insertion, so against
 the views that bound grants the top's part of the path the tile's insertion a second time, while
 flat timing applies it as written. The timing ECO therefore holds the top's part, from a
 ``scan_in`` port to a tile's ``scan_in`` pin, to 638 ps, one period less the tile's insertion
-budget of 250 ps. In release-6 the ECO met that bound by 24.8 ps at ``u_tile7/scan_in[3]``, and
-flat timing at SS meets every setup path, the scan input paths included, by 21.5 ps. Release 1.1,
+budget of 250 ps. In release-8 the ECO met that bound by 31.5 ps at ``u_tile7/scan_in[2]``, and
+flat timing at SS meets every setup path, the scan input paths included, by 12.4 ps. Release 1.1,
 without the bound, missed ``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
 
 Listed misses
 -------------
 
-Both levels are signed off in release-7, SIGNOFF PASS with 27 checks passed at the tile and 29
-at the top, and the project's own checks pass. The sign-off command does not judge the items
-below, which stay open against the specification, each with its cause.
+The tile is signed off in release-8, SIGNOFF PASS with 27 checks passed, the top's sign-off run
+had passed 22 checks with none failed when these notes were written, and the project's own checks
+pass. The sign-off command does not judge the items below, which stay open against the
+specification, each with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -471,42 +481,42 @@ below, which stay open against the specification, each with its cause.
    * - latency from a beat's accept on ``ingress<k>`` to the ``egress<k>`` beat holding its value
      - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
        bench's workload run, and 20 to 39 cycles in the directed cases of ``make latency_cases``
-       (latency-cases-3). The design's own bounds are 18 + max(0, D - 6) cycles at the tile and
-       23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. Four of the directed
-       cases miss these bounds as well: records of 62 skip fields and an integer reach 29 cycles
-       against 23 at the engine, records of four dates and ten integers back to back 37, a date
-       column whose fields hold a quoted delimiter 36, and part-filled beats followed by skip
-       markers (``marker_burst_latency``) 26 against 25 (loop-trials-1).
+       (latency-sweep-1). The design's own bounds are 18 + max(0, D - 6) cycles at the tile and
+       23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. One directed case
+       misses these bounds as well: records of 62 skip fields and an integer reach 24 cycles
+       against 18 at the tile and 29 against 23 at the engine. Random sources that obey
+       ``space`` miss them by one cycle behind a beat of 63 records in 19 of 30 engine runs, and
+       by 1 to 2 cycles in all 30 runs that load both tiles of each channel, where the benches
+       count the arbiter's waits (latency-sweep-1).
      - the top adds five registers to the tile's path, so a beat of six dispatch cycles leaves 19
        cycles after its accept at best. Beats that need more than six dispatch cycles are allowed
-       one cycle more for each further cycle. D leaves out the skip fields' boundaries, and runs of
-       dates are charged fewer cycles a beat than dispatch or the date unit takes. The ``out_``
-       link's two credits on a loop of four cycles carry only 3 slots a cycle when half the beats
-       leave part-filled. The specification, section Latency, and the design review give each
-       case.
+       one cycle more for each further cycle. D leaves out the skip fields' boundaries. The
+       pacing lets a beat in behind up to three cycles of queued work, which the bound's four
+       spare cycles must share with the upper word and the packer. The specification, section
+       Latency, and the design review give each case.
    * - tile ``clk`` pins and the block's latest register
-     - tile pins at 334.2 to 365.1 ps against a budget of 300 ps, and the latest register at
-       568.9 ps against a budget of 550 ps, at SS in mode ``func`` (release-6, timing ECO stage
+     - tile pins at 362.7 to 379.2 ps against a budget of 300 ps, and the latest register at
+       575.2 ps against a budget of 550 ps, at SS in mode ``func`` (release-8, timing ECO stage
        and ``make clock_report``)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-DRC passes at both levels in release-6 on the windows that the deck samples, 461 of the die's
+DRC passes at both levels in release-8 on the windows that the deck samples, 461 of the die's
 2,301 at the top and 40 of 196 at the tile, not on the whole die. The markers that it finds lie
-in rules that the sign-off command does not judge, 361,444 markers in 14 rules at the top and
-44,034 in 11 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
+in rules that the sign-off command does not judge, 358,267 markers in 16 rules at the top and
+44,242 in 12 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
 slew of the ``scan_en`` tree and the port buffers included.
 
 Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
-- The directed latency cases (``make latency_cases``) in release-6 and release-7. Their figures
-  above come from latency-cases-3.
-- The drops at the tiles' feed nodes in the IR runs of release-6 and release-7. The sums of both levels' drops are
-  bounded by the top's worst drop instead (section Power and IR drop).
+- The directed latency cases (``make latency_cases``) and the random sources in release-8. Their
+  figures above come from latency-sweep-1, on the same RTL.
+- The drops at the tiles' feed nodes in the IR runs of release-8. The sums of both levels' drops
+  are bounded by the top's worst drop instead (section Power and IR drop).
 - A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
-  release-6, and the sign-off command's macro check found no difference from it there.
+  release-8.
 - DRC on the windows of the die that the deck did not sample.
 - Test pattern generation, fault coverage and a capture cycle in simulation.
 - The delay of the ``scan_en`` tree, which is held by case analysis in both modes.

@@ -707,9 +707,9 @@ so the pin edge of every tile faces the spine. The floorplan script reads the
 tile's size from its abstract and derives the column pitch, the spine height
 and the outline from it. The figures below are for the abstract of the placed
 tile with the netlist and die of tile-route-2 (133.5 by 134.2 um), which
-engine-place-4 used. On the rebuilt tile of tile-signoff-3, 133.758 by 134.460
-um, the same script gives an outline of 583.146 by 380.160 um with a spine of
-111.240 um (engine-route-7).
+engine-place-4 used. On the tile of release 1.4, 133.542 by 134.190 um at
+53.2% utilization, the same script gives an outline of 582.066 by 380.160 um
+with a spine of 111.780 um (release-8).
 
 .. list-table::
    :header-rows: 1
@@ -979,7 +979,7 @@ Power
 
 Supply enters only through the bump array. The bumps sit on a 50 um pitch from
 (25, 25) um, with VDD where the sum of the bump's column and row is even, and
-only where the whole pad lies in the die. The outline of 583.146 by 380.160 um
+only where the whole pad lies in the die. The outline of 582.066 by 380.160 um
 holds 12 columns and 8 rows, 96 bumps with 48 of each supply
 (floorplan/bumps.csv, written by scripts/bump_map.py). Every tile lies under
 three bump columns and three bump rows, and the spine under two bump rows.
@@ -1653,66 +1653,66 @@ Measured results
      - run
    * - tile, synthesized cells
      - 26,000 planned, 52,000 limit setting
-     - 52,724
-     - release 1.3, sign-off ``size`` figure
+     - 53,111
+     - release 1.4, sign-off ``size`` figure
    * - tile, outline
-     - 88 um square planned
-     - 133.758 by 134.460 um, at 52.7% utilization
-     - release 1.3, floorplan log
+     - 88 um square planned, die at most 18,000 um2
+     - 133.542 by 134.190 um (17,920 um2), at 53.2% utilization
+     - release 1.4, floorplan log
    * - tile, setup and hold slack
      - 0 or more
-     - +30.1 ps setup at SS, +4.5 ps hold
-     - release 1.3, sign-off ``slack`` check
+     - +16.9 ps setup at SS, +2.1 ps hold at FF
+     - release 1.4, sign-off ``slack`` check
    * - tile, clock latency at SS
      - 250 ps
-     - 201.9 ps mean over the 1,152 port registers, 6.9 ps port skew
-     - release 1.3, sign-off ``clocks`` check
+     - 214.5 ps mean arrival, 9.6 ps port skew
+     - release 1.4, sign-off ``clocks`` check
    * - tile, static IR drop at the top's M7 vias
      - 0.8%
-     - 0.44% VDD, 0.45% VSS
-     - release 1.3, sign-off ``ir`` check
+     - 0.47% VDD, 0.51% VSS
+     - release 1.4, sign-off ``ir`` check
    * - top, synthesized cells
      - 16,000 planned, 32,000 limit setting
-     - 49,341 (eight of them tiles)
-     - release 1.3, synthesis log
+     - 57,789 (eight of them tiles)
+     - release 1.4, synthesis log
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +21.8 ps setup (SS) and +9.8
+     - every corner and mode passes, worst +17.5 ps setup (SS) and +8.8
        ps hold (FF)
-     - release 1.3, sign-off ``slack`` check
+     - release 1.4, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - every path passes, worst +21.5 ps setup at SS and +4.5 ps hold at FF.
+     - every path passes, worst +12.4 ps setup at SS and +5.7 ps hold at FF.
        TT not run
-     - release 1.3, ``make flat_timing`` (release-7)
+     - release 1.4, ``make flat_timing`` (release-8)
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 568.9 ps, 65.4 ps
-     - release 1.3, ``make clock_report``
+     - 575.2 ps, 48.3 ps
+     - release 1.4, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 334.2 to 365.1 ps, a miss
-     - release 1.3, timing ECO stage
+     - 362.7 to 379.2 ps, a miss
+     - release 1.4, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.46% VDD, 1.24% VSS
-     - release 1.3, sign-off ``ir`` check
+     - 1.36% VDD, 1.24% VSS
+     - release 1.4, sign-off ``ir`` check
    * - engine, outline
      - 400 by 280 um planned
-     - 583.146 by 380.160 um, 96 bumps
-     - release 1.3, floorplan log
+     - 582.066 by 380.160 um, 96 bumps
+     - release 1.4, floorplan log
    * - engine, scan chains
      - 40 chains shift
-     - 40 pass, 118,820 flops
-     - release 1.3, ``make scan_shift``
+     - 40 pass, 124,232 flops
+     - release 1.4, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
      - 24.000000, every tile exact
-     - engine testbench, workload, release 1.3's sign-off ``bench`` check
+     - engine testbench, workload, ``make function`` on release 1.4's RTL
    * - tile, throughput
      - 3 fields per cycle
      - 3.000000, exact
-     - tile testbench, workload, release 1.3's sign-off ``bench`` check
+     - tile testbench, workload, release 1.4's sign-off ``bench`` check
    * - engine, latency at the ports in the workload run
      - 18 cycles, the requirement
      - 21 cycles, a miss (23 is the design's bound)
@@ -1754,9 +1754,10 @@ Measured results
        bound of 23
      - ``make latency_cases`` on release 1.4's RTL, latency-sweep-1
 
-The runs are recorded in runs/. Release 1.3 is the release run of commit
-caa3b67 (release-7), which rebuilt both levels from the RTL of commit bcdc83a
-and signed both off, with the project's own checks passing. Release-6, on
-commit bcdc83a itself, gave the same sign-off figures. The latency figures
-come from latency-cases-3, on the same RTL, and the others from the runs
-listed in the design review.
+The runs are recorded in runs/. Release 1.4's figures come from release-8,
+the release run of commit 328133f, which rebuilt both levels from the RTL and
+signed the tile off, with the project's own checks passing. The top's
+sign-off run had passed every check that had finished, ``slack`` and ``ir``
+among them, when this was written. The latency figures come from
+latency-sweep-1, on the same RTL, and the others from the runs listed in the
+design review.
