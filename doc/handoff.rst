@@ -47,8 +47,9 @@ The top's Liberty views model the whole block, tiles included. Its netlist and S
 tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
 
 The views of record are those of release 1.4, built by ``make handoff`` in its release run,
-release-8 (runs/release_8.rst), on commit 328133f. The tile is signed off there; the top's sign-off run had passed
-22 checks with none failed when this was written, and its remaining checks were still running.
+release-8 (runs/release_8.rst), on commit 328133f. The tile is signed off there. The top's sign-off run gave SIGNOFF FAIL, since
+four checks that read its timing audit failed on the audit's time-out; its other 25 checks
+passed.
 The figures in this document
 are release-8's unless a line names another run.
 

@@ -9,9 +9,10 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.4 is the release of record. The tile is signed off, and the top's sign-off run had
-passed 22 checks and failed none, with its timing audit, routing and goals checks still running,
-when these notes were written. Both levels were laid out again from the
+Release 1.4 is the release of record. The tile is signed off. The top's sign-off run gave
+SIGNOFF FAIL: its ``exceptions``, ``clocks``, ``constrained`` and ``sdc`` checks failed because
+their timing audit did not finish within its time-out on a shared machine, and its other 25
+checks passed. Release 1.3 is the last release signed off at both levels. Both levels were laid out again from the
 RTL of commit 328133f, which adds a third receiver entry per tile, a 6-bit cycle stamp and the
 pacing charge for runs of long fields and for quoted fields to release 1.3. Its release run,
 release-8 (runs/release_8.rst), made the steps of ``make signoff`` on a clean clone of that
@@ -93,8 +94,8 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-Release-8's ``clocks`` check had not finished when these notes were written, so the arrivals,
-the port skew and the clock slew below are release-6's, on release 1.3's layout.
+Release-8's ``clocks`` check failed on its audit's time-out, so the arrivals, the port skew and
+the clock slew below are release-6's, on release 1.3's layout.
 
 .. list-table:: Mean register clock arrival of the top (release-6, sign-off ``clocks`` figures)
    :header-rows: 1
@@ -285,8 +286,8 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Power is taken at the workload, all-numeric records of short fields on all eight tiles. The top's
-rows below are release-6's, on release 1.3's layout; release-8's ``power`` check passed, and its
-IR run on VDD reports a total of 360 mW for the block.
+rows below are release-6's, on release 1.3's layout; release-8's ``power`` check gives 359.55 mW
+for the block.
 
 .. list-table:: Power at the workload
    :header-rows: 1
@@ -467,9 +468,9 @@ without the bound, missed ``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (fl
 Listed misses
 -------------
 
-The tile is signed off in release-8, SIGNOFF PASS with 27 checks passed, the top's sign-off run
-had passed 22 checks with none failed when these notes were written, and the project's own checks
-pass. The sign-off command does not judge the items below, which stay open against the
+The tile is signed off in release-8, SIGNOFF PASS with 27 checks passed. The top's run gave
+SIGNOFF FAIL with 25 checks passed and four failed on the timing audit's time-out, and the
+project's own checks pass. The sign-off command does not judge the items below, which stay open against the
 specification, each with its cause.
 
 .. list-table::

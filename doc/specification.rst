@@ -1757,7 +1757,7 @@ Measured results
 The runs are recorded in runs/. Release 1.4's figures come from release-8,
 the release run of commit 328133f, which rebuilt both levels from the RTL and
 signed the tile off, with the project's own checks passing. The top's
-sign-off run had passed every check that had finished, ``slack`` and ``ir``
-among them, when this was written. The latency figures come from
+sign-off run passed 25 checks, ``slack`` and ``ir`` among them, and failed
+four that read its timing audit, which did not finish within its time-out. The latency figures come from
 latency-sweep-1, on the same RTL, and the others from the runs listed in the
 design review.

@@ -765,6 +765,7 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile +2.1 (FF); top +8.8 (FF); flat +5.7 (FF)
      - routed
      - 0 router violations; DRC passes at both levels
-     - tile SIGNOFF PASS, 27 checks; top's run not finished at the record (22 checks passed, none
-       failed); every own check passes; tile 63,666 cells, top 145,720
+     - tile SIGNOFF PASS, 27 checks; top SIGNOFF FAIL, 25 passed and 4 failed on the timing
+       audit's 60-minute time-out on the shared machine; every own check passes; tile 63,666
+       cells, top 145,720
      - release_8.rst

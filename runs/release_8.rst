@@ -15,10 +15,12 @@ repository:
 ``make signoff`` runs the two sign-off runs one after the other and the own checks after them;
 they were run side by side here so that the run would fit the session. The flows took 12 min
 (03:24 to 03:36), the tile's sign-off run 39 min and the own checks 14 min. The top's sign-off
-run started at 03:36 and had not finished when this record was written at about 07:00: its
-checks up to ``ir`` (10,209 s) had passed, and its timing audit of mode ``shift`` was still
-running for the ``exceptions``, ``clocks``, ``constrained`` and ``sdc`` checks, with ``routing``,
-``levels``, ``goals`` and ``record`` after it. A CI run (34 min 59 s, every step passed) shared
+run took 4 h 6 min (03:36 to 07:42) and gave SIGNOFF FAIL: its timing audit of mode ``func`` at SS
+ran from 05:18 into its time-out of 60 minutes (20 minutes times the configuration's patience of
+3), so the four checks that read it, ``exceptions``, ``clocks``, ``constrained`` and ``sdc``,
+failed with "openroad had not finished after 60 minutes". The audit of mode ``shift`` finished.
+In release-7, with the two runs one after the other, these checks passed at 9,778 s. Every other
+check of the top passed. A CI run (34 min 59 s, every step passed) shared
 the machine for its first 35 minutes.
 
 An earlier release run of commit 00929fa, with the tile at 52.7% utilization, was stopped after
@@ -28,10 +30,8 @@ floorplans the tile at 53.2%, and commit 328133f regenerates the bump map's outl
 tile's IR feed points for it. Commit 3fef3c5, between the two runs, adds the engine bench cases
 ``leave_age_even`` and ``date_flag_rates``, so this run's bench and mutant checks hold them.
 
-The check lines are in ``release_8/signoff.txt``, the top's as far as its run had come, and the
-own checks' result lines in ``release_8/own_checks.txt``. ``runs/signoff.csv`` holds the tile's
-figures of this run; the top's rows are still release-7's, since the top's run writes its figures
-only at its end.
+The check lines are in ``release_8/signoff.txt`` and the own checks' result lines in
+``release_8/own_checks.txt``. ``runs/signoff.csv`` is this run's.
 
 Sign-off command
 ----------------
@@ -51,12 +51,14 @@ Sign-off command
        20 (survivors 20 and 90, as in release-7), DRC with 44,242 markers in 12 rules that the
        command does not judge
    * - ``csv_engine``
-     - not finished at the time of this record
-     - 22 passed, 3 not applicable, none failed so far
+     - SIGNOFF FAIL
+     - 25 passed, 4 failed (``exceptions``, ``clocks``, ``constrained``, ``sdc``: the audit's
+       time-out), 5 not applicable
      - setup +17.5 ps (SS, ``ingress0_tvalid`` to ``g_link[0].u_tile_link.work[3]``) and hold
        +8.8 ps (FF) in the ``slack`` check's reports, IR 1.36% VDD (9.49 mV) and 1.24% VSS
        (8.67 mV), mutants 29 of 30 and controls 20 of 20 (survivor mutant 1, as in release-7), DRC
-       on 461 of 2,301 windows with 358,267 markers in 16 rules that the command does not judge
+       on 461 of 2,301 windows with 358,267 markers in 16 rules that the command does not judge,
+       power 359.55 mW, coverage 99.9% of lines and 99.4% of branches, 57,781 synthesized cells
 
 Own checks
 ----------
