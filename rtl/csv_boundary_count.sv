@@ -4,7 +4,8 @@ module csv_boundary_count (
   input  logic            clk,
   input  logic            rst_n,
 
-  // destination on the channel pins, as the ingress slice loads it
+  // beat on the channel pins, as the ingress slice loads it
+  input  logic [511:0]    port_data,
   input  logic            port_dest,
   input  logic            port_load,
 
@@ -26,7 +27,7 @@ module csv_boundary_count (
   output logic [1:0]      pending_valid,
   output logic [6:0]      pending_lanes,
   output logic [4:0]      pending_dates,
-  output logic            pending_hold,
+  output logic signed [5:0] pending_pairs,
   output logic            pending_last,
 
   // work above the per-beat floor, registered, as it reaches the work count
@@ -43,19 +44,17 @@ module csv_boundary_count (
 
   logic [7:0]                                tile_delimiter;
   logic [7:0]                                tile_line_end;
-  logic [7:0]                                tile_quote;
-  logic [63:0]                               quote_byte;
-  logic [63:0]                               counted_byte;
-  logic [BLOCKS-1:0][3:0]                    block_quotes;
-  logic [6:0]                                quote_total;
-  logic [5:0]                                quoted_fields;
-  logic [5:0]                                date_fields;
+  logic [7:0]                                port_quote;
+  logic [63:0]                               port_quote_byte;
+  logic [63:0]                               port_parity [7];
+  logic [63:0]                               quote_parity;
+  logic [1:0]                                carry_quote;
+  logic [63:0]                               in_quote;
   logic [BLOCKS-1:0]                         block_single_long;
   logic [BLOCKS:0]                           after_long;
   logic [BLOCKS-1:0]                         block_pair;
   logic [2:0]                                pair_total;
   logic [1:0]                                carry_long;
-  logic [5:0]                                count_dates;
   logic [2:0]                                count_pair;
   logic [6:0]                                run_work;
   logic [63:0]                               boundary;
@@ -81,25 +80,53 @@ module csv_boundary_count (
   // The slice loads its beat register whenever its tready is high, so these flops load with it
   // and hold the characters of the tile that the beat is for. The compares then start at flops,
   // not behind a select by the beat's destination. A beat loaded while a write to its tile's
-  // characters is still on its way is charged with the characters before the write, which only
+  // characters is still on its way is counted with the characters before the write, which only
   // moves its charge; the work count stays an estimate either way.
   always_ff @(posedge clk) begin
     if (port_load) begin
       tile_delimiter <= delimiter[port_dest];
       tile_line_end <= line_end[port_dest];
-      tile_quote <= quote[port_dest];
     end
   end
 
-  // mark boundary and quote bytes
-  // The quote state is not tracked, so a delimiter inside quotes counts as a boundary and the
-  // count is never below the tile's own. A quoted field can then look like short pieces, so on a
-  // tile with date columns every pair of quote bytes is also charged as a date field.
+  // find quote bytes on the pins
+  always_comb begin
+    port_quote = quote[port_dest];
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      port_quote_byte[byte_index] = port_data[8 * byte_index +: 8] == port_quote;
+    end
+  end
+
+  // run the quote parity across the beat
+  // The prefix XOR is taken ahead of the slice register, so that only the carry from the tile's
+  // previous beat lies between the beat register and the boundary count.
+  assign port_parity[0] = port_quote_byte;
+  for (genvar step = 0; step < 6; step++) begin : g_parity
+    for (genvar i = 0; i < 64; i++) begin : g_byte
+      if (i >= (1 << step)) begin : g_join
+        assign port_parity[step + 1][i] = port_parity[step][i] ^ port_parity[step][i - (1 << step)];
+      end else begin : g_pass
+        assign port_parity[step + 1][i] = port_parity[step][i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      quote_parity <= port_parity[6];
+    end
+  end
+
+  // mark boundary bytes outside quotes
+  // The tile tracks quotes by the same parity, cleared at a stream end, so the count equals
+  // the tile's own.
+  assign in_quote = quote_parity ^ {64{carry_quote[beat_dest]}};
+
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      boundary[byte_index] = (beat_data[8 * byte_index +: 8] == tile_delimiter)
-                           | (beat_data[8 * byte_index +: 8] == tile_line_end);
-      quote_byte[byte_index] = beat_data[8 * byte_index +: 8] == tile_quote;
+      boundary[byte_index] = ((beat_data[8 * byte_index +: 8] == tile_delimiter)
+                            | (beat_data[8 * byte_index +: 8] == tile_line_end))
+                           & ~in_quote[byte_index];
     end
   end
 
@@ -120,29 +147,6 @@ module csv_boundary_count (
     for (int block = 0; block < BLOCKS; block++) begin
       boundary_total = boundary_total + (block_open[block] ? 7'(block_total[block]) : '0);
     end
-  end
-
-  // count quote bytes in the same blocks
-  // A quoted field needs two quote bytes in the stream, and one that started in the tile's
-  // previous beat needs one here, so half the count, rounded up, bounds the quoted fields that
-  // end in this beat.
-  always_comb begin
-    for (int block = 0; block < BLOCKS; block++) begin
-      block_quotes[block] = '0;
-      for (int byte_index = BLOCK_BYTES * block; byte_index < BLOCK_BYTES * block + BLOCK_BYTES; byte_index++) begin
-        block_quotes[block] = block_quotes[block] + 4'(quote_byte[byte_index]);
-      end
-    end
-    quote_total = '0;
-    for (int block = 0; block < BLOCKS; block++) begin
-      quote_total = quote_total + (block_open[block] ? 7'(block_quotes[block]) : '0);
-    end
-  end
-
-  assign quoted_fields = 6'((quote_total + 7'd1) >> 1);
-
-  for (genvar block = 0; block < BLOCKS; block++) begin : g_counted
-    assign counted_byte[BLOCK_BYTES * block +: BLOCK_BYTES] = {BLOCK_BYTES{block_open[block]}};
   end
 
   // trace free runs around each block
@@ -199,17 +203,17 @@ module csv_boundary_count (
     end
   end
 
-  assign date_fields = 6'(long_total) + quoted_fields;
-
-  // keep the free tail of each tile's stream
-  // Only a TLAST beat can be partial, and it clears the tail.
+  // keep the free tail and quote state of each tile's stream
+  // Only a TLAST beat can be partial, and it clears all three.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_free <= '0;
       carry_long <= '0;
+      carry_quote <= '0;
     end else if (beat_fresh & ~beat_user) begin
       carry_free[beat_dest] <= beat_last ? '0 : before_free[BLOCKS];
       carry_long[beat_dest] <= ~beat_last & after_long[BLOCKS];
+      carry_quote[beat_dest] <= ~beat_last & in_quote[63];
     end
   end
 
@@ -221,10 +225,10 @@ module csv_boundary_count (
   assign pending_lanes = boundary_total;
   assign pending_dates = date_columns[beat_dest] ? 5'(LANES) * 5'(long_total) : '0;
 
-  // A quote byte or a long field right after another on a tile with date columns adds to the
-  // charge by more than the counts above show. The sums would lie on the path to space, so the
-  // link waits instead for the whole charge, which reaches the work count in the next cycle.
-  assign pending_hold = date_columns[beat_dest] & ((|(quote_byte & counted_byte)) | (|block_pair));
+  // A long field right after another on a tile with date columns costs 3p - d units above the
+  // boundary count. The link takes that from its room, which keeps the sum off the count's path.
+  assign pending_pairs = date_columns[beat_dest]
+                       ? $signed({3'b000, pair_total}) * 6'sd3 - $signed({3'b000, long_total}) : '0;
   assign pending_last = beat_last;
 
   // register the counts of a new data beat
@@ -240,7 +244,6 @@ module csv_boundary_count (
     if (beat_fresh) begin
       count_total <= boundary_total;
       count_long <= date_columns[beat_dest] ? long_total : '0;
-      count_dates <= date_columns[beat_dest] ? date_fields : '0;
       count_pair <= date_columns[beat_dest] ? pair_total : '0;
       count_last <= beat_last;
       count_dest <= beat_dest;
@@ -254,7 +257,7 @@ module csv_boundary_count (
   // A long field right after another also costs the lanes a whole cycle, LANES units, for the one
   // unit of its boundary.
   assign lane_work = count_total;
-  assign date_work = 7'(LANES) * 7'(count_dates);
+  assign date_work = 7'(LANES) * 7'(count_long);
   assign run_work = count_total - 7'(count_long) + 7'(LANES) * 7'(count_pair);
   always_comb begin
     beat_work = date_work > lane_work ? date_work : lane_work;

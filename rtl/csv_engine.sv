@@ -121,7 +121,7 @@ module csv_engine (
   logic [TILES-1:0]                      pending_valid;
   logic [CHANNELS-1:0][6:0]              pending_lanes;
   logic [CHANNELS-1:0][4:0]              pending_dates;
-  logic [CHANNELS-1:0]                   pending_hold;
+  logic [CHANNELS-1:0][5:0]              pending_pairs;
   logic [CHANNELS-1:0]                   pending_last;
   logic [TILES-1:0]                      excess_valid;
   logic [CHANNELS-1:0][6:0]              excess;
@@ -298,6 +298,7 @@ module csv_engine (
     csv_boundary_count u_boundary_count (
       .clk(core_clk),
       .rst_n(top_rst_n),
+      .port_data(ingress_tdata[channel]),
       .port_dest(ingress_tdest[channel]),
       .port_load(ingress_tready[channel]),
       .beat_data(beat_data[channel]),
@@ -313,7 +314,7 @@ module csv_engine (
       .pending_valid(pending_valid[2 * channel +: 2]),
       .pending_lanes(pending_lanes[channel]),
       .pending_dates(pending_dates[channel]),
-      .pending_hold(pending_hold[channel]),
+      .pending_pairs(pending_pairs[channel]),
       .pending_last(pending_last[channel]),
       .excess_valid(excess_valid[2 * channel +: 2]),
       .excess(excess[channel])
@@ -345,7 +346,7 @@ module csv_engine (
       .pending_valid(pending_valid[tile]),
       .pending_lanes(pending_lanes[tile / 2]),
       .pending_dates(pending_dates[tile / 2]),
-      .pending_hold(pending_hold[tile / 2]),
+      .pending_pairs(pending_pairs[tile / 2]),
       .pending_last(pending_last[tile / 2]),
       .excess_valid(excess_valid[tile]),
       .excess(excess[tile / 2]),

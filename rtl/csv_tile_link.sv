@@ -15,7 +15,7 @@ module csv_tile_link (
   input  logic       pending_valid,
   input  logic [6:0] pending_lanes,
   input  logic [4:0] pending_dates,
-  input  logic       pending_hold,
+  input  logic signed [5:0] pending_pairs,
   input  logic       pending_last,
   input  logic       excess_valid,
   input  logic [6:0] excess,
@@ -78,6 +78,7 @@ module csv_tile_link (
   logic [WORK_WIDTH:0]     work_sum;
   logic [WORK_WIDTH-1:0]   work_next;
   logic signed [WORK_WIDTH+1:0] room;
+  logic signed [WORK_WIDTH+1:0] room_pairs;
   logic                    space_ready;
   logic                    space_pending;
   logic                    space_work;
@@ -130,11 +131,12 @@ module csv_tile_link (
   // comes from flops. That keeps an adder off the path from the boundary count.
   assign room = (WORK_WIDTH + 2)'(WORK_LIMIT + WORK_FLOOR) - $signed({1'b0, work_base})
               - (pending_last ? (WORK_WIDTH + 2)'(LAST_CHARGE) : '0);
+  assign room_pairs = room - (WORK_WIDTH + 2)'(pending_pairs);
   assign space_ready = work_base <= (WORK_WIDTH + 1)'(WORK_LIMIT);
   assign space_pending = (room >= (WORK_WIDTH + 2)'(WORK_FLOOR))
                        & ($signed({3'b000, pending_lanes}) <= room)
-                       & ($signed({5'b00000, pending_dates}) <= room)
-                       & ~pending_hold;
+                       & ($signed({3'b000, pending_lanes}) <= room_pairs)
+                       & ($signed({5'b00000, pending_dates}) <= room);
   assign space_work = pending_valid ? space_pending : space_ready;
 
   // yield the channel to a starved partner

@@ -149,15 +149,35 @@ package csv_bench_pkg;
   localparam int PACING_BLOCK_BYTES = 8;
   localparam int DATE_MIN_BYTES = 10;
 
-  // mark delimiter and line-end bytes, past tkeep too
-  function automatic logic [63:0] boundary_bytes(int index, logic [7:0] delimiter, logic [7:0] line_end);
+  // mark delimiter and line-end bytes outside quotes, past tkeep too
+  // quote_in is the quote state before byte 0, 0 at a stream start.
+  function automatic logic [63:0] boundary_bytes(int index, logic [7:0] delimiter, logic [7:0] line_end,
+                                                 logic [7:0] quote, bit quote_in);
     logic [511:0] data;
     logic [63:0] marks;
+    bit quoted;
     data = beat_data(index);
+    quoted = quote_in;
     for (int i = 0; i < 64; i++) begin
-      marks[i] = data[8 * i +: 8] == delimiter || data[8 * i +: 8] == line_end;
+      quoted ^= data[8 * i +: 8] == quote;
+      marks[i] = !quoted && (data[8 * i +: 8] == delimiter || data[8 * i +: 8] == line_end);
     end
     return marks;
+  endfunction
+
+  // quote state after a data beat, as the tile's next beat sees it
+  function automatic bit quote_tail(int index, logic [7:0] quote, bit quote_in);
+    logic [511:0] data;
+    bit quoted;
+    if (beat_last(index)) begin
+      return 1'b0;
+    end
+    data = beat_data(index);
+    quoted = quote_in;
+    for (int i = 0; i < 64; i++) begin
+      quoted ^= data[8 * i +: 8] == quote;
+    end
+    return quoted;
   endfunction
 
   // bytes that the pacing looks at: every 8-byte block that starts below the byte count
@@ -168,10 +188,11 @@ package csv_bench_pkg;
   endfunction
 
   // boundary bytes among the counted bytes
-  function automatic int boundary_count(int index, logic [7:0] delimiter, logic [7:0] line_end);
+  function automatic int boundary_count(int index, logic [7:0] delimiter, logic [7:0] line_end,
+                                       logic [7:0] quote, bit quote_in);
     logic [63:0] marks;
     int count;
-    marks = boundary_bytes(index, delimiter, line_end);
+    marks = boundary_bytes(index, delimiter, line_end, quote, quote_in);
     count = 0;
     for (int i = 0; i < counted_bytes(index); i++) begin
       count += int'(marks[i]);
@@ -181,11 +202,12 @@ package csv_bench_pkg;
 
   // fields of DATE_MIN_BYTES or more that a counted boundary byte ends
   // free_run is the number of boundary-free bytes just before byte 0, 0 at a stream start.
-  function automatic int long_field_count(int index, logic [7:0] delimiter, logic [7:0] line_end, int free_run);
+  function automatic int long_field_count(int index, logic [7:0] delimiter, logic [7:0] line_end,
+                                         logic [7:0] quote, bit quote_in, int free_run);
     logic [63:0] marks;
     int run;
     int count;
-    marks = boundary_bytes(index, delimiter, line_end);
+    marks = boundary_bytes(index, delimiter, line_end, quote, quote_in);
     run = free_run;
     count = 0;
     for (int i = 0; i < counted_bytes(index); i++) begin
@@ -203,13 +225,14 @@ package csv_bench_pkg;
 
   // long fields that follow a long field, and whether the last counted boundary ended one
   // long_in is that state before byte 0, 0 at a stream start.
-  function automatic int long_pair_count(int index, logic [7:0] delimiter, logic [7:0] line_end, int free_run,
+  function automatic int long_pair_count(int index, logic [7:0] delimiter, logic [7:0] line_end,
+                                         logic [7:0] quote, bit quote_in, int free_run,
                                          bit long_in, output bit long_out);
     logic [63:0] marks;
     int run;
     int count;
     bit previous;
-    marks = boundary_bytes(index, delimiter, line_end);
+    marks = boundary_bytes(index, delimiter, line_end, quote, quote_in);
     run = free_run;
     count = 0;
     previous = long_in;
@@ -228,27 +251,16 @@ package csv_bench_pkg;
     return count;
   endfunction
 
-  // quote bytes among the counted bytes
-  function automatic int quote_count(int index, logic [7:0] quote);
-    logic [511:0] data;
-    int count;
-    data = beat_data(index);
-    count = 0;
-    for (int i = 0; i < counted_bytes(index); i++) begin
-      count += int'(data[8 * i +: 8] == quote);
-    end
-    return count;
-  endfunction
-
   // boundary-free bytes at the end of a data beat, as the tile's next beat sees them
   // A TLAST beat ends the stream, so the next beat starts from a boundary.
-  function automatic int free_tail(int index, logic [7:0] delimiter, logic [7:0] line_end, int free_run);
+  function automatic int free_tail(int index, logic [7:0] delimiter, logic [7:0] line_end,
+                                  logic [7:0] quote, bit quote_in, int free_run);
     logic [63:0] marks;
     int run;
     if (beat_last(index)) begin
       return 0;
     end
-    marks = boundary_bytes(index, delimiter, line_end);
+    marks = boundary_bytes(index, delimiter, line_end, quote, quote_in);
     run = free_run;
     for (int i = 0; i < 64; i++) begin
       run = marks[i] ? 0 : run + 1;
@@ -259,22 +271,22 @@ package csv_bench_pkg;
   // whole charge of a data beat
   // The date unit takes one field a cycle, so a long field costs LANES units, but only on a
   // tile whose schema has held a date or timestamp column since reset.
-  // The pacing does not track quotes, so every pair of quote bytes is charged as a date field
-  // too, rounded up. A long field right after another also takes a dispatch cycle of its own, in
-  // which the lanes idle, so it costs LANES units in place of its boundary's one.
+  // A long field right after another also takes a dispatch cycle of its own, in which the lanes
+  // idle, so it costs LANES units in place of its boundary's one.
   function automatic int pacing_charge(int index, logic [7:0] delimiter, logic [7:0] line_end,
-                                       logic [7:0] quote, bit date_columns, int free_run, bit long_in);
+                                       logic [7:0] quote, bit quote_in, bit date_columns, int free_run,
+                                       bit long_in);
     int work;
     int date_work;
     int run_work;
     int long_count;
     bit long_out;
-    work = boundary_count(index, delimiter, line_end);
+    work = boundary_count(index, delimiter, line_end, quote, quote_in);
     if (date_columns) begin
-      long_count = long_field_count(index, delimiter, line_end, free_run);
-      date_work = LANES * (long_count + (quote_count(index, quote) + 1) / 2);
+      long_count = long_field_count(index, delimiter, line_end, quote, quote_in, free_run);
+      date_work = LANES * long_count;
       run_work = work - long_count +
-                 LANES * long_pair_count(index, delimiter, line_end, free_run, long_in, long_out);
+                 LANES * long_pair_count(index, delimiter, line_end, quote, quote_in, free_run, long_in, long_out);
       if (date_work > work) begin
         work = date_work;
       end
@@ -301,11 +313,10 @@ package csv_bench_pkg;
     int accepted_excess;
     int counting_excess;
     int landing_excess;
-    bit accepted_hold;
-    bit counting_hold;
     bit date_columns;
     int free_run;
     bit long_run;
+    bit quote_run;
   } pacing_state;
 
   function automatic void pacing_reset(ref pacing_state state);
@@ -315,23 +326,21 @@ package csv_bench_pkg;
     state.accepted_excess = 0;
     state.counting_excess = 0;
     state.landing_excess = 0;
-    state.accepted_hold = 1'b0;
-    state.counting_hold = 1'b0;
     state.date_columns = 1'b0;
     state.free_run = 0;
     state.long_run = 1'b0;
+    state.quote_run = 1'b0;
   endfunction
 
   // step from cycle c to c + 1 and give space for c + 1
   // The floor is charged at the accept and the rest two cycles later, when the count lands,
   // so space stays low in the cycle after an accept, and in the next one it counts the rest
-  // that is still on its way, or stays low too for a beat that holds it.
+  // that is still on its way.
   function automatic void pacing_step(ref pacing_state state, input int work_limit);
     state.work = (state.work > LANES ? state.work - LANES : 0) + state.landing_excess;
-    state.space = state.work + state.counting_excess <= work_limit && !state.accepted && !state.counting_hold;
+    state.space = state.work + state.counting_excess <= work_limit && !state.accepted;
     state.landing_excess = state.counting_excess;
     state.counting_excess = state.accepted ? state.accepted_excess : 0;
-    state.counting_hold = state.accepted && state.accepted_hold;
     if (state.accepted) begin
       state.work += PACING_FLOOR;
     end
@@ -343,15 +352,13 @@ package csv_bench_pkg;
                                         input logic [7:0] line_end, input logic [7:0] quote);
     bit long_out;
     state.accepted = 1'b1;
-    state.accepted_excess = pacing_charge(index, delimiter, line_end, quote, state.date_columns, state.free_run,
-                                          state.long_run) - PACING_FLOOR;
-    // a quote byte or a long pair on a tile with date columns holds space until the charge lands
-    state.accepted_hold = state.date_columns &&
-                          (quote_count(index, quote) > 0 ||
-                           long_pair_count(index, delimiter, line_end, state.free_run, state.long_run, long_out) > 0);
-    void'(long_pair_count(index, delimiter, line_end, state.free_run, state.long_run, long_out));
+    state.accepted_excess = pacing_charge(index, delimiter, line_end, quote, state.quote_run, state.date_columns,
+                                          state.free_run, state.long_run) - PACING_FLOOR;
+    void'(long_pair_count(index, delimiter, line_end, quote, state.quote_run, state.free_run, state.long_run,
+                          long_out));
     state.long_run = long_out;
-    state.free_run = free_tail(index, delimiter, line_end, state.free_run);
+    state.free_run = free_tail(index, delimiter, line_end, quote, state.quote_run, state.free_run);
+    state.quote_run = quote_tail(index, quote, state.quote_run);
   endfunction
 
   // expected record fields
@@ -544,6 +551,7 @@ package csv_bench_pkg;
     bit long_out;
     bit date_flags [TILES];
     int free_runs [TILES];
+    bit quote_runs [TILES];
     int tile;
     in_path = {`CSV_CASES_DIR, name, ".in.hex"};
     out_path = {`CSV_CASES_DIR, name, ".out.hex"};
@@ -607,6 +615,7 @@ package csv_bench_pkg;
       date_flags[t] = 1'b0;
       free_runs[t] = 0;
       long_runs[t] = 1'b0;
+      quote_runs[t] = 1'b0;
     end
     for (int i = 0; i < beat_count; i++) begin
       logic [63:0] keep;
@@ -630,10 +639,14 @@ package csv_bench_pkg;
         tile_data_beats[tile]++;
         tile_data_bytes[tile] += longint'(count);
         tile_pacing_work[tile] += longint'(pacing_charge(i, delimiters[tile], line_ends[tile], quotes[tile],
-                                                         date_flags[tile], free_runs[tile], long_runs[tile]));
-        void'(long_pair_count(i, delimiters[tile], line_ends[tile], free_runs[tile], long_runs[tile], long_out));
+                                                         quote_runs[tile], date_flags[tile], free_runs[tile],
+                                                         long_runs[tile]));
+        void'(long_pair_count(i, delimiters[tile], line_ends[tile], quotes[tile], quote_runs[tile], free_runs[tile],
+                              long_runs[tile], long_out));
         long_runs[tile] = long_out;
-        free_runs[tile] = free_tail(i, delimiters[tile], line_ends[tile], free_runs[tile]);
+        free_runs[tile] = free_tail(i, delimiters[tile], line_ends[tile], quotes[tile], quote_runs[tile],
+                                    free_runs[tile]);
+        quote_runs[tile] = quote_tail(i, quotes[tile], quote_runs[tile]);
       end else begin
         for (int w = 0; w < 16; w++) begin
           if (beat_keep(i)[4 * w +: 4] == 4'hF && beat_data(i)[32 * w + 8 +: 8] == 8'h00) begin
