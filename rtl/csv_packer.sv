@@ -21,6 +21,8 @@ module csv_packer #(
   input  logic in_flight,
   input  logic bypass_ready,
   input  logic spare_ready,
+  input  logic next_valid,
+  input  logic [5:0] next_stamp,
   output logic [7:0][63:0] beat_value,
   output logic [7:0][11:0] beat_user,
   output logic [7:0] write_open,
@@ -35,6 +37,9 @@ module csv_packer #(
 
   // A beat whose oldest slot entered the tile this many cycles ago leaves unfilled.
   localparam logic [5:0] LEAVE_AGE = 6'd13;
+
+  // cycles of the out_ credit loop
+  localparam logic [5:0] LOOP_CYCLES = 6'd4;
 
   logic [5:0] oldest;
 
@@ -106,6 +111,7 @@ module csv_packer #(
   logic aged_group;
   logic waiting;
   logic hurry;
+  logic next_behind;
   logic early;
 
   always_comb begin
@@ -113,9 +119,12 @@ module csv_packer #(
     aged_group = 6'(stamp - slot_stamp[0]) >= LEAVE_AGE;
     waiting = fill != 3'd0 || present[0];
     hurry = !in_flight || (fill == 3'd0 ? aged_group : aged_open);
-    // Close early with fields in flight only while two credits are free. The last credit is
-    // left for the full beat that those fields make, which would otherwise wait for the loop.
-    early = waiting && !full && !last && hurry && bypass_ready && (spare_ready || !in_flight);
+    // Close early with fields in flight only while two credits are free, leaving the last one
+    // for the full beat that those fields make, unless the next group entered the tile a whole
+    // loop after the open beat's oldest slot. That group can wait for a credit's return, and
+    // the old slots would otherwise wait for it to fill their beat.
+    next_behind = next_valid && 6'(next_stamp - (fill == 3'd0 ? slot_stamp[0] : oldest)) >= LOOP_CYCLES;
+    early = waiting && !full && !last && hurry && bypass_ready && (spare_ready || !in_flight || next_behind);
     close_first = full || last || early;
     close_second = last && spill_last;
     first_count = full ? 4'd8 : total;

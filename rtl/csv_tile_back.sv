@@ -179,6 +179,8 @@ module csv_tile_back #(
     .in_flight(in_flight),
     .bypass_ready(bypass_ready),
     .spare_ready(spare_ready),
+    .next_valid(group_valid[2]),
+    .next_stamp(slot_stamp[2][0]),
     .beat_value(beat_value),
     .beat_user(beat_user),
     .write_open(write_open),
