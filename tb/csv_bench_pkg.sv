@@ -872,7 +872,7 @@ package csv_bench_pkg;
       end
       if (enforce && latency > bound + beat_allowance[record_beat(position)]) begin
         return $sformatf("%s slot %0d: latency %0d cycles is over the bound of %0d for %s", where, slot,
-                         latency, bound, describe_record(position));
+                         latency, bound + beat_allowance[record_beat(position)], describe_record(position));
       end
 
       record_egress[position] = cycle;
