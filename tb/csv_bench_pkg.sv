@@ -18,6 +18,7 @@ package csv_bench_pkg;
   localparam int MAX_BEATS = 65536;
   localparam int MAX_RECORDS = 262144;
   localparam int MAX_EVENTS = 262144;
+  localparam int MAX_RATES = TILES;
 
   localparam int KIND_SLOT = 0;
   localparam int KIND_STREAM_END = 1;
@@ -26,8 +27,17 @@ package csv_bench_pkg;
   // case files
   logic [591:0] beat_record [MAX_BEATS];
   logic [103:0] expected_record [MAX_RECORDS];
+  logic [31:0] rate_record [MAX_RATES + 1];
   int beat_count;
   int record_count;
+
+  // least ingress rates of the case, in thousandths of a field or byte per cycle
+  localparam int RATE_FIELDS = 0;
+  localparam int RATE_BYTES = 1;
+  int rate_count;
+  int rate_tile [MAX_RATES];
+  int rate_unit [MAX_RATES];
+  int rate_least [MAX_RATES];
 
   // case statistics per tile
   int tile_data_beats [TILES];
@@ -52,6 +62,7 @@ package csv_bench_pkg;
   localparam int BOUND_DISPATCH_CYCLES = 6;
   int beat_allowance [MAX_BEATS];
   int beat_dispatch [MAX_BEATS];
+  int beat_slots [MAX_BEATS];
   longint tile_first_accept [TILES];
   longint tile_last_accept [TILES];
 
@@ -532,6 +543,95 @@ package csv_bench_pkg;
     end
   endtask
 
+  // Read the least ingress rates of a case. A case without the file asserts none, and a file
+  // that cannot be read whole fails the load.
+  task automatic load_rates(input string path, output string error);
+    int handle;
+    error = "";
+    rate_count = 0;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i <= MAX_RATES; i++) begin
+      rate_record[i] = 'x;
+    end
+    $readmemh(path, rate_record);
+    for (int i = 0; i <= MAX_RATES; i++) begin
+      if ($isunknown(rate_record[i])) begin
+        error = $sformatf("%s line %0d: unknown bits or no end of file record", path, i);
+        return;
+      end
+      if (rate_record[i][31]) begin
+        if (rate_record[i][30:0] != 31'd0) begin
+          error = $sformatf("%s line %0d: nonzero bits in the end of file record", path, i);
+        end
+        return;
+      end
+      if (i == MAX_RATES || rate_record[i][30:24] != 7'd0 || rate_record[i][19:0] == 20'd0) begin
+        error = $sformatf("%s line %0d: too many records, nonzero reserved bits or a zero rate", path, i);
+        return;
+      end
+      rate_least[rate_count] = int'(rate_record[i][19:0]);
+      rate_unit[rate_count] = int'(rate_record[i][20]);
+      rate_tile[rate_count] = int'(rate_record[i][23:21]);
+      rate_count++;
+    end
+  endtask
+
+  // Judge a tile's sustained rate at its ingress accepts. The window runs from the first accept
+  // at least fill_cycles after the tile's first data beat to its last accept, both on data beats
+  // without tlast, because the pacing charges a TLAST beat 3 more cycles. It counts the fields or
+  // bytes of the beats accepted after its first cycle.
+  task automatic judge_accept_rate(input int index, input int fill_cycles, input int minimum_window,
+                                   output string error);
+    int tile;
+    longint start;
+    longint stop;
+    longint units;
+    real rate;
+    string unit;
+    error = "";
+    tile = rate_tile[index];
+    unit = rate_unit[index] == RATE_BYTES ? "bytes" : "fields";
+
+    // find the window
+    start = -1;
+    stop = -1;
+    for (int b = 0; b < beat_count; b++) begin
+      if (beat_tile(b) == tile && beat_user(b) == 1'b0 && beat_last(b) == 1'b0 && accepted[b]) begin
+        if (start < 0 && accept_cycle[b] >= tile_first_accept[tile] + fill_cycles) begin
+          start = accept_cycle[b];
+        end
+        if (accept_cycle[b] > stop) begin
+          stop = accept_cycle[b];
+        end
+      end
+    end
+    if (start < 0 || stop - start < minimum_window) begin
+      error = $sformatf("tile %0d: no ingress window of %0d cycles to judge its rate (first data beat accepted in cycle %0d)",
+                        tile, minimum_window, tile_first_accept[tile]);
+      return;
+    end
+
+    // count the window's fields or bytes
+    units = 0;
+    for (int b = 0; b < beat_count; b++) begin
+      if (beat_tile(b) == tile && beat_user(b) == 1'b0 && beat_last(b) == 1'b0 && accepted[b] &&
+          accept_cycle[b] > start && accept_cycle[b] <= stop) begin
+        units += longint'(rate_unit[index] == RATE_FIELDS ? beat_slots[b] : keep_bytes(beat_keep(b)));
+      end
+    end
+    rate = real'(units) / real'(stop - start);
+    $display("RATE tile %0d at ingress: %s %s per cycle, %0d %s of beats accepted in cycles %0d to %0d, at least %s asserted",
+             tile, figure_text(rate), unit, units, unit, start, stop, figure_text(real'(rate_least[index]) / 1000.0));
+    if (units * 1000 < longint'(rate_least[index]) * (stop - start)) begin
+      error = $sformatf("tile %0d: %s %s per cycle accepted at ingress in cycles %0d to %0d, under the least rate of %s",
+                        tile, figure_text(rate), unit, start, stop, figure_text(real'(rate_least[index]) / 1000.0));
+    end
+  endtask
+
   // read and validate both case files
   task automatic load_case(input string name, output string error);
     string in_path;
@@ -565,6 +665,10 @@ package csv_bench_pkg;
 
     $readmemh(in_path, beat_record);
     $readmemh(out_path, expected_record);
+    load_rates({`CSV_CASES_DIR, name, ".rate.hex"}, error);
+    if (error != "") begin
+      return;
+    end
 
     // find the end of file records
     beat_count = -1;
@@ -718,6 +822,7 @@ package csv_bench_pkg;
         end
       end
       for (int b = 0; b < beat_count; b++) begin
+        beat_slots[b] = all_slots[b];
         cycles = (numeric_slots[b] + short_dates[b] + LANES - 1) / LANES;
         if (long_dates[b] > cycles) begin
           cycles = long_dates[b];

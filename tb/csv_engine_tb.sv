@@ -847,6 +847,10 @@ module csv_engine_tb;
     $display("case %s: %0d beats, %0d records; period %0.3f ns, seed %0d, egress ready %s, extra gaps 0 to %0d, stall mask %b",
              test_name, beat_count, record_count, period_ns, seed, ready_mode, extra_gap,
              stall_mask[3:0]);
+    for (int i = 0; i < rate_count; i++) begin
+      $display("ingress rate of tile %0d asserted, at least %0d.%03d %s per cycle", rate_tile[i], rate_least[i] / 1000,
+               rate_least[i] % 1000, rate_unit[i] == RATE_BYTES ? "bytes" : "fields");
+    end
     if (enforce_latency) begin
       $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
                LATENCY_BOUND, BOUND_DISPATCH_CYCLES);
@@ -913,6 +917,14 @@ module csv_engine_tb;
     if (test_name == "workload" || test_name == "rates" || test_name == "mismatch" ||
         test_name == "date_flag_rates") begin
       report_rates(0, TILES - 1, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
+      if (error != "") begin
+        fail(error);
+      end
+    end
+
+    // judge the case's ingress rates
+    for (int i = 0; i < rate_count; i++) begin
+      judge_accept_rate(i, RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
       if (error != "") begin
         fail(error);
       end

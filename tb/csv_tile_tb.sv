@@ -532,6 +532,11 @@ module csv_tile_tb;
     if (tile_slots[0] == 0 && tile_streams[0] == 0) begin
       fail("the case has nothing for tile 0");
     end
+    // note the ingress rates, which only the engine bench judges at its ports
+    for (int i = 0; i < rate_count; i++) begin
+      $display("ingress rate of tile %0d not asserted in this bench, at least %0d.%03d %s per cycle at the engine",
+               rate_tile[i], rate_least[i] / 1000, rate_least[i] % 1000, rate_unit[i] == RATE_BYTES ? "bytes" : "fields");
+    end
     if (enforce_latency) begin
       $display("latency bound %0d cycles, plus one for each dispatch cycle of a beat beyond %0d, asserted for every slot",
                LATENCY_BOUND, BOUND_DISPATCH_CYCLES);

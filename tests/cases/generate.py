@@ -22,6 +22,8 @@ KIND_SLOT = 0
 KIND_STREAM_END = 1
 KIND_END_OF_FILE = 3
 
+RATE_UNITS = ("fields", "bytes")
+
 INTEGER = model.INTEGER
 FIXED = model.FIXED
 DATE = model.DATE
@@ -204,6 +206,11 @@ class Case:
         self.rng = random.Random(seed)
         self.feeds = [Feed(tile, random.Random(seed * 100 + tile)) for tile in range(TILES)]
         self.patterns = [(1, 1)] * CHANNELS
+        self.rates = []
+
+    def least_rate(self, tile, unit, rate):
+        assert unit in RATE_UNITS
+        self.rates.append((tile, unit, rate))
 
     def file_order(self):
         channels = [interleave(self.feeds[2 * k], self.feeds[2 * k + 1], self.patterns[k])
@@ -254,9 +261,21 @@ class Case:
             for record in records:
                 handle.write(record + "\n")
             handle.write(f"{KIND_END_OF_FILE << 80:026x}\n")
+        if self.rates:
+            with open(os.path.join(directory, f"{self.name}.rate.hex"), "w") as handle:
+                handle.write(HEADER + "\n")
+                for tile, unit, rate in self.rates:
+                    handle.write(f"{rate_record(tile, unit, rate):08x}\n")
+                handle.write(f"{1 << 31:08x}\n")
         stats["in_bytes"] = os.path.getsize(in_path)
         stats["out_bytes"] = os.path.getsize(out_path)
         return stats
+
+
+def rate_record(tile, unit, rate):
+    thousandths = round(rate * 1000)
+    assert 0 < thousandths < 1 << 20
+    return thousandths | RATE_UNITS.index(unit) << 20 | tile << 21
 
 
 def egress_record(tile, event):
