@@ -809,6 +809,40 @@ def case_date_flag_rates():
     return case
 
 
+def case_quoted_date_tile_rate():
+    # Column 63 is a date that no record reaches, which sets the tile's date flag, so the pacing
+    # counts quote bytes. Every beat holds 16 quoted one-digit integers of 4 bytes with their
+    # boundary. The engine bench asserts at least 2.9 fields per cycle at the ingress accepts,
+    # against the design rate of 3.
+    case = Case("quoted_date_tile_rate", 34)
+    feed = case.feeds[0]
+    feed.config([schema(63, DATE)])
+    record = '"7",' * 15 + '"7"\n'
+    assert len(record) == BEAT
+    feed.text(record * 60)
+    feed.end()
+    case.least_rate(0, "fields", 2.9)
+    return case
+
+
+def case_timestamp_skip_rate():
+    # Each beat is one record of a timestamp and a skip field of 43 letters, two long fields in
+    # a row on a tile with a date flag. The engine bench asserts at least 31 bytes per cycle at
+    # the ingress accepts, against 32 for a beat every 2 cycles.
+    case = Case("timestamp_skip_rate", 35)
+    feed = case.feeds[0]
+    rng = feed.rng
+    letters = "abcdefghijklmnopqrstuvwxyz"
+    feed.config([schema(0, TIMESTAMP), schema(1, SKIP)])
+    for _ in range(120):
+        record = "2024-01-10T12:34:56," + "".join(rng.choice(letters) for _ in range(43)) + "\n"
+        assert len(record) == BEAT
+        feed.text(record)
+    feed.end()
+    case.least_rate(0, "bytes", 31)
+    return case
+
+
 def case_long_skip():
     # Records of three to five fields, skip fields in columns 0, 1 and 3 and integers in columns
     # 2 and 4, each skip field either short or 66 to 130 bytes, on every tile. An integer can
@@ -1017,6 +1051,26 @@ def case_marker_burst_latency():
         markers = "".join(digits(rng, 1) + ",a\n" for _ in range(16))
         assert len(markers) == BEAT
         feed.text(split + burst + markers)
+    feed.end_empty()
+    return case
+
+
+def case_burst_queue_latency():
+    # Send beats of 10, 18, 9 and 63 slots, the last one record per line end (D = 21), then a
+    # beat of 13 slots and the burst again, as fast as space allows, so that each burst finds
+    # work queued ahead of it. A TLAST beat with no byte ends the stream.
+    case = Case("burst_queue_latency", 36)
+    feed = case.feeds[0]
+    burst = "3" + "\n" * 63
+    beats = ['"680","",16\n939,"571350","018183","","79536",64359404,862602715\n',
+             "1," * 16 + "123456789012345,123456789012345\n",
+             "620,32648712,325776,60871029,63289,55558,488,55497989,927734489\n",
+             burst,
+             "6,3391,\n25667731,10069309,,2\n9459227,,7656470,191073,765,792566\n",
+             burst]
+    for text in beats:
+        assert len(text) == BEAT
+        feed.text(text)
     feed.end_empty()
     return case
 
@@ -1428,12 +1482,14 @@ def case_overflow():
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
          case_full_first, case_leave_age, case_long_skip, case_dispatch_window,
-         case_leave_age_even, case_date_flag_rates]
+         case_leave_age_even, case_date_flag_rates, case_quoted_date_tile_rate,
+         case_timestamp_skip_rate]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
           case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
-          case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency]
+          case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency,
+          case_burst_queue_latency]
 
 
 def main():
