@@ -65,9 +65,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic +then=beat_latency,record_burst_latency,marker_burst_latency",
+      "+test=basic +then=beat_latency,record_burst_latency,marker_burst_latency,burst_queue_latency",
       "+test=rates +then=beat_gap_latency,split_group_latency,long_skip,date_flag_rates",
-      "+test=groups +then=paced_latency,paced_plain_latency,paced_date_latency,random_numeric_latency",
+      "+test=groups +then=paced_latency,paced_plain_latency,paced_date_latency,random_numeric_latency,quoted_date_tile_rate",
       "+test=groups +stall=all +stall_start=50 +stall_cycles=400",
       "+test=dense +then=leave_age,leave_age_even,dense_latency,empty_latency,dispatch_window",
       "+test=config +then=short_date_latency,mixed_date_latency,quoted_numeric_latency,date_run_latency,quoted_date_latency",
@@ -75,7 +75,7 @@
       "+test=random +seed=1 +ready=random +gaps=3",
       "+test=mismatch",
       "+test=reset",
-      "+test=overflow +then=full_first"
+      "+test=overflow +then=full_first,timestamp_skip_rate"
     ]
   },
   "spec": "doc/specification.rst",
