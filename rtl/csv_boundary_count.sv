@@ -44,10 +44,9 @@ module csv_boundary_count (
 
   logic [7:0]                                tile_delimiter;
   logic [7:0]                                tile_line_end;
-  logic [7:0]                                port_quote;
-  logic [63:0]                               port_quote_byte;
-  logic [63:0]                               port_parity [7];
-  logic [63:0]                               quote_parity;
+  logic [1:0][63:0]                          port_quote_byte;
+  logic [1:0][63:0]                          port_parity [7];
+  logic [1:0]                                carry_next;
   logic [1:0]                                carry_quote;
   logic [63:0]                               in_quote;
   logic [BLOCKS-1:0]                         block_single_long;
@@ -89,38 +88,49 @@ module csv_boundary_count (
     end
   end
 
-  // find quote bytes on the pins
+  // find quote bytes on the pins for both tiles
+  // Both tiles' parities are run and tdest only selects the result, which keeps the port's
+  // fan-out off the compares.
   always_comb begin
-    port_quote = quote[port_dest];
-    for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      port_quote_byte[byte_index] = port_data[8 * byte_index +: 8] == port_quote;
-    end
-  end
-
-  // run the quote parity across the beat
-  // The prefix XOR is taken ahead of the slice register, so that only the carry from the tile's
-  // previous beat lies between the beat register and the boundary count.
-  assign port_parity[0] = port_quote_byte;
-  for (genvar step = 0; step < 6; step++) begin : g_parity
-    for (genvar i = 0; i < 64; i++) begin : g_byte
-      if (i >= (1 << step)) begin : g_join
-        assign port_parity[step + 1][i] = port_parity[step][i] ^ port_parity[step][i - (1 << step)];
-      end else begin : g_pass
-        assign port_parity[step + 1][i] = port_parity[step][i];
+    for (int tile = 0; tile < 2; tile++) begin
+      for (int byte_index = 0; byte_index < 64; byte_index++) begin
+        port_quote_byte[tile][byte_index] = port_data[8 * byte_index +: 8] == quote[tile];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      quote_parity <= port_parity[6];
+  // run the quote parity across the beat
+  assign port_parity[0] = port_quote_byte;
+  for (genvar step = 0; step < 6; step++) begin : g_parity
+    for (genvar tile = 0; tile < 2; tile++) begin : g_tile
+      for (genvar i = 0; i < 64; i++) begin : g_byte
+        if (i >= (1 << step)) begin : g_join
+          assign port_parity[step + 1][tile][i] = port_parity[step][tile][i]
+                                                ^ port_parity[step][tile][i - (1 << step)];
+        end else begin : g_pass
+          assign port_parity[step + 1][tile][i] = port_parity[step][tile][i];
+        end
+      end
     end
   end
 
-  // mark boundary bytes outside quotes
-  // The tile tracks quotes by the same parity, cleared at a stream end, so the count equals
-  // the tile's own.
-  assign in_quote = quote_parity ^ {64{carry_quote[beat_dest]}};
+  // add each tile's state at the end of its previous beat
+  // That beat may still sit in the slice, so its own end state is taken in place of the flop.
+  always_comb begin
+    for (int tile = 0; tile < 2; tile++) begin
+      carry_next[tile] = (beat_fresh & ~beat_user & (beat_dest == 1'(tile)))
+                       ? ~beat_last & in_quote[63] : carry_quote[tile];
+    end
+  end
+
+  // register the in-quote state with the beat
+  // The tile tracks quotes by the same parity, cleared at a stream end, so the boundary count
+  // equals the tile's own.
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      in_quote <= port_parity[6][port_dest] ^ {64{carry_next[port_dest]}};
+    end
+  end
 
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
@@ -213,7 +223,7 @@ module csv_boundary_count (
     end else if (beat_fresh & ~beat_user) begin
       carry_free[beat_dest] <= beat_last ? '0 : before_free[BLOCKS];
       carry_long[beat_dest] <= ~beat_last & after_long[BLOCKS];
-      carry_quote[beat_dest] <= ~beat_last & in_quote[63];
+      carry_quote <= carry_next;
     end
   end
 
