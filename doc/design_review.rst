@@ -484,18 +484,48 @@ Architecture changes
      - a slot now has to wait 64 cycles for the stamp to wrap.
    * - 26
      - The pacing charges a long field right after another a dispatch cycle
-       of its own and, on a tile with a date column, every pair of quote
-       bytes as a date field. A beat with a quote byte or such a pair on
-       that tile holds ``space`` low until its whole charge is counted.
-     - Rows 1 and 2 of the review of the pacing ECO: records of four dates
-       and ten integers and dates that hold a quoted delimiter were charged
-       less than dispatch took, and the wait grew beat by beat.
+       of its own. The link takes 3p - d from its room, so that a beat with
+       such a pair needs no cycle of its own for ``space``.
+     - Row 1 of the review of the pacing ECO: records of four dates and ten
+       integers were charged less than dispatch took, and the wait grew beat
+       by beat.
      - high
-     - latency cases ``date_run_latency`` and ``quoted_date_latency`` in the
-       sign-off testbench runs behind ``config``
-     - both meet their bounds in simulation (18 against 18 and 15 against
-       18 at the tile). Quoted numeric fields on a tile with a date column
-       are charged as dates, at one a cycle.
+     - latency case ``date_run_latency`` in the sign-off testbench runs
+       behind ``config``; engine case ``timestamp_skip_rate``, which asserts
+       32 bytes a cycle, in the runs behind ``overflow``
+     - ``date_run_latency`` gives 16 against 18 at the tile and 21 against
+       23 at the engine, and ``timestamp_skip_rate`` 32 bytes a cycle
+       (latency-sweep-2).
+   * - 27
+     - The top counts only boundary bytes outside quotes. It runs both
+       tiles' quote parities across the beat on the pins, adds each tile's
+       state at the end of its previous beat, and registers the in-quote
+       bits with the beat.
+     - Row 2 of the review of the pacing ECO: a date whose quotes hold a
+       delimiter looked like two short pieces and was not charged to the
+       date unit. Release 1.4 charged every pair of quote bytes as a date in
+       its place, which cut a tile with a date column to one quoted field a
+       cycle.
+     - high
+     - latency case ``quoted_date_latency`` in the sign-off testbench runs
+       behind ``config``; engine case ``quoted_date_tile_rate``, which
+       asserts 2.9 fields a cycle, in the runs behind ``groups``
+     - ``quoted_date_latency`` gives 16 against 18 at the tile and 21
+       against 23 at the engine, and ``quoted_date_tile_rate`` 3 fields a
+       cycle (latency-sweep-2). About 3,300 cells more in the top.
+   * - 28
+     - A part-filled beat takes the last ``out_`` credit while fields are in
+       flight when the next group entered the tile at least 4 cycles, the
+       ``out_`` loop, after the beat's oldest slot.
+     - Open case 30: a burst's last slots waited in a part-filled beat for a
+       new beat's fields to fill it, because the last credit was kept for
+       that beat.
+     - serious
+     - engine case ``burst_queue_latency``, in the sign-off testbench runs
+       behind ``basic``
+     - 17 against 18 at the tile and 22 against 23 at the engine, from 34
+       and 39, and no run of the ``beats`` mixes over its bound
+       (latency-sweep-2).
 
 Open cases
 ----------
@@ -933,22 +963,23 @@ the other tile of its column idle. Their figures are from the run at commit
      - the ``pairs`` set of latency-sweep-1, 30 random cases loading both
        tiles of every channel, whose generator is
        ``runs/latency_sweep_1/sweep.py``
-     - open, found by a trial run. All 30 miss the testbench's bound, by 1
-       to 2 cycles on release 1.4's RTL and 1 to 3 on release 1.3's
-       (latency-sweep-1)
+     - open, found by a trial run. 24 of 30 miss the testbench's bound on
+       release 1.5's RTL, 23 by 1 cycle and one by 2 (latency-sweep-2). All 30
+       missed, by 1 to 2 cycles, on release 1.4's RTL (latency-sweep-1)
    * - 30
-     - A beat of 63 records (D = 21) let in behind 2 to 3 cycles of queued
-       work leaves its last slot a cycle over its bound, because the bound's
-       four spare cycles must cover the queued work, the upper word and the
-       packer together.
-     - moderate
-     - None. The pacing cannot know the next beat's D when it raises
-       ``space``, and a lower limit on queued work starves the lanes on
-       short numeric fields (specification, section Top).
-     - the ``beats`` set of latency-sweep-1
-     - open, found by a random run. 19 of 30 engine runs and 8 of 30 tile
-       runs miss by one cycle, the same on release 1.3's and 1.4's RTL
-       (latency-sweep-1)
+     - A beat of 63 records (D = 21) behind queued work left its last slot a
+       cycle over its bound. The packer kept the last ``out_`` credit for
+       the full beat of the fields in flight, so the burst's last slots
+       waited in their part-filled beat until the next beat's fields filled
+       it.
+     - serious
+     - Architecture change 28: the last credit goes to the aged beat when the
+       next group entered the tile a loop later.
+     - engine case ``burst_queue_latency`` and the ``beats`` set of
+       latency-sweep-2
+     - fixed in release 1.5. ``burst_queue_latency`` gives 22 against 23 at
+       the engine, and 0 of 60 runs of the ``beats`` mixes miss, from 27 of
+       60 on the same RTL without the change (latency-sweep-2)
 
 The survivors of the mutant check at commit bd2b8ed are listed below with
 what became of each. The figures of commit 0227eae come from the sign-off
@@ -1412,21 +1443,20 @@ design's figures.
        a dispatch cycle of its own.
      - latency case ``date_run_latency``, in the sign-off testbench runs
        behind ``config``
-     - fixed in release 1.4. 18 against 18 at the tile and 23 against 23 at
-       the engine (latency-sweep-1), from 32 and 37
+     - fixed in release 1.4. 16 against 18 at the tile and 21 against 23 at
+       the engine on release 1.5's RTL (latency-sweep-2), from 32 and 37
    * - 2
      - Column 0 a date and records ``"Jan 1, 2024"\n``. The top does not see
        quotes, so it counts two short pieces and no date, and charges 9 units
        (3 cycles) a beat, while the 13-byte field takes the date unit at one
        a cycle, 4.57 cycles a beat. The wait grows beat by beat.
      - high
-     - Architecture change 26: on a tile with a date column every pair of
-       quote bytes is charged as a date field.
+     - Architecture change 27: the top counts boundaries outside quotes, by
+       the tile's own parity.
      - latency case ``quoted_date_latency``, in the sign-off testbench runs
        behind ``config``
-     - fixed in release 1.4. 15 against 18 at the tile and 20 against 23 at
-       the engine (latency-sweep-1), from 31 and 36. Quoted numeric fields
-       on such a tile are charged as dates too.
+     - fixed in release 1.5. 16 against 18 at the tile and 21 against 23 at
+       the engine (latency-sweep-2), from 31 and 36 before release 1.4
    * - 3
      - Beats of 7 fields to one tile of a channel and of 15 to the other. The
        first tile's count is 7 units in the cycle after each accept, above the

@@ -133,11 +133,13 @@ these rules.
   for tile 2k+j that no accepted data beat has claimed and the tile's pacing
   work is at most three cycles (the specification, section Top), except in the
   cycles below. A data beat is charged the greater of 2 cycles, its delimiter
-  and line-end bytes divided by ``LANES``, its fields of 10 bytes or more
-  that end in it with half its quote bytes, rounded up, and the delimiter and
-  line-end bytes that end its shorter fields, with ``LANES`` more for each
-  field of 10 bytes or more that follows another such field, divided by
-  ``LANES``, plus 3 cycles on a TLAST beat. The fields of 10 bytes or more and the quote bytes count only on
+  and line-end bytes outside quotes divided by ``LANES``, its fields of 10
+  bytes or more that end in it, and the delimiter and line-end bytes that end
+  its shorter fields, with ``LANES`` more for each field of 10 bytes or more
+  that follows another such field, divided by ``LANES``, plus 3 cycles on a
+  TLAST beat. Quotes are tracked as the tile tracks them (section Parsing),
+  and a field that began in the tile's earlier beat counts with its bytes
+  there, unless a TLAST beat came between. The fields of 10 bytes or more count only on
   a tile to which a schema entry with a date or timestamp type has been
   written since reset, even if that column was written back to another type
   later. On a TLAST beat the bytes past ``tkeep`` in its last
@@ -146,9 +148,7 @@ these rules.
   takes no credit and adds no work, so ``space`` never falls because of one.
 - ``space[j]`` is low in the cycle after a data beat for tile 2k+j is
   accepted. In the cycle after that it already counts that beat's whole
-  charge, and on a tile with a date or timestamp column it stays low in that
-  cycle too for a beat with a quote byte or with a field of 10 bytes or more
-  right after another.
+  charge.
 - ``space[j]`` is also low for one cycle so that the other tile of the channel
   can take a beat first when it has run out of work. This is the second cycle
   after a data beat for the other tile is accepted, when, in the cycle
@@ -591,7 +591,10 @@ and of one stream. A beat leaves when one of these holds.
 
 The last two rules send a beat only when it can go straight to the tile's
 ``out_`` flops, with no closed beat waiting before it and an ``out_`` credit
-free. They are judged in the cycle in which the beat leaves, so a beat that
+free. Under the last rule, while fields are in flight behind the beat, it
+needs two free credits, or one when the next field in flight came in a beat
+that reached the tile 4 or more cycles after the beat of its oldest slot.
+The rules are judged in the cycle in which the beat leaves, so a beat that
 waits for a credit stays open when a field comes in flight meanwhile.
 
 If the stream's last slot has already left in an earlier beat, or the stream

@@ -382,7 +382,11 @@ between the tiles otherwise. The packer closes a part-filled beat before the
 stream end only while its output store is empty and an ``out_`` credit is
 free, so that tile is not waiting on its loop. While fields are in flight
 behind the open beat it needs two free credits, so that the last one is left
-for the full beat that those fields make. A tile whose beats leave full
+for the full beat that those fields make. It takes the last credit when the
+next group entered the tile at least 4 cycles, the length of the loop, after
+the open beat's oldest slot, because that group can wait for a credit's
+return and the old slots would otherwise wait for it to fill their beat.
+A tile whose beats leave full
 may be, and a cycle lost there delays every beat queued behind its credit.
 A beat that is not full waits at most ``RX_DEPTH`` cycles behind the other
 tile's full beats, because that tile's receiver holds no more than
@@ -392,20 +396,19 @@ credit returns.
 The latency pacing keeps a work count for each tile in units of 1/``LANES``
 cycle. A data beat is charged
 
-    max(2 × ``LANES``, n, ``LANES`` × (d + q), n - d + ``LANES`` × p)
+    max(2 × ``LANES``, n, ``LANES`` × d, n - d + ``LANES`` × p)
     + (3 × ``LANES`` on a TLAST beat)
 
-units, where n is the number of delimiter and line-end bytes in the beat's
-8-byte blocks that start below its byte count, d is the number of long
-fields that end in those blocks, q is half the number of quote bytes in those
-blocks, rounded up, and p is the number of long fields among d whose
-previous field is long as well. A long
+units, where n is the number of delimiter and line-end bytes outside quotes
+in the beat's 8-byte blocks that start below its byte count, d is the number
+of long fields that end in those blocks, and p is the number of long fields
+among d whose previous field is long as well. A long
 field has at least ``DATE_MIN_BYTES`` = 10 bytes between its boundary byte and
 the previous boundary byte, or the start of the stream, and it may have begun
 in an earlier beat of the same tile. d is counted only for a tile whose
 schema has been written with a date or timestamp type in any column since
-reset, and d, q and p are 0 for every other tile. In whole cycles the charge
-is the greatest of the lanes' share n / ``LANES``, the date unit's share d + q
+reset, and d and p are 0 for every other tile. In whole cycles the charge
+is the greatest of the lanes' share n / ``LANES``, the date unit's share d
 (it takes one field a cycle), the lanes' share when each long field after a
 long field takes a dispatch cycle of its own, and the floor of 2, plus 3 on a
 TLAST beat.
@@ -414,15 +417,20 @@ Dispatch takes fields in order and at most one long field a cycle, so a long
 field right after another starts a group without integers, and the lanes
 idle for that cycle. Records of four dates and ten integers took 6 dispatch
 cycles a beat, while n / ``LANES`` and d gave 4.67 (design review of the
-pacing change, row 1). The pacing does not track quotes, so a date whose
-quotes hold a delimiter looks like two short pieces, and every pair of quote
-bytes is charged as a date field instead (row 2). That charges a quoted
-numeric field on a tile with a date column as a date as well, which lowers
-that tile's rate on quoted fields to one a cycle. p is found from the blocks:
-a block with one boundary byte that ends a long field sets a flag, any other
-block with a boundary byte clears it, a long field counts in p when the flag
-is set before its block, and for each tile the top keeps the flag at the end
-of its previous beat.
+pacing change, row 1). p is found from the blocks: a block with one boundary
+byte that ends a long field sets a flag, any other block with a boundary byte
+clears it, a long field counts in p when the flag is set before its block,
+for each tile the top keeps the flag at the end of its previous beat, and a
+TLAST beat clears it.
+
+The top tracks quotes by the tile's own rule: every quote byte toggles the
+in-quote state, and a TLAST beat clears it. A date whose quotes hold a
+delimiter is then one long field, as the tile sees it (row 2). The prefix
+XOR of the quote bytes across the beat is taken on the pins, for the quote
+character of each tile of the channel, and ``tdest`` selects one after each
+tile's state at the end of its previous beat is added. That beat may still
+sit in the ingress register, and then its own end state is taken. The
+ingress register therefore holds the in-quote state of every byte.
 
 - When a data beat for the tile is accepted, the count grows by the floor,
   2 × ``LANES``, at once, from the pins.
@@ -435,9 +443,7 @@ of its previous beat.
   accepted, because its charge is not known then. In the cycle after that the
   beat sits in the ingress register, and ``space`` compares the count plus
   the beat's charge above the floor with ``WORK_LIMIT``, because that charge
-  reaches the count only one cycle later. On a tile with a date column, a
-  beat with a quote byte or with p above 0 keeps ``space`` low in that cycle
-  too, and the next cycle's decision reads the whole charge from the count.
+  reaches the count only one cycle later.
 - ``space`` is also low for one cycle when the other tile of the channel is
   starved. In the cycle after a data beat for the other tile is accepted, if
   that tile's count is at most the floor, so that no work is queued ahead of
@@ -469,12 +475,12 @@ less the count after this cycle's decrement and landing charge, less 3 ×
 ``LANES`` for a TLAST beat. It comes from the link's work count through the
 decrement, the landing add and two subtracts, one selected by the TLAST bit of
 the ingress register. The beat in the ingress register fits when the room is
-at least the floor, neither n nor ``LANES`` × d is above it, and it does not
-hold ``space`` for q or p. The path from the ingress register to ``space``
-therefore holds the character compare, the boundary sum, the long-field prefix
-over the 8 blocks with its product by ``LANES`` (an adder of d and 2d), and
-the two compares with the room; the sums for q and p reach only the
-registered counts. The characters of the beat's tile are loaded into flops in
+at least the floor, neither n nor ``LANES`` × d is above it, and n is not
+above the room less ``LANES`` × p - d. The path from the ingress register to
+``space`` therefore holds the character compare, the boundary sum, the
+long-field prefix over the 8 blocks with its products by ``LANES``, and the
+compares with the room. The sum n - d + ``LANES`` × p is taken on the room's
+side, so that n, the slowest count, meets only a compare. The characters of the beat's tile are loaded into flops in
 the cycle that the ingress register loads the beat, selected by the pins'
 ``tdest``, so the compare starts at flops and not behind a select by the
 beat's destination. A beat loaded while a write to its tile's characters is
@@ -484,14 +490,12 @@ compared with the floor) and meets that path at the flop's input. The
 layout of release 1.4 times this path (section Measured results).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
-nor raises ``space``. The count ignores quotes, so n is never below the real
-count of boundaries. A well-formed date or timestamp has at least 10 content
+nor raises ``space``. n is the tile's own count of boundaries, and only a
+TLAST beat's bytes past its byte count can raise it. A well-formed date or timestamp has at least 10 content
 bytes and no boundary byte, so it is always a long field, and d is never below
 the number of them. A date or timestamp field shorter than 10 bytes can only
 be malformed, and it goes to a lane, which n pays for. The date unit also
-takes malformed date and timestamp fields of 10 bytes or more. A field that
-a quoted boundary byte splits into pieces shorter than 10 bytes is charged
-through q, since its quotes are counted. A numeric or skip field of 10 bytes or more
+takes malformed date and timestamp fields of 10 bytes or more. A numeric or skip field of 10 bytes or more
 on a tile with a date column is charged as a date, which lowers that tile's
 rate on long numeric fields. The flag is never cleared, because the top keeps
 no copy of the schema. The long fields are found in 8-byte blocks. A long
@@ -658,17 +662,25 @@ changes.
      - A slot that reached the packer 32 cycles after its beat looked young
        again and its beat was held (section Tile, loop-trials-1).
    * - 26. The pacing charges a long field right after another a dispatch
-       cycle of its own and, on a tile with a date column, every pair of
-       quote bytes as a date field, and such a beat holds ``space`` until its
-       charge is counted.
-     - Records of four dates and ten integers and dates that hold a quoted
-       delimiter took more dispatch cycles than they were charged, and the
-       wait grew beat by beat (section Top, latency-sweep-1).
+       cycle of its own.
+     - Records of four dates and ten integers took more dispatch cycles than
+       they were charged, and the wait grew beat by beat (section Top,
+       latency-sweep-1).
+   * - 27. The pacing counts only boundary bytes outside quotes, by the
+       tile's own quote parity.
+     - A date whose quotes hold a delimiter looked like short pieces and was
+       not charged to the date unit. Charging quote bytes as dates in its
+       place cut a tile with a date column to one quoted field a cycle
+       (section Top, latency-sweep-2).
+   * - 28. A part-filled beat takes the last ``out_`` credit when the next
+       group entered the tile at least 4 cycles after its oldest slot.
+     - A burst's last slots waited for a new beat's fields to fill their beat
+       and left a cycle over the bound (section Top, latency-sweep-2).
 
 Changes 19 to 22 come from the pacing trials (pacing-trials-1 to
 pacing-trials-3), and change 23 from latency-cases-3. All five are in release
-1.3. Changes 24 to 26 are in release 1.4. The design review keeps the open
-cases that they leave.
+1.3. Changes 24 to 26 are in release 1.4, and changes 27 and 28 in release
+1.5. The design review keeps the open cases that they leave.
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
 mean clock arrival (case 3) were fixed in the second review. They are given in
@@ -693,7 +705,8 @@ Release 1.3 changes the RTL for the latency misses of ``make latency_cases``
 and the lane bubbles of the engine workload, changes 19 to 23 in the table
 above, each commit naming its case. Release 1.4 changes it for the ``out_``
 loop, the stamp's wrap and the pacing of date runs and quoted dates, changes
-24 to 26. Both levels are laid out again from the changed RTL each time. The
+24 to 26. Release 1.5 changes it for the quote count of the pacing and the
+last ``out_`` credit, changes 27 and 28. Both levels are laid out again from the changed RTL each time. The
 layout figures in this specification are release 1.2's unless a row names a
 later release.
 
