@@ -45,8 +45,9 @@ module csv_boundary_count (
   logic [7:0]                                tile_delimiter;
   logic [7:0]                                tile_line_end;
   logic [1:0][63:0]                          port_quote_byte;
-  logic [1:0][63:0]                          port_parity [7];
-  logic [1:0]                                carry_next;
+  logic [1:0][63:0]                          port_parity [4];
+  logic [63:0]                               block_parity;
+  logic [BLOCKS:0]                           block_in_quote;
   logic [1:0]                                carry_quote;
   logic [63:0]                               in_quote;
   logic [BLOCKS-1:0]                         block_single_long;
@@ -89,7 +90,7 @@ module csv_boundary_count (
   end
 
   // find quote bytes on the pins for both tiles
-  // Both tiles' parities are run and tdest only selects the result, which keeps the port's
+  // Both tiles' bytes are compared and tdest only selects the result, which keeps the port's
   // fan-out off the compares.
   always_comb begin
     for (int tile = 0; tile < 2; tile++) begin
@@ -99,12 +100,14 @@ module csv_boundary_count (
     end
   end
 
-  // run the quote parity across the beat
+  // run the quote parity within each block on the pins
+  // The input budget leaves room for the compare and three XOR levels. The parity across the
+  // blocks, on 8 bits, is taken from the slice register in parallel with the boundary compares.
   assign port_parity[0] = port_quote_byte;
-  for (genvar step = 0; step < 6; step++) begin : g_parity
+  for (genvar step = 0; step < 3; step++) begin : g_parity
     for (genvar tile = 0; tile < 2; tile++) begin : g_tile
       for (genvar i = 0; i < 64; i++) begin : g_byte
-        if (i >= (1 << step)) begin : g_join
+        if (i % BLOCK_BYTES >= (1 << step)) begin : g_join
           assign port_parity[step + 1][tile][i] = port_parity[step][tile][i]
                                                 ^ port_parity[step][tile][i - (1 << step)];
         end else begin : g_pass
@@ -114,21 +117,24 @@ module csv_boundary_count (
     end
   end
 
-  // add each tile's state at the end of its previous beat
-  // That beat may still sit in the slice, so its own end state is taken in place of the flop.
-  always_comb begin
-    for (int tile = 0; tile < 2; tile++) begin
-      carry_next[tile] = (beat_fresh & ~beat_user & (beat_dest == 1'(tile)))
-                       ? ~beat_last & in_quote[63] : carry_quote[tile];
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      block_parity <= port_parity[3][port_dest];
     end
   end
 
-  // register the in-quote state with the beat
+  // add the parity of the earlier blocks and of the tile's earlier beats
   // The tile tracks quotes by the same parity, cleared at a stream end, so the boundary count
   // equals the tile's own.
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      in_quote <= port_parity[6][port_dest] ^ {64{carry_next[port_dest]}};
+  always_comb begin
+    for (int block = 0; block <= BLOCKS; block++) begin
+      block_in_quote[block] = carry_quote[beat_dest];
+      for (int earlier = 0; earlier < block; earlier++) begin
+        block_in_quote[block] = block_in_quote[block] ^ block_parity[BLOCK_BYTES * earlier + BLOCK_BYTES - 1];
+      end
+    end
+    for (int byte_index = 0; byte_index < 64; byte_index++) begin
+      in_quote[byte_index] = block_parity[byte_index] ^ block_in_quote[byte_index / BLOCK_BYTES];
     end
   end
 
@@ -223,7 +229,7 @@ module csv_boundary_count (
     end else if (beat_fresh & ~beat_user) begin
       carry_free[beat_dest] <= beat_last ? '0 : before_free[BLOCKS];
       carry_long[beat_dest] <= ~beat_last & after_long[BLOCKS];
-      carry_quote <= carry_next;
+      carry_quote[beat_dest] <= ~beat_last & block_in_quote[BLOCKS];
     end
   end
 
