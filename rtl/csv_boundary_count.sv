@@ -49,6 +49,11 @@ module csv_boundary_count (
   logic [63:0]                               block_parity;
   logic [BLOCKS:0]                           block_in_quote;
   logic [1:0]                                carry_quote;
+  logic                                      beat_quote;
+  logic                                      beat_long;
+  logic [DATE_MIN_BYTES:1]                   beat_free;
+  logic                                      beat_dates;
+  logic                                      tail_fresh;
   logic [63:0]                               in_quote;
   logic [BLOCKS-1:0]                         block_single_long;
   logic [BLOCKS:0]                           after_long;
@@ -86,6 +91,21 @@ module csv_boundary_count (
     if (port_load) begin
       tile_delimiter <= delimiter[port_dest];
       tile_line_end <= line_end[port_dest];
+    end
+  end
+
+  // take the tile's stream state with the beat
+  // The state of the tile's previous beat is selected by the pins' tdest and loaded with the
+  // beat, so the destination's select stays off the path to space. A previous beat still in
+  // the slice hands its own end state over directly.
+  assign tail_fresh = beat_fresh & ~beat_user & (beat_dest == port_dest);
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      beat_quote <= tail_fresh ? ~beat_last & block_in_quote[BLOCKS] : carry_quote[port_dest];
+      beat_long <= tail_fresh ? ~beat_last & after_long[BLOCKS] : carry_long[port_dest];
+      beat_free <= tail_fresh ? (beat_last ? '0 : before_free[BLOCKS]) : carry_free[port_dest];
+      beat_dates <= date_columns[port_dest];
     end
   end
 
@@ -128,7 +148,7 @@ module csv_boundary_count (
   // equals the tile's own.
   always_comb begin
     for (int block = 0; block <= BLOCKS; block++) begin
-      block_in_quote[block] = carry_quote[beat_dest];
+      block_in_quote[block] = beat_quote;
       for (int earlier = 0; earlier < block; earlier++) begin
         block_in_quote[block] = block_in_quote[block] ^ block_parity[BLOCK_BYTES * earlier + BLOCK_BYTES - 1];
       end
@@ -176,7 +196,7 @@ module csv_boundary_count (
         lead_free[block][j] = lead_free[block][j - 1] & ~boundary[BLOCK_BYTES * block + j - 1];
       end
     end
-    before_free[0] = carry_free[beat_dest];
+    before_free[0] = beat_free;
     for (int block = 1; block <= BLOCKS; block++) begin
       before_free[block][1] = ~boundary[BLOCK_BYTES * block - 1];
       for (int m = 2; m <= BLOCK_BYTES; m++) begin
@@ -208,7 +228,7 @@ module csv_boundary_count (
   // sets it, any other block with a boundary clears it, and before block 0 the tile's own state
   // from its previous beat stands in.
   always_comb begin
-    after_long[0] = carry_long[beat_dest];
+    after_long[0] = beat_long;
     pair_total = '0;
     for (int block = 0; block < BLOCKS; block++) begin
       block_single_long[block] = block_long[block] & (block_total[block] == 4'd1);
@@ -239,11 +259,11 @@ module csv_boundary_count (
   assign pending_valid[0] = beat_fresh & ~beat_user & ~beat_dest;
   assign pending_valid[1] = beat_fresh & ~beat_user & beat_dest;
   assign pending_lanes = boundary_total;
-  assign pending_dates = date_columns[beat_dest] ? 5'(LANES) * 5'(long_total) : '0;
+  assign pending_dates = beat_dates ? 5'(LANES) * 5'(long_total) : '0;
 
   // A long field right after another on a tile with date columns costs 3p - d units above the
   // boundary count. The link takes that from its room, which keeps the sum off the count's path.
-  assign pending_pairs = date_columns[beat_dest]
+  assign pending_pairs = beat_dates
                        ? $signed({3'b000, pair_total}) * 6'sd3 - $signed({3'b000, long_total}) : '0;
   assign pending_last = beat_last;
 
@@ -259,8 +279,8 @@ module csv_boundary_count (
   always_ff @(posedge clk) begin
     if (beat_fresh) begin
       count_total <= boundary_total;
-      count_long <= date_columns[beat_dest] ? long_total : '0;
-      count_pair <= date_columns[beat_dest] ? pair_total : '0;
+      count_long <= beat_dates ? long_total : '0;
+      count_pair <= beat_dates ? pair_total : '0;
       count_last <= beat_last;
       count_dest <= beat_dest;
     end
