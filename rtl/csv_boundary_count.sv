@@ -10,7 +10,6 @@ module csv_boundary_count (
   input  logic            port_load,
 
   // beat held in the ingress slice
-  input  logic [511:0]    beat_data,
   input  logic [6:0]      beat_count,
   input  logic            beat_last,
   input  logic            beat_dest,
@@ -42,12 +41,16 @@ module csv_boundary_count (
   localparam int BLOCK_BYTES = 8;
   localparam int BLOCKS = 64 / BLOCK_BYTES;
 
-  logic [7:0]                                tile_delimiter;
-  logic [7:0]                                tile_line_end;
+  // The pins take the quote parity within groups of this many bytes.
+  localparam int GROUP_BYTES = 4;
+  localparam int GROUPS = 64 / GROUP_BYTES;
+
+  logic [1:0][63:0]                          port_boundary;
   logic [1:0][63:0]                          port_quote_byte;
-  logic [1:0][63:0]                          port_parity [4];
-  logic [63:0]                               block_parity;
-  logic [BLOCKS:0]                           block_in_quote;
+  logic [1:0][63:0]                          port_parity [3];
+  logic [63:0]                               boundary_byte;
+  logic [63:0]                               group_parity;
+  logic [GROUPS:0]                           group_in_quote;
   logic [1:0]                                carry_quote;
   logic                                      beat_quote;
   logic                                      beat_long;
@@ -81,19 +84,6 @@ module csv_boundary_count (
   logic [6:0]                                beat_work;
   logic [6:0]                                work_above_floor;
 
-  // take the characters of the beat's tile with the beat
-  // The slice loads its beat register whenever its tready is high, so these flops load with it
-  // and hold the characters of the tile that the beat is for. The compares then start at flops,
-  // not behind a select by the beat's destination. A beat loaded while a write to its tile's
-  // characters is still on its way is counted with the characters before the write, which only
-  // moves its charge; the work count stays an estimate either way.
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      tile_delimiter <= delimiter[port_dest];
-      tile_line_end <= line_end[port_dest];
-    end
-  end
-
   // take the tile's stream state with the beat
   // The state of the tile's previous beat is selected by the pins' tdest and loaded with the
   // beat, so the destination's select stays off the path to space. A previous beat still in
@@ -102,32 +92,35 @@ module csv_boundary_count (
 
   always_ff @(posedge clk) begin
     if (port_load) begin
-      beat_quote <= tail_fresh ? ~beat_last & block_in_quote[BLOCKS] : carry_quote[port_dest];
+      beat_quote <= tail_fresh ? ~beat_last & group_in_quote[GROUPS] : carry_quote[port_dest];
       beat_long <= tail_fresh ? ~beat_last & after_long[BLOCKS] : carry_long[port_dest];
       beat_free <= tail_fresh ? (beat_last ? '0 : before_free[BLOCKS]) : carry_free[port_dest];
       beat_dates <= date_columns[port_dest];
     end
   end
 
-  // find quote bytes on the pins for both tiles
-  // Both tiles' bytes are compared and tdest only selects the result, which keeps the port's
-  // fan-out off the compares.
+  // find boundary and quote bytes on the pins for both tiles
+  // Both tiles' characters are compared and tdest only selects the result, which keeps the
+  // port's fan-out off the compares. The ingress register then holds the marks, so the path
+  // to space starts at flops that drive nothing else. A beat loaded while a write to its tile's
+  // characters is still on its way is counted with the characters before the write, which only
+  // moves its charge; the work count stays an estimate either way.
   always_comb begin
     for (int tile = 0; tile < 2; tile++) begin
       for (int byte_index = 0; byte_index < 64; byte_index++) begin
+        port_boundary[tile][byte_index] = (port_data[8 * byte_index +: 8] == delimiter[tile])
+                                        | (port_data[8 * byte_index +: 8] == line_end[tile]);
         port_quote_byte[tile][byte_index] = port_data[8 * byte_index +: 8] == quote[tile];
       end
     end
   end
 
-  // run the quote parity within each block on the pins
-  // The input budget leaves room for the compare and three XOR levels. The parity across the
-  // blocks, on 8 bits, is taken from the slice register in parallel with the boundary compares.
+  // run the quote parity within each group on the pins
   assign port_parity[0] = port_quote_byte;
-  for (genvar step = 0; step < 3; step++) begin : g_parity
+  for (genvar step = 0; step < 2; step++) begin : g_parity
     for (genvar tile = 0; tile < 2; tile++) begin : g_tile
       for (genvar i = 0; i < 64; i++) begin : g_byte
-        if (i % BLOCK_BYTES >= (1 << step)) begin : g_join
+        if (i % GROUP_BYTES >= (1 << step)) begin : g_join
           assign port_parity[step + 1][tile][i] = port_parity[step][tile][i]
                                                 ^ port_parity[step][tile][i - (1 << step)];
         end else begin : g_pass
@@ -139,30 +132,24 @@ module csv_boundary_count (
 
   always_ff @(posedge clk) begin
     if (port_load) begin
-      block_parity <= port_parity[3][port_dest];
+      boundary_byte <= port_boundary[port_dest];
+      group_parity <= port_parity[2][port_dest];
     end
   end
 
-  // add the parity of the earlier blocks and of the tile's earlier beats
+  // add the parity of the earlier groups and of the tile's earlier beats
   // The tile tracks quotes by the same parity, cleared at a stream end, so the boundary count
   // equals the tile's own.
   always_comb begin
-    for (int block = 0; block <= BLOCKS; block++) begin
-      block_in_quote[block] = beat_quote;
-      for (int earlier = 0; earlier < block; earlier++) begin
-        block_in_quote[block] = block_in_quote[block] ^ block_parity[BLOCK_BYTES * earlier + BLOCK_BYTES - 1];
+    for (int group = 0; group <= GROUPS; group++) begin
+      group_in_quote[group] = beat_quote;
+      for (int earlier = 0; earlier < group; earlier++) begin
+        group_in_quote[group] = group_in_quote[group] ^ group_parity[GROUP_BYTES * earlier + GROUP_BYTES - 1];
       end
     end
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      in_quote[byte_index] = block_parity[byte_index] ^ block_in_quote[byte_index / BLOCK_BYTES];
-    end
-  end
-
-  always_comb begin
-    for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      boundary[byte_index] = ((beat_data[8 * byte_index +: 8] == tile_delimiter)
-                            | (beat_data[8 * byte_index +: 8] == tile_line_end))
-                           & ~in_quote[byte_index];
+      in_quote[byte_index] = group_parity[byte_index] ^ group_in_quote[byte_index / GROUP_BYTES];
+      boundary[byte_index] = boundary_byte[byte_index] & ~in_quote[byte_index];
     end
   end
 
@@ -249,7 +236,7 @@ module csv_boundary_count (
     end else if (beat_fresh & ~beat_user) begin
       carry_free[beat_dest] <= beat_last ? '0 : before_free[BLOCKS];
       carry_long[beat_dest] <= ~beat_last & after_long[BLOCKS];
-      carry_quote[beat_dest] <= ~beat_last & block_in_quote[BLOCKS];
+      carry_quote[beat_dest] <= ~beat_last & group_in_quote[GROUPS];
     end
   end
 

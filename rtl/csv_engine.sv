@@ -301,7 +301,6 @@ module csv_engine (
       .port_data(ingress_tdata[channel]),
       .port_dest(ingress_tdest[channel]),
       .port_load(ingress_tready[channel]),
-      .beat_data(beat_data[channel]),
       .beat_count(beat_count[channel]),
       .beat_last(beat_last[channel]),
       .beat_dest(beat_dest[channel]),
