@@ -497,10 +497,11 @@ Architecture changes
        23 at the engine, and ``timestamp_skip_rate`` 32 bytes a cycle
        (latency-sweep-2).
    * - 27
-     - The top counts only boundary bytes outside quotes. It runs both
-       tiles' quote parities across the beat on the pins, adds each tile's
-       state at the end of its previous beat, and registers the in-quote
-       bits with the beat.
+     - The top counts only boundary bytes outside quotes. The pins mark
+       both tiles' delimiter, line-end and quote bytes and take the quote
+       parity within 4-byte groups, the ingress register loads the marks of
+       the beat's tile, and the slice adds the earlier groups' parity and
+       the tile's state at the end of its previous beat.
      - Row 2 of the review of the pacing ECO: a date whose quotes hold a
        delimiter looked like two short pieces and was not charged to the
        date unit. Release 1.4 charged every pair of quote bytes as a date in

@@ -425,12 +425,7 @@ TLAST beat clears it.
 
 The top tracks quotes by the tile's own rule: every quote byte toggles the
 in-quote state, and a TLAST beat clears it. A date whose quotes hold a
-delimiter is then one long field, as the tile sees it (row 2). The prefix
-XOR of the quote bytes across the beat is taken on the pins, for the quote
-character of each tile of the channel, and ``tdest`` selects one after each
-tile's state at the end of its previous beat is added. That beat may still
-sit in the ingress register, and then its own end state is taken. The
-ingress register therefore holds the in-quote state of every byte.
+delimiter is then one long field, as the tile sees it (row 2).
 
 - When a data beat for the tile is accepted, the count grows by the floor,
   2 × ``LANES``, at once, from the pins.
@@ -476,16 +471,26 @@ less the count after this cycle's decrement and landing charge, less 3 ×
 decrement, the landing add and two subtracts, one selected by the TLAST bit of
 the ingress register. The beat in the ingress register fits when the room is
 at least the floor, neither n nor ``LANES`` × d is above it, and n is not
-above the room less ``LANES`` × p - d. The path from the ingress register to
-``space`` therefore holds the character compare, the boundary sum, the
-long-field prefix over the 8 blocks with its products by ``LANES``, and the
-compares with the room. The sum n - d + ``LANES`` × p is taken on the room's
-side, so that n, the slowest count, meets only a compare. The characters of the beat's tile are loaded into flops in
-the cycle that the ingress register loads the beat, selected by the pins'
-``tdest``, so the compare starts at flops and not behind a select by the
-beat's destination. A beat loaded while a write to its tile's characters is
-still on its way is charged with the characters from before the write. The
-yield comes from flops only (the other tile's fresh-beat flag and both counts
+above the room less ``LANES`` × p - d. The sum n - d + ``LANES`` × p is
+taken on the room's side, so that n, the slowest count, meets only a compare.
+
+The character compares run on the pins. For both tiles of the channel the
+pins mark the delimiter and line-end bytes and take the quote parity within
+each 4-byte group, two XOR levels, and ``tdest`` selects one tile's marks,
+which the ingress register loads with the beat. The input budget leaves no
+room for the whole beat's parity there. In the cycle that the beat sits in
+the ingress register, the 16 groups' parities are summed in front of each
+group, together with the tile's state at the end of its previous beat, and a
+mark counts as a boundary only outside quotes. That state, the long-field
+flag, the count of boundary-free bytes and the date flag of the beat's tile
+are loaded with the beat, selected by ``tdest``, and a previous beat of the
+same tile that still sits in the ingress register hands over its own end
+state. The path from the ingress register to ``space`` therefore starts at
+the marks and the group parities, and holds the group prefix, the boundary
+sum, the long-field prefix over the 8 blocks with its products by
+``LANES``, and the compares with the room. A beat loaded while a write to
+its tile's characters is still on its way is charged with the characters
+from before the write. The yield comes from flops only (the other tile's fresh-beat flag and both counts
 compared with the floor) and meets that path at the flop's input. The
 layout of release 1.4 times this path (section Measured results).
 

@@ -25,10 +25,10 @@ fields.
 Changes
 -------
 
-- The top counts boundaries outside quotes by the tile's own parity. Each 8-byte block's parity
-  is taken on the pins for both tiles of the channel and selected by ``tdest``. The slice register
-  adds the earlier blocks' parity and the tile's carried state. The charge no longer has a quote
-  term.
+- The top counts boundaries outside quotes by the tile's own parity. The pins mark delimiter,
+  line-end and quote bytes for both tiles of the channel and take the quote parity within 4-byte
+  groups, and ``tdest`` selects the marks that the ingress register loads. The slice adds the
+  earlier groups' parity and the tile's carried state. The charge no longer has a quote term.
 - The long-pair term ``n - d + LANES x p`` is compared as n against the room less
   ``LANES x p - d``, in place of the hold.
 - The tile's carried quote state, long-field flag, free run and date flag are loaded with the
@@ -66,6 +66,15 @@ reports at 8 threads, not sign-off figures.
        destination flop through the carried state's select; stopped
    * - 4
      - as 3, with the tile's stream state loaded with the beat
+     - synthesis +7.6 ps on ``space``. After each stage's repair: clock tree +1.9 ps, global route
+       -39.6 ps (``space``, and -24.7 ps from ``ingress1_tdata`` into the block parities), detailed
+       route -34.6 ps and TNS -6,072.9 ps. The ``space`` path began at the ingress register's data
+       flops, with three buffers (130 ps) for their fan-out and 150 ps of character compare;
+       stopped
+   * - 5
+     - delimiter, line-end and quote bytes marked on the pins for both tiles, parity within 4-byte
+       groups there, the marks selected by ``tdest`` and registered with the beat; the 16 groups'
+       prefix in the slice
      - see release-9
 
 Directed latency cases
