@@ -142,7 +142,10 @@ Random sources
 --------------
 
 ``runs/latency_sweep_1/sweep.py`` was run by hand with ``--count 30`` for each set on scratch
-clones, as in latency-sweep-1. "Before" is the new pacing without the change to the early close.
+clones, as in latency-sweep-1. "Before" is commit 013bacc, the new pacing without the change to
+the early close, and "release 1.5" is commit 8a1d5a3, whose pacing is that of the release with the
+quote parity taken in one place; later commits move where the parity and the compares are
+taken, which the benches show to give the same results.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +168,7 @@ clones, as in latency-sweep-1. "Before" is the new pacing without the change to 
      - 0
    * - ``pairs``, engine
      - 30
-     - 29, 21 by 1 cycle and 8 by 2
+     - 30, 16 by 1 cycle and 14 by 2
      - 24, 23 by 1 cycle and 1 by 2
 
 The ``pairs`` misses remain open case 29: both tiles of a channel load it, and the bench counts
