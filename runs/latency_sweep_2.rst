@@ -75,7 +75,29 @@ reports at 8 threads, not sign-off figures.
      - delimiter, line-end and quote bytes marked on the pins for both tiles, parity within 4-byte
        groups there, the marks selected by ``tdest`` and registered with the beat; the 16 groups'
        prefix in the slice
-     - see release-9
+     - synthesis +20.4 ps on ``space``. After repair: clock tree -2.0 ps, global route -53.0 ps,
+       detailed route -24.1 ps, finish -5.3 ps and TNS -27.8 ps, all on the marks' flops behind
+       the pins; ``space`` +0.6 ps. The worst path held four hold buffers of the ingress register
+       ahead of the compare (140 ps) and two in front of the flop, whose hold at FF was 30.2 ps.
+       Taken, with the ECO below
+   * - 6
+     - a private copy of the beat for the compares in the slice, quote bytes alone marked on the
+       pins, the whole parity in the slice, and n - d + 3p summed block by block
+     - clock tree -2.4 ps, then global route -223.5 ps before repair with 18,409 tracks of
+       overflow around the copy; stopped
+   * - 7
+     - as 6, the compares on the ingress register's own flops
+     - clock tree -17.5 ps on ``space`` and -9.5 ps on the quote marks behind the pins; stopped
+   * - 8
+     - as 5, with a buffer in front of each ingress register flop before hold repair, so that its
+       hold buffers leave the compares' nets
+     - with the buffers placed by the tool, global route -361.4 ps and 51,517 tracks of overflow;
+       placed at their flops, -182.1 ps; with the block sums of trial 6 as well, clock tree
+       -81.4 ps; stopped
+
+The form of trial 5 went into the release with one step more in the top's ECO: a hold buffer that
+alone drives a mark's flop is removed before the ECO's repair while the flop keeps more than twice
+the hold margin, and the flop's net is routed again.
 
 Directed latency cases
 ----------------------
