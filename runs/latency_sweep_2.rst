@@ -165,9 +165,8 @@ Random sources
 
 ``runs/latency_sweep_1/sweep.py`` was run by hand with ``--count 30`` for each set on scratch
 clones, as in latency-sweep-1. "Before" is commit 013bacc, the new pacing without the change to
-the early close, and "release 1.5" is commit 8a1d5a3, whose pacing is that of the release with the
-quote parity taken in one place; later commits move where the parity and the compares are
-taken, which the benches show to give the same results.
+the early close, and "release 1.5" is commit 8a1d5a3. The three sets were run again on commit
+446a6fd, the release's, and every line came out the same.
 
 .. list-table::
    :header-rows: 1
