@@ -154,35 +154,39 @@ foreach {mode value} {func 0 shift 1} {
   set_case_analysis $value [get_ports scan_en]
 }
 
-# Take hold buffers off the pacing's pin paths where hold allows
-# The pacing marks bytes on the ingress data pins, behind the hold buffers that the ingress
-# register needs there, and hold repair may add more in front of the marks' flops, which then miss
-# setup by a few ps. A hold buffer that drives such a flop alone is removed while the flop keeps
-# more than twice the hold margin, and the hold repair below restores the margin where needed.
-set hold_buffers {}
-set hold_flops {}
-foreach pin [get_pins -hierarchical {g_ingress*.u_boundary_count.boundary_byte*/D g_ingress*.u_boundary_count.group_parity*/D}] {
-  if {[get_property $pin slack_max] >= $::env(SETUP_SLACK_MARGIN)
-      || [get_property $pin slack_min] <= 2 * $::env(HOLD_SLACK_MARGIN) + 5} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction==output"]
-  if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction==input"]] != 1} {
-    continue
-  }
-  set cell [get_full_name [get_cells -of_objects $driver]]
-  if {[string match hold* $cell]} {
-    lappend hold_buffers $cell
-    lappend hold_flops [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  }
-}
-puts "eco: [llength $hold_buffers] hold buffers taken off the pacing's pin paths"
-if {[llength $hold_buffers] > 0} {
-  remove_buffers {*}$hold_buffers
-}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Take hold buffers off ends that miss setup where hold allows
+# Hold repair pads the flops behind the ingress data pins, whose paths also carry the pacing's
+# compares, and the padding left some of them a few ps short of setup once routed. A hold buffer
+# that alone drives such a flop is removed while the flop keeps more than twice the hold margin,
+# twice over, and the flop's net is routed again.
+set hold_flops {}
+foreach pass {1 2} {
+  set hold_buffers {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_max] >= $::env(SETUP_SLACK_MARGIN)
+        || [get_property $pin slack_min] <= 2 * $::env(HOLD_SLACK_MARGIN) + 5} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction==input"]] != 1} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {[string match hold* $cell]} {
+      lappend hold_buffers $cell
+      lappend hold_flops [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    }
+  }
+  puts "eco: pass $pass takes [llength $hold_buffers] hold buffers off ends that miss setup"
+  if {[llength $hold_buffers] == 0} {
+    break
+  }
+  remove_buffers {*}$hold_buffers
+}
 
 # Legalize the new and resized cells alone
 set changed {}
