@@ -478,10 +478,10 @@ The character compares run on the pins. For both tiles of the channel the
 pins mark the delimiter and line-end bytes and take the quote parity within
 each 4-byte group, two XOR levels, and ``tdest`` selects one tile's marks,
 which the ingress register loads with the beat. The input budget leaves no
-room for the whole beat's parity there, and the ingress register's hold
-buffers on the data pins lie ahead of these compares, so the top's ECO
-removes a hold buffer in front of a mark's flop where the flop keeps more
-than twice the hold margin. In the cycle that the beat sits in
+room for the whole beat's parity there. The ingress register's hold
+buffers on the data pins lie ahead of these compares, so after its repair
+the top's ECO removes a hold buffer in front of a flop that misses the setup
+margin where the flop keeps more than twice the hold margin. In the cycle that the beat sits in
 the ingress register, the 16 groups' parities are summed in front of each
 group, together with the tile's state at the end of its previous beat, and a
 mark counts as a boundary only outside quotes. That state, the long-field

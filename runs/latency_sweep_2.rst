@@ -95,9 +95,14 @@ reports at 8 threads, not sign-off figures.
        placed at their flops, -182.1 ps; with the block sums of trial 6 as well, clock tree
        -81.4 ps; stopped
 
-The form of trial 5 went into the release with one step more in the top's ECO: a hold buffer that
-alone drives a mark's flop is removed before the ECO's repair while the flop keeps more than twice
-the hold margin, and the flop's net is routed again.
+The form of trial 5 went into the release with one step more in the top's ECO. After the ECO's
+setup and hold repair, a hold buffer that alone drives a register's data pin within the setup
+margin is removed while the flop keeps more than twice the hold margin, in two passes, and the
+flop's net is routed again. Run on the first start of release-9 before its repair, the step took
+23 buffers off the marks' flops, which the hold repair then padded again (finish -5.4 ps, TNS
+-35.6 ps). Run after the repair on the same routed top, it took 57 buffers off and the finish
+report read -2.6 ps on two ends (TNS -3.9 ps). A setup repair after the step read -13.2 ps and was
+left out.
 
 Directed latency cases
 ----------------------
