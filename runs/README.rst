@@ -769,3 +769,17 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        audit's 60-minute time-out on the shared machine; every own check passes; tile 63,666
        cells, top 145,720
      - release_8.rst
+   * - latency-sweep-2
+     - top
+     - eight layout trials of where the pacing's quote parity and compares run for release 1.5,
+       seven stopped between placement and finish; ``make latency_cases`` and random sources on
+       commits 013bacc, 8a1d5a3 and 446a6fd
+     - trial 5 (taken): -5.3 at finish (flow), ``space`` +0.6
+     - -27.8 at finish (flow)
+     - +10.6 at finish (flow)
+     - routed
+     - not run
+     - ``burst_queue_latency``, ``quoted_date_tile_rate`` and ``timestamp_skip_rate`` pass;
+       random one-tile mixes 0 of 60 over (27 before the change to the early close), two-tile
+       mixes 24 of 30; 64,821 top cells synthesized
+     - latency_sweep_2.rst
