@@ -58,10 +58,10 @@ Checks of the views
 
 ``make liberty_check`` times each Liberty view inside a wrapper with its level's ports, extracts
 the routed layout at the same corner, and compares every port's setup and hold slack from both,
-with the view's SDC. They must agree within 2 ps. In release-8 the check passes for every view
+with the view's SDC. They must agree within 2 ps. In release-9 the check passes for every view
 of both levels.
 
-.. list-table:: Largest gap between a view and its layout, setup and hold (release-8)
+.. list-table:: Largest gap between a view and its layout, setup and hold (release-9)
    :header-rows: 1
 
    * - level
@@ -70,20 +70,20 @@ of both levels.
      - FF
      - slacks compared
    * - tile
-     - 0.42 and 0.58 ps, pass
-     - 0.35 and 0.39 ps, pass
-     - 0.31 and 0.27 ps, pass
+     - 0.76 and 0.60 ps, pass
+     - 0.49 and 0.37 ps, pass
+     - 0.26 and 0.26 ps, pass
      - 2,320
    * - top
-     - 0.84 and 0.85 ps, pass
-     - 1.06 and 0.58 ps, pass
-     - 0.88 and 0.49 ps, pass
+     - 0.73 and 0.74 ps, pass
+     - 1.01 and 0.59 ps, pass
+     - 0.81 and 0.48 ps, pass
      - 9,560
 
 The top's 81 ports that are bounded without clock latency (``rst_n``, ``scan_in`` and
 ``scan_out``) are left out of the comparison. The bad case, ``make liberty_check_case``, compares
 the tile's FF view with its SS layout and fails as it must, with 2,204 slacks differing by up to
-140.8 ps (liberty-check-1). Release-8 did not run the bad case.
+140.8 ps (liberty-check-1). Release-9 did not run the bad case.
 
 In release 1.0 (commit d334e0a) the check failed. The top's SS view gave two setup slacks more
 than 2 ps larger than its layout, so at those two inputs the view was optimistic.
@@ -109,15 +109,15 @@ through the cell's arc from CON to its SN output. The timing-model writer leaves
 through such an arc from one output to another, and with that one arc disabled the layout gave
 the view's slacks to 0.01 ps (liberty-view-1). If you still hold release 1.0's views, time these
 two inputs at SS from the netlist and SPEF, not from the view. The flow has since barred FAx1 at
-the top, and release 1.4's top netlist holds no full adder. The tile's netlist does hold full
-adders, and its three views pass within 0.58 ps.
+the top, and release 1.5's top netlist holds no full adder. The tile's netlist does hold full
+adders, and its three views pass within 0.76 ps.
 
-The tile's hand-off LEF is the file that the top was built with in release-8 (``make handoff``
+The tile's hand-off LEF is the file that the top was built with in release-9 (``make handoff``
 found the routed tile's abstract equal to it), and the top's sign-off run passed its ``macros``
 check on it. No command checks the top's LEF.
 
 The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
-hand-off netlists and SPEF of both levels. Their figures for release 1.4 are in the integration
+hand-off netlists and SPEF of both levels. Their figures for release 1.5 are in the integration
 notes.
 
 Limits of the top's timing view
@@ -131,7 +131,7 @@ Use the top's Liberty views with these limits in mind.
 - The view cannot leave out the clock latency on ``rst_n`` and the scan ports. Time those ports
   from the netlist and SPEF, or by the budgets of the integration notes, and not from the view.
 - The view writer leaves out paths through a cell's arc from one output to another, such as a
-  full adder's arc from CON to SN. Release 1.4's top holds no full adder, and its views pass the
+  full adder's arc from CON to SN. Release 1.5's top holds no full adder, and its views pass the
   liberty check, but release 1.0's SS view was up to 2.03 ps optimistic in setup at
   ``ingress2_tuser`` and ``ingress2_tvalid`` for this reason (section Checks of the views).
 - Each view holds one corner, and the views were written in mode ``func``. The shift mode is timed

@@ -494,8 +494,9 @@ sum, the long-field prefix over the 8 blocks with its products by
 ``LANES``, and the compares with the room. A beat loaded while a write to
 its tile's characters is still on its way is charged with the characters
 from before the write. The yield comes from flops only (the other tile's fresh-beat flag and both counts
-compared with the floor) and meets that path at the flop's input. The
-layout of release 1.4 times this path (section Measured results).
+compared with the floor) and meets that path at the flop's input. In the
+layout of release 1.5 the ``space`` flops end the block's tightest path in flat
+timing, at +0.8 ps of setup at SS (section Measured results).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. n is the tile's own count of boundaries, and only a
@@ -728,9 +729,9 @@ so the pin edge of every tile faces the spine. The floorplan script reads the
 tile's size from its abstract and derives the column pitch, the spine height
 and the outline from it. The figures below are for the abstract of the placed
 tile with the netlist and die of tile-route-2 (133.5 by 134.2 um), which
-engine-place-4 used. On the tile of release 1.4, 133.542 by 134.190 um at
-53.2% utilization, the same script gives an outline of 582.066 by 380.160 um
-with a spine of 111.780 um (release-8).
+engine-place-4 used. On the tile of release 1.5, 133.596 by 134.190 um at
+53.2% utilization, the same script gives an outline of 582.552 by 380.160 um
+with a spine of 111.780 um (release-9).
 
 .. list-table::
    :header-rows: 1
@@ -1674,28 +1675,28 @@ Measured results
      - run
    * - tile, synthesized cells
      - 26,000 planned, 52,000 limit setting
-     - 53,111
-     - release 1.4, sign-off ``size`` figure
+     - 53,388
+     - release 1.5, sign-off ``size`` figure
    * - tile, outline
      - 88 um square planned, die at most 18,000 um2
-     - 133.542 by 134.190 um (17,920 um2), at 53.2% utilization
-     - release 1.4, floorplan log
+     - 133.596 by 134.190 um (17,927 um2), at 53.2% utilization
+     - release 1.5, floorplan log
    * - tile, setup and hold slack
      - 0 or more
-     - +16.9 ps setup at SS, +2.1 ps hold at FF
-     - release 1.4, sign-off ``slack`` check
+     - +32.0 ps setup at SS, +5.4 ps hold at FF
+     - release 1.5, sign-off ``slack`` check
    * - tile, clock latency at SS
      - 250 ps
-     - 214.5 ps mean arrival, 9.6 ps port skew
-     - release 1.4, sign-off ``clocks`` check
+     - 209.6 ps mean arrival, 9.2 ps port skew
+     - release 1.5, sign-off ``clocks`` check
    * - tile, static IR drop at the top's M7 vias
      - 0.8%
-     - 0.47% VDD, 0.51% VSS
-     - release 1.4, sign-off ``ir`` check
+     - 0.47% VDD, 0.43% VSS
+     - release 1.5, sign-off ``ir`` check
    * - top, synthesized cells
      - 16,000 planned, 32,000 limit setting
-     - 57,789 (eight of them tiles)
-     - release 1.4, synthesis log
+     - 64,821 (eight of them tiles)
+     - release 1.5, synthesis log
    * - top, setup and hold slack by sign-off
      - 0 or more
      - every corner and mode passes, worst +17.5 ps setup (SS) and +8.8
@@ -1703,77 +1704,87 @@ Measured results
      - release 1.4, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - every path passes, worst +12.4 ps setup at SS and +5.7 ps hold at FF.
-       TT not run
-     - release 1.4, ``make flat_timing`` (release-8)
+     - every path passes, worst +0.8 ps setup at SS (``space`` of
+       ``g_link[3]``) and +5.5 ps hold at FF. TT not run
+     - release 1.5, ``make flat_timing`` (release-9)
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 575.2 ps, 48.3 ps
-     - release 1.4, ``make clock_report``
+     - 571.0 ps, 50.8 ps
+     - release 1.5, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 362.7 to 379.2 ps, a miss
-     - release 1.4, timing ECO stage
+     - 348.8 to 371.8 ps, a miss
+     - release 1.5, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
      - 1.36% VDD, 1.24% VSS
      - release 1.4, sign-off ``ir`` check
    * - engine, outline
      - 400 by 280 um planned
-     - 582.066 by 380.160 um, 96 bumps
-     - release 1.4, floorplan log
+     - 582.552 by 380.160 um, 96 bumps
+     - release 1.5, floorplan log
    * - engine, scan chains
      - 40 chains shift
-     - 40 pass, 124,232 flops
-     - release 1.4, ``make scan_shift``
+     - 40 pass, 124,684 flops
+     - release 1.5, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
      - 24.000000, every tile exact
-     - engine testbench, workload, ``make function`` on release 1.4's RTL
+     - engine testbench, workload, ``make function`` on release 1.5's RTL
    * - tile, throughput
      - 3 fields per cycle
      - 3.000000, exact
-     - tile testbench, workload, release 1.4's sign-off ``bench`` check
+     - tile testbench, workload, release 1.5's sign-off ``bench`` check
    * - engine, latency at the ports in the workload run
      - 18 cycles, the requirement
      - 21 cycles, a miss (23 is the design's bound)
-     - engine testbench, workload, latency-cases-3
+     - engine testbench, workload, latency-sweep-2
    * - tile, latency in the workload run
      - 18 cycles
      - 15 cycles
-     - tile testbench, workload, latency-cases-3
+     - tile testbench, workload, latency-sweep-2
    * - tile and engine, latency of beats of 32 one-digit and of 64 empty
        fields
      - 23 and 34 cycles at the tile, 28 and 39 at the engine (the design's
        allowance)
-     - 22 and 34 at the tile, 27 and 39 at the engine
-     - ``make latency_cases``, latency-cases-3, ``dense_latency`` and
+     - 21 and 32 at the tile, 26 and 37 at the engine
+     - ``make latency_cases``, latency-sweep-2, ``dense_latency`` and
        ``empty_latency``
-   * - tile, latency of the other directed cases
-     - 18 cycles plus the allowance of the beat (34 for the empty dates, 26
-       for the mixed dates, 33 for the record bursts, 20 for the marker
-       bursts)
-     - 17 (``beat_latency``, ``paced_latency``), 16 (``beat_gap_latency``,
-       ``paced_plain_latency``), 18 (``paced_date_latency``,
+   * - tile, latency of the other directed cases, as the worst slot against
+       its own bound
+     - 18 cycles plus the allowance of the slot's beat
+     - 15/18 (``beat_latency``, ``beat_gap_latency``), 17/18
+       (``paced_latency``, ``burst_queue_latency``), 16/18
+       (``paced_plain_latency``, ``paced_date_latency``,
        ``split_group_latency``, ``quoted_numeric_latency``,
-       ``date_run_latency``), 15 (``quoted_date_latency``), 34
-       (``short_date_latency``), 26 (``mixed_date_latency``), 30
-       (``record_burst_latency``), 20 (``marker_burst_latency``), 14
-       (``random_numeric_latency``) and 24 (``sparse_latency``, a miss)
-     - ``make latency_cases`` on release 1.4's RTL, latency-sweep-1
+       ``date_run_latency``, ``quoted_date_latency``), 32/34
+       (``short_date_latency``), 25/27 (``mixed_date_latency``), 30/33
+       (``record_burst_latency``), 19/20 (``marker_burst_latency``), 14/18
+       (``random_numeric_latency``) and 24/18 (``sparse_latency``, a miss)
+     - ``make latency_cases`` on release 1.5's RTL, latency-sweep-2
    * - engine, latency of the same cases at its ports
      - 18 cycles, the requirement; the design's bound is 23 plus the
-       allowance (39, 31, 38 and 25)
-     - 22 (``beat_latency``, ``paced_latency``), 21 (``beat_gap_latency``,
-       ``paced_plain_latency``), 23 (``paced_date_latency``,
-       ``split_group_latency``, ``quoted_numeric_latency``,
-       ``date_run_latency``), 20 (``quoted_date_latency``,
-       ``random_numeric_latency``), 39 (``short_date_latency``), 31
-       (``mixed_date_latency``), 35 (``record_burst_latency``), 25
-       (``marker_burst_latency``) and 29 (``sparse_latency``), every one a
-       miss against 18, and ``sparse_latency`` also against the design's
-       bound of 23
-     - ``make latency_cases`` on release 1.4's RTL, latency-sweep-1
+       allowance of the slot's beat
+     - 20/23 (``beat_latency``, ``beat_gap_latency``), 22/23
+       (``paced_latency``, ``burst_queue_latency``), 21/23
+       (``paced_plain_latency``, ``paced_date_latency``,
+       ``split_group_latency``, ``date_run_latency``,
+       ``quoted_date_latency``), 23/23 (``quoted_numeric_latency``), 37/39
+       (``short_date_latency``), 30/32 (``mixed_date_latency``), 35/38
+       (``record_burst_latency``), 24/25 (``marker_burst_latency``), 19/23
+       (``random_numeric_latency``) and 29/23 (``sparse_latency``), every
+       one a miss against 18, and ``sparse_latency`` also against the
+       design's bound
+     - ``make latency_cases`` on release 1.5's RTL, latency-sweep-2
+   * - engine, ingress rate on a tile with a date column, quoted one-digit
+       fields
+     - 3 fields per cycle
+     - 3.000000
+     - engine testbench, ``quoted_date_tile_rate``, latency-sweep-2
+   * - engine, ingress rate of beats of a timestamp and a 43-byte skip field
+     - 32 bytes per cycle
+     - 32.000000
+     - engine testbench, ``timestamp_skip_rate``, latency-sweep-2
 
 The runs are recorded in runs/. Release 1.4's figures come from release-8,
 the release run of commit 328133f, which rebuilt both levels from the RTL and

@@ -30,18 +30,18 @@ csv_engine_eco,wire_length_um,2.57081e+06
 csv_tile,bench_cycles,1436
 csv_tile,bench_fields_per_cycle,3
 csv_tile,bench_latency_margin,3
-csv_tile,cell_area_um2,10655
-csv_tile,core_area_um2,17560.5
-csv_tile,die_area_um2,17920
+csv_tile,cell_area_um2,10688.1
+csv_tile,core_area_um2,17567.6
+csv_tile,die_area_um2,17927.2
 csv_tile,excepted_endpoints,0
 csv_tile,exceptions,2
-csv_tile,hold_slack_ns,0.002141
+csv_tile,hold_slack_ns,0.005443
 csv_tile,period_ns,0.888
-csv_tile,power_mw,33.6486
-csv_tile,setup_slack_ns,0.016923
-csv_tile,synth_cells,53111
+csv_tile,power_mw,33.729
+csv_tile,setup_slack_ns,0.031993
+csv_tile,synth_cells,53388
 csv_tile,timed_endpoints,54086
-csv_tile,wire_length_um,419212
+csv_tile,wire_length_um,417944
 csv_tile_eco,bench_cycles,1436
 csv_tile_eco,bench_fields_per_cycle,3
 csv_tile_eco,bench_latency_margin,3

@@ -1,8 +1,8 @@
 # CSV parse engine top: implementation settings
 include = ["signoff/csv_engine.limits.toml", "signoff/csv_engine.sources.toml"]
 design = "designs/csv_engine.json"
-# The timing audits of the top take most of an hour each, so every tool gets four times its time-out
-patience = 4
+# The timing audits of the top take about 75 minutes each alone, so every tool gets six times its time-out
+patience = 6
 
 [files]
 synth = "build/csv_engine/synth.v"
