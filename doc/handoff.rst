@@ -7,7 +7,7 @@ final databases of a routed build and never rebuilds them, and it stops when a d
 that it reads is missing. You need the top's views to place and time the engine in the chip. The
 tile's views are given as well, so that you can time the engine flat with its tiles.
 
-The views of release 1.4, the release of record, are the ones to use. The functional ECO of
+The views of release 1.5, the release of record, are the ones to use. The functional ECO of
 release 1.2 is outside the build, and it runs at commit 24ed820.
 
 .. list-table::
@@ -46,12 +46,12 @@ release 1.2 is outside the build, and it runs at commit 24ed820.
 The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the
 tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
 
-The views of record are those of release 1.4, built by ``make handoff`` in its release run,
-release-8 (runs/release_8.rst), on commit 328133f. The tile is signed off there. The top's sign-off run gave SIGNOFF FAIL, since
-four checks that read its timing audit failed on the audit's time-out; its other 25 checks
-passed.
-The figures in this document
-are release-8's unless a line names another run.
+The views of record are those of release 1.5, built by ``make handoff`` in its release run,
+release-9 (runs/release_9.rst), on commit eda9c74. The tile is signed off there. The top's
+sign-off run had passed 21 checks and failed none when this was written, and its ``ir``,
+``routing``, ``clocks``, ``sdc``, ``exceptions`` and ``constrained`` checks had not reported, so
+the top's views are not signed off. The figures in this document are release-9's unless a line
+names another run.
 
 Checks of the views
 -------------------

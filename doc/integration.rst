@@ -9,19 +9,22 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.4 is the release of record. The tile is signed off. The top's sign-off run gave
-SIGNOFF FAIL: its ``exceptions``, ``clocks``, ``constrained`` and ``sdc`` checks failed because
-their timing audit did not finish within its time-out on a shared machine, and its other 25
-checks passed. Release 1.3 is the last release signed off at both levels. Both levels were laid out again from the
-RTL of commit 328133f, which adds a third receiver entry per tile, a 6-bit cycle stamp and the
-pacing charge for runs of long fields and for quoted fields to release 1.3. Its release run,
-release-8 (runs/release_8.rst), made the steps of ``make signoff`` on a clean clone of that
-commit, with the two levels' sign-off runs and the project's own checks side by side.
+Release 1.5 is the release of record. The tile is signed off. The top's sign-off run had not
+finished when these notes were written: its 21 finished checks passed, ``slack`` among them, and
+its ``ir``, ``routing``, ``clocks``, ``sdc``, ``exceptions`` and ``constrained`` checks had not
+reported, so the top of release 1.5 is not signed off. Release 1.3 is the last release signed off
+at both levels. Both levels were laid out again from the RTL of commit eda9c74, which counts the
+pacing's boundaries outside quotes, charges long fields after long fields without holding
+``space``, and lets a part-filled egress beat take the last ``out_`` credit when the next fields
+entered the tile a loop later. Its release run, release-9 (runs/release_9.rst), made the steps of
+``make signoff`` on a clean clone of that commit, with the two levels' sign-off runs and the
+project's own checks side by side.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
 not on record, the notes say that it was not run. Release 1.3 (commit caa3b67,
-runs/release_7.rst) was the release of record before release 1.4, and release 1.2 (commit
-3f8f560, runs/release_4.rst) before that.
+runs/release_7.rst) was the release of record before release 1.4 (commit 328133f,
+runs/release_8.rst), which was not signed off at the top, and release 1.2 (commit 3f8f560,
+runs/release_4.rst) before that.
 
 Since release 1.2 the top has 1 um M8 straps in the gaps of its M8 mesh, its IR run is fed over
 the whole of each bump pad's strips, and the timing ECO bounds the top's part of the paths to the
@@ -91,8 +94,9 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-Release-8's ``clocks`` check failed on its audit's time-out, so the arrivals, the port skew and
-the clock slew below are release-6's, on release 1.3's layout.
+Neither release-8's nor release-9's ``clocks`` check reported, so the arrivals, the port skew and
+the clock slew below are release-6's, on release 1.3's layout. The layout flow of release 1.5 took
+the mean arrival as 577.4 ps at SS and 344.2 ps at FF in mode ``func`` (release-9, finish stage).
 
 .. list-table:: Mean register clock arrival of the top (release-6, sign-off ``clocks`` figures)
    :header-rows: 1
@@ -286,8 +290,8 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Power is taken at the workload, all-numeric records of short fields on all eight tiles. The top's
-rows below are release-6's, on release 1.3's layout; release-8's ``power`` check gives 359.55 mW
-for the block.
+rows below are release-6's, on release 1.3's layout; release-8's ``power`` check gave 359.55 mW
+for the block of release 1.4, and release-9's passed without its total being read out.
 
 .. list-table:: Power at the workload
    :header-rows: 1
@@ -296,8 +300,8 @@ for the block.
      - power
      - run
    * - tile, TT
-     - 33.65 mW
-     - release-8
+     - 33.73 mW
+     - release-9
    * - top with its eight tiles, TT
      - 357.14 mW
      - release-6
@@ -325,13 +329,13 @@ read 0.7 mV more on VDD on the same layout (ir-split-2).
    * - tile, fed at the top's M7 vias
      - VDD
      - 0.8%
-     - 0.47% (3.31 mV)
-     - release-8
+     - 0.47% (3.29 mV)
+     - release-9
    * - tile, fed at the top's M7 vias
      - VSS
      - 0.8%
-     - 0.51% (3.54 mV)
-     - release-8
+     - 0.43% (3.03 mV)
+     - release-9
    * - top, fed over the bump pads
      - VDD
      - 1.6%
@@ -353,7 +357,8 @@ read 0.7 mV more on VDD on the same layout (ir-split-2).
      - 2.18% at most
      - release-8
 
-The top's worst drop on both rails lies outside every tile, at leaf buffers of the clock tree:
+The top's rows are release-8's, on release 1.4's layout, since release-9's ``ir`` check of the top
+had not run. The top's worst drop on both rails lies outside every tile, at leaf buffers of the clock tree:
 on VDD at the west end of the spine, beside the ingress ports (``clkbuf_leaf_116__026919_`` at
 (11.0, 176.9) um), and on VSS at its east end, beside the egress ports
 (``clkbuf_leaf_241__026919_`` at (562.9, 194.9) um). Inside a tile
@@ -383,94 +388,93 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - run
    * - tile, ``func``
      - setup
-     - +16.9 ps
-     - +201.1 ps
-     - +229.0 ps
-     - release-8, sign-off
+     - +32.0 ps
+     - +189.2 ps
+     - +223.3 ps
+     - release-9, sign-off
    * - tile, ``shift``
      - setup
-     - +6.79 ns
-     - +6.85 ns
+     - +6.77 ns
+     - +6.83 ns
      - +6.87 ns
-     - release-8, sign-off
+     - release-9, sign-off
    * - tile, both modes
      - hold
-     - +17.7 ps
-     - +9.6 ps
-     - +2.1 ps
-     - release-8, sign-off
+     - +17.5 ps
+     - +9.4 ps
+     - +5.4 ps
+     - release-9, sign-off
    * - top, ``func``
      - setup
-     - +17.5 ps
-     - +146.8 ps
-     - +215.0 ps
-     - release-8, sign-off
+     - +8.4 ps
+     - +136.4 ps
+     - +201.7 ps
+     - release-9, sign-off ``slack`` reports
    * - top, ``shift``
      - setup
-     - +6.14 ns
+     - +6.11 ns
      - +6.36 ns
      - +6.49 ns
-     - release-8, sign-off
+     - release-9, sign-off ``slack`` reports
    * - top, both modes
      - hold
-     - +27.5 ps
-     - +17.4 ps
-     - +8.8 ps
-     - release-8, sign-off
+     - +22.8 ps
+     - +16.9 ps
+     - +9.8 ps
+     - release-9, sign-off ``slack`` reports
    * - flat, ``func``
      - setup
-     - +12.4 ps
+     - +0.8 ps
      - not run
-     - +208.9 ps
-     - release-8, ``make flat_timing``
+     - +184.6 ps
+     - release-9, ``make flat_timing``
    * - flat, ``shift``
      - setup
-     - +6.12 ns
+     - +6.10 ns
      - not run
-     - +6.48 ns
-     - release-8, ``make flat_timing``
+     - +6.49 ns
+     - release-9, ``make flat_timing``
    * - flat, ``func``
      - hold
-     - +18.1 ps
+     - +17.7 ps
      - not run
-     - +5.7 ps
-     - release-8, ``make flat_timing``
+     - +5.5 ps
+     - release-9, ``make flat_timing``
    * - flat, ``shift``
      - hold
-     - +18.1 ps
+     - +17.7 ps
      - not run
-     - +5.7 ps
-     - release-8, ``make flat_timing``
+     - +5.5 ps
+     - release-9, ``make flat_timing``
 
-No path fails at either level (release-8, sign-off). The sign-off command times the top with the
-tiles' Liberty views and records the worst setup and hold slack of each corner and mode, 36 of 36
-items passed. Flat timing links the routed top with the eight routed tiles and their extracted
-parasitics, and runs at SS and FF in both modes. Every path passes. The top's worst setup path at
-SS runs from ``ingress0_tvalid`` to ``g_link[0].u_tile_link.work[3]``. The worst
-flat setup path at SS ends inside a tile, at ``u_tile6/u_front.u_field_queue.store[4][18]``, and
-the worst flat hold path at FF ends inside a tile too, at the scan input of
-``u_tile0/u_back.u_egress.out_data[400]``. The SDC counts the channels' port delays from the
+No path fails at either level (release-9, sign-off ``slack`` check at both levels). The sign-off
+command times the top with the tiles' Liberty views and records the worst setup and hold slack of
+each corner and mode, 36 of 36 items passed. Flat timing links the routed top with the eight
+routed tiles and their extracted parasitics, and runs at SS and FF in both modes. Every path
+passes. The top's worst setup path at SS, by sign-off and by flat timing, runs from the ingress
+register's quote group parity of ``g_ingress[1]`` to ``g_link[3].u_tile_link.space``, and the
+worst path from the pins, ``ingress2_tdata[195]`` to the group parity of ``g_ingress[2]``, has
++9.1 ps. The top's worst hold path at FF runs from the ingress register to the tile link
+register of ``g_ingress[0]``. The worst flat hold path at FF ends inside a tile, at the scan input
+of ``u_tile0/u_back.u_egress.entry_user[346]``. The SDC counts the channels' port delays from the
 clock pin of the register whose arrival lies nearest the mean of every register's. Flat timing
 reads the parasitics before the SDC, because on unextracted wires it would pick another
-register. The input ports' worst hold path at FF then has +10.8 ps (``ingress0_tdata[115]``), and
-the paths to the output ports +27.2 ps (``egress1_tdata[2]``), by a query of the ports' paths
-with the flat timing script's set-up on release-8's hand-off views.
+register.
 
 In mode ``func`` the SDC bounds the scan inputs to one period without clock latency. A tile's
 view states the setup at its ``scan_in`` pins net of the tile's own clock insertion, so against
 the views that bound grants the top's part of the path the tile's insertion a second time, while
 flat timing applies it as written. The timing ECO therefore holds the top's part, from a
 ``scan_in`` port to a tile's ``scan_in`` pin, to 638 ps, one period less the tile's insertion
-budget of 250 ps. In release-8 the ECO met that bound by 31.5 ps at ``u_tile7/scan_in[2]``, and
-flat timing at SS meets every setup path, the scan input paths included, by 12.4 ps. Release 1.1,
+budget of 250 ps, and flat timing at SS meets every setup path, the scan input paths included
+(release-9). Release 1.1,
 without the bound, missed ``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
 
 Listed misses
 -------------
 
-The tile is signed off in release-8, SIGNOFF PASS with 27 checks passed. The top's run gave
-SIGNOFF FAIL with 25 checks passed and four failed on the timing audit's time-out, and the
-project's own checks pass. The sign-off command does not judge the items below, which stay open against the
+The tile is signed off in release-9, SIGNOFF PASS with 27 checks passed. The top's run had passed
+21 checks and failed none when these notes were written, and the project's own checks pass. The sign-off command does not judge the items below, which stay open against the
 specification, each with its cause.
 
 .. list-table::
@@ -481,43 +485,43 @@ specification, each with its cause.
      - cause
    * - latency from a beat's accept on ``ingress<k>`` to the ``egress<k>`` beat holding its value
      - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
-       bench's workload run, and 20 to 39 cycles in the directed cases of ``make latency_cases``
-       (latency-sweep-1). The design's own bounds are 18 + max(0, D - 6) cycles at the tile and
+       bench's workload run, and 19 to 37 cycles in the directed cases of ``make latency_cases``
+       (latency-sweep-2). The design's own bounds are 18 + max(0, D - 6) cycles at the tile and
        23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. One directed case
        misses these bounds as well: records of 62 skip fields and an integer reach 24 cycles
-       against 18 at the tile and 29 against 23 at the engine. Random sources that obey
-       ``space`` miss them by one cycle behind a beat of 63 records in 19 of 30 engine runs, and
-       by 1 to 2 cycles in all 30 runs that load both tiles of each channel, where the benches
-       count the arbiter's waits (latency-sweep-1).
+       against 18 at the tile and 29 against 23 at the engine. Random sources that load both
+       tiles of each channel miss them by 1 to 2 cycles in 24 of 30 runs, where the benches count
+       the arbiter's waits (latency-sweep-2).
      - the top adds five registers to the tile's path, so a beat of six dispatch cycles leaves 19
        cycles after its accept at best. Beats that need more than six dispatch cycles are allowed
-       one cycle more for each further cycle. D leaves out the skip fields' boundaries. The
-       pacing lets a beat in behind up to three cycles of queued work, which the bound's four
-       spare cycles must share with the upper word and the packer. The specification, section
-       Latency, and the design review give each case.
+       one cycle more for each further cycle. D leaves out the skip fields' boundaries. Both tiles
+       of a channel share its one egress beat a cycle. The specification, section Latency, and
+       the design review give each case.
    * - tile ``clk`` pins and the block's latest register
-     - tile pins at 362.7 to 379.2 ps against a budget of 300 ps, and the latest register at
-       575.2 ps against a budget of 550 ps, at SS in mode ``func`` (release-8, timing ECO stage
+     - tile pins at 348.8 to 371.8 ps against a budget of 300 ps, and the latest register at
+       571.0 ps against a budget of 550 ps, at SS in mode ``func`` (release-9, timing ECO stage
        and ``make clock_report``)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-DRC passes at both levels in release-8 on the windows that the deck samples, 461 of the die's
+DRC passes at both levels in release-9 on the windows that the deck samples, 461 of the die's
 2,301 at the top and 40 of 196 at the tile, not on the whole die. The markers that it finds lie
-in rules that the sign-off command does not judge, 358,267 markers in 16 rules at the top and
-44,242 in 12 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
+in rules that the sign-off command does not judge, 388,360 markers in 15 rules at the top and
+43,519 in 13 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
 slew of the ``scan_en`` tree and the port buffers included.
 
 Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
-- The directed latency cases (``make latency_cases``) and the random sources in release-8. Their
-  figures above come from latency-sweep-1, on the same RTL.
+- The top's ``ir``, ``routing``, ``clocks``, ``sdc``, ``exceptions`` and ``constrained`` checks
+  of release-9, whose run had not finished.
+- The directed latency cases (``make latency_cases``) and the random sources in release-9. Their
+  figures above come from latency-sweep-2, on the same RTL.
 - The drops at the tiles' feed nodes in the IR runs of release-8. The sums of both levels' drops
   are bounded by the top's worst drop instead (section Power and IR drop).
 - A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
-  release-8.
+  release-9.
 - DRC on the windows of the die that the deck did not sample.
 - Test pattern generation, fault coverage and a capture cycle in simulation.
 - The delay of the ``scan_en`` tree, which is held by case analysis in both modes.

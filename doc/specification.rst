@@ -1699,9 +1699,9 @@ Measured results
      - release 1.5, synthesis log
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +17.5 ps setup (SS) and +8.8
+     - every corner and mode passes, worst +8.4 ps setup (SS) and +9.8
        ps hold (FF)
-     - release 1.4, sign-off ``slack`` check
+     - release 1.5, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
      - every path passes, worst +0.8 ps setup at SS (``space`` of
@@ -1717,7 +1717,7 @@ Measured results
      - release 1.5, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.36% VDD, 1.24% VSS
+     - 1.36% VDD, 1.24% VSS on release 1.4; not run on release 1.5
      - release 1.4, sign-off ``ir`` check
    * - engine, outline
      - 400 by 280 um planned
@@ -1786,10 +1786,11 @@ Measured results
      - 32.000000
      - engine testbench, ``timestamp_skip_rate``, latency-sweep-2
 
-The runs are recorded in runs/. Release 1.4's figures come from release-8,
-the release run of commit 328133f, which rebuilt both levels from the RTL and
+The runs are recorded in runs/. Release 1.5's figures come from release-9,
+the release run of commit eda9c74, which rebuilt both levels from the RTL and
 signed the tile off, with the project's own checks passing. The top's
-sign-off run passed 25 checks, ``slack`` and ``ir`` among them, and failed
-four that read its timing audit, which did not finish within its time-out. The latency figures come from
-latency-sweep-1, on the same RTL, and the others from the runs listed in the
-design review.
+sign-off run had passed 21 checks, ``slack`` among them, and failed none when
+this was written; its ``ir``, ``routing``, ``clocks``, ``sdc``,
+``exceptions`` and ``constrained`` checks had not reported. The latency
+figures come from latency-sweep-2, on the same RTL, and the others from the
+runs listed in the design review.

@@ -783,3 +783,18 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        random one-tile mixes 0 of 60 over (27 before the change to the early close), two-tile
        mixes 24 of 30; 64,821 top cells synthesized
      - latency_sweep_2.rst
+   * - release-9
+     - both
+     - the steps of ``make signoff`` on a clean clone of commit eda9c74 (release 1.5), the two
+       sign-off runs and the own checks side by side; the top's sign-off run started again after
+       the kernel killed it for want of memory beside a CI run, and unfinished at the end of the
+       session; a first start on commit 446a6fd stopped after its flows (-5.4 ps at the top's
+       finish)
+     - tile +32.0; top +8.4 (sign-off reports, SS); flat +0.8; top -2.6 at finish (flow)
+     - 0 (sign-off); -3.9 at finish (flow)
+     - tile +5.4 (FF); top +9.8 (FF); flat +5.5 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels
+     - tile SIGNOFF PASS, 27 checks; top unfinished with 21 passed and none failed; every own
+       check passes; tile 64,142 cells, top 159,708
+     - release_9.rst
