@@ -16,7 +16,7 @@ The flows took 14 min (10:23 to 10:37). The tile's sign-off run took 46 min and 
 about 25 min. The top's first sign-off run was killed by the kernel for want of memory 14 minutes
 in, at 10:51, while a CI run of the project shared the machine. The CI run was stopped, and the
 top's sign-off run was started again on the same build at 10:58, with the tile's run and the own
-checks still going. When this record was written, at 14:05, its second run had passed 21 checks
+checks still going. When this record was written, at 13:45, its second run had passed 21 checks
 and failed none, and was running the top's timing audit of mode ``func`` at SS for the ``clocks``
 check, with ``ir``, ``routing``, ``sdc``, ``exceptions``, ``constrained``, ``goals`` and
 ``levels`` still to report. Each of its audits ran about 75 minutes at one thread, the one of mode
