@@ -20,7 +20,8 @@ checks still going. When this record was written, at 13:45, its second run had p
 and failed none, and was running the top's timing audit of mode ``func`` at SS for the ``clocks``
 check, with ``ir``, ``routing``, ``sdc``, ``exceptions``, ``constrained``, ``goals`` and
 ``levels`` still to report. Each of its audits ran about 75 minutes at one thread, the one of mode
-``shift`` at SS from 12:22 to 13:38, so the run would have ended well after the session. The top
+``shift`` at SS from 12:22 to 13:38, so the run would have ended well after the session. It was
+stopped at 13:52, with no further check reported, so that a CI run could have the machine. The top
 of release 1.5 is therefore not signed off by this run. Commit 2ec3414 gives the top's sign-off
 configuration six times each tool's time-out, in place of four, for the next run.
 
