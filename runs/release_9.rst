@@ -150,8 +150,9 @@ tests, the case and document checks, and the sign-off command's function checks 
 was stopped in the top's mutant check when the machine ran out of memory. The top's function
 checks passed on this RTL in ``make function_engine`` (09:10 to 09:26, lock, design, bench,
 coverage and mutants, survivor mutant 1). In this run's clone, ``make tile_check
-tile_check_case vt_check_case ir_sources_check xcheck_case`` passed. ``tile_equiv`` and
-``early`` were not run on this commit.
+tile_check_case vt_check_case ir_sources_check xcheck_case`` passed. A full CI run on a clean clone
+of commit 1e2f693, whose code is this run's, then passed every step in about 30 minutes (13:45
+to 14:15), after the top's sign-off run was stopped.
 
 Not run
 -------
