@@ -6,19 +6,22 @@ review (findings 1 to 13) came before any design work, and the second review
 (cases 1 to 5) read the plan after those fixes. Nothing was run in either
 review. The architecture changes that followed have rows of their own, with
 the case that led to each. Changes 7 to 18 were made while the design was
-built. A later review of the changes made while building read the documents
+built, and changes 19 to 28 for the latency and rate cases of releases 1.3
+to 1.5. A later review of the changes made while building read the documents
 for the pacing, the credit loops, the egress stage, the full-first arbiter
 and the spine's power grid, with nothing run, and its findings have a
 section of their own. Otherwise only the runs named in their rows check
 these changes. The open cases were found while the design was specified,
 built and run.
 
-The status column gives the state as of the latest recorded runs. Testbench
-results are those of the engine and tile testbenches on commit c6e51c4, the
-last functional change to the RTL. Every run of both testbenches passes there, twelve
-runs at each level, with the latency assertion in every run without egress
-backpressure. The engine's workload run gives 24.005 fields per cycle and the
-tile's 3.000. Coverage is measured at both levels in CI, and the tile's full
+The status column gives the state as of the run named in each row. The rows
+of the first changes give the engine and tile testbenches on commit c6e51c4,
+where every run of both testbenches passed, twelve runs at each level, with
+the latency assertion in every run without egress backpressure, and the
+engine's workload run gave 24.005 fields per cycle and the tile's 3.000. The
+RTL of release 1.5 is that of commit ff3a7b3: in its release run, release-9,
+the sign-off command's bench check passed 15 of 15 runs at the tile and 16 of
+16 at the engine. Coverage is measured at both levels in CI, and the tile's full
 sign-off run (tile-signoff-3) gave 100% of lines and branches. Layout runs are
 named as in runs/. The top's latest layout, engine-route-7, is built on the
 rebuilt tile of tile-signoff-3.
@@ -461,6 +464,74 @@ Architecture changes
      - every one of the 40 chains passes on the final netlist of engine-route-7, with all 118,820 flops on chains of measured
        length
 
+   * - 19
+     - In the second cycle after an accept, ``space`` counts the whole charge
+       of the beat in the ingress register, in place of a hold for a 16-byte
+       quarter of four or more boundary bytes.
+     - ``paced_latency`` and ``paced_date_latency``: a beat let in before the
+       charge of the one ahead was counted waited behind more than three
+       cycles of work, 20 against 18 cycles at the tile (pacing-trials-1,
+       attempt 1).
+     - serious
+     - latency cases ``paced_latency``, ``paced_plain_latency`` and
+       ``paced_date_latency`` in ``make latency_cases`` and in the sign-off
+       testbench runs
+     - ``paced_latency`` gives 17 against 18 at the tile and 22 against 23 at
+       the engine on commit e1aa3da (``make latency_cases``, RTL of release
+       1.5).
+   * - 20
+     - A TLAST beat is charged 3 cycles more, in place of 2.
+     - ``beat_latency``: the back holds dispatch for up to 2 cycles at a
+       stream end and the last group issues alone, so streams of 15 integers
+       and 7 fields took 10 cycles against the 9 charged, and the wait grew
+       with every stream, 37 against 18 at the tile (pacing-trials-1,
+       attempt 3).
+     - serious
+     - latency cases ``beat_latency`` and ``beat_gap_latency``; row 7 of the
+       review of the pacing ECO for the rate of short streams
+     - ``beat_latency`` gives 15 against 18 at the tile and 20 against 23 at
+       the engine on commit e1aa3da. The charge lowers the rate of short
+       streams, which stays open as row 7 of the review of the pacing ECO.
+   * - 21
+     - A date or timestamp field of fewer than 10 bytes goes to a lane, which
+       flags it malformed, and its slot keeps its type.
+     - ``short_date_latency``: the date unit took a cycle for each such field
+       while the pacing charged it as a boundary, and beats of empty dates
+       reached 366 cycles against 76 (pacing-trials-1, attempts 4 and 6).
+     - serious
+     - latency cases ``short_date_latency`` and ``mixed_date_latency``;
+       ``make mutant_premises`` for the lane request types that the proof of
+       engine mutant 1 assumes
+     - ``short_date_latency`` gives 32 against 34 at the tile and 37 against
+       39 at the engine, and ``mixed_date_latency`` 25 against 27 and 30
+       against 32, on commit e1aa3da.
+   * - 22
+     - A tile with more than 2 cycles of work lowers ``space`` for one cycle
+       when the other tile of its channel has just taken a beat with no work
+       queued ahead of it.
+     - Four tile-cycles of the engine workload in which a tile's lanes ran
+       dry, because the tile whose beats came second on its channel got a
+       beat every three cycles (pacing-trials-3).
+     - minor
+     - engine testbench run ``test=workload`` and the engine's sign-off
+       testbench runs, ``test=mismatch`` among them
+     - no short tile-cycle in the engine workload and 16 of 16 engine runs
+       passed at the change (pacing-trials-3). The workload gives 24.000000
+       fields per cycle on the RTL of release 1.5 (latency-sweep-2). Row 3 of
+       the review of the pacing ECO, a lane request left out every 5 cycles
+       for beats of 7 and 15 fields, is open.
+   * - 23
+     - The extractor's history moves two words in one cycle when the next
+       group starts in the first stored word.
+     - ``split_group_latency``: a beat whose upper word's fields joined a
+       group begun in its lower word left dispatch a cycle without a group,
+       so the beat took a cycle more than its charge, 42 against 18 cycles
+       at the tile (latency-cases-3).
+     - serious
+     - latency cases ``split_group_latency``, ``record_burst_latency`` and
+       ``random_numeric_latency``
+     - ``split_group_latency`` gives 16 against 18 at the tile and 21
+       against 23 at the engine on commit e1aa3da.
    * - 24
      - The top's receiver holds three beats for each tile (``RX_DEPTH`` = 3),
        and the packer closes a part-filled beat while fields are in flight
