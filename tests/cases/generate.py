@@ -843,6 +843,33 @@ def case_timestamp_skip_rate():
     return case
 
 
+def case_channel_mix_rate():
+    # The two tiles of each channel get different beats as fast as space allows: the even tile
+    # records of 7 integers of 8 or 9 digits and the odd tile records of 15 short integers, each
+    # one 64-byte beat. The even tile needs a beat every 2.33 cycles and the odd one every 5 to
+    # keep their lanes busy, well within the channel's beat a cycle. The engine bench asserts at
+    # least 2.9 fields per cycle at the ingress accepts of both tiles of channel 0, against the
+    # design rate of 3.
+    case = Case("channel_mix_rate", 37)
+    for feed in case.feeds:
+        rng = feed.rng
+        if feed.tile % 2 == 0:
+            for _ in range(120):
+                record = ",".join(digits(rng, 8) for _ in range(6)) + "," + digits(rng, 9) + "\n"
+                assert len(record) == BEAT
+                feed.text(record)
+        else:
+            for _ in range(56):
+                record = ",".join(digits(rng, 3) for _ in range(14)) + "," + digits(rng, 7) + "\n"
+                assert len(record) == BEAT
+                feed.text(record)
+        feed.end()
+    # tile 1 first: the bench stops at the first rate under its least
+    case.least_rate(1, "fields", 2.9)
+    case.least_rate(0, "fields", 2.9)
+    return case
+
+
 def case_long_skip():
     # Records of three to five fields, skip fields in columns 0, 1 and 3 and integers in columns
     # 2 and 4, each skip field either short or 66 to 130 bytes, on every tile. An integer can
@@ -1483,7 +1510,7 @@ CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_co
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
          case_full_first, case_leave_age, case_long_skip, case_dispatch_window,
          case_leave_age_even, case_date_flag_rates, case_quoted_date_tile_rate,
-         case_timestamp_skip_rate]
+         case_timestamp_skip_rate, case_channel_mix_rate]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
