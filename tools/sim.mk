@@ -53,6 +53,30 @@ latency_cases:
 	$(foreach name,$(LATENCY_CASES),$(foreach level,$(LATENCY_LEVELS),$(call latency_run,$(name),$(level))))
 	@$(PYTHON) scripts/latency_report.py $(latency_logs)
 
+# Directed ingress rate cases of the engine bench, outside the sign-off benches
+#
+# make rate_cases runs each case that asserts least ingress rates and fails when any rate is under
+# its least or a run gives no result. quoted_date_tile_rate and timestamp_skip_rate also run in the
+# sign-off bench, chained behind other runs; channel_mix_rate runs only here.
+
+RATE_CASES ?= quoted_date_tile_rate timestamp_skip_rate channel_mix_rate
+RATE_DIR = $(BUILD)/sim/rate
+
+.PHONY: rate_cases
+rate_cases:
+	@rm -rf $(RATE_DIR)
+	@mkdir -p $(RATE_DIR)
+	$(foreach name,$(RATE_CASES),$(call rate_run,$(name)))
+	@$(PYTHON) scripts/rate_report.py --cases tests/cases $(foreach name,$(RATE_CASES),$(RATE_DIR)/$(name).log)
+
+# Run one case in the engine bench: $(1) case
+define rate_run
+	@echo "rate_cases: $(1) in the csv_engine bench"
+	@poppy sim --threads $(SIM_THREADS) --top csv_engine_tb $(sim_cells) $(call latency_sources,csv_engine) \
+	  +test=$(1) > $(RATE_DIR)/$(1).log 2>&1 || echo "SIMULATOR EXIT $$?" >> $(RATE_DIR)/$(1).log
+
+endef
+
 # Four-state check that no control output of the engine is unknown after reset
 xcheck_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/csv_engine.json)
 
