@@ -1537,10 +1537,13 @@ design's figures.
      - medium
      - None in this release. The yield could compare the two tiles' counts
        instead of testing the partner against the floor.
-     - none. The workload of the sign-off benches has no such mix, and no
-       directed run was made for it.
-     - open, found by reasoning. The stated workload keeps every lane busy
-       (pacing-trials-3)
+     - engine case ``channel_mix_rate`` in ``make rate_cases``: beats of 7
+       fields on the even tile and 15 on the odd tile of every channel, with
+       2.9 fields a cycle asserted on tiles 0 and 1. It stays out of the
+       sign-off bench while it misses.
+     - open, a miss, now measured: tile 0 takes 2.827 fields a cycle and
+       tile 1 3.000 (``make rate_cases`` on the RTL of release 1.5). The
+       stated workload keeps every lane busy (pacing-trials-3)
    * - 4
      - The bound's D counted short dates and timestamps as date-unit slots,
        although they now take a lane. A beat of 64 empty dates was bounded at
@@ -1574,9 +1577,12 @@ design's figures.
      - The paragraph in the specification is corrected. The path is timed on
        the ECO'd top.
      - the ECO'd top's sign-off slack check and flat timing
-     - open, a miss. In the ECO'd top the path from the work count to
-       ``space`` passes about 25 cells of the copied cone and misses setup
-       by 232.5 ps at SS (eco-1, flat timing of release-5)
+     - closed by the layouts of release 1.3 and later, which synthesize the
+       path from the RTL. In the ECO'd top of release 1.2 it passed about 25
+       cells of the copied cone and missed setup by 232.5 ps at SS (eco-1,
+       flat timing of release-5). In release-9 the worst path of the top's
+       sign-off slack check, +8.4 ps at SS, and of flat timing, +0.8 ps, end
+       at ``space``
    * - 7
      - Every TLAST beat is charged 3 cycles, so streams of eight full beats of
        10-byte fields get at most 2.55 fields a cycle.
