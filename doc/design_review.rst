@@ -1027,8 +1027,8 @@ the other tile of its column idle. Their figures are from the run at commit
      - With both tiles of a channel busy, each sends aged beats of 6 slots
        in turn, and the two fill the channel's one beat a cycle exactly, so
        a backlog does not drain. The testbench counts those arbiter waits in
-       a slot's latency, while the interface specification counts a cycle
-       in which the channel cannot take a beat as backpressure.
+       a slot's latency, and so does the interface specification, which
+       until release 1.5 counted them as backpressure.
      - moderate
      - None. Every trial that let part-filled beats take more channel beats
        made it worse (loop-trials-1).
@@ -1353,7 +1353,9 @@ review, and is now measured by the latency cases too.
        cycles it observes, or the engine bound is stated as
        23 + ``RX_DEPTH`` + max(0, D - 6).
      - none. No run was checked for this stream.
-     - open, found by reasoning
+     - open, found by reasoning. The interface specification no longer
+       counts these cycles as backpressure, so the case is a miss of the
+       bound like open case 29
    * - 5
      - The record
        ``123456789,123456789,123456789,123456789,12345678,1234,1234,1234\n``,

@@ -802,12 +802,14 @@ ports, which the design misses (the specification, section Latency), and a
 beat with D above 6 also misses 18 cycles at the tile (the design review,
 section Open cases). A beat with D of 6 or less can miss the tile's bound too when its last slot lies behind more than 40 boundaries of
 the beat, skip fields included, because a tile locates four boundaries a cycle
-(the specification, section Latency). At the engine, a cycle in which
-egress ``tready`` is low, or in which the beat waits because the other tile of
-its column won the egress arbiter, counts as backpressure. At the tile, a cycle
-in which a beat waits for an ``out_`` credit counts as backpressure. These
-cycles are not counted in a slot's latency. The testbenches measure latency
-with them included, arbiter and credit waits alike. The engine testbench
+(the specification, section Latency). At the engine, only a cycle in which
+egress ``tready`` is low counts as backpressure. A cycle in which a beat waits
+because the other tile of its channel won the egress arbiter is part of the
+slot's latency, since the user sees it with ``tready`` high, and with both
+tiles of a channel loaded the design can miss its bound by these waits (the
+design review, open case 29). At the tile, a cycle in which a beat waits for
+an ``out_`` credit counts as backpressure at the tile's ports. The testbenches
+measure latency with every such wait included. The engine testbench
 asserts the bound on every slot in every run that holds egress ``tready``
 high, and the tile testbench in every run that returns each ``out_credit`` two
 cycles after its ``out_valid`` and holds none back.
