@@ -798,3 +798,18 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile SIGNOFF PASS, 27 checks; top unfinished with 21 passed and none failed; every own
        check passes; tile 64,142 cells, top 159,708
      - release_9.rst
+   * - yield-trials-1
+     - both
+     - a one-cycle yield of ``space`` to the tile of a channel with less work, compared a cycle
+       ahead into a flop (commits 89f8baa and e8a0bc9), ``make rate_cases``, ``make
+       latency_cases``, both sign-off benches and the ``pairs`` and ``beats`` random mixes; not in
+       a release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - ``channel_mix_rate`` 3.017 and 2.987 on tiles 0 and 1 (2.827 and 3.000 before), all three
+       rate cases met; 34 of 36 latency runs within, as before; 24.000000 and 3.000000; pairs 23 of
+       30 over (24 before), beats 0 of 60
+     - yield_trials_1.rst
