@@ -1545,7 +1545,10 @@ design's figures.
        sign-off bench while it misses.
      - open, a miss, now measured: tile 0 takes 2.827 fields a cycle and
        tile 1 3.000 (``make rate_cases`` on the RTL of release 1.5). The
-       stated workload keeps every lane busy (pacing-trials-3)
+       stated workload keeps every lane busy (pacing-trials-3). A yield to
+       the tile with less work, registered a cycle ahead, gives 3.017 and
+       2.987 with every other bench figure kept (yield-trials-1); it is not
+       in a release and has not been laid out
    * - 4
      - The bound's D counted short dates and timestamps as date-unit slots,
        although they now take a lane. A beat of 64 empty dates was bounded at
