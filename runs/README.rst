@@ -813,3 +813,18 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        rate cases met; 34 of 36 latency runs within, as before; 24.000000 and 3.000000; pairs 23 of
        30 over (24 before), beats 0 of 60
      - yield_trials_1.rst
+   * - pair-trials-1
+     - both
+     - four orders of the egress arbiter against open case 29 and a pipelined form of the last,
+       with a due stamp per beat on a new tile port (commits c037619 to 939ae58), and the case
+       ``pair_latency``; random sources,
+       ``make latency_cases``, ``make rate_cases`` and both sign-off benches; not in a release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - pairs sweep 0 of 30 runs over (24 before) and 6 of 90 outside the judged set (78
+       before); 36 of 38 latency runs within, the misses ``sparse_latency`` as before;
+       24.000000 and 3.000000
+     - pair_trials_1.rst
