@@ -79,7 +79,7 @@ was not repeated.
 
 The undecided register ``count_total[3]`` is one of the boundary count's registers, which the ECO
 does not change. The ECO's own proof, on the routed netlist with the new cones before repair,
-found the levels equal (eqcheck, mode strict, registers paired), and the sign-off command's
+found the levels equal (the equivalence checker in its strict mode, registers paired), and the sign-off command's
 ``rtl`` check on the final netlist passed all 7 items. The point stays open.
 
 ECO figures

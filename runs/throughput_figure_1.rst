@@ -92,7 +92,7 @@ copies are made and run by two scripts in that folder::
    build/rate_bubble/run_bubble.sh build/rate_bubble/k11 csv_tile
    build/rate_bubble/run_bubble.sh build/rate_bubble/k11 csv_engine
 
-The second script runs ``poppy sim --threads 3 --top LEVEL_tb`` on the bench and the copy with
+The second script runs the simulator on three threads, on the bench and the copy with
 ``+test=workload +diagnose``, so that the run reaches its figure. Every bubbled run then ends in
 ``BENCH FAIL`` on the latency bound (for example 3,194 slots over 18 cycles at the tile for K = 11),
 which is expected of a slower lane. The old bench ran on the old workload case against the same

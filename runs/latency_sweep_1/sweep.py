@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Random sources that obey space, for the latency sweep of runs/latency_sweep_1.rst.
 
-Writes sweep cases into a copy of tests/cases, runs each in the engine and tile benches with
-+diagnose, and prints one line a run with the worst latency against its bound. Run it by hand
+Writes sweep cases into a copy of tests/cases, runs each in the engine and tile benches by
+make sim with +diagnose, and prints one line a run with the worst latency against its bound. Run it by hand
 from the root of a scratch clone; it is not part of the build or of continuous integration.
 
     python3 runs/latency_sweep_1/sweep.py --set beats --count 60 --jobs 12
@@ -10,7 +10,6 @@ from the root of a scratch clone; it is not part of the build or of continuous i
 
 import argparse
 import concurrent.futures
-import json
 import os
 import re
 import subprocess
@@ -81,22 +80,16 @@ def build(kind, index):
     return name
 
 
-def sources(level):
-    with open(os.path.join(ROOT, "designs", f"{level}.json")) as handle:
-        design = json.load(handle)
-    cells = sorted(os.path.join("tb", "cells", f) for f in os.listdir(os.path.join(ROOT, "tb", "cells")))
-    return cells + design["files"] + design["bench"]["files"]
-
-
 LINE = re.compile(r"^LATENCY tightest (-?\d+) cycles against a bound of (\d+) \((.*)\)$")
 
 
 def run(level, name, out):
-    log = os.path.join(out, level, f"{name}.log")
-    os.makedirs(os.path.dirname(log), exist_ok=True)
-    command = ["poppy", "sim", "--threads", "1", "--top", f"{level}_tb"] + sources(level) + \
-              [f"+test={name}", "+diagnose"]
-    with open(log, "w") as handle:
+    folder = os.path.join(out, level)
+    log = os.path.join(folder, f"{name}.log")
+    os.makedirs(folder, exist_ok=True)
+    command = ["make", "--no-print-directory", "sim", f"LEVEL={level}", f"TEST={name}", "SIM_THREADS=1",
+               "SIM_ARGS=+diagnose", f"SIM_DIR={folder}"]
+    with open(os.path.join(folder, f"{name}.make.log"), "w") as handle:
         status = subprocess.call(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
     tightest = None
     verdict = None
