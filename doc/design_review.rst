@@ -1037,7 +1037,12 @@ the other tile of its column idle. Their figures are from the run at commit
        ``runs/latency_sweep_1/sweep.py``
      - open, found by a trial run. 24 of 30 miss the testbench's bound on
        release 1.5's RTL, 23 by 1 cycle and one by 2 (latency-sweep-2). All 30
-       missed, by 1 to 2 cycles, on release 1.4's RTL (latency-sweep-1)
+       missed, by 1 to 2 cycles, on release 1.4's RTL (latency-sweep-1).
+       The channel is not full: the late beats lose their cycles to the
+       arbiter's order. An arbiter that serves the beat with the earlier due
+       stamp, carried on a new tile port, gives 0 of those 30 and 6 of 90
+       further runs over the bound (pair-trials-1); it is not in a release,
+       and has been neither synthesized nor laid out
    * - 30
      - A beat of 63 records (D = 21) behind queued work left its last slot a
        cycle over its bound. The packer kept the last ``out_`` credit for
