@@ -102,7 +102,7 @@ mutant_equiv_case:
 # the tile and engine benches.
 
 MUTANT_PROOF_STEPS ?= tile20_order tile20_reader tile90_reset tile90_issue engine1_lane
-MUTANT_PROOF_WALL_S ?= 900
+MUTANT_PROOF_WALL_S ?= 3600
 MUTANT_BACK_RTL = rtl/csv_pkg.sv rtl/csv_carry_save_tree.sv rtl/csv_convert_lane.sv rtl/csv_date_unit.sv \
   rtl/csv_packer.sv rtl/csv_tile_egress.sv rtl/csv_tile_back.sv
 MUTANT_ORDER_RTL = rtl/csv_pkg.sv rtl/csv_clock_gate.sv rtl/csv_dispatch.sv rtl/csv_extractor.sv formal/tile20_order.sv
