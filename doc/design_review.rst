@@ -1082,7 +1082,11 @@ in five steps that each finish in minutes (``tools/README.rst`` lists the
 wrappers and the tools). Each step is a proof for every cycle, by induction,
 and each has a bad case in ``make mutant_proofs_case`` that must fail. On
 commit 1c5dc23 every step was proved, in 7 minutes in all, and every bad case
-failed.
+failed. On commit e1aa3da, whose RTL is release 1.5's, four steps were proved
+within the wall time of 900 s then set, while ``tile90_reset`` ran past it with
+the layout flows on every core and was proved in 6 minutes when run again
+alone. Every bad case failed, and ``make mutant_premises`` passed all 24
+runs.
 
 .. list-table::
    :header-rows: 1

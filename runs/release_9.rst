@@ -162,4 +162,5 @@ Not run
 - The directed latency cases and the random sources in this run. Their figures come from
   latency-sweep-2 on the same RTL.
 - DRC on the windows of the die that the deck did not sample.
-- ``make mutant_proofs`` on the release 1.5 RTL.
+- ``make mutant_proofs`` on the release 1.5 RTL. It was run later on commit e1aa3da, with the
+  same RTL (design review, section Open cases, the survivors' proofs).
