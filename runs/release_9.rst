@@ -163,4 +163,5 @@ Not run
   latency-sweep-2 on the same RTL.
 - DRC on the windows of the die that the deck did not sample.
 - ``make mutant_proofs`` on the release 1.5 RTL. It was run later on commit e1aa3da, with the
-  same RTL (design review, section Open cases, the survivors' proofs).
+  same RTL (design review, section Open cases, below the table). Four steps were proved within
+  900 s, and ``tile90_reset`` was proved when run again with a longer wall time.
