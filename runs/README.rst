@@ -828,3 +828,20 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        before); 36 of 38 latency runs within, the misses ``sparse_latency`` as before;
        24.000000 and 3.000000
      - pair_trials_1.rst
+   * - sparse-trials-1
+     - tile
+     - a jump of the field locator over runs of skip columns and a pass of the next record's skip
+       run, one skip field for the run (commits a6950ea to 9d9afd4, attempt 3 rejected for the
+       depth of its select), and the case ``skip_runs`` with ``sparse_latency`` chained behind the
+       sign-off bench runs (commit 064b9ef), ``make latency_cases``, ``make rate_cases``, both
+       sign-off benches and the ``fields`` and ``beats`` random mixes; not in a release
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - ``sparse_latency`` 12 against 18 at the tile and 17 against 23 at the engine (24 and 29
+       before); 36 of 36 latency runs within (34 before); rate cases as before; 24.000000 and
+       3.000000; fields and beats 0 of 60 over; records of 1 to 5 skip fields and an integer still
+       miss; 74 flops and about 3,300 cells added by an estimate, not synthesized
+     - sparse_trials_1.rst
