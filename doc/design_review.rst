@@ -1347,7 +1347,8 @@ review, and is now measured by the latency cases too.
        The growth would be listed under open case 1.
      - latency case ``sparse_latency``
      - open, a miss. 24 cycles against 18 at the tile and 29 against 23 at
-       the engine on every beat, alone and back to back, as worked.
+       the engine on every beat, alone and back to back, as worked. See row
+       5 of the review of the pacing ECO for the trial of sparse-trials-1.
    * - 4
      - The interface counts a cycle lost at the egress arbiter as
        backpressure, but the testbenches keep these cycles and assert the
@@ -1580,7 +1581,10 @@ design's figures.
        the sparse beat a bound of 28, still a miss against the requirement.
      - latency case ``sparse_latency``
      - open, a miss. 24 against 18 at the tile and 29 against 23 at the
-       engine
+       engine. A locator that passes a run of skip fields as one field gives
+       12 and 17 in simulation, while runs of 1 to 5 skip fields still miss
+       (sparse-trials-1); it is not in a release and has not been
+       synthesized
    * - 6
      - The path from the ingress register to ``space`` holds the character
        mux, the long-field prefix and ``LANES`` times the long-field count,
