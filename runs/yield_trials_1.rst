@@ -226,3 +226,37 @@ changed. ``channel_mix_rate`` still runs only in ``make rate_cases``, so no sign
 guards the rule, and a mutant that stops the yield could survive the top's mutant check. The
 latency misses of the mixes with heavy beats were found by these scratch runs and are not listed
 elsewhere.
+
+Layout of attempt 2
+-------------------
+
+The top was laid out once with both patches applied to commit a8cb66c, by ``make tile_final
+engine_final`` in a scratch clone at 8 threads, beside the top's sign-off run of release-10. The
+tile is the same as release 1.5's. The top synthesized to 64,253 cells (64,821 in release 1.5)
+and the flow stopped in its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.5 (release-10)
+     - attempt 2
+   * - detailed route, setup at SS
+     - -24.1 ps, TNS -122.2 ps
+     - -177.0 ps, TNS -60,097.5 ps
+   * - ECO, tiles' ``scan_in`` pins after route
+     - -83.9 ps
+     - -230.8 ps
+   * - ECO, clock gates resized for slew at TT
+     - 4
+     - 30
+   * - ECO route
+     - closed
+     - 85,968 router violations on 19,033 nets, the flow stops
+
+The worst path at detailed route runs from ``ingress0_tdata[374]`` to a boundary mark flop of
+``g_ingress[0]`` through five hold buffers, and the worst ends of the ``space`` flops have more
+than 100 ps of slack. The yield's own logic is not on the failing paths. The small change moved
+the placement of the ingress marks and of the tiles' scan inputs, which the flow's hold repair
+and ECO handle poorly. Before the trial can go into a release, the top's flow must close on it,
+which this run does not show.
