@@ -255,8 +255,9 @@ and the flow stopped in its ECO:
      - 85,968 router violations on 19,033 nets, the flow stops
 
 The worst path at detailed route runs from ``ingress0_tdata[374]`` to a boundary mark flop of
-``g_ingress[0]`` through five hold buffers, and the worst ends of the ``space`` flops have more
-than 100 ps of slack. The yield's own logic is not on the failing paths. The small change moved
+``g_ingress[0]`` through five hold buffers. The ten worst ends at SS are the ingress marks, the
+group parities and a ``tready`` flop, all fed from the ingress pins, and none is a yield or
+``space`` flop; the ends beyond those ten were not read. The small change moved
 the placement of the ingress marks and of the tiles' scan inputs, which the flow's hold repair
 and ECO handle poorly. Before the trial can go into a release, the top's flow must close on it,
 which this run does not show.
