@@ -407,3 +407,36 @@ new logic are untested by the sign-off. ``make mutant_premises``, ``make mutant_
 format-patch`` output of the seven commits from a8cb66c. They apply with ``git am`` to commit
 80b2a9d, the head of ``main`` at the end of the trial, whose RTL, cases and designs are those of
 a8cb66c.
+
+Layout of the tile
+------------------
+
+The tile was laid out once with the seven patches applied to commit 6f63c83, by ``make
+tile_final`` in a scratch clone at 8 threads, beside the top's sign-off run of release-10. The
+flow's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (release-10)
+     - sparse-trials-1
+   * - synthesized cells
+     - 53,388
+     - 56,894
+   * - cell area at finish
+     - 10,753 um2, 61%
+     - 11,065 um2, 61%
+   * - setup at SS, finish
+     - +23.1 ps
+     - +12.4 ps (``u_back.u_date.days_8[20]``)
+   * - hold, finish
+     - +5.5 ps
+     - +4.4 ps
+   * - router violations
+     - 0
+     - 0
+
+The next three ends at SS are two more date-unit flops (+20.0 ps) and a field-queue store flop
+(+20.8 ps), so the locator's new paths are not among the four worst ends of the flow's report.
+The sign-off command, the top's flow with this tile and the tile's hand-off views were not run.
