@@ -2,15 +2,19 @@ name,figure,value
 csv_engine,bench_cycles,1514
 csv_engine,bench_fields_per_cycle,24
 csv_engine,bench_latency_margin,2
-csv_engine,cell_area_um2,20644.3
-csv_engine,core_area_um2,218589
-csv_engine,die_area_um2,221278
-csv_engine,hold_slack_ns,0.008768
+csv_engine,cell_area_um2,22371.1
+csv_engine,core_area_um2,218774
+csv_engine,die_area_um2,221463
+csv_engine,excepted_endpoints,164
+csv_engine,exceptions,10
+csv_engine,hold_slack_ns,0.009769
+csv_engine,max_delays_ns,0.888
 csv_engine,period_ns,0.888
-csv_engine,power_mw,359.554
-csv_engine,setup_slack_ns,0.01755
-csv_engine,synth_cells,57781
-csv_engine,wire_length_um,2.62653e+06
+csv_engine,power_mw,371.232
+csv_engine,setup_slack_ns,0.008426
+csv_engine,synth_cells,64813
+csv_engine,timed_endpoints,118499
+csv_engine,wire_length_um,2.99965e+06
 csv_engine_eco,bench_cycles,1514
 csv_engine_eco,bench_fields_per_cycle,24
 csv_engine_eco,bench_latency_margin,2
