@@ -47,11 +47,10 @@ The top's Liberty views model the whole block, tiles included. Its netlist and S
 tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
 
 The views of record are those of release 1.5, built by ``make handoff`` in its release run,
-release-9 (runs/release_9.rst), on commit eda9c74. The tile is signed off there. The top's
-sign-off run had passed 21 checks and failed none when this was written, and its ``ir``,
-``routing``, ``clocks``, ``sdc``, ``exceptions`` and ``constrained`` checks had not reported, so
-the top's views are not signed off. The figures in this document are release-9's unless a line
-names another run.
+release-10 (runs/release_10.rst), on commit e1aa3da, which holds the design and scripts of commit
+eda9c74. Both levels are signed off there. Its layouts and its own checks' result lines equal
+those of release-9 (runs/release_9.rst), so the figures in this document, which are release-9's
+unless a line names another run, hold for release-10 as well.
 
 Checks of the views
 -------------------

@@ -9,16 +9,15 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.5 is the release of record. The tile is signed off. The top's sign-off run had not
-finished when these notes were written: its 21 finished checks passed, ``slack`` among them, and
-its ``ir``, ``routing``, ``clocks``, ``sdc``, ``exceptions`` and ``constrained`` checks had not
-reported, so the top of release 1.5 is not signed off. Release 1.3 is the last release signed off
-at both levels. Both levels were laid out again from the RTL of commit eda9c74, which counts the
+Release 1.5 is the release of record, signed off at both levels. Both levels were laid out
+again from the RTL of commit eda9c74, which counts the
 pacing's boundaries outside quotes, charges long fields after long fields without holding
 ``space``, and lets a part-filled egress beat take the last ``out_`` credit when the next fields
-entered the tile a loop later. Its release run, release-9 (runs/release_9.rst), made the steps of
-``make signoff`` on a clean clone of that commit, with the two levels' sign-off runs and the
-project's own checks side by side.
+entered the tile a loop later. Its release run, release-10 (runs/release_10.rst), made the steps
+of ``make signoff`` on a clean clone of commit e1aa3da, which holds the same design and scripts,
+and gave SIGNOFF PASS at both levels. Its layouts are byte for byte those of release-9
+(runs/release_9.rst), whose top run did not finish, so the layout figures of release-9 stand for
+release 1.5.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
 not on record, the notes say that it was not run. Release 1.3 (commit caa3b67,
@@ -77,9 +76,9 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
 The clock report takes the latest arrivals without derates at all 124,684 register clock pins.
 The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS in mode ``func``
 the latest register is the top's, at 571.0 ps (a byte count flop of ``g_ingress[3]``'s ingress
-register). At FF the latest register is in ``u_tile1`` at 398.0 ps (release-9, clock report). The sign-off command
-measures a clock slew of 46.6 ps at most at TT on the top's register clock pins, against its
-limit of 60 ps (release-6).
+register). At FF the latest register is in ``u_tile1`` at 398.0 ps (release-9, clock report). The
+sign-off command measures a clock slew of 51.0 ps at most at TT on the top's register clock pins,
+against its limit of 60 ps (release-10).
 
 The tile ``clk`` pins are reached 348.8 to 371.8 ps after the ``clk`` pin at SS in mode ``func``
 (release-9, timing ECO stage), against the specification's budget of 300 ps, and the latest
@@ -94,11 +93,7 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-Neither release-8's nor release-9's ``clocks`` check reported, so the arrivals, the port skew and
-the clock slew below are release-6's, on release 1.3's layout. The layout flow of release 1.5 took
-the mean arrival as 577.4 ps at SS and 344.2 ps at FF in mode ``func`` (release-9, finish stage).
-
-.. list-table:: Mean register clock arrival of the top (release-6, sign-off ``clocks`` figures)
+.. list-table:: Mean register clock arrival of the top (release-10, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
@@ -106,21 +101,21 @@ the mean arrival as 577.4 ps at SS and 344.2 ps at FF in mode ``func`` (release-
      - window for your registers
      - mode ``shift``
    * - SS
-     - 549.4 ps
-     - 519.4 to 579.4 ps
-     - 543.0 ps
+     - 541.1 ps
+     - 511.1 to 571.1 ps
+     - 534.9 ps
    * - TT
-     - 441.2 ps
-     - 411.2 to 471.2 ps
-     - 435.4 ps
+     - 434.6 ps
+     - 404.6 to 464.6 ps
+     - 428.9 ps
    * - FF
-     - 383.8 ps
-     - 353.8 to 413.8 ps
-     - 377.4 ps
+     - 378.4 ps
+     - 348.4 to 408.4 ps
+     - 372.1 ps
 
-The sign-off command takes the mean over the clock pins of the top's 19,364 registers. The 7,080
-port registers of mode ``func`` lie at most 17.0 ps from it at SS, 15.1 ps at TT and 15.6 ps at
-FF, against the command's limit of 44.4 ps (release-6). The budgets in mode ``shift`` are 3 ns,
+The sign-off command takes the mean over the clock pins of the top's registers. The 7,644 port
+registers of mode ``func`` lie at most 26.2 ps from it at SS, 17.0 ps at TT and 14.4 ps at FF,
+against the command's limit of 44.4 ps (release-10). The budgets in mode ``shift`` are 3 ns,
 which leaves the tester far more room than the tolerance.
 
 Ports
@@ -289,9 +284,8 @@ Blockages and keep-outs
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Power is taken at the workload, all-numeric records of short fields on all eight tiles. The top's
-rows below are release-6's, on release 1.3's layout; release-8's ``power`` check gave 359.55 mW
-for the block of release 1.4, and release-9's passed without its total being read out.
+Power is taken at the workload, all-numeric records of short fields on all eight tiles. The
+sign-off command counts each tile with the power of the tile's own run.
 
 .. list-table:: Power at the workload
    :header-rows: 1
@@ -303,14 +297,14 @@ for the block of release 1.4, and release-9's passed without its total being rea
      - 33.73 mW
      - release-9
    * - top with its eight tiles, TT
-     - 357.14 mW
-     - release-6
+     - 371.23 mW
+     - release-10
    * - of which the tiles
-     - 266.80 mW
-     - release-6
+     - 269.83 mW
+     - release-10
    * - of which the top's own cells
-     - 90.34 mW (357.14 - 266.80)
-     - release-6
+     - 101.40 mW (371.23 - 269.83)
+     - release-10
 
 The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
 block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
@@ -339,37 +333,37 @@ read 0.7 mV more on VDD on the same layout (ir-split-2).
    * - top, fed over the bump pads
      - VDD
      - 1.6%
-     - 1.36% (9.49 mV) worst
-     - release-8
+     - 1.54% (10.79 mV) worst
+     - release-10
    * - top, fed over the bump pads
      - VSS
      - 1.6%
-     - 1.24% (8.67 mV) worst
-     - release-8
+     - 1.43% (10.00 mV) worst
+     - release-10
    * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VDD
      - 3%
-     - 2.29% at most
-     - release-8
+     - 2.52% at most
+     - release-10 and release-9
    * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VSS
      - 3%
-     - 2.18% at most
-     - release-8
+     - 2.33% at most
+     - release-10 and release-9
 
-The top's rows are release-8's, on release 1.4's layout, since release-9's ``ir`` check of the top
-had not run. The top's worst drop on both rails lies outside every tile, at leaf buffers of the clock tree:
-on VDD at the west end of the spine, beside the ingress ports (``clkbuf_leaf_116__026919_`` at
-(11.0, 176.9) um), and on VSS at its east end, beside the egress ports
-(``clkbuf_leaf_241__026919_`` at (562.9, 194.9) um). Inside a tile
+The top's worst drop on both rails lies outside every tile, in the west strip beside the ingress
+ports, at the clock tree's leaf buffers: on VDD at (36.2, 176.3) um (``clkbuf_leaf_15__027371_``,
+by the sign-off command's report) and on VSS at (33.7, 223.0) um (``clkbuf_leaf_19__027371_``).
+Inside a tile
 the drops of both levels add, so the sum takes the top's drop at the tile's feed node and the
 tile's own worst drop, and scales them by 1.25, against 3%. The sign-off command reports only the
-worst drop of each rail, and the drops at the tiles' feed nodes were not read from release-8's
+worst drop of each rail, and the drops at the tiles' feed nodes were not read from release-10's
 voltage files. The sums above therefore take the top's worst drop in place of its drop at the
-feed node, which can only be larger: (1.356% + 0.473%) x 1.25 on VDD and (1.239% + 0.506%) x 1.25
+feed node, which can only be larger: (1.542% + 0.470%) x 1.25 on VDD and (1.429% + 0.433%) x 1.25
 on VSS. Release 1.2, whose feed nodes were read, had the top at 1.11% at most on VDD and 1.12% on
 VSS there (runs/release_4.rst). The drop maps in doc/images/engine_ir_VDD.png and
-engine_ir_VSS.png, drawn by scripts/ir_picture.py from release-8's voltage files, show release 1.4.
+engine_ir_VSS.png, drawn by scripts/ir_picture.py from release-10's voltage files, show release
+1.5.
 
 Timing
 ------
@@ -391,63 +385,63 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - +32.0 ps
      - +189.2 ps
      - +223.3 ps
-     - release-9, sign-off
+     - release-10, sign-off
    * - tile, ``shift``
      - setup
      - +6.77 ns
      - +6.83 ns
      - +6.87 ns
-     - release-9, sign-off
+     - release-10, sign-off
    * - tile, both modes
      - hold
      - +17.5 ps
      - +9.4 ps
      - +5.4 ps
-     - release-9, sign-off
+     - release-10, sign-off
    * - top, ``func``
      - setup
      - +8.4 ps
      - +136.4 ps
      - +201.7 ps
-     - release-9, sign-off ``slack`` reports
+     - release-10, sign-off
    * - top, ``shift``
      - setup
      - +6.11 ns
      - +6.36 ns
      - +6.49 ns
-     - release-9, sign-off ``slack`` reports
+     - release-10, sign-off
    * - top, both modes
      - hold
      - +22.8 ps
      - +16.9 ps
      - +9.8 ps
-     - release-9, sign-off ``slack`` reports
+     - release-10, sign-off
    * - flat, ``func``
      - setup
      - +0.8 ps
      - not run
      - +184.6 ps
-     - release-9, ``make flat_timing``
+     - release-10, ``make flat_timing``
    * - flat, ``shift``
      - setup
      - +6.10 ns
      - not run
      - +6.49 ns
-     - release-9, ``make flat_timing``
+     - release-10, ``make flat_timing``
    * - flat, ``func``
      - hold
      - +17.7 ps
      - not run
      - +5.5 ps
-     - release-9, ``make flat_timing``
+     - release-10, ``make flat_timing``
    * - flat, ``shift``
      - hold
      - +17.7 ps
      - not run
      - +5.5 ps
-     - release-9, ``make flat_timing``
+     - release-10, ``make flat_timing``
 
-No path fails at either level (release-9, sign-off ``slack`` check at both levels). The sign-off
+No path fails at either level (release-10, sign-off ``slack`` check at both levels). The sign-off
 command times the top with the tiles' Liberty views and records the worst setup and hold slack of
 each corner and mode, 36 of 36 items passed. Flat timing links the routed top with the eight
 routed tiles and their extracted parasitics, and runs at SS and FF in both modes. Every path
@@ -473,9 +467,9 @@ without the bound, missed ``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (fl
 Listed misses
 -------------
 
-The tile is signed off in release-9, SIGNOFF PASS with 27 checks passed. The top's run had passed
-21 checks and failed none when these notes were written, and the project's own checks pass. The sign-off command does not judge the items below, which stay open against the
-specification, each with its cause.
+Both levels are signed off in release-10, SIGNOFF PASS with 27 checks passed at the tile and 29
+at the top, and the project's own checks pass. The sign-off command does not judge the items
+below, which stay open against the specification, each with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -490,13 +484,19 @@ specification, each with its cause.
        23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. One directed case
        misses these bounds as well: records of 62 skip fields and an integer reach 24 cycles
        against 18 at the tile and 29 against 23 at the engine. Random sources that load both
-       tiles of each channel miss them by 1 to 2 cycles in 24 of 30 runs, where the benches count
-       the arbiter's waits (latency-sweep-2).
+       tiles of each channel miss them by 1 to 2 cycles in 24 of 30 runs, waiting at the egress
+       arbiter (latency-sweep-2).
      - the top adds five registers to the tile's path, so a beat of six dispatch cycles leaves 19
        cycles after its accept at best. Beats that need more than six dispatch cycles are allowed
        one cycle more for each further cycle. D leaves out the skip fields' boundaries. Both tiles
        of a channel share its one egress beat a cycle. The specification, section Latency, and
        the design review give each case.
+   * - rate of the two tiles of a channel with beats of different weight
+     - 2.827 fields a cycle, against the design rate of 3, on a tile of beats of 7 fields whose
+       partner gets beats of 15 (``channel_mix_rate``, ``make rate_cases``)
+     - both tiles' ``space`` rises in the same cycle, the source sends the older beat, and the
+       yield to the lighter tile acts only at the floor of its work count (design review, review
+       of the pacing ECO, row 3)
    * - tile ``clk`` pins and the block's latest register
      - tile pins at 348.8 to 371.8 ps against a budget of 300 ps, and the latest register at
        571.0 ps against a budget of 550 ps, at SS in mode ``func`` (release-9, timing ECO stage
@@ -504,7 +504,7 @@ specification, each with its cause.
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
 
-DRC passes at both levels in release-9 on the windows that the deck samples, 461 of the die's
+DRC passes at both levels in release-10 on the windows that the deck samples, 461 of the die's
 2,301 at the top and 40 of 196 at the tile, not on the whole die. The markers that it finds lie
 in rules that the sign-off command does not judge, 388,360 markers in 15 rules at the top and
 43,519 in 13 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
@@ -514,11 +514,9 @@ Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
-- The top's ``ir``, ``routing``, ``clocks``, ``sdc``, ``exceptions`` and ``constrained`` checks
-  of release-9, whose run had not finished.
-- The directed latency cases (``make latency_cases``) and the random sources in release-9. Their
-  figures above come from latency-sweep-2, on the same RTL.
-- The drops at the tiles' feed nodes in the IR runs of release-8. The sums of both levels' drops
+- The directed latency cases (``make latency_cases``) and the random sources in release-10.
+  Their figures above come from latency-sweep-2, on the same RTL.
+- The drops at the tiles' feed nodes in the IR runs of release-10. The sums of both levels' drops
   are bounded by the top's worst drop instead (section Power and IR drop).
 - A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
   release-9.

@@ -1701,7 +1701,7 @@ Measured results
      - 0 or more
      - every corner and mode passes, worst +8.4 ps setup (SS) and +9.8
        ps hold (FF)
-     - release 1.5, sign-off ``slack`` check
+     - release 1.5, sign-off ``slack`` check (release-10)
    * - block, flat setup and hold slack
      - 0 or more
      - every path passes, worst +0.8 ps setup at SS (``space`` of
@@ -1717,8 +1717,16 @@ Measured results
      - release 1.5, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.36% VDD, 1.24% VSS on release 1.4; not run on release 1.5
-     - release 1.4, sign-off ``ir`` check
+     - 1.54% VDD, 1.43% VSS
+     - release 1.5, sign-off ``ir`` check (release-10)
+   * - top, mean clock arrival and port skew at SS
+     - 44.4 ps port skew
+     - 541.1 ps mean arrival, 26.2 ps port skew, 51.0 ps clock slew at TT
+     - release 1.5, sign-off ``clocks`` check (release-10)
+   * - block, power at the workload, TT
+     - recorded
+     - 371.2 mW, of which the tiles 269.8 mW
+     - release 1.5, sign-off ``power`` check (release-10)
    * - engine, outline
      - 400 by 280 um planned
      - 582.552 by 380.160 um, 96 bumps
@@ -1785,12 +1793,15 @@ Measured results
      - 32 bytes per cycle
      - 32.000000
      - engine testbench, ``timestamp_skip_rate``, latency-sweep-2
+   * - engine, ingress rate of the two tiles of a channel, beats of 7 and of
+       15 fields
+     - 3 fields per cycle
+     - 2.827 on the tile of 7-field beats, a miss, and 3.000 on the other
+     - engine testbench, ``channel_mix_rate``, ``make rate_cases``
 
-The runs are recorded in runs/. Release 1.5's figures come from release-9,
-the release run of commit eda9c74, which rebuilt both levels from the RTL and
-signed the tile off, with the project's own checks passing. The top's
-sign-off run had passed 21 checks, ``slack`` among them, and failed none when
-this was written; its ``ir``, ``routing``, ``clocks``, ``sdc``,
-``exceptions`` and ``constrained`` checks had not reported. The latency
-figures come from latency-sweep-2, on the same RTL, and the others from the
-runs listed in the design review.
+The runs are recorded in runs/. Release 1.5's layout figures come from
+release-9, the release run of commit eda9c74, which rebuilt both levels from
+the RTL, and its sign-off figures from release-10, the release run of commit
+e1aa3da, whose layouts are the same byte for byte and which signed off both
+levels. The latency figures come from latency-sweep-2, on the same RTL, and
+the others from the runs listed in the design review.

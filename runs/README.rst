@@ -845,3 +845,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        3.000000; fields and beats 0 of 60 over; records of 1 to 5 skip fields and an integer still
        miss; 74 flops and about 3,300 cells added by an estimate, not synthesized
      - sparse_trials_1.rst
+   * - release-10
+     - both
+     - the steps of ``make signoff`` on a clean clone of commit e1aa3da (release 1.5, the design
+       of eda9c74): both flows, the two sign-off runs side by side, then the own checks; layouts
+       and own checks' lines equal release-9's
+     - tile +32.0; top +8.4 (SS); flat +0.8
+     - 0 (sign-off)
+     - tile +5.4 (FF); top +9.8 (FF); flat +5.5 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels
+     - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks (IR 1.54% and 1.43%, 371.2 mW);
+       every own check passes; tile 64,142 cells, top 159,708
+     - release_10.rst
