@@ -858,3 +858,18 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks (IR 1.54% and 1.43%, 371.2 mW);
        every own check passes; tile 64,142 cells, top 159,708
      - release_10.rst
+   * - layout-trials-1
+     - both
+     - both flows on the RTL of yield-trials-1, sparse-trials-1 and pair-trials-1 together:
+       ``out_due`` pins and constraints (commit cfe74f5), the tile at 55.5% (b6f0fd7), a 75 um
+       ingress band (c898170) and a second ECO repair on the extracted wires (f4d187f), each
+       kept; not in a release
+     - tile +13.3; top -1.4 at ``g_link[3].u_tile_link.space`` (flows' own reports)
+     - tile 0; top -1.4
+     - tile +4.1 (FF); top +8.7 (FF)
+     - routed
+     - 0 router violations at both levels; DRC not run
+     - tile closes in its flow with its die at 17,906 um2; top reaches GDS and misses setup by
+       1.4 ps; sign-off not run; 53.2% and the 50 um band had failed at the top's detailed route
+       and ECO route
+     - layout_trials_1.rst
