@@ -341,3 +341,45 @@ Run the sign-off of both levels and flat timing on this branch at commit f4d187f
 rule's compare needs to come off the work base nets that feed ``space``, which is a change of the
 RTL that its benches must judge again. If flat hold misses inside the tiles, the tile's flow needs a
 repair on its routed wires like the top's second ECO repair.
+
+Sign-off command on the trial tile
+----------------------------------
+
+``signoff run signoff/csv_tile.toml -j 8`` ran afterwards on the tile of top runs 3 and 4, from a
+clone of commit f4d187f whose build folder was that run's, without ``--record``. It took 13
+minutes. Every design check passed, 27 in all, and the verdict is SIGNOFF FAIL on the ``record``
+check alone, which holds a run's figures to those that release 1.5 recorded in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  record       14 of 17 items passed, 0 s
+           fail cell_area_um2: 11064, recorded as 10688 (within 214)
+           fail synth_cells: 56780, recorded as 53388 (within 1.07e+03)
+           fail wire_length_um: 4.3331e+05, recorded as 4.1794e+05 (within 8.36e+03)
+   SIGNOFF FAIL csv_tile (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (release-10)
+     - trial tile
+   * - setup at SS, hold at FF
+     - +32.0 ps, +5.4 ps
+     - +18.3 ps, +4.5 ps
+   * - IR drop, VDD and VSS
+     - 0.47%, 0.43%
+     - 0.59%, 0.51%
+   * - power at the workload
+     - 33.73 mW
+     - 34.06 mW
+   * - mutants and controls caught
+     - 29 of 30, 19 of 20
+     - 28 of 30, 18 of 20 (one more control proved equivalent)
+
+The new survivors are mutant 3, ``rest < later`` held true in the locator's record end
+(``csv_field_locator.sv`` line 409), and control 105, the jump's ``line_near[1] &
+line_fit[1]`` held false (line 388), beside survivors 21 (the dispatch edit known as 20 on release
+1.5) and 90. Both new survivors need a better test before the trial can go into a release, and
+the trial's figures must then be recorded with ``--record``. The top's sign-off was not run.
