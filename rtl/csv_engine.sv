@@ -132,7 +132,7 @@ module csv_engine (
   logic [TILES-1:0]                      link_quiet;
   logic [TILES-1:0]                      tile_idle;
   logic [TILES-1:0]                      space;
-  logic [TILES-1:0]                      starved;
+  logic [TILES-1:0][8:0]                 work_base;
 
   // tile input links
   logic [CHANNELS-1:0][511:0]            link_data;
@@ -350,7 +350,7 @@ module csv_engine (
       .excess_valid(excess_valid[tile]),
       .excess(excess[tile / 2]),
       .partner_pending(pending_valid[tile ^ 1]),
-      .partner_starved(starved[tile ^ 1]),
+      .partner_work_base(work_base[tile ^ 1]),
       .write_valid(cfg_valid[tile]),
       .write_address(cfg_addr),
       .write_data(cfg_data),
@@ -358,7 +358,7 @@ module csv_engine (
       .in_credit(tile_in_credit[tile]),
       .cfg_idle(tile_cfg_idle[tile]),
       .space(space[tile]),
-      .starved(starved[tile]),
+      .work_base(work_base[tile]),
       .delimiter(delimiter[tile]),
       .line_end(line_end[tile]),
       .quote(quote[tile]),

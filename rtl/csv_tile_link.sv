@@ -22,7 +22,7 @@ module csv_tile_link (
 
   // other tile of the channel
   input  logic       partner_pending,
-  input  logic       partner_starved,
+  input  logic [8:0] partner_work_base,
 
   // configuration bus as driven to the tile
   input  logic       write_valid,
@@ -36,7 +36,7 @@ module csv_tile_link (
 
   // status
   output logic       space,
-  output logic       starved,
+  output logic [8:0] work_base,
   output logic [7:0] delimiter,
   output logic [7:0] line_end,
   output logic [7:0] quote,
@@ -74,7 +74,6 @@ module csv_tile_link (
   logic [CREDIT_WIDTH-1:0] credit_next;
   logic                    space_credit;
   logic [WORK_WIDTH-1:0]   work;
-  logic [WORK_WIDTH:0]     work_base;
   logic [WORK_WIDTH:0]     work_sum;
   logic [WORK_WIDTH-1:0]   work_next;
   logic signed [WORK_WIDTH+1:0] room;
@@ -83,6 +82,7 @@ module csv_tile_link (
   logic                    space_pending;
   logic                    space_work;
   logic                    space_yield;
+  logic                    partner_lighter;
   logic [QUIET_WIDTH-1:0]  quiet;
 
   // pin registers
@@ -139,14 +139,20 @@ module csv_tile_link (
                        & ($signed({5'b00000, pending_dates}) <= room);
   assign space_work = pending_valid ? space_pending : space_ready;
 
-  // yield the channel to a starved partner
-  // Both tiles' space returns in the second cycle after the partner's accept, and the source
-  // may send the older beat first. A tile of lighter beats then got one beat every three
-  // cycles and its lanes ran dry. So when the partner's work is no more than the floor of the
-  // beat that it has just taken, a tile with more than that lowers space for one cycle. Its
-  // beat only waits on the port, where latency is not yet counted. Both terms come from flops.
-  assign starved = work <= WORK_WIDTH'(WORK_FLOOR);
-  assign space_yield = partner_pending & partner_starved & ~starved;
+  // yield the channel to a lighter partner
+  // Both tiles' space can return in the same cycle, and the source may send either beat. The tile
+  // with less work runs dry first, so in the cycle after the partner's accept a tile with more work
+  // than the partner lowers space for one cycle. The counts are compared a cycle early into a flop,
+  // as the two links hold them after the partner's accept, so only flops meet the space path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partner_lighter <= 1'b0;
+    end else begin
+      partner_lighter <= (partner_work_base + (WORK_WIDTH + 1)'(WORK_FLOOR)) < work_base;
+    end
+  end
+
+  assign space_yield = partner_pending & partner_lighter;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
