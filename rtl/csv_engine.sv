@@ -349,7 +349,7 @@ module csv_engine (
       .pending_last(pending_last[tile / 2]),
       .excess_valid(excess_valid[tile]),
       .excess(excess[tile / 2]),
-      .partner_pending(pending_valid[tile ^ 1]),
+      .partner_accept(accept_data[tile ^ 1]),
       .partner_work_base(work_base[tile ^ 1]),
       .write_valid(cfg_valid[tile]),
       .write_address(cfg_addr),

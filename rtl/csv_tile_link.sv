@@ -21,7 +21,7 @@ module csv_tile_link (
   input  logic [6:0] excess,
 
   // other tile of the channel
-  input  logic       partner_pending,
+  input  logic       partner_accept,
   input  logic [8:0] partner_work_base,
 
   // configuration bus as driven to the tile
@@ -82,7 +82,6 @@ module csv_tile_link (
   logic                    space_pending;
   logic                    space_work;
   logic                    space_yield;
-  logic                    partner_lighter;
   logic [QUIET_WIDTH-1:0]  quiet;
 
   // pin registers
@@ -142,17 +141,16 @@ module csv_tile_link (
   // yield the channel to a lighter partner
   // Both tiles' space can return in the same cycle, and the source may send either beat. The tile
   // with less work runs dry first, so in the cycle after the partner's accept a tile with more work
-  // than the partner lowers space for one cycle. The counts are compared a cycle early into a flop,
-  // as the two links hold them after the partner's accept, so only flops meet the space path.
+  // than the partner lowers space for one cycle. The decision is registered in the cycle of the
+  // accept, on the counts that the two links then hold, so space sees only its flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partner_lighter <= 1'b0;
+      space_yield <= 1'b0;
     end else begin
-      partner_lighter <= (partner_work_base + (WORK_WIDTH + 1)'(WORK_FLOOR)) < work_base;
+      space_yield <= partner_accept
+                   & ((partner_work_base + (WORK_WIDTH + 1)'(WORK_FLOOR)) < work_base);
     end
   end
-
-  assign space_yield = partner_pending & partner_lighter;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
