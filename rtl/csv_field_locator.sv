@@ -14,6 +14,7 @@ module csv_field_locator (
   input  logic              entry_last,
   input  logic [5:0]        entry_stamp,
   output logic              word_room,
+  input  logic [63:0]       skip_columns,
   input  logic [3:0]        field_room,
   output logic [2:0]        field_count,
   output logic              field_end_only,
@@ -31,6 +32,12 @@ module csv_field_locator (
 );
 
   localparam int QUEUE = 3;
+
+  // columns read from the open field's on: a word's jump and one cycle's four fields
+  localparam int RUN_BITS = 37;
+
+  // shortest jump, since a cycle without one takes four fields
+  localparam int JUMP_MIN = 5;
 
   typedef struct packed {
     logic [32:0]      boundary;
@@ -88,6 +95,30 @@ module csv_field_locator (
   logic signed [7:0] start_shifted;
   logic signed [6:0] start_next;
 
+  logic [63+RUN_BITS:0]   run_source;
+  logic [RUN_BITS-1:0]    run_window;
+  logic [5:0]             run_length;
+  logic [6:0]             run_first;
+  logic signed [7:0]      run_last;
+  logic signed [7:0]      run_reach;
+  logic [32:0][5:0]       head_rank;
+  logic [32:0][5:0]       next_rank;
+  logic [32:0]            head_line_mask;
+  logic [32:0]            head_line_first;
+  logic [32:0]            next_line_first;
+  logic signed [6:0]      head_limit;
+  logic signed [6:0]      next_limit;
+  logic signed [6:0]      limit_next;
+  logic signed [6:0]      reach_next;
+  logic signed [6:0]      line_limit;
+  logic signed [6:0]      line_reach;
+  logic                   jump;
+  logic signed [7:0]      run_room;
+  logic signed [6:0]      line_room;
+  logic [5:0]             jump_step;
+  logic [7:0]             column_sum;
+  logic [6:0]             column_jump;
+
   // place of the rank of byte i in the packed ranks
   function automatic int rank_offset(input int position);
     int place;
@@ -96,6 +127,49 @@ module csv_field_locator (
       place = place + $clog2(i + 1);
     end
     return place;
+  endfunction
+
+  // skip columns in a row from bit 0, by a prefix AND
+  function automatic logic [5:0] leading_run(input logic [RUN_BITS-1:0] bits);
+    logic [RUN_BITS-1:0] through;
+    logic [5:0]          length;
+    through = bits;
+    for (int step = 0; step < 6; step++) begin
+      for (int i = RUN_BITS - 1; i >= (1 << step); i--) begin
+        through[i] = through[i] & through[i - (1 << step)];
+      end
+    end
+    length = 6'd0;
+    for (int i = 0; i < RUN_BITS; i++) begin
+      if (i == RUN_BITS - 1) begin
+        length = length | (through[i] ? 6'(i + 1) : 6'd0);
+      end else begin
+        length = length | ((through[i] & ~through[i + 1]) ? 6'(i + 1) : 6'd0);
+      end
+    end
+    return length;
+  endfunction
+
+  // lowest set bit, by a prefix OR
+  function automatic logic [32:0] lowest(input logic [32:0] bits);
+    logic [32:0] seen;
+    seen = bits;
+    for (int step = 0; step < 6; step++) begin
+      for (int i = 32; i >= (1 << step); i--) begin
+        seen[i] = seen[i] | seen[i - (1 << step)];
+      end
+    end
+    return bits & ~{seen[31:0], 1'b0};
+  endfunction
+
+  // rank of a boundary picked by a one-hot position
+  function automatic logic [5:0] rank_of(input logic [32:0][5:0] ranks, input logic [32:0] pick);
+    logic [5:0] rank;
+    rank = 6'd0;
+    for (int i = 0; i < 33; i++) begin
+      rank = rank | (pick[i] ? ranks[i] : 6'd0);
+    end
+    return rank;
   endfunction
 
   // word queue, head in slot 0
@@ -195,8 +269,86 @@ module csv_field_locator (
     end
   end
 
+  // Jump over skip fields
+  // A jump cycle takes no field and moves the offset and the column to the last field of a run of
+  // skip columns, which the next cycle takes as one skip field from the open field's start. The
+  // run stays in the head word with no line end before its last field, and both limits come from
+  // registers set a cycle ahead, so the jump only gates the take enables.
+
+  // measure the skip run from the column, past column 63 all skip
+  assign run_source = {{RUN_BITS{1'b1}}, skip_columns};
+  assign run_window = RUN_BITS'(run_source >> column);
+  assign run_length = leading_run(run_window);
+
+  // find the first line end of the head word from the open field, and of the next word
+  assign head_rank[0] = 6'd0;
+  assign next_rank[0] = 6'd0;
+
+  for (genvar i = 1; i < 33; i++) begin : g_rank
+    localparam int WIDTH = $clog2(i + 1);
+
+    assign head_rank[i] = 6'(head.rank[rank_offset(i) +: WIDTH]);
+    assign next_rank[i] = 6'(slot[1].rank[rank_offset(i) +: WIDTH]);
+  end
+
+  for (genvar i = 0; i < 33; i++) begin : g_line_mask
+    assign head_line_mask[i] = head.line_end[i] & ($signed(7'(i)) >= open_start);
+  end
+
+  assign head_line_first = lowest(head_line_mask);
+  assign next_line_first = lowest(slot[1].line_end);
+  assign head_limit = (|head_line_mask) ? $signed({1'b0, rank_of(head_rank, head_line_first)})
+                                        : $signed({1'b0, head.total}) - 7'sd1;
+  assign next_limit = (|slot[1].line_end) ? $signed({1'b0, rank_of(next_rank, next_line_first)})
+                                          : $signed({1'b0, slot[1].total}) - 7'sd1;
+
+  // pick the next cycle's limit, none for a head that comes from the incoming word
+  always_comb begin
+    if (!head_valid) begin
+      limit_next = -7'sd1;
+      reach_next = -7'sd6;
+    end else if (!retire) begin
+      limit_next = head_limit;
+      reach_next = head_limit - 7'(JUMP_MIN);
+    end else if (queued >= 2'd2) begin
+      limit_next = next_limit;
+      reach_next = next_limit - 7'(JUMP_MIN);
+    end else begin
+      limit_next = -7'sd1;
+      reach_next = -7'sd6;
+    end
+  end
+
+  // register the run and the limit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_first <= 7'd127;
+      run_last <= -8'sd1;
+      run_reach <= -8'sd6;
+      line_limit <= -7'sd1;
+      line_reach <= -7'sd6;
+    end else begin
+      run_first <= column;
+      run_last <= $signed({1'b0, column}) + $signed({2'b00, run_length}) - 8'sd1;
+      run_reach <= $signed({1'b0, column}) + $signed({2'b00, run_length}) - 8'sd1 - 8'(JUMP_MIN);
+      line_limit <= limit_next;
+      line_reach <= reach_next;
+    end
+  end
+
+  // jump while both leave at least JUMP_MIN fields
+  assign jump = head_valid
+              & (column >= run_first)
+              & ($signed({1'b0, column}) <= run_reach)
+              & ($signed({1'b0, offset}) <= line_reach);
+  assign run_room = run_last - $signed({1'b0, column});
+  assign line_room = line_limit - $signed({1'b0, offset});
+  assign jump_step = ($signed(run_room[6:0]) < line_room) ? run_room[5:0] : line_room[5:0];
+  assign column_sum = {1'b0, column} + {2'b00, jump_step};
+  assign column_jump = (column_sum > 8'd64) ? 7'd64 : column_sum[6:0];
+
   // take what the field queue has room for
-  assign take = {4{head_valid}} & found & field_room;
+  assign take = {4{head_valid & ~jump}} & found & field_room;
   assign taken = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
   assign end_only = head_valid & head.last & (head.total == 6'd0);
   assign retire = head_valid
@@ -260,9 +412,14 @@ module csv_field_locator (
       first_quote <= 1'b0;
       head_index <= 4'd0;
     end else if (head_valid) begin
-      offset <= retire ? 6'(6'(taken) - head_remaining) : 6'(offset + 6'(taken));
+      if (jump) begin
+        offset <= offset + jump_step;
+        column <= column_jump;
+      end else begin
+        offset <= retire ? 6'(6'(taken) - head_remaining) : 6'(offset + 6'(taken));
+        column <= stream_end ? 7'd0 : last_column;
+      end
       open_start <= start_next;
-      column <= stream_end ? 7'd0 : last_column;
       first_quote <= (taken == 3'd0) ? first_quote_now : last_after;
       if (retire) begin
         head_index <= head_index + 4'd1;

@@ -12,7 +12,8 @@ module csv_schema_table (
   output logic [3:0][2:0] read_type,
   output logic [3:0][3:0] read_scale,
   output logic [2:0][2:0] first_type,
-  output logic [2:0][3:0] first_scale
+  output logic [2:0][3:0] first_scale,
+  output logic [63:0]     skip_columns
 );
 
   logic [2:0]  entry_type [64];
@@ -55,6 +56,11 @@ module csv_schema_table (
   for (genvar p = 0; p < 4; p++) begin : g_read
     assign read_type[p] = entry_type[read_column[p]];
     assign read_scale[p] = entry_scale[read_column[p]];
+  end
+
+  // columns that give no value, types 0 and 5 to 7 included
+  for (genvar c = 0; c < 64; c++) begin : g_skip
+    assign skip_columns[c] = (entry_type[c] == csv_pkg::TYPE_SKIP) | (entry_type[c] > csv_pkg::TYPE_TIMESTAMP);
   end
 
   // entries 0 to 2 without a port

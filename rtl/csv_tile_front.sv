@@ -105,6 +105,7 @@ module csv_tile_front #(
   logic [3:0][5:0] schema_column;
   logic [3:0][2:0] schema_type;
   logic [3:0][3:0] schema_scale;
+  logic [63:0]     skip_columns;
 
   // field queue to dispatch
   logic [3:0]      visible_valid;
@@ -196,7 +197,8 @@ module csv_tile_front #(
     .read_type(schema_type),
     .read_scale(schema_scale),
     .first_type(first_type),
-    .first_scale(first_scale)
+    .first_scale(first_scale),
+    .skip_columns(skip_columns)
   );
 
   // stage 1
@@ -290,6 +292,7 @@ module csv_tile_front #(
     .entry_last(entry_last),
     .entry_stamp(entry_stamp),
     .word_room(word_room),
+    .skip_columns(skip_columns),
     .field_room(field_room),
     .field_count(field_count),
     .field_end_only(field_end_only),
