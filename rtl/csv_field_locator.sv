@@ -101,15 +101,26 @@ module csv_field_locator (
   logic [6:0]             run_first;
   logic signed [7:0]      run_last;
   logic signed [7:0]      run_reach;
+  logic [5:0]             start_length;
+  logic signed [7:0]      start_last;
+  logic signed [7:0]      start_reach;
+  logic                   run_near;
   logic [32:0][5:0]       head_rank;
   logic [32:0][5:0]       next_rank;
   logic [32:0]            head_line_mask;
-  logic [32:0]            head_line_first;
-  logic [32:0]            next_line_first;
+  logic [1:0][32:0]       head_line_pick;
+  logic [1:0][32:0]       next_line_pick;
   logic signed [6:0]      head_limit;
   logic signed [6:0]      next_limit;
   logic signed [6:0]      limit_next;
   logic signed [6:0]      reach_next;
+  logic signed [6:0]      head_second;
+  logic signed [6:0]      next_second;
+  logic signed [6:0]      second_next;
+  logic signed [6:0]      second_reach_next;
+  logic signed [6:0]      second_limit;
+  logic signed [6:0]      second_reach;
+  logic                   line_near;
   logic signed [6:0]      line_limit;
   logic signed [6:0]      line_reach;
   logic                   jump;
@@ -150,16 +161,22 @@ module csv_field_locator (
     return length;
   endfunction
 
-  // lowest set bit, by a prefix OR
-  function automatic logic [32:0] lowest(input logic [32:0] bits);
-    logic [32:0] seen;
-    seen = bits;
+  // lowest two set bits, second above first, by a prefix count that stops at two
+  function automatic logic [1:0][32:0] lowest_two(input logic [32:0] bits);
+    logic [32:0]      one;
+    logic [32:0]      two;
+    logic [1:0][32:0] pick;
+    one = bits;
+    two = '0;
     for (int step = 0; step < 6; step++) begin
       for (int i = 32; i >= (1 << step); i--) begin
-        seen[i] = seen[i] | seen[i - (1 << step)];
+        two[i] = two[i] | two[i - (1 << step)] | (one[i] & one[i - (1 << step)]);
+        one[i] = one[i] | one[i - (1 << step)];
       end
     end
-    return bits & ~{seen[31:0], 1'b0};
+    pick[0] = bits & ~{one[31:0], 1'b0};
+    pick[1] = bits & {one[31:0], 1'b0} & ~{two[31:0], 1'b0};
+    return pick;
   endfunction
 
   // rank of a boundary picked by a one-hot position
@@ -273,14 +290,16 @@ module csv_field_locator (
   // A jump cycle takes no field and moves the offset and the column to the last field of a run of
   // skip columns, which the next cycle takes as one skip field from the open field's start. The
   // run stays in the head word with no line end before its last field, and both limits come from
-  // registers set a cycle ahead, so the jump only gates the take enables.
+  // registers set a cycle ahead, so the jump only gates the take enables. The run from column 0
+  // and the second line end keep a jump open in the cycle after a record ends.
 
-  // measure the skip run from the column, past column 63 all skip
+  // measure the skip runs from the column and from column 0, past column 63 all skip
   assign run_source = {{RUN_BITS{1'b1}}, skip_columns};
   assign run_window = RUN_BITS'(run_source >> column);
   assign run_length = leading_run(run_window);
+  assign start_length = leading_run(skip_columns[RUN_BITS-1:0]);
 
-  // find the first line end of the head word from the open field, and of the next word
+  // find the first two line ends of the head word from the open field, and of the next word
   assign head_rank[0] = 6'd0;
   assign next_rank[0] = 6'd0;
 
@@ -295,27 +314,39 @@ module csv_field_locator (
     assign head_line_mask[i] = head.line_end[i] & ($signed(7'(i)) >= open_start);
   end
 
-  assign head_line_first = lowest(head_line_mask);
-  assign next_line_first = lowest(slot[1].line_end);
-  assign head_limit = (|head_line_mask) ? $signed({1'b0, rank_of(head_rank, head_line_first)})
-                                        : $signed({1'b0, head.total}) - 7'sd1;
-  assign next_limit = (|slot[1].line_end) ? $signed({1'b0, rank_of(next_rank, next_line_first)})
-                                          : $signed({1'b0, slot[1].total}) - 7'sd1;
+  assign head_line_pick = lowest_two(head_line_mask);
+  assign next_line_pick = lowest_two(slot[1].line_end);
+  assign head_limit = (|head_line_pick[0]) ? $signed({1'b0, rank_of(head_rank, head_line_pick[0])})
+                                           : $signed({1'b0, head.total}) - 7'sd1;
+  assign next_limit = (|next_line_pick[0]) ? $signed({1'b0, rank_of(next_rank, next_line_pick[0])})
+                                           : $signed({1'b0, slot[1].total}) - 7'sd1;
+  assign head_second = (|head_line_pick[1]) ? $signed({1'b0, rank_of(head_rank, head_line_pick[1])})
+                                            : $signed({1'b0, head.total}) - 7'sd1;
+  assign next_second = (|next_line_pick[1]) ? $signed({1'b0, rank_of(next_rank, next_line_pick[1])})
+                                            : $signed({1'b0, slot[1].total}) - 7'sd1;
 
   // pick the next cycle's limit, none for a head that comes from the incoming word
   always_comb begin
     if (!head_valid) begin
       limit_next = -7'sd1;
       reach_next = -7'sd6;
+      second_next = -7'sd1;
+      second_reach_next = -7'sd6;
     end else if (!retire) begin
       limit_next = head_limit;
       reach_next = head_limit - 7'(JUMP_MIN);
+      second_next = head_second;
+      second_reach_next = head_second - 7'(JUMP_MIN);
     end else if (queued >= 2'd2) begin
       limit_next = next_limit;
       reach_next = next_limit - 7'(JUMP_MIN);
+      second_next = next_second;
+      second_reach_next = next_second - 7'(JUMP_MIN);
     end else begin
       limit_next = -7'sd1;
       reach_next = -7'sd6;
+      second_next = -7'sd1;
+      second_reach_next = -7'sd6;
     end
   end
 
@@ -325,24 +356,33 @@ module csv_field_locator (
       run_first <= 7'd127;
       run_last <= -8'sd1;
       run_reach <= -8'sd6;
+      start_last <= -8'sd1;
+      start_reach <= -8'sd6;
       line_limit <= -7'sd1;
       line_reach <= -7'sd6;
+      second_limit <= -7'sd1;
+      second_reach <= -7'sd6;
     end else begin
       run_first <= column;
       run_last <= $signed({1'b0, column}) + $signed({2'b00, run_length}) - 8'sd1;
       run_reach <= $signed({1'b0, column}) + $signed({2'b00, run_length}) - 8'sd1 - 8'(JUMP_MIN);
+      start_last <= $signed({2'b00, start_length}) - 8'sd1;
+      start_reach <= $signed({2'b00, start_length}) - 8'sd1 - 8'(JUMP_MIN);
       line_limit <= limit_next;
       line_reach <= reach_next;
+      second_limit <= second_next;
+      second_reach <= second_reach_next;
     end
   end
 
-  // jump while both leave at least JUMP_MIN fields
+  // jump while a run and a limit both leave at least JUMP_MIN fields
+  assign run_near = (column >= run_first) & ($signed({1'b0, column}) <= run_reach);
+  assign line_near = $signed({1'b0, offset}) <= line_limit;
   assign jump = head_valid
-              & (column >= run_first)
-              & ($signed({1'b0, column}) <= run_reach)
-              & ($signed({1'b0, offset}) <= line_reach);
-  assign run_room = run_last - $signed({1'b0, column});
-  assign line_room = line_limit - $signed({1'b0, offset});
+              & (run_near | ($signed({1'b0, column}) <= start_reach))
+              & (line_near ? ($signed({1'b0, offset}) <= line_reach) : ($signed({1'b0, offset}) <= second_reach));
+  assign run_room = (run_near ? run_last : start_last) - $signed({1'b0, column});
+  assign line_room = (line_near ? line_limit : second_limit) - $signed({1'b0, offset});
   assign jump_step = ($signed(run_room[6:0]) < line_room) ? run_room[5:0] : line_room[5:0];
   assign column_sum = {1'b0, column} + {2'b00, jump_step};
   assign column_jump = (column_sum > 8'd64) ? 7'd64 : column_sum[6:0];
