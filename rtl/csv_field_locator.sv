@@ -108,24 +108,27 @@ module csv_field_locator (
   logic [32:0][5:0]       head_rank;
   logic [32:0][5:0]       next_rank;
   logic [32:0]            head_line_mask;
-  logic [1:0][32:0]       head_line_pick;
-  logic [1:0][32:0]       next_line_pick;
-  logic signed [6:0]      head_limit;
-  logic signed [6:0]      next_limit;
-  logic signed [6:0]      limit_next;
-  logic signed [6:0]      reach_next;
-  logic signed [6:0]      head_second;
-  logic signed [6:0]      next_second;
-  logic signed [6:0]      second_next;
-  logic signed [6:0]      second_reach_next;
-  logic signed [6:0]      second_limit;
-  logic signed [6:0]      second_reach;
-  logic                   line_near;
-  logic signed [6:0]      line_limit;
-  logic signed [6:0]      line_reach;
+  logic [2:0][32:0]       head_line_pick;
+  logic [2:0][32:0]       next_line_pick;
+  logic [2:0][6:0]        head_limit;
+  logic [2:0][6:0]        next_limit;
+  logic [2:0][6:0]        limit_next;
+  logic [1:0][6:0]        reach_next;
+  logic [2:0][6:0]        line_limit;
+  logic [1:0][6:0]        line_reach;
+  logic [1:0]             line_near;
+  logic                   line_open;
+  logic signed [6:0]      line_now;
+  logic signed [6:0]      line_later;
+  logic signed [6:0]      reach_now;
   logic                   jump;
   logic signed [7:0]      run_room;
   logic signed [6:0]      line_room;
+  logic signed [7:0]      record_rest;
+  logic signed [7:0]      record_last;
+  logic signed [7:0]      line_gap;
+  logic signed [7:0]      record_gap;
+  logic                   record_pass;
   logic [5:0]             jump_step;
   logic [7:0]             column_sum;
   logic [6:0]             column_jump;
@@ -161,21 +164,26 @@ module csv_field_locator (
     return length;
   endfunction
 
-  // lowest two set bits, second above first, by a prefix count that stops at two
-  function automatic logic [1:0][32:0] lowest_two(input logic [32:0] bits);
+  // lowest three set bits in order, by a prefix count that stops at three
+  function automatic logic [2:0][32:0] lowest_three(input logic [32:0] bits);
     logic [32:0]      one;
     logic [32:0]      two;
-    logic [1:0][32:0] pick;
+    logic [32:0]      three;
+    logic [2:0][32:0] pick;
     one = bits;
     two = '0;
+    three = '0;
     for (int step = 0; step < 6; step++) begin
       for (int i = 32; i >= (1 << step); i--) begin
+        three[i] = three[i] | three[i - (1 << step)] | (two[i] & one[i - (1 << step)])
+                 | (one[i] & two[i - (1 << step)]);
         two[i] = two[i] | two[i - (1 << step)] | (one[i] & one[i - (1 << step)]);
         one[i] = one[i] | one[i - (1 << step)];
       end
     end
     pick[0] = bits & ~{one[31:0], 1'b0};
     pick[1] = bits & {one[31:0], 1'b0} & ~{two[31:0], 1'b0};
+    pick[2] = bits & {two[31:0], 1'b0} & ~{three[31:0], 1'b0};
     return pick;
   endfunction
 
@@ -291,7 +299,7 @@ module csv_field_locator (
   // skip columns, which the next cycle takes as one skip field from the open field's start. The
   // run stays in the head word with no line end before its last field, and both limits come from
   // registers set a cycle ahead, so the jump only gates the take enables. The run from column 0
-  // and the second line end keep a jump open in the cycle after a record ends.
+  // and the later line ends keep a jump open in the cycle after a record ends.
 
   // measure the skip runs from the column and from column 0, past column 63 all skip
   assign run_source = {{RUN_BITS{1'b1}}, skip_columns};
@@ -299,7 +307,7 @@ module csv_field_locator (
   assign run_length = leading_run(run_window);
   assign start_length = leading_run(skip_columns[RUN_BITS-1:0]);
 
-  // find the first two line ends of the head word from the open field, and of the next word
+  // find the first three line ends of the head word from the open field, and of the next word
   assign head_rank[0] = 6'd0;
   assign next_rank[0] = 6'd0;
 
@@ -314,39 +322,30 @@ module csv_field_locator (
     assign head_line_mask[i] = head.line_end[i] & ($signed(7'(i)) >= open_start);
   end
 
-  assign head_line_pick = lowest_two(head_line_mask);
-  assign next_line_pick = lowest_two(slot[1].line_end);
-  assign head_limit = (|head_line_pick[0]) ? $signed({1'b0, rank_of(head_rank, head_line_pick[0])})
-                                           : $signed({1'b0, head.total}) - 7'sd1;
-  assign next_limit = (|next_line_pick[0]) ? $signed({1'b0, rank_of(next_rank, next_line_pick[0])})
-                                           : $signed({1'b0, slot[1].total}) - 7'sd1;
-  assign head_second = (|head_line_pick[1]) ? $signed({1'b0, rank_of(head_rank, head_line_pick[1])})
-                                            : $signed({1'b0, head.total}) - 7'sd1;
-  assign next_second = (|next_line_pick[1]) ? $signed({1'b0, rank_of(next_rank, next_line_pick[1])})
-                                            : $signed({1'b0, slot[1].total}) - 7'sd1;
+  assign head_line_pick = lowest_three(head_line_mask);
+  assign next_line_pick = lowest_three(slot[1].line_end);
+
+  // without a line end the limit is the word's last boundary
+  for (genvar n = 0; n < 3; n++) begin : g_limit
+    assign head_limit[n] = (|head_line_pick[n]) ? {1'b0, rank_of(head_rank, head_line_pick[n])}
+                                                : 7'({1'b0, head.total} - 7'd1);
+    assign next_limit[n] = (|next_line_pick[n]) ? {1'b0, rank_of(next_rank, next_line_pick[n])}
+                                                : 7'({1'b0, slot[1].total} - 7'd1);
+  end
 
   // pick the next cycle's limit, none for a head that comes from the incoming word
   always_comb begin
-    if (!head_valid) begin
-      limit_next = -7'sd1;
-      reach_next = -7'sd6;
-      second_next = -7'sd1;
-      second_reach_next = -7'sd6;
-    end else if (!retire) begin
+    if (head_valid && !retire) begin
       limit_next = head_limit;
-      reach_next = head_limit - 7'(JUMP_MIN);
-      second_next = head_second;
-      second_reach_next = head_second - 7'(JUMP_MIN);
-    end else if (queued >= 2'd2) begin
+      reach_next[0] = head_limit[0] - 7'(JUMP_MIN);
+      reach_next[1] = head_limit[1] - 7'(JUMP_MIN);
+    end else if (head_valid && queued >= 2'd2) begin
       limit_next = next_limit;
-      reach_next = next_limit - 7'(JUMP_MIN);
-      second_next = next_second;
-      second_reach_next = next_second - 7'(JUMP_MIN);
+      reach_next[0] = next_limit[0] - 7'(JUMP_MIN);
+      reach_next[1] = next_limit[1] - 7'(JUMP_MIN);
     end else begin
-      limit_next = -7'sd1;
-      reach_next = -7'sd6;
-      second_next = -7'sd1;
-      second_reach_next = -7'sd6;
+      limit_next = {3{-7'sd1}};
+      reach_next = {2{-7'sd6}};
     end
   end
 
@@ -358,10 +357,8 @@ module csv_field_locator (
       run_reach <= -8'sd6;
       start_last <= -8'sd1;
       start_reach <= -8'sd6;
-      line_limit <= -7'sd1;
-      line_reach <= -7'sd6;
-      second_limit <= -7'sd1;
-      second_reach <= -7'sd6;
+      line_limit <= {3{-7'sd1}};
+      line_reach <= {2{-7'sd6}};
     end else begin
       run_first <= column;
       run_last <= $signed({1'b0, column}) + $signed({2'b00, run_length}) - 8'sd1;
@@ -370,22 +367,40 @@ module csv_field_locator (
       start_reach <= $signed({2'b00, start_length}) - 8'sd1 - 8'(JUMP_MIN);
       line_limit <= limit_next;
       line_reach <= reach_next;
-      second_limit <= second_next;
-      second_reach <= second_reach_next;
     end
   end
 
-  // jump while a run and a limit both leave at least JUMP_MIN fields
+  // take the first line end that the offset has not passed, and the one after it
+  assign line_near[0] = $signed({1'b0, offset}) <= $signed(line_limit[0]);
+  assign line_near[1] = $signed({1'b0, offset}) <= $signed(line_limit[1]);
+  assign line_open = line_near[0] | line_near[1];
+  assign line_now = line_near[0] ? line_limit[0] : line_limit[1];
+  assign line_later = line_near[0] ? line_limit[1] : line_limit[2];
+  assign reach_now = line_near[0] ? line_reach[0] : line_reach[1];
+
+  // jump while a run and the limit both leave at least JUMP_MIN fields
   assign run_near = (column >= run_first) & ($signed({1'b0, column}) <= run_reach);
-  assign line_near = $signed({1'b0, offset}) <= line_limit;
-  assign jump = head_valid
+  assign jump = head_valid & line_open
               & (run_near | ($signed({1'b0, column}) <= start_reach))
-              & (line_near ? ($signed({1'b0, offset}) <= line_reach) : ($signed({1'b0, offset}) <= second_reach));
+              & ($signed({1'b0, offset}) <= reach_now);
   assign run_room = (run_near ? run_last : start_last) - $signed({1'b0, column});
-  assign line_room = (line_near ? line_limit : second_limit) - $signed({1'b0, offset});
+  assign line_room = line_now - $signed({1'b0, offset});
   assign jump_step = ($signed(run_room[6:0]) < line_room) ? run_room[5:0] : line_room[5:0];
   assign column_sum = {1'b0, column} + {2'b00, jump_step};
   assign column_jump = (column_sum > 8'd64) ? 7'd64 : column_sum[6:0];
+
+  // Pass the next record's skip run
+  // A cycle that takes the line end at the limit and stops short of the next record's run of skip
+  // columns from column 0 moves the offset and the column to the run's last field, as a jump does,
+  // bounded by the next line end. The run's end comes from registers, so only the compares with
+  // the field count and the retire come late.
+  assign record_rest = 8'(line_now) + 8'sd1 + start_last;
+  assign record_last = (record_rest < 8'(line_later)) ? record_rest : 8'(line_later);
+  assign line_gap = 8'(line_now) - $signed({2'b00, offset});
+  assign record_gap = record_last - $signed({2'b00, offset}) - 8'sd1;
+  assign record_pass = head_valid & line_open & ~start_last[7] & ~retire
+                     & ($signed({5'd0, taken}) > line_gap)
+                     & ($signed({5'd0, taken}) <= record_gap);
 
   // take what the field queue has room for
   assign take = {4{head_valid & ~jump}} & found & field_room;
@@ -455,6 +470,9 @@ module csv_field_locator (
       if (jump) begin
         offset <= offset + jump_step;
         column <= column_jump;
+      end else if (record_pass) begin
+        offset <= 6'(record_last);
+        column <= 7'(record_last - 8'(line_now) - 8'sd1);
       end else begin
         offset <= retire ? 6'(6'(taken) - head_remaining) : 6'(offset + 6'(taken));
         column <= stream_end ? 7'd0 : last_column;
