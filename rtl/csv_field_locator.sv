@@ -119,15 +119,13 @@ module csv_field_locator (
   logic [1:0]             line_near;
   logic                   line_open;
   logic signed [6:0]      line_now;
-  logic signed [6:0]      line_later;
-  logic signed [6:0]      reach_now;
   logic                   jump;
   logic signed [7:0]      run_room;
   logic signed [6:0]      line_room;
-  logic signed [7:0]      record_rest;
-  logic signed [7:0]      record_last;
-  logic signed [7:0]      line_gap;
-  logic signed [7:0]      record_gap;
+  logic [1:0]             line_fit;
+  logic [1:0]             record_fit;
+  logic [1:0][7:0]        record_last;
+  logic [7:0]             record_end;
   logic                   record_pass;
   logic [5:0]             jump_step;
   logic [7:0]             column_sum;
@@ -373,16 +371,16 @@ module csv_field_locator (
   // take the first line end that the offset has not passed, and the one after it
   assign line_near[0] = $signed({1'b0, offset}) <= $signed(line_limit[0]);
   assign line_near[1] = $signed({1'b0, offset}) <= $signed(line_limit[1]);
+  assign line_fit[0] = $signed({1'b0, offset}) <= $signed(line_reach[0]);
+  assign line_fit[1] = $signed({1'b0, offset}) <= $signed(line_reach[1]);
   assign line_open = line_near[0] | line_near[1];
   assign line_now = line_near[0] ? line_limit[0] : line_limit[1];
-  assign line_later = line_near[0] ? line_limit[1] : line_limit[2];
-  assign reach_now = line_near[0] ? line_reach[0] : line_reach[1];
 
   // jump while a run and the limit both leave at least JUMP_MIN fields
   assign run_near = (column >= run_first) & ($signed({1'b0, column}) <= run_reach);
-  assign jump = head_valid & line_open
+  assign jump = head_valid
               & (run_near | ($signed({1'b0, column}) <= start_reach))
-              & ($signed({1'b0, offset}) <= reach_now);
+              & (line_near[0] ? line_fit[0] : line_near[1] & line_fit[1]);
   assign run_room = (run_near ? run_last : start_last) - $signed({1'b0, column});
   assign line_room = line_now - $signed({1'b0, offset});
   assign jump_step = ($signed(run_room[6:0]) < line_room) ? run_room[5:0] : line_room[5:0];
@@ -390,17 +388,27 @@ module csv_field_locator (
   assign column_jump = (column_sum > 8'd64) ? 7'd64 : column_sum[6:0];
 
   // Pass the next record's skip run
-  // A cycle that takes the line end at the limit and stops short of the next record's run of skip
-  // columns from column 0 moves the offset and the column to the run's last field, as a jump does,
-  // bounded by the next line end. The run's end comes from registers, so only the compares with
-  // the field count and the retire come late.
-  assign record_rest = 8'(line_now) + 8'sd1 + start_last;
-  assign record_last = (record_rest < 8'(line_later)) ? record_rest : 8'(line_later);
-  assign line_gap = 8'(line_now) - $signed({2'b00, offset});
-  assign record_gap = record_last - $signed({2'b00, offset}) - 8'sd1;
-  assign record_pass = head_valid & line_open & ~start_last[7] & ~retire
-                     & ($signed({5'd0, taken}) > line_gap)
-                     & ($signed({5'd0, taken}) <= record_gap);
+  // A cycle that takes four fields, the line end at the limit among them, moves the offset and the
+  // column to the last field of the next record's run of skip columns from column 0, bounded by
+  // the next line end, when at least two of its fields are left. Each pair of line ends is judged
+  // from registers alone and the last take enable picks the pass, so the select stays early. Such
+  // a run ends in the head word, so the cycle cannot retire.
+  for (genvar n = 0; n < 2; n++) begin : g_record
+    logic signed [7:0] line;
+    logic signed [7:0] later;
+    logic signed [7:0] rest;
+
+    assign line = 8'($signed(line_limit[n]));
+    assign later = 8'($signed(line_limit[n + 1]));
+    assign rest = line + 8'sd1 + start_last;
+    assign record_last[n] = (rest < later) ? rest : later;
+    assign record_fit[n] = (line <= $signed({2'b00, offset}) + 8'sd3)
+                         & (rest > $signed({2'b00, offset}) + 8'sd4)
+                         & (later > $signed({2'b00, offset}) + 8'sd4);
+  end
+
+  assign record_pass = take[3] & (line_near[0] ? record_fit[0] : line_near[1] & record_fit[1]);
+  assign record_end = line_near[0] ? record_last[0] : record_last[1];
 
   // take what the field queue has room for
   assign take = {4{head_valid & ~jump}} & found & field_room;
@@ -471,8 +479,8 @@ module csv_field_locator (
         offset <= offset + jump_step;
         column <= column_jump;
       end else if (record_pass) begin
-        offset <= 6'(record_last);
-        column <= 7'(record_last - 8'(line_now) - 8'sd1);
+        offset <= 6'(record_end);
+        column <= 7'(record_end - 8'(line_now) - 8'd1);
       end else begin
         offset <= retire ? 6'(6'(taken) - head_remaining) : 6'(offset + 6'(taken));
         column <= stream_end ? 7'd0 : last_column;
