@@ -36,7 +36,7 @@ module csv_field_locator (
   // columns read from the open field's on: a word's jump and one cycle's four fields
   localparam int RUN_BITS = 37;
 
-  // shortest jump, since a cycle without one takes four fields
+  // shortest jump, past the four fields that the cycle takes
   localparam int JUMP_MIN = 5;
 
   typedef struct packed {
@@ -117,7 +117,6 @@ module csv_field_locator (
   logic [2:0][6:0]        line_limit;
   logic [1:0][6:0]        line_reach;
   logic [1:0]             line_near;
-  logic                   line_open;
   logic signed [6:0]      line_now;
   logic                   jump;
   logic signed [7:0]      run_room;
@@ -293,11 +292,12 @@ module csv_field_locator (
   end
 
   // Jump over skip fields
-  // A jump cycle takes no field and moves the offset and the column to the last field of a run of
-  // skip columns, which the next cycle takes as one skip field from the open field's start. The
-  // run stays in the head word with no line end before its last field, and both limits come from
-  // registers set a cycle ahead, so the jump only gates the take enables. The run from column 0
-  // and the later line ends keep a jump open in the cycle after a record ends.
+  // A jump cycle takes its fields as any cycle does and then moves the offset and the column to the
+  // last field of a run of skip columns, which the next cycle takes as one skip field from the open
+  // field's start. The run stays in the head word with no line end before its last field and
+  // reaches at least JUMP_MIN fields past the offset, beyond the four taken. Both limits come from
+  // registers set a cycle ahead, so the jump leaves the selects and the take enables as they were.
+  // The run from column 0 and the later line ends keep a jump open in the cycle after a record ends.
 
   // measure the skip runs from the column and from column 0, past column 63 all skip
   assign run_source = {{RUN_BITS{1'b1}}, skip_columns};
@@ -373,7 +373,6 @@ module csv_field_locator (
   assign line_near[1] = $signed({1'b0, offset}) <= $signed(line_limit[1]);
   assign line_fit[0] = $signed({1'b0, offset}) <= $signed(line_reach[0]);
   assign line_fit[1] = $signed({1'b0, offset}) <= $signed(line_reach[1]);
-  assign line_open = line_near[0] | line_near[1];
   assign line_now = line_near[0] ? line_limit[0] : line_limit[1];
 
   // jump while a run and the limit both leave at least JUMP_MIN fields
@@ -411,7 +410,7 @@ module csv_field_locator (
   assign record_end = line_near[0] ? record_last[0] : record_last[1];
 
   // take what the field queue has room for
-  assign take = {4{head_valid & ~jump}} & found & field_room;
+  assign take = {4{head_valid}} & found & field_room;
   assign taken = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
   assign end_only = head_valid & head.last & (head.total == 6'd0);
   assign retire = head_valid
