@@ -122,6 +122,8 @@ module csv_field_locator (
   logic signed [7:0]      run_room;
   logic signed [6:0]      line_room;
   logic [1:0]             line_fit;
+  logic                   head_free;
+  logic                   free_fit;
   logic [1:0]             record_fit;
   logic [1:0][7:0]        record_last;
   logic [7:0]             record_end;
@@ -375,13 +377,17 @@ module csv_field_locator (
   assign line_fit[1] = $signed({1'b0, offset}) <= $signed(line_reach[1]);
   assign line_now = line_near[0] ? line_limit[0] : line_limit[1];
 
+  // A head word without a line end needs no limit, so it can jump in its first cycle.
+  assign head_free = ~(|head.line_end);
+  assign free_fit = $signed({1'b0, offset}) <= $signed({1'b0, head.total}) - 7'sd1 - 7'(JUMP_MIN);
+
   // jump while a run and the limit both leave at least JUMP_MIN fields
   assign run_near = (column >= run_first) & ($signed({1'b0, column}) <= run_reach);
   assign jump = head_valid
               & (run_near | ($signed({1'b0, column}) <= start_reach))
-              & (line_near[0] ? line_fit[0] : line_near[1] & line_fit[1]);
+              & (head_free ? free_fit : line_near[0] ? line_fit[0] : line_near[1] & line_fit[1]);
   assign run_room = (run_near ? run_last : start_last) - $signed({1'b0, column});
-  assign line_room = line_now - $signed({1'b0, offset});
+  assign line_room = (head_free ? $signed({1'b0, head.total}) - 7'sd1 : line_now) - $signed({1'b0, offset});
   assign jump_step = ($signed(run_room[6:0]) < line_room) ? run_room[5:0] : line_room[5:0];
   assign column_sum = {1'b0, column} + {2'b00, jump_step};
   assign column_jump = (column_sum > 8'd64) ? 7'd64 : column_sum[6:0];
