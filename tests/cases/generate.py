@@ -898,6 +898,71 @@ def case_long_skip():
 # behind the sign-off bench runs. Each sends to tile 0 alone, so the other tile of column 0 stays
 # idle and the tile bench sees every beat of the case.
 
+def skip_run_schema(rng):
+    # 64 columns in runs of 0 to 40 skip columns, types 5 to 7 among them, between typed columns
+    kinds = []
+    while len(kinds) < 64:
+        kinds += [rng.choice([SKIP, SKIP, SKIP, 5, 6, 7]) for _ in range(rng.choice([0, 1, 3, 5, 6, 7, 12, 20, 31, 40]))]
+        kinds += [rng.choice([INTEGER, FIXED, DATE, TIMESTAMP]) for _ in range(rng.randint(1, 3))]
+    return [(kind, rng.randint(0, 6)) for kind in kinds[:64]]
+
+
+def skip_run_field(rng):
+    # mostly empty or short, some long, some quoted with delimiters and line ends inside
+    choice = rng.random()
+    if choice < 0.5:
+        return ""
+    if choice < 0.8:
+        return digits(rng, rng.randint(1, 3))
+    if choice < 0.85:
+        return words(rng, rng.randint(10, 70))
+    if choice < 0.95:
+        return '"' + rng.choice([",", "\n", ",,", "a,b", "x\ny", ""]) + '"'
+    return '"' + digits(rng, rng.randint(1, 4)) + '""' + digits(rng, 1) + '"'
+
+
+def skip_run_record(rng, entries):
+    columns = rng.choice([rng.randint(1, 10), rng.randint(20, 64), 64, rng.randint(65, 80)])
+    values = []
+    for column in range(columns):
+        kind, scale = entries[column] if column < 64 else (SKIP, 0)
+        if kind in (INTEGER, FIXED, DATE, TIMESTAMP):
+            values.append(random_field(rng, kind, scale, '"'))
+        else:
+            values.append(skip_run_field(rng))
+    return ",".join(values) + "\n"
+
+
+def case_skip_runs():
+    # On tiles 0, 2, 4 and 6, records over random schemas of skip runs, with empty lines, stream
+    # ends and new schemas among them, then records of ten skip fields of up to two digits and an
+    # integer, about two to a beat. The locator passes a run of six or more skip fields in one
+    # cycle, within a word and up to a line end.
+    case = Case("skip_runs", 32)
+    for feed in case.feeds[0::2]:
+        rng = feed.rng
+        entries = skip_run_schema(rng)
+        feed.config([schema(c, kind, scale) for c, (kind, scale) in enumerate(entries)])
+        while len(feed.units) < 40:
+            if rng.random() < 0.2:
+                feed.gap(rng.choice([2, 10, 30]))
+            feed.text(skip_run_record(rng, entries))
+            roll = rng.random()
+            if roll < 0.04:
+                feed.text("\n" * rng.randint(1, 20))
+            elif roll < 0.07:
+                feed.end()
+            elif roll < 0.09:
+                entries = skip_run_schema(rng)
+                feed.config([schema(c, kind, scale) for c, (kind, scale) in enumerate(entries)])
+        feed.config([schema(c, SKIP) for c in range(10)] + [schema(10, INTEGER)])
+        while len(feed.units) < 56:
+            skipped = [digits(rng, rng.randint(0, 2)) for _ in range(10)]
+            feed.text(",".join(skipped + [integer_text(rng, rng.randint(1, 3))]) + "\n")
+        feed.end()
+    return case
+
+
 def tlast_pairs(case, first, last):
     # Send a full beat of first integers and a TLAST beat of last one-digit fields, at gaps of
     # 0 to 7 cycles between the two. Each gap has 32 streams, the first to an idle tile and the
@@ -1508,7 +1573,7 @@ def case_overflow():
 
 CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_config,
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
-         case_full_first, case_leave_age, case_long_skip, case_dispatch_window,
+         case_full_first, case_leave_age, case_long_skip, case_skip_runs, case_dispatch_window,
          case_leave_age_even, case_date_flag_rates, case_quoted_date_tile_rate,
          case_timestamp_skip_rate, case_channel_mix_rate]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
