@@ -10,6 +10,7 @@ module csv_egress_arbiter (
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0][511:0]     entry_data,
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0][95:0]      entry_user,
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0]            entry_last,
+  input  logic [1:0][csv_pkg::RX_DEPTH-1:0][1:0]       entry_age,
   output logic [1:0]                                   pop,
 
   // egress slice
@@ -45,6 +46,8 @@ module csv_egress_arbiter (
   logic [1:0][RX_DEPTH-1:0]      select;
   logic [1:0]                    available;
   logic [1:0]                    full;
+  logic [1:0][1:0]               age;
+  logic                          older;
   logic                          preferred;
   logic                          chosen;
 
@@ -64,9 +67,11 @@ module csv_egress_arbiter (
       end
       available[tile] = (candidate[tile] & entry_valid[tile]) != '0;
       full[tile] = 1'b0;
+      age[tile] = 2'd0;
       for (int entry = 0; entry < RX_DEPTH; entry++) begin
         full[tile] = full[tile]
                    | (candidate[tile][entry] & entry_valid[tile][entry] & entry_user[tile][entry][LAST_SLOT_VALID]);
+        age[tile] = age[tile] | (entry_age[tile][entry] & {2{candidate[tile][entry]}});
       end
     end
   end
@@ -78,7 +83,10 @@ module csv_egress_arbiter (
   // queue behind the loop, and a cycle lost here would delay its credit and
   // every beat behind it.
   assign preferred = live ? ~pending_tile : ~last_tile;
-  assign chosen = (full[0] != full[1]) ? full[1] : (available[preferred] ? preferred : ~preferred);
+  assign older = age[1] > age[0];
+  assign chosen = (available != 2'b11) ? available[1]
+                : (age[0] != age[1]) ? older
+                : (full[0] != full[1]) ? full[1] : preferred;
 
   assign offer_valid = available != 2'b00;
   assign offer_tid = chosen;

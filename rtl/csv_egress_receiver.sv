@@ -16,7 +16,8 @@ module csv_egress_receiver (
   output logic [csv_pkg::RX_DEPTH-1:0]            head,
   output logic [csv_pkg::RX_DEPTH-1:0][511:0]     entry_data,
   output logic [csv_pkg::RX_DEPTH-1:0][95:0]      entry_user,
-  output logic [csv_pkg::RX_DEPTH-1:0]            entry_last
+  output logic [csv_pkg::RX_DEPTH-1:0]            entry_last,
+  output logic [csv_pkg::RX_DEPTH-1:0][1:0]       entry_age
 );
 
   import csv_pkg::*;
@@ -57,6 +58,17 @@ module csv_egress_receiver (
         head <= {head[RX_DEPTH-2:0], head[RX_DEPTH-1]};
       end
       entry_valid <= (entry_valid | write_entry) & ~free_entry;
+    end
+  end
+
+  // count each beat's wait, saturating at 3
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RX_DEPTH; entry++) begin
+      if (write_entry[entry]) begin
+        entry_age[entry] <= 2'd0;
+      end else if (entry_age[entry] != 2'd3) begin
+        entry_age[entry] <= entry_age[entry] + 2'd1;
+      end
     end
   end
 

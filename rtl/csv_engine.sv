@@ -161,6 +161,7 @@ module csv_engine (
   logic [TILES-1:0][RX_DEPTH-1:0][511:0] entry_data;
   logic [TILES-1:0][RX_DEPTH-1:0][95:0]  entry_user;
   logic [TILES-1:0][RX_DEPTH-1:0]        entry_last;
+  logic [TILES-1:0][RX_DEPTH-1:0][1:0]   entry_age;
 
   // egress channels
   logic [CHANNELS-1:0]                   offer_valid;
@@ -379,7 +380,8 @@ module csv_engine (
       .head(entry_head[tile]),
       .entry_data(entry_data[tile]),
       .entry_user(entry_user[tile]),
-      .entry_last(entry_last[tile])
+      .entry_last(entry_last[tile]),
+      .entry_age(entry_age[tile])
     );
   end
 
@@ -410,6 +412,7 @@ module csv_engine (
       .entry_data(entry_data[2 * channel +: 2]),
       .entry_user(entry_user[2 * channel +: 2]),
       .entry_last(entry_last[2 * channel +: 2]),
+      .entry_age(entry_age[2 * channel +: 2]),
       .pop(pop[2 * channel +: 2]),
       .took(took[channel]),
       .offer_valid(offer_valid[channel]),
