@@ -32,8 +32,6 @@ module csv_packer #(
   output logic [3:0] first_count,
   output logic first_last,
   output logic [3:0] second_count,
-  output logic [5:0] first_stamp,
-  output logic [5:0] second_stamp,
   output logic [2:0] fill
 );
 
@@ -132,8 +130,6 @@ module csv_packer #(
     first_count = full ? 4'd8 : total;
     first_last = last && !spill_last;
     second_count = {1'b0, total[2:0]};
-    first_stamp = fill == 3'd0 ? slot_stamp[0] : oldest;
-    second_stamp = slot_stamp[2'(3'd0 - fill)];
   end
 
   // track the open beat

@@ -18,7 +18,6 @@ module csv_tile #(
   output logic [511:0] out_data,
   output logic [95:0] out_user,
   output logic out_last,
-  output logic [5:0] out_stamp,
   input  logic out_credit,
   input  logic scan_en,
   // Scan chains are stitched in layout, which rewires these ports.
@@ -141,7 +140,6 @@ module csv_tile #(
     .out_data(out_data),
     .out_user(out_user),
     .out_last(out_last),
-    .out_stamp(out_stamp),
     .out_credit(out_credit)
   );
 

@@ -31,7 +31,6 @@ module csv_tile_back #(
   output logic [511:0] out_data,
   output logic [95:0] out_user,
   output logic out_last,
-  output logic [5:0] out_stamp,
   input  logic out_credit
 );
 
@@ -151,8 +150,6 @@ module csv_tile_back #(
   logic [3:0] first_count;
   logic first_last;
   logic [3:0] second_count;
-  logic [5:0] first_stamp;
-  logic [5:0] second_stamp;
   logic [2:0] fill;
   logic bypass_ready;
   logic spare_ready;
@@ -193,8 +190,6 @@ module csv_tile_back #(
     .first_count(first_count),
     .first_last(first_last),
     .second_count(second_count),
-    .first_stamp(first_stamp),
-    .second_stamp(second_stamp),
     .fill(fill)
   );
 
@@ -212,15 +207,12 @@ module csv_tile_back #(
     .first_count(first_count),
     .first_last(first_last),
     .second_count(second_count),
-    .first_stamp(first_stamp),
-    .second_stamp(second_stamp),
     .open_fill(fill),
     .out_credit(out_credit),
     .out_valid(out_valid),
     .out_data(out_data),
     .out_user(out_user),
     .out_last(out_last),
-    .out_stamp(out_stamp),
     .bypass_ready(bypass_ready),
     .spare_ready(spare_ready),
     .held_beats(held_beats)
