@@ -11,6 +11,7 @@ module csv_egress_arbiter (
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0][95:0]      entry_user,
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0]            entry_last,
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0][1:0]       entry_age,
+  input  logic [1:0][csv_pkg::RX_DEPTH-1:0][5:0]       entry_due,
   output logic [1:0]                                   pop,
 
   // egress slice
@@ -48,6 +49,9 @@ module csv_egress_arbiter (
   logic [1:0]                    full;
   logic [1:0][1:0]               age;
   logic                          older;
+  logic [1:0][5:0]               due;
+  logic [5:0]                    due_lead;
+  logic [1:0]                    settled;
   logic                          preferred;
   logic                          chosen;
 
@@ -68,10 +72,12 @@ module csv_egress_arbiter (
       available[tile] = (candidate[tile] & entry_valid[tile]) != '0;
       full[tile] = 1'b0;
       age[tile] = 2'd0;
+      due[tile] = '0;
       for (int entry = 0; entry < RX_DEPTH; entry++) begin
         full[tile] = full[tile]
                    | (candidate[tile][entry] & entry_valid[tile][entry] & entry_user[tile][entry][LAST_SLOT_VALID]);
         age[tile] = age[tile] | (entry_age[tile][entry] & {2{candidate[tile][entry]}});
+        due[tile] = due[tile] | (entry_due[tile][entry] & {6{candidate[tile][entry]}});
       end
     end
   end
@@ -83,10 +89,14 @@ module csv_egress_arbiter (
   // queue behind the loop, and a cycle lost here would delay its credit and
   // every beat behind it.
   assign preferred = live ? ~pending_tile : ~last_tile;
-  assign older = age[1] > age[0];
+  assign settled = {age[1] == 2'd3, age[0] == 2'd3};
+  assign due_lead = due[0] - due[1];
+  assign older = due_lead != '0 && !due_lead[5];
   assign chosen = (available != 2'b11) ? available[1]
-                : (age[0] != age[1]) ? older
-                : (full[0] != full[1]) ? full[1] : preferred;
+                : (settled == 2'b11) ? ((full[0] != full[1]) ? full[1] : preferred)
+                : (age[0] != age[1]) ? age[1] > age[0]
+                : (due_lead != '0) ? older
+                : (full[0] != full[1]) ? full[0] : preferred;
 
   assign offer_valid = available != 2'b00;
   assign offer_tid = chosen;

@@ -9,6 +9,7 @@ module csv_egress_receiver (
   input  logic [511:0]                            out_data,
   input  logic [95:0]                             out_user,
   input  logic                                    out_last,
+  input  logic [5:0]                              out_due,
 
   // arbiter
   input  logic                                    pop,
@@ -17,7 +18,8 @@ module csv_egress_receiver (
   output logic [csv_pkg::RX_DEPTH-1:0][511:0]     entry_data,
   output logic [csv_pkg::RX_DEPTH-1:0][95:0]      entry_user,
   output logic [csv_pkg::RX_DEPTH-1:0]            entry_last,
-  output logic [csv_pkg::RX_DEPTH-1:0][1:0]       entry_age
+  output logic [csv_pkg::RX_DEPTH-1:0][1:0]       entry_age,
+  output logic [csv_pkg::RX_DEPTH-1:0][5:0]       entry_due
 );
 
   import csv_pkg::*;
@@ -40,6 +42,7 @@ module csv_egress_receiver (
         entry_data[entry] <= out_data;
         entry_user[entry] <= out_user;
         entry_last[entry] <= out_last;
+        entry_due[entry] <= out_due;
       end
     end
   end

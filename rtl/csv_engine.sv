@@ -152,6 +152,7 @@ module csv_engine (
   logic [TILES-1:0][511:0]               tile_out_data;
   logic [TILES-1:0][95:0]                tile_out_user;
   logic [TILES-1:0]                      tile_out_last;
+  logic [TILES-1:0][5:0]                 tile_out_due;
   logic [TILES-1:0]                      tile_out_credit;
 
   // receivers
@@ -162,6 +163,7 @@ module csv_engine (
   logic [TILES-1:0][RX_DEPTH-1:0][95:0]  entry_user;
   logic [TILES-1:0][RX_DEPTH-1:0]        entry_last;
   logic [TILES-1:0][RX_DEPTH-1:0][1:0]   entry_age;
+  logic [TILES-1:0][RX_DEPTH-1:0][5:0]   entry_due;
 
   // egress channels
   logic [CHANNELS-1:0]                   offer_valid;
@@ -375,13 +377,15 @@ module csv_engine (
       .out_data(tile_out_data[tile]),
       .out_user(tile_out_user[tile]),
       .out_last(tile_out_last[tile]),
+      .out_due(tile_out_due[tile]),
       .pop(pop[tile]),
       .entry_valid(entry_valid[tile]),
       .head(entry_head[tile]),
       .entry_data(entry_data[tile]),
       .entry_user(entry_user[tile]),
       .entry_last(entry_last[tile]),
-      .entry_age(entry_age[tile])
+      .entry_age(entry_age[tile]),
+      .entry_due(entry_due[tile])
     );
   end
 
@@ -413,6 +417,7 @@ module csv_engine (
       .entry_user(entry_user[2 * channel +: 2]),
       .entry_last(entry_last[2 * channel +: 2]),
       .entry_age(entry_age[2 * channel +: 2]),
+      .entry_due(entry_due[2 * channel +: 2]),
       .pop(pop[2 * channel +: 2]),
       .took(took[channel]),
       .offer_valid(offer_valid[channel]),
@@ -480,6 +485,7 @@ module csv_engine (
     .out_data(tile_out_data[0]),
     .out_user(tile_out_user[0]),
     .out_last(tile_out_last[0]),
+    .out_due(tile_out_due[0]),
     .out_credit(tile_out_credit[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
@@ -502,6 +508,7 @@ module csv_engine (
     .out_data(tile_out_data[1]),
     .out_user(tile_out_user[1]),
     .out_last(tile_out_last[1]),
+    .out_due(tile_out_due[1]),
     .out_credit(tile_out_credit[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -524,6 +531,7 @@ module csv_engine (
     .out_data(tile_out_data[2]),
     .out_user(tile_out_user[2]),
     .out_last(tile_out_last[2]),
+    .out_due(tile_out_due[2]),
     .out_credit(tile_out_credit[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -546,6 +554,7 @@ module csv_engine (
     .out_data(tile_out_data[3]),
     .out_user(tile_out_user[3]),
     .out_last(tile_out_last[3]),
+    .out_due(tile_out_due[3]),
     .out_credit(tile_out_credit[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -568,6 +577,7 @@ module csv_engine (
     .out_data(tile_out_data[4]),
     .out_user(tile_out_user[4]),
     .out_last(tile_out_last[4]),
+    .out_due(tile_out_due[4]),
     .out_credit(tile_out_credit[4]),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
@@ -590,6 +600,7 @@ module csv_engine (
     .out_data(tile_out_data[5]),
     .out_user(tile_out_user[5]),
     .out_last(tile_out_last[5]),
+    .out_due(tile_out_due[5]),
     .out_credit(tile_out_credit[5]),
     .scan_en(scan_en),
     .scan_in(scan_in[23:20]),
@@ -612,6 +623,7 @@ module csv_engine (
     .out_data(tile_out_data[6]),
     .out_user(tile_out_user[6]),
     .out_last(tile_out_last[6]),
+    .out_due(tile_out_due[6]),
     .out_credit(tile_out_credit[6]),
     .scan_en(scan_en),
     .scan_in(scan_in[27:24]),
@@ -634,6 +646,7 @@ module csv_engine (
     .out_data(tile_out_data[7]),
     .out_user(tile_out_user[7]),
     .out_last(tile_out_last[7]),
+    .out_due(tile_out_due[7]),
     .out_credit(tile_out_credit[7]),
     .scan_en(scan_en),
     .scan_in(scan_in[31:28]),

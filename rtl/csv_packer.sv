@@ -13,6 +13,7 @@ module csv_packer #(
   input  logic [3:0][5:0] slot_column,
   input  logic [3:0][2:0] slot_type,
   input  logic [3:0][5:0] slot_stamp,
+  input  logic [5:0] group_due,
   input  logic [LANES-1:0][63:0] lane_value,
   input  logic [LANES-1:0] lane_malformed,
   input  logic [63:0] date_value,
@@ -32,6 +33,8 @@ module csv_packer #(
   output logic [3:0] first_count,
   output logic first_last,
   output logic [3:0] second_count,
+  output logic [5:0] first_due,
+  output logic [5:0] second_due,
   output logic [2:0] fill
 );
 
@@ -42,6 +45,8 @@ module csv_packer #(
   localparam logic [5:0] LOOP_CYCLES = 6'd4;
 
   logic [5:0] oldest;
+  logic [5:0] open_due;
+  logic [5:0] spill_due;
 
   // count the slots of the group, which fill positions from 0 upward
   logic [3:0] present;
@@ -130,6 +135,9 @@ module csv_packer #(
     first_count = full ? 4'd8 : total;
     first_last = last && !spill_last;
     second_count = {1'b0, total[2:0]};
+    spill_due = slot_stamp[2'(3'd0 - fill)] == slot_stamp[0] ? group_due : slot_stamp[2'(3'd0 - fill)];
+    first_due = fill == 3'd0 ? group_due : open_due;
+    second_due = spill_due;
   end
 
   // track the open beat
@@ -148,8 +156,10 @@ module csv_packer #(
   always_ff @(posedge clk) begin
     if (fill == 3'd0) begin
       oldest <= slot_stamp[0];
+      open_due <= group_due;
     end else if (full) begin
       oldest <= slot_stamp[2'(3'd0 - fill)];
+      open_due <= spill_due;
     end
   end
 

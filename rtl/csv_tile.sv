@@ -18,6 +18,7 @@ module csv_tile #(
   output logic [511:0] out_data,
   output logic [95:0] out_user,
   output logic out_last,
+  output logic [5:0] out_due,
   input  logic out_credit,
   input  logic scan_en,
   // Scan chains are stitched in layout, which rewires these ports.
@@ -140,6 +141,7 @@ module csv_tile #(
     .out_data(out_data),
     .out_user(out_user),
     .out_last(out_last),
+    .out_due(out_due),
     .out_credit(out_credit)
   );
 

@@ -31,6 +31,7 @@ module csv_tile_back #(
   output logic [511:0] out_data,
   output logic [95:0] out_user,
   output logic out_last,
+  output logic [5:0] out_due,
   input  logic out_credit
 );
 
@@ -114,6 +115,46 @@ module csv_tile_back #(
     end
   end
 
+  // due stamp of each group's first slot
+  // A slot is due by the stamp of its beat plus one cycle for each dispatch cycle of that beat
+  // beyond six, as the latency bound allows. The run counts the groups of the beat that the
+  // last slot so far came from.
+  logic [5:0] run_stamp;
+  logic [4:0] run_groups;
+  logic [5:0] last_stamp;
+  logic [4:0] first_groups;
+  logic [5:0] group_due;
+
+  always_comb begin
+    last_stamp = slot_stamp[2][0];
+    for (int p = 1; p < 4; p++) begin
+      if (slot_valid[2][p]) begin
+        last_stamp = slot_stamp[2][p];
+      end
+    end
+    first_groups = slot_stamp[2][0] == run_stamp ? run_groups + 5'd1 : 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_stamp <= '0;
+      run_groups <= '0;
+    end else if (slot_valid[2][0]) begin
+      run_stamp <= last_stamp;
+      if (last_stamp != run_stamp) begin
+        run_groups <= 5'd1;
+      end else if (run_groups != 5'd31) begin
+        run_groups <= run_groups + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid[2][0]) begin
+      group_due <= slot_stamp[2][0] + (first_groups > 5'd6 ? 6'(first_groups - 5'd6) : 6'd0);
+    end
+  end
+
   // wait for a full reset before checking
   // Gate-level runs of the top start from random states, so the tile's reset shows a few random
   // cycles before the top's reset reaches it. The four registers on that path cannot show four
@@ -150,6 +191,8 @@ module csv_tile_back #(
   logic [3:0] first_count;
   logic first_last;
   logic [3:0] second_count;
+  logic [5:0] first_due;
+  logic [5:0] second_due;
   logic [2:0] fill;
   logic bypass_ready;
   logic spare_ready;
@@ -171,6 +214,7 @@ module csv_tile_back #(
     .slot_column(slot_column[3]),
     .slot_type(slot_type[3]),
     .slot_stamp(slot_stamp[3]),
+    .group_due(group_due),
     .lane_value(lane_value),
     .lane_malformed(lane_malformed),
     .date_value(date_value),
@@ -190,6 +234,8 @@ module csv_tile_back #(
     .first_count(first_count),
     .first_last(first_last),
     .second_count(second_count),
+    .first_due(first_due),
+    .second_due(second_due),
     .fill(fill)
   );
 
@@ -207,12 +253,15 @@ module csv_tile_back #(
     .first_count(first_count),
     .first_last(first_last),
     .second_count(second_count),
+    .first_due(first_due),
+    .second_due(second_due),
     .open_fill(fill),
     .out_credit(out_credit),
     .out_valid(out_valid),
     .out_data(out_data),
     .out_user(out_user),
     .out_last(out_last),
+    .out_due(out_due),
     .bypass_ready(bypass_ready),
     .spare_ready(spare_ready),
     .held_beats(held_beats)

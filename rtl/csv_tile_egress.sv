@@ -14,12 +14,15 @@ module csv_tile_egress #(
   input  logic [3:0] first_count,
   input  logic first_last,
   input  logic [3:0] second_count,
+  input  logic [5:0] first_due,
+  input  logic [5:0] second_due,
   input  logic [2:0] open_fill,
   input  logic out_credit,
   output logic out_valid,
   output logic [511:0] out_data,
   output logic [95:0] out_user,
   output logic out_last,
+  output logic [5:0] out_due,
   output logic bypass_ready,
   output logic spare_ready,
   output logic [$clog2(DEPTH+1)-1:0] held_beats
@@ -33,6 +36,7 @@ module csv_tile_egress #(
   logic [DEPTH-1:0][7:0][11:0] entry_user;
   logic [DEPTH-1:0][3:0] entry_count;
   logic [DEPTH-1:0] entry_last;
+  logic [DEPTH-1:0][5:0] entry_due;
   logic [DEPTH-1:0] head;
   logic [DEPTH-1:0] tail;
   logic [COUNT_WIDTH-1:0] closed;
@@ -91,10 +95,12 @@ module csv_tile_egress #(
       if (tail[e] && close_first) begin
         entry_count[e] <= first_count;
         entry_last[e] <= first_last;
+        entry_due[e] <= first_due;
       end
       if (tail_next_entry[e] && close_second) begin
         entry_count[e] <= second_count;
         entry_last[e] <= 1'b1;
+        entry_due[e] <= second_due;
       end
     end
   end
@@ -122,6 +128,7 @@ module csv_tile_egress #(
   logic [7:0][11:0] read_user;
   logic [3:0] read_count;
   logic read_last;
+  logic [5:0] read_due;
   logic [7:0] take_entry;
   logic [7:0] take_beat;
   logic [7:0][63:0] next_value;
@@ -132,7 +139,9 @@ module csv_tile_egress #(
     read_user = '0;
     read_count = '0;
     read_last = 1'b0;
+    read_due = '0;
     for (int e = 0; e < DEPTH; e++) begin
+      read_due = read_due | ({6{head[e]}} & entry_due[e]);
       read_value = read_value | ({512{head[e]}} & entry_value[e]);
       read_user = read_user | ({96{head[e]}} & entry_user[e]);
       read_count = read_count | ({4{head[e]}} & entry_count[e]);
@@ -150,6 +159,7 @@ module csv_tile_egress #(
     if (load) begin
       out_data <= next_value;
       out_user <= next_user;
+      out_due <= closed_exist ? read_due : first_due;
     end
   end
 
