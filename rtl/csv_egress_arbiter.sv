@@ -51,6 +51,7 @@ module csv_egress_arbiter (
   logic                          older;
   logic [1:0][5:0]               due;
   logic [5:0]                    due_lead;
+  logic                          distant;
   logic [1:0]                    settled;
   logic                          preferred;
   logic                          chosen;
@@ -92,8 +93,10 @@ module csv_egress_arbiter (
   assign settled = {age[1] == 2'd3, age[0] == 2'd3};
   assign due_lead = due[0] - due[1];
   assign older = due_lead != '0 && !due_lead[5];
+  assign distant = due_lead >= 6'd3 && due_lead <= 6'd61;
   assign chosen = (available != 2'b11) ? available[1]
                 : (settled == 2'b11) ? ((full[0] != full[1]) ? full[1] : preferred)
+                : distant ? older
                 : (age[0] != age[1]) ? age[1] > age[0]
                 : (due_lead != '0) ? older
                 : (full[0] != full[1]) ? full[0] : preferred;

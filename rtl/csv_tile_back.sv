@@ -117,12 +117,17 @@ module csv_tile_back #(
 
   // due stamp of each group's first slot
   // A slot is due by the stamp of its beat plus one cycle for each dispatch cycle of that beat
-  // beyond six, as the latency bound allows. The run counts the groups of the beat that the
-  // last slot so far came from.
+  // beyond six, as the latency bound allows. The dispatch cycles before a slot are counted as
+  // the slots of its beat ahead of it, three to a cycle (run_thirds, with run_rest left over),
+  // for the beat that the last slot so far came from.
   logic [5:0] run_stamp;
-  logic [4:0] run_groups;
+  logic [4:0] run_thirds;
+  logic [1:0] run_rest;
   logic [5:0] last_stamp;
-  logic [4:0] first_groups;
+  logic [2:0] last_slots;
+  logic [2:0] rest_sum;
+  logic [5:0] thirds_sum;
+  logic [4:0] thirds_next;
   logic [5:0] group_due;
 
   always_comb begin
@@ -132,26 +137,32 @@ module csv_tile_back #(
         last_stamp = slot_stamp[2][p];
       end
     end
-    first_groups = slot_stamp[2][0] == run_stamp ? run_groups + 5'd1 : 5'd1;
+    last_slots = '0;
+    for (int p = 0; p < 4; p++) begin
+      last_slots = last_slots + 3'(slot_valid[2][p] && slot_stamp[2][p] == last_stamp);
+    end
+    rest_sum = (last_stamp == run_stamp ? {1'b0, run_rest} : 3'd0) + last_slots;
+    thirds_sum = (last_stamp == run_stamp ? {1'b0, run_thirds} : 6'd0)
+               + (rest_sum >= 3'd6 ? 6'd2 : rest_sum >= 3'd3 ? 6'd1 : 6'd0);
+    thirds_next = thirds_sum[5] ? 5'd31 : thirds_sum[4:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_stamp <= '0;
-      run_groups <= '0;
+      run_thirds <= '0;
+      run_rest <= '0;
     end else if (slot_valid[2][0]) begin
       run_stamp <= last_stamp;
-      if (last_stamp != run_stamp) begin
-        run_groups <= 5'd1;
-      end else if (run_groups != 5'd31) begin
-        run_groups <= run_groups + 5'd1;
-      end
+      run_thirds <= thirds_next;
+      run_rest <= 2'(rest_sum >= 3'd6 ? rest_sum - 3'd6 : rest_sum >= 3'd3 ? rest_sum - 3'd3 : rest_sum);
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot_valid[2][0]) begin
-      group_due <= slot_stamp[2][0] + (first_groups > 5'd6 ? 6'(first_groups - 5'd6) : 6'd0);
+      group_due <= slot_stamp[2][0]
+                 + (slot_stamp[2][0] == run_stamp && run_thirds > 5'd5 ? 6'(run_thirds - 5'd5) : 6'd0);
     end
   end
 
