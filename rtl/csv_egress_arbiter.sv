@@ -10,9 +10,14 @@ module csv_egress_arbiter (
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0][511:0]     entry_data,
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0][95:0]      entry_user,
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0]            entry_last,
-  input  logic [1:0][csv_pkg::RX_DEPTH-1:0][1:0]       entry_age,
   input  logic [1:0][csv_pkg::RX_DEPTH-1:0][5:0]       entry_due,
+  input  logic [1:0][csv_pkg::RX_DEPTH-1:0]            entry_settled,
+  input  logic [1:0][csv_pkg::RX_DEPTH-1:0]            write_entry,
   output logic [1:0]                                   pop,
+
+  // beats arriving from the column's two tiles
+  input  logic [1:0][5:0]                              arrive_due,
+  input  logic [1:0]                                   arrive_full,
 
   // egress slice
   input  logic                                         took,
@@ -47,12 +52,9 @@ module csv_egress_arbiter (
   logic [1:0][RX_DEPTH-1:0]      select;
   logic [1:0]                    available;
   logic [1:0]                    full;
-  logic [1:0][1:0]               age;
-  logic                          older;
-  logic [1:0][5:0]               due;
-  logic [5:0]                    due_lead;
-  logic                          distant;
   logic [1:0]                    settled;
+  logic                          pick_one;
+  logic                          pick_turn;
   logic                          preferred;
   logic                          chosen;
 
@@ -72,34 +74,80 @@ module csv_egress_arbiter (
       end
       available[tile] = (candidate[tile] & entry_valid[tile]) != '0;
       full[tile] = 1'b0;
-      age[tile] = 2'd0;
-      due[tile] = '0;
+      settled[tile] = 1'b0;
       for (int entry = 0; entry < RX_DEPTH; entry++) begin
         full[tile] = full[tile]
                    | (candidate[tile][entry] & entry_valid[tile][entry] & entry_user[tile][entry][LAST_SLOT_VALID]);
-        age[tile] = age[tile] | (entry_age[tile][entry] & {2{candidate[tile][entry]}});
-        due[tile] = due[tile] | (entry_due[tile][entry] & {6{candidate[tile][entry]}});
+        settled[tile] = settled[tile] | (candidate[tile][entry] & entry_settled[tile][entry]);
       end
     end
   end
 
-  // full beat first, else round robin by beat
-  // The packer closes a part-filled beat before the stream end only while its
-  // store is empty and an out_ credit is free (two while fields are in
-  // flight), so that tile is not waiting on the credit loop. A full beat may
-  // queue behind the loop, and a cycle lost here would delay its credit and
-  // every beat behind it.
+  // order of each pair of entries, one of each tile
+  // The order is decided when the later beat of the pair arrives, so that the choice below
+  // only selects a flop. A due stamp earlier by 3 or more goes first, then the beat that
+  // arrived first, then the earlier due stamp, then a beat that is not full, and a pair
+  // that ties in all of these takes turns.
+  logic [RX_DEPTH-1:0][RX_DEPTH-1:0] pair_one;
+  logic [RX_DEPTH-1:0][RX_DEPTH-1:0] pair_turn;
+
+  function automatic logic [1:0] order(input logic [5:0] due_zero, input logic [5:0] due_one,
+                                       input logic zero_first, input logic one_first,
+                                       input logic full_zero, input logic full_one);
+    logic [5:0] lead;
+    logic       later;
+
+    lead = due_zero - due_one;
+    later = lead != '0 && !lead[5];
+    if (lead >= 6'd3 && lead <= 6'd61) begin
+      return {1'b0, later};
+    end else if (one_first || zero_first) begin
+      return {1'b0, one_first};
+    end else if (lead != '0) begin
+      return {1'b0, later};
+    end else if (full_zero != full_one) begin
+      return {1'b0, full_zero};
+    end
+    return 2'b10;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int zero = 0; zero < RX_DEPTH; zero++) begin
+      for (int one = 0; one < RX_DEPTH; one++) begin
+        if (write_entry[0][zero] && write_entry[1][one]) begin
+          {pair_turn[zero][one], pair_one[zero][one]} <=
+            order(arrive_due[0], arrive_due[1], 1'b0, 1'b0, arrive_full[0], arrive_full[1]);
+        end else if (write_entry[0][zero]) begin
+          {pair_turn[zero][one], pair_one[zero][one]} <=
+            order(arrive_due[0], entry_due[1][one], 1'b0, 1'b1, arrive_full[0], entry_user[1][one][LAST_SLOT_VALID]);
+        end else if (write_entry[1][one]) begin
+          {pair_turn[zero][one], pair_one[zero][one]} <=
+            order(entry_due[0][zero], arrive_due[1], 1'b1, 1'b0, entry_user[0][zero][LAST_SLOT_VALID], arrive_full[1]);
+        end
+      end
+    end
+  end
+
+  // select the order of the two candidates
+  always_comb begin
+    pick_one = 1'b0;
+    pick_turn = 1'b0;
+    for (int zero = 0; zero < RX_DEPTH; zero++) begin
+      for (int one = 0; one < RX_DEPTH; one++) begin
+        pick_one = pick_one | (candidate[0][zero] & candidate[1][one] & pair_one[zero][one]);
+        pick_turn = pick_turn | (candidate[0][zero] & candidate[1][one] & pair_turn[zero][one]);
+      end
+    end
+  end
+
+  // pair order, or full first and turns once both have waited
+  // Two beats that have both waited 3 cycles or more were held by egress tready, where no
+  // latency is counted. A full beat then goes first, because a cycle lost here delays its
+  // tile's credit and every beat behind it, and the tiles take turns otherwise.
   assign preferred = live ? ~pending_tile : ~last_tile;
-  assign settled = {age[1] == 2'd3, age[0] == 2'd3};
-  assign due_lead = due[0] - due[1];
-  assign older = due_lead != '0 && !due_lead[5];
-  assign distant = due_lead >= 6'd3 && due_lead <= 6'd61;
   assign chosen = (available != 2'b11) ? available[1]
                 : (settled == 2'b11) ? ((full[0] != full[1]) ? full[1] : preferred)
-                : distant ? older
-                : (age[0] != age[1]) ? age[1] > age[0]
-                : (due_lead != '0) ? older
-                : (full[0] != full[1]) ? full[0] : preferred;
+                : pick_turn ? preferred : pick_one;
 
   assign offer_valid = available != 2'b00;
   assign offer_tid = chosen;

@@ -18,8 +18,9 @@ module csv_egress_receiver (
   output logic [csv_pkg::RX_DEPTH-1:0][511:0]     entry_data,
   output logic [csv_pkg::RX_DEPTH-1:0][95:0]      entry_user,
   output logic [csv_pkg::RX_DEPTH-1:0]            entry_last,
-  output logic [csv_pkg::RX_DEPTH-1:0][1:0]       entry_age,
-  output logic [csv_pkg::RX_DEPTH-1:0][5:0]       entry_due
+  output logic [csv_pkg::RX_DEPTH-1:0][5:0]       entry_due,
+  output logic [csv_pkg::RX_DEPTH-1:0]            entry_settled,
+  output logic [csv_pkg::RX_DEPTH-1:0]            write_entry
 );
 
   import csv_pkg::*;
@@ -27,8 +28,8 @@ module csv_egress_receiver (
   // One-hot pointers: the tail names the free entry that the next beat takes,
   // the head the oldest beat.
   logic [RX_DEPTH-1:0] tail;
-  logic [RX_DEPTH-1:0] write_entry;
   logic [RX_DEPTH-1:0] free_entry;
+  logic [RX_DEPTH-1:0][1:0] entry_age;
 
   assign write_entry = out_valid ? tail : '0;
   assign free_entry = pop ? head : '0;
@@ -64,7 +65,7 @@ module csv_egress_receiver (
     end
   end
 
-  // count each beat's wait, saturating at 3
+  // count each beat's wait up to 3 cycles
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < RX_DEPTH; entry++) begin
       if (write_entry[entry]) begin
@@ -72,6 +73,12 @@ module csv_egress_receiver (
       end else if (entry_age[entry] != 2'd3) begin
         entry_age[entry] <= entry_age[entry] + 2'd1;
       end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < RX_DEPTH; entry++) begin
+      entry_settled[entry] = entry_age[entry] == 2'd3;
     end
   end
 

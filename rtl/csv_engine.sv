@@ -162,8 +162,9 @@ module csv_engine (
   logic [TILES-1:0][RX_DEPTH-1:0][511:0] entry_data;
   logic [TILES-1:0][RX_DEPTH-1:0][95:0]  entry_user;
   logic [TILES-1:0][RX_DEPTH-1:0]        entry_last;
-  logic [TILES-1:0][RX_DEPTH-1:0][1:0]   entry_age;
   logic [TILES-1:0][RX_DEPTH-1:0][5:0]   entry_due;
+  logic [TILES-1:0][RX_DEPTH-1:0]        entry_settled;
+  logic [TILES-1:0][RX_DEPTH-1:0]        write_entry;
 
   // egress channels
   logic [CHANNELS-1:0]                   offer_valid;
@@ -384,8 +385,9 @@ module csv_engine (
       .entry_data(entry_data[tile]),
       .entry_user(entry_user[tile]),
       .entry_last(entry_last[tile]),
-      .entry_age(entry_age[tile]),
-      .entry_due(entry_due[tile])
+      .entry_due(entry_due[tile]),
+      .entry_settled(entry_settled[tile]),
+      .write_entry(write_entry[tile])
     );
   end
 
@@ -416,9 +418,12 @@ module csv_engine (
       .entry_data(entry_data[2 * channel +: 2]),
       .entry_user(entry_user[2 * channel +: 2]),
       .entry_last(entry_last[2 * channel +: 2]),
-      .entry_age(entry_age[2 * channel +: 2]),
       .entry_due(entry_due[2 * channel +: 2]),
+      .entry_settled(entry_settled[2 * channel +: 2]),
+      .write_entry(write_entry[2 * channel +: 2]),
       .pop(pop[2 * channel +: 2]),
+      .arrive_due(tile_out_due[2 * channel +: 2]),
+      .arrive_full({tile_out_user[2 * channel + 1][12 * 7], tile_out_user[2 * channel][12 * 7]}),
       .took(took[channel]),
       .offer_valid(offer_valid[channel]),
       .offer_parity(offer_parity[channel]),
