@@ -83,7 +83,7 @@ module csv_egress_arbiter (
     end
   end
 
-  // order of each pair of entries, one of each tile
+  // order each pair of entries, one of each tile
   // The order is decided when the later beat of the pair arrives, so that the choice below
   // only selects a flop. A due stamp earlier by 3 or more goes first, then the beat that
   // arrived first, then the earlier due stamp, then a beat that is not full, and a pair
@@ -140,7 +140,7 @@ module csv_egress_arbiter (
     end
   end
 
-  // pair order, or full first and turns once both have waited
+  // choose by the pair's order, or full first and turns once both have waited
   // Two beats that have both waited 3 cycles or more were held by egress tready, where no
   // latency is counted. A full beat then goes first, because a cycle lost here delays its
   // tile's credit and every beat behind it, and the tiles take turns otherwise.

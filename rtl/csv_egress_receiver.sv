@@ -76,6 +76,7 @@ module csv_egress_receiver (
     end
   end
 
+  // flag a beat that has waited 3 cycles
   always_comb begin
     for (int entry = 0; entry < RX_DEPTH; entry++) begin
       entry_settled[entry] = entry_age[entry] == 2'd3;

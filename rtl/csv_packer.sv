@@ -135,6 +135,7 @@ module csv_packer #(
     first_count = full ? 4'd8 : total;
     first_last = last && !spill_last;
     second_count = {1'b0, total[2:0]};
+    // carry the due stamp of each closing beat's first slot
     spill_due = slot_stamp[2'(3'd0 - fill)] == slot_stamp[0] ? group_due : slot_stamp[2'(3'd0 - fill)];
     first_due = fill == 3'd0 ? group_due : open_due;
     second_due = spill_due;

@@ -115,7 +115,7 @@ module csv_tile_back #(
     end
   end
 
-  // due stamp of each group's first slot
+  // stamp each group with the due stamp of its first slot
   // A slot is due by the stamp of its beat plus one cycle for each dispatch cycle of that beat
   // beyond six, as the latency bound allows. The dispatch cycles before a slot are counted as
   // the slots of its beat ahead of it, three to a cycle (run_thirds, with run_rest left over),
@@ -159,8 +159,12 @@ module csv_tile_back #(
     end
   end
 
+  // reset the due stamp
+  // A stream end with no slot before the first group would otherwise send an unknown due stamp.
   always_ff @(posedge clk) begin
-    if (slot_valid[2][0]) begin
+    if (!rst_n) begin
+      group_due <= '0;
+    end else if (slot_valid[2][0]) begin
       group_due <= slot_stamp[2][0]
                  + (slot_stamp[2][0] == run_stamp && run_thirds > 5'd5 ? 6'(run_thirds - 5'd5) : 6'd0);
     end
