@@ -56,7 +56,7 @@
       "+test=config +then=short_date_latency,mixed_date_latency,quoted_numeric_latency,date_run_latency,quoted_date_latency",
       "+test=config_stall +stall=0 +stall_start=20 +stall_cycles=300",
       "+test=random +seed=1 +credit_delay=4 +gaps=3",
-      "+test=mismatch",
+      "+test=mismatch +then=pair_latency",
       "+test=reset",
       "+test=overflow"
     ]

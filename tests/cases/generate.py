@@ -1194,6 +1194,37 @@ def case_quoted_numeric_latency():
     return case
 
 
+def case_pair_latency():
+    # Send to all eight tiles, as fast as space allows, 48 beats each of a random order of D = 6
+    # split beats, bursts of a digit and 63 line ends (D = 21), pairs of beats of four 15-digit
+    # integers, records of 1 to 10 integers and records of 2 to 8 quoted integers, so that both
+    # tiles of every channel load its egress.
+    case = Case("pair_latency", 37)
+    split = "1," * 16 + "123456789012345,123456789012345\n"
+    burst = "3" + "\n" * 63
+    wide = ",".join(["123456789012345"] * 4) + "\n"
+    assert len(split) == BEAT and len(burst) == BEAT and len(wide) == BEAT
+    for feed in case.feeds:
+        rng = feed.rng
+        while len(feed.units) < 48:
+            kind = rng.random()
+            if kind < 0.25:
+                feed.align_before(split)
+            elif kind < 0.4:
+                feed.align_before(burst)
+            elif kind < 0.5:
+                feed.align_before(wide * 2)
+            elif kind < 0.8:
+                columns = rng.randint(1, 10)
+                feed.text(",".join(integer_text(rng, rng.randint(1, 15)) for _ in range(columns)) + "\n")
+            else:
+                columns = rng.randint(2, 8)
+                feed.text(",".join('"' + digits(rng, rng.randint(1, 6)) + '"' for _ in range(columns))
+                          + "\n")
+        feed.end()
+    return case
+
+
 NUMERIC_BEATS = 200
 
 
@@ -1581,7 +1612,7 @@ CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_emp
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
           case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
           case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency,
-          case_burst_queue_latency]
+          case_burst_queue_latency, case_pair_latency]
 
 
 def main():
