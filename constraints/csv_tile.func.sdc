@@ -42,7 +42,7 @@ set_output_delay {*}$outside -max $link_max [get_ports in_credit]
 set_output_delay {*}$outside -min $link_min [get_ports in_credit]
 
 # Stream output link
-set stream_out [get_ports {out_valid out_data* out_user* out_last}]
+set stream_out [get_ports {out_valid out_data* out_user* out_last out_due*}]
 set_output_delay {*}$outside -max $link_max $stream_out
 set_output_delay {*}$outside -min $link_min $stream_out
 set_input_delay {*}$outside -max $link_max [get_ports out_credit]

@@ -33,6 +33,6 @@ set_input_delay {*}$outside -max $tester_max $data_in
 set_input_delay {*}$outside -min $tester_min $data_in
 
 # Data and scan outputs
-set data_out [get_ports {in_credit cfg_idle out_valid out_data* out_user* out_last scan_out*}]
+set data_out [get_ports {in_credit cfg_idle out_valid out_data* out_user* out_last out_due* scan_out*}]
 set_output_delay {*}$outside -max $tester_max $data_out
 set_output_delay {*}$outside -min $tester_min $data_out

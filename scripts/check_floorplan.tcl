@@ -133,7 +133,7 @@ proc pin_span {pins patterns} {
   return [list $low $high $count]
 }
 lassign [pin_span $pins {in_data* in_count* in_valid in_last}] in_low in_high in_count
-lassign [pin_span $pins {out_data* out_user* out_valid out_last}] out_low out_high out_count
+lassign [pin_span $pins {out_data* out_user* out_valid out_last out_due*}] out_low out_high out_count
 lassign [pin_span $pins {cfg_* in_credit out_credit}] between_low between_high between_count
 check [expr {$in_count > 0 && $in_high < $middle}] [format "%d in_ stream pins on the west half (%.2f to %.2f um, middle %.2f)" $in_count $in_low $in_high $middle]
 check [expr {$out_count > 0 && $out_low > $middle}] [format "%d out_ stream pins on the east half (%.2f to %.2f um)" $out_count $out_low $out_high]

@@ -40,7 +40,7 @@ proc tile_edge_groups {groups start end} {
 # The north edge faces the spine. Words enter on the west half and slots leave on the east half,
 # which follows the data flow through the tile. Configuration, credits, reset and scan sit between
 # them, on either side of the clock. Each 64-bit word of a beat, and each slot with its user bits,
-# is one group.
+# is one group, and the beat's valid, last and due stamp form another.
 set west_groups {}
 for {set word 0} {$word < 8} {incr word} {
   set bits {}
@@ -50,7 +50,7 @@ for {set word 0} {$word < 8} {incr word} {
   lappend west_groups $bits
 }
 lappend west_groups [tile_ports {in_count* in_valid in_last}]
-set east_groups [list [tile_ports {out_valid out_last}]]
+set east_groups [list [tile_ports {out_valid out_last out_due*}]]
 for {set slot 0} {$slot < 8} {incr slot} {
   set bits {}
   for {set bit [expr {64 * $slot}]} {$bit < 64 * ($slot + 1)} {incr bit} {
