@@ -51,9 +51,11 @@ TILE_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 TILE_LAYOUT_DONT_USE ?= $(TILE_DONT_USE)
 TILE_LEAK_PRICE ?= 0.04
 TILE_SYNTH_MARGIN ?= 0.1
-# The tile's cells with scan flops and port buffers come to 9,327.6 um2. At 53.2% the die is
-# 133.542 by 134.190 um, 17,920 um2, under the limit of 18,000 um2; at 52.7% it was 18,072 um2.
-TILE_UTILIZATION ?= 53.2
+# The tile's cells with scan flops and port buffers come to 9,716.8 um2. At 53.2% the die was
+# 136.242 by 136.890 um, 18,650 um2, over the limit of 18,000 um2, and the taller tiles cut the
+# top's spine from 111.780 to 106.380 um, since the bump rows hold the top's height. At 55.5% the
+# die is 133.434 by 134.190 um, 17,906 um2, as tall as release 1.5's tile.
+TILE_UTILIZATION ?= 55.5
 TILE_PLACE_DENSITY ?= 0.62
 TILE_EQCHECK_WALL_S ?= 3600
 TILE_EQCHECK_RESET_CYCLES ?= 1
