@@ -130,7 +130,13 @@ proc pull {name low_x high_x pattern {depth 2}} {
 set pulled {}
 set keep_out 5.0
 set end_depth 50.0
-pull ingress $keep_out [expr {$keep_out + $end_depth}] {^g_ingress\[\d\]\.u_ingress_slice\.}
+
+# Give the ingress slices a deeper band than the egress slices
+# Hold repair puts the largest share of the top's hold buffers in front of the slice registers.
+# With a band of 50 um the cells from 25 to 50 um took 75% of the spine after the repair at global
+# route, and most of the router's violations stayed west of 50 um.
+set ingress_depth 75.0
+pull ingress $keep_out [expr {$keep_out + $ingress_depth}] {^g_ingress\[\d\]\.u_ingress_slice\.}
 for {set k 0} {$k < 4} {incr k} {
   pull link$k $column_low($k) [expr {($column_low($k) + $column_high($k)) / 2}] \
     "^g_ingress\\\[$k\\\]\\.u_ingress_link\\."
