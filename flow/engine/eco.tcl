@@ -101,13 +101,19 @@ proc report_scenes {stage} {
 
 report_scenes "routed"
 
+# Record each cell's master and place
+proc eco_record_cells {} {
+  global before
+  array unset before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+
 # Record every cell before the repair
 # A cell that keeps its master and place keeps its wires; the rest get routed again.
 set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+eco_record_cells
 
 # Size up the clock gates whose registers read over the slew aim at TT
 # Sign-off limits the slew at register clock pins at TT. Repair leaves clock nets alone, and hold
@@ -188,64 +194,102 @@ foreach pass {1 2} {
   remove_buffers {*}$hold_buffers
 }
 
-# Legalize the new and resized cells alone
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq $master} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Legalize the new and resized cells alone, and route them
+# Cells that keep their master and place are held while the rest are legalized. Every net of a
+# changed or moved cell, and of the cells in extra, loses its wires and is routed again.
+proc eco_legalize_and_route {stage extra} {
+  global before
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq $master} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
     }
-  } else {
-    lappend changed $inst
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Find the cells that changed or moved
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [lrange $before($name) 1 2] ne [$inst getLocation]} {
-    lappend changed $inst
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-lappend changed {*}$hold_flops
+  check_placement -verbose
 
-# Take the wires off every net of a changed cell
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
+  # Find the cells that changed or moved
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [lrange $before($name) 1 2] ne [$inst getLocation]} {
+      lappend changed $inst
     }
-    dict set touched [$net getName] $net
   }
-}
-set removed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-puts "eco: [llength $changed] cells changed, $removed of [dict size $touched] nets lose their wires"
-global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
+  lappend changed {*}$extra
 
-# Route the touched nets in detail
-# The router keeps every other wire and mends only what the new wires disturb. Where a call
-# leaves violations, the nets in them lose their wires and are routed again from a new global
-# route, since the router alone kept one short beside a supply via through repeated calls. After
-# three calls the stage stops.
+  # Take the wires off every net of a changed cell
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      dict set touched [$net getName] $net
+    }
+  }
+  set removed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: $stage, [llength $changed] cells changed, $removed of [dict size $touched] nets lose their wires"
+  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
+
+  # Route the touched nets in detail
+  # The router keeps every other wire and mends only what the new wires disturb. Where a call
+  # leaves violations, the nets in them lose their wires and are routed again from a new global
+  # route, since the router alone kept one short beside a supply via through repeated calls.
+  # After three calls the stage stops.
+  set calls 0
+  set violations 0
+  set violating {}
+  while {$calls == 0 || ($violations > 0 && $calls < 3)} {
+    if {$calls > 0} {
+      global_route -start_incremental
+      foreach name $violating {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+    }
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+      -output_drc $::env(RESULTS_DIR)/eco_drc.rpt \
+      -droute_stop_file $::env(RESULTS_DIR)/eco.stop -verbose 1
+    incr calls
+    set violations [eco_violations]
+    set violating [eco_violating_nets]
+    puts "eco: $stage, $violations router violations on [llength $violating] nets after ECO route call $calls"
+  }
+
+  # Stop on violations
+  # The database is kept under another name, and that of an earlier pass is deleted, so that make
+  # builds the stage again next time.
+  if {$violations > 0} {
+    file delete -force $::env(RESULTS_DIR)/eco.odb $::env(RESULTS_DIR)/eco.def
+    write_db $::env(RESULTS_DIR)/eco_violations.odb
+    error "$violations router violations are left, in eco_drc.rpt and eco_violations.odb"
+  }
+}
+
 proc eco_violating_nets {} {
   set names {}
   set report [open $::env(RESULTS_DIR)/eco_drc.rpt]
@@ -272,35 +316,8 @@ proc eco_violations {} {
   close $report
   return $count
 }
-set calls 0
-set violations 0
-set violating {}
-while {$calls == 0 || ($violations > 0 && $calls < 3)} {
-  if {$calls > 0} {
-    global_route -start_incremental
-    foreach name $violating {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-  }
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $::env(RESULTS_DIR)/eco_drc.rpt \
-    -droute_stop_file $::env(RESULTS_DIR)/eco.stop -verbose 1
-  incr calls
-  set violations [eco_violations]
-  set violating [eco_violating_nets]
-  puts "eco: $violations router violations on [llength $violating] nets after ECO route call $calls"
-}
 
-# Stop on violations
-# The database is kept under another name, so that make builds the stage again next time.
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/eco_violations.odb
-  error "$violations router violations are left, in eco_drc.rpt and eco_violations.odb"
-}
+eco_legalize_and_route "repair" $hold_flops
 
 # Write the repaired top before extraction
 write_db $::env(RESULTS_DIR)/eco.odb
@@ -310,6 +327,34 @@ write_def $::env(RESULTS_DIR)/eco.def
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_scenes "repaired"
 report_tile_scan_in "repaired"
+
+# Repair once more on the extracted wires where a scene still misses
+# The repair times its new and rewired nets by estimate. On the trial RTL of the yield, sparse and
+# pair trials it ended at +9.2 ps of hold, and the extracted wires then read -6.7 ps on two scan
+# hops of an ingress slice and -1.9 ps of setup at a link's space flop. The second repair sees the
+# routed wires of every net that it leaves alone. The database is written again before the second
+# extraction, as the first one was.
+set missed {}
+foreach scene $scenes {
+  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+    lappend missed $scene
+  }
+}
+if {[llength $missed]} {
+  puts "eco: [join $missed {, }] still miss on the routed wires, repaired again"
+  eco_record_cells
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  eco_legalize_and_route "second repair" {}
+  write_db $::env(RESULTS_DIR)/eco.odb
+  write_def $::env(RESULTS_DIR)/eco.def
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  report_scenes "repaired twice"
+  report_tile_scan_in "repaired twice"
+} else {
+  puts "eco: every scene meets on the routed wires, no second repair"
+}
 set worst 0.0
 foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
   set worst [expr {max($worst, [gate_tt_slew $gate])}]
