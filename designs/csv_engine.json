@@ -69,13 +69,13 @@
       "+test=rates +then=beat_gap_latency,split_group_latency,long_skip,skip_runs,date_flag_rates",
       "+test=groups +then=paced_latency,paced_plain_latency,paced_date_latency,random_numeric_latency,quoted_date_tile_rate",
       "+test=groups +stall=all +stall_start=50 +stall_cycles=400",
-      "+test=dense +then=leave_age,leave_age_even,dense_latency,empty_latency,sparse_latency,dispatch_window",
+      "+test=dense +then=leave_age,leave_age_even,dense_latency,empty_latency,sparse_latency,dispatch_window,record_pass",
       "+test=config +then=short_date_latency,mixed_date_latency,quoted_numeric_latency,date_run_latency,quoted_date_latency",
       "+test=config_stall +stall=0",
       "+test=random +seed=1 +ready=random +gaps=3",
       "+test=mismatch +then=pair_latency",
       "+test=reset",
-      "+test=overflow +then=full_first,timestamp_skip_rate"
+      "+test=overflow +then=full_first,timestamp_skip_rate,channel_mix_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,7 +52,7 @@
       "+test=rates +then=beat_gap_latency,split_group_latency,long_skip,skip_runs",
       "+test=groups +then=paced_latency,paced_plain_latency,paced_date_latency,random_numeric_latency",
       "+test=groups +stall=0 +stall_start=50 +stall_cycles=400",
-      "+test=dense +then=dense_latency,empty_latency,sparse_latency,dispatch_window",
+      "+test=dense +then=dense_latency,empty_latency,sparse_latency,dispatch_window,record_pass",
       "+test=config +then=short_date_latency,mixed_date_latency,quoted_numeric_latency,date_run_latency,quoted_date_latency",
       "+test=config_stall +stall=0 +stall_start=20 +stall_cycles=300",
       "+test=random +seed=1 +credit_delay=4 +gaps=3",

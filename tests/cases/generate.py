@@ -963,6 +963,27 @@ def case_skip_runs():
     return case
 
 
+def case_record_pass():
+    # On tile 0, records of a run of 1 to 6 skip columns from column 0 and 1 to 4 integers, 24
+    # records for each of the 24 schemas, as fast as space allows. Short records put two or three
+    # line ends in a word, so the locator passes the next record's skip run both at the first line
+    # end of its limits and, in the cycle after a record ends, at the second one, where a pass
+    # that ran to the next line end rather than to the run's last field would drop integers.
+    case = Case("record_pass", 41)
+    feed = case.feeds[0]
+    rng = feed.rng
+    for skips in range(1, 7):
+        for integers in range(1, 5):
+            feed.config([schema(c, SKIP) for c in range(skips)]
+                        + [schema(skips + c, INTEGER) for c in range(integers)])
+            for _ in range(24):
+                skipped = [digits(rng, rng.choice((0, 1, 2))) for _ in range(skips)]
+                typed = [digits(rng, rng.randint(1, 2)) for _ in range(integers)]
+                feed.text(",".join(skipped + typed) + "\n")
+    feed.end()
+    return case
+
+
 def tlast_pairs(case, first, last):
     # Send a full beat of first integers and a TLAST beat of last one-digit fields, at gaps of
     # 0 to 7 cycles between the two. Each gap has 32 streams, the first to an idle tile and the
@@ -1612,7 +1633,7 @@ CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_emp
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
           case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
           case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency,
-          case_burst_queue_latency, case_pair_latency]
+          case_burst_queue_latency, case_pair_latency, case_record_pass]
 
 
 def main():
