@@ -963,6 +963,29 @@ def case_skip_runs():
     return case
 
 
+def case_skip_run_latency():
+    # On tile 0, records of a one-digit integer and 5 to 22 empty skip fields, for each run
+    # length two beats into an idle tile and then 24 beats back to back. A record holds 6 to 23
+    # boundaries and one slot, so the locator, at four boundaries a cycle where it cannot jump,
+    # needs more cycles than dispatch.
+    case = Case("skip_run_latency", 42)
+    feed = case.feeds[0]
+    rng = feed.rng
+    for skips in range(5, 23):
+        feed.config([schema(0, INTEGER)] + [schema(c, SKIP) for c in range(1, skips + 1)])
+        for _ in range(2):
+            feed.gap(40)
+            feed.text((digits(rng, 1) + "," * skips + "\n") * (BEAT // (skips + 2)))
+            feed.flush()
+        feed.gap(40)
+        first = len(feed.units)
+        while len(feed.units) < first + 24:
+            feed.text(digits(rng, 1) + "," * skips + "\n")
+        feed.flush()
+    feed.end()
+    return case
+
+
 def case_record_pass():
     # On tile 0, records of a run of 1 to 6 skip columns from column 0 and 1 to 4 integers, 24
     # records for each of the 24 schemas, as fast as space allows. Short records put two or three
@@ -1633,7 +1656,8 @@ CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_emp
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
           case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
           case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency,
-          case_burst_queue_latency, case_pair_latency, case_record_pass]
+          case_burst_queue_latency, case_pair_latency, case_record_pass,
+          case_skip_run_latency]
 
 
 def main():
