@@ -328,32 +328,60 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_scenes "repaired"
 report_tile_scan_in "repaired"
 
-# Repair once more on the extracted wires where a scene still misses
-# The repair times its new and rewired nets by estimate. On the trial RTL of the yield, sparse and
-# pair trials it ended at +9.2 ps of hold, and the extracted wires then read -6.7 ps on two scan
-# hops of an ingress slice and -1.9 ps of setup at a link's space flop. The second repair sees the
-# routed wires of every net that it leaves alone. The database is written again before the second
-# extraction, as the first one was.
+# Pad the scan inputs that read under the hold margin on the extracted wires
+# On the trial RTL of the yield, sparse and pair trials the first repair left a scan hop of an
+# ingress slice at +1.8 ps on the extracted wires, under a clock gate that the slew sizing had
+# made faster, and sign-off read it at -0.1 ps. A hold repair of every end here also pads the
+# ingress pins' paths and cost them 3 to 4 ps of setup, so each such scan input alone gets a
+# buffer.
+eco_record_cells
+global_route -start_incremental
+set scan_pads 0
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ne "SI" || [get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN)} {
+    continue
+  }
+  puts [format "eco: %s reads %.1f ps of hold, padded" [get_full_name $pin] [get_property $pin slack_min]]
+  insert_buffer -buffer_cell $::env(SCAN_PAD_CELL) -load_pins $pin -buffer_name scan_pad -net_name scan_pad
+  incr scan_pads
+}
+if {$scan_pads} {
+  eco_legalize_and_route "scan pads" {}
+  write_db $::env(RESULTS_DIR)/eco.odb
+  write_def $::env(RESULTS_DIR)/eco.def
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  report_scenes "scan inputs padded"
+} else {
+  global_route -end_incremental
+}
+puts "eco: $scan_pads scan inputs padded for hold"
+
+# Repair hold again where a scene misses it on the extracted wires
+# The first repair times its new and rewired nets by estimate, so its result is routed and
+# extracted before hold is judged again. On the trial RTL of the yield, sparse and pair trials the
+# extracted wires read -6.7 ps of hold on two scan hops of an ingress slice after a repair at a
+# margin of 10 ps. A second repair of setup or hold to the margins here cost the ingress pins'
+# paths 3 to 4 ps of setup, and gained nothing at the space flops, which sign-off reads about
+# 7 ps better than this stage. So this round runs only where hold misses, and repairs hold alone.
 set missed {}
 foreach scene $scenes {
-  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+  if {[worst_slack -min -scene $scene] < 0} {
     lappend missed $scene
   }
 }
 if {[llength $missed]} {
-  puts "eco: [join $missed {, }] still miss on the routed wires, repaired again"
+  puts "eco: [join $missed {, }] miss hold on the routed wires, hold repaired again"
   eco_record_cells
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  eco_legalize_and_route "second repair" {}
+  eco_legalize_and_route "hold repair" {}
   write_db $::env(RESULTS_DIR)/eco.odb
   write_def $::env(RESULTS_DIR)/eco.def
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  report_scenes "repaired twice"
-  report_tile_scan_in "repaired twice"
+  report_scenes "hold repaired"
+  report_tile_scan_in "hold repaired"
 } else {
-  puts "eco: every scene meets on the routed wires, no second repair"
+  puts "eco: every scene meets hold on the routed wires, no second repair"
 }
 set worst 0.0
 foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
