@@ -8,7 +8,9 @@ that it reads is missing. You need the top's views to place and time the engine 
 tile's views are given as well, so that you can time the engine flat with its tiles.
 
 The views of release 1.5, the release of record, are the ones to use. The functional ECO of
-release 1.2 is outside the build, and it runs at commit 24ed820.
+release 1.2 is outside the build, and it runs at commit 24ed820. The RTL that follows release 1.5
+is in no release, and no views of it are of record. Its tile has six more output pins
+(``out_due``), and its top is 581.526 by 380.160 um (layout-trials-1).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 CSV parse engine integration notes
 ==================================
 
-The CSV parse engine (``csv_engine``) is a hardened block of 582.552 by 380.160 um in ASAP7,
+The CSV parse engine (``csv_engine``) is a hardened block of 581.526 by 380.160 um in ASAP7,
 clocked at 1.125 GHz (888 ps). It holds eight hardened tiles (``csv_tile``) in two mirrored rows
 of four, with the top's own logic in the spine between the rows and in a west strip of 12 um. You
 place it as one macro, feed its supply through its 96 bumps, bring ``clk`` and ``scan_clk`` to
@@ -18,6 +18,12 @@ of ``make signoff`` on a clean clone of commit e1aa3da, which holds the same des
 and gave SIGNOFF PASS at both levels. Its layouts are byte for byte those of release-9
 (runs/release_9.rst), whose top run did not finish, so the layout figures of release-9 stand for
 release 1.5.
+
+The RTL that follows release 1.5 (the specification, section Changes from the first plan, changes
+29 to 31) is in no release and is not signed off. It keeps the engine's ports, and the outline
+given above is that of its floorplan (layout-trials-1), 1.026 um narrower than release 1.5's.
+The latency figures of the directed cases and of the random sources in these notes are of that
+RTL.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
 not on record, the notes say that it was not run. Release 1.3 (commit caa3b67,
@@ -479,24 +485,20 @@ below, which stay open against the specification, each with its cause.
      - cause
    * - latency from a beat's accept on ``ingress<k>`` to the ``egress<k>`` beat holding its value
      - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
-       bench's workload run, and 19 to 37 cycles in the directed cases of ``make latency_cases``
-       (latency-sweep-2). The design's own bounds are 18 + max(0, D - 6) cycles at the tile and
-       23 + max(0, D - 6) at the engine, for a beat of D dispatch cycles. One directed case
-       misses these bounds as well: records of 62 skip fields and an integer reach 24 cycles
-       against 18 at the tile and 29 against 23 at the engine. Random sources that load both
-       tiles of each channel miss them by 1 to 2 cycles in 24 of 30 runs, waiting at the egress
-       arbiter (latency-sweep-2).
+       bench's workload run (latency-sweep-2), and 19 to 37 cycles in every directed case of ``make
+       latency_cases`` but one, whose 17 cycles meet it (commit c85060a). The design's own bounds
+       are 18 + max(0, D - 6) cycles at the tile and 23 + max(0, D - 6) at the engine, for a beat
+       of D dispatch cycles. One directed case misses these bounds as well: records of an integer
+       and 5 to 22 skip fields (``skip_run_latency``) reach 24 cycles against 18 at the tile and
+       29 against 23 at the engine, in the records of 8 skip fields. Random sources that load
+       both tiles of each channel miss them in 1 of 30 runs, 24 cycles against 23 (``pairs`` set
+       of the random latency sweep).
      - the top adds five registers to the tile's path, so a beat of six dispatch cycles leaves 19
        cycles after its accept at best. Beats that need more than six dispatch cycles are allowed
-       one cycle more for each further cycle. D leaves out the skip fields' boundaries. Both tiles
-       of a channel share its one egress beat a cycle. The specification, section Latency, and
-       the design review give each case.
-   * - rate of the two tiles of a channel with beats of different weight
-     - 2.827 fields a cycle, against the design rate of 3, on a tile of beats of 7 fields whose
-       partner gets beats of 15 (``channel_mix_rate``, ``make rate_cases``)
-     - both tiles' ``space`` rises in the same cycle, the source sends the older beat, and the
-       yield to the lighter tile acts only at the floor of its work count (design review, review
-       of the pacing ECO, row 3)
+       one cycle more for each further cycle. D leaves out the skip fields' boundaries, and the
+       tile passes a run of skip columns in one cycle only when the run reaches five fields past
+       the open field. Both tiles of a channel share its one egress beat a cycle. The
+       specification, section Latency, and the design review give each case.
    * - tile ``clk`` pins and the block's latest register
      - tile pins at 348.8 to 371.8 ps against a budget of 300 ps, and the latest register at
        571.0 ps against a budget of 550 ps, at SS in mode ``func`` (release-9, timing ECO stage
@@ -514,8 +516,9 @@ Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
-- The directed latency cases (``make latency_cases``) and the random sources in release-10.
-  Their figures above come from latency-sweep-2, on the same RTL.
+- The directed latency and rate cases (``make latency_cases``, ``make rate_cases``) and the
+  random sources in release-10. Their figures above come from ``make latency_cases`` on commit
+  c85060a and from the random latency sweep, on the RTL that follows release 1.5.
 - The drops at the tiles' feed nodes in the IR runs of release-10. The sums of both levels' drops
   are bounded by the top's worst drop instead (section Power and IR drop).
 - A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in

@@ -150,12 +150,12 @@ these rules.
   accepted. In the cycle after that it already counts that beat's whole
   charge.
 - ``space[j]`` is also low for one cycle so that the other tile of the channel
-  can take a beat first when it has run out of work. This is the second cycle
-  after a data beat for the other tile is accepted, when, in the cycle
-  between, the other tile's pacing work is at most 2 cycles (the floor of the
-  beat it has just taken) and tile 2k+j's is more. A source that sends the
-  older of the two tiles' beats first then sends the other tile's beat in
-  that cycle and tile 2k+j's in the next.
+  can take a beat first when it has less work. This is the second cycle after
+  a data beat for the other tile is accepted, when, in the cycle between, tile
+  2k+j's pacing work is more than the other tile's. In that cycle the other
+  tile's work counts the beat it has just taken at its floor of 2 cycles. A
+  source that sends the older of the two tiles' beats first then sends the
+  other tile's beat in that cycle and tile 2k+j's in the next.
 - Once ``space[j]`` is high while a beat for tile 2k+j waits on the port
   (``tvalid`` high, ``tready`` low), it stays high until the beat is
   accepted, and only a reset lowers it before then.
@@ -724,17 +724,19 @@ Where requests meet
      - The packet waits and holds only its own channel. The other channels
        go on with configuration and data.
    * - both tiles of a column at the egress arbiter
-     - A beat with all 8 slots valid goes before one that is not full, and
-       otherwise the tiles take turns beat by beat. The order between the two
-       tiles is free, and the order of each tile's slots is kept.
+     - The arbiter orders the two tiles' beats by the due stamps that the
+       tiles send with them (the specification, section Top). The order
+       between the two tiles is free, and the order of each tile's slots is
+       kept.
    * - ``space`` and ``tready``
      - ``space`` is per tile and applies to configuration beats, which take
        no credit. ``tready`` is per channel, and a low ``tready`` holds both
        tiles of the channel.
    * - both tiles of a channel whose ``space`` rises in the same cycle
-     - You choose the order. When one tile has just taken a beat with no
-       work queued ahead of it, the other tile's ``space`` stays low for that
-       cycle if it has more than 2 cycles of work (section Ingress).
+     - You choose the order. In the second cycle after a data beat for one
+       tile is accepted, the other tile's ``space`` stays low if, in the
+       cycle between, it holds more pacing work than the first tile (section
+       Ingress).
    * - a transfer in the first cycle after reset
      - A beat raised when its ``space`` bit rises is accepted in that cycle.
        A beat held through the reset is accepted when ``tready`` rises
@@ -800,10 +802,13 @@ cycles when beats reach ``in_valid`` no faster than the top's pacing lets them
 These are the design's bounds. The requirement is 18 cycles at the engine's
 ports, which the design misses (the specification, section Latency), and a
 beat with D above 6 also misses 18 cycles at the tile (the design review,
-section Open cases). A beat with D of 6 or less can miss the tile's bound too when its last slot lies behind more than 40 boundaries of
-the beat, skip fields included, because a tile locates four boundaries a cycle
-(the specification, section Latency). At the engine, only a cycle in which
-egress ``tready`` is low counts as backpressure. A cycle in which a beat waits
+section Open cases). A beat with D of 6 or less can miss the tile's bound too
+when its last slot lies behind more than 40 boundaries of the beat that the
+tile locates four a cycle, skip fields included. The tile passes many runs of
+skip columns in one cycle, but never a run that ends fewer than five fields
+past the open field, so records of an integer and a few skip fields can miss
+the bound (the specification, sections Tile and Latency). At the engine, only
+a cycle in which egress ``tready`` is low counts as backpressure. A cycle in which a beat waits
 because the other tile of its channel won the egress arbiter is part of the
 slot's latency, since the user sees it with ``tready`` high, and with both
 tiles of a channel loaded the design can miss its bound by these waits (the
@@ -818,8 +823,9 @@ The design rate is one field per lane per cycle, 3 per tile and 24 for the
 engine at ``LANES`` = 3, for numeric fields of at most 10 bytes with their
 boundary byte and with egress ``tready`` high. A tile takes at most one date
 or timestamp field of 10 bytes or more per cycle, four boundaries per cycle
-and 32 bytes per cycle. A date or timestamp field shorter than 10 bytes takes
-a lane like a numeric field. The specification, section Throughput, derives
+outside the runs of skip columns that it passes in one cycle, and 32 bytes per
+cycle. A date or timestamp field shorter than 10 bytes takes a lane like a
+numeric field. The specification, section Throughput, derives
 these limits.
 
 Throughput figure
@@ -953,6 +959,11 @@ pin before use, and every output comes straight from a flop.
      - out
      - 1
      - the beat closes the stream
+   * - ``out_due``
+     - out
+     - 6
+     - due stamp of the beat's first slot (the specification, section
+       Tile), meaningful only while ``out_valid`` is 1
    * - ``out_credit``
      - in
      - 1

@@ -92,6 +92,11 @@ and the others are local parameters of the module named.
      - 13
      - ``csv_packer``
      - age in cycles at which the packer sends a beat that is not full
+   * - ``JUMP_MIN``
+     - 5
+     - ``csv_field_locator``
+     - least distance in fields from the open field to the last field of a
+       run of skip columns, and to the line limit, for the locator to jump
 
 ``csv_tile`` takes ``LANES`` from the package, and the top instantiates the
 tiles with no parameter override.
@@ -150,7 +155,8 @@ its fields.
      - field queue
      - The field locator takes the next four boundaries in stream order from
        a window of the current and the next word, so fields are taken across
-       word edges, and gives the start, end and column of each field. Four
+       word edges, and gives the start, end and column of each field. It
+       passes runs of skip columns in one cycle (section Skip runs). Four
        reads of the 64-entry schema table type the fields in the same cycle.
    * - n+4
      - dispatch register
@@ -178,7 +184,9 @@ its fields.
      - The packer fills slots in order into the open beat of an output store
        of ``OUT_DEPTH`` beats. Beats leave by the rules in the interface
        specification, section Egress beats, and the head of the store drives
-       the ``out_`` flops while the tile holds an ``out_`` credit.
+       the ``out_`` flops while the tile holds an ``out_`` credit. Each beat
+       carries the due stamp of its first slot to ``out_due`` (section Due
+       stamp).
 
 The quote-parity loop runs from the word register through the compare and a
 32-input XOR to the carry register, and it closes in one cycle. Its advance
@@ -250,7 +258,7 @@ from a flop of the extractor stage and is meaningful while ``issue_valid`` is 1.
      - 4 × 3
      - type of the slot, 0 for a marker
    * - ``order_stamp``
-     - 4 × 5
+     - 4 × 6
      - ``stamp`` of the cycle in which ``in_valid`` carried the beat holding
        the field's end
    * - ``issue_last``
@@ -276,6 +284,75 @@ rarely, so they are gated with ``csv_clock_gate``. Synthesis infers the clock
 gates of the other enables. Every flip-flop has a synchronous reset or none,
 because no ASAP7 scan flop has an asynchronous reset.
 
+Skip runs
+~~~~~~~~~
+
+The locator tracks the open field, the next field that it will take, by its
+offset among the boundaries of the head word and by its column. A cycle moves
+both on by the fields taken, four at most. In every cycle the locator also
+stores these for the next cycle:
+
+- the run of skip columns (types 0 and 5 to 7, and every column past 63) that
+  starts at the open field's column, up to 37 columns long,
+- the run of skip columns that starts at column 0, up to 37 columns long,
+  which depends on the schema alone,
+- the line limits, the first three line ends of the head word from the start
+  of the open field on, or of the next word in a cycle that retires the head
+  word. A line end that the word does not hold gives the word's last boundary
+  as its limit.
+
+A cycle jumps when the open field's column lies in the run measured in the
+cycle before or in the run from column 0, at least ``JUMP_MIN`` = 5 fields
+before the run's last field, and the first line limit that the offset has not
+passed lies at least 5 boundaries past the offset. The cycle takes its fields
+as any cycle does, all of them before the run's last field. It then moves the
+offset and the column to the run's last field or to the line limit, whichever
+comes first, and the next cycle takes everything from the end of the last
+field taken up to that boundary as one skip field, or as the record's marker
+when the boundary is a line end. A head word without a line end needs no
+limit, so it can jump in its first cycle, up to its last boundary. A head
+word with a line end that comes straight from the incoming word has no limit
+in its first cycle and cannot jump then. A jump never leaves the head word.
+
+A cycle that takes four fields, one of them the line end at the first line
+limit that the offset has not passed, passes the next record's run of skip
+columns from column 0 when that run and the next line limit both reach at
+least two fields past the four taken. The offset and the column move to the
+run's last field or to the next line limit, whichever comes first, and the
+next cycle takes the fields up to there as one skip field, or as the record's
+marker. A jump goes before a pass. Both are judged from registers and, for
+the pass, the cycle's last take enable, and they only select the offset and
+the column, so the take enables and the field path keep their depth.
+
+A run that starts behind a typed column is measured from a column that the
+open field has already left, so it is found a cycle late, and a run that ends
+fewer than 5 fields past the open field is never jumped. In records of an
+integer and a few skip fields the locator therefore takes four boundaries a
+cycle (section Latency). The run registers follow a write of the schema one
+cycle late, which does no harm because the configuration decoder writes only
+to an idle tile, whose locator holds no word.
+
+Due stamp
+~~~~~~~~~
+
+The back gives each group a due stamp, the ``stamp`` of its first slot plus
+max(0, t - 5), where t is a third of the slots of the same input beat in the
+groups before it, rounded down and held at 31 at most. Markers count as slots.
+t counts the dispatch cycles of the beat ahead of the group at three slots a
+cycle, the lanes' rate at ``LANES`` = 3, and the latency bound allows one
+cycle for each dispatch cycle beyond six (section Latency). t starts again from 0 for a group whose first slot belongs to another input
+beat than the last slot of the group before.
+
+The packer keeps the due stamp of the group that opened the open beat. When a
+group fills a beat and its remaining slots open the next one, the new beat
+takes the group's due stamp if its first slot belongs to the same input beat
+as the group's first slot, and the plain stamp of its first slot otherwise.
+The output store keeps each beat's due stamp, and the tile sends it on
+``out_due`` with the beat. The due stamp resets to 0, so a stream end that
+gives no slot as a tile's first beat after reset sends 0. Due stamps wrap at
+64 like the stamp. The top orders the beats of a column's two tiles by them
+(section Top).
+
 Top
 ---
 
@@ -287,7 +364,7 @@ Top
      - place
      - work
    * - ingress registers
-     - west end of the spine, 5 to 55 um from the west edge
+     - west end of the spine, 5 to 80 um from the west edge
      - A one-entry register slice per channel at the pins. ``tkeep`` becomes
        a byte count here, and ``tready`` is computed from flops only. The
        register loads whenever ``tready`` is high, so that its clock can be
@@ -310,7 +387,8 @@ Top
      - spine
      - Per tile, the ``in_valid`` flop, the registers of ``in_credit`` and
        ``cfg_idle``, the credit count, the work count of the latency pacing,
-       copies of the tile's delimiter and line-end characters, and ``space``.
+       copies of the tile's delimiter and line-end characters, the yield flop
+       and ``space``.
    * - link data registers
      - west half of column k
      - One register per column (``in_data``, ``in_count`` and ``in_last``,
@@ -318,11 +396,12 @@ Top
        both tiles of the column.
    * - receivers
      - spine at column k
-     - Per tile a receiver of ``RX_DEPTH`` beats.
+     - Per tile a receiver of ``RX_DEPTH`` beats, each kept with its due
+       stamp and a count of the cycles it has waited, up to 3.
    * - egress arbiters
      - spine at column k
-     - A full beat goes first, and otherwise a round robin by beat between
-       tiles 2k and 2k+1.
+     - The order of every pair of entries of tiles 2k and 2k+1, kept in 18
+       flops, and the choice of the beat to offer.
    * - egress stages
      - spine, halfway between column k and the east band
      - One register of one beat per channel, which halves the longest hop of
@@ -340,7 +419,10 @@ The places are those to which the placement script moves the registers by
 query, and the receivers and arbiters are held in the east half of their
 column. Only the egress register's flops are moved to the east band, without
 the gates in front of them, because those gates merge the column's two
-receivers and would drag the receivers' wires along the spine.
+receivers and would drag the receivers' wires along the spine. The ingress
+band is 75 um deep, deeper than the egress band, because hold repair puts the
+largest share of the top's hold buffers in front of the ingress registers, and
+in a band of 50 um they crowded the west end of the spine past routing.
 
 The egress register loads from the stage in the cycle that it hands a beat
 over, so egress ``tready`` reaches the stage's load enable as well, about 140
@@ -375,23 +457,37 @@ carries at most 0.75 beats per cycle from a tile, and a tile at full rate fills
 3/8 = 0.375 beats per cycle when its beats leave full. Beats that leave part
 filled, by the age rule, use the credits faster.
 
+The packer closes a part-filled beat before the stream end only while its
+output store is empty and an ``out_`` credit is free, so that tile is not
+waiting on its loop. While fields are in flight behind the open beat it needs
+two free credits, so that the last one is left for the full beat that those
+fields make. It takes the last credit when the next group entered the tile at
+least 4 cycles, the length of the loop, after the open beat's oldest slot,
+because that group can wait for a credit's return and the old slots would
+otherwise wait for it to fill their beat. A tile whose beats leave full may
+be waiting on its loop, and a cycle lost there delays every beat queued
+behind its credit.
+
 When both receivers of a column offer a beat in the same cycle, one of the
-beats waits a cycle, and so does its tile's credit. The arbiter lets a full
-beat (slot 7 valid) go before a beat that is not full, and it takes turns
-between the tiles otherwise. The packer closes a part-filled beat before the
-stream end only while its output store is empty and an ``out_`` credit is
-free, so that tile is not waiting on its loop. While fields are in flight
-behind the open beat it needs two free credits, so that the last one is left
-for the full beat that those fields make. It takes the last credit when the
-next group entered the tile at least 4 cycles, the length of the loop, after
-the open beat's oldest slot, because that group can wait for a credit's
-return and the old slots would otherwise wait for it to fill their beat.
-A tile whose beats leave full
-may be, and a cycle lost there delays every beat queued behind its credit.
-A beat that is not full waits at most ``RX_DEPTH`` cycles behind the other
-tile's full beats, because that tile's receiver holds no more than
-``RX_DEPTH`` of them and its next beat arrives 4 cycles after the first
-credit returns.
+beats waits a cycle, and so does its tile's credit. The arbiter decides the
+order of every pair of receiver entries, one of each tile, when the later beat
+of the pair arrives, from the due stamps on the tile pins and in the
+receivers, and keeps it in flops. In that order the beat whose due stamp is
+earlier by 3 or more goes first. Otherwise the beat that arrived first goes
+first, then the one with the earlier due stamp, then a beat that is not full
+(slot 7 not valid), and a pair that ties in all of these takes turns. Due
+stamps are compared by their difference modulo 64. The choice selects the
+flop of the two candidates as it selects their full bits, so the 6-bit
+compare stays off the path that crosses the spine.
+
+While both candidates have waited 3 cycles or more in their receivers, as
+behind a low egress ``tready``, where no latency is counted, the arbiter lets
+a full beat go first and takes turns between the tiles otherwise. A cycle that
+a full beat loses there delays its tile's credit and every beat behind it. No
+bound is derived for the wait of a beat behind the other tile's beats under
+this order. ``pair_latency`` loads both tiles of every column, and the
+engine's sign-off bench checks its slots against the latency bound (section
+Measured results).
 
 The latency pacing keeps a work count for each tile in units of 1/``LANES``
 cycle. A data beat is charged
@@ -439,28 +535,35 @@ delimiter is then one long field, as the tile sees it (row 2).
   beat sits in the ingress register, and ``space`` compares the count plus
   the beat's charge above the floor with ``WORK_LIMIT``, because that charge
   reaches the count only one cycle later.
-- ``space`` is also low for one cycle when the other tile of the channel is
-  starved. In the cycle after a data beat for the other tile is accepted, if
-  that tile's count is at most the floor, so that no work is queued ahead of
-  the beat it has just taken, and this tile's count is above the floor, this
-  tile's ``space`` stays low in the next cycle.
+- ``space`` is also low for one cycle when the other tile of the channel has
+  less work. In the cycle in which a data beat for the other tile is
+  accepted, the link compares the counts that both links will hold in the next
+  cycle: its own count after this cycle's decrement and landing charge, and
+  the other tile's count after the same plus the floor of the beat it has
+  just taken. When its own count is larger, the yield flop is set, and this
+  tile's ``space`` is low in the second cycle after the accept.
 - Once ``space`` is high while a beat for the tile waits on the port, it
   stays high until the beat is accepted.
 
-Both tiles' ``space`` rises in the second cycle after the other tile's accept,
-and a source may send the older beat first. A tile paced at its limit on beats
-of about 9 fields then takes a beat every three cycles, and so does the other
-tile, whose beats come second. When the other tile's beats hold fewer fields,
-it receives less than 3 fields per cycle and its lanes run dry. Without the
-rule, the engine testbench's workload run on this RTL had four tile-cycles in
-its measuring window with two lane requests in place of three (tile 1 and tile
-6 in cycle 237, tile 0 in cycle 1204, tile 6 in cycle 1279, pacing-trials-3).
-Each of these tiles had a count of 2 to 4 units at its accepts before the
-short cycle, and the other tile of its channel 7 to 12. The tile that yields
-has more than 2 cycles of work, and its beat only waits on the port, where the
-latency is not yet counted. The rule never acts while one tile of a channel is
-idle, so it leaves the directed latency cases, which send traffic to one tile,
-as they were.
+Both tiles' ``space`` can be high in the same cycle, and a source may send
+either beat first. When a source sends the older beat first, a tile of light
+beats can be served in turn with a tile paced at its limit on heavier beats.
+It then receives less than 3 fields per cycle and its lanes run dry. The tile
+with less work runs dry first, so the tile with more work lets it go first.
+The compare sees a beat in flight on the other tile only by its
+floor, because its charge above the floor lands a cycle later. The tile that
+yields has more work than the other, and its beat only waits on the port,
+where the latency is not yet counted. It yields at most once for each accept
+of the other tile, which takes a beat at most every second cycle, so by
+reasoning its ``space`` is free of the yield in at least every second cycle.
+The rule never acts while one tile of a channel is idle, so the directed
+latency cases that send traffic to one tile never see it.
+
+``channel_mix_rate`` sends, as fast as ``space`` allows, beats of one record
+of 7 integers of 8 and 9 digits to the even tile of every channel and beats of
+one record of 15 short integers to the odd tile, and the engine testbench
+asserts at least 2.9 fields per cycle at ingress on tiles 1 and 0. It runs in
+``make rate_cases`` and in the engine's sign-off bench.
 
 The ``space`` flop ended the top's tightest path in the layout of
 pacing-trials-2 (+14.2 ps of setup at SS, on the RTL before the yield), so the
@@ -479,9 +582,14 @@ pins mark the delimiter and line-end bytes and take the quote parity within
 each 4-byte group, two XOR levels, and ``tdest`` selects one tile's marks,
 which the ingress register loads with the beat. The input budget leaves no
 room for the whole beat's parity there. The ingress register's hold
-buffers on the data pins lie ahead of these compares, so after its repair
-the top's ECO removes a hold buffer in front of a flop that misses the setup
-margin where the flop keeps more than twice the hold margin. In the cycle that the beat sits in
+buffers on the data pins lie ahead of these compares, and hold repair pads a
+data bit once for all its loads. After its repair the top's ECO therefore
+removes a hold buffer in front of a flop that misses the setup margin where
+the flop keeps more than twice the hold margin. Hold is repaired at a margin of
+5 ps, because a larger margin pads the data bits past the setup of these
+compares. On the extracted wires the ECO gives each scan input under the hold
+margin a buffer of its own, and repairs hold a second time only where a scene
+misses it. In the cycle that the beat sits in
 the ingress register, the 16 groups' parities are summed in front of each
 group, together with the tile's state at the end of its previous beat, and a
 mark counts as a boundary only outside quotes. That state, the long-field
@@ -493,8 +601,10 @@ the marks and the group parities, and holds the group prefix, the boundary
 sum, the long-field prefix over the 8 blocks with its products by
 ``LANES``, and the compares with the room. A beat loaded while a write to
 its tile's characters is still on its way is charged with the characters
-from before the write. The yield comes from flops only (the other tile's fresh-beat flag and both counts
-compared with the floor) and meets that path at the flop's input. In the
+from before the write. The yield flop takes the other tile's accept and the
+compare of the two links' counts, and it meets that path only at the gate in
+front of the ``space`` flop. The compare adds load to the work counts, which
+lie in the cone of ``space`` through the room. In the
 layout of release 1.5 the ``space`` flops end the block's tightest path in flat
 timing, at +0.8 ps of setup at SS (section Measured results).
 
@@ -685,11 +795,28 @@ changes.
        group entered the tile at least 4 cycles after its oldest slot.
      - A burst's last slots waited for a new beat's fields to fill their beat
        and left a cycle over the bound (section Top, latency-sweep-2).
+   * - 29. A tile lowers ``space`` for one cycle after the other tile's
+       accept whenever it holds more work than the other tile, in place of
+       only when the other tile's work is at the floor.
+     - The lighter tile of a channel whose tiles got beats of 7 and 15 fields
+       received 2.827 fields per cycle against the design rate of 3 (design
+       review, review of the pacing ECO, row 3, and section Top).
+   * - 30. The field locator jumps over runs of skip columns in the head
+       word, and passes the next record's run from column 0 in the cycle
+       that takes a line end.
+     - Beats of 62 skip fields and an integer took 16 locator cycles and
+       left 6 cycles over the bound (sections Tile and Latency).
+   * - 31. The tile sends a due stamp with every ``out_`` beat, and the
+       egress arbiter lets the beat that is due first go first. Full first
+       and turns remain for two beats that have both waited 3 cycles.
+     - With both tiles of a channel loaded, beats waited at the arbiter past
+       their bound (design review, open case 29, and section Top).
 
 Changes 19 to 22 come from the pacing trials (pacing-trials-1 to
 pacing-trials-3), and change 23 from latency-cases-3. All five are in release
 1.3. Changes 24 to 26 are in release 1.4, and changes 27 and 28 in release
-1.5. The design review keeps the open cases that they leave.
+1.5. Changes 29 to 31 follow release 1.5 and are in no release. The design
+review keeps the open cases that they leave.
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
 mean clock arrival (case 3) were fixed in the second review. They are given in
@@ -715,23 +842,23 @@ and the lane bubbles of the engine workload, changes 19 to 23 in the table
 above, each commit naming its case. Release 1.4 changes it for the ``out_``
 loop, the stamp's wrap and the pacing of date runs and quoted dates, changes
 24 to 26. Release 1.5 changes it for the quote count of the pacing and the
-last ``out_`` credit, changes 27 and 28. Both levels are laid out again from the changed RTL each time. The
-layout figures in this specification are release 1.2's unless a row names a
-later release.
+last ``out_`` credit, changes 27 and 28. The RTL after release 1.5 changes it
+for the rate of the lighter tile of a channel, the locator's skip runs and the
+egress order of two loaded tiles, changes 29 to 31, and gives the tile the
+port ``out_due``. Both levels are laid out again from the changed RTL each
+time. The layout figures in this specification are release 1.2's unless a row
+names a later release or run.
 
 Floorplan
 ---------
 
-The outline is 582.1 by 380.2 um (engine-place-4, from the floorplan log).
-The tiles stand in two rows of four, with the spine between the rows and a
-west strip of 12 um. The upper row is placed mirrored about the x axis (MX),
-so the pin edge of every tile faces the spine. The floorplan script reads the
+The outline is 581.526 by 380.160 um (layout-trials-1, floorplan log). The
+tiles stand in two rows of four, with the spine between the rows and a west
+strip of 11.952 um. The upper row is placed mirrored about the x axis (MX), so
+the pin edge of every tile faces the spine. The floorplan script reads the
 tile's size from its abstract and derives the column pitch, the spine height
-and the outline from it. The figures below are for the abstract of the placed
-tile with the netlist and die of tile-route-2 (133.5 by 134.2 um), which
-engine-place-4 used. On the tile of release 1.5, 133.596 by 134.190 um at
-53.2% utilization, the same script gives an outline of 582.552 by 380.160 um
-with a spine of 111.780 um (release-9).
+and the outline from it. The figures below are for the tile at 55.5%
+utilization, 133.434 by 134.190 um (section Tile size).
 
 .. list-table::
    :header-rows: 1
@@ -741,24 +868,26 @@ with a spine of 111.780 um (release-9).
      - x (um)
      - y (um)
    * - west strip
-     - 0 to 12.0
-     - 0 to 134.2
+     - 0 to 11.952
+     - 0 to 134.190 and 245.970 to 380.160
    * - tile column c (c = 0 to 3)
-     - 12.0 + 145.4c to 145.5 + 145.4c
+     - 11.952 + 145.296c to 145.386 + 145.296c
      - row dependent
    * - lower row (R0)
      - per column
-     - 0 to 134.2
+     - 0 to 134.190
    * - spine
-     - 0 to 582.1
-     - 134.2 to 246.0
+     - 0 to 581.526
+     - 134.190 to 245.970
    * - upper row (MX)
      - per column
-     - 246.0 to 380.2
+     - 245.970 to 380.160
 
 The column pitch is the tile width plus the 12 um gap, rounded down to the
 0.144 um grid on which the M3 and M5 tracks meet, so every tile pin lands on a
-track: 133.5 + 12 = 145.4 um. The width is 12.0 + 3 × 145.4 + 133.5 = 581.9 um,
+track: 133.434 + 12 = 145.434 um gives 145.296 um, and the gaps between the
+tile columns are 11.862 um. The west strip's 12 um are rounded down the same
+way. The width is 11.952 + 3 × 145.296 + 133.434 + 0.2 = 581.474 um,
 rounded up to whole sites. The height follows from the spine (section Spine
 height). Tiles route their signals on M2 to M6 and the top on M2 to M7, with M1
 left to the cells' pins and rails. M8 and M9 carry power only. The top may use
@@ -768,7 +897,8 @@ the spine on M2, M4 and M6.
 Inside a tile the data flows from the west half of the pin edge through the
 parse units to the lanes and back to the east half. The pins of a tile are
 grouped by interface on its spine-facing edge. The ``in_`` stream pins take
-the west half and the ``out_`` stream pins the east half. The ``cfg_`` pins
+the west half and the ``out_`` stream pins, ``out_due`` among them, the east
+half. The ``cfg_`` pins
 and ``in_credit`` sit between them west of ``clk``, and ``out_credit``,
 ``rst_n`` and the ``scan_`` pins east of it. Ingress pins are on the west end of the spine and egress pins
 on the east end, with a cell keep-out of 5 um behind each pin edge. At the
@@ -780,13 +910,13 @@ corner up to the spine, and it holds the reset, test and scan pins.
 Tile size
 ~~~~~~~~~
 
-The tile's core is sized from its synthesized netlist at 52% utilization, with
-every flop counted as its scan twin and one buffer per signal port. In
-tile-route-2 that area is 9,122.8 um², which needs a core of 17,544 um². The
-square core in whole rows and sites is 132.5 by 132.6 um, and the die adds two
-rows of margin on three sides and four rows on the pin edge, which gives 133.5
-by 134.2 um. Tile-place-2, made from an earlier netlist, gave 132.3 by 132.8
-um.
+The tile's core is sized from its synthesized netlist at 55.5% utilization,
+with every flop counted as its scan twin and one buffer per signal port but
+the clock. That area is 9,716.8 um², which needs a core of 17,508 um²
+(layout-trials-1). The square core in whole rows and sites is 132.354 by
+132.570 um, and the die adds two rows of margin on three sides and four rows
+on the pin edge, which gives 133.434 by 134.190 um, 17,906 um², under the
+die area goal of 18,000 um².
 
 The plan's tile was 88 um square, for about 26,000 cells at about 0.15 um²
 each. The built tile has twice the cells (section Cell counts) at 0.18 um² per
@@ -797,8 +927,11 @@ Tile pins
 ~~~~~~~~~
 
 Tile pins are on M3 and M5 at every second track, which gives 1 / (2 × 0.036 um)
-+ 1 / (2 × 0.048 um) = 24.3 pins per um of edge. The placed stretches are those
-of tile-route-2, whose pin edge is 133.5 um long.
++ 1 / (2 × 0.048 um) = 24.3 pins per um of edge. The pin step keeps 1 um free
+at each corner, places ``clk`` in the middle of the edge, and gives the stream
+groups the edge up to 4 um from the middle and the other two groups the rest,
+0.5 um clear of ``clk``. The stretches below are those of the 133.434 um pin
+edge of the tile at 55.5% utilization.
 
 .. list-table::
    :header-rows: 1
@@ -808,40 +941,47 @@ of tile-route-2, whose pin edge is 133.5 um long.
      - ports
      - pins
      - needs (um)
-     - placed (um)
+     - stretch (um)
    * - ``in_`` stream
      - ``in_data`` 512, ``in_count`` 7, ``in_valid``, ``in_last``
      - 521
      - 21.4
-     - 1.6 to 62.1
+     - 1.000 to 62.717
    * - ``cfg_`` and input credit
      - ``cfg_valid``, ``cfg_addr`` 8, ``cfg_data`` 8, ``cfg_idle``,
        ``in_credit``
      - 19
      - 0.8
-     - 62.8 to 66.3
+     - 62.717 to 66.217
    * - ``clk``
      - ``clk``
      - 1
      -
-     - 66.8
+     - 66.717
    * - output credit, reset and scan
      - ``out_credit``, ``rst_n``, ``scan_en``, ``scan_in`` 4, ``scan_out`` 4
      - 11
      - 0.5
-     - 67.3 to 70.8
+     - 67.217 to 70.717
    * - ``out_`` stream
-     - ``out_data`` 512, ``out_user`` 96, ``out_valid``, ``out_last``
-     - 610
-     - 25.1
-     - 70.8 to 132.5
+     - ``out_data`` 512, ``out_user`` 96, ``out_valid``, ``out_last``,
+       ``out_due`` 6
+     - 616
+     - 25.3
+     - 70.717 to 132.434
    * - total
      -
-     - 1,162
-     - 47.8
+     - 1,168
+     - 48.1
      -
 
-The script spreads each group evenly over its stretch.
+The west stream group is split into one share for each 64-bit word of
+``in_data`` and one for the count, valid and last bits. The east group is
+split into one share for ``out_valid``, ``out_last`` and ``out_due`` and one
+for each slot with its 64 data bits and 12 user bits. Each share is as long as
+its part of the group's pins, so bus bits keep their order at the edge. The
+pin step reports 521 stream inputs on the west half, 616 stream outputs on the
+east half and 31 pins between (layout-trials-1).
 
 Spine height
 ~~~~~~~~~~~~
@@ -850,7 +990,7 @@ The spine carries every horizontal wire of the top. The floorplan script counts
 the wires of the cut at the middle of each column: every ingress channel that
 runs on to a column further east, every egress channel that comes from a column
 further west, and the links of the column's own two tiles, half of which cross
-its middle (1,162 wires). A channel is counted by its ports, 583 wires for an
+its middle (1,168 wires). A channel is counted by its ports, 583 wires for an
 ingress channel and 612 for an egress channel.
 
 .. list-table::
@@ -862,23 +1002,23 @@ ingress channel and 612 for an egress channel.
      - wires
    * - middle of column 0
      - 3 ingress
-     - 2,911
+     - 2,917
    * - middle of column 1
      - 2 ingress, 1 egress
-     - 2,940
+     - 2,946
    * - middle of column 2
      - 1 ingress, 2 egress
-     - 2,969
+     - 2,975
    * - middle of column 3
      - 3 egress
-     - 2,998
+     - 3,004
 
 With M2 at 30% use and M4 and M6 at 60%, the spine offers 0.3 / 0.036 + 0.6 /
 0.048 + 0.6 / 0.064 = 30.2 wires per um of height, so the busiest cut needs
-2,998 / 30.2 = 99.2 um. The end pins need 83.4 um (section Top pins). Two tiles
-and 99.2 um of spine come to 367.6 um, and the die is extended to half a pad
-beyond the next bump row (380 um) and to whole rows, which gives 380.2 um and a
-spine of 111.8 um. That leaves 12.6 um (13%) above the wire count for the supply
+3,004 / 30.2 = 99.4 um. The end pins need 83.4 um (section Top pins). Two tiles
+and 99.4 um of spine come to 367.8 um, and the die is extended to half a pad
+beyond the next bump row (380 um) and to whole rows, which gives 380.160 um and
+a spine of 111.780 um. That leaves 12.3 um (12%) above the wire count for the supply
 via stacks, which block M2, M4 and M6 tracks, and for the keep-outs behind the
 end pins. The trial global route of the top still overflowed at the spine's
 ends after its M7 straps over the spine were thinned from every 10 um to every
@@ -1001,7 +1141,7 @@ Power
 
 Supply enters only through the bump array. The bumps sit on a 50 um pitch from
 (25, 25) um, with VDD where the sum of the bump's column and row is even, and
-only where the whole pad lies in the die. The outline of 582.066 by 380.160 um
+only where the whole pad lies in the die. The outline of 581.526 by 380.160 um
 holds 12 columns and 8 rows, 96 bumps with 48 of each supply
 (floorplan/bumps.csv, written by scripts/bump_map.py). Every tile lies under
 three bump columns and three bump rows, and the spine under two bump rows.
@@ -1156,7 +1296,7 @@ tracks (0.064 um pitch). Stacks line up under each M8 strap, two rows every
 10 um, so they take 6.7% of the M4 tracks and 7.7% of the M6 tracks. With M2 at
 30% use and M4 and M6 at 60% of the tracks left, the spine offers 0.3 / 0.036 +
 0.6 x 0.933 / 0.048 + 0.6 x 0.923 / 0.064 = 28.6 wires per um, and the busiest
-cut needs 2,998 / 28.6 = 104.6 um of the spine's 111.2 um (section Spine
+cut needs 3,004 / 28.6 = 105.0 um of the spine's 111.8 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
@@ -1368,10 +1508,14 @@ arbiters' selects to about 7,400, the largest blocks besides the flops.
      - 520
      - 4
      - 2,080
-   * - receiver (three entries)
-     - 3 × 609
+   * - receiver (three entries, each with its due stamp and wait count)
+     - 3 × 617
      - 8
-     - 14,616
+     - 14,808
+   * - egress arbiter, order of the entry pairs
+     - 18
+     - 4
+     - 72
    * - egress stage
      - 610
      - 4
@@ -1383,7 +1527,7 @@ arbiters' selects to about 7,400, the largest blocks besides the flops.
    * - total
      -
      -
-     - 23,664
+     - 23,928
 
 The tile link control, the boundary counters, the decoder and the reset
 registers make up the rest of the flops.
@@ -1500,17 +1644,18 @@ A date or timestamp field shorter than ``DATE_MIN_BYTES`` goes to a lane
 as the interface specification defines it. A beat of 64 empty dates has
 D = 22 and a bound of 34 cycles at the tile.
 
-The locator takes four boundaries a cycle, skip fields and markers included.
-A field that ends at boundary b of its beat, counted from the beat's first
-byte, is located in locator cycle ceil(b / 4) and leaves the tile no earlier
-than cycle 8 + ceil(b / 4). D counts slots only, and a skip field has none,
-so this can exceed 8 + D.
+The locator takes four boundaries a cycle, skip fields and markers included,
+except where it passes a run of skip columns in one cycle (section Skip
+runs). A field that ends at boundary b of its beat, counted from the beat's
+first byte, with no run passed before it, is located in locator cycle
+ceil(b / 4) and leaves the tile no earlier than cycle 8 + ceil(b / 4). D
+counts slots only, and a skip field has none, so this can exceed 8 + D.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - boundaries before and at a beat's last slot
+   * - boundaries before and at a beat's last slot, no run passed
      - locator cycles
      - earliest cycle at the tile
      - earliest cycle at the engine
@@ -1522,7 +1667,7 @@ so this can exceed 8 + D.
      - 10
      - 18
      - 23
-   * - 63 (62 skip fields and one integer)
+   * - 63
      - 16
      - 24
      - 29
@@ -1530,11 +1675,22 @@ so this can exceed 8 + D.
 Up to 24 boundaries keep the same four cycles as six dispatch cycles do, and 40
 reach the bound with none of them left. No allowance is kept for the locator,
 so a beat whose boundaries need more than 10 locator cycles before its last
-slot misses the bound. ``sparse_latency`` sends such beats of 63 boundaries
-and one slot, D = 1, and its slot leaves in cycle 24 at the tile and 29 at the
-engine. This is listed in the design review as a miss. The pacing charges such
-a beat n = 63 units, 21 cycles, more than its 16 locator cycles, so it does
-not undercount the work that the beat leaves for the beats behind it.
+slot misses the bound. Runs of skip columns that the locator passes take such
+beats out of this count. ``sparse_latency`` sends beats of one record of 62
+skip fields from column 0 and an integer, D = 1, and its slot leaves within 12
+cycles at the tile and 17 at the engine. ``skip_run_latency`` sends records of
+an integer and 5 to 22 skip fields, whose runs start behind the integer, so
+the locator finds each run a cycle late and takes the shorter ones four
+boundaries a cycle. Its worst slot, in records of 8 skip fields, leaves in cycle 24 at the tile
+and 29 at the engine, over the bounds of 18 and 23 (``make latency_cases`` on
+commit c85060a). This is listed in the design review as a miss.
+
+The pacing charges every boundary 1/``LANES`` cycle, skip fields included,
+which is never less than the locator's cost, so it does not undercount the
+work that a beat leaves for the beats behind it. On beats of long skip runs it
+charges more than the tile needs, 63 units or 21 cycles for a beat of
+``sparse_latency``, which holds such beats at the port, where latency is not
+counted.
 
 Throughput
 ----------
@@ -1550,7 +1706,7 @@ conditions.
   most 10 bytes with their boundary byte.
 - The date unit takes one date or timestamp field per cycle per tile.
 - The locator takes four boundaries per cycle, which bounds the rate of skip
-  fields.
+  fields outside the runs that it passes in one cycle.
 - Both tiles of a column at full rate give 6 slots per cycle, so the egress
   channel must carry 0.75 beats per cycle when beats leave full, and each
   tile's ``out_`` loop 0.375 of the 0.75 beats per cycle that it carries
@@ -1679,8 +1835,8 @@ Measured results
      - release 1.5, sign-off ``size`` figure
    * - tile, outline
      - 88 um square planned, die at most 18,000 um2
-     - 133.596 by 134.190 um (17,927 um2), at 53.2% utilization
-     - release 1.5, floorplan log
+     - 133.434 by 134.190 um (17,906 um2), at 55.5% utilization
+     - layout-trials-1, floorplan log
    * - tile, setup and hold slack
      - 0 or more
      - +32.0 ps setup at SS, +5.4 ps hold at FF
@@ -1729,8 +1885,8 @@ Measured results
      - release 1.5, sign-off ``power`` check (release-10)
    * - engine, outline
      - 400 by 280 um planned
-     - 582.552 by 380.160 um, 96 bumps
-     - release 1.5, floorplan log
+     - 581.526 by 380.160 um, 96 bumps
+     - layout-trials-1, floorplan log
    * - engine, scan chains
      - 40 chains shift
      - 40 pass, 124,684 flops
@@ -1756,52 +1912,67 @@ Measured results
      - 23 and 34 cycles at the tile, 28 and 39 at the engine (the design's
        allowance)
      - 21 and 32 at the tile, 26 and 37 at the engine
-     - ``make latency_cases``, latency-sweep-2, ``dense_latency`` and
+     - ``make latency_cases`` on commit c85060a, ``dense_latency`` and
        ``empty_latency``
    * - tile, latency of the other directed cases, as the worst slot against
        its own bound
      - 18 cycles plus the allowance of the slot's beat
-     - 15/18 (``beat_latency``, ``beat_gap_latency``), 17/18
-       (``paced_latency``, ``burst_queue_latency``), 16/18
+     - 12/18 (``sparse_latency``), 14/18 (``random_numeric_latency``), 15/18
+       (``beat_latency``, ``beat_gap_latency``), 16/18
        (``paced_plain_latency``, ``paced_date_latency``,
-       ``split_group_latency``, ``quoted_numeric_latency``,
-       ``date_run_latency``, ``quoted_date_latency``), 32/34
-       (``short_date_latency``), 25/27 (``mixed_date_latency``), 30/33
-       (``record_burst_latency``), 19/20 (``marker_burst_latency``), 14/18
-       (``random_numeric_latency``) and 24/18 (``sparse_latency``, a miss)
-     - ``make latency_cases`` on release 1.5's RTL, latency-sweep-2
+       ``date_run_latency``, ``quoted_date_latency``,
+       ``split_group_latency``, ``quoted_numeric_latency``), 17/18
+       (``paced_latency``, ``burst_queue_latency``), 18/18
+       (``record_pass``), 19/20 (``marker_burst_latency``), 25/27
+       (``mixed_date_latency``), 30/33 (``record_burst_latency``), 31/33
+       (``pair_latency``), 32/34 (``short_date_latency``) and 24/18
+       (``skip_run_latency``, a miss)
+     - ``make latency_cases`` on commit c85060a
    * - engine, latency of the same cases at its ports
      - 18 cycles, the requirement; the design's bound is 23 plus the
        allowance of the slot's beat
-     - 20/23 (``beat_latency``, ``beat_gap_latency``), 22/23
-       (``paced_latency``, ``burst_queue_latency``), 21/23
+     - 17/23 (``sparse_latency``), 19/23 (``random_numeric_latency``), 20/23
+       (``beat_latency``, ``beat_gap_latency``), 21/23
        (``paced_plain_latency``, ``paced_date_latency``,
-       ``split_group_latency``, ``date_run_latency``,
-       ``quoted_date_latency``), 23/23 (``quoted_numeric_latency``), 37/39
-       (``short_date_latency``), 30/32 (``mixed_date_latency``), 35/38
-       (``record_burst_latency``), 24/25 (``marker_burst_latency``), 19/23
-       (``random_numeric_latency``) and 29/23 (``sparse_latency``), every
-       one a miss against 18, and ``sparse_latency`` also against the
-       design's bound
-     - ``make latency_cases`` on release 1.5's RTL, latency-sweep-2
+       ``date_run_latency``, ``quoted_date_latency``,
+       ``split_group_latency``), 22/23 (``paced_latency``,
+       ``burst_queue_latency``, ``quoted_numeric_latency``), 23/23
+       (``pair_latency``, ``record_pass``), 24/25
+       (``marker_burst_latency``), 30/32 (``mixed_date_latency``), 35/38
+       (``record_burst_latency``), 37/39 (``short_date_latency``) and 29/23
+       (``skip_run_latency``). Every case but ``sparse_latency`` misses 18,
+       and ``skip_run_latency`` also misses the design's bound
+     - ``make latency_cases`` on commit c85060a
+   * - engine, latency with both tiles of every channel loaded by random
+       sources
+     - 23 cycles plus the allowance of the slot's beat
+     - 1 of 30 runs over, 24 against 23, a miss
+     - engine testbench, ``pairs`` set of the random latency sweep, 30 runs
+       on the RTL of changes 29 to 31
    * - engine, ingress rate on a tile with a date column, quoted one-digit
        fields
-     - 3 fields per cycle
-     - 3.000000
-     - engine testbench, ``quoted_date_tile_rate``, latency-sweep-2
+     - 3 fields per cycle, at least 2.9 asserted
+     - 3.000
+     - engine testbench, ``quoted_date_tile_rate``, ``make rate_cases`` on
+       commit c85060a
    * - engine, ingress rate of beats of a timestamp and a 43-byte skip field
-     - 32 bytes per cycle
-     - 32.000000
-     - engine testbench, ``timestamp_skip_rate``, latency-sweep-2
+     - 32 bytes per cycle, at least 31 asserted
+     - 32.000
+     - engine testbench, ``timestamp_skip_rate``, ``make rate_cases`` on
+       commit c85060a
    * - engine, ingress rate of the two tiles of a channel, beats of 7 and of
        15 fields
-     - 3 fields per cycle
-     - 2.827 on the tile of 7-field beats, a miss, and 3.000 on the other
-     - engine testbench, ``channel_mix_rate``, ``make rate_cases``
+     - 3 fields per cycle, at least 2.9 asserted
+     - 3.017 on tile 0, of 7-field beats, and 2.987 on tile 1
+     - engine testbench, ``channel_mix_rate``, ``make rate_cases`` on commit
+       c85060a
 
 The runs are recorded in runs/. Release 1.5's layout figures come from
 release-9, the release run of commit eda9c74, which rebuilt both levels from
 the RTL, and its sign-off figures from release-10, the release run of commit
 e1aa3da, whose layouts are the same byte for byte and which signed off both
-levels. The latency figures come from latency-sweep-2, on the same RTL, and
-the others from the runs listed in the design review.
+levels. The workload latencies come from latency-sweep-2, on the same RTL.
+The outlines come from layout-trials-1, and the directed latency and rate
+figures from ``make latency_cases`` and ``make rate_cases`` on commit c85060a,
+both on the RTL of changes 29 to 31. The others come from the runs listed in
+the design review.
