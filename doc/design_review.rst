@@ -6,8 +6,8 @@ review (findings 1 to 13) came before any design work, and the second review
 (cases 1 to 5) read the plan after those fixes. Nothing was run in either
 review. The architecture changes that followed have rows of their own, with
 the case that led to each. Changes 7 to 18 were made while the design was
-built, and changes 19 to 28 for the latency and rate cases of releases 1.3
-to 1.5. A later review of the changes made while building read the documents
+built, and changes 19 to 31 for the latency and rate cases of releases 1.3
+to 1.6. A later review of the changes made while building read the documents
 for the pacing, the credit loops, the egress stage, the full-first arbiter
 and the spine's power grid, with nothing run, and its findings have a
 section of their own. Otherwise only the runs named in their rows check
@@ -599,6 +599,55 @@ Architecture changes
      - 17 against 18 at the tile and 22 against 23 at the engine, from 34
        and 39, and no run of the ``beats`` mixes over its bound
        (latency-sweep-2).
+   * - 29
+     - A tile lowers ``space`` for one cycle in the second cycle after the
+       other tile's accept whenever its own work count is larger than the
+       other tile's by more than the floor of the beat just taken. The
+       compare is registered in the cycle of the accept.
+     - Row 3 of the review of the pacing ECO: with beats of 7 fields on one
+       tile of a channel and 15 on the other, the yield never acted and the
+       lighter tile got 2.827 fields a cycle.
+     - medium
+     - engine case ``channel_mix_rate``, which asserts 2.9 fields a cycle
+       on tiles 1 and 0, in the sign-off testbench runs behind ``overflow``
+     - 3.017 fields a cycle on tile 0 and 2.987 on tile 1 (``make
+       rate_cases``, latency-sweep-3). The compare loads the work count in
+       the cone of ``space``, the top's worst path.
+   * - 30
+     - The field locator jumps over a run of skip columns in the head word,
+       up to a line end, and in a cycle that takes a line end it passes the
+       next record's run of skip columns from column 0. Both are judged from
+       registers set a cycle ahead.
+     - Row 5 of the review of the pacing ECO: beats of 62 skip fields and an
+       integer took 16 locator cycles and left 24 cycles after their accept
+       at the tile.
+     - medium
+     - latency cases ``sparse_latency``, ``skip_runs`` and ``record_pass`` in
+       the sign-off testbench runs behind ``dense`` and ``rates``;
+       ``skip_run_latency`` in ``make latency_cases``
+     - ``sparse_latency`` gives 12 against 18 at the tile and 17 against 23
+       at the engine, and ``record_pass`` 18 against 18 and 23 against 23.
+       Records of an integer and 5 to 22 skip fields still miss, 24 against
+       18 at the tile and 29 against 23 at the engine (``skip_run_latency``,
+       latency-sweep-3), because a run behind a typed column is measured a
+       cycle late and a run within 5 fields of the line end is not jumped.
+       With changes 29 to 31 the tile synthesizes to 56,780 cells, 3,392
+       more than in release 1.5 (layout-trials-1).
+   * - 31
+     - Each ``out_`` beat carries the due stamp of its first slot on the new
+       tile port ``out_due``, the receivers keep it, and the egress arbiter
+       orders each pair of the two tiles' entries by it when the later beat
+       arrives, the beat due earlier by 3 or more first.
+     - Open case 29: with both tiles of a channel loaded, late beats lost
+       their cycles to the arbiter's order, and 24 of 30 random two-tile
+       runs exceeded the bound.
+     - moderate
+     - latency case ``pair_latency`` in the sign-off testbench runs behind
+       ``mismatch``; the ``pairs`` set of the latency sweep
+     - 1 of 30 ``pairs`` runs over the bound, by 1 cycle (24 against 23),
+       and 0 of 60 runs of the ``beats`` and of the ``fields`` sets
+       (latency-sweep-3). ``pair_latency`` gives 23 against 23 at the
+       engine. Six ``out_due`` pins on the tile's east half.
 
 Open cases
 ----------
@@ -1040,10 +1089,8 @@ the other tile of its column idle. Their figures are from the run at commit
        release 1.5's RTL, 23 by 1 cycle and one by 2 (latency-sweep-2). All 30
        missed, by 1 to 2 cycles, on release 1.4's RTL (latency-sweep-1).
        The channel is not full: the late beats lose their cycles to the
-       arbiter's order. An arbiter that serves the beat with the earlier due
-       stamp, carried on a new tile port, gives 0 of those 30 and 6 of 90
-       further runs over the bound (pair-trials-1); it is not in a release,
-       and has been neither synthesized nor laid out
+       arbiter's order. With architecture change 31 in release 1.6, 1 of the
+       30 misses, by 1 cycle (latency-sweep-3), so the case stays open
    * - 30
      - A beat of 63 records (D = 21) behind queued work left its last slot a
        cycle over its bound. The packer kept the last ``out_`` credit for
@@ -1548,18 +1595,15 @@ design's figures.
        floor of 6, so the yield never acts, the older beat goes first, and one
        lane request is missing every 5 cycles (2.8 fields a cycle).
      - medium
-     - None in this release. The yield could compare the two tiles' counts
-       instead of testing the partner against the floor.
-     - engine case ``channel_mix_rate`` in ``make rate_cases``: beats of 7
-       fields on the even tile and 15 on the odd tile of every channel, with
-       2.9 fields a cycle asserted on tiles 0 and 1. It stays out of the
-       sign-off bench while it misses.
-     - open, a miss, now measured: tile 0 takes 2.827 fields a cycle and
-       tile 1 3.000 (``make rate_cases`` on the RTL of release 1.5). The
-       stated workload keeps every lane busy (pacing-trials-3). A yield to
-       the tile with less work, registered a cycle ahead, gives 3.017 and
-       2.987 with every other bench figure kept (yield-trials-1); it is not
-       in a release and has not been laid out
+     - Architecture change 29: the yield compares the two tiles' counts,
+       registered a cycle ahead.
+     - engine case ``channel_mix_rate``: beats of 7 fields on the even tile
+       and 15 on the odd tile of every channel, with 2.9 fields a cycle
+       asserted on tiles 1 and 0, in the sign-off testbench runs behind
+       ``overflow``
+     - fixed in release 1.6. Tile 0 takes 3.017 fields a cycle and tile 1
+       2.987 (latency-sweep-3), from 2.827 and 3.000 on the RTL of release
+       1.5
    * - 4
      - The bound's D counted short dates and timestamps as date-unit slots,
        although they now take a lane. A beat of 64 empty dates was bounded at
@@ -1581,11 +1625,11 @@ design's figures.
      - None in this release. ceil(b / 4) could be folded into D, which gives
        the sparse beat a bound of 28, still a miss against the requirement.
      - latency case ``sparse_latency``
-     - open, a miss. 24 against 18 at the tile and 29 against 23 at the
-       engine. A locator that passes a run of skip fields as one field gives
-       12 and 17 in simulation, while runs of 1 to 5 skip fields still miss
-       (sparse-trials-1); it is not in a release and has not been
-       synthesized
+     - partly fixed in release 1.6 by architecture change 30:
+       ``sparse_latency`` gives 12 against 18 at the tile and 17 against 23
+       at the engine. Still open, a miss: records of an integer and 5 to 22
+       skip fields give 24 against 18 and 29 against 23
+       (``skip_run_latency``, latency-sweep-3)
    * - 6
      - The path from the ingress register to ``space`` holds the character
        mux, the long-field prefix and ``LANES`` times the long-field count,
