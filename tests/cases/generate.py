@@ -1238,12 +1238,11 @@ def case_quoted_numeric_latency():
     return case
 
 
-def case_pair_latency():
+def pair_feeds(case):
     # Send to all eight tiles, as fast as space allows, 48 beats each of a random order of D = 6
     # split beats, bursts of a digit and 63 line ends (D = 21), pairs of beats of four 15-digit
     # integers, records of 1 to 10 integers and records of 2 to 8 quoted integers, so that both
     # tiles of every channel load its egress.
-    case = Case("pair_latency", 37)
     split = "1," * 16 + "123456789012345,123456789012345\n"
     burst = "3" + "\n" * 63
     wide = ",".join(["123456789012345"] * 4) + "\n"
@@ -1267,6 +1266,16 @@ def case_pair_latency():
                           + "\n")
         feed.end()
     return case
+
+
+def case_pair_latency():
+    return pair_feeds(Case("pair_latency", 37))
+
+
+def case_pair_order_latency():
+    # The same traffic from another seed, on which the slots of channel 1 meet the bound only
+    # when the arbiter lets a beat whose due stamp is 3 or more cycles earlier go first.
+    return pair_feeds(Case("pair_order_latency", 5099))
 
 
 NUMERIC_BEATS = 200
@@ -1657,7 +1666,7 @@ CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_emp
           case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
           case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency,
           case_burst_queue_latency, case_pair_latency, case_record_pass,
-          case_skip_run_latency]
+          case_skip_run_latency, case_pair_order_latency]
 
 
 def main():
