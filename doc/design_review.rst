@@ -1296,6 +1296,37 @@ after 20 minutes.
        committed, the ``full_first`` case also failed with the test
        inverted for each of the 16 receiver entries of the four columns in
        turn, and with an arbiter that never lets a full beat go first
+   * - tile 3 (trial draw)
+     - ``csv_field_locator.sv`` line 409, bit 5 of ``rest`` stuck at 1 in
+       ``rest < later`` for the second line limit
+     - A record pass at the second line limit then runs to the next line
+       end instead of the last field of the next record's skip run, and
+       drops that record's integers. No case put two line ends of short
+       records behind a skip run from column 0 in one word.
+     - caught by ``record_pass``, chained behind ``dense`` at both levels
+       since release 1.6 (release-11, latency-sweep-3)
+   * - tile 105 (control)
+     - ``csv_field_locator.sv`` line 388, ``line_near[1] & line_fit[1]``
+       stuck at 0 in the jump
+     - No cycle jumps at the second line limit. The jump only saves cycles,
+       and in records behind a skip run from column 0 the edit adds up to 3
+       cycles to some slots, but no case was found where that crosses the
+       bound, and the tile bench asserts no rate.
+     - survives (release-11). Shapes tried by hand are listed in
+       latency-sweep-3
+   * - engine 16
+     - ``csv_egress_arbiter.sv`` line 101, ``lead != '0 && !lead[5]``
+       stuck at 0 in the order of one pair of channel 1's receiver entries
+     - The beat of tile 3 in that pair then never goes first by its due
+       stamp. With the compare held at 0 in every pair of channel 1, edited
+       by hand, slots of channel 1 lose a cycle where the two tiles' beats
+       are due close together.
+     - survives (release-11, and the function checks of commit c9ada4f).
+       ``pair_order_latency``, chained behind ``pair_latency`` in the engine
+       bench after release-11, fails with the hand edit (24 against 23) and
+       passes without it (23 against 23). The sign-off command's mutant 16
+       passes it and 30 ``pairs`` mixes with the same latencies as the
+       design (latency-sweep-3)
 
 Review of the changes made while building
 -----------------------------------------

@@ -81,6 +81,19 @@ showed up to 3 cycles more latency on some slots, but none crossed its bound whe
 RTL met it, and the tile bench asserts no rate. No test that catches it was found, and the control
 stays a survivor.
 
+After release-11, the top's mutant check of that run left mutant 16, the egress arbiter's ``later``
+compare (``csv_egress_arbiter.sv`` line 101) held at 0 in the order of one pair of channel 1's
+receiver entries. With the compare held at 0 in every pair of channel 1, edited by hand in a copy of
+the RTL outside the repository, ``pair_latency`` met its bound, and 8 of the first 20 ``pairs``
+mixes of the sweep went over it where the unedited RTL met it. With the compare held at 0 in every
+pair of all four channels, 25 of the 29 that it meets went over. The mix of seed 5099 became the
+engine case ``pair_order_latency``, chained behind ``pair_latency``: 23 against 23 at the engine and
+16 against 18 at the tile on commit bc06f41, where ``make latency_cases`` gives 44 runs, 42 within
+the bound and the two of ``skip_run_latency`` over. The hand edit fails the chained run at 24
+against 23. The sign-off command's mutant 16 itself, run from the mutant check's own bench build
+with its selector, gives the same tightest latency as the design in that case and in each of the 30
+``pairs`` mixes, so no test that catches it was found and it stays a survivor.
+
 Not run
 -------
 
