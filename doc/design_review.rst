@@ -19,10 +19,10 @@ of the first changes give the engine and tile testbenches on commit c6e51c4,
 where every run of both testbenches passed, twelve runs at each level, with
 the latency assertion in every run without egress backpressure, and the
 engine's workload run gave 24.005 fields per cycle and the tile's 3.000. The
-RTL of release 1.5 is that of commit ff3a7b3: in its release runs, release-9
-and release-10, the sign-off command's bench check passed 15 of 15 runs at the
-tile and 16 of 16 at the engine, and both levels of release 1.5 are signed off
-in release-10. Coverage is measured at both levels in CI, and the tile's full
+RTL of release 1.6 is that of commit dc55b2e: in its release run, release-11,
+the sign-off command's bench check passed 15 of 15 runs at the tile and 16 of
+16 at the engine, and both levels of release 1.6 are signed off there. Release
+1.5, signed off in release-10, had the RTL of commit ff3a7b3. Coverage is measured at both levels in CI, and the tile's full
 sign-off run (tile-signoff-3) gave 100% of lines and branches. Layout runs are
 named as in runs/. The top's latest layout, engine-route-7, is built on the
 rebuilt tile of tile-signoff-3.

@@ -7,10 +7,9 @@ final databases of a routed build and never rebuilds them, and it stops when a d
 that it reads is missing. You need the top's views to place and time the engine in the chip. The
 tile's views are given as well, so that you can time the engine flat with its tiles.
 
-The views of release 1.5, the release of record, are the ones to use. The functional ECO of
-release 1.2 is outside the build, and it runs at commit 24ed820. The RTL that follows release 1.5
-is in no release, and no views of it are of record. Its tile has six more output pins
-(``out_due``), and its top is 581.526 by 380.160 um (layout-trials-1).
+The views of release 1.6, the release of record, are the ones to use. Views of an earlier release
+do not fit it, because its tile has the six output pins ``out_due`` and its top is 581.526 by
+380.160 um. The functional ECO of release 1.2 is outside the build, and it runs at commit 24ed820.
 
 .. list-table::
    :header-rows: 1
@@ -48,21 +47,21 @@ is in no release, and no views of it are of record. Its tile has six more output
 The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the
 tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
 
-The views of record are those of release 1.5, built by ``make handoff`` in its release run,
-release-10 (runs/release_10.rst), on commit e1aa3da, which holds the design and scripts of commit
-eda9c74. Both levels are signed off there. Its layouts and its own checks' result lines equal
-those of release-9 (runs/release_9.rst), so the figures in this document, which are release-9's
-unless a line names another run, hold for release-10 as well.
+The views of record are those of release 1.6, built by ``make handoff`` in its release run,
+release-11, from layouts made from the design and scripts of commit dc55b2e. Both levels are
+signed off there, with SIGNOFF PASS at the tile and at the top. A clean clone of commit dc55b2e
+rebuilt both levels with final DEFs and netlists byte for byte those of release-11. The figures
+in this document are release-11's.
 
 Checks of the views
 -------------------
 
 ``make liberty_check`` times each Liberty view inside a wrapper with its level's ports, extracts
 the routed layout at the same corner, and compares every port's setup and hold slack from both,
-with the view's SDC. They must agree within 2 ps. In release-9 the check passes for every view
+with the view's SDC. They must agree within 2 ps. In release-11 the check passes for every view
 of both levels.
 
-.. list-table:: Largest gap between a view and its layout, setup and hold (release-9)
+.. list-table:: Largest gap between a view and its layout, setup and hold (release-11)
    :header-rows: 1
 
    * - level
@@ -71,20 +70,20 @@ of both levels.
      - FF
      - slacks compared
    * - tile
-     - 0.76 and 0.60 ps, pass
-     - 0.49 and 0.37 ps, pass
-     - 0.26 and 0.26 ps, pass
-     - 2,320
+     - 0.35 and 0.53 ps, pass
+     - 0.34 and 0.34 ps, pass
+     - 0.26 and 0.27 ps, pass
+     - 2,332
    * - top
-     - 0.73 and 0.74 ps, pass
-     - 1.01 and 0.59 ps, pass
-     - 0.81 and 0.48 ps, pass
+     - 0.83 and 0.83 ps, pass
+     - 1.00 and 0.59 ps, pass
+     - 0.88 and 0.50 ps, pass
      - 9,560
 
 The top's 81 ports that are bounded without clock latency (``rst_n``, ``scan_in`` and
 ``scan_out``) are left out of the comparison. The bad case, ``make liberty_check_case``, compares
 the tile's FF view with its SS layout and fails as it must, with 2,204 slacks differing by up to
-140.8 ps (liberty-check-1). Release-9 did not run the bad case.
+140.8 ps (liberty-check-1). Release-11 did not run the bad case.
 
 In release 1.0 (commit d334e0a) the check failed. The top's SS view gave two setup slacks more
 than 2 ps larger than its layout, so at those two inputs the view was optimistic.
@@ -110,16 +109,17 @@ through the cell's arc from CON to its SN output. The timing-model writer leaves
 through such an arc from one output to another, and with that one arc disabled the layout gave
 the view's slacks to 0.01 ps (liberty-view-1). If you still hold release 1.0's views, time these
 two inputs at SS from the netlist and SPEF, not from the view. The flow has since barred FAx1 at
-the top, and release 1.5's top netlist holds no full adder. The tile's netlist does hold full
-adders, and its three views pass within 0.76 ps.
+the top, and release 1.6's top netlist holds no full adder. The tile's netlist does hold full
+adders, and its three views pass within 0.53 ps.
 
-The tile's hand-off LEF is the file that the top was built with in release-9 (``make handoff``
-found the routed tile's abstract equal to it), and the top's sign-off run passed its ``macros``
-check on it. No command checks the top's LEF.
+In release-11's build the tile's hand-off LEF is byte for byte the abstract that the top was
+built with, and the top's sign-off run passed its ``macros`` check on it. No command checks the
+top's LEF.
 
 The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
-hand-off netlists and SPEF of both levels. Their figures for release 1.5 are in the integration
-notes.
+hand-off netlists and SPEF of both levels. Their figures for release 1.6 are in the integration
+notes. In release-11 flat timing fails by 1.3 ps of setup at SS on two paths of the top that the
+sign-off command reads met (integration notes, section Timing).
 
 Limits of the top's timing view
 -------------------------------
@@ -132,7 +132,7 @@ Use the top's Liberty views with these limits in mind.
 - The view cannot leave out the clock latency on ``rst_n`` and the scan ports. Time those ports
   from the netlist and SPEF, or by the budgets of the integration notes, and not from the view.
 - The view writer leaves out paths through a cell's arc from one output to another, such as a
-  full adder's arc from CON to SN. Release 1.5's top holds no full adder, and its views pass the
+  full adder's arc from CON to SN. Release 1.6's top holds no full adder, and its views pass the
   liberty check, but release 1.0's SS view was up to 2.03 ps optimistic in setup at
   ``ingress2_tuser`` and ``ingress2_tvalid`` for this reason (section Checks of the views).
 - Each view holds one corner, and the views were written in mode ``func``. The shift mode is timed

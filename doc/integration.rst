@@ -9,27 +9,26 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.5 is the release of record, signed off at both levels. Both levels were laid out
-again from the RTL of commit eda9c74, which counts the
-pacing's boundaries outside quotes, charges long fields after long fields without holding
-``space``, and lets a part-filled egress beat take the last ``out_`` credit when the next fields
-entered the tile a loop later. Its release run, release-10 (runs/release_10.rst), made the steps
-of ``make signoff`` on a clean clone of commit e1aa3da, which holds the same design and scripts,
-and gave SIGNOFF PASS at both levels. Its layouts are byte for byte those of release-9
-(runs/release_9.rst), whose top run did not finish, so the layout figures of release-9 stand for
-release 1.5.
-
-The RTL that follows release 1.5 (the specification, section Changes from the first plan, changes
-29 to 31) is in no release and is not signed off. It keeps the engine's ports, and the outline
-given above is that of its floorplan (layout-trials-1), 1.026 um narrower than release 1.5's.
-The latency figures of the directed cases and of the random sources in these notes are of that
-RTL.
+Release 1.6 is the release of record, signed off at both levels. Its RTL holds architecture changes
+29 to 31 of the specification (section Changes from the first plan). A tile lowers ``space`` for a
+cycle after the other tile's accept whenever it holds more work, the field locator jumps over runs
+of skip columns and passes the next record's run in the cycle that takes a line end, and each
+``out_`` beat carries a due stamp on the tile's ``out_due`` pins, by which the egress arbiter orders
+the two tiles' beats. The engine keeps the ports of release 1.5. The design, constraints, layout
+scripts and benches of release 1.6 are those of commit dc55b2e. Its release run, release-11, ran the
+sign-off command and the project's own checks on layouts built from that commit's files, and a clean
+clone of commit dc55b2e rebuilt both levels with final DEFs and netlists byte for byte those of the
+run. The sign-off command gave SIGNOFF PASS at both levels, with 27 checks passed at the tile and 29
+at the top. The project's own checks pass in the same build, except flat timing, which misses setup
+by 1.3 ps on two paths of the top (section Listed misses). The latency figures of the directed cases
+and of the random sources in these notes come from latency-sweep-3, on commit c85060a, whose RTL is
+that of release 1.6.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
-not on record, the notes say that it was not run. Release 1.3 (commit caa3b67,
-runs/release_7.rst) was the release of record before release 1.4 (commit 328133f,
-runs/release_8.rst), which was not signed off at the top, and release 1.2 (commit 3f8f560,
-runs/release_4.rst) before that.
+not on record, the notes say that it was not run. Release 1.5 (commit eda9c74, release-10) was
+the release of record before release 1.6, release 1.3 (commit caa3b67, release-7) before release
+1.4 (commit 328133f, release-8), which was not signed off at the top, and release 1.2 (commit
+3f8f560, release-4) before that.
 
 Since release 1.2 the top has 1 um M8 straps in the gaps of its M8 mesh, its IR run is fed over
 the whole of each bump pad's strips, and the timing ECO bounds the top's part of the paths to the
@@ -55,40 +54,41 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 520.2 to 571.0 ps
-     - 50.8 ps
-     - release-9, ``make clock_report``
+     - 516.3 to 586.2 ps
+     - 69.9 ps
+     - release-11, ``make clock_report``
    * - SS
      - ``shift``
-     - 513.8 to 564.6 ps
-     - 50.8 ps
-     - release-9, ``make clock_report``
+     - 509.8 to 579.7 ps
+     - 69.9 ps
+     - release-11, ``make clock_report``
    * - FF
      - ``func``
-     - 356.3 to 398.0 ps
-     - 41.7 ps
-     - release-9, ``make clock_report``
+     - 356.6 to 409.8 ps
+     - 53.3 ps
+     - release-11, ``make clock_report``
    * - FF
      - ``shift``
-     - 349.5 to 391.2 ps
-     - 41.7 ps
-     - release-9, ``make clock_report``
+     - 349.6 to 402.9 ps
+     - 53.3 ps
+     - release-11, ``make clock_report``
    * - TT
      - both
      - not run
      - not run
      -
 
-The clock report takes the latest arrivals without derates at all 124,684 register clock pins.
-The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS in mode ``func``
-the latest register is the top's, at 571.0 ps (a byte count flop of ``g_ingress[3]``'s ingress
-register). At FF the latest register is in ``u_tile1`` at 398.0 ps (release-9, clock report). The
-sign-off command measures a clock slew of 51.0 ps at most at TT on the top's register clock pins,
-against its limit of 60 ps (release-10).
+The clock report takes the latest arrivals without derates at all 126,028 register clock pins.
+The limits are 600 ps of insertion and 100 ps of skew, and both are met. At both corners the
+latest register is the top's, a boundary byte flop of ``g_ingress[3]``'s boundary counter
+(``g_ingress[3].u_boundary_count.boundary_byte[13]``), at 586.2 ps at SS and 409.8 ps at FF in
+mode ``func`` (release-11, clock report). The sign-off command measures a clock slew of
+50.4 ps at most at TT on the top's register clock pins, against its limit of 60 ps
+(release-11).
 
-The tile ``clk`` pins are reached 348.8 to 371.8 ps after the ``clk`` pin at SS in mode ``func``
-(release-9, timing ECO stage), against the specification's budget of 300 ps, and the latest
-register at 571.0 ps is over its budget of 550 ps. Both are listed misses inside the block, and
+The tile ``clk`` pins are reached 355.8 to 373.0 ps after the ``clk`` pin at SS in mode ``func``
+(release-11, timing ECO stage), against the specification's budget of 300 ps, and the latest
+register at 586.2 ps is over its budget of 550 ps. Both are listed misses inside the block, and
 every register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
@@ -99,7 +99,7 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-.. list-table:: Mean register clock arrival of the top (release-10, sign-off ``clocks`` figures)
+.. list-table:: Mean register clock arrival of the top (release-11, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
@@ -107,22 +107,23 @@ the path.
      - window for your registers
      - mode ``shift``
    * - SS
-     - 541.1 ps
-     - 511.1 to 571.1 ps
-     - 534.9 ps
+     - 544.0 ps
+     - 514.0 to 574.0 ps
+     - 537.7 ps
    * - TT
-     - 434.6 ps
-     - 404.6 to 464.6 ps
-     - 428.9 ps
+     - 437.3 ps
+     - 407.3 to 467.3 ps
+     - 431.5 ps
    * - FF
-     - 378.4 ps
-     - 348.4 to 408.4 ps
-     - 372.1 ps
+     - 380.7 ps
+     - 350.7 to 410.7 ps
+     - 374.3 ps
 
-The sign-off command takes the mean over the clock pins of the top's registers. The 7,644 port
-registers of mode ``func`` lie at most 26.2 ps from it at SS, 17.0 ps at TT and 14.4 ps at FF,
-against the command's limit of 44.4 ps (release-10). The budgets in mode ``shift`` are 3 ns,
-which leaves the tester far more room than the tolerance.
+The sign-off command takes the mean over the clock pins of the top's registers. The 7,652 port
+registers of mode ``func`` lie at most 39.0 ps from it at SS, 33.0 ps at TT and 30.4 ps at FF,
+against the command's limit of 44.4 ps (release-11). The farthest is the latest register of the
+block, ``g_ingress[3].u_boundary_count.boundary_byte[13]``, at every corner. The budgets in mode
+``shift`` are 3 ns, which leaves the tester far more room than the tolerance.
 
 Ports
 -----
@@ -203,33 +204,33 @@ Every flip-flop is a scan flop, and ``scan_en`` is also the test enable of every
 mode ``shift`` you hold ``test_mode`` and ``scan_en`` at 1 and clock ``scan_clk`` at up to 100 MHz.
 In mode ``func`` both must be 0.
 
-.. list-table:: Scan chains (release-9, from the stitch records of both levels)
+.. list-table:: Scan chains (release-11, lengths measured by ``make scan_shift``)
    :header-rows: 1
 
    * - chains
      - flops
      - output
-   * - 4t, tile t = 0 to 7 (8 chains)
-     - 3,117 each
+   * - 4t to 4t+2, tile t = 0 to 7 (24 chains)
+     - 3,151 each
      - inverted
-   * - 4t+1 to 4t+3, tile t = 0 to 7 (24 chains)
-     - 3,118 each
+   * - 4t+3, tile t = 0 to 7 (8 chains)
+     - 3,152 each
      - not inverted
    * - 32, 34, 36 and 38
-     - 3,114 each
+     - 3,148 each
      - not inverted
    * - 33, 35, 37 and 39
-     - 3,115 each
+     - 3,149 each
      - inverted
    * - all 40
-     - 124,684
+     - 126,028
      -
 
 Every scan flop has only an inverted output, so a chain of an odd length gives out the inverse of
 what you shifted in. The lengths change with every layout, and the stitch writes them in its chain
 record beside the layout. The shift simulation of the final netlists passed at both levels, on
-the tile's 4 chains with all 12,471 flops and on the block's 40 chains with all 124,684 flops, each
-flop on a chain of its measured length (release-9, ``make scan_shift``). It simulates no
+the tile's 4 chains with all 12,605 flops and on the block's 40 chains with all 126,028 flops, each
+flop on a chain of its measured length (release-11, ``make scan_shift``). It simulates no
 capture cycle and no timing. No test patterns were generated and no fault coverage was run.
 
 Power
@@ -246,7 +247,7 @@ nine bumps and the spine under 24.
    :width: 640
 
 The picture is generated by ``scripts/bump_picture.py`` (``make pictures``) from
-``floorplan/bumps.csv``, the floorplan of release-9 and its tile LEF.
+``floorplan/bumps.csv``, the floorplan of release-11 and its tile LEF.
 
 Layers
 ~~~~~~
@@ -300,17 +301,17 @@ sign-off command counts each tile with the power of the tile's own run.
      - power
      - run
    * - tile, TT
-     - 33.73 mW
-     - release-9
+     - 34.06 mW
+     - release-11
    * - top with its eight tiles, TT
-     - 371.23 mW
-     - release-10
+     - 369.95 mW
+     - release-11
    * - of which the tiles
-     - 269.83 mW
-     - release-10
+     - 272.49 mW
+     - release-11
    * - of which the top's own cells
-     - 101.40 mW (371.23 - 269.83)
-     - release-10
+     - 97.46 mW (369.95 - 272.49)
+     - release-11
 
 The limit is a static drop of 3% per rail at 1.25 times the workload power, on the assembled
 block. It is shared as 0.8% inside a tile and 1.6% for the top, both at the workload power.
@@ -329,47 +330,47 @@ read 0.7 mV more on VDD on the same layout (ir-split-2).
    * - tile, fed at the top's M7 vias
      - VDD
      - 0.8%
-     - 0.47% (3.29 mV)
-     - release-9
+     - 0.59% (4.15 mV)
+     - release-11
    * - tile, fed at the top's M7 vias
      - VSS
      - 0.8%
-     - 0.43% (3.03 mV)
-     - release-9
+     - 0.51% (3.55 mV)
+     - release-11
    * - top, fed over the bump pads
      - VDD
      - 1.6%
-     - 1.54% (10.79 mV) worst
-     - release-10
+     - 1.59% (11.11 mV) worst
+     - release-11
    * - top, fed over the bump pads
      - VSS
      - 1.6%
-     - 1.43% (10.00 mV) worst
-     - release-10
+     - 1.38% (9.67 mV) worst
+     - release-11
    * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VDD
      - 3%
-     - 2.52% at most
-     - release-10 and release-9
+     - 2.73% at most
+     - release-11
    * - sum in a tile, at 1.25 times the workload power, bounded by both worst drops
      - VSS
      - 3%
-     - 2.33% at most
-     - release-10 and release-9
+     - 2.36% at most
+     - release-11
 
-The top's worst drop on both rails lies outside every tile, in the west strip beside the ingress
-ports, at the clock tree's leaf buffers: on VDD at (36.2, 176.3) um (``clkbuf_leaf_15__027371_``,
-by the sign-off command's report) and on VSS at (33.7, 223.0) um (``clkbuf_leaf_19__027371_``).
-Inside a tile
-the drops of both levels add, so the sum takes the top's drop at the tile's feed node and the
-tile's own worst drop, and scales them by 1.25, against 3%. The sign-off command reports only the
-worst drop of each rail, and the drops at the tiles' feed nodes were not read from release-10's
-voltage files. The sums above therefore take the top's worst drop in place of its drop at the
-feed node, which can only be larger: (1.542% + 0.470%) x 1.25 on VDD and (1.429% + 0.433%) x 1.25
-on VSS. Release 1.2, whose feed nodes were read, had the top at 1.11% at most on VDD and 1.12% on
-VSS there (runs/release_4.rst). The drop maps in doc/images/engine_ir_VDD.png and
-engine_ir_VSS.png, drawn by scripts/ir_picture.py from release-10's voltage files, show release
-1.5.
+The top's worst VDD drop, 1.588%, is 0.012% under its share. Its worst drop on both rails lies
+outside every tile, in the spine's east end beside the egress ports: on VDD at (575.9, 215.7) um, at
+the buffer ``load_slew67488``, and on VSS at (560.4, 206.8) um, at the clock tree's leaf buffer
+``clkbuf_leaf_41__027691_`` (by the sign-off command's report). Inside a tile the drops of both
+levels add, so the sum takes the top's drop at the tile's feed node and the tile's own worst drop,
+and scales them by 1.25, against 3%. The sign-off command reports only the worst drop of each rail,
+and the drops at the tiles' feed nodes were not read from release-11's voltage files. The sums above
+therefore take the top's worst drop in place of its drop at the feed node, which can only be larger:
+(1.588% + 0.593%) x 1.25 on VDD and (1.382% + 0.507%) x 1.25 on VSS. Release 1.2, whose feed nodes
+were read, had the top at 1.11% at most on VDD and 1.12% on VSS there (release-4). The drop maps in
+doc/images/engine_ir_VDD.png and engine_ir_VSS.png, drawn by scripts/ir_picture.py from release-11's
+voltage files, show the top of release 1.6, and tile_ir_VDD.png and tile_ir_VSS.png beside them show
+its tile in release-11.
 
 Timing
 ------
@@ -388,94 +389,103 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - run
    * - tile, ``func``
      - setup
-     - +32.0 ps
-     - +189.2 ps
-     - +223.3 ps
-     - release-10, sign-off
+     - +18.3 ps
+     - +198.3 ps
+     - +223.9 ps
+     - release-11, sign-off
    * - tile, ``shift``
      - setup
-     - +6.77 ns
-     - +6.83 ns
+     - +6.78 ns
+     - +6.84 ns
      - +6.87 ns
-     - release-10, sign-off
+     - release-11, sign-off
    * - tile, both modes
      - hold
-     - +17.5 ps
-     - +9.4 ps
-     - +5.4 ps
-     - release-10, sign-off
+     - +13.6 ps
+     - +8.6 ps
+     - +4.5 ps
+     - release-11, sign-off
    * - top, ``func``
      - setup
-     - +8.4 ps
-     - +136.4 ps
-     - +201.7 ps
-     - release-10, sign-off
+     - +4.9 ps
+     - +134.5 ps
+     - +200.2 ps
+     - release-11, sign-off
    * - top, ``shift``
      - setup
      - +6.11 ns
-     - +6.36 ns
-     - +6.49 ns
-     - release-10, sign-off
+     - +6.35 ns
+     - +6.47 ns
+     - release-11, sign-off
    * - top, both modes
      - hold
-     - +22.8 ps
-     - +16.9 ps
-     - +9.8 ps
-     - release-10, sign-off
+     - +13.8 ps
+     - +11.7 ps
+     - +4.0 ps
+     - release-11, sign-off
    * - flat, ``func``
      - setup
-     - +0.8 ps
+     - -1.3 ps, a miss
      - not run
-     - +184.6 ps
-     - release-10, ``make flat_timing``
+     - +189.3 ps
+     - release-11, ``make flat_timing``
    * - flat, ``shift``
      - setup
      - +6.10 ns
      - not run
-     - +6.49 ns
-     - release-10, ``make flat_timing``
+     - +6.45 ns
+     - release-11, ``make flat_timing``
    * - flat, ``func``
      - hold
-     - +17.7 ps
+     - +13.2 ps
      - not run
-     - +5.5 ps
-     - release-10, ``make flat_timing``
+     - +4.6 ps
+     - release-11, ``make flat_timing``
    * - flat, ``shift``
      - hold
-     - +17.7 ps
+     - +13.2 ps
      - not run
-     - +5.5 ps
-     - release-10, ``make flat_timing``
+     - +4.6 ps
+     - release-11, ``make flat_timing``
 
-No path fails at either level (release-10, sign-off ``slack`` check at both levels). The sign-off
-command times the top with the tiles' Liberty views and records the worst setup and hold slack of
-each corner and mode, 36 of 36 items passed. Flat timing links the routed top with the eight
-routed tiles and their extracted parasitics, and runs at SS and FF in both modes. Every path
-passes. The top's worst setup path at SS, by sign-off and by flat timing, runs from the ingress
-register's quote group parity of ``g_ingress[1]`` to ``g_link[3].u_tile_link.space``, and the
-worst path from the pins, ``ingress2_tdata[195]`` to the group parity of ``g_ingress[2]``, has
-+9.1 ps. The top's worst hold path at FF runs from the ingress register to the tile link
-register of ``g_ingress[0]``. The worst flat hold path at FF ends inside a tile, at the scan input
-of ``u_tile0/u_back.u_egress.entry_user[346]``. The SDC counts the channels' port delays from the
-clock pin of the register whose arrival lies nearest the mean of every register's. Flat timing
-reads the parasitics before the SDC, because on unextracted wires it would pick another
-register.
+The sign-off command passes every path at both levels (release-11, ``slack`` check at both
+levels). It times the top with the tiles' Liberty views and records the worst setup and hold
+slack of each corner and mode, 36 of 36 items passed. The top's worst setup path at SS runs from
+the pin ``ingress2_tdata[228]`` to the group parity of ``g_ingress[2]``'s boundary counter, with
++4.9 ps, and the worst path between registers, from the group parity of ``g_ingress[1]`` to
+``g_link[3].u_tile_link.space``, has +5.4 ps. The top's worst hold path at FF runs from the
+ingress register of ``g_ingress[1]`` to the tile link register of ``g_ingress[0]``.
+
+Flat timing links the routed top with the eight routed tiles and their extracted parasitics, and
+runs at SS and FF in both modes. In release-11 it misses setup at SS in mode ``func`` on two ends
+of the top, at -1.3 ps each and -2.6 ps in total:
+
+- from ``g_ingress[1].u_boundary_count.group_parity[3]`` to ``g_link[3].u_tile_link.space``
+- from the pin ``ingress3_tdata[169]`` to ``g_ingress[3].u_boundary_count.group_parity[23]``
+
+Every other path passes, the next at +0.2 ps. The sign-off command reads the first path at
++5.4 ps and the second outside the five worst paths of its report, which end at +6.0 ps. The
+timing ECO's last timing of the routed top reads them at -1.3 and +3.7 ps. The worst flat hold
+path at FF ends inside a tile, at the scan input of ``u_tile1/u_back.u_egress.entry_user[290]``.
+The SDC counts the channels' port delays from the clock pin of the register whose arrival lies
+nearest the mean of every register's. Flat timing reads the parasitics before the SDC, because
+on unextracted wires it would pick another register.
 
 In mode ``func`` the SDC bounds the scan inputs to one period without clock latency. A tile's
 view states the setup at its ``scan_in`` pins net of the tile's own clock insertion, so against
 the views that bound grants the top's part of the path the tile's insertion a second time, while
 flat timing applies it as written. The timing ECO therefore holds the top's part, from a
 ``scan_in`` port to a tile's ``scan_in`` pin, to 638 ps, one period less the tile's insertion
-budget of 250 ps, and flat timing at SS meets every setup path, the scan input paths included
-(release-9). Release 1.1,
-without the bound, missed ``scan_in[25]`` to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
+budget of 250 ps. Flat timing at SS meets every scan input path, the closest with 88.4 ps
+(``scan_in[25]`` to tile 6, release-11). Release 1.1, without the bound, missed ``scan_in[25]``
+to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
 
 Listed misses
 -------------
 
-Both levels are signed off in release-10, SIGNOFF PASS with 27 checks passed at the tile and 29
-at the top, and the project's own checks pass. The sign-off command does not judge the items
-below, which stay open against the specification, each with its cause.
+Both levels are signed off in release-11, SIGNOFF PASS with 27 checks passed at the tile and 29 at
+the top. The project's own checks pass in the same build except flat timing. The sign-off command
+does not judge the items below, which stay open against the specification, each with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -483,46 +493,68 @@ below, which stay open against the specification, each with its cause.
    * - item
      - figure
      - cause
+   * - setup at SS in mode ``func`` by flat timing, an own check of the top with its eight tiles
+     - -1.3 ps at ``g_link[3].u_tile_link.space`` and at
+       ``g_ingress[3].u_boundary_count.group_parity[23]``, -2.6 ps in total (release-11, ``make
+       flat_timing``). The sign-off command's ``slack`` check reads both paths met, the first at
+       +5.4 ps.
+     - the pin path forms a group parity behind the hold buffers of the ingress data pins, and
+       the register path carries the group parities through the boundary sum to ``space``
+       (specification, section Top). The timing ECO reads the two paths at -1.3 and +3.7 ps.
    * - latency from a beat's accept on ``ingress<k>`` to the ``egress<k>`` beat holding its value
      - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
-       bench's workload run (latency-sweep-2), and 19 to 37 cycles in every directed case of ``make
-       latency_cases`` but one, whose 17 cycles meet it (commit c85060a). The design's own bounds
-       are 18 + max(0, D - 6) cycles at the tile and 23 + max(0, D - 6) at the engine, for a beat
-       of D dispatch cycles. One directed case misses these bounds as well: records of an integer
-       and 5 to 22 skip fields (``skip_run_latency``) reach 24 cycles against 18 at the tile and
-       29 against 23 at the engine, in the records of 8 skip fields. Random sources that load
-       both tiles of each channel miss them in 1 of 30 runs, 24 cycles against 23 (``pairs`` set
-       of the random latency sweep).
+       bench's workload run (release-11, sign-off ``bench`` check), and 19 to 37 cycles in every
+       directed case of ``make latency_cases`` but one, whose 17 cycles meet it (latency-sweep-3)
      - the top adds five registers to the tile's path, so a beat of six dispatch cycles leaves 19
-       cycles after its accept at best. Beats that need more than six dispatch cycles are allowed
-       one cycle more for each further cycle. D leaves out the skip fields' boundaries, and the
-       tile passes a run of skip columns in one cycle only when the run reaches five fields past
-       the open field. Both tiles of a channel share its one egress beat a cycle. The
-       specification, section Latency, and the design review give each case.
+       cycles after its accept at best (specification, section Latency)
+   * - beats of more than six dispatch cycles
+     - the design's own bounds are 18 + max(0, D - 6) cycles at the tile and 23 + max(0, D - 6)
+       at the engine, for a beat of D dispatch cycles. The allowance past 18 is a miss against the
+       requirement, and the benches assert the bounds with it.
+     - dispatch takes at most three numeric fields and one long date a cycle, so the beat's last
+       field issues in dispatch cycle D and leaves the tile in cycle 8 + D (specification,
+       section Beats limited by the tile's rates)
+   * - records of an integer and 5 to 22 skip fields (``skip_run_latency``)
+     - 24 cycles against 18 at the tile and 29 against 23 at the engine, in the records of 8 skip
+       fields, over the design's own bounds (latency-sweep-3)
+     - D leaves out the skip fields' boundaries. The locator measures a run a cycle before it can
+       jump it, and does not jump a run that ends within 5 fields of the line end, so it takes
+       these records at four boundaries a cycle.
+   * - random sources that load both tiles of each channel
+     - 1 of 30 runs over the design's bound at the engine, 24 cycles against 23 (``pairs`` set of
+       latency-sweep-3)
+     - both tiles of a channel share its one egress beat a cycle (design review, open case 29)
    * - tile ``clk`` pins and the block's latest register
-     - tile pins at 348.8 to 371.8 ps against a budget of 300 ps, and the latest register at
-       571.0 ps against a budget of 550 ps, at SS in mode ``func`` (release-9, timing ECO stage
+     - tile pins at 355.8 to 373.0 ps against a budget of 300 ps, and the latest register at
+       586.2 ps against a budget of 550 ps, at SS in mode ``func`` (release-11, timing ECO stage
        and ``make clock_report``)
      - the tree places the tile pins by balance against the spine's registers, not by distance.
        Every register of the block stays within 600 ps.
+   * - control 105 of the tile's mutant check survives
+     - 18 of 20 controls caught and one more proved equivalent, survivors 90 and 105 (release-11,
+       sign-off ``mutants`` check)
+     - control 105 holds ``line_near[1] & line_fit[1]`` at 0 in the locator's jump, so no cycle
+       jumps at the second line limit. The jump only saves cycles, and no case was found in which
+       that crosses a bound (latency-sweep-3).
 
-DRC passes at both levels in release-10 on the windows that the deck samples, 461 of the die's
+DRC passes at both levels in release-11 on the windows that the deck samples, 461 of the die's
 2,301 at the top and 40 of 196 at the tile, not on the whole die. The markers that it finds lie
-in rules that the sign-off command does not judge, 388,360 markers in 15 rules at the top and
-43,519 in 13 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
+in rules that the sign-off command does not judge, 387,897 markers in 16 rules at the top and
+45,402 in 12 rules at the tile. The electrical check passes 13 of 13 items at both levels, the
 slew of the ``scan_en`` tree and the port buffers included.
 
 Not run
 ~~~~~~~
 
 - The clock report and flat timing at TT.
-- The directed latency and rate cases (``make latency_cases``, ``make rate_cases``) and the
-  random sources in release-10. Their figures above come from ``make latency_cases`` on commit
-  c85060a and from the random latency sweep, on the RTL that follows release 1.5.
-- The drops at the tiles' feed nodes in the IR runs of release-10. The sums of both levels' drops
+- ``make latency_cases``, ``make rate_cases`` and the random sources in release-11. Their figures
+  above come from latency-sweep-3, on commit c85060a, whose RTL is that of release 1.6.
+  Release-11's sign-off benches chain every directed latency case but ``skip_run_latency`` behind
+  their tests (the tile's also leaves out ``burst_queue_latency``), and assert each case's bound.
+- The drops at the tiles' feed nodes in the IR runs of release-11. The sums of both levels' drops
   are bounded by the top's worst drop instead (section Power and IR drop).
-- A check of the top's LEF. The tile's hand-off LEF is the file that the top was built with in
-  release-9.
+- A check of the top's LEF. In release-11's build the tile's hand-off LEF is byte for byte the
+  abstract that the top was built with.
 - DRC on the windows of the die that the deck did not sample.
 - Test pattern generation, fault coverage and a capture cycle in simulation.
 - The delay of the ``scan_en`` tree, which is held by case analysis in both modes.

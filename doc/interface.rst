@@ -1018,8 +1018,8 @@ chain i holds flops.
 
 Every scan flop has only a QN output, so each flop inverts. A chain of an odd
 number of flops gives out the inverse of what was shifted in, and a chain of
-an even number gives it out unchanged. The lengths below are those of the
-engine-route-7, with the tile of tile-signoff-3. They are set by the
+an even number gives it out unchanged. The lengths below are those of release 1.6's
+layouts (release-11, ``make scan_shift``). They are set by the
 stitch in layout and change with every layout, and the stitch writes them for
 each level in its chain record beside the layout.
 
@@ -1030,20 +1030,23 @@ each level in its chain record beside the layout.
    * - chains
      - flops
      - inverted
-   * - 4t to 4t+3, tile t = 0 to 7
-     - 3,108 each
+   * - 4t to 4t+2, tile t = 0 to 7
+     - 3,151 each
+     - yes
+   * - 4t+3, tile t = 0 to 7
+     - 3,152 each
      - no
    * - 32, 34, 36, 38
-     - 2,420 each
+     - 3,148 each
      - no
    * - 33, 35, 37, 39
-     - 2,421 each
+     - 3,149 each
      - yes
    * - all 40
-     - 118,820
+     - 126,028
      -
 
-The chains hold every flop of the engine, 12,432 in each tile and 19,364 in
+The chains hold every flop of the engine, 12,605 in each tile and 25,188 in
 the top. Every scan pin is on the west edge of the west strip, ``scan_in``
 beside the lower row of tiles and ``scan_out`` beside the upper row. The two
 flops of the reset synchronizer stand next to each other on one of the top's

@@ -604,9 +604,10 @@ its tile's characters is still on its way is charged with the characters
 from before the write. The yield flop takes the other tile's accept and the
 compare of the two links' counts, and it meets that path only at the gate in
 front of the ``space`` flop. The compare adds load to the work counts, which
-lie in the cone of ``space`` through the room. In the
-layout of release 1.5 the ``space`` flops end the block's tightest path in flat
-timing, at +0.8 ps of setup at SS (section Measured results).
+lie in the cone of ``space`` through the room. In the layout of release 1.6
+the ``space`` flop of ``g_link[3]`` and a group parity flop of
+``g_ingress[3]`` end the two paths that miss setup in flat timing, by 1.3 ps
+at SS (section Measured results).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. n is the tile's own count of boundaries, and only a
@@ -814,9 +815,9 @@ changes.
 
 Changes 19 to 22 come from the pacing trials (pacing-trials-1 to
 pacing-trials-3), and change 23 from latency-cases-3. All five are in release
-1.3. Changes 24 to 26 are in release 1.4, and changes 27 and 28 in release
-1.5. Changes 29 to 31 follow release 1.5 and are in no release. The design
-review keeps the open cases that they leave.
+1.3. Changes 24 to 26 are in release 1.4, changes 27 and 28 in release 1.5,
+and changes 29 to 31 in release 1.6. The design review keeps the open cases
+that they leave.
 
 The fixed-point rules (case 2) and the counting of the port budgets from the
 mean clock arrival (case 3) were fixed in the second review. They are given in
@@ -842,7 +843,7 @@ and the lane bubbles of the engine workload, changes 19 to 23 in the table
 above, each commit naming its case. Release 1.4 changes it for the ``out_``
 loop, the stamp's wrap and the pacing of date runs and quoted dates, changes
 24 to 26. Release 1.5 changes it for the quote count of the pacing and the
-last ``out_`` credit, changes 27 and 28. The RTL after release 1.5 changes it
+last ``out_`` credit, changes 27 and 28. Release 1.6 changes it
 for the rate of the lighter tile of a channel, the locator's skip runs and the
 egress order of two loaded tiles, changes 29 to 31, and gives the tile the
 port ``out_due``. Both levels are laid out again from the changed RTL each
@@ -1096,18 +1097,18 @@ the tile's latest register at 203 ps (tile-signoff-3), the top can take up to
      - run
    * - ``clk`` pin to a tile ``clk`` pin (mux, trunk and tree)
      - 300 ps
-     - 359.8 to 371.7 ps in mode ``func``, 352.9 to 364.8 ps in mode
+     - 355.8 to 373.0 ps in mode ``func``, 349.0 to 366.1 ps in mode
        ``shift``
-     - release 1.2, timing ECO stage
+     - release-11, timing ECO stage
    * - tile ``clk`` pin to its registers
      - 250 ps
-     - 203 ps, 17 ps of skew
-     - tile-signoff-3
+     - 206.4 ps mean arrival, 16.0 ps of skew
+     - release-11, tile sign-off ``clocks`` figures
    * - ``clk`` pin to every register of the block
      - 550 ps
-     - 516.0 to 573.4 ps in mode ``func``, 509.4 to 566.8 ps in mode
+     - 516.3 to 586.2 ps in mode ``func``, 509.8 to 579.7 ps in mode
        ``shift``
-     - release 1.2, clock report
+     - release-11, clock report
    * - limit
      - 600 ps
      -
@@ -1115,26 +1116,26 @@ the tile's latest register at 203 ps (tile-signoff-3), the top can take up to
 
 The three figures come from three timing sessions, each with its own
 extraction, so the first two do not add up to the third. The tile ``clk`` pins
-miss their budget by up to 72 ps, and this is listed in the design review
+miss their budget by up to 73 ps, and this is listed in the design review
 (open case 18). The tree places the pins by balance, not by distance. The
 spine's registers lie 8 to 15 levels deep, because the top's 19,272 clock sinks
 need at least 300 leaves of 64 pins (engine-route-6). A tile pin at 300 ps
 would clock the tile's registers 40 to 70 ps ahead of the spine's registers
 that feed them, and by reasoning the skew between those would grow by as much.
-The latest register of the block, at 573.4 ps in release 1.2, is 23 ps over
+The latest register of the block, at 586.2 ps in release-11, is 36 ps over
 its budget of 550 ps, and the limit of 600 ps at every register is met.
 
 The skew limit of 100 ps is measured flat over every register of the block,
 the tiles' registers included, by the project's clock report (``make
 clock_report``). It links the routed top and the eight routed tiles with their
 extracted parasitics and takes the spread of the latest arrivals, without
-derates, at all 118,820 register clock pins. In release 1.2 that spread is
-57.4 ps at SS and 40.7 ps at FF in both modes, and the latest arrival is
-398.9 ps at FF. With 5% derates, earliest early against latest late and
-without reconvergence credit, the spread is 133.7 ps at SS and 92.2 ps at FF
+derates, at all 126,028 register clock pins. In release-11 that spread is
+69.9 ps at SS and 53.3 ps at FF in both modes, and the latest arrival is
+409.8 ps at FF. With 5% derates, earliest early against latest late and
+without reconvergence credit, the spread is 145.9 ps at SS and 104.4 ps at FF
 in mode ``func``. The report prints that figure and does not judge it.
-Inside each tile the spread is 19.6 ps at SS, and over the top's own
-registers 57.4 ps, the block's whole spread (release 1.2's clock report).
+Inside each tile the spread is 17.1 ps at SS, and over the top's own
+registers 69.9 ps, the block's whole spread (release-11's clock report).
 
 Power
 -----
@@ -1229,15 +1230,14 @@ its M6 strap carried the largest share of the drop.
      - 0.8%, 5.6 mV
      - 182 VDD and 169 VSS points, where the top's M7 straps cross the
        tile's M6 straps
-     - 0.47% VDD (3.31 mV), 0.47% VSS (3.27 mV)
-     - tile-signoff-3
+     - 0.59% VDD (4.15 mV), 0.51% VSS (3.55 mV)
+     - release-11
    * - top
      - 1.6%, 11.2 mV
      - the whole of each pad strip, 192 strips of each net
-     - 1.52% VDD (10.6 mV) and 1.40% VSS (9.83 mV), both at leaf buffers
-       of the tree at the spine's west end; at most 1.11% VDD and 1.12%
-       VSS at the tiles' feed nodes
-     - release 1.2
+     - 1.59% VDD (11.1 mV) and 1.38% VSS (9.67 mV), both at the spine's
+       east end. The drops at the tiles' feed nodes were not read
+     - release-11
 
 The spine's grid is sized from the current of its hottest cells, 10.6 uA/um2 in
 a 10 um square at its ends against 1.7 uA/um2 on average (workload power, TT,
@@ -1300,27 +1300,30 @@ cut needs 3,004 / 28.6 = 105.0 um of the spine's 111.8 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
-On this grid the top reads 1.52% on VDD and 1.40% on VSS in release 1.2
-(commit 3f8f560). Without the M8 gap straps and fed at one point a pad
-strip it read 1.72% and 1.50% in release 1.1 (commit 33a1c8c), 1.70% and
-1.61% in engine-route-17, and 1.76% and 1.82% in engine-route-15 (release
-1.0), against
-37.5% and 16.6% on the earlier grid, whose spine reached M7 only every 80 um
-(engine-signoff-4). Across engine-route-9 to 17 the worst drop moved with each
-placement among leaf buffers of the tree and the ports' buffers at the spine's
-east and west ends, and stayed between 1.6% and 1.8%. Both ends hold the
-ports' buffers and the I/O registers, at 55 to 65% of their area in cells
-against 0 to 40% in the middle of the spine. The drops of the top's own cells
-and of the tiles add, and the sign-off command's IR check counts each tile's
-power from the tile's own run. A run of engine-route-17 in which the tiles drew
-nothing read 11.1 mV of the 11.9 mV at the worst VDD node and 10.0 mV of the
-11.3 mV at the worst VSS node, and 0.2 to 0.5 mV at the tiles' feed nodes. The
-drop at the spine's ends therefore comes from the top's own cells, not from the
-mesh that carries the tiles' current, which adds 0.8 and 1.2 mV there. At the
-tiles' feed nodes the top drops at most 1.11% on VDD and 1.12% on VSS in
-release 1.2 (1.29% and 1.34% in engine-route-15 and 17), so with the tile's
-0.47% the drop in every tile is 1.59% on either rail at the workload power, and
+On this grid the top reads 1.59% on VDD and 1.38% on VSS in release-11, and
+1.52% and 1.40% in release 1.2 (commit 3f8f560). Without the M8 gap straps and
+fed at one point a pad strip it read 1.72% and 1.50% in release 1.1 (commit
+33a1c8c), 1.70% and 1.61% in engine-route-17, and 1.76% and 1.82% in
+engine-route-15 (release 1.0), against 37.5% and 16.6% on the earlier grid,
+whose spine reached M7 only every 80 um (engine-signoff-4). Across
+engine-route-9 to 17 the worst drop moved with each placement among leaf
+buffers of the tree and the ports' buffers at the spine's east and west ends,
+and stayed between 1.6% and 1.8%. Both ends hold the ports' buffers and the
+I/O registers, at 55 to 65% of their area in cells against 0 to 40% in the
+middle of the spine. The drops of the top's own cells and of the tiles add,
+and the sign-off command's IR check counts each tile's power from the tile's
+own run. A run of engine-route-17 in which the tiles drew nothing read 11.1 mV
+of the 11.9 mV at the worst VDD node and 10.0 mV of the 11.3 mV at the worst
+VSS node, and 0.2 to 0.5 mV at the tiles' feed nodes. The drop at the spine's
+ends therefore comes from the top's own cells, not from the mesh that carries
+the tiles' current, which adds 0.8 and 1.2 mV there. At the tiles' feed nodes
+the top drops at most 1.11% on VDD and 1.12% on VSS in release 1.2 (1.29% and
+1.34% in engine-route-15 and 17), so with that release's tile drop of 0.47%
+the drop in every tile was 1.59% on either rail at the workload power, and
 1.98% and 1.99% at 1.25 times that power, inside the requirement's 3%.
+Release-11 read only the worst drop of each rail. Taken in place of the drop
+at the feed nodes, with the tile's 0.59% and 0.51%, it bounds the drop in
+every tile at 1.25 times the workload power to 2.73% on VDD and 2.36% on VSS.
 
 At the spine's ends the M8 and M9 mesh with its V8 cuts gives about 6 mV of the
 top's 12 mV on VDD, the via stacks 1.2 to 1.4 mV, and M3, the rails and the
@@ -1375,9 +1378,9 @@ tree's delay is timed in neither.
 The scan shift simulation (``make scan_shift``) shifts a pattern through every
 chain of a final netlist without delays and compares every bit that comes out.
 It also checks each chain's length against the stitch's record and the sum of
-the lengths against the flops of the netlist. In the release run it passes
-the tile's 4 chains with all 12,432 flops and the block's 40 chains with all
-118,820 flops, each flop on a chain of its measured length.
+the lengths against the flops of the netlist. In release-11 it passes
+the tile's 4 chains with all 12,605 flops and the block's 40 chains with all
+126,028 flops, each flop on a chain of its measured length.
 It simulates no capture cycle and no timing.
 
 .. list-table::
@@ -1418,17 +1421,20 @@ Cell counts
    * - tile
      - 26,000
      - 52,000
-     - 50,420 cells and 12,298 flops synthesized (tile-place-2). 51,819
-       cells and 12,433 flops synthesized, 54,924 placed and 62,328 routed
-       with the clock tree and hold buffers (tile-route-2). 51,972 cells and
-       12,432 flops synthesized and 62,482 routed (tile-signoff-3).
+     - 56,780 cells and 12,605 flops synthesized with the changes of
+       release 1.6 (release-11). 50,420 cells and 12,298 flops synthesized
+       (tile-place-2). 51,819 cells and 12,433 flops synthesized, 54,924
+       placed and 62,328 routed with the clock tree and hold buffers
+       (tile-route-2). 51,972 cells and 12,432 flops synthesized and 62,482
+       routed (tile-signoff-3).
    * - top
      - 48,000 (16,000 in the first plan)
      - 96,000
-     - 48,564 cells synthesized, eight of which are the tile instances,
-       with 19,364 flops and 1,757 clock gates and no full adder
-       (engine-route-17, the flow from commit 862dc5e on). 47,880 with full adders
-       (engine-route-15, release 1.0) and 47,973 in engine-route-7.
+     - 68,649 cells synthesized, eight of which are the tile instances,
+       with 25,188 flops, 2,593 clock gates and no full adder (release-11,
+       synthesis log). 48,564 with 19,364 flops and 1,757 clock gates
+       (engine-route-17, the flow from commit 862dc5e on). 47,880 with full
+       adders (engine-route-15, release 1.0) and 47,973 in engine-route-7.
        47,257 with 19,264 flops before the pacing changes (engine-route-3),
        and 43,321 before the credit and stage changes (engine-place-3).
    * - engine
@@ -1722,7 +1728,7 @@ The workload figure is measured at the ports over whole blocks of the
 repeated workload, and is exact where the ports repeat (interface
 specification, section Throughput figure). The workload runs give 24.000000
 fields per cycle at the engine and 3.000000 at the tile, every tile exact
-(latency-cases-3).
+(release-11's sign-off benches).
 
 The tile testbench paces its input by the top's rule (section Top) for a tile
 alone, without the other tile of a channel. Its input credit loop is three
@@ -1831,89 +1837,110 @@ Measured results
      - run
    * - tile, synthesized cells
      - 26,000 planned, 52,000 limit setting
-     - 53,388
-     - release 1.5, sign-off ``size`` figure
+     - 56,780, over the limit setting. The sign-off ``size`` check counts
+       56,470 without buffers and ties, against its bound of 78,000
+     - release-11, sign-off ``size`` check
    * - tile, outline
      - 88 um square planned, die at most 18,000 um2
      - 133.434 by 134.190 um (17,906 um2), at 55.5% utilization
      - layout-trials-1, floorplan log
    * - tile, setup and hold slack
      - 0 or more
-     - +32.0 ps setup at SS, +5.4 ps hold at FF
-     - release 1.5, sign-off ``slack`` check
+     - +18.3 ps setup at SS, +4.5 ps hold at FF
+     - release-11, sign-off ``slack`` check
    * - tile, clock latency at SS
      - 250 ps
-     - 209.6 ps mean arrival, 9.2 ps port skew
-     - release 1.5, sign-off ``clocks`` check
+     - 206.4 ps mean arrival, 7.9 ps port skew
+     - release-11, sign-off ``clocks`` check
    * - tile, static IR drop at the top's M7 vias
      - 0.8%
-     - 0.47% VDD, 0.43% VSS
-     - release 1.5, sign-off ``ir`` check
+     - 0.59% VDD, 0.51% VSS
+     - release-11, sign-off ``ir`` check
    * - top, synthesized cells
-     - 16,000 planned, 32,000 limit setting
-     - 64,821 (eight of them tiles)
-     - release 1.5, synthesis log
+     - 48,000 planned (16,000 in the first plan), 96,000 limit setting
+     - 68,649 (eight of them tiles)
+     - release-11, synthesis log
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +8.4 ps setup (SS) and +9.8
+     - every corner and mode passes, worst +4.9 ps setup (SS) and +4.0
        ps hold (FF)
-     - release 1.5, sign-off ``slack`` check (release-10)
+     - release-11, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - every path passes, worst +0.8 ps setup at SS (``space`` of
-       ``g_link[3]``) and +5.5 ps hold at FF. TT not run
-     - release 1.5, ``make flat_timing`` (release-9)
+     - setup at SS misses by 1.3 ps on two ends (``space`` of
+       ``g_link[3]`` and a group parity of ``g_ingress[3]``), -2.6 ps in
+       total, and every other path passes. Hold +13.2 ps at SS and +4.6 ps
+       at FF. TT not run
+     - release-11, ``make flat_timing``
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 571.0 ps, 50.8 ps
-     - release 1.5, ``make clock_report``
+     - 586.2 ps, 69.9 ps
+     - release-11, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 348.8 to 371.8 ps, a miss
-     - release 1.5, timing ECO stage
+     - 355.8 to 373.0 ps, a miss
+     - release-11, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.54% VDD, 1.43% VSS
-     - release 1.5, sign-off ``ir`` check (release-10)
+     - 1.59% VDD, 1.38% VSS
+     - release-11, sign-off ``ir`` check
    * - top, mean clock arrival and port skew at SS
      - 44.4 ps port skew
-     - 541.1 ps mean arrival, 26.2 ps port skew, 51.0 ps clock slew at TT
-     - release 1.5, sign-off ``clocks`` check (release-10)
+     - 544.0 ps mean arrival, 39.0 ps port skew, 50.4 ps clock slew at TT
+     - release-11, sign-off ``clocks`` check
    * - block, power at the workload, TT
      - recorded
-     - 371.2 mW, of which the tiles 269.8 mW
-     - release 1.5, sign-off ``power`` check (release-10)
+     - 370.0 mW, of which the tiles 272.5 mW
+     - release-11, sign-off ``power`` check
+   * - tile, mutants and controls caught
+     - at least 85% and 70%
+     - 29 of 30 mutants (survivor 21), 18 of 20 controls and one more
+       proved equivalent (survivors 90 and 105)
+     - release-11, sign-off ``mutants`` check
+   * - top, mutants and controls caught
+     - at least 85% and 70%
+     - 28 of 30 mutants (survivors 1 and 16), 20 of 20 controls
+     - release-11, sign-off ``mutants`` check
+   * - tile, line and branch coverage
+     - at least 90% each
+     - 100% of lines, 99.75% of branches (406 of 407, the clamp of
+       ``thirds_next`` at 31 in ``csv_tile_back.sv`` uncovered)
+     - release-11, sign-off ``coverage`` check
+   * - top, line and branch coverage
+     - at least 90% each
+     - 99.93% of lines (1,458 of 1,459), 99.28% of branches (554 of 558)
+     - release-11, sign-off ``coverage`` check
    * - engine, outline
      - 400 by 280 um planned
      - 581.526 by 380.160 um, 96 bumps
      - layout-trials-1, floorplan log
    * - engine, scan chains
      - 40 chains shift
-     - 40 pass, 124,684 flops
-     - release 1.5, ``make scan_shift``
+     - 40 pass, 126,028 flops
+     - release-11, ``make scan_shift``
    * - engine, throughput
      - 24 fields per cycle
      - 24.000000, every tile exact
-     - engine testbench, workload, ``make function`` on release 1.5's RTL
+     - engine testbench, workload, release-11 sign-off ``bench`` check
    * - tile, throughput
      - 3 fields per cycle
      - 3.000000, exact
-     - tile testbench, workload, release 1.5's sign-off ``bench`` check
+     - tile testbench, workload, release-11 sign-off ``bench`` check
    * - engine, latency at the ports in the workload run
      - 18 cycles, the requirement
      - 21 cycles, a miss (23 is the design's bound)
-     - engine testbench, workload, latency-sweep-2
+     - engine testbench, workload, release-11 sign-off ``bench`` check
    * - tile, latency in the workload run
      - 18 cycles
      - 15 cycles
-     - tile testbench, workload, latency-sweep-2
+     - tile testbench, workload, release-11 sign-off ``bench`` check
    * - tile and engine, latency of beats of 32 one-digit and of 64 empty
        fields
      - 23 and 34 cycles at the tile, 28 and 39 at the engine (the design's
        allowance)
      - 21 and 32 at the tile, 26 and 37 at the engine
-     - ``make latency_cases`` on commit c85060a, ``dense_latency`` and
-       ``empty_latency``
+     - ``make latency_cases`` on commit c85060a (latency-sweep-3),
+       ``dense_latency`` and ``empty_latency``
    * - tile, latency of the other directed cases, as the worst slot against
        its own bound
      - 18 cycles plus the allowance of the slot's beat
@@ -1927,7 +1954,7 @@ Measured results
        (``mixed_date_latency``), 30/33 (``record_burst_latency``), 31/33
        (``pair_latency``), 32/34 (``short_date_latency``) and 24/18
        (``skip_run_latency``, a miss)
-     - ``make latency_cases`` on commit c85060a
+     - ``make latency_cases`` on commit c85060a (latency-sweep-3)
    * - engine, latency of the same cases at its ports
      - 18 cycles, the requirement; the design's bound is 23 plus the
        allowance of the slot's beat
@@ -1942,37 +1969,37 @@ Measured results
        (``record_burst_latency``), 37/39 (``short_date_latency``) and 29/23
        (``skip_run_latency``). Every case but ``sparse_latency`` misses 18,
        and ``skip_run_latency`` also misses the design's bound
-     - ``make latency_cases`` on commit c85060a
+     - ``make latency_cases`` on commit c85060a (latency-sweep-3)
    * - engine, latency with both tiles of every channel loaded by random
        sources
      - 23 cycles plus the allowance of the slot's beat
      - 1 of 30 runs over, 24 against 23, a miss
      - engine testbench, ``pairs`` set of the random latency sweep, 30 runs
-       on the RTL of changes 29 to 31
+       on commit c85060a (latency-sweep-3)
    * - engine, ingress rate on a tile with a date column, quoted one-digit
        fields
      - 3 fields per cycle, at least 2.9 asserted
      - 3.000
-     - engine testbench, ``quoted_date_tile_rate``, ``make rate_cases`` on
-       commit c85060a
+     - engine testbench, ``quoted_date_tile_rate``, release-11 sign-off
+       ``bench`` check
    * - engine, ingress rate of beats of a timestamp and a 43-byte skip field
      - 32 bytes per cycle, at least 31 asserted
      - 32.000
-     - engine testbench, ``timestamp_skip_rate``, ``make rate_cases`` on
-       commit c85060a
+     - engine testbench, ``timestamp_skip_rate``, release-11 sign-off
+       ``bench`` check
    * - engine, ingress rate of the two tiles of a channel, beats of 7 and of
        15 fields
      - 3 fields per cycle, at least 2.9 asserted
      - 3.017 on tile 0, of 7-field beats, and 2.987 on tile 1
-     - engine testbench, ``channel_mix_rate``, ``make rate_cases`` on commit
-       c85060a
+     - engine testbench, ``channel_mix_rate``, release-11 sign-off
+       ``bench`` check
 
-The runs are recorded in runs/. Release 1.5's layout figures come from
-release-9, the release run of commit eda9c74, which rebuilt both levels from
-the RTL, and its sign-off figures from release-10, the release run of commit
-e1aa3da, whose layouts are the same byte for byte and which signed off both
-levels. The workload latencies come from latency-sweep-2, on the same RTL.
-The outlines come from layout-trials-1, and the directed latency and rate
-figures from ``make latency_cases`` and ``make rate_cases`` on commit c85060a,
-both on the RTL of changes 29 to 31. The others come from the runs listed in
-the design review.
+The runs are recorded in runs/. Release 1.6's layout, sign-off and own-check
+figures come from release-11, the release run of commit dc55b2e, which ran
+the sign-off command and the project's own checks on layouts built from that
+commit's files. A clean clone of commit dc55b2e rebuilt both levels with final
+DEFs and netlists byte for byte those of release-11. The workload latencies
+and the rate cases come from release-11's sign-off benches. The outlines come
+from layout-trials-1, and the directed latency figures and the random sources
+from latency-sweep-3, on commit c85060a, whose RTL is that of release 1.6. The
+others come from the runs listed in the design review.

@@ -873,3 +873,29 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        1.4 ps; sign-off not run; 53.2% and the 50 um band had failed at the top's detailed route
        and ECO route
      - layout_trials_1.rst
+   * - latency-sweep-3
+     - both
+     - ``make latency_cases``, ``make rate_cases`` and the random sources on commit c85060a, the RTL
+       of release 1.6; later ``pair_order_latency`` on commit c9ada4f
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not run
+     - 40 of 42 directed runs within the bound (``skip_run_latency`` over, 24 against 18);
+       ``channel_mix_rate`` 3.017 and 2.987 fields a cycle; random pairs 1 of 30 over, beats and
+       fields 0 of 120; mutant 3 caught by ``record_pass``, control 105 not caught
+     - latency_sweep_3.rst
+   * - release-11
+     - both
+     - the steps of ``make signoff`` on commit dc55b2e (release 1.6) in the working build: the
+       two sign-off runs side by side and the own checks beside them; a clean clone's flows gave
+       the same DEFs and netlists byte for byte; eight ECO trials on the routed top
+     - tile +18.3; top +4.9 (SS); flat -1.3
+     - TNS flat -2.6 on 2 ends
+     - tile +4.5 (FF); top +4.0 (FF); flat +4.6 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels
+     - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks (IR 1.59% and 1.38%, 370.0 mW); every own check passes but flat
+       timing; tile 67,620 cells, top 147,619
+     - release_11.rst

@@ -2,19 +2,19 @@ name,figure,value
 csv_engine,bench_cycles,1514
 csv_engine,bench_fields_per_cycle,24
 csv_engine,bench_latency_margin,2
-csv_engine,cell_area_um2,22371.1
-csv_engine,core_area_um2,218774
-csv_engine,die_area_um2,221463
+csv_engine,cell_area_um2,21439.9
+csv_engine,core_area_um2,218384
+csv_engine,die_area_um2,221073
 csv_engine,excepted_endpoints,164
 csv_engine,exceptions,10
-csv_engine,hold_slack_ns,0.009769
+csv_engine,hold_slack_ns,0.003994
 csv_engine,max_delays_ns,0.888
 csv_engine,period_ns,0.888
-csv_engine,power_mw,371.232
-csv_engine,setup_slack_ns,0.008426
-csv_engine,synth_cells,64813
-csv_engine,timed_endpoints,118499
-csv_engine,wire_length_um,2.99965e+06
+csv_engine,power_mw,369.948
+csv_engine,setup_slack_ns,0.004876
+csv_engine,synth_cells,68641
+csv_engine,timed_endpoints,119635
+csv_engine,wire_length_um,2.92232e+06
 csv_engine_eco,bench_cycles,1514
 csv_engine_eco,bench_fields_per_cycle,24
 csv_engine_eco,bench_latency_margin,2
@@ -34,18 +34,18 @@ csv_engine_eco,wire_length_um,2.57081e+06
 csv_tile,bench_cycles,1436
 csv_tile,bench_fields_per_cycle,3
 csv_tile,bench_latency_margin,3
-csv_tile,cell_area_um2,10688.1
-csv_tile,core_area_um2,17567.6
-csv_tile,die_area_um2,17927.2
+csv_tile,cell_area_um2,11064.3
+csv_tile,core_area_um2,17546.2
+csv_tile,die_area_um2,17905.5
 csv_tile,excepted_endpoints,0
 csv_tile,exceptions,2
-csv_tile,hold_slack_ns,0.005443
+csv_tile,hold_slack_ns,0.004473
 csv_tile,period_ns,0.888
-csv_tile,power_mw,33.729
-csv_tile,setup_slack_ns,0.031993
-csv_tile,synth_cells,53388
-csv_tile,timed_endpoints,54086
-csv_tile,wire_length_um,417944
+csv_tile,power_mw,34.0616
+csv_tile,setup_slack_ns,0.018286
+csv_tile,synth_cells,56780
+csv_tile,timed_endpoints,54654
+csv_tile,wire_length_um,433310
 csv_tile_eco,bench_cycles,1436
 csv_tile_eco,bench_fields_per_cycle,3
 csv_tile_eco,bench_latency_margin,3
