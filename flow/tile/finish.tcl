@@ -32,6 +32,10 @@ puts "finish: $fillers filler cells"
 set violations [finish_route]
 puts "finish: $violations router violations"
 
+# Trim the grid's M3 pieces whose ends stand too near the wires beside them
+source [file dirname [info script]]/trim_patches.tcl
+trim_grid_patches
+
 # Write the final tile before extraction
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
