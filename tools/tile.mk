@@ -266,7 +266,7 @@ $(TILE_DIR)/routed.odb: $(TILE_DIR)/routed.inputs
 
 # Filler cells, final database, DEF and the merged GDS
 $(TILE_DIR)/final.inputs: tile_force $(TILE_DIR)/routed.odb
-	$(call tile_hash,$(TILE_DIR)/routed.odb $(TILE_SDC_FUNC) flow/tile/finish.tcl flow/tile/merge_gds.py $(TILE_GDS_CELLS),$(TILE_LIBS_FF) $(TILE_FILL_CELLS))
+	$(call tile_hash,$(TILE_DIR)/routed.odb $(TILE_SDC_FUNC) flow/tile/finish.tcl flow/tile/trim_patches.tcl flow/tile/merge_gds.py $(TILE_GDS_CELLS),$(TILE_LIBS_FF) $(TILE_FILL_CELLS))
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.inputs
 	$(tile_layout_env) $(tile_corner_env) FILL_CELLS='$(TILE_FILL_CELLS)' \
