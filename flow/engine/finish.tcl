@@ -32,6 +32,10 @@ puts "finish: $fillers filler cells"
 set violations [finish_route]
 puts "finish: $violations router violations"
 
+# Mend the grid's ends that the design rule manual's bars forbid
+source [file dirname [info script]]/grid_ends.tcl
+grid_ends::mend
+
 # Write the final top before extraction
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
