@@ -73,6 +73,41 @@ vt_check_case:
 	  echo "vt_check_case: the check refused the netlist over the limit, as it must"; \
 	fi
 
+# Gaps at short edges on M1 to M3 of both levels' GDS
+# The design rule deck leaves out spacing at a wire's end (see flow/signoff/short_edge_gaps.drc), so
+# this measures every such gap against the design rule manual's bars. The case draws each kind of
+# gap once 1 nm under its bar, which the check must find, and once at the bar, which it must pass.
+.PHONY: short_gaps short_gaps_case
+SHORT_GAPS_DIR = $(BUILD)/short_gaps
+SHORT_GAPS_THREADS ?= 8
+short_gaps_run = klayout -b -r flow/signoff/short_edge_gaps.drc -rd gds=$(1) -rd top=$(2) -rd report=$(3) \
+  -rd threads=$(SHORT_GAPS_THREADS) > $(3:.lyrdb=.log) 2>&1 || { tail -5 $(3:.lyrdb=.log); exit 1; }
+
+short_gaps: $(TILE_DIR)/final.gds $(ENGINE_DIR)/final.gds flow/signoff/short_edge_gaps.drc scripts/short_gaps_report.py
+	@mkdir -p $(SHORT_GAPS_DIR)
+	$(call short_gaps_run,$(TILE_DIR)/final.gds,csv_tile,$(SHORT_GAPS_DIR)/csv_tile.lyrdb)
+	$(call short_gaps_run,$(ENGINE_DIR)/final.gds,csv_engine,$(SHORT_GAPS_DIR)/csv_engine.lyrdb)
+	@failed=0; \
+	$(PYTHON_EXE) scripts/short_gaps_report.py $(SHORT_GAPS_DIR)/csv_tile.lyrdb csv_tile || failed=1; \
+	$(PYTHON_EXE) scripts/short_gaps_report.py $(SHORT_GAPS_DIR)/csv_engine.lyrdb csv_engine || failed=1; \
+	exit $$failed
+
+short_gaps_case: flow/signoff/short_edge_gaps.drc scripts/short_gaps_report.py scripts/short_gaps_case.py
+	@mkdir -p $(SHORT_GAPS_DIR)/case
+	$(PYTHON_EXE) scripts/short_gaps_case.py $(SHORT_GAPS_DIR)/case
+	$(call short_gaps_run,$(SHORT_GAPS_DIR)/case/short.gds,gaps,$(SHORT_GAPS_DIR)/case/short.lyrdb)
+	$(call short_gaps_run,$(SHORT_GAPS_DIR)/case/clean.gds,gaps,$(SHORT_GAPS_DIR)/case/clean.lyrdb)
+	$(PYTHON_EXE) scripts/short_gaps_report.py $(SHORT_GAPS_DIR)/case/short.lyrdb short \
+	  --expect $(SHORT_GAPS_DIR)/case/expected.txt
+	@if $(PYTHON_EXE) scripts/short_gaps_report.py $(SHORT_GAPS_DIR)/case/clean.lyrdb clean > /dev/null; then \
+	  echo "short_gaps_case: the check found every gap under its bar and none at the bars"; \
+	else \
+	  $(PYTHON_EXE) scripts/short_gaps_report.py $(SHORT_GAPS_DIR)/case/clean.lyrdb clean; \
+	  echo "short_gaps_case: the check reported a gap at its bar"; exit 1; \
+	fi
+
+ci: short_gaps_case
+
 # continuous integration
 ci: model_test cases_check docs function xcheck xcheck_case tile_check tile_check_case tile_equiv early vt_check vt_check_case
 	@echo "ci: every step passed"
@@ -170,7 +205,7 @@ engine_check_case: $(ENGINE_DIR)/placed.odb
 # Every level is rebuilt to its GDS, the sign-off command runs in full on the tile and then on the
 # top (one at a time, since each takes many GB), and the project's own checks read the final
 # layouts. Every check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OWN_CHECKS = vt_check engine_check handoff liberty_check flat_timing clock_report xcheck
+SIGNOFF_OWN_CHECKS = vt_check engine_check handoff liberty_check flat_timing clock_report xcheck short_gaps
 .PHONY: signoff
 signoff: tile_final engine_final
 	@failed=""; \
