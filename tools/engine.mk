@@ -146,8 +146,15 @@ $(ENGINE_DIR)/placed.def: $(ENGINE_DIR)/placed.odb
 # Settings of the clock tree and routing stages
 # The tree is balanced against the tiles' own latency, which the top reads from views of the routed
 # tile, one corner a session. The placed tile's views have ideal clocks and no tree delay.
+# The top's layout steps read the views of the routed tile (routed.odb), and sign-off, flat timing
+# and the hand-off read those of the final tile (final.odb). The tile's finish adds fillers and
+# draws grid metal back, and moves no signal wire, so that its views stay close to the routed
+# tile's (for release 1.7 the 1,168 pin capacitances differ by at most 0.027 fF), and the top's
+# layout does not move with them. The routed tile's views equal those of the final tile before
+# the grid trim byte for byte.
 ENGINE_LIBS_FF := $(subst _SS_,_FF_,$(ENGINE_LIBS_SS))
 ENGINE_VIEW_DIR := $(ENGINE_DIR)/tile_views
+ENGINE_FLOW_VIEW_DIR := $(ENGINE_DIR)/tile_flow_views
 ENGINE_CTS_BUFFERS ?= BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 ENGINE_CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
 ENGINE_CTS_MAX_SKEW ?= 60
@@ -155,12 +162,13 @@ ENGINE_CTS_MAX_SLEW ?= 55
 ENGINE_SETUP_MARGIN ?= 0
 ENGINE_HOLD_MARGIN ?= 5
 ENGINE_ROUTE_ADJUSTMENT ?= 0.25
-engine_corner_env = LIB_FILES='$(ENGINE_LIBS_SS) $(ENGINE_VIEW_DIR)/csv_tile_ss.lib' \
-  FAST_LIB_FILES='$(ENGINE_LIBS_FF) $(ENGINE_VIEW_DIR)/csv_tile_ff.lib' \
+engine_corner_env = LIB_FILES='$(ENGINE_LIBS_SS) $(ENGINE_FLOW_VIEW_DIR)/csv_tile_ss.lib' \
+  FAST_LIB_FILES='$(ENGINE_LIBS_FF) $(ENGINE_FLOW_VIEW_DIR)/csv_tile_ff.lib' \
   SETUP_SLACK_MARGIN='$(ENGINE_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_HOLD_MARGIN)'
 
-.PHONY: engine_tile_views engine_cts engine_global_route
+.PHONY: engine_tile_views engine_tile_flow_views engine_cts engine_global_route
 engine_tile_views: $(foreach corner,ss ff tt,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
+engine_tile_flow_views: $(foreach corner,ss ff tt,$(ENGINE_FLOW_VIEW_DIR)/csv_tile_$(corner).lib)
 engine_cts: $(ENGINE_DIR)/cts.odb
 engine_global_route: $(ENGINE_DIR)/global_route.odb
 
@@ -174,9 +182,19 @@ $(ENGINE_VIEW_DIR)/csv_tile_%.lib: $(ENGINE_VIEW_DIR)/views.inputs
 	  $(ENGINE_LAYPNR) -log $(ENGINE_VIEW_DIR)/views_$*.log flow/engine/tile_views.tcl > /dev/null \
 	  || { tail -20 $(ENGINE_VIEW_DIR)/views_$*.log; exit 1; }
 
+# Views of the routed tile, for the top's layout steps
+$(ENGINE_FLOW_VIEW_DIR)/views.inputs: engine_force $(TILE_DIR)/routed.odb $(TILE_DIR)/abstract.sdc
+	$(call engine_hash,$(TILE_DIR)/routed.odb $(TILE_DIR)/abstract.sdc flow/engine/libraries.tcl flow/engine/tile_views.tcl,$(TILE_VTS))
+
+$(ENGINE_FLOW_VIEW_DIR)/csv_tile_%.lib: $(ENGINE_FLOW_VIEW_DIR)/views.inputs
+	$(tile_layout_env) LIB_FILES='$(TILE_LIBS_$(call tile_upper,$*))' SDC_FILE=$(TILE_DIR)/abstract.sdc \
+	  TILE_DATABASE=$(TILE_DIR)/routed.odb VIEW_DIR=$(ENGINE_FLOW_VIEW_DIR) VIEW_CORNER=$* \
+	  $(ENGINE_LAYPNR) -log $(ENGINE_FLOW_VIEW_DIR)/views_$*.log flow/engine/tile_views.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_FLOW_VIEW_DIR)/views_$*.log; exit 1; }
+
 # Clock tree, timing repair against the tree and legalization
-$(ENGINE_DIR)/cts.inputs: engine_force $(ENGINE_DIR)/placed.odb engine_tile_views
-	$(call engine_hash,$(ENGINE_DIR)/placed.odb $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib) $(ENGINE_SDC_FUNC) flow/engine/cts.tcl,$(ENGINE_LIBS_FF) $(ENGINE_CTS_ROOT_BUFFER) $(ENGINE_CTS_BUFFERS) $(ENGINE_CTS_MAX_SKEW) $(ENGINE_CTS_MAX_SLEW) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_DONT_USE) $(ENGINE_THREADS))
+$(ENGINE_DIR)/cts.inputs: engine_force $(ENGINE_DIR)/placed.odb engine_tile_flow_views
+	$(call engine_hash,$(ENGINE_DIR)/placed.odb $(foreach corner,ss ff,$(ENGINE_FLOW_VIEW_DIR)/csv_tile_$(corner).lib) $(ENGINE_SDC_FUNC) flow/engine/cts.tcl,$(ENGINE_LIBS_FF) $(ENGINE_CTS_ROOT_BUFFER) $(ENGINE_CTS_BUFFERS) $(ENGINE_CTS_MAX_SKEW) $(ENGINE_CTS_MAX_SLEW) $(ENGINE_SETUP_MARGIN) $(ENGINE_HOLD_MARGIN) $(ENGINE_DONT_USE) $(ENGINE_THREADS))
 
 $(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.inputs
 	$(engine_layout_env) $(engine_corner_env) CTS_ROOT_BUFFER=$(ENGINE_CTS_ROOT_BUFFER) \
@@ -208,7 +226,7 @@ ENGINE_GDS_CELLS := $(TILE_DIR)/final.gds \
 .PHONY: engine_route engine_eco engine_final
 engine_route: $(ENGINE_DIR)/routed.odb
 engine_eco: $(ENGINE_DIR)/eco.odb
-engine_final: $(ENGINE_DIR)/final.gds
+engine_final: $(ENGINE_DIR)/final.gds engine_tile_views
 
 # Detailed route
 $(ENGINE_DIR)/routed.inputs: engine_force $(ENGINE_DIR)/global_route.odb
@@ -232,14 +250,14 @@ ENGINE_ECO_HOLD_MARGIN ?= 5
 ENGINE_ECO_CLOCK_SLEW ?= 54
 ENGINE_ECO_SCAN_PAD ?= BUFx2_ASAP7_75t_L
 ENGINE_LIBS_TT := $(subst _SS_,_TT_,$(ENGINE_LIBS_SS))
-ENGINE_ECO_VIEWS := $(foreach corner,ss tt ff,$(ENGINE_VIEW_DIR)/csv_tile_$(corner).lib)
+ENGINE_ECO_VIEWS := $(foreach corner,ss tt ff,$(ENGINE_FLOW_VIEW_DIR)/csv_tile_$(corner).lib)
 $(ENGINE_DIR)/eco.inputs: engine_force $(ENGINE_DIR)/routed.odb
 	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ECO_CLOCK_SLEW) $(ENGINE_ECO_SCAN_PAD) $(ENGINE_ROUTE_THREADS))
 
 $(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.inputs
 	rm -f $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco_drc.rpt
 	$(engine_layout_env) $(engine_corner_env) SHIFT_SDC_FILE=$(ENGINE_SDC_SHIFT) \
-	  TYPICAL_LIB_FILES='$(ENGINE_LIBS_TT) $(ENGINE_VIEW_DIR)/csv_tile_tt.lib' \
+	  TYPICAL_LIB_FILES='$(ENGINE_LIBS_TT) $(ENGINE_FLOW_VIEW_DIR)/csv_tile_tt.lib' \
 	  SETUP_SLACK_MARGIN='$(ENGINE_ECO_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_ECO_HOLD_MARGIN)' \
 	  SCAN_PAD_CELL='$(ENGINE_ECO_SCAN_PAD)' CLOCK_SLEW_AIM='$(ENGINE_ECO_CLOCK_SLEW)' \
 	  laypnr -threads $(ENGINE_ROUTE_THREADS) -no_splash -exit -log $(ENGINE_DIR)/eco.log flow/engine/eco.tcl \
@@ -248,7 +266,7 @@ $(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.inputs
 
 # Filler cells, final database, DEF, netlist and the merged GDS
 $(ENGINE_DIR)/final.inputs: engine_force $(ENGINE_DIR)/eco.odb
-	$(call engine_hash,$(ENGINE_DIR)/eco.odb $(ENGINE_SDC_FUNC) flow/engine/finish.tcl,$(ENGINE_LIBS_FF) $(ENGINE_FILL_CELLS))
+	$(call engine_hash,$(ENGINE_DIR)/eco.odb $(ENGINE_SDC_FUNC) flow/engine/finish.tcl flow/engine/grid_ends.tcl,$(ENGINE_LIBS_FF) $(ENGINE_FILL_CELLS))
 
 $(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/final.inputs
 	$(engine_layout_env) $(engine_corner_env) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
@@ -300,8 +318,8 @@ engine_handoff: $(ENGINE_HANDOFF_VIEWS)
 handoff: tile_handoff engine_handoff
 
 # Tile views
-# The tile's Liberty views are those that the top's tree is built against (engine_tile_views),
-# copied once they are found newer than the routed tile.
+# The tile's Liberty views are those of the final tile that sign-off reads (engine_tile_views),
+# copied once they are found newer than the final tile.
 HANDOFF_TILE_SOURCES := $(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEW_DIR)/$(TILE)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc)
@@ -309,7 +327,7 @@ $(HANDOFF_TILE_DIR)/views.inputs: engine_force
 	$(call handoff_require,$(HANDOFF_TILE_SOURCES))
 	@for corner in $(HANDOFF_CORNERS); do \
 	  test $(ENGINE_VIEW_DIR)/$(TILE)_$$corner.lib -nt $(TILE_DIR)/final.odb || { \
-	    echo "$(@F): $(ENGINE_VIEW_DIR)/$(TILE)_$$corner.lib is older than the routed tile"; exit 1; }; \
+	    echo "$(@F): $(ENGINE_VIEW_DIR)/$(TILE)_$$corner.lib is older than the final tile"; exit 1; }; \
 	done
 	$(call engine_hash,$(HANDOFF_TILE_SOURCES) flow/signoff/views.tcl,$(TILE_VTS) $(HANDOFF_CORNERS))
 
