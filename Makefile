@@ -77,10 +77,12 @@ vt_check_case:
 # The design rule deck leaves out spacing at a wire's end (see flow/signoff/short_edge_gaps.drc), so
 # this measures every such gap against the design rule manual's bars. The case draws each kind of
 # gap once 1 nm under its bar, which the check must find, and once at the bar, which it must pass.
+# The report's path is given whole, since the script would take a relative one from the GDS's
+# folder.
 .PHONY: short_gaps short_gaps_case
 SHORT_GAPS_DIR = $(BUILD)/short_gaps
 SHORT_GAPS_THREADS ?= 8
-short_gaps_run = klayout -b -r flow/signoff/short_edge_gaps.drc -rd gds=$(1) -rd top=$(2) -rd report=$(3) \
+short_gaps_run = klayout -b -r flow/signoff/short_edge_gaps.drc -rd gds=$(1) -rd top=$(2) -rd report=$(abspath $(3)) \
   -rd threads=$(SHORT_GAPS_THREADS) > $(3:.lyrdb=.log) 2>&1 || { tail -5 $(3:.lyrdb=.log); exit 1; }
 
 short_gaps: $(TILE_DIR)/final.gds $(ENGINE_DIR)/final.gds flow/signoff/short_edge_gaps.drc scripts/short_gaps_report.py

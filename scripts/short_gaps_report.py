@@ -23,7 +23,11 @@ def main():
     parser.add_argument("--expect")
     args = parser.parse_args()
     report = rdb.ReportDatabase("")
-    report.load(args.report)
+    try:
+        report.load(args.report)
+    except RuntimeError as error:
+        print(f"short_gaps: {args.label}: the report can't be read: {error}")
+        return 1
     categories = {category.name(): category for category in report.each_category()}
     missing = [rule for rule in RULES if rule not in categories]
     if missing:
