@@ -7,9 +7,10 @@ final databases of a routed build and never rebuilds them, and it stops when a d
 that it reads is missing. You need the top's views to place and time the engine in the chip. The
 tile's views are given as well, so that you can time the engine flat with its tiles.
 
-The views of release 1.6, the release of record, are the ones to use. Views of an earlier release
-do not fit it, because its tile has the six output pins ``out_due`` and its top is 581.526 by
-380.160 um. The functional ECO of release 1.2 is outside the build, and it runs at commit 24ed820.
+The views of release 1.7, the release of record, are the ones to use. Its layouts are release
+1.6's with the grid's ends mended, so its netlists, pins and outlines are release 1.6's, and its
+GDS and the tile's views replace theirs. Views of a release before 1.6 do not fit it, because its
+tile has the six output pins ``out_due`` and its top is 581.526 by 380.160 um. The functional ECO of release 1.2 is outside the build, and it runs at commit 24ed820.
 
 .. list-table::
    :header-rows: 1
@@ -47,21 +48,22 @@ do not fit it, because its tile has the six output pins ``out_due`` and its top 
 The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the
 tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
 
-The views of record are those of release 1.6, built by ``make handoff`` in its release run,
-release-11, from layouts made from the design and scripts of commit dc55b2e. Both levels are
-signed off there, with SIGNOFF PASS at the tile and at the top. A clean clone of commit dc55b2e
-rebuilt both levels with final DEFs and netlists byte for byte those of release-11. The figures
-in this document are release-11's.
+The views of record are those of release 1.7, built by ``make handoff`` in its release run,
+release-12, from layouts made from the design and scripts of commit 0833c3b in an empty build
+folder. The tile is signed off there with SIGNOFF PASS. The top's full sign-off run was killed
+by the machine's memory limit, and its remaining checks ran in separate runs (README, Status), so
+the top's SIGNOFF PASS of record is release 1.6's (release-11), whose cells, signal wiring and
+constraints release 1.7 keeps. The figures in this document are release-12's.
 
 Checks of the views
 -------------------
 
 ``make liberty_check`` times each Liberty view inside a wrapper with its level's ports, extracts
 the routed layout at the same corner, and compares every port's setup and hold slack from both,
-with the view's SDC. They must agree within 2 ps. In release-11 the check passes for every view
+with the view's SDC. They must agree within 2 ps. In release-12 the check passes for every view
 of both levels.
 
-.. list-table:: Largest gap between a view and its layout, setup and hold (release-11)
+.. list-table:: Largest gap between a view and its layout, setup and hold (release-12)
    :header-rows: 1
 
    * - level
@@ -70,9 +72,9 @@ of both levels.
      - FF
      - slacks compared
    * - tile
-     - 0.35 and 0.53 ps, pass
-     - 0.34 and 0.34 ps, pass
-     - 0.26 and 0.27 ps, pass
+     - 0.35 and 0.54 ps, pass
+     - 0.33 and 0.35 ps, pass
+     - 0.25 and 0.26 ps, pass
      - 2,332
    * - top
      - 0.83 and 0.83 ps, pass
@@ -110,15 +112,15 @@ through such an arc from one output to another, and with that one arc disabled t
 the view's slacks to 0.01 ps (liberty-view-1). If you still hold release 1.0's views, time these
 two inputs at SS from the netlist and SPEF, not from the view. The flow has since barred FAx1 at
 the top, and release 1.6's top netlist holds no full adder. The tile's netlist does hold full
-adders, and its three views pass within 0.53 ps.
+adders, and its three views pass within 0.54 ps.
 
-In release-11's build the tile's hand-off LEF is byte for byte the abstract that the top was
+In release-12's build the tile's hand-off LEF is byte for byte the abstract that the top was
 built with, and the top's sign-off run passed its ``macros`` check on it. No command checks the
 top's LEF.
 
 The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
 hand-off netlists and SPEF of both levels. Their figures for release 1.6 are in the integration
-notes. In release-11 flat timing fails by 1.3 ps of setup at SS on two paths of the top that the
+notes, and release-12 gave the same for release 1.7. In release-11 and release-12 flat timing fails by 1.3 ps of setup at SS on two paths of the top that the
 sign-off command reads met (integration notes, section Timing).
 
 Limits of the top's timing view

@@ -1300,6 +1300,16 @@ cut needs 3,004 / 28.6 = 105.0 um of the spine's 111.8 um (section Spine
 height). The M3 straps take 7 of every 70 M3 tracks, and their V2 cuts lie
 inside the rails, so M2 keeps its tracks.
 
+The grid's ends keep the design rule manual's bars after routing. Where a strap
+stands over the end of a row, the rail is drawn on under its V2 cut and by the
+rail's width beyond it, so that M2 encloses the cut by 5 nm (eight cuts between
+tiles 4 and 6). Where a wire's tip faces the end of an M3 strap within 25 nm,
+the strap end is drawn back to 25 nm and loses its end cut (14 strap ends in
+release 1.7). In the tile, the M3 piece of each M5 strap's via stack runs across
+the M3 tracks, and its ends are drawn back until the nearest track that the
+router may use is 25 nm away, so that one net's stacks keep five of their six
+V3 cuts.
+
 On this grid the top reads 1.59% on VDD and 1.38% on VSS in release-11, and
 1.52% and 1.40% in release 1.2 (commit 3f8f560). Without the M8 gap straps and
 fed at one point a pad strip it read 1.72% and 1.50% in release 1.1 (commit
