@@ -899,3 +899,17 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 29 checks (IR 1.59% and 1.38%, 370.0 mW); every own check passes but flat
        timing; tile 67,620 cells, top 147,619
      - release_11.rst
+   * - release-12
+     - both
+     - the steps of ``make signoff`` on commit 0833c3b (release 1.7, the grid's ends mended at both
+       levels) from an empty build folder; the top's full sign-off run killed by the memory limit
+       after 15 checks, the rest in ``--only`` runs; ``--only drc --seed 20`` at the top
+     - tile +18.3; top +4.9 (SS, --only); flat -1.3
+     - TNS flat -2.6 on 2 ends
+     - tile +4.5 (FF); top +4.0 (FF, --only); flat +4.6 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels; 0 gaps at short edges on M1 to M3 (own
+       check); 0 V2 cuts at rail ends at the top
+     - tile SIGNOFF PASS, 27 checks (IR 0.60%); top no verdict: 15 checks passed in the full run and slack, ir, power, routing and drc (seed 20) in --only runs (IR 1.59% and 1.38%), timing audit unfinished; every own check
+       passes but flat timing; cells as release 1.6
+     - release_12.rst
