@@ -1134,6 +1134,96 @@ package csv_bench_pkg;
     end
   endtask
 
+  // Judge each tile's sustained rate at egress against LANES fields per cycle. The window runs
+  // from the first cycle in which every tile has sent egress beats for fill_cycles to the first
+  // cycle in which a source has run dry, with both edges on the tile's own egress beats. At every
+  // egress beat of the window the shortfall is LANES times the cycles since the first edge less the
+  // slots sent since, and a tile fails when the largest shortfall exceeds allowance.
+  task automatic judge_sustained_rate(input int first_tile, input int last_tile, input int fill_cycles,
+                                      input int allowance, output string error);
+    longint start;
+    longint stop;
+    longint first;
+    longint from_cycle;
+    longint last_cycle;
+    longint slots;
+    longint shortfall;
+    longint largest;
+    longint largest_cycle;
+    longint quarters [4];
+    int quarter;
+    real rate;
+    string failures;
+    error = "";
+    failures = "";
+
+    // find the cycles in which every tile is filled and no source has run dry
+    start = -1;
+    stop = -1;
+    for (int t = first_tile; t <= last_tile; t++) begin
+      first = first_event(t);
+      if (first < 0 || tile_last_accept[t] < 0) begin
+        error = $sformatf("tile %0d gave no egress beat, so its sustained rate cannot be judged", t);
+        return;
+      end
+      if (first + fill_cycles > start) begin
+        start = first + fill_cycles;
+      end
+      if (stop < 0 || tile_last_accept[t] < stop) begin
+        stop = tile_last_accept[t];
+      end
+    end
+    $display("RATE sustained window: every tile filled from cycle %0d, first source dry in cycle %0d, allowance %0d fields",
+             start, stop, allowance);
+
+    for (int t = first_tile; t <= last_tile; t++) begin
+      // step through the tile's egress beats
+      from_cycle = -1;
+      last_cycle = -1;
+      slots = 0;
+      largest = 0;
+      largest_cycle = -1;
+      quarters = '{default: 0};
+      for (int i = 0; i < event_count; i++) begin
+        if (int'(event_tile[i]) != t || event_cycle[i] < start || event_cycle[i] > stop) begin
+          continue;
+        end
+        if (from_cycle < 0) begin
+          from_cycle = event_cycle[i];
+          continue;
+        end
+        slots += longint'(event_slots[i]);
+        last_cycle = event_cycle[i];
+        shortfall = longint'(LANES) * (last_cycle - from_cycle) - slots;
+        quarter = int'(4 * (last_cycle - from_cycle) / (stop - from_cycle + 1));
+        if (shortfall > quarters[quarter]) begin
+          quarters[quarter] = shortfall;
+        end
+        if (shortfall > largest) begin
+          largest = shortfall;
+          largest_cycle = last_cycle;
+        end
+      end
+      if (last_cycle < 0) begin
+        error = $sformatf("tile %0d: no egress window between cycles %0d and %0d to judge its sustained rate", t,
+                          start, stop);
+        return;
+      end
+
+      // report the tile, and keep the first that falls short
+      rate = real'(slots) / real'(last_cycle - from_cycle);
+      shortfall = longint'(LANES) * (last_cycle - from_cycle) - slots;
+      $display("RATE tile %0d sustained: %s fields per cycle at egress, %0d slots in cycles %0d to %0d, shortfall %0d at the end and %0d at most (cycle %0d), by quarter %0d %0d %0d %0d, allowance %0d",
+               t, figure_text(rate), slots, from_cycle, last_cycle, shortfall, largest, largest_cycle, quarters[0],
+               quarters[1], quarters[2], quarters[3], allowance);
+      if (largest > allowance && failures == "") begin
+        failures = $sformatf("tile %0d: %0d fields short of %0d per cycle at egress by cycle %0d of the window from cycle %0d, over the shortfall allowance of %0d (%s fields per cycle)",
+                             t, largest, LANES, largest_cycle, from_cycle, allowance, figure_text(rate));
+      end
+    end
+    error = failures;
+  endtask
+
   // A tile's part of the case is periodic when its data beats repeat every period_beats beats
   // and its slots every period_fields slots, with slot i + period_fields in the beat
   // period_beats after that of slot i. slot_list and beat_list give the tile's slot records

@@ -45,6 +45,10 @@ module csv_engine_tb;
   localparam int RATE_FILL_CYCLES = 32;
   localparam int RATE_MIN_WINDOW = 32;
   localparam int PROGRESS_INTERVAL = 2000;
+  // Sustained rate: the slots counted at egress trail the lanes' fields by at most one beat of
+  // SLOTS held in the packer and LANES more for a cycle's wait behind the other tile's beat.
+  localparam int SUSTAINED_FILL_CYCLES = 256;
+  localparam int SUSTAINED_ALLOWANCE = SLOTS + LANES;
   localparam int IDLE_SATURATION = 1000;
 
   // full-first order check: cycles of space low that show a tile backed up to its receiver, the
@@ -917,6 +921,14 @@ module csv_engine_tb;
     if (test_name == "workload" || test_name == "rates" || test_name == "mismatch" ||
         test_name == "date_flag_rates") begin
       report_rates(0, TILES - 1, test_name != "workload", RATE_FILL_CYCLES, RATE_MIN_WINDOW, error);
+      if (error != "") begin
+        fail(error);
+      end
+    end
+
+    // judge the sustained rate of every tile
+    if (test_name == "block_rate") begin
+      judge_sustained_rate(0, TILES - 1, SUSTAINED_FILL_CYCLES, SUSTAINED_ALLOWANCE, error);
       if (error != "") begin
         fail(error);
       end
