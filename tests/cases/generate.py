@@ -870,6 +870,47 @@ def case_channel_mix_rate():
     return case
 
 
+def case_block_rate():
+    # Every tile repeats its own block of random integer records, 4 to 12 fields a record and
+    # 1 to 9 bytes a field with its boundary byte, cut to exactly BLOCK_RATE_BEATS beats, as
+    # fast as space allows. Both tiles of every channel stay loaded at the design rate, and the
+    # engine bench judges how far each tile falls behind 3 fields per cycle over the run.
+    case = Case("block_rate", 43)
+    for feed in case.feeds:
+        rng = feed.rng
+        block = "".join(block_records(rng, BLOCK_RATE_BEATS * BEAT))
+        assert len(block) == BLOCK_RATE_BEATS * BEAT
+        for _ in range(BLOCK_RATE_BLOCKS):
+            feed.text(block)
+        feed.end()
+    return case
+
+
+# 80 blocks of 21 beats keep the case's expected records under the bench's 262,144
+BLOCK_RATE_BEATS = 21
+BLOCK_RATE_BLOCKS = 80
+
+
+def block_records(rng, size):
+    """Records of 4 to 12 integer fields of 1 to 9 bytes with their boundary bytes, trimmed one
+    byte at a time to fill size bytes exactly."""
+    records = []
+    total = 0
+    while total < size:
+        lengths = [rng.randint(1, 9) for _ in range(rng.randint(4, 12))]
+        records.append(lengths)
+        total += sum(lengths)
+    excess = total - size
+    while excess:
+        lengths = rng.choice(records)
+        index = rng.randrange(len(lengths))
+        if lengths[index] > 1:
+            lengths[index] -= 1
+            excess -= 1
+    return [",".join(integer_text(rng, length - 1) for length in lengths) + "\n"
+            for lengths in records]
+
+
 def case_long_skip():
     # Records of three to five fields, skip fields in columns 0, 1 and 3 and integers in columns
     # 2 and 4, each skip field either short or 66 to 130 bytes, on every tile. An integer can
@@ -1659,7 +1700,7 @@ CASES = [case_workload, case_basic, case_rates, case_groups, case_dense, case_co
          case_config_stall, case_random, case_mismatch, case_reset, case_overflow, case_arbiter,
          case_full_first, case_leave_age, case_long_skip, case_skip_runs, case_dispatch_window,
          case_leave_age_even, case_date_flag_rates, case_quoted_date_tile_rate,
-         case_timestamp_skip_rate, case_channel_mix_rate]
+         case_timestamp_skip_rate, case_channel_mix_rate, case_block_rate]
 CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_empty_latency,
           case_sparse_latency, case_short_date_latency, case_mixed_date_latency, case_paced_latency,
           case_paced_plain_latency, case_paced_date_latency, case_date_run_latency,
