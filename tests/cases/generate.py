@@ -206,6 +206,7 @@ class Case:
         self.rng = random.Random(seed)
         self.feeds = [Feed(tile, random.Random(seed * 100 + tile)) for tile in range(TILES)]
         self.patterns = [(1, 1)] * CHANNELS
+        self.orders = [None] * CHANNELS
         self.rates = []
 
     def least_rate(self, tile, unit, rate):
@@ -213,7 +214,7 @@ class Case:
         self.rates.append((tile, unit, rate))
 
     def file_order(self):
-        channels = [interleave(self.feeds[2 * k], self.feeds[2 * k + 1], self.patterns[k])
+        channels = [self.orders[k] or interleave(self.feeds[2 * k], self.feeds[2 * k + 1], self.patterns[k])
                     for k in range(CHANNELS)]
         order = []
         positions = [0] * CHANNELS
@@ -1319,6 +1320,85 @@ def case_pair_order_latency():
     return pair_feeds(Case("pair_order_latency", 5099))
 
 
+def case_pair_mix_latency():
+    # The pairs set of the first latency sweep, run 13, whose seed is 5000 + 97 x 13 + 2. Its
+    # slots miss the engine's bound by one cycle on release 1.7's RTL.
+    return pair_feeds(Case("pair_mix_latency", 5000 + 97 * 13 + 2))
+
+
+def case_pair_load_latency():
+    # On every channel, streams in which both tiles hold a few dense beats of integer records, then
+    # the odd tile gets a beat whose line ends close 40 records of one empty integer (D = 14) and
+    # the even tile, next in file order, a beat of one integer and 22 records of a skip column (23
+    # slots, D = 6), three times a stream. The even tile's beat waits at egress behind the odd
+    # tile's, which counts in its latency with tready high. Each stream writes new characters and
+    # schemas first.
+    case = Case("pair_load_latency", 44)
+    rng = case.rng
+    for k in range(CHANNELS):
+        even = case.feeds[2 * k]
+        odd = case.feeds[2 * k + 1]
+        order = []
+
+        def take(feed, start):
+            return [beat for beats, _ in feed.units[start:] for beat in beats]
+
+        for stream in range(PAIR_LOAD_STREAMS):
+            delimiter = ",;|\t"[(stream + k) % 4]
+            line_end = "\n" if stream % 3 else "\r"
+
+            # configure both tiles
+            marks = [len(even.units), len(odd.units)]
+            even.config(characters(delimiter, '"', line_end)
+                        + [schema(0, SKIP), schema(1, INTEGER), schema(2, FIXED, stream % 5)])
+            odd.config(characters(delimiter, '"', line_end)
+                       + [schema(0, INTEGER), schema(1, SKIP), schema(2, INTEGER)])
+            order += take(even, marks[0]) + take(odd, marks[1])
+
+            for _ in range(PAIR_LOAD_PAIRS):
+                # give each tile a few dense beats of work
+                marks = [len(even.units), len(odd.units)]
+                work_beats = [rng.randint(1, 3), rng.randint(1, 4)]
+                fields = [rng.randint(1, 6), rng.randint(1, 8)]
+                while len(even.units) - marks[0] < work_beats[0]:
+                    even.text("x" + delimiter + delimiter.join(digits(rng, rng.randint(1, 2)) for _ in range(fields[0]))
+                              + line_end)
+                even.flush()
+                while len(odd.units) - marks[1] < work_beats[1]:
+                    odd.text(digits(rng, 1) + delimiter + "s" + delimiter
+                             + delimiter.join(digits(rng, rng.randint(1, 2)) for _ in range(fields[1]))
+                             + line_end)
+
+                # leave a record open across the odd tile's beat edge
+                odd.align_before(digits(rng, 1) + delimiter + "y" * 10)
+                odd.text("y" * 23 + delimiter + line_end * 40)
+                work = [take(even, marks[0]), take(odd, marks[1])]
+                for index in range(max(len(work[0]), len(work[1]))):
+                    order += work[0][index:index + 1] + work[1][index:index + 1]
+
+                # send the pair, odd tile first
+                marks = [len(even.units), len(odd.units)]
+                odd.flush()
+                even.text(digits(rng, 1) + delimiter + digits(rng, 1) + line_end
+                          + ("xx" + line_end) * 16 + ("x" + line_end) * 6)
+                even.flush()
+                order += take(odd, marks[1]) + take(even, marks[0])
+
+            # close both streams
+            marks = [len(even.units), len(odd.units)]
+            even.text("w" + delimiter + digits(rng, 4) + line_end)
+            even.end()
+            odd.text(digits(rng, 4) + line_end)
+            odd.end()
+            order += take(even, marks[0]) + take(odd, marks[1])
+        case.orders[k] = order
+    return case
+
+
+PAIR_LOAD_STREAMS = 8
+PAIR_LOAD_PAIRS = 6
+
+
 NUMERIC_BEATS = 200
 
 
@@ -1707,7 +1787,8 @@ CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_emp
           case_quoted_date_latency, case_split_group_latency, case_record_burst_latency,
           case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency,
           case_burst_queue_latency, case_pair_latency, case_record_pass,
-          case_skip_run_latency, case_pair_order_latency]
+          case_skip_run_latency, case_pair_order_latency, case_pair_load_latency,
+          case_pair_mix_latency]
 
 
 def main():
