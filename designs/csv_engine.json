@@ -73,9 +73,9 @@
       "+test=config +then=short_date_latency,mixed_date_latency,quoted_numeric_latency,date_run_latency,quoted_date_latency",
       "+test=config_stall +stall=0",
       "+test=random +seed=1 +ready=random +gaps=3",
-      "+test=mismatch +then=pair_latency,pair_order_latency",
+      "+test=mismatch +then=pair_latency,pair_order_latency,pair_load_latency",
       "+test=reset",
-      "+test=overflow +then=full_first,timestamp_skip_rate,channel_mix_rate"
+      "+test=overflow +then=full_first,timestamp_skip_rate,channel_mix_rate,block_rate"
     ]
   },
   "spec": "doc/specification.rst",
