@@ -57,7 +57,7 @@ latency_cases:
 # Directed ingress rate cases of the engine bench, outside the sign-off benches
 #
 # make rate_cases runs each case that asserts least ingress rates and fails when any rate is under
-# its least or a run gives no result. All three also run in the engine's sign-off bench, chained
+# its least or a run gives no result. All four also run in the engine's sign-off bench, chained
 # behind other runs.
 
 RATE_CASES ?= quoted_date_tile_rate timestamp_skip_rate channel_mix_rate block_rate
