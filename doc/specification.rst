@@ -540,8 +540,9 @@ delimiter is then one long field, as the tile sees it (row 2).
   accepted, the link compares the counts that both links will hold in the next
   cycle: its own count after this cycle's decrement and landing charge, and
   the other tile's count after the same plus the floor of the beat it has
-  just taken. When its own count is larger, the yield flop is set, and this
-  tile's ``space`` is low in the second cycle after the accept.
+  just taken. When its own count exceeds that by more than ``LANES``, one
+  cycle of work, the yield flop is set, and this tile's ``space`` is low in
+  the second cycle after the accept.
 - Once ``space`` is high while a beat for the tile waits on the port, it
   stays high until the beat is accepted.
 
@@ -551,8 +552,12 @@ beats can be served in turn with a tile paced at its limit on heavier beats.
 It then receives less than 3 fields per cycle and its lanes run dry. The tile
 with less work runs dry first, so the tile with more work lets it go first.
 The compare sees a beat in flight on the other tile only by its
-floor, because its charge above the floor lands a cycle later. The tile that
-yields has more work than the other, and its beat only waits on the port,
+floor, because its charge above the floor lands a cycle later. A yield costs
+the tile that yields a cycle of its own work, so it yields only when its count
+less that cycle still exceeds the other's. A tile paced at its limit that gave
+up that cycle to a partner whose new beat was heavier than its floor would run
+dry now and then and fall below 3 fields per cycle over a long run. The tile
+that yields has more work than the other, and its beat only waits on the port,
 where the latency is not yet counted. It yields at most once for each accept
 of the other tile, which takes a beat at most every second cycle, so by
 reasoning its ``space`` is free of the yield in at least every second cycle.

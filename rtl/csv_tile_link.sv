@@ -61,6 +61,7 @@ module csv_tile_link (
   // lanes busy across that lag. A lower limit starves the lanes on short
   // numeric fields, and a higher one only adds queueing to the latency.
   localparam int WORK_LIMIT = 3 * LANES;
+  localparam int YIELD_MARGIN = WORK_FLOOR + LANES;
 
   // A beat sent in cycle m reaches the tile's pin in m + 1, lowers cfg_idle at
   // the pin by m + 1 + IDLE_LAG, and the spine register shows it one cycle
@@ -141,14 +142,16 @@ module csv_tile_link (
   // yield the channel to a lighter partner
   // Both tiles' space can return in the same cycle, and the source may send either beat. The tile
   // with less work runs dry first, so in the cycle after the partner's accept a tile with more work
-  // than the partner lowers space for one cycle. The decision is registered in the cycle of the
-  // accept, on the counts that the two links then hold, so space sees only its flop.
+  // than the partner lowers space for one cycle. The partner's new beat counts only by its floor
+  // here, and the yield costs this tile a cycle, so it yields only while its count less that cycle
+  // still exceeds the partner's. The decision is registered in the cycle of the accept, on the
+  // counts that the two links then hold, so space sees only its flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       space_yield <= 1'b0;
     end else begin
       space_yield <= partner_accept
-                   & ((partner_work_base + (WORK_WIDTH + 1)'(WORK_FLOOR)) < work_base);
+                   & ((partner_work_base + (WORK_WIDTH + 1)'(YIELD_MARGIN)) < work_base);
     end
   end
 
