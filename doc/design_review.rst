@@ -1660,7 +1660,12 @@ design's figures.
        ``sparse_latency`` gives 12 against 18 at the tile and 17 against 23
        at the engine. Still open, a miss: records of an integer and 5 to 22
        skip fields give 24 against 18 and 29 against 23
-       (``skip_run_latency``, latency-sweep-3)
+       (``skip_run_latency``, latency-sweep-3). Dispatch also takes four
+       fields a cycle, skip fields included, and a quote byte adds a cycle,
+       so a beat of D = 6 or less can miss once more than 24 boundaries lie
+       before its last slot: the fewest found to miss were 33 with quote
+       bytes and 37 without, and the worst gave 27 against 18 and 32 against
+       23 (latency-sweep-4)
    * - 6
      - The path from the ingress register to ``space`` holds the character
        mux, the long-field prefix and ``LANES`` times the long-field count,

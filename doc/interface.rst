@@ -803,17 +803,21 @@ These are the design's bounds. The requirement is 18 cycles at the engine's
 ports, which the design misses (the specification, section Latency), and a
 beat with D above 6 also misses 18 cycles at the tile (the design review,
 section Open cases). A beat with D of 6 or less can miss the tile's bound too
-when its last slot lies behind more than 40 boundaries of the beat that the
-tile locates four a cycle, skip fields included. The tile passes many runs of
-skip columns in one cycle, but never a run that ends fewer than five fields
-past the open field, so records of an integer and a few skip fields can miss
-the bound (the specification, sections Tile and Latency). At the engine, only
+when its last slot lies behind more than 24 boundaries of the beat, which the
+tile locates and dispatches four a cycle, skip fields and markers included. A
+word that holds a quote byte adds a cycle. The tile passes many runs of skip
+columns in one cycle, but never a run that ends fewer than five fields past the
+open field. At ``LANES`` = 3 such beats have left up to 27 cycles after their
+accept at the tile and 32 at the engine (the specification, sections Tile and
+Latency). At the engine, only
 a cycle in which egress ``tready`` is low counts as backpressure. A cycle in which a beat waits
 because the other tile of its channel won the egress arbiter is part of the
 slot's latency, since the user sees it with ``tready`` high, and with both
 tiles of a channel loaded the design can miss its bound by these waits (the
 design review, open case 29). At the tile, a cycle in which a beat waits for
-an ``out_`` credit counts as backpressure at the tile's ports. The testbenches
+an ``out_`` credit counts as backpressure at the tile's ports. The bounds hold
+only in runs without backpressure, because the beats that a stall holds back
+delay the beats behind them after it ends. The testbenches
 measure latency with every such wait included. The engine testbench
 asserts the bound on every slot in every run that holds egress ``tready``
 high, and the tile testbench in every run that returns each ``out_credit`` two

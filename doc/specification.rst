@@ -161,7 +161,8 @@ its fields.
    * - n+4
      - dispatch register
      - Dispatch issues in order at most ``LANES`` numeric fields, one date
-       field and four order positions per cycle. A date or timestamp field
+       field and four order positions per cycle, from the four fields at the
+       head of the field queue, skip fields included. A date or timestamp field
        of fewer than ``DATE_MIN_BYTES`` bytes, quotes included, can only be
        malformed, and it goes to a lane as a numeric field that the lane
        flags malformed, while its slot keeps its type. A group closes before any
@@ -1693,11 +1694,15 @@ counts slots only, and a skip field has none, so this can exceed 8 + D.
      - 24
      - 29
 
-Up to 24 boundaries keep the same four cycles as six dispatch cycles do, and 40
-reach the bound with none of them left. No allowance is kept for the locator,
-so a beat whose boundaries need more than 10 locator cycles before its last
-slot misses the bound. Runs of skip columns that the locator passes take such
-beats out of this count. ``sparse_latency`` sends beats of one record of 62
+The table gives the locator's share alone. Dispatch then takes at most four
+fields a cycle from the head of the field queue, skip fields and markers
+included, and a word that holds a quote byte adds the classifier's cycle. No
+allowance is kept for either, so a beat of D = 6 or less can miss the bound
+when more than 24 boundaries lie before and at its last slot. In the sweep of
+latency-sweep-4 at ``LANES`` = 3, the fewest boundaries that missed were 33 in
+beats with quote bytes and 37 in beats without, and the worst slot left in
+cycle 27 at the tile and 32 at the engine, behind 62 boundaries. Runs of skip
+columns that the locator passes take such beats out of this count. ``sparse_latency`` sends beats of one record of 62
 skip fields from column 0 and an integer, D = 1, and its slot leaves within 12
 cycles at the tile and 17 at the engine. ``skip_run_latency`` sends records of
 an integer and 5 to 22 skip fields, whose runs start behind the integer, so

@@ -913,3 +913,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile SIGNOFF PASS, 27 checks (IR 0.60%); top no verdict: 15 checks passed in the full run and slack, ir, power, routing and drc (seed 20) in --only runs (IR 1.59% and 1.38%), timing audit unfinished; every own check
        passes but flat timing; cells as release 1.6
      - release_12.rst
+   * - latency-sweep-4
+     - both
+     - a sweep of 6,857 beat shapes of D = 6 or less into one tile, and runs with egress stalls,
+       random ``tready`` and late credits, on commit 06ef67c (release 1.7's RTL)
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not run
+     - beats of D = 6 or less missed the tile's bound from 33 boundaries with quote bytes and 37
+       without, worst 27 against 18 at the tile and 32 against 23 at the engine; after a stall
+       slots exceed their bounds by up to 14 cycles with the stall cycles left out
+     - latency_sweep_4.rst
