@@ -612,7 +612,13 @@ Architecture changes
        on tiles 1 and 0, in the sign-off testbench runs behind ``overflow``
      - 3.017 fields a cycle on tile 0 and 2.987 on tile 1 (``make
        rate_cases``, latency-sweep-3). The compare loads the work count in
-       the cone of ``space``, the top's worst path.
+       the cone of ``space``, the top's worst path. The partner's beat is
+       seen only by its floor, so a tile paced at its limit yielded a cycle
+       it needed, and random short numeric records on every tile
+       (``block_rate``) fell up to 27 fields behind 3 a cycle. Release 1.8
+       adds one cycle of work to the partner's side of the compare:
+       ``block_rate`` at most 7 fields behind over six seeds, and
+       ``channel_mix_rate`` 3.000 on tile 1 and 2.996 on tile 0.
    * - 30
      - The field locator jumps over a run of skip columns in the head word,
        up to a line end, and in a cycle that takes a line end it passes the
@@ -1090,7 +1096,13 @@ the other tile of its column idle. Their figures are from the run at commit
        missed, by 1 to 2 cycles, on release 1.4's RTL (latency-sweep-1).
        The channel is not full: the late beats lose their cycles to the
        arbiter's order. With architecture change 31 in release 1.6, 1 of the
-       30 misses, by 1 cycle (latency-sweep-3), so the case stays open
+       30 misses, by 1 cycle (latency-sweep-3), so the case stays open. Its
+       mix became the engine case ``pair_mix_latency``, a listed miss at 24
+       against 23. In pair-trials-2 no order of the same egress beats met
+       the bound on any channel that missed, since a slot that leaves its
+       tile at the tile's bound has no cycle left for the arbiter, and no
+       trial of the arbiter, the due stamps, the packer or the work limit
+       removed the misses
    * - 30
      - A beat of 63 records (D = 21) behind queued work left its last slot a
        cycle over its bound. The packer kept the last ``out_`` credit for
