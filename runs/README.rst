@@ -926,3 +926,15 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
        without, worst 27 against 18 at the tile and 32 against 23 at the engine; after a stall
        slots exceed their bounds by up to 14 cycles with the stall cycles left out
      - latency_sweep_4.rst
+   * - pair-trials-2
+     - csv_engine
+     - traces of the ``pairs`` mixes that miss on commit 06ef67c and six RTL trials of the arbiter,
+       the due stamps, the packer and the work limit, in simulation
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not run
+     - no arbiter order of the observed beats meets the bound where the design missed; the trials
+       left 3 to 51 of 120 runs over, against 9, and none was taken
+     - pair_trials_2.rst
