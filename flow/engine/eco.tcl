@@ -383,6 +383,50 @@ if {[llength $missed]} {
 } else {
   puts "eco: every scene meets hold on the routed wires, no second repair"
 }
+# Delay the clock of each register that still misses setup on the extracted wires
+# The ends that miss after the repair are port registers of the ingress compares, the link's space
+# flops and the egress slices, clocked up to 40 ps before the boundary counts that launch their
+# paths, and repair_timing found no further sizing for them on these wires. A buffer on such a
+# register's clock pin moves its capture later where the paths from its output keep the setup and
+# hold to pay for it, and its arrival stays within the spread of the port registers' arrivals.
+set skew_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin slack_max] >= 0} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set outputs [get_pins -of_objects $cell -filter "direction==output"]
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+  set room_setup 1e9
+  set room_hold 1e9
+  foreach output $outputs {
+    set room_setup [expr {min($room_setup, [get_property $output slack_max])}]
+    set room_hold [expr {min($room_hold, [get_property $output slack_min])}]
+  }
+  if {[llength $clock_pin] != 1 || $room_setup < $::env(SKEW_SETUP_ROOM)
+      || $room_hold < $::env(SKEW_HOLD_ROOM)} {
+    puts [format "eco: %s misses setup by %.1f ps, its outputs keep %.1f ps of setup and %.1f of hold, not delayed" \
+      [get_full_name $pin] [get_property $pin slack_max] $room_setup $room_hold]
+    continue
+  }
+  puts [format "eco: %s misses setup by %.1f ps, its outputs keep %.1f ps of setup and %.1f of hold, clock delayed" \
+    [get_full_name $pin] [get_property $pin slack_max] $room_setup $room_hold]
+  lappend skew_pins $clock_pin
+}
+if {[llength $skew_pins]} {
+  eco_record_cells
+  global_route -start_incremental
+  foreach clock_pin $skew_pins {
+    insert_buffer -buffer_cell $::env(SKEW_CELL) -load_pins $clock_pin -buffer_name clock_skew -net_name clock_skew
+  }
+  eco_legalize_and_route "clock skew" {}
+  write_db $::env(RESULTS_DIR)/eco.odb
+  write_def $::env(RESULTS_DIR)/eco.def
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  report_scenes "clock skew"
+  report_tile_scan_in "clock skew"
+}
+puts "eco: [llength $skew_pins] register clocks delayed for setup"
 set worst 0.0
 foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
   set worst [expr {max($worst, [gate_tt_slew $gate])}]
