@@ -1326,6 +1326,12 @@ def case_pair_mix_latency():
     return pair_feeds(Case("pair_mix_latency", 5000 + 97 * 13 + 2))
 
 
+def case_pair_sweep_latency():
+    # The pairs set of the first latency sweep, run 59. Its slots miss the engine's bound by one
+    # cycle on release 1.8's RTL, where run 13 meets it.
+    return pair_feeds(Case("pair_sweep_latency", 5000 + 97 * 59 + 2))
+
+
 def case_pair_load_latency():
     # On every channel, streams in which both tiles hold a few dense beats of integer records, then
     # the odd tile gets a beat whose line ends close 40 records of one empty integer (D = 14) and
@@ -1788,7 +1794,7 @@ CASES += [case_beat_latency, case_beat_gap_latency, case_dense_latency, case_emp
           case_marker_burst_latency, case_random_numeric_latency, case_quoted_numeric_latency,
           case_burst_queue_latency, case_pair_latency, case_record_pass,
           case_skip_run_latency, case_pair_order_latency, case_pair_load_latency,
-          case_pair_mix_latency]
+          case_pair_mix_latency, case_pair_sweep_latency]
 
 
 def main():
