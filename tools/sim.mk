@@ -32,7 +32,8 @@ LATENCY_CASES ?= beat_latency beat_gap_latency dense_latency empty_latency spars
   short_date_latency mixed_date_latency paced_latency paced_plain_latency paced_date_latency \
   date_run_latency quoted_date_latency split_group_latency record_burst_latency \
   marker_burst_latency random_numeric_latency quoted_numeric_latency burst_queue_latency \
-  pair_latency record_pass skip_run_latency pair_order_latency pair_load_latency pair_mix_latency
+  pair_latency record_pass skip_run_latency pair_order_latency pair_load_latency pair_mix_latency \
+  pair_sweep_latency
 LATENCY_DIR = $(BUILD)/sim/latency
 LATENCY_LEVELS = csv_tile csv_engine
 latency_sources = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(1).json)
