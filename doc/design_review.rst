@@ -1097,8 +1097,10 @@ the other tile of its column idle. Their figures are from the run at commit
        The channel is not full: the late beats lose their cycles to the
        arbiter's order. With architecture change 31 in release 1.6, 1 of the
        30 misses, by 1 cycle (latency-sweep-3), so the case stays open. Its
-       mix became the engine case ``pair_mix_latency``, a listed miss at 24
-       against 23. In pair-trials-2 no order of the same egress beats met
+       mix became the engine case ``pair_mix_latency``, 24 against 23 on
+       release 1.7's RTL and 23 against 23 on release 1.8's, where 7 of 120
+       mixes miss by one cycle, run 59 among them (``pair_sweep_latency``,
+       a listed miss). In pair-trials-2 no order of the same egress beats met
        the bound on any channel that missed, since a slot that leaves its
        tile at the tile's bound has no cycle left for the arbiter, and no
        trial of the arbiter, the due stamps, the packer or the work limit
