@@ -17,10 +17,12 @@
 #
 #   klayout -b -r flow/signoff/short_edge_gaps.drc -rd gds=FILE -rd top=CELL -rd report=FILE.lyrdb
 #
+# The sign-off command's drc passes the GDS as input and the cell as top_cell instead.
+#
 # Each category is a report category named after its rule, with one item per gap; the caller
 # counts them.
 
-source($gds, $top)
+source($gds || $input, $top || $top_cell)
 report("Gaps at short edges on M1 to M3", $report)
 deep
 threads(($threads || "8").to_i)
