@@ -9,20 +9,14 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.6 is the release of record, signed off at both levels. Its RTL holds architecture changes
-29 to 31 of the specification (section Changes from the first plan). A tile lowers ``space`` for a
-cycle after the other tile's accept whenever it holds more work, the field locator jumps over runs
-of skip columns and passes the next record's run in the cycle that takes a line end, and each
-``out_`` beat carries a due stamp on the tile's ``out_due`` pins, by which the egress arbiter orders
-the two tiles' beats. The engine keeps the ports of release 1.5. The design, constraints, layout
-scripts and benches of release 1.6 are those of commit dc55b2e. Its release run, release-11, ran the
-sign-off command and the project's own checks on layouts built from that commit's files, and a clean
-clone of commit dc55b2e rebuilt both levels with final DEFs and netlists byte for byte those of the
-run. The sign-off command gave SIGNOFF PASS at both levels, with 27 checks passed at the tile and 29
-at the top. The project's own checks pass in the same build, except flat timing, which misses setup
-by 1.3 ps on two paths of the top (section Listed misses). The latency figures of the directed cases
-and of the random sources in these notes come from latency-sweep-3, on commit c85060a, whose RTL is
-that of release 1.6.
+Release 1.8 is the release of record. Its design, constraints, layout scripts and benches are
+those of commit 92c8d6e, and its release run, release-13, gave SIGNOFF PASS at the tile and
+SIGNOFF FAIL at the top, whose static drop on VDD reads 1.609% against its 1.6% share; every other
+check of the top and every one of the project's own checks passed, flat timing among them. Its
+tile is release 1.7's, and its top keeps the ports, pins and outline of release 1.6, with a new
+yield rule in the link control and a new layout. Figures marked release-11 are release 1.6's
+(commit dc55b2e), whose top was laid out before release 1.8's and signed off at both levels;
+they describe release 1.8 only where the notes say so.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
 not on record, the notes say that it was not run. Release 1.5 (commit eda9c74, release-10) was
@@ -54,24 +48,24 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 516.3 to 586.2 ps
-     - 69.9 ps
-     - release-11, ``make clock_report``
+     - 537.9 to 588.6 ps
+     - 50.7 ps
+     - release-13, ``make clock_report``
    * - SS
      - ``shift``
-     - 509.8 to 579.7 ps
-     - 69.9 ps
-     - release-11, ``make clock_report``
+     - 531.4 to 582.1 ps
+     - 50.7 ps
+     - release-13, ``make clock_report``
    * - FF
      - ``func``
-     - 356.6 to 409.8 ps
-     - 53.3 ps
-     - release-11, ``make clock_report``
+     - 370.4 to 406.8 ps
+     - 36.4 ps
+     - release-13, ``make clock_report``
    * - FF
      - ``shift``
-     - 349.6 to 402.9 ps
-     - 53.3 ps
-     - release-11, ``make clock_report``
+     - 363.5 to 399.9 ps
+     - 36.4 ps
+     - release-13, ``make clock_report``
    * - TT
      - both
      - not run
@@ -79,16 +73,15 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      -
 
 The clock report takes the latest arrivals without derates at all 126,028 register clock pins.
-The limits are 600 ps of insertion and 100 ps of skew, and both are met. At both corners the
-latest register is the top's, a boundary byte flop of ``g_ingress[3]``'s boundary counter
-(``g_ingress[3].u_boundary_count.boundary_byte[13]``), at 586.2 ps at SS and 409.8 ps at FF in
-mode ``func`` (release-11, clock report). The sign-off command measures a clock slew of
-50.4 ps at most at TT on the top's register clock pins, against its limit of 60 ps
-(release-11).
+The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS the latest
+register is the ``space`` flop of ``g_link[7]``, whose clock the timing ECO delays with a buffer,
+at 588.6 ps, and at FF a register of the configuration decoder at 406.8 ps, in mode ``func``
+(release-13, clock report). The sign-off command measures a clock slew of 46.7 ps at most at TT
+on the top's register clock pins, against its limit of 60 ps (release-13).
 
-The tile ``clk`` pins are reached 355.8 to 373.0 ps after the ``clk`` pin at SS in mode ``func``
-(release-11, timing ECO stage), against the specification's budget of 300 ps, and the latest
-register at 586.2 ps is over its budget of 550 ps. Both are listed misses inside the block, and
+The tile ``clk`` pins are reached 377.8 to 386.3 ps after the ``clk`` pin at SS in mode ``func``
+(release-13, timing ECO stage), against the specification's budget of 300 ps, and the latest
+register at 588.6 ps is over its budget of 550 ps. Both are listed misses inside the block, and
 every register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
@@ -99,7 +92,7 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-.. list-table:: Mean register clock arrival of the top (release-11, sign-off ``clocks`` figures)
+.. list-table:: Mean register clock arrival of the top (release-13, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
@@ -107,22 +100,22 @@ the path.
      - window for your registers
      - mode ``shift``
    * - SS
-     - 544.0 ps
-     - 514.0 to 574.0 ps
-     - 537.7 ps
+     - 566.6 ps
+     - 536.6 to 596.6 ps
+     - 560.4 ps
    * - TT
-     - 437.3 ps
-     - 407.3 to 467.3 ps
-     - 431.5 ps
+     - 455.2 ps
+     - 425.2 to 485.2 ps
+     - 449.4 ps
    * - FF
-     - 380.7 ps
-     - 350.7 to 410.7 ps
-     - 374.3 ps
+     - 396.4 ps
+     - 366.4 to 426.4 ps
+     - 390.0 ps
 
-The sign-off command takes the mean over the clock pins of the top's registers. The 7,652 port
-registers of mode ``func`` lie at most 39.0 ps from it at SS, 33.0 ps at TT and 30.4 ps at FF,
-against the command's limit of 44.4 ps (release-11). The farthest is the latest register of the
-block, ``g_ingress[3].u_boundary_count.boundary_byte[13]``, at every corner. The budgets in mode
+The sign-off command takes the mean over the clock pins of the top's registers. The port
+registers of mode ``func`` lie at most 26.5 ps from it at SS, against the command's limit of
+44.4 ps (release-13). The figures at TT and FF and the farthest register were not taken from
+this run. The budgets in mode
 ``shift`` are 3 ns, which leaves the tester far more room than the tolerance.
 
 Ports
@@ -407,66 +400,57 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - release-11, sign-off
    * - top, ``func``
      - setup
-     - +4.9 ps
-     - +134.5 ps
-     - +200.2 ps
-     - release-11, sign-off
+     - +5.5 ps
+     - +137.2 ps
+     - +206.9 ps
+     - release-13, sign-off
    * - top, ``shift``
      - setup
      - +6.11 ns
-     - +6.35 ns
+     - +6.34 ns
      - +6.47 ns
-     - release-11, sign-off
+     - release-13, sign-off
    * - top, both modes
      - hold
-     - +13.8 ps
-     - +11.7 ps
-     - +4.0 ps
-     - release-11, sign-off
+     - +20.6 ps
+     - +11.4 ps
+     - +5.6 ps
+     - release-13, sign-off
    * - flat, ``func``
      - setup
-     - -1.3 ps, a miss
+     - +0.7 ps
      - not run
-     - +189.3 ps
-     - release-11, ``make flat_timing``
+     - +187.1 ps
+     - release-13, ``make flat_timing``
    * - flat, ``shift``
      - setup
-     - +6.10 ns
+     - +6.09 ns
      - not run
-     - +6.45 ns
-     - release-11, ``make flat_timing``
+     - +6.46 ns
+     - release-13, ``make flat_timing``
    * - flat, ``func``
      - hold
-     - +13.2 ps
+     - +14.0 ps
      - not run
      - +4.6 ps
-     - release-11, ``make flat_timing``
+     - release-13, ``make flat_timing``
    * - flat, ``shift``
      - hold
-     - +13.2 ps
+     - +14.0 ps
      - not run
      - +4.6 ps
-     - release-11, ``make flat_timing``
+     - release-13, ``make flat_timing``
 
-The sign-off command passes every path at both levels (release-11, ``slack`` check at both
-levels). It times the top with the tiles' Liberty views and records the worst setup and hold
-slack of each corner and mode, 36 of 36 items passed. The top's worst setup path at SS runs from
-the pin ``ingress2_tdata[228]`` to the group parity of ``g_ingress[2]``'s boundary counter, with
-+4.9 ps, and the worst path between registers, from the group parity of ``g_ingress[1]`` to
-``g_link[3].u_tile_link.space``, has +5.4 ps. The top's worst hold path at FF runs from the
-ingress register of ``g_ingress[1]`` to the tile link register of ``g_ingress[0]``.
+The sign-off command passes every path at both levels (release-11 at the tile, whose layout
+release 1.8 keeps, and release-13 at the top). It times the top with the tiles' Liberty views and
+records the worst setup and hold slack of each corner and mode, 36 of 36 items passed.
 
 Flat timing links the routed top with the eight routed tiles and their extracted parasitics, and
-runs at SS and FF in both modes. In release-11 it misses setup at SS in mode ``func`` on two ends
-of the top, at -1.3 ps each and -2.6 ps in total:
-
-- from ``g_ingress[1].u_boundary_count.group_parity[3]`` to ``g_link[3].u_tile_link.space``
-- from the pin ``ingress3_tdata[169]`` to ``g_ingress[3].u_boundary_count.group_parity[23]``
-
-Every other path passes, the next at +0.2 ps. The sign-off command reads the first path at
-+5.4 ps and the second outside the five worst paths of its report, which end at +6.0 ps. The
-timing ECO's last timing of the routed top reads them at -1.3 and +3.7 ps. The worst flat hold
-path at FF ends inside a tile, at the scan input of ``u_tile1/u_back.u_egress.entry_user[290]``.
+runs at SS and FF in both modes. In release-13 it passes every path, the closest setup at SS in
+mode ``func`` with +0.7 ps at ``g_ingress[0].u_boundary_count.group_parity[31]``. The timing ECO
+delays the clocks of the ``space`` flops of ``g_link[0]`` and ``g_link[7]``, which missed setup on
+its extracted wires (specification, section Top). The worst flat hold path at FF ends inside a
+tile, at the scan input of ``u_tile1/u_back.u_egress.entry_user[290]``.
 The SDC counts the channels' port delays from the clock pin of the register whose arrival lies
 nearest the mean of every register's. Flat timing reads the parasitics before the SDC, because
 on unextracted wires it would pick another register.
@@ -483,9 +467,10 @@ to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
 Listed misses
 -------------
 
-Both levels are signed off in release-11, SIGNOFF PASS with 27 checks passed at the tile and 29 at
-the top. The project's own checks pass in the same build except flat timing. The sign-off command
-does not judge the items below, which stay open against the specification, each with its cause.
+In release-13 the tile gives SIGNOFF PASS with 27 checks passed, and the top SIGNOFF FAIL with 28
+checks passed and its static drop on VDD at 1.609% against its 1.6% share. The project's own
+checks pass in the same build. The items below stay open against the specification, each with its
+cause.
 
 .. list-table::
    :header-rows: 1
@@ -493,14 +478,11 @@ does not judge the items below, which stay open against the specification, each 
    * - item
      - figure
      - cause
-   * - setup at SS in mode ``func`` by flat timing, an own check of the top with its eight tiles
-     - -1.3 ps at ``g_link[3].u_tile_link.space`` and at
-       ``g_ingress[3].u_boundary_count.group_parity[23]``, -2.6 ps in total (release-11, ``make
-       flat_timing``). The sign-off command's ``slack`` check reads both paths met, the first at
-       +5.4 ps.
-     - the pin path forms a group parity behind the hold buffers of the ingress data pins, and
-       the register path carries the group parities through the boundary sum to ``space``
-       (specification, section Top). The timing ECO reads the two paths at -1.3 and +3.7 ps.
+   * - the top's static drop on VDD at the workload
+     - 1.609% against 1.6%, 11.3 mV at ``load_slew63437`` beside the east edge (release-13,
+       sign-off ``ir`` check); 1.388% on VSS
+     - the top was laid out again for release 1.8 on release 1.7's grid and bumps, with about
+       11,500 more hold buffers and 2,700 more repeaters; not traced further
    * - latency from a beat's accept on ``ingress<k>`` to the ``egress<k>`` beat holding its value
      - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
        bench's workload run (release-11, sign-off ``bench`` check), and 19 to 37 cycles in every

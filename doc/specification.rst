@@ -610,10 +610,15 @@ its tile's characters is still on its way is charged with the characters
 from before the write. The yield flop takes the other tile's accept and the
 compare of the two links' counts, and it meets that path only at the gate in
 front of the ``space`` flop. The compare adds load to the work counts, which
-lie in the cone of ``space`` through the room. In the layout of release 1.6
-the ``space`` flop of ``g_link[3]`` and a group parity flop of
-``g_ingress[3]`` end the two paths that miss setup in flat timing, by 1.3 ps
-at SS (section Measured results).
+lie in the cone of ``space`` through the room. These paths start at the
+boundary counts, whose clock arrives up to 40 ps after that of the ``space``
+flops and the ingress compares. Where such a register still misses setup on
+the routed and extracted wires, the top's ECO puts a buffer on its clock pin
+and so moves its capture later, provided the paths from its outputs keep
+30 ps of setup and 15 ps of hold. In release 1.8 that takes the ``space``
+flops of ``g_link[0]`` and ``g_link[7]``, and flat timing then meets setup
+by 0.7 ps at a group parity flop of ``g_ingress[0]`` (section Measured
+results).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. n is the tile's own count of boundaries, and only a
@@ -1316,7 +1321,8 @@ the M3 tracks, and its ends are drawn back until the nearest track that the
 router may use is 25 nm away, so that one net's stacks keep five of their six
 V3 cuts.
 
-On this grid the top reads 1.59% on VDD and 1.38% on VSS in release-11, and
+On this grid the top reads 1.609% on VDD, over its 1.6% share, and 1.388% on VSS in
+release-13, 1.59% and 1.38% in release-11, and
 1.52% and 1.40% in release 1.2 (commit 3f8f560). Without the M8 gap straps and
 fed at one point a pad strip it read 1.72% and 1.50% in release 1.1 (commit
 33a1c8c), 1.70% and 1.61% in engine-route-17, and 1.76% and 1.82% in
@@ -1878,40 +1884,38 @@ Measured results
      - release-11, sign-off ``ir`` check
    * - top, synthesized cells
      - 48,000 planned (16,000 in the first plan), 96,000 limit setting
-     - 68,649 (eight of them tiles)
-     - release-11, synthesis log
+     - 68,471 (eight of them tiles)
+     - release-13, synthesis log
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +4.9 ps setup (SS) and +4.0
+     - every corner and mode passes, worst +5.5 ps setup (SS) and +5.6
        ps hold (FF)
-     - release-11, sign-off ``slack`` check
+     - release-13, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - setup at SS misses by 1.3 ps on two ends (``space`` of
-       ``g_link[3]`` and a group parity of ``g_ingress[3]``), -2.6 ps in
-       total, and every other path passes. Hold +13.2 ps at SS and +4.6 ps
-       at FF. TT not run
-     - release-11, ``make flat_timing``
+     - every end passes, worst +0.7 ps setup at SS (a group parity of
+       ``g_ingress[0]``), hold +14.0 ps at SS and +4.6 ps at FF. TT not run
+     - release-13, ``make flat_timing``
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 586.2 ps, 69.9 ps
-     - release-11, ``make clock_report``
+     - 588.6 ps, 50.7 ps
+     - release-13, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 355.8 to 373.0 ps, a miss
-     - release-11, timing ECO stage
+     - 377.8 to 386.3 ps, a miss
+     - release-13, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.59% VDD, 1.38% VSS
-     - release-11, sign-off ``ir`` check
+     - 1.609% VDD, a miss, and 1.388% VSS
+     - release-13, sign-off ``ir`` check
    * - top, mean clock arrival and port skew at SS
      - 44.4 ps port skew
-     - 544.0 ps mean arrival, 39.0 ps port skew, 50.4 ps clock slew at TT
-     - release-11, sign-off ``clocks`` check
+     - 566.6 ps mean arrival, 26.5 ps port skew, 46.7 ps clock slew at TT
+     - release-13, sign-off ``clocks`` check
    * - block, power at the workload, TT
      - recorded
-     - 370.0 mW, of which the tiles 272.5 mW
-     - release-11, sign-off ``power`` check
+     - 373.6 mW, of which the tiles 272.5 mW
+     - release-13, sign-off ``power`` check
    * - tile, mutants and controls caught
      - at least 85% and 70%
      - 29 of 30 mutants (survivor 21), 18 of 20 controls and one more
@@ -1920,7 +1924,7 @@ Measured results
    * - top, mutants and controls caught
      - at least 85% and 70%
      - 28 of 30 mutants (survivors 1 and 16), 20 of 20 controls
-     - release-11, sign-off ``mutants`` check
+     - release-13, sign-off ``mutants`` check
    * - tile, line and branch coverage
      - at least 90% each
      - 100% of lines, 99.75% of branches (406 of 407, the clamp of
@@ -1928,8 +1932,8 @@ Measured results
      - release-11, sign-off ``coverage`` check
    * - top, line and branch coverage
      - at least 90% each
-     - 99.93% of lines (1,458 of 1,459), 99.28% of branches (554 of 558)
-     - release-11, sign-off ``coverage`` check
+     - 99.93% of lines, 99.28% of branches
+     - release-13, sign-off ``coverage`` check
    * - engine, outline
      - 400 by 280 um planned
      - 581.526 by 380.160 um, 96 bumps
@@ -1941,7 +1945,7 @@ Measured results
    * - engine, throughput
      - 24 fields per cycle
      - 24.000000, every tile exact
-     - engine testbench, workload, release-11 sign-off ``bench`` check
+     - engine testbench, workload, release-13 sign-off ``bench`` check
    * - tile, throughput
      - 3 fields per cycle
      - 3.000000, exact
@@ -1949,7 +1953,7 @@ Measured results
    * - engine, latency at the ports in the workload run
      - 18 cycles, the requirement
      - 21 cycles, a miss (23 is the design's bound)
-     - engine testbench, workload, release-11 sign-off ``bench`` check
+     - engine testbench, workload, release-13 sign-off ``bench`` check
    * - tile, latency in the workload run
      - 18 cycles
      - 15 cycles
@@ -1983,19 +1987,22 @@ Measured results
        (``paced_plain_latency``, ``paced_date_latency``,
        ``date_run_latency``, ``quoted_date_latency``,
        ``split_group_latency``), 22/23 (``paced_latency``,
-       ``burst_queue_latency``, ``quoted_numeric_latency``), 23/23
-       (``pair_latency``, ``record_pass``), 24/25
+       ``burst_queue_latency``, ``quoted_numeric_latency``,
+       ``pair_latency``), 23/23 (``record_pass``, ``pair_order_latency``,
+       ``pair_load_latency``, ``pair_mix_latency``), 24/25
        (``marker_burst_latency``), 30/32 (``mixed_date_latency``), 35/38
-       (``record_burst_latency``), 37/39 (``short_date_latency``) and 29/23
-       (``skip_run_latency``). Every case but ``sparse_latency`` misses 18,
-       and ``skip_run_latency`` also misses the design's bound
-     - ``make latency_cases`` on commit c85060a (latency-sweep-3)
+       (``record_burst_latency``), 37/39 (``short_date_latency``), 29/23
+       (``skip_run_latency``) and 24/23 (``pair_sweep_latency``). Every
+       case but ``sparse_latency`` misses 18, and ``skip_run_latency`` and
+       ``pair_sweep_latency`` also miss the design's bound
+     - ``make latency_cases`` on commit 9b1e12b (release-13)
    * - engine, latency with both tiles of every channel loaded by random
        sources
      - 23 cycles plus the allowance of the slot's beat
-     - 1 of 30 runs over, 24 against 23, a miss
-     - engine testbench, ``pairs`` set of the random latency sweep, 30 runs
-       on commit c85060a (latency-sweep-3)
+     - 7 of 120 runs over, each by one cycle (24 against 23, or 39 against
+       38), a miss; ``pair_sweep_latency`` is run 59
+     - engine testbench, ``pairs`` set of the random latency sweep, 120 runs
+       on commit 92c8d6e (release-13)
    * - engine, ingress rate on a tile with a date column, quoted one-digit
        fields
      - 3 fields per cycle, at least 2.9 asserted
@@ -2010,9 +2017,17 @@ Measured results
    * - engine, ingress rate of the two tiles of a channel, beats of 7 and of
        15 fields
      - 3 fields per cycle, at least 2.9 asserted
-     - 3.017 on tile 0, of 7-field beats, and 2.987 on tile 1
-     - engine testbench, ``channel_mix_rate``, release-11 sign-off
-       ``bench`` check
+     - 2.996 on tile 0, of 7-field beats, and 3.000 on tile 1
+     - engine testbench, ``channel_mix_rate``, ``make rate_cases`` on
+       commit 92c8d6e (release-13)
+   * - engine, sustained rate of every tile, both tiles of each channel
+       loaded with random numeric records of up to 9 bytes, the older beat
+       first
+     - 3 fields per cycle, a shortfall of at most 11 fields at egress
+       asserted
+     - 2.9997 to 3.0006, largest shortfall 7 fields (tile 7)
+     - engine testbench, ``block_rate``, ``make rate_cases`` on commit
+       92c8d6e (release-13)
 
 The runs are recorded in runs/. Release 1.6's layout, sign-off and own-check
 figures come from release-11, the release run of commit dc55b2e, which ran

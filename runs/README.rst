@@ -938,3 +938,16 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - no arbiter order of the observed beats meets the bound where the design missed; the trials
        left 3 to 51 of 120 runs over, against 9, and none was taken
      - pair_trials_2.rst
+   * - release-13
+     - both
+     - the steps of ``make signoff`` on commit 92c8d6e (release 1.8: the yield with a cycle of
+       work in its compare, the ECO's clock-skew step) from an empty build folder; both full
+       sign-off runs with ``--record``
+     - tile +18.3; top +5.5 (SS); flat +0.7
+     - 0 at sign-off and in flat timing
+     - tile +4.5 (FF); top +5.6 (FF); flat +4.6 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels; 0 gaps at short edges on M1 to M3
+     - tile SIGNOFF PASS, 27 checks; top SIGNOFF FAIL, 28 checks passed and ``ir`` failed (VDD
+       1.609% against 1.6%, VSS 1.388%); every own check passes; top 162,557 cells routed
+     - release_13.rst
