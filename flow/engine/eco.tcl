@@ -427,6 +427,54 @@ if {[llength $skew_pins]} {
   report_tile_scan_in "clock skew"
 }
 puts "eco: [llength $skew_pins] register clocks delayed for setup"
+
+# Swap the cells of each path still short of the setup aim to SLVT
+# A port register of the ingress compares can be left short where its own outputs keep too little
+# setup for a later clock (release 1.9's layout: group_parity[19] at -1.4 ps, 14.4 ps on its
+# outputs). The SLVT cell of the same function has the LVT cell's footprint and pins, so it keeps
+# the cell's place and wires. A cell is swapped only where the paths through its output keep the
+# hold room, and the rounds end when a round swaps nothing.
+set swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set swapped 0
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_max] >= $::env(SWAP_SETUP_AIM)} {
+      continue
+    }
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path eq ""} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $point_pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t)_L$} $master -> base]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_SL]
+      if {$twin eq "" || [get_property $point_pin slack_min] < $::env(SKEW_HOLD_ROOM)} {
+        continue
+      }
+      replace_cell $cell [lindex $twin 0]
+      incr swapped
+    }
+  }
+  puts [format "eco: swap round %d, %d cells to SLVT, worst setup %.1f ps" $round $swapped [worst_slack -max]]
+  incr swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+if {$swaps} {
+  write_db $::env(RESULTS_DIR)/eco.odb
+  write_def $::env(RESULTS_DIR)/eco.def
+  report_scenes "swapped"
+}
+puts "eco: $swaps cells swapped to SLVT for setup"
 set worst 0.0
 foreach gate [get_cells -hierarchical -filter "ref_name=~ICGx*"] {
   set worst [expr {max($worst, [gate_tt_slew $gate])}]

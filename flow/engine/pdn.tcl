@@ -92,6 +92,22 @@ set rail_strap_offset [expr {$m3_track_origin + $m3_track_pitch * ceil(($first_r
 add_pdn_stripe -grid engine -layer M3 -width $rail_strap_width \
   -spacing [expr {$rail_strap_pitch / 2 - $rail_strap_width}] -pitch $rail_strap_pitch -offset $rail_strap_offset
 
+# Add an M3 strap at the east end of the rows
+# The pitch from the west leaves the rails' east ends fed from one side. In release-13 the last VDD
+# strap stood 4.8 um short of the rows' end, and the cells there read the top's worst VDD drop
+# (11.3 mV at 576.3 um). The net whose last strap stands further from the end gets one more strap
+# on the last M3 track that keeps it 40 nm or more inside the rows. pdngen drops a strap that ends
+# 18 nm short of the keep-out below.
+set east_strap [expr {$m3_track_origin + $m3_track_pitch * floor(($row_east - $rail_strap_width / 2 - 0.04 - $m3_track_origin) / $m3_track_pitch)}]
+set last_strap [expr {$rail_strap_offset + $rail_strap_pitch / 2 * floor(($row_east - $rail_strap_width / 2 - $rail_strap_offset) / ($rail_strap_pitch / 2))}]
+set last_net [expr {round(($last_strap - $rail_strap_offset) / ($rail_strap_pitch / 2)) % 2 == 0 ? "VDD" : "VSS"}]
+set east_net [expr {$last_net eq "VDD" ? "VSS" : "VDD"}]
+if {$east_strap - $last_strap < 4 * $rail_strap_width} {
+  error "the east end strap at $east_strap um stands too close to the last strap at $last_strap um"
+}
+add_pdn_stripe -grid engine -layer M3 -width $rail_strap_width -pitch $rail_strap_pitch \
+  -offset $east_strap -number_of_straps 1 -nets $east_net
+
 # Keep M3 out of the east pin keep-out
 # Straps beyond the east end of the rows would feed no cell and stand in the way of the egress pins.
 # pdngen leaves out what an obstruction covers, so one is held there while the grid is made.
@@ -139,6 +155,21 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 pdngen -dont_add_pins
 odb::dbObstruction_destroy $keep_out
+
+# Check the east end strap
+set east_found 0
+foreach swire [[$block findNet $east_net] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [$box getTechLayer] eq $m3 && [$box xMin] + [$box xMax] == 2 * [ord::microns_to_dbu $east_strap]} {
+      incr east_found
+    }
+  }
+}
+if {$east_found == 0} {
+  error "pdngen drew no $east_net strap at the rows' east end ($east_strap um)"
+}
+puts [format "pdn: %s strap at the rows' east end, x = %.3f um, %.3f um from the last %s strap" \
+  $east_net $east_strap [expr {$east_strap - $last_strap}] $last_net]
 
 
 # Find the via that pdngen made between an M8 and an M9 strap
