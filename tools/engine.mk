@@ -246,18 +246,20 @@ $(ENGINE_DIR)/routed.odb: $(ENGINE_DIR)/routed.inputs
 # margin, because the final report's extraction read the link's space path 5 ps worse than the
 # ECO's own on the pacing RTL (+4.3 ps in the ECO, -0.7 ps after the fill). A register that still
 # misses setup on the extracted wires gets a BUFx2 on its clock pin, about 12 ps at SS and 6 at FF,
-# where the paths from its outputs keep 30 ps of setup and 15 of hold.
+# where the paths from its outputs keep 30 ps of setup and 15 of hold. On each path still under 3 ps
+# the LVT cells whose outputs keep 15 ps of hold are then swapped to their SLVT twins.
 ENGINE_ECO_SETUP_MARGIN ?= 15
 ENGINE_ECO_HOLD_MARGIN ?= 5
 ENGINE_ECO_SKEW_CELL ?= BUFx2_ASAP7_75t_L
 ENGINE_ECO_SKEW_SETUP_ROOM ?= 30
 ENGINE_ECO_SKEW_HOLD_ROOM ?= 15
+ENGINE_ECO_SWAP_SETUP_AIM ?= 3
 ENGINE_ECO_CLOCK_SLEW ?= 54
 ENGINE_ECO_SCAN_PAD ?= BUFx2_ASAP7_75t_L
 ENGINE_LIBS_TT := $(subst _SS_,_TT_,$(ENGINE_LIBS_SS))
 ENGINE_ECO_VIEWS := $(foreach corner,ss tt ff,$(ENGINE_FLOW_VIEW_DIR)/csv_tile_$(corner).lib)
 $(ENGINE_DIR)/eco.inputs: engine_force $(ENGINE_DIR)/routed.odb
-	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_SKEW_CELL) $(ENGINE_ECO_SKEW_SETUP_ROOM) $(ENGINE_ECO_SKEW_HOLD_ROOM) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ECO_CLOCK_SLEW) $(ENGINE_ECO_SCAN_PAD) $(ENGINE_ROUTE_THREADS))
+	$(call engine_hash,$(ENGINE_DIR)/routed.odb $(ENGINE_ECO_VIEWS) $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT) flow/engine/eco.tcl,$(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_DONT_USE) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_ECO_SKEW_CELL) $(ENGINE_ECO_SKEW_SETUP_ROOM) $(ENGINE_ECO_SKEW_HOLD_ROOM) $(ENGINE_ECO_SWAP_SETUP_AIM) $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ECO_CLOCK_SLEW) $(ENGINE_ECO_SCAN_PAD) $(ENGINE_ROUTE_THREADS))
 
 $(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.inputs
 	rm -f $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco_drc.rpt
@@ -265,7 +267,7 @@ $(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.inputs
 	  TYPICAL_LIB_FILES='$(ENGINE_LIBS_TT) $(ENGINE_FLOW_VIEW_DIR)/csv_tile_tt.lib' \
 	  SETUP_SLACK_MARGIN='$(ENGINE_ECO_SETUP_MARGIN)' HOLD_SLACK_MARGIN='$(ENGINE_ECO_HOLD_MARGIN)' \
 	  SKEW_CELL='$(ENGINE_ECO_SKEW_CELL)' SKEW_SETUP_ROOM='$(ENGINE_ECO_SKEW_SETUP_ROOM)' \
-	  SKEW_HOLD_ROOM='$(ENGINE_ECO_SKEW_HOLD_ROOM)' SCAN_PAD_CELL='$(ENGINE_ECO_SCAN_PAD)' CLOCK_SLEW_AIM='$(ENGINE_ECO_CLOCK_SLEW)' \
+	  SKEW_HOLD_ROOM='$(ENGINE_ECO_SKEW_HOLD_ROOM)' SWAP_SETUP_AIM='$(ENGINE_ECO_SWAP_SETUP_AIM)' SCAN_PAD_CELL='$(ENGINE_ECO_SCAN_PAD)' CLOCK_SLEW_AIM='$(ENGINE_ECO_CLOCK_SLEW)' \
 	  laypnr -threads $(ENGINE_ROUTE_THREADS) -no_splash -exit -log $(ENGINE_DIR)/eco.log flow/engine/eco.tcl \
 	  > /dev/null || { tail -20 $(ENGINE_DIR)/eco.log; exit 1; }
 	@grep -E '^eco:' $(ENGINE_DIR)/eco.log
