@@ -9,6 +9,10 @@ synth = "build/csv_engine/synth.v"
 def = "build/csv_engine/final.def"
 gds = "build/csv_engine/final.gds"
 
+# Gaps at short edges on M1 to M3, which the kit deck does not measure, over the whole GDS
+[decks]
+own = ["flow/signoff/short_edge_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/csv_engine.func.sdc"]

@@ -27,6 +27,10 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Gaps at short edges on M1 to M3, which the kit deck does not measure, over the whole GDS
+[decks]
+own = ["flow/signoff/short_edge_gaps.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/csv_tile.func.sdc"]
