@@ -279,7 +279,8 @@ Blockages and keep-outs
 - Cells are kept 5 um away from the west and east pin edges of the spine, and 2 um from the west
   edge beside the rows of tiles.
 - Rows are cut 2 um around every tile, and the gaps between tile columns hold no rows.
-- The M3 straps stop at the east end of the spine's rows, clear of the egress pins.
+- The M3 straps stop at the east end of the spine's rows, clear of the egress pins. The last
+  one, of VDD, ends 54 nm inside the rows.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -615,10 +615,14 @@ boundary counts, whose clock arrives up to 40 ps after that of the ``space``
 flops and the ingress compares. Where such a register still misses setup on
 the routed and extracted wires, the top's ECO puts a buffer on its clock pin
 and so moves its capture later, provided the paths from its outputs keep
-30 ps of setup and 15 ps of hold. In release 1.8 that takes the ``space``
-flops of ``g_link[0]`` and ``g_link[7]``, and flat timing then meets setup
-by 0.7 ps at a group parity flop of ``g_ingress[0]`` (section Measured
-results).
+30 ps of setup and 15 ps of hold. A register whose outputs lack that room
+keeps its clock, and the ECO then swaps the LVT cells of each path still under
+3 ps of setup to their SLVT twins, which have the same footprint and pins and
+so keep their wires, wherever the paths through a cell keep 15 ps of hold. In
+release 1.9 the buffer takes six ``space`` flops and two egress slice flops,
+and the swap takes 51 cells on the paths under 3 ps, among them the path into
+``g_ingress[0].u_boundary_count.group_parity[19]``, whose outputs keep only
+14.4 ps. Flat timing then meets setup by 3.7 ps (section Measured results).
 
 A configuration beat adds no work and takes no credit, so it neither lowers
 nor raises ``space``. n is the tile's own count of boundaries, and only a
@@ -1281,6 +1285,16 @@ engine-route-16, their first 2.2 um (VDD) and 4.7 um (VSS) were fed from the
 east alone, and the cells there read the top's worst VSS drop in
 engine-route-15, 12.7 mV. The placement blockage of the keep-out begins beyond
 the rows' end caps, so no other cell stands there.
+
+At the east end the strap pitch from the west leaves the last VDD strap
+4.8 um short of the rows' end (576.504 um) and the last VSS strap 2.3 um
+short, so one more strap of the net whose last strap is farther, VDD here,
+stands on the last M3 track whose strap ends at least 40 nm inside the rows
+(x = 576.333 um). pdngen drops a strap that ends 18 nm short of the keep-out.
+Fed from one side, the rails' last 4.8 um read the top's worst VDD drop in
+release-13, 11.3 mV at 576.3 um. With the strap, that corner reads 8.7 mV,
+and the top's worst VDD node lies elsewhere in the spine (section Measured
+results).
 
 A cell on a strap of one net is fed by the other net's rails from straps
 2.52 um away on both sides, the farthest that any cell can be. The tree's
