@@ -7,10 +7,10 @@ final databases of a routed build and never rebuilds them, and it stops when a d
 that it reads is missing. You need the top's views to place and time the engine in the chip. The
 tile's views are given as well, so that you can time the engine flat with its tiles.
 
-The views of release 1.8, the release of record, are the ones to use. Its tile is release 1.7's,
-byte for byte, and its top was laid out again with a new yield rule in the link control, so the
-top's netlist, SPEF, GDS and Liberty views replace release 1.7's, while its pins and outline stay
-as they were. Views of a release before 1.6 do not fit it, because its tile has the six output
+The views of release 1.9, the release of record, are the ones to use. Its tile is release 1.7's,
+byte for byte, and its top was laid out again on a grid with one more M3 strap, so the top's
+netlist, SPEF, GDS and Liberty views replace release 1.8's, while its pins and outline stay as
+they were. Views of a release before 1.6 do not fit it, because its tile has the six output
 pins ``out_due`` and its top is 581.526 by 380.160 um. The functional ECO of release 1.2 is outside the build, and it runs at commit 24ed820.
 
 .. list-table::
@@ -49,21 +49,20 @@ pins ``out_due`` and its top is 581.526 by 380.160 um. The functional ECO of rel
 The top's Liberty views model the whole block, tiles included. Its netlist and SPEF leave the
 tiles as instances of ``csv_tile``, which the tile's netlist, SPEF and Liberty views fill in.
 
-The views of record are those of release 1.8, built by ``make handoff`` in its release run,
-release-13, from layouts made from the design and scripts of commit 92c8d6e in an empty build
-folder. The tile is signed off there with SIGNOFF PASS. The top's run
-gave SIGNOFF FAIL on its static drop on VDD alone (1.609% against 1.6%), so the top is not signed
-off; every other check of the top passed (README, Status). The figures in this document are release-13's.
+The views of record are those of release 1.9, built by ``make handoff`` in its release run,
+release-14, from layouts made from the design and scripts of commit 8a0f306. The tile is signed
+off there with SIGNOFF PASS, and the top with SIGNOFF PASS (README, Status). The figures
+in this document are release-14's.
 
 Checks of the views
 -------------------
 
 ``make liberty_check`` times each Liberty view inside a wrapper with its level's ports, extracts
 the routed layout at the same corner, and compares every port's setup and hold slack from both,
-with the view's SDC. They must agree within 2 ps. In release-13 the check passes for every view
+with the view's SDC. They must agree within 2 ps. In release-14 the check passes for every view
 of both levels.
 
-.. list-table:: Largest gap between a view and its layout, setup and hold (release-13)
+.. list-table:: Largest gap between a view and its layout, setup and hold (release-14)
    :header-rows: 1
 
    * - level
@@ -77,9 +76,9 @@ of both levels.
      - 0.25 and 0.26 ps, pass
      - 2,332
    * - top
-     - 0.77 and 0.72 ps, pass
-     - 1.03 and 0.57 ps, pass
-     - 0.84 and 0.50 ps, pass
+     - 0.82 and 0.78 ps, pass
+     - 1.02 and 0.54 ps, pass
+     - 0.86 and 0.48 ps, pass
      - 9,560
 
 The top's 81 ports that are bounded without clock latency (``rst_n``, ``scan_in`` and
@@ -114,12 +113,12 @@ two inputs at SS from the netlist and SPEF, not from the view. The flow has sinc
 the top, and release 1.6's top netlist holds no full adder. The tile's netlist does hold full
 adders, and its three views pass within 0.54 ps.
 
-In release-13's build the tile's hand-off LEF is byte for byte the abstract that the top was
+In release-14's build the tile's hand-off LEF is byte for byte the abstract that the top was
 built with, and the top's sign-off run passed its ``macros`` check on it. No command checks the
 top's LEF.
 
 The flat timing and the clock report (``make flat_timing``, ``make clock_report``) read the
-hand-off netlists and SPEF of both levels. In release-13 flat timing passes, with +0.7 ps of
+hand-off netlists and SPEF of both levels. In release-14 flat timing passes, with +3.7 ps of
 setup at SS and +4.6 ps of hold at FF, and its figures are in the integration notes, section
 Timing.
 

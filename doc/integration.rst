@@ -9,14 +9,13 @@ its southwest corner, and connect its four ingress and four egress AXI4-Stream c
 west and east ends of the spine. The ports and registers are defined in the interface
 specification, and the design behind them in the specification.
 
-Release 1.8 is the release of record. Its design, constraints, layout scripts and benches are
-those of commit 92c8d6e, and its release run, release-13, gave SIGNOFF PASS at the tile and
-SIGNOFF FAIL at the top, whose static drop on VDD reads 1.609% against its 1.6% share; every other
-check of the top and every one of the project's own checks passed, flat timing among them. Its
-tile is release 1.7's, and its top keeps the ports, pins and outline of release 1.6, with a new
-yield rule in the link control and a new layout. Figures marked release-11 are release 1.6's
-(commit dc55b2e), whose top was laid out before release 1.8's and signed off at both levels;
-they describe release 1.8 only where the notes say so.
+Release 1.9 is the release of record. Its design, constraints, layout scripts and benches are
+those of commit 8a0f306, and its release run, release-14, gave SIGNOFF PASS at the tile and
+SIGNOFF PASS at the top, and every one of the project's own checks passed. Its tile is
+release 1.7's, and its top keeps the RTL of release 1.8 and the ports, pins and outline of
+release 1.6, with one more M3 strap at the east end of the spine's rows and a new layout. Figures
+marked release-11 are release 1.6's (commit dc55b2e), whose top was laid out before release 1.9's
+and signed off at both levels; they describe release 1.9 only where the notes say so.
 
 Every figure below names the run that made it. Runs are recorded in ``runs/``. Where a figure is
 not on record, the notes say that it was not run. Release 1.5 (commit eda9c74, release-10) was
@@ -48,24 +47,24 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
      - run
    * - SS
      - ``func``
-     - 537.9 to 588.6 ps
-     - 50.7 ps
-     - release-13, ``make clock_report``
+     - 523.3 to 595.4 ps
+     - 72.1 ps
+     - release-14, ``make clock_report``
    * - SS
      - ``shift``
-     - 531.4 to 582.1 ps
-     - 50.7 ps
-     - release-13, ``make clock_report``
+     - 516.9 to 589.0 ps
+     - 72.1 ps
+     - release-14, ``make clock_report``
    * - FF
      - ``func``
-     - 370.4 to 406.8 ps
-     - 36.4 ps
-     - release-13, ``make clock_report``
+     - 357.0 to 404.7 ps
+     - 47.8 ps
+     - release-14, ``make clock_report``
    * - FF
      - ``shift``
-     - 363.5 to 399.9 ps
-     - 36.4 ps
-     - release-13, ``make clock_report``
+     - 350.1 to 397.8 ps
+     - 47.8 ps
+     - release-14, ``make clock_report``
    * - TT
      - both
      - not run
@@ -74,14 +73,14 @@ the ``clk`` pin of every tile. The other engines of the chip share ``clk``.
 
 The clock report takes the latest arrivals without derates at all 126,028 register clock pins.
 The limits are 600 ps of insertion and 100 ps of skew, and both are met. At SS the latest
-register is the ``space`` flop of ``g_link[7]``, whose clock the timing ECO delays with a buffer,
-at 588.6 ps, and at FF a register of the configuration decoder at 406.8 ps, in mode ``func``
-(release-13, clock report). The sign-off command measures a clock slew of 46.7 ps at most at TT
-on the top's register clock pins, against its limit of 60 ps (release-13).
+register is the ``space`` flop of ``g_link[0]``, whose clock the timing ECO delays with a buffer,
+at 595.4 ps at SS and 404.7 ps at FF, in mode ``func`` (release-14, clock report). The sign-off
+command measures a clock slew of 49.7 ps at most at TT on the top's register clock pins,
+against its limit of 60 ps (release-14).
 
-The tile ``clk`` pins are reached 377.8 to 386.3 ps after the ``clk`` pin at SS in mode ``func``
-(release-13, timing ECO stage), against the specification's budget of 300 ps, and the latest
-register at 588.6 ps is over its budget of 550 ps. Both are listed misses inside the block, and
+The tile ``clk`` pins are reached 355.3 to 380.7 ps after the ``clk`` pin at SS in mode ``func``
+(release-14, timing ECO stage), against the specification's budget of 300 ps, and the latest
+register at 595.4 ps is over its budget of 550 ps. Both are listed misses inside the block, and
 every register of the block still stays within the 600 ps limit.
 
 Clock arrival for the port budgets
@@ -92,7 +91,7 @@ The port budgets are counted from the mean register clock arrival of the top, no
 within ±30 ps at every corner. Any offset inside the tolerance comes out of the chip's side of
 the path.
 
-.. list-table:: Mean register clock arrival of the top (release-13, sign-off ``clocks`` figures)
+.. list-table:: Mean register clock arrival of the top (release-14, sign-off ``clocks`` figures)
    :header-rows: 1
 
    * - corner
@@ -100,21 +99,21 @@ the path.
      - window for your registers
      - mode ``shift``
    * - SS
-     - 566.6 ps
-     - 536.6 to 596.6 ps
-     - 560.4 ps
+     - 558.1 ps
+     - 528.1 to 588.1 ps
+     - 551.9 ps
    * - TT
-     - 455.2 ps
-     - 425.2 to 485.2 ps
-     - 449.4 ps
+     - 446.5 ps
+     - 416.5 to 476.5 ps
+     - 440.8 ps
    * - FF
-     - 396.4 ps
-     - 366.4 to 426.4 ps
-     - 390.0 ps
+     - 387.5 ps
+     - 357.5 to 417.5 ps
+     - 381.1 ps
 
 The sign-off command takes the mean over the clock pins of the top's registers. The port
-registers of mode ``func`` lie at most 26.5 ps from it at SS, against the command's limit of
-44.4 ps (release-13). The figures at TT and FF and the farthest register were not taken from
+registers of mode ``func`` lie at most 37.3 ps from it at SS, against the command's limit of
+44.4 ps (release-14). The figures at TT and FF and the farthest register were not taken from
 this run. The budgets in mode
 ``shift`` are 3 ns, which leaves the tester far more room than the tolerance.
 
@@ -401,57 +400,57 @@ Setup is timed with 27 ps of uncertainty and 5% derates, and hold with 8 ps. The
      - release-11, sign-off
    * - top, ``func``
      - setup
-     - +5.5 ps
-     - +137.2 ps
-     - +206.9 ps
-     - release-13, sign-off
+     - +4.7 ps
+     - +137.7 ps
+     - +203.9 ps
+     - release-14, sign-off
    * - top, ``shift``
      - setup
      - +6.11 ns
      - +6.34 ns
      - +6.47 ns
-     - release-13, sign-off
+     - release-14, sign-off
    * - top, both modes
      - hold
-     - +20.6 ps
-     - +11.4 ps
-     - +5.6 ps
-     - release-13, sign-off
+     - +21.6 ps
+     - +11.1 ps
+     - +4.1 ps
+     - release-14, sign-off
    * - flat, ``func``
      - setup
-     - +0.7 ps
+     - +3.7 ps
      - not run
-     - +187.1 ps
-     - release-13, ``make flat_timing``
+     - +200.8 ps
+     - release-14, ``make flat_timing``
    * - flat, ``shift``
      - setup
-     - +6.09 ns
+     - +6.10 ns
      - not run
-     - +6.46 ns
-     - release-13, ``make flat_timing``
+     - +6.45 ns
+     - release-14, ``make flat_timing``
    * - flat, ``func``
      - hold
      - +14.0 ps
      - not run
      - +4.6 ps
-     - release-13, ``make flat_timing``
+     - release-14, ``make flat_timing``
    * - flat, ``shift``
      - hold
      - +14.0 ps
      - not run
      - +4.6 ps
-     - release-13, ``make flat_timing``
+     - release-14, ``make flat_timing``
 
 The sign-off command passes every path at both levels (release-11 at the tile, whose layout
-release 1.8 keeps, and release-13 at the top). It times the top with the tiles' Liberty views and
+release 1.9 keeps, and release-14 at the top). It times the top with the tiles' Liberty views and
 records the worst setup and hold slack of each corner and mode, 36 of 36 items passed.
 
 Flat timing links the routed top with the eight routed tiles and their extracted parasitics, and
-runs at SS and FF in both modes. In release-13 it passes every path, the closest setup at SS in
-mode ``func`` with +0.7 ps at ``g_ingress[0].u_boundary_count.group_parity[31]``. The timing ECO
-delays the clocks of the ``space`` flops of ``g_link[0]`` and ``g_link[7]``, which missed setup on
-its extracted wires (specification, section Top). The worst flat hold path at FF ends inside a
-tile, at the scan input of ``u_tile1/u_back.u_egress.entry_user[290]``.
+runs at SS and FF in both modes. In release-14 it passes every path, the closest setup at SS in
+mode ``func`` with +3.7 ps at ``g_link[5].u_tile_link.work[4]``. The timing ECO delays the clocks
+of six ``space`` flops and two egress slice flops, which missed setup on its extracted wires, and
+gives 51 cells of the paths still under 3 ps their SLVT twins (specification, section Top). The worst flat hold path at FF ends inside a
+tile, at the scan input of ``u_tile0/u_back.u_egress.entry_user[290]``.
 The SDC counts the channels' port delays from the clock pin of the register whose arrival lies
 nearest the mean of every register's. Flat timing reads the parasitics before the SDC, because
 on unextracted wires it would pick another register.
@@ -468,9 +467,8 @@ to tile 6 by 2.6 ps in flat timing (flat-scan-in-1).
 Listed misses
 -------------
 
-In release-13 the tile gives SIGNOFF PASS with 27 checks passed, and the top SIGNOFF FAIL with 28
-checks passed and its static drop on VDD at 1.609% against its 1.6% share. The project's own
-checks pass in the same build. The items below stay open against the specification, each with its
+In release-14 the tile gives SIGNOFF PASS with 27 checks passed, and the top SIGNOFF PASS with 29 checks passed.
+The project's own checks pass in the same build. The items below stay open against the specification, each with its
 cause.
 
 .. list-table::
@@ -479,11 +477,6 @@ cause.
    * - item
      - figure
      - cause
-   * - the top's static drop on VDD at the workload
-     - 1.609% against 1.6%, 11.3 mV at ``load_slew63437`` beside the east edge (release-13,
-       sign-off ``ir`` check); 1.388% on VSS
-     - the top was laid out again for release 1.8 on release 1.7's grid and bumps, with about
-       11,500 more hold buffers and 2,700 more repeaters; not traced further
    * - latency from a beat's accept on ``ingress<k>`` to the ``egress<k>`` beat holding its value
      - the requirement's 18 cycles are missed at the engine's ports: 21 cycles in the engine
        bench's workload run (release-11, sign-off ``bench`` check), and 19 to 37 cycles in every

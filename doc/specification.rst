@@ -1335,7 +1335,8 @@ the M3 tracks, and its ends are drawn back until the nearest track that the
 router may use is 25 nm away, so that one net's stacks keep five of their six
 V3 cuts.
 
-On this grid the top reads 1.609% on VDD, over its 1.6% share, and 1.388% on VSS in
+On this grid, with the east end strap, the top reads 1.47% on VDD and 1.29% on VSS in
+release-14. Without that strap it read 1.609% (over its 1.6% share) and 1.388% in
 release-13, 1.59% and 1.38% in release-11, and
 1.52% and 1.40% in release 1.2 (commit 3f8f560). Without the M8 gap straps and
 fed at one point a pad strip it read 1.72% and 1.50% in release 1.1 (commit
@@ -1902,34 +1903,34 @@ Measured results
      - release-13, synthesis log
    * - top, setup and hold slack by sign-off
      - 0 or more
-     - every corner and mode passes, worst +5.5 ps setup (SS) and +5.6
+     - every corner and mode passes, worst +4.7 ps setup (SS) and +4.1
        ps hold (FF)
-     - release-13, sign-off ``slack`` check
+     - release-14, sign-off ``slack`` check
    * - block, flat setup and hold slack
      - 0 or more
-     - every end passes, worst +0.7 ps setup at SS (a group parity of
-       ``g_ingress[0]``), hold +14.0 ps at SS and +4.6 ps at FF. TT not run
-     - release-13, ``make flat_timing``
+     - every end passes, worst +3.7 ps setup at SS (a work count of
+       ``g_link[5]``), hold +14.0 ps at SS and +4.6 ps at FF. TT not run
+     - release-14, ``make flat_timing``
    * - block, clock insertion and skew at SS
      - 600 ps and 100 ps
-     - 588.6 ps, 50.7 ps
-     - release-13, ``make clock_report``
+     - 595.4 ps, 72.1 ps
+     - release-14, ``make clock_report``
    * - top, ``clk`` pin to tile ``clk`` pins at SS
      - 300 ps budget
-     - 377.8 to 386.3 ps, a miss
-     - release-13, timing ECO stage
+     - 355.3 to 380.7 ps, a miss
+     - release-14, timing ECO stage
    * - top, static IR drop at the bumps
      - 1.6%
-     - 1.609% VDD, a miss, and 1.388% VSS
-     - release-13, sign-off ``ir`` check
+     - 1.47% VDD and 1.29% VSS
+     - release-14, sign-off ``ir`` check
    * - top, mean clock arrival and port skew at SS
      - 44.4 ps port skew
-     - 566.6 ps mean arrival, 26.5 ps port skew, 46.7 ps clock slew at TT
-     - release-13, sign-off ``clocks`` check
+     - 558.1 ps mean arrival, 37.3 ps port skew, 49.7 ps clock slew at TT
+     - release-14, sign-off ``clocks`` check
    * - block, power at the workload, TT
      - recorded
-     - 373.6 mW, of which the tiles 272.5 mW
-     - release-13, sign-off ``power`` check
+     - 374.7 mW, of which the tiles 272.5 mW
+     - release-14, sign-off ``power`` check
    * - tile, mutants and controls caught
      - at least 85% and 70%
      - 29 of 30 mutants (survivor 21), 18 of 20 controls and one more
@@ -1938,7 +1939,7 @@ Measured results
    * - top, mutants and controls caught
      - at least 85% and 70%
      - 28 of 30 mutants (survivors 1 and 16), 20 of 20 controls
-     - release-13, sign-off ``mutants`` check
+     - release-14, sign-off ``mutants`` check
    * - tile, line and branch coverage
      - at least 90% each
      - 100% of lines, 99.75% of branches (406 of 407, the clamp of
@@ -1947,7 +1948,7 @@ Measured results
    * - top, line and branch coverage
      - at least 90% each
      - 99.93% of lines, 99.28% of branches
-     - release-13, sign-off ``coverage`` check
+     - release-14, sign-off ``coverage`` check
    * - engine, outline
      - 400 by 280 um planned
      - 581.526 by 380.160 um, 96 bumps

@@ -951,3 +951,17 @@ until the clock tree exists. Cell counts include scan flops, taps and port buffe
      - tile SIGNOFF PASS, 27 checks; top SIGNOFF FAIL, 28 checks passed and ``ir`` failed (VDD
        1.609% against 1.6%, VSS 1.388%); every own check passes; top 162,557 cells routed
      - release_13.rst
+   * - release-14
+     - both
+     - release 1.9 (commit 8a0f306: an M3 strap of VDD at the east end of the spine's rows, the
+       ECO's SLVT swap, the short-gap deck in both sign-off configurations), built from
+       release-13's build; both full sign-off runs with ``--record``
+     - tile +18.3; top +4.7 (SS); flat +3.7
+     - 0 at sign-off and in flat timing
+     - tile +4.5 (FF); top +4.1 (FF); flat +4.6 (FF)
+     - routed
+     - 0 router violations; DRC passes at both levels; 0 gaps at short edges on M1 to M3, in the
+       sign-off command's ``drc`` and in ``make short_gaps``
+     - tile SIGNOFF PASS, 27 checks; top SIGNOFF PASS with 29 checks passed (VDD 1.47%, VSS 1.29%); every
+       own check passes
+     - release_14.rst

@@ -2,19 +2,19 @@ name,figure,value
 csv_engine,bench_cycles,1514
 csv_engine,bench_fields_per_cycle,24
 csv_engine,bench_latency_margin,2
-csv_engine,cell_area_um2,22831.5
+csv_engine,cell_area_um2,23010.8
 csv_engine,core_area_um2,218384
 csv_engine,die_area_um2,221073
 csv_engine,excepted_endpoints,164
 csv_engine,exceptions,10
-csv_engine,hold_slack_ns,0.005554
+csv_engine,hold_slack_ns,0.004109
 csv_engine,max_delays_ns,0.888
 csv_engine,period_ns,0.888
-csv_engine,power_mw,373.62
-csv_engine,setup_slack_ns,0.005481
+csv_engine,power_mw,374.683
+csv_engine,setup_slack_ns,0.004673
 csv_engine,synth_cells,68463
 csv_engine,timed_endpoints,119635
-csv_engine,wire_length_um,2.89902e+06
+csv_engine,wire_length_um,2.94457e+06
 csv_engine_eco,bench_cycles,1514
 csv_engine_eco,bench_fields_per_cycle,24
 csv_engine_eco,bench_latency_margin,2
